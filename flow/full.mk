@@ -8,7 +8,7 @@ SEEDS := 1 2 3 4
 # Clocks that nextpnr must report, each against its own constraint
 FULL_CLOCKS := clk_alg=75 clk_fast=150 clk_link_l=100 clk_link_r=100 clk_eth=125 'osc_clk$$TRELLIS_IO_IN=50'
 
-.PHONY: synth pack pnr pnr-diagnostic pnr-seeds pins pins-bad tmr-placement
+.PHONY: synth pack pnr pnr-diagnostic pnr-seeds pins pins-bad tmr-placement tmr-placement-bad
 
 # SYNTHESIS
 $(FULL)/sorter.json: $(RTL_FILES) rtl/files.f flow/full.mk
@@ -46,6 +46,15 @@ tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py
 	    --write $(FULL)/tmr/placed.json --log $(FULL)/tmr/pnr.log > $(FULL)/tmr/pnr.out 2>&1 \
 	    || { tail -5 $(FULL)/tmr/pnr.out; exit 1; }
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/placed.json
+
+# A carry chain that drives all three copies packs flip-flops of two copies
+# into one cluster, and the placement script must refuse it before placing.
+tmr-placement-bad: tests/cases/tmr/counter_probe.v rtl/tmr.v flow/tmr_regions.py
+	mkdir -p $(FULL)/tmr
+	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/counter_probe.v; synth_ecp5 -top counter_probe -nowidelut -json $(FULL)/tmr/counter.json"
+	! timeout 300 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/counter.json \
+	    --pre-place flow/tmr_regions.py --placer static --log $(FULL)/tmr/counter.log > $(FULL)/tmr/counter.out 2>&1
+	grep -q "one cluster holds flip-flops of" $(FULL)/tmr/counter.out
 
 # PLACE AND ROUTE
 # The sign-off run gives nextpnr no allow-fail option, so a missed clock stops

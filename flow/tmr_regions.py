@@ -31,11 +31,27 @@ for bel in ctx.getBels():
     if not first <= location.y < first + STRIPE:
         ctx.addBelToRegion("tmr_" + copy, bel)
 
+
+def port_net(cell, name):
+    for port in cell.ports:
+        if port.first == name:
+            return port.second.net
+    return None
+
+
+def param(cell, name):
+    for item in cell.params:
+        if item.first == name:
+            return str(item.second).strip()
+    return None
+
+
+# COPY OF EACH FLIP-FLOP
 # A tmr_reg flip-flop carries the attribute tmr_copy. Other triplicated
 # flip-flops drive a net named copy_a, copy_b or copy_c. Cell names are not
 # used, because nextpnr derives them from whichever net it meets first.
 pattern = re.compile(r"(?:^|\.)(copy_[abc])(?:\[\d+\])?$")
-counts = {name: 0 for name in COPIES}
+copy_of = {}
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF":
         continue
@@ -44,21 +60,86 @@ for name, cell in ctx.cells:
         if attribute.first == "tmr_copy":
             copy = "copy_" + str(attribute.second).strip('"')
     if copy is None:
-        output = None
-        for port in cell.ports:
-            if port.first == "Q":
-                output = port.second.net
-        if output is None:
-            continue
-        match = pattern.search(output.name)
+        output = port_net(cell, "Q")
+        match = pattern.search(output.name) if output is not None else None
         if match is None:
             continue
         copy = match.group(1)
-    if copy not in counts:
+    if copy not in COPIES:
         raise RuntimeError("tmr_regions: %s has an unknown copy %r" % (name, copy))
-    ctx.constrainCellToRegion(name, "tmr_" + copy)
-    counts[copy] += 1
+    copy_of[name] = copy
 
-print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())))
+# CLUSTERS
+# The packer puts a flip-flop in the slice of the LUT or carry cell that
+# drives its DI input (SD = 1), and a carry cell is tied to its whole chain.
+# The placer places such a cluster as one piece, so every cell of it gets the
+# region of its triplicated flip-flops. A cluster that holds flip-flops of
+# two copies cannot be placed and stops the run.
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+
+
+def cluster_combs(comb_name):
+    comb = cells[comb_name]
+    if param(comb, "MODE") != "CCU2":
+        return [comb_name]
+    members, pending = set(), [comb_name]
+    while pending:
+        current = pending.pop()
+        if current in members:
+            continue
+        members.add(current)
+        for port_name, direction in (("FCO", "out"), ("FCI", "in")):
+            net = port_net(cells[current], port_name)
+            if net is None:
+                continue
+            if direction == "out":
+                for user in net.users:
+                    if user.cell.type == "TRELLIS_COMB" and user.port == "FCI":
+                        pending.append(user.cell.name)
+            elif net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
+                pending.append(net.driver.cell.name)
+    return sorted(members)
+
+
+def paired_flops(comb_name):
+    net = port_net(cells[comb_name], "F")
+    if net is None:
+        return []
+    flops = []
+    for user in net.users:
+        if user.cell.type == "TRELLIS_FF" and user.port == "DI" and param(user.cell, "SD") == "1":
+            flops.append(user.cell.name)
+    return flops
+
+
+constraints = {}
+seen_combs = set()
+for name, copy in sorted(copy_of.items()):
+    constraints[name] = copy
+    if param(cells[name], "SD") != "1":
+        continue
+    driver = port_net(cells[name], "DI").driver.cell
+    if driver is None or driver.type != "TRELLIS_COMB" or driver.name in seen_combs:
+        continue
+    combs = cluster_combs(driver.name)
+    seen_combs.update(combs)
+    flops = [flop for comb in combs for flop in paired_flops(comb)]
+    copies = sorted(set(copy_of[flop] for flop in flops if flop in copy_of))
+    if len(copies) != 1:
+        raise RuntimeError("tmr_regions: one cluster holds flip-flops of %s: %s" % (copies, ", ".join(flops)))
+    for member in combs + flops:
+        constraints[member] = copies[0]
+
+for name, copy in constraints.items():
+    ctx.constrainCellToRegion(name, "tmr_" + copy)
+
+counts = {name: 0 for name in COPIES}
+for copy in copy_of.values():
+    counts[copy] += 1
+tied = len(constraints) - len(copy_of)
+print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())),
+      "cluster cells=%d" % tied)
 if min(counts.values()) == 0 or len(set(counts.values())) != 1:
     raise RuntimeError("tmr_regions: copies missing or unequal: %r" % counts)

@@ -70,13 +70,31 @@ module event_control #(
     // Phase arithmetic forms the plain and the wrapped result side by side
     // and picks one by the sign, which keeps a single carry chain per path.
     /* verilator lint_off UNUSEDSIGNAL */
+
+    // The targets are written as gates rather than with +, because a carry
+    // chain that drives the copies directly ties flip-flops of different
+    // copies into one placement cluster, which the TMR regions cannot place.
+    function [9:0] gate_sum;
+        input [9:0] left;
+        input [9:0] right;
+        reg         carry;
+        integer     position;
+        begin
+            carry = 1'b0;
+            for (position = 0; position < 10; position = position + 1) begin
+                gate_sum[position] = left[position] ^ right[position] ^ carry;
+                carry = (left[position] & right[position]) | (carry & (left[position] ^ right[position]));
+            end
+        end
+    endfunction
+
     function [7:0] phase_plus;
         input [7:0] point;
         input [7:0] step;                   // 0 to 149, a constant
         reg   [9:0] plain, wrapped;
         begin
-            plain = {2'b00, point} + {2'b00, step};
-            wrapped = {2'b00, point} - (10'd150 - {2'b00, step});
+            plain = gate_sum({2'b00, point}, {2'b00, step});
+            wrapped = gate_sum({2'b00, point}, 10'd874 + {2'b00, step});    // point - (150 - step)
             phase_plus = wrapped[9] ? plain[7:0] : wrapped[7:0];
         end
     endfunction

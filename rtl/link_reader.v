@@ -75,9 +75,8 @@ module link_reader #(
     reg [31:0] head_visible, tower_visible, trailer_visible;
     reg [15:0] head_number [0:31];
 
-    integer link;
-
-    always @* begin
+    always @* begin : entry_types
+        integer link;
         for (link = 0; link < 32; link = link + 1) begin
             head_visible[link] = !fifo_empty[link] && fifo_read_data[18*link+16 +: 2] == 2'b10;
             tower_visible[link] = !fifo_empty[link] && fifo_read_data[18*link+16 +: 2] == 2'b00;
@@ -92,7 +91,8 @@ module link_reader #(
     reg [15:0] reference_taken;
     reg        reference_seen;
 
-    always @(posedge clk)
+    always @(posedge clk) begin : take_heads
+        integer link;
         if (head_step) begin
             for (link = 0; link < 32; link = link + 1) begin
                 taken_number[link] <= head_number[link];
@@ -101,6 +101,7 @@ module link_reader #(
             reference_taken <= head_number[reference_link];
             reference_seen <= head_visible[reference_link];
         end
+    end
 
     assign reference_number = reference_taken;
     assign reference_ok = reference_seen;
@@ -127,7 +128,8 @@ module link_reader #(
     // HEAD ARRIVAL
     reg [31:0] head_seen;
 
-    always @(posedge clk) begin
+    always @(posedge clk) begin : arrivals
+        integer link;
         head_seen <= reset ? 32'd0 : head_visible;
         for (link = 0; link < 32; link = link + 1)
             if (arrival_capture && head_visible[link] && !head_seen[link])
@@ -158,7 +160,8 @@ module link_reader #(
                           | (trailer_now ? (~fifo_empty & ~trailer_visible & live) : 32'd0);
     reg  [31:0] trailer_good, trailer_complete;
 
-    always @* begin
+    always @* begin : trailer_fields
+        integer link;
         for (link = 0; link < 32; link = link + 1) begin
             trailer_good[link] = fifo_read_data[18*link];
             trailer_complete[link] = fifo_read_data[18*link+1];
@@ -215,7 +218,8 @@ module link_reader #(
     endfunction
 
     // TOWERS AND PULSES
-    always @(posedge clk) begin
+    always @(posedge clk) begin : tower_read
+        integer link;
         if (reset) begin
             tower_step <= 1'b0;
             tower_index <= 7'd0;

@@ -386,11 +386,15 @@ module register_file (
     // The turn is a pointer, so it is triplicated. Its one-hot copy is
     // refilled from it once per round, so an upset there dies out within
     // 32 cycles instead of moving counts to the wrong link for good.
+    // The increment is written as gates, so that no carry chain drives the
+    // copies and ties them into one placement cluster.
+    wire [4:0] turn_next = turn ^ {&turn[3:0], &turn[2:0], &turn[1:0], turn[0], 1'b1};
+
     tmr_reg #(.WIDTH(5)) turn_register (
         .clk(clk_alg),
         .reset(1'b0),
         .load(1'b1),
-        .next(turn + 1'b1),
+        .next(turn_next),
         .value(turn)
     );
 

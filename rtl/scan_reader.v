@@ -99,9 +99,8 @@ module scan_reader (
         end
     endgenerate
 
-    integer stage;
-
-    always @(posedge clk) begin
+    always @(posedge clk) begin : issue_pipeline
+        integer stage;
         if (reset) begin
             for (stage = 0; stage < 4; stage = stage + 1)
                 issued[stage] <= 1'b0;
@@ -197,7 +196,8 @@ module scan_reader (
     endgenerate
 
     // COLUMN AND COUNTER PULSES
-    always @(posedge clk) begin
+    always @(posedge clk) begin : column_pulses
+        integer copy_index;
         if (reset) begin
             column_valid <= 1'b0;
             column_eta <= 6'd0;
@@ -206,9 +206,9 @@ module scan_reader (
             corrected_copy <= 4'd0;
             uncorrectable_copy <= 4'd0;
         end else begin
-            for (stage = 0; stage < 4; stage = stage + 1) begin
-                corrected_copy[stage] <= issued[3] && |corrected_flags[9*stage +: 9];
-                uncorrectable_copy[stage] <= issued[3] && |uncorrectable_flags[9*stage +: 9];
+            for (copy_index = 0; copy_index < 4; copy_index = copy_index + 1) begin
+                corrected_copy[copy_index] <= issued[3] && |corrected_flags[9*copy_index +: 9];
+                uncorrectable_copy[copy_index] <= issued[3] && |uncorrectable_flags[9*copy_index +: 9];
             end
             column_valid <= issued[3] && issued_odd[3];
             column_eta <= issued_column[3];
