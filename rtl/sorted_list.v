@@ -1,7 +1,8 @@
 // Best sixteen object words of one event by sort key, with the previous event's list held for the merge.
 module sorted_list #(
     parameter WIDTH = 32,
-    parameter HIGH_LSB = 12             // the key is {word[WIDTH-1:HIGH_LSB], ~word[HIGH_LSB-1:1]}
+    parameter HIGH_LSB = 12,            // the key is {word[WIDTH-1:HIGH_LSB], ~word[HIGH_LSB-1:1]}
+    parameter ORDERED = 0               // 1 when word[HIGH_LSB-1:1] rises with every insert of an event
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -12,6 +13,12 @@ module sorted_list #(
     output reg  [WIDTH-1:0] head            // zero when the list is exhausted
 );
     localparam DEPTH = 16;
+
+    // With ordered inserts the low field of a new word is below that of every
+    // word already held, so a tie on the high field always goes to the word
+    // already held and only the high field is kept in the slots.
+    localparam KEY_LSB = ORDERED ? HIGH_LSB : 1;
+    localparam KEY_WIDTH = WIDTH - KEY_LSB;
 
     // Larger key, with the lower field compared the other way round.
     // {a_high, ~a_low} > {b_high, ~b_low} exactly when {a_high, b_low} >
@@ -32,11 +39,12 @@ module sorted_list #(
     // rank, 0 for the best. A new word takes the next free slot, or the slot
     // of rank 15 once all are full, and every slot it beats moves down one
     // rank. The comparisons are registered, so the word written in the cycle
-    // before is compared separately and patched in.
-    reg [WIDTH*DEPTH-1:0] word = {WIDTH*DEPTH{1'b0}};
-    reg [4*DEPTH-1:0]     rank = {4*DEPTH{1'b0}};
-    reg [DEPTH-1:0]       filled = {DEPTH{1'b0}};
-    reg [4:0]             fill_count = 5'd0;
+    // before is compared separately and patched in. The slots keep only the
+    // key, and the whole word goes to the word store.
+    reg [KEY_WIDTH*DEPTH-1:0] key = {KEY_WIDTH*DEPTH{1'b0}};
+    reg [4*DEPTH-1:0]         rank = {4*DEPTH{1'b0}};
+    reg [DEPTH-1:0]           filled = {DEPTH{1'b0}};
+    reg [4:0]                 fill_count = 5'd0;
 
     // Compare stage
     reg             compared = 1'b0;
@@ -48,12 +56,23 @@ module sorted_list #(
     reg [DEPTH-1:0] last_slot = {DEPTH{1'b0}};
     reg             last_written = 1'b0;
 
-    wire [DEPTH-1:0] above_now;
+    wire [KEY_WIDTH-1:0] insert_key = insert_word[WIDTH-1:KEY_LSB];
+    wire [KEY_WIDTH-1:0] compared_key = compared_word[WIDTH-1:KEY_LSB];
+    wire [DEPTH-1:0]     above_now;
+    wire                 last_above_now;
+
     genvar slot;
     generate
-        for (slot = 0; slot < DEPTH; slot = slot + 1) begin : compare
-            assign above_now[slot] = filled[slot] &&
-                                     wins(word[WIDTH*slot+1 +: WIDTH-1], insert_word[WIDTH-1:1]);
+        if (ORDERED) begin : ordered
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : compare
+                assign above_now[slot] = filled[slot] && key[KEY_WIDTH*slot +: KEY_WIDTH] >= insert_key;
+            end
+            assign last_above_now = compared_key >= insert_key;
+        end else begin : any_order
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : compare
+                assign above_now[slot] = filled[slot] && wins(key[KEY_WIDTH*slot +: KEY_WIDTH], insert_key);
+            end
+            assign last_above_now = wins(compared_key, insert_key);
         end
     endgenerate
 
@@ -61,7 +80,7 @@ module sorted_list #(
         compared <= !reset && !swap && insert;
         compared_word <= insert_word;
         beaten_by <= above_now;
-        beaten_by_last <= wins(compared_word[WIDTH-1:1], insert_word[WIDTH-1:1]);
+        beaten_by_last <= last_above_now;
     end
 
     wire [DEPTH-1:0] above = last_written ? (beaten_by & ~last_slot) | (last_slot & {DEPTH{beaten_by_last}})
@@ -91,7 +110,18 @@ module sorted_list #(
     wire full = fill_count[4];
     wire accept = compared && !(full && &above);
 
+    function [3:0] index_of;
+        input [DEPTH-1:0] one_hot;
+        integer n;
+        begin
+            index_of = 4'd0;
+            for (n = 0; n < DEPTH; n = n + 1)
+                index_of = index_of | (n[3:0] & {4{one_hot[n]}});
+        end
+    endfunction
+
     wire [DEPTH-1:0] target;
+    wire [3:0]       target_index = index_of(target);
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : choose
             assign target[slot] = full ? rank[4*slot +: 4] == 4'd15 : fill_count[3:0] == slot;
@@ -102,7 +132,7 @@ module sorted_list #(
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : slots
             always @(posedge clk) begin
                 if (accept && target[slot]) begin
-                    word[WIDTH*slot +: WIDTH] <= compared_word;
+                    key[KEY_WIDTH*slot +: KEY_WIDTH] <= compared_key;
                     rank[4*slot +: 4] <= above_count;
                 end else if (accept && filled[slot] && !above[slot]) begin
                     rank[4*slot +: 4] <= rank[4*slot +: 4] + 4'd1;
@@ -126,26 +156,38 @@ module sorted_list #(
         last_written <= accept && !reset && !swap;
     end
 
+    // WORD STORE
+    // Distributed RAM with one bank per event parity. The collecting list
+    // writes its bank at the slot it fills, and the head reads the other
+    // bank. A write in the swap cycle is dropped, because once the list is
+    // full its slot belongs to the list being published.
+    reg             collecting_bank = 1'b0;
+    reg [WIDTH-1:0] store [0:2*DEPTH-1];
+
+    always @(posedge clk) begin
+        if (swap)
+            collecting_bank <= !collecting_bank;
+        if (accept && !swap)
+            store[{collecting_bank, target_index}] <= compared_word;
+    end
+
     // PUBLISHED LIST
     // The head is the published slot whose rank equals the number of pops
-    // so far. The one-hot match for the next rank is kept ready so that a
-    // pop only has to select a word. The first head is selected the same
-    // way in the cycle after swap.
-    reg [WIDTH*DEPTH-1:0] published = {WIDTH*DEPTH{1'b0}};
-    reg [4*DEPTH-1:0]     published_rank = {4*DEPTH{1'b0}};
-    reg [DEPTH-1:0]       published_filled = {DEPTH{1'b0}};
-    reg                   loading = 1'b0;
-    reg [4:0]             next_rank = 5'd0;        // 16 and above once the list is used up
-    reg [DEPTH-1:0]       next_slot = {DEPTH{1'b0}};
+    // so far. The slot for the next rank is kept ready so that a pop only
+    // has to read the store. The first head is read the same way in the
+    // cycle after swap.
+    reg [4*DEPTH-1:0] published_rank = {4*DEPTH{1'b0}};
+    reg [DEPTH-1:0]   published_filled = {DEPTH{1'b0}};
+    reg               loading = 1'b0;
+    reg [4:0]         next_rank = 5'd0;        // 16 and above once the list is used up
+    reg [3:0]         next_slot = 4'd0;
+    reg               next_valid = 1'b0;
 
     always @(posedge clk)
-        if (swap) begin
-            published <= word;
+        if (swap)
             published_rank <= rank;
-        end
 
     wire [DEPTH-1:0] best_slot, following_slot;
-    reg  [WIDTH-1:0] next_word;
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : match
             assign best_slot[slot] = filled[slot] && rank[4*slot +: 4] == 4'd0;
@@ -154,12 +196,7 @@ module sorted_list #(
         end
     endgenerate
 
-    integer bit_index;
-    always @(*) begin
-        next_word = {WIDTH{1'b0}};
-        for (bit_index = 0; bit_index < DEPTH; bit_index = bit_index + 1)
-            next_word = next_word | (published[WIDTH*bit_index +: WIDTH] & {WIDTH{next_slot[bit_index]}});
-    end
+    wire [WIDTH-1:0] next_word = store[{!collecting_bank, next_slot}];
 
     initial head = {WIDTH{1'b0}};
 
@@ -167,19 +204,21 @@ module sorted_list #(
         if (reset) begin
             published_filled <= {DEPTH{1'b0}};
             loading <= 1'b0;
-            next_slot <= {DEPTH{1'b0}};
+            next_valid <= 1'b0;
             head <= {WIDTH{1'b0}};
         end else if (swap) begin
             published_filled <= filled;
             loading <= 1'b1;
             next_rank <= 5'd1;
-            next_slot <= best_slot;
+            next_slot <= index_of(best_slot);
+            next_valid <= |best_slot;
         end else if (loading || pop) begin
             loading <= 1'b0;
-            head <= next_word;
+            head <= next_valid ? next_word : {WIDTH{1'b0}};
             if (!next_rank[4])
                 next_rank <= next_rank + 5'd1;
-            next_slot <= following_slot;
+            next_slot <= index_of(following_slot);
+            next_valid <= |following_slot;
         end
     end
 endmodule

@@ -18,6 +18,21 @@ module sorted_list_tb;
         .head(head)
     );
 
+    // A second list that relies on ordered inserts gets the same words with
+    // the position replaced by the insert count of the event
+    reg  [31:0] ordered_word = 32'd0;
+    wire [31:0] ordered_head;
+
+    sorted_list #(.ORDERED(1)) ordered_dut (
+        .clk(clk),
+        .reset(reset),
+        .insert(insert),
+        .insert_word(ordered_word),
+        .swap(swap),
+        .pop(pop),
+        .head(ordered_head)
+    );
+
     always #5 clk = !clk;
 
     // Cycles from the last insertion to swap. The list needs 2.
@@ -31,6 +46,8 @@ module sorted_list_tb;
     // REFERENCE
     reg  [31:0] inserted [0:127];
     reg  [31:0] expected [0:16];
+    reg  [31:0] ordered_inserted [0:127];
+    reg  [31:0] ordered_expected [0:16];
     reg  [127:0] taken;
     integer count, failures, checks;
 
@@ -53,6 +70,20 @@ module sorted_list_tb;
                     taken[best] = 1'b1;
                 end else begin
                     expected[slot] = 32'd0;
+                end
+            end
+
+            taken = 128'd0;
+            for (slot = 0; slot < 17; slot = slot + 1) begin
+                best = -1;
+                for (n = 0; n < count; n = n + 1)
+                    if (!taken[n] && (best < 0 || key(ordered_inserted[n]) > key(ordered_inserted[best])))
+                        best = n;
+                if (slot < 16 && best >= 0) begin
+                    ordered_expected[slot] = ordered_inserted[best];
+                    taken[best] = 1'b1;
+                end else begin
+                    ordered_expected[slot] = 32'd0;
                 end
             end
         end
@@ -95,12 +126,16 @@ module sorted_list_tb;
                 word[31:29] = word[31:29] == 3'd0 ? 3'd1 : word[31:29];
                 word[11:1] = position;
                 inserted[count] = word;
+                ordered_inserted[count] = {word[31:12], n[10:0], word[0]};
                 count = count + 1;
                 insert <= 1'b1;
                 insert_word <= word;
+                ordered_word <= {word[31:12], n[10:0], word[0]};
                 @(posedge clk);
                 insert <= 1'b0;
-                insert_word <= $random(seed);   // ignored while insert is low
+                word = $random(seed);           // ignored while insert is low
+                insert_word <= word;
+                ordered_word <= word;
             end
             if (limit == 0)
                 repeat (40) @(posedge clk);
@@ -143,6 +178,12 @@ module sorted_list_tb;
                 if (failures < 10)
                     $display("FAIL event %0d head %0d: got %h, expected %h", event_index - 1, popped, head,
                              expected[popped]);
+            end
+            if (ordered_head !== ordered_expected[popped]) begin
+                failures = failures + 1;
+                if (failures < 10)
+                    $display("FAIL ordered event %0d head %0d: got %h, expected %h", event_index - 1, popped,
+                             ordered_head, ordered_expected[popped]);
             end
             popped = popped + 1;
         end
