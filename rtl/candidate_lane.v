@@ -16,8 +16,9 @@ module candidate_lane #(
     input  wire [29:0]  ring_fraction,
     input  wire [29:0]  had_fraction,
 
-    output wire [59:0]  row_energy,         // centre row, phi 4*LANE to 4*LANE+4 for the first candidate
-    input  wire         row_closed,         // lane 0 only, five cycles after row_energy
+    output wire [239:0] roi_history,        // own ROI columns, phi 4*LANE+2 to 4*LANE+5
+    input  wire [239:0] neighbour_history,  // the same from lane LANE-1, phi 4*LANE-2 to 4*LANE+1
+    input  wire         row_closed,         // lane 0 only
 
     output reg          object_valid,
     output reg  [31:0]  object_word         // zero when the position gives no object
@@ -49,7 +50,7 @@ module candidate_lane #(
 
     // TOWER PAIRS IN PHI
     reg        pair_valid = 1'b0;
-    reg [87:0] em_pair = 88'd0;             // towers i and i+1, i = 0 to 7
+    reg [43:0] em_pair = 44'd0;             // towers i+4 and i+5, i = 0 to 3
     reg [43:0] had_pair = 44'd0;            // towers i+2 and i+3, i = 0 to 3
     reg [3:0]  sat_pair = 4'd0;
 
@@ -58,9 +59,9 @@ module candidate_lane #(
 
     genvar i;
     generate
-        for (i = 0; i < 8; i = i + 1) begin : em_pairs
+        for (i = 0; i < 4; i = i + 1) begin : em_pairs
             always @(posedge clk)
-                em_pair[11*i +: 11] <= towers_q[21*i +: 10] + towers_q[21*(i+1) +: 10];
+                em_pair[11*i +: 11] <= towers_q[21*(i+4) +: 10] + towers_q[21*(i+5) +: 10];
         end
         for (i = 0; i < 4; i = i + 1) begin : had_pairs
             always @(posedge clk) begin
@@ -71,20 +72,21 @@ module candidate_lane #(
     endgenerate
 
     // ROI HISTORY
-    // Five ROI columns, oldest first, each ROI phi 4*LANE-2 to 4*LANE+5.
-    // The ROI built from column c lies at eta c-1. Only the centre four
-    // hadronic ROIs and saturation flags are kept, for three columns.
-    reg [87:0]  em_pair_last = 88'd0;
+    // Five ROI columns, oldest first. The ROI built from column c lies at
+    // eta c-1. Each lane sums and keeps only the four ROIs at phi 4*LANE+2
+    // to 4*LANE+5 and takes the four below them from lane LANE-1.
+    reg [43:0]  em_pair_last = 44'd0;
     reg [43:0]  had_pair_last = 44'd0;
     reg [3:0]   sat_pair_last = 4'd0;
-    reg [479:0] roi_history = 480'd0;
-    reg [143:0] had_history = 144'd0;
+    reg [239:0] own_history = 240'd0;
     reg [11:0]  sat_history = 12'd0;
-    wire [95:0] roi_new;
+    wire [47:0] roi_new;
     wire [47:0] had_new;
 
+    assign roi_history = own_history;
+
     generate
-        for (i = 0; i < 8; i = i + 1) begin : roi_sums
+        for (i = 0; i < 4; i = i + 1) begin : roi_sums
             assign roi_new[12*i +: 12] = em_pair_last[11*i +: 11] + em_pair[11*i +: 11];
         end
         for (i = 0; i < 4; i = i + 1) begin : had_sums
@@ -92,37 +94,87 @@ module candidate_lane #(
         end
     endgenerate
 
-    always @(posedge clk)
+    // No column follows the last candidate eta, so its load shifts the
+    // history by itself. Every other load meets a column.
+    wire history_shift = pair_valid || group_start;
+
+    always @(posedge clk) begin
         if (pair_valid) begin
             em_pair_last <= em_pair;
             had_pair_last <= had_pair;
             sat_pair_last <= sat_pair;
-            roi_history <= {roi_new, roi_history[479:96]};
-            had_history <= {had_new, had_history[143:48]};
             sat_history <= {sat_pair_last | sat_pair, sat_history[11:4]};
         end
+        if (history_shift)
+            own_history <= {roi_new, own_history[239:48]};
+    end
+
+    // HADRONIC ROIS
+    // Only the centre four hadronic ROIs are kept, in distributed RAM, one
+    // RAM per phi holding a ring of four columns. A candidate's column is
+    // the oldest one, so it is read at the slot that the next column takes.
+    reg  [1:0]  had_slot = 2'd0;
+    wire [47:0] had_column;                 // phi 4*LANE+i at bits 12i+11 to 12i
+
+    always @(posedge clk)
+        if (history_shift)
+            had_slot <= had_slot + 2'd1;
+
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : had_rings
+            reg [11:0] ring [0:3];
+
+            always @(posedge clk)
+                if (history_shift)
+                    ring[had_slot] <= had_new[12*i +: 12];
+
+            assign had_column[12*i +: 12] = ring[had_slot];
+        end
+    endgenerate
 
     // CANDIDATE WINDOW
-    // Loaded from the history once per eta and shifted down one phi per
-    // candidate, so candidate j sees ROI phi 4*LANE-2+p+j at position p and
-    // always sits at row 2, position 2.
-    reg [479:0] window = 480'd0;
-    reg [47:0]  had_window = 48'd0;
+    // The 5x5 ROIs around candidate j, ROI phi 4*LANE-2+p+j at position p,
+    // so the candidate always sits at row 2, position 2. The window is
+    // loaded from the history once per eta and then shifted down one phi
+    // per candidate, taking the next ROI of each row from the own history.
+    // That history takes the next column in the load cycle, so row r is
+    // then read from column r-1, and row 0 from a copy of the three ROIs
+    // it needs from the column that leaves.
+    reg [299:0] window = 300'd0;
+    reg [35:0]  oldest_tail = 36'd0;        // phi 4*LANE+3 to 4*LANE+5 of the column before
     reg [3:0]   sat_window = 4'd0;
     reg         valid_w = 1'b0;
     reg [5:0]   eta_w = 6'd0;
     reg [1:0]   index_w = 2'd0;
+    reg [4:0]   edge_row_w = 5'd0;          // window row r lies at eta 2, 3, 35 or 36
+
+    wire [59:0] next_column;                // phi 4*LANE+3+index_w of each row
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : window_rows
+            wire [35:0] row_tail;
+
+            if (i == 0) begin : oldest
+                assign row_tail = oldest_tail;
+            end else begin : kept
+                assign row_tail = own_history[48*(i-1) + 12 +: 36];
+            end
+
+            assign next_column[12*i +: 12] = index_w == 2'd0 ? row_tail[11:0] :
+                                             index_w == 2'd1 ? row_tail[23:12] : row_tail[35:24];
+
+            always @(posedge clk)
+                if (group_start)
+                    window[60*i +: 60] <= {own_history[48*i +: 12], neighbour_history[48*i +: 48]};
+                else
+                    window[60*i +: 60] <= {next_column[12*i +: 12], window[60*i + 12 +: 48]};
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (group_start) begin
-            window <= roi_history;
-            had_window <= had_history[47:0];
+            oldest_tail <= own_history[12 +: 36];
             sat_window <= sat_history[3:0];
         end else begin
-            window <= {window[479:468], window[479:396], window[383:372], window[383:300],
-                       window[287:276], window[287:204], window[191:180], window[191:108],
-                       window[95:84], window[95:12]};
-            had_window <= {had_window[47:36], had_window[47:12]};
             sat_window <= {sat_window[3], sat_window[3:1]};
         end
     end
@@ -134,40 +186,47 @@ module candidate_lane #(
             valid_w <= 1'b1;
             eta_w <= group_eta;
             index_w <= 2'd0;
+            edge_row_w <= {group_eta >= 6'd33, group_eta >= 6'd34, 1'b0, group_eta <= 6'd4, group_eta <= 6'd5};
         end else begin
             valid_w <= valid_w && index_w != 2'd3;
             index_w <= index_w + 2'd1;
         end
     end
 
-    assign row_energy = window[216 +: 60];
-
-    wire [11:0] centre = window[216 +: 12];
+    wire [11:0] centre = window[60*2 + 12*2 +: 12];
 
     // NEIGHBOUR COMPARISONS
-    // Every comparison is written as a >= b, which maps onto the carry chain
-    // alone. Yosys builds a > b and a <= b with extra LUTs after the chain.
     // Bit 5r+c is the ROI at deta = r-2, dphi = c-2. A strict comparison is
-    // needed where dphi < 0, or dphi = 0 and deta < 0. Both forms are kept
-    // there so that the eta edges and the ring election can relax them.
-    wire [24:0] at_least;
-    wire [24:0] above;
+    // needed where dphi < 0, or dphi = 0 and deta < 0, except in the rows at
+    // the eta edges. Appending the edge flag to the centre and a 1 to the
+    // neighbour gives > or >= from one carry chain. Every comparison is
+    // written as a >= b, because Yosys adds LUTs after the chain for a > b
+    // and a <= b. Lane 0 also keeps >= behind the candidate for the ring
+    // election.
+    wire [24:0] passes;
+    wire [24:0] ring_passes;
 
     genvar r, c;
     generate
         for (r = 0; r < 5; r = r + 1) begin : rows
             for (c = 0; c < 5; c = c + 1) begin : columns
                 if (r == 2 && c == 2) begin : self
-                    assign at_least[12] = 1'b1;
-                    assign above[12] = 1'b1;
-                end else begin : other
-                    wire [11:0] neighbour = window[96*r + 12*c +: 12];
-                    assign at_least[5*r+c] = centre >= neighbour;
-                    if (c < 2 || (c == 2 && r < 2)) begin : strict
-                        assign above[5*r+c] = !(neighbour >= centre);
-                    end else begin : loose
-                        assign above[5*r+c] = 1'b1;
+                    assign passes[12] = 1'b1;
+                    assign ring_passes[12] = 1'b1;
+                end else if (c < 2 || (c == 2 && r < 2)) begin : strict
+                    wire [11:0] neighbour = window[60*r + 12*c +: 12];
+
+                    assign passes[5*r+c] = {centre, edge_row_w[r]} >= {neighbour, 1'b1};
+                    if (RING_ELECTION && c < 2) begin : relaxed
+                        assign ring_passes[5*r+c] = centre >= neighbour;
+                    end else begin : kept
+                        assign ring_passes[5*r+c] = passes[5*r+c];
                     end
+                end else begin : loose
+                    wire [11:0] neighbour = window[60*r + 12*c +: 12];
+
+                    assign passes[5*r+c] = centre >= neighbour;
+                    assign ring_passes[5*r+c] = passes[5*r+c];
                 end
             end
         end
@@ -177,9 +236,8 @@ module candidate_lane #(
     reg        valid_1 = 1'b0;
     reg [5:0]  eta_1 = 6'd0;
     reg [1:0]  index_1 = 2'd0;
-    reg [24:0] at_least_1 = 25'd0;
-    reg [24:0] above_1 = 25'd0;
-    reg [4:0]  edge_row_1 = 5'd0;           // neighbour row r lies at eta 2, 3, 35 or 36
+    reg [24:0] passes_1 = 25'd0;
+    reg [24:0] ring_passes_1 = 25'd0;
     reg [11:0] energy_1 = 12'd0;
     reg [12:0] corner_low_1 = 13'd0;
     reg [12:0] corner_high_1 = 13'd0;
@@ -215,41 +273,18 @@ module candidate_lane #(
         valid_1 <= reset ? 1'b0 : valid_w;
         eta_1 <= eta_w;
         index_1 <= index_w;
-        at_least_1 <= at_least;
-        above_1 <= above;
-        edge_row_1 <= {eta_w >= 6'd33, eta_w >= 6'd34, 1'b0, eta_w <= 6'd4, eta_w <= 6'd5};
+        passes_1 <= passes;
+        ring_passes_1 <= ring_passes;
         energy_1 <= centre;
-        corner_low_1 <= window[96*1 + 12*1 +: 12] + window[96*1 + 12*3 +: 12];
-        corner_high_1 <= window[96*3 + 12*1 +: 12] + window[96*3 + 12*3 +: 12];
-        had_1 <= had_window[11:0];
+        corner_low_1 <= window[60*1 + 12*1 +: 12] + window[60*1 + 12*3 +: 12];
+        corner_high_1 <= window[60*3 + 12*1 +: 12] + window[60*3 + 12*3 +: 12];
+        had_1 <= had_column[12*index_w +: 12];
         sat_1 <= sat_window[0];
         link_ok_1 <= !((uses_low && (bad_low & groups_used) != 3'b000) ||
                        (uses_high && (bad_high & groups_used) != 3'b000));
     end
 
     // STAGE 2
-    // Ring election relaxes the strict comparisons at dphi = -1 and -2.
-    wire [24:0] strict_where, relaxed_where;
-    generate
-        for (r = 0; r < 5; r = r + 1) begin : strictness
-            for (c = 0; c < 5; c = c + 1) begin : position
-                if (c < 2) begin : behind
-                    assign strict_where[5*r+c] = !edge_row_1[r];
-                    assign relaxed_where[5*r+c] = 1'b0;
-                end else if (c == 2 && r < 2) begin : below
-                    assign strict_where[5*r+c] = !edge_row_1[r];
-                    assign relaxed_where[5*r+c] = !edge_row_1[r];
-                end else begin : ahead
-                    assign strict_where[5*r+c] = 1'b0;
-                    assign relaxed_where[5*r+c] = 1'b0;
-                end
-            end
-        end
-    endgenerate
-
-    wire [24:0] pass_strict = (above_1 & strict_where) | (at_least_1 & ~strict_where);
-    wire [24:0] pass_relaxed = (above_1 & relaxed_where) | (at_least_1 & ~relaxed_where);
-
     reg        valid_2 = 1'b0;
     reg [5:0]  eta_2 = 6'd0;
     reg [1:0]  index_2 = 2'd0;
@@ -266,8 +301,8 @@ module candidate_lane #(
         valid_2 <= reset ? 1'b0 : valid_1;
         eta_2 <= eta_1;
         index_2 <= index_1;
-        maximum_2 <= &pass_strict;
-        relaxed_2 <= RING_ELECTION && (&pass_relaxed);
+        maximum_2 <= &passes_1;
+        relaxed_2 <= RING_ELECTION && (&ring_passes_1);
         block_2 <= corner_low_1 + corner_high_1;
         energy_2 <= energy_1;
         had_2 <= had_1;
@@ -280,17 +315,17 @@ module candidate_lane #(
 
     // ISOLATION LIMITS
     // Six multipliers from stage 1 to stage 2, each with its own operand
-    // register in front and two relay registers behind, so that the placer
-    // can put a register beside the multiplier on both sides. Only
+    // register in front and its product register behind. Only
     // floor(E f / 64) is kept, because 64 sum <= E f holds exactly when
-    // sum <= floor(E f / 64) for whole-numbered sums.
+    // sum <= floor(E f / 64) for whole-numbered sums. The hadronic limits
+    // are compared in stage 3 and the ring limits, which wait for the ring
+    // sum, in stage 4.
     reg [11:0] multiplicand_1 = 12'd0;
     reg [47:0] ring_limit_2 = 48'd0;
     reg [47:0] had_limit_2 = 48'd0;
     reg [47:0] ring_limit_3 = 48'd0;
-    reg [47:0] had_limit_3 = 48'd0;
-    reg [47:0] ring_limit_4 = 48'd0;
-    reg [47:0] had_limit_4 = 48'd0;
+    reg [2:0]  had_fit_3 = 3'd0;
+    reg [2:0]  isolated_4 = 3'd0;
 
     (* keep *) always @(posedge clk)
         multiplicand_1 <= centre;
@@ -307,12 +342,8 @@ module candidate_lane #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         ring_limit_3 <= ring_limit_2;
-        had_limit_3 <= had_limit_2;
-        ring_limit_4 <= ring_limit_3;
-        had_limit_4 <= had_limit_3;
-    end
 
     // STAGE 3
     reg        valid_3 = 1'b0;
@@ -322,7 +353,6 @@ module candidate_lane #(
     reg        relaxed_3 = 1'b0;
     reg [13:0] ring_3 = 14'd0;
     reg [11:0] energy_3 = 12'd0;
-    reg [11:0] had_3 = 12'd0;
     reg        sat_3 = 1'b0;
     reg [2:0]  code_3 = 3'd0;
     reg        link_ok_3 = 1'b0;
@@ -335,11 +365,20 @@ module candidate_lane #(
         relaxed_3 <= relaxed_2;
         ring_3 <= block_2 - {2'b00, energy_2};
         energy_3 <= energy_2;
-        had_3 <= had_2;
         sat_3 <= sat_2;
         code_3 <= code_2;
         link_ok_3 <= link_ok_2;
     end
+
+    // ISOLATION
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : isolation
+            always @(posedge clk) begin
+                had_fit_3[i] <= had_limit_2[16*i +: 16] >= {4'd0, had_2};
+                isolated_4[i] <= ring_limit_3[16*i +: 16] >= {2'b00, ring_3} && had_fit_3[i];
+            end
+        end
+    endgenerate
 
     // STAGE 4
     reg        valid_4 = 1'b0;
@@ -347,9 +386,7 @@ module candidate_lane #(
     reg [1:0]  index_4 = 2'd0;
     reg        maximum_4 = 1'b0;
     reg        relaxed_4 = 1'b0;
-    reg [13:0] ring_4 = 14'd0;
     reg [11:0] energy_4 = 12'd0;
-    reg [11:0] had_4 = 12'd0;
     reg        sat_4 = 1'b0;
     reg [2:0]  code_4 = 3'd0;
     reg        link_ok_4 = 1'b0;
@@ -360,9 +397,7 @@ module candidate_lane #(
         index_4 <= index_3;
         maximum_4 <= maximum_3;
         relaxed_4 <= relaxed_3 && index_3 == 2'd0;
-        ring_4 <= ring_3;
         energy_4 <= energy_3;
-        had_4 <= had_3;
         sat_4 <= sat_3;
         code_4 <= code_3;
         link_ok_4 <= link_ok_3;
@@ -390,15 +425,8 @@ module candidate_lane #(
         sat_5 <= sat_4;
         code_5 <= code_4;
         link_ok_5 <= link_ok_4;
+        isolated_5 <= isolated_4;
     end
-
-    generate
-        for (i = 0; i < 3; i = i + 1) begin : isolation
-            always @(posedge clk)
-                isolated_5[i] <= ring_limit_4[16*i +: 16] >= {2'b00, ring_4} &&
-                                 had_limit_4[16*i +: 16] >= {4'd0, had_4};
-        end
-    endgenerate
 
     // OBJECT WORD
     wire ring_flag = relaxed_5 && row_closed;

@@ -78,8 +78,8 @@ module lane_array (
     end
 
     // LANES
-    wire [479:0] row_energy;
-    reg          row_closed = 1'b0;
+    wire [1919:0] roi_history;              // lane k at bits 240k+239 to 240k
+    reg           row_closed = 1'b0;
 
     genvar k, i;
     generate
@@ -108,7 +108,8 @@ module lane_array (
                 .threshold(threshold),
                 .ring_fraction(ring_fraction),
                 .had_fraction(had_fraction),
-                .row_energy(row_energy[60*k +: 60]),
+                .roi_history(roi_history[240*k +: 240]),
+                .neighbour_history(roi_history[240*((k+7)%8) +: 240]),
                 .row_closed(k == 0 ? row_closed : 1'b0),
                 .object_valid(object_valid),
                 .object_word(object_word)
@@ -119,7 +120,7 @@ module lane_array (
             localparam [2:0] GROUP = k;
             wire [28:0] head;
 
-            sorted_list #(.WIDTH(29), .HIGH_LSB(9)) list (
+            sorted_list #(.WIDTH(29), .HIGH_LSB(9), .ORDERED(1)) list (
                 .clk(clk),
                 .reset(reset),
                 .insert(object_valid),
@@ -135,34 +136,35 @@ module lane_array (
 
     // RING ELECTION
     // Lane 0's first candidate of an eta is phi 0. Its row closes when no two
-    // neighbouring ROIs of that eta row both differ from its energy. Each
-    // lane checks phi 4k to 4k+3 against phi and phi+1 with its own copy of
-    // lane 0's energy, and the result reaches lane 0 five cycles after the
-    // row energies.
-    reg [479:0] row_q = 480'd0;
-    reg [95:0]  centre_q = 96'd0;
-    reg [39:0]  equal_q = 40'd0;
-    reg [7:0]   lane_closed = 8'd0;
-    reg         any_open = 1'b0;
+    // neighbouring ROIs of that eta row both differ from its energy. The row
+    // is column 1 of the ROI histories, which holds still from the cycle of
+    // that candidate until three cycles later, so it is read from there.
+    // Each lane checks the four ROIs it keeps, phi 4k+2 to 4k+5, with its
+    // own copy of the phi 0 energy, and the result reaches lane 0 five
+    // cycles after the candidate.
+    reg [95:0] centre_q = 96'd0;
+    reg [31:0] equal_q = 32'd0;             // phi 4k+2+i at bit 4k+i
+    reg [7:0]  lane_closed = 8'd0;
+    reg        any_open = 1'b0;
 
     always @(posedge clk) begin
-        row_q <= row_energy;
         any_open <= !(&lane_closed);
         row_closed <= !any_open;
     end
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : row_check
+            // Phi 0 is kept by lane 7 at position 2
             (* keep *) always @(posedge clk)
-                centre_q[12*k +: 12] <= row_energy[11:0];
+                centre_q[12*k +: 12] <= roi_history[240*7 + 48 + 24 +: 12];
 
-            for (i = 0; i < 5; i = i + 1) begin : phi_equal
+            for (i = 0; i < 4; i = i + 1) begin : phi_equal
                 always @(posedge clk)
-                    equal_q[5*k + i] <= row_q[60*k + 12*i +: 12] == centre_q[12*k +: 12];
+                    equal_q[4*k + i] <= roi_history[240*k + 48 + 12*i +: 12] == centre_q[12*k +: 12];
             end
 
             always @(posedge clk)
-                lane_closed[k] <= &(equal_q[5*k +: 4] | equal_q[5*k + 1 +: 4]);
+                lane_closed[k] <= &(equal_q[4*k +: 4] | {equal_q[(4*k + 4) % 32], equal_q[4*k + 1 +: 3]});
         end
     endgenerate
 endmodule

@@ -391,15 +391,22 @@ Event seam_plateau()
     return e;
 }
 
-Event ring_plateau()
+// At the last candidate eta no column follows the window load, which the
+// lanes must handle on their own. There the row below gets two small bumps,
+// so that a check of the wrong row does not close.
+Event ring_plateau(int eta = 10)
 {
-    Event e = blank("ring plateau");
-    for (int eta = 10; eta <= 11; eta++)
+    Event e = blank(eta == 10 ? "ring plateau" : "ring plateau at the last eta");
+    for (int tower_eta = eta; tower_eta <= eta + 1; tower_eta++)
         for (int phi = 0; phi < 32; phi++)
-            e.map.em[eta][phi] = 10;
+            e.map.em[tower_eta][phi] = 10;
+    if (eta != 10) {
+        e.map.em[eta - 1][5] = 1;
+        e.map.em[eta - 1][20] = 1;
+    }
     if (mutated("ring"))
-        e.map.em[10][17] = 9;
-    expect_single(e, "case ring plateau", 10, 0, 1, 40, 0);
+        e.map.em[eta][17] = 9;
+    expect_single(e, "case ring plateau", eta, 0, 1, 40, 0);
     return e;
 }
 
@@ -623,6 +630,7 @@ int main(int argc, char **argv)
     events.push_back(block_plateaus());
     events.push_back(seam_plateau());
     events.push_back(ring_plateau());
+    events.push_back(ring_plateau(34));
     events.push_back(saturated_map());
     events.push_back(isolation_edges());
     events.push_back(threshold_edges());
