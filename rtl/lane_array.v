@@ -117,6 +117,8 @@ module lane_array (
 
             // The list drops phi[4:2], which is k for every object of the
             // lane, and the head gets it back whenever it holds an object.
+            // A lane sends its objects in eta then phi order, which the list
+            // relies on to keep only the high key field.
             localparam [2:0] GROUP = k;
             wire [28:0] head;
 
