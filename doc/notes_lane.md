@@ -19,22 +19,37 @@ The fixed latency from `scan_start` to `lists_ready` is therefore 148 cycles, 12
 
 Each lane registers its own copy of the configuration inputs, sampled between cycles 14 and 139 of a scan. They must therefore hold from `scan_start` until the next `scan_start`, which is what `alg_config` does.
 
+## Candidate lanes
+
+Each lane sums and keeps only its own four ROIs of every column, phi 4k+2 to 4k+5, five columns deep. The window of a lane also needs phi 4k-2 to 4k+1, and it reads them from the history of lane k-1 when it loads. So every ROI of the map is summed and held once, and the lanes are chained in a ring by these 240-bit history buses.
+
+The window holds only the 5x5 ROIs of the current candidate. It is loaded once per eta and then shifts down one phi per candidate, taking the next ROI of each row from the own history. The history takes the next column in the same cycle as the load, so during the four candidates row r of the window is column r-1 of the history. Row 0 has left the history by then, so its three ROIs at phi 4k+3 to 4k+5 are copied at the load. No column follows the load of eta 34, so that load shifts the history by itself. This relies on the column schedule of the unit interfaces, as the rest of the lane already did.
+
+The centre four hadronic ROIs of a column are kept in four distributed RAMs (16x4 cells, one per phi), each used as a ring of four columns. The column a candidate needs is the oldest one held, so it is read at the slot that the next column will write. The write of the next column and the read of candidate 3 fall in the same cycle and touch different RAMs.
+
+The strict comparisons of the window pattern and their relaxed form at the eta edges share one carry chain: `{centre, edge} >= {neighbour, 1}` is `>` when the edge flag is low and `>=` when it is high. The edge flags of the five rows are registered with the eta at each load. Lane 0 keeps a separate `>=` behind the candidate for the ring election.
+
+The hadronic isolation limits are compared in stage 3, straight from the product registers, and the ring limits in stage 4 after one relay, when the ring sum is ready. The three isolation bits then wait one stage. The object word leaves in the same cycle as before.
+
 ## Sorted lists
 
 Each list keeps up to 16 words in fixed slots with a 4-bit rank per slot. A new word is compared with every slot in one cycle and written in the next. It takes the next free slot, or the slot of rank 15 once all 16 are full, and every slot it beats moves down one rank. A word that every slot of a full list beats is dropped. Because the comparisons are registered, the word written in the cycle before is compared with the new word separately and patched into the result. So a list takes one word per cycle, and two cycles after the last word it may swap.
 
-At a swap the slots and ranks are copied to the published half, and the collecting half is emptied. The head is the published slot whose rank equals the number of pops so far. The one-hot match for the next rank is held in a register, so a pop only selects a word, and a pop in every cycle is allowed.
+A lane emits its objects in eta then phi order, so the low key field (eta and phi, compared inverted) of a new word is always below that of every word already held. A tie on the high field therefore always goes to the word already held, and the lane array's lists (`ORDERED` = 1) keep and compare only the 20-bit high field in their slots. With `ORDERED` = 0, which the list testbench uses, the slots keep the whole key.
+
+The whole word goes to a distributed RAM (eight 16x4 cells per event parity, 16 per list) at the slot it fills, in the same cycle as the slot. At a swap the ranks are copied to the published half, the collecting slots are emptied and the RAM banks change roles. The head is the published slot whose rank equals the number of pops so far. Its binary index is held in a register, so a pop only reads the RAM, and a pop in every cycle is allowed. A write in the swap cycle itself is dropped, because once the list is full that slot belongs to the list being published.
 
 We chose ranked slots over a systolic insertion array after both were built. The systolic array met 100 MHz on one seed too, but it needed 16 cycles to settle (`lists_ready` at cycle 161), and its shifting stages and popping shift register cost about 1,500 more LUTs and 1,200 more flip-flops over the eight lists by the Yosys count.
 
 ## Decisions
 
 - The ring flag is set on every object that the ring election makes a maximum. An object can never pass both the pattern and the ring election, because a closed row puts an ROI of equal energy at phi 30 or 31, where the pattern is strict. So no object is a maximum twice.
-- The row check of the ring election compares 12-bit ROI energies of the candidate's eta row for equality with lane 0's phi-0 energy. Each lane checks its own phi 4k to 4k+3 against phi and phi+1, so no lane needs another lane's ROIs.
+- The row check of the ring election compares 12-bit ROI energies of the candidate's eta row for equality with lane 0's phi-0 energy. The row is column 1 of the ROI histories, which holds still from the cycle of lane 0's first candidate until three cycles later, so the check reads the histories directly. Each lane checks the four ROIs it keeps, phi 4k+2 to 4k+5, and phi 0 is taken from lane 7, which keeps it.
 - Each list stores 29 bits per object. Bits 5:3 of the word (phi div 4) are the lane number for every object of a lane and are put back at the head. Leaving them out of the key does not change the order inside a lane.
 - An empty list slot is the all-zero word, and `list_head` is zero once a list has been popped as often as it held objects.
 - A pop while `lists_ready` is high already removes the first head, because the heads are valid in that cycle.
 - The scan counter is triplicated with `tmr_reg`. The lane pipelines, the windows and the lists are datapath registers that every event overwrites or clears, so an upset there spoils one event.
+- The distributed RAMs of the lists and of the hadronic ROIs carry no ECC and are not scrubbed. We treat them as datapath storage: a list word is read only if its slot was filled in the same event, and a hadronic ROI is read in the same scan that wrote it, so an upset spoils at most one event. The requirements ask that every RAM word be corrected, and the specification's SECDED rule covers block RAM only. A (36,29) code on the list words would cost about four more RAM cells per bank and a decoder per head, which the LUT budget of the lanes does not hold. This is listed below as open.
 - A reset clears the counter, the lane pipelines and both halves of every list. An event cut by a reset gives no `lists_ready`, and the heads read zero from the first cycle after the reset.
 - Every comparison in the RTL is written as `a >= b` (or its negation), because Yosys maps that onto the carry chain alone and adds LUTs after the chain for `a > b` and `a <= b`.
 
@@ -46,9 +61,32 @@ Maxima can never sit on every other ROI. Two maxima two ROIs apart in eta compar
 
 `make -f flow/lane.mk lane-test` runs the Verilator testbench (`tb/lane/lane_bench.cpp`) on three seeds and the Icarus testbench of one sorted list (`tb/lane/sorted_list_tb.v`). The golden model in the Verilator testbench was written from the specification text, not from the RTL. It compares every one of the 992 positions of every event in the exact cycle it leaves its lane, every head of every list, the `lists_ready` cycle and `lists_event`. The named cases add their own expectations, written from the case itself rather than from the golden model.
 
+The list testbench runs a second list with `ORDERED` = 1 on the same words, with the position replaced by the insert count of the event, and checks its heads the same way.
+
 `make -f flow/lane.mk lane-mutants` feeds each check a bad input and fails unless every run fails.
+
+## Area
+
+The figures below are Yosys cell counts of `lane_array` alone, from `make -f flow/lane.mk BUILD=build/lane2/<step> build/lane2/<step>/ooc/lane_array.json` (`synth_ecp5 -nowidelut`, Yosys 0.69). The first row is 95367c6 and the last is 98fbafd. The rows between are working states on the way, synthesized but not committed. The third row had the fault at eta 34 described under known issues. LUTs are counted as LUT4 + 2 CCU2C + 6 per TRELLIS_DPR16X4 (four RAM LUTs and two RAMW LUTs as the packer places them). The targets for the array are 17,000 flip-flops and 18,400 LUTs, the candidate lane line of the requirements, with the same 48 multipliers and no block RAM.
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUTs | Flip-flops |
+|---|---|---|---|---|---|
+| before | 10,662 | 5,454 | 0 | 21,570 | 28,958 |
+| list words in RAM, high key only in the slots | 8,840 | 4,766 | 128 | 19,140 | 24,245 |
+| ROIs summed and kept once, isolation relays cut | 8,780 | 4,378 | 128 | 18,304 | 19,501 |
+| 5x5 window, hadronic ROIs in registers | 9,788 | 4,392 | 128 | 19,340 | 18,365 |
+| hadronic ROIs in RAM rings | 8,776 | 4,392 | 224 | 18,904 | 16,829 |
+| one carry chain per strict comparison | 8,033 | 4,452 | 224 | 18,281 | 16,757 |
+
+The fourth step alone costs LUTs because Yosys built the hadronic store as registers with a read multiplexer. It only pays together with the RAM rings. The last step saves 743 LUT4 for 60 more CCU2C, because Yosys had derived the old strict comparisons from the `>=` chains with LUTs after them.
+
+At 98fbafd the whole design packs into 63,453 `TRELLIS_COMB` (75.9 %) and 55,235 `TRELLIS_FF` (66.0 %) by `make -f flow/full.mk pack` on a clean export of that commit. Placement and routing of the whole design were not run for this change.
+
+By the register widths, the 5x5 window with its copied tail holds 336 bits per lane against 468 for the 8-wide window. We also considered a window read straight from a history that lags one column. It would drop about 420 flip-flops per lane, but by our estimate its 300 four-way multiplexers would add about 420 LUTs per lane, which the LUT target does not hold, so it was not built.
 
 ## Known issues
 
-- The lane array uses 24,424 LUTs and 28,958 flip-flops after placement (run 5 of the out-of-context record). The plan gives the candidate lanes 18,400 LUTs and the top-16 merge 5,500 without saying where the per-lane lists fall. By the Yosys count the eight lanes take about 11,800 LUTs and the eight lists about 9,600 LUTs and 9,700 flip-flops, so the lanes fit their line and the lists do not fit beside them.
-- The out-of-context runs cannot see the routes from the map reader and `alg_config` into the lanes, which are untimed ports there.
+- The array now meets both targets by the count above, with 119 LUTs to spare. nextpnr packs it into 20,923 `TRELLIS_COMB` and 224 `TRELLIS_RAMW` (run 6 of the out-of-context record). The packer's count is above the Yosys count for the old design too (24,424 against 21,570), and we have not traced where the difference comes from.
+- The distributed RAMs of the lane array are not ECC protected (see Decisions).
+- The first change of the ROI histories, before the last load shifted them by itself, passed the lane testbench and failed four top-level cases (`corrupt_event_number`, `crc_error_quality`, `densest_maxima`, `truncated_frame`). Each got a ring-flagged object at eta 34, phi 0 where phi 31 was expected, because the ring election read the row below. The lane testbench now has a ring plateau at eta 34 whose row below does not close (`ring plateau at the last eta`). It fails when the last load does not shift the history.
+- The out-of-context runs cannot see the routes from the map reader and `alg_config` into the lanes, which are untimed ports there. The history buses between neighbouring lanes are timed.

@@ -1,6 +1,6 @@
 # Lane array out of context
 
-The lane array (`lane_array` with its eight `candidate_lane` and eight `sorted_list` instances) must close alone at 100 MHz, a third above `clk_alg`. Each run below is `make -f flow/lane.mk lane-ooc` at the commit named, which runs `synth_ecp5 -nowidelut` on `lane_array` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100` on seeds 1 and 2 side by side. Seed 3 of run 5 was started by hand with the same options. The ports are untimed in these runs.
+The lane array (`lane_array` with its eight `candidate_lane` and eight `sorted_list` instances) must close alone at 100 MHz, a third above `clk_alg`. Each run below is `make -f flow/lane.mk lane-ooc` at the commit named, which runs `synth_ecp5 -nowidelut` on `lane_array` and then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq 100` on seeds 1 and 2 side by side. Seed 3 of runs 5 and 6 was started by hand with the same options. The ports are untimed in these runs.
 
 ## Results
 
@@ -11,8 +11,9 @@ The lane array (`lane_array` with its eight `candidate_lane` and eight `sorted_l
 | 3 | 551e555 | decoded scan controls registered once | no placement | 101.04 | | 26,594 | 29,333 | 48 |
 | 4 | e5dec2a | ranked lists, multipliers from stage 1 | 90.34 fail | 86.63 fail | | 27,952 | 28,958 | 48 |
 | 5 | 9b6ce9c | one head selector, drop decided without the adder tree | 111.94 | 109.17 | 110.83 | 24,424 | 28,958 | 48 |
+| 6 | 98fbafd | list words in RAM, ROIs kept once, 5x5 window, hadronic ROIs in RAM, fewer relays | 119.92 | 117.41 | 109.55 | 20,923 | 16,757 | 48 |
 
-Frequencies are nextpnr's routed Fmax in MHz for `clk`. LUT is nextpnr's `TRELLIS_COMB` count and FF its `TRELLIS_FF` count. Run 5 uses 29 % of the device's LUTs, 34 % of its flip-flops and 48 of its 156 multipliers.
+Frequencies are nextpnr's routed Fmax in MHz for `clk`. LUT is nextpnr's `TRELLIS_COMB` count and FF its `TRELLIS_FF` count. Run 5 uses 29 % of the device's LUTs, 34 % of its flip-flops and 48 of its 156 multipliers. Run 6 uses 25 % and 20 %, the same multipliers and 224 `TRELLIS_RAMW` cells for its distributed RAM, and no block RAM.
 
 ## Cause and fix
 
@@ -37,13 +38,35 @@ Info: 1.92 ns logic, 7.02 ns routing
 
 On seeds 2 and 3 the same path takes 9.16 ns (lane 1) and 9.02 ns (lane 5). The multipliers now have an operand register in front and two relay registers behind and no longer appear at the top.
 
+Run 6 cut the array to the area line of the candidate lanes. The Yosys counts of each step are in the lane array notes. The list words moved to distributed RAM and the slots keep only the 20-bit high key, the lanes sum and keep each ROI once and read the other half of the window from their neighbour, the window shrank to 5x5, the hadronic ROIs moved to RAM rings, and two of the three relay stages behind the multipliers went. The lane testbench, its ring plateau at eta 34 added, and the top-level testbench pass, so the ports behave as before in every cycle they check. Seeds 1 and 2 gained about 8 MHz and seed 3 lost 1.3 MHz. The worst paths are the list write stage and a multiplier:
+
+```
+seed 1  Source lanes[7].list.beaten_by_TRELLIS_FF_Q_13.Q
+        Sink lanes[7].list.rank_TRELLIS_FF_Q_37.DI         2.12 ns logic, 6.22 ns routing
+seed 2  Source lanes[7].lane.multiplicand_1_TRELLIS_FF_Q_5.Q
+        Sink lanes[7].lane.had_limit_2_TRELLIS_FF_Q_40.M   3.96 ns logic, 4.56 ns routing
+seed 3  Source lanes[4].list.beaten_by_last_TRELLIS_FF_Q.Q
+        Sink lanes[4].list.rank_TRELLIS_FF_Q_36.DI         2.12 ns logic, 7.00 ns routing
+```
+
+| Figure | Run 5 | Run 6 |
+|---|---|---|
+| Yosys LUT4 + 2 CCU2C + 6 DPR16X4 | 21,570 | 18,281 |
+| `TRELLIS_COMB` | 24,424 | 20,923 |
+| `TRELLIS_FF` | 28,958 | 16,757 |
+| `TRELLIS_RAMW` | 0 | 224 |
+| worst routed Fmax over seeds 1 to 3 | 109.17 MHz | 109.55 MHz |
+
+The Yosys count of run 5 was taken at 95367c6, whose lane RTL is that of 9b6ce9c.
+
 ## One lane alone
 
 `make -f flow/lane.mk lane-ooc-lane OOC_SEEDS=1` at 9b6ce9c places `candidate_lane` with `LANE` 0 alone. It routes at 156.10 MHz with 1,747 LUTs, 2,360 flip-flops and 6 multipliers. Its worst path is a multiplier, from `multiplicand_1` through `ring_product` to `ring_limit_2` in 6.41 ns (3.96 ns logic). So the lane logic has margin, and the array's worst paths are the lists and the routes across the device.
 
 ## Not checked
 
-- The commits after 9b6ce9c change only the testbench, the flow file's header and the documents, so no later run was made.
+- Run 6 was made with `BUILD=build/lane2/s5`. The single lane was not placed again, and its figures above are from run 5. Its neighbour history is an untimed port when it is placed alone.
+- No formal equivalence between run 5 and run 6 was attempted. The port timing is checked by simulation only, and it relies on the column schedule of the unit interfaces in more places than before (see the lane array notes).
 - The runs time register-to-register paths only. The routes from the map reader and `alg_config` into the lanes and from the heads into the merge are seen only in the full-chip run.
 - No hold check is reported out of context.
 - The lane alone was run on one seed only.
