@@ -49,7 +49,7 @@ We chose ranked slots over a systolic insertion array after both were built. The
 - An empty list slot is the all-zero word, and `list_head` is zero once a list has been popped as often as it held objects.
 - A pop while `lists_ready` is high already removes the first head, because the heads are valid in that cycle.
 - The scan counter is triplicated with `tmr_reg`. The lane pipelines, the windows and the lists are datapath registers that every event overwrites or clears, so an upset there spoils one event.
-- The distributed RAMs of the lists and of the hadronic ROIs carry no ECC and are not scrubbed. We treat them as datapath storage: a list word is read only if its slot was filled in the same event, and a hadronic ROI is read in the same scan that wrote it, so an upset spoils at most one event. The requirements ask that every RAM word be corrected, and the specification's SECDED rule covers block RAM only. A (36,29) code on the list words would cost about four more RAM cells per bank and a decoder per head, which the LUT budget of the lanes does not hold. This is listed below as open.
+- The distributed RAMs of the lists and of the hadronic ROIs carry no ECC and are not scrubbed. We treat them as datapath storage: a list word is read only if its slot was filled in the same event, and a hadronic ROI is read in the same scan that wrote it, so an upset spoils at most one event. The requirements ask that every RAM word be corrected and scrubbed, and the specification's SECDED rule covers block RAM only. A (36,29) code on the list words would need one more RAM cell per bank, an encoder per list and a decoder per head, by our estimate about 1,100 LUTs over the eight lists, which the LUT budget of the lanes does not hold. This is listed below as open.
 - A reset clears the counter, the lane pipelines and both halves of every list. An event cut by a reset gives no `lists_ready`, and the heads read zero from the first cycle after the reset.
 - Every comparison in the RTL is written as `a >= b` (or its negation), because Yosys maps that onto the carry chain alone and adds LUTs after the chain for `a > b` and `a <= b`.
 
