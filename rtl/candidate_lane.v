@@ -43,10 +43,13 @@ module candidate_lane #(
     reg         column_valid_q = 1'b0;
     reg [188:0] towers_q = 189'd0;
 
-    always @(posedge clk) begin
+    // The valid flags are kept per lane, because the eight lanes compute them
+    // alike and one merged copy would drive every history enable of the array.
+    (* keep *) always @(posedge clk)
         column_valid_q <= reset ? 1'b0 : column_valid;
+
+    always @(posedge clk)
         towers_q <= column_towers;
-    end
 
     // TOWER PAIRS IN PHI
     reg        pair_valid = 1'b0;
@@ -54,7 +57,7 @@ module candidate_lane #(
     reg [43:0] had_pair = 44'd0;            // towers i+2 and i+3, i = 0 to 3
     reg [3:0]  sat_pair = 4'd0;
 
-    always @(posedge clk)
+    (* keep *) always @(posedge clk)
         pair_valid <= reset ? 1'b0 : column_valid_q;
 
     genvar i;
