@@ -10,11 +10,32 @@ FULL_CLOCKS := clk_alg=75 clk_fast=150 clk_link_l=100 clk_link_r=100 clk_eth=125
 
 .PHONY: synth pack pnr pnr-diagnostic pnr-seeds pins pins-bad tmr-placement tmr-placement-bad
 
+# INPUT STAMPS
+# A stamp is rewritten only when the content of its inputs changes, so a
+# fresh checkout with new file dates reuses the results of an earlier run.
+define stamp
+	mkdir -p $(dir $@)
+	{ cat $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_SCRIPT = read_verilog $(RTL_FILES); synth_ecp5 -top sorter_top -nowidelut -json $@.tmp; tee -o $(FULL)/synth_stat.txt stat
+
+$(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f FORCE
+	$(call stamp,$(SYNTH_SCRIPT))
+
+$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_regions.py FORCE
+	$(call stamp,$(PNR_ARGS))
+
+.PHONY: FORCE
+FORCE:
+
+.PRECIOUS: $(FULL)/%/place.sha $(FULL)/%/free.json
+
 # SYNTHESIS
-$(FULL)/sorter.json: $(RTL_FILES) rtl/files.f flow/full.mk
+$(FULL)/sorter.json: $(FULL)/rtl.sha
 	mkdir -p $(FULL)
-	TMPDIR=/tmp yosys -q -l $(FULL)/synth.log \
-	    -p "read_verilog $(RTL_FILES); synth_ecp5 -top sorter_top -nowidelut -json $@.tmp; tee -o $(FULL)/synth_stat.txt stat"
+	TMPDIR=/tmp yosys -q -l $(FULL)/synth.log -p "$(SYNTH_SCRIPT)"
 	mv $@.tmp $@
 
 synth: $(FULL)/sorter.json
@@ -65,8 +86,19 @@ PNR_REGIONS ?= --pre-place flow/tmr_regions.py
 PNR_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
     --seed $(SEED) --placer static --router router2 $(PNR_REGIONS) --detailed-timing-report
 
-$(FULL)/%/report.json: $(FULL)/sorter.json constraints/sorter.lpf flow/tmr_regions.py
+# The first placement has no regions and is never routed. It only gives
+# each TMR register the group of bands nearest the logic it serves, which the
+# placement script reads through TMR_PLACEMENT.
+$(FULL)/%/free.json: $(FULL)/sorter.json $(FULL)/%/place.sha
 	mkdir -p $(FULL)/$*
+	nextpnr-ecp5 $(filter-out $(PNR_REGIONS) --router router2 --detailed-timing-report,$(PNR_ARGS)) \
+	    --no-route --timing-allow-fail --write $@.tmp --log $(FULL)/$*/free.log > /dev/null 2>&1 \
+	    || { tail -20 $(FULL)/$*/free.log; exit 1; }
+	mv $@.tmp $@
+
+$(FULL)/%/report.json: $(FULL)/sorter.json $(FULL)/%/place.sha $(if $(PNR_REGIONS),$(FULL)/%/free.json)
+	mkdir -p $(FULL)/$*
+	TMR_PLACEMENT=$(if $(PNR_REGIONS),$(FULL)/$*/free.json) \
 	nextpnr-ecp5 $(PNR_ARGS) $(if $(filter diag%,$*),--timing-allow-fail) \
 	    --report $(FULL)/$*/report.json.tmp --write $(FULL)/$*/routed.json \
 	    --textcfg $(FULL)/$*/design.config --log $(FULL)/$*/pnr.log > /dev/null 2>&1 \

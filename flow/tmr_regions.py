@@ -1,35 +1,29 @@
 # nextpnr-ecp5 pre-place script: each TMR copy in its own region of the die.
-# The regions are interleaved bands of STRIPE rows, a b c a b c ... from the
-# top. Whole-die thirds put a voter up to 60 rows from the copies it reads,
-# which no clock met. With bands of six rows the copies of one register lie
-# in different tiles and at most about twelve rows apart.
+# The die is cut into bands of STRIPE rows, taken three at a time: in every
+# group of three bands the first holds copy a, the second copy b and the
+# third copy c. A register's three copies go to one group, so a voter is
+# never more than three bands from the copies it reads, and the copies still
+# lie in different tiles. Each region is one rectangle, because the
+# annealing refinement stalls on a region made of scattered bands.
+#
+# The group of a register is taken from a placement of the same netlist
+# without regions (TMR_PLACEMENT, a nextpnr --write file), so that every
+# register stays near the logic it serves. Without it every register goes
+# to the middle group, which is meant for small probes only.
 
+import json
+import os
 import re
 
 GRID_X, GRID_Y = 126, 95
 STRIPE = 6
 COPIES = ("copy_a", "copy_b", "copy_c")
+GROUPS = GRID_Y // (STRIPE * len(COPIES))      # rows beyond the last whole group stay free
 
-
-def copy_of_row(row):
-    return COPIES[(row // STRIPE) % len(COPIES)]
-
-
-# Every row belongs to exactly one copy, and each copy gets rows
-rows = {copy: [y for y in range(GRID_Y) if copy_of_row(y) == copy] for copy in COPIES}
-if sum(len(r) for r in rows.values()) != GRID_Y or min(len(r) for r in rows.values()) == 0:
-    raise RuntimeError("tmr_regions: bands do not split the rows among the copies")
-
-for copy in COPIES:
-    first = rows[copy][0]
-    ctx.createRectangularRegion("tmr_" + copy, 0, first, GRID_X - 1, first + STRIPE - 1)
-
-for bel in ctx.getBels():
-    location = ctx.getBelLocation(bel)
-    copy = copy_of_row(location.y)
-    first = rows[copy][0]
-    if not first <= location.y < first + STRIPE:
-        ctx.addBelToRegion("tmr_" + copy, bel)
+for group in range(GROUPS):
+    for index, copy in enumerate(COPIES):
+        first = (group * len(COPIES) + index) * STRIPE
+        ctx.createRectangularRegion("tmr_%d_%s" % (group, copy), 0, first, GRID_X - 1, first + STRIPE - 1)
 
 
 def port_net(cell, name):
@@ -52,6 +46,7 @@ def param(cell, name):
 # used, because nextpnr derives them from whichever net it meets first.
 pattern = re.compile(r"(?:^|\.)(copy_[abc])(?:\[\d+\])?$")
 copy_of = {}
+register_of = {}
 for name, cell in ctx.cells:
     if cell.type != "TRELLIS_FF":
         continue
@@ -59,15 +54,41 @@ for name, cell in ctx.cells:
     for attribute in cell.attrs:
         if attribute.first == "tmr_copy":
             copy = "copy_" + str(attribute.second).strip('"')
+    output = port_net(cell, "Q")
+    match = pattern.search(output.name) if output is not None else None
     if copy is None:
-        output = port_net(cell, "Q")
-        match = pattern.search(output.name) if output is not None else None
         if match is None:
             continue
         copy = match.group(1)
     if copy not in COPIES:
         raise RuntimeError("tmr_regions: %s has an unknown copy %r" % (name, copy))
     copy_of[name] = copy
+    register_of[name] = output.name[:match.start()] if match is not None else name
+
+# GROUP OF EACH REGISTER
+# The mean row of a register's flip-flops in the placement without regions
+# picks the group whose middle is nearest.
+placement = os.environ.get("TMR_PLACEMENT", "")
+rows = {}
+if placement:
+    location = re.compile(r"X(\d+)/Y(\d+)/")
+    with open(placement) as handle:
+        placed = next(iter(json.load(handle)["modules"].values()))["cells"]
+    for name in copy_of:
+        cell = placed.get(name)
+        match = location.match(cell["attributes"].get("NEXTPNR_BEL", "")) if cell is not None else None
+        if match is None:
+            raise RuntimeError("tmr_regions: %s is not placed in %s" % (name, placement))
+        rows.setdefault(register_of[name], []).append(int(match.group(2)))
+
+group_span = STRIPE * len(COPIES)
+group_of_register = {}
+for register in set(register_of.values()):
+    if register in rows:
+        mean = sum(rows[register]) / float(len(rows[register]))
+        group_of_register[register] = min(GROUPS - 1, max(0, int(mean // group_span)))
+    else:
+        group_of_register[register] = GROUPS // 2
 
 # CLUSTERS
 # The packer puts a flip-flop in the slice of the LUT or carry cell that
@@ -115,9 +136,12 @@ def paired_flops(comb_name):
 
 
 constraints = {}
+for name, copy in sorted(copy_of.items()):
+    constraints[name] = (group_of_register[register_of[name]], copy)
+
+moved = 0
 seen_combs = set()
 for name, copy in sorted(copy_of.items()):
-    constraints[name] = copy
     if param(cells[name], "SD") != "1":
         continue
     driver = port_net(cells[name], "DI").driver.cell
@@ -129,17 +153,24 @@ for name, copy in sorted(copy_of.items()):
     copies = sorted(set(copy_of[flop] for flop in flops if flop in copy_of))
     if len(copies) != 1:
         raise RuntimeError("tmr_regions: one cluster holds flip-flops of %s: %s" % (copies, ", ".join(flops)))
+    region = constraints[name]
     for member in combs + flops:
-        constraints[member] = copies[0]
+        if member in constraints and constraints[member] != region:
+            moved += 1
+        constraints[member] = region
 
-for name, copy in constraints.items():
-    ctx.constrainCellToRegion(name, "tmr_" + copy)
+for name, (group, copy) in constraints.items():
+    ctx.constrainCellToRegion(name, "tmr_%d_%s" % (group, copy))
 
 counts = {name: 0 for name in COPIES}
 for copy in copy_of.values():
     counts[copy] += 1
-tied = len(constraints) - len(copy_of)
+groups = {}
+for register, group in group_of_register.items():
+    groups[group] = groups.get(group, 0) + 1
 print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())),
-      "cluster cells=%d" % tied)
+      "registers per group=%s" % ",".join(str(groups.get(g, 0)) for g in range(GROUPS)),
+      "cluster cells=%d" % (len(constraints) - len(copy_of)), "moved by clusters=%d" % moved,
+      "placement=%s" % (placement or "none"))
 if min(counts.values()) == 0 or len(set(counts.values())) != 1:
     raise RuntimeError("tmr_regions: copies missing or unequal: %r" % counts)
