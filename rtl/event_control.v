@@ -63,6 +63,7 @@ module event_control #(
     localparam [7:0] ISSUE_STEP = ISSUE_MODULO[7:0];
     localparam [7:0] SCAN_STEP = SCAN_MODULO[7:0];
     localparam [7:0] FRAME_STEP = FRAME_MODULO[7:0];
+    localparam [7:0] OVERLAP_STEP = 8'd127; // first step after the trailers are taken
 
     localparam [2:0] SETTLE = 3'd0, CAPTURE = 3'd1, EVALUATE = 3'd2, LOAD = 3'd3, ALIGN = 3'd4,
                      PRIME = 3'd5, RUN = 3'd6;
@@ -142,22 +143,32 @@ module event_control #(
 
     // A restart is acted on one cycle after its cause, which keeps the phase
     // compare off the loads of the measurement registers.
-    wire restart;
+    wire restart, jump;
 
-    tmr_reg #(.WIDTH(1)) restart_register (
+    tmr_reg #(.WIDTH(2)) restart_register (
         .clk(clk), .reset(reset), .load(1'b1),
-        .next((aligned_sync != aligned_last) || measure_request || marker_jump), .value(restart)
+        .next({(aligned_sync != aligned_last) || measure_request || marker_jump, marker_jump}),
+        .value({restart, jump})
     );
 
     // MEASUREMENT STATE
+    // A restart while R is in use measures in the background. Reads go on at
+    // the held R, nothing is drained, and SETTLE need not wait for quiet.
+    // Only a result that moves R drops to the full sequence, which drains and
+    // measures again before R changes. A marker jump always takes the full
+    // sequence, because the phases of the events in flight no longer hold.
     wire [2:0] state;
+    wire       background;
     wire [5:0] evaluate_count;
     wire [1:0] write_slot_value;
     wire [HISTORY-1:0] history_valid;
     wire [7:0] tick_phase;
     reg  [2:0] state_next;
+    reg        background_next;
     reg        install;
+    reg        retain;
     wire       install_ready;
+    wire       point_retained;
     wire       at_tick;
 
     wire history_empty = (history_valid == {HISTORY{1'b0}});
@@ -168,16 +179,28 @@ module event_control #(
 
     always @* begin
         state_next = state;
+        background_next = background;
         install = 1'b0;
+        retain = 1'b0;
         if (restart) begin
             state_next = SETTLE;
+            background_next = (background || state == RUN) && !jump;
         end else begin
             case (state)
-                SETTLE:   if (last_cycle && marker_seen && quiet) state_next = CAPTURE;
+                SETTLE:   if (last_cycle && marker_seen && (quiet || background)) state_next = CAPTURE;
                 CAPTURE:  if (last_cycle) state_next = EVALUATE;
                 EVALUATE: if (evaluate_done) begin
-                              state_next = install_ready ? LOAD : SETTLE;
-                              install = install_ready;
+                              if (!install_ready) begin
+                                  state_next = SETTLE;
+                              end else if (background && point_retained) begin
+                                  state_next = RUN;
+                                  background_next = 1'b0;
+                                  retain = 1'b1;
+                              end else begin
+                                  state_next = background ? SETTLE : LOAD;
+                                  background_next = 1'b0;
+                                  install = !background;
+                              end
                           end
                 LOAD:     state_next = ALIGN;
                 ALIGN:    if (at_tick) state_next = PRIME;
@@ -187,8 +210,9 @@ module event_control #(
         end
     end
 
-    tmr_reg #(.WIDTH(3), .RESET_VALUE(SETTLE)) state_register (
-        .clk(clk), .reset(reset), .load(1'b1), .next(state_next), .value(state)
+    tmr_reg #(.WIDTH(4), .RESET_VALUE({1'b0, SETTLE})) state_register (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next({background_next, state_next}), .value({background, state})
     );
 
     // The winner is known from count 36, so whether to install is decided a
@@ -211,9 +235,9 @@ module event_control #(
     // period each one is emptied only up to its own head, which then waits
     // for the first read. Early heads may come before the last trailers of
     // the previous frame, so no single phase could end the emptying.
-    assign drain = (state != RUN) && (state != PRIME);
+    assign drain = (state != RUN) && (state != PRIME) && !background;
     assign drain_to_head = (state == PRIME);
-    assign read_point_valid = (state == PRIME) || (state == RUN);
+    assign read_point_valid = (state == PRIME) || (state == RUN) || background;
 
     // ARRIVAL WINDOW
     // Candidates 0 to 31 enter at counts 0 to 31 and are scored four cycles
@@ -318,6 +342,13 @@ module event_control #(
     reg  [7:0] measured_point;
     reg  [8:0] point_difference;
     reg        point_held;
+    reg        point_earlier;
+    reg        links_missing;
+    reg [31:0] overlapped;
+    reg        winner_overlapped;
+    reg        unsure;
+    wire [7:0] overlap_first, overlap_last;
+    wire [31:0] steady;
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [9:0] less_150, less_300;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -333,7 +364,43 @@ module event_control #(
         point_difference <= {1'b0, measured_point} - {1'b0, read_point};
         point_held <= point_difference == 9'd0 || point_difference == 9'd1 || point_difference == 9'h1FF
                       || point_difference == 9'd149 || point_difference == 9'h16B;
+        point_earlier <= point_difference[8] ? point_difference > 9'd436 : point_difference > 9'd75;
+        links_missing <= (included & ~aligned_sync) != 32'd0;
     end
+
+    // While R is read, nothing is drained. A head that is written before the
+    // trailers of the previous frame are taken (R + 126) only shows after
+    // them, and a slipped link that is emptied until then loses every head
+    // that comes before it. An arrival from R + 1 to R + 127 is therefore
+    // either hidden or that of a link out of step. Such a link keeps its
+    // inclusion if it stayed aligned since the last measurement. A winner
+    // there, or a realigned link there inside the window, leaves the result
+    // unsure, and the full sequence measures again.
+    integer overlap_link;
+    reg [7:0]  overlap_arrival;
+    reg [31:0] overlap_now;
+
+    always @* begin
+        for (overlap_link = 0; overlap_link < 32; overlap_link = overlap_link + 1) begin
+            overlap_arrival = arrival_phase[8*overlap_link +: 8];
+            if (overlap_first <= overlap_last)
+                overlap_now[overlap_link] = overlap_arrival >= overlap_first && overlap_arrival <= overlap_last;
+            else
+                overlap_now[overlap_link] = overlap_arrival >= overlap_first || overlap_arrival <= overlap_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        overlapped <= overlap_now;
+        winner_overlapped <= overlapped[best_index];
+        if (final_stage[3])
+            unsure <= winner_overlapped || (window_mask & overlapped & ~steady) != 32'd0;
+    end
+
+    // While links that R was measured with are still unaligned, a background
+    // result that would move R earlier is ignored, so that the loss of the
+    // latest side does not change the latency twice.
+    assign point_retained = (point_held || (point_earlier && links_missing)) && !unsure;
 
     // The hold applies only against a measured value, never the power-up one.
     wire point_known;
@@ -343,9 +410,17 @@ module event_control #(
         .next({1'b1, measured_point}), .value({point_known, read_point})
     );
 
+    wire selection_retained = retain && point_held;
+
     tmr_reg #(.WIDTH(37)) selection_register (
-        .clk(clk), .reset(reset), .load(install),
-        .next({best_index, final_mask}), .value({reference_link, included})
+        .clk(clk), .reset(reset), .load(install || selection_retained),
+        .next({best_index, install ? final_mask : (final_mask & ~overlapped) | (included & overlapped & steady)}),
+        .value({reference_link, included})
+    );
+
+    tmr_reg #(.WIDTH(32)) steady_register (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next((install || selection_retained) ? aligned_sync : steady & aligned_sync), .value(steady)
     );
 
     // EVENT NUMBER AND SLOT
@@ -395,13 +470,15 @@ module event_control #(
     wire [7:0] issue_phase, scan_phase, frame_phase;
     wire       at_issue, at_scan, at_frame;
 
-    tmr_reg #(.WIDTH(32)) target_register (
+    tmr_reg #(.WIDTH(48)) target_register (
         .clk(clk), .reset(1'b0), .load(1'b1),
         .next({phase_plus(read_point, 8'd148),
                phase_plus(read_point, ISSUE_STEP),
                phase_plus(read_point, SCAN_STEP),
-               phase_plus(read_point, FRAME_STEP)}),
-        .value({tick_phase, issue_phase, scan_phase, frame_phase})
+               phase_plus(read_point, FRAME_STEP),
+               phase_plus(read_point, 8'd1),
+               phase_plus(read_point, OVERLAP_STEP)}),
+        .value({tick_phase, issue_phase, scan_phase, frame_phase, overlap_first, overlap_last})
     );
 
     tmr_reg #(.WIDTH(4)) match_register (
@@ -411,7 +488,8 @@ module event_control #(
     );
 
     wire tick_next  = marker_seen && at_tick;
-    wire read_next  = tick_next && (state == RUN || state == PRIME) && !restart && !reader_busy;
+    wire read_next  = tick_next && !reader_busy
+                      && (((state == RUN || background) && !jump) || (state == PRIME && !restart));
     wire issue_next = at_issue && history_valid[ISSUE_INDEX];
     wire scan_next  = at_scan && history_valid[SCAN_INDEX];
     wire frame_next = at_frame && history_valid[FRAME_INDEX];

@@ -52,7 +52,7 @@ wrap=$build/tb_map_wrap.vvp
 writer=$build/tb_map_writer.vvp
 rm -f "$build"/*.verdict
 
-labels="dense readpoint errors upset reset"
+labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden"
 for test in $labels; do
     queue "$core" PASS "$test" - "+test=$test"
 done
@@ -75,6 +75,12 @@ queue "$core" FAIL upset_silent "not reported as corrected,not reported as uncor
 queue "$core" FAIL reset_access "FIFO read during reset" +test=reset +inject=access
 queue "$core" FAIL reset_nodrain "does not drain" +test=reset +inject=nodrain
 queue "$core" FAIL reset_moved "moved across the reset" +test=reset +inject=moved
+queue "$core" FAIL remeasure_hold_full "valid dropped for a re-measurement that keeps R,stopped the reads" +test=remeasure_hold +inject=full
+queue "$core" FAIL remeasure_hold_noread "period passed without a read" +test=remeasure_hold +inject=noread
+queue "$core" FAIL remeasure_hidden_unsure "kept R on a result with hidden heads,did not give exactly one full measurement" +test=remeasure_hidden +inject=unsure
+queue "$core" FAIL readpoint_unhide "included links differ" +test=readpoint +inject=unhide
+queue "$core" FAIL dense_shift "read point changed while valid" +test=dense +inject=shift
+queue "$core" FAIL remeasure_move_kept "kept R although it moves R,did not move,did not drop the read point valid" +test=remeasure_move +inject=kept
 queue "$core" FAIL wrap_unwrapped "did not wrap" +test=wrap
 queue "$wrap" FAIL wrap_number "link status differs" +test=wrap +inject=number
 queue "$writer" FAIL writer_bad_pace "queue overflow" +pace=bad
@@ -82,8 +88,8 @@ wait
 
 cat "$build"/*.verdict
 count=$(cat "$build"/*.verdict | grep -c '^ok')
-if [ "$count" -ne 25 ] || grep -q '^FAIL' "$build"/*.verdict; then
-    echo "map tests: $count of 25 as expected"
+if [ "$count" -ne 34 ] || grep -q '^FAIL' "$build"/*.verdict; then
+    echo "map tests: $count of 34 as expected"
     exit 1
 fi
-echo "map tests: 25 of 25 as expected"
+echo "map tests: 34 of 34 as expected"

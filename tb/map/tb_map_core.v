@@ -101,6 +101,7 @@ module tb_map_core;
     reg  [31:0] expected_included = 32'hFFFF_FFFF;
     reg  [31:0] expected_status [0:MAPS-1];
     reg  [31:0] unknown_links [0:MAPS-1];         // towers of these links are not compared
+    reg  [31:0] status_unknown [0:MAPS-1];        // status bits of these links are not compared
     integer corrupt_link = -1, corrupt_event = -1;
     integer crc_link = -1, crc_event = -1;
     integer slip_link = -1, slip_event = -1;
@@ -116,6 +117,7 @@ module tb_map_core;
         for (event_index = 0; event_index < MAPS; event_index = event_index + 1) begin
             expected_status[event_index] = 32'd0;
             unknown_links[event_index] = 32'd0;
+            status_unknown[event_index] = 32'd0;
         end
     end
 
@@ -276,45 +278,134 @@ module tb_map_core;
         end
     end
 
+    // Only links that the last completed measurement saw aligned are held to
+    // the margin. While one of them is unaligned, R may stay later than the
+    // remaining heads need, so only the underflow side is checked then.
+    reg [31:0] measured_links = 32'd0;
+    reg [31:0] measured_complete = 32'd0;
+    reg [31:0] steady_links = 32'd0;              // aligned since the last measurement
+
     always @(posedge clk) begin
+        measured_links = measured_links & link_aligned;
+        steady_links = steady_links & link_aligned;
         if (!reset && read_point_valid && dut.reader.head_step) begin
             shortest_wait = 1000;
             for (link = 0; link < 32; link = link + 1) begin
                 shown = fifo_read_data[18*link +: 18];
-                if (expected_included[link] && link_aligned[link] && !fifo_empty[link]
+                if (expected_included[link] && measured_links[link] && !fifo_empty[link]
                     && shown[17:16] == 2'b10) begin
                     waited = cycle - arrival_cycle[link];
                     if (waited < shortest_wait)
                         shortest_wait = waited;
                 end
             end
-            if (shortest_wait < 1000 && (shortest_wait + 1 < margin_expected || shortest_wait > margin_expected + 1))
+            if (shortest_wait < 1000 && shortest_wait + 1 < margin_expected)
+                fail("latest head not taken within the margin and its one-cycle tolerance");
+            if (shortest_wait < 1000 && shortest_wait > margin_expected + 1 && measured_links == measured_complete)
                 fail("latest head not taken within the margin and its one-cycle tolerance");
         end
     end
 
     // READ POINT
     // The expected R is the circular latest arrival of the included links plus
-    // the margin, held when it moves by at most one cycle.
+    // the margin, held when it moves by at most one cycle. A re-measurement
+    // while R is in use keeps R and the reads when the result is held, or when
+    // it is earlier while links of the held set are unaligned, and otherwise
+    // drops to the full sequence. An arrival from R + 1 to R + 127 is hidden
+    // behind the trailers or that of a link out of step. A winner there, or a
+    // link there that realigned since the last measurement and lies in the
+    // window, also drops to the full sequence, and other such links keep
+    // their inclusion.
     integer held_point = -1;                      // no measured value yet
     integer reference, latest, spread, new_point, step_size;
     integer measurements = 0;
+    integer held_retains = 0, earlier_retains = 0, fallbacks = 0, hidden_kept = 0;
+    integer ticks_without_read = 0;
     reg     point_was_valid = 1'b0;
+    reg     valid_at_tick = 1'b0;
+    reg     retain_seen = 1'b0;
+    reg     selection_moves = 1'b0;
+    reg     links_missing = 1'b0;
+    reg [31:0] held_included = 32'd0;
+    reg [31:0] hidden = 32'd0;
+    reg [31:0] selection_expected;
+    reg        unsure = 1'b0;
+    reg [7:0]  point_in_use = 8'd0;
+    integer    latest_link;
 
-    always @(posedge clk) begin
-        if (read_point_valid && !point_was_valid) begin
+    task measure_arrivals;
+        begin
             reference = -1;
             latest = 0;
+            latest_link = 0;
             for (link = 0; link < 32; link = link + 1)
                 if (expected_included[link] && link_aligned[link]) begin
-                    if (reference < 0)
+                    if (reference < 0) begin
                         reference = arrival[link];
+                        latest_link = link;
+                    end
                     spread = (arrival[link] - reference + 150 + 75) % 150 - 75;
-                    if (spread > latest)
+                    if (spread > latest) begin
                         latest = spread;
+                        latest_link = link;
+                    end
                 end
             new_point = (reference + latest + margin_expected + 300) % 150;
             step_size = (new_point - held_point + 150) % 150;
+            links_missing = (held_included & ~link_aligned) != 32'd0;
+            for (link = 0; link < 32; link = link + 1) begin
+                spread = (arrival[link] - read_point + 150) % 150;
+                hidden[link] = link_aligned[link] && spread >= 1 && spread <= 127;
+            end
+            unsure = hidden[latest_link] || (hidden & ~steady_links & expected_included & link_aligned) != 32'd0;
+            selection_expected = (expected_included & link_aligned & ~hidden) | (held_included & hidden & steady_links);
+        end
+    endtask
+
+    always @(posedge clk) begin
+        // selection of a retained measurement, one cycle after it
+        if (retain_seen) begin
+            if (selection_moves && link_included != selection_expected)
+                fail("included links differ");
+            if (!selection_moves && link_included != held_included)
+                fail("included links changed by a result that was set aside");
+            held_included = link_included;
+            retain_seen = 1'b0;
+        end
+
+        if (!reset && dut.control.retain) begin
+            measure_arrivals;
+            $display("cycle %0d re-measured %0d, read point %0d kept, included %h, hidden %h", cycle, new_point,
+                     read_point, link_included, hidden);
+            selection_moves = step_size <= 1 || step_size >= 149;
+            if (!selection_moves && !(step_size > 75 && links_missing)) begin
+                fail("re-measurement kept R although it moves R");
+            end else if (unsure) begin
+                fail("re-measurement kept R on a result with hidden heads");
+            end else if (selection_moves) begin
+                held_retains = held_retains + 1;
+                if ((hidden & held_included) != 32'd0)
+                    hidden_kept = hidden_kept + 1;
+                measured_links = expected_included & link_aligned;
+                measured_complete = measured_links;
+                steady_links = link_aligned;
+            end else begin
+                earlier_retains = earlier_retains + 1;
+            end
+            measurements = measurements + 1;
+            retain_seen = 1'b1;
+        end
+
+        if (!reset && point_was_valid && !read_point_valid) begin
+            measure_arrivals;
+            fallbacks = fallbacks + 1;
+            $display("cycle %0d re-measured %0d, full measurement follows", cycle, new_point);
+            if (!unsure && (step_size <= 1 || step_size >= 149 || (step_size > 75 && links_missing)))
+                fail("read point valid dropped for a re-measurement that keeps R");
+        end
+
+        if (read_point_valid && !point_was_valid) begin
+            measure_arrivals;
             if (held_point < 0 || (step_size > 1 && step_size < 149))
                 held_point = new_point;
             measurements = measurements + 1;
@@ -324,7 +415,25 @@ module tb_map_core;
                 fail("read point differs from the latest arrival plus margin rule");
             if (link_included != (expected_included & link_aligned))
                 fail("included links differ");
+            held_included = link_included;
+            measured_links = expected_included & link_aligned;
+            measured_complete = measured_links;
+            steady_links = link_aligned;
+            point_in_use = read_point;
         end
+
+        // reads at every R while R is valid, and R never moves under them
+        if (read_point_valid && point_was_valid && read_point != point_in_use)
+            fail("read point changed while valid");
+        if (dut.control.pulse_tick) begin
+            if (read_point_valid && valid_at_tick && !read_start)
+                fail("a period passed without a read while the read point was valid");
+            if (!read_start && !reset)
+                ticks_without_read = ticks_without_read + 1;
+            valid_at_tick = read_point_valid;
+        end
+        if (reset)
+            valid_at_tick = 1'b0;
         point_was_valid = read_point_valid;
     end
 
@@ -333,6 +442,7 @@ module tb_map_core;
     integer columns_seen = 0;
     integer next_column = 2;
     integer scans = 0;
+    integer skipped_events = 0;
     integer scan_index = 0;
     integer last_scan_index = -10;
     integer last_scan_slot = 0;
@@ -369,8 +479,11 @@ module tb_map_core;
                 fail("scan slot did not rotate");
             if (scan_index <= last_scan_index)
                 fail("scan event went backwards or repeated");
-            if (scan_link_status != expected_status[scan_index % MAPS])
+            if ((scan_link_status & ~status_unknown[scan_index % MAPS])
+                != (expected_status[scan_index % MAPS] & ~status_unknown[scan_index % MAPS]))
                 fail("scan link status differs");
+            if (scans > 1 && scan_index > last_scan_index + 1)
+                skipped_events = skipped_events + scan_index - last_scan_index - 1;
             last_scan_index = scan_index;
             last_scan_slot = scan_slot;
             frame_due[scans % 8] = cycle + OUTPUT_OFFSET - SCAN_OFFSET;
@@ -499,6 +612,7 @@ module tb_map_core;
     integer reset_cycle = -1;
     integer first_after_reset_checked = 0;
     integer point_before_reset;
+    integer point_before, measurements_before, ticks_before, give_up;
     integer upset_copy, upset_bank, upset_address;
 
     task wait_cycles;
@@ -518,13 +632,43 @@ module tb_map_core;
         end
     endtask
 
+    // Reads go on while a link is away, so the events around its outage are
+    // not compared on that link. The marks are set before the outage starts.
+    task mark_outage;
+        input [31:0] links;
+        input integer length;
+        integer first_event, last_event;
+        begin
+            first_event = (cycle - MARKER_FIRST) / 150 - 1;
+            last_event = (cycle + length - MARKER_FIRST) / 150 + 4;
+            for (event_index = first_event; event_index <= last_event; event_index = event_index + 1) begin
+                unknown_links[event_index % MAPS] = unknown_links[event_index % MAPS] | links;
+                status_unknown[event_index % MAPS] = status_unknown[event_index % MAPS] | links;
+            end
+        end
+    endtask
+
     task realign;
         input integer link_number, new_offset;
         begin
+            mark_outage(32'd1 << link_number, 400);
             link_aligned[link_number] = 1'b0;
             wait_cycles(400);
             offset[link_number] = new_offset;
             link_aligned[link_number] = 1'b1;
+        end
+    endtask
+
+    // One side away for a while, then back with its heads moved by shift.
+    task side_outage;
+        input integer side_number, length, shift;
+        begin
+            mark_outage(32'hFFFF << (16 * side_number), length);
+            link_aligned[16*side_number +: 16] = 16'd0;
+            wait_cycles(length);
+            for (link = 16 * side_number; link < 16 * side_number + 16; link = link + 1)
+                offset[link] = offset[link] + shift;
+            link_aligned[16*side_number +: 16] = 16'hFFFF;
         end
     endtask
 
@@ -603,6 +747,14 @@ module tb_map_core;
                 unknown_links[event_index] = ~expected_included;
             end
         end
+        if (test_name == "remeasure_hold" || test_name == "remeasure_move" || test_name == "remeasure_hidden") begin
+            // the right side's latest head comes six cycles after the left one's
+            for (link = 0; link < 32; link = link + 1)
+                offset[link] = 60 + 6 * (link / 16 != 0 && test_name != "remeasure_hidden") + link % 5;
+            // two left links 34 cycles early, hidden behind the trailers while R is read
+            offset[0] = 42;
+            offset[1] = 42;
+        end
         if (test_name == "errors") begin
             corrupt_link = 5;  corrupt_event = 5;
             crc_link = 9;      crc_event = 6;
@@ -626,6 +778,14 @@ module tb_map_core;
             skip_event = 6;
         if (inject_name == "margin")
             read_margin = 8'd6;
+        if (inject_name == "full")
+            force dut.control.point_retained = 1'b0;
+        if (inject_name == "kept")
+            force dut.control.point_retained = 1'b1;
+        if (inject_name == "unhide")
+            force dut.control.overlapped = 32'd0;
+        if (inject_name == "unsure")
+            force dut.control.unsure = 1'b0;
 
         // START
         link_aligned = 32'hFFFF_FFFF;
@@ -647,11 +807,70 @@ module tb_map_core;
             realign(3, 149);
             wait_scans(5);
             // a host request measures again and holds the new point
+            measurements_before = measurements;
             @(negedge clk) measure_request = 1'b1;
             @(negedge clk) measure_request = 1'b0;
             wait_scans(4);
-            if (measurements != 4)
-                fail("measure_request did not give a fourth measurement");
+            if (measurements != measurements_before + 1)
+                fail("measure_request did not give one more measurement");
+        end else if (test_name == "remeasure_hold") begin
+            wait_scans(4);
+            point_before = read_point;
+            // The left side alone would give R six cycles earlier, which is set
+            // aside. Back one cycle later, R is held and the side is included.
+            side_outage(1, 900, 1);
+            wait_scans(6);
+            summary = 1'b1;
+            if (read_point != point_before)
+                fail("read point moved by a re-measurement that keeps it");
+            if (fallbacks != 0)
+                fail("a re-measurement that keeps R stopped the reads");
+            if (earlier_retains == 0)
+                fail("no re-measurement without the right side set its result aside");
+            if (held_retains == 0)
+                fail("no re-measurement held R after the right side came back");
+            if (hidden_kept == 0)
+                fail("no hidden head kept its inclusion");
+            if (skipped_events != 0)
+                fail("events were skipped while R was held");
+            if (link_included != 32'hFFFF_FFFF)
+                fail("returned side not included again");
+        end else if (test_name == "remeasure_hidden") begin
+            wait_scans(4);
+            point_before = read_point;
+            // Both sides share the latest arrival. The right side comes back 28
+            // cycles earlier, hidden behind the trailers, so the result is
+            // unsure and the full sequence measures again and holds R.
+            side_outage(1, 900, -28);
+            wait_scans(10);
+            summary = 1'b1;
+            if (fallbacks != 1)
+                fail("a hidden returning side did not give exactly one full measurement");
+            if (read_point != point_before)
+                fail("read point moved by the full measurement after a hidden return");
+            if (link_included != 32'hFFFF_FFFF)
+                fail("returned side not included again");
+        end else if (test_name == "remeasure_move") begin
+            wait_scans(4);
+            point_before = read_point;
+            // Back five cycles later, the right side's heads miss the held R, so
+            // R moves through the full sequence and events are skipped once.
+            side_outage(1, 900, 5);
+            give_up = cycle + 1500;
+            while (fallbacks == 0 && cycle < give_up)
+                @(posedge clk);
+            ticks_before = ticks_without_read;
+            wait (read_point_valid);
+            wait_scans(6);
+            summary = 1'b1;
+            if (fallbacks != 1)
+                fail("the move did not drop the read point valid exactly once");
+            if (read_point != (point_before + 5) % 150)
+                fail("read point did not move with the right side");
+            if (skipped_events != ticks_without_read - ticks_before)
+                fail("skipped events differ from the periods without a read");
+            if (skipped_events < 4 || skipped_events > 5)
+                fail("number of events without a frame outside four to five");
         end else if (test_name == "upset") begin
             wait_read_of(6);
             wait_cycles(127);
@@ -719,7 +938,8 @@ module tb_map_core;
             fail("CRC error pulses differ");
         if (mismatch_pulses != expected_mismatch && inject_name != "number")
             fail("event mismatch pulses differ");
-        if (slip_pulses != expected_slips && test_name != "readpoint" && test_name != "reset")
+        if (slip_pulses != expected_slips && test_name != "readpoint" && test_name != "reset"
+            && test_name != "remeasure_hold" && test_name != "remeasure_move" && test_name != "remeasure_hidden")
             fail("slip pulses differ");
         if (test_name == "wrap" && counter_wraps != 1)
             fail("event counter did not wrap");
@@ -731,8 +951,9 @@ module tb_map_core;
         if (read_gap < 1)
             fail("a slot was read before its last write");
 
-        $display("test %0s inject %0s: scans %0d columns %0d measurements %0d queue peak %0d write-read gap %0d corrected %0d uncorrectable %0d crc %0d mismatch %0d slips %0d wraps %0d errors %0d",
-                 test_name, inject_name, scans, columns_seen, measurements, queue_peak, read_gap,
+        $display("test %0s inject %0s: scans %0d columns %0d measurements %0d kept %0d set aside %0d full %0d skipped %0d queue peak %0d write-read gap %0d corrected %0d uncorrectable %0d crc %0d mismatch %0d slips %0d wraps %0d errors %0d",
+                 test_name, inject_name, scans, columns_seen, measurements, held_retains, earlier_retains,
+                 fallbacks, skipped_events, queue_peak, read_gap,
                  corrected_pulses, uncorrectable_pulses, crc_pulses, mismatch_pulses, slip_pulses,
                  counter_wraps, errors);
         if (errors == 0)
@@ -745,6 +966,7 @@ module tb_map_core;
     // PLANTED FAULTS ON THE OUTPUTS
     // Each one forces an output of map_core so that a named check must fail.
     reg [15:0] frozen_event;
+    reg [7:0]  shifted_point;
 
     initial begin
         wait (scans >= 3);
@@ -780,6 +1002,15 @@ module tb_map_core;
         if (inject_name == "queue") begin
             @(negedge clk) force dut.writer.overflow = 16'h0001;
             @(negedge clk) release dut.writer.overflow;
+        end
+        if (inject_name == "shift") begin
+            shifted_point = read_point + 8'd10;
+            force dut.control.read_point = shifted_point;
+        end
+        if (inject_name == "noread") begin
+            @(negedge clk) force dut.control.read_next = 1'b0;
+            wait_cycles(150);
+            @(negedge clk) release dut.control.read_next;
         end
     end
 
