@@ -85,7 +85,8 @@ module link_reader #(
         end
     end
 
-    // Heads are registered as they are taken and checked one cycle later.
+    // Heads are registered every cycle, which keeps read_start off 528 enables,
+    // and checked only in the cycle after the head step.
     reg [15:0] taken_number [0:31];
     reg [31:0] taken;
     reg [15:0] reference_taken;
@@ -93,11 +94,11 @@ module link_reader #(
 
     always @(posedge clk) begin : take_heads
         integer link;
+        for (link = 0; link < 32; link = link + 1) begin
+            taken_number[link] <= head_number[link];
+            taken[link] <= head_visible[link];
+        end
         if (head_step) begin
-            for (link = 0; link < 32; link = link + 1) begin
-                taken_number[link] <= head_number[link];
-                taken[link] <= head_visible[link];
-            end
             reference_taken <= head_number[reference_link];
             reference_seen <= head_visible[reference_link];
         end
@@ -117,13 +118,16 @@ module link_reader #(
     wire [31:0] hunt_now = hunting | slip_now;
     wire [31:0] live = ~hunt_now;
 
-    wire [31:0] pop_head = head_step ? head_visible : 32'd0;
     wire [31:0] pop_tower = tower_now ? (tower_visible & live) : 32'd0;
     wire [31:0] pop_trailer = trailer_now ? (trailer_visible & live) : 32'd0;
-    wire [31:0] pop_hunt = window_now ? (hunt_now & ~fifo_empty) : 32'd0;
+    wire [31:0] pop_hunting = window_now ? (hunting & ~fifo_empty) : 32'd0;
+    wire [31:0] pop_settled = ~hunting & ((head_step ? ~fifo_empty : 32'd0) | (tower_now ? tower_visible : 32'd0) | (trailer_now ? trailer_visible : 32'd0));
     wire [31:0] pop_drain = busy ? 32'd0 : drain ? ~fifo_empty : drain_to_head ? ~fifo_empty & ~head_visible : 32'd0;
 
-    assign fifo_read_enable = reset ? 32'd0 : (pop_head | pop_tower | pop_trailer | pop_hunt | pop_drain);
+    // At read_start every link that is not empty pops, its head or, after a
+    // slip, the first entry it hunts through. This folded form of the head,
+    // tower, trailer and hunt pops is the same function in fewer terms.
+    assign fifo_read_enable = reset ? 32'd0 : (pop_hunting | pop_settled | pop_drain);
 
     // HEAD ARRIVAL
     reg [31:0] head_seen;
@@ -172,18 +176,38 @@ module link_reader #(
         if (reset || read_start) begin
             hunting <= reset ? 32'd0 : slip_now;
             slipped <= reset ? 32'd0 : slip_now;
-            mismatched <= 32'd0;
-            underflow <= 32'd0;
-            incomplete <= 32'd0;
-            crc_bad <= 32'd0;
         end else begin
             hunting <= last_step ? 32'd0 : hunt_now & {32{busy}};
             slipped <= slipped | slip_now;
-            mismatched <= mismatched | (head_check ? head_wrong : 32'd0);
-            underflow <= underflow | starved;
-            incomplete <= incomplete | misplaced | (pop_trailer & ~trailer_complete);
-            crc_bad <= crc_bad | (pop_trailer & ~trailer_good);
         end
+    end
+
+    // The other flags clear in the cycle after the status step or a reset
+    // rather than at read_start. Nothing sets them in between and the status
+    // word is only taken at the status step, so the word is the same, and the
+    // clear comes from local flops instead of read_start.
+    reg [1:0] clear_status;
+
+    (* keep *) always @(posedge clk)
+        clear_status[0] <= reset || last_step;
+    (* keep *) always @(posedge clk)
+        clear_status[1] <= reset || last_step;
+
+    always @(posedge clk) begin : accumulate
+        integer half;
+        for (half = 0; half < 2; half = half + 1)
+            if (clear_status[half]) begin
+                mismatched[16*half +: 16] <= 16'd0;
+                underflow[16*half +: 16] <= 16'd0;
+                incomplete[16*half +: 16] <= 16'd0;
+                crc_bad[16*half +: 16] <= 16'd0;
+            end else begin
+                mismatched[16*half +: 16] <= mismatched[16*half +: 16] | (head_check ? head_wrong[16*half +: 16] : 16'd0);
+                underflow[16*half +: 16] <= underflow[16*half +: 16] | starved[16*half +: 16];
+                incomplete[16*half +: 16] <= incomplete[16*half +: 16] | misplaced[16*half +: 16]
+                                             | (pop_trailer[16*half +: 16] & ~trailer_complete[16*half +: 16]);
+                crc_bad[16*half +: 16] <= crc_bad[16*half +: 16] | (pop_trailer[16*half +: 16] & ~trailer_good[16*half +: 16]);
+            end
     end
 
     assign status_word = ~included | slipped | mismatched | underflow | incomplete | crc_bad;
@@ -199,12 +223,15 @@ module link_reader #(
         end else begin
             check_counts <= head_check && !offset_pending;
             check_found <= check_counts;
-            mismatch_checked <= taken & included;
-            mismatch_found <= head_wrong & included;
             checked_count <= population(mismatch_checked);
             found_count <= population(mismatch_found);
             majority_mismatch <= step == 8'd3 && check_found && ({found_count, 1'b0} > {1'b0, checked_count});
         end
+    end
+
+    always @(posedge clk) begin
+        mismatch_checked <= taken & included;
+        mismatch_found <= head_wrong & included;
     end
 
     function [5:0] population;
@@ -218,24 +245,31 @@ module link_reader #(
     endfunction
 
     // TOWERS AND PULSES
-    always @(posedge clk) begin : tower_read
-        integer link;
+    always @(posedge clk) begin
         if (reset) begin
             tower_step <= 1'b0;
-            tower_index <= 7'd0;
-            towers <= 352'd0;
             crc_error <= 32'd0;
             event_mismatch <= 32'd0;
             fifo_slip <= 1'b0;
         end else begin
             tower_step <= tower_now;
-            tower_index <= index;
-            for (link = 0; link < 32; link = link + 1)
-                towers[11*link +: 11] <= pop_tower[link] ? fifo_read_data[18*link +: 11] : 11'd0;
             crc_error <= pop_trailer & ~trailer_good;
             event_mismatch <= head_check ? head_wrong : 32'd0;
             fifo_slip <= |(slip_now & included);
         end
+    end
+
+    // The writer takes the towers only after a tower step, so they need no
+    // reset, and a link that does not pop clears its own towers through the
+    // flops' synchronous reset instead of a select.
+    always @(posedge clk) begin : tower_read
+        integer link;
+        tower_index <= index;
+        for (link = 0; link < 32; link = link + 1)
+            if (!pop_tower[link])
+                towers[11*link +: 11] <= 11'd0;
+            else
+                towers[11*link +: 11] <= fifo_read_data[18*link +: 11];
     end
 
 endmodule

@@ -64,7 +64,7 @@ module scan_reader (
     // which is used when i is at most 8. Its phi decides the half of the side.
     reg        issued [0:3];
     reg        issued_odd [0:3];
-    reg        issued_side [0:3];
+    reg        issued_side [0:2];
     reg [5:0]  issued_column [0:3];
 
     genvar c, b, i;
@@ -112,9 +112,10 @@ module scan_reader (
         issued_odd[0] <= odd;
         issued_side[0] <= side;
         issued_column[0] <= column;
+        issued_side[1] <= issued_side[0];
+        issued_side[2] <= issued_side[1];
         for (stage = 1; stage < 4; stage = stage + 1) begin
             issued_odd[stage] <= issued_odd[stage-1];
-            issued_side[stage] <= issued_side[stage-1];
             issued_column[stage] <= issued_column[stage-1];
         end
     end
@@ -129,11 +130,14 @@ module scan_reader (
     wire [35:0] corrected_flags;
     wire [35:0] uncorrectable_flags;
     reg  [3:0]  corrected_copy, uncorrectable_copy;
-    wire [3:0]  select_offset = {1'b0, issued_odd[1], issued_side[1], 1'b0};
 
+    // The selects and loads below are copied per copy and per group of three
+    // decoders or towers, to hold each to about 64 loads. Their processes
+    // carry keep, because Yosys merges equal flops otherwise.
     generate
         for (c = 0; c < 4; c = c + 1) begin : select
             wire [188:0] decoded;
+            wire [188:0] choice;
 
             for (i = 0; i < 9; i = i + 1) begin : decoder
                 localparam LOW_BANK = (8*c - 2 + i + 16) % 16;
@@ -144,11 +148,21 @@ module scan_reader (
                 wire [28:0] data;               // bits 28:21 are zero in a map word
                 /* verilator lint_on UNUSEDSIGNAL */
 
-                always @(posedge clk)
-                    if (i < 6 && i < select_offset)
-                        code <= read_data[36*(16*c + HIGH_BANK) +: 36];
-                    else
+                if (i < 6) begin : shared
+                    reg high_bank;               // i < o for the read in flight
+
+                    (* keep *) always @(posedge clk)
+                        high_bank <= i < 2 ? issued_odd[0] || issued_side[0]
+                                   : i < 4 ? issued_odd[0]
+                                   : issued_odd[0] && issued_side[0];
+
+                    always @(posedge clk)
+                        code <= high_bank ? read_data[36*(16*c + HIGH_BANK) +: 36]
+                                          : read_data[36*(16*c + LOW_BANK) +: 36];
+                end else begin : single
+                    always @(posedge clk)
                         code <= read_data[36*(16*c + LOW_BANK) +: 36];
+                end
 
                 wire        corrected, uncorrectable;
                 reg  [20:0] tower_data;
@@ -173,23 +187,31 @@ module scan_reader (
                 assign uncorrectable_flags[9*c + i] = tower_uncorrectable;
             end
 
-            for (i = 0; i < 9; i = i + 1) begin : tower
-                localparam EVEN_LOW = i % 9;
-                localparam EVEN_HIGH = (i + 2) % 9;
-                localparam ODD_LOW = (i + 4) % 9;
-                localparam ODD_HIGH = (i + 6) % 9;
+            // Choice k is decoder k, or k + 2 for side 1. It is tower k of the
+            // even lane and tower k - 4 of the odd lane.
+            for (i = 0; i < 3; i = i + 1) begin : group
+                reg side_copy, load_even, load_odd;
 
-                always @(posedge clk) begin
-                    if (reset)
-                        column_towers[189*(2*c) + 21*i +: 21] <= 21'd0;
-                    else if (issued[3] && !issued_odd[3])
-                        column_towers[189*(2*c) + 21*i +: 21] <= issued_side[3] ? decoded[21*EVEN_HIGH +: 21]
-                                                                                : decoded[21*EVEN_LOW +: 21];
-                    if (reset)
-                        column_towers[189*(2*c+1) + 21*i +: 21] <= 21'd0;
-                    else if (issued[3] && issued_odd[3])
-                        column_towers[189*(2*c+1) + 21*i +: 21] <= issued_side[3] ? decoded[21*ODD_HIGH +: 21]
-                                                                                  : decoded[21*ODD_LOW +: 21];
+                (* keep *) always @(posedge clk) begin
+                    side_copy <= issued_side[2];
+                    load_even <= !reset && issued[2] && !issued_odd[2];
+                    load_odd <= !reset && issued[2] && issued_odd[2];
+                end
+
+                genvar k;
+                for (k = 3*i; k < 3*i + 3; k = k + 1) begin : tower
+                    assign choice[21*k +: 21] = side_copy ? decoded[21*((k + 2) % 9) +: 21] : decoded[21*k +: 21];
+
+                    always @(posedge clk) begin
+                        if (reset)
+                            column_towers[189*(2*c) + 21*k +: 21] <= 21'd0;
+                        else if (load_even)
+                            column_towers[189*(2*c) + 21*k +: 21] <= choice[21*k +: 21];
+                        if (reset)
+                            column_towers[189*(2*c+1) + 21*k +: 21] <= 21'd0;
+                        else if (load_odd)
+                            column_towers[189*(2*c+1) + 21*k +: 21] <= choice[21*((k + 4) % 9) +: 21];
+                    end
                 end
             end
         end
