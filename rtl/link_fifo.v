@@ -12,26 +12,84 @@ module link_fifo #(
     input  wire             read_enable,
     output wire [WIDTH-1:0] read_data,
     output wire             empty,
-    output reg              read_corrected = 1'b0,      // one pulse per entry fixed
-    output reg              read_uncorrectable = 1'b0   // one pulse per entry beyond repair
+    output wire             read_corrected,      // one pulse per entry fixed
+    output wire             read_uncorrectable   // one pulse per entry beyond repair
 );
 
     // RESET BRIDGES
+    wire any_reset = reset_write | reset_read;
+    wire [2:0] write_release, read_release;
+
+    link_fifo_bridge write_bridge (
+        .clk(clk_write),
+        .set(any_reset),
+        .release_copies(write_release)
+    );
+
+    link_fifo_bridge read_bridge (
+        .clk(clk_read),
+        .set(any_reset),
+        .release_copies(read_release)
+    );
+
+    link_fifo_core #(
+        .WIDTH(WIDTH)
+    ) core (
+        .clk_write(clk_write),
+        .write_set(any_reset),
+        .write_release(write_release),
+        .write_enable(write_enable),
+        .write_data(write_data),
+        .clk_read(clk_read),
+        .read_set(any_reset),
+        .read_release(read_release),
+        .read_enable(read_enable),
+        .read_data(read_data),
+        .empty(empty),
+        .read_corrected(read_corrected),
+        .read_uncorrectable(read_uncorrectable)
+    );
+
+endmodule
+
+// FIFO storage, pointers and read stages, with the last stage of each
+// reset bridge. The bridges before it can be shared by many FIFOs.
+module link_fifo_core #(
+    parameter WIDTH = 18
+) (
+    input  wire             clk_write,
+    input  wire             write_set,
+    input  wire [2:0]       write_release,
+    input  wire             write_enable,
+    input  wire [WIDTH-1:0] write_data,
+
+    input  wire             clk_read,
+    input  wire             read_set,
+    input  wire [2:0]       read_release,
+    input  wire             read_enable,
+    output wire [WIDTH-1:0] read_data,
+    output wire             empty,
+    output reg              read_corrected = 1'b0,
+    output reg              read_uncorrectable = 1'b0
+);
+
+    // RESET HOLDS
     // Either reset holds both sides at once and each side leaves reset four
     // of its own cycles after both resets have gone. The hold is set
     // asynchronously, so the far side stops before this side's pointer jumps.
-    wire any_reset = reset_write | reset_read;
     wire write_hold, read_hold;
 
-    link_fifo_hold write_bridge (
+    link_fifo_hold write_hold_end (
         .clk(clk_write),
-        .set(any_reset),
+        .set(write_set),
+        .release_copies(write_release),
         .hold(write_hold)
     );
 
-    link_fifo_hold read_bridge (
+    link_fifo_hold read_hold_end (
         .clk(clk_read),
-        .set(any_reset),
+        .set(read_set),
+        .release_copies(read_release),
         .hold(read_hold)
     );
 
@@ -75,17 +133,20 @@ module link_fifo #(
     );
 
     // STORAGE
+    // An 18-bit entry fills code positions 0 to 23 only. The higher data
+    // bits and check bit 32, which covers only them, are always zero, so
+    // they are neither stored nor registered and cannot be upset.
     wire fetch;
-    wire [35:0] stored_code;
+    wire [23:0] stored_code;
 
     ram_sdp_dual #(
         .ADDR_WIDTH(9),
-        .DATA_WIDTH(36)
+        .DATA_WIDTH(24)
     ) storage (
         .clk_write(clk_write),
         .write_enable(push),
         .write_address({4'd0, write_binary[4:0]}),
-        .write_data(write_code),
+        .write_data(write_code[23:0]),
         .clk_read(clk_read),
         .read_enable(fetch),
         .read_address({4'd0, fetch_binary[4:0]}),
@@ -135,13 +196,13 @@ module link_fifo #(
     );
 
     // CORRECTION
-    reg [35:0] code = 36'd0;
+    reg [23:0] code = 24'd0;
     reg [WIDTH-1:0] head = {WIDTH{1'b0}};
     wire [28:0] corrected_data;
     wire fixed, broken;
 
     secded_decode decoder (
-        .code(code),
+        .code({12'd0, code}),
         .data(corrected_data),
         .corrected(fixed),
         .uncorrectable(broken)
@@ -161,24 +222,44 @@ module link_fifo #(
 
 endmodule
 
-// Triplicated reset hold, set asynchronously and released after four cycles.
-module link_fifo_hold (
-    input  wire clk,
-    input  wire set,
-    output wire hold
+// First three stages of a triplicated reset bridge, set asynchronously.
+module link_fifo_bridge (
+    input  wire       clk,
+    input  wire       set,
+    output wire [2:0] release_copies
 );
-    (* async_reg *) reg [3:0] copy_a = 4'hF;
-    (* async_reg *) reg [3:0] copy_b = 4'hF;
-    (* async_reg *) reg [3:0] copy_c = 4'hF;
+    (* async_reg *) reg [2:0] copy_a = 3'b111;
+    (* async_reg *) reg [2:0] copy_b = 3'b111;
+    (* async_reg *) reg [2:0] copy_c = 3'b111;
 
     (* keep *) always @(posedge clk or posedge set)
-        if (set) copy_a <= 4'hF; else copy_a <= {copy_a[2:0], 1'b0};
+        if (set) copy_a <= 3'b111; else copy_a <= {copy_a[1:0], 1'b0};
     (* keep *) always @(posedge clk or posedge set)
-        if (set) copy_b <= 4'hF; else copy_b <= {copy_b[2:0], 1'b0};
+        if (set) copy_b <= 3'b111; else copy_b <= {copy_b[1:0], 1'b0};
     (* keep *) always @(posedge clk or posedge set)
-        if (set) copy_c <= 4'hF; else copy_c <= {copy_c[2:0], 1'b0};
+        if (set) copy_c <= 3'b111; else copy_c <= {copy_c[1:0], 1'b0};
 
-    assign hold = (copy_a[3] & copy_b[3]) | (copy_b[3] & copy_c[3]) | (copy_a[3] & copy_c[3]);
+    assign release_copies = {copy_c[2], copy_b[2], copy_a[2]};
+endmodule
+
+// Fourth stage of the bridge, voted. The hold is released four cycles after
+// the set has gone.
+module link_fifo_hold (
+    input  wire       clk,
+    input  wire       set,
+    input  wire [2:0] release_copies,
+    output wire       hold
+);
+    (* async_reg *) reg last_a = 1'b1, last_b = 1'b1, last_c = 1'b1;
+
+    (* keep *) always @(posedge clk or posedge set)
+        if (set) last_a <= 1'b1; else last_a <= release_copies[0];
+    (* keep *) always @(posedge clk or posedge set)
+        if (set) last_b <= 1'b1; else last_b <= release_copies[1];
+    (* keep *) always @(posedge clk or posedge set)
+        if (set) last_c <= 1'b1; else last_c <= release_copies[2];
+
+    assign hold = (last_a & last_b) | (last_b & last_c) | (last_a & last_c);
 endmodule
 
 // Triplicated six-bit Gray pointer, each copy reloaded from the vote. The

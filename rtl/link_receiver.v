@@ -17,11 +17,11 @@ module link_receiver #(
     output wire [6:0]  tap,
     output wire [6:0]  eye_width,
     output reg         frame_start = 1'b0,
-    output reg  [15:0] event_number = 16'd0,
+    output wire [15:0] event_number,        // valid in the frame_start cycle
     output reg         tower_valid = 1'b0,  // tower n comes 2 + 2n cycles after frame_start
-    output reg  [7:0]  tower_raw = 8'd0,
+    output wire [7:0]  tower_raw,           // valid in the tower_valid cycle
     output reg         frame_end = 1'b0,
-    output reg         crc_good = 1'b0,
+    output reg         crc_good = 1'b0,        // held until the next frame_end
     output reg         frame_complete = 1'b0,
     output wire        crc_error
 );
@@ -34,11 +34,10 @@ module link_receiver #(
     // The newest bit sits in bit 0. A sync word at offset o ends at bit o.
     // The match is taken on the incoming history and registered with it.
     reg [34:0] history = 35'd0;
-    reg [3:0]  sync_at = 4'd0;
+    reg        sync_any = 1'b0;          // the word at any offset
     reg [1:0]  sync_offset = 2'd0;       // lowest offset that shows the word
     reg        sync_mixed = 1'b0;        // the word at two offsets at once
     wire [34:0] history_next = {history[30:0], nibble[0], nibble[1], nibble[2], nibble[3]};
-    wire sync_any = |sync_at;
 
     reg [3:0] match;
     integer shift;
@@ -48,7 +47,7 @@ module link_receiver #(
 
     always @(posedge clk) begin
         history <= history_next;
-        sync_at <= match;
+        sync_any <= |match;
         sync_offset <= match[0] ? 2'd0 : match[1] ? 2'd1 : match[2] ? 2'd2 : 2'd3;
         sync_mixed <= (match & (match - 4'd1)) != 4'd0;
     end
@@ -59,40 +58,50 @@ module link_receiver #(
         cflag_sync <= {cflag_sync[0], delay_cflag};
 
     // CONTROL STATE
-    localparam CONTROL_WIDTH = 61;
+    // The tally counts up to CONFIRM_FRAMES - 1 or MISS_LIMIT - 1 only
+    localparam TALLY_WIDTH = $clog2(CONFIRM_FRAMES > MISS_LIMIT ? CONFIRM_FRAMES : MISS_LIMIT);
+    localparam [31:0] CONFIRM_END = CONFIRM_FRAMES - 1;
+    localparam [31:0] MISS_END = MISS_LIMIT - 1;
+    localparam [TALLY_WIDTH-1:0] LAST_CONFIRM = CONFIRM_END[TALLY_WIDTH-1:0];
+    localparam [TALLY_WIDTH-1:0] LAST_MISS = MISS_END[TALLY_WIDTH-1:0];
+    localparam CONTROL_WIDTH = TALLY_WIDTH + 50;
     localparam [CONTROL_WIDTH-1:0] CONTROL_RESET = {CONTROL_WIDTH{1'b0}};
 
     wire [CONTROL_WIDTH-1:0] control;
     reg  [CONTROL_WIDTH-1:0] control_next;
 
-    wire [2:0] state       = control[60:58];
-    assign     tap         = control[57:51];
-    wire [7:0] count       = control[50:43];   // dwell cycle while scanning, frame position once locked
-    wire [1:0] offset      = control[42:41];   // offset of the word seen on this tap while scanning
-    wire       seen        = control[40];      // sync seen on this tap, CFLAG after the last tap
-    wire       mixed       = control[39];      // sync seen at two offsets on this tap
-    wire [7:0] run_width   = control[38:31];
-    wire [6:0] run_start   = control[30:24];
-    wire [1:0] run_offset  = control[23:22];
-    wire [7:0] best_width  = control[21:14];
-    wire [6:0] best_start  = control[13:7];    // start of the widest run, then its centre
-    wire [2:0] tally       = control[6:4];     // confirmed frames, or missed frames once locked
+    wire [TALLY_WIDTH-1:0] tally = control[CONTROL_WIDTH-1:50];   // confirmed frames, or missed frames once locked
+    wire [2:0] state       = control[49:47];
+    assign     tap         = control[46:40];
+    wire [7:0] count       = control[39:32];   // dwell cycle while scanning, frame position once locked
+    wire [1:0] offset      = control[31:30];   // offset of the word seen on this tap while scanning
+    wire       seen        = control[29];      // sync seen at one offset on this tap, CFLAG after the last tap
+    wire [7:0] run_width   = control[28:21];
+    wire [1:0] run_offset  = control[20:19];
+    wire [7:0] best_width  = control[18:11];
+    wire [6:0] best_start  = control[10:4];    // start of the widest run, then its centre
     wire [1:0] retries     = control[3:2];     // word searches since the last lock
     wire       move        = control[1];
     wire       load_n      = control[0];
+
+    // A tap that showed the word at two offsets is kept as not seen with a
+    // nonzero offset, which a tap that showed nothing never has.
+    wire       mixed       = !seen && offset != 2'd0;
+
+    // The tally and the retry count live in the low bits of the run fields.
+    // Only SCAN and CENTRE read the run, and only the later states the
+    // tally and retries, which CENTRE clears on its way out.
 
     reg [2:0] state_next;
     reg [6:0] tap_next;
     reg [7:0] count_next;
     reg [1:0] offset_next;
     reg       seen_next;
-    reg       mixed_next;
     reg [7:0] run_next;
-    reg [6:0] run_start_next;
     reg [1:0] run_offset_next;
     reg [7:0] best_width_next;
     reg [6:0] best_start_next;
-    reg [2:0] tally_next;
+    reg [TALLY_WIDTH-1:0] tally_next;
     reg [1:0] retries_next;
     reg       move_next;
     reg       load_n_next;
@@ -117,12 +126,17 @@ module link_receiver #(
     wire frame_check = (count == 8'd7);
     wire search_end = &count;
     wire [6:0] centre = best_start + best_width[7:1];
+
+    // A run of good taps always ends on the tap before the current one, so
+    // its start is the current tap less its width. The tap wraps to 0 after
+    // the last dwell, which the 7-bit difference also covers.
+    wire [6:0] run_start = tap - run_width[6:0];
     wire [7:0] next_position = position_end ? 8'd0 : count + 8'd1;
 
     // A tap is good when the word showed at one offset only. Crossing a bit
     // edge moves the word by one offset, so a run also ends where the offset
     // changes, even when no tap next to the edge saw errors.
-    wire tap_good = seen && !mixed;
+    wire tap_good = seen;
     wire run_goes_on = tap_good && run_width != 8'd0 && offset == run_offset;
 
     always @* begin
@@ -131,9 +145,7 @@ module link_receiver #(
         count_next = count;
         offset_next = offset;
         seen_next = seen;
-        mixed_next = mixed;
         run_next = run_width;
-        run_start_next = run_start;
         run_offset_next = run_offset;
         best_width_next = best_width;
         best_start_next = best_start;
@@ -156,20 +168,21 @@ module link_receiver #(
                 count_next = count + 8'd1;
                 load_n_next = !(tap == 7'd0 && count == 8'd0);
                 if (settled && sync_any) begin
-                    seen_next = 1'b1;
-                    offset_next = sync_offset;
-                    if (sync_mixed || (seen && sync_offset != offset))
-                        mixed_next = 1'b1;
+                    if (sync_mixed || mixed || (seen && sync_offset != offset)) begin
+                        seen_next = 1'b0;
+                        offset_next = 2'd1;
+                    end else begin
+                        seen_next = 1'b1;
+                        offset_next = sync_offset;
+                    end
                 end
 
                 if (dwell_end) begin
                     run_next = !tap_good ? 8'd0 : run_goes_on ? run_width + 8'd1 : 8'd1;
-                    if (!run_goes_on) begin
-                        run_start_next = tap;
+                    if (!run_goes_on)
                         run_offset_next = offset;
-                    end
                     count_next = 8'd0;
-                    mixed_next = 1'b0;
+                    offset_next = 2'd0;
                     load_n_next = 1'b1;
                     if (tap == LAST_TAP) begin
                         seen_next = cflag_sync[1];
@@ -215,7 +228,7 @@ module link_receiver #(
                     offset_next = sync_offset;
                     state_next = CONFIRM;
                     count_next = 8'd8;
-                    tally_next = 3'd1;
+                    tally_next = 1;
                 end else if (search_end) begin
                     retry = 1'b1;
                 end
@@ -225,12 +238,12 @@ module link_receiver #(
                 count_next = next_position;
                 if (frame_check) begin
                     if (sync_held) begin
-                        if (tally == CONFIRM_FRAMES - 1) begin
+                        if (tally == LAST_CONFIRM) begin
                             state_next = ALIGNED;
-                            tally_next = 3'd0;
+                            tally_next = 0;
                             retries_next = 2'd0;
                         end else begin
-                            tally_next = tally + 3'd1;
+                            tally_next = tally + 1'b1;
                         end
                     end else begin
                         retry = 1'b1;
@@ -244,11 +257,11 @@ module link_receiver #(
                 count_next = next_position;
                 if (frame_check) begin
                     if (sync_held)
-                        tally_next = 3'd0;
-                    else if (tally == MISS_LIMIT - 1)
+                        tally_next = 0;
+                    else if (tally == LAST_MISS)
                         retry = 1'b1;
                     else
-                        tally_next = tally + 3'd1;
+                        tally_next = tally + 1'b1;
                 end
             end
 
@@ -260,13 +273,11 @@ module link_receiver #(
                 count_next = 8'd0;
                 offset_next = 2'd0;
                 seen_next = 1'b0;
-                mixed_next = 1'b0;
                 run_next = 8'd0;
-                run_start_next = 7'd0;
                 run_offset_next = 2'd0;
                 best_width_next = 8'd0;
                 best_start_next = 7'd0;
-                tally_next = 3'd0;
+                tally_next = 0;
                 retries_next = 2'd0;
                 load_n_next = 1'b0;
             end
@@ -282,7 +293,7 @@ module link_receiver #(
                 // The count runs on, which leaves at least 243 cycles to the
                 // search limit and keeps the retry out of the count logic
                 state_next = SEARCH;
-                tally_next = 3'd0;
+                tally_next = 0;
                 retries_next = retries + 2'd1;
             end
         end
@@ -292,9 +303,9 @@ module link_receiver #(
             move_next = 1'b0;
         end
 
-        control_next = {state_next, tap_next, count_next, offset_next, seen_next, mixed_next,
-                        run_next, run_start_next, run_offset_next, best_width_next, best_start_next,
-                        tally_next, retries_next, move_next, load_n_next};
+        control_next = {tally_next, state_next, tap_next, count_next, offset_next, seen_next,
+                        run_next, run_offset_next, best_width_next, best_start_next,
+                        retries_next, move_next, load_n_next};
     end
 
     tmr_reg #(
@@ -327,51 +338,57 @@ module link_receiver #(
 
     // FRAME FIELDS
     // The fields run one cycle behind the control, on plain registered
-    // copies of the vote and of the bit history. No field logic then shares
+    // copies of the vote and of the sync flags. No field logic then shares
     // a LUT with the control cone, which stays compact for placement.
-    reg [6:0] history_late = 7'd0;
-    reg [3:0] sync_late = 4'd0;
     reg [7:0] position = 8'd0;         // count one cycle late
     reg [1:0] offset_late = 2'd0;
-    reg [2:0] state_late = 3'd0;
-    reg [2:0] tally_late = 3'd0;
+    reg       due_late = 1'b0;         // the word at the offset in use
+    reg       any_late = 1'b0;
+    reg       aligned_late = 1'b0;
+    reg       missing_late = 1'b0;     // fewer misses than the limit
+    reg       confirmed_late = 1'b0;   // last confirmation frame
     reg       realign_late = 1'b0;
 
+    // The offset holds from the word search to the next restart, so the
+    // held match is the match at the offset in use wherever a frame is kept.
     always @(posedge clk) begin
-        history_late <= history[6:0];
-        sync_late <= sync_at;
         position <= count;
         offset_late <= offset;
-        state_late <= state;
-        tally_late <= tally;
+        due_late <= sync_held;
+        any_late <= sync_any;
+        aligned_late <= (state == ALIGNED);
+        missing_late <= (tally != LAST_MISS);
+        confirmed_late <= (state == CONFIRM) && (tally == LAST_CONFIRM);
         realign_late <= realign;
     end
 
-    reg [3:0] word_nibble;
+    // The nibble at the current position sits 4 bits behind the newest one,
+    // and the event number and a tower byte end 8 bits behind it in the
+    // cycle of their strobe, so they are read straight from the history.
+    reg [3:0]  word_nibble;
+    reg [15:0] field_word;
 
     always @* begin
         case (offset_late)
-            2'd0: word_nibble = history_late[3:0];
-            2'd1: word_nibble = history_late[4:1];
-            2'd2: word_nibble = history_late[5:2];
-            default: word_nibble = history_late[6:3];
+            2'd0: begin word_nibble = history[7:4]; field_word = history[23:8]; end
+            2'd1: begin word_nibble = history[8:5]; field_word = history[24:9]; end
+            2'd2: begin word_nibble = history[9:6]; field_word = history[25:10]; end
+            default: begin word_nibble = history[10:7]; field_word = history[26:11]; end
         endcase
     end
 
+    assign event_number = field_word;
+    assign tower_raw = field_word[7:0];
+
     reg        writing = 1'b0;
-    reg        sync_ok = 1'b0;
-    reg        unexpected = 1'b0;   // a sync word inside the frame body
-    reg [11:0] event_shift = 12'd0;
-    reg [3:0]  high_nibble = 4'd0;
+    reg        spoiled = 1'b0;      // sync word missing at its place or seen inside the body
     reg [15:0] crc_value = 16'hFFFF;
-    reg [11:0] crc_field = 12'd0;
     wire [15:0] crc_next;
-    wire sync_due = sync_late[offset_late];
 
     // Whether the frame whose sync word is due now gets written
-    wire keep_writing = (state_late == ALIGNED) && (sync_due || tally_late != MISS_LIMIT - 1);
-    wire start_writing = (state_late == CONFIRM) && sync_due && tally_late == CONFIRM_FRAMES - 1;
-    wire open = writing && (state_late == ALIGNED) && !realign_late;
+    wire keep_writing = aligned_late && (due_late || missing_late);
+    wire start_writing = confirmed_late && due_late;
+    wire open = writing && aligned_late && !realign_late;
 
     crc16 #(.WIDTH(4)) frame_crc (
         .crc(position == 8'd8 ? 16'hFFFF : crc_value),
@@ -386,37 +403,23 @@ module link_receiver #(
 
         if (position == 8'd7) begin
             writing <= !realign_late && (keep_writing || start_writing);
-            sync_ok <= sync_due;
-            unexpected <= 1'b0;
-        end else if (position <= 8'd174 && sync_late != 4'd0) begin
-            unexpected <= 1'b1;
+            spoiled <= !due_late;
+        end else if (position <= 8'd174 && any_late) begin
+            spoiled <= 1'b1;
         end
 
-        if (position >= 8'd8 && position <= 8'd11)
-            event_shift <= {event_shift[7:0], word_nibble};
-        if (position == 8'd11) begin
-            event_number <= {event_shift, word_nibble};
+        if (position == 8'd11)
             frame_start <= open;
-        end
+        if (position >= 8'd13 && position <= 8'd171 && position[0])
+            tower_valid <= open;
 
+        // At the last CRC nibble the three before it are still in the history
         if (position >= 8'd8 && position <= 8'd171)
             crc_value <= crc_next;
-
-        if (position >= 8'd12 && position <= 8'd171) begin
-            if (!position[0]) begin
-                high_nibble <= word_nibble;
-            end else begin
-                tower_raw <= {high_nibble, word_nibble};
-                tower_valid <= open;
-            end
-        end
-
-        if (position >= 8'd172 && position <= 8'd174)
-            crc_field <= {crc_field[7:0], word_nibble};
         if (position == 8'd175) begin
             frame_end <= open;
-            crc_good <= ({crc_field, word_nibble} == crc_value);
-            frame_complete <= sync_ok && !unexpected && sync_late == 4'd0;
+            crc_good <= ({field_word[11:0], word_nibble} == crc_value);
+            frame_complete <= !spoiled && !any_late;
         end
 
         if (reset) begin

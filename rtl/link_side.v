@@ -66,10 +66,59 @@ module link_side #(
         .pulse(realign)
     );
 
-    // LINKS
-    wire [LINKS-1:0] done_unit;
-    wire [36*LINKS-1:0] read_code_unit;
+    // COEFFICIENT HOST PORT
+    wire [LINKS-1:0] port_enable;
+    wire             port_write;
+    wire [8:0]       port_address;
+    wire [17:0]      port_write_data;
+    wire [18*LINKS-1:0] port_read_data;
 
+    coeff_sequencer #(
+        .UNITS(LINKS)
+    ) host_port (
+        .clk_hk(clk_hk),
+        .reset_hk(reset_hk),
+        .host_request(coeff_request),
+        .host_write(coeff_write),
+        .host_bank(coeff_bank),
+        .host_tower(coeff_tower),
+        .host_write_code(coeff_write_code),
+        .host_done(coeff_done),
+        // Scrubber not yet built
+        .scrub_request(1'b0),
+        .scrub_unit({LINKS{1'b0}}),
+        .scrub_write(1'b0),
+        .scrub_bank(1'b0),
+        .scrub_tower(7'd0),
+        .scrub_write_code(36'd0),
+        .scrub_done(),
+        .unit_enable(port_enable),
+        .unit_write(port_write),
+        .unit_address(port_address),
+        .unit_write_data(port_write_data),
+        .unit_read_data(port_read_data),
+        .read_code(coeff_read_code)
+    );
+
+    // FIFO RESET BRIDGES
+    // Every FIFO of the side sees the same two resets, so one bridge per
+    // clock serves them all. Only its last stage is kept in each FIFO.
+    wire       any_reset = reset_link | reset_alg;
+    wire [2:0] write_release, read_release;
+
+    link_fifo_bridge write_bridge (
+        .clk(clk_link),
+        .set(any_reset),
+        .release_copies(write_release)
+    );
+
+    link_fifo_bridge read_bridge (
+        .clk(clk_alg),
+        .set(any_reset),
+        .release_copies(read_release)
+    );
+
+    // LINKS
     genvar link;
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : lane
@@ -119,30 +168,22 @@ module link_side #(
                 .read_corrected(coeff_read_corrected[link]),
                 .read_uncorrectable(coeff_read_uncorrectable[link]),
                 .clk_hk(clk_hk),
-                .reset_hk(reset_hk),
-                .host_request(coeff_request[link]),
-                .host_write(coeff_write),
-                .host_bank(coeff_bank),
-                .host_tower(coeff_tower),
-                .host_write_code(coeff_write_code),
-                .host_done(done_unit[link]),
-                // Scrubber not yet built
-                .scrub_request(1'b0),
-                .scrub_write(1'b0),
-                .scrub_bank(1'b0),
-                .scrub_tower(7'd0),
-                .scrub_write_code(36'd0),
-                .scrub_done(),
-                .read_code(read_code_unit[36*link +: 36])
+                .host_enable(port_enable[link]),
+                .host_write(port_write),
+                .host_address(port_address),
+                .host_write_data(port_write_data),
+                .host_read_data(port_read_data[18*link +: 18])
             );
 
-            link_fifo fifo (
+            link_fifo_core fifo (
                 .clk_write(clk_link),
-                .reset_write(reset_link),
+                .write_set(any_reset),
+                .write_release(write_release),
                 .write_enable(fifo_write),
                 .write_data(fifo_data),
                 .clk_read(clk_alg),
-                .reset_read(reset_alg),
+                .read_set(any_reset),
+                .read_release(read_release),
                 .read_enable(read_enable[link]),
                 .read_data(read_data[18*link +: 18]),
                 .empty(empty[link]),
@@ -151,19 +192,6 @@ module link_side #(
             );
         end
     endgenerate
-
-    // REPLY COLLECTION
-    integer index;
-    reg [35:0] reply_code;
-
-    always @* begin
-        reply_code = 36'd0;
-        for (index = 0; index < LINKS; index = index + 1)
-            reply_code = reply_code | read_code_unit[36*index +: 36];
-    end
-
-    assign coeff_done = |done_unit;
-    assign coeff_read_code = reply_code;
 
 endmodule
 

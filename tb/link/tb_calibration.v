@@ -62,6 +62,36 @@ module tb_calibration;
         .side_read_code(unit_read_code)
     );
 
+    wire        port_enable, port_write;
+    wire [8:0]  port_address;
+    wire [17:0] port_write_data, port_read_data;
+
+    coeff_sequencer #(
+        .UNITS(1)
+    ) sequencer (
+        .clk_hk(clk_hk),
+        .reset_hk(reset_hk),
+        .host_request(unit_request),
+        .host_write(unit_write),
+        .host_bank(unit_bank),
+        .host_tower(unit_tower),
+        .host_write_code(unit_write_code),
+        .host_done(unit_done),
+        .scrub_request(1'b0),
+        .scrub_unit(1'b0),
+        .scrub_write(1'b0),
+        .scrub_bank(1'b0),
+        .scrub_tower(7'd0),
+        .scrub_write_code(36'd0),
+        .scrub_done(),
+        .unit_enable(port_enable),
+        .unit_write(port_write),
+        .unit_address(port_address),
+        .unit_write_data(port_write_data),
+        .unit_read_data(port_read_data),
+        .read_code(unit_read_code)
+    );
+
     calibration dut (
         .clk_link(clk_link),
         .reset_link(reset_link),
@@ -80,20 +110,11 @@ module tb_calibration;
         .read_corrected(read_corrected),
         .read_uncorrectable(read_uncorrectable),
         .clk_hk(clk_hk),
-        .reset_hk(reset_hk),
-        .host_request(unit_request),
-        .host_write(unit_write),
-        .host_bank(unit_bank),
-        .host_tower(unit_tower),
-        .host_write_code(unit_write_code),
-        .host_done(unit_done),
-        .scrub_request(1'b0),
-        .scrub_write(1'b0),
-        .scrub_bank(1'b0),
-        .scrub_tower(7'd0),
-        .scrub_write_code(36'd0),
-        .scrub_done(),
-        .read_code(unit_read_code)
+        .host_enable(port_enable),
+        .host_write(port_write),
+        .host_address(port_address),
+        .host_write_data(port_write_data),
+        .host_read_data(port_read_data)
     );
 
     // CHECK BOOKKEEPING
@@ -231,8 +252,8 @@ module tb_calibration;
                 tower_valid <= (cycle >= 2 && cycle < 162 && cycle[0] == 1'b0);
                 tower_raw <= (cycle >= 2 && cycle < 162 && cycle[0] == 1'b0) ? raw_tower[(cycle - 2) / 2] : $random;
                 frame_end <= (cycle == 164);
-                crc_good <= (cycle == 164) ? good : $random;
-                frame_complete <= (cycle == 164) ? whole : $random;
+                crc_good <= (cycle >= 164) ? good : $random;
+                frame_complete <= (cycle >= 164) ? whole : $random;
                 @(posedge clk_link);
             end
             frame_start <= 1'b0;
@@ -427,7 +448,7 @@ module tb_calibration;
         cycles = 0;
         repeat (10) begin
             @(posedge clk_hk);
-            if (coeff_done || dut.step != 0 || broken_reset)
+            if (coeff_done || sequencer.step != 0 || broken_reset)
                 cycles = cycles + 1;
         end
         if (cycles != 0)

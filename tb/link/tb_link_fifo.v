@@ -87,8 +87,8 @@ module tb_link_fifo;
     reg just_pushed = 1'b0;
 
     always @(posedge clk_write) begin
-        just_pushed = dut.push;
-        if (dut.push) begin
+        just_pushed = dut.core.push;
+        if (dut.core.push) begin
             queue[tail[15:0]] = write_data;
             spoiled[tail[15:0]] = 1'b0;
             tail = tail + 1;
@@ -106,15 +106,15 @@ module tb_link_fifo;
 
     always @(negedge clk_write)
         if (inject && just_pushed) begin
-            stored_at = dut.write_binary[4:0] - 5'd1;
-            flip_a = {$random} % 36;
-            flip_b = (flip_a + 1 + {$random} % 35) % 36;
+            stored_at = dut.core.write_binary[4:0] - 5'd1;
+            flip_a = {$random} % 24;
+            flip_b = (flip_a + 1 + {$random} % 23) % 24;
             if ((tail % 13) == 0) begin
-                dut.storage.memory[stored_at] = dut.storage.memory[stored_at] ^ (36'd1 << flip_a) ^ (36'd1 << flip_b);
+                dut.core.storage.memory[stored_at] = dut.core.storage.memory[stored_at] ^ (24'd1 << flip_a) ^ (24'd1 << flip_b);
                 spoiled[(tail - 1) & 16'hFFFF] = 1'b1;
                 doubles = doubles + 1;
             end else if ((tail % 7) == 0) begin
-                dut.storage.memory[stored_at] = dut.storage.memory[stored_at] ^ (36'd1 << flip_a);
+                dut.core.storage.memory[stored_at] = dut.core.storage.memory[stored_at] ^ (24'd1 << flip_a);
                 singles = singles + 1;
             end
         end
@@ -127,7 +127,7 @@ module tb_link_fifo;
     end
 
     always @(posedge clk_read) begin
-        if (dut.read_hold && (!empty || broken_hold))
+        if (dut.core.read_hold && (!empty || broken_hold))
             fail("read port open during reset");
         if (read_enable && !empty) begin
             if (head == tail)
@@ -149,7 +149,7 @@ module tb_link_fifo;
 
     always @(posedge clk_write) begin
         write_enable <= traffic && ({$random} % 8 < 5);
-        if (dut.push)
+        if (dut.core.push)
             sequence_number = sequence_number + 1;
         write_data <= {$random} ^ {sequence_number, 6'd0};
     end
@@ -167,10 +167,10 @@ module tb_link_fifo;
             repeat (3) @(posedge clk_write);
             reset_write <= 1'b0;
             // Write in the first cycle after the write side leaves reset
-            @(negedge dut.write_hold);
+            @(negedge dut.core.write_hold);
             force write_enable = 1'b1;
             @(posedge clk_write);
-            if (dut.push === broken_first)
+            if (dut.core.push === broken_first)
                 fail("write refused in the first cycle after reset");
             first_pops = first_pops + 1;
             #1 release write_enable;
@@ -184,7 +184,7 @@ module tb_link_fifo;
             repeat (2) @(posedge clk_read);
             reset_read <= 1'b0;
             // Read in the first cycle after the read side leaves reset
-            @(negedge dut.read_hold);
+            @(negedge dut.core.read_hold);
             force read_enable = 1'b1;
             @(posedge clk_read);
             #1 release read_enable;
