@@ -2,7 +2,7 @@
 
 ## Entry timing
 
-Every FIFO entry is written 9 link cycles after the cycle in which its last bit is on the receiver's `nibble` input. This holds for the head, the towers and the trailer alike. The receiver takes 3 of those cycles and the calibration unit 6. With the frame cycles of the specification, the write enable is high in cycle 19 for the head, 21 + 2n for tower n and 183 for the trailer. The receiver's third cycle is new. The frame fields now run one cycle behind the control, on registered copies of the vote and of the bit history, so that no field logic shares a LUT with the triplicated control.
+Every FIFO entry is written 9 link cycles after the cycle in which its last bit is on the receiver's `nibble` input. This holds for the head, the towers and the trailer alike. The receiver takes 3 of those cycles and the calibration unit 6. With the frame cycles of the specification, the write enable is high in cycle 19 for the head, 21 + 2n for tower n and 183 for the trailer. The receiver's third cycle is new. The frame fields now run one cycle behind the control, on registered copies of the vote and of the sync flags, so that no field logic shares a LUT with the triplicated control.
 
 The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the CRC's last bit as cycle 175 "which is cycle 11 + 2k". The trailer is entry 81, so 11 + 2k is 173. The CRC occupies cycles 172 to 175, two entry slots, and the trailer therefore comes 20 ns behind the one-per-20-ns pace that the underflow margin assumes. With `READ_MARGIN` at 4 that margin is half a cycle, and the trailer of the latest link is 1.5 `clk_alg` cycles later than assumed. The reader must take the trailer two link cycles later than the pace, or the margin must grow by two cycles. We did not change the reader or the margin.
 
@@ -20,32 +20,40 @@ The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the 
 - After 4 missed sync words in a row the receiver drops alignment and first searches for the word again at the same tap, because a cut frame moves the frame grid without moving the eye. A search that finds no word within 243 cycles, or a confirmation that fails, counts as one retry. After 3 retries without a lock the receiver starts the full tap scan. A cut frame now costs about 700 cycles (7 µs) in `tb_link_receiver` instead of a 273 µs scan.
 - A realign or a drop in mid-frame leaves a head and some towers without a trailer in the FIFO. The reader must recover on the next head tag.
 - The receiver does not judge the event number, because only the algorithm domain knows the expected one. The frame's number goes unchanged into the head entry. No event-number pulse leaves `link_side`.
+- `event_number` and `tower_raw` are no longer registers. In the cycle of `frame_start` the event number's four nibbles are the 16 bits that end 8 bits behind the newest bit of the history, at the offset in use, and in the cycle of `tower_valid` the tower byte is the low 8 of them. Both outputs are therefore valid only in their strobe cycle, which is where the calibration unit and `tb_link_receiver` take them. At the last CRC nibble the three before it are still in the history at the same place, so the CRC field is compared with the CRC register there and is not collected either. Running the CRC on over its own field and testing for zero is also exact and needs no field, but it put two more LUT levels behind the offset multiplexer and became the worst path of seed 2 (118.40 MHz). These cut 40 FF per receiver (event shift, event number, high nibble, tower byte, CRC field) and add a 16-bit offset multiplexer.
+- The frame check at cycle 7 reads `sync_held` one cycle late instead of a late copy of all four sync matches and the offset. The two differ only in the cycle after the offset changes. The offset changes only in SCAN, RESTART and at the end of the word search, and a frame is written only when the state a cycle earlier was CONFIRM or ALIGNED, at least 199 cycles after the last change, so the written frames see the same flag. A missing sync word at cycle 7 and a sync word inside the body now set the same flag.
 - A restart (realign, a failed centring, or a search that ran out of retries) only moves the state to RESTART, and that state clears every other field in the next cycle. The decision then drives 3 state bits instead of all 61, which shortened the control cone. A realign therefore reaches tap 0 two cycles after it is seen.
 - The frame checks read `sync_held`, the sync match at the offset in use registered from that offset. The offset only changes when a word search ends, about 200 cycles before the next check, so the register always agrees with the offset it is read for. The count decodes test only the bits that are set in the value sought (212 at the end of a dwell, 199 at the end of a frame), which is exact inside the ranges that count keeps in each state. A simulation check in the receiver prints an error if count leaves those ranges, and a planted run of `tb_link_receiver` shows it firing.
-- The control state (state, tap, dwell or frame position, offset, seen and mixed flags, run width, start and offset, best width and start, frame tally, retries, MOVE and LOADN) is one `tmr_reg` of 61 bits. MOVE and LOADN drive the pad from the voter, which cannot glitch on a single changing copy. The tap counter inside the DELAYF itself cannot be triplicated. An upset there shifts the sampling point by one tap until the next scan.
+- The control state (state, tap, dwell or frame position, offset, seen flag, run width and offset, best width and start, frame tally, retries, MOVE and LOADN) is one `tmr_reg` of 53 bits. It was 61 bits. MOVE and LOADN drive the pad from the voter, which cannot glitch on a single changing copy. The tap counter inside the DELAYF itself cannot be triplicated. An upset there shifts the sampling point by one tap until the next scan.
+- The tally is 2 bits, enough for `CONFIRM_FRAMES` and `MISS_LIMIT` of 4, and its width follows the larger of the two.
+- The start of the current run is not stored. A run always ends on the tap before the current one, so its start is the tap less the width, taken modulo 128, which also covers the wrap to tap 0 after the last dwell.
+- A tap that showed the word at two offsets is held as not seen with a nonzero offset, which replaces the mixed flag. The offset is cleared at every dwell end, so a tap that showed nothing has offset 0. The offset of a mixed tap was never read, because its run width is zero.
+- We also tried keeping the tally and the retry count in the low bits of the run fields, which only the scan reads. It saved 15 FF per receiver, but the receiver alone (one `link_receiver`, same flow, 133 MHz) reached 127.57, 133.19 and 135.78 MHz on seeds 1 to 3 against 143.95, 147.65 and 146.03 MHz for the receiver of run 9, and the side reached 121.67 and 121.20 MHz. The shared bits most likely put a state multiplexer behind the retry decision. Sharing only the tally or only the retries gave 127 to 144 MHz, so neither was kept. These single-receiver figures move by up to 10 MHz between netlists that differ only in how one equal expression is written, so only differences larger than that were acted on.
 
 ## Calibration
 
 - Each unit's coefficient RAM is the shared `ram_tdp` with its power-up content set (`POWER_UP`, `POWER_UP_PAIR`). Both banks and the unused addresses hold the code of pedestal 0 and gain 128 (`36'h0_0021_0012`). `tb/link/check_initval.py` reads the synthesized netlist and fails unless every coefficient DP16KD holds it and the count of such blocks is right. `link-ooc` also runs it on a copy with one word changed, which must fail.
 - `head_ready` and `trailer_ready` were assigned in two processes, the reset in the second one. Icarus let the reset win, but Yosys resolved the conflict to a constant 0, so the synthesized units wrote no heads and no trailers, and the earlier out-of-context figures were taken without that logic. Both flags are now reset in their own process, and the out-of-context synthesis fails on any conflicting driver.
 - Port B carries whole 36-bit codewords. One encoder and one decoder in `coeff_port` serve all 32 units, which cut the unit from 370 to 207 LUTs in synthesis. The register file still sees 29-bit entries.
+- One port B sequencer per side (`coeff_sequencer`, in `calibration.v`) drives the 16 coefficient RAMs. It holds the triplicated port state, the first half of a read and the 36-bit reply, and picks the owner's RAM output with its request bit, because every RAM output holds its last read. Each unit now has only the RAM port itself. This replaced 16 copies of the state (12 FF), the half register (18 FF) and the reply register (36 FF), 1,056 FF per side, with 66 FF. `coeff_done` and `coeff_read_code` at the `link_side` ports are unchanged cycle for cycle, including the reply held for the cycle after DONE.
 - A port B transfer ends at the clock edge where `coeff_done` is high. A request seen in the next cycle is a new one. This holds between the register file and `coeff_port` and between `coeff_port` and the units.
 - The bank of a frame is fixed at its head from the frame's own number and the synchronized `coeff_pending`, `coeff_target` and `coeff_bank_new`. One filtered synchronizer (`sync_stable`) per side serves its 16 units. It is not triplicated, because an upset in it lasts one cycle and can only give one frame the wrong bank.
-- The scrub port is a second requester with the same codeword format. The host has priority. It is tied off in `link_side` until the scrubber exists. A scrub write-back to the active bank can meet a port A read of the same address from the other clock, and the DP16KD then returns undefined data. The scrubber's write-back rule must avoid that.
+- The scrub port is a second requester with the same codeword format and a one-hot unit select, both held until `scrub_done`. The host has priority. It is tied off in `link_side` until the scrubber exists. Because the sequencer is shared, a scrub transfer now waits for a host transfer on any unit of the side, not only on its own unit, and the scrubber can work on one unit of a side at a time. A scrub write-back to the active bank can meet a port A read of the same address from the other clock, and the DP16KD then returns undefined data. The scrubber's write-back rule must avoid that.
 - A `clk_hk` reset between the two half writes leaves a codeword with one new and one old half. SECDED may then flag it as uncorrectable or, worse, correct it into a wrong entry. The host must rewrite any entry whose write was cut by a housekeeping reset.
 - The shared `secded_decode` flips data bit p when the parity is odd and the syndrome equals p. The range check on the syndrome and the restore of the code on a double error were redundant for the data bits and have been removed. `make -f flow/link.mk link-secded` proves the decoder equal to the textbook one (`tb/secded/secded_decode_reference.v`) for every codeword with a Yosys SAT miter, and requires the proof to fail for a copy without the parity term.
-- The port A error flags are decided one cycle after the corrected entry, from a registered syndrome and parity, so that the syndrome compare stays off the decode path into the pedestal and gain registers. The pulses therefore come one cycle later than the entry's data. The syndrome is written out again in `calibration.v`, and Yosys shares its XOR trees with the decoder.
+- The port A error flags are decided one cycle after the corrected entry, from the registered parity and two registered syndrome tests (not zero, and 36 or more), so that the parity stays off the decode path into the pedestal and gain registers. The pulses therefore come one cycle later than the entry's data. The two tests replaced the registered 6-bit syndrome. The syndrome is written out again in `calibration.v`, and Yosys shares its XOR trees with the decoder.
 - `read_corrected` and `read_uncorrectable` pulse once per entry read on port A, so up to 80 times a frame per unit and up to 16 units in the same cycle. A counter that ORs the units' pulses undercounts.
+- Only the tower byte is piped through the first two stages. Heads and trailers come once a frame, so the head's event number waits in the register that took it and joins the entry at the output, 6 cycles after `frame_start`. The trailer's flags are taken at the output straight from the receiver, which holds `crc_good` and `frame_complete` until the next `frame_end`. The unit therefore needs `frame_start` at most once in 6 cycles and the two flags held for 6 cycles after `frame_end`, which the receiver's 200-cycle frame gives. `tb_calibration` now holds the flags after `frame_end` instead of changing them at random. Towers come every other cycle, so the raw byte of stage 1, the gain of stage 2 and the saturation flag of stage 3 are loaded only for towers and held for two cycles instead of being copied on. The lower coefficient half goes straight into the low half of the stage 1 code register as it leaves the RAM, which removed the separate half register, and the high half follows a cycle later. Each stage carries a 2-bit kind (none, head, trailer, tower) instead of a valid bit and a kind. The unit went from 302 to 146 FF.
 
 ## Link FIFO
 
-- Each FIFO is one DP16KD in 512 × 36 pseudo dual-port mode, written on `clk_link` and read on `clk_alg`. Only 32 words are used. Each 18-bit entry is zero-padded to 29 bits and stored as its SECDED codeword, and it is corrected on its way out.
+- Each FIFO is one DP16KD in 512 × 36 pseudo dual-port mode, written on `clk_link` and read on `clk_alg`. Only 32 words are used. Each 18-bit entry is zero-padded to 29 bits and encoded as a SECDED codeword, and it is corrected on its way out. Only code positions 0 to 23 are stored and registered. The padding bits and check bit 32, which covers only padding, are always zero, so leaving them out gives a shortened code with the same single correction and double detection, and an upset cannot reach them. `tb_link_fifo` now flips bits among the 24 stored ones.
 - The read side is three stages: the RAM output, a code register and the corrected head that the reader sees. A stage moves on when the stage ahead is free or moving, so the reader can take an entry in every cycle, and the RAM output holds its word while the stages ahead are full. The stage flags are triplicated like the pointers.
 - The full flag is registered and rises one entry early, to keep the pointer compare off the push path. With the link's writes in every other cycle the FIFO holds 31 entries in the RAM and 3 in the stages, 34 in all. Writes in two cycles in a row can fill the last word, 35 in all. `tb_link_fifo` checks both figures.
 - `empty` and `read_data` keep their first-word fall-through meaning. An entry becomes visible 3 `clk_alg` cycles later than in the register FIFO, so the measured arrival and R move 3 cycles later and the latency grows by 40 ns. With the receiver's extra cycle the latency of the top-level cases went from about 2,652 ns to 2,695 to 2,708 ns (link run record, top-level cases).
 - `read_corrected` and `read_uncorrectable` pulse once per entry as it enters the head stage, on `clk_alg`. `link_side` brings them out per link (`fifo_read_corrected`, `fifo_read_uncorrectable`). They are not yet counted in the register file.
 - The FIFO blocks are not scrubbed. While its link runs, every word is rewritten at least once a frame, and an entry leaves the RAM at most 640 ns after its write (see below) and is never read again, so a word is never read stale and a single upset is corrected on that read. Neither port is on a clock that never stops, as with the map banks. This exception belongs in the specification beside the map banks.
-- Either reset sets a triplicated hold in both domains at once, asynchronously, so the far side stops before this side's pointer moves. Each side leaves its hold four of its own cycles after both resets are gone, with both pointers at zero and the read stages empty.
+- Either reset sets a triplicated hold in both domains at once, asynchronously, so the far side stops before this side's pointer moves. Each side leaves its hold four of its own cycles after both resets are gone, with both pointers at zero and the read stages empty. Every FIFO of a side sees the same two resets, so `link_side` has one three-stage bridge per clock and each FIFO keeps only the voted fourth stage (`link_fifo_core`). `link_fifo` keeps its own bridges for use alone.
 - A write that finds the FIFO full is dropped. The contract has no full flag.
 - Each pointer is six bits of Gray code in three copies reloaded from their vote. Each copy crosses on its own two-flop synchronizer marked `async_reg`, and the three are voted after the second flop. The read side's pointer counts entries taken out of the RAM, not entries popped.
 - With `clk_link` stopped, a read-side reset cannot clear the write pointer. The reader leaves its hold and may see stale entries until the link domain is reset on the clock's return, which resets both pointers again.
@@ -61,7 +69,25 @@ We keep the derivation of the sizes and margins (Link FIFO and read point) and c
 
 ## Size and speed
 
-In synthesis a receiver is 393 LUT4, 31 CCU2C and 321 FF, a calibration unit 192 LUT4, 16 CCU2C and 314 FF, and a FIFO 170 LUT4 and 198 FF with one DP16KD. A link is therefore 755 LUT4, 47 CCU2C and 833 FF, against 855 LUT4, 51 CCU2C and 914 FF with the register FIFO. The requirements' table allows 300 and 150 LUTs per link for the receiver and the calibration unit, and both are over it. The restart state and the early full flag cost about 30 LUT4 per link, which we accepted for timing. The timing record of one side is in the link run record. `clk_link` still misses its 133 MHz target there.
+One side synthesized alone (`make -f flow/link.mk link-ooc`, which runs `synth_ecp5 -nowidelut -top link_side` and prints the Yosys `stat`) now has these counts. LUTs count LUT4 plus two per CCU2C.
+
+| Side | LUT4 | CCU2C | LUTs | FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| run 9 RTL | 11,639 | 752 | 13,143 | 13,394 | 32 | 16 |
+| now | 11,180 | 848 | 12,876 | 8,982 | 32 | 16 |
+
+The flip-flops per link, from the same synthesis with the hierarchy kept (`-noflatten`):
+
+| Unit | Run 9 RTL | Now | Where they went |
+|---|---|---|---|
+| receiver, control included | 321 | 233 | 9 control bits fewer in each of three copies (run start, mixed flag, one tally bit), no event, tower or CRC field registers, one late sync flag instead of four |
+| calibration unit | 314 | 151 | port B state, half and reply moved to one sequencer per side, payload no longer piped, trailer flags left in the receiver, syndrome reduced to two tests |
+| link FIFO | 198 | 168 | 12 code bits not stored, reset bridges shared by the side |
+| link | 833 | 552 | |
+
+The side adds 153 FF: the coefficient sequencer (54), the two FIFO bridges (18), the bank selection synchronizer (72) and the realign synchronizer (9). The 6 CCU2C more per receiver are the run start subtraction. The receiver's LUTs still exceed the requirements' 300 per link (315 LUT4 and 37 CCU2C with its control voter of 104 LUT4), and so does the calibration unit against 150 (89 LUT4, 16 CCU2C, the decoder and the multiplier). The timing record of one side is in the link run record. The area cut made `clk_link` worse on seed 1 (124.75 MHz against 130.57 MHz) and kept seed 2 (129.38 MHz against 129.47 MHz).
+
+We checked that the side behaves as before in two ways besides the unit benches. The new and the run 9 RTL ran side by side in copies of `tb_link_side` and `tb_link_receiver`, which are not in the repository because they need the old RTL, and every port of the side was compared on every edge of all three clocks (81,974 comparisons, no difference) and every receiver output in its valid cycles (125,357 cycles and 5,248 strobes, no difference, also with sharp edges). The same comparison flagged a planted swap of the trailer flags (81 differences) and a planted frame complete flag (1 difference). The top-level cases are listed in the link run record.
 
 ## Other interface points
 

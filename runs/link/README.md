@@ -1,6 +1,6 @@
 # Link side out of context
 
-One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 and 2. The clocks are set in a pre-pack script at 133 MHz for `clk_link` (a third above 100 MHz), 66 MHz for `clk_hk` and 100 MHz for `clk_alg`. `make -f flow/link.mk link-ooc` repeats the last run. It fails today, because `clk_link` misses its target on both seeds (130.57 and 129.47 MHz in run 9).
+One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 and 2. The clocks are set in a pre-pack script at 133 MHz for `clk_link` (a third above 100 MHz), 66 MHz for `clk_hk` and 100 MHz for `clk_alg`. `make -f flow/link.mk link-ooc` repeats the run. It fails today, because `clk_link` misses its target on both seeds (124.75 and 129.38 MHz in run 15, against 130.57 and 129.47 MHz in run 9).
 
 ## Results
 
@@ -21,8 +21,17 @@ One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is syn
 | 10 | | 2 | 94.23 MHz | 132.56 MHz | 128.29 MHz | | | |
 | 11 | split syndrome taken from the half 0 register | 1 | 129.57 MHz | 130.43 MHz | 126.12 MHz | 11,814 | 752 | 13,442 |
 | 11 | | 2 | 131.42 MHz | 137.85 MHz | 122.25 MHz | | | |
+| 12 | area cut: shared port B sequencer, payload not piped, 24-bit FIFO code, shared FIFO bridges, receiver fields read from the history, run start derived, tally and retries in the run fields | 1 | 121.67 MHz | 96.96 MHz | 142.86 MHz | 11,109 | 848 | 8,934 |
+| 12 | | 2 | 121.20 MHz | 93.92 MHz | 143.88 MHz | | | |
+| 13 | tally and retries separate again, mixed flag folded into the offset, two syndrome tests, only the tower result registered at the calibration output | 1 | 118.95 MHz | 93.66 MHz | 131.46 MHz | 11,395 | 848 | 8,982 |
+| 13 | | 2 | 118.37 MHz | 95.20 MHz | 139.16 MHz | | | |
+| 14 | calibration output register back, trailer flags from the receiver, 2-bit tally, CRC tested for zero over its field | 1 | 126.02 MHz | 94.17 MHz | 139.66 MHz | 11,180 | 848 | 8,982 |
+| 14 | | 2 | 118.40 MHz | 94.55 MHz | 128.40 MHz | | | |
+| 15 | CRC field compared from the history | 1 | 124.75 MHz | 97.81 MHz | 133.65 MHz | 11,216 | 848 | 8,982 |
+| 15 | | 2 | 129.38 MHz | 97.74 MHz | 127.76 MHz | | | |
+| 15b | run 15 with the gain register of stage 3 back | 1 | 126.04 MHz | 92.44 MHz | 124.63 MHz | 11,313 | 848 | 9,142 |
 
-Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
+Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. Runs 12 to 14 are `make -f flow/link.mk link-ooc` on the RTL of each step. Runs 15 and 15b ran the same Yosys and nextpnr commands by hand with `--threads 1`, two runs side by side, and run 15 is the committed RTL. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
 
 The units alone, in synthesis:
 
@@ -82,16 +91,45 @@ Run 7 shortens the control cone itself. A restart now only sets a RESTART state,
 
 Run 8 decides the calibration error flags a cycle after the data. The seed 1 path went back into the receiver, and on seed 2 the coefficient RAM output became the limit. Run 9 registers the FIFO's full flag one entry early and lets the count run on through a retry, which takes the retry out of the count logic.
 
-Run 10 took the half 0 part of the port A syndrome as the half was read and registered it, and made the search limit a control bit set a cycle early. The syndrome logic then sat between the RAM output (5.05 ns clock to output) and a register, and that path became 10.61 ns. Run 11 takes the same partial syndrome from the half 0 register a cycle later, so nothing stands between the RAM output and its first register. It reached 129.57 and 131.42 MHz, no better than run 9 on the worse seed, for 175 more LUT4 and a second decoder to keep equal to the shared one, and the calibration decode stayed the worst path on seed 2 (7.61 ns). We did not keep runs 10 and 11, and the RTL stays at run 9.
+Run 10 took the half 0 part of the port A syndrome as the half was read and registered it, and made the search limit a control bit set a cycle early. The syndrome logic then sat between the RAM output (5.05 ns clock to output) and a register, and that path became 10.61 ns. Run 11 takes the same partial syndrome from the half 0 register a cycle later, so nothing stands between the RAM output and its first register. It reached 129.57 and 131.42 MHz, no better than run 9 on the worse seed, for 175 more LUT4 and a second decoder to keep equal to the shared one, and the calibration decode stayed the worst path on seed 2 (7.61 ns). We did not keep runs 10 and 11, and the RTL stayed at run 9.
+
+Runs 12 to 15 cut the side from 13,394 to 8,982 FF and from 13,143 to 12,876 LUTs (LUT4 plus two per CCU2C), with the ports unchanged cycle for cycle. The link decisions note lists each change. Run 12 also kept the receiver's tally and retry count in the low bits of the run fields, which saved 240 FF but put a state multiplexer behind the retry decision. One receiver alone fell from 143.95, 147.65 and 146.03 MHz to 127.57, 133.19 and 135.78 MHz on seeds 1 to 3, and the side worst path ran from a copy of the count to a control bit, eight levels in all. Run 13 undid that sharing and saved the flip-flops elsewhere, among them the calibration output register, of which only the tower result stayed registered. The head's number then passed a multiplexer before the FIFO's SECDED encoder, and that path limited both seeds:
+
+```
+clk-to-q  0.46  0.46 Source lane[10].unit.head_number_TRELLIS_FF_Q_12.Q
+routing   1.99  2.45 Net lane[10].unit.head_number[13] (59,30) -> (81,29)
+setup     0.20  8.41 Source lane[10].fifo.storage.memory.0.0.DIA0
+1.91 ns logic, 6.50 ns routing
+```
+
+Run 14 put the output register back and took the flip-flops from the trailer flags and the tally instead. Seed 1 was then limited by the multiplier, whose gain operand now comes from the held stage 2 register, placed 25 columns from the DSP, and seed 2 by the CRC zero test behind the offset multiplexer that the receiver shares with the calibration unit's event number and tower byte:
+
+```
+clk-to-q  0.46  0.46 Source lane[2].unit.gain2_TRELLIS_FF_Q_1.Q
+routing   2.23  2.69 Net lane[2].unit.gain2[2] (51,5) -> (26,10)
+logic     3.50  6.18 Source lane[2].unit.difference3_MULT18X18D_B7.P8
+setup     0.00  7.93 Source lane[2].unit.product4_TRELLIS_FF_Q_1.M
+
+clk-to-q  0.46  0.46 Source lane[3].receiver.offset_late_TRELLIS_FF_Q_1.Q
+routing   2.65  3.11 Net lane[3].receiver.any_late_LUT4_B_Z_LUT4_Z_D_LUT4_D_Z_LUT4_Z_D_LUT4_Z_D[1] (18,20) -> (45,20)
+setup     0.00  8.45 Source lane[3].receiver.crc_good_TRELLIS_FF_Q.DI
+1.71 ns logic, 6.74 ns routing
+```
+
+Run 15 compares the CRC field with the CRC register again, taking the field's first three nibbles from the history, which restored seed 2 to 129.38 MHz. Seed 1 (124.75 MHz) is limited by a receiver control path, seven LUTs from a copy of the count to a copy of a control bit with 6.10 ns of routing. Run 15b put the stage 3 gain register back for 160 FF and reached 126.04 MHz on seed 1, limited by the same CRC compare, so it was not kept.
 
 ## Not met or not checked
 
-- `clk_link` misses 133 MHz on both seeds in every run. Best 130.57 MHz on seed 1 and 129.47 MHz on seed 2 (run 9), 2 % short. The remaining paths are seven LUTs deep and placed compactly: the calibration decode and the receiver's retry decision. Runs 10 and 11 shortened both and gained nothing on the worse seed. A register between the syndrome and the bit correction in calibration would cost one link cycle of latency and about 25 FF per link, and we have not tried it. Run 8, seed 2 also showed the coefficient RAM's unregistered port A output (5.05 ns clock to output) as a limit when its first register is placed far away.
+- `clk_link` misses 133 MHz on both seeds in every run. Best 130.57 MHz on seed 1 and 129.47 MHz on seed 2 (run 9), 2 % short. The committed RTL (run 15) reaches 124.75 and 129.38 MHz, so the area cut cost 5.8 MHz on seed 1 and 0.09 MHz on seed 2 against run 9. The offset multiplexer that feeds both the receiver's CRC and the calibration unit's event number is placed between the two, and the gain operand of the multiplier is now a register that also sits near the decoder. We ran out of time for a fourth attempt. The remaining paths are seven LUTs deep and placed compactly: the calibration decode and the receiver's retry decision. Runs 10 and 11 shortened both and gained nothing on the worse seed. A register between the syndrome and the bit correction in calibration would cost one link cycle of latency and about 25 FF per link, and we have not tried it. Run 8, seed 2 also showed the coefficient RAM's unregistered port A output (5.05 ns clock to output) as a limit when its first register is placed far away.
 - The out-of-context flow promotes no globals, so the clocks run on fabric routing, and the figures include that.
 - The clock crossings were not run through the routed-crossing check, and no hold figure was read.
-- The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10 and 11 on RTL that was not kept.
+- The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10, 11, 12, 13, 14 and 15b on RTL that was not kept. `make -f flow/link.mk link-ooc` itself was not rerun on the run 15 RTL. Its figures come from the same commands with one thread each, and the power-up check of the coefficient blocks last ran in run 14, whose coefficient RAMs are the same.
 
 ## Top-level cases
+
+On the run 15 RTL, `make -f flow/top.mk top-test` with 2 jobs passed all 27 short cases, with latencies from 2,694.90 to 2,708.28 ns as before. The working tree then also held other units' uncommitted changes, among them the read point change that makes `link_clock_drop_midframe` pass. Before the area cut the same target gave 26 passes and that case as its known miss.
+
+The runs below are older and were taken on the run 9 RTL.
 
 We ran the short top-level cases and eight of our own on the run 9 RTL (`tb/top`, Verilator, 2 jobs). Our cases put every pair's data in one phase band with 120 ps of wander: four of 8 events and four of 160 events, which cover two wander periods of 150 µs after alignment.
 
