@@ -87,9 +87,8 @@ A test or run is named as it appears in the verification plan or in
      - A reset of either side resets both pointers, and the reader checks
        the head tag at every R, flags a slip and resynchronizes by the next
        event.
-     - ``alg_reset_alone`` (pass), ``link_clock_drop_midframe`` (known
-       miss: objects right, but four events send no frame while the read
-       point is measured again)
+     - ``alg_reset_alone`` (pass), ``link_clock_drop_midframe`` (pass
+       since row 21)
    * - 8
      - An algorithm-domain reset during readout lets a slot be granted while
        it is sent, replays stale slot numbers and frees a slot twice.
@@ -160,7 +159,8 @@ Further cases
 The cases below were found by working the plan through again after the table
 above was written. Each was settled in the specification before the unit it
 concerns was built, or is held in the specification and the test plan for a
-unit that is not built yet.
+unit that is not built yet. Row 21 is the exception: the top-level testbench
+found it after event control was built.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,8 @@ unit that is not built yet.
      - A new read point replaces the held one only when it differs by more
        than one cycle. The step and the synchronizer's own uncertainty stay
        inside that band.
-     - map bench ``readpoint`` (pass); top ``link_clock_drop_midframe`` is a
-       known miss for another cause
+     - map bench ``readpoint`` (pass), top ``link_clock_drop_midframe``
+       (pass, R unchanged across the realignment)
    * - 17
      - Voting only where a register is used lets an upset copy of a rarely
        written register stay wrong, so a later upset in a second copy flips
@@ -233,3 +233,20 @@ unit that is not built yet.
        or while the link clock is reported missing. The scrubber is not
        built yet, so the rule is held in the scrub protocol and its model.
      - ``make model`` (scrub), scrubber tests planned
+   * - 21
+     - A forwarded clock stops for 30 µs in mid-frame and its side realigns
+       when it returns. Every change of a link's alignment restarted the read
+       point measurement, which drained the FIFOs and read nothing until it
+       ended, so four events got no frame although R did not move. The
+       global trigger aligns boards by latency and cannot tell such a gap
+       from a fault.
+     - high
+     - While R is valid, the measurement runs beside normal reading. A
+       result within one cycle of R keeps it, and a result earlier than R
+       while an included link is unaligned is set aside. Only a
+       move, or a result that the reads can hide, takes the full sequence,
+       and the specification states which events then get no frame and how
+       the host sees it.
+     - map bench ``remeasure_hold``, ``remeasure_move``,
+       ``remeasure_hidden`` with their planted faults (pass), top
+       ``link_clock_drop_midframe`` (pass)

@@ -71,6 +71,13 @@ STATUS bits: 0 reference present, 1 left forwarded clock present, 2 right
 forwarded clock present, 3 ULC PLL locked, 4 URC PLL locked, 5 ``clk_alg``
 phase aligned, 6 all links aligned, 7 busy, 8 read point valid.
 
+Bit 8 stays set while the read point is measured again beside normal
+operation, for example after a link side realigns, and frames keep coming at
+the same latency. It clears only while a moved read point is installed.
+Busy is then high, the events whose read point falls in that time get no
+output frame, and READ_POINT shows the new value once bit 8 is set again.
+The specification gives the rule under Algorithm timeline (Re-measurement).
+
 Trigger configuration
 ^^^^^^^^^^^^^^^^^^^^^
 

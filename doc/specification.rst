@@ -103,7 +103,8 @@ All times below are phases of that counter, modulo 150.
 * The read point R is the phase at which the reader takes the head entries of
   all 32 FIFOs. It is set from the latest head arrival of the 32 links plus a
   margin, after every alignment, and is held when a new measurement differs
-  from the held value by at most one cycle.
+  from the held value by at most one cycle. While R is valid, a new
+  measurement runs beside normal reading (see Re-measurement below).
 * From R the reader takes one tower from every FIFO every 1.5 cycles on
   average (the lockstep pace of 80 towers in 120 cycles), then the trailers.
 * The map writer pairs each EM byte with its hadronic byte, encodes the map
@@ -121,11 +122,65 @@ Latency
   first object bit leaves a fixed number of ``clk_alg`` cycles after the
   cycle in which the latest link's last tower is taken into ``clk_alg``.
   Within one alignment the latency is constant. A realignment that moves the
-  latest arrival by at most one cycle keeps R, and a larger move changes the
-  latency by whole cycles. The latency must not exceed 3 µs from the last
-  tower bit at the input pins to the first object bit at the output pins.
+  latest arrival by at most one cycle keeps R and sends every frame, and a
+  larger move changes the latency by whole cycles. The latency must not
+  exceed 3 µs from the last tower bit at the input pins to the first object
+  bit at the output pins.
   The top-level cases measure 2,695 to 2,708 ns, depending on where the
   frames fall in the ``clk_alg`` cycle (verification plan, results).
+
+Re-measurement
+  R is measured again whenever a synchronized ``link_aligned`` bit changes or
+  ``measure_request`` is set. While R is valid, that measurement runs beside
+  normal operation. Every event is still read at the held R and gets its
+  output frame at the unchanged latency, nothing is drained, and
+  ``read_point_valid`` (STATUS bit 8) stays set. A link that is not aligned,
+  or whose head is not at R, is marked bad in the link status word of each
+  event, as at any other time. When the measurement ends, its result is
+  treated as follows.
+
+  * A result within one cycle of R keeps R. The included links and the
+    reference link are taken from the new result, and the event number
+    offset is not measured again.
+  * A result more than one cycle earlier than R is set aside while any
+    included link is unaligned. R and the included links stay, so that the
+    loss of the side with the latest heads does not move the latency. The
+    link's return starts another measurement.
+  * Any other result moves R. So does a result that the reads can hide (see
+    below), because it is then measured again.
+
+  While R is read, a head written before the previous frame's trailers are
+  taken (126 cycles after R) only shows after them, and a link that has
+  slipped is emptied until then, so it loses every head that comes earlier.
+  An arrival from R + 1 to R + 127 therefore comes from a hidden head or
+  from a link out of step. A link there that stayed aligned since the last
+  measurement keeps its inclusion. When the winning arrival of the window
+  rule (map schedule, Read point) lies there, or a link that realigned since
+  the last measurement lies there inside the winner's window, the result is
+  unsure and R is treated as moved.
+
+  When R moves, reading stops at once and the full sequence drains the
+  FIFOs, measures again and installs the new R, which is still held if it
+  lands within one cycle of the old one. The host and the output see the
+  following.
+
+  * Every event read before the decision gets its frame at the old latency.
+  * The events whose read point falls between the decision and the first
+    read at the new R are never read and get no frame. Their numbers are
+    missing from the frame headers that follow. The full sequence waits for
+    the last frame at the old R, captures for one period, evaluates and
+    loads, and primes for one more period, so the first read at the new R
+    comes four to six periods after the last read at the old one. The map
+    bench loses four events when R moves from 77 to 82 and five when it
+    moves from 2 to 4.
+  * From the decision to the first read at the new R, ``read_point_valid``
+    is low, so STATUS bit 8 is clear and busy is high. READ_POINT holds the
+    new R once bit 8 is set again. The latency then differs from the old
+    one by the move of R, or not at all if the full sequence held R.
+
+  A measurement that starts without a valid R (after power-up or a
+  ``clk_alg`` reset) and a marker edge off phase 149 always take the full
+  sequence.
 
 Event number and slots
   The algorithm domain counts events with a triplicated counter stepped at R.

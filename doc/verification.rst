@@ -127,8 +127,10 @@ Case                            What it checks                                  
                                 with the usual wander
 ``clock_drift``                 reference 80 ppm fast, oscillator swinging
                                 ±150 ppm, 250 ps of wander
-``link_clock_drop_midframe``    left forwarded clock held low for 30 µs          7
-                                mid-frame, busy within 10 µs, ready within 1 ms
+``link_clock_drop_midframe``    left forwarded clock held low for 30 µs          7, 21
+                                mid-frame, busy within 10 µs, ready within
+                                1 ms, and a frame for every event at one
+                                latency
 ``reference_dropout``           reference held low for 30 µs                     13
 ``four_state`` (Icarus)         no X or Z on busy, ``obj_data``, ``obj_clk``,
                                 ``spi_miso``, RGMII, ``mdc`` or ``phy_reset_n``
@@ -195,11 +197,24 @@ Case                           Result
 ``centre_aligned_links``       pass
 ``clock_drift``                pass, 40 events
 ``reference_dropout``          pass, with the short lock time of the PLL model
-``link_clock_drop_midframe``   known miss: busy rose 1.28 µs after the left clock
-                               stopped and every compared frame was right, but
-                               events 194 to 197 had no output frame while the
-                               read point was measured again
+``link_clock_drop_midframe``   pass at ``6ac5cde`` (see below), 150 events, 2,694.900
+                               to 2,695.150 ns, busy rose 1.28 µs after the left
+                               clock stopped and READ_POINT kept R (0x3C); at
+                               ``b29751a`` it was a known miss, with events 194 to
+                               197 sending no frame while the read point was
+                               measured again
 =============================  ========================================================
+
+The read point is now measured again beside normal reading while it is
+valid. ``top-test`` was run once more on commit ``6ac5cde`` in the working
+checkout, with ``JOBS=2`` and other units' uncommitted edits present in the
+tree, not in a fresh clone. It ended ``27 passed, 0 failed`` with no known
+miss, and the model unit test passed and failed on its bad input on the way.
+``link_reset_left`` and ``link_reset_right`` then compared 128 events each
+instead of 136. Busy now clears as soon as every link is aligned, because
+the read point stays valid, so fewer events fall in the window that is
+checked with the side unaligned. The four-state run passed in the same tree.
+The full set was not run again for this change.
 
 Three faults found by the earlier runs were fixed before this one. The link
 receivers scored a tap good when the sync word showed at any bit offset, so
