@@ -20,7 +20,7 @@ The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the 
 - After 4 missed sync words in a row the receiver drops alignment and first searches for the word again at the same tap, because a cut frame moves the frame grid without moving the eye. A search that finds no word within 243 cycles, or a confirmation that fails, counts as one retry. After 3 retries without a lock the receiver starts the full tap scan. A cut frame now costs about 700 cycles (7 µs) in `tb_link_receiver` instead of a 273 µs scan.
 - A realign or a drop in mid-frame leaves a head and some towers without a trailer in the FIFO. The reader must recover on the next head tag.
 - The receiver does not judge the event number, because only the algorithm domain knows the expected one. The frame's number goes unchanged into the head entry. No event-number pulse leaves `link_side`.
-- `event_number` and `tower_raw` are no longer registers. In the cycle of `frame_start` the event number's four nibbles are the 16 bits that end 8 bits behind the newest bit of the history, at the offset in use, and in the cycle of `tower_valid` the tower byte is the low 8 of them. Both outputs are therefore valid only in their strobe cycle, which is where the calibration unit and `tb_link_receiver` take them. At the last CRC nibble the three before it are still in the history at the same place, so the CRC field is compared with the CRC register there and is not collected either. Running the CRC on over its own field and testing for zero is also exact and needs no field, but it put two more LUT levels behind the offset multiplexer and became the worst path of seed 2 (118.40 MHz). These cut 40 FF per receiver (event shift, event number, high nibble, tower byte, CRC field) and add a 16-bit offset multiplexer.
+- `event_number` and `tower_raw` are no longer registers. In the cycle of `frame_start` the event number's four nibbles are the 16 bits that end 8 bits behind the newest bit of the history, at the offset in use, and in the cycle of `tower_valid` the tower byte is the low 8 of them. Both outputs are therefore valid only in their strobe cycle, which is where the calibration unit and `tb_link_receiver` take them. At the last CRC nibble the three before it are still in the history at the same place, so the CRC field is compared with the CRC register there and is not collected either. Running the CRC on over its own field and testing for zero is also exact and needs no field, but it put two more LUT levels behind the offset multiplexer and became the worst path of seed 2 (118.40 MHz). These cut 52 FF per receiver (event shift, event number, high nibble, tower byte and CRC field) and add a 16-bit offset multiplexer.
 - The frame check at cycle 7 reads `sync_held` one cycle late instead of a late copy of all four sync matches and the offset. The two differ only in the cycle after the offset changes. The offset changes only in SCAN, RESTART and at the end of the word search, and a frame is written only when the state a cycle earlier was CONFIRM or ALIGNED, at least 199 cycles after the last change, so the written frames see the same flag. A missing sync word at cycle 7 and a sync word inside the body now set the same flag.
 - A restart (realign, a failed centring, or a search that ran out of retries) only moves the state to RESTART, and that state clears every other field in the next cycle. The decision then drives 3 state bits instead of all 61, which shortened the control cone. A realign therefore reaches tap 0 two cycles after it is seen.
 - The frame checks read `sync_held`, the sync match at the offset in use registered from that offset. The offset only changes when a word search ends, about 200 cycles before the next check, so the register always agrees with the offset it is read for. The count decodes test only the bits that are set in the value sought (212 at the end of a dwell, 199 at the end of a frame), which is exact inside the ranges that count keeps in each state. A simulation check in the receiver prints an error if count leaves those ranges, and a planted run of `tb_link_receiver` shows it firing.
@@ -43,7 +43,7 @@ The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the 
 - The shared `secded_decode` flips data bit p when the parity is odd and the syndrome equals p. The range check on the syndrome and the restore of the code on a double error were redundant for the data bits and have been removed. `make -f flow/link.mk link-secded` proves the decoder equal to the textbook one (`tb/secded/secded_decode_reference.v`) for every codeword with a Yosys SAT miter, and requires the proof to fail for a copy without the parity term.
 - The port A error flags are decided one cycle after the corrected entry, from the registered parity and two registered syndrome tests (not zero, and 36 or more), so that the parity stays off the decode path into the pedestal and gain registers. The pulses therefore come one cycle later than the entry's data. The two tests replaced the registered 6-bit syndrome. The syndrome is written out again in `calibration.v`, and Yosys shares its XOR trees with the decoder.
 - `read_corrected` and `read_uncorrectable` pulse once per entry read on port A, so up to 80 times a frame per unit and up to 16 units in the same cycle. A counter that ORs the units' pulses undercounts.
-- Only the tower byte is piped through the first two stages. Heads and trailers come once a frame, so the head's event number waits in the register that took it and joins the entry at the output, 6 cycles after `frame_start`. The trailer's flags are taken at the output straight from the receiver, which holds `crc_good` and `frame_complete` until the next `frame_end`. The unit therefore needs `frame_start` at most once in 6 cycles and the two flags held for 6 cycles after `frame_end`, which the receiver's 200-cycle frame gives. `tb_calibration` now holds the flags after `frame_end` instead of changing them at random. Towers come every other cycle, so the raw byte of stage 1, the gain of stage 2 and the saturation flag of stage 3 are loaded only for towers and held for two cycles instead of being copied on. The lower coefficient half goes straight into the low half of the stage 1 code register as it leaves the RAM, which removed the separate half register, and the high half follows a cycle later. Each stage carries a 2-bit kind (none, head, trailer, tower) instead of a valid bit and a kind. The unit went from 302 to 146 FF.
+- Only the tower byte is piped through the first two stages. Heads and trailers come once a frame, so the head's event number waits in the register that took it and joins the entry at the output, 6 cycles after `frame_start`. The trailer's flags are taken at the output straight from the receiver, which holds `crc_good` and `frame_complete` until the next `frame_end`. The unit therefore needs `frame_start` at most once in 6 cycles and the two flags held for 6 cycles after `frame_end`, which the receiver's 200-cycle frame gives. `tb_calibration` now holds the flags after `frame_end` instead of changing them at random. Towers come every other cycle, so the raw byte of stage 1, the gain of stage 2 and the saturation flag of stage 3 are loaded only for towers and held for two cycles instead of being copied on. The lower coefficient half goes straight into the low half of the stage 1 code register as it leaves the RAM, which removed the separate half register, and the high half follows a cycle later. Each stage carries a 2-bit kind (none, head, trailer, tower) instead of a valid bit and a kind. The unit went from 314 to 151 FF, counting the port B state that it held before.
 
 ## Link FIFO
 
@@ -85,7 +85,7 @@ The flip-flops per link, from the same synthesis with the hierarchy kept (`-nofl
 | link FIFO | 198 | 168 | 12 code bits not stored, reset bridges shared by the side |
 | link | 833 | 552 | |
 
-The side adds 153 FF: the coefficient sequencer (54), the two FIFO bridges (18), the bank selection synchronizer (72) and the realign synchronizer (9). The 6 CCU2C more per receiver are the run start subtraction. The receiver's LUTs still exceed the requirements' 300 per link (315 LUT4 and 37 CCU2C with its control voter of 104 LUT4), and so does the calibration unit against 150 (89 LUT4, 16 CCU2C, the decoder and the multiplier). The timing record of one side is in the link run record. The area cut made `clk_link` worse on seed 1 (124.75 MHz against 130.57 MHz) and kept seed 2 (129.38 MHz against 129.47 MHz).
+The side level adds the coefficient sequencer (66 FF), the two FIFO bridges (18), the bank selection synchronizer (72) and the realign synchronizer (9). The flattened side merges a few equal flip-flops, such as the late realign copies, so its total is 8,982 rather than 16 × 552 + 165. The 6 CCU2C more per receiver are the run start subtraction. The receiver's LUTs still exceed the requirements' 300 per link (315 LUT4 and 37 CCU2C with its control voter of 104 LUT4), and so does the calibration unit against 150 (89 LUT4, 16 CCU2C, the decoder and the multiplier). The timing record of one side is in the link run record. The area cut made `clk_link` worse on seed 1 (124.75 MHz against 130.57 MHz) and kept seed 2 (129.38 MHz against 129.47 MHz).
 
 We checked that the side behaves as before in two ways besides the unit benches. The new and the run 9 RTL ran side by side in copies of `tb_link_side` and `tb_link_receiver`, which are not in the repository because they need the old RTL, and every port of the side was compared on every edge of all three clocks (81,974 comparisons, no difference) and every receiver output in its valid cycles (125,357 cycles and 5,248 strobes, no difference, also with sharp edges). The same comparison flagged a planted swap of the trailer flags (81 differences) and a planted frame complete flag (1 difference). The top-level cases are listed in the link run record.
 

@@ -31,7 +31,7 @@ One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is syn
 | 15 | | 2 | 129.38 MHz | 97.74 MHz | 127.76 MHz | | | |
 | 15b | run 15 with the gain register of stage 3 back | 1 | 126.04 MHz | 92.44 MHz | 124.63 MHz | 11,313 | 848 | 9,142 |
 
-Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. Runs 12 to 14 are `make -f flow/link.mk link-ooc` on the RTL of each step. Runs 15 and 15b ran the same Yosys and nextpnr commands by hand with `--threads 1`, two runs side by side, and run 15 is the committed RTL. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
+Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. Runs 12 to 14 are `make -f flow/link.mk link-ooc` on the RTL of each step. Runs 15 and 15b ran the same Yosys and nextpnr commands by hand with `--threads 1`, two runs side by side. `make -f flow/link.mk link-ooc` on the committed run 15 RTL then gave the same figures on both seeds, and its power-up check passed and refused the changed copy. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
 
 The units alone, in synthesis:
 
@@ -123,7 +123,7 @@ Run 15 compares the CRC field with the CRC register again, taking the field's fi
 - `clk_link` misses 133 MHz on both seeds in every run. Best 130.57 MHz on seed 1 and 129.47 MHz on seed 2 (run 9), 2 % short. The committed RTL (run 15) reaches 124.75 and 129.38 MHz, so the area cut cost 5.8 MHz on seed 1 and 0.09 MHz on seed 2 against run 9. The offset multiplexer that feeds both the receiver's CRC and the calibration unit's event number is placed between the two, and the gain operand of the multiplier is now a register that also sits near the decoder. We ran out of time for a fourth attempt. The remaining paths are seven LUTs deep and placed compactly: the calibration decode and the receiver's retry decision. Runs 10 and 11 shortened both and gained nothing on the worse seed. A register between the syndrome and the bit correction in calibration would cost one link cycle of latency and about 25 FF per link, and we have not tried it. Run 8, seed 2 also showed the coefficient RAM's unregistered port A output (5.05 ns clock to output) as a limit when its first register is placed far away.
 - The out-of-context flow promotes no globals, so the clocks run on fabric routing, and the figures include that.
 - The clock crossings were not run through the routed-crossing check, and no hold figure was read.
-- The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10, 11, 12, 13, 14 and 15b on RTL that was not kept. `make -f flow/link.mk link-ooc` itself was not rerun on the run 15 RTL. Its figures come from the same commands with one thread each, and the power-up check of the coefficient blocks last ran in run 14, whose coefficient RAMs are the same.
+- The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10, 11, 12, 13, 14 and 15b on RTL that was not kept.
 
 ## Top-level cases
 
