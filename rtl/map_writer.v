@@ -8,7 +8,7 @@ module map_writer (
     input  wire [1:0]    write_slot,
 
     output reg  [15:0]   write_enable = 16'd0,
-    output reg  [143:0]  write_address,
+    output wire [143:0]  write_address,
     output wire [575:0]  write_data,
     output reg           write_overflow
 );
@@ -16,19 +16,42 @@ module map_writer (
     // WORDS
     // Group 4s + q holds the two towers of side s that share a bank at this
     // step: pairs q and q+8 (phi below 16) and pairs q+4 and q+12 (phi 16 up).
-    // Words stay unencoded up to the write register, and each bank encodes its
-    // own, because the queue then carries 21 bits a word instead of 28.
-    reg [20:0] staged_low [0:7];
-    reg [20:0] staged_high [0:7];
+    wire [35:0] low_code [0:7];
+    wire [35:0] high_code [0:7];
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : group
+            localparam SIDE = g / 4;
+            localparam Q = g % 4;
+            wire [10:0] em_low = towers[11*(16*SIDE + Q) +: 11];
+            wire [10:0] had_low = towers[11*(16*SIDE + Q + 8) +: 11];
+            wire [10:0] em_high = towers[11*(16*SIDE + Q + 4) +: 11];
+            wire [10:0] had_high = towers[11*(16*SIDE + Q + 12) +: 11];
+
+            secded_encode low_encoder (
+                .data({8'd0, em_low[10] | had_low[10], had_low[9:0], em_low[9:0]}),
+                .code(low_code[g])
+            );
+
+            secded_encode high_encoder (
+                .data({8'd0, em_high[10] | had_high[10], had_high[9:0], em_high[9:0]}),
+                .code(high_code[g])
+            );
+        end
+    endgenerate
+
+    reg [35:0] staged_low [0:7];
+    reg [35:0] staged_high [0:7];
     reg [8:0]  staged_base [0:1];              // address of phi below 16, per side
     reg [8:0]  staged_hold_base [0:1];         // and of phi 16 up
 
-    integer g;
+    integer i;
 
     always @(posedge clk) begin
-        for (g = 0; g < 8; g = g + 1) begin
-            staged_low[g] <= map_word(towers[11*(16*(g/4) + g%4) +: 11], towers[11*(16*(g/4) + g%4 + 8) +: 11]);
-            staged_high[g] <= map_word(towers[11*(16*(g/4) + g%4 + 4) +: 11], towers[11*(16*(g/4) + g%4 + 12) +: 11]);
+        for (i = 0; i < 8; i = i + 1) begin
+            staged_low[i] <= low_code[i];
+            staged_high[i] <= high_code[i];
         end
         staged_base[0] <= {write_slot, 7'd0} + {4'd0, tower_index[6:2]};
         staged_base[1] <= {write_slot, 7'd0} + 9'd40 + {4'd0, tower_index[6:2]};
@@ -36,40 +59,80 @@ module map_writer (
         staged_hold_base[1] <= {write_slot, 7'd0} + 9'd60 + {4'd0, tower_index[6:2]};
     end
 
-    function [20:0] map_word;
-        input [10:0] em;
-        input [10:0] had;
-        map_word = {em[10] | had[10], had[9:0], em[9:0]};
-    endfunction
+    // WORD SEQUENCES
+    // Steps of even and odd columns alternate at the lockstep pace, and a
+    // bank only ever takes steps of its own column parity. Each parity has
+    // its own sequence per group, which shows the low word in the cycle
+    // after the stage and the high word in the next, so a bank only selects
+    // between its two groups.
+    reg [35:0] sequence_word [0:15];           // parity p, group g at 8p + g
+    reg [35:0] sequence_high [0:15];
+    reg [8:0]  sequence_address [0:3];         // parity p, side s at 2p + s
+    reg [8:0]  sequence_hold_address [0:3];
+
+    genvar p, b;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : parity
+            for (g = 0; g < 8; g = g + 1) begin : group
+                // Its own copy of the staged step bounds the step's loads to 56.
+                reg staged_step;
+
+                (* keep *) always @(posedge clk)
+                    staged_step <= !reset && tower_step && tower_index[0] == p;
+
+                always @(posedge clk) begin
+                    if (staged_step) begin
+                        sequence_word[8*p + g] <= staged_low[g];
+                        sequence_high[8*p + g] <= staged_high[g];
+                    end else begin
+                        sequence_word[8*p + g] <= sequence_high[8*p + g];
+                    end
+                end
+
+                if (g < 2) begin : address
+                    reg address_step;
+
+                    (* keep *) always @(posedge clk)
+                        address_step <= !reset && tower_step && tower_index[0] == p;
+
+                    always @(posedge clk) begin
+                        if (address_step) begin
+                            sequence_address[2*p + g] <= staged_base[g];
+                            sequence_hold_address[2*p + g] <= staged_hold_base[g];
+                        end else begin
+                            sequence_address[2*p + g] <= sequence_hold_address[2*p + g];
+                        end
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // BANK QUEUES
     // Bank b takes side 0 when the column is b mod 4 and side 1 when it is
     // (b + 2) mod 4. Two words arrive together, one is written at once and the
-    // other waits one cycle in the hold register.
+    // other waits one cycle.
     reg [15:0]  hold_valid;
     wire [15:0] overflow;
 
-    genvar b;
     generate
         for (b = 0; b < 16; b = b + 1) begin : bank
-            localparam LEFT_GROUP = b / 4;
-            localparam RIGHT_GROUP = 4 + ((b + 14) % 16) / 4;
+            localparam LEFT_GROUP = 8*(b % 2) + b / 4;
+            localparam RIGHT_GROUP = 8*(b % 2) + 4 + ((b + 14) % 16) / 4;
             localparam [31:0] LEFT_COLUMN = b % 4;
             localparam [31:0] RIGHT_COLUMN = (b + 2) % 4;
 
             // Banks of one column class would share these flags and their
             // enables, so each bank keeps its own to bound the loads.
             wire [31:0] column = {30'd0, tower_index[1:0]};
-            reg from_left, arrival;
+            reg from_left, arrival, take_left;
 
             (* keep *) always @(posedge clk) begin
                 from_left <= !reset && tower_step && column == LEFT_COLUMN;
                 arrival <= !reset && tower_step && (column == LEFT_COLUMN || column == RIGHT_COLUMN);
+                if (arrival)
+                    take_left <= from_left;
             end
-
-            reg [8:0]  hold_address;
-            reg [20:0] hold_word;
-            reg [20:0] write_word;
 
             assign overflow[b] = arrival && hold_valid[b];
 
@@ -83,22 +146,9 @@ module map_writer (
                 end
             end
 
-            always @(posedge clk) begin
-                if (arrival) begin
-                    write_address[9*b +: 9] <= from_left ? staged_base[0] : staged_base[1];
-                    write_word <= from_left ? staged_low[LEFT_GROUP] : staged_low[RIGHT_GROUP];
-                    hold_address <= from_left ? staged_hold_base[0] : staged_hold_base[1];
-                    hold_word <= from_left ? staged_high[LEFT_GROUP] : staged_high[RIGHT_GROUP];
-                end else begin
-                    write_address[9*b +: 9] <= hold_address;
-                    write_word <= hold_word;
-                end
-            end
-
-            secded_encode encoder (
-                .data({8'd0, write_word}),
-                .code(write_data[36*b +: 36])
-            );
+            assign write_address[9*b +: 9] = take_left ? sequence_address[2*(b % 2)]
+                                                       : sequence_address[2*(b % 2) + 1];
+            assign write_data[36*b +: 36] = take_left ? sequence_word[LEFT_GROUP] : sequence_word[RIGHT_GROUP];
         end
     endgenerate
 
