@@ -43,3 +43,41 @@ Single: arrival captures and the evaluation pipeline (an upset spoils one measur
 - The unit tests run in Icarus only. Verilator lints the RTL with `-Wall`. `-Wno-PROCASSINIT` waives the initial values in `tmr_reg`, and `-Wno-DECLFILENAME` the shared files whose names differ from their modules.
 - The FIFO model in `tb_map_core` is a single-clock model of `link_fifo` (35 entries, 4 to 6 cycles of visibility, a full flag from a read pointer three cycles old). The real FIFO with two clocks is not in these tests.
 - The event counter wrap is tested by starting the counter at 65,533 through the `COUNTER_START` parameter, not by running 65,536 events.
+
+## Area and fan-out
+
+The whole-design netlist showed map nets driving hundreds of loads across the die: the decoded column select and column loads of the scan reader (756 loads each), the decoder bank selects (288 each), the writer's group selects and arrival flags (239 to 336), the write enables (128 block pins, because banks of one column class shared one flop) and 528 head-number enables on `read_start`. We copied the flops behind these nets per consumer group, reworked the writer's queue, and kept every port the same in every cycle.
+
+- **Scan reader.** Each of the six decoders per copy that take one of two banks has its own bank-select flop, so a select drives one 36-bit code register. The side that picks decoder k or k + 2 for the column registers, and the even and odd column loads, are copied per copy and per group of three towers (63 loads each).
+- **Map writer.** Words are encoded at the stage as before. Steps of even and odd columns alternate at the lockstep pace, and a bank only takes steps of its own column parity. Each parity therefore has its own word sequence per group, which shows the low word in the cycle after the stage and the high word in the next. A bank then selects between its two groups with one flag and no hold register, and its write data and address leave that select without a register. Each bank has its own arrival and side flags and its own write enable, and each sequence has its own copy of the staged step. The writes happen in the same cycles with the same words and addresses.
+- **Link reader.** The head numbers load every cycle and are only read in the cycle after the head step, so `read_start` keeps 17 enables (the reference number, which event control reads). The tower register drops its reset. The status flags other than the slip clear in the cycle after the status step (or a reset) from two local flops instead of at `read_start`. Nothing sets them in between and event control takes the status word only at `status_valid`, so the word is the same. The FIFO pops are written in a folded form with the same function.
+- Copies of one flop need `keep` on their own process. A `keep` on the `reg` alone, or two copies in one process, is merged by Yosys, which a probe showed.
+
+Datapath registers stay single. The copies are plain flops, not `tmr_reg`, because each one is decoded datapath control of one read or one write.
+
+### Figures
+
+`synth_ecp5 -nowidelut -top map_core` of the map files and the committed event control, counted from the JSON netlist (LUT4 + 2 × CCU2C, and per net every cell input on it):
+
+| | Before | After |
+|---|---|---|
+| LUT4 | 9,538 | 9,236 |
+| CCU2C | 651 | 641 |
+| LUT4 + 2 × CCU2C | 10,840 | 10,518 |
+| TRELLIS_FF | 8,235 | 8,406 |
+| nets above 64 loads, clock and event control's own nets aside | 23 | 7 |
+| largest of them | `reset` 2,602, the column loads 757, `read_start` 699 | `reset` 2,085, `read_start` 206, `status_valid` 82 |
+
+"Before" is the map files at the commit ahead of this work. The other four nets above 64 after the change have 65 to 67 loads (`arrival_capture` from event control, `reader.tower_now` and two reader decodes). Event control alone, in a synthesis that keeps the hierarchy, is 1,831 LUT4 and 601 CCU2C (3,033), so the map core without it is about 7,485 (flat total less that share). The hierarchy-kept units are the scan reader at 4,449, the link reader at 2,002 and the writer at 1,880 with its encoders. The writer synthesized alone is 1,449 LUT4 against 1,760 before.
+
+The target of 6,000 is not met, with or without event control. What remains is mostly the function itself: 36 decoders of about 67 LUT4, 864 bank selects in front of them, 756 column selects (already shared between tower k of the even lane and tower k − 4 of the odd lane, which read the same two decoders), the writer's 16 encoders and its two select levels, 32 head compares and the 32-way reference number select (about 850 together), and event control. Meeting 6,000 needs fewer decoders or fewer bank selects, and both change the read schedule and the column timing at the ports.
+
+We tried and dropped two other forms. Moving the column select in front of the decoder register saves no LUTs. Encoding after the bank select (one encoder per bank on 21 bits) left the writer at 1,827 LUT4 alone against 1,760 before, because a bank still chose among four words, and encoding after the select put the encoder between the sequence and the blocks, which missed 100 MHz on seed 2 (99.14 MHz, an encoder of five LUTs into a block input 3.5 ns away).
+
+### Reset and read_start
+
+`reset` still drives the synchronous reset of the 1,512 column registers, because `column_towers` is a port and reads zero after a reset. A copy of `reset` inside the core would be a cycle late. The flop that drives `reset` at the top level is the place to copy it. `read_start` comes from the vote in event control and still has about 200 loads in the reader (pops, slips and the reference number). `status_valid` is the reader's decode of its voted step and has 82 loads, 80 of them enables in event control and on `link_status`.
+
+### Port equivalence
+
+`tb/map/compare_ports.sh <revision> <build folder>` runs `tb_map_core` on the map files of a git revision and of the working tree and compares every `map_core` port in every cycle. It covers the seven plain tests, the counter wrap and eight planted-fault runs that change the stimulus. The copies of 5ada564 against the commit ahead of them, and the writer of 30be69a against 5ada564, gave the same trace in every one of the 16 runs. With the odd lane's towers taken one decoder off, it failed on the first two runs (`dense` from cycle 810, `readpoint` from cycle 775), after which we stopped it.
