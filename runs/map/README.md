@@ -14,6 +14,7 @@
 | 6 | 76da5c4 | tower step and measurement restart decided a cycle ahead | 101.08 MHz | 102.34 MHz | 100.22 MHz | 9,036 | 405 | 8,018 |
 | 7 | 0392f60 | FIFO span 40, power-up zero on the block enables | 82.45 MHz | 94.44 MHz | 95.97 MHz | 9,119 | 405 | 8,018 |
 | 8 | b29751a | phase matches, install decision and expected number registered a cycle ahead | 104.49 MHz | 105.39 MHz | 100.73 MHz | 9,003 | 398 | 8,049 |
+| 9 | 30be69a | selects, loads, flags and enables copied per consumer group, writer words sequenced per column parity, status flags cleared from local flops (event control of 6ac5cde) | 112.65 MHz | 106.66 MHz | 112.76 MHz | 9,236 | 641 | 8,406 |
 
 Every run uses 60 DP16KD and no distributed RAM. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 3's seed 1 log was removed before its figure was written down, and the make fragment of runs 1 to 5 stopped after the first failing seed, so seed 3 ran only from run 6 on.
 
@@ -66,8 +67,28 @@ The placer spreads event control between the reader and the scan reader, whose l
 
 Run 8 meets 100 MHz on all three seeds, seed 3 by 0.07 ns. Its worst paths on seeds 2 and 3 run from the registered reference head number through the expected-number select and a 16-bit compare into one link's mismatch flag, with one 3.03 ns net across the die. On seed 1 the install decision into the read point load is worst. Both are 7 to 9 cells with 7.4 to 8.0 ns of routing. The head check could take the compare a cycle later at no cost to the schedule, if the margin must grow.
 
+Run 9 follows a whole-design netlist in which map nets drove up to 757 loads across the die (the scan reader's column select and loads, the decoder bank selects, the writer's group selects, arrival flags and write enables, and 528 head-number enables on `read_start`). The flops behind them are copied per consumer group, and the writer's queue was reworked (the map notes, Area and fan-out). Event control had changed in 6ac5cde, so run 9 carries that version and its CCU2C count. Run 9 ran the synthesis and nextpnr commands of `map-ooc` on the files of 30be69a. Before the commit, a form that encoded each bank's word after its select missed on both seeds it ran: 93.27 MHz on seed 1, with the worst path inside event control, and 99.14 MHz on seed 2, where a five-LUT encoder fed a block input 3.47 ns away. The committed form encodes at the stage as before and leaves one select between a flop and the block.
+
+Run 9, seed 1:
+
+```
+Info: 	              DP16KD:      60/    208    28%
+Info: 	          TRELLIS_FF:    8406/  83640    10%
+Info: 	        TRELLIS_COMB:   11156/  83640    13%
+Info: Max frequency for clock 'clk_alg': 112.65 MHz (PASS at 100.00 MHz)
+```
+
+The worst paths of run 9 are in the reader. On seed 2 it runs from the registered reference number through the head compare into a mismatch flag (9.38 ns, 7.46 ns of it routing, one net of 3.06 ns), as in run 8. On seed 1 it runs from the reader's step counter through the pop decode back into the step counter (8.88 ns), and on seed 3 from a code register through its decoder into the decoder output register (8.87 ns). The summary of the three seeds:
+
+```
+build/map2/ooc/route_1.log: Max frequency for clock 'clk_alg': 112.65 MHz (PASS at 100.00 MHz)
+build/map2/ooc/route_2.log: Max frequency for clock 'clk_alg': 106.66 MHz (PASS at 100.00 MHz)
+build/map2/ooc/route_3.log: Max frequency for clock 'clk_alg': 112.76 MHz (PASS at 100.00 MHz)
+```
+
 ## Not checked
 
 - Out of context, the inputs are unconstrained, so the path from each FIFO's `empty` and `read_data` through the reader's pop decision to `fifo_read_enable` is not timed. At the top level it runs from the FIFO's head stage through the reader into the FIFO's pointer logic and must be checked there.
 - The three regions of the triplicated copies are not applied here. The voters fed from three regions only show in a full-chip run.
 - The nextpnr logs of these runs contain no hold analysis, so hold is not checked here. No seed other than 1 to 3 was run.
+- The whole design was not rebuilt with run 9's RTL, so its effect on packing, on the router and on the placer's `clk_alg` estimate there is not known.
