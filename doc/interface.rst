@@ -106,20 +106,20 @@ Counters saturate at their all-ones value and are cleared by a write of any
 value. ``SPI_ERRORS``, ``CRC_ERRORS`` and ``EVENT_MISMATCH`` are 8 bits wide,
 the others 16 bits. ``SPI_ERRORS`` is cleared only by a ``clk_hk`` reset.
 
-=======  ==================  ======  ============================================
-Address  Name                Access  Content
-=======  ==================  ======  ============================================
-0x0040+  CRC_ERRORS[32]      RW      per link, frames with a bad CRC
-0x0060+  EVENT_MISMATCH[32]  RW      per link, wrong frame event number
-0x0080+  EYE[32]             RO      per link, bits 6:0 tap in use, bits 14:8
-                                     eye width in taps, bit 16 aligned
-0x00A0   MAP_CORRECTED       RW      single-bit errors corrected in map reads
-0x00A1   MAP_UNCORRECTABLE   RW      double-bit errors detected in map reads
-0x00A2   COEFF_CORRECTED     RW      single-bit errors corrected in coefficient
-                                     reads, all units
-0x00A3   COEFF_UNCORRECTABLE RW      double-bit errors in coefficient reads
-0x00A4   FIFO_SLIPS          RW      events with a link head not at R
-=======  ==================  ======  ============================================
+=======  ====================  ======  ============================================
+Address  Name                  Access  Content
+=======  ====================  ======  ============================================
+0x0040+  CRC_ERRORS[32]        RW      per link, frames with a bad CRC
+0x0060+  EVENT_MISMATCH[32]    RW      per link, wrong frame event number
+0x0080+  EYE[32]               RO      per link, bits 6:0 tap in use, bits 14:8
+                                       eye width in taps, bit 16 aligned
+0x00A0   MAP_CORRECTED         RW      single-bit errors corrected in map reads
+0x00A1   MAP_UNCORRECTABLE     RW      double-bit errors detected in map reads
+0x00A2   COEFF_CORRECTED       RW      single-bit errors corrected in coefficient
+                                       reads, all units
+0x00A3   COEFF_UNCORRECTABLE   RW      double-bit errors in coefficient reads
+0x00A4   FIFO_SLIPS            RW      events with a link head not at R
+=======  ====================  ======  ============================================
 
 Coefficient RAM window
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -387,9 +387,9 @@ algorithm domain's first marker     exceed L + 2 events. It does with 16-bit
 after reset waits L + 2 events for  numbers.
 the decision that releases it.
 An algorithm reset shorter than     The reset is held until the Ethernet
-the ``clk_eth`` synchronizer clears domain has seen it.
-the decision FIFO unseen, and a
-slot waits for ever.
+the ``clk_eth`` synchronizer        domain has seen it.
+clears the decision FIFO unseen,
+and a slot waits for ever.
 A newest-event record that never    The join of a frame start is valid only
 expires lets a column join a slot   while its slot is still storing that
 that closed one event-number wrap   event.
