@@ -24,13 +24,16 @@ SYNTH_SCRIPT = read_verilog $(RTL_FILES); synth_ecp5 -top sorter_top -nowidelut 
 $(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f FORCE
 	$(call stamp,$(SYNTH_SCRIPT))
 
+$(FULL)/%/free.sha: constraints/sorter.lpf FORCE
+	$(call stamp,$(PLACE_ARGS))
+
 $(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_regions.py FORCE
 	$(call stamp,$(PNR_ARGS))
 
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(FULL)/%/place.sha $(FULL)/%/free.json
+.PRECIOUS: $(FULL)/%/free.sha $(FULL)/%/place.sha $(FULL)/%/free.json
 
 # SYNTHESIS
 $(FULL)/sorter.json: $(FULL)/rtl.sha
@@ -82,16 +85,19 @@ tmr-placement-bad: tests/cases/tmr/counter_probe.v rtl/tmr.v flow/tmr_regions.py
 # it. The diagnostic run adds --timing-allow-fail only to keep the reports and
 # the routed netlist of a run that misses, and check_timing.py still fails it.
 # PNR_REGIONS= drops the TMR regions, for a diagnostic run only.
+# router1 is used because router2 stalled at about 20,000 to 50,000 overused
+# wires on every whole-design placement, where router1 finished (runs/full).
 PNR_REGIONS ?= --pre-place flow/tmr_regions.py
-PNR_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
-    --seed $(SEED) --placer static --router router2 $(PNR_REGIONS) --detailed-timing-report
+PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
+    --seed $(SEED) --placer static
+PNR_ARGS = $(PLACE_ARGS) --router router1 $(PNR_REGIONS) --detailed-timing-report
 
 # The first placement has no regions and is never routed. It only gives
 # each TMR register the group of bands nearest the logic it serves, which the
 # placement script reads through TMR_PLACEMENT.
-$(FULL)/%/free.json: $(FULL)/sorter.json $(FULL)/%/place.sha
+$(FULL)/%/free.json: $(FULL)/sorter.json $(FULL)/%/free.sha
 	mkdir -p $(FULL)/$*
-	nextpnr-ecp5 $(filter-out $(PNR_REGIONS) --router router2 --detailed-timing-report,$(PNR_ARGS)) \
+	nextpnr-ecp5 $(PLACE_ARGS) \
 	    --no-route --timing-allow-fail --write $@.tmp --log $(FULL)/$*/free.log > /dev/null 2>&1 \
 	    || { tail -20 $(FULL)/$*/free.log; exit 1; }
 	mv $@.tmp $@
