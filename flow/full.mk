@@ -15,8 +15,8 @@ FULL_CLOCKS := clk_alg=75 clk_fast=150 clk_link_l=100 clk_link_r=100 clk_eth=125
 # fresh checkout with new file dates reuses the results of an earlier run.
 define stamp
 	mkdir -p $(dir $@)
-	{ cat $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	{ cat $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 SYNTH_SCRIPT = read_verilog $(RTL_FILES); synth_ecp5 -top sorter_top -nowidelut -json $@.tmp; tee -o $(FULL)/synth_stat.txt stat
@@ -122,8 +122,9 @@ pnr-diagnostic: $(FULL)/diag$(SEED)/report.json
 	python3 flow/check_timing.py $< $(FULL_CLOCKS)
 	python3 flow/check_tmr_placement.py $(FULL)/diag$(SEED)/routed.json
 
-pnr-seeds:
-	$(MAKE) -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
+# Synthesis runs once before the seeds start side by side.
+pnr-seeds: synth
+	$(MAKE) -f flow/full.mk -j4 $(foreach seed,$(SEEDS),pnr-seed-$(seed))
 
 pnr-seed-%:
 	$(MAKE) -f flow/full.mk pnr SEED=$*
