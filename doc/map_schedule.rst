@@ -60,8 +60,10 @@ Overflow
   at 41, so the bound keeps one cycle in hand.
 
 The rule
-  After every alignment change the FIFOs are drained for one settling period
-  and the arrivals are captured over one full period. Each aligned link with
+  Before the first R, and whenever R must move, the FIFOs are drained for
+  one settling period and the arrivals are captured over one full period.
+  While R is valid, a re-measurement notes the arrivals beside normal
+  reading instead (specification, Re-measurement). Each aligned link with
   an arrival is then taken as a candidate, and the aligned links whose arrival
   lies in the circular window [A − W, A] are counted. The first candidate with
   the highest count wins. R is its arrival plus ``READ_MARGIN`` (M), modulo
@@ -110,8 +112,11 @@ cycles before R) can arrive before the previous trailer of a late link
 (about 25 cycles before R). PRIME therefore stops each FIFO at its own head.
 A measurement takes three to six periods from the change that started it.
 
-A change of any synchronized ``link_aligned`` bit, ``measure_request`` or a
-marker edge off phase 149 restarts the sequence from SETTLE. A reset of
+Before the first R, a change of any synchronized ``link_aligned`` bit,
+``measure_request`` or a marker edge off phase 149 restarts the sequence from
+SETTLE. Once R is valid, an alignment change or ``measure_request`` starts a
+re-measurement beside normal reading, and only a result that moves R, or a
+marker edge off phase 149, goes through SETTLE. A reset of
 ``clk_alg`` clears the state and the valid bit, but R keeps its value, so
 the new measurement is held when it lands within one cycle. If no link is
 aligned, EVALUATE finds no candidate and the sequence starts again.
@@ -142,8 +147,8 @@ lockstep pace puts exactly three cycles apart.
 
 Queue bound
   A hit brings two words and the bank's write port takes one per cycle. The
-  first is written in the next cycle and the second waits one cycle in a hold
-  register. Both are gone two cycles after the hit and the next hit comes
+  first is written in the next cycle and the second waits one cycle in the
+  group's sequence register. Both are gone two cycles after the hit and the next hit comes
   three cycles after it, so at most one word ever waits and one cycle is
   spare. The bound does not depend on the map content. A second hit while a
   word waits is an overflow, which ``write_overflow`` reports and the

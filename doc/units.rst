@@ -31,7 +31,8 @@ the earliest bit. The receiver drives the pad's ``DELAYF`` through
 Link FIFO
 ---------
 
-``link_fifo`` is a 16-deep, 18-bit register FIFO with Gray pointers.
+``link_fifo`` is an 18-bit FIFO in one DP16KD block, with Gray pointers and
+SECDED on the stored code.
 
 =================  =====  ====================================================
 Signal             Side   Meaning
