@@ -149,9 +149,13 @@ A test or run is named as it appears in the verification plan or in
      - Out-of-context runs cannot see voters fed from three regions, and
        nextpnr has no multicycle exception for the merge's two-cycle pop.
      - medium
-     - The merge selection is registered in stages, and the first full-chip
-       run already uses the three-region placement.
-     - whole-design runs in ``runs/full``
+     - The merge selection is registered in stages. Each copy has its own
+       region, a band of six rows, and a register's three copies share a
+       group of three bands near its logic, so voters stay within 18 rows.
+       The placement script gives each copy's packed cluster the same region
+       and refuses a cluster that mixes copies.
+     - ``tmr-placement`` and ``tmr-placement-bad`` in CI; whole-design runs
+       in ``runs/full``
 
 Further cases
 -------------

@@ -174,3 +174,107 @@ a band between the left side and the lanes. A floorplan that keeps each link
 side beside its bank and the lanes between the map and the merge, together
 with the area cuts above, is the next attempt. The routed run of the same
 commit (``router2``) was still far from legal when the session ended.
+
+Run 11: where the router stalls
+-------------------------------
+
+The netlist of commit ``95367c6`` (67,756 flip-flops, the same design as run
+10) placed again without regions and routed with ``router2`` and its
+congestion maps (``--router2-heatmap``). The overused wires fell to 46,264 by
+the seventh iteration and then grew again, as in run 7. The congestion was
+spread over the left half of the die, with the highest counts in rows 16 to
+45 and columns 5 to 45, where the map core and the left link side were
+placed. The most congested nets were high-fanout control nets: the left link
+reset, the event marker, one lane's pair valid flag and ``read_start``.
+
+The fan-out table of the netlist explained the lane net: Yosys had merged the
+eight lanes' identical valid flags into one flip-flop whose enable reached
+3,904 history registers. ``map.reset`` had 2,635 loads, a scanner select 756
+and several writer selects over 300. The lanes now keep their own flags, and
+the map core copies its wide selects per bank group (``runs/map``).
+
+Runs 12 to 16: the TMR regions
+------------------------------
+
+The placement script now gives every cell of a TMR flip-flop's packed
+cluster the copy's region: the LUT or carry chain that drives its DI input,
+and with a carry cell the whole chain. It stops, naming the flip-flops, when
+one cluster holds two copies, and ``make -f flow/full.mk tmr-placement-bad``
+shows it refusing ``tests/cases/tmr/counter_probe.v``. Two registers fed
+straight from a carry chain (the event-control phase targets and the
+register-file counter turn) now add with gates.
+
+Runs 12 to 16 used a netlist synthesized at 19:17 from a working tree with
+the lane and link area work half done (52,227 flip-flops), not from a
+commit. They decide the method, not the figures.
+
+========  =======================  ===========================================
+Run       Regions, placer          Result
+========  =======================  ===========================================
+12        interleaved bands,       legalised (HPWL 639,258), then the
+          static                   annealing refinement stayed at its first
+                                   iteration for 40 minutes; stopped
+13        interleaved bands, HeAP  analytic placement 274 s, then the same
+                                   stall in refinement; stopped
+14        thirds, static           placed (refinement 777 s); placer's
+                                   estimate ``clk_alg`` 48.92 MHz;
+                                   ``router2`` at 50,278 overused wires after
+                                   six iterations; stopped
+16        one band per copy in a   placed (refinement 833 s); estimate
+          group of three, static   ``clk_alg`` 56.66 MHz against 61.85 MHz
+                                   with no regions; ``router2`` at 16,176
+                                   overused wires after nine iterations,
+                                   falling by a few percent per iteration
+========  =======================  ===========================================
+
+The interleaved bands were each built as one rectangle plus every other band
+added bel by bel. The refinement picks its moves inside a window clipped to
+the region's bounding box, which for such a region is the whole die, and it
+made no progress. With each copy in a single rectangle it refined at its
+usual pace. Thirds keep the copies apart but put voters up to 60 rows from
+their copies. The script now cuts the rows into bands of six and uses them
+three at a time: the first band of a group holds copy a, the second copy b,
+the third copy c, and each region is one band. A register's three copies go
+to one group, the one nearest the register's mean row in a first placement
+of the same netlist without regions. The first placement is never routed and
+only reads positions (``make pnr`` runs both). In run 16 the groups held 12,
+11, 55, 101 and 60 registers from the top of the die down.
+
+Runs 15 and 17: the router
+--------------------------
+
+Same netlist as runs 12 to 16, no regions.
+
+========  ==========================  ========================================
+Run       Placer, router              Result
+========  ==========================  ========================================
+15        HeAP with                   ``router2`` stalled at 25,633 to 25,843
+          ``--placer-heap-beta 0.7``  overused wires from the seventh to the
+                                      ninth iteration; stopped
+17        static, ``router1``         routed in 2,513 s, 42 minutes
+========  ==========================  ========================================
+
+::
+
+   router2 overused wires by iteration
+   run 11: 118678 82352 63707 52988 48244 46378 46264 47736 50927
+   run 14: 108144 78600 62581 54075 50747 50278
+   run 15:  99839 65492 47111 37149 30823 27654 25882 25633 25843
+   run 16:  93291 62699 44099 31841 25706 21161 18831 17149 16176
+
+Run 17 is the first whole-design run that routed. Its routed figures were
+well above the placer's estimates (``clk_alg`` 61.85 MHz at placement):
+
+::
+
+   Max frequency for clock '$glbnet$clk_link_r': 105.40 MHz (PASS at 100.00 MHz)
+   Max frequency for clock '$glbnet$clk_link_l': 102.48 MHz (PASS at 100.00 MHz)
+   Max frequency for clock    '$glbnet$clk_eth': 384.62 MHz (PASS at 125.00 MHz)
+   Max frequency for clock   '$glbnet$clk_fast': 215.80 MHz (PASS at 150.01 MHz)
+   Max frequency for clock    '$glbnet$clk_alg':  73.06 MHz (FAIL at 75.01 MHz)
+   Max frequency for clock '$glbnet$osc_clk...':  74.72 MHz (PASS at 50.00 MHz)
+
+Its ``clk_alg`` critical path ran 12 LUTs from the link reader's sequence
+register through the pop decision into the read pointer of a right-side link
+FIFO, with 2.30 ns on the last hop from row 55 to row 84. ``make pnr`` now
+uses ``router1``.
