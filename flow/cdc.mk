@@ -42,7 +42,7 @@ $(CDC_BUILD)/unrouted/placed.json: $(CDC_BUILD)/fifo_good/netlist.json $(CDC_CAS
 # cannot use. Each bad case must fail with its own status and message.
 cdc-selftest: $(CDC_BUILD)/fifo_good/routed.json $(CDC_BUILD)/direct_crossing/routed.json \
 		$(CDC_BUILD)/logic_crossing/routed.json $(CDC_BUILD)/skewed_gray/routed.json \
-		$(CDC_BUILD)/unrouted/placed.json
+		$(CDC_BUILD)/unrouted/placed.json $(CDC_BUILD)/lutram_crossing/routed.json
 	python3 flow/check_cdc.py $(CDC_BUILD)/fifo_good/routed.json \
 		--pair clk_a:clk_b --pair clk_b:clk_a --pair "pin request:clk_a" > $(CDC_BUILD)/fifo_good/check.log
 	grep -q "21 crossings in 3 clock pairs, 0 failures" $(CDC_BUILD)/fifo_good/check.log
@@ -58,6 +58,11 @@ cdc-selftest: $(CDC_BUILD)/fifo_good/routed.json $(CDC_BUILD)/direct_crossing/ro
 	grep -q "into combined_meta: logic lies between" $(CDC_BUILD)/logic_crossing/check.log
 	grep -q "into single_meta: first flop single_meta feeds" $(CDC_BUILD)/logic_crossing/check.log
 	@echo "pass  logic_crossing rejected for logic and for a single flop"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/lutram_crossing/routed.json > $(CDC_BUILD)/lutram_crossing/check.log; \
+		test $$? -eq 1
+	grep -q "FAIL clk_a -> clk_b: store.* into result: logic lies between" $(CDC_BUILD)/lutram_crossing/check.log
+	@echo "pass  lutram_crossing rejected: a distributed RAM word read on another clock"
 
 	python3 flow/check_cdc.py $(CDC_BUILD)/skewed_gray/routed.json > $(CDC_BUILD)/skewed_gray/check.log; \
 		test $$? -eq 1

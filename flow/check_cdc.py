@@ -29,10 +29,13 @@ SLICE_OUTPUTS = {
 PAD = {"TRELLIS_IO"}
 REGISTER = {"TRELLIS_FF"}
 BLOCK_RAM = {"DP16KD"}
+DIST_RAM_WRITE = {"TRELLIS_RAMW"}               # write address and data buffer, no state
+DIST_RAM_WRITE_PINS = ("WRE", "WAD0", "WAD1", "WAD2", "WAD3", "WD")
+DIST_RAM_READ_PINS = ("A", "B", "C", "D")
 IO_REGISTER = {"IOLOGIC", "SIOLOGIC"}
 IGNORED = {"GSR", "SGSR"}
 KNOWN_TYPES = (COMBINATIONAL | ARITHMETIC | CLOCKING | PASS_THROUGH | PAD | REGISTER | BLOCK_RAM
-               | IO_REGISTER | IGNORED)
+               | DIST_RAM_WRITE | IO_REGISTER | IGNORED)
 
 FIFO_ENTRY = re.compile(r"(^|\.)storage(\[|_|$)")
 GRAY_BUS = re.compile(r"gray|pointer", re.IGNORECASE)
@@ -188,7 +191,15 @@ class Netlist:
         if cell_type in IO_REGISTER:
             clock = self.pin(cell, "CLK")
             return None if clock is None else self.clock_of(clock)
+        if self.distributed_ram(cell):
+            clock = self.pin(cell, "WCK")
+            if clock is None:
+                raise CheckError("distributed RAM %s has no write clock" % cell)
+            return self.clock_of(clock)
         raise CheckError("cell %s of type %s is not sequential" % (cell, cell_type))
+
+    def distributed_ram(self, cell):
+        return self.type_of(cell) in COMBINATIONAL and self.parameter(cell, "MODE", "LOGIC") == "DPRAM"
 
     def registered_arithmetic(self, cell):
         for name, value in self.cells[cell].get("parameters", {}).items():
@@ -227,6 +238,14 @@ class Cones:
             return [], frozenset([("clock " + netlist.clock_of(bit), cell, port)])
         if cell_type in ARITHMETIC and netlist.registered_arithmetic(cell):
             raise CheckError("registered %s %s is not supported" % (cell_type, cell))
+        # A distributed RAM output holds a word written in its write clock's
+        # domain and follows its read address through logic.
+        if netlist.distributed_ram(cell):
+            if port != "F":
+                raise CheckError("distributed RAM %s output %s is not understood" % (cell, port))
+            connections = netlist.cells[cell]["connections"]
+            inputs = [b for p in DIST_RAM_READ_PINS for b in connections.get(p, []) if isinstance(b, int)]
+            return inputs, frozenset([(netlist.domain(cell, port), cell, port)])
         if cell_type in COMBINATIONAL and netlist.parameter(cell, "MODE", "LOGIC") not in ("LOGIC", "CCU2"):
             raise CheckError("%s %s is in %s mode, which the check does not support"
                              % (cell_type, cell, netlist.parameter(cell, "MODE", "LOGIC")))
@@ -252,8 +271,10 @@ class Cones:
             if current in self.memo:
                 continue
             inputs, direct = self.start(current)
-            if direct is not None:
-                self.memo[current] = direct if self.detail else frozenset(s[0] for s in direct)
+            if direct is not None and not self.detail:
+                direct = frozenset(s[0] for s in direct)
+            if direct is not None and not inputs:
+                self.memo[current] = direct
                 continue
             if not expanded:
                 if current in active:
@@ -262,7 +283,7 @@ class Cones:
                 stack.append((current, True))
                 stack.extend((b, False) for b in inputs if b not in self.memo)
                 continue
-            result = frozenset()
+            result = direct if direct is not None else frozenset()
             for b in inputs:
                 result = result | self.memo[b]
             self.memo[current] = result
@@ -346,6 +367,9 @@ def endpoint_pins(netlist, cell):
                 continue
         elif cell_type in IO_REGISTER:
             if port in ("CLK", "ECLK"):
+                continue
+        elif netlist.distributed_ram(cell):
+            if port not in DIST_RAM_WRITE_PINS:
                 continue
         yield port, bits[0]
 
@@ -451,7 +475,8 @@ def main():
     crossings = []
     for cell in sorted(netlist.cells):
         cell_type = netlist.type_of(cell)
-        if cell_type not in REGISTER and cell_type not in BLOCK_RAM and cell_type not in IO_REGISTER:
+        if (cell_type not in REGISTER and cell_type not in BLOCK_RAM and cell_type not in IO_REGISTER
+                and not netlist.distributed_ram(cell)):
             continue
         for port, bit in endpoint_pins(netlist, cell):
             capture = netlist.domain(cell, port)
