@@ -37,7 +37,9 @@ def main():
                   % (clock, constraint, required[clock]))
             failures += 1
         failures += verdict == "FAIL"
-        print("%s %-28s %8.2f MHz against %8.2f MHz" % (verdict, clock, achieved, constraint))
+        slack = 1000.0 / constraint - 1000.0 / achieved
+        print("%s %-28s %8.2f MHz against %8.2f MHz, setup slack %7.2f ns"
+              % (verdict, clock, achieved, constraint, slack))
 
     for clock in sorted(set(fmax) - set(required)):
         print("FAIL %-28s in the report but not expected" % clock)

@@ -6,7 +6,8 @@ SEED ?= 1
 SEEDS := 1 2 3 4
 
 # Clocks that nextpnr must report, each against its own constraint
-FULL_CLOCKS := clk_alg=75 clk_fast=150 clk_link_l=100 clk_link_r=100 clk_eth=125 'osc_clk$$TRELLIS_IO_IN=50'
+FULL_CLOCKS := clk_alg=75 clk_fast=150 clk_link_l=100 clk_link_r=100 clk_eth=125 'osc_clk$$TRELLIS_IO_IN=50' \
+    'ref_clk$$TRELLIS_IO_IN=10' 'link_left_clk$$TRELLIS_IO_IN=200' 'link_right_clk$$TRELLIS_IO_IN=200'
 
 .PHONY: synth pack pnr pnr-diagnostic pnr-seeds pins pins-bad tmr-placement tmr-placement-bad
 
