@@ -74,12 +74,15 @@ tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py
 
 # A carry chain that drives all three copies packs flip-flops of two copies
 # into one cluster, and the placement script must refuse it before placing.
-tmr-placement-bad: tests/cases/tmr/counter_probe.v rtl/tmr.v flow/tmr_regions.py
+tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr/move_copy.py rtl/tmr.v flow/tmr_regions.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/counter_probe.v; synth_ecp5 -top counter_probe -nowidelut -json $(FULL)/tmr/counter.json"
 	! timeout 300 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/counter.json \
 	    --pre-place flow/tmr_regions.py --placer static --log $(FULL)/tmr/counter.log > $(FULL)/tmr/counter.out 2>&1
 	grep -q "one cluster holds flip-flops of" $(FULL)/tmr/counter.out
+	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/placed.json $(FULL)/tmr/moved.json
+	! python3 flow/check_tmr_placement.py $(FULL)/tmr/moved.json > $(FULL)/tmr/moved.log
+	grep -q "has copies in groups" $(FULL)/tmr/moved.log
 
 # PLACE AND ROUTE
 # The sign-off run gives nextpnr no allow-fail option, so a missed clock stops
