@@ -28,7 +28,7 @@ $(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f FORCE
 $(FULL)/%/free.sha: constraints/sorter.lpf FORCE
 	$(call stamp,$(PLACE_ARGS))
 
-$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_regions.py FORCE
+$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_regions.py flow/tmr_repair.py FORCE
 	$(call stamp,$(PNR_ARGS))
 
 .PHONY: FORCE
@@ -64,12 +64,13 @@ pins-bad: $(FULL)/sorter.json
 # TMR PLACEMENT
 # The placement script runs only at placement, which packing never reaches,
 # so CI places a small triplicated design with it and checks every copy.
-tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py
+tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py flow/tmr_repair.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/tmr_probe.v; synth_ecp5 -top tmr_probe -nowidelut -json $(FULL)/tmr/probe.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/probe.json --pre-place flow/tmr_regions.py \
-	    --write $(FULL)/tmr/placed.json --log $(FULL)/tmr/pnr.log > $(FULL)/tmr/pnr.out 2>&1 \
+	    --pre-route flow/tmr_repair.py --write $(FULL)/tmr/placed.json --log $(FULL)/tmr/pnr.log > $(FULL)/tmr/pnr.out 2>&1 \
 	    || { tail -5 $(FULL)/tmr/pnr.out; exit 1; }
+	grep -q "^tmr_repair: .* 0 left outside" $(FULL)/tmr/pnr.out
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/placed.json
 
 # A carry chain that drives all three copies packs flip-flops of two copies
@@ -91,7 +92,7 @@ tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr
 # PNR_REGIONS= drops the TMR regions, for a diagnostic run only.
 # router1 is used because router2 stalled at about 20,000 to 50,000 overused
 # wires on every whole-design placement, where router1 finished (runs/full).
-PNR_REGIONS ?= --pre-place flow/tmr_regions.py
+PNR_REGIONS ?= --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py
 PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
     --seed $(SEED) --placer static
 PNR_ARGS = $(PLACE_ARGS) --router router1 $(PNR_REGIONS) --detailed-timing-report
@@ -111,7 +112,7 @@ $(FULL)/%/report.json: $(FULL)/sorter.json $(FULL)/%/place.sha $(if $(PNR_REGION
 	TMR_PLACEMENT=$(if $(PNR_REGIONS),$(FULL)/$*/free.json) \
 	nextpnr-ecp5 $(PNR_ARGS) $(if $(filter diag%,$*),--timing-allow-fail) \
 	    --report $(FULL)/$*/report.json.tmp --write $(FULL)/$*/routed.json \
-	    --textcfg $(FULL)/$*/design.config --log $(FULL)/$*/pnr.log > /dev/null 2>&1 \
+	    --textcfg $(FULL)/$*/design.config --log $(FULL)/$*/pnr.log > $(FULL)/$*/pnr.out 2>&1 \
 	    || { grep -E "Max frequency|ERROR" $(FULL)/$*/pnr.log | tail -20; exit 1; }
 	mv $(FULL)/$*/report.json.tmp $@
 

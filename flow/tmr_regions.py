@@ -159,8 +159,11 @@ for name, copy in sorted(copy_of.items()):
             moved += 1
         constraints[member] = region
 
+# The region is also kept as an attribute, which tmr_repair.py reads after
+# placement, because the Python API does not show a cell's region.
 for name, (group, copy) in constraints.items():
     ctx.constrainCellToRegion(name, "tmr_%d_%s" % (group, copy))
+    cells[name].setAttr("tmr_band", str(group * len(COPIES) + COPIES.index(copy)))
 
 counts = {name: 0 for name in COPIES}
 for copy in copy_of.values():

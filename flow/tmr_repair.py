@@ -1,0 +1,83 @@
+# nextpnr-ecp5 pre-route script: moves every TMR flip-flop that placement
+# left outside its band back into it. The annealing refinement checks the
+# region of the cell it moves but not of the cell it swaps out of the way, so
+# about one in ten triplicated flip-flops ended outside its band (runs/full,
+# run 18). Only single flip-flops are moved. A misplaced cell of a cluster,
+# or one with no free legal bel in its band, stops the run.
+
+STRIPE = 6
+SEARCH_COLUMNS = 20
+
+flops_at = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        location = ctx.getBelLocation(bel)
+        flops_at.setdefault((location.x, location.y), []).append(bel)
+
+
+def attribute(cell, name):
+    for item in cell.attrs:
+        if item.first == name:
+            return str(item.second).strip('"')
+    return None
+
+
+def param(cell, name):
+    for item in cell.params:
+        if item.first == name:
+            return str(item.second).strip()
+    return None
+
+
+def candidates(x, y, band):
+    rows = sorted(range(band * STRIPE, band * STRIPE + STRIPE), key=lambda row: abs(row - y))
+    for distance in range(SEARCH_COLUMNS + 1):
+        for row in rows:
+            for column in sorted(set((x - distance, x + distance))):
+                for bel in flops_at.get((column, row), []):
+                    yield bel
+
+
+moved, misplaced, stuck = 0, 0, []
+for name, cell in ctx.cells:
+    band = attribute(cell, "tmr_band")
+    if band is None or cell.type != "TRELLIS_FF":
+        continue
+    band = int(band)
+    old = cell.bel
+    location = ctx.getBelLocation(old)
+    if location.y // STRIPE == band:
+        continue
+    misplaced += 1
+    if param(cell, "SD") == "1":
+        stuck.append(name + " (in a cluster)")
+        continue
+    strength = cell.belStrength
+    done = False
+    for bel in candidates(location.x, location.y, band):
+        if not ctx.checkBelAvail(bel):
+            continue
+        ctx.unbindBel(old)
+        ctx.bindBel(bel, cell, strength)
+        if ctx.isBelLocationValid(bel) and ctx.isBelLocationValid(old):
+            done = True
+            break
+        ctx.unbindBel(bel)
+        ctx.bindBel(old, cell, strength)
+    if done:
+        moved += 1
+    else:
+        stuck.append(name)
+
+left = 0
+for name, cell in ctx.cells:
+    band = attribute(cell, "tmr_band")
+    if band is not None and cell.type == "TRELLIS_FF" and ctx.getBelLocation(cell.bel).y // STRIPE != int(band):
+        left += 1
+
+print("tmr_repair: %d flip-flops outside their band, %d moved, %d left outside" % (misplaced, moved, left))
+if left != len(stuck):
+    raise RuntimeError("tmr_repair: %d flip-flops left outside their band, %d expected" % (left, len(stuck)))
+if stuck:
+    raise RuntimeError("tmr_repair: no legal place in the band for %d flip-flops: %s"
+                       % (len(stuck), ", ".join(stuck[:10])))
