@@ -128,6 +128,17 @@ module link_side #(
             wire        fifo_write;
             wire [17:0] fifo_data;
 
+            // The flag is registered here because every user synchronizes it
+            // into another clock, and the decode of the voted state can pass
+            // through ALIGNED while the state changes.
+            wire aligned_decode;
+            reg  aligned_flag = 1'b0;
+
+            always @(posedge clk_link)
+                aligned_flag <= aligned_decode;
+
+            assign aligned[link] = aligned_flag;
+
             link_receiver receiver (
                 .clk(clk_link),
                 .reset(reset_link),
@@ -137,7 +148,7 @@ module link_side #(
                 .delay_move(delay_move[link]),
                 .delay_direction(delay_direction[link]),
                 .delay_cflag(delay_cflag[link]),
-                .aligned(aligned[link]),
+                .aligned(aligned_decode),
                 .tap(tap[7*link +: 7]),
                 .eye_width(eye_width[7*link +: 7]),
                 .frame_start(frame_start),
