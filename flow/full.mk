@@ -75,12 +75,20 @@ tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py flow/tm
 
 # A carry chain that drives all three copies packs flip-flops of two copies
 # into one cluster, and the placement script must refuse it before placing.
-tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr/move_copy.py rtl/tmr.v flow/tmr_regions.py
+# The repair must bring back a flip-flop moved out of its band, and the
+# placement check must refuse a copy moved to another group.
+tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr/move_copy.py \
+		tests/cases/tmr/displace_then_repair.py rtl/tmr.v flow/tmr_regions.py flow/tmr_repair.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/counter_probe.v; synth_ecp5 -top counter_probe -nowidelut -json $(FULL)/tmr/counter.json"
 	! timeout 300 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/counter.json \
 	    --pre-place flow/tmr_regions.py --placer static --log $(FULL)/tmr/counter.log > $(FULL)/tmr/counter.out 2>&1
 	grep -q "one cluster holds flip-flops of" $(FULL)/tmr/counter.out
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/probe.json --pre-place flow/tmr_regions.py \
+	    --pre-route tests/cases/tmr/displace_then_repair.py --write $(FULL)/tmr/repaired.json \
+	    --log $(FULL)/tmr/repair.log > $(FULL)/tmr/repair.out 2>&1 || { tail -5 $(FULL)/tmr/repair.out; exit 1; }
+	grep -q "^tmr_repair: 1 flip-flops outside their band, 1 moved, 0 left outside" $(FULL)/tmr/repair.out
+	python3 flow/check_tmr_placement.py $(FULL)/tmr/repaired.json
 	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/placed.json $(FULL)/tmr/moved.json
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/moved.json > $(FULL)/tmr/moved.log
 	grep -q "has copies in groups" $(FULL)/tmr/moved.log

@@ -59,7 +59,7 @@ for name, cell in ctx.cells:
             continue
         ctx.unbindBel(old)
         ctx.bindBel(bel, cell, strength)
-        if ctx.isBelLocationValid(bel) and ctx.isBelLocationValid(old):
+        if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
             done = True
             break
         ctx.unbindBel(bel)
