@@ -77,16 +77,16 @@ different tiles and at most about twelve rows apart. All four runs used the
 netlist of commit ``76da5c4`` with three link and event-control files still
 being edited.
 
-========  ===================  ===============  ==================================
-Run       Placer               Regions          Result
-========  ===================  ===============  ==================================
-3         static               bands, pre-place  strict legaliser ran 60 min, stopped
-4         HeAP                 bands, pre-place  ``Unable to find legal placement for
-                                                 cell '$nextpnr_CCU2C_16$CCU2_COMB0'``
-5         static               thirds           strict legaliser ran 30 min
-6         static               bands, pre-pack  strict legaliser ran 30 min
-7         static               none             legalised and placed
-========  ===================  ===============  ==================================
+========  ===================  =================  ==================================
+Run       Placer               Regions            Result
+========  ===================  =================  ==================================
+3         static               bands, pre-place   strict legaliser ran 60 min, stopped
+4         HeAP                 bands, pre-place   ``Unable to find legal placement for
+                                                  cell '$nextpnr_CCU2C_16$CCU2_COMB0'``
+5         static               thirds             strict legaliser ran 30 min
+6         static               bands, pre-pack    strict legaliser ran 30 min
+7         static               none               legalised and placed
+========  ===================  =================  ==================================
 
 Run 7 shows the netlist itself places, so the region constraints are the
 cause. Our reading is that the packer pairs flip-flops of different copies in
@@ -278,3 +278,130 @@ Its ``clk_alg`` critical path ran 12 LUTs from the link reader's sequence
 register through the pop decision into the read pointer of a right-side link
 FIFO, with 2.30 ns on the last hop from row 55 to row 84. ``make pnr`` now
 uses ``router1``.
+
+Run 18: the committed design, placed with the TMR bands and routed
+------------------------------------------------------------------
+
+Commit ``c6e4aa3`` exported clean, ``make -f flow/full.mk pnr-diagnostic
+SEED=1``: synthesis, the placement without regions, then the static placer
+with the band regions and ``router1``. Placement took about 25 minutes and
+routing 4,121 s (69 minutes). ``placement.png`` beside this record is this
+run: left link side gold, right link side light blue, map core green, lanes
+orange, merge and framer pink, control blue, triplicated flip-flops red.
+
+::
+
+   Info:         TRELLIS_FF:   46782/  83640    55%
+   Info:       TRELLIS_COMB:   64090/  83640    76%
+   Info:       TRELLIS_RAMW:     224/  10455     2%
+   Info:             DP16KD:     124/    208    59%
+   Info:         MULT18X18D:      80/    156    51%
+   Info: Router1 time 4120.86s
+
+``flow/check_timing.py`` on the report (setup slack is the period less the
+critical path; nextpnr-ecp5 gives no hold analysis, so there is no hold
+figure):
+
+=========================  ==========  ==========  ===========
+Clock                      Achieved    Required    Setup slack
+=========================  ==========  ==========  ===========
+``clk_alg``                64.47 MHz   75.01 MHz   −2.18 ns
+``clk_link_l``             91.63 MHz   100 MHz     −0.91 ns
+``clk_link_r``             92.36 MHz   100 MHz     −0.83 ns
+``clk_fast``               246.31 MHz  150.01 MHz  2.61 ns
+``clk_eth``                507.87 MHz  125 MHz     6.03 ns
+``osc_clk`` (``clk_hk``)   80.57 MHz   50 MHz      7.59 ns
+``link_left_clk``          407.66 MHz  200 MHz     2.55 ns
+``link_right_clk``         413.22 MHz  200 MHz     2.58 ns
+``ref_clk``                849.62 MHz  10 MHz      98.82 ns
+=========================  ==========  ==========  ===========
+
+The failing paths:
+
+- ``clk_alg``, 15.51 ns: twelve LUTs from the link reader's triplicated
+  sequence register through the pop decision into the fetch pointer of a
+  left link FIFO, with 2.98 ns of logic and 12.55 ns of routing. The pop
+  decision sits in the map core in rows 31 to 59 and reaches each FIFO's
+  fetch pointer in its link side (2.52 ns and 2.01 ns hops). The same path
+  limited run 17. Registering the pop toward the FIFOs, or letting each FIFO
+  fetch ahead of the pop, would cut it, and neither is built.
+- ``clk_link_l`` and ``clk_link_r``, 10.9 ns: ten LUTs with a carry chain
+  inside one receiver's control, from a copy of the control register back to
+  a copy, with 8.3 ns of routing. Without regions (run 17) both link clocks
+  met 100 MHz; the copies of each receiver's 52 control bits now lie in
+  three bands up to 17 rows apart.
+
+``flow/check_tmr_placement.py`` failed: 800 of 8,115 triplicated
+flip-flops lay outside their copy's band, and no register had copies in two
+groups. The annealing refinement tests the region of the cell it moves but
+not of the cell it swaps out of its way. ``flow/tmr_repair.py``, run by
+nextpnr before routing, now moves each such flip-flop back into its band,
+and ``make pnr`` runs it. That repair has not yet been through a whole
+routed run.
+
+``flow/check_cdc.py`` ran on this routed design for the first time (after it
+learned distributed RAM) and failed: 2,728 crossings in 28 clock pairs,
+1,124 failures.
+
+=====  ======================================================================
+Count  Cause
+=====  ======================================================================
+768    link FIFO block RAM: the check assigns a DP16KD pin to port A or B by
+       its name, which is wrong in the pseudo dual-port mode the FIFOs use,
+       so it reports the read data as launched by the write clock and the
+       write data as a crossing; a fault of the check
+223    a TMR vote (a majority LUT of the three copies) in front of a
+       synchronizer, which the check counts as logic between the domains; a
+       majority of copies that switch together cannot glitch, and the check
+       has no rule for it yet
+129    a receiver's ``aligned`` flag, decoded from its voted state, feeds the
+       synchronizers of event control, the register file and the monitors
+       without a register in the link domain; a real hazard, because a state
+       change can pass through the decode of ALIGNED
+2      the PLL lock outputs, for which nextpnr reports no delay (the check's
+       ``--untimed`` option is meant for them)
+2      the event marker pin into event control's triplicated synchronizer,
+       through the copies' reload LUT, with no ``async_reg`` mark
+=====  ======================================================================
+
+Run 19: seed 2
+--------------
+
+Same commit and command with ``SEED=2``. Routing took 4,692 s. The failing
+paths are the same two: the pop decision into a right link FIFO's fetch
+pointer for ``clk_alg`` (14.40 ns, twelve LUTs, 11.43 ns of routing), and a
+receiver's control loop for both link clocks (10.69 and 10.86 ns). 819
+triplicated flip-flops lay outside their band.
+
+==============  ==========  ==========
+Clock           Run 18      Run 19
+==============  ==========  ==========
+``clk_alg``     64.47 MHz   69.46 MHz
+``clk_link_l``  91.63 MHz   93.53 MHz
+``clk_link_r``  92.36 MHz   92.04 MHz
+``clk_fast``    246.31 MHz  246.79 MHz
+``clk_eth``     507.87 MHz  323.83 MHz
+``osc_clk``     80.57 MHz   81.82 MHz
+==============  ==========  ==========
+
+Run 20: the repair, first attempt
+---------------------------------
+
+The netlist and first placement of run 18 placed again with
+``flow/tmr_repair.py`` before routing. The script stopped when it first
+tried to move a flip-flop, because nextpnr's Python ``isBelLocationValid``
+needs its explain flag. No placement reached the router, and CI now moves one
+flip-flop of the probe out of its band and checks that the repair brings it
+back.
+
+Run 21 repeated run 20 with the mended script (``flow/tmr_repair.py`` of
+commit ``8f24e29``, the netlist and first placement of run 18). Placement
+took about 25 minutes, and the repair then printed:
+
+::
+
+   tmr_repair: 802 flip-flops outside their band, 802 moved, 0 left outside
+
+Routing started with 262,674 arcs. It had not finished when the time for
+this work ran out, so no routed figures or routed placement check exist for
+a repaired placement yet.
