@@ -45,9 +45,10 @@ Outputs go to `build/`, which is not committed.
 ## Status
 
 Whole-design figures below are from commit `c6e4aa3` (whole-design runs 18
-and 19 in `runs/full`) and `make test` on commit `8f24e29`, which passed in a fresh clone with an
-empty home in 25 minutes on a machine shared with whole-design runs. Unit figures
-come from the run records in `runs/`, which name their own commits.
+and 19 in `runs/full`). `make test` passed on commit `8f24e29` in a fresh
+clone with an empty home in 25 minutes, on a machine shared with
+whole-design runs. Unit figures come from the run records in `runs/`, which
+name their own commits.
 
 What is built and checked:
 
