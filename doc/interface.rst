@@ -47,7 +47,9 @@ Address  Name                Access  Reset        Content
                                                   domain, bit 1 left link,
                                                   bit 2 right link, bit 3
                                                   ``clk_eth``, bit 4 realign
-                                                  all links; each a pulse
+                                                  all links, bit 5 measure
+                                                  the read point again; each
+                                                  a pulse
 0x0002   STATUS              RO                   see below
 0x0003   COMMIT              WO      0            write 1 commits the shadow
                                                   set
@@ -119,7 +121,141 @@ Address  Name                  Access  Content
                                        reads, all units
 0x00A3   COEFF_UNCORRECTABLE   RW      double-bit errors in coefficient reads
 0x00A4   FIFO_SLIPS            RW      events with a link head not at R
+0x00A5   FIFO_CORRECTED        RW      single-bit errors corrected in link FIFO
+                                       reads, all links
+0x00A6   FIFO_UNCORRECTABLE    RW      double-bit errors in link FIFO reads
+0x00A7   LIST_CORRECTED        RW      single-bit errors corrected in lane list
+                                       and ROI ring reads
+0x00A8   LIST_UNCORRECTABLE    RW      double-bit errors in those reads
+0x00B0   READOUT_DROPS         RW      events not stored for lack of a slot
+0x00B1   READOUT_ORPHANS       RW      undecided slots released by a newer
+                                       decision
+0x00B2   DECISIONS_DROPPED     RW      decisions that matched no slot
+0x00B3   LATENCY_REJECTS       RW      events rejected without a sample at a
+                                       latency change
+0x00B4   PACKETS_SENT          RW      UDP packets sent
+0x00B5   READOUT_CORRECTED     RW      single-bit errors corrected in buffer
+                                       reads by the MAC
+0x00B6   READOUT_UNCORRECTABLE RW      double-bit errors in buffer reads by
+                                       the MAC
+0x00B7   COLUMNS_MISSING       RW      stores closed with a column missing
+0x00B8   ACCEPTS               RW      decisions that accepted a stored event
+0x00C0   SCRUB_COEFF_FIXED     RW      coefficient words written back corrected
+0x00C1   SCRUB_COEFF_ERRORS    RW      double-bit coefficient words found
+0x00C2   SCRUB_COEFF_PASSES    RW      completed passes over the 32 RAMs
+0x00C3   SCRUB_BUFFER_FIXED    RW      buffer words written back corrected
+0x00C4   SCRUB_BUFFER_ERRORS   RW      double-bit buffer words found
+0x00C5   SCRUB_BUFFER_PASSES   RW      completed passes over the buffer
 =======  ====================  ======  ============================================
+
+A counter adds every event of its kind, also when several units report in
+one cycle. Read counters count each corrected read, so one upset in a word
+that is read several times before it is rewritten or scrubbed counts once
+per read. The scrub counters count each word repaired, once.
+
+Readout
+^^^^^^^
+
+The readout registers are RW and triplicated, and take effect at the next
+packet. A MAC address register holds the first two bytes of the address in
+its high register, byte 0 in bits 15:8.
+
+=======  ==================  ======  ===========  ============================
+Address  Name                Access  Reset        Content
+=======  ==================  ======  ===========  ============================
+0x0030   READOUT_CONTROL     RW      0            bit 0 releases the PHY reset
+                                                  (``phy_reset_n``)
+0x0031   BUSY_LEVEL          RW      6            busy while free slots are at
+                                                  or below this number, bits
+                                                  4:0
+0x0032   SOURCE_MAC_HIGH     RW      0x0000_0200  bits 15:0
+0x0033   SOURCE_MAC_LOW      RW      0x0000_0001  bits 31:0
+0x0034   DEST_MAC_HIGH       RW      0x0000_FFFF  bits 15:0
+0x0035   DEST_MAC_LOW        RW      0xFFFF_FFFF  bits 31:0
+0x0036   SOURCE_IP           RW      0xC0A8_0002  IPv4 address
+0x0037   DEST_IP             RW      0xC0A8_0001  IPv4 address
+0x0038   UDP_PORTS           RW      0xC350_C350  bits 31:16 source, 15:0
+                                                  destination
+0x0039   MDIO                RW      0            see below
+0x003A   READOUT_STATUS      RO                   bits 4:0 free slots, bits
+                                                  12:8 fewest free slots since
+                                                  the last read
+=======  ==================  ======  ===========  ============================
+
+A write to MDIO starts one clause 22 management frame at 2.5 MHz on
+``mdc``: bit 31 read (1) or write (0), bits 25:21 PHY address, bits 20:16
+register, bits 15:0 write data. A read returns bit 31 busy and, in bits
+15:0, the data of the last read frame. A write while busy is ignored.
+
+Accept input
+------------
+
+The upstream trigger answers each output frame. The accept for event n is
+the level of ``accept`` sampled once, 75 ``clk_alg`` cycles (1 µs) after the
+first cycle of the output frame of event n + L, where L is the accept latency
+(ACCEPT_LATENCY, 2 to 8 events). The trigger must hold ``accept`` steady from
+0.5 µs to 1.5 µs after the first header bit of that frame leaves
+``obj_data``. The latency change at a commit follows the readout protocol
+(Accept latency change).
+
+Readout packets
+---------------
+
+Each accepted event leaves as two UDP/IPv4 packets on RGMII, the left side
+(s = 0) first, with the interframe gap between them.
+
+================  ===========  ===============================================
+Field             Bytes        Content
+================  ===========  ===============================================
+preamble, SFD     8            seven 0x55, then 0xD5
+destination MAC   6            DEST_MAC
+source MAC        6            SOURCE_MAC
+EtherType         2            0x0800
+IPv4 header       20           version 4, IHL 5, DSCP 0, total length 1,324,
+                               identification = packet sequence number, flags
+                               don't fragment (0x4000), TTL 64, protocol 17,
+                               header checksum, SOURCE_IP, DEST_IP
+UDP header        8            ports from UDP_PORTS, length 1,304, checksum 0
+event header      16           see below
+towers            1,280        640 words, see below
+FCS               4            CRC-32 of destination MAC to the last tower
+                               byte, least significant byte first
+================  ===========  ===============================================
+
+The UDP checksum is sent as zero, which IPv4 allows and which tells the
+receiver that no checksum was computed. All multi-byte fields are sent most
+significant byte first, except the FCS. At least 12 idle byte times separate
+two frames.
+
+Event header:
+
+=====  =====  ================================================================
+Byte   Width  Content
+=====  =====  ================================================================
+0      2      0x4C31
+2      2      event number
+4      1      side s
+5      1      bits 3:0 column k missing, bit 4 a double-bit error in a word of
+              this packet
+6      2      packet sequence number, counted from the last ``clk_eth``
+              reset
+8      4      link status word of the event
+12     4      zero
+=====  =====  ================================================================
+
+Tower word t (0 to 639) is the tower at eta ``20s + t div 32`` and phi
+``t mod 32``, sent as its raw EM byte and then its raw hadronic byte, as
+received on the links before calibration. The words of a missing column are
+zero.
+
+RGMII transmit
+  ``rgmii_txd`` carries bits 3:0 of a byte on the rising edge of ``clk_eth``
+  and bits 7:4 on the falling edge. ``rgmii_tx_ctl`` carries TX_EN on the
+  rising edge and TX_EN XOR TX_ER on the falling edge. ``rgmii_txc`` is
+  ``clk_eth90``, 2 ns after the data edges, so a PHY without its own transmit
+  delay sees each bit centred. A clock-domain reset of ``clk_eth`` ends a
+  packet at once, with a bad FCS.
+
 
 Coefficient RAM window
 ^^^^^^^^^^^^^^^^^^^^^^

@@ -14,7 +14,7 @@ clk_link_l/r  100 MHz   link receivers, calibration port A, FIFO write side
 clk_alg       75 MHz    FIFO read side, event control, map, lanes, merge,
                         output framer
 clk_hk        50 MHz    SPI, registers, coefficient port B, monitors
-clk_eth       125 MHz   readout (not yet built)
+clk_eth       125 MHz   readout buffer, slot control, buffer scrubber, MAC
 ============  ========  ======================================================
 
 Every domain has its own synchronous reset, asserted asynchronously and
@@ -144,3 +144,118 @@ list_pop[k]          advance lane k's list, head valid again next cycle
 ===================  ====================================================
 
 The merge pops one object every 2 cycles, 16 in all, into the output framer.
+
+Raw tower tap
+-------------
+
+Each ``link_side`` passes its receivers' frame stream to the readout on
+``clk_link``, before calibration. Pair j of the side drives bit j (or the
+field at ``[w j + w - 1 : w j]``) of each bus.
+
+======================  ======================================================
+Signal                  Meaning
+======================  ======================================================
+raw_frame_start[j]      pulse at a frame head of an aligned link
+raw_event[16 j +: 16]   frame event number, valid with ``raw_frame_start``
+raw_valid[j]            tower byte present, tower n 2 + 2n cycles after the
+                        head
+raw_tower[8 j +: 8]     raw tower byte, valid with ``raw_valid``
+======================  ======================================================
+
+Coefficient scrub port
+----------------------
+
+Each ``link_side`` brings its ``coeff_sequencer`` scrub port out on
+``clk_hk``. The scrubber drives both sides and owns one request at a time.
+
+======================  ======================================================
+Signal                  Meaning
+======================  ======================================================
+scrub_request           request pending, held until ``scrub_done``
+scrub_unit[15:0]        one-hot unit of the side, held with the request
+scrub_write             1 write both halves, 0 read both halves
+scrub_bank              physical bank
+scrub_tower[6:0]        entry 0 to 127 of the bank
+scrub_write_code[35:0]  codeword to write
+scrub_done              one pulse at completion; for a read the codeword is
+                        on ``coeff_read_code`` in that cycle
+coeff_quiet[j]          ``clk_link``, high from link cycle 178 to 199 of
+                        each frame of unit j (no port A read then)
+bank_in_use[j]          ``clk_link``, the physical bank unit j reads
+======================  ======================================================
+
+The sequencer serves the second half of a host write first, then a new host
+write, then the scrubber. The scrubber watches ``unit_request``,
+``unit_write``, ``unit_bank`` and ``unit_tower`` of the host bus to cancel
+the scrub of an entry that the host writes.
+
+Readout
+-------
+
+``readout`` holds the column FIFOs, the slot controller, the buffer and its
+scrubber on ``clk_eth``, and the decision sender on ``clk_alg``.
+
+======================  ========  ============================================
+Signal                  Domain    Meaning
+======================  ========  ============================================
+raw taps of both sides  link      as above, with each side's reset
+accept                  pin       accept input, synchronized inside
+frame_start             alg       output frame start of the framer
+frame_event[15:0]       alg       its event number
+scan_start              alg       with ``scan_event`` and
+                                  ``scan_link_status``, the status word of
+                                  each event
+staged_accept_latency   hk        with ``target_event`` and
+                                  ``config_pending``, the commit of a new
+                                  latency
+latency_passed          alg       the decision of event T - 1 has left
+readout_busy            hk        free slots at or below the busy level
+======================  ========  ============================================
+
+Readout to MAC
+--------------
+
+The MAC takes accepted slots from the head of the queue and reads their
+words through port B of the buffer, on ``clk_eth``.
+
+======================  ======================================================
+Signal                  Meaning
+======================  ======================================================
+queue_valid             a slot waits at the head of the MAC queue
+queue_slot[4:0]         its slot
+queue_event[15:0]       its event number
+queue_missing[7:0]      bit 4s + k, column k of side s was not stored
+queue_status[31:0]      link status word from the decision
+queue_take              MAC pulse, the head becomes ``SENDING`` and leaves
+                        the queue; the fields above are taken in this cycle
+send_done               MAC pulse, the slot being sent is freed
+word_read               MAC pulse, at most one every two cycles
+word_slot[4:0]          slot to read
+word_column[2:0]        column 4s + k
+word_index[7:0]         word 0 to 159 of the column's share of the event
+word_valid              exactly three cycles after ``word_read``
+word_data[15:0]         ``{em, hadronic}`` raw bytes, corrected
+word_error              double-bit error in that word
+======================  ======================================================
+
+Column k of side s stores pairs 2k and 2k+1 of the side. Tower n of pair p
+(EM on pair p, hadronic on pair p + 8) is word ``2n + (p - 2k)``.
+
+Register extension bus
+----------------------
+
+The register file forwards every access to addresses 0x0030 to 0x003F and
+0x00B0 to 0x00FF on ``clk_hk``. A responder that owns the address answers a
+read with ``ext_read_valid`` within 32 cycles. A read that gets no answer in
+that time returns all ones.
+
+======================  ======================================================
+Signal                  Meaning
+======================  ======================================================
+ext_request             one pulse per access
+ext_write               1 write, 0 read
+ext_address[14:0]       register address
+ext_write_data[31:0]    write data
+ext_read_valid          pulse with the read data
+ext_read_data[31:0]     read data
+======================  ======================================================
