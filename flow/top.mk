@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 IVERILOG ?= iverilog
 CXXFLAGS_TB := -std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/tb/top
 
-MODEL_SOURCES := model/sorter_model.cpp model/patterns.cpp
+MODEL_SOURCES := model/sorter_model.cpp model/patterns.cpp model/readout_model.cpp
 TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp tb/top/case_config.cpp tb/top/output_capture.cpp
 TB_HEADERS := $(wildcard tb/top/*.h model/*.h)
 SIM_SOURCES = $(wildcard sim/*.v)

@@ -5,6 +5,7 @@
 #include <vector>
 
 #include "patterns.h"
+#include "readout_model.h"
 #include "sorter_model.h"
 
 using namespace sorter;
@@ -209,8 +210,89 @@ static void test_link_errors() {
   check(all_right, "link_ok over bad links only");
 }
 
+
+// READOUT PACKET
+static void test_packet(bool bad_input) {
+  const char* text = "123456789";
+  check(crc32_ethernet(reinterpret_cast<const uint8_t*>(text), 9) == 0xCBF43926u, "crc-32 check value cbf43926");
+  const uint8_t header[20] = {0x45, 0x00, 0x00, 0x73, 0x00, 0x00, 0x40, 0x00, 0x40, 0x11,
+                              0x00, 0x00, 0xC0, 0xA8, 0x00, 0x01, 0xC0, 0xA8, 0x00, 0xC7};
+  check(ipv4_checksum(header) == 0xB861, "ipv4 header checksum b861");
+
+  RawEvent raw;
+  make_pattern("dense", 7, raw.em, raw.hadronic);
+  raw.em[25][7] = 0xAB;
+  raw.hadronic[25][7] = 0xCD;
+  std::array<Frame, kLinks> frames;
+  for (int link = 0; link < kLinks; ++link) {
+    uint8_t towers[kTowersPerLink];
+    const RawMap& map = link_is_hadronic(link) ? raw.hadronic : raw.em;
+    for (int n = 0; n < kTowersPerLink; ++n) towers[n] = map[tower_eta(link, n)][tower_phi(link, n)];
+    frames[link] = make_frame(77, towers, LinkError{});
+  }
+  check(raw_towers(frames).em == raw.em && raw_towers(frames).hadronic == raw.hadronic,
+        "raw towers taken back from the link frames");
+
+  ReadoutConfig config;
+  PacketFields fields;
+  fields.event_number = 0x1234;
+  fields.side = 1;
+  fields.sequence = 0x0102;
+  fields.link_status = 0x80000001u;
+  std::vector<uint8_t> packet = readout_packet(config, fields, raw);
+  if (bad_input) packet[kTowerOffset + 500] ^= 0x04;
+  check(packet.size() == size_t(kFrameBytes) && kFrameBytes == 1342, "packet is 1,342 bytes after the sfd");
+  check(packet[0] == 0xFF && packet[5] == 0xFF && packet[6] == 0x02 && packet[11] == 0x01 && packet[12] == 0x08 &&
+            packet[13] == 0x00,
+        "mac addresses at reset and ethertype 0800");
+  check(packet[16] == 0x05 && packet[17] == 0x2C && packet[18] == 0x01 && packet[19] == 0x02 &&
+            packet[20] == 0x40 && packet[22] == 64 && packet[23] == 17,
+        "ipv4 length 1324, identification, don't fragment, ttl, udp");
+  uint32_t sum = 0;
+  for (int i = 0; i < 20; i += 2) sum += uint32_t(packet[kIpv4Offset + i]) << 8 | packet[kIpv4Offset + i + 1];
+  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+  check(sum == 0xFFFF, "ipv4 header sums to ffff");
+  check(packet[34] == 0xC3 && packet[35] == 0x50 && packet[38] == 0x05 && packet[39] == 0x18 && packet[40] == 0 &&
+            packet[41] == 0,
+        "udp ports, length 1304, checksum zero");
+  check(packet[42] == 0x4C && packet[43] == 0x31 && packet[44] == 0x12 && packet[45] == 0x34 && packet[46] == 1 &&
+            packet[48] == 0x01 && packet[49] == 0x02 && packet[50] == 0x80 && packet[53] == 0x01,
+        "event header");
+  const int word = (25 - 20) * 32 + 7;
+  check(packet[kTowerOffset + 2 * word] == 0xAB && packet[kTowerOffset + 2 * word + 1] == 0xCD,
+        "tower eta 25 phi 7 at word 167, em first");
+  check(crc32_ethernet(packet.data(), packet.size()) == 0x2144DF1Cu, "fcs leaves the crc-32 residue 2144df1c");
+
+  fields.missing_columns = 1u << 2;
+  fields.double_error = true;
+  const std::vector<uint8_t> missing = readout_packet(config, fields, raw);
+  bool zero = true;
+  for (int t = 0; t < 640; ++t)
+    if (column_of_phi(t % 32) == 2) zero = zero && !missing[kTowerOffset + 2 * t] && !missing[kTowerOffset + 2 * t + 1];
+  check(zero && missing[47] == 0x14, "missing column 2 sent as zero and flagged with the double-bit error");
+}
+
+// ACCEPT LATENCY
+static void test_latency(bool bad_input) {
+  AcceptLatency latency(4);
+  latency.change(20, 6);
+  latency.change(bad_input ? 41 : 40, 3);
+  check(latency.sample_frame(10) == 14 && latency.sample_frame(19) == 23 && latency.sample_frame(20) == 26,
+        "raise from 4 to 6 at event 20");
+  check(latency.event_sampled_at(24) == INT64_MIN && latency.event_sampled_at(25) == INT64_MIN &&
+            latency.event_sampled_at(26) == 20,
+        "raise leaves two frames without a sample and rejects nothing");
+  check(latency.decide(40, true) == Decision::LatencyReject && latency.decide(42, true) == Decision::LatencyReject &&
+            latency.decide(43, true) == Decision::Accept && latency.decide(39, false) == Decision::Reject,
+        "lower from 6 to 3 at event 40 rejects events 40 to 42");
+  check(latency.rejects_at(1) == 3 && latency.rejects_at(0) == 0, "rejects counted per change");
+  check(latency.event_sampled_at(45) == 39 && latency.event_sampled_at(46) == 43, "frames 45 and 46 decide 39 and 43");
+  check(busy_level(4, 2) == 6 && busy_level(8, 2) == 10, "busy level at latency 4 and 8");
+}
+
 int main(int argc, char** argv) {
-  const bool bad_input = argc > 1 && std::strcmp(argv[1], "--bad-input") == 0;
+  const std::string mode = argc > 1 ? argv[1] : "";
+  const bool bad_input = mode == "--bad-input";
   test_crc();
   test_frame();
   test_calibration();
@@ -220,6 +302,8 @@ int main(int argc, char** argv) {
   test_ring(bad_input);
   test_lattice();
   test_link_errors();
+  test_packet(mode == "--bad-packet");
+  test_latency(mode == "--bad-latency");
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed ? 1 : 0;
 }
