@@ -1,0 +1,401 @@
+// Ethernet MAC sending each accepted event as two UDP/IPv4 packets over RGMII.
+module eth_mac (
+    input  wire         clk_eth,
+    input  wire         reset,              // clk_eth
+
+    // configuration, clk_hk registers, changed only by host writes
+    input  wire [47:0]  mac_source,
+    input  wire [47:0]  mac_dest,
+    input  wire [31:0]  ip_source,
+    input  wire [31:0]  ip_dest,
+    input  wire [15:0]  udp_source,
+    input  wire [15:0]  udp_dest,
+
+    // readout queue
+    input  wire         queue_valid,
+    input  wire [4:0]   queue_slot,
+    input  wire [15:0]  queue_event,
+    input  wire [7:0]   queue_missing,
+    input  wire [31:0]  queue_status,
+    output reg          queue_take = 1'b0,
+    output reg          send_done = 1'b0,
+
+    // buffer port B
+    output reg          word_read = 1'b0,
+    output reg  [4:0]   word_slot = 5'd0,
+    output reg  [2:0]   word_column = 3'd0,
+    output reg  [7:0]   word_index = 8'd0,
+    input  wire         word_valid,
+    input  wire [15:0]  word_data,
+    input  wire         word_error,
+
+    // to rgmii_pad
+    output reg  [3:0]   txd_rise = 4'd0,
+    output reg  [3:0]   txd_fall = 4'd0,
+    output reg          tx_en = 1'b0,
+    output reg          tx_error = 1'b0,
+    output reg          packet_sent = 1'b0
+);
+
+    localparam [9:0]  LAST_WORD    = 10'd639;
+
+    localparam [2:0] IDLE     = 3'd0;
+    localparam [2:0] PREAMBLE = 3'd1;
+    localparam [2:0] HEADER   = 3'd2;
+    localparam [2:0] PAYLOAD  = 3'd3;
+    localparam [2:0] FCS      = 3'd4;
+    localparam [2:0] GAP      = 3'd5;
+
+    localparam [10:0] PREAMBLE_LAST = 11'd7;
+    localparam [10:0] HEADER_LAST   = 11'd57;
+    localparam [10:0] PAYLOAD_LAST  = 11'd1279;
+    localparam [10:0] FCS_LAST      = 11'd3;
+    localparam [10:0] GAP_LAST      = 11'd11;
+
+    // IPv4 words that never change: version and IHL, total length, flags, TTL and protocol
+    localparam [16:0] CHECKSUM_CONSTANT = 17'h04500 + 17'h0052C + 17'h04000 + 17'h04011;
+
+    // CONFIGURATION CROSSING
+    // One filtered synchronizer per register, so that each register arrives
+    // whole. The header shift register takes the values at a packet start.
+    wire [47:0] mac_source_eth, mac_dest_eth;
+    wire [31:0] ip_source_eth, ip_dest_eth, udp_ports_eth;
+
+    sync_stable #(.WIDTH(16)) mac_source_high_sync (.clk(clk_eth), .in(mac_source[47:32]), .out(mac_source_eth[47:32]));
+    sync_stable #(.WIDTH(32)) mac_source_low_sync  (.clk(clk_eth), .in(mac_source[31:0]),  .out(mac_source_eth[31:0]));
+    sync_stable #(.WIDTH(16)) mac_dest_high_sync   (.clk(clk_eth), .in(mac_dest[47:32]),   .out(mac_dest_eth[47:32]));
+    sync_stable #(.WIDTH(32)) mac_dest_low_sync    (.clk(clk_eth), .in(mac_dest[31:0]),    .out(mac_dest_eth[31:0]));
+    sync_stable #(.WIDTH(32)) ip_source_sync       (.clk(clk_eth), .in(ip_source),         .out(ip_source_eth));
+    sync_stable #(.WIDTH(32)) ip_dest_sync         (.clk(clk_eth), .in(ip_dest),           .out(ip_dest_eth));
+    sync_stable #(.WIDTH(32)) udp_ports_sync       (.clk(clk_eth), .in({udp_source, udp_dest}), .out(udp_ports_eth));
+
+    // CONTROL STATE
+    wire        fetch_busy, issue_side, issue_wait, issue_finished, return_side;
+    wire [9:0]  issue_count, return_count;
+    wire [10:0] reserve_pointer, write_pointer, read_pointer;
+    wire [1:0]  descriptor_in, descriptor_out;
+    wire [2:0]  phase;
+    wire [10:0] count;
+    wire        prepared;
+    wire [2:0]  prepare_stage;
+    wire [15:0] packet_number;
+
+    reg         fetch_busy_next, issue_side_next, issue_wait_next, issue_finished_next, return_side_next;
+    reg  [9:0]  issue_count_next, return_count_next;
+    reg  [10:0] reserve_pointer_next, write_pointer_next, read_pointer_next;
+    reg  [1:0]  descriptor_in_next, descriptor_out_next;
+    reg  [2:0]  phase_next;
+    reg  [10:0] count_next;
+    reg         prepared_next;
+    reg  [2:0]  prepare_stage_next;
+    reg  [15:0] packet_number_next;
+
+    tmr_reg #(.WIDTH(49)) fetch_state (
+        .clk(clk_eth),
+        .reset(reset),
+        .load(1'b1),
+        .next({fetch_busy_next, issue_side_next, issue_wait_next, issue_finished_next, return_side_next,
+               issue_count_next, return_count_next, reserve_pointer_next, write_pointer_next, descriptor_in_next}),
+        .value({fetch_busy, issue_side, issue_wait, issue_finished, return_side,
+                issue_count, return_count, reserve_pointer, write_pointer, descriptor_in})
+    );
+
+    tmr_reg #(.WIDTH(47)) send_state (
+        .clk(clk_eth),
+        .reset(reset),
+        .load(1'b1),
+        .next({read_pointer_next, descriptor_out_next, phase_next, count_next, prepared_next,
+               prepare_stage_next, packet_number_next}),
+        .value({read_pointer, descriptor_out, phase, count, prepared,
+                prepare_stage, packet_number})
+    );
+
+    // FETCH
+    // The MAC copies a packet's 640 words into its own staging RAM before the
+    // packet starts, because the event header carries the double-bit error
+    // flag of all of them. The next packet is fetched while one is sent, so
+    // the link loses no time once a burst is under way.
+    wire [10:0] staged_words = reserve_pointer - read_pointer;
+    wire        staging_room = !staged_words[10];
+    wire        take = !fetch_busy && queue_valid && !reset;
+    wire        issue = fetch_busy && !issue_finished && !issue_wait && staging_room;
+    wire        word_last = return_count == LAST_WORD;
+    wire        packet_fetched = word_valid && word_last && fetch_busy;
+
+    always @(*) begin
+        fetch_busy_next = fetch_busy;
+        issue_side_next = issue_side;
+        issue_wait_next = 1'b0;
+        issue_finished_next = issue_finished;
+        return_side_next = return_side;
+        issue_count_next = issue_count;
+        return_count_next = return_count;
+        reserve_pointer_next = reserve_pointer;
+        write_pointer_next = write_pointer;
+        descriptor_in_next = descriptor_in;
+
+        if (take) begin
+            fetch_busy_next = 1'b1;
+            issue_side_next = 1'b0;
+            issue_finished_next = 1'b0;
+            return_side_next = 1'b0;
+            issue_count_next = 10'd0;
+            return_count_next = 10'd0;
+        end
+
+        if (issue) begin
+            issue_wait_next = 1'b1;
+            reserve_pointer_next = reserve_pointer + 1'b1;
+            issue_count_next = issue_count + 1'b1;
+            if (issue_count == LAST_WORD) begin
+                issue_count_next = 10'd0;
+                issue_side_next = 1'b1;
+                issue_finished_next = issue_side;
+            end
+        end
+
+        if (word_valid && fetch_busy) begin
+            write_pointer_next = write_pointer + 1'b1;
+            return_count_next = return_count + 1'b1;
+            if (word_last) begin
+                return_count_next = 10'd0;
+                return_side_next = 1'b1;
+                descriptor_in_next = descriptor_in + 1'b1;
+                if (return_side)
+                    fetch_busy_next = 1'b0;
+            end
+        end
+    end
+
+    // Slot fields are datapath, held from the take to the last word.
+    reg  [4:0]  held_slot = 5'd0;
+    reg  [15:0] held_event = 16'd0;
+    reg  [7:0]  held_missing = 8'd0;
+    reg  [31:0] held_status = 32'd0;
+    reg         packet_error = 1'b0;
+
+    wire [1:0]  return_column = return_count[4:3];
+    wire        return_missing = held_missing[{return_side, return_column}];
+
+    always @(posedge clk_eth) begin
+        if (take) begin
+            held_slot <= queue_slot;
+            held_event <= queue_event;
+            held_missing <= queue_missing;
+            held_status <= queue_status;
+        end
+
+        if (reset || packet_fetched)
+            packet_error <= 1'b0;
+        else if (word_valid && word_error && !return_missing)
+            packet_error <= 1'b1;
+    end
+
+    // Word t of side s is eta 20s + t div 32, phi t mod 32. Its column is
+    // 4s + phi div 8 and its index 2n + (phi div 4) mod 2 with n = 4 eta' + phi mod 4.
+    always @(posedge clk_eth) begin
+        queue_take <= take;
+        send_done <= packet_fetched && return_side && !reset;
+        word_read <= issue && !reset;
+        word_slot <= held_slot;
+        word_column <= {issue_side, issue_count[4:3]};
+        word_index <= {issue_count[9:5], issue_count[1:0], issue_count[2]};
+    end
+
+    // STAGING RAM
+    // Words live here at most two packet times and are corrected on read.
+    // The RAM is not scrubbed, because every word is rewritten before its next read.
+    wire [28:0] staging_data = return_missing ? 29'd0 : {13'd0, word_data};
+    wire [35:0] staging_code, staged_code;
+
+    secded_encode staging_encoder (.data(staging_data), .code(staging_code));
+
+    reg  [35:0] staging_write_code = 36'd0;
+    reg  [9:0]  staging_write_address = 10'd0;
+    reg         staging_write = 1'b0;
+
+    always @(posedge clk_eth) begin
+        staging_write <= word_valid && fetch_busy && !reset;
+        staging_write_address <= write_pointer[9:0];
+        staging_write_code <= staging_code;
+    end
+
+    wire staging_read;
+
+    ram_sdp #(.ADDR_WIDTH(10), .DATA_WIDTH(36)) staging (
+        .clk(clk_eth),
+        .write_enable(staging_write),
+        .write_address(staging_write_address),
+        .write_data(staging_write_code),
+        .read_enable(staging_read),
+        .read_address(read_pointer[9:0]),
+        .read_data(staged_code)
+    );
+
+    // PACKET DESCRIPTORS
+    // Two entries are enough: a third complete packet would need 1,280
+    // staged words beside the one being sent, and the RAM holds 1,024.
+    reg  [53:0] descriptor [0:1];           // {event, side, error, missing, status}
+
+    always @(posedge clk_eth)
+        if (packet_fetched)
+            descriptor[descriptor_in[0]] <= {held_event, return_side, packet_error || (word_error && !return_missing),
+                                             return_side ? held_missing[7:4] : held_missing[3:0], held_status};
+
+    wire [53:0] descriptor_head = descriptor[descriptor_out[0]];
+    wire        descriptor_ready = descriptor_in != descriptor_out;
+
+    // PACKET PREPARATION
+    // The header is loaded into a shift register and its IPv4 checksum added
+    // five cycles later. This may overlap the payload of the packet before.
+    wire header_busy = phase == PREAMBLE || phase == HEADER;
+    wire prepare_start = prepare_stage == 3'd0 && !prepared && descriptor_ready && !header_busy && !reset;
+
+    reg  [463:0] header = 464'd0;           // byte 0 in bits 463:456
+    reg  [16:0]  sum_ip_source = 17'd0, sum_ip_dest = 17'd0, sum_identification = 17'd0;
+    reg  [17:0]  sum_addresses = 18'd0;
+    reg  [16:0]  sum_constant = 17'd0;
+    reg  [18:0]  sum_all = 19'd0;
+    reg  [16:0]  sum_folded = 17'd0;
+
+    wire [15:0] header_identification = header[319:304];
+    wire [31:0] header_ip_source = header[255:224];
+    wire [31:0] header_ip_dest = header[223:192];
+    wire [15:0] checksum_sum = sum_folded[15:0] + sum_folded[16];
+    wire        header_shift = phase == HEADER;
+
+    always @(posedge clk_eth) begin
+        // checksum stages
+        sum_ip_source <= header_ip_source[31:16] + header_ip_source[15:0];
+        sum_ip_dest <= header_ip_dest[31:16] + header_ip_dest[15:0];
+        sum_identification <= header_identification + CHECKSUM_CONSTANT;
+        sum_addresses <= {1'b0, sum_ip_source} + {1'b0, sum_ip_dest};
+        sum_constant <= sum_identification;
+        sum_all <= sum_addresses + {2'b00, sum_constant};
+        sum_folded <= {1'b0, sum_all[15:0]} + {14'd0, sum_all[18:16]};
+
+        if (prepare_start)
+            header <= {mac_dest_eth, mac_source_eth, 16'h0800,
+                       8'h45, 8'h00, 16'd1324, packet_number, 16'h4000, 8'd64, 8'd17, 16'h0000,
+                       ip_source_eth, ip_dest_eth,
+                       udp_ports_eth, 16'd1304, 16'h0000,
+                       16'h4C31, descriptor_head[53:38], 7'd0, descriptor_head[37],
+                       3'd0, descriptor_head[36:32], packet_number, descriptor_head[31:0], 32'd0};
+        else if (prepare_stage == 3'd6)
+            header[271:256] <= ~checksum_sum;
+        else if (header_shift)
+            header <= {header[455:0], 8'h00};
+    end
+
+    // BYTE SCHEDULE
+    wire phase_last = (phase == PREAMBLE && count == PREAMBLE_LAST) ||
+                      (phase == HEADER && count == HEADER_LAST) ||
+                      (phase == PAYLOAD && count == PAYLOAD_LAST) ||
+                      (phase == FCS && count == FCS_LAST) ||
+                      (phase == GAP && count == GAP_LAST);
+
+    wire send_start = prepared && (phase == IDLE || (phase == GAP && phase_last)) && !reset;
+
+    // Word k of the payload is read from staging two bytes before its first
+    // byte, so the decoded word holds for both of its bytes.
+    assign staging_read = ((phase == HEADER && count == HEADER_LAST - 1'b1) ||
+                           (phase == PAYLOAD && !count[0] && count < PAYLOAD_LAST - 1'b1)) && !reset;
+
+    always @(*) begin
+        read_pointer_next = read_pointer + staging_read;
+        descriptor_out_next = descriptor_out + prepare_start;
+        packet_number_next = packet_number + prepare_start;
+
+        prepare_stage_next = 3'd0;
+        if (prepare_start || (prepare_stage != 3'd0 && prepare_stage != 3'd6))
+            prepare_stage_next = prepare_stage + 1'b1;
+
+        prepared_next = prepared;
+        if (prepare_stage == 3'd6)
+            prepared_next = 1'b1;
+
+        phase_next = phase;
+        count_next = count + 1'b1;
+        if (phase_last) begin
+            count_next = 11'd0;
+            case (phase)
+                PREAMBLE: phase_next = HEADER;
+                HEADER:   phase_next = PAYLOAD;
+                PAYLOAD:  phase_next = FCS;
+                FCS:      phase_next = GAP;
+                default:  phase_next = IDLE;
+            endcase
+        end
+        if (phase == IDLE)
+            count_next = 11'd0;
+        if (send_start) begin
+            phase_next = PREAMBLE;
+            count_next = 11'd0;
+            prepared_next = 1'b0;
+        end
+    end
+
+    // BYTE SELECT
+    reg  [15:0] payload_word = 16'd0;
+    reg         payload_load = 1'b0;
+    reg  [7:0]  byte_out = 8'd0;
+    reg         byte_enable = 1'b0;
+    reg         byte_in_crc = 1'b0;
+    reg         byte_is_preamble = 1'b0;
+    reg         byte_is_fcs = 1'b0;
+    wire [28:0] staged_data;
+
+    secded_decode staging_decoder (.code(staged_code), .data(staged_data), .corrected(), .uncorrectable());
+
+    always @(posedge clk_eth) begin
+        payload_load <= staging_read;
+        if (payload_load)
+            payload_word <= staged_data[15:0];
+
+        case (phase)
+            PREAMBLE: byte_out <= (count == PREAMBLE_LAST) ? 8'hD5 : 8'h55;
+            HEADER:   byte_out <= header[463:456];
+            PAYLOAD:  byte_out <= count[0] ? payload_word[7:0] : payload_word[15:8];
+            default:  byte_out <= 8'h00;
+        endcase
+
+        byte_enable <= (phase == PREAMBLE || phase == HEADER || phase == PAYLOAD || phase == FCS) && !reset;
+        byte_in_crc <= phase == HEADER || phase == PAYLOAD;
+        byte_is_preamble <= phase == PREAMBLE;
+        byte_is_fcs <= phase == FCS;
+        packet_sent <= phase == FCS && phase_last && !reset;
+    end
+
+    // FCS
+    // The FCS bytes bypass byte_out and come straight from the CRC register,
+    // which holds the CRC of the whole frame in the first FCS cycle.
+    function [31:0] crc32_byte(input [31:0] crc, input [7:0] data);
+        integer i;
+        begin
+            crc32_byte = crc;
+            for (i = 0; i < 8; i = i + 1)
+                crc32_byte = (crc32_byte[0] ^ data[i]) ? (crc32_byte >> 1) ^ 32'hEDB88320 : crc32_byte >> 1;
+        end
+    endfunction
+
+    reg [31:0] crc = 32'hFFFFFFFF;
+
+    always @(posedge clk_eth)
+        if (byte_is_preamble)
+            crc <= 32'hFFFFFFFF;
+        else if (byte_in_crc)
+            crc <= crc32_byte(crc, byte_out);
+        else if (byte_is_fcs)
+            crc <= {8'h00, crc[31:8]};
+
+    // PAD FEED
+    wire [7:0] wire_byte = byte_is_fcs ? ~crc[7:0] : byte_out;
+
+    always @(posedge clk_eth) begin
+        txd_rise <= wire_byte[3:0];
+        txd_fall <= wire_byte[7:4];
+        tx_en <= byte_enable && !reset;
+        tx_error <= 1'b0;
+    end
+
+endmodule

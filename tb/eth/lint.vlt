@@ -1,0 +1,6 @@
+`verilator_config
+lint_off -rule DECLFILENAME
+lint_off -rule PROCASSINIT
+lint_off -rule PINCONNECTEMPTY
+lint_off -rule UNUSEDSIGNAL -file "*eth_mac.v" -match "*staged_words*"
+lint_off -rule UNUSEDSIGNAL -file "*eth_mac.v" -match "*staged_data*"
