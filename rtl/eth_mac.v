@@ -118,7 +118,7 @@ module eth_mac (
     wire [10:0] staged_words = reserve_pointer - read_pointer;
     wire        staging_room = !staged_words[10];
     wire        take = !fetch_busy && queue_valid && !reset;
-    wire        issue = fetch_busy && !issue_finished && !issue_wait && staging_room;
+    wire        issue = fetch_busy && !queue_take && !issue_finished && !issue_wait && staging_room;
     wire        word_last = return_count == LAST_WORD;
     wire        packet_fetched = word_valid && word_last && fetch_busy;
 
@@ -167,7 +167,8 @@ module eth_mac (
         end
     end
 
-    // Slot fields are datapath, held from the take to the last word.
+    // The readout holds its queue head until the cycle of queue_take, in
+    // which the fields are taken.
     reg  [4:0]  held_slot = 5'd0;
     reg  [15:0] held_event = 16'd0;
     reg  [7:0]  held_missing = 8'd0;
@@ -178,7 +179,7 @@ module eth_mac (
     wire        return_missing = held_missing[{return_side, return_column}];
 
     always @(posedge clk_eth) begin
-        if (take) begin
+        if (queue_take) begin
             held_slot <= queue_slot;
             held_event <= queue_event;
             held_missing <= queue_missing;
@@ -235,21 +236,29 @@ module eth_mac (
     // PACKET DESCRIPTORS
     // Two entries are enough: a third complete packet would need 1,280
     // staged words beside the one being sent, and the RAM holds 1,024.
-    reg  [53:0] descriptor [0:1];           // {event, side, error, missing, status}
+    reg  [53:0] descriptor_0 = 54'd0;      // {event, side, error, missing, status}
+    reg  [53:0] descriptor_1 = 54'd0;
+
+    wire [53:0] descriptor_new = {held_event, return_side, packet_error || (word_error && !return_missing),
+                                  return_side ? held_missing[7:4] : held_missing[3:0], held_status};
 
     always @(posedge clk_eth)
-        if (packet_fetched)
-            descriptor[descriptor_in[0]] <= {held_event, return_side, packet_error || (word_error && !return_missing),
-                                             return_side ? held_missing[7:4] : held_missing[3:0], held_status};
+        if (packet_fetched) begin
+            if (descriptor_in[0])
+                descriptor_1 <= descriptor_new;
+            else
+                descriptor_0 <= descriptor_new;
+        end
 
-    wire [53:0] descriptor_head = descriptor[descriptor_out[0]];
+    wire [53:0] descriptor_head = descriptor_out[0] ? descriptor_1 : descriptor_0;
     wire        descriptor_ready = descriptor_in != descriptor_out;
 
     // PACKET PREPARATION
-    // The header is loaded into a shift register and its IPv4 checksum added
-    // five cycles later. This may overlap the payload of the packet before.
-    wire header_busy = phase == PREAMBLE || phase == HEADER;
-    wire prepare_start = prepare_stage == 3'd0 && !prepared && descriptor_ready && !header_busy && !reset;
+    // The header is loaded into a shift register, with the configuration of
+    // that moment, in the first cycle of the interframe gap or when idle. Its
+    // IPv4 checksum follows six cycles later, inside the gap.
+    wire prepare_start = prepare_stage == 3'd0 && !prepared && descriptor_ready && !reset &&
+                         (phase == IDLE || (phase == GAP && count == 11'd0));
 
     reg  [463:0] header = 464'd0;           // byte 0 in bits 463:456
     reg  [16:0]  sum_ip_source = 17'd0, sum_ip_dest = 17'd0, sum_identification = 17'd0;

@@ -36,10 +36,12 @@ module rgmii_pad (
     );
 
     // Transmit clock
-    // TXC comes from the 90 degree copy so that its edges sit in the middle of each data half period.
+    // TXC comes from the 90 degree copy so that its edges sit in the middle of
+    // each data half period. Its cell is never reset, so TXC runs through a
+    // clk_eth reset and no reset released on clk_eth meets a clk_eth90 edge.
     ODDRX1F clock_register (
         .SCLK(clk_eth90),
-        .RST(reset),
+        .RST(1'b0),
         .D0(1'b1),
         .D1(1'b0),
         .Q(txc)
