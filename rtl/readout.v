@@ -1,0 +1,345 @@
+// Readout of raw tower maps from the link taps to the MAC.
+module readout (
+    // LINK TAPS
+    input  wire         clk_link_l,
+    input  wire         reset_link_l,
+    input  wire [15:0]  raw_frame_start_l,
+    input  wire [255:0] raw_event_l,
+    input  wire [15:0]  raw_valid_l,
+    input  wire [127:0] raw_tower_l,
+    input  wire         clk_link_r,
+    input  wire         reset_link_r,
+    input  wire [15:0]  raw_frame_start_r,
+    input  wire [255:0] raw_event_r,
+    input  wire [15:0]  raw_valid_r,
+    input  wire [127:0] raw_tower_r,
+
+    // ALGORITHM DOMAIN
+    input  wire         clk_alg,
+    input  wire         reset_alg,
+    input  wire         accept,             // pin
+    input  wire         frame_start,
+    input  wire [15:0]  frame_event,
+    input  wire         scan_start,
+    input  wire [15:0]  scan_event,
+    input  wire [31:0]  scan_link_status,
+    input  wire [3:0]   staged_accept_latency,  // clk_hk
+    input  wire [15:0]  target_event,           // clk_hk
+    input  wire         config_pending,         // clk_hk
+    output wire         latency_settled,
+
+    // MAC
+    input  wire         clk_eth,
+    input  wire         reset_eth,
+    output wire         queue_valid,
+    output wire [4:0]   queue_slot,
+    output wire [15:0]  queue_event,
+    output wire [7:0]   queue_missing,
+    output wire [31:0]  queue_status,
+    input  wire         queue_take,
+    input  wire         send_done,
+    input  wire         word_read,
+    input  wire [4:0]   word_slot,
+    input  wire [2:0]   word_column,
+    input  wire [7:0]   word_index,
+    output wire         word_valid,
+    output wire [15:0]  word_data,
+    output wire         word_error,
+    input  wire         packet_sent,
+
+    // HOUSEKEEPING
+    input  wire         clk_hk,
+    input  wire         reset_hk,
+    input  wire         ext_request,
+    input  wire         ext_write,
+    input  wire [14:0]  ext_address,
+    input  wire [31:0]  ext_write_data,
+    output wire         ext_read_valid,
+    output wire [31:0]  ext_read_data,
+    output wire         readout_busy,
+    output wire [47:0]  mac_source,
+    output wire [47:0]  mac_dest,
+    output wire [31:0]  ip_source,
+    output wire [31:0]  ip_dest,
+    output wire [15:0]  udp_source,
+    output wire [15:0]  udp_dest,
+    output wire         phy_reset_n,
+    output wire         mdio_start,
+    output wire         mdio_read,
+    output wire [4:0]   mdio_phy,
+    output wire [4:0]   mdio_register,
+    output wire [15:0]  mdio_write_data,
+    input  wire         mdio_busy,
+    input  wire [15:0]  mdio_read_data
+);
+    genvar k;
+
+    // COLUMNS
+    // Column 4s + k takes pairs 2k, 2k+1, 2k+8 and 2k+9 of side s
+    wire [7:0]   start_request, start_ack, done_request, done_ack;
+    wire [127:0] start_event;
+    wire [7:0]   write_request, write_joined, write_stall;
+    wire [39:0]  write_slot;
+    wire [63:0]  write_index;
+    wire [127:0] write_word;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : left
+            readout_column column (
+                .clk_link(clk_link_l),
+                .reset_link(reset_link_l),
+                .frame_start({raw_frame_start_l[2*k+9], raw_frame_start_l[2*k+8],
+                              raw_frame_start_l[2*k+1], raw_frame_start_l[2*k]}),
+                .frame_event({raw_event_l[16*(2*k+9) +: 16], raw_event_l[16*(2*k+8) +: 16],
+                              raw_event_l[16*(2*k+1) +: 16], raw_event_l[16*(2*k) +: 16]}),
+                .tower_valid({raw_valid_l[2*k+9], raw_valid_l[2*k+8],
+                              raw_valid_l[2*k+1], raw_valid_l[2*k]}),
+                .tower({raw_tower_l[8*(2*k+9) +: 8], raw_tower_l[8*(2*k+8) +: 8],
+                        raw_tower_l[8*(2*k+1) +: 8], raw_tower_l[8*(2*k) +: 8]}),
+                .clk_eth(clk_eth),
+                .reset_eth(reset_eth),
+                .start_request(start_request[k]),
+                .start_event(start_event[16*k +: 16]),
+                .start_ack(start_ack[k]),
+                .done_request(done_request[k]),
+                .done_ack(done_ack[k]),
+                .write_stall(write_stall[k]),
+                .write_enable(write_request[k]),
+                .write_index(write_index[8*k +: 8]),
+                .write_word(write_word[16*k +: 16])
+            );
+        end
+
+        for (k = 0; k < 4; k = k + 1) begin : right
+            readout_column column (
+                .clk_link(clk_link_r),
+                .reset_link(reset_link_r),
+                .frame_start({raw_frame_start_r[2*k+9], raw_frame_start_r[2*k+8],
+                              raw_frame_start_r[2*k+1], raw_frame_start_r[2*k]}),
+                .frame_event({raw_event_r[16*(2*k+9) +: 16], raw_event_r[16*(2*k+8) +: 16],
+                              raw_event_r[16*(2*k+1) +: 16], raw_event_r[16*(2*k) +: 16]}),
+                .tower_valid({raw_valid_r[2*k+9], raw_valid_r[2*k+8],
+                              raw_valid_r[2*k+1], raw_valid_r[2*k]}),
+                .tower({raw_tower_r[8*(2*k+9) +: 8], raw_tower_r[8*(2*k+8) +: 8],
+                        raw_tower_r[8*(2*k+1) +: 8], raw_tower_r[8*(2*k) +: 8]}),
+                .clk_eth(clk_eth),
+                .reset_eth(reset_eth),
+                .start_request(start_request[4+k]),
+                .start_event(start_event[16*(4+k) +: 16]),
+                .start_ack(start_ack[4+k]),
+                .done_request(done_request[4+k]),
+                .done_ack(done_ack[4+k]),
+                .write_stall(write_stall[4+k]),
+                .write_enable(write_request[4+k]),
+                .write_index(write_index[8*(4+k) +: 8]),
+                .write_word(write_word[16*(4+k) +: 16])
+            );
+        end
+    endgenerate
+
+    // DECISIONS
+    wire        alg_reset_seen, decision_valid, decision_take, latency_reject;
+    wire [48:0] decision;
+
+    readout_decision decisions (
+        .clk_alg(clk_alg),
+        .reset_alg(reset_alg),
+        .accept(accept),
+        .frame_start(frame_start),
+        .frame_event(frame_event),
+        .scan_start(scan_start),
+        .scan_event(scan_event),
+        .scan_link_status(scan_link_status),
+        .staged_accept_latency(staged_accept_latency),
+        .target_event(target_event),
+        .config_pending(config_pending),
+        .latency_settled(latency_settled),
+        .latency_reject(latency_reject),
+        .clk_eth(clk_eth),
+        .reset_eth(reset_eth),
+        .alg_reset_seen(alg_reset_seen),
+        .decision_take(decision_take),
+        .decision_valid(decision_valid),
+        .decision(decision)
+    );
+
+    // SLOTS
+    wire [4:0] free_slots, count_orphans;
+    wire       count_drop, count_decision_dropped, count_missing, count_accept;
+
+    readout_slots slots (
+        .clk(clk_eth),
+        .reset(reset_eth),
+        .alg_reset_seen(alg_reset_seen),
+        .start_request(start_request),
+        .start_event(start_event),
+        .start_ack(start_ack),
+        .done_request(done_request),
+        .done_ack(done_ack),
+        .column_joined(write_joined),
+        .column_slot(write_slot),
+        .decision_valid(decision_valid),
+        .decision(decision),
+        .decision_take(decision_take),
+        .queue_valid(queue_valid),
+        .queue_slot(queue_slot),
+        .queue_event(queue_event),
+        .queue_missing(queue_missing),
+        .queue_status(queue_status),
+        .queue_take(queue_take),
+        .send_done(send_done),
+        .free_slots(free_slots),
+        .count_drop(count_drop),
+        .count_orphans(count_orphans),
+        .count_decision_dropped(count_decision_dropped),
+        .count_missing(count_missing),
+        .count_accept(count_accept)
+    );
+
+    // BUFFER
+    wire count_read_corrected, count_read_uncorrectable;
+    wire count_scrub_fixed, count_scrub_error, count_scrub_pass;
+
+    readout_buffer buffer (
+        .clk(clk_eth),
+        .reset(reset_eth),
+        .write_request(write_request),
+        .write_joined(write_joined),
+        .write_slot(write_slot),
+        .write_index(write_index),
+        .write_word(write_word),
+        .write_stall(write_stall),
+        .word_read(word_read && !reset_eth),
+        .word_slot(word_slot),
+        .word_column(word_column),
+        .word_index(word_index),
+        .word_valid(word_valid),
+        .word_data(word_data),
+        .word_error(word_error),
+        .count_read_corrected(count_read_corrected),
+        .count_read_uncorrectable(count_read_uncorrectable),
+        .count_scrub_fixed(count_scrub_fixed),
+        .count_scrub_error(count_scrub_error),
+        .count_scrub_pass(count_scrub_pass)
+    );
+
+    // COUNTS TO HOUSEKEEPING
+    // Order: drops, orphans, decisions dropped, latency rejects, packets,
+    // read corrected, read uncorrectable, columns missing, accepts, scrub
+    // fixed, scrub errors, scrub passes
+    wire [47:0] count_delta;
+    wire [4:0]  eth_amount [0:11];
+
+    assign eth_amount[0]  = {4'd0, count_drop};
+    assign eth_amount[1]  = count_orphans;
+    assign eth_amount[2]  = {4'd0, count_decision_dropped};
+    assign eth_amount[3]  = 5'd0;
+    assign eth_amount[4]  = {4'd0, packet_sent && !reset_eth};
+    assign eth_amount[5]  = {4'd0, count_read_corrected};
+    assign eth_amount[6]  = {4'd0, count_read_uncorrectable};
+    assign eth_amount[7]  = {4'd0, count_missing};
+    assign eth_amount[8]  = {4'd0, count_accept};
+    assign eth_amount[9]  = {4'd0, count_scrub_fixed};
+    assign eth_amount[10] = {4'd0, count_scrub_error};
+    assign eth_amount[11] = {4'd0, count_scrub_pass};
+
+    generate
+        for (k = 0; k < 12; k = k + 1) begin : counts
+            if (k == 3) begin : from_alg
+                readout_tally tally (
+                    .clk_source(clk_alg),
+                    .reset_source(reset_alg),
+                    .amount({4'd0, latency_reject}),
+                    .clk_destination(clk_hk),
+                    .reset_destination(reset_hk),
+                    .delta(count_delta[4*k +: 4])
+                );
+            end else begin : from_eth
+                readout_tally tally (
+                    .clk_source(clk_eth),
+                    .reset_source(reset_eth),
+                    .amount(eth_amount[k]),
+                    .clk_destination(clk_hk),
+                    .reset_destination(reset_hk),
+                    .delta(count_delta[4*k +: 4])
+                );
+            end
+        end
+    endgenerate
+
+    // FREE SLOTS TO HOUSEKEEPING
+    // The count is published every eight clk_eth cycles, so it holds for
+    // more than three clk_hk cycles as the filtered synchronizer needs.
+    reg  [2:0] publish_count = 3'd0;
+    reg  [4:0] free_published = 5'd0;
+    wire [4:0] free_hk;
+    wire       eth_in_reset;
+
+    always @(posedge clk_eth) begin
+        publish_count <= publish_count + 3'd1;
+        if (publish_count == 3'd0)
+            free_published <= reset_eth ? 5'd22 : free_slots;
+    end
+
+    sync_stable #(.WIDTH(5)) free_sync (.clk(clk_hk), .in(free_published), .out(free_hk));
+    sync_bits eth_reset_sync (.clk(clk_hk), .in(reset_eth), .out(eth_in_reset));
+
+    // REGISTERS
+    readout_registers registers (
+        .clk(clk_hk),
+        .reset(reset_hk),
+        .ext_request(ext_request),
+        .ext_write(ext_write),
+        .ext_address(ext_address),
+        .ext_write_data(ext_write_data),
+        .ext_read_valid(ext_read_valid),
+        .ext_read_data(ext_read_data),
+        .count_delta(count_delta),
+        .free_slots(free_hk),
+        .eth_in_reset(eth_in_reset),
+        .readout_busy(readout_busy),
+        .mac_source(mac_source),
+        .mac_dest(mac_dest),
+        .ip_source(ip_source),
+        .ip_dest(ip_dest),
+        .udp_source(udp_source),
+        .udp_dest(udp_dest),
+        .phy_reset_n(phy_reset_n),
+        .mdio_start(mdio_start),
+        .mdio_read(mdio_read),
+        .mdio_phy(mdio_phy),
+        .mdio_register(mdio_register),
+        .mdio_write_data(mdio_write_data),
+        .mdio_busy(mdio_busy),
+        .mdio_read_data(mdio_read_data)
+    );
+endmodule
+
+// Event count from a fast domain into clk_hk. A backlog takes any number of
+// events in one cycle and hands them on one per cycle to a Gray counter.
+module readout_tally (
+    input  wire       clk_source,
+    input  wire       reset_source,
+    input  wire [4:0] amount,
+    input  wire       clk_destination,
+    input  wire       reset_destination,
+    output wire [3:0] delta
+);
+    reg [7:0] backlog = 8'd0;
+    reg       pulse = 1'b0;
+    wire [8:0] total = {1'b0, backlog} + {4'd0, amount} - {8'd0, backlog != 8'd0};
+
+    always @(posedge clk_source) begin
+        backlog <= reset_source ? 8'd0 : total[8] ? 8'hFF : total[7:0];
+        pulse <= !reset_source && backlog != 8'd0;
+    end
+
+    count_sync #(.WIDTH(4)) crossing (
+        .clk_source(clk_source),
+        .reset_source(reset_source),
+        .pulse_in(pulse),
+        .clk_destination(clk_destination),
+        .reset_destination(reset_destination),
+        .delta(delta)
+    );
+endmodule

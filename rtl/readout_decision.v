@@ -1,0 +1,293 @@
+// Accept sampling and decision FIFO from the algorithm domain to clk_eth.
+module readout_decision (
+    input  wire        clk_alg,
+    input  wire        reset_alg,
+    input  wire        accept,                  // pin
+    input  wire        frame_start,
+    input  wire [15:0] frame_event,
+    input  wire        scan_start,
+    input  wire [15:0] scan_event,
+    input  wire [31:0] scan_link_status,
+    input  wire [3:0]  staged_accept_latency,   // clk_hk
+    input  wire [15:0] target_event,            // clk_hk
+    input  wire        config_pending,          // clk_hk
+    output reg         latency_settled = 1'b1,
+    output reg         latency_reject = 1'b0,   // one pulse per event rejected without a sample
+
+    input  wire        clk_eth,
+    input  wire        reset_eth,
+    output wire        alg_reset_seen,
+    input  wire        decision_take,
+    output wire        decision_valid,
+    output wire [48:0] decision                 // {event, accept, link status}
+);
+    localparam SAMPLE_CYCLE = 7'd76;
+
+    // RESET HANDSHAKE
+    // The decision side stays in reset until clk_eth has seen the request,
+    // however short the algorithm reset was, so that the Ethernet domain
+    // always releases the slots that wait on decisions lost in the FIFO.
+    wire request, acknowledged, eth_in_reset, eth_seen;
+    reg  request_out = 1'b1;
+    reg  seen_out = 1'b0;
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) request_register (
+        .clk(clk_alg),
+        .reset(reset_alg),
+        .load(1'b1),
+        .next(request && !acknowledged && !eth_in_reset),
+        .value(request)
+    );
+
+    always @(posedge clk_alg)
+        request_out <= request;
+
+    sync_bits acknowledge_sync (.clk(clk_alg), .in(seen_out), .out(acknowledged));
+    sync_bits eth_reset_sync (.clk(clk_alg), .in(reset_eth), .out(eth_in_reset));
+
+    wire local_reset = reset_alg || request || acknowledged;
+
+    wire request_seen;
+    sync_bits request_sync (.clk(clk_eth), .in(request_out), .out(request_seen));
+
+    tmr_reg #(.WIDTH(1)) seen_register (
+        .clk(clk_eth),
+        .reset(reset_eth),
+        .load(1'b1),
+        .next(request_seen),
+        .value(eth_seen)
+    );
+
+    always @(posedge clk_eth)
+        seen_out <= eth_seen;
+
+    assign alg_reset_seen = eth_seen;
+
+    // STAGED LATENCY
+    wire [3:0]  staged_latency;
+    wire [15:0] target;
+    wire        pending;
+
+    sync_stable #(.WIDTH(21)) config_sync (
+        .clk(clk_alg),
+        .in({config_pending, target_event, staged_accept_latency}),
+        .out({pending, target, staged_latency})
+    );
+
+    wire [3:0] staged_clamped = staged_latency < 4'd2 ? 4'd2 :
+                                staged_latency > 4'd8 ? 4'd8 : staged_latency;
+
+    // ACCEPT SAMPLE
+    wire accept_level;
+    sync_bits accept_sync (.clk(clk_alg), .in(accept), .out(accept_level));
+
+    wire        armed;
+    wire [6:0]  sample_count;
+    wire [15:0] sample_event;
+    wire        sample_now = armed && sample_count == SAMPLE_CYCLE;
+
+    tmr_reg #(.WIDTH(24)) sampler_register (
+        .clk(clk_alg),
+        .reset(local_reset),
+        .load(1'b1),
+        .next(frame_start ? {1'b1, 7'd0, frame_event} :
+              {armed && !sample_now, armed ? sample_count + 7'd1 : 7'd0, sample_event}),
+        .value({armed, sample_count, sample_event})
+    );
+
+    // LINK STATUS BY EVENT
+    reg [31:0] status [0:15];
+
+    always @(posedge clk_alg)
+        if (scan_start)
+            status[scan_event[3:0]] <= scan_link_status;
+
+    // LATENCY STATE
+    // The latency in force, the one before a change, the change's target
+    // event and whether events before the target still wait.
+    wire [3:0]  latency, latency_old;
+    wire [15:0] change_target;
+    wire        changing;
+
+    wire [15:0] past_target = frame_event - target;
+    wire start_change = frame_start && pending && !past_target[15] && !changing
+                        && staged_clamped != latency;
+
+    // FRAME HISTORY
+    // Bit i is set while the event with low bits i has had its output frame
+    // in the last 16 events and has no decision yet. Events skipped by the
+    // frame stream are cleared, so a bit never stands for an older event.
+    wire [15:0] history;
+    wire [15:0] last_event;
+    wire        last_valid;
+    wire [15:0] frame_gap = frame_event - last_event;
+    reg  [15:0] history_framed;
+    integer index;
+
+    always @* begin
+        for (index = 0; index < 16; index = index + 1) begin
+            if (index[3:0] == frame_event[3:0])
+                history_framed[index] = 1'b1;
+            else if (!last_valid || frame_gap[15:4] != 12'd0
+                     || (frame_event[3:0] - index[3:0]) < frame_gap[3:0])
+                history_framed[index] = 1'b0;
+            else
+                history_framed[index] = history[index];
+        end
+    end
+
+    // DECISION STEPS
+    // The sample cycle decides the event on the old latency, and the next
+    // cycle decides the event on the latency in force, or rejects it while
+    // a change is still completing.
+    wire        second_step;
+    wire        sample_kept;
+    wire        change_ends_kept;
+    wire [15:0] old_event = sample_event - {12'd0, latency_old};
+    wire [15:0] new_event = sample_event - {12'd0, latency};
+    wire [15:0] target_last = change_target - 16'd1;
+    wire [15:0] old_ahead = target_last - old_event;
+    wire [15:0] old_behind = old_event - target_last;
+    wire [15:0] new_past = new_event - change_target;
+    wire        old_due = changing && !old_ahead[15];
+    wire        change_ends = changing && !old_behind[15];
+
+    wire first_decides = sample_now && old_due && history[old_event[3:0]];
+    wire second_due = second_step && history[new_event[3:0]]
+                      && (!changing || !new_past[15]);
+    wire second_rejects = second_step && changing;
+
+    wire [15:0] history_cleared = history
+        & ~({15'd0, first_decides} << old_event[3:0])
+        & ~({15'd0, second_due} << new_event[3:0]);
+
+    tmr_reg #(.WIDTH(35)) history_register (
+        .clk(clk_alg),
+        .reset(local_reset),
+        .load(1'b1),
+        .next({frame_start ? history_framed : history_cleared,
+               frame_start ? frame_event : last_event,
+               last_valid || frame_start,
+               sample_now,
+               sample_now ? accept_level : sample_kept}),
+        .value({history, last_event, last_valid, second_step, sample_kept})
+    );
+
+    // A domain leaving reset takes the staged latency
+    wire [3:0] latency_next = local_reset ? staged_clamped :
+                              start_change ? staged_clamped : latency;
+
+    tmr_reg #(.WIDTH(25)) latency_register (
+        .clk(clk_alg),
+        .reset(1'b0),
+        .load(1'b1),
+        .next({latency_next,
+               start_change ? latency : latency_old,
+               start_change ? target : change_target,
+               !local_reset && (start_change || (changing && !(second_step && change_ends_kept)))}),
+        .value({latency, latency_old, change_target, changing})
+    );
+
+    // The change ends after the second step of the sample that decided the
+    // last event before the target
+    tmr_reg #(.WIDTH(1)) change_end_register (
+        .clk(clk_alg),
+        .reset(local_reset),
+        .load(sample_now),
+        .next(change_ends),
+        .value(change_ends_kept)
+    );
+
+    always @(posedge clk_alg) begin
+        latency_settled <= local_reset || !changing;
+        latency_reject <= !local_reset && second_due && second_rejects;
+    end
+
+    // DECISION FIFO
+    wire        push_first = first_decides;
+    wire        push_second = second_due;
+    wire        push = push_first || push_second;
+    wire [48:0] push_data = push_first
+        ? {old_event, accept_level, status[old_event[3:0]]}
+        : {new_event, sample_kept && !second_rejects, status[new_event[3:0]]};
+
+    readout_fifo #(.WIDTH(49)) decisions (
+        .clk_write(clk_alg),
+        .reset_write(local_reset),
+        .write_enable(push),
+        .write_data(push_data),
+        .clk_read(clk_eth),
+        .reset_read(reset_eth),
+        .read_enable(decision_take),
+        .read_valid(decision_valid),
+        .read_data(decision)
+    );
+endmodule
+
+// Four-entry register FIFO with Gray pointers. Either reset holds both sides.
+// A write into a full FIFO is dropped, which the writer's rate rules out.
+module readout_fifo #(
+    parameter WIDTH = 49
+) (
+    input  wire             clk_write,
+    input  wire             reset_write,
+    input  wire             write_enable,
+    input  wire [WIDTH-1:0] write_data,
+
+    input  wire             clk_read,
+    input  wire             reset_read,
+    input  wire             read_enable,
+    output wire             read_valid,
+    output wire [WIDTH-1:0] read_data
+);
+    wire any_reset = reset_write | reset_read;
+    wire [2:0] write_release, read_release;
+    wire write_hold, read_hold;
+
+    link_fifo_bridge write_bridge (.clk(clk_write), .set(any_reset), .release_copies(write_release));
+    link_fifo_bridge read_bridge (.clk(clk_read), .set(any_reset), .release_copies(read_release));
+    link_fifo_hold write_hold_end (.clk(clk_write), .set(any_reset), .release_copies(write_release), .hold(write_hold));
+    link_fifo_hold read_hold_end (.clk(clk_read), .set(any_reset), .release_copies(read_release), .hold(read_hold));
+
+    // WRITE SIDE
+    wire [5:0]  write_gray, write_binary, read_gray_seen, read_binary_seen;
+    wire [17:0] write_copies, read_copies;
+    wire [5:0]  used = write_binary - read_binary_seen;
+    wire        push = write_enable && !write_hold && used < 6'd4;
+    reg  [WIDTH-1:0] entries [0:3];
+
+    link_fifo_binary write_count (.gray(write_gray), .binary(write_binary));
+    link_fifo_binary read_seen_count (.gray(read_gray_seen), .binary(read_binary_seen));
+
+    always @(posedge clk_write)
+        if (push)
+            entries[write_binary[1:0]] <= write_data;
+
+    link_fifo_pointer write_pointer (
+        .clk(clk_write),
+        .reset(write_hold),
+        .advance(push),
+        .gray(write_gray),
+        .copies(write_copies)
+    );
+
+    link_fifo_sync read_pointer_sync (.clk(clk_write), .copies(read_copies), .seen(read_gray_seen));
+
+    // READ SIDE
+    wire [5:0] read_gray, read_binary, write_gray_seen;
+
+    link_fifo_binary read_count (.gray(read_gray), .binary(read_binary));
+
+    assign read_valid = !read_hold && read_gray != write_gray_seen;
+    assign read_data = entries[read_binary[1:0]];
+
+    link_fifo_pointer read_pointer (
+        .clk(clk_read),
+        .reset(read_hold),
+        .advance(read_enable && read_valid),
+        .gray(read_gray),
+        .copies(read_copies)
+    );
+
+    link_fifo_sync write_pointer_sync (.clk(clk_read), .copies(write_copies), .seen(write_gray_seen));
+endmodule
