@@ -22,7 +22,7 @@ top-test:
 	$(MAKE) -f flow/top.mk top-test top-4state top-4state-bad
 
 full-checks:
-	$(MAKE) -f flow/full.mk tmr-placement tmr-placement-bad synth pins pins-bad pack
+	$(MAKE) -f flow/full.mk tmr-placement tmr-placement-bad hold synth pins pins-bad pack
 	$(MAKE) -f flow/mutants.mk mutants
 
 # FULL-SIZE RUNS, outside CI

@@ -128,12 +128,54 @@ pnr: $(FULL)/seed$(SEED)/report.json
 	ecppack --compress $(FULL)/seed$(SEED)/design.config $(FULL)/seed$(SEED)/design.bit
 	python3 flow/placement_png.py $(FULL)/seed$(SEED)/routed.json $(FULL)/seed$(SEED)/placement.png
 	python3 flow/check_tmr_placement.py $(FULL)/seed$(SEED)/routed.json
-	python3 flow/check_timing.py $< $(FULL_CLOCKS)
+	python3 flow/check_timing.py $< --log $(FULL)/seed$(SEED)/pnr.log $(FULL_CLOCKS)
 
+# Every check runs on a diagnostic run, and the target fails at the end if any failed.
 pnr-diagnostic: $(FULL)/diag$(SEED)/report.json
 	python3 flow/placement_png.py $(FULL)/diag$(SEED)/routed.json $(FULL)/diag$(SEED)/placement.png
-	python3 flow/check_timing.py $< $(FULL_CLOCKS)
-	python3 flow/check_tmr_placement.py $(FULL)/diag$(SEED)/routed.json
+	status=0; \
+	python3 flow/check_timing.py $< --log $(FULL)/diag$(SEED)/pnr.log $(FULL_CLOCKS) || status=1; \
+	python3 flow/check_tmr_placement.py $(FULL)/diag$(SEED)/routed.json || status=1; \
+	exit $$status
+
+# HOLD
+# nextpnr prints its hold result only when it finds a violation, so the
+# timing check must be seen failing on a probe that has one. PATH=1 launches
+# on a clock delayed through a LUT chain and captures on the pad clock, which
+# nextpnr reports as a hold violation, and PATH=0 has no path between them.
+HOLD_BUILD := build/hold
+HOLD_CLOCKS := 'clk$$TRELLIS_IO_IN=50' late_clk=50
+
+.PHONY: hold
+
+$(HOLD_BUILD)/path%/report.json: tests/cases/hold/hold_probe.v tests/cases/hold/hold_probe.lpf
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_verilog $<; chparam -set PATH $* hold_probe; synth_ecp5 -top hold_probe \
+	    -json $(@D)/netlist.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --json $(@D)/netlist.json \
+	    --lpf tests/cases/hold/hold_probe.lpf --timing-allow-fail --report $@ --log $(@D)/pnr.log \
+	    > $(@D)/pnr.out 2>&1 || { tail -20 $(@D)/pnr.out; exit 1; }
+
+hold: $(HOLD_BUILD)/path0/report.json $(HOLD_BUILD)/path1/report.json
+	python3 flow/check_timing.py $(HOLD_BUILD)/path0/report.json $(HOLD_CLOCKS)
+	python3 flow/check_timing.py $(HOLD_BUILD)/path1/report.json $(HOLD_CLOCKS) > $(HOLD_BUILD)/path1/check.log; \
+	    test $$? -eq 1
+	grep -q "^FAIL clk\$$TRELLIS_IO_IN *hold: 1 violations listed, worst hold slack -" $(HOLD_BUILD)/path1/check.log
+	@echo "pass  hold violation between related clocks fails the timing check"
+	! nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed 1 --json $(HOLD_BUILD)/path1/netlist.json \
+	    --lpf tests/cases/hold/hold_probe.lpf --log $(HOLD_BUILD)/path1/signoff.log > /dev/null 2>&1
+	grep -q "^ERROR: Hold/min time violation for path" $(HOLD_BUILD)/path1/signoff.log
+	@echo "pass  nextpnr without --timing-allow-fail stops on the same violation"
+	sed -n '1,/Routing complete/p' $(HOLD_BUILD)/path0/pnr.log > $(HOLD_BUILD)/path0/cut.log
+	python3 flow/check_timing.py $(HOLD_BUILD)/path0/report.json --log $(HOLD_BUILD)/path0/cut.log $(HOLD_CLOCKS) \
+	    > $(HOLD_BUILD)/path0/cut.txt; test $$? -eq 2
+	grep -q "ends before 'Program finished normally'" $(HOLD_BUILD)/path0/cut.txt
+	@echo "pass  a log cut short after routing is refused"
+	sed -e '/Hold\/min time violations/a Info: an unexpected line' $(HOLD_BUILD)/path1/pnr.log > $(HOLD_BUILD)/path1/odd.log
+	python3 flow/check_timing.py $(HOLD_BUILD)/path1/report.json --log $(HOLD_BUILD)/path1/odd.log $(HOLD_CLOCKS) \
+	    > $(HOLD_BUILD)/path1/odd.txt; test $$? -eq 2
+	grep -q "unparsed line in the hold section" $(HOLD_BUILD)/path1/odd.txt
+	@echo "pass  an unparsed line in the hold section is refused"
 
 # Synthesis runs once before the seeds start side by side.
 pnr-seeds: synth

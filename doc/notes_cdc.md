@@ -1,4 +1,4 @@
-# Notes on the routed crossing check and the clock presence monitor
+# Notes on the routed checks and the clock presence monitor
 
 ## Where the routed delays are
 
@@ -94,6 +94,65 @@ These runs were made in the build folder and are not committed.
   and the skeleton both synchronized the ULC PLL lock to `clk_hk`, and only one
   crossing remained. Which name and attribute survive the merge is not under
   our control.
+
+## Hold analysis
+
+nextpnr-ecp5 0.11.1 does analyse hold. Its timing analyser computes a
+min-delay slack at every clocked input, with clock skew and, between two
+clocks that it finds driven from one source through logic, a clock-to-clock
+delay. It prints `N Hold/min time violations` and each of the ten worst paths
+only when N is above zero, as an error, or as a warning under
+`--timing-allow-fail`. Nothing about hold goes into the `--report` JSON. A
+clean log therefore has no hold line at all, and `flow/check_timing.py` reads
+the log for it:
+
+* The log is `--log`, or by default the report's name with `report` changed to
+  `pnr` and `.json` to `.log`, else `pnr.log` beside the report.
+* The part after the last `Routing complete` (or router time line) is the
+  routed analysis. It must run to `Program finished normally` and hold the
+  clock results, and its `Max frequency for clock` figures must equal the
+  report's, so that a log of another run is refused.
+* Every line of the hold section must parse. The count must match the paths
+  listed, up to nextpnr's ten.
+* Each expected clock gets a hold line: a pass when the routed analysis has
+  no violation, a fail with the count and worst slack of the listed paths
+  that end on it, and a fail marked "not known" when more than ten exist and
+  none of the listed ones ends on it.
+* A related-clock line `Max frequency for A -> B` that says FAIL fails too.
+* Exit status 2 is an input it cannot use.
+
+`make -f flow/full.mk hold` runs the probe in `tests/cases/hold/` on the
+85k device and checks the outcomes below. CI runs it with the other
+whole-design checks.
+
+| Probe | What nextpnr reports | `check_timing.py` |
+|---|---|---|
+| `PATH=0`, no path between the clocks | no hold line | pass, both clocks "no min-delay violation" |
+| `PATH=1`, `late_clk` to the pad clock | 1 violation, slack −4.29 ns (clock-to-clock −1.87 ns, skew −3.13 ns) | exit 1, hold FAIL on `clk$TRELLIS_IO_IN`, and the related pair FAIL at −534 MHz |
+| `PATH=1` without `--timing-allow-fail` | `ERROR: Hold/min time violation`, exit status 1 | not reached |
+| `PATH=0` log cut after routing | | exit 2, "ends before" |
+| `PATH=1` log with a foreign line in the hold section | | exit 2, "unparsed line" |
+
+Run 18 (`6c35d91`, `diag1`) has no hold line after routing, so every one of
+its nine clocks shows "no min-delay violation" in nextpnr's model.
+
+Hold is a weak point of this nextpnr all the same, and we list it as such:
+
+* On the probe the sign of the clock terms is the reverse of what the
+  circuit does. `late_clk` is the pad clock through nine LUTs, so on the
+  `PATH=1` path the launch edge comes about 5 ns after the capture edge and the
+  data cannot race the capture. nextpnr subtracts those 5 ns and reports a
+  violation. On the opposite path (`PATH=2`, by hand in `build/hold/path2`)
+  the capture edge comes 4.61 ns after the launch and the data arrives after
+  1.07 ns, a real race. nextpnr adds the 4.61 ns as setup delay, reports no
+  hold violation, and the check passes. The check reads nextpnr's verdict and
+  cannot do better than it.
+* Clocks from one PLL (`clk_alg`, `clk_fast`) are not related in nextpnr's
+  sense, because the trace from a clock back to its source stops at the PLL
+  output. The parity flag between them therefore has no hold check at all,
+  only the routed-delay bound of the crossing check.
+* Within one global clock the skew is small and we did not test its sign.
+* The figures are at nextpnr's one corner for speed grade 7.
 
 ## Clock presence monitor
 
