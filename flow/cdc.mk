@@ -40,9 +40,10 @@ $(CDC_BUILD)/unrouted/placed.json: $(CDC_BUILD)/fifo_good/netlist.json $(CDC_CAS
 # SELF-TEST
 # Exit status 1 is a crossing that breaks the rules and 2 an input the check
 # cannot use. Each bad case must fail with its own status and message.
-cdc-selftest: $(CDC_BUILD)/fifo_good/routed.json $(CDC_BUILD)/direct_crossing/routed.json \
-		$(CDC_BUILD)/logic_crossing/routed.json $(CDC_BUILD)/skewed_gray/routed.json \
-		$(CDC_BUILD)/unrouted/placed.json $(CDC_BUILD)/lutram_crossing/routed.json
+CDC_ROUTED := $(foreach case,fifo_good direct_crossing logic_crossing skewed_gray lutram_crossing ram_fifo \
+	ram_wrong_clock tmr_good tmr_vote_front tmr_unvoted tmr_missing,$(CDC_BUILD)/$(case)/routed.json)
+
+cdc-selftest: $(CDC_ROUTED) $(CDC_BUILD)/unrouted/placed.json
 	python3 flow/check_cdc.py $(CDC_BUILD)/fifo_good/routed.json \
 		--pair clk_a:clk_b --pair clk_b:clk_a --pair "pin request:clk_a" > $(CDC_BUILD)/fifo_good/check.log
 	grep -q "21 crossings in 3 clock pairs, 0 failures" $(CDC_BUILD)/fifo_good/check.log
@@ -63,6 +64,37 @@ cdc-selftest: $(CDC_BUILD)/fifo_good/routed.json $(CDC_BUILD)/direct_crossing/ro
 		test $$? -eq 1
 	grep -q "FAIL clk_a -> clk_b: store.* into result: logic lies between" $(CDC_BUILD)/lutram_crossing/check.log
 	@echo "pass  lutram_crossing rejected: a distributed RAM word read on another clock"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/ram_fifo/routed.json > $(CDC_BUILD)/ram_fifo/check.log
+	grep -q "0 failures, 0 delays waived as not timed, 1 block RAM words not bounded" $(CDC_BUILD)/ram_fifo/check.log
+	grep -q "pass ram word .* port A *-> memory.0.0.DOB" $(CDC_BUILD)/ram_fifo/check.log
+	@echo "pass  ram_fifo: pseudo dual-port read word on the read clock, the RAM word listed"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/ram_wrong_clock/routed.json > $(CDC_BUILD)/ram_wrong_clock/check.log; \
+		test $$? -eq 1
+	grep -q "FAIL clk_b -> clk_a: memory.0.0 into result: logic lies between" $(CDC_BUILD)/ram_wrong_clock/check.log
+	@echo "pass  ram_wrong_clock rejected: a read word taken on the write clock"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/tmr_good/routed.json > $(CDC_BUILD)/tmr_good/check.log
+	grep -q "1 triplicated registers (2 bits) cross copy by copy, 1 of them into a vote" $(CDC_BUILD)/tmr_good/check.log
+	grep -q " 0 failures" $(CDC_BUILD)/tmr_good/check.log
+	@echo "pass  tmr_good: a synchronizer per copy and a vote after them"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/tmr_vote_front/routed.json > $(CDC_BUILD)/tmr_vote_front/check.log; \
+		test $$? -eq 1
+	grep -q "into crossing.meta\[0\]: a vote of the copies of state lies in front of the synchronizer" \
+		$(CDC_BUILD)/tmr_vote_front/check.log
+	@echo "pass  tmr_vote_front rejected: a vote in front of a synchronizer"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/tmr_unvoted/routed.json > $(CDC_BUILD)/tmr_unvoted/check.log; \
+		test $$? -eq 1
+	grep -q "synchronized copy b of state reaches shortcut.* used without a vote" $(CDC_BUILD)/tmr_unvoted/check.log
+	@echo "pass  tmr_unvoted rejected: a synchronized copy used alone"
+
+	python3 flow/check_cdc.py $(CDC_BUILD)/tmr_missing/routed.json > $(CDC_BUILD)/tmr_missing/check.log; \
+		test $$? -eq 1
+	grep -q "state crosses into clk_b with 2, 2, 0 synchronizers" $(CDC_BUILD)/tmr_missing/check.log
+	@echo "pass  tmr_missing rejected: a copy without its synchronizer"
 
 	python3 flow/check_cdc.py $(CDC_BUILD)/skewed_gray/routed.json > $(CDC_BUILD)/skewed_gray/check.log; \
 		test $$? -eq 1

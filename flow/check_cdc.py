@@ -41,6 +41,10 @@ FIFO_ENTRY = re.compile(r"(^|\.)storage(\[|_|$)")
 GRAY_BUS = re.compile(r"gray|pointer", re.IGNORECASE)
 FF_SUFFIX = re.compile(r"_TRELLIS_FF_Q(_\d+)?$")
 RAM_PIN = re.compile(r"^[A-Z]+?([AB])\d*$")
+# In the pseudo dual-port mode (a 36-bit port) port A writes the whole word
+# on CLKA, DIB included, and port B reads it on CLKB, DOA included.
+PDP_READ_PINS = re.compile(r"^(DO[AB]\d+|ADB\d+|CEB|OCEB|RSTB|CSB\d)$")
+TMR_COPY = re.compile(r"^(?:(.*)\.)?copy_([abc])(\[\d+\])?$")
 EVENT = re.compile(r"^(posedge|negedge) (\S+)$")
 
 
@@ -174,6 +178,35 @@ class Netlist:
                     return net
         return prefix
 
+    def integer(self, cell, name, default):
+        text = self.parameter(cell, name, str(default))
+        return int(text, 2) if len(text) > 8 and set(text) <= {"0", "1"} else int(text)
+
+    def pseudo_dual_port(self, cell):
+        return self.integer(cell, "DATA_WIDTH_A", 18) == 36 or self.integer(cell, "DATA_WIDTH_B", 18) == 36
+
+    def ram_port(self, cell, port):
+        """Port A or B of a block RAM pin, by its mode rather than by its name."""
+        if self.pseudo_dual_port(cell):
+            return "B" if PDP_READ_PINS.match(port) else "A"
+        match = RAM_PIN.match(port)
+        if match is None:
+            raise CheckError("cannot tell the port of block RAM pin %s.%s" % (cell, port))
+        return match.group(1)
+
+    def ram_sides(self, cell):
+        """Ports of a block RAM that write and that read."""
+        connections = self.cells[cell]["connections"]
+        if self.pseudo_dual_port(cell):
+            return ["A"], ["B"]
+        writes, reads = [], []
+        for side in "AB":
+            if connections.get("WE" + side) or self.parameter(cell, "WE%sMUX" % side, "") == "WE" + side:
+                writes.append(side)
+            if any(connections.get("DO%s%d" % (side, bit)) for bit in range(18)):
+                reads.append(side)
+        return writes, reads
+
     def domain(self, cell, port):
         """Clock domain of a sequential pin, or None for a pin that is not clocked."""
         cell_type = self.type_of(cell)
@@ -183,10 +216,7 @@ class Netlist:
                 raise CheckError("flip-flop %s has no clock" % cell)
             return self.clock_of(clock)
         if cell_type in BLOCK_RAM:
-            match = RAM_PIN.match(port)
-            if match is None:
-                raise CheckError("cannot tell the port of block RAM pin %s.%s" % (cell, port))
-            clock = self.pin(cell, "CLK" + match.group(1))
+            clock = self.pin(cell, "CLK" + self.ram_port(cell, port))
             return None if clock is None else self.clock_of(clock)
         if cell_type in IO_REGISTER:
             clock = self.pin(cell, "CLK")
@@ -374,25 +404,154 @@ def endpoint_pins(netlist, cell):
         yield port, bits[0]
 
 
+def tmr_copies(netlist, sources):
+    """TMR registers among the launch points, each with the copies that reach the load."""
+    copies = {}
+    for source in sources:
+        match = TMR_COPY.match(netlist.register_name(source[1], source[2]))
+        if match:
+            copies.setdefault((match.group(1) or "top") + (match.group(3) or ""), set()).add(match.group(2))
+    return copies
+
+
 def synchronizer_fault(netlist, cell, port, bit, sources, capture):
+    """The kind and text of a synchronizer fault, or None."""
     if netlist.type_of(cell) not in REGISTER or port not in ("M", "DI"):
-        return "load %s.%s is not the data input of a flip-flop" % (cell, port)
+        return "not a flip-flop", "load %s.%s is not the data input of a flip-flop" % (cell, port)
     driver = netlist.driver.get(bit, (None,))[0]
     if not any(driver == source[1] for source in sources):
-        return "logic lies between the sending domain and the load (%d launch points)" % len(sources)
+        copies = tmr_copies(netlist, sources)
+        voted = sorted(name for name, letters in copies.items() if len(letters) > 1)
+        if len(voted) == 1 and len(copies) == 1 and sum(len(letters) for letters in copies.values()) == len(
+                sources):
+            return "vote in front", "a vote of the copies of %s lies in front of the synchronizer" % voted[0]
+        if voted:
+            others = " and %d more registers" % (len(voted) - 1) if len(voted) > 1 else ""
+            return "voted logic in front", "logic on the vote of %s%s lies in front of the synchronizer " \
+                "(%d launch points)" % (voted[0], others, len(sources))
+        return "logic in front", "logic lies between the sending domain and the load (%d launch points)" % len(
+            sources)
     output = netlist.pin(cell, "Q")
     if not netlist.async_reg(output):
-        return "load %s carries no async_reg attribute" % netlist.register_name(cell)
+        return "no async_reg", "load %s carries no async_reg attribute" % netlist.register_name(cell)
     loads = netlist.users.get(output, [])
     if not loads:
-        return "first flop %s drives nothing" % netlist.register_name(cell)
+        return "single flop", "first flop %s drives nothing" % netlist.register_name(cell)
     for load, load_port in loads:
         if (netlist.type_of(load) not in REGISTER or load_port not in ("M", "DI")
                 or netlist.domain(load, load_port) != capture
                 or not netlist.async_reg(netlist.pin(load, "Q"))):
-            return "first flop %s feeds %s.%s, not a second async_reg flop" % (
+            return "single flop", "first flop %s feeds %s.%s, not a second async_reg flop" % (
                 netlist.register_name(cell), load, load_port)
     return None
+
+
+# VOTE AFTER A SYNCHRONIZER PER COPY
+def chain_ends(netlist, first):
+    """Last async_reg flops of the synchronizer that starts at first."""
+    ends, stack, seen = [], [first], set()
+    while stack:
+        cell = stack.pop()
+        if cell in seen:
+            continue
+        seen.add(cell)
+        further = [load for load, port in netlist.users.get(netlist.pin(cell, "Q"), [])
+                   if netlist.type_of(load) in REGISTER and port in ("M", "DI")
+                   and netlist.async_reg(netlist.pin(load, "Q"))]
+        if further:
+            stack.extend(further)
+        else:
+            ends.append(cell)
+    return ends
+
+
+class Reach:
+    """Clocked and pad inputs that a net reaches through logic."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def outputs(self, cell, port):
+        netlist = self.netlist
+        cell_type = netlist.type_of(cell)
+        if cell_type in COMBINATIONAL and not netlist.distributed_ram(cell):
+            names = [output for output, inputs in SLICE_OUTPUTS.items() if port in inputs]
+        elif cell_type in ARITHMETIC or cell_type in PASS_THROUGH:
+            names = [name for name, direction in netlist.cells[cell]["port_directions"].items()
+                     if direction == "output"]
+        else:
+            return None
+        connections = netlist.cells[cell]["connections"]
+        return [bit for name in names for bit in connections.get(name, []) if isinstance(bit, int)]
+
+    def of(self, bit):
+        stack = [(bit, False)]
+        active = set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.memo:
+                continue
+            nexts, direct = [], set()
+            for load, port in self.netlist.users.get(current, []):
+                outputs = self.outputs(load, port)
+                if outputs is None:
+                    direct.add((load, port))
+                else:
+                    nexts.extend(outputs)
+            if not expanded:
+                if current in active:
+                    raise CheckError("combinational loop through net %s" % self.netlist.net_name(current))
+                active.add(current)
+                stack.append((current, True))
+                stack.extend((b, False) for b in nexts if b not in self.memo)
+                continue
+            result = frozenset(direct)
+            for b in nexts:
+                result = result | self.memo[b]
+            self.memo[current] = result
+            active.discard(current)
+        return self.memo[bit]
+
+
+def vote_faults(netlist, copy_crossings):
+    """Faults of TMR registers that cross copy by copy: a copy without its own
+    synchronizer, or a synchronized copy used without a vote. The copies of one
+    bit are told apart by what they reach, because a copy's flops keep no bit
+    number in their names."""
+    reach = Reach(netlist)
+    faults = []
+    for (register, capture), firsts in sorted(copy_crossings.items()):
+        counts = dict((letter, len(firsts.get(letter, []))) for letter in "abc")
+        if len(set(counts.values())) != 1:
+            faults.append((register, capture, "copy missing", "%s crosses into %s with %s synchronizers for "
+                           "copies a, b and c" % (register, capture, ", ".join(str(counts[letter])
+                                                                            for letter in "abc"))))
+            continue
+        loads = {}
+        for letter in "abc":
+            loads[letter] = {}
+            for first in firsts[letter]:
+                reached = frozenset().union(*[reach.of(netlist.pin(end, "Q")) for end in chain_ends(netlist, first)])
+                loads[letter][reached] = loads[letter].get(reached, 0) + 1
+        if frozenset() in loads["a"] or frozenset() in loads["b"] or frozenset() in loads["c"]:
+            faults.append((register, capture, "not voted", "a synchronized copy of %s drives nothing in %s"
+                           % (register, capture)))
+            continue
+        unions = dict((letter, frozenset().union(*loads[letter])) for letter in "abc")
+        for letter in "abc":
+            others = [unions[other] for other in "abc" if other != letter]
+            alone = sorted(unions[letter] - (others[0] & others[1]))
+            if alone:
+                faults.append((register, capture, "not voted", "synchronized copy %s of %s reaches %s.%s, which "
+                               "the other copies do not reach, so it is used without a vote"
+                               % (letter, register, alone[0][0], alone[0][1])))
+                break
+        else:
+            if not loads["a"] == loads["b"] == loads["c"]:
+                faults.append((register, capture, "not voted", "the synchronized bits of %s do not pair up "
+                               "across the three copies into votes" % register))
+    return faults
 
 
 def parse_pairs(values, option):
@@ -494,7 +653,14 @@ def main():
     # DELAYS AND VERDICTS
     groups = {}
     failures = []
+    faults_by_kind = {}
     waived = 0
+    copy_crossings = {}
+
+    def fail(launch, capture, sender, load, kind, text):
+        failures.append("%s -> %s: %s into %s: %s" % (launch, capture, sender, load, text))
+        faults_by_kind[kind] = faults_by_kind.get(kind, 0) + 1
+
     for cell, port, bit, capture, sources, foreign in crossings:
         launches = sorted(set(s[0] for s in foreign))
         launch = launches[0] if len(launches) == 1 else " + ".join(launches)
@@ -528,6 +694,12 @@ def main():
                 if GRAY_BUS.search(sender) and not launch.startswith(("pin ", "async ", "clock ")):
                     kind = "gray bit"
                     bound = min(bound, period_of(launch))
+                if launch.startswith("async ") and any(s[2] in PLL_STATUS for s in foreign):
+                    kind = "pll status"
+                copy = TMR_COPY.match(sender)
+                if copy and len(senders) == 1:
+                    copy_crossings.setdefault((copy.group(1) or "top", capture), {}).setdefault(copy.group(2), []).append(
+                        cell)
             elif all(FIFO_ENTRY.search(netlist.register_name(s[1])) for s in foreign) and len(launches) == 1:
                 kind = "fifo entry"
                 fault = None
@@ -539,15 +711,49 @@ def main():
                 bound = None
                 waived += 1
             else:
-                fault = fault or "nextpnr reports no delay for this load"
+                fault = fault or ("not timed", "nextpnr reports no delay for this load")
         if fault is None and bound is not None and delay >= bound:
-            fault = "routed delay %.3f ns is not under the bound of %.3f ns" % (delay, bound)
+            fault = ("over bound", "routed delay %.3f ns is not under the bound of %.3f ns" % (delay, bound))
         if expected and (launch, capture) not in expected:
-            fault = fault or "clock pair %s -> %s is not an expected crossing" % (launch, capture)
+            fault = fault or ("unexpected pair", "clock pair %s -> %s is not an expected crossing"
+                              % (launch, capture))
 
-        groups.setdefault((launch, capture), []).append((kind or "unsynchronized", sender, load, port, delay, bound, fault))
+        groups.setdefault((launch, capture), []).append(
+            (kind or "unsynchronized", sender, load, port, delay, bound, fault and fault[1]))
         if fault is not None:
-            failures.append("%s -> %s: %s into %s: %s" % (launch, capture, sender, load, fault))
+            fail(launch, capture, sender, load, *fault)
+
+    # Words written on one clock and read on another inside a block RAM have
+    # no routed path, so they are listed without a bound.
+    ram_words = 0
+    for cell in sorted(netlist.cells):
+        if netlist.type_of(cell) not in BLOCK_RAM:
+            continue
+        writes, reads = netlist.ram_sides(cell)
+        for write in writes:
+            for read in reads:
+                write_clock, read_clock = netlist.pin(cell, "CLK" + write), netlist.pin(cell, "CLK" + read)
+                if write_clock is None or read_clock is None:
+                    continue
+                launch, capture = netlist.clock_of(write_clock), netlist.clock_of(read_clock)
+                if launch == capture:
+                    continue
+                ram_words += 1
+                fault = None
+                if expected and (launch, capture) not in expected:
+                    fault = "clock pair %s -> %s is not an expected crossing" % (launch, capture)
+                    fail(launch, capture, cell, cell, "unexpected pair", fault)
+                groups.setdefault((launch, capture), []).append(
+                    ("ram word", cell + " port " + write, cell, "DO" + read, None, None, fault))
+
+    # Each copy of a triplicated register must pass its own synchronizer, and
+    # the receiving domain may use the copies only through a vote.
+    voted_registers = len(copy_crossings)
+    voted_bits = sum(len(firsts.get("a", [])) for firsts in copy_crossings.values())
+    for register, capture, kind, text in vote_faults(netlist, copy_crossings):
+        voted_registers -= 1
+        failures.append("%s: %s" % (capture, text))
+        faults_by_kind[kind] = faults_by_kind.get(kind, 0) + 1
 
     # The report names one launch clock per net, which is exact only for a net
     # driven straight from a register, so only those are compared with the walk.
@@ -563,9 +769,11 @@ def main():
         if launch != capture and (cell, port) not in found:
             failures.append("%s -> %s: the report shows a crossing into %s.%s that the netlist walk missed"
                             % (launch, capture, cell, port))
+            faults_by_kind["walk missed"] = faults_by_kind.get("walk missed", 0) + 1
 
     for pair in sorted(expected - set(groups)):
         failures.append("%s -> %s: expected crossing pair has no crossing" % pair)
+        faults_by_kind["missing pair"] = faults_by_kind.get("missing pair", 0) + 1
 
     # REPORT
     for (launch, capture), rows in sorted(groups.items()):
@@ -574,14 +782,22 @@ def main():
         print("%s -> %s: %d crossings, worst routed delay %s" % (launch, capture, len(rows), worst))
         for kind, sender, load, port, delay, bound, fault in sorted(rows, key=lambda r: (r[0], r[2])):
             limit = "bound %6.3f ns" % bound if bound is not None else "no bound"
-            if delay is None and kind != "async reset" and not fault:
+            if delay is None and kind not in ("async reset", "ram word") and not fault:
                 limit = "waived, not timed"
             timed = "%6.3f ns" % delay if delay is not None else "not timed"
+            if kind == "ram word":
+                timed, limit = "in block", "no routed path"
             print("  %-4s %-14s %-40s -> %-40s %9s  %s%s" % (
                 "FAIL" if fault else "pass", kind, sender, load + "." + port, timed, limit,
                 "  (" + fault + ")" if fault else ""))
-    print("check_cdc: %d crossings in %d clock pairs, %d failures, %d delays waived as not timed" % (
-        sum(len(rows) for rows in groups.values()), len(groups), len(failures), waived))
+    print("check_cdc: %d crossings in %d clock pairs, %d failures, %d delays waived as not timed, "
+          "%d block RAM words not bounded" % (sum(len(rows) for rows in groups.values()), len(groups),
+                                              len(failures), waived, ram_words))
+    print("check_cdc: %d triplicated registers (%d bits) cross copy by copy, %d of them into a vote"
+          % (len(copy_crossings), voted_bits, voted_registers))
+    if faults_by_kind:
+        print("check_cdc: failures by kind: %s" % ", ".join(
+            "%s %d" % (kind, count) for kind, count in sorted(faults_by_kind.items())))
     for failure in failures:
         print("FAIL " + failure)
     return 1 if failures else 0

@@ -9,5 +9,7 @@ IOBUF PORT "clk_b" IO_TYPE=LVCMOS25;
 # PINS
 LOCATE COMP "request" SITE "B4";
 LOCATE COMP "result" SITE "D5";
+LOCATE COMP "shortcut" SITE "C5";
 IOBUF PORT "request" IO_TYPE=LVCMOS25;
 IOBUF PORT "result" IO_TYPE=LVCMOS25;
+IOBUF PORT "shortcut" IO_TYPE=LVCMOS25;

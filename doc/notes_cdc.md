@@ -49,6 +49,33 @@ cannot be paired with the netlist by mistake. The full-design flow must add
   `pointer` in its name is bounded by the shorter of the two periods, which
   gives the table's 10 ns for link to alg and 8 ns into `clk_eth`. Every other
   synchronized bit is bounded by the destination period.
+* **Block RAM ports.** A `DP16KD` pin belongs to port A or B by its name,
+  except in the pseudo dual-port mode that a 36-bit port selects (the
+  512x36 FIFOs and map banks). There port A writes the whole word on `CLKA`,
+  `DIB0` to `DIB17` included, and port B reads it on `CLKB`, `DOA0` to
+  `DOA17` included, as Yosys maps `PDPW16KD` and as nextpnr times it. The
+  check takes `DO*`, `ADB*`, `CEB`, `OCEB`, `RSTB` and `CSB*` as the read port
+  in that mode and every other pin as the write port.
+* **Words inside a block RAM.** A RAM written on one clock and read on another
+  carries its words across inside the block, where there is no routed path.
+  Each such RAM is listed once per direction as a `ram word` crossing without
+  a bound. Whether the pointers or the bank swap guard the word is left to
+  simulation.
+* **Triplicated registers.** Each copy must pass its own synchronizer and
+  the receiving domain votes. The copies are found by their `copy_a`,
+  `copy_b` and `copy_c` names. The check refuses
+  * a vote of the copies of one register bit in front of a synchronizer
+    (`vote in front`), and logic on voted state in front of one
+    (`voted logic in front`),
+  * a register whose copies do not each have the same number of synchronized
+    bits (`copy missing`),
+  * a synchronized copy that reaches a clocked input which the same bit of
+    the other two copies does not reach, which means it is used without a
+    vote (`not voted`).
+
+  The flops of a copy keep no bit number in their names, so the bits of the
+  three copies are paired by the set of clocked inputs that each reaches.
+  A majority of three copies reaches the same inputs from each of them.
 * **Resets.** An asynchronous set or reset pin (a `TRELLIS_FF` with
   `SRMODE=ASYNC`, or the LSR of an IOLOGIC, whose DDR cells reset
   asynchronously) is listed as an asynchronous reset and not bounded, as the
@@ -57,8 +84,10 @@ cannot be paired with the netlist by mistake. The full-design flow must add
   through a synchronizer, except where an IOLOGIC captures its own pad.
 * **PLL lock.** nextpnr gives no delay for a load of a PLL `LOCK` output. Such
   a crossing fails unless its pair is named with `--untimed`, which checks its
-  structure only and counts it as waived in the summary. The table's "under
-  20 ns" for the PLLs cannot be checked with this nextpnr.
+  structure only and counts it as waived in the summary. A lock output that
+  enters its own two-flop synchronizer is listed as `pll status`. The table's
+  "under 20 ns" for the PLLs cannot be checked with this nextpnr, and the
+  whole-design targets waive exactly the two lock outputs into `clk_hk`.
 * **Options.** `--bound FROM:TO=NS` replaces the bound of a pair. The flow
   must give `--bound clk_alg:clk_fast=3.333` for the parity flag, and the
   clock paths that the table includes there are not in nextpnr's figure.
@@ -67,7 +96,13 @@ cannot be paired with the netlist by mistake. The full-design flow must add
 * **Exit status.** 0 when every crossing passes, 1 when a crossing breaks a
   rule or a bound, 2 when an input cannot be used (unreadable or truncated
   JSON, no routing, no `detailed_net_timings`, an unknown cell type, a
-  combinational loop, a report of another run).
+  combinational loop, a report of another run). The summary counts the
+  failures by kind.
+* **Whole design.** `make pnr` and `make pnr-diagnostic` run the check on
+  their routed netlist with `--bound clk_alg:clk_fast=3.333` and the two PLL
+  lock pairs as `--untimed`, and write the listing to `cdc.log` beside it.
+  They give no `--pair` list yet, so a crossing between two clocks that the
+  plan does not pair is listed but not refused.
 
 ## What the check found in existing RTL
 
@@ -154,6 +189,43 @@ Hold is a weak point of this nextpnr all the same, and we list it as such:
 * Within one global clock the skew is small and we did not test its sign.
 * The figures are at nextpnr's one corner for speed grade 7.
 
+## Run 18 through the check
+
+`python3 flow/check_cdc.py` on the routed netlist of run 18 (`6c35d91`,
+`build/full/diag1`) with the whole-design options above. It took 10 s at a load near 3 and 53 s at a load near 40, with 0.8 GB.
+Before the changes the check failed 1,124 of 2,728 crossings. Afterwards:
+
+```
+check_cdc: 2024 crossings in 28 clock pairs, 354 failures, 2 delays waived as not timed, 64 block RAM words not bounded
+check_cdc: 64 triplicated registers (384 bits) cross copy by copy, 64 of them into a vote
+check_cdc: failures by kind: logic in front 3, vote in front 197, voted logic in front 154
+```
+
+The 768 failures on the link FIFOs were the check reading the pseudo
+dual-port pins by name. They are gone, and the 32 link FIFOs and 32
+coefficient RAMs are now listed as 64 RAM word crossings. The FIFO pointers
+already cross copy by copy, and all 64 pointers (384 bits) pass the vote
+rule. The faults that remain are in the design of that commit:
+
+| Count | Kind | Where |
+|---|---|---|
+| 197 | vote in front | `registers` staged set, target, pending and bank bits into `lane_config` (161) and into each side's `selection_sync` (36) |
+| 129 | voted logic in front | each receiver's `aligned` flag, decoded from its voted `control_reg`, into `aligned_chain`, `aligned_crossing`, `status_crossing` and `status_sync` |
+| 24 | voted logic in front | `read_margin_register` into `margin_sync`, a `tmr_reg` used as a synchronizer, whose copies reload through the vote |
+| 1 | voted logic in front | event control's `state_register` into the monitor's `status_sync` |
+| 3 | logic in front | the event marker pin into the three copies of `marker_chain` through their reload LUT, no `async_reg` |
+| 2 | waived | the two PLL lock outputs into `status_crossing`, not timed by nextpnr |
+
+Every crossing that passes is under its bound. The least margin is on the
+`clk_alg` parity flag into `clk_fast`, 1.08 ns against 3.33 ns, then the
+event marker pin into `clk_fast`, 3.11 ns against 6.67 ns. Every other
+bounded crossing has at least 7 ns to spare.
+
+The plan's crossing table still describes register FIFOs whose entry
+registers are bounded by 13.3 ns. The FIFOs are block RAMs since run 1, so
+that bound has no path to apply to, and the table needs a line for the RAM
+words and for the coefficient RAMs between `clk_link` and `clk_hk`.
+
 ## Clock presence monitor
 
 The link monitors run their toggle dividers on the forwarded clock pins, not
@@ -202,7 +274,7 @@ stretches one level to twice its length (160 ns), far inside the window.
 
 | Run | Result |
 |---|---|
-| `make -f flow/cdc.mk cdc-selftest` | good FIFO passes with 21 crossings, every bad case fails with its own message |
+| `make -f flow/cdc.mk cdc-selftest` | good FIFO passes with 21 crossings, the block RAM FIFO with 22 and its RAM word, the triplicated register with a synchronizer per copy passes, and every bad case fails with its own message |
 | skewed Gray case, seed 1, 150 and 125 MHz | `write_gray[2]` routed at 10.5 ns against 6.67 ns, the other bits 0.9 to 1.5 ns |
 | `make -f flow/cdc.mk monitor-test`, Icarus and Verilator | 107 checks pass, worst busy 1,375 ns, qualification 10,080 to 10,160 ns |
 | skeleton with the monitor, seed 1 | places and routes, all clocks met, the three presence crossings at 1.05 to 2.26 ns against 20 ns |
@@ -217,11 +289,21 @@ the other eight from inverting the check's expectation.
   left to the top-level test.
 * Busy has no input for the readout free-slot level, because the readout is
   not built.
-* The check has only run on small designs and the skeleton. Its speed and
-  memory on the full design are not known.
-* The check does not prove that a FIFO's pointers guard its entries, nor the
-  filter of `sync_stable`. Those stay with simulation.
-* A registered multiplier, distributed RAM or an unknown primitive stops the
-  check with exit status 2 rather than being analysed.
+* The check does not prove that a FIFO's pointers guard its entries or its
+  RAM words, nor the filter of `sync_stable`. Those stay with simulation.
+* The vote rule pairs copies by the inputs they reach. Two bits of one
+  register that reach exactly the same inputs could pair across bits
+  unnoticed, and a majority built from copies of different bits would pass.
+* The copies are recognized by name only. A triplicated register whose copies
+  are not called `copy_a`, `copy_b` and `copy_c` is checked as three single
+  registers.
+* A handshake whose data bus is read through logic after the request
+  synchronizer (the `handed` word of `sum_sync` in the working tree) has no
+  rule yet and fails as logic in front.
+* The PLL lock crossings are waived, not timed, because nextpnr reports no
+  delay for them. The PLL test of `--untimed` is only on run 18, no case in
+  the self-test has a PLL.
+* A registered multiplier or an unknown primitive stops the check with exit
+  status 2 rather than being analysed.
 * The budget notes quote 2 µs for the watchdog and 10 µs for qualification.
   The measured figures above belong there.
