@@ -13,10 +13,22 @@ module calibration (
     input  wire        bank_new,           // synchronized bank selection
     input  wire [15:0] bank_target,
     input  wire        bank_pending,
+    input  wire        frame_quiet,        // receiver, no frame due in the quiet window
     output reg         fifo_write = 1'b0,
     output reg  [17:0] fifo_data = 18'd0,
     output reg         read_corrected = 1'b0,
     output reg         read_uncorrectable = 1'b0,
+
+    // RAW TOWER TAP
+    // One cycle behind the receiver's strobes, from the stage 0 registers
+    output wire        raw_frame_start,
+    output wire [15:0] raw_event,
+    output wire        raw_valid,
+    output wire [7:0]  raw_tower,
+
+    // SCRUB WINDOW
+    output reg         coeff_quiet = 1'b0,
+    output wire        bank_in_use,
 
     // HOST PORT
     // Port B of the coefficient RAM, driven by the side's coeff_sequencer
@@ -53,6 +65,13 @@ module calibration (
         if (reset_link)
             reading <= 1'b0;
     end
+
+    // A realign can drop the frame grid while the towers of the last head
+    // are still being read, so the window also waits for the reads to end.
+    always @(posedge clk_link)
+        coeff_quiet <= frame_quiet && !reading && !frame_start && !reset_link;
+
+    assign bank_in_use = bank;
 
     // COEFFICIENT RAM
     // Every entry powers up as pedestal 0 and gain 128, whose SECDED code of
@@ -98,6 +117,11 @@ module calibration (
         if (frame_start)
             head_number <= event_number;
     end
+
+    assign raw_frame_start = (kind0 == HEAD);
+    assign raw_event = head_number;
+    assign raw_valid = (kind0 == TOWER);
+    assign raw_tower = raw;
 
     // Towers come every other cycle and heads and trailers once a frame, so
     // the raw byte, the gain and the saturation flag are held for two cycles

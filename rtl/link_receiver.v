@@ -23,7 +23,8 @@ module link_receiver #(
     output reg         frame_end = 1'b0,
     output reg         crc_good = 1'b0,        // held until the next frame_end
     output reg         frame_complete = 1'b0,
-    output wire        crc_error
+    output wire        crc_error,
+    output reg         frame_quiet = 1'b0     // no port A read due, see calibration
 );
 
     localparam [2:0] SCAN = 3'd0, CENTRE = 3'd1, SEARCH = 3'd2, CONFIRM = 3'd3, ALIGNED = 3'd4,
@@ -348,6 +349,7 @@ module link_receiver #(
     reg       missing_late = 1'b0;     // fewer misses than the limit
     reg       confirmed_late = 1'b0;   // last confirmation frame
     reg       realign_late = 1'b0;
+    reg       framing_late = 1'b0;     // frame grid held
 
     // The offset holds from the word search to the next restart, so the
     // held match is the match at the offset in use wherever a frame is kept.
@@ -360,7 +362,15 @@ module link_receiver #(
         missing_late <= (tally != LAST_MISS);
         confirmed_late <= (state == CONFIRM) && (tally == LAST_CONFIRM);
         realign_late <= realign;
+        framing_late <= (state == CONFIRM) || (state == ALIGNED);
     end
+
+    // SCRUB WINDOW
+    // Position 174 to 195 puts the calibration unit's quiet flag on frame
+    // cycles 178 to 199. Without a frame grid no head can come for at least
+    // three frames, so the window stays open.
+    always @(posedge clk)
+        frame_quiet <= !framing_late || (position >= 8'd174 && position <= 8'd195);
 
     // The nibble at the current position sits 4 bits behind the newest one,
     // and the event number and a tower byte end 8 bits behind it in the

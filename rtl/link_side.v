@@ -35,6 +35,24 @@ module link_side #(
     input  wire                 coeff_pending,
     input  wire                 realign_toggle,  // clk_hk, every change restarts every receiver
 
+    // COEFFICIENT SCRUB PORT, clk_hk
+    input  wire                 scrub_request,
+    input  wire [LINKS-1:0]     scrub_unit,      // one-hot
+    input  wire                 scrub_write,
+    input  wire                 scrub_bank,
+    input  wire [6:0]           scrub_tower,
+    input  wire [35:0]          scrub_write_code,
+    output wire                 scrub_done,      // a read's codeword is on coeff_read_code
+    output wire [LINKS-1:0]     coeff_quiet,     // clk_link
+    output wire [LINKS-1:0]     bank_in_use,     // clk_link
+
+    // RAW TOWER TAP, clk_link
+    // One cycle behind the receivers' strobes, with the same spacing
+    output wire [LINKS-1:0]     raw_frame_start,
+    output wire [16*LINKS-1:0]  raw_event,
+    output wire [LINKS-1:0]     raw_valid,
+    output wire [8*LINKS-1:0]   raw_tower,
+
     // STATUS, clk_link
     output wire [LINKS-1:0]     aligned,
     output wire [7*LINKS-1:0]   tap,
@@ -84,14 +102,13 @@ module link_side #(
         .host_tower(coeff_tower),
         .host_write_code(coeff_write_code),
         .host_done(coeff_done),
-        // Scrubber not yet built
-        .scrub_request(1'b0),
-        .scrub_unit({LINKS{1'b0}}),
-        .scrub_write(1'b0),
-        .scrub_bank(1'b0),
-        .scrub_tower(7'd0),
-        .scrub_write_code(36'd0),
-        .scrub_done(),
+        .scrub_request(scrub_request),
+        .scrub_unit(scrub_unit),
+        .scrub_write(scrub_write),
+        .scrub_bank(scrub_bank),
+        .scrub_tower(scrub_tower),
+        .scrub_write_code(scrub_write_code),
+        .scrub_done(scrub_done),
         .unit_enable(port_enable),
         .unit_write(port_write),
         .unit_address(port_address),
@@ -122,7 +139,7 @@ module link_side #(
     genvar link;
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : lane
-            wire        frame_start, tower_valid, frame_end, crc_good, frame_complete;
+            wire        frame_start, tower_valid, frame_end, crc_good, frame_complete, frame_quiet;
             wire [15:0] event_number;
             wire [7:0]  tower_raw;
             wire        fifo_write;
@@ -158,7 +175,8 @@ module link_side #(
                 .frame_end(frame_end),
                 .crc_good(crc_good),
                 .frame_complete(frame_complete),
-                .crc_error(crc_error[link])
+                .crc_error(crc_error[link]),
+                .frame_quiet(frame_quiet)
             );
 
             calibration unit (
@@ -174,10 +192,17 @@ module link_side #(
                 .bank_new(selection[16]),
                 .bank_target(selection[15:0]),
                 .bank_pending(selection[17]),
+                .frame_quiet(frame_quiet),
                 .fifo_write(fifo_write),
                 .fifo_data(fifo_data),
                 .read_corrected(coeff_read_corrected[link]),
                 .read_uncorrectable(coeff_read_uncorrectable[link]),
+                .raw_frame_start(raw_frame_start[link]),
+                .raw_event(raw_event[16*link +: 16]),
+                .raw_valid(raw_valid[link]),
+                .raw_tower(raw_tower[8*link +: 8]),
+                .coeff_quiet(coeff_quiet[link]),
+                .bank_in_use(bank_in_use[link]),
                 .clk_hk(clk_hk),
                 .host_enable(port_enable[link]),
                 .host_write(port_write),

@@ -100,7 +100,7 @@ verdict=$(cat "$out/tb_link_side.none.verdict")
 echo "tb_link_side: $verdict"
 [ "$verdict" = pass ] || { tail -5 "$out/tb_link_side.none.log"; failures=$((failures + 1)); }
 if [ "$set_name" = full ]; then
-    check tb_link_side host tower switch trailer event reset realign
+    check tb_link_side host tower switch trailer event reset realign raw quiet scrub bank
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -65,6 +65,14 @@ module tb_link_side;
     reg  realign_toggle = 1'b0;
     reg  bank_new = 1'b0, bank_pending = 1'b0;
     reg  [15:0] bank_target = 16'd0;
+    reg         scrub_request = 1'b0, scrub_write = 1'b0, scrub_bank = 1'b0;
+    reg  [15:0] scrub_unit = 16'd0;
+    reg  [6:0]  scrub_tower = 7'd0;
+    reg  [35:0] scrub_write_code = 36'd0;
+    wire        scrub_done;
+    wire [15:0] coeff_quiet, bank_in_use, raw_frame_start, raw_valid;
+    wire [16*16-1:0] raw_event;
+    wire [8*16-1:0]  raw_tower;
 
     link_side dut (
         .clk_link(clk_link),
@@ -92,6 +100,19 @@ module tb_link_side;
         .coeff_target(bank_target),
         .coeff_pending(bank_pending),
         .realign_toggle(realign_toggle),
+        .scrub_request(scrub_request),
+        .scrub_unit(scrub_unit),
+        .scrub_write(scrub_write),
+        .scrub_bank(scrub_bank),
+        .scrub_tower(scrub_tower),
+        .scrub_write_code(scrub_write_code),
+        .scrub_done(scrub_done),
+        .coeff_quiet(coeff_quiet),
+        .bank_in_use(bank_in_use),
+        .raw_frame_start(raw_frame_start),
+        .raw_event(raw_event),
+        .raw_valid(raw_valid),
+        .raw_tower(raw_tower),
         .aligned(aligned),
         .tap(tap),
         .eye_width(eye_width),
@@ -138,6 +159,7 @@ module tb_link_side;
     reg planted = 1'b0;
     reg broken_tower = 1'b0, broken_switch = 1'b0, broken_trailer = 1'b0, broken_event = 1'b0;
     reg broken_host = 1'b0, broken_reset = 1'b0, broken_realign = 1'b0;
+    reg broken_raw = 1'b0, broken_quiet = 1'b0, broken_scrub = 1'b0, broken_bank = 1'b0;
 
     initial
         if ($value$plusargs("break=%s", break_name)) begin
@@ -149,6 +171,10 @@ module tb_link_side;
             broken_host    = (break_name == "host");
             broken_reset   = (break_name == "reset");
             broken_realign = (break_name == "realign");
+            broken_raw     = (break_name == "raw");
+            broken_quiet   = (break_name == "quiet");
+            broken_scrub   = (break_name == "scrub");
+            broken_bank    = (break_name == "bank");
         end
 
     task fail;
@@ -234,6 +260,16 @@ module tb_link_side;
     // COEFFICIENT MODEL
     // Unit 2 gets pedestal 10 and gain 256 in bank 1, every other entry
     // keeps its power-up value.
+    function bank_of;
+        input integer pair;
+        input integer frame;
+        reg [15:0] since;
+        begin
+            since = event_of(pair, frame) - bank_target;
+            bank_of = (!bank_pending || !since[15]) ? bank_new : !bank_new;
+        end
+    endfunction
+
     function [17:0] expected_tower;
         input integer pair;
         input integer frame;
@@ -312,6 +348,114 @@ module tb_link_side;
             end
     end
 
+
+    // RAW TAP, SCRUB WINDOW AND BANK IN USE
+    // Tower n must follow its head by 2 + 2n cycles. The quiet flag must be
+    // high exactly from 163 to 184 cycles after the tap's head, which is
+    // frame cycles 178 to 199, while the pair is aligned, and never while
+    // its unit reads port A.
+    integer raw_frames [0:15];
+    integer raw_since  [0:15];         // cycles since the tap's head, -1 before the first
+    integer raw_frame  [0:15];
+    integer raw_count  [0:15];
+    integer quiet_before [0:15];       // quiet cycles before the first head
+    reg [15:0] unit_reading;
+
+    genvar probe;
+    generate
+        for (probe = 0; probe < 16; probe = probe + 1) begin : reading_probe
+            always @* unit_reading[probe] = dut.lane[probe].unit.reading;
+        end
+    endgenerate
+
+    initial
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            raw_frames[lane] = 0;
+            raw_since[lane] = -1;
+            raw_count[lane] = 0;
+            quiet_before[lane] = 0;
+        end
+
+    integer tap_lane;
+    reg expected_quiet;
+    reg [15:0] head_number;
+
+    always @(posedge clk_link) if (!reset_link)
+        for (tap_lane = 0; tap_lane < 16; tap_lane = tap_lane + 1) begin
+            if (raw_since[tap_lane] >= 0)
+                raw_since[tap_lane] = raw_since[tap_lane] + 1;
+
+            if (raw_frame_start[tap_lane]) begin
+                if (raw_since[tap_lane] >= 0 && raw_count[tap_lane] != 80)
+                    fail("raw tap frame without 80 towers");
+                head_number = raw_event[16*tap_lane +: 16];
+                raw_frame[tap_lane] = (head_number == 16'hBEEF && tap_lane == 5) ? WRONG_EVENT_FRAME :
+                                      head_number - FIRST_EVENT;
+                if (raw_frame[tap_lane] < 0 || raw_frame[tap_lane] >= FRAMES ||
+                    event_of(tap_lane, raw_frame[tap_lane]) !== head_number)
+                    fail("raw tap event number");
+                if (bank_in_use[tap_lane] !== (bank_of(tap_lane, raw_frame[tap_lane]) ^
+                                               (broken_bank && raw_frame[tap_lane] == SWITCH_FRAME)))
+                    fail("bank in use");
+                raw_since[tap_lane] = 0;
+                raw_count[tap_lane] = 0;
+                raw_frames[tap_lane] = raw_frames[tap_lane] + 1;
+            end
+
+            if (raw_valid[tap_lane]) begin
+                if (raw_since[tap_lane] != 2 + 2 * raw_count[tap_lane] || raw_count[tap_lane] >= 80)
+                    fail("raw tower out of place");
+                else if (raw_tower[8*tap_lane +: 8] !==
+                         (raw_log[(tap_lane * FRAMES + raw_frame[tap_lane]) * 80 + raw_count[tap_lane]] ^
+                          ((broken_raw && tap_lane == 4 && raw_count[tap_lane] == 7) ? 8'h10 : 8'h00)))
+                    fail("raw tower byte");
+                raw_count[tap_lane] = raw_count[tap_lane] + 1;
+            end
+
+            if (coeff_quiet[tap_lane] && unit_reading[tap_lane])
+                fail("quiet while port A reads");
+            if (raw_since[tap_lane] < 0 && coeff_quiet[tap_lane])
+                quiet_before[tap_lane] = quiet_before[tap_lane] + 1;
+            if (aligned[tap_lane] && raw_since[tap_lane] >= 0 && raw_since[tap_lane] < 200) begin
+                expected_quiet = raw_since[tap_lane] >= 163 + broken_quiet && raw_since[tap_lane] <= 184;
+                if (coeff_quiet[tap_lane] !== expected_quiet)
+                    fail("quiet window");
+            end
+        end
+
+    // SCRUB PORT
+    task scrub;
+        input write;
+        input [3:0] unit;
+        input bank;
+        input [6:0] tower;
+        input [35:0] code;
+        begin
+            @(posedge clk_hk);
+            scrub_request <= 1'b1;
+            scrub_write <= write;
+            scrub_unit <= 16'd1 << unit;
+            scrub_bank <= bank;
+            scrub_tower <= tower;
+            scrub_write_code <= code;
+            @(posedge clk_hk);
+            while (!scrub_done) @(posedge clk_hk);
+            scrub_request <= 1'b0;
+            scrub_unit <= 16'd0;
+        end
+    endtask
+
+    wire [35:0] unit2_code;
+
+    secded_encode unit2_encoder (
+        .data({11'd0, 10'd256, 8'd10}),
+        .code(unit2_code)
+    );
+
+    localparam [35:0] POWER_UP_CODE = 36'h0_0021_0012;
+
+    reg scrub_first, host_first;
+
     // HOST ACCESS
     task host;
         input write;
@@ -353,6 +497,50 @@ module tb_link_side;
         host(1'b0, 5'd9, 1'b1, 7'd33, 29'd0);
         if (coeff_read_data !== {11'd0, 10'd128, 8'd0})
             fail("host read of unit 9");
+
+        // Scrub reads and writes through the same units, and a host request
+        // that meets a scrub request goes first
+        scrub(1'b0, 4'd2, 1'b1, 7'd33, 36'd0);
+        if (unit_read_code !== (unit2_code ^ (broken_scrub ? 36'd1 : 36'd0)))
+            fail("scrub read of unit 2");
+        scrub(1'b1, 4'd9, 1'b1, 7'd70, POWER_UP_CODE ^ 36'h8);
+        host(1'b0, 5'd9, 1'b1, 7'd70, 29'd0);
+        if (coeff_read_data !== {11'd0, 10'd128, 8'd0} || !coeff_corrected)
+            fail("host read of a scrub write");
+        scrub(1'b0, 4'd9, 1'b1, 7'd70, 36'd0);
+        if (unit_read_code !== (POWER_UP_CODE ^ 36'h8))
+            fail("scrub read of unit 9");
+        scrub_first = 1'b0;
+        host_first = 1'b0;
+        fork
+            begin
+                // Raised half a cycle before the host request reaches the sequencer
+                @(negedge clk_hk);
+                while (unit_request == 16'd0) @(negedge clk_hk);
+                scrub_request = 1'b1;
+                scrub_write = 1'b1;
+                scrub_unit = 16'd1 << 9;
+                scrub_bank = 1'b1;
+                scrub_tower = 7'd70;
+                scrub_write_code = POWER_UP_CODE;
+                @(posedge clk_hk);
+                while (!scrub_done) @(posedge clk_hk);
+                scrub_request <= 1'b0;
+                scrub_unit <= 16'd0;
+            end
+            host(1'b0, 5'd2, 1'b1, 7'd34, 29'd0);
+            begin
+                @(negedge clk_hk);
+                while (!scrub_done && !coeff_done) @(negedge clk_hk);
+                scrub_first = scrub_done;
+                host_first = coeff_done;
+            end
+        join
+        if (scrub_first || !host_first)
+            fail("scrub served ahead of the host");
+        host(1'b0, 5'd9, 1'b1, 7'd70, 29'd0);
+        if (coeff_read_data !== {11'd0, 10'd128, 8'd0} || coeff_corrected)
+            fail("scrub write back");
         @(posedge clk_hk);
         bank_new <= 1'b1;
         bank_target <= FIRST_EVENT + SWITCH_FRAME;
@@ -397,6 +585,15 @@ module tb_link_side;
                 fail("too few frames on a pair");
         end
         $display("frames checked %0d", total_frames);
+        total_frames = 0;
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            total_frames = total_frames + raw_frames[lane];
+            if (raw_frames[lane] < 25)
+                fail("too few frames on a raw tap");
+            if (quiet_before[lane] < 1000)
+                fail("no quiet flag before alignment");
+        end
+        $display("raw tap frames checked %0d", total_frames);
 
         // Realign drops every pair at once
         @(posedge clk_hk);

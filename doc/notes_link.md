@@ -89,6 +89,18 @@ The side level adds the coefficient sequencer (66 FF), the two FIFO bridges (18)
 
 We checked that the side behaves as before in two ways besides the unit benches. The new and the run 9 RTL ran side by side in copies of `tb_link_side` and `tb_link_receiver`, which are not in the repository because they need the old RTL, and every port of the side was compared on every edge of all three clocks (81,974 comparisons, no difference) and every receiver output in its valid cycles (125,357 cycles and 5,248 strobes, no difference, also with sharp edges). The same comparison flagged a planted swap of the trailer flags (81 differences) and a planted frame complete flag (1 difference). The top-level cases are listed in the link run record.
 
+## Raw tower tap and scrub port
+
+Frame cycles below are counted at the receiver's `nibble` input, so that frame cycle k is the cycle in which nibble k of the frame is on it. The receiver's `frame_start` is then in cycle 14 and its tower strobes in cycles 16 + 2n.
+
+- The raw tap comes from the calibration unit's stage 0 registers (`kind0`, `raw`, `head_number`), so it costs no flip-flop. It lags the receiver's strobes by exactly one cycle: `raw_frame_start` in frame cycle 15 and tower n in cycle 17 + 2n, which keeps the 2 + 2n spacing of the interface. `raw_event` is held from one head to the next and `raw_tower` from one tower to the next.
+- `raw_frame_start` comes only from an aligned link and is dropped by a link reset, as the FIFO head is. `raw_valid` is not, so a tower taken in the cycle a reset rises still shows. The readout must start a frame on `raw_frame_start`.
+- The scrub port goes straight into the side's `coeff_sequencer`. The host goes first when both request in the same cycle, and `tb_link_side` checks that order, a scrub read, a scrub write of a codeword with one bit flipped, the host reading it back as corrected and the scrub writing it back.
+- Port A reads one half per cycle from frame cycle 15 to 174, and the next frame's first read is in cycle 215. `coeff_quiet` is high from frame cycle 178 to 199. `tb_link_side` checks the window to the cycle against the raw tap's head on every pair while it is aligned, and checks in every cycle that the flag is never high while the unit reads.
+- `coeff_quiet` is also high while the receiver holds no frame grid (SCAN, CENTRE, SEARCH and RESTART) and no read is under way. Otherwise a link whose pair carries no data would keep its window shut for good, and a write-back waiting for it would hold up the scrubber on both sides. A head comes at least three frames after the grid is found, so the window always closes in time. A realign in mid-frame opens it only when the frame's reads are done. During a link reset the flag is low, and it rises two cycles after the reset ends. The interface specification gives only the frame window and should say this.
+- `coeff_quiet` is one plain register fed from the receiver's late copies of the count and state, not a triplicated one. An upset can open the window for one cycle, and a write-back issued in that cycle could meet a read of the same address.
+- `bank_in_use` is the bank that the unit picked at its last head. A link that gets no frames keeps reporting its old bank after a swap, so `coeff_pending` cannot clear while such a link is out of reset.
+
 ## Other interface points
 
 - The link FIFO error pulses (`fifo_read_corrected`, `fifo_read_uncorrectable`) are new `link_side` outputs on `clk_alg`. Up to 16 links can pulse in one cycle, so a counter must add them, not OR them, as with the coefficient pulses.
