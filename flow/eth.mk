@@ -36,3 +36,42 @@ eth-mutants: $(BUILD)/sim/eth_bench
 		grep -q '^FAILED$$' $(BUILD)/sim/mutant_$$mutation.log || exit 1; \
 		echo "$$mutation: $$(grep '^FAIL ' $(BUILD)/sim/mutant_$$mutation.log | head -3 | tr '\n' ' ')"; \
 	done
+
+# OUT OF CONTEXT
+# clk_eth must close at 166 MHz and clk_hk at 66 MHz, a third above their
+# clocks. Every clock of every seed must pass, and a log without a routed
+# frequency line counts as a failure.
+OOC := $(BUILD)/ooc
+OOC_SEEDS := 1 2
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1
+
+.PHONY: eth-ooc
+
+$(OOC)/eth.json: $(RTL) tb/eth/eth_ooc.v
+	mkdir -p $(OOC)
+	TMPDIR=/tmp yosys -q -l $(OOC)/synth.log \
+		-p "read_verilog $(RTL) tb/eth/eth_ooc.v; synth_ecp5 -abc9 -top eth_ooc -json $@; tee -o $(OOC)/stat.txt stat"
+
+$(OOC)/area.txt: $(RTL)
+	mkdir -p $(OOC)
+	TMPDIR=/tmp yosys -q -l $(OOC)/area.log \
+		-p "read_verilog $(RTL); synth_ecp5 -nowidelut -top eth_mac; tee -q -o $(OOC)/area_mac.txt stat; design -reset; read_verilog $(RTL); synth_ecp5 -nowidelut -top eth_mdio; tee -q -o $(OOC)/area_mdio.txt stat"
+	cat $(OOC)/area_mac.txt $(OOC)/area_mdio.txt > $@
+
+$(OOC)/seed%.log: $(OOC)/eth.json tb/eth/eth_ooc_clocks.py
+	$(NEXTPNR) --json $< --pre-pack tb/eth/eth_ooc_clocks.py --seed $* \
+		--report $(OOC)/seed$*.json --log $@ > /dev/null 2>&1 || true
+
+eth-ooc:
+	$(MAKE) -f flow/eth.mk -j 2 $(foreach seed,$(OOC_SEEDS),$(OOC)/seed$(seed).log) $(OOC)/area.txt BUILD=$(BUILD)
+	for seed in $(OOC_SEEDS); do \
+		log=$(OOC)/seed$$seed.log; \
+		grep -q "Program finished normally" $$log || { echo "FAIL $$log did not finish"; exit 1; }; \
+		sed -n '/Routing complete/,$$p' $$log | grep "Max frequency for clock" > $$log.routed; \
+		grep -H . $$log.routed || { echo "FAIL $$log has no routed frequency"; exit 1; }; \
+		! grep FAIL $$log.routed || exit 1; \
+		grep -q "clock *'clk_eth'.*PASS at 166.00 MHz" $$log.routed || { echo "FAIL clk_eth on seed $$seed"; exit 1; }; \
+		grep -q "clock *'clk_hk'.*PASS at 66.00 MHz" $$log.routed || { echo "FAIL clk_hk on seed $$seed"; exit 1; }; \
+	done
+	grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD|TRELLIS_DPR16X4" $(OOC)/area.txt || { echo "FAIL no area figures"; exit 1; }
+	@echo "ETH OOC PASSED"

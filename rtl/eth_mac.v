@@ -70,44 +70,47 @@ module eth_mac (
     sync_stable #(.WIDTH(32)) udp_ports_sync       (.clk(clk_eth), .in({udp_source, udp_dest}), .out(udp_ports_eth));
 
     // CONTROL STATE
-    wire        fetch_busy, issue_side, issue_wait, issue_finished, return_side;
+    wire        fetch_busy, issue_side, issue_wait, issue_finished, return_side, issue_last, word_last, staging_room;
     wire [9:0]  issue_count, return_count;
     wire [10:0] reserve_pointer, write_pointer, read_pointer;
     wire [1:0]  descriptor_in, descriptor_out;
     wire [2:0]  phase;
     wire [10:0] count;
-    wire        prepared;
+    wire        phase_end, gap_first, prepared;
     wire [2:0]  prepare_stage;
     wire [15:0] packet_number;
 
     reg         fetch_busy_next, issue_side_next, issue_wait_next, issue_finished_next, return_side_next;
+    reg         issue_last_next, word_last_next, staging_room_next;
     reg  [9:0]  issue_count_next, return_count_next;
     reg  [10:0] reserve_pointer_next, write_pointer_next, read_pointer_next;
     reg  [1:0]  descriptor_in_next, descriptor_out_next;
     reg  [2:0]  phase_next;
     reg  [10:0] count_next;
-    reg         prepared_next;
+    reg         phase_end_next, gap_first_next, prepared_next;
     reg  [2:0]  prepare_stage_next;
     reg  [15:0] packet_number_next;
 
-    tmr_reg #(.WIDTH(49)) fetch_state (
+    tmr_reg #(.WIDTH(52)) fetch_state (
         .clk(clk_eth),
         .reset(reset),
         .load(1'b1),
         .next({fetch_busy_next, issue_side_next, issue_wait_next, issue_finished_next, return_side_next,
+               issue_last_next, word_last_next, staging_room_next,
                issue_count_next, return_count_next, reserve_pointer_next, write_pointer_next, descriptor_in_next}),
         .value({fetch_busy, issue_side, issue_wait, issue_finished, return_side,
+                issue_last, word_last, staging_room,
                 issue_count, return_count, reserve_pointer, write_pointer, descriptor_in})
     );
 
-    tmr_reg #(.WIDTH(47)) send_state (
+    tmr_reg #(.WIDTH(49)) send_state (
         .clk(clk_eth),
         .reset(reset),
         .load(1'b1),
-        .next({read_pointer_next, descriptor_out_next, phase_next, count_next, prepared_next,
-               prepare_stage_next, packet_number_next}),
-        .value({read_pointer, descriptor_out, phase, count, prepared,
-                prepare_stage, packet_number})
+        .next({read_pointer_next, descriptor_out_next, phase_next, count_next, phase_end_next, gap_first_next,
+               prepared_next, prepare_stage_next, packet_number_next}),
+        .value({read_pointer, descriptor_out, phase, count, phase_end, gap_first,
+                prepared, prepare_stage, packet_number})
     );
 
     // FETCH
@@ -115,14 +118,23 @@ module eth_mac (
     // packet starts, because the event header carries the double-bit error
     // flag of all of them. The next packet is fetched while one is sent, so
     // the link loses no time once a burst is under way.
-    wire [10:0] staged_words = reserve_pointer - read_pointer;
-    wire        staging_room = !staged_words[10];
+    reg  [10:0] staged_words = 11'd0;
+
+    always @(posedge clk_eth)
+        staged_words <= reserve_pointer - read_pointer;
     wire        take = !fetch_busy && queue_valid && !reset;
     wire        issue = fetch_busy && !queue_take && !issue_finished && !issue_wait && staging_room;
-    wire        word_last = return_count == LAST_WORD;
     wire        packet_fetched = word_valid && word_last && fetch_busy;
 
+    // The last-word flags are registered compares. They are valid a cycle
+    // after their count moves, and the counts move at most every second
+    // cycle, because reads, and so returns, are at least two cycles apart.
+    // The room flag is two cycles old, in which at most one word was
+    // reserved, so it leaves one word spare.
     always @(*) begin
+        issue_last_next = issue_count == LAST_WORD;
+        word_last_next = return_count == LAST_WORD;
+        staging_room_next = !staged_words[10] && staged_words[9:0] != 10'h3FF;
         fetch_busy_next = fetch_busy;
         issue_side_next = issue_side;
         issue_wait_next = 1'b0;
@@ -134,20 +146,19 @@ module eth_mac (
         write_pointer_next = write_pointer;
         descriptor_in_next = descriptor_in;
 
+        // Both counts are back at 0 when the slot before ends.
         if (take) begin
             fetch_busy_next = 1'b1;
             issue_side_next = 1'b0;
             issue_finished_next = 1'b0;
             return_side_next = 1'b0;
-            issue_count_next = 10'd0;
-            return_count_next = 10'd0;
         end
 
         if (issue) begin
             issue_wait_next = 1'b1;
             reserve_pointer_next = reserve_pointer + 1'b1;
             issue_count_next = issue_count + 1'b1;
-            if (issue_count == LAST_WORD) begin
+            if (issue_last) begin
                 issue_count_next = 10'd0;
                 issue_side_next = 1'b1;
                 issue_finished_next = issue_side;
@@ -205,19 +216,26 @@ module eth_mac (
 
     // STAGING RAM
     // Words live here at most two packet times and are corrected on read.
-    // The RAM is not scrubbed, because every word is rewritten before its next read.
-    wire [28:0] staging_data = return_missing ? 29'd0 : {13'd0, word_data};
+    // The RAM is not scrubbed, because every word is rewritten before its
+    // next read. A returned word is registered before it is encoded.
+    reg  [15:0] returned_data = 16'd0;
+    reg  [9:0]  returned_address = 10'd0;
+    reg         returned_write = 1'b0;
     wire [35:0] staging_code, staged_code;
 
-    secded_encode staging_encoder (.data(staging_data), .code(staging_code));
+    secded_encode staging_encoder (.data({13'd0, returned_data}), .code(staging_code));
 
     reg  [35:0] staging_write_code = 36'd0;
     reg  [9:0]  staging_write_address = 10'd0;
     reg         staging_write = 1'b0;
 
     always @(posedge clk_eth) begin
-        staging_write <= word_valid && fetch_busy && !reset;
-        staging_write_address <= write_pointer[9:0];
+        returned_write <= word_valid && fetch_busy && !reset;
+        returned_address <= write_pointer[9:0];
+        returned_data <= return_missing ? 16'd0 : word_data;
+
+        staging_write <= returned_write && !reset;
+        staging_write_address <= returned_address;
         staging_write_code <= staging_code;
     end
 
@@ -255,12 +273,15 @@ module eth_mac (
 
     // PACKET PREPARATION
     // The header is loaded into a shift register, with the configuration of
-    // that moment, in the first cycle of the interframe gap or when idle. Its
-    // IPv4 checksum follows six cycles later, inside the gap.
+    // that moment, in the second cycle of the interframe gap or when idle.
+    // Its IPv4 checksum follows six cycles later, inside the gap.
     wire prepare_start = prepare_stage == 3'd0 && !prepared && descriptor_ready && !reset &&
-                         (phase == IDLE || (phase == GAP && count == 11'd0));
+                         (phase == IDLE || gap_first);
+    reg  checksum_write = 1'b0;
 
     reg  [463:0] header = 464'd0;           // byte 0 in bits 463:456
+    reg          header_load = 1'b0;
+    reg          header_shift = 1'b0;
     reg  [16:0]  sum_ip_source = 17'd0, sum_ip_dest = 17'd0, sum_identification = 17'd0;
     reg  [17:0]  sum_addresses = 18'd0;
     reg  [16:0]  sum_constant = 17'd0;
@@ -270,10 +291,13 @@ module eth_mac (
     wire [15:0] header_identification = header[319:304];
     wire [31:0] header_ip_source = header[255:224];
     wire [31:0] header_ip_dest = header[223:192];
-    wire [15:0] checksum_sum = sum_folded[15:0] + sum_folded[16];
-    wire        header_shift = phase == HEADER;
+    wire [15:0] checksum_sum = sum_folded[15:0] + {15'd0, sum_folded[16]};
 
     always @(posedge clk_eth) begin
+        header_load <= prepare_start;
+        checksum_write <= prepare_stage == 3'd6;
+        header_shift <= phase_next == HEADER && !reset;
+
         // checksum stages
         sum_ip_source <= header_ip_source[31:16] + header_ip_source[15:0];
         sum_ip_dest <= header_ip_dest[31:16] + header_ip_dest[15:0];
@@ -283,50 +307,67 @@ module eth_mac (
         sum_all <= sum_addresses + {2'b00, sum_constant};
         sum_folded <= {1'b0, sum_all[15:0]} + {14'd0, sum_all[18:16]};
 
-        if (prepare_start)
+        if (header_load)
             header <= {mac_dest_eth, mac_source_eth, 16'h0800,
                        8'h45, 8'h00, 16'd1324, packet_number, 16'h4000, 8'd64, 8'd17, 16'h0000,
                        ip_source_eth, ip_dest_eth,
                        udp_ports_eth, 16'd1304, 16'h0000,
                        16'h4C31, descriptor_head[53:38], 7'd0, descriptor_head[37],
                        3'd0, descriptor_head[36:32], packet_number, descriptor_head[31:0], 32'd0};
-        else if (prepare_stage == 3'd6)
+        else if (checksum_write)
             header[271:256] <= ~checksum_sum;
         else if (header_shift)
             header <= {header[455:0], 8'h00};
     end
 
     // BYTE SCHEDULE
-    wire phase_last = (phase == PREAMBLE && count == PREAMBLE_LAST) ||
-                      (phase == HEADER && count == HEADER_LAST) ||
-                      (phase == PAYLOAD && count == PAYLOAD_LAST) ||
-                      (phase == FCS && count == FCS_LAST) ||
-                      (phase == GAP && count == GAP_LAST);
+    // phase_end marks the last byte of a phase. It is set a cycle ahead from
+    // the count, so that the count compare stays out of the next-state logic.
+    reg [10:0] phase_last;
 
-    wire send_start = prepared && (phase == IDLE || (phase == GAP && phase_last)) && !reset;
+    always @(*)
+        case (phase)
+            PREAMBLE: phase_last = PREAMBLE_LAST;
+            HEADER:   phase_last = HEADER_LAST;
+            PAYLOAD:  phase_last = PAYLOAD_LAST;
+            FCS:      phase_last = FCS_LAST;
+            default:  phase_last = GAP_LAST;
+        endcase
 
-    // Word k of the payload is read from staging two bytes before its first
-    // byte, so the decoded word holds for both of its bytes.
-    assign staging_read = ((phase == HEADER && count == HEADER_LAST - 1'b1) ||
-                           (phase == PAYLOAD && !count[0] && count < PAYLOAD_LAST - 1'b1)) && !reset;
+    wire send_start = prepared && (phase == IDLE || (phase == GAP && phase_end)) && !reset;
+
+    // Word k of the payload is read from staging four bytes before its first
+    // byte: RAM, two code registers, decoded word. The decoded word then
+    // holds for both of its bytes. The read is decided a cycle ahead, in
+    // header bytes 53, 55 and 57 and in every odd payload byte up to 1,273.
+    reg  staging_read_register = 1'b0;
+    wire payload_tail = count[10:3] == 8'd159 && count[2:1] != 2'd0;   // odd bytes 1,275 to 1,279
+
+    always @(posedge clk_eth)
+        staging_read_register <= ((phase == HEADER && (count == HEADER_LAST - 11'd4 ||
+                                                       count == HEADER_LAST - 11'd2 || count == HEADER_LAST)) ||
+                                  (phase == PAYLOAD && count[0] && !payload_tail)) && !reset;
+
+    assign staging_read = staging_read_register && !reset;
 
     always @(*) begin
-        read_pointer_next = read_pointer + staging_read;
-        descriptor_out_next = descriptor_out + prepare_start;
-        packet_number_next = packet_number + prepare_start;
+        read_pointer_next = read_pointer + {10'd0, staging_read};
+        descriptor_out_next = descriptor_out + {1'b0, checksum_write};
+        packet_number_next = packet_number + {15'd0, checksum_write};
 
         prepare_stage_next = 3'd0;
-        if (prepare_start || (prepare_stage != 3'd0 && prepare_stage != 3'd6))
+        if (prepare_start || prepare_stage != 3'd0)
             prepare_stage_next = prepare_stage + 1'b1;
 
-        prepared_next = prepared;
-        if (prepare_stage == 3'd6)
-            prepared_next = 1'b1;
+        prepared_next = prepared || checksum_write;
 
         phase_next = phase;
         count_next = count + 1'b1;
-        if (phase_last) begin
+        phase_end_next = phase != IDLE && count == phase_last - 1'b1;
+        gap_first_next = 1'b0;
+        if (phase_end) begin
             count_next = 11'd0;
+            phase_end_next = 1'b0;
             case (phase)
                 PREAMBLE: phase_next = HEADER;
                 HEADER:   phase_next = PAYLOAD;
@@ -334,19 +375,23 @@ module eth_mac (
                 FCS:      phase_next = GAP;
                 default:  phase_next = IDLE;
             endcase
+            gap_first_next = phase == FCS;
         end
         if (phase == IDLE)
             count_next = 11'd0;
         if (send_start) begin
             phase_next = PREAMBLE;
             count_next = 11'd0;
+            phase_end_next = 1'b0;
             prepared_next = 1'b0;
         end
     end
 
     // BYTE SELECT
+    reg  [35:0] staged_near = 36'd0;        // kept beside the RAM, which takes 5 ns to its output
+    reg  [35:0] staged_register = 36'd0;
     reg  [15:0] payload_word = 16'd0;
-    reg         payload_load = 1'b0;
+    reg  [2:0]  payload_load = 3'd0;
     reg  [7:0]  byte_out = 8'd0;
     reg         byte_enable = 1'b0;
     reg         byte_in_crc = 1'b0;
@@ -354,15 +399,17 @@ module eth_mac (
     reg         byte_is_fcs = 1'b0;
     wire [28:0] staged_data;
 
-    secded_decode staging_decoder (.code(staged_code), .data(staged_data), .corrected(), .uncorrectable());
+    secded_decode staging_decoder (.code(staged_register), .data(staged_data), .corrected(), .uncorrectable());
 
     always @(posedge clk_eth) begin
-        payload_load <= staging_read;
-        if (payload_load)
+        staged_near <= staged_code;
+        staged_register <= staged_near;
+        payload_load <= {payload_load[1:0], staging_read};
+        if (payload_load[2])
             payload_word <= staged_data[15:0];
 
         case (phase)
-            PREAMBLE: byte_out <= (count == PREAMBLE_LAST) ? 8'hD5 : 8'h55;
+            PREAMBLE: byte_out <= phase_end ? 8'hD5 : 8'h55;
             HEADER:   byte_out <= header[463:456];
             PAYLOAD:  byte_out <= count[0] ? payload_word[7:0] : payload_word[15:8];
             default:  byte_out <= 8'h00;
@@ -372,7 +419,7 @@ module eth_mac (
         byte_in_crc <= phase == HEADER || phase == PAYLOAD;
         byte_is_preamble <= phase == PREAMBLE;
         byte_is_fcs <= phase == FCS;
-        packet_sent <= phase == FCS && phase_last && !reset;
+        packet_sent <= phase == FCS && phase_end && !reset;
     end
 
     // FCS
