@@ -122,9 +122,23 @@ module eth_mac (
 
     always @(posedge clk_eth)
         staged_words <= reserve_pointer - read_pointer;
-    wire        take = !fetch_busy && queue_valid && !reset;
+    // Port inputs are registered first. The queue only empties at a take or
+    // a reset, so a queue_valid a cycle old never takes a slot that is gone.
+    reg         queue_waiting = 1'b0;
+    reg         word_arrived = 1'b0;
+    reg  [15:0] arrived_data = 16'd0;
+    reg         arrived_error = 1'b0;
+
+    always @(posedge clk_eth) begin
+        queue_waiting <= queue_valid && !reset;
+        word_arrived <= word_valid && !reset;
+        arrived_data <= word_data;
+        arrived_error <= word_error;
+    end
+
+    wire        take = !fetch_busy && queue_waiting && !reset;
     wire        issue = fetch_busy && !queue_take && !issue_finished && !issue_wait && staging_room;
-    wire        packet_fetched = word_valid && word_last && fetch_busy;
+    wire        packet_fetched = word_arrived && word_last && fetch_busy;
 
     // The last-word flags are registered compares. They are valid a cycle
     // after their count moves, and the counts move at most every second
@@ -165,7 +179,7 @@ module eth_mac (
             end
         end
 
-        if (word_valid && fetch_busy) begin
+        if (word_arrived && fetch_busy) begin
             write_pointer_next = write_pointer + 1'b1;
             return_count_next = return_count + 1'b1;
             if (word_last) begin
@@ -199,7 +213,7 @@ module eth_mac (
 
         if (reset || packet_fetched)
             packet_error <= 1'b0;
-        else if (word_valid && word_error && !return_missing)
+        else if (word_arrived && arrived_error && !return_missing)
             packet_error <= 1'b1;
     end
 
@@ -230,9 +244,9 @@ module eth_mac (
     reg         staging_write = 1'b0;
 
     always @(posedge clk_eth) begin
-        returned_write <= word_valid && fetch_busy && !reset;
+        returned_write <= word_arrived && fetch_busy && !reset;
         returned_address <= write_pointer[9:0];
-        returned_data <= return_missing ? 16'd0 : word_data;
+        returned_data <= return_missing ? 16'd0 : arrived_data;
 
         staging_write <= returned_write && !reset;
         staging_write_address <= returned_address;
@@ -257,7 +271,7 @@ module eth_mac (
     reg  [53:0] descriptor_0 = 54'd0;      // {event, side, error, missing, status}
     reg  [53:0] descriptor_1 = 54'd0;
 
-    wire [53:0] descriptor_new = {held_event, return_side, packet_error || (word_error && !return_missing),
+    wire [53:0] descriptor_new = {held_event, return_side, packet_error || (arrived_error && !return_missing),
                                   return_side ? held_missing[7:4] : held_missing[3:0], held_status};
 
     always @(posedge clk_eth)
@@ -402,7 +416,8 @@ module eth_mac (
     secded_decode staging_decoder (.code(staged_register), .data(staged_data), .corrected(), .uncorrectable());
 
     always @(posedge clk_eth) begin
-        staged_near <= staged_code;
+        if (payload_load[0])
+            staged_near <= staged_code;
         staged_register <= staged_near;
         payload_load <= {payload_load[1:0], staging_read};
         if (payload_load[2])
