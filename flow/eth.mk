@@ -12,7 +12,7 @@ eth-lint:
 	verilator --lint-only -Wall tb/eth/lint.vlt $(BENCH_RTL) --top-module eth_bench
 
 # UNIT TEST
-$(BUILD)/sim/eth_bench: $(BENCH_RTL) tb/eth/eth_bench.cpp tb/eth/lint.vlt
+$(BUILD)/sim/eth_bench: $(BENCH_RTL) tb/eth/eth_bench.cpp tb/eth/packet.h tb/eth/lint.vlt
 	mkdir -p $(BUILD)/sim
 	verilator --cc --exe --build -j 2 -O2 --top-module eth_bench -Mdir $(BUILD)/sim/obj \
 		tb/eth/lint.vlt $(BENCH_RTL) $(CURDIR)/tb/eth/eth_bench.cpp -o eth_bench

@@ -1,6 +1,8 @@
 #include "Veth_bench.h"
 #include "verilated.h"
 
+#include "packet.h"
+
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -15,80 +17,10 @@
 
 namespace {
 
-// CHECKER
-class Checker {
-public:
-    void check(bool ok, const std::string &name, const char *format = nullptr, ...)
-    {
-        Count &count = counts[name];
-        count.checked++;
-        if (ok)
-            return;
-        count.failed++;
-        if (count.failed > 5)
-            return;
-        char text[512] = "";
-        if (format) {
-            va_list args;
-            va_start(args, format);
-            vsnprintf(text, sizeof text, format, args);
-            va_end(args);
-        }
-        printf("FAIL %s: %s\n", name.c_str(), text);
-    }
-
-    bool report()
-    {
-        bool passed = true;
-        for (auto &entry : counts) {
-            printf("%-28s %8ld checked %6ld failed\n", entry.first.c_str(), entry.second.checked,
-                   entry.second.failed);
-            if (entry.second.failed)
-                passed = false;
-        }
-        return passed;
-    }
-
-private:
-    struct Count {
-        long checked = 0;
-        long failed = 0;
-    };
-    std::map<std::string, Count> counts;
-};
+using namespace eth;
 
 Checker checker;
 std::string mutation;
-
-// ETHERNET RULES
-uint32_t crc32(const std::vector<uint8_t> &bytes, size_t begin, size_t end)
-{
-    uint32_t crc = 0xFFFFFFFF;
-    for (size_t i = begin; i < end; i++) {
-        crc ^= bytes[i];
-        for (int b = 0; b < 8; b++)
-            crc = (crc & 1) ? (crc >> 1) ^ 0xEDB88320 : crc >> 1;
-    }
-    return ~crc;
-}
-
-unsigned be16(const std::vector<uint8_t> &bytes, size_t at) { return (bytes[at] << 8) | bytes[at + 1]; }
-
-uint32_t be32(const std::vector<uint8_t> &bytes, size_t at)
-{
-    return (uint32_t(be16(bytes, at)) << 16) | be16(bytes, at + 2);
-}
-
-uint64_t be48(const std::vector<uint8_t> &bytes, size_t at)
-{
-    return (uint64_t(be16(bytes, at)) << 32) | be32(bytes, at + 2);
-}
-
-struct Config {
-    uint64_t mac_source, mac_dest;
-    uint32_t ip_source, ip_dest;
-    uint16_t udp_source, udp_dest;
-};
 
 // EVENTS
 // A stored event holds the raw towers in the buffer's column order, built
@@ -425,90 +357,25 @@ public:
 
     void check_frame(const Expected &want)
     {
-        const std::vector<uint8_t> &f = frame;
-        char where[64];
-        snprintf(where, sizeof where, "event %u side %d", want.event.number, want.side);
-        checker.check(f.size() == 1350, "frame length", "%s: %zu bytes", where, f.size());
-        if (f.size() != 1350)
-            return;
-
-        bool preamble = true;
-        for (int i = 0; i < 7; i++)
-            preamble = preamble && f[i] == 0x55;
-        checker.check(preamble && f[7] == 0xD5, "preamble and SFD", "%s", where);
-
-        // Configuration that changed less than 2 us before the frame may be either.
-        bool settled = time_ns - 1350 * 8 - config_change_ns > 2000;
-        const Config &now = config;
-        const Config &old = config_before;
-        auto either = [&](uint64_t seen, uint64_t a, uint64_t b) { return seen == a || (!settled && seen == b); };
-
-        checker.check(either(be48(f, 8), now.mac_dest, old.mac_dest), "destination MAC", "%s", where);
-        checker.check(either(be48(f, 14), now.mac_source, old.mac_source), "source MAC", "%s", where);
-        checker.check(be16(f, 20) == 0x0800, "EtherType", "%s: %04x", where, be16(f, 20));
-
-        size_t ip = 22;
-        checker.check(f[ip] == 0x45, "IPv4 version and IHL", "%s", where);
-        checker.check(f[ip + 1] == 0x00, "IPv4 DSCP", "%s", where);
-        checker.check(be16(f, ip + 2) == 1324, "IPv4 total length", "%s", where);
-        checker.check(be16(f, ip + 4) == unsigned(packet_number), "IPv4 identification", "%s: %u, want %d",
-                      where, be16(f, ip + 4), packet_number);
-        checker.check(be16(f, ip + 6) == 0x4000, "IPv4 flags", "%s", where);
-        checker.check(f[ip + 8] == 64, "IPv4 TTL", "%s", where);
-        checker.check(f[ip + 9] == 17, "IPv4 protocol", "%s", where);
-        uint32_t sum = 0;
-        for (int i = 0; i < 20; i += 2)
-            sum += be16(f, ip + i);
-        while (sum >> 16)
-            sum = (sum & 0xFFFF) + (sum >> 16);
-        checker.check(sum == 0xFFFF, "IPv4 header checksum", "%s: sum %04x", where, sum);
-        checker.check(either(be32(f, ip + 12), now.ip_source, old.ip_source), "IPv4 source", "%s", where);
-        checker.check(either(be32(f, ip + 16), now.ip_dest, old.ip_dest), "IPv4 destination", "%s", where);
-
-        size_t udp = ip + 20;
-        checker.check(either(be16(f, udp), now.udp_source, old.udp_source), "UDP source port", "%s", where);
-        checker.check(either(be16(f, udp + 2), now.udp_dest, old.udp_dest), "UDP destination port", "%s",
-                      where);
-        checker.check(be16(f, udp + 4) == 1304, "UDP length", "%s", where);
-        checker.check(be16(f, udp + 6) == 0, "UDP checksum", "%s", where);
-
-        size_t header = udp + 8;
         const Event &event = want.event;
-        int missing = (event.missing >> (4 * want.side)) & 15;
-        bool error = false;
+        PacketExpect expect;
+        expect.config = config;
+        expect.config_before = config_before;
+        expect.config_settled = time_ns - 1350 * 8 - config_change_ns > 2000;
+        expect.event = event.number;
+        expect.side = want.side;
+        expect.missing = (event.missing >> (4 * want.side)) & 15;
         for (int word : event.errors) {
             int column = word / 160;
             if (column / 4 == want.side && !((event.missing >> column) & 1))
-                error = true;
+                expect.error = true;
         }
-        checker.check(be16(f, header) == 0x4C31, "event header mark", "%s", where);
-        checker.check(be16(f, header + 2) == event.number, "event number", "%s: %u", where, be16(f, header + 2));
-        checker.check(f[header + 4] == want.side, "event side", "%s: %u", where, f[header + 4]);
-        checker.check(f[header + 5] == (missing | (error ? 16 : 0)), "missing and error flags",
-                      "%s: %02x, want %02x", where, f[header + 5], missing | (error ? 16 : 0));
-        checker.check(be16(f, header + 6) == unsigned(packet_number), "event packet number", "%s", where);
-        checker.check(be32(f, header + 8) == event.status, "link status word", "%s", where);
-        checker.check(be32(f, header + 12) == 0, "event header zero", "%s", where);
-
-        // Tower word t is eta 20s + t div 32, phi t mod 32, EM byte first.
-        size_t towers = header + 16;
-        int bad = 0, first_bad = -1;
-        for (int t = 0; t < 640; t++) {
-            int eta = 20 * want.side + t / 32, phi = t % 32;
-            int column = 4 * want.side + phi / 8;
-            bool absent = (event.missing >> column) & 1;
-            uint8_t em = absent ? 0 : event.em[eta][phi];
-            uint8_t had = absent ? 0 : event.had[eta][phi];
-            if (f[towers + 2 * t] != em || f[towers + 2 * t + 1] != had) {
-                if (first_bad < 0)
-                    first_bad = t;
-                bad++;
-            }
-        }
-        checker.check(bad == 0, "tower words", "%s: %d wrong, first t = %d", where, bad, first_bad);
-
-        uint32_t fcs = f[1346] | f[1347] << 8 | f[1348] << 16 | uint32_t(f[1349]) << 24;
-        checker.check(crc32(f, 8, 1346) == fcs, "FCS", "%s: %08x, want %08x", where, fcs, crc32(f, 8, 1346));
+        expect.number = packet_number;
+        expect.status = event.status;
+        expect.tower = [&event](int eta, int phi, bool hadronic) {
+            return hadronic ? event.had[eta][phi] : event.em[eta][phi];
+        };
+        check_packet(frame, expect, checker);
     }
 
     // MDIO
