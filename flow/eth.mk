@@ -75,3 +75,25 @@ eth-ooc:
 	done
 	grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD|TRELLIS_DPR16X4" $(OOC)/area.txt || { echo "FAIL no area figures"; exit 1; }
 	@echo "ETH OOC PASSED"
+
+# RATE RUN
+# Readout and MAC together for 10,000 events at one per 2 us, accepts at
+# probability 0.05, accept latency 4. Outside CI, about RATE_TIME.
+RATE_RTL := rtl/tmr.v rtl/cdc.v rtl/ram.v rtl/secded.v rtl/link_fifo.v rtl/readout_column.v \
+	rtl/readout_decision.v rtl/readout_slots.v rtl/readout_buffer.v rtl/readout_registers.v rtl/readout.v \
+	rtl/eth_mac.v sim/ODDRX1F.v rtl/rgmii_pad.v tb/eth/rate_bench.v
+RATE_EVENTS := 10000
+
+.PHONY: eth-rate
+
+$(BUILD)/rate/rate_bench: $(RATE_RTL) tb/eth/rate_bench.cpp tb/eth/packet.h
+	mkdir -p $(BUILD)/rate
+	verilator --cc --exe --build -j 2 -O2 -Wno-fatal --top-module rate_bench -Mdir $(BUILD)/rate/obj \
+		tb/eth/lint.vlt $(RATE_RTL) $(CURDIR)/tb/eth/rate_bench.cpp -o rate_bench > $(BUILD)/rate/build.log 2>&1 \
+		|| { tail -30 $(BUILD)/rate/build.log; exit 1; }
+	cp $(BUILD)/rate/obj/rate_bench $@
+
+eth-rate: $(BUILD)/rate/rate_bench
+	$(BUILD)/rate/rate_bench --events=$(RATE_EVENTS) > $(BUILD)/rate/rate.log || { tail -60 $(BUILD)/rate/rate.log; exit 1; }
+	head -8 $(BUILD)/rate/rate.log
+	grep -q '^PASSED$$' $(BUILD)/rate/rate.log

@@ -122,22 +122,21 @@ module eth_mac (
 
     always @(posedge clk_eth)
         staged_words <= reserve_pointer - read_pointer;
-    // Port inputs are registered first. The queue only empties at a take or
-    // a reset, so a queue_valid a cycle old never takes a slot that is gone.
-    reg         queue_waiting = 1'b0;
+    // Word inputs are registered first. The readout lowers queue_valid for
+    // some cycles after a take or a done, so the take is decided on the
+    // live queue_valid and never in the cycle of either pulse.
     reg         word_arrived = 1'b0;
     reg  [15:0] arrived_data = 16'd0;
     reg         arrived_error = 1'b0;
 
     always @(posedge clk_eth) begin
-        queue_waiting <= queue_valid && !reset;
         word_arrived <= word_valid && !reset;
         arrived_data <= word_data;
         arrived_error <= word_error;
     end
 
-    wire        take = !fetch_busy && queue_waiting && !reset;
-    wire        issue = fetch_busy && !queue_take && !issue_finished && !issue_wait && staging_room;
+    wire        take = !fetch_busy && !queue_take && !send_done && queue_valid && !reset;
+    wire        issue = fetch_busy && !issue_finished && !issue_wait && staging_room;
     wire        packet_fetched = word_arrived && word_last && fetch_busy;
 
     // The last-word flags are registered compares. They are valid a cycle
@@ -161,7 +160,7 @@ module eth_mac (
         descriptor_in_next = descriptor_in;
 
         // Both counts are back at 0 when the slot before ends.
-        if (take) begin
+        if (queue_take) begin
             fetch_busy_next = 1'b1;
             issue_side_next = 1'b0;
             issue_finished_next = 1'b0;

@@ -75,6 +75,7 @@ public:
     std::map<int, Event> slots;
     std::deque<int> queue;
     bool pop_pending = false;
+    int valid_hold = 0;
     int sending_slot = -1;
     int reads_of_slot = 0;
     long last_read_cycle = -10;
@@ -160,8 +161,10 @@ public:
         queue.push_back(slot);
         expected.push_back({event, 0});
         expected.push_back({event, 1});
-        if (!pop_pending)
+        if (!pop_pending) {
             drive_queue();
+            dut->queue_valid = !dut->reset_eth && valid_hold == 0;
+        }
     }
 
     Event random_event(uint16_t number)
@@ -182,18 +185,26 @@ public:
     {
         eth_cycle++;
 
+        // The readout lowers queue_valid in the cycle after a take and for one
+        // to four cycles after a done.
         if (pop_pending) {
             pop_pending = false;
             queue.pop_front();
         }
+        if (valid_hold > 0)
+            valid_hold--;
+        bool valid_now = !queue.empty() && !dut->reset_eth && valid_hold == 0;
+        dut->queue_valid = valid_now;
+
         if (dut->queue_take) {
             takes++;
-            checker.check(!queue.empty(), "queue take", "take with an empty queue at cycle %ld", eth_cycle);
+            checker.check(valid_now, "queue take", "take without queue_valid at cycle %ld", eth_cycle);
             checker.check(sending_slot < 0, "queue take", "take while slot %d is still being sent", sending_slot);
-            if (!queue.empty()) {
+            if (valid_now) {
                 pop_pending = true;
                 sending_slot = queue.front();
                 reads_of_slot = 0;
+                valid_hold = std::max(valid_hold, 1);
             }
         }
 
@@ -203,6 +214,7 @@ public:
                           "done for slot %d after %d reads", sending_slot, reads_of_slot);
             slots.erase(sending_slot);
             sending_slot = -1;
+            valid_hold = std::max(valid_hold, 1 + int(random() % 4));
         }
 
         if (dut->word_read) {
@@ -244,7 +256,6 @@ public:
 
     void drive_queue()
     {
-        dut->queue_valid = !queue.empty() && !dut->reset_eth;
         if (!queue.empty()) {
             const Event &head = slots[queue.front()];
             dut->queue_slot = queue.front();
@@ -267,6 +278,7 @@ public:
         returns.clear();
         expected.clear();
         pop_pending = false;
+        valid_hold = 0;
         sending_slot = -1;
         packet_number = 0;
         dut->reset_eth = 0;
