@@ -91,7 +91,7 @@ public:
     std::vector<uint8_t> frame;
     bool in_frame = false;
     long idle_bytes = 1000;
-    long frames_checked = 0, frames_cut = 0;
+    long frames_checked = 0, frames_cut = 0, gaps_of_12 = 0;
     long reset_ns = -1;
     long last_enable_ns = -1;
     bool expect_cut = false;
@@ -314,9 +314,11 @@ public:
         }
         last_enable_ns = time_ns;
         if (!in_frame) {
-            if (frames_checked + frames_cut > 0)
+            if (frames_checked + frames_cut > 0) {
                 checker.check(idle_bytes >= 12, "interframe gap", "%ld idle bytes before frame at %ld ns",
                               idle_bytes, time_ns);
+                gaps_of_12 += idle_bytes == 12;
+            }
             in_frame = true;
             frame.clear();
         }
@@ -466,11 +468,40 @@ public:
             phy_next = -1;
     }
 
-    void mdio_frame(bool read, int phy, int reg, uint16_t data)
+    // A clk_hk reset in the middle of a frame must release MDIO and stop MDC
+    // at once. The next frame then starts in the first cycle after the reset.
+    void mdio_reset_case()
+    {
+        mdio_bits.clear();
+        while (!(time_ns % 20 == 10))
+            step();
+        dut->mdio_start = 1;
+        dut->mdio_read = 0;
+        dut->mdio_phy = 0x11;
+        dut->mdio_register = 0x04;
+        dut->mdio_write_data = 0x1234;
+        run_ns(20);
+        dut->mdio_start = 0;
+        run_ns(10000);
+        dut->reset_hk = 1;
+        run_ns(60);
+        checker.check(!dut->mdio_busy && !dut->mdio_out_enable && !dut->mdc, "MDIO reset",
+                      "busy %d, enable %d, mdc %d in reset", dut->mdio_busy, dut->mdio_out_enable, dut->mdc);
+        checker.check(mdio_bits.size() > 0 && mdio_bits.size() < 64, "MDIO reset", "%zu bits before the reset",
+                      mdio_bits.size());
+        dut->reset_hk = 0;
+        mdio_resets++;
+    }
+    long mdio_resets = 0;
+
+    void mdio_frame(bool read, int phy, int reg, uint16_t data, bool right_after_reset = false)
     {
         mdio_bits.clear();
         mdc_rise_ns = -1;
         phy_data = random();
+        if (right_after_reset)
+            mdio_reset_case();
+        mdio_bits.clear();
         while (!(time_ns % 20 == 10))
             step();
         dut->mdio_start = 1;
@@ -583,6 +614,7 @@ int main(int argc, char **argv)
     bench.mdio_frame(false, 0x1A, 0x05, 0xBEEF);
     bench.add_event(bench.random_event(0xFFFF));
     bench.mdio_frame(true, 0x03, 0x11, 0);
+    bench.mdio_frame(true, 0x1F, 0x1F, 0, true);
     bench.run_ns(30000);
     bench.add_event(bench.random_event(0x0000));
     limit = bench.time_ns + 200000;
@@ -617,9 +649,10 @@ int main(int argc, char **argv)
                   bench.takes, bench.dones, bench.takes_cut);
     checker.check(bench.packets_sent == bench.frames_checked, "packet sent pulses", "%ld pulses, %ld frames",
                   bench.packets_sent, bench.frames_checked);
-    checker.check(bench.mdio_frames == 2, "MDIO frames", "%ld", bench.mdio_frames);
-    printf("%ld frames checked, %ld cut, %ld MDIO frames, %ld ns\n", bench.frames_checked, bench.frames_cut,
-           bench.mdio_frames, bench.time_ns);
+    checker.check(bench.mdio_frames == 3 && bench.mdio_resets == 1, "MDIO frames", "%ld frames, %ld resets",
+                  bench.mdio_frames, bench.mdio_resets);
+    printf("%ld frames checked, %ld cut, %ld gaps of exactly 12 bytes, %ld MDIO frames, %ld ns\n",
+           bench.frames_checked, bench.frames_cut, bench.gaps_of_12, bench.mdio_frames, bench.time_ns);
 
     bool passed = checker.report();
     printf(passed ? "PASSED\n" : "FAILED\n");

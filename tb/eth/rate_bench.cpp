@@ -266,7 +266,7 @@ public:
     // 0 first. An accepted event skipped by the packets is lost.
     RgmiiReceiver receiver;
     std::deque<long> decided;
-    long packets = 0, lost = 0, duplicated = 0, unexpected = 0, events_sent = 0;
+    long packets = 0, lost = 0, duplicated = 0, unexpected = 0, events_sent = 0, gaps_of_12 = 0;
     long last_sent = -1;
     int next_side = 0;
     long first_frame_time = -1, last_frame_time = 0;
@@ -279,8 +279,10 @@ public:
 
     void on_frame(std::vector<uint8_t> &frame, long idle_before)
     {
-        if (idle_before >= 0)
+        if (idle_before >= 0) {
             checker.check(idle_before >= 12, "interframe gap", "%ld idle bytes", idle_before);
+            gaps_of_12 += idle_before == 12;
+        }
         if (first_frame_time < 0)
             first_frame_time = time;
         last_frame_time = time;
@@ -401,7 +403,7 @@ int main(int argc, char **argv)
            100.0 * rate.busy_cycles / std::max(1L, rate.run_cycles));
     printf("link load %.2f %% of the run (TX_EN bytes over 2 us x events), %.2f %% from first to last frame\n",
            100.0 * run_load, 100.0 * load);
-    printf("TX_ER bytes %ld\n", rate.receiver.errors);
+    printf("TX_ER bytes %ld, gaps of exactly 12 bytes %ld\n", rate.receiver.errors, rate.gaps_of_12);
 
     checker.check(rate.receiver.errors == 0, "tx error", "%ld bytes", rate.receiver.errors);
     checker.check(rate.lost == 0, "no lost event", "%ld accepted events never sent", rate.lost);
