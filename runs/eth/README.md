@@ -1,0 +1,70 @@
+# Ethernet MAC and MDIO master
+
+These runs cover `eth_mac` and `eth_mdio` with Yosys 0.69, nextpnr-ecp5 0.11.1 and Verilator 5.046. Figures marked "export" come from a `git archive` export of the named commit, built and run on its own, so that no file being edited in the shared working tree entered them.
+
+## Unit test
+
+`make -f flow/eth.mk eth-test BUILD=build/eth` on an export of `ba0bbd5` passed on seeds 1 to 3 and caught all six bad inputs. Each seed checks 20 frames byte for byte, one frame cut by a `clk_eth` reset, 15 gaps of exactly 12 bytes, 13,798 buffer reads and three MDIO frames, one of them started in the first cycle after a `clk_hk` reset that cut another frame. Four events queued together left in 97,462 ns, which is eight packets of 1,362 byte times less the last gap and about 1,300 cycles for the first fetch.
+
+```
+fcs: FAIL FCS: event 4609 side 0: d55e4d2e, want d45e4d2e
+checksum: FAIL IPv4 header checksum: event 4609 side 0: sum 0010
+tower: FAIL tower words: event 4609 side 0: 1 wrong, first t = 150
+header: FAIL missing and error flags: event 4609 side 0: 01, want 00
+preamble: FAIL preamble and SFD: event 4609 side 0
+mdio: FAIL MDIO write frame: first wrong bit 40
+```
+
+The first rate run found that the MAC took the next slot from a `queue_valid` one cycle old. The readout lowers `queue_valid` in the cycle after a `send_done`, so the take landed in a cycle without `queue_valid`, the readout ignored it, and the MAC sent event 60052 again 28 times in 100 events. The MAC now decides the take on the live `queue_valid` and never in the cycle of its own take or done. The unit test's queue model now lowers `queue_valid` as the readout does, and the RTL before the fix fails it (`take without queue_valid at cycle 2619`).
+
+## Rate run
+
+`make -f flow/eth.mk eth-rate BUILD=build/eth` runs `readout` and `eth_mac` with the RGMII pads for 10,000 events at one per 2 µs, with each event accepted at probability 0.05 at accept latency 4, starting at event 60000 so that the numbers wrap. The trigger ignores busy. Every packet is decoded from the pins and checked byte for byte against the raw towers fed to the taps. It takes about 70 s. Seed 1 is the make target, run on an export of `ba0bbd5`. Seeds 2 and 3 ran by hand on the shared working tree at `1f78972`, which held other uncommitted edits of the readout files.
+
+| Seed | Accepted | Packets | Lost | Duplicated | `READOUT_DROPS` | Peak occupancy | Link load |
+|---|---|---|---|---|---|---|---|
+| 1 | 511 | 1,022 | 0 | 0 | 0 | 15 of 22 slots | 55.19 % |
+| 2 | 551 | 1,102 | 0 | 0 | 0 | 14 of 22 slots | 59.51 % |
+| 3 | 487 | 974 | 0 | 0 | 0 | 11 of 22 slots | 52.60 % |
+
+The link load is the bytes with TX_EN (1,350 per packet) over the 20 ms of events. With the 12-byte gaps, seed 1 is 2,724 byte times per accepted event, as the budget gives, and 798 of its 1,021 gaps are exactly 12 bytes. `DECISIONS_DROPPED` is 1 in every run, the decision for the event after the last one fed. The peak occupancy is 22 less the fewest free slots that `READOUT_STATUS` reported, read every 20 µs, and includes the slots that wait for their decision. The free slots never fell to the busy level of 6, so the drop case was not reached, and no buffer word had an upset.
+
+## Out of context
+
+`make -f flow/eth.mk eth-ooc BUILD=build/eth` places and routes `eth_mac` and `eth_mdio` together with `--out-of-context` on seeds 1 and 2, with `clk_eth` at 166 MHz and `clk_hk` at 66 MHz. On the export of `4a2ccb8` it fails on seed 2.
+
+| Seed | `clk_eth` | `clk_hk` |
+|---|---|---|
+| 1 | 168.12 MHz | 197.63 MHz |
+| 2 | 160.13 MHz, fails | 178.06 MHz |
+
+Both units use 1,338 LUT4 and 2,192 flip-flops in that pack, and two DP16KD. Alone under `synth_ecp5 -nowidelut`, `eth_mac` is 995 LUT4 + 111 `CCU2C` (1,217 LUT-equivalents) and 2,052 flip-flops, and `eth_mdio` 107 LUT4 + 8 `CCU2C` and 140 flip-flops. Of the MAC's flip-flops, 768 are the filtered synchronizers of the 192 configuration bits, 303 the triplicated control state and 464 the header shift register.
+
+The first `eth-ooc` reached 87.60 MHz. Its worst path ran from the staging RAM through the SECDED decoder into the payload word. We registered the RAM output, took the staging reads, the phase ends, the last-word flags and the room flag from registers set a cycle ahead, registered the returned words before encoding and added a register beside the RAM, which left only the RAM output itself:
+
+```
+Info:   clk-to-q  5.05  5.05 Source mac.staging.memory.0.0.DOB17
+Info:    routing  0.90  5.95 Net mac.staged_code[17] (44,22) -> (44,21)
+Info:      setup  0.00  5.95 Source mac.staged_near_TRELLIS_FF_Q_18.M
+```
+
+nextpnr gives every DP16KD the clock to output of its unregistered mode, 5.05 ns, and the shortest route to the next row is about 0.90 ns, so no placement reaches beyond about 168.6 MHz. The 6.02 ns period leaves 0.07 ns, and the result depends on where the placer puts one register.
+
+| Attempt | Seeds | `clk_eth` |
+|---|---|---|
+| start (`197e183`) | 1 | 87.60 MHz |
+| RAM output registered, decisions a cycle ahead | 1, 2 | 124.98, 119.63 MHz |
+| register beside the RAM (`af74d9d`) | 1 to 5 | 167.67, 164.83, 167.67, 154.13, 167.39 MHz |
+| that register with its own load enable, inputs registered (`a45b281`) | 1 to 3 | 162.79, 167.67, 156.52 MHz |
+| take on the live `queue_valid` (`1f78972`, working tree) | 1 to 5 | 167.22, 167.20, 165.34, 168.24, 159.90 MHz |
+| the same with `--placer static`, as the whole design uses (export of `4a2ccb8`) | 1 to 3 | 163.45, 167.22, 165.02 MHz |
+
+Every miss from the third row on is the RAM output, routed to the next rows at 0.90 to 1.07 ns or, on the worst seeds, placed 7 to 13 rows away. The `clk_eth` target is therefore not met on every seed, and the best figure is 168.24 MHz. By the same reasoning the readout buffer's reads on `clk_eth` cannot reach 166 MHz by much either; we did not run them.
+
+## Not checked
+
+- The RGMII timing budget in the Ethernet note rests on assumed figures. Neither the output skew nor the phase of `clk_eth90` against `clk_eth` is timed by nextpnr, and the hold margin at the PHY is nil with those figures.
+- The MDIO master is checked against our own PHY model, not a PHY data sheet's waveforms.
+- No upset was injected into the staging RAM, the descriptors or the triplicated state.
+- The MAC has not run in the top-level testbench, and `rtl/files.f` does not list it yet.
+- The two-descriptor bound and the staging room rule are argued in the Ethernet note and held in every run, but no assertion watches them.
