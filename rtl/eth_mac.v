@@ -37,7 +37,7 @@ module eth_mac (
     output reg          packet_sent = 1'b0
 );
 
-    localparam [9:0]  LAST_WORD    = 10'd639;
+    localparam [9:0] LAST_WORD = 10'd639;
 
     localparam [2:0] IDLE     = 3'd0;
     localparam [2:0] PREAMBLE = 3'd1;
@@ -118,18 +118,17 @@ module eth_mac (
     // packet starts, because the event header carries the double-bit error
     // flag of all of them. The next packet is fetched while one is sent, so
     // the link loses no time once a burst is under way.
-    reg  [10:0] staged_words = 11'd0;
-
-    always @(posedge clk_eth)
-        staged_words <= reserve_pointer - read_pointer;
+    //
     // Word inputs are registered first. The readout lowers queue_valid for
     // some cycles after a take or a done, so the take is decided on the
     // live queue_valid and never in the cycle of either pulse.
+    reg  [10:0] staged_words = 11'd0;
     reg         word_arrived = 1'b0;
     reg  [15:0] arrived_data = 16'd0;
     reg         arrived_error = 1'b0;
 
     always @(posedge clk_eth) begin
+        staged_words <= reserve_pointer - read_pointer;
         word_arrived <= word_valid && !reset;
         arrived_data <= word_data;
         arrived_error <= word_error;
@@ -217,7 +216,8 @@ module eth_mac (
     end
 
     // Word t of side s is eta 20s + t div 32, phi t mod 32. Its column is
-    // 4s + phi div 8 and its index 2n + (phi div 4) mod 2 with n = 4 eta' + phi mod 4.
+    // 4s + phi div 8 and its index 2n + (phi div 4) mod 2, where
+    // n = 4 (t div 32) + phi mod 4 is the tower's place in its pair.
     always @(posedge clk_eth) begin
         queue_take <= take;
         send_done <= packet_fetched && return_side && !reset;
