@@ -78,7 +78,7 @@ eth-ooc:
 
 # RATE RUN
 # Readout and MAC together for 10,000 events at one per 2 us, accepts at
-# probability 0.05, accept latency 4. Outside CI, about RATE_TIME.
+# probability 0.05, accept latency 4. Outside CI, about 70 s.
 RATE_RTL := rtl/tmr.v rtl/cdc.v rtl/ram.v rtl/secded.v rtl/link_fifo.v rtl/readout_column.v \
 	rtl/readout_decision.v rtl/readout_slots.v rtl/readout_buffer.v rtl/readout_registers.v rtl/readout.v \
 	rtl/eth_mac.v sim/ODDRX1F.v rtl/rgmii_pad.v tb/eth/rate_bench.v
@@ -93,7 +93,12 @@ $(BUILD)/rate/rate_bench: $(RATE_RTL) tb/eth/rate_bench.cpp tb/eth/packet.h
 		|| { tail -30 $(BUILD)/rate/build.log; exit 1; }
 	cp $(BUILD)/rate/obj/rate_bench $@
 
+# A short run with one flipped tower bit must fail first.
 eth-rate: $(BUILD)/rate/rate_bench
+	if $(BUILD)/rate/rate_bench --events=200 --mutate=tower > $(BUILD)/rate/mutant_tower.log; then \
+		echo "mutation tower was not caught"; exit 1; \
+	fi
+	grep '^FAIL ' $(BUILD)/rate/mutant_tower.log | head -2
 	$(BUILD)/rate/rate_bench --events=$(RATE_EVENTS) > $(BUILD)/rate/rate.log || { tail -60 $(BUILD)/rate/rate.log; exit 1; }
-	head -8 $(BUILD)/rate/rate.log
+	grep -A8 '^events' $(BUILD)/rate/rate.log
 	grep -q '^PASSED$$' $(BUILD)/rate/rate.log

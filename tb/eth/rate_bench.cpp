@@ -11,6 +11,7 @@
 #include <map>
 #include <random>
 #include <set>
+#include <string>
 #include <vector>
 
 using namespace eth;
@@ -18,6 +19,7 @@ using namespace eth;
 namespace {
 
 Checker checker;
+std::string mutation;
 
 uint64_t mix(uint64_t x)
 {
@@ -314,6 +316,10 @@ public:
                 decided.pop_front();
         }
 
+        // A bad input for the checker: one tower bit of the third packet.
+        if (mutation == "tower" && packets == 2 && frame.size() == 1350)
+            frame[66 + 500] ^= 0x20;
+
         PacketExpect expect;
         expect.config = {0x020000000001ull, 0xFFFFFFFFFFFFull, 0xC0A80002, 0xC0A80001, 0xC350, 0xC350};
         expect.config_before = expect.config;
@@ -344,6 +350,8 @@ int main(int argc, char **argv)
             events = strtol(argv[i] + 9, nullptr, 0);
         else if (!strncmp(argv[i], "--seed=", 7))
             seed = strtoul(argv[i] + 7, nullptr, 0);
+        else if (!strncmp(argv[i], "--mutate=", 9))
+            mutation = argv[i] + 9;
         else if (argv[i][0] != '+') {
             fprintf(stderr, "unknown option %s\n", argv[i]);
             return 2;

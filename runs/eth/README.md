@@ -27,6 +27,8 @@ The first rate run found that the MAC took the next slot from a `queue_valid` on
 | 2 | 551 | 1,102 | 0 | 0 | 0 | 14 of 22 slots | 59.51 % |
 | 3 | 487 | 974 | 0 | 0 | 0 | 11 of 22 slots | 52.60 % |
 
+The target first runs 200 events with one tower bit flipped in the third packet, which must fail (`FAIL tower words: event 60049 side 0: 1 wrong, first t = 250`).
+
 The link load is the bytes with TX_EN (1,350 per packet) over the 20 ms of events. With the 12-byte gaps, seed 1 is 2,724 byte times per accepted event, as the budget gives, and 798 of its 1,021 gaps are exactly 12 bytes. `DECISIONS_DROPPED` is 1 in every run, the decision for the event after the last one fed. The peak occupancy is 22 less the fewest free slots that `READOUT_STATUS` reported, read every 20 µs, and includes the slots that wait for their decision. The free slots never fell to the busy level of 6, so the drop case was not reached, and no buffer word had an upset.
 
 ## Out of context
@@ -37,6 +39,8 @@ The link load is the bytes with TX_EN (1,350 per packet) over the 20 ms of event
 |---|---|---|
 | 1 | 168.12 MHz | 197.63 MHz |
 | 2 | 160.13 MHz, fails | 178.06 MHz |
+
+The check was also seen to fail on a seed 1 log cut before routing (`has no routed frequency`) while seed 2's line had been edited to pass.
 
 Both units use 1,338 LUT4 and 2,192 flip-flops in that pack, and two DP16KD. Alone under `synth_ecp5 -nowidelut`, `eth_mac` is 995 LUT4 + 111 `CCU2C` (1,217 LUT-equivalents) and 2,052 flip-flops, and `eth_mdio` 107 LUT4 + 8 `CCU2C` and 140 flip-flops. Of the MAC's flip-flops, 768 are the filtered synchronizers of the 192 configuration bits, 303 the triplicated control state and 464 the header shift register.
 
