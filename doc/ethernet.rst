@@ -25,14 +25,16 @@ The MAC runs on ``clk_eth`` and has four parts.
 * The staging RAM holds 1,024 codewords in two DP16KD. A packet starts only
   when all 640 of its words are staged, because its event header carries the
   error flag of every one of them. The next packet is fetched while one is
-  sent, so the RAM holds at most one packet and about 40 words of the next.
-  Reads pause while 1,023 words are staged and unsent.
+  sent. Fetching a packet takes 1,280 cycles and sending it 1,362, so in a
+  long burst the RAM fills, and reads pause while 1,023 words are staged and
+  unsent.
 * Two descriptors (event number, side, flags, link status word) carry each
-  staged packet from the fetch side to the sender. A third complete packet
-  would need 1,280 staged words beside the one being sent, so two are enough.
-* The sender loads the 58 header bytes into a shift register in the first
-  cycle of the interframe gap, or at once when idle, adds the IPv4 checksum
-  six cycles later and then steps through the byte schedule below. The CRC
+  staged packet from the fetch side to the sender. Two complete packets
+  waiting at once would need 1,280 staged words, so one descriptor waits at
+  most, beside the one being loaded.
+* The sender loads the 58 header bytes into a shift register at the start
+  of the interframe gap, or at once when idle, adds the IPv4 checksum six
+  cycles later and then steps through the byte schedule below. The CRC
   is computed one byte per cycle, and the pad feed takes the FCS bytes
   straight from the CRC register.
 
@@ -47,7 +49,7 @@ The configuration (``mac_source``, ``mac_dest``, ``ip_source``, ``ip_dest``,
 Each register crosses through its own filtered synchronizer (``sync_stable``),
 so that it arrives whole, and the header takes the crossed values when it is
 loaded. A change therefore applies from the next packet whose gap starts
-after it has crossed, about six ``clk_eth`` cycles. A MAC address is two
+after it has crossed, a few ``clk_eth`` cycles after the write. A MAC address is two
 registers, and a packet loaded between the two writes carries half of each.
 
 Ports
@@ -171,9 +173,9 @@ PHY requirement, no internal delay (assumed)    1.00       1.00
 margin                                          +0.20      0.00
 ==============================================  =========  =========
 
-The duty cycle term shortens one of the two half periods, and it lands on
-hold because TXC's falling edge is taken from the same divider as the data.
-With these figures hold has no margin. The PHY must not add its own
+The duty cycle term shortens one of the two half periods. The falling edges
+of both clocks move together, so setup keeps its 2 ns and only hold loses
+it. With these figures hold has no margin. The PHY must not add its own
 transmit clock delay.
 
 MDIO

@@ -265,8 +265,8 @@ module eth_mac (
     );
 
     // PACKET DESCRIPTORS
-    // Two entries are enough: a third complete packet would need 1,280
-    // staged words beside the one being sent, and the RAM holds 1,024.
+    // Two entries are enough: two complete packets waiting at once would
+    // need 1,280 staged words, and the RAM holds 1,024.
     reg  [53:0] descriptor_0 = 54'd0;      // {event, side, error, missing, status}
     reg  [53:0] descriptor_1 = 54'd0;
 
