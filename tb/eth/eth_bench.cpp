@@ -3,6 +3,7 @@
 
 #include "packet.h"
 
+#include <algorithm>
 #include <cstdarg>
 #include <cstdint>
 #include <cstdio>
@@ -92,6 +93,7 @@ public:
     bool in_frame = false;
     long idle_bytes = 1000;
     long frames_checked = 0, frames_cut = 0, gaps_of_12 = 0;
+    long words_read = 0, most_staged = 0;
     long reset_ns = -1;
     long last_enable_ns = -1;
     bool expect_cut = false;
@@ -229,6 +231,11 @@ public:
             bool error = false;
             if (ok) {
                 reads_of_slot++;
+                words_read++;
+                long on_wire = 640 * (frames_checked + frames_cut);
+                if (in_frame && frame.size() > 66)
+                    on_wire += std::min<long>(640, (frame.size() - 66) / 2);
+                most_staged = std::max(most_staged, words_read - on_wire);
                 Event &event = slots[slot];
                 int eta = buffer_word_eta(column, index), phi = buffer_word_phi(column, index);
                 data = (event.em[eta][phi] << 8) | event.had[eta][phi];
@@ -582,16 +589,21 @@ int main(int argc, char **argv)
     bench.run_ns(200);
 
     // BACK TO BACK
-    // Four events queued at once must leave with exactly 12 idle bytes between frames.
-    for (int i = 0; i < 4; i++)
+    // Eight events queued at once must leave with exactly 12 idle bytes
+    // between frames. Fetching outruns sending by 41 words a packet, so the
+    // staging RAM reaches its limit in this burst.
+    for (int i = 0; i < 8; i++)
         bench.add_event(bench.random_event(0x1200 + i));
     long start = bench.time_ns;
-    long limit = start + 200000;
+    long limit = start + 400000;
     while (!bench.expected.empty() && bench.time_ns < limit)
         bench.step();
     checker.check(bench.expected.empty(), "all frames sent", "%zu frames missing", bench.expected.size());
     long burst_ns = bench.time_ns - start;
-    printf("four events in %ld ns\n", burst_ns);
+    printf("eight events in %ld ns, at most %ld words read and not yet on the wire\n", burst_ns,
+           bench.most_staged);
+    checker.check(bench.most_staged >= 1000 && bench.most_staged <= 1030, "staging limit",
+                  "at most %ld words read and not sent", bench.most_staged);
 
     // MISSING COLUMNS AND DOUBLE-BIT ERRORS
     // The error on a missing column's word must not raise the flag.

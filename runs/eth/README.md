@@ -4,7 +4,7 @@ These runs cover `eth_mac` and `eth_mdio` with Yosys 0.69, nextpnr-ecp5 0.11.1 a
 
 ## Unit test
 
-`make -f flow/eth.mk eth-test BUILD=build/eth` on an export of `ba0bbd5` passed on seeds 1 to 3 and caught all six bad inputs. Each seed checks 20 frames byte for byte, one frame cut by a `clk_eth` reset, 15 gaps of exactly 12 bytes, 13,798 buffer reads and three MDIO frames, one of them started in the first cycle after a `clk_hk` reset that cut another frame. Four events queued together left in 97,462 ns, which is eight packets of 1,362 byte times less the last gap and about 1,300 cycles for the first fetch.
+`make -f flow/eth.mk eth-test BUILD=build/eth` passed on seeds 1 to 3 and caught all six bad inputs. Each seed checks 28 frames byte for byte, one frame cut by a `clk_eth` reset, 23 gaps of exactly 12 bytes, 18,918 buffer reads and three MDIO frames, one of them started in the first cycle after a `clk_hk` reset that cut another frame. Eight events queued together left in 184,630 ns, which is sixteen packets of 1,362 byte times less the last gap and about 1,300 cycles for the first fetch. In that burst at most 1,026 words had been read from the buffer and not yet sent, so the staging RAM reached its limit and the link still lost no time.
 
 ```
 fcs: FAIL FCS: event 4609 side 0: d55e4d2e, want d45e4d2e
