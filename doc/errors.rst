@@ -88,14 +88,28 @@ detectable.
      - The slot is rewritten three events later, which removes the upset.
    * - coefficient RAMs
      - ``COEFF_CORRECTED``, ``COEFF_UNCORRECTABLE``, for calibration and
-       scrub reads of both banks
+       scrub reads of both banks, every unit that reports in a cycle.
+       ``SCRUB_COEFF_FIXED`` once per word written back,
+       ``SCRUB_COEFF_ERRORS`` once per pass for a double-bit word
      - The tower is calibrated with the entry as read. No link status bit
        shows it.
-     - A single-bit error is written back within one scrub period. A
-       double-bit error persists in every event until the host rewrites the
-       entry, and a host read shows it in bit 31.
+     - A single-bit error is written back within one scrub pass (at most
+       8.7 ms). A double-bit error is never written back, persists in every
+       event until the host rewrites the entry, and a host read shows it in
+       bit 31.
+   * - link FIFOs
+     - ``FIFO_CORRECTED``, ``FIFO_UNCORRECTABLE``, per entry read, every
+       link that reports in a cycle
+     - The entry is used as read.
+     - Every entry is rewritten by the next frame.
+   * - lane lists and ROI rings
+     - ``LIST_CORRECTED``, ``LIST_UNCORRECTABLE``, per read
+     - The word is used as read.
+     - Rewritten in the next event.
    * - readout buffer (not yet built)
-     - counters not yet in the register map
+     - ``READOUT_CORRECTED``, ``READOUT_UNCORRECTABLE`` for MAC reads,
+       ``SCRUB_BUFFER_FIXED``, ``SCRUB_BUFFER_ERRORS`` for the scrubber,
+       reached through the register extension bus
      - The word is sent as read.
      - A single-bit error is written back within one scrub period. The slot
        is rewritten when it is next used.
@@ -111,8 +125,9 @@ is counted. An accept for that event sends no packet, so the host sees a gap
 in the event numbers of the packets. The next event is stored as soon as a
 slot is free. Busy rises earlier, when the free slots fall below their set
 level, so this case means that the upstream ignored busy or that the level is
-too low. The counter and the level are not yet in the register map, because
-the readout is not built.
+too low. The event is counted in ``READOUT_DROPS`` and the level is
+``BUSY_LEVEL``, both held by the readout and reached through the register
+extension bus.
 
 Host errors
 -----------
@@ -176,6 +191,12 @@ Open points
 * An accept latency outside 2 to 8 is not refused by the commit, and its
   effect is not defined.
 * A FIFO underflow, an incomplete frame and a clock loss have no counter.
+* A register read in the extension ranges whose owner does not answer
+  within 32 ``clk_hk`` cycles returns all ones, which some counters can
+  also hold.
+* The map banks report one correction per cycle however many of their 36
+  decoders corrected in it, so ``MAP_CORRECTED`` and ``MAP_UNCORRECTABLE``
+  can undercount.
 * A double-bit error in a map or coefficient word reaches no object or link
   status bit, and a coefficient double-bit error persists until the host
   rewrites the entry.

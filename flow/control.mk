@@ -4,7 +4,8 @@ SEEDS := 1 2
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1
 
 ALG_RTL := rtl/tmr.v rtl/crc16.v rtl/merge.v rtl/output_framer.v tb/control/ooc/ooc_alg.v
-HK_RTL := rtl/tmr.v rtl/cdc.v rtl/spi_slave.v rtl/register_file.v tb/control/ooc/ooc_hk.v
+HK_RTL := rtl/tmr.v rtl/cdc.v rtl/secded.v rtl/spi_slave.v rtl/register_file.v rtl/coeff_scrubber.v \
+	tb/control/ooc/ooc_hk.v
 CONFIG_RTL := rtl/tmr.v rtl/cdc.v rtl/alg_config.v
 
 .PHONY: control-test control-ooc

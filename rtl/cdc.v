@@ -192,3 +192,106 @@ module count_sync #(
 
     assign delta = reset_destination ? {WIDTH{1'b0}} : count_crossed - count_previous;
 endmodule
+
+// Triplicated register crossing copy by copy.
+// Each copy passes its own two flops and the receiving domain votes, so an
+// upset in one copy never reaches the voted value on either side. The flops
+// carry the copy's placement region, and have no reset.
+module sync_copies #(
+    parameter WIDTH = 1
+) (
+    input  wire               clk,
+    input  wire [3*WIDTH-1:0] copies,           // {c, b, a}
+    output wire [WIDTH-1:0]   out
+);
+    (* async_reg *) reg [WIDTH-1:0] meta_a = {WIDTH{1'b0}}, sync_a = {WIDTH{1'b0}};
+    (* async_reg *) reg [WIDTH-1:0] meta_b = {WIDTH{1'b0}}, sync_b = {WIDTH{1'b0}};
+    (* async_reg *) reg [WIDTH-1:0] meta_c = {WIDTH{1'b0}}, sync_c = {WIDTH{1'b0}};
+
+    (* keep, tmr_copy = "a" *) always @(posedge clk) begin
+        meta_a <= copies[WIDTH-1:0];
+        sync_a <= meta_a;
+    end
+    (* keep, tmr_copy = "b" *) always @(posedge clk) begin
+        meta_b <= copies[2*WIDTH-1:WIDTH];
+        sync_b <= meta_b;
+    end
+    (* keep, tmr_copy = "c" *) always @(posedge clk) begin
+        meta_c <= copies[3*WIDTH-1:2*WIDTH];
+        sync_c <= meta_c;
+    end
+
+    assign out = (sync_a & sync_b) | (sync_b & sync_c) | (sync_a & sync_c);
+endmodule
+
+// Quasi-static triplicated vector crossing copy by copy, with the
+// agreement filter of sync_stable applied after the vote.
+module sync_stable_copies #(
+    parameter WIDTH = 1
+) (
+    input  wire               clk,
+    input  wire [3*WIDTH-1:0] copies,           // {c, b, a}
+    output reg  [WIDTH-1:0]   out = {WIDTH{1'b0}}
+);
+    wire [WIDTH-1:0] sample;
+    reg  [WIDTH-1:0] previous = {WIDTH{1'b0}};
+
+    sync_copies #(.WIDTH(WIDTH)) crossing (.clk(clk), .copies(copies), .out(sample));
+
+    always @(posedge clk) begin
+        previous <= sample;
+        if (sample == previous)
+            out <= sample;
+    end
+endmodule
+
+// Event sum crossing domains at any rate.
+// The source adds every cycle's step into a backlog and hands the backlog
+// over whole through a toggle handshake, so the destination adds each event
+// once whatever the rate. The handed value holds from its toggle until the
+// toggle has come back, so it is read at least two destination cycles after
+// it last changed. The handshake flops are never reset. A step during the
+// source reset is dropped, and a sum handed over during the destination
+// reset is lost.
+module sum_sync #(
+    parameter STEP_WIDTH = 4,
+    parameter SUM_WIDTH = 10
+) (
+    input  wire                  clk_source,
+    input  wire                  reset_source,
+    input  wire [STEP_WIDTH-1:0] step,
+    input  wire                  clk_destination,
+    input  wire                  reset_destination,
+    output wire [SUM_WIDTH-1:0]  delta
+);
+    reg  [SUM_WIDTH-1:0] backlog = {SUM_WIDTH{1'b0}};
+    reg  [SUM_WIDTH-1:0] handed = {SUM_WIDTH{1'b0}};
+    reg                  request = 1'b0;
+    reg                  acknowledge = 1'b0;
+    (* async_reg *) reg [1:0] acknowledge_meta = 2'b00;
+    (* async_reg *) reg [1:0] request_meta = 2'b00;
+
+    // SOURCE
+    wire [SUM_WIDTH-1:0] step_taken = reset_source ? {SUM_WIDTH{1'b0}}
+                                                   : {{(SUM_WIDTH-STEP_WIDTH){1'b0}}, step};
+    wire [SUM_WIDTH:0]   total = {1'b0, backlog} + {1'b0, step_taken};
+    wire                 ready = acknowledge_meta[1] == request;
+
+    always @(posedge clk_source) begin
+        acknowledge_meta <= {acknowledge_meta[0], acknowledge};
+        if (ready && backlog != {SUM_WIDTH{1'b0}}) begin
+            handed <= backlog;
+            request <= ~request;
+            backlog <= step_taken;
+        end else
+            backlog <= total[SUM_WIDTH] ? {SUM_WIDTH{1'b1}} : total[SUM_WIDTH-1:0];
+    end
+
+    // DESTINATION
+    always @(posedge clk_destination) begin
+        request_meta <= {request_meta[0], request};
+        acknowledge <= request_meta[1];
+    end
+
+    assign delta = (request_meta[1] != acknowledge && !reset_destination) ? handed : {SUM_WIDTH{1'b0}};
+endmodule

@@ -25,21 +25,29 @@ module register_file (
     input  wire          fifo_slip,                 // pulse, at most one per event
     input  wire          map_corrected,             // pulses, up to one per cycle
     input  wire          map_uncorrectable,
+    input  wire [31:0]   fifo_corrected,            // pulses, one per link FIFO entry
+    input  wire [31:0]   fifo_uncorrectable,
+    input  wire [3:0]    list_corrected,            // events per cycle
+    input  wire [3:0]    list_uncorrectable,
+    input  wire          latency_settled,           // low from T until the decision of T - 1 has left
     input  wire [143:0]  lane_set,                  // set in use by the lanes
 
     // LINK DOMAINS
     input  wire          clk_link_left,
     input  wire          reset_link_left,
-    input  wire          coeff_corrected_left,      // pulses, up to one per cycle
-    input  wire          coeff_uncorrectable_left,
+    input  wire [15:0]   coeff_corrected_left,      // pulses of each unit
+    input  wire [15:0]   coeff_uncorrectable_left,
     input  wire          clk_link_right,
     input  wire          reset_link_right,
-    input  wire          coeff_corrected_right,
-    input  wire          coeff_uncorrectable_right,
+    input  wire [15:0]   coeff_corrected_right,
+    input  wire [15:0]   coeff_uncorrectable_right,
 
     // HOUSEKEEPING PULSES AND ASYNCHRONOUS STATUS
     input  wire          coeff_corrected_scrub,
     input  wire          coeff_uncorrectable_scrub,
+    input  wire          scrub_fixed,
+    input  wire          scrub_pass,
+    input  wire [31:0]   unit_bank_seen,            // bank in use of each unit, synchronized
     input  wire [8:0]    status,
     input  wire [31:0]   link_aligned,
     input  wire [543:0]  eye,                       // link 16s+j in [17n+16:17n]
@@ -56,12 +64,23 @@ module register_file (
     output wire [15:0]   coeff_target,
     output wire          coeff_pending,
 
+    // CONFIGURATION COPIES, {c, b, a}
+    output wire [431:0]  staged_set_copies,
+    output wire [11:0]   staged_accept_latency_copies,
+    output wire [47:0]   target_event_copies,
+    output wire [2:0]    config_pending_copies,
+    output wire [23:0]   read_margin_copies,
+    output wire [2:0]    coeff_bank_new_copies,
+    output wire [47:0]   coeff_target_copies,
+    output wire [2:0]    coeff_pending_copies,
+
     // CONTROL PULSES
     output reg           control_reset_alg = 1'b0,
     output reg           control_reset_link_left = 1'b0,
     output reg           control_reset_link_right = 1'b0,
     output reg           control_reset_eth = 1'b0,
     output reg           control_realign = 1'b0,
+    output reg           control_measure = 1'b0,
 
     // COEFFICIENT HOST PORT
     output wire          coeff_request,
@@ -73,7 +92,15 @@ module register_file (
     input  wire [28:0]   coeff_read_data,
     input  wire          coeff_corrected,
     input  wire          coeff_uncorrectable,
-    input  wire          coeff_done
+    input  wire          coeff_done,
+
+    // REGISTER EXTENSION BUS
+    output reg           ext_request = 1'b0,
+    output reg           ext_write = 1'b0,
+    output wire [14:0]   ext_address,
+    output wire [31:0]   ext_write_data,
+    input  wire          ext_read_valid,
+    input  wire [31:0]   ext_read_data
 );
 
     localparam [31:0] ID_VALUE = 32'h4C31_4547;
@@ -126,12 +153,13 @@ module register_file (
         .value(shadow[147:144])
     );
 
-    tmr_reg #(.WIDTH(8), .RESET_VALUE(8'd4)) read_margin_register (
+    tmr_reg_copies #(.WIDTH(8), .RESET_VALUE(8'd4)) read_margin_register (
         .clk(clk),
         .reset(reset),
         .load(write_request && address == 15'h000A),
         .next(write_data[7:0]),
-        .value(margin)
+        .value(margin),
+        .copies(read_margin_copies)
     );
 
     assign read_margin = margin;
@@ -157,29 +185,41 @@ module register_file (
                 ordered = 1'b0;
     end
 
-    wire        pending, refused, bank_new;
+    wire        pending, refused, bank_new, coeff_busy;
     wire [15:0] target;
     wire [15:0] past_target = event_now - target;
-    wire        accept = write_commit && write_data[0] && !pending && ordered;
+    wire        accept = write_commit && write_data[0] && !pending && ordered && !coeff_busy;
     wire        refuse = write_commit && write_data[0] && !accept;
 
-    // Pending clears two events after the algorithm domain passes the
-    // target, by which time every link has switched on its own, earlier,
-    // frame number. It also clears while the algorithm domain is held in
-    // reset, so that an outage cannot block later commits.
-    wire alg_in_reset;
+    // The algorithm domain has passed the target two events after it reads
+    // event T, and once the readout has finished its latency change. A
+    // domain held in reset counts as passed, so that an outage cannot block
+    // later commits.
+    wire alg_in_reset, settled;
+    wire [1:0] side_in_reset;
 
     sync_bits #(.WIDTH(1)) alg_reset_crossing (.clk(clk), .in(reset_alg), .out(alg_in_reset));
+    sync_bits #(.WIDTH(1)) settled_crossing (.clk(clk), .in(latency_settled), .out(settled));
+    sync_bits #(.WIDTH(2)) side_reset_crossing (.clk(clk), .in({reset_link_right, reset_link_left}),
+                                                .out(side_in_reset));
 
-    wire        staging;
-    wire        finished = pending && !staging && (alg_in_reset || !past_target[15] && past_target >= 16'd2);
+    wire alg_passed = alg_in_reset || settled && !past_target[15] && past_target >= 16'd2;
 
-    tmr_reg #(.WIDTH(1)) pending_register (
+    // Every unit must report the new bank, or its side be held in reset,
+    // before the banks may change roles again.
+    wire left_swapped = side_in_reset[0] || unit_bank_seen[15:0] == {16{bank_new}};
+    wire right_swapped = side_in_reset[1] || unit_bank_seen[31:16] == {16{bank_new}};
+
+    wire staging;
+    wire finished = pending && !staging && alg_passed && left_swapped && right_swapped;
+
+    tmr_reg_copies #(.WIDTH(1)) pending_register (
         .clk(clk),
         .reset(reset),
         .load(accept || finished),
         .next(accept),
-        .value(pending)
+        .value(pending),
+        .copies(config_pending_copies)
     );
 
     tmr_reg #(.WIDTH(1)) refused_register (
@@ -190,26 +230,29 @@ module register_file (
         .value(refused)
     );
 
-    tmr_reg #(.WIDTH(16)) target_register (
+    tmr_reg_copies #(.WIDTH(16)) target_register (
         .clk(clk),
         .reset(reset),
         .load(accept),
         .next(event_now + 16'd4),
-        .value(target)
+        .value(target),
+        .copies(target_event_copies)
     );
 
-    tmr_reg #(.WIDTH(1)) bank_register (
+    tmr_reg_copies #(.WIDTH(1)) bank_register (
         .clk(clk),
         .reset(reset),
         .load(accept),
         .next(~bank_new),
-        .value(bank_new)
+        .value(bank_new),
+        .copies(coeff_bank_new_copies)
     );
 
     // The staged set changes four cycles after pending rises, so that the
     // lane configuration sees pending before any staged bit moves. No host
     // write can reach the shadow set in those cycles.
-    wire [3:0] staging_delay;
+    wire [3:0]   staging_delay;
+    wire [443:0] staged_copies;
 
     tmr_reg #(.WIDTH(4)) staging_register (
         .clk(clk),
@@ -221,13 +264,23 @@ module register_file (
 
     assign staging = |staging_delay;
 
-    tmr_reg #(.WIDTH(148), .RESET_VALUE({4'd4, {60{1'b1}}, 84'd0})) staged_register (
+    tmr_reg_copies #(.WIDTH(148), .RESET_VALUE({4'd4, {60{1'b1}}, 84'd0})) staged_register (
         .clk(clk),
         .reset(reset),
         .load(staging_delay[3]),
         .next(shadow),
-        .value({staged_accept_latency, staged_set})
+        .value({staged_accept_latency, staged_set}),
+        .copies(staged_copies)
     );
+
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < 3; copy = copy + 1) begin : staged_copy
+            assign staged_set_copies[144*copy +: 144] = staged_copies[148*copy +: 144];
+            assign staged_accept_latency_copies[4*copy +: 4] = staged_copies[148*copy + 144 +: 4];
+        end
+    endgenerate
 
     tmr_reg #(.WIDTH(4), .RESET_VALUE(4'd4)) active_latency_register (
         .clk(clk),
@@ -246,6 +299,8 @@ module register_file (
     assign coeff_bank_new = bank_new;
     assign coeff_target = target;
     assign coeff_pending = pending;
+    assign coeff_target_copies = target_event_copies;
+    assign coeff_pending_copies = config_pending_copies;
 
     // CONTROL PULSES
     always @(posedge clk) begin
@@ -254,6 +309,7 @@ module register_file (
         control_reset_link_right <= write_control && write_data[2] && !reset;
         control_reset_eth        <= write_control && write_data[3] && !reset;
         control_realign          <= write_control && write_data[4] && !reset;
+        control_measure          <= write_control && write_data[5] && !reset;
     end
 
     // COEFFICIENT WINDOW
@@ -266,7 +322,6 @@ module register_file (
     wire [6:0] window_tower = address[6:0];
     wire       window_valid = window && window_tower < 7'd80;
 
-    wire coeff_busy;
     wire issue_read  = read_request && window_valid && !coeff_busy;
     wire issue_write = write_request && window_valid && !window_active && !pending && !coeff_busy;
 
@@ -478,12 +533,10 @@ module register_file (
     wire remote_ready = remote_now[31:0] == remote_last && remote_now[39:32] == remote_tag;
 
     // COUNTERS
-    // Per-event pulses cross as toggles, and pulses that can come every
-    // cycle are counted in their own domain and cross as Gray counts.
+    // Per-event pulses cross as toggles, single pulses that can come every
+    // cycle as Gray counts, and the sums of several units through sum_sync.
     wire        slip_pulse;
     wire [3:0]  map_corrected_delta, map_uncorrectable_delta;
-    wire [3:0]  left_corrected_delta, left_uncorrectable_delta;
-    wire [3:0]  right_corrected_delta, right_uncorrectable_delta;
 
     pulse_sync slip_crossing (
         .clk_source(clk_alg),
@@ -504,30 +557,90 @@ module register_file (
         .clk_destination(clk), .reset_destination(reset), .delta(map_uncorrectable_delta)
     );
 
-    count_sync #(.WIDTH(4)) left_corrected_crossing (
-        .clk_source(clk_link_left), .reset_source(reset_link_left), .pulse_in(coeff_corrected_left),
+    // Several units can report in one cycle, so their pulses are added in
+    // their own domain and the sums cross whole.
+    function [5:0] ones(input [31:0] pulses);
+        integer bit_index;
+        begin
+            ones = 6'd0;
+            for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+                ones = ones + {5'd0, pulses[bit_index]};
+        end
+    endfunction
+
+    reg [4:0] left_corrected_step = 5'd0, left_uncorrectable_step = 5'd0;
+    reg [4:0] right_corrected_step = 5'd0, right_uncorrectable_step = 5'd0;
+    reg [5:0] fifo_corrected_step = 6'd0, fifo_uncorrectable_step = 6'd0;
+
+    wire [5:0] left_corrected_ones = ones({16'd0, coeff_corrected_left});
+    wire [5:0] left_uncorrectable_ones = ones({16'd0, coeff_uncorrectable_left});
+    wire [5:0] right_corrected_ones = ones({16'd0, coeff_corrected_right});
+    wire [5:0] right_uncorrectable_ones = ones({16'd0, coeff_uncorrectable_right});
+
+    always @(posedge clk_link_left) begin
+        left_corrected_step <= left_corrected_ones[4:0];
+        left_uncorrectable_step <= left_uncorrectable_ones[4:0];
+    end
+
+    always @(posedge clk_link_right) begin
+        right_corrected_step <= right_corrected_ones[4:0];
+        right_uncorrectable_step <= right_uncorrectable_ones[4:0];
+    end
+
+    always @(posedge clk_alg) begin
+        fifo_corrected_step <= ones(fifo_corrected);
+        fifo_uncorrectable_step <= ones(fifo_uncorrectable);
+    end
+
+    wire [9:0] left_corrected_delta, left_uncorrectable_delta;
+    wire [9:0] right_corrected_delta, right_uncorrectable_delta;
+    wire [9:0] fifo_corrected_delta, fifo_uncorrectable_delta;
+    wire [9:0] list_corrected_delta, list_uncorrectable_delta;
+
+    sum_sync #(.STEP_WIDTH(5)) left_corrected_crossing (
+        .clk_source(clk_link_left), .reset_source(reset_link_left), .step(left_corrected_step),
         .clk_destination(clk), .reset_destination(reset), .delta(left_corrected_delta)
     );
 
-    count_sync #(.WIDTH(4)) left_uncorrectable_crossing (
-        .clk_source(clk_link_left), .reset_source(reset_link_left), .pulse_in(coeff_uncorrectable_left),
+    sum_sync #(.STEP_WIDTH(5)) left_uncorrectable_crossing (
+        .clk_source(clk_link_left), .reset_source(reset_link_left), .step(left_uncorrectable_step),
         .clk_destination(clk), .reset_destination(reset), .delta(left_uncorrectable_delta)
     );
 
-    count_sync #(.WIDTH(4)) right_corrected_crossing (
-        .clk_source(clk_link_right), .reset_source(reset_link_right), .pulse_in(coeff_corrected_right),
+    sum_sync #(.STEP_WIDTH(5)) right_corrected_crossing (
+        .clk_source(clk_link_right), .reset_source(reset_link_right), .step(right_corrected_step),
         .clk_destination(clk), .reset_destination(reset), .delta(right_corrected_delta)
     );
 
-    count_sync #(.WIDTH(4)) right_uncorrectable_crossing (
-        .clk_source(clk_link_right), .reset_source(reset_link_right), .pulse_in(coeff_uncorrectable_right),
+    sum_sync #(.STEP_WIDTH(5)) right_uncorrectable_crossing (
+        .clk_source(clk_link_right), .reset_source(reset_link_right), .step(right_uncorrectable_step),
         .clk_destination(clk), .reset_destination(reset), .delta(right_uncorrectable_delta)
     );
 
-    wire [5:0] coeff_corrected_delta = {2'b00, left_corrected_delta} + {2'b00, right_corrected_delta}
-                                       + {5'd0, coeff_corrected_scrub};
-    wire [5:0] coeff_uncorrectable_delta = {2'b00, left_uncorrectable_delta} + {2'b00, right_uncorrectable_delta}
-                                           + {5'd0, coeff_uncorrectable_scrub};
+    sum_sync #(.STEP_WIDTH(6)) fifo_corrected_crossing (
+        .clk_source(clk_alg), .reset_source(reset_alg), .step(fifo_corrected_step),
+        .clk_destination(clk), .reset_destination(reset), .delta(fifo_corrected_delta)
+    );
+
+    sum_sync #(.STEP_WIDTH(6)) fifo_uncorrectable_crossing (
+        .clk_source(clk_alg), .reset_source(reset_alg), .step(fifo_uncorrectable_step),
+        .clk_destination(clk), .reset_destination(reset), .delta(fifo_uncorrectable_delta)
+    );
+
+    sum_sync #(.STEP_WIDTH(4)) list_corrected_crossing (
+        .clk_source(clk_alg), .reset_source(reset_alg), .step(list_corrected),
+        .clk_destination(clk), .reset_destination(reset), .delta(list_corrected_delta)
+    );
+
+    sum_sync #(.STEP_WIDTH(4)) list_uncorrectable_crossing (
+        .clk_source(clk_alg), .reset_source(reset_alg), .step(list_uncorrectable),
+        .clk_destination(clk), .reset_destination(reset), .delta(list_uncorrectable_delta)
+    );
+
+    wire [11:0] coeff_corrected_delta = {2'b00, left_corrected_delta} + {2'b00, right_corrected_delta}
+                                        + {11'd0, coeff_corrected_scrub};
+    wire [11:0] coeff_uncorrectable_delta = {2'b00, left_uncorrectable_delta} + {2'b00, right_uncorrectable_delta}
+                                            + {11'd0, coeff_uncorrectable_scrub};
 
     // EVENT COUNTERS
     wire [7:0]  spi_error_count;
@@ -549,12 +662,12 @@ module register_file (
         .step(map_uncorrectable_delta), .count(map_uncorrectable_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) coeff_corrected_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(12)) coeff_corrected_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A2),
         .step(coeff_corrected_delta), .count(coeff_corrected_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(6)) coeff_uncorrectable_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(12)) coeff_uncorrectable_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A3),
         .step(coeff_uncorrectable_delta), .count(coeff_uncorrectable_count)
     );
@@ -562,6 +675,45 @@ module register_file (
     saturating_counter #(.WIDTH(16), .STEP_WIDTH(1)) slip_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A4),
         .step(slip_pulse), .count(slip_count)
+    );
+
+    wire [15:0] fifo_corrected_count, fifo_uncorrectable_count;
+    wire [15:0] list_corrected_count, list_uncorrectable_count;
+    wire [15:0] scrub_fixed_count, scrub_error_count, scrub_pass_count;
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) fifo_corrected_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A5),
+        .step(fifo_corrected_delta), .count(fifo_corrected_count)
+    );
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) fifo_uncorrectable_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A6),
+        .step(fifo_uncorrectable_delta), .count(fifo_uncorrectable_count)
+    );
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) list_corrected_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A7),
+        .step(list_corrected_delta), .count(list_corrected_count)
+    );
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) list_uncorrectable_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A8),
+        .step(list_uncorrectable_delta), .count(list_uncorrectable_count)
+    );
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(1)) scrub_fixed_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00C0),
+        .step(scrub_fixed), .count(scrub_fixed_count)
+    );
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(1)) scrub_error_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00C1),
+        .step(coeff_uncorrectable_scrub), .count(scrub_error_count)
+    );
+
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(1)) scrub_pass_counter (
+        .clk(clk), .reset(reset), .clear(write_request && address == 15'h00C2),
+        .step(scrub_pass), .count(scrub_pass_count)
     );
 
     // READ MULTIPLEXER
@@ -585,13 +737,37 @@ module register_file (
             15'h00A2: register_value = {16'd0, coeff_corrected_count};
             15'h00A3: register_value = {16'd0, coeff_uncorrectable_count};
             15'h00A4: register_value = {16'd0, slip_count};
+            15'h00A5: register_value = {16'd0, fifo_corrected_count};
+            15'h00A6: register_value = {16'd0, fifo_uncorrectable_count};
+            15'h00A7: register_value = {16'd0, list_corrected_count};
+            15'h00A8: register_value = {16'd0, list_uncorrectable_count};
+            15'h00C0: register_value = {16'd0, scrub_fixed_count};
+            15'h00C1: register_value = {16'd0, scrub_error_count};
+            15'h00C2: register_value = {16'd0, scrub_pass_count};
             default:  register_value = 32'd0;
         endcase
     end
 
+    // REGISTER EXTENSION BUS
+    // 0x0030 to 0x003F and 0x00B0 to 0x00FF belong to other units, except
+    // the scrub counters held here.
+    wire extended = (address[14:4] == 11'h003 || address[14:4] >= 11'h00B && address[14:4] <= 11'h00F)
+                    && !(address >= 15'h00C0 && address <= 15'h00C2);
+    reg       ext_waiting = 1'b0;
+    reg [5:0] ext_wait = 6'd0;
+
+    assign ext_address = address;
+    assign ext_write_data = write_data;
+
+    always @(posedge clk) begin
+        ext_request <= (read_request || write_request) && extended && !reset;
+        ext_write <= write_request;
+    end
+
     // READ RESPONSE
     // Local registers answer three cycles after the request, remote ones
-    // once their word has crossed, and window reads on coeff_done. A window
+    // once their word has crossed, window reads on coeff_done and extension
+    // reads on ext_read_valid or with all ones after 32 cycles. A window
     // read that finds the port busy gets no answer, and the SPI slave then
     // returns all ones. A new request disowns any answer still due.
     reg read_first = 1'b0;
@@ -608,13 +784,20 @@ module register_file (
         if (reset) begin
             read_valid <= 1'b0;
             remote_reading <= 1'b0;
+            ext_waiting <= 1'b0;
         end else begin
             if (read_request)
                 remote_reading <= remote;
             else if (remote_ready)
                 remote_reading <= 1'b0;
 
-            if (read_second && !window && !remote) begin
+            if (ext_request && !ext_write)
+                ext_waiting <= 1'b1;
+            else if (read_request || ext_read_valid || ext_wait == 6'd32)
+                ext_waiting <= 1'b0;
+            ext_wait <= ext_waiting ? ext_wait + 6'd1 : 6'd0;
+
+            if (read_second && !window && !remote && !extended) begin
                 read_valid <= 1'b1;
                 read_data <= register_value;
             end else if (read_second && window && !window_valid) begin
@@ -626,6 +809,9 @@ module register_file (
             end else if (coeff_done && window_reading && !read_request) begin
                 read_valid <= 1'b1;
                 read_data <= {coeff_uncorrectable, coeff_corrected, 1'b0, coeff_read_data};
+            end else if (ext_waiting && !read_request && (ext_read_valid || ext_wait == 6'd32)) begin
+                read_valid <= 1'b1;
+                read_data <= ext_read_valid ? ext_read_data : 32'hFFFF_FFFF;
             end
         end
     end

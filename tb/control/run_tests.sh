@@ -31,12 +31,16 @@ lint output_framer rtl/crc16.v rtl/output_framer.v
 lint spi_slave rtl/spi_slave.v
 lint register_file rtl/register_file.v
 lint alg_config rtl/alg_config.v
+lint coeff_scrubber rtl/secded.v rtl/coeff_scrubber.v
+lint coeff_port rtl/secded.v rtl/coeff_port.v
 
 # BUILD
 iverilog -g2005 -Wall -o "$out/merge_framer.vvp" tb/control/tb_merge_framer.v \
     $common rtl/crc16.v rtl/merge.v rtl/output_framer.v 2> "$out/build_merge_framer.log" || status=1
 iverilog -g2005 -Wall -o "$out/control_hk.vvp" tb/control/tb_control_hk.v \
     $common rtl/spi_slave.v rtl/register_file.v rtl/alg_config.v 2> "$out/build_control_hk.log" || status=1
+iverilog -g2005 -Wall -o "$out/scrubber.vvp" tb/control/tb_scrubber.v $common rtl/secded.v rtl/ram.v \
+    rtl/calibration.v rtl/coeff_port.v rtl/coeff_scrubber.v 2> "$out/build_scrubber.log" || status=1
 grep -v "timescale\|inherit" "$out"/build_*.log | grep . && status=1
 [ "$status" -eq 0 ] || { echo "BUILD FAIL"; exit 1; }
 
@@ -47,7 +51,12 @@ runs="merge_framer:none merge_framer:list merge_framer:pop merge_framer:header
       merge_framer:object merge_framer:crc merge_framer:idle merge_framer:upset2
       control_hk:none control_hk:miso control_hk:length control_hk:counter
       control_hk:order control_hk:pending control_hk:staged control_hk:switch
-      control_hk:coeff control_hk:upset2 control_hk:hk_reset control_hk:alg_reset"
+      control_hk:coeff control_hk:upset2 control_hk:hk_reset control_hk:alg_reset
+      control_hk:measure control_hk:ext control_hk:ext_timeout control_hk:coincident
+      control_hk:rate control_hk:bank_report control_hk:swapped control_hk:settled
+      control_hk:copies
+      scrubber:none scrubber:window scrubber:cancel scrubber:pass scrubber:repair
+      scrubber:double scrubber:written"
 
 run_one() {
     local bench=${1%%:*} plant=${1##*:}

@@ -66,9 +66,12 @@ module tb_control_hk;
     // Counter pulses
     reg [31:0] crc_error = 32'd0, event_mismatch = 32'd0;
     reg        fifo_slip = 1'b0, map_corrected = 1'b0, map_uncorrectable = 1'b0;
-    reg        coeff_corrected_left = 1'b0, coeff_uncorrectable_left = 1'b0;
-    reg        coeff_corrected_right = 1'b0, coeff_uncorrectable_right = 1'b0;
+    reg [15:0] coeff_corrected_left = 16'd0, coeff_uncorrectable_left = 16'd0;
+    reg [15:0] coeff_corrected_right = 16'd0, coeff_uncorrectable_right = 16'd0;
     reg        coeff_corrected_scrub = 1'b0, coeff_uncorrectable_scrub = 1'b0;
+    reg [31:0] fifo_corrected = 32'd0, fifo_uncorrectable = 32'd0;
+    reg [3:0]  list_corrected = 4'd0, list_uncorrectable = 4'd0;
+    reg        scrub_fixed = 1'b0, scrub_pass = 1'b0;
 
     // SPI PINS
     reg  spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
@@ -93,6 +96,19 @@ module tb_control_hk;
     reg         coeff_corrected = 1'b0, coeff_uncorrectable = 1'b0, coeff_done = 1'b0;
     wire [83:0] threshold;
     wire [29:0] ring_fraction, had_fraction;
+    wire        control_measure;
+    wire [431:0] staged_set_copies;
+    wire [11:0] staged_accept_latency_copies;
+    wire [47:0] target_event_copies, coeff_target_copies;
+    wire [2:0]  config_pending_copies, coeff_bank_new_copies, coeff_pending_copies;
+    wire [23:0] read_margin_copies;
+    wire        ext_request, ext_write;
+    wire [14:0] ext_address;
+    wire [31:0] ext_write_data;
+    reg         ext_read_valid = 1'b0;
+    reg  [31:0] ext_read_data = 32'd0;
+    reg         latency_settled = 1'b1;
+    reg  [31:0] unit_bank_seen = 32'd0;
 
     reg  [543:0] eye;
     integer n;
@@ -121,25 +137,35 @@ module tb_control_hk;
         .link_status(link_status),
         .crc_error(crc_error), .event_mismatch(event_mismatch), .fifo_slip(fifo_slip),
         .map_corrected(map_corrected), .map_uncorrectable(map_uncorrectable),
+        .fifo_corrected(fifo_corrected), .fifo_uncorrectable(fifo_uncorrectable),
+        .list_corrected(list_corrected), .list_uncorrectable(list_uncorrectable),
+        .latency_settled(latency_settled),
         .lane_set(lane_set),
         .clk_link_left(clk_link_left), .reset_link_left(reset_link_left),
         .coeff_corrected_left(coeff_corrected_left), .coeff_uncorrectable_left(coeff_uncorrectable_left),
         .clk_link_right(clk_link_right), .reset_link_right(reset_link_right),
         .coeff_corrected_right(coeff_corrected_right), .coeff_uncorrectable_right(coeff_uncorrectable_right),
         .coeff_corrected_scrub(coeff_corrected_scrub), .coeff_uncorrectable_scrub(coeff_uncorrectable_scrub),
+        .scrub_fixed(scrub_fixed), .scrub_pass(scrub_pass), .unit_bank_seen(unit_bank_seen),
         .status(9'h1A5), .link_aligned(32'hF0F0_1234), .eye(eye),
         .staged_set(staged_set), .active_set(active_set),
         .staged_accept_latency(staged_accept_latency), .active_accept_latency(active_accept_latency),
         .target_event(target_event), .config_pending(config_pending),
         .read_margin(read_margin),
         .coeff_bank_new(coeff_bank_new), .coeff_target(coeff_target), .coeff_pending(coeff_pending),
+        .staged_set_copies(staged_set_copies), .staged_accept_latency_copies(staged_accept_latency_copies),
+        .target_event_copies(target_event_copies), .config_pending_copies(config_pending_copies),
+        .read_margin_copies(read_margin_copies), .coeff_bank_new_copies(coeff_bank_new_copies),
+        .coeff_target_copies(coeff_target_copies), .coeff_pending_copies(coeff_pending_copies),
         .control_reset_alg(control_reset_alg), .control_reset_link_left(control_reset_link_left),
         .control_reset_link_right(control_reset_link_right), .control_reset_eth(control_reset_eth),
-        .control_realign(control_realign),
+        .control_realign(control_realign), .control_measure(control_measure),
         .coeff_request(coeff_request), .coeff_write(coeff_write), .coeff_unit(coeff_unit),
         .coeff_bank(coeff_bank), .coeff_tower(coeff_tower), .coeff_write_data(coeff_write_data),
         .coeff_read_data(coeff_read_data), .coeff_corrected(coeff_corrected),
-        .coeff_uncorrectable(coeff_uncorrectable), .coeff_done(coeff_done)
+        .coeff_uncorrectable(coeff_uncorrectable), .coeff_done(coeff_done),
+        .ext_request(ext_request), .ext_write(ext_write), .ext_address(ext_address),
+        .ext_write_data(ext_write_data), .ext_read_valid(ext_read_valid), .ext_read_data(ext_read_data)
     );
 
     alg_config lanes_config (
@@ -193,8 +219,8 @@ module tb_control_hk;
     end
 
     // CONTROL PULSE MONITOR
-    integer control_pulses [0:4];
-    initial for (m = 0; m < 5; m = m + 1) control_pulses[m] = 0;
+    integer control_pulses [0:5];
+    initial for (m = 0; m < 6; m = m + 1) control_pulses[m] = 0;
 
     always @(posedge clk_hk) begin
         if (control_reset_alg)        control_pulses[0] = control_pulses[0] + 1;
@@ -202,7 +228,120 @@ module tb_control_hk;
         if (control_reset_link_right) control_pulses[2] = control_pulses[2] + 1;
         if (control_reset_eth)        control_pulses[3] = control_pulses[3] + 1;
         if (control_realign)          control_pulses[4] = control_pulses[4] + 1;
+        if (control_measure)          control_pulses[5] = control_pulses[5] + 1;
     end
+
+    // COPY CROSSINGS
+    wire [7:0] margin_alg, margin_stable_alg;
+
+    sync_copies #(.WIDTH(8)) margin_crossing (.clk(clk_alg), .copies(read_margin_copies), .out(margin_alg));
+    sync_stable_copies #(.WIDTH(8)) margin_stable_crossing (
+        .clk(clk_alg), .copies(read_margin_copies), .out(margin_stable_alg)
+    );
+
+    // EXTENSION BUS RESPONDER
+    // Answers reads of 0x0030 to 0x003F and 0x00B0 to 0x00BF after
+    // ext_delay cycles and leaves the rest of the forwarded range unanswered.
+    integer    ext_delay = 5;
+    integer    ext_accesses = 0, ext_owned_accesses = 0;
+    reg [46:0] ext_last_write = 47'd0;
+
+    always @(posedge clk_hk)
+        if (ext_request) begin
+            ext_accesses = ext_accesses + 1;
+            if (ext_address >= 15'h00C0 && ext_address <= 15'h00C2 || ext_address < 15'h0030
+                || ext_address > 15'h003F && ext_address < 15'h00B0 || ext_address > 15'h00FF)
+                ext_owned_accesses = ext_owned_accesses + 1;
+            if (ext_write)
+                ext_last_write <= {ext_address, ext_write_data};
+            else if (ext_address <= 15'h003F || ext_address <= 15'h00BF && ext_address >= 15'h00B0
+                     || plant == "ext_timeout")
+                begin : answer
+                    reg [14:0] asked;
+                    asked = ext_address;
+                    repeat (ext_delay) @(posedge clk_hk);
+                    #1;
+                    ext_read_valid = 1'b1;
+                    ext_read_data = {16'hE0E0, 1'b0, asked} ^ ((plant == "ext") ? 32'h0001_0000 : 32'h0);
+                    @(posedge clk_hk);
+                    #1;
+                    ext_read_valid = 1'b0;
+                end
+        end
+
+    integer    answers = 0;
+    reg [31:0] last_answer = 32'd0;
+
+    always @(posedge clk_hk)
+        if (read_valid) begin
+            answers = answers + 1;
+            last_answer <= bus_read_data;
+        end
+
+    // BANK REPORT MODEL
+    // Every unit reports the bank it reads from the first frame that
+    // reaches the target, unit 20 eight events late, after the latency
+    // change is over.
+    reg [15:0] bank_late_event = 16'd0;
+
+    always @(posedge clk_alg) begin : bank_model
+        reg [15:0] since;
+        integer unit;
+        since = event_number - coeff_target;
+        for (unit = 0; unit < 32; unit = unit + 1)
+            if (!coeff_pending || !since[15] && (unit != 20 || since >= 16'd8))
+                unit_bank_seen[unit] <= (plant == "bank_report" && unit == 20) ? unit_bank_seen[unit] : coeff_bank_new;
+    end
+
+    // LATENCY CHANGE MODEL
+    // latency_settled falls at the target event and rises ten events later
+    // for an odd target and six for an even one, so that the latency change
+    // and the bank report of unit 20 each end a commit.
+    integer    settle_events = 0;
+    reg        settled_after_target = 1'b0;
+    reg [15:0] model_target = 16'hFFFF;
+
+    always @(posedge clk_alg)
+        if (config_pending && phase == 8'd0 && event_number == target_event && target_event != model_target) begin
+            model_target <= target_event;
+            latency_settled <= 1'b0;
+            settled_after_target <= 1'b0;
+            settle_events = target_event[0] ? 10 : 6;
+        end else if (phase == 8'd0 && settle_events > 0) begin
+            settle_events = settle_events - 1;
+            if (settle_events == 0) begin
+                latency_settled <= 1'b1;
+                settled_after_target <= 1'b1;
+            end
+        end
+
+    // PENDING CLEAR ASSERTION
+    // Pending may fall only after every unit reported the new bank and the
+    // latency change is over, or while clk_alg is held in reset.
+    // The inputs are taken at the edge that cleared pending.
+    reg        pending_before = 1'b0;
+    reg [31:0] bank_seen_before = 32'd0;
+    reg        settled_before = 1'b0, alg_reset_before = 1'b0;
+
+    always @(posedge clk_hk) begin
+        bank_seen_before <= unit_bank_seen;
+        settled_before <= settled_after_target;
+        alg_reset_before <= registers.alg_in_reset;
+        if (pending_before && !config_pending && !reset_hk) begin
+            if (bank_seen_before !== {32{coeff_bank_new}})
+                fail("pending cleared before every unit reported the new bank");
+            if (!settled_before && !alg_reset_before) begin
+                fail("pending cleared before the latency change was over");
+                $display("     event %h target %h settled %b", event_number, target_event, latency_settled);
+            end
+        end
+        pending_before <= config_pending;
+    end
+
+    initial
+        if (plant == "settled") force registers.settled = 1'b1;
+    initial
+        if (plant == "swapped") force registers.right_swapped = 1'b1;
 
     // STAGED SET ASSERTION
     // The staged set, target and bank must not move while a commit is
@@ -496,8 +635,36 @@ module tb_control_hk;
         spi_write(15'h0001, 32'h0000_000A);
         spi_write(15'h0001, 32'h0000_0010);
         if (control_pulses[0] !== 1 || control_pulses[1] !== 1 || control_pulses[2] !== 1
-            || control_pulses[3] !== 1 || control_pulses[4] !== 2)
+            || control_pulses[3] !== 1 || control_pulses[4] !== 2 || control_pulses[5] !== 0)
             fail("CONTROL pulses");
+        spi_write(15'h0001, (plant == "measure") ? 32'h0000_0010 : 32'h0000_0020);
+        if (control_pulses[5] !== 1 || control_pulses[4] !== 2)
+            fail("CONTROL bit 5 measure pulse");
+
+        // Register extension bus
+        expect_read(15'h0031, 32'hE0E0_0031, "extension read");
+        expect_read(15'h00B8, 32'hE0E0_00B8, "extension read");
+        ext_delay = 31;
+        expect_read(15'h003A, 32'hE0E0_003A, "extension read answered late");
+        ext_delay = 5;
+        i = answers;
+        expect_read(15'h00C5, 32'hFFFF_FFFF, "extension read time-out");
+        if (answers != i + 1 || last_answer !== 32'hFFFF_FFFF)
+            fail("extension time-out not answered by the register file");
+        expect_read(15'h00FF, 32'hFFFF_FFFF, "extension read time-out");
+        expect_read(15'h0031, 32'hE0E0_0031, "extension read after a time-out");
+        spi_write(15'h0035, 32'h1234_5678);
+        if (ext_last_write !== {15'h0035, 32'h1234_5678})
+            fail("extension write");
+        i = ext_accesses;
+        expect_read(15'h00C1, 32'd0, "SCRUB_COEFF_ERRORS reset");
+        expect_read(15'h002F, 32'd0, "address below the extension range");
+        expect_read(15'h00AF, 32'd0, "address below the extension range");
+        spi_write(15'h00C2, 32'd0);
+        if (ext_accesses != i || ext_owned_accesses != 0)
+            fail("extension bus carried a register file address");
+        if (ext_accesses != 7)
+            fail("extension access count");
 
         // Transfers of the wrong length
         if (plant == "length")
@@ -577,6 +744,110 @@ module tb_control_hk;
         expect_read(15'h00A0, 32'd0, "MAP_CORRECTED cleared");
         expect_read(15'h005F, 32'd1, "other counter kept");
 
+        // Coincident events: every unit of a group reports in the same cycle
+        fork
+            begin
+                @(posedge clk_alg);
+                #1 fifo_corrected = 32'hFFFF_FFFF;
+                fifo_uncorrectable = (plant == "coincident") ? 32'h0000_003F : 32'h0000_001F;
+                list_corrected = 4'd15;
+                list_uncorrectable = (plant == "coincident") ? 4'd4 : 4'd3;
+                @(posedge clk_alg);
+                #1 fifo_uncorrectable = 32'd0;
+                list_uncorrectable = 4'd0;
+                repeat ((plant == "coincident") ? 3 : 2) @(posedge clk_alg);
+                #1 fifo_corrected = 32'd0;
+                repeat (7) @(posedge clk_alg);
+                #1 list_corrected = (plant == "coincident") ? 4'd14 : 4'd0;
+                @(posedge clk_alg);
+                #1 list_corrected = 4'd0;
+            end
+            begin
+                @(posedge clk_link_left);
+                #1 coeff_corrected_left = 16'hFFFF;
+                repeat ((plant == "coincident") ? 5 : 4) @(posedge clk_link_left);
+                #1 coeff_corrected_left = 16'd0;
+            end
+            begin
+                @(posedge clk_link_right);
+                #1 coeff_corrected_right = 16'hFFFF;
+                coeff_uncorrectable_right = (plant == "coincident") ? 16'h01FF : 16'h00FF;
+                @(posedge clk_link_right);
+                #1 coeff_corrected_right = 16'd0;
+                coeff_uncorrectable_right = 16'd0;
+            end
+            begin
+                @(posedge clk_hk);
+                #1 coeff_corrected_scrub = 1'b1;
+                coeff_uncorrectable_scrub = 1'b1;
+                scrub_fixed = 1'b1;
+                scrub_pass = 1'b1;
+                @(posedge clk_hk);
+                #1 coeff_uncorrectable_scrub = (plant == "coincident");
+                coeff_corrected_scrub = 1'b0;
+                scrub_pass = (plant == "coincident");
+                @(posedge clk_hk);
+                #1 scrub_pass = 1'b0;
+                coeff_uncorrectable_scrub = 1'b0;
+                repeat ((plant == "coincident") ? 2 : 1) @(posedge clk_hk);
+                #1 scrub_fixed = 1'b0;
+            end
+        join
+        expect_read(15'h00A5, 32'd96, "FIFO_CORRECTED, 32 links at once");
+        expect_read(15'h00A6, 32'd5, "FIFO_UNCORRECTABLE, 5 links at once");
+        expect_read(15'h00A7, 32'd150, "LIST_CORRECTED, counts of 15");
+        expect_read(15'h00A8, 32'd3, "LIST_UNCORRECTABLE");
+        expect_read(15'h00A2, 32'd91, "COEFF_CORRECTED, 16 units at once");
+        expect_read(15'h00A3, 32'd10, "COEFF_UNCORRECTABLE, 9 at once");
+        expect_read(15'h00C0, 32'd3, "SCRUB_COEFF_FIXED");
+        expect_read(15'h00C1, 32'd1, "SCRUB_COEFF_ERRORS");
+        expect_read(15'h00C2, 32'd1, "SCRUB_COEFF_PASSES");
+
+        // Worst rate: every source reports its maximum in every cycle for
+        // 300 of its cycles.
+        for (i = 0; i < 9; i = i + 1)
+            spi_write((i < 4) ? 15'h00A5 + i : (i < 6) ? 15'h00A2 + i - 4 : 15'h00C0 + i - 6, 32'd0);
+        fork
+            begin
+                @(posedge clk_alg);
+                #1 fifo_corrected = 32'hFFFF_FFFF;
+                fifo_uncorrectable = 32'hFFFF_FFFF;
+                list_corrected = 4'd15;
+                list_uncorrectable = 4'd15;
+                repeat ((plant == "rate") ? 301 : 300) @(posedge clk_alg);
+                #1 fifo_corrected = 32'd0;
+                fifo_uncorrectable = 32'd0;
+                list_corrected = 4'd0;
+                list_uncorrectable = 4'd0;
+            end
+            begin
+                @(posedge clk_link_left);
+                #1 coeff_corrected_left = 16'hFFFF;
+                coeff_uncorrectable_left = 16'hFFFF;
+                repeat ((plant == "rate") ? 301 : 300) @(posedge clk_link_left);
+                #1 coeff_corrected_left = 16'd0;
+                coeff_uncorrectable_left = 16'd0;
+            end
+            begin
+                @(posedge clk_link_right);
+                #1 coeff_corrected_right = 16'hFFFF;
+                repeat ((plant == "rate") ? 301 : 300) @(posedge clk_link_right);
+                #1 coeff_corrected_right = 16'd0;
+            end
+            begin
+                @(posedge clk_hk);
+                #1 coeff_corrected_scrub = 1'b1;
+                repeat ((plant == "rate") ? 301 : 300) @(posedge clk_hk);
+                #1 coeff_corrected_scrub = 1'b0;
+            end
+        join
+        expect_read(15'h00A5, 32'd9600, "FIFO_CORRECTED at the worst rate");
+        expect_read(15'h00A6, 32'd9600, "FIFO_UNCORRECTABLE at the worst rate");
+        expect_read(15'h00A7, 32'd4500, "LIST_CORRECTED at the worst rate");
+        expect_read(15'h00A8, 32'd4500, "LIST_UNCORRECTABLE at the worst rate");
+        expect_read(15'h00A2, 32'd9900, "COEFF_CORRECTED at the worst rate");
+        expect_read(15'h00A3, 32'd4800, "COEFF_UNCORRECTABLE at the worst rate");
+
         // Commit refused for thresholds out of order
         spi_write(15'h0012, (plant == "order") ? 32'd300 : 32'd150);
         spi_write(15'h0003, 32'd1);
@@ -593,8 +864,10 @@ module tb_control_hk;
             registers.staged_register.copy_b = ~registers.staged_register.copy_b;
             registers.staged_register.copy_c = ~registers.staged_register.copy_c;
         end
-        if (plant == "pending")
-            wait_events(8);
+        if (plant == "pending") begin
+            wait (!config_pending);
+            wait_events(1);
+        end
         spi_write(15'h0003, 32'd1);
         spi_read(15'h0004);
         target = read_value[31:16];
@@ -651,6 +924,28 @@ module tb_control_hk;
         expect_read(15'h000A, 32'h0000_005A, "READ_MARGIN after an upset");
         registers.read_margin_register.copy_b = registers.read_margin_register.copy_b ^ 8'h0F;
         expect_read(15'h000A, 32'h0000_005A, "READ_MARGIN after a second upset");
+
+        // Copy-by-copy crossing: one copy held wrong for many cycles never
+        // reaches the voted value in clk_alg
+        if (margin_alg !== 8'h5A || margin_stable_alg !== 8'h5A)
+            fail("READ_MARGIN copies crossed");
+        force registers.read_margin_register.copy_a = 8'hA5;
+        if (plant == "copies")
+            force registers.read_margin_register.copy_c = 8'hA5;
+        repeat (20) begin
+            @(posedge clk_alg);
+            if (margin_alg !== 8'h5A || margin_stable_alg !== 8'h5A)
+                fail("READ_MARGIN copy upset crossed");
+        end
+        release registers.read_margin_register.copy_a;
+        release registers.read_margin_register.copy_c;
+        repeat (3) @(posedge clk_hk);
+        if ({staged_set_copies[287:144], staged_set_copies[143:0]} !== {2{staged_set}}
+            || staged_set_copies[431:288] !== staged_set || target_event_copies !== {3{target_event}}
+            || config_pending_copies !== {3{config_pending}} || coeff_bank_new_copies !== {3{coeff_bank_new}}
+            || staged_accept_latency_copies !== {3{staged_accept_latency}}
+            || coeff_target_copies !== {3{coeff_target}} || coeff_pending_copies !== {3{coeff_pending}})
+            fail("copies differ from the voted outputs");
 
         @(posedge clk_alg);
         #1;
@@ -740,7 +1035,12 @@ module tb_control_hk;
             end
         join
         expect_read(15'h0049, 32'd1, "counting after clk_alg reset");
+        i = 0;
         spi_read(15'h0004);
+        while (read_value[0] && i < 40) begin
+            spi_read(15'h0004);
+            i = i + 1;
+        end
         if (read_value[0])
             fail("commit still pending after clk_alg reset");
 

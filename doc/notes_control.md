@@ -1,6 +1,6 @@
 # Control, merge and output framer notes
 
-These notes record what the merge, the output framer, the SPI slave, the register file, the lane configuration and the shared CDC blocks do where the specification, the interface specification or the unit interfaces leave a choice. The unit tests are in `tb/control` and run with `make -f flow/control.mk control-test`.
+These notes record what the merge, the output framer, the SPI slave, the register file, the coefficient scrubber, the lane configuration and the shared CDC blocks do where the specification, the interface specification or the unit interfaces leave a choice. The unit tests are in `tb/control` and run with `make -f flow/control.mk control-test`.
 
 ## Merge
 
@@ -68,7 +68,7 @@ Registers held in the register file answer three cycles after the request. Regis
 | `READ_MARGIN` | bits 7:0 |
 | `ACCEPT_LATENCY` | bits 3:0, not range-checked at commit, because the interface specification lists only a pending commit and thresholds out of order as reasons to refuse. The readout must clamp. |
 | `COMMIT` | a write with bit 0 set commits. Bit 1 of `COMMIT_STATUS` is set by a refused commit and cleared by an accepted one. |
-| `CONTROL` | each bit gives a one-cycle `clk_hk` pulse. Resets take it through `reset_sync`, and realign must take it through `pulse_sync`. |
+| `CONTROL` | each bit gives a one-cycle `clk_hk` pulse. Resets take it through `reset_sync`, and realign (bit 4) and measure (bit 5, `control_measure`) must take it through `pulse_sync`. |
 | Active copies | 0x0110 to 0x011E read the set that the lanes use, selected in `clk_alg`. 0x0120 reads the register file's active accept latency. |
 | Unused addresses | read zero, including 0x0017, 0x001B, 0x001F and window addresses above 0x5FFF |
 
@@ -79,16 +79,25 @@ We chose 16 bits for the event counters because the host polls them and a satura
 | 0x0009 | `SPI_ERRORS` | 8 |
 | 0x0040+ | `CRC_ERRORS[32]` | 8 |
 | 0x0060+ | `EVENT_MISMATCH[32]` | 8 |
-| 0x00A0 to 0x00A4 | `MAP_CORRECTED`, `MAP_UNCORRECTABLE`, `COEFF_CORRECTED`, `COEFF_UNCORRECTABLE`, `FIFO_SLIPS` | 16 |
+| 0x00A0 to 0x00A8 | `MAP_CORRECTED` to `LIST_UNCORRECTABLE` | 16 |
+| 0x00C0 to 0x00C2 | `SCRUB_COEFF_FIXED`, `SCRUB_COEFF_ERRORS`, `SCRUB_COEFF_PASSES` | 16 |
 
 The sentence "Every RW register is triplicated with repair" of the interface specification should then read "Every RW configuration register", since the counters are RW only in that a write clears them.
+
+### Register extension bus
+
+Every access to 0x0030 to 0x003F and 0x00B0 to 0x00FF, except the three scrub counters at 0x00C0 to 0x00C2, gives one `ext_request` pulse a cycle after the SPI request. `ext_address` and `ext_write_data` are the SPI slave's own registers, which hold until the next transfer starts shifting. A read waits for `ext_read_valid`. If it has not come 32 cycles after `ext_request`, the register file answers all ones in the next cycle. That is 35 cycles after the SPI read request, inside the 40 cycles that a 10 MHz SCK leaves before bit 32. The register file itself never answers an address in these ranges. A new SPI read disowns an answer still due.
 
 ### Commit
 
 - The target is the crossed event number plus 4. The event number crosses from `clk_alg` as a registered Gray code into `sync_stable`, which also makes a jump (a realignment) safe.
 - The register file holds the shadow and staged sets in `tmr_reg`. It holds no active copy of the set, because the lanes keep the set in force in `alg_config`. Only the active accept latency (4 bits) is kept, for 0x0120 and `active_accept_latency`.
+- A commit is refused while a coefficient window request is still waiting for `coeff_done`, so no unit can swap in a bank that is still being written. With SPI timing this cannot happen, since the COMMIT transfer takes 280 `clk_hk` cycles and a window write ends within 80.
 - An accepted commit raises pending and sets the target and `coeff_bank_new` at once. The staged set follows four `clk_hk` cycles later, so that `alg_config` sees pending before any staged bit moves (see Lane configuration). No host write can reach the shadow set in those cycles, because the next transfer takes at least 56 SCK periods.
-- Pending clears once `(event_number - T) mod 2^16` is between 2 and 2^15 - 1, or while `clk_alg` is in reset, and in either case not before the staged set has landed.
+- Pending clears when all three conditions below hold, and never before the staged set has landed.
+  - The algorithm domain has passed T: `(event_number - T) mod 2^16` is between 2 and 2^15 - 1 and the synchronized `latency_settled` is high, or `clk_alg` is in reset. The readout holds `latency_settled` low from event T until the decision of event T - 1 has left, so pending stays up for the whole latency change.
+  - Each side's 16 units report `coeff_bank_new` in `unit_bank_seen` (the scrubber's synchronized copy of `bank_in_use`), or that side's link domain is in reset.
+- Both waits only move the clear later. `latency_settled` is high before T and falls at T, while the event number crossing needs two more events to reach T + 2, so a stale high sample cannot end a commit early.
 - The `active_set` output of the register file and the `active_set` input of `alg_config` are no longer used. The output is tied to zero, and both ends can be removed with the top level.
 - A `clk_hk` reset returns everything to reset values, `coeff_bank_new` included. The coefficient RAMs keep their contents, so the host must reload both banks after such a reset.
 
@@ -103,11 +112,25 @@ The sentence "Every RW register is triplicated with repair" of the interface spe
 
 ### Counters across domains
 
+Every counter adds every event of its kind, also when several units report in one cycle. The inputs are:
+
+| Counter | Input | Domain | Most per source cycle |
+|---|---|---|---|
+| `COEFF_CORRECTED`, `COEFF_UNCORRECTABLE` | 16 unit pulses per side, and the scrubber's pulse | link, link, hk | 16, 16, 1 |
+| `FIFO_CORRECTED`, `FIFO_UNCORRECTABLE` | 32 link pulses | alg | 32 |
+| `LIST_CORRECTED`, `LIST_UNCORRECTABLE` | a 4-bit count | alg | 15 |
+| `MAP_CORRECTED`, `MAP_UNCORRECTABLE` | one pulse | alg | 1 |
+| `SCRUB_COEFF_FIXED`, `SCRUB_COEFF_ERRORS`, `SCRUB_COEFF_PASSES` | scrubber pulses | hk | 1 |
+
+The pulses of a group are added in their own domain into a registered count, and the count goes through `sum_sync`. Its source adds each cycle's count into a 10-bit backlog. When the last handover has been acknowledged, it moves the backlog into a held register and toggles a request. The destination adds the held value once when it sees the toggle and returns it as the acknowledge. The held value stays still from its toggle until the acknowledge is back, and the destination reads it at least two of its cycles after it changed, so the held bits only need a routed delay under 40 ns, as for a FIFO entry.
+
+A handover takes at most three destination and three source cycles, 3 × 20 + 3 × 13.3 = 100 ns from `clk_alg` (7.5 cycles) and 3 × 20 + 3 × 10 = 90 ns from a link clock (9 cycles). At the worst rate the backlog then holds at most 8 × 32 + 32 = 288 FIFO events or 10 × 16 = 160 coefficient events, against 1,023 before it would saturate. The count is therefore exact at any rate the inputs can produce, and `tb_control_hk` checks it with every input at its maximum in every cycle for 300 cycles. Up to 1,023 + 1,023 + 1 coefficient events land in one `clk_hk` cycle, so those counters take a 12-bit step.
+
 - `CRC_ERRORS` and `EVENT_MISMATCH` are counted in `clk_alg`, where their pulses arrive. The 64 counters form two rings of 32 that rotate every cycle through one incrementer each, and a pulse waits in a hold flop until its counter comes round. Pulses on one link must therefore be at least 32 `clk_alg` cycles apart, which one event always gives. A clear crosses as a toggle and is applied when the counter passes the head. A `clk_hk` reset clears the rings and the hold flops through a two-flop synchronizer. The turn (the link at the head) is a pointer and is a `tmr_reg`. Its one-hot copy, which picks the hold flops, is refilled from the turn once per round, so an upset there spoils at most one round instead of moving every later count to the wrong link.
 - `fifo_slip` crosses as a toggle (`pulse_sync`). Slips must be at least four `clk_hk` cycles apart.
-- Pulses that can come every cycle (`map_corrected`, `map_uncorrectable`, and the coefficient corrections of each side on its link clock) are counted in their own domain by a free-running 4-bit counter that crosses as a Gray code. `clk_hk` adds the difference each cycle, so a clear needs no handshake back. Four bits cover the three pulses that a 133 MHz source can give in one 66 MHz cycle.
-- `COEFF_CORRECTED` and `COEFF_UNCORRECTABLE` add the left side, the right side and the scrubber. Host window reads report their flags in bits 30 and 31 and are not counted.
-- A pulse during the reset of either side is dropped.
+- `map_corrected` and `map_uncorrectable` are single pulses that can come every cycle. Each is counted in `clk_alg` by a free-running 4-bit counter that crosses as a Gray code. `clk_hk` adds the difference each cycle, so a clear needs no handshake back. Four bits cover the three pulses that a 133 MHz source can give in one 66 MHz cycle. The scan reader ORs its 36 decoders into these pulses, so coincident map corrections still count once (see Known weaknesses).
+- `COEFF_CORRECTED` and `COEFF_UNCORRECTABLE` add the left side, the right side and the scrubber's reads. Host window reads report their flags in bits 30 and 31 and are not counted.
+- A pulse during the reset of either side is dropped, and a handover that reaches `clk_hk` during its reset is lost.
 
 ### Status crossings
 
@@ -118,6 +141,71 @@ The sentence "Every RW register is triplicated with repair" of the interface spe
 The other status registers stay in their own domains. The SPI address (bits 3:0 for each link side, bits 8 and 6:0 for `clk_alg`) crosses into each domain through `sync_bits`. There it selects one word, which is registered together with the address bits that chose it and crosses back through `sync_bits`. A read answers once the crossed tag matches the address and two samples in a row agree, so a word caught while it changes is never returned. Only 40 bits cross from `clk_alg` and 19 from each link side, instead of the 777 bits that the per-register filters held before. If the source clock is stopped the read never answers, and the SPI slave returns all ones.
 
 A per-link counter is taken into the word only as it passes the head of its ring, which adds up to 32 `clk_alg` cycles. `LINK_STATUS` is taken a few cycles after the request and may already belong to the next event.
+
+### Crossings of triplicated state
+
+Every triplicated register that another domain reads is a `tmr_reg_copies`, which brings out its three copies beside the vote. The receiving domain takes them with `sync_copies`, which gives each copy its own two flops in its own placement region and votes after the second flop, or with `sync_stable_copies`, which filters the vote as `sync_stable` does. An upset in one copy then never reaches the receiving domain, and no vote or logic stands in front of a synchronizer.
+
+| Output | Copies port | Receiver |
+|---|---|---|
+| staged set and accept latency | `staged_set_copies`, `staged_accept_latency_copies` | `alg_config`, readout |
+| target, pending | `target_event_copies`, `config_pending_copies` (the same copies as `coeff_target_copies`, `coeff_pending_copies`) | `alg_config`, readout, both `link_side` |
+| bank | `coeff_bank_new_copies` | both `link_side` |
+| `READ_MARGIN` | `read_margin_copies` | `event_control` |
+
+The voted ports are kept until the receivers move to the copies. Until then the receivers listed still synchronize a vote (see Known weaknesses).
+
+## Coefficient scrubber
+
+`coeff_scrubber` walks the 32 coefficient RAMs on `clk_hk` through the scrub ports of both sides' `coeff_sequencer`. Its entry address is `{side, unit, bank, tower}` with the tower fastest, so a pass covers 2 banks × 128 entries of each RAM, which is every word that port B can address. One `tmr_reg` holds the state, the entry, the cancel flag, the window age and the wait count (26 bits). The read code and the corrected codeword are datapath, since a write-back spoilt by an upset is only a new single-bit error.
+
+| State | Action |
+|---|---|
+| READ | request a read of both halves, capture `coeff_read_code` on `scrub_done` |
+| CHECK | decode, pulse `corrected` or `uncorrectable`, encode the corrected data, go to HOLD only for a corrected word that was not cancelled |
+| HOLD | wait for the host bus to be idle and, where needed, for the window |
+| WRITE | request a write of both halves, pulse `fixed` on `scrub_done` |
+
+The sequencer's READ0, READ1 and its reply cycle make one scrubber READ, and its WRITE0 and WRITE1 one WRITE. A clean entry takes 6 `clk_hk` cycles.
+
+### Write window
+
+A write-back needs the window when its tower is below 80 and its bank is the unit's synchronized `bank_in_use`, or either bank while `coeff_pending` is high, and the side's clock is reported present. Towers 80 to 127 are never read by port A and need no window.
+
+The scrubber cannot withdraw a request, and the sequencer serves a host request first, so a write issued late in a window could land after it. We therefore issue a windowed write-back only in the first three cycles after the unit's synchronized `coeff_quiet` rises, and only when `coeff_request` and the side's `unit_request` are low. The sequencer is then idle and sees no host request in the next cycle, so it takes the write at once. Counting from the first cycle r in which the synchronized copy is high, the request is decided by r + 2, visible at r + 3, and both halves are written at the edges ending r + 4 and r + 5. The window seen from `clk_hk` lasts at least eight cycles (r to r + 7), so both writes fall inside it.
+
+In link cycles, the synchronized copy rises at most 60 ns after cycle 178, at cycle 184, and the last write edge is 120 ns later, at cycle 196, before `coeff_quiet` falls at 200 and well before the first read at 212. The earliest write is after cycle 178, when the last read has ended (175).
+
+A write-back that finds no window within 128 cycles (2.56 µs, more than one frame) is dropped, and the entry is repaired on the next pass. This bounds the pass when a unit has its clock but no frames.
+
+### Host writes
+
+A host write to the held entry, seen on `unit_request`, `unit_write`, `unit_bank` and `unit_tower` at any time from the READ request until the write-back is issued, cancels the entry's scrub. Since every write-back is issued with the host bus idle, no host write can fall between the decision and the write itself.
+
+### Pass time
+
+`tb_scrubber` measures 0.988 ms per clean pass (8,192 entries × 6 cycles × 20 ns = 0.983 ms, plus the write-backs). The worst pass assumes every entry needs a write-back, the 2,560 windowed entries (towers 0 to 79 of the bank in use in 32 units) each wait the full 128 cycles, and a host access every 5.6 µs takes 6 cycles:
+
+| Part | `clk_hk` cycles |
+|---|---|
+| reads of 8,192 entries | 49,152 |
+| 5,632 write-backs without window, 6 cycles each | 33,792 |
+| 2,560 windowed write-backs, 128 + 6 cycles each | 343,040 |
+| host accesses, 2.2 % | 9,400 |
+| worst pass | 435,384 (8.7 ms) |
+
+The longest time between two reads of one word is one pass, so every word is read within 8.7 ms against the 10 ms of the requirements. While a commit is pending, both banks need the window, but pending lasts at most 12 events (24 µs), which adds at most 12 windowed entries.
+
+### Counts
+
+| Pulse | Counted in |
+|---|---|
+| `corrected` (a scrub read found a single-bit error) | `COEFF_CORRECTED` |
+| `uncorrectable` (a double-bit word was found) | `COEFF_UNCORRECTABLE`, `SCRUB_COEFF_ERRORS` |
+| `fixed` (a corrected word was written back) | `SCRUB_COEFF_FIXED` |
+| `pass_done` | `SCRUB_COEFF_PASSES` |
+
+A double-bit word is never written and is counted again in every pass, about a thousand times a second, until the host rewrites it. A cancelled scrub counts its read but no fix.
 
 ## Lane configuration
 
@@ -142,16 +230,19 @@ The old crossing (`sync_stable` on the staged and active sets) and the active se
 | `pulse_sync` | toggle synchronizer, pulses at least four destination cycles apart, never reset |
 | `gray_sync` | registered Gray code into `sync_stable`, decoded and registered |
 | `count_sync` | free-running Gray counter that reports its change per destination cycle |
+| `sum_sync` | per-cycle counts added into a backlog and handed over whole by a toggle handshake |
+| `sync_copies` | three copies of a `tmr_reg_copies`, each through its own two flops, voted after them |
+| `sync_stable_copies` | `sync_copies` followed by the agreement filter of `sync_stable` |
 
 The synchronizer flops have no reset so that a reset on either side cannot make an edge or a pulse the sender never made.
 
 ## Unit tests
 
-`tb/control/run_tests.sh` lints the five RTL files with Verilator, runs both testbenches in Icarus and then runs each one again with every planted fault of the table below. It fails unless each clean run ends in its PASSED line with no failure and each planted run reports at least one failure.
+`tb/control/run_tests.sh` lints the seven RTL files with Verilator, runs the three testbenches in Icarus and then runs each one again with every planted fault of the table below. It fails unless each clean run ends in its PASSED line with no failure and each planted run reports at least one failure.
 
 `tb_merge_framer` drives 60 events through eight model lane lists and compares `frame_data` in every cycle, idle cycles included, with a frame built from a full sort of every object and a bit-serial CRC. Lane k of the model holds phi 4k to 4k+3 only, as the lanes do. The CRC model is checked against a known answer from the standard CRC-16-CCITT. Events include empty lists, full lists, energy ties, words that tie but for phi in several lanes, no lists before the frame, frame starts 1, 2, 3 and 60 cycles after `lists_ready` (the last with the next merge starting during the frame), a `clk_alg` reset in mid-frame and in mid-merge, a frame start and a merge in the first cycle after a reset, and upsets in two copies of the framer state and one of the merge state.
 
-`tb_control_hk` runs the SPI slave, register file and `alg_config` on unrelated clocks (`clk_hk` 19.997 ns, `clk_alg` 13.331 ns, link clocks 10.007 and 9.991 ns, SCK 10 MHz) against a coefficient port model. It reads every register's reset value and writes every RW class, then covers a stopped link clock, transfers of the wrong length, commits accepted and refused, two threshold raises in mid-run (the second across the event number wrap after a jump), the coefficient window, every counter, upsets, `clk_hk` resets and a `clk_alg` reset in mid-traffic with an access in the first cycle after each. Pulses on one link are 40 `clk_alg` cycles apart. The staged set assertion starts six `clk_hk` cycles after pending rises, and twelve `clk_alg` cycles after it behind the crossing, because the staged set lands four cycles after pending.
+`tb_control_hk` runs the SPI slave, register file and `alg_config` on unrelated clocks (`clk_hk` 19.997 ns, `clk_alg` 13.331 ns, link clocks 10.007 and 9.991 ns, SCK 10 MHz) against a coefficient port model. It reads every register's reset value and writes every RW class, then covers a stopped link clock, transfers of the wrong length, commits accepted and refused, two threshold raises in mid-run (the second across the event number wrap after a jump), the coefficient window, every counter, upsets, `clk_hk` resets and a `clk_alg` reset in mid-traffic with an access in the first cycle after each. It also covers the extension bus, CONTROL bit 5, every counter with coincident events and at the worst rate, the pending clear against late bank reports and a latency change, and the copy crossings. Pulses on one link are 40 `clk_alg` cycles apart. The staged set assertion starts six `clk_hk` cycles after pending rises, and twelve `clk_alg` cycles after it behind the crossing, because the staged set lands four cycles after pending.
 
 | Check | Planted fault that it catches |
 |---|---|
@@ -170,16 +261,40 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 | `READ_MARGIN` under upsets | two copies hit at once (`upset2`) |
 | registers after a `clk_hk` reset | the reset not asserted (`hk_reset`) |
 | first-cycle scan and count after a `clk_alg` reset | the scan and pulse left out (`alg_reset`) |
+| CONTROL bit 5 gives one `control_measure` pulse | bit 4 written instead (`measure`) |
+| extension reads answered by the responder, also 31 cycles late | one data bit flipped by the responder (`ext`) |
+| extension read time-out answered all ones by the register file | the responder answers it (`ext_timeout`) |
+| every new counter with coincident events (32 FIFO links, 16 units per side, counts of 15, scrubber pulses) | one more event in each group (`coincident`) |
+| the summed counters at the worst rate, every input at its maximum for 300 cycles | one more cycle of each (`rate`) |
+| pending clears only after every unit reports the new bank | the right side's report forced true (`swapped`) |
+| pending clears at all with a late unit | unit 20 never reports (`bank_report`) |
+| pending clears only after the latency change | `latency_settled` forced high (`settled`) |
+| one copy of `READ_MARGIN` held wrong never crosses through `sync_copies` or `sync_stable_copies` | two copies held wrong (`copies`) |
+| single-bit words repaired once and counted once, in both banks and on the parity bit | the write-back codeword forced to zero (`repair`) |
+| a double-bit word counted in every pass | the uncorrectable flag forced low (`double`) |
+| a double-bit word never written | that word decoded as corrected (`written`) |
+| no write into a read bank outside the synchronized window, and no port B write while port A reads that bank | the window forced open (`window`) |
+| a host write between the scrub read and the write-back cancels the write-back | the host write match forced low (`cancel`) |
+| every entry read in every pass, pass and read gap under 10 ms | the limit set to 0.5 ms (`pass`) |
+
+`tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs four passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, and a last one that must find nothing new. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
 
 ## Known weaknesses
 
 - With `synth_ecp5 -nowidelut` the register file and SPI slave take 2,505 LUT-equivalents (a `CCU2C` counted as two), above the target of 2,500. The figure moves by about 20 LUT4 between small edits, with ABC. What remains is mostly the triplicated shadow and staged sets (about 600 LUT4), the 16-to-1 `EYE` selection in each link domain and the set field selections.
 - `alg_config` holds 757 flip-flops against a target of 700. The set in use (144 bits in three copies) and a two-flop crossing of the staged set, target and pending bit need 432 + 322, because every crossing bit needs its own two flops under the crossing rules of "Clocks and resets". Only a serial crossing of the set could meet the target.
 - The project flow (`synth_ecp5 -abc9`) maps `tmr_reg` at about four LUT4 per bit, because each copy keeps its own next-state logic, while `-nowidelut` without `-abc9` shares it at two. The figures above use `-nowidelut`. With `-abc9`, `alg_config` is 723 LUT4.
-- The staged set reaches `alg_config` from the vote of a `tmr_reg`, not from one register, which breaks the rule of "Clocks and resets" that a synchronizer is fed straight from a register. The old design had the same fault. The project's crossing check has not been run on these blocks.
+- The register file now brings out the copies of every triplicated output, but `alg_config`, `link_side` and `event_control` still synchronize the voted value, which breaks the crossing rule of "Clocks and resets" until they move to `sync_copies`. `alg_config` will then hold about 1,401 flip-flops against its 700. The project's crossing check has not been run on these blocks.
+- `latency_settled` is taken with one `sync_bits`. If the readout holds it in a `tmr_reg`, it must register it once before the crossing or bring out its copies.
 - The merge relies on lane k holding phi 4k to 4k+3. A lane that broke this would merge heads in the wrong order when they tie on every bit but phi.
 - A read of a register in a domain whose clock is stopped returns all ones. `tb_control_hk` stops the right link clock and checks this for `EYE`. No testbench stops `clk_alg`.
 - Out of context the list heads come from flops placed next to the merge. The head-to-winner path and the framer output to `obj_pad` must be checked in the full-chip run.
-- The top ORs the 16 calibration units of a side into one correction pulse, so two units correcting in the same cycle count once. We did not add a count input. A 5-bit count per side would need a backlog counter in each link domain that releases at most one step per cycle into the Gray count, which costs about 15 LUT-equivalents and 8 flip-flops for each of the four inputs and would put both budgets of the register file further out of reach.
+- The register file now adds the 16 unit pulses of each side, but the top level still ORs them into bit 0 until it is rewired, so coincident coefficient corrections still count once in the built design. The map corrections are ORed over 36 decoders in the scan reader and the register file takes one pulse, so they undercount the same way.
+- Until `link_side` drives `bank_in_use`, the top level must tie `unit_bank_seen` to the new bank, or a commit never clears. A unit whose link has its clock but no frames keeps reporting the old bank and blocks every later commit, unless `link_side` reports the selection rule's bank without frames.
+- A write-back that waits 128 cycles without a window is dropped until the next pass. A unit with a running clock but no frames and `coeff_quiet` low therefore keeps a single-bit error in the towers 0 to 79 of its bank in use, which port A does not read while it has no frames, until frames return.
+- The upper 512 words of each coefficient block are not addressable from port B and are never scrubbed. No port reads or writes them.
+- The scrubber was checked against the bench's model of the link side's frames, `coeff_quiet` and `bank_in_use`, not against the real `link_side`. The worst pass time is derived, not simulated. The bench does not drive a host read during a scrub, a `clk_hk` reset during a pass or an upset in the scrubber's own state.
+- A commit is refused while a coefficient window request is in flight. SPI timing makes this unreachable, and no test drives it.
+- The register file and SPI slave were already 5 LUT-equivalents over their budget, and the new counters and crossings add to them (see the control run record).
 - Counter saturation is not tested, since it takes 255 events per link or 65,535 counts.
 - Verilator only lints these files. The testbenches run in Icarus.
