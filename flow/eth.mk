@@ -102,3 +102,41 @@ eth-rate: $(BUILD)/rate/rate_bench
 	$(BUILD)/rate/rate_bench --events=$(RATE_EVENTS) > $(BUILD)/rate/rate.log || { tail -60 $(BUILD)/rate/rate.log; exit 1; }
 	grep -A8 '^events' $(BUILD)/rate/rate.log
 	grep -q '^PASSED$$' $(BUILD)/rate/rate.log
+
+# NETLIST
+# The unit test on the Yosys netlist of eth_mac, with Yosys' ECP5 cell
+# models and our DP16KD model in place of Yosys' empty one.
+YOSYS_ECP5 := $(shell yosys-config --datdir)/ecp5
+NETLIST := $(BUILD)/netlist
+NETLIST_BENCH := rtl/tmr.v rtl/cdc.v rtl/eth_mdio.v sim/ODDRX1F.v rtl/rgmii_pad.v tb/eth/eth_bench.v
+
+.PHONY: eth-netlist
+
+$(NETLIST)/eth_mac_netlist.v: $(RTL)
+	mkdir -p $(NETLIST)
+	TMPDIR=/tmp yosys -q -l $(NETLIST)/synth.log -p "read_verilog rtl/tmr.v rtl/cdc.v rtl/ram.v rtl/secded.v rtl/eth_mac.v; \
+		synth_ecp5 -top eth_mac; write_verilog -noattr $@"
+
+$(NETLIST)/cells_sim.v:
+	mkdir -p $(NETLIST)
+	test -f $(YOSYS_ECP5)/cells_sim.v
+	sed '/^module DP16KD(/,/^endmodule/d' $(YOSYS_ECP5)/cells_sim.v > $@
+	! grep -q 'module DP16KD' $@
+
+$(NETLIST)/eth_bench: $(NETLIST)/eth_mac_netlist.v $(NETLIST)/cells_sim.v tb/eth/dp16kd_model.v $(NETLIST_BENCH) \
+		tb/eth/eth_bench.cpp tb/eth/packet.h
+	verilator --cc --exe --build -j 2 -O1 --top-module eth_bench -Mdir $(NETLIST)/obj -Wno-fatal -Wno-lint \
+		-Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-SPECIFYIGN -I$(YOSYS_ECP5) $(NETLIST)/cells_sim.v \
+		tb/eth/dp16kd_model.v $(NETLIST)/eth_mac_netlist.v $(NETLIST_BENCH) $(CURDIR)/tb/eth/eth_bench.cpp \
+		-o eth_bench > $(NETLIST)/build.log 2>&1 || { tail -30 $(NETLIST)/build.log; exit 1; }
+	cp $(NETLIST)/obj/eth_bench $@
+
+eth-netlist: $(NETLIST)/eth_bench
+	if $(NETLIST)/eth_bench --mutate=tower > $(NETLIST)/mutant_tower.log; then \
+		echo "mutation tower was not caught"; exit 1; \
+	fi
+	for seed in $(SEEDS); do \
+		$(NETLIST)/eth_bench --seed=$$seed > $(NETLIST)/eth_seed$$seed.log || { tail -20 $(NETLIST)/eth_seed$$seed.log; exit 1; }; \
+		tail -1 $(NETLIST)/eth_seed$$seed.log; \
+		grep -q '^PASSED$$' $(NETLIST)/eth_seed$$seed.log || exit 1; \
+	done

@@ -1,6 +1,6 @@
 # Ethernet MAC and MDIO master
 
-These runs cover `eth_mac` and `eth_mdio` with Yosys 0.69, nextpnr-ecp5 0.11.1 and Verilator 5.046. Figures marked "export" come from a `git archive` export of the named commit, built and run on its own, so that no file being edited in the shared working tree entered them.
+These runs cover `eth_mac` and `eth_mdio` with Yosys 0.69, nextpnr-ecp5 0.11.1 and Verilator 5.046. Where a run names an export, it was built from a `git archive` of that commit on its own, so that no file being edited in the shared working tree entered it.
 
 ## Unit test
 
@@ -15,7 +15,9 @@ preamble: FAIL preamble and SFD: event 4609 side 0
 mdio: FAIL MDIO write frame: first wrong bit 40
 ```
 
-The first rate run found that the MAC took the next slot from a `queue_valid` one cycle old. The readout lowers `queue_valid` in the cycle after a `send_done`, so the take landed in a cycle without `queue_valid`, the readout ignored it, and the MAC sent event 60052 again 28 times in 100 events. The MAC now decides the take on the live `queue_valid` and never in the cycle of its own take or done. The unit test's queue model now lowers `queue_valid` as the readout does, and the RTL before the fix fails it (`take without queue_valid at cycle 2619`).
+## Netlist
+
+`make -f flow/eth.mk eth-netlist BUILD=build/eth` runs the same unit test on the Yosys netlist of `eth_mac` (`synth_ecp5`, written back as Verilog) with Yosys' ECP5 cell models. Yosys' DP16KD model is empty, so its outputs read zero and the first netlist run failed every tower word. `tb/eth/dp16kd_model.v` replaces it for the one mode the staging RAM uses (1,024 × 18, no output register, `ADA1:0` as byte write enables, which is our reading of the mapping) and refuses any other mode. With it the netlist passes on seeds 1 to 3 and fails on a flipped tower bit. The MDIO master and the pads stay RTL in that run.
 
 ## Rate run
 
@@ -30,6 +32,8 @@ The first rate run found that the MAC took the next slot from a `queue_valid` on
 The target first runs 200 events with one tower bit flipped in the third packet, which must fail (`FAIL tower words: event 60049 side 0: 1 wrong, first t = 250`).
 
 The link load is the bytes with TX_EN (1,350 per packet) over the 20 ms of events. With the 12-byte gaps, seed 1 is 2,724 byte times per accepted event, as the budget gives, and 798 of its 1,021 gaps are exactly 12 bytes. `DECISIONS_DROPPED` is 1 in every run, the decision for the event after the last one fed. The peak occupancy is 22 less the fewest free slots that `READOUT_STATUS` reported, read every 20 µs, and includes the slots that wait for their decision. The free slots never fell to the busy level of 6, so the drop case was not reached, and no buffer word had an upset.
+
+The first rate run found that the MAC took the next slot from a `queue_valid` one cycle old. The readout lowers `queue_valid` in the cycle after a `send_done`, so the take landed in a cycle without `queue_valid`, the readout ignored it, and the MAC sent event 60052 again 28 times in 100 events. The MAC now decides the take on the live `queue_valid` and never in the cycle of its own take or done. The unit test's queue model now lowers `queue_valid` as the readout does, and the RTL before the fix fails it (`take without queue_valid at cycle 2619`).
 
 ## Out of context
 
