@@ -101,13 +101,19 @@ module readout_buffer #(
     // and check bit 32 are always zero, so they are not stored.
     wire [28:0] corrected_kept;
     wire [35:0] write_back_code;
-    wire [21:0] read_code [0:COLUMNS*BLOCKS-1];
+    wire [21:0] column_out [0:COLUMNS-1];
 
     secded_encode write_back_encoder (.data(corrected_kept), .code(write_back_code));
 
     generate
         for (c = 0; c < COLUMNS; c = c + 1) begin : column
             wire [35:0] column_code;
+            wire        scrub_here = write_back && scrub_column == c;
+            wire [11:0] write_address = column_writes[c] ? column_address[c] : scrub_address;
+            wire [21:0] write_data = column_writes[c] ? column_code[21:0] : write_back_code[21:0];
+            wire [21:0] read_code [0:BLOCKS-1];
+
+            assign column_out[c] = read_code[stage2_block];
 
             secded_encode encoder (
                 .data({13'd0, write_word[16*c +: 16]}),
@@ -115,27 +121,24 @@ module readout_buffer #(
             );
 
             for (b = 0; b < BLOCKS; b = b + 1) begin : block
-                wire column_here = column_writes[c] && column_address[c][11:9] == b;
-                wire scrub_here = write_back && scrub_column == c && scrub_address[11:9] == b;
-
                 ram_sdp #(
                     .ADDR_WIDTH(9),
                     .DATA_WIDTH(22)
                 ) storage (
                     .clk(clk),
-                    .write_enable(column_here || scrub_here),
-                    .write_address(column_here ? column_address[c][8:0] : scrub_address[8:0]),
-                    .write_data(column_here ? column_code[21:0] : write_back_code[21:0]),
+                    .write_enable((column_writes[c] || scrub_here) && write_address[11:9] == b),
+                    .write_address(write_address[8:0]),
+                    .write_data(write_data),
                     .read_enable(stage1_valid && stage1_column == c && stage1_address[11:9] == b),
                     .read_address(stage1_address[8:0]),
-                    .read_data(read_code[BLOCKS*c + b])
+                    .read_data(read_code[b])
                 );
             end
         end
     endgenerate
 
     // CORRECTION
-    wire [21:0] code_out = read_code[BLOCKS*stage2_column + stage2_block];
+    wire [21:0] code_out = column_out[stage2_column];
     wire [28:0] decoded;
     wire        fixed, broken;
 

@@ -98,21 +98,29 @@ module readout_column #(
     // Each link's bytes wait here, indexed by tower, until every present
     // link of the column has passed that tower. A link that is absent for
     // the event has zero written as each tower is published.
-    reg [7:0] file [0:63];
-    reg [15:0] event_number = 16'd0;
+    wire [3:0]  entry;                      // tower read on clk_eth
+    wire [31:0] file_out;
+    reg  [15:0] event_number = 16'd0;
+    genvar g;
 
-    always @(posedge clk_link) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            if (capture[j])
-                file[{j[1:0], count[7*j +: 4]}] <= tower[8*j +: 8];
-            else if (advance && !present[j])
-                file[{j[1:0], published[3:0]}] <= 8'd0;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : link
+            reg [7:0] file [0:15];
+            wire [3:0] place = capture[g] ? count[7*g +: 4] : published[3:0];
+
+            always @(posedge clk_link)
+                if (capture[g] || (advance && !present[g]))
+                    file[place] <= capture[g] ? tower[8*g +: 8] : 8'd0;
+
+            assign file_out[8*g +: 8] = file[entry];
         end
+    endgenerate
+
+    always @(posedge clk_link)
         if (first_head)
             event_number <= frame_start[0] ? frame_event[15:0] :
                             frame_start[1] ? frame_event[31:16] :
                             frame_start[2] ? frame_event[47:32] : frame_event[63:48];
-    end
 
     // POINTERS
     wire [5:0]  head_gray, tower_gray;
@@ -185,11 +193,11 @@ module readout_column #(
     // The four bytes of a tower are registered here, the first register on
     // this clock after the tower files
     reg [31:0] bytes = 32'd0;
-    wire [3:0] entry = tower_read_binary[3:0];
+    assign entry = tower_read_binary[3:0];
 
     always @(posedge clk_eth) begin
         if (take)
-            bytes <= {file[{2'd3, entry}], file[{2'd2, entry}], file[{2'd1, entry}], file[{2'd0, entry}]};
+            bytes <= file_out;
         if (new_event)
             start_event <= event_number;
     end

@@ -137,31 +137,40 @@ module readout_decision (
     end
 
     // DECISION STEPS
-    // The sample cycle decides the event on the old latency, and the next
-    // cycle decides the event on the latency in force, or rejects it while
-    // a change is still completing.
+    // The sample cycle decides the event on the old latency while a change
+    // completes, and the next cycle decides the event on the latency in
+    // force. Events from the target on that fell due during the change are
+    // rejected by a sweep after the last event before the target, so that
+    // decisions still leave in event order.
     wire        second_step;
     wire        sample_kept;
     wire        change_ends_kept;
+    wire        sweeping;
+    wire [15:0] sweep_event;
+    wire        fifo_ready;
     wire [15:0] old_event = sample_event - {12'd0, latency_old};
     wire [15:0] new_event = sample_event - {12'd0, latency};
     wire [15:0] target_last = change_target - 16'd1;
     wire [15:0] old_ahead = target_last - old_event;
     wire [15:0] old_behind = old_event - target_last;
     wire [15:0] new_past = new_event - change_target;
+    wire [15:0] sweep_left = new_event - sweep_event;
     wire        old_due = changing && !old_ahead[15];
     wire        change_ends = changing && !old_behind[15];
 
     wire first_decides = sample_now && old_due && history[old_event[3:0]];
-    wire second_due = second_step && history[new_event[3:0]]
-                      && (!changing || !new_past[15]);
-    wire second_rejects = second_step && changing;
+    wire second_due = second_step && !changing && history[new_event[3:0]];
+    wire sweep_start = second_step && changing && change_ends_kept && !new_past[15];
+    wire sweep_step = sweeping && fifo_ready;
+    wire sweep_rejects = sweep_step && history[sweep_event[3:0]];
+    wire sweep_done = sweep_step && sweep_left == 16'd0;
 
     wire [15:0] history_cleared = history
         & ~({15'd0, first_decides} << old_event[3:0])
-        & ~({15'd0, second_due} << new_event[3:0]);
+        & ~({15'd0, second_due} << new_event[3:0])
+        & ~({15'd0, sweep_rejects} << sweep_event[3:0]);
 
-    tmr_reg #(.WIDTH(35)) history_register (
+    tmr_reg #(.WIDTH(52)) history_register (
         .clk(clk_alg),
         .reset(local_reset),
         .load(1'b1),
@@ -169,8 +178,10 @@ module readout_decision (
                frame_start ? frame_event : last_event,
                last_valid || frame_start,
                sample_now,
-               sample_now ? accept_level : sample_kept}),
-        .value({history, last_event, last_valid, second_step, sample_kept})
+               sample_now ? accept_level : sample_kept,
+               sweep_start || (sweeping && !sweep_done),
+               sweep_start ? change_target : sweep_step ? sweep_event + 16'd1 : sweep_event}),
+        .value({history, last_event, last_valid, second_step, sample_kept, sweeping, sweep_event})
     );
 
     // A domain leaving reset takes the staged latency
@@ -200,22 +211,21 @@ module readout_decision (
 
     always @(posedge clk_alg) begin
         latency_settled <= local_reset || !changing;
-        latency_reject <= !local_reset && second_due && second_rejects;
+        latency_reject <= !local_reset && sweep_rejects;
     end
 
     // DECISION FIFO
-    wire        push_first = first_decides;
-    wire        push_second = second_due;
-    wire        push = push_first || push_second;
-    wire [48:0] push_data = push_first
-        ? {old_event, accept_level, status[old_event[3:0]]}
-        : {new_event, sample_kept && !second_rejects, status[new_event[3:0]]};
+    wire        push = first_decides || second_due || sweep_rejects;
+    wire [15:0] push_event = first_decides ? old_event : second_due ? new_event : sweep_event;
+    wire        push_accept = first_decides ? accept_level : second_due && sample_kept;
+    wire [48:0] push_data = {push_event, push_accept, status[push_event[3:0]]};
 
     readout_fifo #(.WIDTH(49)) decisions (
         .clk_write(clk_alg),
         .reset_write(local_reset),
         .write_enable(push),
         .write_data(push_data),
+        .write_ready(fifo_ready),
         .clk_read(clk_eth),
         .reset_read(reset_eth),
         .read_enable(decision_take),
@@ -225,7 +235,8 @@ module readout_decision (
 endmodule
 
 // Four-entry register FIFO with Gray pointers. Either reset holds both sides.
-// A write into a full FIFO is dropped, which the writer's rate rules out.
+// A write into a full FIFO is dropped. The sampled decisions come at most two
+// per event, and the reject sweep waits for write_ready.
 module readout_fifo #(
     parameter WIDTH = 49
 ) (
@@ -233,6 +244,7 @@ module readout_fifo #(
     input  wire             reset_write,
     input  wire             write_enable,
     input  wire [WIDTH-1:0] write_data,
+    output wire             write_ready,
 
     input  wire             clk_read,
     input  wire             reset_read,
@@ -253,7 +265,9 @@ module readout_fifo #(
     wire [5:0]  write_gray, write_binary, read_gray_seen, read_binary_seen;
     wire [17:0] write_copies, read_copies;
     wire [5:0]  used = write_binary - read_binary_seen;
-    wire        push = write_enable && !write_hold && used < 6'd4;
+    wire        push = write_enable && write_ready;
+
+    assign write_ready = !write_hold && used < 6'd4;
     reg  [WIDTH-1:0] entries [0:3];
 
     link_fifo_binary write_count (.gray(write_gray), .binary(write_binary));

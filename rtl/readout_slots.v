@@ -371,7 +371,9 @@ module readout_slots #(
         .value({queue_head, queue_count, take_pending, sent_pending})
     );
 
-    assign queue_valid = !reset && queue_count != 5'd0 && !take_pending;
+    // The next slot is offered only after the last one's done is handled,
+    // so that one slot at most is SENDING
+    assign queue_valid = !reset && queue_count != 5'd0 && !take_pending && !sent_pending;
     assign queue_slot = head_slot;
     assign queue_event = tag[head_slot];
     assign queue_missing = ~done[head_slot];
