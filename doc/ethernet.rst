@@ -220,8 +220,9 @@ by bit with MDC period, setup and hold. It then runs six bad inputs (a
 flipped FCS bit, checksum bit, tower bit, flag bit, preamble bit and MDIO
 bit), each of which must fail. The run records are in ``runs/eth``.
 
-``make -f flow/eth.mk eth-netlist`` runs the same test on the Yosys netlist
-of the MAC, ``make -f flow/eth.mk eth-rate`` runs the readout and the MAC
+``make -f flow/eth.mk eth-coverage`` checks that the test hits every line
+of both units, ``make -f flow/eth.mk eth-netlist`` runs the same test on the
+Yosys netlist of the MAC, ``make -f flow/eth.mk eth-rate`` runs the readout and the MAC
 together for 10,000 events (outside CI) and ``make -f flow/eth.mk eth-ooc``
 places and routes both units out of context.
 

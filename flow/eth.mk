@@ -140,3 +140,30 @@ eth-netlist: $(NETLIST)/eth_bench
 		tail -1 $(NETLIST)/eth_seed$$seed.log; \
 		grep -q '^PASSED$$' $(NETLIST)/eth_seed$$seed.log || exit 1; \
 	done
+
+# LINE COVERAGE
+# Every line point of eth_mac and eth_mdio must be hit by the unit test on
+# seed 1. A missing annotation counts as a failure.
+COVERAGE := $(BUILD)/coverage
+
+.PHONY: eth-coverage
+
+$(COVERAGE)/eth_bench: $(BENCH_RTL) tb/eth/eth_bench.cpp tb/eth/packet.h tb/eth/lint.vlt
+	mkdir -p $(COVERAGE)
+	verilator --cc --exe --build -j 2 -O1 --coverage-line --top-module eth_bench -Mdir $(COVERAGE)/obj \
+		tb/eth/lint.vlt $(BENCH_RTL) $(CURDIR)/tb/eth/eth_bench.cpp -o eth_bench > $(COVERAGE)/build.log 2>&1 \
+		|| { tail -30 $(COVERAGE)/build.log; exit 1; }
+	cp $(COVERAGE)/obj/eth_bench $@
+
+eth-coverage: $(COVERAGE)/eth_bench
+	rm -rf $(COVERAGE)/coverage.dat $(COVERAGE)/annotated
+	cd $(COVERAGE) && ./eth_bench --seed=1 > run.log && grep -q '^PASSED$$' run.log
+	verilator_coverage --annotate $(COVERAGE)/annotated $(COVERAGE)/coverage.dat | tail -1
+	for unit in eth_mac eth_mdio; do \
+		file=$(COVERAGE)/annotated/$$unit.v; \
+		test -f $$file || { echo "FAIL no coverage of $$unit"; exit 1; }; \
+		hit=$$(grep -cE '^%?[ ]*[0-9]{6}' $$file); \
+		missed=$$(grep -c '%000000' $$file); \
+		echo "$$unit: $$hit line points, $$missed never hit"; \
+		test $$hit -gt 0 -a $$missed -eq 0 || exit 1; \
+	done

@@ -1,5 +1,8 @@
 #include "Veth_bench.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 #include "packet.h"
 
@@ -668,6 +671,9 @@ int main(int argc, char **argv)
 
     bool passed = checker.report();
     printf(passed ? "PASSED\n" : "FAILED\n");
+#if VM_COVERAGE
+    Verilated::threadContextp()->coveragep()->write("coverage.dat");
+#endif
     delete dut;
     return passed ? 0 : 1;
 }

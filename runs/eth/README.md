@@ -15,6 +15,8 @@ preamble: FAIL preamble and SFD: event 4609 side 0
 mdio: FAIL MDIO write frame: first wrong bit 40
 ```
 
+`make -f flow/eth.mk eth-coverage BUILD=build/eth` runs seed 1 with Verilator line coverage. All 215 line points of `eth_mac` and all 37 of `eth_mdio` are hit. The target's rule was probed on an annotation edited to hold one point never hit, which it counts as a miss, but the target itself has not been run on a bench that leaves a line unhit.
+
 ## Netlist
 
 `make -f flow/eth.mk eth-netlist BUILD=build/eth` runs the same unit test on the Yosys netlist of `eth_mac` (`synth_ecp5`, written back as Verilog) with Yosys' ECP5 cell models. Yosys' DP16KD model is empty, so its outputs read zero and the first netlist run failed every tower word. `tb/eth/dp16kd_model.v` replaces it for the one mode the staging RAM uses (1,024 × 18, no output register, `ADA1:0` as byte write enables, which is our reading of the mapping) and refuses any other mode. With it the netlist passes on seeds 1 to 3 and fails on a flipped tower bit. The MDIO master and the pads stay RTL in that run.
