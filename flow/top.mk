@@ -6,30 +6,44 @@ IVERILOG ?= iverilog
 CXXFLAGS_TB := -std=c++17 -O2 -I$(CURDIR)/model -I$(CURDIR)/tb/top
 
 MODEL_SOURCES := model/sorter_model.cpp model/patterns.cpp model/readout_model.cpp
-TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp tb/top/case_config.cpp tb/top/output_capture.cpp
+TB_SOURCES := tb/top/top_tb.cpp tb/top/bench.cpp tb/top/case_config.cpp tb/top/output_capture.cpp \
+  tb/top/readout_check.cpp tb/top/mdio_phy.cpp tb/top/upset.cpp
+SELFTEST_SOURCES := tb/top/readout_selftest.cpp tb/top/readout_check.cpp tb/top/mdio_phy.cpp
 TB_HEADERS := $(wildcard tb/top/*.h model/*.h)
 SIM_SOURCES = $(wildcard sim/*.v)
 RTL_SOURCES = $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 
+# Upset cases reach the RAMs and a few registers through VPI, and the PHY
+# model needs the design's mdio enable
 VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --timescale 1ps/1ps --top-module sorter_top \
+  --vpi --pins-inout-enables \
   -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -CFLAGS "$(CXXFLAGS_TB)" -MAKEFLAGS "-s"
 
-.PHONY: model-test top-build top-test top-full top-4state top-4state-bad top-cases
+.PHONY: model-test readout-selftest top-build top-test top-full top-4state top-4state-bad top-cases
 
 # MODEL
 model-test:
 	$(MAKE) -C model BUILD_DIR=$(CURDIR)/$(BUILD)/model test test-bad-input
 
+# Decoder, packet check and PHY model on waveforms built from the model, clean and with one fault each
+$(BUILD)/selftest/readout_selftest: $(SELFTEST_SOURCES) $(MODEL_SOURCES) $(TB_HEADERS)
+	@mkdir -p $(dir $@)
+	$(CXX) $(CXXFLAGS_TB) -Wall -Wextra $(SELFTEST_SOURCES) $(MODEL_SOURCES) -o $@
+
+readout-selftest: $(BUILD)/selftest/readout_selftest
+	$(BUILD)/selftest/readout_selftest > $(BUILD)/selftest/readout_selftest.log || { cat $(BUILD)/selftest/readout_selftest.log; exit 1; }
+	@tail -1 $(BUILD)/selftest/readout_selftest.log
+
 # VERILATED TOP
-$(BUILD)/real/Vsorter_top: rtl/files.f $(RTL_SOURCES) $(SIM_SOURCES) $(TB_SOURCES) $(MODEL_SOURCES) $(TB_HEADERS)
+$(BUILD)/real/Vsorter_top: rtl/files.f $(RTL_SOURCES) $(SIM_SOURCES) $(TB_SOURCES) $(MODEL_SOURCES) $(TB_HEADERS) tb/top/public.vlt
 	@test -s rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
 	@mkdir -p $(BUILD)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/real -o Vsorter_top \
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(BUILD)/real -o Vsorter_top tb/top/public.vlt \
 	  $(SIM_SOURCES) $(RTL_SOURCES) $(abspath $(TB_SOURCES) $(MODEL_SOURCES)) > $(BUILD)/real.build.log 2>&1 \
 	  || { tail -40 $(BUILD)/real.build.log; exit 1; }
 
-top-build: model-test $(BUILD)/real/Vsorter_top
+top-build: model-test readout-selftest $(BUILD)/real/Vsorter_top
 
 # CASES
 top-cases:
@@ -38,7 +52,8 @@ top-cases:
 top-test: top-build
 	python3 tb/top/run_cases.py --binary $(BUILD)/real/Vsorter_top --logs $(BUILD)/logs/short \
 	  --jobs $(JOBS) --timeout $(CASE_TIMEOUT) --known-misses tests/cases/top/known_misses.txt \
-	  --flip tests/cases/top/short/edge_aligned_links.case tests/cases/top/short/*.case
+	  --flip tests/cases/top/short/edge_aligned_links.case --flip-packet tests/cases/top/short/readout_random.case \
+	  tests/cases/top/short/*.case
 
 top-full: top-build
 	python3 tb/top/run_cases.py --binary $(BUILD)/real/Vsorter_top --logs $(BUILD)/logs/full \

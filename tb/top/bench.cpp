@@ -1,6 +1,7 @@
 #include "bench.h"
 
 #include <cmath>
+#include <functional>
 #include <stdexcept>
 
 #include "Vsorter_top.h"
@@ -161,6 +162,8 @@ std::string Bench::describe_link(int link) const {
 // SCHEDULER
 uint64_t Bench::next_stimulus() const {
   uint64_t next = std::min(ref_.next, std::min(marker_.next, osc_.next));
+  next = std::min(next, accept_.next);
+  if (!mdio_actions_.empty()) next = std::min(next, mdio_actions_.front().time);
   for (const Generator& g : link_clock_) next = std::min(next, g.next);
   for (const Generator& g : link_) next = std::min(next, g.next);
   if (!spi_actions_.empty()) next = std::min(next, spi_actions_.front().time);
@@ -217,6 +220,20 @@ void Bench::apply_stimulus(uint64_t time) {
   top_->link_left = left;
   top_->link_right = right;
 
+  // Accept, one level per output frame
+  if (accept_.next == time) {
+    top_->accept = accept_level_ ? accept_level_(accept_index_) & 1 : 0;
+    ++accept_index_;
+    accept_.next = grid(double(header_time(accept_index_)));
+  }
+
+  // PHY output on mdio
+  while (!mdio_actions_.empty() && mdio_actions_.front().time == time) {
+    phy_drive_ = int(int32_t(mdio_actions_.front().value));
+    mdio_actions_.pop_front();
+  }
+  resolve_mdio();
+
   // SPI master; MISO is sampled before the edge of the same slot
   while (!spi_actions_.empty() && spi_actions_.front().time == time) {
     const SpiAction action = spi_actions_.front();
@@ -228,8 +245,52 @@ void Bench::apply_stimulus(uint64_t time) {
   }
 }
 
+// MDIO
+// With --pins-inout-enables the design's drive of an inout comes out as
+// mdio__en and mdio__out.  A design that never drives mdio has neither.
+template <typename Top>
+static auto design_mdio(Top* top, int) -> decltype(top->mdio__en, int()) {
+  return top->mdio__en ? int(top->mdio__out & 1) : -1;
+}
+template <typename Top>
+static int design_mdio(Top*, long) { return -1; }
+
+void Bench::resolve_mdio() {
+  const int design = design_mdio(top_, 0);
+  if (design >= 0 && phy_drive_ >= 0) ++mdio_contention;
+  top_->mdio = phy_drive_ >= 0 ? phy_drive_ : design >= 0 ? design : 1;  // pull-up
+}
+
+int Bench::busy_at(uint64_t time) const {
+  int level = 1;
+  for (const PinChange& change : busy_changes_) {
+    if (change.time > time) break;
+    level = int(change.value);
+  }
+  return level;
+}
+
 void Bench::observe() {
   const uint64_t t = now_;
+  if (top_->phy_reset_n != last_phy_reset_) {
+    last_phy_reset_ = top_->phy_reset_n;
+    phy_reset_changes_.push_back({t, last_phy_reset_});
+  }
+  const uint32_t ethernet = uint32_t(top_->rgmii_txc) << 5 | uint32_t(top_->rgmii_tx_ctl) << 4 | top_->rgmii_txd;
+  if (ethernet != last_rgmii_) {
+    last_rgmii_ = ethernet;
+    rgmii.pins(t, top_->rgmii_txc, top_->rgmii_txd, top_->rgmii_tx_ctl);
+  }
+  if (top_->mdc != last_mdc_) {
+    const bool rising = last_mdc_ == 0 && top_->mdc;
+    last_mdc_ = top_->mdc;
+    resolve_mdio();
+    if (rising) {
+      const int drive = phy.rising_edge(t, top_->mdio);
+      const uint64_t at = grid(double(t + MdioPhy::kOutputDelayPs));
+      mdio_actions_.push_back({at, uint32_t(drive)});
+    }
+  }
   if (top_->obj_clk != last_obj_clk_) {
     last_obj_clk_ = top_->obj_clk;
     obj_clk_changes_.push_back({t, last_obj_clk_});
@@ -244,7 +305,9 @@ void Bench::observe() {
   }
 }
 
+// An end already passed leaves the time where it is
 void Bench::run_until(uint64_t end) {
+  if (end < now_) return;
   while (true) {
     const uint64_t stimulus = next_stimulus();
     uint64_t next = stimulus;

@@ -9,7 +9,9 @@
 #include <vector>
 
 #include "case_config.h"
+#include "mdio_phy.h"
 #include "patterns.h"
+#include "readout_check.h"
 #include "sorter_model.h"
 
 class VerilatedContext;
@@ -55,6 +57,26 @@ class Bench {
   const std::vector<PinChange>& clock_edges() const { return obj_clk_changes_; }
   const std::vector<PinChange>& data_changes() const { return obj_data_changes_; }
   const std::vector<PinChange>& busy_changes() const { return busy_changes_; }
+  const std::vector<PinChange>& phy_reset_changes() const { return phy_reset_changes_; }
+  int busy_at(uint64_t time) const;
+  double event_period_ps() const { return sorter::kFrameBits * bit_ps_; }
+
+  // Accept is driven per output frame: level(i) from the predicted start of
+  // frame i's header at the pins for one event period
+  void drive_accept(uint64_t header_ps, int index, std::function<int(int)> level) {
+    accept_origin_ps_ = header_ps;
+    accept_origin_index_ = index;
+    accept_level_ = std::move(level);
+    accept_index_ = index;
+    accept_.next = grid(double(header_ps));
+  }
+  uint64_t header_time(int index) const {
+    return accept_origin_ps_ + uint64_t(int64_t(double(index - accept_origin_index_) * event_period_ps()));
+  }
+
+  RgmiiDecoder rgmii;
+  MdioPhy phy{1};
+  uint64_t mdio_contention = 0;
   uint64_t eval_count() const { return evals_; }
 
   // Holds a clock pin low over [from, to): 0 left, 1 right, 2 reference and marker
@@ -117,6 +139,19 @@ class Bench {
   int first_checked_ = 1 << 30;
   int action_base_ = 1 << 30;
 
+  // Accept
+  Generator accept_;
+  uint64_t accept_origin_ps_ = 0;
+  int accept_origin_index_ = 0;
+  int accept_index_ = 0;
+  std::function<int(int)> accept_level_;
+
+  // PHY management
+  std::deque<PinChange> mdio_actions_;
+  int phy_drive_ = -1;
+  uint32_t last_mdc_ = 2;
+  void resolve_mdio();
+
   // SPI master
   struct SpiAction {
     uint64_t time;
@@ -130,6 +165,6 @@ class Bench {
   uint64_t drop_from_ = 0, drop_to_ = 0;
 
   // Monitors
-  uint32_t last_obj_clk_ = 2, last_obj_data_ = 16, last_busy_ = 2;
-  std::vector<PinChange> obj_clk_changes_, obj_data_changes_, busy_changes_;
+  uint32_t last_obj_clk_ = 2, last_obj_data_ = 16, last_busy_ = 2, last_phy_reset_ = 2, last_rgmii_ = 0xFFFF;
+  std::vector<PinChange> obj_clk_changes_, obj_data_changes_, busy_changes_, phy_reset_changes_;
 };

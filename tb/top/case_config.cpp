@@ -1,5 +1,6 @@
 #include "case_config.h"
 
+#include <algorithm>
 #include <fstream>
 #include <sstream>
 #include <stdexcept>
@@ -131,6 +132,38 @@ void read_case(const std::string& path, CaseConfig& c) {
       else if (key == "pll_lock_ns") c.pll_lock_ns = real(value);
       else if (key == "latency_group") c.latency_group = value;
       else if (key == "check_wrap") c.check_wrap = number(value) != 0;
+      else if (key == "accept_latency") { c.first.accept_latency = int(number(value)); c.first.present = true; }
+      else if (key == "second_accept_latency") {
+        c.second.accept_latency = int(number(value));
+        c.second.present = true;
+      }
+      else if (key == "accept_probability") c.accept_probability = real(value);
+      else if (key == "accept_events") {
+        for (const std::string& range : split(value, ',')) {
+          const size_t dash = range.find('-', 1);
+          const int first = int(number(trim(range.substr(0, dash))));
+          const int last = dash == std::string::npos ? first : int(number(trim(range.substr(dash + 1))));
+          if (last < first) throw std::invalid_argument(range);
+          c.accept_ranges.push_back({first, last});
+        }
+      }
+      else if (key == "busy_reaction") c.busy_reaction = int(number(value));
+      else if (key == "readout_registers") c.readout_registers = number(value) != 0;
+      else if (key == "mdio") c.mdio = number(value) != 0;
+      else if (key == "expect_busy") c.expect_busy = number(value) != 0;
+      else if (key == "settle_us") c.settle_us = real(value);
+      else if (key == "sim_seed") number(value);  // taken by the runner for the power-up state
+      else if (key == "quiet_counters") c.quiet_counters = number(value) != 0;
+      else if (key == "measure") c.measure_event = int(number(value));
+      else if (key == "upset") {
+        const std::vector<std::string> fields = split(value, ' ');
+        if (fields.size() != 4) throw std::invalid_argument(value);
+        UpsetSpec u{int(number(fields[0])), fields[1], int(number(fields[2])), int(number(fields[3]))};
+        const std::vector<std::string> kinds{"coeff", "fifo", "map", "buffer", "list", "tmr", "datapath"};
+        if (std::find(kinds.begin(), kinds.end(), u.kind) == kinds.end()) throw std::invalid_argument(u.kind);
+        if (u.bits != 1 && u.bits != 2) throw std::invalid_argument(fields[2]);
+        c.upsets.push_back(u);
+      }
       else throw std::invalid_argument("unknown key " + key);
     } catch (const std::exception& e) {
       throw std::runtime_error(path + ":" + std::to_string(line_number) + ": cannot read '" + line + "' (" +

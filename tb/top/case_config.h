@@ -24,7 +24,17 @@ struct CoefficientWrite {
 struct ConfigWrite {
   bool present = false;
   sorter::TriggerConfig config;
+  int accept_latency = -1;            // written when set
   std::vector<CoefficientWrite> coefficients;
+};
+
+// One upset at the top level: kind coeff, fifo, map, buffer, list, tmr or
+// datapath, one or two bits, in the unit, link, copy or lane given by where
+struct UpsetSpec {
+  int event = 0;
+  std::string kind;
+  int bits = 1;
+  int where = 0;
 };
 
 struct CaseConfig {
@@ -61,6 +71,19 @@ struct CaseConfig {
   double pll_lock_ns = -1.0;          // passed to the PLL model when set
   std::string latency_group;          // runs whose latencies must agree
   bool check_wrap = false;            // the checked events must cross 65535 to 0
+
+  // Readout: on when an accept pattern is given
+  double accept_probability = -1.0;   // random accepts at this rate
+  std::vector<std::pair<int, int>> accept_ranges;  // checked events always accepted, from the action base
+  int busy_reaction = 2;              // events the trigger takes to honour busy
+  bool readout_registers = false;     // write addresses and ports other than the reset values
+  bool mdio = false;                  // one write and one read frame to the PHY
+  bool expect_busy = false;           // busy must rise from the slot level in the checked run
+  double settle_us = 0.0;             // extra time at the end, for the MAC to drain or the scrubber to pass
+  int measure_event = -1;             // CONTROL bit 5 at this event
+  std::vector<UpsetSpec> upsets;
+  bool quiet_counters = false;        // no memory or scrub counter may move in a run without upsets
+  bool readout() const { return accept_probability >= 0.0 || !accept_ranges.empty(); }
 };
 
 // Throws std::runtime_error with the line on anything it cannot parse.  A later

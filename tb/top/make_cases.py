@@ -50,6 +50,46 @@ SHORT = [
                          osc_drift_period_us=120, wander_ps=250, wander_period_us=60)),
     ("link_clock_drop_midframe", dict(seed=31, events=6, drop="4 left 30", post_reset_events=6)),
     ("reference_dropout", dict(seed=32, events=6, drop="4 ref 30", post_reset_events=6)),
+
+    # Readout: accept patterns, registers, PHY management, busy and the latency change
+    ("readout_random", dict(seed=41, events=40, patterns="sparse, dense, lattice", accept_probability=0.3,
+                            readout_registers=1, mdio=1)),
+    ("readout_busy_burst", dict(seed=42, events=36, accept_events="0-23", expect_busy=1)),
+    ("latency_raise_midrun", dict(seed=43, events=30, accept_probability=0.5, second_event=6,
+                                  second_accept_latency=7)),
+    ("latency_lower_midrun", dict(seed=44, events=30, accept_probability=0.6, accept_latency=8, second_event=6,
+                                  second_accept_latency=2)),
+    ("measure_again_readout", dict(seed=45, events=16, accept_probability=0.3, measure=4)),
+
+    # Clock loss and the reset of each domain with readout running
+    ("clock_drop_left_readout", dict(seed=46, events=8, drop="4 left 30", post_reset_events=8,
+                                     accept_probability=0.4)),
+    ("clock_drop_right_readout", dict(seed=47, events=8, drop="4 right 30", post_reset_events=8,
+                                      accept_probability=0.4)),
+    ("clock_drop_reference_readout", dict(seed=48, events=8, drop="4 ref 30", post_reset_events=8,
+                                          accept_probability=0.4)),
+    ("alg_reset_readout", dict(seed=49, events=8, reset="4 alg", post_reset_events=8, accept_probability=0.4)),
+    ("link_reset_left_readout", dict(seed=50, events=8, reset="4 left", post_reset_events=8,
+                                     accept_probability=0.4)),
+    ("link_reset_right_readout", dict(seed=51, events=8, reset="4 right", post_reset_events=8,
+                                      accept_probability=0.4)),
+    ("eth_reset_readout", dict(seed=52, events=8, reset="4 eth", post_reset_events=10, accept_probability=0.5)),
+
+    # Counters and upsets
+    ("counters_quiet", dict(seed=53, events=20, patterns="sparse, dense, lattice", quiet_counters=1)),
+    ("upset_map_single", dict(seed=54, events=10, upset="3 map 1 1")),
+    ("upset_map_double", dict(seed=55, events=10, upset="3 map 2 2")),
+    ("upset_fifo_single", dict(seed=56, events=10, upset="3 fifo 1 21")),
+    ("upset_fifo_double", dict(seed=57, events=10, upset="3 fifo 2 5")),
+    ("upset_coeff_single", dict(seed=58, events=10, upset="2 coeff 1 6", settle_us=2500)),
+    ("upset_coeff_double", dict(seed=59, events=10, upset="2 coeff 2 25", settle_us=1200)),
+    ("upset_list_single", dict(seed=60, events=10, patterns="lattice", upset="3 list 1 2")),
+    ("upset_list_double", dict(seed=61, events=10, patterns="lattice", upset="3 list 2 5")),
+    ("upset_buffer_single", dict(seed=62, events=10, accept_probability=1.0, upset="3 buffer 1 0", settle_us=1200)),
+    ("upset_buffer_double", dict(seed=63, events=10, accept_probability=1.0, upset="3 buffer 2 0", settle_us=1200)),
+    ("upset_tmr_hk", dict(seed=64, events=10, upset="3 tmr 1 0")),
+    ("upset_tmr_alg", dict(seed=65, events=10, upset="3 tmr 1 1")),
+    ("upset_datapath", dict(seed=66, events=10, upset="3 datapath 1 0")),
 ]
 
 FULL = [
@@ -62,8 +102,26 @@ FULL = [
     ("reference_dropout_datasheet_lock", dict(seed=103, events=6, drop="4 ref 30", post_reset_events=6,
                                               pll_lock_ns=15000000, timeout_us=40000, phase_band_ps="-200, 200",
                                               wander_ps=0)),
+    ("readout_long", dict(seed=104, events=400, patterns="sparse, sparse, dense, lattice", accept_probability=0.25,
+                          readout_registers=1, mdio=1, **CONFIGURED)),
+    ("readout_busy_burst_long", dict(seed=105, events=120, accept_events="0-39, 70-99", accept_probability=0.1,
+                                     expect_busy=1)),
 ] + [("arrival_sweep_full_%d" % offset, dict(seed=200 + offset // 100, events=20, frame_offset_ns=offset))
      for offset in range(0, 2000, 200)]
+
+
+# The power-up state of every register comes from the Verilator seed. The
+# first 25 short cases keep the seeds the runner gave them when it numbered
+# the cases in sorted order, so that adding cases changes none of them. Two
+# seeds under which clock_drift and eth_reset send a wrong object run as
+# cases of their own.
+FIRST = sorted(name for name, _ in SHORT[:25])
+for position, (name, keys) in enumerate(SHORT):
+    keys["sim_seed"] = FIRST.index(name) + 1 if name in FIRST else 100 + position
+SHORT += [
+    ("clock_drift_seed_10", dict(dict(SHORT)["clock_drift"], sim_seed=10)),
+    ("eth_reset_seed_20", dict(dict(SHORT)["eth_reset"], sim_seed=20)),
+]
 
 
 def write(directory, cases):

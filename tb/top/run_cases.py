@@ -24,11 +24,15 @@ def case_keys(path):
 
 def run_case(binary, path, log_dir, timeout, seed, flip):
     keys = case_keys(path)
-    name = keys.get("name", os.path.basename(path)) + ("_flipped" if flip else "")
+    suffix = {"output": "_flipped", "packet": "_packet_flipped"}.get(flip, "")
+    name = keys.get("name", os.path.basename(path)) + suffix
     log_path = os.path.join(log_dir, name + ".log")
+    seed = int(keys.get("sim_seed", seed))
     command = [binary, path, "+verilator+seed+%d" % seed, "+verilator+rand+reset+2"]
-    if flip:
+    if flip == "output":
         command.append("--flip-output-bit")
+    if flip == "packet":
+        command.append("--flip-packet-byte")
     start = time.time()
     with open(log_path, "w") as log:
         try:
@@ -57,10 +61,16 @@ def run_case(binary, path, log_dir, timeout, seed, flip):
         line = "%s; %d design assertion messages, first: %s" % (line, len(assertions), assertions[0])
     if line.startswith("PASS ") and code != 0:
         line = "FAIL %s: exit code %d after a pass line" % (name, code)
-    if flip:
+    if flip == "output":
         # The corrupted run must fail on exactly that word and nothing else
         caught = code == 1 and re.search(r": 1 errors, first: event \d+ word 5: got", line) is not None
         detail = "corrupted word caught" if caught else "corrupted word not caught as the only error: " + line
+        return name, caught, detail, elapsed, None, {}
+    if flip == "packet":
+        # One decoded payload byte flipped: the FCS and that byte, and nothing else
+        caught = (code == 1 and re.search(r": 2 errors, first: readout: packet at \d+ ns: FCS wrong", line) is not None
+                  and re.search(r"1 bytes differ, first tower word 300 ", text) is not None)
+        detail = "corrupted packet byte caught" if caught else "corrupted packet byte not caught as the only error: " + line
         return name, caught, detail, elapsed, None, {}
     figures = (float(latency.group(1)), float(latency.group(2))) if latency else None
     return name, passed, line.split(": ", 1)[-1], elapsed, figures, keys
@@ -74,6 +84,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--flip", action="append", default=[],
                         help="also run this case with one captured bit corrupted; it must fail")
+    parser.add_argument("--flip-packet", action="append", default=[],
+                        help="also run this case with one decoded packet byte corrupted; it must fail")
     parser.add_argument("--known-misses",
                         help="file of cases that fail for a listed reason; each still runs")
     parser.add_argument("cases", nargs="*")
@@ -102,10 +114,12 @@ def main():
     results = []
     misses = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = [pool.submit(run_case, arguments.binary, path, arguments.logs, arguments.timeout, 1 + index, False)
+        futures = [pool.submit(run_case, arguments.binary, path, arguments.logs, arguments.timeout, 1 + index, None)
                    for index, path in enumerate(arguments.cases)]
-        futures += [pool.submit(run_case, arguments.binary, path, arguments.logs, arguments.timeout, 1, True)
+        futures += [pool.submit(run_case, arguments.binary, path, arguments.logs, arguments.timeout, 1, "output")
                     for path in arguments.flip]
+        futures += [pool.submit(run_case, arguments.binary, path, arguments.logs, arguments.timeout, 1, "packet")
+                    for path in arguments.flip_packet]
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail, elapsed, figures, keys = future.result()
             results.append((name, ok, figures, keys))

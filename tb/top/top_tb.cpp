@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <cinttypes>
+#include <cmath>
 #include <cstdio>
 #include <cstring>
 #include <memory>
@@ -12,7 +13,10 @@
 #include "bench.h"
 #include "case_config.h"
 #include "output_capture.h"
+#include "readout_check.h"
+#include "readout_model.h"
 #include "sorter_model.h"
+#include "upset.h"
 #include "verilated.h"
 
 using namespace sorter;
@@ -34,7 +38,29 @@ constexpr uint32_t kEventMismatch = 0x0060;
 constexpr uint32_t kLinkStatus = 0x0008;
 constexpr uint32_t kEye = 0x0080;
 constexpr uint32_t kFifoSlips = 0x00A4;
+constexpr uint32_t kAcceptLatency = 0x0020;
 constexpr uint32_t kCoefficient = 0x4000;
+
+// Readout registers
+constexpr uint32_t kReadoutControl = 0x0030;
+constexpr uint32_t kBusyLevel = 0x0031;
+constexpr uint32_t kSourceMacHigh = 0x0032;
+constexpr uint32_t kUdpPorts = 0x0038;
+constexpr uint32_t kMdio = 0x0039;
+constexpr uint32_t kReadoutStatus = 0x003A;
+
+// Memory counters from MAP_CORRECTED, and readout and scrub counters
+constexpr uint32_t kMemoryCounters = 0x00A0;
+constexpr uint32_t kReadoutCounters = 0x00B0;
+constexpr uint32_t kScrubCounters = 0x00C0;
+const char* const kMemoryCounterNames[] = {"MAP_CORRECTED", "MAP_UNCORRECTABLE", "COEFF_CORRECTED",
+                                           "COEFF_UNCORRECTABLE", "FIFO_SLIPS", "FIFO_CORRECTED",
+                                           "FIFO_UNCORRECTABLE", "LIST_CORRECTED", "LIST_UNCORRECTABLE"};
+const char* const kReadoutCounterNames[] = {"READOUT_DROPS", "READOUT_ORPHANS", "DECISIONS_DROPPED",
+                                            "LATENCY_REJECTS", "PACKETS_SENT", "READOUT_CORRECTED",
+                                            "READOUT_UNCORRECTABLE", "COLUMNS_MISSING", "ACCEPTS"};
+const char* const kScrubCounterNames[] = {"SCRUB_COEFF_FIXED", "SCRUB_COEFF_ERRORS", "SCRUB_COEFF_PASSES",
+                                          "SCRUB_BUFFER_FIXED", "SCRUB_BUFFER_ERRORS", "SCRUB_BUFFER_PASSES"};
 constexpr uint32_t kIdValue = 0x4C314547;
 
 // Reference present, ULC lock, clk_alg phase, links aligned, read point valid
@@ -96,6 +122,46 @@ class TopTest {
   CoefficientSet shadow_, active_;
   std::vector<Window> checked_;
   std::vector<std::pair<int, uint32_t>> counters_before_;
+
+  // READOUT
+  void setup_readout();
+  void check_mdio();
+  void start_accept();
+  int accept_level(int index);
+  void settle_readout();
+  void check_packets();
+  std::map<uint32_t, uint32_t> read_counters(uint32_t base, int count);
+  void check_counter(const std::string& name, uint32_t before, uint32_t after, uint32_t low, uint32_t high);
+  void measure_again();
+  void disturbed(uint64_t from, uint64_t to);
+  ReadoutConfig readout_config_;
+  AcceptLatency latency_{4};
+  std::vector<std::pair<int, int>> latency_changes_;  // target index, new latency
+  std::map<int, int> levels_;            // event index to the accept level driven for it
+  std::map<int, int> withheld_;          // accepts the trigger withheld for busy
+  int accept_from_ = 1 << 30, accept_to_ = -1;
+  std::vector<std::pair<uint64_t, uint64_t>> disturbances_;
+  std::vector<uint64_t> eth_resets_;
+  std::map<uint32_t, uint32_t> readout_before_, memory_before_, scrub_before_;
+  std::set<uint32_t> cleared_;
+  uint64_t recovered_ps_ = 0, returned_ps_ = 0;
+
+  // UPSETS
+  struct Injection {
+    UpsetSpec spec;
+    int index = 0;
+    uint64_t time = 0;
+    std::string path;
+    int word = -1;
+    std::vector<int> positions;
+    std::vector<int> original;
+    std::string error;
+  };
+  void inject(const UpsetSpec& spec, int index);
+  void check_upsets();
+  std::vector<Injection> injections_;
+  std::set<int> may_spoil_;  // one of these events may differ after a datapath upset
+  int spoiled_ = 0;
 };
 
 static std::string hex(uint32_t value) {
@@ -181,6 +247,7 @@ uint16_t TopTest::commit(const ConfigWrite& set, const char* what) {
     shadow_[c.unit][c.tower] = entry;
   }
   shadow_config_ = set.config;
+  if (set.accept_latency >= 0) bench_.spi_write(kAcceptLatency, uint32_t(set.accept_latency));
 
   // Read back one register and one entry of the shadow set
   const uint32_t t7 = bench_.spi_read(kThreshold + 6);
@@ -205,12 +272,23 @@ uint16_t TopTest::commit(const ConfigWrite& set, const char* what) {
 
   // The committed bank becomes active and the old active bank is the new shadow
   commits_.push_back({target, set.config, shadow_});
+  if (set.accept_latency >= 0 && (status & 3) == 1) {
+    const int index = int(uint16_t(target - bench_.event_number(0)));
+    latency_.change(index, set.accept_latency);
+    latency_changes_.push_back({index, set.accept_latency});
+    note(std::string(what) + ": accept latency " + std::to_string(set.accept_latency) + " from event " +
+         std::to_string(target));
+  }
   std::swap(shadow_, active_);
   return target;
 }
 
+// The pending bit must clear within 4 + 8 events of the commit (readout
+// protocol, Accept latency change), plus one event of clk_hk lag and the poll
 void TopTest::wait_commit_done() {
-  const uint64_t deadline = bench_.now() + 100 * kMicro;
+  const uint64_t start = bench_.now();
+  const uint64_t deadline = start + 100 * kMicro;
+  const uint64_t bound = uint64_t(13 * bench_.event_period_ps()) + 4 * kMicro;
   while (bench_.spi_read(kCommitStatus) & 1) {
     if (bench_.now() > deadline) {
       fail("commit still pending after 100 us");
@@ -218,6 +296,10 @@ void TopTest::wait_commit_done() {
     }
     bench_.run_until(bench_.now() + 4 * kMicro);
   }
+  char text[96];
+  std::snprintf(text, sizeof text, "commit pending cleared within %.1f us", double(bench_.now() - start) / 1e6);
+  note(text);
+  if (bench_.now() - start > bound) fail(std::string(text) + ", bound 13 events plus the poll");
 }
 
 // Keeps the events around a commit's target inside the checked window
@@ -240,6 +322,8 @@ void TopTest::recover(uint64_t effect, uint64_t restored, int side, const std::s
   checked_.back().last = std::min(checked_.back().last, last_complete_before(effect));
   const uint64_t ready = wait_ready(restored + 1000 * kMicro, restored + uint64_t(config_.timeout_us * 1e6),
                                     ("after " + what).c_str());
+  disturbed(effect > 2 * kMicro ? effect - 2 * kMicro : 0, ready + uint64_t(12 * bench_.event_period_ps()));
+  recovered_ps_ = ready;
   char text[128];
   std::snprintf(text, sizeof text, "ready %.1f us after %s", double(ready - restored) / 1e6, what.c_str());
   note(text);
@@ -274,6 +358,8 @@ void TopTest::reset_domain() {
 
   // The Ethernet domain has no part in the objects, so they never pause
   if (domain == "eth") {
+    eth_resets_.push_back(reset_time);
+    disturbed(reset_time - 2 * kMicro, reset_time + 2 * kMicro);
     checked_.back().last = bench_.next_event_index() + config_.post_reset_events;
     return;
   }
@@ -307,15 +393,45 @@ void TopTest::drop_clock() {
     note(text);
     if (rise - from > 10 * kMicro) fail(std::string(text) + ", limit 10 us");
   }
+  returned_ps_ = to;
   recover(from, to, which < 2 ? which : -1, config_.drop_clock + " clock return");
 }
 
 // RUN
+// Block and distributed RAM power up zero on the device, which is a valid
+// codeword.  Verilator starts them random, and the reads of words not yet
+// written would then count corrections that no upset caused.
+static void zero_memories() {
+  std::vector<std::string> memories;
+  for (int copy = 0; copy < 4; ++copy)
+    for (int bank = 0; bank < 16; ++bank)
+      memories.push_back("map.banks.copy[" + std::to_string(copy) + "].bank[" + std::to_string(bank) + "].block.memory");
+  for (int link = 0; link < kLinks; ++link)
+    memories.push_back(std::string(link < 16 ? "link_left_side" : "link_right_side") + ".lane[" +
+                       std::to_string(link % 16) + "].fifo.storage.memory");
+  for (int lane = 0; lane < 8; ++lane) memories.push_back("lanes.lanes[" + std::to_string(lane) + "].list.store");
+  for (const std::string& memory : memories) {
+    const int words = memory.find("list") != std::string::npos ? 32 : 512;
+    const std::vector<int> zero(upset::read(memory, 0).size(), 0);
+    for (int word = 0; word < words; ++word) upset::write(memory, zero, word);
+  }
+}
+
 void TopTest::run() {
+  if (!config_.upsets.empty() || config_.quiet_counters) zero_memories();
   bench_.run_until(4 * kMicro);
   wait_ready(uint64_t(config_.timeout_us * 1e6), uint64_t(config_.timeout_us * 1e6), "startup");
   const uint32_t id = bench_.spi_read(kId);
   if (id != kIdValue) fail("ID reads " + hex(id));
+  start_accept();
+  if (config_.readout()) {
+    setup_readout();
+    readout_before_ = read_counters(kReadoutCounters, 9);
+  }
+  if (!config_.upsets.empty() || config_.quiet_counters) {
+    memory_before_ = read_counters(kMemoryCounters, 9);
+    scrub_before_ = read_counters(kScrubCounters, 6);
+  }
   const int first = bench_.next_event_index() + 1;
   bench_.set_first_checked(first);
   checked_.push_back({first, first});
@@ -345,10 +461,21 @@ void TopTest::run() {
   checked_.back().last = base + config_.events - 1;
   note("checking events from " + std::to_string(bench_.event_number(first)) + ", actions from " +
        std::to_string(bench_.event_number(base)));
+  if (config_.readout()) {
+    accept_from_ = base;
+    accept_to_ = 1 << 29;
+  }
 
   for (int k = 0; k < config_.events; ++k) {
-    if (k != config_.second_event && k != config_.reset_event && k != config_.drop_event) continue;
+    bool upset = false;
+    for (const UpsetSpec& u : config_.upsets) upset |= u.event == k;
+    if (k != config_.second_event && k != config_.reset_event && k != config_.drop_event &&
+        k != config_.measure_event && !upset)
+      continue;
     bench_.run_until(bench_.frame_start(base + k));
+    for (const UpsetSpec& u : config_.upsets)
+      if (u.event == k) inject(u, base + k);
+    if (k == config_.measure_event) measure_again();
     if (k == config_.second_event) {
       if (config_.illegal_commit) {
         bench_.spi_write(kThreshold + 2, 3000);
@@ -366,6 +493,12 @@ void TopTest::run() {
 
   const Window& last = checked_.back();
   bench_.run_until(bench_.frame_start(last.last + 1) + 8 * kMicro);
+  if (config_.readout()) {
+    accept_to_ = last.last;
+    settle_readout();
+  } else if (config_.settle_us > 0) {
+    bench_.run_until(bench_.now() + uint64_t(config_.settle_us * 1e6));
+  }
 
   for (const auto& [key, before] : counters_before_) {
     const int link = key % 100;
@@ -383,6 +516,8 @@ void TopTest::run() {
            std::to_string(expected_count) + " more");
   }
   check_frames();
+  if (config_.readout()) check_packets();
+  if (!config_.upsets.empty() || config_.quiet_counters) check_upsets();
   if (!failures_.empty()) dump_state();
 }
 
@@ -398,6 +533,504 @@ void TopTest::dump_state() {
   for (int link = 0; link < kLinks; ++link)
     note("link " + std::to_string(link) + ": " + bench_.describe_link(link) + ", EYE " +
          hex(bench_.spi_read(kEye + link)));
+}
+
+
+// READOUT
+// A write of any value clears a counter, which undoes the counts of the
+// startup, when FIFO and list words are read before they were ever written
+std::map<uint32_t, uint32_t> TopTest::read_counters(uint32_t base, int count) {
+  std::map<uint32_t, uint32_t> values;
+  if (!cleared_.count(base)) {
+    for (int i = 0; i < count; ++i) bench_.spi_write(base + uint32_t(i), 0);
+    cleared_.insert(base);
+  }
+  for (int i = 0; i < count; ++i) values[base + uint32_t(i)] = bench_.spi_read(base + uint32_t(i));
+  return values;
+}
+
+// A read that no responder answers returns all ones, which no counter can hold
+void TopTest::check_counter(const std::string& name, uint32_t before, uint32_t after, uint32_t low, uint32_t high) {
+  if (before == 0xFFFFFFFFu || after == 0xFFFFFFFFu) {
+    fail(name + " reads all ones, so no register answers at its address");
+    return;
+  }
+  const uint32_t delta = after - before;
+  char text[160];
+  std::snprintf(text, sizeof text, "%s went up by %u, from %u to %u", name.c_str(), delta, before, after);
+  if (delta < low || delta > high) {
+    fail(std::string(text) + (low == high ? ", expected " + std::to_string(low)
+                                          : ", expected " + std::to_string(low) + " to " + std::to_string(high)));
+  } else if (delta) {
+    note(text);
+  }
+}
+
+void TopTest::setup_readout() {
+  // The PHY stays in reset until READOUT_CONTROL releases it
+  if (bench_.phy_reset_changes().empty() || bench_.phy_reset_changes().back().value != 0 ||
+      bench_.phy_reset_changes().size() != 1)
+    fail("phy_reset_n did not stay low from power-up until READOUT_CONTROL bit 0 was set");
+
+  ReadoutConfig& c = readout_config_;
+  if (config_.readout_registers) {
+    c.source_mac_high = 0x0000021A;
+    c.source_mac_low = 0x2B3C4D5E;
+    c.dest_mac_high = 0x00000090;
+    c.dest_mac_low = 0x0A0B0C0D;
+    c.source_ip = 0x0A000105;
+    c.dest_ip = 0x0A0001FE;
+    c.udp_ports = 0x30393039 ^ 0x00010000;
+    const uint32_t values[] = {c.source_mac_high, c.source_mac_low, c.dest_mac_high, c.dest_mac_low,
+                               c.source_ip,       c.dest_ip,        c.udp_ports};
+    for (int i = 0; i < 7; ++i) bench_.spi_write(kSourceMacHigh + uint32_t(i), values[i]);
+    for (int i = 0; i < 7; ++i) {
+      const uint32_t read = bench_.spi_read(kSourceMacHigh + uint32_t(i));
+      if (read != values[i]) fail("readout register " + hex(kSourceMacHigh + uint32_t(i)) + " reads " + hex(read) +
+                                  " after writing " + hex(values[i]));
+    }
+  } else {
+    const uint32_t values[] = {c.source_mac_high, c.source_mac_low, c.dest_mac_high, c.dest_mac_low,
+                               c.source_ip,       c.dest_ip,        c.udp_ports};
+    for (int i = 0; i < 7; ++i) {
+      const uint32_t read = bench_.spi_read(kSourceMacHigh + uint32_t(i));
+      if (read != values[i]) fail("readout register " + hex(kSourceMacHigh + uint32_t(i)) + " reads " + hex(read) +
+                                  " at reset, expected " + hex(values[i]));
+    }
+  }
+  const uint32_t level = bench_.spi_read(kBusyLevel);
+  if (level != uint32_t(busy_level(latency_.latency_of(1 << 29), config_.busy_reaction)) && level != 6)
+    fail("BUSY_LEVEL reads " + hex(level));
+
+  const uint64_t release = bench_.now();
+  bench_.spi_write(kReadoutControl, 1);
+  bench_.run_until(bench_.now() + kMicro);
+  const auto& changes = bench_.phy_reset_changes();
+  if (changes.empty() || changes.back().value != 1 || changes.back().time < release)
+    fail("phy_reset_n not high 1 us after READOUT_CONTROL bit 0 was set");
+  const uint32_t control = bench_.spi_read(kReadoutControl);
+  if (control != 1) fail("READOUT_CONTROL reads " + hex(control));
+  if (config_.mdio) check_mdio();
+}
+
+// One write and one read frame through the MDIO register and the PHY model
+void TopTest::check_mdio() {
+  auto wait_idle = [&](const char* what) {
+    const uint64_t deadline = bench_.now() + 200 * kMicro;
+    uint32_t value = 0;
+    while (((value = bench_.spi_read(kMdio)) >> 31) & 1) {
+      if (value == 0xFFFFFFFFu && bench_.now() > deadline) break;
+      if (bench_.now() > deadline) break;
+      bench_.run_until(bench_.now() + 10 * kMicro);
+    }
+    if (value >> 31) fail(std::string("MDIO still busy 200 us after the ") + what + ", reads " + hex(value));
+    return value;
+  };
+  const size_t frames_before = bench_.phy.frames.size();
+  bench_.spi_write(kMdio, (1u << 21) | (4u << 16) | 0x1DE1);
+  wait_idle("write frame");
+  bench_.spi_write(kMdio, (1u << 31) | (1u << 21) | (2u << 16));
+  const uint32_t read = wait_idle("read frame");
+  const auto& frames = bench_.phy.frames;
+  if (frames.size() != frames_before + 2) {
+    fail("the PHY saw " + std::to_string(frames.size() - frames_before) + " management frames, expected 2");
+  } else {
+    const MdioFrame& write = frames[frames_before];
+    const MdioFrame& answer = frames[frames_before + 1];
+    if (write.read || write.phy != 1 || write.reg != 4 || write.data != 0x1DE1 || !write.turnaround_ok)
+      fail("MDIO write frame arrived as phy " + std::to_string(write.phy) + " register " + std::to_string(write.reg) +
+           " data " + hex(write.data) + (write.read ? " as a read" : ""));
+    if (!answer.read || answer.phy != 1 || answer.reg != 2)
+      fail("MDIO read frame arrived as phy " + std::to_string(answer.phy) + " register " + std::to_string(answer.reg));
+  }
+  if ((read & 0xFFFF) != bench_.phy.registers[2])
+    fail("MDIO read returns " + hex(read) + ", the PHY sent " + hex(bench_.phy.registers[2]));
+  for (const std::string& e : bench_.phy.errors) fail("MDIO: " + e);
+  if (bench_.mdio_contention) fail("mdio driven by the design and the PHY at once");
+  if (bench_.phy.rising_edges < 2) {
+    fail("mdc never toggled");
+    return;
+  }
+  char text[128];
+  std::snprintf(text, sizeof text, "MDIO frames checked, shortest mdc period %.1f ns",
+                double(bench_.phy.min_period_ps) / 1000.0);
+  note(text);
+  if (bench_.phy.min_period_ps < 396000 || bench_.phy.min_period_ps > 404000)
+    fail(std::string(text) + ", expected 400 ns while a frame runs");
+}
+
+// The first frame seen after startup fixes the prediction of every later
+// header at the pins, from which accept is driven and upsets are timed.
+// Without an accept pattern the pin stays low.
+void TopTest::start_accept() {
+  CaptureResult capture = capture_frames(bench_.clock_edges(), bench_.data_changes());
+  for (int attempt = 0; attempt < 5 && (!capture.ok || capture.frames.empty()); ++attempt) {
+    bench_.run_until(bench_.now() + 10 * kMicro);
+    capture = capture_frames(bench_.clock_edges(), bench_.data_changes());
+  }
+  if (!capture.ok || capture.frames.empty()) throw std::runtime_error("no output frame to time the accepts from");
+  const CapturedFrame& last = capture.frames.back();
+  int index = -1;
+  for (const auto& [i, event] : bench_.events())
+    if (event.input.event_number == last.event_number) index = i;
+  if (index < 0) throw std::runtime_error("last output frame has an unknown event number");
+  int next = index + 1;
+  while (last.header_start_ps + uint64_t(double(next - index) * bench_.event_period_ps()) < bench_.now() + 100000) ++next;
+  std::function<int(int)> level;
+  if (config_.readout()) level = [this](int frame) { return accept_level(frame); };
+  bench_.drive_accept(last.header_start_ps + uint64_t(double(next - index) * bench_.event_period_ps()), next, level);
+}
+
+// Level for the output frame of event index frame.  Frames whose sample
+// decides no event get a level from a fixed hash, so that a design which
+// uses them shows it.
+int TopTest::accept_level(int frame) {
+  const int64_t event = latency_.event_sampled_at(frame);
+  if (event == INT64_MIN) return int((uint32_t(frame) * 2654435761u) >> 31);
+  const int index = int(event);
+  const auto found = levels_.find(index);
+  if (found != levels_.end()) return found->second;
+
+  int level = 0;
+  if (index >= accept_from_ && index <= accept_to_) {
+    const int offset = index - accept_from_;
+    for (const auto& range : config_.accept_ranges) level |= offset >= range.first && offset <= range.second;
+    if (config_.accept_probability > 0) {
+      Random random(config_.seed * 1315423911ull + uint64_t(index));
+      level |= random.unit() < config_.accept_probability;
+    }
+    // The trigger honours busy after its reaction time
+    const uint64_t start = bench_.frame_start(index);
+    const uint64_t reaction = uint64_t(config_.busy_reaction * bench_.event_period_ps());
+    if (level && start > reaction && bench_.busy_at(start - reaction)) {
+      withheld_[index] = 1;
+      level = 0;
+    }
+  }
+  levels_[index] = level;
+  return level;
+}
+
+void TopTest::disturbed(uint64_t from, uint64_t to) { disturbances_.push_back({from, to}); }
+
+// CONTROL bit 5: the read point is measured again beside normal reading
+void TopTest::measure_again() {
+  const uint32_t before = bench_.spi_read(kReadPoint);
+  bench_.spi_write(kControl, 1u << 5);
+  const uint64_t at = bench_.now();
+  bench_.run_until(at + 20 * kMicro);
+  const uint32_t after = bench_.spi_read(kReadPoint);
+  const uint32_t status = bench_.spi_read(kStatus);
+  note("measure again at " + std::to_string(at / 1000) + " ns: READ_POINT " + hex(before) + " then " + hex(after) +
+       ", STATUS " + hex(status));
+  if ((after & 0x1FF) != (before & 0x1FF)) fail("READ_POINT moved from " + hex(before) + " to " + hex(after));
+}
+
+void TopTest::settle_readout() {
+  // No accept for events after the checked ones, then time for the MAC to drain
+  int accepted = 0;
+  for (const auto& [index, level] : levels_) accepted += level && index <= accept_to_;
+  const uint64_t drain = uint64_t(std::max(0, accepted) * 22 * kMicro);
+  const uint64_t end = bench_.header_time(accept_to_ + latency_.latency_of(accept_to_) + 1) + 2 * kMicro;
+  bench_.run_until(std::max(bench_.now(), end));
+  const uint64_t limit = bench_.now() + drain + uint64_t(config_.settle_us * 1e6) + 30 * kMicro;
+  uint64_t quiet_since = bench_.now();
+  size_t frames = bench_.rgmii.frames.size();
+  while (bench_.now() < limit) {
+    bench_.run_until(bench_.now() + 10 * kMicro);
+    if (bench_.rgmii.frames.size() != frames) {
+      frames = bench_.rgmii.frames.size();
+      quiet_since = bench_.now();
+    }
+    if (bench_.now() - quiet_since > 60 * kMicro && bench_.now() >= end + uint64_t(config_.settle_us * 1e6)) break;
+  }
+}
+
+void TopTest::check_packets() {
+  bench_.rgmii.finish();
+  ReadoutExpectation expect;
+  expect.config = readout_config_;
+  expect.sequence_resets.push_back(0);
+  for (uint64_t reset : eth_resets_) expect.sequence_resets.push_back(reset);
+  for (uint64_t reset : eth_resets_) expect.cut_windows.push_back({reset > 12 * kMicro ? reset - 12 * kMicro : 0, reset + kMicro});
+
+  // Events whose store or decision overlaps a disturbance may be missing and are not clean
+  auto touched = [&](int index) {
+    const uint64_t from = bench_.frame_start(index) > 2 * kMicro ? bench_.frame_start(index) - 2 * kMicro : 0;
+    const uint64_t to = bench_.header_time(index + latency_.latency_of(index)) + 2 * kMicro;
+    for (const auto& d : disturbances_)
+      if (d.first < to && d.second > from) return true;
+    for (const Window& w : checked_)
+      if (w.unaligned_side >= 0 && index >= w.first - 2 && index <= w.last + 2) return true;
+    return false;
+  };
+  int accepted = 0, rejects = 0, withheld = 0;
+  for (size_t i = 0; i < latency_changes_.size(); ++i) rejects += int(latency_.rejects_at(i));
+  for (const auto& [index, event] : bench_.events()) {
+    const auto level = levels_.find(index);
+    const bool high = level != levels_.end() && level->second;
+    const Decision decision = latency_.decide(index, high);
+    if (decision != Decision::Accept) {
+      expect.rejected[event.input.event_number] = index;
+      continue;
+    }
+    ExpectedEvent e;
+    e.index = index;
+    e.number = event.input.event_number;
+    e.raw = raw_towers(event.frames);
+    // An event stored before a clk_eth reset may have been waiting for the MAC, and is never resent
+    bool lost = false;
+    for (uint64_t reset : eth_resets_) lost |= bench_.frame_start(index) < reset + 2 * kMicro;
+    e.required = !touched(index) && !lost;
+    e.clean = !touched(index);
+    if (e.clean) e.link_status = expected(event).link_status;
+    expect.events.push_back(e);
+    ++accepted;
+  }
+  for (const auto& w : withheld_) withheld += w.second;
+
+  const ReadoutCheckResult result = check_readout(bench_.rgmii.frames, expect);
+  int shown = 0;
+  for (const std::string& e : result.errors)
+    if (shown++ < 20) fail("readout: " + e);
+  if (result.errors.size() > 20) fail("readout: " + std::to_string(result.errors.size() - 20) + " more errors");
+  char text[256];
+  std::snprintf(text, sizeof text,
+                "readout: %d accepted events expected, %d sent in %d packets, %d optional events missing, %d packets "
+                "cut short, %d latency rejects, %d accepts withheld for busy",
+                accepted, result.events_sent, result.packets, result.optional_missing, result.cut_short, rejects,
+                withheld);
+  note(text);
+  if (bench_.rgmii.min_hold_ps < 1e17) {
+    std::snprintf(text, sizeof text, "rgmii: %llu txc edges, period %.3f to %.3f ns, setup %.2f ns, hold %.2f ns",
+                  (unsigned long long)bench_.rgmii.edges, double(bench_.rgmii.min_period_ps) / 1000.0,
+                  double(bench_.rgmii.max_period_ps) / 1000.0, bench_.rgmii.min_setup_ps / 1000.0,
+                  bench_.rgmii.min_hold_ps / 1000.0);
+    note(text);
+  } else {
+    note("rgmii: " + std::to_string(bench_.rgmii.edges) + " txc edges, data never changed");
+  }
+  if (accepted > 0 && bench_.rgmii.edges == 0) fail("rgmii_txc never toggled");
+  if (bench_.rgmii.edges > 0 && (bench_.rgmii.min_setup_ps < 1200 || bench_.rgmii.min_hold_ps < 1200))
+    fail("rgmii data changes less than 1.2 ns from a txc edge");
+  if (bench_.rgmii.min_period_ps < 7900 && bench_.rgmii.edges > 0) fail("rgmii_txc faster than 125 MHz");
+  if (!result.first_packet_ps.empty() && returned_ps_) {
+    for (const auto& [index, time] : result.first_packet_ps)
+      if (time > returned_ps_) {
+        std::snprintf(text, sizeof text, "first correct packet %.1f us after the return (event %d)",
+                      double(time - returned_ps_) / 1e6, int(bench_.event_number(int(index))));
+        note(text);
+        break;
+      }
+  }
+
+  // Counters against the run, when nothing disturbed the readout
+  const std::map<uint32_t, uint32_t> after = read_counters(kReadoutCounters, 9);
+  for (int i = 0; i < 9; ++i) {
+    const uint32_t address = kReadoutCounters + uint32_t(i);
+    const std::string name = kReadoutCounterNames[i];
+    const uint32_t before = readout_before_[address], now = after.at(address);
+    const bool quiet = disturbances_.empty() && eth_resets_.empty();
+    if (name == "READOUT_DROPS") check_counter(name, before, now, 0, 0);
+    else if (name == "LATENCY_REJECTS") check_counter(name, before, now, uint32_t(rejects), uint32_t(rejects));
+    else if (name == "PACKETS_SENT" && quiet)
+      check_counter(name, before, now, uint32_t(2 * result.events_sent), uint32_t(2 * result.events_sent));
+    else if (name == "ACCEPTS" && quiet) check_counter(name, before, now, uint32_t(accepted), uint32_t(accepted));
+    else if ((name == "READOUT_CORRECTED" || name == "READOUT_UNCORRECTABLE") && !injections_.empty()) continue;
+    else if (quiet) check_counter(name, before, now, 0, 0);
+    else check_counter(name, before, now, 0, 0xFFFF);
+  }
+
+  // Busy from the slot level
+  const uint32_t status = bench_.spi_read(kReadoutStatus);
+  note("READOUT_STATUS " + hex(status) + " at the end");
+  // Only the events awaiting a decision and the one being stored hold slots
+  const int latency = latency_.latency_of(1 << 29);
+  const int free = int(status & 0x1F);
+  if (free < kSlots - latency - 2 || free > kSlots - latency)
+    fail("READOUT_STATUS shows " + std::to_string(free) + " free slots after the MAC drained, expected " +
+         std::to_string(kSlots - latency - 2) + " to " + std::to_string(kSlots - latency));
+  if (config_.expect_busy) {
+    bool rose = false;
+    for (const PinChange& change : bench_.busy_changes())
+      rose |= change.value && change.time > bench_.frame_start(accept_from_);
+    if (!rose) fail("busy never rose while the accept burst filled the slots");
+    if (!withheld) fail("the trigger never had to withhold an accept for busy");
+  }
+}
+
+// UPSETS
+// Each kind names where its bit lands.  A map word is flipped in all three
+// slots of one bank copy, because the bench cannot tell which slot holds an
+// event: the slot being written next and the one scanned last are rewritten
+// before they are read, so exactly one flipped word is read.
+static std::string side_name(int link) { return link < 16 ? "link_left_side" : "link_right_side"; }
+
+void TopTest::inject(const UpsetSpec& spec, int index) {
+  Injection in;
+  in.spec = spec;
+  in.index = index;
+  const bool two = spec.bits == 2;
+  try {
+    if (spec.kind == "map") {
+      // Tower eta 30, phi p: bank (p + 2) mod 16, word 40 + 20 (p >= 16) + 10,
+      // written about 62 cycles after R and scanned after R + 130
+      const int copy = spec.where & 3, phi = (8 * copy + 3) & 31;
+      const int bank = (phi + 2) % 16, word = 40 + 20 * (phi >= 16) + 10;
+      in.path = "map.banks.copy[" + std::to_string(copy) + "].bank[" + std::to_string(bank) + "].block.memory";
+      in.positions = two ? std::vector<int>{1, 2} : std::vector<int>{upset::data_position(8)};
+      bench_.run_until(bench_.header_time(in.index) - 2 * kMicro);
+      for (int slot = 0; slot < 3; ++slot) upset::flip(in.path, in.positions, 128 * slot + word);
+      in.word = 128 * 0 + word;
+    } else if (spec.kind == "fifo") {
+      // The entry written last, while at least one older entry is still in
+      // the RAM, so that the read stages have not fetched it yet
+      const int link = spec.where & 31;
+      const std::string fifo = side_name(link) + ".lane[" + std::to_string(link % 16) + "].fifo";
+      in.path = fifo + ".storage.memory";
+      bench_.run_until(bench_.frame_start(in.index) + kMicro);
+      auto binary = [](uint64_t gray) {
+        uint64_t value = 0;
+        for (; gray; gray >>= 1) value ^= gray;
+        return value;
+      };
+      uint64_t written = 0, fetched = 0;
+      for (int attempt = 0; attempt < 400; ++attempt) {
+        written = binary(upset::value(fifo + ".write_gray"));
+        fetched = binary(upset::value(fifo + ".fetch_gray"));
+        if (((written - fetched) & 63) >= 2) break;
+        bench_.run_until(bench_.now() + 2000);
+      }
+      if (((written - fetched) & 63) < 2) throw std::runtime_error("no link FIFO entry waited in the RAM to be upset");
+      in.word = int((written - 1) & 31);
+      in.positions = two ? std::vector<int>{1, 2} : std::vector<int>{upset::data_position(3)};
+      upset::flip(in.path, in.positions, in.word);
+    } else if (spec.kind == "coeff") {
+      // Tower 40 of the unit, in the bank it reads; gain bit 7 for one bit
+      const int link = spec.where & 31;
+      const std::string unit = side_name(link) + ".lane[" + std::to_string(link % 16) + "].unit";
+      in.path = unit + ".coefficients.memory";
+      const int bank = int(upset::value(unit + ".bank"));
+      const int position = two ? 1 : upset::data_position(15);
+      in.word = 256 * bank + 2 * 40 + (position >= 18);
+      in.positions = two ? std::vector<int>{1, 2} : std::vector<int>{position % 18};
+      in.original = upset::read(in.path, in.word);
+      upset::flip(in.path, in.positions, in.word);
+    } else if (spec.kind == "list") {
+      // Every word of one lane's store, both event banks, one data bit each,
+      // just after the lists of the event are published and while the merge
+      // still pops them (from R + 278 to R + 310, the header at R + 300)
+      const int lane = spec.where & 7;
+      in.path = "lanes.lanes[" + std::to_string(lane) + "].list.store";
+      in.positions = two ? std::vector<int>{20, 21} : std::vector<int>{20};
+      bench_.run_until(bench_.header_time(in.index) - 150000);
+      for (int word = 0; word < 32; ++word) upset::flip(in.path, in.positions, word);
+    } else if (spec.kind == "tmr") {
+      const std::string registers[] = {"registers.accept_latency_register", "lanes.scan_counter"};
+      in.path = registers[spec.where & 1];
+      in.positions = {0};
+      upset::flip(in.path + ".copy_a", in.positions);
+      in.original = upset::read(in.path + ".copy_a");
+    } else if (spec.kind == "datapath") {
+      // The framer's running CRC in the middle of a frame, so that exactly
+      // that event's trailer must be wrong and the next frame starts clean
+      in.path = "framer.crc";
+      in.positions = {5};
+      bench_.run_until(bench_.header_time(in.index) + 300000);
+      upset::flip(in.path, in.positions);
+    } else if (spec.kind == "buffer") {
+      in.path = "readout.buffer";
+      if (!upset::exists(in.path))
+        throw std::runtime_error("no readout buffer RAM reachable at " + upset::full_path(in.path) +
+                                 ", so the upset cannot be placed");
+    }
+  } catch (const std::exception& e) {
+    in.error = e.what();
+    fail(spec.kind + " upset: " + in.error);
+  }
+  in.time = bench_.now();
+  note(spec.kind + " upset of " + std::to_string(spec.bits) + " bit(s) in " + in.path +
+       (in.word >= 0 ? " word " + std::to_string(in.word) : "") + " at " + std::to_string(in.time / 1000) + " ns");
+  if (spec.kind == "tmr" && in.error.empty()) {
+    bench_.run_until(bench_.now() + 200000);
+    const uint64_t a = upset::value(in.path + ".copy_a"), b = upset::value(in.path + ".copy_b");
+    if (a != b)
+      fail("tmr copy a of " + in.path + " not repaired 200 ns after the upset, copies " + hex(uint32_t(a)) + " and " +
+           hex(uint32_t(b)));
+  }
+  if (spec.kind == "datapath" || (spec.kind == "list" && two)) {
+    for (int index = in.index - 1; index <= in.index + 1; ++index) may_spoil_.insert(index);
+  }
+  injections_.push_back(in);
+}
+
+void TopTest::check_upsets() {
+  const std::map<uint32_t, uint32_t> memory = read_counters(kMemoryCounters, 9);
+  const std::map<uint32_t, uint32_t> scrub = read_counters(kScrubCounters, 6);
+  std::map<std::string, std::pair<uint32_t, uint32_t>> bounds;  // counter name to its allowed rise
+  for (const Injection& in : injections_) {
+    const bool two = in.spec.bits == 2;
+    const std::string& kind = in.spec.kind;
+    if (kind == "map") bounds[two ? "MAP_UNCORRECTABLE" : "MAP_CORRECTED"] = {1, 2};
+    if (kind == "fifo") bounds[two ? "FIFO_UNCORRECTABLE" : "FIFO_CORRECTED"] = {1, 1};
+    if (kind == "list") bounds[two ? "LIST_UNCORRECTABLE" : "LIST_CORRECTED"] = {1, 32};
+    if (kind == "coeff") {
+      bounds[two ? "COEFF_UNCORRECTABLE" : "COEFF_CORRECTED"] = {1, 0xFFFF};
+      bounds[two ? "SCRUB_COEFF_ERRORS" : "SCRUB_COEFF_FIXED"] = two ? std::pair<uint32_t, uint32_t>{1, 0xFFFF}
+                                                                      : std::pair<uint32_t, uint32_t>{1, 1};
+    }
+    if (kind == "buffer") {
+      bounds[two ? "SCRUB_BUFFER_ERRORS" : "SCRUB_BUFFER_FIXED"] = {1, two ? 0xFFFFu : 1u};
+      bounds[two ? "READOUT_UNCORRECTABLE" : "READOUT_CORRECTED"] = {0, 0xFFFF};
+    }
+    if (!in.error.empty()) continue;
+
+    // A repaired coefficient word is back to what it held; a double-bit word is left alone
+    if (kind == "coeff") {
+      const std::vector<int> now = upset::read(in.path, in.word);
+      if (!two && now != in.original) fail("coefficient word " + std::to_string(in.word) + " not written back corrected");
+      if (two && now == in.original) fail("coefficient word with a double-bit error was rewritten");
+      const int link = in.spec.where & 31;
+      const uint32_t entry = bench_.spi_read(kCoefficient + 256 * uint32_t(link) + 128 + 40);
+      note("active coefficient entry reads " + hex(entry));
+      if (two && !(entry >> 31)) fail("host read of the double-bit coefficient entry does not show bit 31");
+      if (!two && (entry >> 30)) fail("host read of the repaired coefficient entry still flags an error");
+    }
+  }
+  // Each upset case checks its own counters; a run without upsets checks that
+  // every counter stays still
+  const bool quiet = injections_.empty();
+  for (int i = 0; i < 9; ++i) {
+    const std::string name = kMemoryCounterNames[i];
+    if (name == "FIFO_SLIPS") continue;
+    const auto b = bounds.find(name);
+    const uint32_t address = kMemoryCounters + uint32_t(i);
+    if (b != bounds.end() || quiet) {
+      check_counter(name, memory_before_[address], memory.at(address), b == bounds.end() ? 0 : b->second.first,
+                    b == bounds.end() ? 0 : b->second.second);
+    } else if (memory.at(address) != memory_before_[address]) {
+      note(name + " moved from " + std::to_string(memory_before_[address]) + " to " +
+           std::to_string(memory.at(address)) + " (checked by counters_quiet)");
+    }
+  }
+  bool scrubbed = quiet;
+  for (const Injection& in : injections_) scrubbed |= in.spec.kind == "coeff" || in.spec.kind == "buffer";
+  for (int i = 0; i < 6 && scrubbed; ++i) {
+    const std::string name = kScrubCounterNames[i];
+    if (name.find("PASSES") != std::string::npos) {
+      const uint32_t address = kScrubCounters + uint32_t(i);
+      check_counter(name, scrub_before_[address], scrub.at(address), 0, 0xFFFF);
+      continue;
+    }
+    const auto b = bounds.find(name);
+    const uint32_t address = kScrubCounters + uint32_t(i);
+    check_counter(name, scrub_before_[address], scrub.at(address), b == bounds.end() ? 0 : b->second.first,
+                  b == bounds.end() ? 0 : b->second.second);
+  }
+  for (const Injection& in : injections_)
+    if (in.spec.kind == "datapath" && in.error.empty() && spoiled_ != 1)
+      fail("the running CRC upset spoiled " + std::to_string(spoiled_) + " events, expected exactly one");
+  if (!may_spoil_.empty()) note("events spoiled by the upset: " + std::to_string(spoiled_));
 }
 
 // CHECKS
@@ -417,6 +1050,19 @@ void TopTest::check_frames() {
 
   std::map<uint16_t, int> index_of;
   for (const auto& [index, event] : bench_.events()) index_of[event.input.event_number] = index;
+
+  // Accept is timed from predicted headers, so every header must fall close to its prediction
+  if (config_.readout()) {
+    double worst = 0;
+    for (const CapturedFrame& frame : capture.frames) {
+      const auto found = index_of.find(frame.event_number);
+      if (found == index_of.end() || found->second < accept_from_) continue;
+      worst = std::max(worst, std::fabs(double(frame.header_start_ps) - double(bench_.header_time(found->second))));
+    }
+    std::snprintf(text, sizeof text, "headers within %.1f ns of the times accept was driven from", worst / 1000);
+    note(text);
+    if (worst > 250000) fail(std::string(text) + ", so accept was not held 0.5 us either side of its sample");
+  }
   std::map<int, const CapturedFrame*> frame_of;
   for (const CapturedFrame& frame : capture.frames) {
     const auto found = index_of.find(frame.event_number);
@@ -458,6 +1104,11 @@ void TopTest::check_frames() {
       ++compared;
       for (int w = 0; w < kOutputWords; ++w) {
         if (frame.words[w] == model.output_frame[w]) continue;
+        if (may_spoil_.count(index) && spoiled_ == 0) {
+          ++spoiled_;
+          note("event " + std::to_string(number) + " spoiled by the upset at word " + std::to_string(w));
+          break;
+        }
         ++wrong;
         std::string detail = "event " + std::to_string(number) + " word " + std::to_string(w) + ": got " +
                              hex(frame.words[w]) + " expected " + hex(model.output_frame[w]);
@@ -486,6 +1137,30 @@ void TopTest::check_frames() {
   }
 
   if (config_.check_wrap && !(wrapped_low && wrapped_high)) fail("the checked events do not cross 65535 to 0");
+
+  // After a clock returns, the first frame that matches the model with every link aligned
+  if (returned_ps_) {
+    bool found = false;
+    for (const CapturedFrame& frame : capture.frames) {
+      if (frame.header_start_ps < returned_ps_) continue;
+      const auto index = index_of.find(frame.event_number);
+      if (index == index_of.end()) continue;
+      const SentEvent* event = bench_.event_at(index->second);
+      if (!event) continue;
+      EventInput input = event->input;
+      input.config = TriggerConfig{};
+      for (const Commit& c : commits_)
+        if (reached(input.event_number, c.target)) input.config = c.config;
+      if (run_event(input).output_frame != frame.words) continue;
+      std::snprintf(text, sizeof text, "first correct object frame %.1f us after the return (event %d), ready %.1f us after it",
+                    double(frame.header_start_ps - returned_ps_) / 1e6, int(frame.event_number),
+                    double(recovered_ps_ - returned_ps_) / 1e6);
+      note(text);
+      found = true;
+      break;
+    }
+    if (!found) fail("no correct object frame after the clock returned");
+  }
   if (compared > 0) {
     const double bit = capture.half_period_ps;
     std::snprintf(text, sizeof text, "latency, last tower bit in to first object bit out: %.3f to %.3f ns",
@@ -502,13 +1177,14 @@ void TopTest::check_frames() {
 
 int main(int argc, char** argv) {
   std::vector<std::string> case_paths;
-  bool flip = false;
+  bool flip = false, flip_packet = false;
   for (int i = 1; i < argc; ++i) {
     if (std::strcmp(argv[i], "--flip-output-bit") == 0) flip = true;
+    else if (std::strcmp(argv[i], "--flip-packet-byte") == 0) flip_packet = true;
     else if (argv[i][0] != '+' && argv[i][0] != '-') case_paths.push_back(argv[i]);
   }
   if (case_paths.empty()) {
-    std::fprintf(stderr, "usage: %s CASE_FILE [OVERRIDE_FILE...] [--flip-output-bit] [+verilator args]\n", argv[0]);
+    std::fprintf(stderr, "usage: %s CASE_FILE [OVERRIDE_FILE...] [--flip-output-bit] [--flip-packet-byte] [+verilator args]\n", argv[0]);
     return 2;
   }
 
@@ -538,6 +1214,7 @@ int main(int argc, char** argv) {
     Bench bench(config, context.get(), top.get());
     TopTest test(config, bench);
     test.flip_output_bit = flip;
+    bench.rgmii.flip_payload_byte = flip_packet;
     test.run();
     std::printf("  simulated %.1f us in %" PRIu64 " evaluations\n", double(bench.now()) / 1e6, bench.eval_count());
     if (test.passed()) {
