@@ -4,7 +4,7 @@ These runs cover `eth_mac` and `eth_mdio` with Yosys 0.69, nextpnr-ecp5 0.11.1 a
 
 ## Unit test
 
-`make -f flow/eth.mk eth-test BUILD=build/eth` passed on seeds 1 to 3 and caught all six bad inputs. Each seed checks 28 frames byte for byte, one frame cut by a `clk_eth` reset, 23 gaps of exactly 12 bytes, 18,918 buffer reads and three MDIO frames, one of them started in the first cycle after a `clk_hk` reset that cut another frame. Eight events queued together left in 184,630 ns, which is sixteen packets of 1,362 byte times less the last gap and about 1,300 cycles for the first fetch. In that burst at most 1,026 words had been read from the buffer and not yet sent, so the staging RAM reached its limit and the link still lost no time.
+`make -f flow/eth.mk eth-test BUILD=build/eth` passed on seeds 1 to 3 of an export of `76482e9` and caught all six bad inputs. Each seed checks 28 frames byte for byte, one frame cut by a `clk_eth` reset, 23 gaps of exactly 12 bytes, 18,918 buffer reads and three MDIO frames, one of them started in the first cycle after a `clk_hk` reset that cut another frame. Eight events queued together left in 184,630 ns, which is sixteen packets of 1,362 byte times less the last gap and about 1,300 cycles for the first fetch. In that burst at most 1,026 words had been read from the buffer and not yet sent, so the staging RAM reached its limit and the link still lost no time.
 
 ```
 fcs: FAIL FCS: event 4609 side 0: d55e4d2e, want d45e4d2e
@@ -23,7 +23,7 @@ mdio: FAIL MDIO write frame: first wrong bit 40
 
 ## Rate run
 
-`make -f flow/eth.mk eth-rate BUILD=build/eth` runs `readout` and `eth_mac` with the RGMII pads for 10,000 events at one per 2 µs, with each event accepted at probability 0.05 at accept latency 4, starting at event 60000 so that the numbers wrap. The trigger ignores busy. Every packet is decoded from the pins and checked byte for byte against the raw towers fed to the taps. It takes about 70 s. Seed 1 is the make target, run on an export of `ba0bbd5`. Seeds 2 and 3 ran by hand on the shared working tree at `1f78972`, which held other uncommitted edits of the readout files.
+`make -f flow/eth.mk eth-rate BUILD=build/eth` runs `readout` and `eth_mac` with the RGMII pads for 10,000 events at one per 2 µs, with each event accepted at probability 0.05 at accept latency 4, starting at event 60000 so that the numbers wrap. The trigger ignores busy. Every packet is decoded from the pins and checked byte for byte against the raw towers fed to the taps. It takes about 70 s. Seed 1 is the make target, run on exports of `ba0bbd5` and `76482e9` with the same figures. Seeds 2 and 3 ran by hand on the shared working tree at `1f78972`, which held other uncommitted edits of the readout files.
 
 | Seed | Accepted | Packets | Lost | Duplicated | `READOUT_DROPS` | Peak occupancy | Link load |
 |---|---|---|---|---|---|---|---|
@@ -39,16 +39,18 @@ The first rate run found that the MAC took the next slot from a `queue_valid` on
 
 ## Out of context
 
-`make -f flow/eth.mk eth-ooc BUILD=build/eth` places and routes `eth_mac` and `eth_mdio` together with `--out-of-context` on seeds 1 and 2, with `clk_eth` at 166 MHz and `clk_hk` at 66 MHz. On the export of `4a2ccb8` it fails on seed 2.
+`make -f flow/eth.mk eth-ooc BUILD=build/eth` places and routes `eth_mac` and `eth_mdio` together with `--out-of-context` on seeds 1 and 2, with `clk_eth` at 166 MHz and `clk_hk` at 66 MHz. On the export of `76482e9` it fails on seed 2.
 
 | Seed | `clk_eth` | `clk_hk` |
 |---|---|---|
-| 1 | 168.12 MHz | 197.63 MHz |
-| 2 | 160.13 MHz, fails | 178.06 MHz |
+| 1 | 167.00 MHz | 203.50 MHz |
+| 2 | 159.06 MHz, fails | 217.20 MHz |
+
+Seed 1's worst path is the agreement compare of the UDP port synchronizer (`udp_ports_sync.previous` into its output), seed 2's the staging RAM output, routed eleven rows away in 1.24 ns.
 
 The check was also seen to fail on a seed 1 log cut before routing (`has no routed frequency`) while seed 2's line had been edited to pass.
 
-Both units use 1,338 LUT4 and 2,192 flip-flops in that pack, and two DP16KD. Alone under `synth_ecp5 -nowidelut`, `eth_mac` is 995 LUT4 + 111 `CCU2C` (1,217 LUT-equivalents) and 2,052 flip-flops, and `eth_mdio` 107 LUT4 + 8 `CCU2C` and 140 flip-flops. Of the MAC's flip-flops, 768 are the filtered synchronizers of the 192 configuration bits, 303 the triplicated control state and 464 the header shift register.
+Both units use 1,343 LUT4 and 2,192 flip-flops in that pack, and two DP16KD. Alone under `synth_ecp5 -nowidelut`, `eth_mac` is 995 LUT4 + 111 `CCU2C` (1,217 LUT-equivalents) and 2,052 flip-flops, and `eth_mdio` 107 LUT4 + 8 `CCU2C` and 140 flip-flops. Of the MAC's flip-flops, 768 are the filtered synchronizers of the 192 configuration bits, 303 the triplicated control state and 464 the header shift register.
 
 The first `eth-ooc` reached 87.60 MHz. Its worst path ran from the staging RAM through the SECDED decoder into the payload word. We registered the RAM output, took the staging reads, the phase ends, the last-word flags and the room flag from registers set a cycle ahead, registered the returned words before encoding and added a register beside the RAM, which left only the RAM output itself:
 
@@ -58,7 +60,7 @@ Info:    routing  0.90  5.95 Net mac.staged_code[17] (44,22) -> (44,21)
 Info:      setup  0.00  5.95 Source mac.staged_near_TRELLIS_FF_Q_18.M
 ```
 
-nextpnr gives every DP16KD the clock to output of its unregistered mode, 5.05 ns, and the shortest route to the next row is about 0.90 ns, so no placement reaches beyond about 168.6 MHz. The 6.02 ns period leaves 0.07 ns, and the result depends on where the placer puts one register.
+nextpnr gives every DP16KD the clock to output of its unregistered mode, 5.05 ns, and the shortest route to the next row is about 0.90 ns, so no placement reaches beyond about 168.6 MHz. The 6.02 ns period leaves 0.07 ns, and the result depends on where the placer puts the 36 registers beside the RAM.
 
 | Attempt | Seeds | `clk_eth` |
 |---|---|---|
@@ -68,8 +70,10 @@ nextpnr gives every DP16KD the clock to output of its unregistered mode, 5.05 ns
 | that register with its own load enable, inputs registered (`a45b281`) | 1 to 3 | 162.79, 167.67, 156.52 MHz |
 | take on the live `queue_valid` (`1f78972`, working tree) | 1 to 5 | 167.22, 167.20, 165.34, 168.24, 159.90 MHz |
 | the same with `--placer static`, as the whole design uses (export of `4a2ccb8`) | 1 to 3 | 163.45, 167.22, 165.02 MHz |
+| the same RTL with the default placer (export of `4a2ccb8`) | 1, 2 | 168.12, 160.13 MHz |
+| final RTL (export of `76482e9`) | 1, 2 | 167.00, 159.06 MHz |
 
-Every miss from the third row on is the RAM output, routed to the next rows at 0.90 to 1.07 ns or, on the worst seeds, placed 7 to 13 rows away. The `clk_eth` target is therefore not met on every seed, and the best figure is 168.24 MHz. By the same reasoning the readout buffer's reads on `clk_eth` cannot reach 166 MHz by much either; we did not run them.
+Every miss since the register beside the RAM was added is the RAM output, routed one to three device rows away at 0.90 to 1.07 ns or, on the worst seeds, 7 to 13 rows away. The `clk_eth` target is therefore not met on every seed, and the best figure is 168.24 MHz. By the same reasoning the readout buffer's reads on `clk_eth` cannot reach 166 MHz by much either; we did not run them.
 
 ## Not checked
 
