@@ -66,12 +66,13 @@ control-ooc:
 # set, and a CCU2C counts as two LUT4. A stat file without a LUT4 or
 # flip-flop line fails the check.
 AREA := $(BUILD)/area
-AREA_UNITS := spi_slave register_file output_framer merge alg_config
+AREA_UNITS := spi_slave register_file output_framer merge alg_config coeff_scrubber
 spi_slave_RTL := rtl/cdc.v rtl/spi_slave.v
 register_file_RTL := rtl/tmr.v rtl/cdc.v rtl/register_file.v
 output_framer_RTL := rtl/tmr.v rtl/crc16.v rtl/output_framer.v
 merge_RTL := rtl/tmr.v rtl/merge.v
 alg_config_RTL := rtl/tmr.v rtl/cdc.v rtl/alg_config.v
+coeff_scrubber_RTL := rtl/tmr.v rtl/cdc.v rtl/secded.v rtl/coeff_scrubber.v
 
 .PHONY: control-area
 .SECONDEXPANSION:
@@ -80,8 +81,10 @@ $(AREA)/%.stat: $$($$*_RTL)
 	mkdir -p $(AREA)
 	TMPDIR=/tmp yosys -q -l $(AREA)/$*.log -p "read_verilog $($*_RTL); synth_ecp5 -nowidelut -top $*; tee -q -o $@ stat"
 
-# units, LUT-equivalent limit, flip-flop limit (0 for none)
-AREA_LIMITS := spi_slave+register_file:2500:2500 output_framer:800:0 merge:1000:0 alg_config:400:700
+# units, LUT-equivalent limit, flip-flop limit (0 for none). The scrubber
+# has no budget of its own and is only reported.
+AREA_LIMITS := spi_slave+register_file:2500:2500 output_framer:800:0 merge:1000:0 alg_config:400:700 \
+	coeff_scrubber:0:0
 
 control-area: $(foreach unit,$(AREA_UNITS),$(AREA)/$(unit).stat)
 	@status=0; \
@@ -96,7 +99,8 @@ control-area: $(foreach unit,$(AREA_UNITS),$(AREA)/$(unit).stat)
 		set -- $$total; \
 		if [ "$$1" = unreadable ]; then echo "FAIL $$units stat unreadable"; status=1; continue; fi; \
 		verdict=PASS; \
-		[ "$$1" -le "$$luts" ] || verdict=FAIL; \
+		[ "$$luts" -eq 0 ] || [ "$$1" -le "$$luts" ] || verdict=FAIL; \
+		[ "$$luts" -eq 0 ] && luts="none"; \
 		[ "$$flops" -eq 0 ] || [ "$$2" -le "$$flops" ] || verdict=FAIL; \
 		[ "$$flops" -eq 0 ] && flops="none"; \
 		echo "$$verdict $$units: $$1 LUT-equivalents (limit $$luts), $$2 flip-flops (limit $$flops)"; \

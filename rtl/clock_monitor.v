@@ -19,10 +19,13 @@ module clock_monitor #(
     input  wire [31:0] link_aligned,    // clk_link_l for bits 15:0, clk_link_r for bits 31:16
 
     output wire        ref_present,     // STATUS bit 0
+    output wire [2:0]  ref_present_copies,
     output wire        left_present,    // STATUS bit 1
     output wire        right_present,   // STATUS bit 2
     output wire        link_restart_l,
     output wire        link_restart_r,
+    output wire [2:0]  link_restart_l_copies,  // {c, b, a}, for a copy-by-copy crossing
+    output wire [2:0]  link_restart_r_copies,
     output wire        busy
 );
 
@@ -48,25 +51,35 @@ module clock_monitor #(
         .clk(clk_hk),
         .reset(reset_hk),
         .toggle(ref_divider[REF_DIVIDE_BITS-1]),
-        .present(ref_present)
+        .present(ref_present),
+        .present_copies(ref_present_copies)
     );
+
+    wire [2:0] left_present_copies, right_present_copies;
 
     clock_watchdog #(.WINDOW(WINDOW), .QUALIFY(QUALIFY)) left_watchdog (
         .clk(clk_hk),
         .reset(reset_hk),
         .toggle(left_divider[LINK_DIVIDE_BITS-1]),
-        .present(left_present)
+        .present(left_present),
+        .present_copies(left_present_copies)
     );
 
     clock_watchdog #(.WINDOW(WINDOW), .QUALIFY(QUALIFY)) right_watchdog (
         .clk(clk_hk),
         .reset(reset_hk),
         .toggle(right_divider[LINK_DIVIDE_BITS-1]),
-        .present(right_present)
+        .present(right_present),
+        .present_copies(right_present_copies)
     );
 
+    // The restarts drive the link domains' reset synchronizers, so they come
+    // from the present flags' flip-flops with only an inverter or a vote in
+    // front, never from the decode of the watchdog counters.
     assign link_restart_l = !left_present;
     assign link_restart_r = !right_present;
+    assign link_restart_l_copies = ~left_present_copies;
+    assign link_restart_r_copies = ~right_present_copies;
 
     // STATUS INPUTS
     wire [35:0] status_seen;
@@ -98,7 +111,8 @@ module clock_watchdog #(
     input  wire clk,
     input  wire reset,
     input  wire toggle,                 // divider bit from the monitored domain
-    output wire present
+    output wire present,
+    output wire [2:0] present_copies
 );
 
     localparam WATCH_BITS = $clog2(WINDOW + 1);
@@ -135,6 +149,14 @@ module clock_watchdog #(
         .value({last, quiet, steady})
     );
 
-    assign present = qualified && !expired;
+    // The flag is registered, so that no decode glitch reaches a reset
+    tmr_reg_copies #(.WIDTH(1)) present_register (
+        .clk(clk),
+        .reset(reset),
+        .load(1'b1),
+        .next(qualified && !expired),
+        .value(present),
+        .copies(present_copies)
+    );
 
 endmodule

@@ -2,6 +2,54 @@
 
 We placed and routed the control blocks alone with `make -f flow/control.mk control-ooc`, which runs Yosys 0.69 (`synth_ecp5 -abc9`) and nextpnr-ecp5 0.11.1 with `--out-of-context --85k --package CABGA554 --speed 7` on seeds 1 and 2. The `clk_alg` blocks are constrained to 100 MHz and the `clk_hk` blocks to 66 MHz, a third above their clocks. The run for the SPI slave and register file also constrains the source sides of its crossings (`clk_alg` 100 MHz, link clocks 133 MHz). The check takes only the figures printed after routing, and it was seen to fail on a log whose `clk_hk` line was edited to FAIL and on a log cut before routing.
 
+## Scrubber, summed counters and copy crossings
+
+The hk run now holds the SPI slave, the register file and the coefficient scrubber, with the register extension bus, the new counters, the summed crossings of coincident unit reports and the copies of every triplicated output brought out to ports. We ran `make -f flow/control.mk control-ooc BUILD=build/control_c1` on commit `c429b7c`. It passed on both seeds. The alg and config runs use unchanged RTL and gave the same figures as before.
+
+| hk run | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| `clk_hk` | 91.02 MHz | 92.94 MHz | 66 MHz |
+| `clk_alg` (crossing sources) | 146.86 MHz | 146.33 MHz | 100 MHz |
+| `clk_link_left` | 208.68 MHz | 205.76 MHz | 133 MHz |
+| `clk_link_right` | 203.67 MHz | 200.12 MHz | 133 MHz |
+
+`clk_hk` fell from 106.24 MHz to 91.02 MHz on seed 1. The worst path is now in the scrubber, from a copy of its entry (the bank bit) through the 32-to-1 selection of the synchronized `coeff_quiet` and `bank_in_use`, the window decision and the host-idle test into its state register:
+
+```
+Info:   clk-to-q  0.46  0.46 Source scrubber.state_register.copy_c_TRELLIS_FF_Q_20.Q
+Info:      setup  0.00  10.99 Source scrubber.state_register.copy_b_TRELLIS_FF_Q_4.M
+Info: 2.58 ns logic, 8.41 ns routing
+```
+
+On seed 2 it is the SPI address through the read decode into `COEFF_CORRECTED`, 10.76 ns (2.71 ns logic). Both leave more than 4 ns of the 15.15 ns period.
+
+| hk run | `TRELLIS_FF` | `TRELLIS_COMB` | LUT4 after synthesis | `CCU2C` | `MULT18X18D` | `DP16KD` |
+|---|---|---|---|---|---|---|
+| before (SPI slave, register file) | 2,490 | 2,845 | 2,487 | 132 | 0 | 0 |
+| now (with the scrubber) | 3,063 | 4,365 | 3,585 | 293 | 0 | 0 |
+
+`make -f flow/control.mk control-area BUILD=build/control_c1` (each unit alone, `-nowidelut`, a `CCU2C` as two LUT4) gives:
+
+| Unit | Before | Now | Budget |
+|---|---|---|---|
+| register file and SPI slave, LUT-equivalents | 2,505 | 3,380 | 2,500 |
+| register file and SPI slave, flip-flops | 2,493 | 2,781 | 2,500 |
+| coefficient scrubber, LUT-equivalents | | 416 (394 LUT4, 11 `CCU2C`) | none of its own |
+| coefficient scrubber, flip-flops | | 282 | none of its own |
+
+The register file's budget was missed by 5 LUT-equivalents before and is now missed by 880 and by 281 flip-flops. A synthesis that keeps the hierarchy (`synth_ecp5 -nowidelut -noflatten`, run by hand) shows where it went:
+
+- eight `sum_sync` crossings, about 30 LUT4, 6 `CCU2C` and 26 flip-flops each,
+- seven new 16-bit counters, those with a multi-bit step about 20 LUT4 and 9 `CCU2C` each,
+- the population counts of 32 FIFO pulses and of 16 unit pulses per side, and their step registers.
+
+We made no attempt yet to cut this back. Narrowing the backlogs to the 9 and 8 bits that the worst-rate arithmetic needs, and sharing one handshake between the corrected and uncorrectable sums of a source, would save an estimated 130 LUT-equivalents. Keeping the FIFO and list counters in `clk_alg` and reading them through the existing remote read path would save about 170 more. Neither reaches the budget.
+
+Not checked in this run:
+
+- The hk wrapper ties the scrubber's unit ports to pins, so its paths to the link sides' sequencers and the 64 synchronizers of `coeff_quiet` and `bank_in_use` see no real sources.
+- No hold figures, and the project's crossing check was not run on these blocks.
+
 ## Results
 
 These runs use the RTL after the area cuts and were made with `make -f flow/control.mk control-ooc BUILD=build/control2`.
