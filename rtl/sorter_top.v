@@ -161,6 +161,16 @@ module sorter_top (
     wire [31:0]  link_aligned, link_crc_error;
     wire [223:0] link_tap, link_eye_width;
     wire [31:0]  coeff_corrected, coeff_uncorrectable;
+    wire [31:0]  fifo_corrected, fifo_uncorrectable;
+    wire [1:0]   scrub_request, scrub_done;
+    wire [15:0]  scrub_unit;
+    wire         scrub_write, scrub_bank;
+    wire [6:0]   scrub_tower;
+    wire [35:0]  scrub_write_code;
+    wire [31:0]  coeff_quiet, bank_in_use;
+    wire [15:0]  raw_frame_start_l, raw_frame_start_r, raw_valid_l, raw_valid_r;
+    wire [255:0] raw_event_l, raw_event_r;
+    wire [127:0] raw_tower_l, raw_tower_r;
 
     always @(posedge clk_hk)
         if (control_realign)
@@ -179,6 +189,8 @@ module sorter_top (
         .read_enable(fifo_read_enable[15:0]),
         .read_data(fifo_read_data[287:0]),
         .empty(fifo_empty[15:0]),
+        .fifo_read_corrected(fifo_corrected[15:0]),
+        .fifo_read_uncorrectable(fifo_uncorrectable[15:0]),
         .clk_hk(clk_hk),
         .reset_hk(reset_hk),
         .coeff_request(unit_request[15:0]),
@@ -191,6 +203,19 @@ module sorter_top (
         .coeff_bank_new(coeff_bank_new),
         .coeff_target(coeff_target),
         .coeff_pending(coeff_pending),
+        .scrub_request(scrub_request[0]),
+        .scrub_unit(scrub_unit),
+        .scrub_write(scrub_write),
+        .scrub_bank(scrub_bank),
+        .scrub_tower(scrub_tower),
+        .scrub_write_code(scrub_write_code),
+        .scrub_done(scrub_done[0]),
+        .coeff_quiet(coeff_quiet[15:0]),
+        .bank_in_use(bank_in_use[15:0]),
+        .raw_frame_start(raw_frame_start_l),
+        .raw_event(raw_event_l),
+        .raw_valid(raw_valid_l),
+        .raw_tower(raw_tower_l),
         .realign_toggle(realign_toggle),
         .aligned(link_aligned[15:0]),
         .tap(link_tap[111:0]),
@@ -213,6 +238,8 @@ module sorter_top (
         .read_enable(fifo_read_enable[31:16]),
         .read_data(fifo_read_data[575:288]),
         .empty(fifo_empty[31:16]),
+        .fifo_read_corrected(fifo_corrected[31:16]),
+        .fifo_read_uncorrectable(fifo_uncorrectable[31:16]),
         .clk_hk(clk_hk),
         .reset_hk(reset_hk),
         .coeff_request(unit_request[31:16]),
@@ -225,6 +252,19 @@ module sorter_top (
         .coeff_bank_new(coeff_bank_new),
         .coeff_target(coeff_target),
         .coeff_pending(coeff_pending),
+        .scrub_request(scrub_request[1]),
+        .scrub_unit(scrub_unit),
+        .scrub_write(scrub_write),
+        .scrub_bank(scrub_bank),
+        .scrub_tower(scrub_tower),
+        .scrub_write_code(scrub_write_code),
+        .scrub_done(scrub_done[1]),
+        .coeff_quiet(coeff_quiet[31:16]),
+        .bank_in_use(bank_in_use[31:16]),
+        .raw_frame_start(raw_frame_start_r),
+        .raw_event(raw_event_r),
+        .raw_valid(raw_valid_r),
+        .raw_tower(raw_tower_r),
         .realign_toggle(realign_toggle),
         .aligned(link_aligned[31:16]),
         .tap(link_tap[223:112]),
@@ -248,14 +288,23 @@ module sorter_top (
     wire [1511:0] column_towers;
     wire [31:0]   event_mismatch, reader_crc_error;
     wire          fifo_slip, map_corrected, map_uncorrectable, write_overflow;
-    reg           measure_toggle = 1'b0;
+    wire          control_measure, measure_request;
+
+    pulse_sync measure_crossing (
+        .clk_source(clk_hk),
+        .reset_source(reset_hk),
+        .pulse_in(control_measure),
+        .clk_destination(clk_alg),
+        .reset_destination(reset_alg),
+        .pulse_out(measure_request)
+    );
 
     map_core map (
         .clk_alg(clk_alg),
         .reset(reset_alg),
         .event_marker(event_marker),
         .link_aligned(link_aligned),
-        .measure_request(1'b0),
+        .measure_request(measure_request),
         .read_margin(read_margin),
         .fifo_read_enable(fifo_read_enable),
         .fifo_read_data(fifo_read_data),
@@ -296,6 +345,8 @@ module sorter_top (
     wire [15:0]  lists_event;
     wire [255:0] list_head;
     wire [7:0]   list_pop;
+    wire [3:0]   list_corrected_count = 4'd0;   // lanes report no corrections yet
+    wire [3:0]   list_uncorrectable_count = 4'd0;
 
     alg_config lane_config (
         .clk(clk_alg),
@@ -382,6 +433,9 @@ module sorter_top (
     wire [28:0] coeff_write_data, coeff_read_data;
     wire        coeff_read_corrected, coeff_read_uncorrectable;
     wire [3:0]  staged_accept_latency, active_accept_latency;
+    wire        ext_request, ext_write, ext_read_valid;
+    wire [14:0] ext_address;
+    wire [31:0] ext_write_data, ext_read_data;
 
     spi_slave spi (
         .clk(clk_hk),
@@ -470,17 +524,25 @@ module sorter_top (
         .fifo_slip(fifo_slip),
         .map_corrected(map_corrected),
         .map_uncorrectable(map_uncorrectable),
+        .fifo_corrected(fifo_corrected),
+        .fifo_uncorrectable(fifo_uncorrectable),
+        .list_corrected(list_corrected_count),
+        .list_uncorrectable(list_uncorrectable_count),
+        .latency_settled(latency_settled),
         .lane_set(lane_set),
         .clk_link_left(clk_link_l),
         .reset_link_left(reset_link_l),
-        .coeff_corrected_left(|coeff_corrected[15:0]),
-        .coeff_uncorrectable_left(|coeff_uncorrectable[15:0]),
+        .coeff_corrected_left(coeff_corrected[15:0]),
+        .coeff_uncorrectable_left(coeff_uncorrectable[15:0]),
         .clk_link_right(clk_link_r),
         .reset_link_right(reset_link_r),
-        .coeff_corrected_right(|coeff_corrected[31:16]),
-        .coeff_uncorrectable_right(|coeff_uncorrectable[31:16]),
-        .coeff_corrected_scrub(1'b0),
-        .coeff_uncorrectable_scrub(1'b0),
+        .coeff_corrected_right(coeff_corrected[31:16]),
+        .coeff_uncorrectable_right(coeff_uncorrectable[31:16]),
+        .coeff_corrected_scrub(scrub_corrected),
+        .coeff_uncorrectable_scrub(scrub_uncorrectable),
+        .scrub_fixed(scrub_fixed),
+        .scrub_pass(scrub_pass),
+        .unit_bank_seen(bank_seen),
         .status(status_async),
         .link_aligned(link_aligned),
         .eye(eye_async),
@@ -494,11 +556,20 @@ module sorter_top (
         .coeff_bank_new(coeff_bank_new),
         .coeff_target(coeff_target),
         .coeff_pending(coeff_pending),
+        .staged_set_copies(),
+        .staged_accept_latency_copies(),
+        .target_event_copies(),
+        .config_pending_copies(),
+        .read_margin_copies(),
+        .coeff_bank_new_copies(),
+        .coeff_target_copies(),
+        .coeff_pending_copies(),
         .control_reset_alg(control_reset_alg),
         .control_reset_link_left(control_reset_link_left),
         .control_reset_link_right(control_reset_link_right),
         .control_reset_eth(control_reset_eth),
         .control_realign(control_realign),
+        .control_measure(control_measure),
         .coeff_request(coeff_request),
         .coeff_write(coeff_write),
         .coeff_unit(coeff_unit),
@@ -508,7 +579,13 @@ module sorter_top (
         .coeff_read_data(coeff_read_data),
         .coeff_corrected(coeff_read_corrected),
         .coeff_uncorrectable(coeff_read_uncorrectable),
-        .coeff_done(coeff_done)
+        .coeff_done(coeff_done),
+        .ext_request(ext_request),
+        .ext_write(ext_write),
+        .ext_address(ext_address),
+        .ext_write_data(ext_write_data),
+        .ext_read_valid(ext_read_valid),
+        .ext_read_data(ext_read_data)
     );
 
     coeff_port coefficients (
@@ -533,27 +610,189 @@ module sorter_top (
         .side_read_code(side_read_code)
     );
 
-    // BUSY
-    always @(posedge clk_hk)
-        busy <= reset_hk || monitor_busy;
+    // COEFFICIENT SCRUBBER
+    wire [31:0] bank_seen;
+    wire        scrub_corrected, scrub_uncorrectable, scrub_fixed, scrub_pass;
 
-    // READOUT PORTS
-    // The readout buffer and MAC are not built yet. The PHY is held in reset
-    // and the transmit port stays idle.
-    assign phy_reset_n = 1'b0;
-    assign mdc = 1'b0;
-    assign mdio = 1'bz;
+    coeff_scrubber scrubber (
+        .clk(clk_hk),
+        .reset(reset_hk),
+        .scrub_request(scrub_request),
+        .scrub_unit(scrub_unit),
+        .scrub_write(scrub_write),
+        .scrub_bank(scrub_bank),
+        .scrub_tower(scrub_tower),
+        .scrub_write_code(scrub_write_code),
+        .scrub_done(scrub_done),
+        .read_code(side_read_code),
+        .coeff_quiet(coeff_quiet),
+        .bank_in_use(bank_in_use),
+        .bank_seen(bank_seen),
+        .left_present(left_present),
+        .right_present(right_present),
+        .coeff_pending(coeff_pending),
+        .host_request(coeff_request),
+        .unit_request(unit_request),
+        .unit_write(unit_write),
+        .unit_bank(unit_bank),
+        .unit_tower(unit_tower),
+        .corrected(scrub_corrected),
+        .uncorrectable(scrub_uncorrectable),
+        .fixed(scrub_fixed),
+        .pass_done(scrub_pass)
+    );
+
+    // READOUT
+    wire        queue_valid, queue_take, send_done;
+    wire [4:0]  queue_slot, word_slot;
+    wire [15:0] queue_event, word_data;
+    wire [7:0]  queue_missing, word_index;
+    wire [31:0] queue_status;
+    wire        word_read, word_valid, word_error, packet_sent;
+    wire [2:0]  word_column;
+    wire        readout_busy, latency_settled;
+    wire [47:0] mac_source, mac_dest;
+    wire [31:0] ip_source, ip_dest;
+    wire [15:0] udp_source, udp_dest;
+    wire        mdio_start, mdio_read, mdio_busy;
+    wire [4:0]  mdio_phy, mdio_register;
+    wire [15:0] mdio_write_data, mdio_read_data;
+
+    readout readout (
+        .clk_link_l(clk_link_l),
+        .reset_link_l(reset_link_l),
+        .raw_frame_start_l(raw_frame_start_l),
+        .raw_event_l(raw_event_l),
+        .raw_valid_l(raw_valid_l),
+        .raw_tower_l(raw_tower_l),
+        .clk_link_r(clk_link_r),
+        .reset_link_r(reset_link_r),
+        .raw_frame_start_r(raw_frame_start_r),
+        .raw_event_r(raw_event_r),
+        .raw_valid_r(raw_valid_r),
+        .raw_tower_r(raw_tower_r),
+        .clk_alg(clk_alg),
+        .reset_alg(reset_alg),
+        .accept(accept),
+        .frame_start(frame_start),
+        .frame_event(frame_event),
+        .scan_start(scan_start),
+        .scan_event(scan_event),
+        .scan_link_status(scan_link_status),
+        .staged_accept_latency(staged_accept_latency),
+        .target_event(target_event),
+        .config_pending(config_pending),
+        .latency_settled(latency_settled),
+        .clk_eth(clk_eth),
+        .reset_eth(reset_eth),
+        .queue_valid(queue_valid),
+        .queue_slot(queue_slot),
+        .queue_event(queue_event),
+        .queue_missing(queue_missing),
+        .queue_status(queue_status),
+        .queue_take(queue_take),
+        .send_done(send_done),
+        .word_read(word_read),
+        .word_slot(word_slot),
+        .word_column(word_column),
+        .word_index(word_index),
+        .word_valid(word_valid),
+        .word_data(word_data),
+        .word_error(word_error),
+        .packet_sent(packet_sent),
+        .clk_hk(clk_hk),
+        .reset_hk(reset_hk),
+        .ext_request(ext_request),
+        .ext_write(ext_write),
+        .ext_address(ext_address),
+        .ext_write_data(ext_write_data),
+        .ext_read_valid(ext_read_valid),
+        .ext_read_data(ext_read_data),
+        .readout_busy(readout_busy),
+        .mac_source(mac_source),
+        .mac_dest(mac_dest),
+        .ip_source(ip_source),
+        .ip_dest(ip_dest),
+        .udp_source(udp_source),
+        .udp_dest(udp_dest),
+        .phy_reset_n(phy_reset_n),
+        .mdio_start(mdio_start),
+        .mdio_read(mdio_read),
+        .mdio_phy(mdio_phy),
+        .mdio_register(mdio_register),
+        .mdio_write_data(mdio_write_data),
+        .mdio_busy(mdio_busy),
+        .mdio_read_data(mdio_read_data)
+    );
+
+    // ETHERNET
+    wire [3:0] txd_rise, txd_fall;
+    wire       tx_en, tx_error;
+
+    eth_mac mac (
+        .clk_eth(clk_eth),
+        .reset(reset_eth),
+        .mac_source(mac_source),
+        .mac_dest(mac_dest),
+        .ip_source(ip_source),
+        .ip_dest(ip_dest),
+        .udp_source(udp_source),
+        .udp_dest(udp_dest),
+        .queue_valid(queue_valid),
+        .queue_slot(queue_slot),
+        .queue_event(queue_event),
+        .queue_missing(queue_missing),
+        .queue_status(queue_status),
+        .queue_take(queue_take),
+        .send_done(send_done),
+        .word_read(word_read),
+        .word_slot(word_slot),
+        .word_column(word_column),
+        .word_index(word_index),
+        .word_valid(word_valid),
+        .word_data(word_data),
+        .word_error(word_error),
+        .txd_rise(txd_rise),
+        .txd_fall(txd_fall),
+        .tx_en(tx_en),
+        .tx_error(tx_error),
+        .packet_sent(packet_sent)
+    );
 
     rgmii_pad ethernet (
         .clk_eth(clk_eth),
         .clk_eth90(clk_eth90),
         .reset(reset_eth),
-        .txd_rise(4'd0),
-        .txd_fall(4'd0),
-        .tx_en(1'b0),
-        .tx_error(1'b0),
+        .txd_rise(txd_rise),
+        .txd_fall(txd_fall),
+        .tx_en(tx_en),
+        .tx_error(tx_error),
         .txd(rgmii_txd),
         .tx_ctl(rgmii_tx_ctl),
         .txc(rgmii_txc)
     );
+
+    wire mdio_out, mdio_out_enable;
+
+    eth_mdio management (
+        .clk(clk_hk),
+        .reset(reset_hk),
+        .mdio_start(mdio_start),
+        .mdio_read(mdio_read),
+        .mdio_phy(mdio_phy),
+        .mdio_register(mdio_register),
+        .mdio_write_data(mdio_write_data),
+        .mdio_busy(mdio_busy),
+        .mdio_read_data(mdio_read_data),
+        .mdc(mdc),
+        .mdio_out(mdio_out),
+        .mdio_out_enable(mdio_out_enable),
+        .mdio_in(mdio)
+    );
+
+    assign mdio = mdio_out_enable ? mdio_out : 1'bz;
+
+    // BUSY
+    always @(posedge clk_hk)
+        busy <= reset_hk || monitor_busy || readout_busy;
 endmodule
