@@ -23,7 +23,7 @@ mdio: FAIL MDIO write frame: first wrong bit 40
 
 ## Rate run
 
-`make -f flow/eth.mk eth-rate BUILD=build/eth` runs `readout` and `eth_mac` with the RGMII pads for 10,000 events at one per 2 µs, with each event accepted at probability 0.05 at accept latency 4, starting at event 60000 so that the numbers wrap. The trigger ignores busy. Every packet is decoded from the pins and checked byte for byte against the raw towers fed to the taps. It takes about 70 s. Seed 1 is the make target, run on exports of `ba0bbd5` and `76482e9` with the same figures. Seeds 2 and 3 ran by hand on the working tree at `1f78972`, which held uncommitted edits of the readout files.
+`make -f flow/eth.mk eth-rate BUILD=build/eth` runs `readout` and `eth_mac` with the RGMII pads for 10,000 events at one per 2 µs, with each event accepted at probability 0.05 at accept latency 4, starting at event 60000 so that the numbers wrap. The trigger ignores busy. Every packet is decoded from the pins and checked byte for byte against the raw towers fed to the taps. It takes about 70 s. Seed 1 is the make target, run on exports of `ba0bbd5` and `76482e9` with the same figures. Seeds 2 and 3 ran by hand (`--seed=2`, `--seed=3`) on the export of `76482e9` and gave the figures they had given on the working tree at `1f78972`.
 
 | Seed | Accepted | Packets | Lost | Duplicated | `READOUT_DROPS` | Peak occupancy | Link load |
 |---|---|---|---|---|---|---|---|
