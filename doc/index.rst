@@ -17,6 +17,8 @@ pins and protocols and record how the design is checked.
    pins_clocks
    clock_reset
    protocols
+   readout
+   ethernet
    map_schedule
    errors
    design_review
