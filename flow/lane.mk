@@ -12,10 +12,10 @@ lane-lint:
 	iverilog -g2005 -Wall -o $(BUILD)/lint.vvp $(RTL)
 
 # UNIT TESTS
-$(BUILD)/sim/lane_bench: $(RTL) tb/lane/lane_bench.v tb/lane/lane_bench.cpp tb/lane/lint.vlt
+$(BUILD)/sim/lane_bench: $(RTL) tb/lane/lane_bench.v tb/lane/lane_bench.cpp tb/lane/lint.vlt tb/lane/bench.vlt
 	mkdir -p $(BUILD)/sim
-	verilator --cc --exe --build -j 2 -O2 --top-module lane_bench -Mdir $(BUILD)/sim/obj \
-		tb/lane/lint.vlt tb/lane/lane_bench.v $(RTL) $(CURDIR)/tb/lane/lane_bench.cpp -o lane_bench
+	verilator --cc --exe --build --vpi -j 2 -O2 --top-module lane_bench -Mdir $(BUILD)/sim/obj \
+		tb/lane/lint.vlt tb/lane/bench.vlt tb/lane/lane_bench.v $(RTL) $(CURDIR)/tb/lane/lane_bench.cpp -o lane_bench
 	cp $(BUILD)/sim/obj/lane_bench $@
 
 $(BUILD)/sim/sorted_list_tb.vvp: rtl/sorted_list.v tb/lane/sorted_list_tb.v
@@ -35,13 +35,17 @@ lane-test: lane-lint $(BUILD)/sim/lane_bench $(BUILD)/sim/sorted_list_tb.vvp
 # BAD INPUTS
 # Every check must fail on at least one of these. A run that passes is an error.
 MUTATIONS := tower list_order latency event_number timing densest tie seam ring saturated block \
-	isolation threshold link reset
+	isolation threshold link reset upset_single upset_double upset_unmarked rewrite
 
 lane-mutants: $(BUILD)/sim/lane_bench
 	iverilog -g2005 -DDRAIN=1 -o $(BUILD)/sim/sorted_list_short.vvp tb/lane/sorted_list_tb.v rtl/sorted_list.v
 	vvp -n $(BUILD)/sim/sorted_list_short.vvp > $(BUILD)/sim/mutant_drain.log
 	grep -q '^FAILED$$' $(BUILD)/sim/mutant_drain.log
 	@echo "drain 1: $$(grep -c '^FAIL ' $(BUILD)/sim/mutant_drain.log) failures shown"
+	iverilog -g2005 -DUPSET_SWAP=1 -o $(BUILD)/sim/sorted_list_swap.vvp tb/lane/sorted_list_tb.v rtl/sorted_list.v
+	vvp -n $(BUILD)/sim/sorted_list_swap.vvp > $(BUILD)/sim/mutant_upset_swap.log
+	grep -q '^FAILED$$' $(BUILD)/sim/mutant_upset_swap.log
+	@echo "upset swap: $$(grep -c '^FAIL ' $(BUILD)/sim/mutant_upset_swap.log) failures shown"
 	for mutation in $(MUTATIONS); do \
 		if $(BUILD)/sim/lane_bench --mutate=$$mutation > $(BUILD)/sim/mutant_$$mutation.log; then \
 			echo "mutation $$mutation was not caught"; exit 1; \

@@ -113,27 +113,17 @@ module candidate_lane #(
     end
 
     // HADRONIC ROIS
-    // Only the centre four hadronic ROIs are kept, in distributed RAM, one
-    // RAM per phi holding a ring of four columns. A candidate's column is
-    // the oldest one, so it is read at the slot that the next column takes.
-    reg  [1:0]  had_slot = 2'd0;
-    wire [47:0] had_column;                 // phi 4*LANE+i at bits 12i+11 to 12i
+    // Only the centre four hadronic ROIs are kept, four columns deep. A
+    // candidate's column is the oldest one, which the next column pushes
+    // out. They are held in flip-flops rather than distributed RAM, because
+    // every RAM word must carry a code and the shift needs no read
+    // multiplexer.
+    reg  [191:0] had_history = 192'd0;
+    wire [47:0]  had_column = had_history[47:0];    // phi 4*LANE+i at bits 12i+11 to 12i
 
     always @(posedge clk)
         if (history_shift)
-            had_slot <= had_slot + 2'd1;
-
-    generate
-        for (i = 0; i < 4; i = i + 1) begin : had_rings
-            reg [11:0] ring [0:3];
-
-            always @(posedge clk)
-                if (history_shift)
-                    ring[had_slot] <= had_new[12*i +: 12];
-
-            assign had_column[12*i +: 12] = ring[had_slot];
-        end
-    endgenerate
+            had_history <= {had_new, had_history[191:48]};
 
     // CANDIDATE WINDOW
     // The 5x5 ROIs around candidate j, ROI phi 4*LANE-2+p+j at position p,

@@ -17,7 +17,10 @@ module lane_array (
     output reg           lists_ready,
     output reg  [15:0]   lists_event,
     output wire [255:0]  list_head,         // lane k at bits 32k+31 to 32k
-    input  wire [7:0]    list_pop
+    input  wire [7:0]    list_pop,
+
+    output reg  [3:0]    list_corrected_count,
+    output reg  [3:0]    list_uncorrectable_count
 );
     // SCAN SCHEDULE
     // Counted from the scan_start cycle as cycle 0. The window for eta e is
@@ -80,6 +83,8 @@ module lane_array (
     // LANES
     wire [1919:0] roi_history;              // lane k at bits 240k+239 to 240k
     reg           row_closed = 1'b0;
+    wire [7:0]    list_corrected;
+    wire [7:0]    list_uncorrectable;
 
     genvar k, i;
     generate
@@ -118,23 +123,49 @@ module lane_array (
             // The list drops phi[4:2], which is k for every object of the
             // lane, and the head gets it back whenever it holds an object.
             // A lane sends its objects in eta then phi order, which the list
-            // relies on to keep only the high key field.
+            // relies on to keep only the high key field. A word that cannot
+            // be corrected leaves with its link quality bit cleared.
             localparam [2:0] GROUP = k;
             wire [28:0] head;
 
-            sorted_list #(.WIDTH(29), .HIGH_LSB(9), .ORDERED(1)) list (
+            sorted_list #(.WIDTH(29), .HIGH_LSB(9), .ORDERED(1), .FAULT_MASK(29'd1 << 22)) list (
                 .clk(clk),
                 .reset(reset),
                 .insert(object_valid),
                 .insert_word({object_word[31:6], object_word[2:0]}),
                 .swap(swap),
                 .pop(list_pop[k]),
-                .head(head)
+                .head(head),
+                .corrected(list_corrected[k]),
+                .uncorrectable(list_uncorrectable[k])
             );
 
             assign list_head[32*k +: 32] = {head[28:3], head[28:26] != 3'b000 ? GROUP : 3'b000, head[2:0]};
         end
     endgenerate
+
+    // LIST WORD ERRORS
+    // Every list can read a word in the same cycle, so the counts add all
+    // eight flags rather than OR them.
+    function [3:0] ones;
+        input [7:0] flags;
+        integer n;
+        begin
+            ones = 4'd0;
+            for (n = 0; n < 8; n = n + 1)
+                ones = ones + {3'd0, flags[n]};
+        end
+    endfunction
+
+    initial begin
+        list_corrected_count = 4'd0;
+        list_uncorrectable_count = 4'd0;
+    end
+
+    always @(posedge clk) begin
+        list_corrected_count <= ones(list_corrected);
+        list_uncorrectable_count <= ones(list_uncorrectable);
+    end
 
     // RING ELECTION
     // Lane 0's first candidate of an eta is phi 0. Its row closes when no two

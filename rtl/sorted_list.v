@@ -2,7 +2,8 @@
 module sorted_list #(
     parameter WIDTH = 32,
     parameter HIGH_LSB = 12,            // the key is {word[WIDTH-1:HIGH_LSB], ~word[HIGH_LSB-1:1]}
-    parameter ORDERED = 0               // 1 when word[HIGH_LSB-1:1] rises with every insert of an event
+    parameter ORDERED = 0,              // 1 when word[HIGH_LSB-1:1] rises with every insert of an event
+    parameter [WIDTH-1:0] FAULT_MASK = {WIDTH{1'b0}}    // head bits cleared when a stored word cannot be corrected
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -10,7 +11,9 @@ module sorted_list #(
     input  wire [WIDTH-1:0] insert_word,
     input  wire             swap,           // publish the collected list, head valid two cycles later
     input  wire             pop,
-    output reg  [WIDTH-1:0] head            // zero when the list is exhausted
+    output reg  [WIDTH-1:0] head,           // zero when the list is exhausted
+    output reg              corrected,      // the head now shown was read with a single-bit error
+    output reg              uncorrectable   // the head now shown was read with a double-bit error
 );
     localparam DEPTH = 16;
 
@@ -47,8 +50,13 @@ module sorted_list #(
     reg [4:0]                 fill_count = 5'd0;
 
     // Compare stage
-    reg             compared = 1'b0;
-    reg [WIDTH-1:0] compared_word = {WIDTH{1'b0}};
+    // Hamming bits for the width, and the overall parity
+    localparam CHECKS = (WIDTH <= 4 ? 3 : WIDTH <= 11 ? 4 : WIDTH <= 26 ? 5 : WIDTH <= 57 ? 6 : 7) + 1;
+
+    reg              compared = 1'b0;
+    reg [WIDTH-1:0]  compared_word = {WIDTH{1'b0}};
+    reg [CHECKS-1:0] compared_check = {CHECKS{1'b0}};
+    wire [CHECKS-1:0] insert_check;
     reg [DEPTH-1:0] beaten_by = {DEPTH{1'b0}};     // slot i ranks above the compared word
     reg             beaten_by_last = 1'b0;         // the word written last cycle ranks above it
 
@@ -76,9 +84,15 @@ module sorted_list #(
         end
     endgenerate
 
+    list_code_encode #(.WIDTH(WIDTH), .CHECKS(CHECKS)) encoder (
+        .data(insert_word),
+        .check(insert_check)
+    );
+
     always @(posedge clk) begin
         compared <= !reset && !swap && insert;
         compared_word <= insert_word;
+        compared_check <= insert_check;
         beaten_by <= above_now;
         beaten_by_last <= last_above_now;
     end
@@ -146,6 +160,21 @@ module sorted_list #(
         end
     endgenerate
 
+    // The best slot follows every write, so that the swap can read the
+    // best word without searching the ranks. A full list replaces its
+    // rank 15 slot, which is never the best.
+    reg [3:0] best_index = 4'd0;
+    reg       best_valid = 1'b0;
+
+    always @(posedge clk) begin
+        if (reset || swap)
+            best_valid <= 1'b0;
+        else if (accept && !(|above)) begin
+            best_index <= target_index;
+            best_valid <= 1'b1;
+        end
+    end
+
     always @(posedge clk) begin
         if (reset || swap)
             fill_count <= 5'd0;
@@ -160,65 +189,227 @@ module sorted_list #(
     // Distributed RAM with one bank per event parity. The collecting list
     // writes its bank at the slot it fills, and the head reads the other
     // bank. A write in the swap cycle is dropped, because once the list is
-    // full its slot belongs to the list being published.
-    reg             collecting_bank = 1'b0;
-    reg [WIDTH-1:0] store [0:2*DEPTH-1];
+    // full its slot belongs to the list being published. Each word is kept
+    // with its SECDED check bits above the data.
+    reg                    collecting_bank = 1'b0;
+    reg [CHECKS+WIDTH-1:0] store [0:2*DEPTH-1];
 
     always @(posedge clk) begin
         if (swap)
             collecting_bank <= !collecting_bank;
         if (accept && !swap)
-            store[{collecting_bank, target_index}] <= compared_word;
+            store[{collecting_bank, target_index}] <= {compared_check, compared_word};
     end
 
     // PUBLISHED LIST
     // The head is the published slot whose rank equals the number of pops
-    // so far. The slot for the next rank is kept ready so that a pop only
-    // has to read the store. The first head is read the same way in the
-    // cycle after swap.
-    reg [4*DEPTH-1:0] published_rank = {4*DEPTH{1'b0}};
-    reg [DEPTH-1:0]   published_filled = {DEPTH{1'b0}};
-    reg               loading = 1'b0;
-    reg [4:0]         next_rank = 5'd0;        // 16 and above once the list is used up
-    reg [3:0]         next_slot = 4'd0;
-    reg               next_valid = 1'b0;
+    // so far. The store is read one rank ahead of the head into a register,
+    // so that a head load only has to decode that register. The slot of the
+    // rank after that is kept ready, and a pop in every cycle is allowed.
+    // The best word is read from the bank being published in the swap
+    // cycle, at the slot kept by best_index, and the second rank's slot is
+    // found from the collecting ranks in the same cycle.
+    reg [4*DEPTH-1:0]      published_rank = {4*DEPTH{1'b0}};
+    reg [DEPTH-1:0]        published_filled = {DEPTH{1'b0}};
+    reg                    loading = 1'b0;
+    reg [4:0]              next_rank = 5'd0;        // 16 and above once the list is used up
+    reg [3:0]              next_slot = 4'd0;
+    reg                    next_valid = 1'b0;
+    reg [CHECKS+WIDTH-1:0] next_code = {CHECKS+WIDTH{1'b0}};
+    reg                    code_valid = 1'b0;
 
     always @(posedge clk)
         if (swap)
             published_rank <= rank;
 
-    wire [DEPTH-1:0] best_slot, following_slot;
+    wire [DEPTH-1:0] second_slot, following_slot;
     generate
         for (slot = 0; slot < DEPTH; slot = slot + 1) begin : match
-            assign best_slot[slot] = filled[slot] && rank[4*slot +: 4] == 4'd0;
+            assign second_slot[slot] = filled[slot] && rank[4*slot +: 4] == 4'd1;
             assign following_slot[slot] = published_filled[slot] && !next_rank[4] &&
                                           published_rank[4*slot +: 4] == next_rank[3:0];
         end
     endgenerate
 
-    wire [WIDTH-1:0] next_word = store[{!collecting_bank, next_slot}];
+    wire [3:0] read_slot = swap ? best_index : next_slot;
+    wire       read_bank = swap ? collecting_bank : !collecting_bank;
 
-    initial head = {WIDTH{1'b0}};
+    wire [WIDTH-1:0] next_word;
+    wire             next_corrected, next_uncorrectable;
+
+    list_code_decode #(.WIDTH(WIDTH), .CHECKS(CHECKS)) decoder (
+        .data(next_code[WIDTH-1:0]),
+        .check(next_code[CHECKS+WIDTH-1:WIDTH]),
+        .corrected_data(next_word),
+        .corrected(next_corrected),
+        .uncorrectable(next_uncorrectable)
+    );
+
+    initial begin
+        head = {WIDTH{1'b0}};
+        corrected = 1'b0;
+        uncorrectable = 1'b0;
+    end
+
+    // Read flags
+    // They mark only the cycle in which a new head appears, so a word
+    // read once is counted once however long it stays at the head.
+    always @(posedge clk) begin
+        corrected <= !reset && !swap && (loading || pop) && code_valid && next_corrected;
+        uncorrectable <= !reset && !swap && (loading || pop) && code_valid && next_uncorrectable;
+    end
 
     always @(posedge clk) begin
         if (reset) begin
             published_filled <= {DEPTH{1'b0}};
             loading <= 1'b0;
             next_valid <= 1'b0;
+            code_valid <= 1'b0;
             head <= {WIDTH{1'b0}};
         end else if (swap) begin
             published_filled <= filled;
             loading <= 1'b1;
-            next_rank <= 5'd1;
-            next_slot <= index_of(best_slot);
-            next_valid <= |best_slot;
+            next_code <= store[{read_bank, read_slot}];
+            code_valid <= best_valid;
+            next_rank <= 5'd2;
+            next_slot <= index_of(second_slot);
+            next_valid <= |second_slot;
         end else if (loading || pop) begin
             loading <= 1'b0;
-            head <= next_valid ? next_word : {WIDTH{1'b0}};
+            head <= code_valid ? next_word & ~(FAULT_MASK & {WIDTH{next_uncorrectable}}) : {WIDTH{1'b0}};
+            next_code <= store[{read_bank, read_slot}];
+            code_valid <= next_valid;
             if (!next_rank[4])
                 next_rank <= next_rank + 5'd1;
             next_slot <= index_of(following_slot);
             next_valid <= |following_slot;
         end
     end
+endmodule
+
+// SECDED CODE
+// The Hamming code of the block RAM words, for any data width. Codeword
+// position p (1 and up) holds a check bit where p is a power of two and
+// the next data bit otherwise, and the overall parity sits at position 0.
+// The check bits are kept apart from the data, parity first.
+module list_code_encode #(
+    parameter WIDTH = 29,
+    parameter CHECKS = 7                    // Hamming bits and the overall parity
+) (
+    input  wire [WIDTH-1:0]  data,
+    output reg  [CHECKS-1:0] check
+);
+    localparam HAMMING = CHECKS - 1;
+    localparam LAST = WIDTH + HAMMING;      // highest codeword position
+
+    integer position, data_index, bit_index;
+    reg [HAMMING-1:0] hamming;
+    reg               parity;
+
+    always @* begin
+        hamming = {HAMMING{1'b0}};
+        parity = 1'b0;
+        data_index = 0;
+        for (position = 3; position <= LAST; position = position + 1) begin
+            if ((position & (position - 1)) != 0) begin
+                for (bit_index = 0; bit_index < HAMMING; bit_index = bit_index + 1)
+                    if (position[bit_index])
+                        hamming[bit_index] = hamming[bit_index] ^ data[data_index];
+                parity = parity ^ data[data_index];
+                data_index = data_index + 1;
+            end
+        end
+        check = {hamming, parity ^ (^hamming)};
+    end
+endmodule
+
+module list_code_decode #(
+    parameter WIDTH = 29,
+    parameter CHECKS = 7
+) (
+    input  wire [WIDTH-1:0]  data,
+    input  wire [CHECKS-1:0] check,
+    output wire [WIDTH-1:0]  corrected_data,
+    output wire              corrected,     // single-bit error fixed
+    output wire              uncorrectable  // double error seen, data passed as read
+);
+    localparam HAMMING = CHECKS - 1;
+    localparam LAST = WIDTH + HAMMING;      // highest codeword position
+
+    function integer position_of;
+        input integer data_bit;
+        integer position, count;
+        begin
+            position_of = 0;
+            count = 0;
+            for (position = 3; position <= LAST; position = position + 1)
+                if ((position & (position - 1)) != 0) begin
+                    if (count == data_bit)
+                        position_of = position;
+                    count = count + 1;
+                end
+        end
+    endfunction
+
+    // Syndrome and overall parity
+    reg [HAMMING-1:0] syndrome;
+    reg               parity;
+    integer position, data_index, bit_index;
+
+    always @* begin
+        syndrome = check[CHECKS-1:1];
+        parity = ^check;
+        data_index = 0;
+        for (position = 3; position <= LAST; position = position + 1) begin
+            if ((position & (position - 1)) != 0) begin
+                for (bit_index = 0; bit_index < HAMMING; bit_index = bit_index + 1)
+                    if (position[bit_index])
+                        syndrome[bit_index] = syndrome[bit_index] ^ data[data_index];
+                parity = parity ^ data[data_index];
+                data_index = data_index + 1;
+            end
+        end
+    end
+
+    // A syndrome above the last position names no bit. The range is looked
+    // up in a constant table rather than compared, because a comparison
+    // becomes a carry chain at the end of the head's read path.
+    function [(1 << HAMMING)-1:0] beyond_table;
+        input integer last;
+        integer value;
+        begin
+            for (value = 0; value < (1 << HAMMING); value = value + 1)
+                beyond_table[value] = value > last;
+        end
+    endfunction
+
+    localparam [(1 << HAMMING)-1:0] BEYOND = beyond_table(LAST);
+
+    wire beyond = BEYOND[syndrome];
+
+    assign corrected = parity && !beyond;
+    assign uncorrectable = parity ? beyond : syndrome != {HAMMING{1'b0}};
+
+    // Correction
+    // The syndrome is split into two one-hot halves, so each data bit flips
+    // through an AND of two of them rather than a full compare.
+    localparam LOW = 3;
+    localparam HIGH = HAMMING - LOW;
+
+    wire [(1 << LOW)-1:0]  low_match;
+    wire [(1 << HIGH)-1:0] high_match;
+
+    genvar n;
+    generate
+        for (n = 0; n < (1 << LOW); n = n + 1) begin : low_decode
+            assign low_match[n] = parity && syndrome[LOW-1:0] == n;
+        end
+        for (n = 0; n < (1 << HIGH); n = n + 1) begin : high_decode
+            assign high_match[n] = syndrome[HAMMING-1:LOW] == n;
+        end
+        for (n = 0; n < WIDTH; n = n + 1) begin : flips
+            localparam integer P = position_of(n);
+            assign corrected_data[n] = data[n] ^ (low_match[P % (1 << LOW)] && high_match[P >> LOW]);
+        end
+    endgenerate
 endmodule

@@ -1,5 +1,6 @@
 #include "Vlane_bench.h"
 #include "verilated.h"
+#include "verilated_vpi.h"
 
 #include <algorithm>
 #include <cstdarg>
@@ -31,6 +32,10 @@ struct Config {
 struct Observed {
     std::vector<uint32_t> objects;              // every nonzero object word of the event
     std::vector<std::vector<uint32_t>> lists;   // 17 heads per lane, the last one after the list ran out
+    long corrected = 0;                         // list error counts summed from the cycle after lists_ready
+    long uncorrectable = 0;
+    int first_corrected = -1;                   // the counts in the cycle after lists_ready
+    int first_uncorrectable = -1;
 };
 
 class Checker;
@@ -45,6 +50,8 @@ struct Event {
     int gap = 150;                  // cycles from this scan_start to the next
     int reset_at = -1;              // cycle of the scan at which a reset pulse starts
     size_t pop_limit = 17;          // heads read from each list
+    int upset_bits = 0;             // bits flipped in every published list word before the first read
+    int upset_round = 0;            // picks which bits
     Expectation expect;
     // filled in by the run
     long start = 0;
@@ -198,6 +205,57 @@ uint32_t golden_word(const TowerMap &m, const Config &c, uint32_t status, int et
            (energy << 12) | (unsigned(eta) << 6) | (unsigned(phi) << 1) | (ring ? 1u : 0u);
 }
 
+// LIST STORE
+// A stored list word is the object word without phi[4:2] in bits 28:0,
+// with its seven check bits in bits 35:29. Flips are planted in the half
+// being published in the swap cycle, after its last write and before the
+// best word is read.
+constexpr int STORED_BITS = 36;
+constexpr int LINK_OK_STORED = 22;
+constexpr int UPSET_OFFSET = 146;   // swap cycle
+
+uint32_t stored_of(uint32_t w) { return ((w >> 6) << 3) | (w & 7); }
+
+uint32_t head_of(uint32_t stored, int lane)
+{
+    uint32_t group = (stored >> 26) != 0 ? uint32_t(lane) : 0;
+    return ((stored >> 3) << 6) | (group << 3) | (stored & 7);
+}
+
+// Bits of lane k's words flipped by an upset event. Five rounds of eight
+// lanes reach every one of the 36 bits. The mutations plant the other
+// kind of upset than the case expects.
+uint64_t upset_mask(int bits, int round, int lane)
+{
+    int first = (8 * round + lane) % STORED_BITS;
+    uint64_t mask = 0;
+    if (bits >= 1)
+        mask |= 1ull << first;
+    if (bits >= 2)
+        mask |= 1ull << ((first + 13) % STORED_BITS);
+    return mask;
+}
+
+uint64_t planted_mask(const Event &e, int lane)
+{
+    int bits = e.upset_bits;
+    if (bits == 1 && mutated("upset_single"))
+        bits = 2;
+    else if (bits == 2 && mutated("upset_double"))
+        bits = 1;
+    return upset_mask(bits, e.upset_round, lane);
+}
+
+// A double error leaves the data bits as they were read and clears the
+// link quality bit. A single error must leave the word unchanged.
+uint32_t after_upset(const Event &e, int lane, uint32_t w)
+{
+    if (w == 0 || e.upset_bits != 2)
+        return w;
+    uint32_t stored = stored_of(w) ^ uint32_t(upset_mask(2, e.upset_round, lane) & 0x1FFFFFFF);
+    return head_of(stored & ~(1u << LINK_OK_STORED), lane);
+}
+
 std::vector<uint32_t> golden_list(const Event &event, int lane)
 {
     std::vector<uint32_t> words;
@@ -208,6 +266,8 @@ std::vector<uint32_t> golden_list(const Event &event, int lane)
     std::sort(words.begin(), words.end(), [](uint32_t a, uint32_t b) { return sort_key(a) > sort_key(b); });
     if (words.size() > 16)
         words.resize(16);
+    for (uint32_t &w : words)
+        w = after_upset(event, lane, w);
     if (mutated("list_order"))
         std::reverse(words.begin(), words.end());
     words.resize(17, 0);
@@ -581,6 +641,39 @@ Event reset_in_scan()
     return e;
 }
 
+// Upsets in the published list words: every lane reads a flipped word in
+// the same cycle, and the counts must add them all.
+Event list_upset(int bits, int round)
+{
+    Event e = densest(false);
+    e.name = bits == 1 ? "list single upset" : "list double upset";
+    // Lane 7 holds no block of the grid, so one block moves into it
+    for (int eta = 4; eta <= 5; eta++)
+        for (int phi = 27; phi <= 28; phi++)
+            e.map.em[eta][phi] = 0;
+    put_block(e.map, 4, 28, 1500);
+    e.upset_bits = bits;
+    e.upset_round = round;
+    e.expect = [bits](const Observed &o, Checker &checker) {
+        std::string check = bits == 1 ? "case list single upset" : "case list double upset";
+        long words = 0;
+        for (int lane = 0; lane < 8; lane++) {
+            long count = 0;
+            for (uint32_t w : o.objects)
+                count += phi_of(w) / 4 == unsigned(lane);
+            words += std::min(count, 16L);
+        }
+        long wanted_corrected = bits == 1 ? words : 0, wanted_uncorrectable = bits == 2 ? words : 0;
+        checker.check(o.corrected == wanted_corrected && o.uncorrectable == wanted_uncorrectable, check,
+                      "counted %ld corrected and %ld uncorrectable reads, expected %ld and %ld", o.corrected,
+                      o.uncorrectable, wanted_corrected, wanted_uncorrectable);
+        checker.check(o.first_corrected == (bits == 1 ? 8 : 0) && o.first_uncorrectable == (bits == 2 ? 8 : 0),
+                      check, "first heads counted %d corrected and %d uncorrectable, expected 8 of one kind",
+                      o.first_corrected, o.first_uncorrectable);
+    };
+    return e;
+}
+
 // SIMULATION
 void set_bits(uint32_t *words, int low, int width, uint32_t value)
 {
@@ -606,6 +699,28 @@ int column_cycle(int eta) { return eta <= 7 ? 2 * (eta - 2) : 12 + 4 * (eta - 8)
 
 constexpr int OBJECT_FIRST = 21;    // cycle of the object word of eta 4, phi 4k
 constexpr int LISTS_LATENCY = 148;  // scan_start to lists_ready
+
+// Flips the given bits of one list store word through VPI
+void plant(int lane, int address, uint64_t mask)
+{
+    std::string name = "TOP.lane_bench.dut.lanes[" + std::to_string(lane) + "].list.store";
+    vpiHandle store = vpi_handle_by_name(const_cast<PLI_BYTE8 *>(name.c_str()), nullptr);
+    vpiHandle word = store ? vpi_handle_by_index(store, address) : nullptr;
+    if (!word) {
+        printf("FAIL no VPI handle for %s[%d] (%s)\n", name.c_str(), address, store ? "word" : "memory");
+        exit(1);
+    }
+    s_vpi_value value;
+    value.format = vpiVectorVal;
+    vpi_get_value(word, &value);
+    s_vpi_vecval flipped[2];
+    for (int n = 0; n < 2; n++) {
+        flipped[n].aval = value.value.vector[n].aval ^ uint32_t(mask >> (32 * n));
+        flipped[n].bval = 0;
+    }
+    value.value.vector = flipped;
+    vpi_put_value(word, &value, nullptr, vpiNoDelay);
+}
 
 } // namespace
 
@@ -638,6 +753,10 @@ int main(int argc, char **argv)
     events.push_back(densest(true));
     for (int bit : {0, 8, 7, 15, 19, 29, 16, 31})
         events.push_back(bad_link(bit));
+    for (int round = 0; round < 5; round++) {
+        events.push_back(list_upset(1, round));
+        events.push_back(list_upset(2, round));
+    }
     for (int n = 0; n < 10; n++)
         events.push_back(dense());
     // Lists left half read, so that the reset has full heads to clear
@@ -682,6 +801,20 @@ int main(int argc, char **argv)
     long reset_end = -1;
     const int pop_interval[8] = {1, 2, 3, 2, 1, 2, 3, 2};
 
+    // List store model, kept from the write and read traffic of each list.
+    // A word read for a head must have been written since the swap before
+    // the one that publishes it, so every word read was rewritten in its
+    // own event.
+    uint64_t planted[8][32] = {};   // flips still in each word
+    int pending[8] = {};            // flips in the word read for the next head
+    int generation[8][32];          // swaps seen before the word was last written
+    int swaps[8] = {};
+    unsigned bank_seen = 0xFF;
+    int due_corrected[4] = {}, due_uncorrectable[4] = {};
+    for (int k = 0; k < 8; k++)
+        for (int a = 0; a < 32; a++)
+            generation[k][a] = -2;
+
     for (long cycle = 0; cycle < end; cycle++) {
         // Outputs of this cycle
         uint32_t objects[8], heads[8];
@@ -714,6 +847,14 @@ int main(int argc, char **argv)
                           k, eta, phi, describe(objects[k]).c_str(), describe(wanted).c_str());
         }
 
+        // List error counts, due two cycles after the reads
+        checker.check(dut.list_corrected_count == due_corrected[cycle % 4] &&
+                          dut.list_uncorrectable_count == due_uncorrectable[cycle % 4],
+                      "list error counts", "event %s cycle %ld: counted %u corrected and %u uncorrectable, "
+                      "expected %d and %d", e.name.c_str(), offset, dut.list_corrected_count,
+                      dut.list_uncorrectable_count, due_corrected[cycle % 4], due_uncorrectable[cycle % 4]);
+        due_corrected[cycle % 4] = due_uncorrectable[cycle % 4] = 0;
+
         // Lists, matched to the event whose scan started nearest 160 cycles before
         if (dut.lists_ready) {
             Event *done = nullptr;
@@ -733,6 +874,14 @@ int main(int argc, char **argv)
                 done->observed.lists.assign(8, std::vector<uint32_t>());
                 popping = done;
                 lists_at = cycle;
+            }
+        }
+        if (popping && cycle > lists_at) {
+            popping->observed.corrected += dut.list_corrected_count;
+            popping->observed.uncorrectable += dut.list_uncorrectable_count;
+            if (cycle == lists_at + 1) {
+                popping->observed.first_corrected = dut.list_corrected_count;
+                popping->observed.first_uncorrectable = dut.list_uncorrectable_count;
             }
         }
         uint8_t pops = 0;
@@ -794,8 +943,51 @@ int main(int argc, char **argv)
             }
         dut.list_pop = pops;
 
+        // Upsets in the swap cycle. The first random event gets single
+        // flips that the model is not told of when the count check is
+        // mutated.
+        bool unmarked = mutated("upset_unmarked") && active == 0;
+        if (offset == UPSET_OFFSET && (e.upset_bits != 0 || unmarked))
+            for (int k = 0; k < 8; k++) {
+                int bank = ((dut.published_bank >> k) & 1) ^ 1;
+                uint64_t mask = unmarked ? upset_mask(1, 0, k) : planted_mask(e, k);
+                for (int slot = 0; slot < 16; slot++) {
+                    plant(k, 16 * bank + slot, mask);
+                    if (!unmarked)
+                        planted[k][16 * bank + slot] ^= mask;
+                }
+            }
+
         dut.clk = 0;
         dut.eval();
+
+        // Store traffic of this cycle
+        for (int k = 0; k < 8; k++) {
+            unsigned bank = (dut.published_bank >> k) & 1;
+            if (bank != ((bank_seen >> k) & 1))
+                swaps[k]++;
+            bank_seen = (bank_seen & ~(1u << k)) | (bank << k);
+
+            if ((dut.head_load >> k) & 1) {
+                due_corrected[(cycle + 2) % 4] += pending[k] == 1;
+                due_uncorrectable[(cycle + 2) % 4] += pending[k] == 2;
+            }
+            if ((dut.store_read >> k) & 1) {
+                int address = (dut.store_read_address >> (5 * k)) & 31;
+                int published = swaps[k] - ((dut.swap >> k) & 1 ? 0 : 1);
+                checker.check(generation[k][address] == published, "list word rewritten",
+                              "event %s cycle %ld lane %d reads word %d written %d swaps before", e.name.c_str(),
+                              offset, k, address, published + 1 - generation[k][address]);
+                pending[k] = __builtin_popcountll(planted[k][address]);
+            }
+            if ((dut.store_write >> k) & 1) {
+                int address = (dut.store_write_address >> (5 * k)) & 31;
+                if (!(mutated("rewrite") && address % 16 == 0))
+                    generation[k][address] = swaps[k];
+                planted[k][address] = 0;
+            }
+        }
+
         dut.clk = 1;
         dut.eval();
     }
