@@ -8,11 +8,33 @@ HK_RTL := rtl/tmr.v rtl/cdc.v rtl/secded.v rtl/spi_slave.v rtl/register_file.v r
 	tb/control/ooc/ooc_hk.v
 CONFIG_RTL := rtl/tmr.v rtl/cdc.v rtl/alg_config.v
 
-.PHONY: control-test control-ooc
+.PHONY: control-test control-ooc control-link
 
 # UNIT TESTS
 control-test:
 	CONTROL_BUILD=$(CURDIR)/$(BUILD) JOBS=2 tb/control/run_tests.sh
+
+# SCRUBBER AGAINST THE LINK SIDE
+# The scrubber walks the left side's RAMs while all 16 pairs align and send
+# frames. A run takes about 20 minutes, so it stays out of control-test. The
+# planted run forces the write window open and must fail.
+LINK_SIM := $(BUILD)/sim/scrubber_link.vvp
+LINK_SOURCES := tb/control/tb_scrubber_link.v tb/link/link_source.v rtl/link_side.v rtl/link_receiver.v \
+	rtl/calibration.v rtl/link_fifo.v rtl/crc16.v rtl/coeff_port.v rtl/secded.v rtl/ram.v rtl/tmr.v rtl/cdc.v \
+	rtl/coeff_scrubber.v
+
+control-link:
+	mkdir -p $(BUILD)/sim
+	iverilog -g2005 -Wall -o $(LINK_SIM) $(LINK_SOURCES) 2> $(BUILD)/sim/build_scrubber_link.log
+	! grep -v "timescale\|inherit" $(BUILD)/sim/build_scrubber_link.log | grep .
+	for plant in none window; do \
+		timeout 3600 vvp -n $(LINK_SIM) +plant=$$plant > $(BUILD)/sim/run_scrubber_link_$$plant.log 2>&1 & \
+	done; wait
+	grep -q "^TEST PASSED tb_scrubber_link$$" $(BUILD)/sim/run_scrubber_link_none.log
+	! grep FAIL $(BUILD)/sim/run_scrubber_link_none.log
+	grep -m 1 FAIL $(BUILD)/sim/run_scrubber_link_window.log
+	! grep -q "^TEST PASSED" $(BUILD)/sim/run_scrubber_link_window.log
+	@echo "CONTROL LINK PASSED"
 
 # SYNTHESIS
 $(OOC)/alg.json: $(ALG_RTL)

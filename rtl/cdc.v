@@ -245,47 +245,61 @@ module sync_stable_copies #(
     end
 endmodule
 
-// Event sum crossing domains at any rate.
-// The source adds every cycle's step into a backlog and hands the backlog
-// over whole through a toggle handshake, so the destination adds each event
-// once whatever the rate. The handed value holds from its toggle until the
-// toggle has come back, so it is read at least two destination cycles after
-// it last changed. The handshake flops are never reset. A step during the
-// source reset is dropped, and a sum handed over during the destination
-// reset is lost.
+// Event sums crossing domains at any rate.
+// The source adds every cycle's step of each channel into its backlog and
+// hands all backlogs over at once through one toggle handshake, so the
+// destination adds each event once whatever the rate. The handed values hold
+// from their toggle until the toggle has come back, so they are read at
+// least two destination cycles after they last changed. The handshake flops
+// are never reset. A step during the source reset is dropped, and a sum
+// handed over during the destination reset is lost.
 module sum_sync #(
     parameter STEP_WIDTH = 4,
-    parameter SUM_WIDTH = 10
+    parameter SUM_WIDTH = 10,
+    parameter CHANNELS = 1
 ) (
-    input  wire                  clk_source,
-    input  wire                  reset_source,
-    input  wire [STEP_WIDTH-1:0] step,
-    input  wire                  clk_destination,
-    input  wire                  reset_destination,
-    output wire [SUM_WIDTH-1:0]  delta
+    input  wire                           clk_source,
+    input  wire                           reset_source,
+    input  wire [CHANNELS*STEP_WIDTH-1:0] step,           // channel c in [STEP_WIDTH c +: STEP_WIDTH]
+    input  wire                           clk_destination,
+    input  wire                           reset_destination,
+    output wire [CHANNELS*SUM_WIDTH-1:0]  delta
 );
-    reg  [SUM_WIDTH-1:0] backlog = {SUM_WIDTH{1'b0}};
-    reg  [SUM_WIDTH-1:0] handed = {SUM_WIDTH{1'b0}};
-    reg                  request = 1'b0;
-    reg                  acknowledge = 1'b0;
+    reg  [CHANNELS*SUM_WIDTH-1:0] backlog = {CHANNELS*SUM_WIDTH{1'b0}};
+    reg  [CHANNELS*SUM_WIDTH-1:0] handed = {CHANNELS*SUM_WIDTH{1'b0}};
+    reg                           request = 1'b0;
+    reg                           acknowledge = 1'b0;
     (* async_reg *) reg [1:0] acknowledge_meta = 2'b00;
     (* async_reg *) reg [1:0] request_meta = 2'b00;
 
     // SOURCE
-    wire [SUM_WIDTH-1:0] step_taken = reset_source ? {SUM_WIDTH{1'b0}}
-                                                   : {{(SUM_WIDTH-STEP_WIDTH){1'b0}}, step};
-    wire [SUM_WIDTH:0]   total = {1'b0, backlog} + {1'b0, step_taken};
-    wire                 ready = acknowledge_meta[1] == request;
+    wire ready = acknowledge_meta[1] == request;
+    wire hand_over = ready && backlog != {CHANNELS*SUM_WIDTH{1'b0}};
 
     always @(posedge clk_source) begin
         acknowledge_meta <= {acknowledge_meta[0], acknowledge};
-        if (ready && backlog != {SUM_WIDTH{1'b0}}) begin
+        if (hand_over) begin
             handed <= backlog;
             request <= ~request;
-            backlog <= step_taken;
-        end else
-            backlog <= total[SUM_WIDTH] ? {SUM_WIDTH{1'b1}} : total[SUM_WIDTH-1:0];
+        end
     end
+
+    genvar channel;
+
+    generate
+        for (channel = 0; channel < CHANNELS; channel = channel + 1) begin : sums
+            wire [SUM_WIDTH-1:0] taken = reset_source ? {SUM_WIDTH{1'b0}}
+                : {{(SUM_WIDTH-STEP_WIDTH){1'b0}}, step[STEP_WIDTH*channel +: STEP_WIDTH]};
+            wire [SUM_WIDTH:0]   total = {1'b0, backlog[SUM_WIDTH*channel +: SUM_WIDTH]} + {1'b0, taken};
+
+            always @(posedge clk_source)
+                if (hand_over)
+                    backlog[SUM_WIDTH*channel +: SUM_WIDTH] <= taken;
+                else
+                    backlog[SUM_WIDTH*channel +: SUM_WIDTH] <= total[SUM_WIDTH] ? {SUM_WIDTH{1'b1}}
+                                                                                : total[SUM_WIDTH-1:0];
+        end
+    endgenerate
 
     // DESTINATION
     always @(posedge clk_destination) begin
@@ -293,5 +307,5 @@ module sum_sync #(
         acknowledge <= request_meta[1];
     end
 
-    assign delta = (request_meta[1] != acknowledge && !reset_destination) ? handed : {SUM_WIDTH{1'b0}};
+    assign delta = (request_meta[1] != acknowledge && !reset_destination) ? handed : {CHANNELS*SUM_WIDTH{1'b0}};
 endmodule

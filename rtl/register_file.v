@@ -592,55 +592,46 @@ module register_file (
         fifo_uncorrectable_step <= ones(fifo_uncorrectable);
     end
 
-    wire [9:0] left_corrected_delta, left_uncorrectable_delta;
-    wire [9:0] right_corrected_delta, right_uncorrectable_delta;
-    wire [9:0] fifo_corrected_delta, fifo_uncorrectable_delta;
-    wire [9:0] list_corrected_delta, list_uncorrectable_delta;
+    // The backlogs hold what arrives in one handshake, at most 3 clk_hk and
+    // 3 source cycles: 8 x 32 + 32 FIFO events, 10 x 16 unit events or
+    // 9 x 15 list events.
+    wire [7:0] left_corrected_delta, left_uncorrectable_delta;
+    wire [7:0] right_corrected_delta, right_uncorrectable_delta;
+    wire [8:0] fifo_corrected_delta, fifo_uncorrectable_delta;
+    wire [7:0] list_corrected_delta, list_uncorrectable_delta;
 
-    sum_sync #(.STEP_WIDTH(5)) left_corrected_crossing (
-        .clk_source(clk_link_left), .reset_source(reset_link_left), .step(left_corrected_step),
-        .clk_destination(clk), .reset_destination(reset), .delta(left_corrected_delta)
+    sum_sync #(.STEP_WIDTH(5), .SUM_WIDTH(8), .CHANNELS(2)) left_crossing (
+        .clk_source(clk_link_left), .reset_source(reset_link_left),
+        .step({left_uncorrectable_step, left_corrected_step}),
+        .clk_destination(clk), .reset_destination(reset),
+        .delta({left_uncorrectable_delta, left_corrected_delta})
     );
 
-    sum_sync #(.STEP_WIDTH(5)) left_uncorrectable_crossing (
-        .clk_source(clk_link_left), .reset_source(reset_link_left), .step(left_uncorrectable_step),
-        .clk_destination(clk), .reset_destination(reset), .delta(left_uncorrectable_delta)
+    sum_sync #(.STEP_WIDTH(5), .SUM_WIDTH(8), .CHANNELS(2)) right_crossing (
+        .clk_source(clk_link_right), .reset_source(reset_link_right),
+        .step({right_uncorrectable_step, right_corrected_step}),
+        .clk_destination(clk), .reset_destination(reset),
+        .delta({right_uncorrectable_delta, right_corrected_delta})
     );
 
-    sum_sync #(.STEP_WIDTH(5)) right_corrected_crossing (
-        .clk_source(clk_link_right), .reset_source(reset_link_right), .step(right_corrected_step),
-        .clk_destination(clk), .reset_destination(reset), .delta(right_corrected_delta)
+    sum_sync #(.STEP_WIDTH(6), .SUM_WIDTH(9), .CHANNELS(2)) fifo_crossing (
+        .clk_source(clk_alg), .reset_source(reset_alg),
+        .step({fifo_uncorrectable_step, fifo_corrected_step}),
+        .clk_destination(clk), .reset_destination(reset),
+        .delta({fifo_uncorrectable_delta, fifo_corrected_delta})
     );
 
-    sum_sync #(.STEP_WIDTH(5)) right_uncorrectable_crossing (
-        .clk_source(clk_link_right), .reset_source(reset_link_right), .step(right_uncorrectable_step),
-        .clk_destination(clk), .reset_destination(reset), .delta(right_uncorrectable_delta)
+    sum_sync #(.STEP_WIDTH(4), .SUM_WIDTH(8), .CHANNELS(2)) list_crossing (
+        .clk_source(clk_alg), .reset_source(reset_alg),
+        .step({list_uncorrectable, list_corrected}),
+        .clk_destination(clk), .reset_destination(reset),
+        .delta({list_uncorrectable_delta, list_corrected_delta})
     );
 
-    sum_sync #(.STEP_WIDTH(6)) fifo_corrected_crossing (
-        .clk_source(clk_alg), .reset_source(reset_alg), .step(fifo_corrected_step),
-        .clk_destination(clk), .reset_destination(reset), .delta(fifo_corrected_delta)
-    );
-
-    sum_sync #(.STEP_WIDTH(6)) fifo_uncorrectable_crossing (
-        .clk_source(clk_alg), .reset_source(reset_alg), .step(fifo_uncorrectable_step),
-        .clk_destination(clk), .reset_destination(reset), .delta(fifo_uncorrectable_delta)
-    );
-
-    sum_sync #(.STEP_WIDTH(4)) list_corrected_crossing (
-        .clk_source(clk_alg), .reset_source(reset_alg), .step(list_corrected),
-        .clk_destination(clk), .reset_destination(reset), .delta(list_corrected_delta)
-    );
-
-    sum_sync #(.STEP_WIDTH(4)) list_uncorrectable_crossing (
-        .clk_source(clk_alg), .reset_source(reset_alg), .step(list_uncorrectable),
-        .clk_destination(clk), .reset_destination(reset), .delta(list_uncorrectable_delta)
-    );
-
-    wire [11:0] coeff_corrected_delta = {2'b00, left_corrected_delta} + {2'b00, right_corrected_delta}
-                                        + {11'd0, coeff_corrected_scrub};
-    wire [11:0] coeff_uncorrectable_delta = {2'b00, left_uncorrectable_delta} + {2'b00, right_uncorrectable_delta}
-                                            + {11'd0, coeff_uncorrectable_scrub};
+    wire [9:0] coeff_corrected_delta = {2'b00, left_corrected_delta} + {2'b00, right_corrected_delta}
+                                       + {9'd0, coeff_corrected_scrub};
+    wire [9:0] coeff_uncorrectable_delta = {2'b00, left_uncorrectable_delta} + {2'b00, right_uncorrectable_delta}
+                                           + {9'd0, coeff_uncorrectable_scrub};
 
     // EVENT COUNTERS
     wire [7:0]  spi_error_count;
@@ -662,12 +653,12 @@ module register_file (
         .step(map_uncorrectable_delta), .count(map_uncorrectable_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(12)) coeff_corrected_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) coeff_corrected_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A2),
         .step(coeff_corrected_delta), .count(coeff_corrected_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(12)) coeff_uncorrectable_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) coeff_uncorrectable_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A3),
         .step(coeff_uncorrectable_delta), .count(coeff_uncorrectable_count)
     );
@@ -681,22 +672,22 @@ module register_file (
     wire [15:0] list_corrected_count, list_uncorrectable_count;
     wire [15:0] scrub_fixed_count, scrub_error_count, scrub_pass_count;
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) fifo_corrected_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(9)) fifo_corrected_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A5),
         .step(fifo_corrected_delta), .count(fifo_corrected_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) fifo_uncorrectable_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(9)) fifo_uncorrectable_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A6),
         .step(fifo_uncorrectable_delta), .count(fifo_uncorrectable_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) list_corrected_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(8)) list_corrected_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A7),
         .step(list_corrected_delta), .count(list_corrected_count)
     );
 
-    saturating_counter #(.WIDTH(16), .STEP_WIDTH(10)) list_uncorrectable_counter (
+    saturating_counter #(.WIDTH(16), .STEP_WIDTH(8)) list_uncorrectable_counter (
         .clk(clk), .reset(reset), .clear(write_request && address == 15'h00A8),
         .step(list_uncorrectable_delta), .count(list_uncorrectable_count)
     );

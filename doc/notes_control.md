@@ -91,10 +91,10 @@ Every access to 0x0030 to 0x003F and 0x00B0 to 0x00FF, except the three scrub co
 ### Commit
 
 - The target is the crossed event number plus 4. The event number crosses from `clk_alg` as a registered Gray code into `sync_stable`, which also makes a jump (a realignment) safe.
-- The register file holds the shadow and staged sets in `tmr_reg`. It holds no active copy of the set, because the lanes keep the set in force in `alg_config`. Only the active accept latency (4 bits) is kept, for 0x0120 and `active_accept_latency`.
+- The register file holds the shadow set in `tmr_reg` and the staged set in `tmr_reg_copies`. It holds no active copy of the set, because the lanes keep the set in force in `alg_config`. Only the active accept latency (4 bits) is kept, for 0x0120 and `active_accept_latency`.
 - A commit is refused while a coefficient window request is still waiting for `coeff_done`, so no unit can swap in a bank that is still being written. With SPI timing this cannot happen, since the COMMIT transfer takes 280 `clk_hk` cycles and a window write ends within 80.
 - An accepted commit raises pending and sets the target and `coeff_bank_new` at once. The staged set follows four `clk_hk` cycles later, so that `alg_config` sees pending before any staged bit moves (see Lane configuration). No host write can reach the shadow set in those cycles, because the next transfer takes at least 56 SCK periods.
-- Pending clears when all three conditions below hold, and never before the staged set has landed.
+- Pending clears when both conditions below hold, and never before the staged set has landed.
   - The algorithm domain has passed T: `(event_number - T) mod 2^16` is between 2 and 2^15 - 1 and the synchronized `latency_settled` is high, or `clk_alg` is in reset. The readout holds `latency_settled` low from event T until the decision of event T - 1 has left, so pending stays up for the whole latency change.
   - Each side's 16 units report `coeff_bank_new` in `unit_bank_seen` (the scrubber's synchronized copy of `bank_in_use`), or that side's link domain is in reset.
 - Both waits only move the clear later. `latency_settled` is high before T and falls at T, while the event number crossing needs two more events to reach T + 2, so a stale high sample cannot end a commit early.
@@ -122,9 +122,17 @@ Every counter adds every event of its kind, also when several units report in on
 | `MAP_CORRECTED`, `MAP_UNCORRECTABLE` | one pulse | alg | 1 |
 | `SCRUB_COEFF_FIXED`, `SCRUB_COEFF_ERRORS`, `SCRUB_COEFF_PASSES` | scrubber pulses | hk | 1 |
 
-The pulses of a group are added in their own domain into a registered count, and the count goes through `sum_sync`. Its source adds each cycle's count into a 10-bit backlog. When the last handover has been acknowledged, it moves the backlog into a held register and toggles a request. The destination adds the held value once when it sees the toggle and returns it as the acknowledge. The held value stays still from its toggle until the acknowledge is back, and the destination reads it at least two of its cycles after it changed, so the held bits only need a routed delay under 40 ns, as for a FIFO entry.
+The pulses of a group are added in their own domain into a registered count, and the count goes through `sum_sync`. Its source adds each cycle's count into a backlog per channel (the corrected and the uncorrectable sums of one source share one crossing). When the last handover has been acknowledged, it moves the backlogs into held registers and toggles a request. The destination adds the held value once when it sees the toggle and returns it as the acknowledge. The held value stays still from its toggle until the acknowledge is back, and the destination reads it at least two of its cycles after it changed, so the held bits only need a routed delay under 40 ns, as for a FIFO entry.
 
-A handover takes at most three destination and three source cycles, 3 × 20 + 3 × 13.3 = 100 ns from `clk_alg` (7.5 cycles) and 3 × 20 + 3 × 10 = 90 ns from a link clock (9 cycles). At the worst rate the backlog then holds at most 8 × 32 + 32 = 288 FIFO events or 10 × 16 = 160 coefficient events, against 1,023 before it would saturate. The count is therefore exact at any rate the inputs can produce, and `tb_control_hk` checks it with every input at its maximum in every cycle for 300 cycles. Up to 1,023 + 1,023 + 1 coefficient events land in one `clk_hk` cycle, so those counters take a 12-bit step.
+A handover takes at most three destination and three source cycles, 3 × 20 + 3 × 13.3 = 100 ns from `clk_alg` (7.5 cycles) and 3 × 20 + 3 × 10 = 90 ns from a link clock (9 cycles). At the worst rate a backlog then holds at most:
+
+| Sum | Most per handover | Backlog |
+|---|---|---|
+| FIFO, 32 pulses per `clk_alg` cycle | 8 × 32 + 32 = 288 | 9 bits (511) |
+| list, a count of up to 15 per `clk_alg` cycle | 8 × 15 + 15 = 135 | 8 bits (255) |
+| coefficient units of one side, 16 per link cycle | 9 × 16 + 16 = 160 | 8 bits (255) |
+
+The count is therefore exact at any rate the inputs can produce, and `tb_control_hk` checks it with every input at its maximum in every cycle for 300 cycles. Up to 255 + 255 + 1 coefficient events land in one `clk_hk` cycle, so those counters take a 10-bit step.
 
 - `CRC_ERRORS` and `EVENT_MISMATCH` are counted in `clk_alg`, where their pulses arrive. The 64 counters form two rings of 32 that rotate every cycle through one incrementer each, and a pulse waits in a hold flop until its counter comes round. Pulses on one link must therefore be at least 32 `clk_alg` cycles apart, which one event always gives. A clear crosses as a toggle and is applied when the counter passes the head. A `clk_hk` reset clears the rings and the hold flops through a two-flop synchronizer. The turn (the link at the head) is a pointer and is a `tmr_reg`. Its one-hot copy, which picks the hold flops, is refilled from the turn once per round, so an upset there spoils at most one round instead of moving every later count to the wrong link.
 - `fifo_slip` crosses as a toggle (`pulse_sync`). Slips must be at least four `clk_hk` cycles apart.
@@ -152,8 +160,9 @@ Every triplicated register that another domain reads is a `tmr_reg_copies`, whic
 | target, pending | `target_event_copies`, `config_pending_copies` (the same copies as `coeff_target_copies`, `coeff_pending_copies`) | `alg_config`, readout, both `link_side` |
 | bank | `coeff_bank_new_copies` | both `link_side` |
 | `READ_MARGIN` | `read_margin_copies` | `event_control` |
+| clock present flags (`clock_monitor`) | `ref_present_copies`, `link_restart_l_copies`, `link_restart_r_copies` | link domain resets |
 
-The voted ports are kept until the receivers move to the copies. Until then the receivers listed still synchronize a vote (see Known weaknesses).
+The voted ports are kept until the receivers move to the copies. Until then the receivers listed still synchronize a vote (see Known weaknesses). The clock monitor now registers each present flag in a `tmr_reg_copies`, so the link restarts leave it from flip-flops through an inverter and a vote instead of from the decode of the watchdog counters, one `clk_hk` cycle later than before.
 
 ## Coefficient scrubber
 
@@ -279,6 +288,8 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 
 `tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs four passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, and a last one that must find nothing new. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
 
+`tb_scrubber_link` runs the scrubber against the real left `link_side`, fed by 16 `link_source` models of the link tests at different bit offsets, with its FIFOs read on `clk_alg`. The right side is a stand-in that answers every scrub read with a clean word. The scrubber is held until all 16 pairs are aligned and then walks the left side's 4,096 entries while every unit reads frames. It plants four single-bit upsets in the bank in use and one in the other bank, and checks them repaired and counted once, with the window assertion of `tb_scrubber` on the sequencer's port B writes and a collision check against each calibration unit's own `reading` flag and bank, widened by one link cycle on each side. A run takes about 20 minutes, so `make -f flow/control.mk control-link` runs it and its `window` plant outside `control-test`.
+
 ## Known weaknesses
 
 - With `synth_ecp5 -nowidelut` the register file and SPI slave take 2,505 LUT-equivalents (a `CCU2C` counted as two), above the target of 2,500. The figure moves by about 20 LUT4 between small edits, with ABC. What remains is mostly the triplicated shadow and staged sets (about 600 LUT4), the 16-to-1 `EYE` selection in each link domain and the set field selections.
@@ -293,7 +304,7 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 - Until `link_side` drives `bank_in_use`, the top level must tie `unit_bank_seen` to the new bank, or a commit never clears. A unit whose link has its clock but no frames keeps reporting the old bank and blocks every later commit, unless `link_side` reports the selection rule's bank without frames.
 - A write-back that waits 128 cycles without a window is dropped until the next pass. A unit with a running clock but no frames and `coeff_quiet` low therefore keeps a single-bit error in the towers 0 to 79 of its bank in use, which port A does not read while it has no frames, until frames return.
 - The upper 512 words of each coefficient block are not addressable from port B and are never scrubbed. No port reads or writes them.
-- The scrubber was checked against the bench's model of the link side's frames, `coeff_quiet` and `bank_in_use`, not against the real `link_side`. The worst pass time is derived, not simulated. The bench does not drive a host read during a scrub, a `clk_hk` reset during a pass or an upset in the scrubber's own state.
+- Against the real `link_side` the scrubber was run on the left side only, with frames running, no commit pending, no clock loss and no host access. Those cases ran only against the bench's own model of the frames, `coeff_quiet` and `bank_in_use`. The worst pass time is derived, not simulated. No bench drives a host read during a scrub, a `clk_hk` reset during a pass or an upset in the scrubber's own state.
 - A commit is refused while a coefficient window request is in flight. SPI timing makes this unreachable, and no test drives it.
 - The register file and SPI slave were already 5 LUT-equivalents over their budget, and the new counters and crossings add to them (see the control run record).
 - Counter saturation is not tested, since it takes 255 events per link or 65,535 counts.

@@ -43,12 +43,30 @@ The register file's budget was missed by 5 LUT-equivalents before and is now mis
 - seven new 16-bit counters, those with a multi-bit step about 20 LUT4 and 9 `CCU2C` each,
 - the population counts of 32 FIFO pulses and of 16 unit pulses per side, and their step registers.
 
-We made no attempt yet to cut this back. Narrowing the backlogs to the 9 and 8 bits that the worst-rate arithmetic needs, and sharing one handshake between the corrected and uncorrectable sums of a source, would save an estimated 130 LUT-equivalents. Keeping the FIFO and list counters in `clk_alg` and reading them through the existing remote read path would save about 170 more. Neither reaches the budget.
+A first cut narrowed the backlogs to the 9 and 8 bits that the worst-rate arithmetic needs and let the corrected and uncorrectable sums of each source share one handshake (four `sum_sync` instead of eight). The same `control-area` run then gave 3,316 LUT-equivalents and 2,729 flip-flops, 64 and 52 fewer, with `tb_control_hk` passing and its `rate` plant caught. With the cut, the hk run alone (`make -f flow/control.mk BUILD=build/control_c1a build/control_c1a/ooc/hk_seed1.log build/control_c1a/ooc/hk_seed2.log`) closes `clk_hk` at 93.19 and 97.10 MHz on seeds 1 and 2, with 3,301 LUT4, 281 `CCU2C` and 3,011 flip-flops after synthesis. Keeping the FIFO and list counters in `clk_alg` and reading them through the existing remote read path would save an estimated 170 LUT-equivalents more. Neither reaches the budget, which was set before the interface added seven counters and the extension bus.
 
 Not checked in this run:
 
 - The hk wrapper ties the scrubber's unit ports to pins, so its paths to the link sides' sequencers and the 64 synchronizers of `coeff_quiet` and `bank_in_use` see no real sources.
 - No hold figures, and the project's crossing check was not run on these blocks.
+
+## Scrubber against the link side
+
+`make -f flow/control.mk control-link BUILD=build/control_c1` runs `tb_scrubber_link` (the scrubber on the real left `link_side` with 16 live links) and its planted run with the write window forced open. On the RTL of commit `5424989` the clean run reported:
+
+```
+all aligned after 29223 link cycles
+left side walked at 788252318: 5 fixed, 5 corrected, 8 windowed writes
+TEST PASSED tb_scrubber_link
+```
+
+The planted run failed at its first write-back into the bank in use:
+
+```
+FAIL write-back into a read bank outside the synchronized window at 355338918
+```
+
+Each run takes about 21 minutes in Icarus, mostly for the 292 µs of tap scan before the links align, so the target is not part of `control-test`. Only the left side, with frames running and no commit pending, was covered this way.
 
 ## Results
 
