@@ -35,9 +35,12 @@ module readout_buffer #(
 
     genvar c, b;
 
-    // Word address of a slot's word: slot 160 + index
+    // Word address of a slot's word. Words 0 to 127 of slot s are at
+    // 128 s, words 128 to 159 at 2,816 + 32 s, which fills words 0 to
+    // 3,519 without a multiplier in the address.
     function [11:0] word_address(input [4:0] slot, input [7:0] index);
-        word_address = {slot, 7'd0} + {2'd0, slot, 5'd0} + {4'd0, index};
+        word_address = index[7] ? {4'hB + {2'd0, slot[4:3]}, slot[2:0], index[4:0]}
+                                 : {slot, index[6:0]};
     endfunction
 
     // SCRUBBER STATE
@@ -50,26 +53,30 @@ module readout_buffer #(
     reg  [1:0]  scrub_phase_next;
     reg         scrub_step;
 
-    // PORT B REQUEST
-    // The MAC has the read port first. Stage 1 holds the address that the
-    // blocks read in this cycle.
-    wire scrub_issue = scrub_phase == ISSUE && !word_read && !reset;
+    // READ PORT
+    // The MAC has the read port first. The blocks read in the request
+    // cycle, stage 1 registers the block output of each column, and stage 2
+    // registers the decoded word. The block output has no register of its
+    // own, so nothing but the block select lies between it and stage 1.
+    wire        scrub_issue = scrub_phase == ISSUE && !word_read && !reset;
+    wire [11:0] mac_address = word_address(word_slot, word_index);
+    wire [11:0] read_address = word_read ? mac_address : scrub_address;
+    wire [2:0]  read_column = word_read ? word_column : scrub_column;
+    wire        read_now = !reset && (word_read || scrub_issue);
     reg        stage1_valid = 1'b0, stage1_mac = 1'b0;
     reg [2:0]  stage1_column = 3'd0;
-    reg [11:0] stage1_address = 12'd0;
+    reg [2:0]  stage1_block = 3'd0;
     reg        stage2_valid = 1'b0, stage2_mac = 1'b0;
     reg [2:0]  stage2_column = 3'd0;
-    reg [2:0]  stage2_block = 3'd0;
 
     always @(posedge clk) begin
-        stage1_valid <= !reset && (word_read || scrub_issue);
+        stage1_valid <= read_now;
         stage1_mac <= word_read;
-        stage1_column <= word_read ? word_column : scrub_column;
-        stage1_address <= word_read ? word_address(word_slot, word_index) : scrub_address;
+        stage1_column <= read_column;
+        stage1_block <= read_address[11:9];
         stage2_valid <= !reset && stage1_valid;
         stage2_mac <= stage1_mac;
         stage2_column <= stage1_column;
-        stage2_block <= stage1_address[11:9];
     end
 
     // COLUMN WRITE ADDRESSES
@@ -80,7 +87,7 @@ module readout_buffer #(
     wire [COLUMNS-1:0] column_writes;
     wire [COLUMNS-1:0] column_hits;
     wire write_back_here = scrub_phase == WRITE && !scrub_cancel;
-    wire read_conflict = stage1_valid && stage1_column == scrub_column && stage1_address == scrub_address;
+    wire read_conflict = word_read && word_column == scrub_column && mac_address == scrub_address;
 
     generate
         for (c = 0; c < COLUMNS; c = c + 1) begin : address
@@ -101,7 +108,7 @@ module readout_buffer #(
     // and check bit 32 are always zero, so they are not stored.
     wire [28:0] corrected_kept;
     wire [35:0] write_back_code;
-    wire [21:0] column_out [0:COLUMNS-1];
+    reg  [21:0] column_out [0:COLUMNS-1];
 
     secded_encode write_back_encoder (.data(corrected_kept), .code(write_back_code));
 
@@ -113,7 +120,8 @@ module readout_buffer #(
             wire [21:0] write_data = column_writes[c] ? column_code[21:0] : write_back_code[21:0];
             wire [21:0] read_code [0:BLOCKS-1];
 
-            assign column_out[c] = read_code[stage2_block];
+            always @(posedge clk)
+                column_out[c] <= read_code[stage1_block];
 
             secded_encode encoder (
                 .data({13'd0, write_word[16*c +: 16]}),
@@ -129,8 +137,8 @@ module readout_buffer #(
                     .write_enable((column_writes[c] || scrub_here) && write_address[11:9] == b),
                     .write_address(write_address[8:0]),
                     .write_data(write_data),
-                    .read_enable(stage1_valid && stage1_column == c && stage1_address[11:9] == b),
-                    .read_address(stage1_address[8:0]),
+                    .read_enable(read_now && read_column == c && read_address[11:9] == b),
+                    .read_address(read_address[8:0]),
                     .read_data(read_code[b])
                 );
             end
@@ -166,9 +174,11 @@ module readout_buffer #(
     end
 
     // SCRUBBER
-    // ISSUE asks for the read port, READ waits for the blocks and the
-    // decoder, CHECK looks at the result and WRITE writes back a corrected
-    // word. A column write to the word from the read on cancels the scrub.
+    // ISSUE reads the word when the MAC leaves the port free, READ waits for
+    // the two stages, CHECK looks at the result and WRITE writes back a
+    // corrected word. A column write to the word from the read on cancels
+    // the scrub, also one in the cycle of the read itself, whose data is
+    // then undefined.
     reg [15:0] kept = 16'd0;
 
     always @(posedge clk)
@@ -214,7 +224,7 @@ module readout_buffer #(
                scrub_phase == READ && !scrub_stage,
                scrub_step ? column_next : scrub_column,
                scrub_step ? address_next : scrub_address,
-               scrub_phase != ISSUE && !scrub_step && (scrub_cancel || column_hit)}),
+               !scrub_step && (scrub_phase == ISSUE ? scrub_issue && column_hit : scrub_cancel || column_hit)}),
         .value({scrub_phase, scrub_stage, scrub_column, scrub_address, scrub_cancel})
     );
 

@@ -46,6 +46,9 @@ module readout_column #(
     wire [27:0] count;
     wire [6:0]  published;
     wire        pace;
+    wire [19:0] lead;                       // towers of each link not yet published
+    reg  [19:0] lead_next;
+    reg  [3:0]  ready;
     wire        advance;
     wire [1:0]  phase_next;
     wire [7:0]  cycle_next;
@@ -53,12 +56,13 @@ module readout_column #(
     reg  [27:0] count_next;
     wire [6:0]  published_next;
 
-    tmr_reg #(.WIDTH(54)) link_register (
+    tmr_reg #(.WIDTH(74)) link_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(1'b1),
-        .next({phase_next, cycle_next, started_next, present_next, count_next, published_next, advance}),
-        .value({phase, cycle, started, present, count, published, pace})
+        .next({phase_next, cycle_next, started_next, present_next, count_next, published_next, advance,
+               lead_next}),
+        .value({phase, cycle, started, present, count, published, pace, lead})
     );
 
     // HEADS
@@ -72,7 +76,7 @@ module readout_column #(
     // TOWERS
     // A tower is taken from a link that has its head in this event, while
     // the join is open or while the link is still counted present.
-    reg  [3:0] capture, ready;
+    reg  [3:0] capture;
     wire       finish = advance && published == 7'd79;
     integer j;
 
@@ -80,9 +84,11 @@ module readout_column #(
         for (j = 0; j < 4; j = j + 1) begin
             capture[j] = tower_valid[j] && started[j] && !heads[j] && count[7*j +: 7] < 7'd80
                          && (phase == JOIN || (phase == STREAM && present[j]));
-            ready[j] = !present[j] || count[7*j +: 7] > published;
             count_next[7*j +: 7] = heads[j] ? 7'd0 :
                                    capture[j] ? count[7*j +: 7] + 7'd1 : count[7*j +: 7];
+            ready[j] = !present[j] || lead[5*j +: 5] != 5'd0;
+            lead_next[5*j +: 5] = heads[j] ? 5'd0 :
+                                  lead[5*j +: 5] + {4'd0, capture[j]} - {4'd0, advance && present[j]};
         end
     end
 

@@ -148,22 +148,32 @@ module readout_decision (
     wire        sweeping;
     wire [15:0] sweep_event;
     wire        fifo_ready;
-    wire [15:0] old_event = sample_event - {12'd0, latency_old};
-    wire [15:0] new_event = sample_event - {12'd0, latency};
+    // The event numbers and target compares are registered from the
+    // latency state, which holds from the frame start to its sample
+    wire [15:0] old_event, new_event;
+    wire        old_due, change_ends, new_after_target;
     wire [15:0] target_last = change_target - 16'd1;
+    wire [15:0] old_event_next = sample_event - {12'd0, latency_old};
+    wire [15:0] new_event_next = sample_event - {12'd0, latency};
     wire [15:0] old_ahead = target_last - old_event;
     wire [15:0] old_behind = old_event - target_last;
     wire [15:0] new_past = new_event - change_target;
-    wire [15:0] sweep_left = new_event - sweep_event;
-    wire        old_due = changing && !old_ahead[15];
-    wire        change_ends = changing && !old_behind[15];
+
+    tmr_reg #(.WIDTH(35)) event_register (
+        .clk(clk_alg),
+        .reset(1'b0),
+        .load(1'b1),
+        .next({old_event_next, new_event_next, changing && !old_ahead[15], changing && !old_behind[15],
+               !new_past[15]}),
+        .value({old_event, new_event, old_due, change_ends, new_after_target})
+    );
 
     wire first_decides = sample_now && old_due && history[old_event[3:0]];
     wire second_due = second_step && !changing && history[new_event[3:0]];
-    wire sweep_start = second_step && changing && change_ends_kept && !new_past[15];
+    wire sweep_start = second_step && changing && change_ends_kept && new_after_target;
     wire sweep_step = sweeping && fifo_ready;
     wire sweep_rejects = sweep_step && history[sweep_event[3:0]];
-    wire sweep_done = sweep_step && sweep_left == 16'd0;
+    wire sweep_done = sweep_step && sweep_event == new_event;
 
     wire [15:0] history_cleared = history
         & ~({15'd0, first_decides} << old_event[3:0])
@@ -219,12 +229,20 @@ module readout_decision (
     wire [15:0] push_event = first_decides ? old_event : second_due ? new_event : sweep_event;
     wire        push_accept = first_decides ? accept_level : second_due && sample_kept;
     wire [48:0] push_data = {push_event, push_accept, status[push_event[3:0]]};
+    reg         push_kept = 1'b0;
+    reg  [48:0] push_data_kept = 49'd0;
+
+    // One register stage before the FIFO, which the full flag allows for
+    always @(posedge clk_alg) begin
+        push_kept <= push && !local_reset;
+        push_data_kept <= push_data;
+    end
 
     readout_fifo #(.WIDTH(49)) decisions (
         .clk_write(clk_alg),
         .reset_write(local_reset),
-        .write_enable(push),
-        .write_data(push_data),
+        .write_enable(push_kept),
+        .write_data(push_data_kept),
         .write_ready(fifo_ready),
         .clk_read(clk_eth),
         .reset_read(reset_eth),
@@ -266,8 +284,15 @@ module readout_fifo #(
     wire [17:0] write_copies, read_copies;
     wire [5:0]  used = write_binary - read_binary_seen;
     wire        push = write_enable && write_ready;
+    reg         full = 1'b1;
 
-    assign write_ready = !write_hold && used < 6'd4;
+    // The full flag is registered and counts this cycle's write. It rises
+    // with three entries, which leaves room for a write already decided
+    // when the flag rose, and may stay set a cycle after a read.
+    always @(posedge clk_write)
+        full <= write_hold || used + {5'd0, push} >= 6'd3;
+
+    assign write_ready = !write_hold && !full;
     reg  [WIDTH-1:0] entries [0:3];
 
     link_fifo_binary write_count (.gray(write_gray), .binary(write_binary));

@@ -12,7 +12,7 @@ done
 
 rtl="rtl/readout.v rtl/readout_column.v rtl/readout_slots.v rtl/readout_buffer.v rtl/readout_decision.v
      rtl/readout_registers.v rtl/link_fifo.v rtl/ram.v rtl/secded.v rtl/tmr.v rtl/cdc.v"
-cases=${*:-"normal drops latency reset_alg reset_eth reset_left reset_right absent_link upset
+cases=${*:-"normal drops latency reset_alg reset_eth reset_left reset_right reset_hk absent_link upset
             replay_reset_storing replay_orphan replay_short_reset replay_join"}
 
 compile() {

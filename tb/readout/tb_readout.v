@@ -357,6 +357,10 @@ module tb_readout;
         .mdio_write_data(mdio_write_data), .mdio_busy(1'b0), .mdio_read_data(16'h1234)
     );
 
+    function integer buffer_address(input integer slot, input integer index);
+        buffer_address = index < 128 ? slot * 128 + index : 2816 + slot * 32 + index - 128;
+    endfunction
+
     // BUFFER ACCESS
     // The blocks start at zero, as the device's block RAM does, and a
     // strobe flips chosen bits of one stored word.
@@ -448,7 +452,7 @@ module tb_readout;
     // LATE HEAD
     reg late_handled = 0;
     always @(posedge clk_eth)
-        if (dut.slots.do_start && dut.slots.compare_event == late_head_event && late_head_event >= 0
+        if (dut.slots.do_start && dut.slots.operand == late_head_event && late_head_event >= 0
             && number_r >= late_head_cycle)
             late_handled = 1;
 
@@ -530,10 +534,11 @@ module tb_readout;
             $display("     commit latency %0d at target %0d", latency, now + 4);
             while (frame_event < now + 4 + trigger_old + 3)
                 @(posedge clk_hk);
-            if (settled_low_at < 0 || settled_high_at < 0)
-                fail("latency_settled did not fall and rise");
-            else
-                $display("     latency_settled low from period %0d to %0d", settled_low_at, settled_high_at);
+            // Low from the frame of T, one period on, until the sample that
+            // decides T - 1, which falls in the period two after its frame
+            if (settled_low_at != now + 5 || settled_high_at != now + 4 - 1 + trigger_old + 2)
+                fail("latency_settled not low from the frame of T to the decision of T - 1");
+            $display("     latency_settled low from period %0d to %0d", settled_low_at, settled_high_at);
             config_pending <= 0;
         end
     endtask
@@ -688,6 +693,27 @@ module tb_readout;
                 fail("stores closed with a column missing out of range");
         end
 
+        // A housekeeping reset in mid-traffic, with a register read in the
+        // first cycle after it
+        if (test_case == "reset_hk") begin
+            last_event = 20;
+            wait_event(6);
+            register_write(15'h0031, 9);
+            @(posedge clk_hk);
+            reset_hk <= 1;
+            before = packets;
+            repeat (3) @(posedge clk_hk);
+            reset_hk <= 0;
+            ext_request <= 1; ext_write <= 0; ext_address <= 15'h0031;
+            @(posedge clk_hk);
+            ext_request <= 0;
+            @(posedge clk_hk);
+            if (!ext_read_valid || ext_read_data !== 6)
+                fail("BUSY_LEVEL not back at 6 in the first read after the reset");
+            finish_traffic(8, 20);
+            expect_register(15'h00B4, packets - before, "PACKETS_SENT since the reset");
+        end
+
         // One link of each side never has a head, so its bytes are zero and
         // no column is missing
         if (test_case == "absent_link") begin
@@ -710,9 +736,9 @@ module tb_readout;
             victim = dut.slots.queue_entry[dut.slots.queue_head];
             $display("     upsets in slot %0d holding event %0d", victim, slot_tag[victim]);
             // single in a word the MAC reads, double in another
-            upset_column = 3; upset_address = victim * 160 + 17; upset_mask = 22'h000400;
+            upset_column = 3; upset_address = buffer_address(victim, 17); upset_mask = 22'h000400;
             upset_strobe = 1; #1 upset_strobe = 0;
-            upset_column = 5; upset_address = victim * 160 + 40; upset_mask = 22'h000041;
+            upset_column = 5; upset_address = buffer_address(victim, 140); upset_mask = 22'h000041;
             upset_strobe = 1; #1 upset_strobe = 0;
             // single and double in unused words
             upset_column = 1; upset_address = 3550; upset_mask = 22'h000008;
