@@ -89,10 +89,10 @@ The list testbench runs a second list with `ORDERED` = 1 on the same words, with
 
 Upsets are planted in the list store through hierarchical writes (VPI in the Verilator testbench) in the swap cycle, after the last write and before the best word is read. No port of the RTL serves them.
 
-- The lane testbench has five events with one flipped bit in every published word of every lane and five with two, on the densest pattern with one block moved into lane 7, so that all eight lists hold words. Each lane flips the same bits in all its words, and the five rounds reach all 36 stored bits. The golden lists expect unchanged heads after one flip, and after two flips the data bits as read with bit 25 cleared. Each case expects as many counted reads as its lists hold words, all of one kind, and a count of 8 in the cycle after `lists_ready`.
+- The lane testbench has five events with one flipped bit in every word of the half being published, in every lane, and five with two, on the densest pattern with one block moved into lane 7, so that all eight lists hold words. Each lane flips the same bits in all its words, and the five rounds reach all 36 stored bits. The golden lists expect unchanged heads after one flip, and after two flips the data bits as read with bit 25 cleared. Each case expects as many counted reads as its lists hold words, all of one kind, and a count of 8 in the cycle after `lists_ready`.
 - In every cycle of every event, the testbench compares both counts with the head loads it saw two cycles before, weighted by the flips it planted in the words read for them (`list error counts`).
 - At every read of the store it checks that the word was written after the swap before the one that publishes it (`list word rewritten`).
-- The list testbench flips one random bit of every filled published word in one event of four, and two random bits in the next, on both lists. It follows each word to its rank, expects the corrected word after one flip and the word as read with `FAULT_MASK` cleared after two, and counts the flags of each event against the words read.
+- The list testbench flips one random bit of every filled word of the half being published in one event of four, and two random bits in the next, on both lists. It follows each word to its rank, expects the corrected word after one flip and the word as read with `FAULT_MASK` cleared after two, and counts the flags of each event against the words read.
 
 `make -f flow/lane.mk lane-mutants` feeds each check a bad input and fails unless every run fails. For the checks above the bad inputs are two flips where one is expected and the other way round (`upset_single`, `upset_double`, and `UPSET_SWAP` in the list testbench), flips that the count model is not told of (`upset_unmarked`), and a model that forgets the writes to slot 0 (`rewrite`).
 
@@ -129,6 +129,6 @@ By the register widths, the 5x5 window with its copied tail holds 336 bits per l
 - A list slot that no object fills keeps its old word until a later event fills it (see List word protection). The old word is never read, but the slot is not rewritten every event.
 - `sorter_top` does not yet connect `list_corrected_count` and `list_uncorrectable_count` to the register file's `list_corrected` and `list_uncorrectable` inputs, which are left unconnected, so LIST_CORRECTED and LIST_UNCORRECTABLE cannot count in the whole design yet. Once connected they count list reads only, because the hadronic ROIs no longer sit in RAM.
 - The first change of the ROI histories, before the last load shifted them by itself, passed the lane testbench and failed four top-level cases (`corrupt_event_number`, `crc_error_quality`, `densest_maxima`, `truncated_frame`). Each got a ring-flagged object at eta 34, phi 0 where phi 31 was expected, because the ring election read the row below. The lane testbench now has a ring plateau at eta 34 whose row below does not close (`ring plateau at the last eta`). It fails when the last load does not shift the history.
-- Run 10 meets 100 MHz out of context on seeds 1 and 2 (112.64 and 103.21 MHz) and misses it on seed 3 (96.19 MHz), where a ring multiplier sits far from its registers. Run 7 at 5be5212 had 122.29 and 113.74 MHz.
+- Run 10 meets 100 MHz out of context on seeds 1, 2, 4 and 5 (112.64, 103.21, 112.52 and 111.66 MHz) and misses it on seed 3 (96.19 MHz), where a ring multiplier sits far from its registers. Run 7 at 5be5212 had 122.29 and 113.74 MHz on seeds 1 and 2.
 - No testbench case flips a bit in a hadronic ROI, because those ROIs are now flip-flops and have no RAM word. An upset there spoils the candidates of one column, as in any datapath register.
 - The out-of-context runs cannot see the routes from the map reader and `alg_config` into the lanes, which are untimed ports there. The history buses between neighbouring lanes are timed.

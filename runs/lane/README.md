@@ -88,7 +88,9 @@ seed 3  Source lanes[7].lane.ring_fraction_q_TRELLIS_FF_Q_13.Q
         3.96 ns logic, 6.44 ns routing
 ```
 
-A multiplier path was also the worst of run 6 on seed 2 (`multiplicand_1` to `had_limit_2`, 3.96 ns logic and 4.56 ns routing). In run 10 the routing of such a path is 5.73 ns on seed 2 and 6.44 ns on seed 3. We kept run 10 over run 9, because run 9 passes by less than 0.2 ns on every seed in the read path that the code added, while run 10 takes that path off the top at the cost of 336 flip-flops.
+A multiplier path was also the worst of run 6 on seed 2 (`multiplicand_1` to `had_limit_2`, 3.96 ns logic and 4.56 ns routing). In run 10 the routing of such a path is 5.73 ns on seed 2 and 6.44 ns on seed 3. Seeds 4 and 5 of run 10, placed by hand with the same options on the same netlist, route at 112.52 and 111.66 MHz. Their worst paths are the list write stage, into the `best_index` enable (1.71 ns logic, 7.18 ns routing) and a rank enable (2.12 ns logic, 6.83 ns routing). So run 10 passes on four of its five seeds.
+
+We kept run 10 over run 9, because run 9 passes by less than 0.2 ns on every seed in the read path that the code added, while run 10 takes that path off the top at the cost of 336 flip-flops.
 
 | Figure | Run 7 | Run 9 | Run 10 |
 |---|---|---|---|
@@ -107,7 +109,7 @@ A multiplier path was also the worst of run 6 on seed 2 (`multiplicand_1` to `ha
 
 ## Not checked
 
-- Run 10 misses 100 MHz on seed 3 (96.19 MHz, a ring multiplier path). Seed 4 was not run, and no change to the multiplier path was tried.
+- Run 10 misses 100 MHz on seed 3 (96.19 MHz, a ring multiplier path). No change to the multiplier path was tried.
 - Run 7 ran seeds 1 and 2 only. Runs 8 and 9 are working states that were not committed.
 - `list_pop` is an untimed port out of context, and it now enables `next_code` as well as the head. That path, like the heads into the merge, is seen only in the full-chip run, which was not run for runs 8 to 10.
 
