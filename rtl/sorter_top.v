@@ -345,8 +345,7 @@ module sorter_top (
     wire [15:0]  lists_event;
     wire [255:0] list_head;
     wire [7:0]   list_pop;
-    wire [3:0]   list_corrected_count = 4'd0;   // lanes report no corrections yet
-    wire [3:0]   list_uncorrectable_count = 4'd0;
+    wire [3:0]   list_corrected_count, list_uncorrectable_count;
 
     alg_config lane_config (
         .clk(clk_alg),
@@ -377,7 +376,9 @@ module sorter_top (
         .lists_ready(lists_ready),
         .lists_event(lists_event),
         .list_head(list_head),
-        .list_pop(list_pop)
+        .list_pop(list_pop),
+        .list_corrected_count(list_corrected_count),
+        .list_uncorrectable_count(list_uncorrectable_count)
     );
 
     // MERGE AND OUTPUT
@@ -433,6 +434,9 @@ module sorter_top (
     wire [28:0] coeff_write_data, coeff_read_data;
     wire        coeff_read_corrected, coeff_read_uncorrectable;
     wire [3:0]  staged_accept_latency, active_accept_latency;
+    wire        latency_settled;
+    wire [31:0] bank_seen;
+    wire        scrub_corrected, scrub_uncorrectable, scrub_fixed, scrub_pass;
     wire        ext_request, ext_write, ext_read_valid;
     wire [14:0] ext_address;
     wire [31:0] ext_write_data, ext_read_data;
@@ -611,9 +615,6 @@ module sorter_top (
     );
 
     // COEFFICIENT SCRUBBER
-    wire [31:0] bank_seen;
-    wire        scrub_corrected, scrub_uncorrectable, scrub_fixed, scrub_pass;
-
     coeff_scrubber scrubber (
         .clk(clk_hk),
         .reset(reset_hk),
@@ -650,7 +651,7 @@ module sorter_top (
     wire [31:0] queue_status;
     wire        word_read, word_valid, word_error, packet_sent;
     wire [2:0]  word_column;
-    wire        readout_busy, latency_settled;
+    wire        readout_busy;
     wire [47:0] mac_source, mac_dest;
     wire [31:0] ip_source, ip_dest;
     wire [15:0] udp_source, udp_dest;
