@@ -125,8 +125,8 @@ Address  Name                  Access  Content
                                        reads, all links
 0x00A6   FIFO_UNCORRECTABLE    RW      double-bit errors in link FIFO reads
 0x00A7   LIST_CORRECTED        RW      single-bit errors corrected in lane list
-                                       and ROI ring reads
-0x00A8   LIST_UNCORRECTABLE    RW      double-bit errors in those reads
+                                       reads
+0x00A8   LIST_UNCORRECTABLE    RW      double-bit errors in lane list reads
 0x00B0   READOUT_DROPS         RW      events not stored for lack of a slot
 0x00B1   READOUT_ORPHANS       RW      undecided slots released by a newer
                                        decision
