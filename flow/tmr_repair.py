@@ -2,11 +2,13 @@
 # left outside its band back into it. The annealing refinement checks the
 # region of the cell it moves but not of the cell it swaps out of the way, so
 # about one in ten triplicated flip-flops ended outside its band (runs/full,
-# run 18). Only single flip-flops are moved. A misplaced cell of a cluster,
-# or one with no free legal bel in its band, stops the run.
+# run 18). Only single flip-flops are moved. Where no free legal bel is
+# left in the band, the flip-flop swaps places with an untriplicated single
+# flip-flop of the band. A misplaced cell of a cluster, or one that finds
+# neither, stops the run.
 
 STRIPE = 6
-SEARCH_COLUMNS = 20
+SEARCH_COLUMNS = 130
 
 flops_at = {}
 for bel in ctx.getBels():
@@ -64,6 +66,25 @@ for name, cell in ctx.cells:
             break
         ctx.unbindBel(bel)
         ctx.bindBel(old, cell, strength)
+    if not done:
+        for bel in candidates(location.x, location.y, band):
+            other = ctx.getBoundBelCell(bel)
+            if other is None or other.type != "TRELLIS_FF" or attribute(other, "tmr_band") is not None:
+                continue
+            if param(other, "SD") == "1" or int(other.belStrength) > int(strength):
+                continue
+            other_strength = other.belStrength
+            ctx.unbindBel(bel)
+            ctx.unbindBel(old)
+            ctx.bindBel(bel, cell, strength)
+            ctx.bindBel(old, other, other_strength)
+            if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
+                done = True
+                break
+            ctx.unbindBel(bel)
+            ctx.unbindBel(old)
+            ctx.bindBel(bel, other, other_strength)
+            ctx.bindBel(old, cell, strength)
     if done:
         moved += 1
     else:
