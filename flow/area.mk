@@ -1,0 +1,27 @@
+AREA_BUILD ?= build/area
+AREA_RTL := $(shell sed -e 's/\#.*//' rtl/files.f)
+
+.PHONY: area area-bad
+
+# SYNTHESIS
+$(AREA_BUILD)/hier/sorter.json: $(AREA_RTL) rtl/files.f
+	mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(dir $@)synth.log -p "read_verilog $(AREA_RTL); \
+	    synth_ecp5 -top sorter_top -nowidelut -noflatten -json $@.tmp; tee -q -o $(dir $@)synth_stat.txt stat -top sorter_top"
+	mv $@.tmp $@
+
+$(AREA_BUILD)/flat/sorter.json: $(AREA_RTL) rtl/files.f
+	mkdir -p $(dir $@)
+	TMPDIR=/tmp yosys -q -l $(dir $@)synth.log -p "read_verilog $(AREA_RTL); \
+	    synth_ecp5 -top sorter_top -nowidelut -json $@.tmp; tee -q -o $(dir $@)synth_stat.txt stat"
+	mv $@.tmp $@
+
+# REPORT
+area: $(AREA_BUILD)/hier/sorter.json $(AREA_BUILD)/flat/sorter.json flow/unit_area.py
+	python3 flow/unit_area.py --hier $(AREA_BUILD)/hier/sorter.json --flat $(AREA_BUILD)/flat/sorter.json \
+	    --rams $(AREA_BUILD)/rams.txt
+
+# A unit rule that names no instance must stop the report.
+area-bad: $(AREA_BUILD)/hier/sorter.json $(AREA_BUILD)/flat/sorter.json flow/unit_area.py
+	! python3 flow/unit_area.py --hier $(AREA_BUILD)/hier/sorter.json --flat $(AREA_BUILD)/flat/sorter.json \
+	    --extra-rule 'Top-16 merge=no_such_instance'
