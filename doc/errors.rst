@@ -93,10 +93,11 @@ detectable.
        ``SCRUB_COEFF_ERRORS`` once per pass for a double-bit word
      - The tower is calibrated with the entry as read. No link status bit
        shows it.
-     - A single-bit error is written back within one scrub pass (at most
-       8.7 ms). A double-bit error is never written back, persists in every
-       event until the host rewrites the entry, and a host read shows it in
-       bit 31.
+     - A single-bit error is written back in the scrub pass that reads it
+       (at most 8.7 ms), or in the next pass when no write window came
+       within 2.56 µs. A double-bit error is never written back, persists in
+       every event until the host rewrites the entry, and a host read shows
+       it in bit 31.
    * - link FIFOs
      - ``FIFO_CORRECTED``, ``FIFO_UNCORRECTABLE``, per entry read, every
        link that reports in a cycle

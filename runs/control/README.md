@@ -52,19 +52,21 @@ Not checked in this run:
 
 ## Scrubber against the link side
 
-`make -f flow/control.mk control-link BUILD=build/control_c1` runs `tb_scrubber_link` (the scrubber on the real left `link_side` with 16 live links) and its planted run with the write window forced open. On the RTL of commit `5424989` the clean run reported:
+`make -f flow/control.mk control-link` runs `tb_scrubber_link` (the scrubber on the real left `link_side` with 16 live links) and its planted run with the write window forced open. We ran it in a clean export of commit `15ff164` (`git archive`, `BUILD=build/control_c1`), which also ran `tb/control/run_tests.sh` and passed it with all 33 plants caught. The clean run reported:
 
 ```
-all aligned after 29223 link cycles
-left side walked at 788252318: 5 fixed, 5 corrected, 8 windowed writes
+all aligned after 28261 link cycles
+left side walked at 778254318: 5 fixed, 5 corrected, 8 windowed writes
 TEST PASSED tb_scrubber_link
 ```
 
 The planted run failed at its first write-back into the bank in use:
 
 ```
-FAIL write-back into a read bank outside the synchronized window at 355338918
+FAIL write-back into a read bank outside the synchronized window at 345640858
 ```
+
+An earlier run in the shared working tree, whose link files then held changes not yet committed, gave the same counts after 29,223 link cycles of alignment.
 
 Each run takes about 21 minutes in Icarus, mostly for the 292 µs of tap scan before the links align, so the target is not part of `control-test`. Only the left side, with frames running and no commit pending, was covered this way.
 
