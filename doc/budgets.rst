@@ -1,11 +1,11 @@
 Sizes and margins
 =================
 
-These are the derived sizes of the sorter and the margins left in each. The
+These are the sizes of the sorter as built and the margins left in each. The
 link clock period is 10 ns and the ``clk_alg`` period is 13.33 ns, so an
-event of 2 µs is 200 link cycles or 150 ``clk_alg`` cycles. Figures that
-depend on units not yet built are left as symbols, and no figure here comes
-from a simulation or a routed design unless a run is named.
+event of 2 µs is 200 link cycles or 150 ``clk_alg`` cycles. Each figure names
+the run, test or netlist it comes from. The rest is arithmetic on the RTL
+constants.
 
 Link frame
 ----------
@@ -30,153 +30,101 @@ each, which is exactly the 2 × 1,280 towers of the two maps.
 Link FIFO and read point
 ------------------------
 
-Each link writes 82 entries per frame (head, 80 towers, trailer) into a
-16-entry FIFO of 18 bits. The last bit of the head arrives in link cycle 11,
-that of tower n in cycle 13+2n and that of the CRC in cycle 175, which is
-cycle 11+2k for entry k. We therefore require the receiver to write every
-entry a fixed number of link cycles (``D_cal``) after its last bit, head and
-trailer included, so that the entries leave the link domain at exactly one
-per 20 ns.
+Each link writes 82 entries per frame (head, 80 towers, trailer) into one
+block RAM FIFO. Every entry is written 9 link cycles after its last bit
+reaches the receiver (3 in the receiver, 6 in the calibration unit), so the
+entries leave the link domain at one per 20 ns, except the trailer, which
+comes 20 ns behind that pace. The reader takes entry k at
+R + floor(3k/2) and the trailer at R + 126.
 
-The reader takes entry k at R + floor(3k/2), two entries in every three
-``clk_alg`` cycles, which is also one per 20 ns on average. Both sides move
-50 million entries per second, so the occupancy of a FIFO is set by how long
-before R its head arrived, not by the rates.
+=================================  ============  ==========================
+Item                               Value         Source
+=================================  ============  ==========================
+words used per FIFO block          32 of 512     6-bit Gray pointers
+entries held at the link's pace    35            ``tb_link_fifo``
+visibility after the write         up to 80 ns   3 pointer cycles, 3 stages
+smallest safe ``READ_MARGIN``      4 cycles      reset value
+arrival spread accepted            36 cycles     40 − ``READ_MARGIN``
+=================================  ============  ==========================
 
-Write pointer visibility
-  A Gray write pointer reaches the reader through two flops, so an entry
-  becomes visible between 1 and 3 ``clk_alg`` cycles after it is written.
-  The arrival A of a link is the phase at which its head is first visible.
-
-Underflow (latest link)
-  Entry k is visible at most A + 20k ns + 2 cycles, and the reader may take
-  it up to half a cycle ahead of the 20 ns pace. R − A must therefore be at
-  least 2.5 cycles. R is the latest arrival plus the margin M
-  (``READ_MARGIN``), and the hold rule of the specification lets the true
-  arrival drift one cycle later without moving R, so R − A ≥ M − 1. The
-  smallest safe margin is M = 4 cycles, which is the reset value, and it
-  leaves half a cycle.
-
-Overflow (earliest link)
-  Entry k+16 overwrites entry k, and there is no full flag. The write of
-  entry k+16 comes at least A − 3 cycles + 320 ns + 20k ns, and the read of
-  entry k at most R + 20k ns. R − A must therefore stay below 280 ns, which
-  is 21 cycles, and we keep one cycle in hand: every head must be visible at
-  most 20 cycles before R.
-
-Arrival spread
-  With R − A = S + M + 1 for the earliest link, the spread S between the
-  earliest and latest of the 32 links may be at most 19 − M cycles. At the
-  reset margin of 4 that is 15 cycles (200 ns). This is the sorter's limit
-  on the arrival spread of its links, and each extra cycle of margin costs
-  one cycle of it. The spread is taken on the circle of 150 phases, which is
-  unambiguous because 15 cycles is far below half the period.
-
-Beyond the limit the earliest link overwrites its own head before R. Its head
-is then missing at the read point every event, so the link is marked bad in
-every link status word and ``FIFO_SLIPS`` counts every event. Realignment does
-not cure it, because the spread comes from the cabling and the upstream
-senders. The arrival of each link is not readable on its own, so the slip
-counter is the only sign of this case.
+The spread is derived in the link decisions (Arrival spread): a head may be
+visible at most 41 cycles before R, and R follows the latest link by the
+margin plus one cycle of hold. The read point's window rule accepts one
+cycle less (39 − ``READ_MARGIN``), because the reader takes the even towers
+half a cycle late, as the map core decisions (Read point) record. A link
+outside the spread is left out of the read point, marked bad in every event
+and still read in lockstep.
 
 Map writes and scan
 -------------------
 
 At each tower position the 16 towers of one step fall on eight banks, two
-each, and a bank is hit again only four positions (six cycles) later. The
-queue bound that follows is derived in the map schedule. The 64 map blocks
-hold three slots of 128 words (80 used), 384 of their 512 words.
+each. The side offset of 2 puts a bank on every second step, three cycles
+apart, so at most one word waits and one cycle is spare (map schedule, Queue
+bound). Each map block holds three slots of 128 words, of which 80 are used,
+so 240 of its 512 words carry towers.
 
 Each lane owns 31 × 4 = 124 of the 992 candidates and reads tower columns at
 eta 2 to 37.
 
 * Six columns (eta 2 to 7) are preloaded at one read per two cycles: 12
   cycles.
-* The 31 candidate rows (eta 4 to 34) take four cycles each: 124 cycles.
-  The first row needs no new column, and the other 30 each bring one column
-  (eta 8 to 37).
+* The 31 candidate rows take four cycles each: 124 cycles.
 * The scan takes 12 + 124 = 136 of the 150 cycles and leaves 14.
 
-The 26 spare cycles of the requirements are 150 − 124 and leave out the
-preload. The scan ends SCAN_OFFSET + 136 cycles after R and the writes of the
-event after next start 300 cycles after R, so the third slot is not needed for
-the scan to finish as long as SCAN_OFFSET stays under 164. It is kept as a
-full event of margin.
+The writes of an event run from R + 5 to R + 124 and its scan reads the slot
+from R + 125 to R + 254, with ``scan_start`` at R + 130 (``SCAN_OFFSET``).
+The next event writes its own slot from R + 155, and the event after it
+would reach the first slot at R + 305 if there were only two. The third slot
+is therefore 51 cycles of margin beyond what the schedule needs (map
+schedule, Slot separation).
 
 Latency
 -------
 
-The latency runs from the last bit of the event's last tower at the pins to
-the first bit of the first object at the pins. The last tower is tower 79 of
-the latest link, entry 80 of its FIFO, which the reader takes at R + 120.
-The first object is word 1 of the output frame, two cycles after
-``frame_start``.
+The latency runs from the last bit of the event's last tower at the input
+pins to the first bit of the first object at the output pins. It is fixed by
+the constants of the built design, counted from the read point R.
 
-==================  ============================================================
-Symbol              Meaning
-==================  ============================================================
-``D_rx``            link cycles from a bit at the pin to its nibble (IDDRX2F,
-                    gearing, bit slip)
-``D_cal``           link cycles from the nibble to the FIFO write
-``D_sync``          ``clk_alg`` cycles from the FIFO write to the entry being
-                    visible, 1 to 3
-``M``               ``READ_MARGIN``, 4 at reset
-``W``               cycles from the read of a tower to its bank write
-``P_lane``          cycles from a lane's last column read to its last list insert
-``P_merge``         cycles from the last insert to the first object in the
-                    framer
-``D_out``           cycles from a framer word to its first bit at the pins
-``SCAN_OFFSET``     ``scan_start`` after R
-``OUTPUT_OFFSET``   ``frame_start`` after R
-==================  ============================================================
+=======================================  ==========  ======================
+Step                                     Cycles      Source
+=======================================  ==========  ======================
+last tower (entry 80) taken              R + 120     reader pace
+scan start (``SCAN_OFFSET``)             R + 130     ``map_core``
+lane lists complete (``lists_ready``)    R + 278     lane array, 148 cycles
+earliest legal ``frame_start``           R + 280     framer, 2 cycles
+``frame_start`` (``OUTPUT_OFFSET``)      R + 300     ``map_core``
+first object word on ``frame_data``      R + 304     framer, 4 cycles
+=======================================  ==========  ======================
 
-The latency in ``clk_alg`` cycles is::
+From the last tower read to the first object word is 184 cycles, 2,453.3 ns.
+The short top-level cases measure 2,695 to 2,708 ns in all (verification
+plan, Results), so the part before the reader and after the framer (pins to
+nibble, receiver and calibration, the FIFO crossing, ``READ_MARGIN`` and
+``ODDRX2F``) is 242 to 255 ns. Within a run the latency moves by at most
+0.2 ns, and between runs it takes one of two values one ``clk_alg`` cycle
+apart, depending on where the frames fall in that cycle.
 
-   L = 0.75 (D_rx + D_cal) + D_sync + (M + h) + (OUTPUT_OFFSET - 120) + 2 + D_out
-
-where h (0 or 1) is the drift allowed by the hold rule. The objects must be
-complete before word 1 leaves, so::
-
-   SCAN_OFFSET   >= 121 + W
-   OUTPUT_OFFSET >= SCAN_OFFSET + 136 + P_lane + P_merge - 2
-
-At the smallest offsets this gives::
-
-   L = 0.75 (D_rx + D_cal) + D_sync + M + h + 137 + W + P_lane + P_merge + D_out
-
-The 3 µs limit is 225 cycles. None of the pipeline constants is fixed yet,
-so the table below uses the plan's estimates and marks them as such.
-
-========================================  =========  ======================
-Step                                      Cycles     Source
-========================================  =========  ======================
-deserialize, align, calibrate             6          estimate (80 ns)
-FIFO crossing, margin and hold            3 + 4 + 1  derived above
-map write (W) after the last read         4          estimate (55 ns)
-scan (136) after the last write           137        derived
-lane pipeline (P_lane)                    12         estimate (160 ns)
-merge, framer and serializer              9          estimate (120 ns)
-total                                     176        2,347 ns
-========================================  =========  ======================
-
-The margin is 49 cycles (653 ns), to be shared by ``W``, ``P_lane``,
-``P_merge`` and ``D_out`` as the units are built. Every term is an exact
-cycle count except the sub-cycle phase of the link clock against ``clk_alg``,
-so the output frame leaves at a fixed phase of the event marker while R is
-held. Seen from the last tower, the latency moves by at most one cycle within
-the hold band and by the link's sub-cycle phase.
+The margin against the 3 µs limit is 292 ns (21 cycles). ``OUTPUT_OFFSET``
+holds 20 cycles behind the earliest legal ``frame_start``, which the lanes
+and merge may use before the limit is at risk. The latency is one figure for
+every event, so a change that adds cycles to the lanes moves ``OUTPUT_OFFSET``
+and is checked against the 292 ns above.
 
 Readout buffer and Ethernet
 ---------------------------
 
-The buffer is eight columns of seven 512×36 blocks, so a column holds
-7 × 512 = 3,584 words. A column takes pairs 2k, 2k+1, 2k+8 and 2k+9 of its
-side, which is 2 × 80 = 160 towers per event, and an event is 8 × 160 = 1,280
-words. The 22 slots use 22 × 160 = 3,520 words of a column and leave 64.
+The buffer is eight columns of seven 512-word blocks, so a column holds
+3,584 words. A column takes pairs 2k, 2k+1, 2k+8 and 2k+9 of its side, which
+is 2 × 80 = 160 words per event, and an event is 8 × 160 = 1,280 words. The
+22 slots use 22 × 160 = 3,520 words of a column and leave 64, which are
+never written. A word is 16 data bits in a 22-bit shortened SECDED code, so
+a block runs in its 512 × 36 mode with 14 bits idle.
 
-A column FIFO is written at one tower per link cycle for 160 cycles and read
-at up to one word per ``clk_eth`` cycle (125 MHz), so it never fills beyond
-its synchronizer delay of about five entries.
+Each link of a column waits in a 16-entry tower file until all present links
+of the column have passed that tower. The early link may be 12 towers ahead
+(24 link cycles) and the Ethernet side lags by about two towers, which stays
+under the 16 entries.
 
 Each event leaves as two UDP/IPv4 packets, one per side.
 
@@ -197,119 +145,458 @@ per event                  2,724   21.8 µs at 125 MB/s
 
 The IPv4 packet is 1,324 bytes, under the 1,500-byte MTU. At the 25 kHz
 average accept rate the link carries 2,724 × 25,000 = 68.1 MB/s, which is
-54.5 % of 125 MB/s.
+54.5 % of 125 MB/s. The rate run of readout and MAC (Ethernet run record,
+Rate run) measured 52.60 to 59.51 % on three seeds of 10,000 events, with a
+peak of 15 of 22 slots in use and no event lost.
 
-Slots are needed for the event being written and for every event that awaits
-its decision, which is at most 1 + 8 = 9 at the longest accept latency. The
-other 13 slots hold accepted events while they wait for the MAC. An event
-takes 21.8 µs to send, 10.9 event periods, so a run of back-to-back accepts
-fills those 13 slots after about 14 accepts. Busy must be raised while enough
-slots remain for every accept still in flight. The free-slot level at which
-busy rises has no register yet, because the readout is not built.
+The MAC copies each packet's 640 words into a staging RAM of 1,024 words
+(two blocks) before it sends. A packet starts only when all its words are
+staged, and two staged packets would need 1,280 words, so one waits at
+most. In a burst the staging RAM fills to its 1,023-word limit (Ethernet
+unit test, 1,026 words read and not yet sent).
+
+Busy level
+^^^^^^^^^^
+
+A slot is needed for up to two events being stored and for the L events
+awaiting their decision. When busy rises, the accepts still in flight for
+those L events and for the D events of the upstream trigger's reaction time
+can each take a slot. No event is dropped when busy rises at F ≤ L + D free
+slots (protocol notes, Busy threshold, where D is called R).
+
+=====  ================  ==============  ===================
+L      D (assumed)       ``BUSY_LEVEL``  slots left to queue
+=====  ================  ==============  ===================
+2      2                 4               14
+4      2                 6 (reset)       10
+8      2                 10              2
+=====  ================  ==============  ===================
+
+The last column is 22 − 2 − L − (L + D), the accepted events that can wait
+for the MAC before busy rises. An event takes 10.9 event periods to send, so
+at the longest latency busy rises as soon as three accepted events wait. D is
+an assumed figure until the trigger states its reaction time. The rate run
+used the reset level and never reached it (peak 15 of 22 slots).
 
 Scrubbing
 ---------
 
-Every block RAM word must be scrubbed at least once every 10 ms. The scrub
-schedule and its write-back rule are in the protocol notes (Scrubber). The
-periods below assume one read and one write-back per word on idle port
-cycles.
+Every RAM word must be corrected and scrubbed at least once every 10 ms. The
+table lists every block RAM (``DP16KD``) and distributed RAM
+(``TRELLIS_DPR16X4``) of the netlist of ``5ae761d``. The census was taken
+from the flattened netlist by ``make -f flow/area.mk area``, which lists the
+RAM cells by memory, and every cell falls in one row below.
 
-====================  ===========  ===========  ==================  =========
-RAM group             Words        Clock        Assumed share       Period
-====================  ===========  ===========  ==================  =========
-coefficients (32)     32 × 1,024   ``clk_hk``   one port, serial    1.3 ms
-readout buffer (56)   8 × 3,584    ``clk_eth``  half of port B      0.92 ms
-map banks (64)        rewritten    ``clk_alg``  not scrubbed        6 µs
-====================  ===========  ===========  ==================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 14 12 25 14 10
 
-The coefficient figure is 32 × 1,024 words × 2 cycles × 20 ns and the readout
-figure 8 × 3,584 words × 2 cycles × 16 ns, each with one scrubber walking its
-RAMs one after another. Both stay well under 10 ms. The map words in use are
-rewritten every three events, which is far more often than a scrub would
-visit them. While the reference is missing they are neither written nor read,
-and every slot is rewritten before it is next read. The specification must
-carry this exception with its reason.
+   * - RAM
+     - Cells
+     - Words in use, total
+     - Code
+     - Refresh
+     - Worst interval, normal
+     - Shown by
+   * - coefficient RAMs (``calibration``, 1,024 × 18)
+     - 32 ``DP16KD``
+     - 320 of 1,024 per RAM, 10,240 of 32,768
+     - (36,29) SECDED in two halves
+     - coefficient scrubber on ``clk_hk``, port B through each side's
+       ``coeff_sequencer``, every word of every RAM in each pass
+     - 8.7 ms (derived), clean pass 0.988 ms
+     - ``tb_scrubber``, ``tb_scrubber_link``
+   * - link FIFOs (``link_fifo_core``, 512 × 36)
+     - 32 ``DP16KD``
+     - 32 of 512 per block, 1,024 of 16,384
+     - SECDED, 24 bits stored
+     - rewritten by the link's writes on its link clock, 82 entries a frame
+       round a 32-word ring, each read once on ``clk_alg`` at most 640 ns
+       after its write
+     - 1.0 µs
+     - ``tb_link_fifo``
+   * - map banks (``map_banks``, 512 × 36)
+     - 60 ``DP16KD``
+     - 240 of 512 per block, 14,400 of 30,720
+     - (36,29) SECDED
+     - rewritten by the map writer on ``clk_alg``, every slot every third
+       event and always before it is read
+     - 6 µs
+     - ``tb_map_core``, ``upset_map_single``
+   * - readout buffer (``readout_buffer``, 512 × 22)
+     - 56 ``DP16KD``
+     - 3,520 of 3,584 per column, 28,160 of 28,672
+     - SECDED, 22 bits stored
+     - readout scrubber on ``clk_eth``, read port and write port, every word
+       of every column in each pass
+     - 1.61 ms (derived), 0.917 ms with the MAC idle
+     - ``tb_readout`` (``upset``)
+   * - MAC staging RAM (``eth_mac``, 1,024 × 36)
+     - 2 ``DP16KD``
+     - 1,024 of 1,024
+     - (36,29) SECDED
+     - rewritten by the MAC's fetch on ``clk_eth``, 1,280 words round the
+       ring for each accepted event, each read only after its write
+     - the gap between accepted events, 40 µs on average, unbounded
+     - not shown
+   * - lane lists (``sorted_list``, 2 × 16 × 36 bits)
+     - 144 ``TRELLIS_DPR16X4``
+     - 32 of 32 per list, 256 in all
+     - (36,29) SECDED
+     - rewritten by the list inserts on ``clk_alg``; every word read was
+       written in the event it publishes, and an unfilled slot is never read
+     - under 2 µs from write to read, unbounded for a slot never filled
+     - ``lane-test`` (list upsets, ``list word rewritten``)
+   * - hadronic ROIs (``candidate_lane``)
+     - none, flip-flops
+     - 
+     - 
+     - a shift register of four columns, every flip-flop reloaded at each
+       column step
+     - 
+     - 
+   * - readout tower files (``readout_column``, 4 × 16 × 8 bits)
+     - 64 ``TRELLIS_DPR16X4``
+     - 16 of 16 per link, 512 in all
+     - none
+     - rewritten by the link's towers on its link clock, each entry five
+       times an event, read on ``clk_eth``
+     - 0.72 µs
+     - not shown
+   * - decision FIFO (``readout_decision``, 4 × 49 bits)
+     - 13 ``TRELLIS_DPR16X4``
+     - 4 of 16
+     - none
+     - rewritten by the decisions on ``clk_alg``, at least one an event,
+       read on ``clk_eth``
+     - 8 µs
+     - not shown
+   * - decision link status (``readout_decision``, 16 × 32 bits)
+     - 8 ``TRELLIS_DPR16X4``
+     - 16 of 16
+     - none
+     - rewritten at every ``scan_start`` on ``clk_alg`` at the entry of its
+       event number modulo 16
+     - 32 µs
+     - not shown
+   * - slot link status (``readout_slots``, 22 × 32 bits)
+     - 16 ``TRELLIS_DPR16X4``
+     - 22 of 32
+     - none
+     - written on ``clk_eth`` when a decision accepts the slot, read when
+       the MAC takes it
+     - live from accept to send only, unbounded for an idle slot
+     - not shown
+
+Words are counted per RAM instance and in total, in use first. A distributed
+RAM cell is 16 words of 4 bits, so a RAM of w bits takes ceil(w / 4) cells
+per 16 words.
+
+Normal operation
+^^^^^^^^^^^^^^^^
+
+The two scrubbed groups meet the 10 ms rule with room. The coefficient
+figure assumes that every entry needs a write-back and that every windowed
+one waits the full 128 cycles (control notes, Pass time). The readout figure
+assumes a correction in every word with the MAC reading (readout design
+note, Scrubber). ``tb_scrubber`` measured the clean coefficient pass and
+repairs every single-bit word in one pass, and ``tb_scrubber_link`` repairs
+planted words on the real left link side with 16 live links (control run
+record). The ``upset`` case of ``tb_readout`` measured the clean buffer
+pass. Neither worst pass was run.
+
+Every other RAM is refreshed only by its own traffic, so its interval is set
+by the data rate and not by a scrubber. That meets 10 ms for the link FIFOs,
+the map banks and the lane RAMs, whose words are always rewritten before they
+are read. It does not bound the MAC staging RAM or the slot link status
+words, which are rewritten only when events are accepted. While no event is
+accepted for 10 ms their words are not refreshed, but they then hold no data
+that will be read, since each word is written for its packet before the MAC
+reads it.
+
+The lane lists are the only distributed RAM with a code, and a list word is
+corrected when it is read. The requirements ask for every RAM word to be
+corrected, so the 101 ``TRELLIS_DPR16X4`` cells of the readout (tower
+files, decision FIFO, decision link status, slot link status) are a miss in
+every mode. Each of their words holds data for a few events at most (a slot
+link status word from its accept to its send), so an upset spoils one event
+or one decision as a datapath register would, but it is neither detected
+nor corrected. The readout design note (Column
+crossing) counts the tower files as flip-flops, and Yosys maps them onto
+distributed RAM.
+
+The words that no port ever reaches after configuration are not refreshed
+either: the 272 words above the three slots of every map block and the 480
+words above the ring of every link FIFO. They are never read.
+
+Clock outages and held resets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A clock outage or a held reset stops every port on that clock. The
+coefficient RAMs and the readout buffer are scrubbed on ``clk_hk`` and
+``clk_eth``, which no outage stops. Every other RAM is refreshed from a clock
+that can stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - RAM
+     - reference lost (``clk_alg`` stopped and reset)
+     - one forwarded clock lost
+     - links held in reset (``CONTROL`` bit 1 or 2)
+   * - coefficient RAMs
+     - as normal
+     - as normal, write-backs need no window while the clock is reported
+       missing
+     - **not met**, see below
+   * - link FIFOs
+     - **not met**, no writes
+     - **not met** on that side, no writes
+     - **not met** on that side, no writes
+   * - map banks
+     - **not met**, no writes
+     - as normal, that side's towers are written as zero
+     - as normal, as for a lost clock
+   * - readout buffer
+     - as normal
+     - as normal
+     - as normal
+   * - MAC staging RAM
+     - **not met**, no decisions and so no accepts
+     - as normal
+     - as normal
+   * - lane lists
+     - **not met**, no scan
+     - as normal
+     - as normal
+   * - readout tower files
+     - as normal
+     - **not met** on that side, no writes
+     - **not met** on that side, no writes
+   * - decision FIFO, decision link status
+     - **not met**, no writes
+     - as normal
+     - as normal
+   * - slot link status
+     - as normal
+     - as normal
+     - as normal
+
+Where a row reads not met, nothing writes the RAM during the outage. The
+link FIFOs, map banks, lane lists and decision link status have every port
+on a clock that stops. The tower files and the decision FIFO keep only their
+read port on ``clk_eth``, and the staging RAM keeps both of its ports, but
+none of them has a scrubber. Their words then hold no live data. The reset
+that comes with the outage clears the pointers, slots or scan state that
+lead to them, and every word is written again before it is next read: the
+FIFO reader and the column crossings only read behind their write pointers,
+no scan starts until a full event has been written after R is valid again,
+a list reads only slots filled in the event it publishes, and the MAC reads
+only words it has fetched for the packet in hand. The map banks and the link
+FIFOs carry this exception in the specification (Map word and banks,
+Scrubbing). The others are not in it yet.
+With both forwarded clocks lost, or both sides held in reset, R is no longer
+valid and the map banks, lane RAMs and decision RAMs stop as after a
+reference loss.
+
+Links held in reset with their clock running are a real miss. A link's
+``coeff_quiet`` stays low for as long as its domain is in reset, while the
+scrubber still sees its clock present. A write-back into the bank in use
+(towers 0 to 79) therefore waits the 128 cycles for a window that never
+opens and is dropped. The scrubber reads and counts those 2,560 words of the
+side in every pass but repairs none of them until the reset is released, so
+upsets in live coefficients accumulate for as long as the host holds the
+side in reset. No test covers this case. Treating a side in reset as
+missing in the window rule would close it.
+
+A ``clk_eth`` reset (``CONTROL`` bit 3, or the URC PLL unlocking) restarts
+the readout scrubber at word 0, so across one reset the gap for a late word
+can reach two passes, 3.2 ms at the worst pass. ``clk_hk`` is reset only at
+power-up.
 
 Busy and recovery
 -----------------
 
 Busy is driven from ``clk_hk``, which never depends on the lost clock.
 
-=======================================  =========  ========================
-Step after a clock stops                 Time       Note
-=======================================  =========  ========================
-presence watchdog expires                2 µs       plan figure
-two-flop synchronizer, busy register     60 ns      three ``clk_hk`` cycles
-total                                    2.06 µs    limit 10 µs
-=======================================  =========  ========================
+=======================================  ==========  ===========================
+Step after a clock stops                 Time        Source
+=======================================  ==========  ===========================
+watchdog, synchronizer and busy          1.39 µs     monitor test, worst case
+top level, left forwarded clock lost     1.28 µs     ``link_clock_drop_midframe``
+top level, reference lost                0.64 µs     reference dropout with the
+                                                     data sheet lock time
+=======================================  ==========  ===========================
+
+All three stay far under the 10 µs limit. The monitor figure is from
+``make -f flow/cdc.mk monitor-test`` on an export of ``85e5f63`` (107 checks
+passed in Icarus and Verilator, worst busy latency 1,392 ns). The top-level
+figures are those of the verification plan (Results). A single upset in an
+undivided watchdog flop can delay a loss by one window, to about 2.7 µs.
 
 After a forwarded clock returns the side realigns without the host.
 
 =======================================  =========  ========================
-Step                                     Time       Note
+Step                                     Time       Source
 =======================================  =========  ========================
-presence qualified                       10 µs      assumed
+presence qualified                       10.18 µs   monitor test, worst
 edge clock stop, reset and restart       1.6 µs     81 ``clk_hk`` cycles
-tap scan, one frame per tap              256 µs     128 × 2 µs
-sync word found and confirmed            10 µs      assumed, five frames
-read point measured                      16 µs      assumed, eight events
-total                                    294 µs     limit 1 ms
+tap scan, 213 cycles per tap             273 µs     128 × 2.13 µs
+sync word found and confirmed            10 µs      four frames and settling
+read point measured                      12 µs      three to six periods
+total                                    307 µs     limit 1 ms
 =======================================  =========  ========================
 
-After the reference returns, the ULC PLL must lock, ``clk_alg`` is stepped to
-its phase (at most five markers, 10 µs) and the read point is measured again.
-If the forwarded clocks returned at the same time they realign in parallel,
-so the recovery time is::
-
-   t = max(10 µs + t_lock + 10 µs, 278 µs) + 16 µs
-
-This meets 1 ms only if ``t_lock`` is at most about 960 µs. The lock time is
-the data sheet's and is given in the pin and clock plan (PLL). If it is
-longer, the 1 ms limit is still the target and the reference case stands as a
-known issue with this arithmetic.
+``tb_link_receiver`` locked 283 µs after a clean start, scan and word
+alignment included. After the reference returns, the ULC PLL must lock first.
+The lock time carried in the pin and clock plan is 15 ms, and the top-level
+run with that lock time recovered in 15,041 µs. The 1 ms limit is therefore
+not met after a reference loss, which stands as a known issue.
 
 Resources
 ---------
 
-================================  ===========================  ======  ======
-Resource                          Plan                         Device  Fill
-================================  ===========================  ======  ======
-LUT4                              54,100 (estimate)            83,640  65 %
-18 kb block RAM                   32 + 64 + 56 + 2 + 2 = 156   208     75 %
-MULT18X18D                        32 + 48 = 80                 156     51 %
-PLL                               2 (ULC, URC)                 4
-edge clock (``ECLKSYNCB``)        3                            8
-``CLKDIVF``                       3, two of them on the left   4
-primary clock                     8                            16
-================================  ===========================  ======  ======
+The unit figures come from ``make -f flow/area.mk area
+AREA_BUILD=build/area_d2`` on an export of ``5ae761d``, with the two flow
+files as committed in ``1e64890``. It synthesizes the
+whole design twice with ``synth_ecp5 -nowidelut``, once with ``-noflatten``
+and once flattened, and ``flow/unit_area.py`` adds up the cells below each
+instance of a unit. LUTs are LUT4 plus two per ``CCU2C``, the rule of the
+control and link run records. Distributed RAM cells are counted apart, and
+the lane notes add six LUTs for each when they compare the lanes with their
+line.
 
-The block RAMs are 32 coefficient RAMs (one 1024×18 per link), 64 map blocks
-(16 banks × 4 copies), 56 readout blocks (8 columns × 7), two more for the
-readout path and two for control. The multipliers are one per calibration
-unit and six per lane (``E·f_ring[w]`` and ``E·f_had[w]`` for three working
-points). The primary clocks are ``ref``, ``clk_fast``, ``clk_alg``,
-``clk_link_l``, ``clk_link_r``, ``clk_eth``, ``clk_eth90`` and ``clk_hk``.
+=============================  =====  ======  ======  =======  ==========  ==========  ===========
+Unit                           Count  LUTs    Line    DPR16X4  Flip-flops  Block RAMs  Multipliers
+=============================  =====  ======  ======  =======  ==========  ==========  ===========
+Link receiver, align, CRC      32     24,134  9,600   0        12,950      32 / 0      0 / 0
+Pedestal and gain              32     7,432   4,800   0        5,172       32 / 16     32 / 32
+Map banks, ECC                 1      11,367  6,000   0        8,838       64 / 64     0 / 0
+Candidate lanes                8      18,506  18,400  144      18,707      0 / 0       48 / 48
+Top-16 merge                   1      970     5,500   0        88          0 / 0       0 / 0
+Output links                   1      631     800     0        625         0 / 0       0 / 0
+Readout buffer, MAC            1      17,959  4,500   101      11,450      58 / 58     0 / 0
+Triplicated control, scrubber  1      4,603   4,500   0        4,242       0 / 2       0 / 0
+clocks, resets, top level             143             0        84          0           0
+total                                 85,745  54,100  245      62,156      186 / 140   80 / 80
+=============================  =====  ======  ======  =======  ==========  ==========  ===========
 
-The LUT figure is the sum of the unit estimates of the requirements, not a
-synthesis result. Flip-flops have no budget yet, although the link FIFOs alone
-hold 32 × 16 × 18 = 9,216 and triplication multiplies every control register
-by three.
+RAMs and multipliers are given as built / line. The rows hold these
+instances.
+
+* Link receiver: the 32 receivers, the 32 link FIFOs with their reset
+  bridges, the realign synchronizers and the link pads. The line has no RAM,
+  so the 32 FIFO blocks stand over it.
+* Pedestal and gain: the 32 calibration units with their coefficient RAMs,
+  each side's ``coeff_sequencer`` and the bank synchronizers.
+* Map banks: the whole map core, event control and the link reader
+  included. The four map blocks that no lane reads are still counted here and
+  leave only in the flattened netlist.
+* Readout buffer and MAC: the readout with its registers, the MAC, the MDIO
+  master and the RGMII pads.
+* Control and scrubber: the register file, SPI slave, coefficient scrubber,
+  ``coeff_port``, ``alg_config``, the clock monitors and the measurement
+  crossing. The line's two RAMs are not used.
+* The clocks row is not a unit of the requirements. It holds the clock
+  core, the reset synchronizers and the top level's own cells.
+
+The Line column is the LUT figure of the requirements' unit table.
+
+With the hierarchy kept, four rows stand well over their lines: the link
+receivers (537 LUTs per receiver and 217 per FIFO), pedestal and gain, the
+map core and the readout. The control row is 103 LUTs over and the lanes
+106. The merge and the output links are under theirs. The block RAMs exceed
+the requirements' 140 only through the link FIFOs and the coefficient RAMs
+of the design, and the multipliers match the 80 of the line.
+
+The flattened synthesis of the same files is what the device receives.
+
+===================  ==============  =========  ===============
+Cell                 Hierarchy kept  Flattened  Difference
+===================  ==============  =========  ===============
+LUT4                 68,749          58,885     +9,864 (16.8 %)
+``CCU2C``            8,498           8,474      +24
+LUTs                 85,745          75,833     +9,912 (13.1 %)
+flip-flops           62,156          60,720     +1,436 (2.4 %)
+``TRELLIS_DPR16X4``  245             245        0
+``DP16KD``           186             182        +4
+``MULT18X18D``       80              80         0
+===================  ==============  =========  ===============
+
+The hierarchy-kept total is 9,912 LUTs (13.1 %) above the flattened one,
+and nearly all of it is LUT4. ABC maps each module alone, so logic is not
+merged across a boundary: every ``tmr_reg`` voter, SECDED decoder and
+synchronizer is mapped on its own, and a shared module keeps outputs that
+its instance leaves unused. The carry chains, multipliers and distributed
+RAMs are the same in both. The four extra block RAMs are the map blocks that
+no lane reads.
+
+Flip-flops keep their instance path in their names, so the script also
+counts them per unit in the flattened netlist. The map core loses 1,045 of
+them there, the link receivers 158, the control row 142 and every other row
+under 50. We have not traced which map flip-flops go. LUTs lose their names
+in ABC, so the unit LUT figures above are upper bounds, and their sum is
+13 % more than the device receives.
+
+Device
+^^^^^^
+
+Packing the flattened netlist of ``5ae761d`` with the ``pack`` recipe of
+``flow/full.mk`` (``nextpnr-ecp5 --pack-only`` with the pin constraints and
+the TMR placement script, log in ``build/area_d2/pack.log``) gives the
+figures below. No pack log of a later whole design existed when we wrote
+this. ``flow/check_utilization.py`` passes on the log, since every resource
+is under 100 %.
+
+==========================  =======  ======  =======
+Resource                    Used     Device  Fill
+==========================  =======  ======  =======
+logic cells (TRELLIS_COMB)  83,418   83,640  99.7 %
+flip-flops (TRELLIS_FF)     60,720   83,640  72.6 %
+``DP16KD``                  182      208     87.5 %
+``MULT18X18D``              80       156     51.3 %
+``TRELLIS_RAMW``            245      10,455  2.3 %
+``EHXPLLL``                 2        4
+``CLKDIVF``                 3        4
+``ECLKSYNCB``               3        10
+``DCCA``                    9        56
+I/O                         57       365
+==========================  =======  ======  =======
+
+The packer's LUT count is 77,303: 58,885 logic, 16,948 carry, 980 RAM and
+490 RAM write LUTs. The packed logic cells are 6,115 more than that, and we
+have not traced where the difference comes from (the lane notes saw the
+same gap on the lane array alone). Only 222 logic cells are left, so we
+expect placement to fail or to crowd the three TMR bands beyond repair.
+Placement was not run on this netlist.
+
+The block RAMs are 32 coefficient RAMs, 32 link FIFOs, 60 map blocks (64 in
+the RTL, four never read), 56 readout blocks and the 2 staging blocks of the
+MAC, which leaves 26 of 208. The multipliers are one per calibration unit
+and six per lane (``E·f_ring[w]`` and ``E·f_had[w]`` for three working
+points).
+
+The requirements' 54,000 LUTs are the sum of their unit estimates. The
+flattened synthesis needs 75,833 LUTs by our rule, 40 % more, and the device
+has room for 83,640. The LUT target is therefore not met, which stands as a
+known issue with the unit rows above as its breakdown.
+
 
 Arithmetic checked
 ------------------
 
-We recomputed every figure above from the requirements and the plan.
+We recomputed the figures above that follow from the RTL constants and the
+requirements. The measured ones are quoted from the runs and tests named
+beside them, and those we ran ourselves say so.
 
-* The plan gives the scan as 1,815 ns. It is 136 × 13.33 = 1,813 ns, and the
-  plan's latency total becomes 2,338 ns.
+* The requirements' unit table lists 16 calibration RAMs and 140 block RAMs
+  in all. The design gives each calibration unit its own RAM with a port on
+  ``clk_hk`` (32) and each link a block RAM FIFO (32), and keeps two staging
+  blocks in the MAC, so the netlist holds 32 + 32 + 60 + 56 + 2 = 182 of 208.
 * The requirements' 26 spare cycles per lane are 150 − 124 and leave out the
   12 preload cycles. The scan leaves 14.
-* The requirements' unit table lists 16 calibration RAMs and 140 in all. The
-  plan gives each calibration unit its own RAM with a port on ``clk_hk``,
-  which makes 32 and 156 in all.
-* The plan's three map slots are one more than the scan needs at any
-  SCAN_OFFSET under 164. This is margin, not an error.
-
-Every other figure of the requirements and the plan that appears here agrees
-with our arithmetic.
+* The eye scan dwells 213 cycles per tap, so it takes 273 µs, not the
+  256 µs of one frame per tap.
+* The arrival spread of the block RAM FIFO is 36 cycles, where the first
+  register FIFO allowed 15.
