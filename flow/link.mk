@@ -6,7 +6,7 @@ RTL := rtl/link_side.v rtl/link_receiver.v rtl/calibration.v rtl/link_fifo.v rtl
 	rtl/coeff_port.v rtl/secded.v rtl/tmr.v rtl/cdc.v
 SEEDS := 1 2
 
-.PHONY: link-lint link-test link-test-full link-secded link-ooc
+.PHONY: link-lint link-test link-test-full link-secded link-depth link-ooc
 
 # LINT
 link-lint:
@@ -31,12 +31,42 @@ link-secded:
 		echo "FAIL: the planted decoder passed the proof"; exit 1; fi
 	grep -q "SAT proof finished - model found: FAIL" $(BUILD)/secded/planted.log
 	@echo "PASS: decoder proved equal, planted decoder refused"
+	# The calibration unit's two-stage decode must equal the shared decoder on
+	# the pedestal and gain, and a copy that never corrects position 13 must fail
+	TMPDIR=/tmp yosys -q -l $(BUILD)/secded/coeff.log tb/link/coeff_decode.ys
+	grep -q "SAT proof finished - no model found: SUCCESS" $(BUILD)/secded/coeff.log
+	sed 's/syndrome == position\[5:0\]);/syndrome == position[5:0] \&\& position != 13);/' \
+		rtl/calibration.v > $(BUILD)/secded/calibration_planted.v
+	! cmp -s rtl/calibration.v $(BUILD)/secded/calibration_planted.v
+	sed 's#rtl/calibration.v#$(BUILD)/secded/calibration_planted.v#' tb/link/coeff_decode.ys > $(BUILD)/secded/coeff_planted.ys
+	if TMPDIR=/tmp yosys -q -l $(BUILD)/secded/coeff_planted.log $(BUILD)/secded/coeff_planted.ys > /dev/null 2>&1; then \
+		echo "FAIL: the planted calibration decode passed the proof"; exit 1; fi
+	grep -q "SAT proof finished - model found: FAIL" $(BUILD)/secded/coeff_planted.log
+	@echo "PASS: calibration decode proved equal, planted decode refused"
+
+# RECEIVER CONTROL DEPTH
+# A receiver's control may take at most CONTROL_DEPTH LUTs from a copy through
+# its vote back to a copy. The probe must read as a netlist with copies and
+# then fail the limit.
+CONTROL_DEPTH := 4
+
+link-depth: $(BUILD)/depth/depth_probe.json
+	TMPDIR=/tmp yosys -q -p "read_verilog rtl/link_receiver.v rtl/crc16.v rtl/tmr.v; \
+		synth_ecp5 -nowidelut -top link_receiver -json $(BUILD)/depth/receiver.json"
+	python3 tb/link/check_control_depth.py $(BUILD)/depth/receiver.json $(CONTROL_DEPTH) --module link_receiver_control
+	python3 tb/link/check_control_depth.py $< 99 --module depth_probe > $(BUILD)/depth/probe.log
+	! python3 tb/link/check_control_depth.py $< $(CONTROL_DEPTH) --module depth_probe >> $(BUILD)/depth/probe.log
+	@echo "PASS: receiver control within $(CONTROL_DEPTH) LUTs, probe refused"
+
+$(BUILD)/depth/depth_probe.json: tb/link/depth_probe.v rtl/tmr.v
+	mkdir -p $(BUILD)/depth
+	TMPDIR=/tmp yosys -q -p "read_verilog $^; synth_ecp5 -nowidelut -top depth_probe -json $@"
 
 # UNIT TESTS
-link-test: link-lint link-secded
+link-test: link-lint link-secded link-depth
 	sh tb/link/run_tests.sh $(BUILD)/sim short
 
-link-test-full: link-lint link-secded
+link-test-full: link-lint link-secded link-depth
 	sh tb/link/run_tests.sh $(BUILD)/sim full
 
 # OUT OF CONTEXT
@@ -58,13 +88,17 @@ link-ooc: $(BUILD)/ooc/link_side.json $(BUILD)/ooc/clocks.py
 	python3 -c 'import json,sys; n=json.load(open(sys.argv[1])); c=[c for m in n["modules"].values() for k,c in m["cells"].items() if c["type"]=="DP16KD" and ".coefficients." in "."+k][0]; v=c["parameters"]["INITVAL_00"]; c["parameters"]["INITVAL_00"]=v[:-1]+("1" if v[-1]=="0" else "0"); json.dump(n,open(sys.argv[2],"w"))' \
 		$< $(BUILD)/ooc/planted.json
 	! python3 tb/link/check_initval.py $(BUILD)/ooc/planted.json 16
-	# nextpnr exits with an error on a missed clock, so each seed runs to its
-	# report and the timing check below gives the verdict
+	python3 tb/link/check_control_depth.py $< $(CONTROL_DEPTH) --module link_receiver_control
+	# nextpnr uses one core, so the seeds run side by side. It exits with an
+	# error on a missed clock, so each seed runs to its report and the timing
+	# check below gives the verdict.
 	for seed in $(SEEDS); do \
 		rm -f $(BUILD)/ooc/report_$$seed.json; \
-		nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 2 --seed $$seed \
+		nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --threads 1 --seed $$seed \
 			--json $< --pre-pack $(BUILD)/ooc/clocks.py --report $(BUILD)/ooc/report_$$seed.json \
-			--log $(BUILD)/ooc/pnr_$$seed.log > /dev/null 2>&1; \
+			--log $(BUILD)/ooc/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	for seed in $(SEEDS); do \
 		grep -q "Program finished normally" $(BUILD)/ooc/pnr_$$seed.log || { tail -20 $(BUILD)/ooc/pnr_$$seed.log; exit 1; }; \
 		grep "Max frequency for clock" $(BUILD)/ooc/pnr_$$seed.log | tail -3; \
 	done

@@ -3,6 +3,8 @@ module calibration (
     // LINK SIDE
     input  wire        clk_link,
     input  wire        reset_link,
+    input  wire        head_next,          // frame_start in the next cycle
+    input  wire [15:0] event_next,
     input  wire        frame_start,
     input  wire [15:0] event_number,
     input  wire        tower_valid,        // tower n comes 2 + 2n cycles after frame_start
@@ -41,18 +43,22 @@ module calibration (
 );
 
     // PORT A ADDRESSING
-    // The bank is fixed for the whole frame from the frame's own event number.
-    wire [15:0] since_target = event_number - bank_target;
+    // The bank is fixed for the whole frame from the frame's own event number,
+    // taken a cycle ahead of the head. Reads start with the head, a cycle
+    // early, so that the RAM output has a register of its own next to the
+    // block: its 5 ns clock to output left no time for a longer route.
+    wire [15:0] since_target = event_next - bank_target;
     wire target_reached = !bank_pending || !since_target[15];  // (n - target) mod 2^16 < 2^15
 
     reg        bank = 1'b0;
     reg        reading = 1'b0;
     reg [7:0]  read_index = 8'd0;      // {tower, half}
+    reg        half0_early = 1'b0;
     reg        half0_ready = 1'b0;
     wire [17:0] read_data_a;
 
     always @(posedge clk_link) begin
-        if (frame_start) begin
+        if (head_next) begin
             bank <= target_reached ? bank_new : !bank_new;
             reading <= 1'b1;
             read_index <= 8'd0;
@@ -61,7 +67,8 @@ module calibration (
             if (read_index == 8'd159)
                 reading <= 1'b0;
         end
-        half0_ready <= reading && !read_index[0];
+        half0_early <= reading && !read_index[0];
+        half0_ready <= half0_early;
         if (reset_link)
             reading <= 1'b0;
     end
@@ -69,7 +76,7 @@ module calibration (
     // A realign can drop the frame grid while the towers of the last head
     // are still being read, so the window also waits for the reads to end.
     always @(posedge clk_link)
-        coeff_quiet <= frame_quiet && !reading && !frame_start && !reset_link;
+        coeff_quiet <= frame_quiet && !reading && !reset_link;
 
     assign bank_in_use = bank;
 
@@ -129,40 +136,45 @@ module calibration (
     // and the trailer's flags in the receiver.
     reg [1:0]  kind1 = NONE, kind2 = NONE, kind3 = NONE, kind4 = NONE;
     reg [7:0]  raw1 = 8'd0;
+    reg [17:0] code0 = 18'd0;         // RAM output
     reg [35:0] code1 = 36'd0;
-    reg [7:0]  pedestal2 = 8'd0;
+    reg [7:0]  pedestal2 = 8'd0;      // as read, corrected in stage 3
     reg [9:0]  gain2 = 10'd0;
+    reg [5:0]  syndrome2 = 6'd0;
+    reg        parity2 = 1'b0;
+    reg        syndrome_set2 = 1'b0;   // syndrome not zero
+    reg        syndrome_high2 = 1'b0;  // syndrome 36 or more, which names no bit
     reg [7:0]  difference3 = 8'd0;
+    reg [9:0]  gain3 = 10'd0;
     reg        full3 = 1'b0;
     reg [17:0] product4 = 18'd0;
 
-    wire [28:0] entry2;
+    // The entry is corrected a stage after its syndrome is taken, in front
+    // of the subtraction and the gain register. The whole decode in one
+    // stage was seven LUTs and limited clk_link.
+    wire [17:0] entry1;
+    wire [5:0]  syndrome1;
+    wire        parity1;
+    wire [17:0] entry3;
 
-    secded_decode link_decoder (
+    coeff_syndrome link_syndrome (
         .code(code1),
-        .data(entry2),
-        .corrected(),
-        .uncorrectable()
+        .entry(entry1),
+        .syndrome(syndrome1),
+        .parity(parity1)
+    );
+
+    coeff_correct link_correct (
+        .entry({gain2, pedestal2}),
+        .syndrome(syndrome2),
+        .parity(parity2),
+        .corrected(entry3)
     );
 
     // The error flags are decided a cycle after the data, from the registered
-    // parity and two short syndrome tests, so that the parity stays off the
-    // decode path. The syndrome trees are the decoder's own and synthesis
-    // shares them.
-    integer position, bit_index;
-    reg [5:0] syndrome1;
-    reg       syndrome_set2 = 1'b0;   // syndrome not zero
-    reg       syndrome_high2 = 1'b0;  // syndrome 36 or more, which names no bit
-    reg       parity2 = 1'b0;
-    wire      checked2 = (kind2 == TOWER);
-
-    always @* begin
-        syndrome1 = 6'd0;
-        for (position = 1; position < 36; position = position + 1)
-            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
-                if (position[bit_index])
-                    syndrome1[bit_index] = syndrome1[bit_index] ^ code1[position];
-    end
+    // parity and two short syndrome tests.
+    wire       checked2 = (kind2 == TOWER);
+    wire [7:0] pedestal3 = entry3[7:0];
 
     always @(posedge clk_link) begin
         kind1 <= kind0;
@@ -170,29 +182,33 @@ module calibration (
             raw1 <= raw;
         // The low half is caught as it leaves the RAM and the high half a
         // cycle later, so the word is whole in the one cycle that stage 2 reads it
+        code0 <= read_data_a;
         if (half0_ready)
-            code1[17:0] <= read_data_a;
-        code1[35:18] <= read_data_a;
+            code1[17:0] <= code0;
+        code1[35:18] <= code0;
 
         kind2 <= kind1;
         if (kind1 == TOWER) begin
-            pedestal2 <= entry2[7:0];
-            gain2 <= entry2[17:8];
+            pedestal2 <= entry1[7:0];
+            gain2 <= entry1[17:8];
         end
+        syndrome2 <= syndrome1;
         syndrome_set2 <= (syndrome1 != 6'd0);
         syndrome_high2 <= syndrome1[5] && (syndrome1[4:2] != 3'd0);
-        parity2 <= ^code1;
+        parity2 <= parity1;
 
         read_corrected <= checked2 && parity2 && !syndrome_high2;
         read_uncorrectable <= checked2 && (parity2 ? syndrome_high2 : syndrome_set2);
 
         kind3 <= kind2;
-        difference3 <= (raw1 > pedestal2) ? raw1 - pedestal2 : 8'd0;
-        if (kind2 == TOWER)
+        difference3 <= (raw1 > pedestal3) ? raw1 - pedestal3 : 8'd0;
+        if (kind2 == TOWER) begin
+            gain3 <= entry3[17:8];
             full3 <= (raw1 == 8'd255);
+        end
 
         kind4 <= kind3;
-        product4 <= difference3 * gain2;
+        product4 <= difference3 * gain3;
 
         fifo_write <= (kind4 != NONE);
         case (kind4)
@@ -213,6 +229,56 @@ module calibration (
         end
     end
 
+endmodule
+
+// Syndrome, parity and the uncorrected pedestal and gain of a coefficient codeword.
+module coeff_syndrome (
+    input  wire [35:0] code,
+    output reg  [17:0] entry,         // data bits 17:0 as read
+    output reg  [5:0]  syndrome,
+    output wire        parity
+);
+    integer position, bit_index, data_index;
+
+    always @* begin
+        syndrome = 6'd0;
+        for (position = 1; position < 36; position = position + 1)
+            for (bit_index = 0; bit_index < 6; bit_index = bit_index + 1)
+                if (position[bit_index])
+                    syndrome[bit_index] = syndrome[bit_index] ^ code[position];
+
+        entry = 18'd0;
+        data_index = 0;
+        for (position = 3; position < 36; position = position + 1)
+            if ((position & (position - 1)) != 0) begin
+                if (data_index < 18)
+                    entry[data_index] = code[position];
+                data_index = data_index + 1;
+            end
+    end
+
+    assign parity = ^code;
+endmodule
+
+// Single-bit correction of data bits 17:0 from a registered syndrome and parity.
+module coeff_correct (
+    input  wire [17:0] entry,
+    input  wire [5:0]  syndrome,
+    input  wire        parity,
+    output reg  [17:0] corrected
+);
+    integer position, data_index;
+
+    always @* begin
+        corrected = entry;
+        data_index = 0;
+        for (position = 3; position < 36; position = position + 1)
+            if ((position & (position - 1)) != 0) begin
+                if (data_index < 18)
+                    corrected[data_index] = entry[data_index] ^ (parity && syndrome == position[5:0]);
+                data_index = data_index + 1;
+            end
+    end
 endmodule
 
 // Port B sequencer of the coefficient RAMs of one side, with the reply

@@ -140,7 +140,8 @@ module link_side #(
     generate
         for (link = 0; link < LINKS; link = link + 1) begin : lane
             wire        frame_start, tower_valid, frame_end, crc_good, frame_complete, frame_quiet;
-            wire [15:0] event_number;
+            wire [15:0] event_number, event_next;
+            wire        head_next;
             wire [7:0]  tower_raw;
             wire        fifo_write;
             wire [17:0] fifo_data;
@@ -168,6 +169,8 @@ module link_side #(
                 .aligned(aligned_decode),
                 .tap(tap[7*link +: 7]),
                 .eye_width(eye_width[7*link +: 7]),
+                .head_next(head_next),
+                .event_next(event_next),
                 .frame_start(frame_start),
                 .event_number(event_number),
                 .tower_valid(tower_valid),
@@ -182,6 +185,8 @@ module link_side #(
             calibration unit (
                 .clk_link(clk_link),
                 .reset_link(reset_link),
+                .head_next(head_next),
+                .event_next(event_next),
                 .frame_start(frame_start),
                 .event_number(event_number),
                 .tower_valid(tower_valid),

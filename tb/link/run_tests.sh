@@ -93,7 +93,7 @@ side=$!
 check tb_crc16 check reference
 check tb_link_fifo data first hold count depth pulse
 check tb_calibration arith bank host single double pulse power reset order latency
-check tb_link_receiver eye tower crc complete event timing drop cflag latency retry range
+check tb_link_receiver eye tower crc complete event timing drop cflag latency retry range ahead
 check tb_link_receiver_edge eye retry
 wait $side
 verdict=$(cat "$out/tb_link_side.none.verdict")

@@ -12,6 +12,8 @@ module tb_calibration;
     always #9.65 clk_hk = !clk_hk;
 
     // DUT
+    reg        head_next = 1'b0;
+    reg [15:0] event_next = 16'd0;
     reg        frame_start = 1'b0;
     reg [15:0] event_number = 16'd0;
     reg        tower_valid = 1'b0;
@@ -95,6 +97,8 @@ module tb_calibration;
     calibration dut (
         .clk_link(clk_link),
         .reset_link(reset_link),
+        .head_next(head_next),
+        .event_next(event_next),
         .frame_start(frame_start),
         .event_number(event_number),
         .tower_valid(tower_valid),
@@ -232,7 +236,7 @@ module tb_calibration;
         reg bank;
         begin
             bank = active_bank(number);
-            start = cycle_count + 1;
+            start = cycle_count + 2;
             expected[expected_tail] = broken_order ? {2'b11, number} : {2'b10, number};
             expected_time[expected_tail] = start + 6;
             expected_tail = expected_tail + 1;
@@ -246,7 +250,10 @@ module tb_calibration;
             expected_time[expected_tail] = start + 164 + 6;
             expected_tail = expected_tail + 1;
 
-            for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
+            // The receiver gives the head's number a cycle ahead of the head
+            for (cycle = -1; cycle < 200; cycle = cycle + 1) begin
+                head_next <= (cycle == -1);
+                event_next <= (cycle == -1) ? number : $random;
                 frame_start <= (cycle == 0);
                 event_number <= (cycle == 0) ? number : $random;
                 tower_valid <= (cycle >= 2 && cycle < 162 && cycle[0] == 1'b0);
@@ -256,6 +263,7 @@ module tb_calibration;
                 frame_complete <= (cycle >= 164) ? whole : $random;
                 @(posedge clk_link);
             end
+            head_next <= 1'b0;
             frame_start <= 1'b0;
             tower_valid <= 1'b0;
             frame_end <= 1'b0;

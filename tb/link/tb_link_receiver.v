@@ -17,8 +17,9 @@ module tb_link_receiver #(
     wire load_n, move, direction, cflag;
     wire aligned, frame_start, tower_valid, frame_end, crc_good, frame_complete, crc_error;
     wire [6:0] tap, eye_width;
-    wire [15:0] event_number;
+    wire [15:0] event_number, event_next;
     wire [7:0] tower_raw;
+    wire head_next;
 
     link_source #(
         .MAX_FRAMES(900),
@@ -46,6 +47,8 @@ module tb_link_receiver #(
         .aligned(aligned),
         .tap(tap),
         .eye_width(eye_width),
+        .head_next(head_next),
+        .event_next(event_next),
         .frame_start(frame_start),
         .event_number(event_number),
         .tower_valid(tower_valid),
@@ -62,7 +65,7 @@ module tb_link_receiver #(
     reg planted = 1'b0;
     reg broken_eye = 1'b0, broken_tower = 1'b0, broken_crc = 1'b0, broken_complete = 1'b0;
     reg broken_event = 1'b0, broken_timing = 1'b0, broken_drop = 1'b0, broken_cflag = 1'b0;
-    reg broken_latency = 1'b0, broken_retry = 1'b0, broken_range = 1'b0;
+    reg broken_latency = 1'b0, broken_retry = 1'b0, broken_range = 1'b0, broken_ahead = 1'b0;
 
     initial begin
         if ($value$plusargs("break=%s", break_name)) begin
@@ -78,6 +81,7 @@ module tb_link_receiver #(
             broken_latency  = (break_name == "latency");
             broken_retry    = (break_name == "retry");
             broken_range    = (break_name == "range");
+            broken_ahead    = (break_name == "ahead");
         end
     end
 
@@ -203,6 +207,21 @@ module tb_link_receiver #(
                     fail("complete flag of a frame off its place");
             end
         end
+    end
+
+    // HEAD A CYCLE AHEAD
+    // The calibration unit starts its coefficient reads on head_next, so the
+    // head and its number must follow it in the next cycle.
+    reg        head_seen = 1'b0;
+    reg [15:0] event_ahead = 16'd0;
+
+    always @(posedge clk) begin
+        if (frame_start !== head_seen)
+            fail("frame_start not one cycle after head_next");
+        if (frame_start && event_number !== (event_ahead ^ (broken_ahead ? 16'h0400 : 16'h0000)))
+            fail("event number a cycle ahead");
+        head_seen <= head_next;
+        event_ahead <= event_next;
     end
 
     // STREAM

@@ -8,7 +8,7 @@ The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the 
 
 ## Receiver
 
-- The eye scan dwells 213 cycles on each tap: 12 to settle after the move, 200 in which a sync word is looked for, and one to score the tap. The scan therefore takes 128 × 2.13 µs = 273 µs, not the plan's 256 µs, and a lock after a clean start took 28,253 cycles (283 µs) in `tb_link_receiver`.
+- The eye scan dwells 219 cycles on each tap: 16 to settle after the move, 200 in which a sync word is looked for, and 3 to score the tap. The scan therefore takes 128 × 2.19 µs = 280 µs, not the plan's 256 µs, and a lock after a clean start took 29,054 cycles (291 µs) in `tb_link_receiver`. With the 213-cycle dwell of the unpipelined control it took 28,253 cycles.
 - A tap is good when the 32-bit sync word was seen during its dwell, at one bit offset only and with no bit in error. A run of good taps also ends where the offset changes from one tap to the next. We centre on the widest run and take the lower tap when the run is even.
 - Moving the delay across a bit edge moves the sync word by exactly one bit offset. The first version scored a tap good when the word showed at any offset, so with sharp edges every tap was good and the edge went unseen. In the top-level testbench every link then reported the same eye (tap 50, width 100) whatever its phase, and a centre-aligned link, whose edge lies near tap 50, sampled on its edge and did not lock or dropped out under wander. 128 taps span 3.2 ns, more than one 2.5 ns bit, so the range always holds at least one edge and the offset rule always finds it. The widest run is then at least 64 taps wide when one edge is in range, so the chosen tap is at least 32 taps (800 ps) from the nearest edge, against 120 ps of wander.
 - The Verilator build of the behavioural DELAYF (`sim/DELAYF.v`) loses edges once the delay exceeds one bit (taps above 100), because Verilator suspends the intra-assignment delay instead of queueing it. A probe with one edge per 2.5 ns gave 211 output changes for 211 input changes at taps 50 to 100 and 99 at tap 110, while Icarus passes every edge. Those taps look bad in the top-level testbench, which is where the width of 100 came from. The receiver treats them as any other bad taps. The model is left as it is here.
@@ -22,13 +22,26 @@ The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the 
 - The receiver does not judge the event number, because only the algorithm domain knows the expected one. The frame's number goes unchanged into the head entry. No event-number pulse leaves `link_side`.
 - `event_number` and `tower_raw` are no longer registers. In the cycle of `frame_start` the event number's four nibbles are the 16 bits that end 8 bits behind the newest bit of the history, at the offset in use, and in the cycle of `tower_valid` the tower byte is the low 8 of them. Both outputs are therefore valid only in their strobe cycle, which is where the calibration unit and `tb_link_receiver` take them. At the last CRC nibble the three before it are still in the history at the same place, so the CRC field is compared with the CRC register there and is not collected either. Running the CRC on over its own field and testing for zero is also exact and needs no field, but it put two more LUT levels behind the offset multiplexer and became the worst path of seed 2 (118.40 MHz). These cut 52 FF per receiver (event shift, event number, high nibble, tower byte and CRC field) and add a 16-bit offset multiplexer.
 - The frame check at cycle 7 reads `sync_held` one cycle late instead of a late copy of all four sync matches and the offset. The two differ only in the cycle after the offset changes. The offset changes only in SCAN, RESTART and at the end of the word search, and a frame is written only when the state a cycle earlier was CONFIRM or ALIGNED, at least 199 cycles after the last change, so the written frames see the same flag. A missing sync word at cycle 7 and a sync word inside the body now set the same flag.
-- A restart (realign, a failed centring, or a search that ran out of retries) only moves the state to RESTART, and that state clears every other field in the next cycle. The decision then drives 3 state bits instead of all 61, which shortened the control cone. A realign therefore reaches tap 0 two cycles after it is seen.
-- The frame checks read `sync_held`, the sync match at the offset in use registered from that offset. The offset only changes when a word search ends, about 200 cycles before the next check, so the register always agrees with the offset it is read for. The count decodes test only the bits that are set in the value sought (212 at the end of a dwell, 199 at the end of a frame), which is exact inside the ranges that count keeps in each state. A simulation check in the receiver prints an error if count leaves those ranges, and a planted run of `tb_link_receiver` shows it firing.
-- The control state (state, tap, dwell or frame position, offset, seen flag, run width and offset, best width and start, frame tally, retries, MOVE and LOADN) is one `tmr_reg` of 53 bits. It was 61 bits. MOVE and LOADN drive the pad from the voter, which cannot glitch on a single changing copy. The tap counter inside the DELAYF itself cannot be triplicated. An upset there shifts the sampling point by one tap until the next scan.
+- A restart (realign, a failed centring, or a search that ran out of retries) only moves the state to RESTART, and that state clears every other control register in the next cycle through its reset input. A realign therefore reaches tap 0 two cycles after it is seen. Yosys does not map that reset onto the flip-flops' LSR, because the copies carry `keep`, so it is one more input of each field's last LUT.
+- The frame checks read `sync_held`, the sync match at the offset in use registered from that offset. The offset only changes when a word search ends, about 200 cycles before the next check, so the register always agrees with the offset it is read for. The count decodes test only the bits that are set in the value sought (217 before the end of a dwell, 198 before the end of a frame, 254 before the search limit, the look window from 15 to 214), which is exact inside the ranges that count keeps in each state (218 in SCAN, 199 in CONFIRM and ALIGNED). A simulation check in the receiver prints an error if count leaves those ranges, and a planted run of `tb_link_receiver` shows it firing.
+- The control state sits in `link_receiver_control`, in six `tmr_reg` of 101 bits in all: LOADN and its second cycle (2), the one-hot state (6), the count (8), the scan (62: tap, offsets seen, tap score, run, widest run, centre and their registered decodes), the offset, tally and retries (6) and the decision flags (17). It was one register of 53 bits. MOVE and LOADN drive the pad from the voter, which cannot glitch on a single changing copy. The tap counter inside the DELAYF itself cannot be triplicated. An upset there shifts the sampling point by one tap until the next scan.
 - The tally is 2 bits, enough for `CONFIRM_FRAMES` and `MISS_LIMIT` of 4, and its width follows the larger of the two.
-- The start of the current run is not stored. A run always ends on the tap before the current one, so its start is the tap less the width, taken modulo 128, which also covers the wrap to tap 0 after the last dwell.
-- A tap that showed the word at two offsets is held as not seen with a nonzero offset, which replaces the mixed flag. The offset is cleared at every dwell end, so a tap that showed nothing has offset 0. The offset of a mixed tap was never read, because its run width is zero.
+- A run always ends on the tap before the current one, so its start is the tap less the width, taken modulo 128, which also covers the wrap to tap 0 after the last dwell. The start, the compare of the run with the widest run and the centre sum are registered. In SCAN the widest run is therefore taken one cycle after the run changes and again in the cycle after that, which writes the same values.
+- Each dwell collects the offsets at which the word showed in a 4-bit mask. The tap is good when exactly one bit is set, and that bit gives its offset. This is the same rule as the earlier seen flag with its mixed marking, and each mask bit is one LUT behind the vote.
 - We also tried keeping the tally and the retry count in the low bits of the run fields, which only the scan reads. It saved 15 FF per receiver, but the receiver alone (one `link_receiver`, same flow, 133 MHz) reached 127.57, 133.19 and 135.78 MHz on seeds 1 to 3 against 143.95, 147.65 and 146.03 MHz for the receiver of run 9, and the side reached 121.67 and 121.20 MHz. The shared bits most likely put a state multiplexer behind the retry decision. Sharing only the tally or only the retries gave 127 to 144 MHz, so neither was kept. These single-receiver figures move by up to 10 MHz between netlists that differ only in how one equal expression is written, so only differences larger than that were acted on.
+
+## Receiver control pipeline
+
+In the whole design the copies of each triplicated register sit in three bands, and the receiver's control loop (ten LUTs with a carry chain from a copy through its vote back to a copy) crossed them and held `clk_link` at 91.6 to 93.5 MHz (whole-design runs 18 and 19). The control now takes every decision from the voted state into a triplicated flag and acts on it in the next cycle. `tb/link/check_control_depth.py` measures the deepest path from a copy through logic into a copy in a synthesized netlist, counting a LUT4 as one level and a CCU2C as one level from its LUT inputs.
+
+- Where a decision must not move the frame grid or the dwell, its flag is set a cycle ahead from a decode of the count one below the value sought: the end of a dwell (217), the end of a frame (198), the frame check (6) and the search limit (254). The look window is a registered flag in the same way.
+- The word search acts one cycle after it sees the word and loads count 9 instead of 8, so the frame grid and every entry's cycle are unchanged. The frame check still reads `sync_held` at position 7, and its result acts at position 8, so the state and tally change at position 9 and `aligned` rises one cycle later than before.
+- CENTRE takes the last run into the widest one at count 1, loads the centre and makes the no-eye and CFLAG decisions at count 3, and steps the tap every 4 cycles from count 7, because the equal compare of tap and centre is registered. A centre 127 taps up costs 508 cycles.
+- MOVE is the tap-advance flag itself, high in the last cycle of a dwell, and the tap counts on at its end. It came in the first cycle of the next dwell before.
+- The control is its own module with `keep_hierarchy`. Without the attribute the same RTL maps to 5 levels inside the flat receiver (and an earlier form of it to 6), because `abc9` maps for the module's critical delay and then recovers area on every shorter cone up to that delay, and the frame logic beside the control is deeper. Kept apart, the control maps to 4. The side's netlist therefore holds one more module, which nextpnr flattens on reading.
+- `make -f flow/link.mk link-depth`, part of `link-test`, synthesizes one receiver and runs the depth check with a limit of 4 LUTs, and requires it to fail on `tb/link/depth_probe.v` (a triplicated counter behind a 16-bit compare, 5 levels). `link-ooc` runs it on the side's netlist as well. The receiver of the raw tap commit, synthesized alone, fails it with 7 levels.
+- We ran the receiver of the raw tap commit and the pipelined one side by side on identical streams, in a testbench that is not in the repository because it needs the old RTL. In the 60,779 cycles in which both were aligned, every output (strobes, event number, tower byte, trailer flags, CRC error, tap and eye width) agreed at all 24,928 strobes, and again with sharp edges (tap 89 and eye 78 on both). A copy with `frame_start` one position late gave 608 differences. The pipelined receiver locked 801 cycles later after the start (29,059 against 28,258) and up to 1,000 cycles later after a realign. The committed receiver gave the same result. `head_next` and `event_next` are new and are checked in `tb_link_receiver` against the head that follows.
+- The same check on the whole side also reads the link FIFO's triplicated fetch state, which reaches 7 levels on `clk_alg`. That is outside the receiver and was left as it is.
 
 ## Calibration
 
@@ -38,12 +51,14 @@ The sizes and margins note asks for entry k at 11 + 2k + `D_cal`, and gives the 
 - One port B sequencer per side (`coeff_sequencer`, in `calibration.v`) drives the 16 coefficient RAMs. It holds the triplicated port state, the first half of a read and the 36-bit reply, and picks the owner's RAM output with its request bit, because every RAM output holds its last read. Each unit now has only the RAM port itself. This replaced 16 copies of the state (12 FF), the half register (18 FF) and the reply register (36 FF), 1,056 FF per side, with 66 FF. `coeff_done` and `coeff_read_code` at the `link_side` ports are unchanged cycle for cycle, including the reply held for the cycle after DONE.
 - A port B transfer ends at the clock edge where `coeff_done` is high. A request seen in the next cycle is a new one. This holds between the register file and `coeff_port` and between `coeff_port` and the units.
 - The bank of a frame is fixed at its head from the frame's own number and the synchronized `coeff_pending`, `coeff_target` and `coeff_bank_new`. One filtered synchronizer (`sync_stable`) per side serves its 16 units. It is not triplicated, because an upset in it lasts one cycle and can only give one frame the wrong bank.
-- The scrub port is a second requester with the same codeword format and a one-hot unit select, both held until `scrub_done`. The host has priority. It is tied off in `link_side` until the scrubber exists. Because the sequencer is shared, a scrub transfer now waits for a host transfer on any unit of the side, not only on its own unit, and the scrubber can work on one unit of a side at a time. A scrub write-back to the active bank can meet a port A read of the same address from the other clock, and the DP16KD then returns undefined data. The scrubber's write-back rule must avoid that.
+- The scrub port is a second requester with the same codeword format and a one-hot unit select, both held until `scrub_done`. The host has priority. It is brought out at the `link_side` ports (see the raw tower tap and scrub port section). Because the sequencer is shared, a scrub transfer now waits for a host transfer on any unit of the side, not only on its own unit, and the scrubber can work on one unit of a side at a time. A scrub write-back to the active bank can meet a port A read of the same address from the other clock, and the DP16KD then returns undefined data. The scrubber's write-back rule must avoid that.
 - A `clk_hk` reset between the two half writes leaves a codeword with one new and one old half. SECDED may then flag it as uncorrectable or, worse, correct it into a wrong entry. The host must rewrite any entry whose write was cut by a housekeeping reset.
 - The shared `secded_decode` flips data bit p when the parity is odd and the syndrome equals p. The range check on the syndrome and the restore of the code on a double error were redundant for the data bits and have been removed. `make -f flow/link.mk link-secded` proves the decoder equal to the textbook one (`tb/secded/secded_decode_reference.v`) for every codeword with a Yosys SAT miter, and requires the proof to fail for a copy without the parity term.
 - The port A error flags are decided one cycle after the corrected entry, from the registered parity and two registered syndrome tests (not zero, and 36 or more), so that the parity stays off the decode path into the pedestal and gain registers. The pulses therefore come one cycle later than the entry's data. The two tests replaced the registered 6-bit syndrome. The syndrome is written out again in `calibration.v`, and Yosys shares its XOR trees with the decoder.
 - `read_corrected` and `read_uncorrectable` pulse once per entry read on port A, so up to 80 times a frame per unit and up to 16 units in the same cycle. A counter that ORs the units' pulses undercounts.
 - Only the tower byte is piped through the first two stages. Heads and trailers come once a frame, so the head's event number waits in the register that took it and joins the entry at the output, 6 cycles after `frame_start`. The trailer's flags are taken at the output straight from the receiver, which holds `crc_good` and `frame_complete` until the next `frame_end`. The unit therefore needs `frame_start` at most once in 6 cycles and the two flags held for 6 cycles after `frame_end`, which the receiver's 200-cycle frame gives. `tb_calibration` now holds the flags after `frame_end` instead of changing them at random. Towers come every other cycle, so the raw byte of stage 1, the gain of stage 2 and the saturation flag of stage 3 are loaded only for towers and held for two cycles instead of being copied on. The lower coefficient half goes straight into the low half of the stage 1 code register as it leaves the RAM, which removed the separate half register, and the high half follows a cycle later. Each stage carries a 2-bit kind (none, head, trailer, tower) instead of a valid bit and a kind. The unit went from 314 to 151 FF, counting the port B state that it held before.
+- The entry is decoded in two stages. Stage 2 registers the syndrome, the parity and the pedestal and gain as read, and stage 3 corrects them (`coeff_correct`) in front of the subtraction and of a gain register (`gain3`) that feeds the multiplier. The whole decode in stage 2 was seven LUTs and limited `clk_link` on seed 1 of link run 16 (8.04 ns). `make -f flow/link.mk link-secded` proves `coeff_syndrome` and `coeff_correct` together equal to the shared decoder on data bits 17 to 0 for every codeword, and requires the proof to fail for a copy that never corrects position 13. The stage adds 6 syndrome and 10 gain flip-flops per unit and no cycle.
+- Port A has a register of its own (`code0`) between the block and `code1`, because the DP16KD's output is unregistered and takes 5.05 ns from the clock. With `code1` placed 23 to 31 columns away that path limited `clk_link` (link runs 8, 16 and 17). To keep every entry on its cycle the reads start a cycle earlier, on `head_next`, which the receiver raises the cycle before `frame_start`, with the frame's number on `event_next`. A cycle ahead of the head the number ends 4 bits behind the newest bit, which is the field the CRC compare reads, so it costs no multiplexer. `tb_link_receiver` checks both against the head that follows.
 
 ## Link FIFO
 
@@ -74,9 +89,12 @@ One side synthesized alone (`make -f flow/link.mk link-ooc`, which runs `synth_e
 | Side | LUT4 | CCU2C | LUTs | FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|---|
 | run 9 RTL | 11,639 | 752 | 13,143 | 13,394 | 32 | 16 |
-| now | 11,180 | 848 | 12,876 | 8,982 | 32 | 16 |
+| area cut (link run 15) | 11,180 | 848 | 12,876 | 8,982 | 32 | 16 |
+| pipelined control and decode (link run 18) | 11,656 | 848 | 13,352 | 11,990 | 32 | 16 |
 
-The flip-flops per link, from the same synthesis with the hierarchy kept (`-noflatten`):
+From run 15 to run 16 the side grew by 440 LUTs and 2,448 FF, nearly all of it the pipelined control (the raw tap and the scrub window add 3 FF per link). One receiver alone (`synth_ecp5 -nowidelut -top link_receiver`) went from 411 LUT4, 37 CCU2C and 235 FF at the raw tap commit to 456 LUT4, 37 CCU2C and 385 FF, of which the control module holds 262 LUT4, 24 CCU2C and 303 FF. The split decode adds 16 FF per unit and the RAM register with the earlier reads 19 FF per unit.
+
+The flip-flops per link up to the area cut, from the same synthesis with the hierarchy kept (`-noflatten`):
 
 | Unit | Run 9 RTL | Now | Where they went |
 |---|---|---|---|
@@ -89,6 +107,14 @@ The side level adds the coefficient sequencer (66 FF), the two FIFO bridges (18)
 
 We checked that the side behaves as before in two ways besides the unit benches. The new and the run 9 RTL ran side by side in copies of `tb_link_side` and `tb_link_receiver`, which are not in the repository because they need the old RTL, and every port of the side was compared on every edge of all three clocks (81,974 comparisons, no difference) and every receiver output in its valid cycles (125,357 cycles and 5,248 strobes, no difference, also with sharp edges). The same comparison flagged a planted swap of the trailer flags (81 differences) and a planted frame complete flag (1 difference). The top-level cases are listed in the link run record.
 
+## Shared alignment engine
+
+We estimated, and did not build, one eye-scan engine serving the 16 links of a side in turn.
+
+- A side must realign within 1 ms of its clock's return. One link's scan takes 128 dwells of 2.19 µs, 280 µs, and the search and 4 confirmation frames add about 10 µs. Links served one after another take 16 × 290 µs = 4.6 ms (4.1 ms even at the plan's 256 µs per scan), so a single engine per side cannot meet the budget. Serving at most three links each, 870 µs, needs six engines per side.
+- The scan-only part of a receiver's control is 55 of the 62 scan bits and 5 of the 17 decision flags, 180 of its 303 FF, and we estimate about 150 of its 310 LUTs (the voters, 16 of its 24 CCU2C, and the multiplexers and decodes around them). Each link would keep its tap and eye width for the status registers and a gated MOVE and LOADN.
+- Six engines would save about 16 × 150 − 6 × 200 − 16 × 25 ≈ 800 LUTs per side. An engine that steps all 16 delays of a side together and keeps each link's run and widest run meets the budget (one scan, 280 µs, plus the scoring of 16 links per dwell) and saves about the same by sharing the arithmetic and the sequencing. Either is about 6 % of the side's 13,352 LUTs, against the 7,200 of the requirements' estimates for a side.
+
 ## Raw tower tap and scrub port
 
 Frame cycles below are counted at the receiver's `nibble` input, so that frame cycle k is the cycle in which nibble k of the frame is on it. The receiver's `frame_start` is then in cycle 14 and its tower strobes in cycles 16 + 2n.
@@ -96,7 +122,7 @@ Frame cycles below are counted at the receiver's `nibble` input, so that frame c
 - The raw tap comes from the calibration unit's stage 0 registers (`kind0`, `raw`, `head_number`), so it costs no flip-flop. It lags the receiver's strobes by exactly one cycle: `raw_frame_start` in frame cycle 15 and tower n in cycle 17 + 2n, which keeps the 2 + 2n spacing of the interface. `raw_event` is held from one head to the next and `raw_tower` from one tower to the next.
 - `raw_frame_start` comes only from an aligned link and is dropped by a link reset, as the FIFO head is. `raw_valid` is not, so a tower taken in the cycle a reset rises still shows. The readout must start a frame on `raw_frame_start`.
 - The scrub port goes straight into the side's `coeff_sequencer`. The host goes first when both request in the same cycle, and `tb_link_side` checks that order, a scrub read, a scrub write of a codeword with one bit flipped, the host reading it back as corrected and the scrub writing it back.
-- Port A reads one half per cycle from frame cycle 15 to 174, and the next frame's first read is in cycle 215. `coeff_quiet` is high from frame cycle 178 to 199. `tb_link_side` checks the window to the cycle against the raw tap's head on every pair while it is aligned, and checks in every cycle that the flag is never high while the unit reads.
+- Port A reads one half per cycle from frame cycle 14 to 173, and the next frame's first read is in cycle 214. `coeff_quiet` is high from frame cycle 178 to 199. `tb_link_side` checks the window to the cycle against the raw tap's head on every pair while it is aligned, and checks in every cycle that the flag is never high while the unit reads.
 - `coeff_quiet` is also high while the receiver holds no frame grid (SCAN, CENTRE, SEARCH and RESTART) and no read is under way. Otherwise a link whose pair carries no data would keep its window shut for good, and a write-back waiting for it would hold up the scrubber on both sides. A head comes at least three frames after the grid is found, so the window always closes in time. A realign in mid-frame opens it only when the frame's reads are done. During a link reset the flag is low, and it rises two cycles after the reset ends. The interface specification gives only the frame window and should say this.
 - `coeff_quiet` is one plain register fed from the receiver's late copies of the count and state, not a triplicated one. An upset can open the window for one cycle, and a write-back issued in that cycle could meet a read of the same address.
 - `bank_in_use` is the bank that the unit picked at its last head. A link that gets no frames keeps reporting its old bank after a swap, so `coeff_pending` cannot clear while such a link is out of reset.

@@ -1,6 +1,6 @@
 # Link side out of context
 
-One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 and 2. The clocks are set in a pre-pack script at 133 MHz for `clk_link` (a third above 100 MHz), 66 MHz for `clk_hk` and 100 MHz for `clk_alg`. `make -f flow/link.mk link-ooc` repeats the run. It fails today, because `clk_link` misses its target on both seeds (124.75 and 129.38 MHz in run 15, against 130.57 and 129.47 MHz in run 9).
+One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 and 2. The clocks are set in a pre-pack script at 133 MHz for `clk_link` (a third above 100 MHz), 66 MHz for `clk_hk` and 100 MHz for `clk_alg`. `make -f flow/link.mk link-ooc` repeats the run, with the two seeds side by side on one thread each. It fails today, because `clk_link` misses its target on both seeds (119.83 and 128.98 MHz in run 18). The limit is now the coefficient RAM's unregistered output, no longer the receiver's control.
 
 ## Results
 
@@ -30,8 +30,14 @@ One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is syn
 | 15 | CRC field compared from the history | 1 | 124.75 MHz | 97.81 MHz | 133.65 MHz | 11,216 | 848 | 8,982 |
 | 15 | | 2 | 129.38 MHz | 97.74 MHz | 127.76 MHz | | | |
 | 15b | run 15 with the gain register of stage 3 back | 1 | 126.04 MHz | 92.44 MHz | 124.63 MHz | 11,313 | 848 | 9,142 |
+| 16 | receiver control pipelined and kept as its own module, raw tap and scrub port | 1 | 124.44 MHz | 94.42 MHz | 120.66 MHz | 11,612 | 852 | 11,430 |
+| 16 | | 2 | 124.29 MHz | 92.69 MHz | 123.18 MHz | | | |
+| 17 | calibration decode over two stages | 1 | 118.46 MHz | 87.38 MHz | 126.36 MHz | 11,620 | 848 | 11,686 |
+| 17 | | 2 | 120.39 MHz | 93.76 MHz | 132.63 MHz | | | |
+| 18 | coefficient RAM output registered on its own, reads a cycle earlier | 1 | 119.83 MHz | 89.20 MHz | 125.82 MHz | 11,656 | 848 | 11,990 |
+| 18 | | 2 | 128.98 MHz | 92.23 MHz | 128.72 MHz | | | |
 
-Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. Runs 12 to 14 are `make -f flow/link.mk link-ooc` on the RTL of each step. Runs 15 and 15b ran the same Yosys and nextpnr commands by hand with `--threads 1`, two runs side by side. `make -f flow/link.mk link-ooc` on the committed run 15 RTL then gave the same figures on both seeds, and its power-up check passed and refused the changed copy. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
+Runs 16 to 18 are `make -f flow/link.mk link-ooc` on the RTL of each step, in a copy of the committed tree with our files in it, so that other units' uncommitted changes to shared files (the link FIFO, `tmr.v`, `cdc.v`) were not in them. Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. Runs 12 to 14 are `make -f flow/link.mk link-ooc` on the RTL of each step. Runs 15 and 15b ran the same Yosys and nextpnr commands by hand with `--threads 1`, two runs side by side. `make -f flow/link.mk link-ooc` on the committed run 15 RTL then gave the same figures on both seeds, and its power-up check passed and refused the changed copy. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
 
 The units alone, in synthesis:
 
@@ -81,6 +87,25 @@ setup     0.00  7.72 Source lane[13].receiver.control_reg.copy_b_TRELLIS_FF_Q_3.
 
 `clk_hk` is limited by the coefficient RAM's port B output (4.85 ns clock to output) into the half register, as before. `clk_alg` is limited by the FIFO read stages and pointers.
 
+Run 16 (pipelined receiver control), seed 1, `clk_link` at 8.04 ns, the calibration decode, seven LUTs from the codeword register through the parity and the bit correction into the gain register. Seed 2, 8.05 ns, the coefficient RAM's output into its first register 23 columns away:
+
+```
+clk-to-q  0.46  0.46 Source lane[11].unit.code1_TRELLIS_FF_Q_5.Q
+setup     0.00  8.04 Source lane[11].unit.gain2_TRELLIS_FF_Q_8.DI
+1.71 ns logic, 6.33 ns routing
+
+clk-to-q  5.05  5.05 Source lane[5].unit.coefficients.memory.0.0.DOB12
+routing   3.00  8.05 Net lane[5].unit.read_data_a[12] (40,22) -> (63,21)
+```
+
+Runs 17 and 18, both seeds, the same RAM output path. In run 18 the first register (`code0`) has no other load than the next stage and was still placed 35 columns from its block on seed 1:
+
+```
+clk-to-q  5.05  5.05 Source lane[8].unit.coefficients.memory.0.0.DOB5
+routing   3.30  8.35 Net lane[8].unit.read_data_a[5] (37,22) -> (72,9)
+setup     0.00  8.35 Source lane[8].unit.code0_TRELLIS_FF_Q_5.M
+```
+
 ## Cause and fix
 
 Run 5 moved the FIFO storage into one DP16KD per link, which saves 157 LUT4 and 204 FF per FIFO. The side total fell by only 533 LUT4 because the head and trailer logic came back with the calibration fix. `clk_link` lost 7 MHz, because the receiver's control cone shared LUTs with the frame field logic (the CRC, the frame's sync check and the field decodes read the voted count and offset), and the placer spread those shared LUTs between the receiver and its calibration unit. In run 5 one receiver's critical path crossed 30 rows twice.
@@ -118,12 +143,26 @@ setup     0.00  8.45 Source lane[3].receiver.crc_good_TRELLIS_FF_Q.DI
 
 Run 15 compares the CRC field with the CRC register again, taking the field's first three nibbles from the history, which restored seed 2 to 129.38 MHz. Seed 1 (124.75 MHz) is limited by a receiver control path, seven LUTs from a copy of the count to a copy of a control bit with 6.10 ns of routing. Run 15b put the stage 3 gain register back for 160 FF and reached 126.04 MHz on seed 1, limited by the same CRC compare, so it was not kept.
 
+Runs 16 to 18 take on the receiver's control loop, which in the whole design (whole-design runs 18 and 19) spans the three TMR bands of its copies, ten LUTs with a carry chain from a copy through its vote back to a copy, and held `clk_link` at 91.6 to 93.5 MHz. Run 16 takes every receiver decision into a triplicated flag a cycle before it acts, registers the decodes of the count a cycle ahead where the frame grid must not move, and registers the run compare and both sums of the eye scan. The control is its own module with `keep_hierarchy`, because `abc9` otherwise deepens every cone of the flat receiver to the depth of its frame logic. `tb/link/check_control_depth.py` on the run 16 netlist:
+
+```
+303 copy flip-flops, 303 copy inputs reached from a copy, deepest 4 levels
+levels: 2: 12, 3: 171, 4: 120
+PASS: at most 4 levels from a copy to a copy, limit 4
+```
+
+The receiver of the raw tap commit, synthesized alone with the same flow, gives `deepest 7 levels` (levels 5: 30, 6: 75, 7: 51). The receiver no longer appears in the worst path of any seed from run 16 on. The whole design has not been run with it, so the effect across the bands is not measured.
+
+Run 17 splits the calibration decode: stage 2 registers the syndrome, parity and raw entry, and stage 3 corrects the pedestal in front of the subtraction and the gain into a register of its own. Both seeds were then limited by the coefficient RAM's output (5.05 ns clock to output) into `code1`. Run 18 gives that output a register of its own (`code0`) and starts the reads a cycle earlier, on the receiver's `head_next`, so that no entry moves. It gained 8.6 MHz on seed 2 and 1.4 MHz on seed 1, where the placer still put the register 35 columns from the block. Every entry, head and trailer leaves on the same cycle as before.
+
 ## Not met or not checked
 
-- `clk_link` misses 133 MHz on both seeds in every run. Best 130.57 MHz on seed 1 and 129.47 MHz on seed 2 (run 9), 2 % short. The committed RTL (run 15) reaches 124.75 and 129.38 MHz, so the area cut cost 5.8 MHz on seed 1 and 0.09 MHz on seed 2 against run 9. The offset multiplexer that feeds both the receiver's CRC and the calibration unit's event number is placed between the two, and the gain operand of the multiplier is now a register that also sits near the decoder. We ran out of time for a fourth attempt. The remaining paths are seven LUTs deep and placed compactly: the calibration decode and the receiver's retry decision. Runs 10 and 11 shortened both and gained nothing on the worse seed. A register between the syndrome and the bit correction in calibration would cost one link cycle of latency and about 25 FF per link, and we have not tried it. Run 8, seed 2 also showed the coefficient RAM's unregistered port A output (5.05 ns clock to output) as a limit when its first register is placed far away.
+- `clk_link` misses 133 MHz on both seeds in every run. The committed RTL (run 18) reaches 119.83 and 128.98 MHz, limited on both seeds by the coefficient RAM's unregistered output (5.05 ns clock to output) into a first register that the placer puts 23 to 35 columns from the block. The fix is the DP16KD output register (`REGMODE` `OUTREG`), which the `ram_tdp` wrapper does not offer and Yosys does not infer, and for which `code0` and the earlier reads are already in place. Runs 16, 17 and 18 are three different attempts after run 15. The paragraph below is the record up to run 15.
+- Up to run 15: best 130.57 MHz on seed 1 and 129.47 MHz on seed 2 (run 9), 2 % short. Run 15 reached 124.75 and 129.38 MHz, so the area cut cost 5.8 MHz on seed 1 and 0.09 MHz on seed 2 against run 9. The offset multiplexer that feeds both the receiver's CRC and the calibration unit's event number is placed between the two, and the gain operand of the multiplier is now a register that also sits near the decoder. We ran out of time for a fourth attempt. The remaining paths are seven LUTs deep and placed compactly: the calibration decode and the receiver's retry decision. Runs 10 and 11 shortened both and gained nothing on the worse seed. Run 17 later put a register between the syndrome and the bit correction without a cycle of latency. Run 8, seed 2 also showed the coefficient RAM's unregistered port A output (5.05 ns clock to output) as a limit when its first register is placed far away.
+- Runs 16 to 18 are seeds 1 and 2 only. Seeds 3 and 4 of run 18 were started and stopped before they finished. The whole design has not been placed and routed with the pipelined receiver, so its effect across the TMR bands, where the loop failed in whole-design runs 18 and 19, is not measured.
 - The out-of-context flow promotes no globals, so the clocks run on fabric routing, and the figures include that.
 - The clock crossings were not run through the routed-crossing check, and no hold figure was read.
-- The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10, 11, 12, 13, 14 and 15b on RTL that was not kept.
+- The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10, 11, 12, 13, 14, 15b, 16 and 17 on RTL that was not kept as such. Run 18 is the committed RTL.
 
 ## Top-level cases
 
