@@ -56,7 +56,7 @@ runs="merge_framer:none merge_framer:list merge_framer:pop merge_framer:header
       control_hk:rate control_hk:bank_report control_hk:swapped control_hk:settled
       control_hk:copies
       scrubber:none scrubber:window scrubber:cancel scrubber:pass scrubber:repair
-      scrubber:double scrubber:written"
+      scrubber:double scrubber:written scrubber:latency"
 
 run_one() {
     local bench=${1%%:*} plant=${1##*:}

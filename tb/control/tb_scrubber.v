@@ -278,6 +278,30 @@ module tb_scrubber;
         end
     end
 
+    // Time from the decision to write back until the word is written, for
+    // write-backs that need the window and for the others
+    real    hold_start = 0.0, windowed_longest = 0.0, free_longest = 0.0;
+    reg     hold_windowed = 1'b0;
+    integer windowed_fixes = 0, free_fixes = 0;
+
+    always @(posedge clk_hk) begin
+        if (scrubber.state == 2'd1 && scrubber.state_next == 2'd2) begin
+            hold_start = $realtime;
+            hold_windowed = scrubber.present && scrubber.read_by_link;
+        end
+        if (scrub_fixed) begin
+            if (hold_windowed) begin
+                windowed_fixes = windowed_fixes + 1;
+                if ($realtime - hold_start > windowed_longest)
+                    windowed_longest = $realtime - hold_start;
+            end else begin
+                free_fixes = free_fixes + 1;
+                if ($realtime - hold_start > free_longest)
+                    free_longest = $realtime - hold_start;
+            end
+        end
+    end
+
     task wait_pass(input integer count);
         begin
             while (pass_count < count)
@@ -325,9 +349,11 @@ module tb_scrubber;
     // and 28 on towers below 80, unit 9 on tower 100), single-bit in the
     // other bank (unit 25 tower 40, unit 12 tower 127), on the overall
     // parity bit (unit 1), and a double-bit word (unit 7).
+    localparam WAIT_CYCLES = 128;
+
     integer     i, expected_fixed;
     reg  [35:0] clean;
-    real        pass_limit;
+    real        pass_limit, clean_pass;
 
     wire [35:0] host_code;
 
@@ -418,8 +444,31 @@ module tb_scrubber;
         if (uncorrectable_count != 4)
             fail("double-bit word not found in every pass");
 
+        // Fifth pass: every entry of unit 12's bank in use below tower 80
+        // and every entry of unit 9's other bank needs a write-back
+        clean_pass = pass_time;
+        for (i = 0; i < 80; i = i + 1)
+            flip(12, 1, i, i % 36);
+        for (i = 0; i < 128; i = i + 1)
+            flip(9, 0, i, (7 * i) % 36);
+        expected_fixed = expected_fixed + 208;
+        wait_pass(5);
+        if (fixed_count != expected_fixed)
+            fail("fixed count after the fifth pass");
+        for (i = 0; i < 128; i = i + 1)
+            if (i < 80 && entry_code(12, 1, i) !== clean || entry_code(9, 0, i) !== clean) begin
+                fail("word not repaired in the fifth pass");
+                i = 128;
+            end
+        $display("pass 5: 208 more write-backs added %0.1f us; longest %0.0f ns with the window (%0d), %0.0f ns without (%0d)",
+                 (pass_time - clean_pass) / 1.0e6, windowed_longest / 1.0e3, windowed_fixes,
+                 free_longest / 1.0e3, free_fixes);
+        if (windowed_longest > (WAIT_CYCLES + 6) * HK_PERIOD
+            || free_longest > ((plant == "latency") ? 5 : 6) * HK_PERIOD)
+            fail("write-back slower than the pass time derivation allows");
+
         for (e = 0; e < 8192; e = e + 1)
-            if (entry_reads[e] < 3) begin
+            if (entry_reads[e] < 4) begin
                 fail("entry not read in every pass");
                 e = 8192;
             end

@@ -203,6 +203,8 @@ A host write to the held entry, seen on `unit_request`, `unit_write`, `unit_bank
 | host accesses, 2.2 % | 9,400 |
 | worst pass | 435,384 (8.7 ms) |
 
+In the fifth pass of `tb_scrubber` the 80 windowed write-backs each took at most 1,920 ns (96 cycles) from the decision to the written word, and the 128 others at most 120 ns (6 cycles). The 208 write-backs added 163 µs to the 0.983 ms of a clean pass, because each windowed entry of one unit waits for that unit's next frame.
+
 The longest time between two reads of one word is one pass, so every word is read within 8.7 ms against the 10 ms of the requirements. While a commit is pending, both banks need the window, but pending lasts at most 12 events (24 µs), which adds at most 12 windowed entries.
 
 ### Counts
@@ -285,8 +287,9 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 | no write into a read bank outside the synchronized window, and no port B write while port A reads that bank | the window forced open (`window`) |
 | a host write between the scrub read and the write-back cancels the write-back | the host write match forced low (`cancel`) |
 | every entry read in every pass, pass and read gap under 10 ms | the limit set to 0.5 ms (`pass`) |
+| each write-back within the cycles that the pass time derivation allows (134 with the window, 6 without) | 5 allowed without (`latency`) |
 
-`tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs four passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, and a last one that must find nothing new. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
+`tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs five passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, one that must find nothing new, and one in which 80 entries of one unit's bank in use and all 128 entries of another unit's other bank need a write-back. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
 
 `tb_scrubber_link` runs the scrubber against the real left `link_side`, fed by 16 `link_source` models of the link tests at different bit offsets, with its FIFOs read on `clk_alg`. The right side is a stand-in that answers every scrub read with a clean word. The scrubber is held until all 16 pairs are aligned and then walks the left side's 4,096 entries while every unit reads frames. It plants four single-bit upsets in the bank in use and one in the other bank, and checks them repaired and counted once, with the window assertion of `tb_scrubber` on the sequencer's port B writes and a collision check against each calibration unit's own `reading` flag and bank, widened by one link cycle on each side. A run takes about 20 minutes, so `make -f flow/control.mk control-link` runs it and its `window` plant outside `control-test`.
 
