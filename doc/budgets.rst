@@ -106,10 +106,10 @@ nibble, receiver and calibration, the FIFO crossing, ``READ_MARGIN`` and
 apart, depending on where the frames fall in that cycle.
 
 The margin against the 3 µs limit is 292 ns (21 cycles). ``OUTPUT_OFFSET``
-holds 20 cycles behind the earliest legal ``frame_start``, which the lanes
-and merge may use before the limit is at risk. The latency is one figure for
-every event, so a change that adds cycles to the lanes moves ``OUTPUT_OFFSET``
-and is checked against the 292 ns above.
+also leaves 20 cycles between the earliest legal ``frame_start`` and the one
+it sets. A change that lengthens the lanes or the merge uses those 20 cycles
+first. Beyond them it must raise ``OUTPUT_OFFSET``, and every added cycle
+then comes out of the 292 ns.
 
 Readout buffer and Ethernet
 ---------------------------
@@ -173,9 +173,10 @@ L      D (assumed)       ``BUSY_LEVEL``  slots left to queue
 =====  ================  ==============  ===================
 
 The last column is 22 − 2 − L − (L + D), the accepted events that can wait
-for the MAC before busy rises. An event takes 10.9 event periods to send, so
-at the longest latency busy rises as soon as three accepted events wait. D is
-an assumed figure until the trigger states its reaction time. The rate run
+for the MAC before busy rises. At the longest latency busy therefore rises
+as soon as three accepted events wait for the MAC, which sends one every
+10.9 event periods. D is an assumed figure until the trigger states its
+reaction time. The rate run
 used the reset level and never reached it (peak 15 of 22 slots).
 
 Scrubbing
@@ -189,7 +190,7 @@ RAM cells by memory, and every cell falls in one row below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 9 14 12 25 14 10
+   :widths: 15 9 13 11 22 12 9 9
 
    * - RAM
      - Cells
@@ -197,14 +198,17 @@ RAM cells by memory, and every cell falls in one row below.
      - Code
      - Refresh
      - Worst interval, normal
+     - 10 ms, normal
      - Shown by
    * - coefficient RAMs (``calibration``, 1,024 × 18)
      - 32 ``DP16KD``
-     - 320 of 1,024 per RAM, 10,240 of 32,768
+     - 320 of 1,024 per RAM (512 addressed), 10,240 of 32,768
      - (36,29) SECDED in two halves
      - coefficient scrubber on ``clk_hk``, port B through each side's
-       ``coeff_sequencer``, every word of every RAM in each pass
+       ``coeff_sequencer``, all 512 addressed words of every RAM in each
+       pass
      - 8.7 ms (derived), clean pass 0.988 ms
+     - met
      - ``tb_scrubber``, ``tb_scrubber_link``
    * - link FIFOs (``link_fifo_core``, 512 × 36)
      - 32 ``DP16KD``
@@ -214,6 +218,7 @@ RAM cells by memory, and every cell falls in one row below.
        round a 32-word ring, each read once on ``clk_alg`` at most 640 ns
        after its write
      - 1.0 µs
+     - met
      - ``tb_link_fifo``
    * - map banks (``map_banks``, 512 × 36)
      - 60 ``DP16KD``
@@ -222,6 +227,7 @@ RAM cells by memory, and every cell falls in one row below.
      - rewritten by the map writer on ``clk_alg``, every slot every third
        event and always before it is read
      - 6 µs
+     - met for the words in use
      - ``tb_map_core``, ``upset_map_single``
    * - readout buffer (``readout_buffer``, 512 × 22)
      - 56 ``DP16KD``
@@ -230,6 +236,7 @@ RAM cells by memory, and every cell falls in one row below.
      - readout scrubber on ``clk_eth``, read port and write port, every word
        of every column in each pass
      - 1.61 ms (derived), 0.917 ms with the MAC idle
+     - met
      - ``tb_readout`` (``upset``)
    * - MAC staging RAM (``eth_mac``, 1,024 × 36)
      - 2 ``DP16KD``
@@ -238,23 +245,27 @@ RAM cells by memory, and every cell falls in one row below.
      - rewritten by the MAC's fetch on ``clk_eth``, 1,280 words round the
        ring for each accepted event, each read only after its write
      - the gap between accepted events, 40 µs on average, unbounded
+     - met only while events are accepted
      - not shown
    * - lane lists (``sorted_list``, 2 × 16 × 36 bits)
      - 144 ``TRELLIS_DPR16X4``
      - 32 of 32 per list, 256 in all
      - (36,29) SECDED
-     - rewritten by the list inserts on ``clk_alg``; every word read was
-       written in the event it publishes, and an unfilled slot is never read
+     - rewritten by the list inserts on ``clk_alg``. Every word read was
+       written in the event it publishes, and an unfilled slot is never
+       read.
      - under 2 µs from write to read, unbounded for a slot never filled
+     - met for every word read
      - ``lane-test`` (list upsets, ``list word rewritten``)
    * - hadronic ROIs (``candidate_lane``)
      - none, flip-flops
-     - 
-     - 
+     -
+     -
      - a shift register of four columns, every flip-flop reloaded at each
        column step
-     - 
-     - 
+     -
+     -
+     -
    * - readout tower files (``readout_column``, 4 × 16 × 8 bits)
      - 64 ``TRELLIS_DPR16X4``
      - 16 of 16 per link, 512 in all
@@ -262,6 +273,7 @@ RAM cells by memory, and every cell falls in one row below.
      - rewritten by the link's towers on its link clock, each entry five
        times an event, read on ``clk_eth``
      - 0.72 µs
+     - met, not corrected
      - not shown
    * - decision FIFO (``readout_decision``, 4 × 49 bits)
      - 13 ``TRELLIS_DPR16X4``
@@ -270,6 +282,7 @@ RAM cells by memory, and every cell falls in one row below.
      - rewritten by the decisions on ``clk_alg``, at least one an event,
        read on ``clk_eth``
      - 8 µs
+     - met, not corrected
      - not shown
    * - decision link status (``readout_decision``, 16 × 32 bits)
      - 8 ``TRELLIS_DPR16X4``
@@ -278,6 +291,7 @@ RAM cells by memory, and every cell falls in one row below.
      - rewritten at every ``scan_start`` on ``clk_alg`` at the entry of its
        event number modulo 16
      - 32 µs
+     - met, not corrected
      - not shown
    * - slot link status (``readout_slots``, 22 × 32 bits)
      - 16 ``TRELLIS_DPR16X4``
@@ -286,6 +300,7 @@ RAM cells by memory, and every cell falls in one row below.
      - written on ``clk_eth`` when a decision accepts the slot, read when
        the MAC takes it
      - live from accept to send only, unbounded for an idle slot
+     - not bounded, not corrected
      - not shown
 
 Words are counted per RAM instance and in total, in use first. A distributed
@@ -326,13 +341,16 @@ crossing) counts the tower files as flip-flops, and Yosys maps them onto
 distributed RAM.
 
 The words that no port ever reaches after configuration are not refreshed
-either: the 272 words above the three slots of every map block and the 480
-words above the ring of every link FIFO. They are never read.
+either: the upper 512 words of every coefficient RAM (both ports tie address
+bit 9 low), the 272 words of every map block outside the 80 used words of
+its three slots, and the 480 words above the ring of every link FIFO. They
+are never read.
 
 Clock outages and held resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A clock outage or a held reset stops every port on that clock. The
+A clock outage stops every port on that clock, and a held reset stops the
+traffic behind it. The
 coefficient RAMs and the readout buffer are scrubbed on ``clk_hk`` and
 ``clk_eth``, which no outage stops. Every other RAM is refreshed from a clock
 that can stop.
@@ -344,12 +362,12 @@ that can stop.
    * - RAM
      - reference lost (``clk_alg`` stopped and reset)
      - one forwarded clock lost
-     - links held in reset (``CONTROL`` bit 1 or 2)
+     - one side held in reset
    * - coefficient RAMs
      - as normal
      - as normal, write-backs need no window while the clock is reported
        missing
-     - **not met**, see below
+     - as normal, see below
    * - link FIFOs
      - **not met**, no writes
      - **not met** on that side, no writes
@@ -400,15 +418,17 @@ With both forwarded clocks lost, or both sides held in reset, R is no longer
 valid and the map banks, lane RAMs and decision RAMs stop as after a
 reference loss.
 
-Links held in reset with their clock running are a real miss. A link's
-``coeff_quiet`` stays low for as long as its domain is in reset, while the
-scrubber still sees its clock present. A write-back into the bank in use
-(towers 0 to 79) therefore waits the 128 cycles for a window that never
-opens and is dropped. The scrubber reads and counts those 2,560 words of the
-side in every pass but repairs none of them until the reset is released, so
-upsets in live coefficients accumulate for as long as the host holds the
-side in reset. No test covers this case. Treating a side in reset as
-missing in the window rule would close it.
+A side is held in reset while its forwarded clock is reported missing, then
+until its edge clock has restarted, and for a few cycles after a
+``CONTROL`` pulse. While the clock is missing the coefficient write-backs
+need no window. In the restart, and after a pulse, the clock is reported
+present but ``coeff_quiet`` stays low until two cycles after the reset ends.
+A write-back into the bank in use that meets this waits for the window and,
+after 128 ``clk_hk`` cycles, is dropped and repaired in the next pass. That
+can happen to any write-back whose window does not come, and it lets a
+single-bit error stand for up to two passes (17.4 ms at the worst pass),
+although every word is still read and corrected on read once a pass. No test
+covers a write-back during a restart.
 
 A ``clk_eth`` reset (``CONTROL`` bit 3, or the URC PLL unlocking) restarts
 the readout scrubber at word 0, so across one reset the gap for a late word
