@@ -39,7 +39,8 @@ Head arrival
   The arrival A of a link is the phase at which its head first shows at the
   FIFO output. The receiver writes entry k (head 0, tower n at k = n + 1) 20k
   ns after its head. A write becomes visible 4 to 6 cycles later, 1 to 3 for
-  the Gray pointer crossing and 3 for the FIFO's output stages.
+  the Gray pointer crossing and 3 for the FIFO's read stages (RAM output,
+  code register, head of the read queue).
 
 Underflow
   Entry k is visible before A + 1.5k + 2. The reader takes it at t_k, which
@@ -48,16 +49,21 @@ Underflow
   the pace) and is taken at t = 126, so it needs nothing more.
 
 Overflow
-  The FIFO has 32 words of block RAM and 3 output stages, and its registered
-  full flag rises one word early and sees a freed word up to 40 ns (3 cycles)
-  late. A write that finds it full is dropped. Entry j can be written once
-  entry j − 31 has left the RAM, which happens when entry j − 34 is popped.
-  That pop comes at t ≤ 1.5(j − 34) + 0.5, its pointer edge one cycle later,
-  and the full flag follows 3 cycles after that. Entry j is written at least
-  at A − 6 + 1.5j. Hence R − A ≤ 40.5, and FIFO_SPAN is 40 cycles. A probe
-  with the window rule turned off, one link with six cycles of visibility
-  delay and the full flag three cycles late overflowed at R − A = 42 and not
-  at 41, so the bound keeps one cycle in hand.
+  The FIFO has 32 words of block RAM, and at most four entries are outside
+  it, in the RAM output, the code register and the read queue. Its
+  registered full flag rises one word early and sees a freed word up to 40
+  ns (3 cycles) late. A write that finds it full is dropped. Entry j can be
+  written once entry j − 31 has left the RAM. That fetch comes one cycle
+  after entry j − 35 is popped, because the FIFO judges a fetch from its
+  occupancy of the cycle before. The pop comes at t ≤ 1.5(j − 35) + 0.5, the
+  fetch one cycle later, its pointer edge one cycle after that, and the full
+  flag 3 cycles later. Entry j is written at least at A − 6 + 1.5j. Hence
+  R − A ≤ 41, and FIFO_SPAN is kept at 40 cycles, one cycle inside the
+  bound. The earlier FIFO, with three entries outside the RAM and a fetch in
+  the cycle of the pop, gave 40.5, and a probe of it with the window rule
+  turned off, one link with six cycles of visibility delay and the full flag
+  three cycles late overflowed at R − A = 42 and not at 41. The probe was
+  not repeated for the read queue.
 
 The rule
   Before the first R, and whenever R must move, the FIFOs are drained for

@@ -74,7 +74,8 @@ Each link writes an 18-bit entry per item into its own FIFO, one DP16KD in
 512×36 pseudo dual-port mode with the write port on the link clock and the
 read port on ``clk_alg``. Each entry is stored as its SECDED codeword and
 corrected on read. The pointers are Gray coded and triplicated, and the FIFO
-holds 34 entries. The algorithm domain reads all 32 FIFOs in lockstep.
+holds 35 entries at the link's write rate (36 when written in every cycle).
+The algorithm domain reads all 32 FIFOs in lockstep.
 
 ========  ===========  =======================================================
 Entry     Bits 17:16   Bits 15:0

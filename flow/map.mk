@@ -24,15 +24,24 @@ $(MAP_BUILD)/sim/tb_map_writer.vvp: rtl/secded.v rtl/map_writer.v tb/map/tb_map_
 	mkdir -p $(MAP_BUILD)/sim
 	iverilog -g2005 -o $@ -s tb_map_writer rtl/secded.v rtl/map_writer.v tb/map/tb_map_writer.v
 
-map-test: map-lint $(MAP_BUILD)/sim/tb_map_core.vvp $(MAP_BUILD)/sim/tb_map_wrap.vvp $(MAP_BUILD)/sim/tb_map_writer.vvp
+$(MAP_BUILD)/sim/tb_map_fifo.vvp: rtl/tmr.v rtl/secded.v rtl/ram.v rtl/link_fifo.v tb/map/tb_map_fifo.v
+	mkdir -p $(MAP_BUILD)/sim
+	iverilog -g2005 -o $@ -s tb_map_fifo rtl/tmr.v rtl/secded.v rtl/ram.v rtl/link_fifo.v tb/map/tb_map_fifo.v
+
+map-test: map-lint $(MAP_BUILD)/sim/tb_map_core.vvp $(MAP_BUILD)/sim/tb_map_wrap.vvp $(MAP_BUILD)/sim/tb_map_writer.vvp \
+          $(MAP_BUILD)/sim/tb_map_fifo.vvp
 	bash tb/map/run_tests.sh $(MAP_BUILD)/sim
 
 # OUT-OF-CONTEXT TIMING
-# clk_alg is 75 MHz. The unit is placed and routed alone at 100 MHz.
-$(MAP_BUILD)/ooc/map_core.json: $(MAP_RTL)
+# clk_alg is 75 MHz. The unit is placed and routed alone at 100 MHz with
+# the 32 link FIFOs in front of it, so that the pop from the reader into
+# each FIFO is timed. The link clocks are timed at the same 100 MHz.
+MAP_OOC_RTL := $(MAP_RTL) rtl/link_fifo.v tb/map/map_fifo_top.v
+
+$(MAP_BUILD)/ooc/map_core.json: $(MAP_OOC_RTL)
 	mkdir -p $(MAP_BUILD)/ooc
-	TMPDIR=/tmp yosys -l $(MAP_BUILD)/ooc/synth.log -p "read_verilog $(MAP_RTL); \
-		synth_ecp5 -nowidelut -top map_core -json $@; stat"
+	TMPDIR=/tmp yosys -l $(MAP_BUILD)/ooc/synth.log -p "read_verilog $(MAP_OOC_RTL); \
+		synth_ecp5 -nowidelut -top map_fifo_top -json $@; stat"
 
 # A seed that misses timing still writes its log. The summary then fails on
 # a missed clock, a missing figure or a missing log.

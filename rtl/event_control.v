@@ -111,15 +111,17 @@ module event_control #(
     /* verilator lint_on UNUSEDSIGNAL */
 
     // MARKER AND PHASE
-    wire [2:0] marker_sync;
-    wire       marker_seen;
+    wire marker_now, marker_before, marker_seen;
 
-    tmr_reg #(.WIDTH(3)) marker_chain (
-        .clk(clk), .reset(reset), .load(1'b1),
-        .next({marker_sync[1:0], event_marker}), .value(marker_sync)
+    triple_sync #(.WIDTH(1)) marker_sync (
+        .clk(clk), .in(event_marker), .out(marker_now)
     );
 
-    wire marker_edge = marker_sync[1] && !marker_sync[2];
+    tmr_reg #(.WIDTH(1)) marker_last (
+        .clk(clk), .reset(reset), .load(1'b1), .next(marker_now), .value(marker_before)
+    );
+
+    wire marker_edge = marker_now && !marker_before;
     wire last_cycle = (phase == PERIOD - 1);
     wire marker_jump = marker_edge && marker_seen && !last_cycle;
 
@@ -133,12 +135,14 @@ module event_control #(
     );
 
     // LINK ALIGNMENT
-    wire [31:0] aligned_meta, aligned_sync, aligned_last;
+    wire [31:0] aligned_sync, aligned_last;
 
-    tmr_reg #(.WIDTH(96)) aligned_chain (
-        .clk(clk), .reset(reset), .load(1'b1),
-        .next({aligned_sync, aligned_meta, link_aligned}),
-        .value({aligned_last, aligned_sync, aligned_meta})
+    triple_sync #(.WIDTH(32)) aligned_chain (
+        .clk(clk), .in(link_aligned), .out(aligned_sync)
+    );
+
+    tmr_reg #(.WIDTH(32)) aligned_register (
+        .clk(clk), .reset(reset), .load(1'b1), .next(aligned_sync), .value(aligned_last)
     );
 
     // A restart is acted on one cycle after its cause, which keeps the phase
@@ -165,8 +169,6 @@ module event_control #(
     wire [7:0] tick_phase;
     reg  [2:0] state_next;
     reg        background_next;
-    reg        install;
-    reg        retain;
     wire       install_ready;
     wire       point_retained;
     wire       at_tick;
@@ -174,14 +176,11 @@ module event_control #(
     wire history_empty = (history_valid == {HISTORY{1'b0}});
     wire quiet = !reader_busy && !scan_busy && history_empty;
     wire evaluate_done = (evaluate_count == 6'd41);
-
-    reg [5:0] best_count;
+    wire [5:0] best_count;
 
     always @* begin
         state_next = state;
         background_next = background;
-        install = 1'b0;
-        retain = 1'b0;
         if (restart) begin
             state_next = SETTLE;
             background_next = (background || state == RUN) && !jump;
@@ -195,11 +194,9 @@ module event_control #(
                               end else if (background && point_retained) begin
                                   state_next = RUN;
                                   background_next = 1'b0;
-                                  retain = 1'b1;
                               end else begin
                                   state_next = background ? SETTLE : LOAD;
                                   background_next = 1'b0;
-                                  install = !background;
                               end
                           end
                 LOAD:     state_next = ALIGN;
@@ -235,8 +232,14 @@ module event_control #(
     // period each one is emptied only up to its own head, which then waits
     // for the first read. Early heads may come before the last trailers of
     // the previous frame, so no single phase could end the emptying.
-    assign drain = (state != RUN) && (state != PRIME) && !background;
-    assign drain_to_head = (state == PRIME);
+    // Both are registered from the next state, because they reach every
+    // FIFO's pop.
+    tmr_reg #(.WIDTH(2), .RESET_VALUE(2'b10)) drain_register (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next({(state_next != RUN) && (state_next != PRIME) && !background_next, state_next == PRIME}),
+        .value({drain, drain_to_head})
+    );
+
     assign read_point_valid = (state == PRIME) || (state == RUN) || background;
 
     // ARRIVAL WINDOW
@@ -247,35 +250,39 @@ module event_control #(
     // READ_MARGIN comes from the register file and changes only on a host
     // write, so a two-flop synchronizer is enough. The lower window edge is
     // the candidate plus 150 - W, with W = FIFO_SPAN - 1 - M.
-    wire [7:0] margin_meta, margin;
-    reg  [7:0] window_complement;
+    // Every register from here to the keep-or-move decision is triplicated,
+    // because an upset during the evaluation could install a wrong R.
+    wire [7:0] margin, window_complement;
 
-    tmr_reg #(.WIDTH(16)) margin_sync (
-        .clk(clk), .reset(reset), .load(1'b1),
-        .next({margin_meta, read_margin}), .value({margin, margin_meta})
+    triple_sync #(.WIDTH(8)) margin_sync (
+        .clk(clk), .in(read_margin), .out(margin)
     );
 
-    always @(posedge clk)
-        window_complement <= (margin >= FIFO_SPAN - 8'd1) ? 8'd150 : 8'd151 - FIFO_SPAN + margin;
+    tmr_reg #(.WIDTH(8)) complement_register (
+        .clk(clk), .reset(1'b0), .load(1'b1),
+        .next((margin >= FIFO_SPAN - 8'd1) ? 8'd150 : 8'd151 - FIFO_SPAN + margin),
+        .value(window_complement)
+    );
+
     wire [31:0] eligible = aligned_sync & arrival_fresh;
 
-    reg  [4:0]  best_index;
-    reg  [7:0]  best_arrival;
-    reg  [3:0]  candidate_stage;      // valid per pipeline stage
-    reg  [3:0]  final_stage;          // winner pass per pipeline stage
-    reg  [4:0]  candidate_index [1:4];
-    reg  [7:0]  candidate_arrival [1:4];
-    reg         candidate_eligible [1:4];
-    reg  [7:0]  window_low;
-    reg  [31:0] in_window;
-    reg  [31:0] window_mask;
-    reg  [31:0] final_mask;
-    reg  [5:0]  window_count;
+    wire [4:0]  best_index;
+    wire [7:0]  best_arrival;
+    wire [3:0]  candidate_stage;      // valid per pipeline stage
+    wire [3:0]  final_stage;          // winner pass per pipeline stage
+    wire [19:0] candidate_index;      // stages 1 to 4, five bits each
+    wire [31:0] candidate_arrival;
+    wire [3:0]  candidate_eligible;
+    wire [7:0]  window_low;
+    wire [31:0] in_window;
+    wire [31:0] window_mask;
+    wire [31:0] final_mask;
+    wire [5:0]  window_count;
 
     wire [4:0] feed_index = (evaluate_count == 6'd36) ? best_index : evaluate_count[4:0];
     wire       feed = (state == EVALUATE) && (evaluate_count < 6'd32 || evaluate_count == 6'd36);
 
-    integer link, stage;
+    integer link;
     reg [7:0]  arrival;
     reg [31:0] window_hit;
     reg [5:0]  population;
@@ -285,69 +292,62 @@ module event_control #(
     always @* begin
         for (link = 0; link < 32; link = link + 1) begin
             arrival = arrival_phase[8*link +: 8];
-            if (window_low <= candidate_arrival[2])
-                window_hit[link] = eligible[link] && arrival >= window_low && arrival <= candidate_arrival[2];
+            if (window_low <= candidate_arrival[15:8])
+                window_hit[link] = eligible[link] && arrival >= window_low && arrival <= candidate_arrival[15:8];
             else
-                window_hit[link] = eligible[link] && (arrival >= window_low || arrival <= candidate_arrival[2]);
+                window_hit[link] = eligible[link] && (arrival >= window_low || arrival <= candidate_arrival[15:8]);
         end
         population = 6'd0;
         for (link = 0; link < 32; link = link + 1)
             population = population + {5'd0, in_window[link]};
     end
 
-    always @(posedge clk) begin
-        candidate_stage <= {candidate_stage[2:0], feed};
-        final_stage <= {final_stage[2:0], feed && evaluate_count == 6'd36};
+    // stage 1 candidate, stage 2 lower window edge, stage 3 links in the
+    // window, stage 4 count
+    tmr_reg #(.WIDTH(142)) window_pipeline (
+        .clk(clk), .reset(1'b0), .load(1'b1),
+        .next({candidate_stage[2:0], feed,
+               final_stage[2:0], feed && evaluate_count == 6'd36,
+               candidate_index[14:0], feed_index,
+               candidate_arrival[23:0], arrival_phase[8*feed_index +: 8],
+               candidate_eligible[2:0], eligible[feed_index],
+               wrap_once({1'b0, candidate_arrival[7:0]} + {1'b0, window_complement}),
+               window_hit, population, in_window}),
+        .value({candidate_stage, final_stage, candidate_index, candidate_arrival, candidate_eligible,
+                window_low, in_window, window_count, window_mask})
+    );
 
-        // stage 1, candidate
-        candidate_index[1] <= feed_index;
-        candidate_arrival[1] <= arrival_phase[8*feed_index +: 8];
-        candidate_eligible[1] <= eligible[feed_index];
+    // stage 5, the first candidate wins a tie
+    wire best_reset = (state != EVALUATE || evaluate_count == 6'd0);
+    wire best_take = candidate_stage[3] && !final_stage[3] && candidate_eligible[3] && window_count > best_count;
 
-        // stage 2, lower window edge
-        window_low <= wrap_once({1'b0, candidate_arrival[1]} + {1'b0, window_complement});
+    tmr_reg #(.WIDTH(19)) best_register (
+        .clk(clk), .reset(1'b0), .load(best_reset || best_take),
+        .next(best_reset ? {6'd0, best_index, best_arrival}
+                         : {window_count, candidate_index[19:15], candidate_arrival[31:24]}),
+        .value({best_count, best_index, best_arrival})
+    );
 
-        // stage 3, links in the window
-        in_window <= window_hit;
-
-        // stage 4, count
-        window_count <= population;
-        window_mask <= in_window;
-
-        for (stage = 2; stage <= 4; stage = stage + 1) begin
-            candidate_index[stage] <= candidate_index[stage-1];
-            candidate_arrival[stage] <= candidate_arrival[stage-1];
-            candidate_eligible[stage] <= candidate_eligible[stage-1];
-        end
-
-        // stage 5, the first candidate wins a tie
-        if (state != EVALUATE || evaluate_count == 6'd0) begin
-            best_count <= 6'd0;
-        end else if (candidate_stage[3] && !final_stage[3] && candidate_eligible[4]
-                     && window_count > best_count) begin
-            best_count <= window_count;
-            best_index <= candidate_index[4];
-            best_arrival <= candidate_arrival[4];
-        end
-        if (final_stage[3])
-            final_mask <= window_mask;
-    end
+    tmr_reg #(.WIDTH(32)) final_register (
+        .clk(clk), .reset(1'b0), .load(final_stage[3]),
+        .next(window_mask), .value(final_mask)
+    );
 
     // READ POINT
     // R keeps its value through a reset so that the output latency does not
     // move when a re-measurement after the reset lands within one cycle of it.
     // The winner is settled from count 36, so each step of the new point is
     // registered in turn and all are ready before the installation at 41.
-    reg  [8:0] point_sum;
-    reg  [7:0] measured_point;
-    reg  [8:0] point_difference;
-    reg        point_held;
-    reg        point_earlier;
-    reg        links_missing;
-    reg [31:0] overlapped;
-    reg        winner_overlapped;
-    reg        unsure;
-    wire [7:0] overlap_first, overlap_last;
+    wire [8:0]  point_sum;
+    wire [7:0]  measured_point;
+    wire [8:0]  point_difference;
+    wire        point_held;
+    wire        point_earlier;
+    wire        links_missing;
+    wire [31:0] overlapped;
+    wire        winner_overlapped;
+    wire        unsure;
+    wire [7:0]  overlap_first, overlap_last;
     wire [31:0] steady;
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [9:0] less_150, less_300;
@@ -358,15 +358,19 @@ module event_control #(
         less_300 = {1'b0, point_sum} - 10'd300;
     end
 
-    always @(posedge clk) begin
-        point_sum <= {1'b0, best_arrival} + {1'b0, margin};
-        measured_point <= !less_300[9] ? less_300[7:0] : !less_150[9] ? less_150[7:0] : point_sum[7:0];
-        point_difference <= {1'b0, measured_point} - {1'b0, read_point};
-        point_held <= point_difference == 9'd0 || point_difference == 9'd1 || point_difference == 9'h1FF
-                      || point_difference == 9'd149 || point_difference == 9'h16B;
-        point_earlier <= point_difference[8] ? point_difference > 9'd436 : point_difference > 9'd75;
-        links_missing <= (included & ~aligned_sync) != 32'd0;
-    end
+    wire held_next = point_difference == 9'd0 || point_difference == 9'd1 || point_difference == 9'h1FF
+                     || point_difference == 9'd149 || point_difference == 9'h16B;
+
+    tmr_reg #(.WIDTH(29)) point_pipeline (
+        .clk(clk), .reset(1'b0), .load(1'b1),
+        .next({{1'b0, best_arrival} + {1'b0, margin},
+               !less_300[9] ? less_300[7:0] : !less_150[9] ? less_150[7:0] : point_sum[7:0],
+               {1'b0, measured_point} - {1'b0, read_point},
+               held_next,
+               point_difference[8] ? point_difference > 9'd436 : point_difference > 9'd75,
+               (included & ~aligned_sync) != 32'd0}),
+        .value({point_sum, measured_point, point_difference, point_held, point_earlier, links_missing})
+    );
 
     // While R is read, nothing is drained. A head that is written before the
     // trailers of the previous frame are taken (R + 126) only shows after
@@ -390,12 +394,16 @@ module event_control #(
         end
     end
 
-    always @(posedge clk) begin
-        overlapped <= overlap_now;
-        winner_overlapped <= overlapped[best_index];
-        if (final_stage[3])
-            unsure <= winner_overlapped || (window_mask & overlapped & ~steady) != 32'd0;
-    end
+    tmr_reg #(.WIDTH(33)) overlap_register (
+        .clk(clk), .reset(1'b0), .load(1'b1),
+        .next({overlap_now, overlapped[best_index]}), .value({overlapped, winner_overlapped})
+    );
+
+    wire unsure_next = winner_overlapped || (window_mask & overlapped & ~steady) != 32'd0;
+
+    tmr_reg #(.WIDTH(1)) unsure_register (
+        .clk(clk), .reset(1'b0), .load(final_stage[3]), .next(unsure_next), .value(unsure)
+    );
 
     // While links that R was measured with are still unaligned, a background
     // result that would move R earlier is ignored, so that the loss of the
@@ -403,24 +411,39 @@ module event_control #(
     assign point_retained = (point_held || (point_earlier && links_missing)) && !unsure;
 
     // The hold applies only against a measured value, never the power-up one.
-    wire point_known;
+    // The loads of R, of the selection and of the offset flag are decided at
+    // count 40 from the terms that EVALUATE sees when it ends at count 41,
+    // because the copies of these registers sit among their many readers and
+    // a decision in the last cycle crossed the die. A restart in that cycle
+    // still cancels them, as it cancels the end of EVALUATE.
+    wire point_known, point_load_ahead, install_ahead, keep_ahead;
+    wire decide_ahead = state == EVALUATE && evaluate_count == 6'd40 && !restart && best_count != 6'd0;
+
+    tmr_reg #(.WIDTH(3)) load_register (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next({decide_ahead && !background && !(held_next && point_known),
+               decide_ahead && !background,
+               decide_ahead && background && held_next && !unsure_next}),
+        .value({point_load_ahead, install_ahead, keep_ahead})
+    );
+
+    wire install_load = install_ahead && !restart;
+    wire selection_retained = keep_ahead && !restart;
 
     tmr_reg #(.WIDTH(9)) read_point_register (
-        .clk(clk), .reset(1'b0), .load(install && !(point_held && point_known)),
+        .clk(clk), .reset(1'b0), .load(point_load_ahead && !restart),
         .next({1'b1, measured_point}), .value({point_known, read_point})
     );
 
-    wire selection_retained = retain && point_held;
-
     tmr_reg #(.WIDTH(37)) selection_register (
-        .clk(clk), .reset(reset), .load(install || selection_retained),
-        .next({best_index, install ? final_mask : (final_mask & ~overlapped) | (included & overlapped & steady)}),
+        .clk(clk), .reset(reset), .load(install_load || selection_retained),
+        .next({best_index, install_load ? final_mask : (final_mask & ~overlapped) | (included & overlapped & steady)}),
         .value({reference_link, included})
     );
 
     tmr_reg #(.WIDTH(32)) steady_register (
         .clk(clk), .reset(reset), .load(1'b1),
-        .next((install || selection_retained) ? aligned_sync : steady & aligned_sync), .value(steady)
+        .next((install_load || selection_retained) ? aligned_sync : steady & aligned_sync), .value(steady)
     );
 
     // EVENT NUMBER AND SLOT
@@ -450,8 +473,8 @@ module event_control #(
 
     tmr_reg #(.WIDTH(1)) offset_flag (
         .clk(clk), .reset(reset),
-        .load(install || offset_take || majority_mismatch),
-        .next(install || (majority_mismatch && !offset_take)), .value(offset_pending)
+        .load(install_load || offset_take || majority_mismatch),
+        .next(install_load || (majority_mismatch && !offset_take)), .value(offset_pending)
     );
 
     // The expected number is registered, and at read_start it already takes
@@ -567,4 +590,35 @@ module event_control #(
         end
     end
 
+endmodule
+
+// Three two-flop synchronizers of one asynchronous input, voted after the
+// second flop. Each copy samples the input pin or flop itself, so no logic
+// and no vote stands in front of a synchronizer. The flops have no reset, so
+// that a reset cannot make an edge that the source never made.
+module triple_sync #(
+    parameter WIDTH = 1
+) (
+    input  wire             clk,
+    input  wire [WIDTH-1:0] in,
+    output wire [WIDTH-1:0] out
+);
+    (* async_reg *) reg [WIDTH-1:0] meta_a = {WIDTH{1'b0}}, sync_a = {WIDTH{1'b0}};
+    (* async_reg *) reg [WIDTH-1:0] meta_b = {WIDTH{1'b0}}, sync_b = {WIDTH{1'b0}};
+    (* async_reg *) reg [WIDTH-1:0] meta_c = {WIDTH{1'b0}}, sync_c = {WIDTH{1'b0}};
+
+    (* keep, tmr_copy = "a" *) always @(posedge clk) begin
+        meta_a <= in;
+        sync_a <= meta_a;
+    end
+    (* keep, tmr_copy = "b" *) always @(posedge clk) begin
+        meta_b <= in;
+        sync_b <= meta_b;
+    end
+    (* keep, tmr_copy = "c" *) always @(posedge clk) begin
+        meta_c <= in;
+        sync_c <= meta_c;
+    end
+
+    assign out = (sync_a & sync_b) | (sync_b & sync_c) | (sync_a & sync_c);
 endmodule

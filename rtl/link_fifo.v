@@ -154,28 +154,30 @@ module link_fifo_core #(
     );
 
     // READ SIDE
-    // Entries pass three stages: the RAM output, a code register and the
-    // corrected head that the reader sees. A stage moves on when the stage
-    // ahead is free or moving, and the RAM output holds while it waits.
-    wire [2:0] stage_valid;                 // {head, code, RAM output}
-    wire pop = read_enable && stage_valid[2] && !read_hold;
-    wire decode_move = stage_valid[1] && (!stage_valid[2] || pop);
-    wire code_move = stage_valid[0] && (!stage_valid[1] || decode_move);
-    assign fetch = (fetch_gray != write_gray_seen) && (!stage_valid[0] || code_move) && !read_hold;
+    // An entry leaves the RAM into a code register and, corrected, into a
+    // queue of four whose first place is the FIFO output. Nothing in front of
+    // the queue ever waits, so a pop only shifts the queue. A fetch is judged
+    // from the registered occupancy and ignores a pop in the same cycle,
+    // which keeps the reader's pop off the pointer logic. With that one-cycle
+    // lag the queue needs four places to deliver an entry every cycle.
+    wire [1:0] pipe_valid;                  // {code, RAM output}
+    wire [3:0] queue_valid;                 // bit 0 is the head
+    wire [2:0] occupancy = pipe_valid[0] + pipe_valid[1] + queue_valid[0] + queue_valid[1]
+                           + queue_valid[2] + queue_valid[3];
+    assign fetch = (fetch_gray != write_gray_seen) && !occupancy[2] && !read_hold;
 
-    wire [2:0] stage_next = read_hold ? 3'd0 :
-                            {decode_move || (stage_valid[2] && !pop),
-                             code_move || (stage_valid[1] && !decode_move),
-                             fetch || (stage_valid[0] && !code_move)};
+    wire pop = read_enable && queue_valid[0] && !read_hold;
+    wire [3:0] shifted_valid = pop ? {1'b0, queue_valid[3:1]} : queue_valid;
+    wire [3:0] land = {4{pipe_valid[1]}} & ~shifted_valid & {shifted_valid[2:0], 1'b1};
 
     tmr_reg #(
-        .WIDTH(3)
-    ) stage_reg (
+        .WIDTH(6)
+    ) valid_reg (
         .clk(clk_read),
-        .reset(1'b0),
+        .reset(read_hold),
         .load(1'b1),
-        .next(stage_next),
-        .value(stage_valid)
+        .next({shifted_valid | land, pipe_valid[0], fetch}),
+        .value({queue_valid, pipe_valid})
     );
 
     link_fifo_binary fetch_count (.gray(fetch_gray), .binary(fetch_binary));
@@ -195,9 +197,9 @@ module link_fifo_core #(
         .seen(write_gray_seen)
     );
 
-    // CORRECTION
+    // CORRECTION AND QUEUE
     reg [23:0] code = 24'd0;
-    reg [WIDTH-1:0] head = {WIDTH{1'b0}};
+    reg [WIDTH-1:0] queue [0:3];
     wire [28:0] corrected_data;
     wire fixed, broken;
 
@@ -208,17 +210,26 @@ module link_fifo_core #(
         .uncorrectable(broken)
     );
 
+    integer place;
+
+    initial
+        for (place = 0; place < 4; place = place + 1)
+            queue[place] = {WIDTH{1'b0}};
+
     always @(posedge clk_read) begin
-        if (code_move)
+        if (pipe_valid[0])
             code <= stored_code;
-        if (decode_move)
-            head <= corrected_data[WIDTH-1:0];
-        read_corrected <= decode_move && fixed;
-        read_uncorrectable <= decode_move && broken;
+        for (place = 0; place < 4; place = place + 1)
+            if (land[place])
+                queue[place] <= corrected_data[WIDTH-1:0];
+            else if (pop)
+                queue[place] <= (place < 3) ? queue[(place + 1) % 4] : queue[place];
+        read_corrected <= pipe_valid[1] && fixed;
+        read_uncorrectable <= pipe_valid[1] && broken;
     end
 
-    assign read_data = head;
-    assign empty = read_hold || !stage_valid[2];
+    assign read_data = queue[0];
+    assign empty = read_hold || !queue_valid[0];
 
 endmodule
 

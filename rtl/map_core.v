@@ -14,6 +14,8 @@ module map_core #(
     output wire [31:0]    fifo_read_enable,
     input  wire [575:0]   fifo_read_data,
     input  wire [31:0]    fifo_empty,
+    input  wire [31:0]    fifo_read_corrected,
+    input  wire [31:0]    fifo_read_uncorrectable,
 
     // event control
     output wire [7:0]     phase,
@@ -43,7 +45,9 @@ module map_core #(
     output wire           fifo_slip,
     output wire           map_corrected,
     output wire           map_uncorrectable,
-    output wire           write_overflow
+    output wire           write_overflow,
+    output wire [5:0]     fifo_corrected_count,     // link FIFO entries, two cycles late
+    output wire [5:0]     fifo_uncorrectable_count
 );
 
     // The scan starts once the last write of its event is done, and the first
@@ -188,6 +192,17 @@ module map_core #(
         .read_data(read_data)
     );
 
+    // FIFO CORRECTION COUNTS
+    // Several FIFOs can correct an entry in one cycle, so the pulses are
+    // counted here rather than ORed, in two registered steps of eight links.
+    fifo_error_count corrected_count (
+        .clk(clk_alg), .reset(reset), .pulses(fifo_read_corrected), .count(fifo_corrected_count)
+    );
+
+    fifo_error_count uncorrectable_count (
+        .clk(clk_alg), .reset(reset), .pulses(fifo_read_uncorrectable), .count(fifo_uncorrectable_count)
+    );
+
     // SCAN READER
     scan_reader scanner (
         .clk(clk_alg),
@@ -205,4 +220,35 @@ module map_core #(
         .map_uncorrectable(map_uncorrectable)
     );
 
+endmodule
+
+// Number of pulses among 32 in one cycle, two cycles later.
+module fifo_error_count (
+    input  wire        clk,
+    input  wire        reset,
+    input  wire [31:0] pulses,
+    output reg  [5:0]  count = 6'd0
+);
+    reg [3:0] group_count [0:3];
+    reg [3:0] group_sum [0:3];
+    integer group, position;
+
+    initial
+        for (group = 0; group < 4; group = group + 1)
+            group_count[group] = 4'd0;
+
+    always @* begin
+        for (group = 0; group < 4; group = group + 1) begin
+            group_sum[group] = 4'd0;
+            for (position = 0; position < 8; position = position + 1)
+                group_sum[group] = group_sum[group] + {3'd0, pulses[8*group + position]};
+        end
+    end
+
+    always @(posedge clk) begin
+        for (group = 0; group < 4; group = group + 1)
+            group_count[group] <= reset ? 4'd0 : group_sum[group];
+        count <= reset ? 6'd0 : {2'd0, group_count[0]} + {2'd0, group_count[1]}
+                               + {2'd0, group_count[2]} + {2'd0, group_count[3]};
+    end
 endmodule

@@ -2,7 +2,7 @@
 set -u
 
 build=$1
-jobs_at_once=2
+jobs_at_once=${MAP_TEST_JOBS:-2}
 
 # run <binary> <PASS or FAIL> <label> <checks that must fail, comma separated, or -> <plusargs...>
 run() {
@@ -50,14 +50,16 @@ queue() {
 core=$build/tb_map_core.vvp
 wrap=$build/tb_map_wrap.vvp
 writer=$build/tb_map_writer.vvp
+fifo=$build/tb_map_fifo.vvp
 rm -f "$build"/*.verdict
 
-labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden"
+labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden measure_request evaluate_upset"
 for test in $labels; do
     queue "$core" PASS "$test" - "+test=$test"
 done
 queue "$wrap" PASS wrap - +test=wrap
 queue "$writer" PASS writer_lockstep - +pace=lockstep
+queue "$fifo" PASS fifo -
 
 # planted faults, each caught by the checks named
 queue "$core" FAIL dense_swap "tower differs" +test=dense +inject=swap
@@ -84,12 +86,17 @@ queue "$core" FAIL remeasure_move_kept "kept R although it moves R,did not move,
 queue "$core" FAIL wrap_unwrapped "did not wrap" +test=wrap
 queue "$wrap" FAIL wrap_number "link status differs" +test=wrap +inject=number
 queue "$writer" FAIL writer_bad_pace "queue overflow" +pace=bad
+queue "$core" FAIL measure_request_ignored "did not give one measurement that keeps R,did not move R by the new margin" +test=measure_request +inject=norequest
+queue "$core" FAIL evaluate_upset_triple "differs from the latest arrival plus margin rule,changed the keep-or-move decision" +test=evaluate_upset +inject=triple
+queue "$core" FAIL dense_count "FIFO correction count differs" +test=dense +inject=count
+queue "$core" FAIL remeasure_hold_ahead "early load differs from the end of EVALUATE" +test=remeasure_hold +inject=ahead
+queue "$fifo" FAIL fifo_slow "does not deliver an entry in every cycle" +inject=slow
 wait
 
 cat "$build"/*.verdict
 count=$(cat "$build"/*.verdict | grep -c '^ok')
-if [ "$count" -ne 34 ] || grep -q '^FAIL' "$build"/*.verdict; then
-    echo "map tests: $count of 34 as expected"
+if [ "$count" -ne 42 ] || grep -q '^FAIL' "$build"/*.verdict; then
+    echo "map tests: $count of 42 as expected"
     exit 1
 fi
-echo "map tests: 34 of 34 as expected"
+echo "map tests: 42 of 42 as expected"

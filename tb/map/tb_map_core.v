@@ -19,6 +19,7 @@ module tb_map_core;
     reg         measure_request = 1'b0;
     reg  [7:0]  read_margin = 8'd4;
     reg  [7:0]  margin_expected = 8'd4;
+    reg         margin_changing = 1'b0;        // new margin written, R not yet moved
 
     reg  [575:0] fifo_read_data = 576'd0;
     reg  [31:0]  fifo_empty = 32'hFFFF_FFFF;
@@ -34,6 +35,8 @@ module tb_map_core;
     wire [1511:0] column_towers;
     wire [31:0]  crc_error, event_mismatch;
     wire         fifo_slip, map_corrected, map_uncorrectable, write_overflow;
+    reg  [31:0]  fifo_read_corrected = 32'd0, fifo_read_uncorrectable = 32'd0;
+    wire [5:0]   fifo_corrected_count, fifo_uncorrectable_count;
 
     map_core #(
         .OUTPUT_OFFSET(OUTPUT_OFFSET),
@@ -43,6 +46,7 @@ module tb_map_core;
         .event_marker(event_marker), .link_aligned(link_aligned),
         .measure_request(measure_request), .read_margin(read_margin),
         .fifo_read_enable(fifo_read_enable), .fifo_read_data(fifo_read_data), .fifo_empty(fifo_empty),
+        .fifo_read_corrected(fifo_read_corrected), .fifo_read_uncorrectable(fifo_read_uncorrectable),
         .phase(phase), .read_point(read_point), .read_point_valid(read_point_valid),
         .read_start(read_start), .event_number(event_number), .event_offset(event_offset),
         .write_slot(write_slot), .scan_start(scan_start), .scan_slot(scan_slot),
@@ -52,7 +56,8 @@ module tb_map_core;
         .column_valid(column_valid), .column_eta(column_eta), .column_towers(column_towers),
         .crc_error(crc_error), .event_mismatch(event_mismatch), .fifo_slip(fifo_slip),
         .map_corrected(map_corrected), .map_uncorrectable(map_uncorrectable),
-        .write_overflow(write_overflow)
+        .write_overflow(write_overflow),
+        .fifo_corrected_count(fifo_corrected_count), .fifo_uncorrectable_count(fifo_uncorrectable_count)
     );
 
     // TEST SELECTION
@@ -123,11 +128,12 @@ module tb_map_core;
 
     // LINK FIFO MODEL
     // As link_fifo, 31 usable words of block RAM (its full flag rises one
-    // early) and three output stages, 34 entries. An entry becomes visible 4
-    // to 6 cycles after its write (4 + link mod 3), three for the pointer
-    // crossing and three for the stages. The writer judges full from a read
-    // pointer three cycles (40 ns) old. Either reset clears both pointers.
-    localparam DEPTH = 34;
+    // early) and four places in its read queue, 35 entries. An entry becomes
+    // visible 4 to 6 cycles after its write (4 + link mod 3), three for the
+    // pointer crossing and three for the read stages. The writer judges full
+    // from a pop four cycles old, one for the fetch that follows the pop and
+    // three (40 ns) for the crossing. Either reset clears both pointers.
+    localparam DEPTH = 35;
 
     reg [17:0] fifo_memory [0:32*64-1];
     integer write_pointer [0:31];
@@ -137,6 +143,7 @@ module tb_map_core;
     integer read_seen [0:31];
     integer read_seen_early [0:31];
     integer read_seen_middle [0:31];
+    integer read_seen_late [0:31];
     integer overflows [0:31];
     integer entry_position [0:149];               // -1 none, 0 to 79 tower, 80 head, 81 trailer
     integer relative, frame, spot, tower;
@@ -159,6 +166,7 @@ module tb_map_core;
             read_seen[link] = 0;
             read_seen_early[link] = 0;
             read_seen_middle[link] = 0;
+            read_seen_late[link] = 0;
             overflows[link] = 0;
         end
     end
@@ -234,7 +242,8 @@ module tb_map_core;
             for (spot = 5; spot > 0; spot = spot - 1)
                 visible_delay[link][spot] = visible_delay[link][spot - 1];
             visible_delay[link][0] = write_pointer[link];
-            read_seen[link] = read_seen_middle[link];
+            read_seen[link] = read_seen_late[link];
+            read_seen_late[link] = read_seen_middle[link];
             read_seen_middle[link] = read_seen_early[link];
             read_seen_early[link] = read_pointer[link];
 
@@ -247,6 +256,7 @@ module tb_map_core;
                 read_seen[link] = 0;
                 read_seen_early[link] = 0;
                 read_seen_middle[link] = 0;
+                read_seen_late[link] = 0;
             end
 
             fifo_empty[link] <= (read_pointer[link] == visible_pointer[link]);
@@ -299,7 +309,7 @@ module tb_map_core;
                         shortest_wait = waited;
                 end
             end
-            if (shortest_wait < 1000 && shortest_wait + 1 < margin_expected)
+            if (shortest_wait < 1000 && shortest_wait + 1 < margin_expected && !margin_changing)
                 fail("latest head not taken within the margin and its one-cycle tolerance");
             if (shortest_wait < 1000 && shortest_wait > margin_expected + 1 && measured_links == measured_complete)
                 fail("latest head not taken within the margin and its one-cycle tolerance");
@@ -362,6 +372,20 @@ module tb_map_core;
         end
     endtask
 
+    // The end of EVALUATE as the state machine sees it, and the loads that
+    // event control decides a cycle ahead of it.
+    wire evaluate_end = dut.control.state == 3'd2 && dut.control.evaluate_done && !dut.control.restart
+                        && dut.control.install_ready;
+    wire control_install = evaluate_end && !dut.control.background;
+    wire control_retain = evaluate_end && dut.control.background && dut.control.point_retained;
+
+    always @(posedge clk)
+        if (!reset && (dut.control.install_load !== control_install
+                       || dut.control.selection_retained !== (control_retain && dut.control.point_held)
+                       || (dut.control.point_load_ahead && !dut.control.restart)
+                          !== (control_install && !(dut.control.point_held && dut.control.point_known))))
+            fail("early load differs from the end of EVALUATE");
+
     always @(posedge clk) begin
         // selection of a retained measurement, one cycle after it
         if (retain_seen) begin
@@ -373,7 +397,7 @@ module tb_map_core;
             retain_seen = 1'b0;
         end
 
-        if (!reset && dut.control.retain) begin
+        if (!reset && control_retain) begin
             measure_arrivals;
             $display("cycle %0d re-measured %0d, read point %0d kept, included %h, hidden %h", cycle, new_point,
                      read_point, link_included, hidden);
@@ -585,6 +609,46 @@ module tb_map_core;
         end
     end
 
+    // FIFO CORRECTION COUNTS
+    // Random correction pulses from the FIFOs, often several in one cycle.
+    // Each count must equal the pulses of two cycles before.
+    integer pulse_link, count_checks = 0, coincident_cycles = 0;
+    integer corrected_due [0:1];
+    integer uncorrectable_due [0:1];
+    integer corrected_total, uncorrectable_total;
+
+    initial begin
+        corrected_due[0] = 0; corrected_due[1] = 0;
+        uncorrectable_due[0] = 0; uncorrectable_due[1] = 0;
+    end
+
+    always @(posedge clk) begin
+        if (!reset && cycle > 2) begin
+            if (fifo_corrected_count !== corrected_due[1][5:0] || fifo_uncorrectable_count !== uncorrectable_due[1][5:0])
+                fail("FIFO correction count differs from the pulses two cycles before");
+            count_checks = count_checks + 1;
+        end
+        corrected_total = 0;
+        uncorrectable_total = 0;
+        for (pulse_link = 0; pulse_link < 32; pulse_link = pulse_link + 1) begin
+            corrected_total = corrected_total + fifo_read_corrected[pulse_link];
+            uncorrectable_total = uncorrectable_total + fifo_read_uncorrectable[pulse_link];
+        end
+        if (corrected_total > 1)
+            coincident_cycles = coincident_cycles + 1;
+        corrected_due[1] = reset ? 0 : corrected_due[0];
+        uncorrectable_due[1] = reset ? 0 : uncorrectable_due[0];
+        corrected_due[0] = reset ? 0 : corrected_total;
+        uncorrectable_due[0] = reset ? 0 : uncorrectable_total;
+        if (cycle % 97 == 5)
+            fifo_read_corrected <= 32'hFFFF_FFFF;
+        else if (cycle % 5 == 0)
+            fifo_read_corrected <= $random(seed) & $random(seed) & $random(seed);
+        else
+            fifo_read_corrected <= 32'd0;
+        fifo_read_uncorrectable <= (cycle % 7 == 0) ? ($random(seed) & $random(seed) & $random(seed) & $random(seed)) : 32'd0;
+    end
+
     // WRITE TO SCAN GAP
     // Every read of a slot must come after the last write into that slot.
     integer last_write [0:3];
@@ -720,6 +784,41 @@ module tb_map_core;
     `FLIP_TASK(flip_copy1, 1)
     `FLIP_TASK(flip_copy2, 2)
     `FLIP_TASK(flip_copy3, 3)
+
+    // Flips one copy of the winner, of the new R and of the decision bits
+    // in the EVALUATE cycles that use them. The planted fault flips all
+    // three copies, as a single register would be upset.
+    integer flips_done = 0;
+
+    task evaluate_flip;
+        input integer request;
+        begin
+            if (request) begin
+                @(negedge clk) measure_request = 1'b1;
+                @(negedge clk) measure_request = 1'b0;
+            end
+            wait (dut.control.state == 3'd2 && dut.control.evaluate_count == 6'd38);
+            @(negedge clk) begin
+                dut.control.best_register.copy_a = dut.control.best_register.copy_a ^ 19'h00022;
+                if (inject_name == "triple") begin
+                    dut.control.best_register.copy_b = dut.control.best_register.copy_b ^ 19'h00022;
+                    dut.control.best_register.copy_c = dut.control.best_register.copy_c ^ 19'h00022;
+                end
+            end
+            wait (dut.control.evaluate_count == 6'd41);
+            @(negedge clk) begin
+                dut.control.point_pipeline.copy_b = dut.control.point_pipeline.copy_b ^ 29'h00005000;
+                dut.control.point_pipeline.copy_c = dut.control.point_pipeline.copy_c ^ 29'h00000004;
+                dut.control.unsure_register.copy_a = ~dut.control.unsure_register.copy_a;
+                if (inject_name == "triple") begin
+                    dut.control.point_pipeline.copy_a = dut.control.point_pipeline.copy_a ^ 29'h00005004;
+                    dut.control.point_pipeline.copy_b = dut.control.point_pipeline.copy_b ^ 29'h00000004;
+                    dut.control.point_pipeline.copy_c = dut.control.point_pipeline.copy_c ^ 29'h00005000;
+                end
+            end
+            flips_done = flips_done + 1;
+        end
+    endtask
 
     task wait_read_of;
         input integer event_wanted;
@@ -871,6 +970,51 @@ module tb_map_core;
                 fail("skipped events differ from the periods without a read");
             if (skipped_events < 4 || skipped_events > 5)
                 fail("number of events without a frame outside four to five");
+        end else if (test_name == "measure_request") begin
+            wait_scans(4);
+            point_before = read_point;
+            measurements_before = measurements;
+            // A request with nothing changed measures beside the reads and keeps R.
+            @(negedge clk) measure_request = 1'b1;
+            @(negedge clk) measure_request = 1'b0;
+            wait_scans(4);
+            if (measurements != measurements_before + 1 || held_retains != 1)
+                fail("measure_request did not give one measurement that keeps R");
+            if (fallbacks != 0 || skipped_events != 0)
+                fail("measure_request stopped the reads although R is kept");
+            // A new margin applies at the next request and moves R by the difference.
+            @(negedge clk) begin
+                read_margin = 8'd7;
+                margin_expected = 8'd7;
+                margin_changing = 1'b1;
+            end
+            wait_cycles(10);
+            @(negedge clk) measure_request = 1'b1;
+            @(negedge clk) measure_request = 1'b0;
+            give_up = cycle + 1500;
+            while (fallbacks == 0 && cycle < give_up)
+                @(posedge clk);
+            wait (read_point_valid);
+            margin_changing = 1'b0;
+            wait_scans(4);
+            summary = 1'b1;
+            if (fallbacks != 1)
+                fail("request with a new margin did not take the full sequence once");
+            if (read_point != (point_before + 3) % 150)
+                fail("measure_request did not move R by the new margin");
+        end else if (test_name == "evaluate_upset") begin
+            // Upsets in one copy of the evaluation and of the keep-or-move
+            // decision, first in the full measurement and then in a request.
+            evaluate_flip(0);
+            wait_scans(4);
+            point_before = read_point;
+            evaluate_flip(1);
+            wait_scans(4);
+            summary = 1'b1;
+            if (flips_done != 2)
+                fail("upsets not placed in both evaluations");
+            if (read_point != point_before || held_retains != 1 || fallbacks != 0)
+                fail("a single upset changed the keep-or-move decision");
         end else if (test_name == "upset") begin
             wait_read_of(6);
             wait_cycles(127);
@@ -950,6 +1094,10 @@ module tb_map_core;
             fail("bank queue peak above two");
         if (read_gap < 1)
             fail("a slot was read before its last write");
+        if (coincident_cycles == 0 || count_checks < 1000)
+            fail("FIFO correction counts checked too little");
+        $display("FIFO correction counts checked in %0d cycles, %0d of them with coincident pulses",
+                 count_checks, coincident_cycles);
 
         $display("test %0s inject %0s: scans %0d columns %0d measurements %0d kept %0d set aside %0d full %0d skipped %0d queue peak %0d write-read gap %0d corrected %0d uncorrectable %0d crc %0d mismatch %0d slips %0d wraps %0d errors %0d",
                  test_name, inject_name, scans, columns_seen, measurements, held_retains, earlier_retains,
@@ -1007,6 +1155,12 @@ module tb_map_core;
             shifted_point = read_point + 8'd10;
             force dut.control.read_point = shifted_point;
         end
+        if (inject_name == "count")
+            force dut.fifo_corrected_count = 6'd1;
+        if (inject_name == "ahead")
+            force dut.control.keep_ahead = 1'b0;
+        if (inject_name == "norequest")
+            force dut.control.measure_request = 1'b0;
         if (inject_name == "noread") begin
             @(negedge clk) force dut.control.read_next = 1'b0;
             wait_cycles(150);

@@ -23,6 +23,10 @@ While a side is away, the latest arrival among the remaining links can be earlie
 
 While a result is set aside, the remaining heads wait longer than M + 1 cycles before R. The map bench therefore checks the upper margin bound only while every link of the last measurement is aligned, and the lower bound always.
 
+## Early loads
+
+The loads of R, of the included mask and winning link, of `steady` and of the offset flag are decided at count 40 in a triplicated register, from the terms that end EVALUATE at count 41 (`point_held` and `unsure` of count 41 are registered at count 40 from their inputs). Only a restart of count 41 stands between that register and the loads, as it cancels the end of EVALUATE. In the map core runs the decision in the last cycle crossed the die into the copies of R (run 10). `tb_map_core` compares the early loads with the end of EVALUATE in every cycle of every case.
+
 ## Bench cases
 
 | Case | What it shows |
@@ -30,8 +34,10 @@ While a result is set aside, the remaining heads wait longer than M + 1 cycles b
 | `remeasure_hold` | The right side, six cycles later than the left, leaves for 900 cycles and returns one cycle later. The result without it is set aside, the result after it is retained, two hidden left links keep their inclusion, and no event is skipped. |
 | `remeasure_move` | The right side returns five cycles later. Reads go on until the measurement ends, then R moves from 77 to 82 through the full sequence and four events have no scan. |
 | `remeasure_hidden` | Both sides share the latest arrival and the right side returns 28 cycles early. The result is unsure, the full sequence runs once and holds R, and the side is in step and included again. |
+| `measure_request` | A request with nothing changed keeps R with no read lost. A request after `READ_MARGIN` goes from 4 to 7 moves R from 37 to 40 through the full sequence, and five events have no scan. |
+| `evaluate_upset` | One copy of the winner, the new R, `point_held` and `unsure` is flipped in the cycles that use them, in a full and in a background measurement. R and the decision are unchanged. |
 
-Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held low (`remeasure_hidden_unsure`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
+Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held low (`remeasure_hidden_unsure`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
 
 ## Limits and open points
 
@@ -39,7 +45,7 @@ Every bench case also checks that a period never passes without a read while `re
 - With a margin of 22 cycles or more the latest link itself lies in the overlap band, so every background result is unsure and every realignment loses events as before, although the latency is still kept.
 - A link that slips while its heads arrive more than 23 cycles before R stays out of step until the next full sequence. This is the reader's slip rule (Map schedule, Link reads) and is not new, but the background measurement now exposes it only through the unsure rule.
 - In ALIGN the first `at_tick` can still come from the old target, because the targets follow R one cycle late and LOAD covers one cycle. An old tick phase of exactly 42 would end ALIGN one cycle after LOAD and shorten PRIME. We found this by reading the code and did not fix or test it.
-- `point_held`, `point_earlier`, `links_missing` and `unsure` are single registers that feed one decision, as `point_held` already did. An upset in the decision cycle can retain a result that should have moved R, or the reverse.
-- The map schedule (Measurement sequence) still says that every alignment change restarts the sequence from SETTLE with draining. It was not changed with this work, so the specification is the reference for the background rule until it is updated.
-- `measure_request` is tied low at the top level, so CONTROL bit 4 (realign all links) reaches no measurement.
-- No synthesis, out-of-context timing or TMR placement run was made with this change.
+- `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
+- `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). At this commit `sorter_top` still ties it low. It is meant to come from CONTROL bit 5 as a one-cycle `clk_alg` pulse from a toggle synchronizer, which the bench models only as the pulse.
+- `drain` and `drain_to_head` are registered from the next state, in the same cycles as before, because they reach every FIFO's pop.
+- The background measurement was placed and routed out of context only as part of the map core (map core runs, run 10). No TMR placement run was made with it.

@@ -18,7 +18,12 @@ The map core is `map_core` with event control, the link reader, the map writer, 
 - A FIFO whose output is not a head at R is emptied until the trailer step, heads included, and its towers are written as zero. We did not search a few entries deep for the head and take it. A head found late cannot join the lockstep reads, so taking it would only shift the link's towers. Emptying to the end of the read window bounds the discard at 126 entries and puts the next head on time for the next event, so a slip costs exactly one event of that link.
 - The trailer is taken at R + 126, which answers the concern in the link FIFO decisions (Entry timing) that the trailer is written two link cycles behind the pace.
 - After an installation no single drain end works once the spread exceeds about 20 cycles, because an early head comes before a late link's previous trailer. The FIFOs are drained to the next R and then, for one period, each one only up to its own head.
-- `fifo_read_enable` is combinational from each FIFO's `empty` and the type bits of `read_data`, because a first-word fall-through FIFO popped in lockstep needs that. Out of context these inputs are unconstrained, so this path is not timed here. At the top level it runs from the FIFO's head stage register through the reader's decision to the FIFO's pointer logic.
+- `fifo_read_enable` is combinational from each FIFO's `empty` and the type bits of `read_data`, because a first-word fall-through FIFO popped in lockstep needs that. The whole design missed `clk_alg` on this path (64.47 and 69.46 MHz in whole-design runs 18 and 19), twelve LUTs from the reader's sequence register through the pop into a FIFO's fetch pointer, with two trips across the die. Three changes shorten it:
+  - the reader's tower, trailer, busy and last-step decodes are registered a cycle ahead in its triplicated sequence register, and event control registers `drain` and `drain_to_head` from its next state, so a pop starts from votes;
+  - in the FIFO a pop only shifts a four-place read queue behind the RAM output and the code register;
+  - the FIFO fetches on its occupancy of the previous cycle, so the pop no longer reaches the pointer logic.
+- The fetch lags a pop by one cycle, so the queue needs four places to give an entry in every cycle, which draining and a slipped link need. Four entries outside the RAM make the FIFO one entry deeper: 36 entries written in every cycle and 35 at the link's rate. We kept the full flag and took the extra entry, because a flag two words early would have cut FIFO_SPAN to 39 and the accepted arrival spread by a cycle. The head still shows three `clk_alg` cycles after its fetch, so R and the latency do not move.
+- `map-ooc` now places and routes `map_core` with the 32 FIFOs in front of it (`tb/map/map_fifo_top.v`), so the pop path is timed out of context. The link clocks are timed there at 100 MHz as well.
 
 ## Writer and banks
 
@@ -28,21 +33,33 @@ The map core is `map_core` with event control, the link reader, the map writer, 
 - `map_corrected` and `map_uncorrectable` are one pulse per cycle in which any read of that kind occurred. Up to 36 reads happen per cycle, so two upset words read in the same cycle count once. Two reads of one upset word by the two lanes of a copy are in different cycles and count twice, as Error behaviour (Memory errors) says.
 - `ram_sdp` is used as it is. Reads and writes never meet in one slot, which the simulation check in `map_banks` and the write-to-read gap in `tb_map_core` show (Map schedule, Slot separation). `secded_decode`, `secded_encode`, `ram_sdp` and `tmr_reg` needed no change.
 
+## FIFO correction counts
+
+Each link FIFO gives one `read_corrected` or `read_uncorrectable` pulse per entry it corrects or cannot correct, and several FIFOs can do so in one cycle. `map_core` takes the 32 pulses of each kind (`fifo_read_corrected`, `fifo_read_uncorrectable`, link 16s + j) and gives their number per cycle, two cycles later, as `fifo_corrected_count` and `fifo_uncorrectable_count` (6 bits each, 0 to 32, zero in reset). A counter that adds the count in every cycle counts coincident corrections one by one. `sorter_top` does not connect these ports yet.
+
 ## Triplication
 
-Triplicated: marker synchronizer, phase, marker seen, link alignment synchronizers, measurement state and counter, R with its known bit, included mask and winning link, margin synchronizer, phase targets, event pulses, event counter, slot counter, offset and its pending bit, history valid bits and slots, reader step and pace counters, scan sequence counter and slot.
+Triplicated: marker synchronizer, phase, marker seen, link alignment synchronizers, measurement state and counter, the window complement, the evaluation pipeline (candidate stages, window edge, window hits, counts and masks, the best candidate, the final mask), the read point steps and the keep-or-move decision bits (`point_held`, `point_earlier`, `links_missing`, `overlapped`, `unsure`), R with its known bit, included mask and winning link, margin synchronizer, phase targets, event pulses, `drain` and `drain_to_head`, event counter, slot counter, offset and its pending bit, history valid bits and slots, reader step, pace and step decodes, scan sequence counter and slot, and the valid bits of each FIFO's read stages and queue.
 
-Single: arrival captures and the evaluation pipeline (an upset spoils one measurement), history event numbers and status words, per-link status and hunt flags, the tower registers, the write queues, the scan address and tag pipeline, decoder and lane registers. Each is cleared or rewritten every event or every measurement.
+Single: arrival captures (`arrival_phase`, `arrival_fresh` and `head_seen` in the reader), history event numbers and status words, per-link status and hunt flags, the tower registers, the write queues, the scan address and tag pipeline, decoder and lane registers, and the entries of each FIFO's read queue. An upset in an arrival capture during CAPTURE or EVALUATE can still give a wrong R for that measurement. The others are cleared or rewritten every event.
+
+The evaluation pipeline costs 264 triplicated bits, so 528 flip-flops and about 264 voters more than the single form. `window_hit` and the overlap band now read voted window edges, which adds one LUT to those compares.
 
 ## Clock crossings inside map_core
 
-`event_marker` (pin), `link_aligned` (per link, from both link domains) and `read_margin` (from `clk_hk`) are each synchronized by two flops in triplicated `tmr_reg` copies. The crossing list of the top level should carry them. The `tmr_reg` flops carry no `async_reg` attribute.
+`event_marker` (pin), `link_aligned` (per link, from both link domains) and `read_margin` (from `clk_hk`) each pass `triple_sync`: three two-flop synchronizers that sample the input itself, with `async_reg` on every flop and no reset, voted after the second flop. The edge and change detectors behind them are `tmr_reg` flops fed from the vote. Before this, the synchronizers were `tmr_reg` copies whose second flops took the vote of the first and whose first flops had the reset in front, so a vote and a LUT stood inside each synchronizer and no flop carried `async_reg`. The crossing list of the top level should carry the new names.
+
+The sources of `link_aligned` and `read_margin` are single flops or voted registers in other units, so there is nothing to cross copy by copy. Each link FIFO pointer crosses copy by copy and is voted after its synchronizer.
 
 ## Tests and checks
 
 - The unit tests run in Icarus only. Verilator lints the RTL with `-Wall`. `-Wno-PROCASSINIT` waives the initial values in `tmr_reg`, and `-Wno-DECLFILENAME` the shared files whose names differ from their modules.
 - The FIFO model in `tb_map_core` is a single-clock model of `link_fifo` (35 entries, 4 to 6 cycles of visibility, a full flag from a read pointer three cycles old). The real FIFO with two clocks is not in these tests.
 - The event counter wrap is tested by starting the counter at 65,533 through the `COUNTER_START` parameter, not by running 65,536 events.
+- `tb_map_fifo` drives the real `link_fifo` with two clocks. It checks that an entry written into an empty FIFO shows 4 to 6 read cycles later (6 in every trial, the same as the FIFO before the read queue), that the FIFO holds 35 entries written every other link cycle, and that the full FIFO gives an entry in every read cycle. Blocking one fetch in four makes the last check fail.
+- `measure_request` pulses the port once with nothing changed (one background measurement keeps R, no read is lost) and once after a new `READ_MARGIN` of 7 (R moves by 3 through the full sequence). With the port held low inside event control both checks fail.
+- `evaluate_upset` flips one copy of the best arrival at count 38 and one copy of the new R, of `point_held` and of `unsure` at count 41, in the first full measurement and in a background one. R and the keep decision are unchanged. Flipping all three copies, as a single register would be upset, installs R = 2 instead of 37.
+- Every `tb_map_core` run drives random correction pulses into `fifo_read_corrected` and `fifo_read_uncorrectable`, all 32 at once every 97 cycles, and checks `fifo_corrected_count` and `fifo_uncorrectable_count` two cycles later. A count held at one fails it.
 
 ## Area and fan-out
 

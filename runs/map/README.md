@@ -1,6 +1,6 @@
 # Map core out of context
 
-`map_core` (event control, link reader, map writer, 16 × 4 map blocks, scan reader) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --freq 100` on seeds 1 to 3. `clk_alg` runs at 75 MHz, so 100 MHz is the target a third above it. `make -f flow/map.mk map-ooc` repeats the last run and fails unless every seed meets 100 MHz.
+`map_core` (event control, link reader, map writer, 16 × 4 map blocks, scan reader) is synthesized with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --out-of-context --85k --package CABGA554 --speed 7 --freq 100` on seeds 1 to 3. `clk_alg` runs at 75 MHz, so 100 MHz is the target a third above it. Runs 1 to 9 took `map_core` alone. From run 10 on, `make -f flow/map.mk map-ooc` takes `tb/map/map_fifo_top.v`, which puts the 32 link FIFOs in front of the core as the link sides do, so that the pop from the reader into each FIFO is timed. It fails unless every seed meets 100 MHz.
 
 ## Results
 
@@ -15,8 +15,10 @@
 | 7 | 0392f60 | FIFO span 40, power-up zero on the block enables | 82.45 MHz | 94.44 MHz | 95.97 MHz | 9,119 | 405 | 8,018 |
 | 8 | b29751a | phase matches, install decision and expected number registered a cycle ahead | 104.49 MHz | 105.39 MHz | 100.73 MHz | 9,003 | 398 | 8,049 |
 | 9 | 30be69a | selects, loads, flags and enables copied per consumer group, writer words sequenced per column parity, status flags cleared from local flops (event control of 6ac5cde) | 112.65 MHz | 106.66 MHz | 112.76 MHz | 9,236 | 641 | 8,406 |
+| 10 | working tree | with the 32 link FIFOs: FIFO read queue and fetch on last cycle's occupancy, reader step decodes and `drain` registered ahead, evaluation pipeline triplicated, synchronizers per copy | stopped unrouted | 83.84 MHz | 75.58 MHz | 16,795 | 646 | 16,421 |
+| 11 | this commit | run 10 with the loads of R, the selection and the offset flag decided a cycle ahead | 87.37 MHz | 91.86 MHz | not run | 16,779 | 649 | 16,430 |
 
-Every run uses 60 DP16KD and no distributed RAM. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 3's seed 1 log was removed before its figure was written down, and the make fragment of runs 1 to 5 stopped after the first failing seed, so seed 3 ran only from run 6 on.
+Runs 1 to 9 use 60 DP16KD and runs 10 and 11 use 92 (the 32 FIFOs), with no distributed RAM. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 3's seed 1 log was removed before its figure was written down, and the make fragment of runs 1 to 5 stopped after the first failing seed, so seed 3 ran only from run 6 on.
 
 Run 8, seed 3, from the placer and router and the summary of `map-ooc`:
 
@@ -86,9 +88,53 @@ build/map2/ooc/route_2.log: Max frequency for clock 'clk_alg': 106.66 MHz (PASS 
 build/map2/ooc/route_3.log: Max frequency for clock 'clk_alg': 112.76 MHz (PASS at 100.00 MHz)
 ```
 
+Runs 10 and 11 follow whole-design runs 18 and 19, where `clk_alg` reached 64.47 and 69.46 MHz. Both were limited by the same path: twelve LUTs from the reader's triplicated sequence register through the pop decision into the fetch pointer of a link FIFO, with 12.55 ns of routing. Out of context that path was never timed, because the FIFOs were not in the run and their ports were unconstrained. The FIFO now keeps a queue of four corrected entries behind its RAM output and code register, a pop only shifts the queue, and a fetch is judged from the occupancy of the cycle before, so the pop no longer reaches the pointer. The reader registers its tower, trailer, busy and last-step decodes a cycle ahead, and event control registers `drain` and `drain_to_head`, so the pop starts from votes. `tb_map_fifo` shows the head still visible six read cycles after its write, as before, and an entry in every cycle from a full FIFO. The same work triplicated the evaluation pipeline and the keep-or-move decision, replaced the event marker, alignment and margin synchronizers by three per-copy two-flop chains with `async_reg`, and added the FIFO correction counts. The map core alone grew from 9,236 to 9,595 LUT4, 641 to 652 CCU2C and 8,406 to 8,993 FF (`synth_ecp5 -nowidelut -top map_core`, commit 9816344 against run 10's RTL).
+
+Run 10 places the core with its FIFOs (`make -f flow/map.mk map-ooc`, `build/map_e`). Routing took 46 and 48 minutes on seeds 2 and 3 with router1. Seed 1 still had 58,000 arcs to route after 32 minutes, and we stopped it to free the core. Neither routed seed is limited by the pop. Both worst paths run from event control's state or EVALUATE counter through the installation decision into the load of a copy of R, five or six LUTs with 9.8 and 11.3 ns of routing, because the copies of R lie far from the decision and from each other:
+
+```
+seed 3, 13.23 ns, 1.46 ns logic, 11.31 ns routing
+clk-to-q  0.46   0.46 map.control.state_register.copy_c_TRELLIS_FF_Q_3 (37,43)
+routing   3.44   7.26 ... point_pipeline.next_..._LUT4_Z (63,9)
+routing   4.13  11.60 ... point_pipeline.next_..._LUT4_Z (20,43)
+setup     0.00  13.23 map.control.read_point_register.copy_a_TRELLIS_FF_Q (16,43)
+```
+
+```
+build/map_e/ooc/route_1.log: no routed clk_alg figure
+build/map_e/ooc/route_2.log: Max frequency for clock     'clk_alg': 83.84 MHz (FAIL at 100.00 MHz)
+build/map_e/ooc/route_2.log: Max frequency for clock 'clk_link[0]': 128.30 MHz (PASS at 100.00 MHz)
+build/map_e/ooc/route_2.log: Max frequency for clock 'clk_link[1]': 136.52 MHz (PASS at 100.00 MHz)
+build/map_e/ooc/route_3.log: Max frequency for clock     'clk_alg': 75.58 MHz (FAIL at 100.00 MHz)
+build/map_e/ooc/route_3.log: Max frequency for clock 'clk_link[0]': 116.60 MHz (PASS at 100.00 MHz)
+build/map_e/ooc/route_3.log: Max frequency for clock 'clk_link[1]': 127.80 MHz (PASS at 100.00 MHz)
+```
+
+The path existed in run 8 (seed 1) and did not limit run 9. It is not new logic, and the extra FIFOs and voters spread event control wider. Run 11 decides the loads of R, of the included mask and winning link, of `steady` and of the offset flag at count 40 from the terms that end EVALUATE at count 41, and keeps only a restart of the last cycle in front of each load. A bench check compares the early loads with the end of EVALUATE in every cycle of every case, and it fails when the early retain is held low.
+
+Run 11 (`build/map_e2`, seeds 1 and 2, routing 6 and 11 minutes) no longer shows the load of R. The worst path of seed 1 is now the pop itself, from the reader's sequence register through the pop decision into the clock enable of a FIFO's queue, seven cells and 9.53 ns of routing across four hops. On seed 2 it is the candidate feed of the evaluation, from the EVALUATE counter through the 32-way arrival select into a copy of the window pipeline, eight cells and 8.76 ns of routing. Both are within the 13.33 ns of `clk_alg` and miss the 10 ns target.
+
+```
+build/map_e2/ooc/route_1.log: Max frequency for clock     'clk_alg': 87.37 MHz (FAIL at 100.00 MHz)
+build/map_e2/ooc/route_2.log: Max frequency for clock     'clk_alg': 91.86 MHz (FAIL at 100.00 MHz)
+seed 1, 11.45 ns, 1.46 ns logic in 7 cells, 9.53 ns routing
+clk-to-q  0.46   0.46 map.reader.sequence_register.copy_c_TRELLIS_FF_Q_20 (11,36)
+routing   2.77   6.82 map.reader.head_visible_LUT4_Z_28_D_LUT4_Z_2 (62,6)
+setup     0.00  11.45 link_side[0].lane[5].fifo.queue[2]_TRELLIS_FF_Q_7 (77,8)
+```
+
+| Run | `clk_alg`, seed 1 | seed 2 | seed 3 | Worst path |
+|---|---|---|---|---|
+| whole design 18, 19 (75 MHz target) | 64.47 MHz | 69.46 MHz | | sequence register, pop, FIFO fetch pointer |
+| 10 | not routed | 83.84 MHz | 75.58 MHz | installation decision into a copy of R |
+| 11 | 87.37 MHz | 91.86 MHz | not run | pop into a FIFO queue, candidate feed |
+
+The 100 MHz target out of context is not met.
+
 ## Not checked
 
-- Out of context, the inputs are unconstrained, so the path from each FIFO's `empty` and `read_data` through the reader's pop decision to `fifo_read_enable` is not timed. At the top level it runs from the FIFO's head stage through the reader into the FIFO's pointer logic and must be checked there.
+- Runs 1 to 9 did not time the pop from the reader into the FIFOs. Runs 10 and 11 do, but with the FIFOs placed wherever the placer puts them, not in the link sides at the die edges. The whole design was not rebuilt with this change.
+- No run with the FIFOs was made on the RTL before this change, so the table has no before figure for the pop path out of context. The before figures are the whole-design runs 18 and 19.
 - The three regions of the triplicated copies are not applied here. The voters fed from three regions only show in a full-chip run.
 - The nextpnr logs of these runs contain no hold analysis, so hold is not checked here. No seed other than 1 to 3 was run.
 - The whole design was not rebuilt with run 9's RTL, so its effect on packing, on the router and on the placer's `clk_alg` estimate there is not known.
