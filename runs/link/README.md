@@ -1,6 +1,6 @@
 # Link side out of context
 
-One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 and 2. The clocks are set in a pre-pack script at 133 MHz for `clk_link` (a third above 100 MHz), 66 MHz for `clk_hk` and 100 MHz for `clk_alg`. `make -f flow/link.mk link-ooc` repeats the run, with the two seeds side by side on one thread each. It fails today, because `clk_link` misses its target on both seeds (119.83 and 128.98 MHz in run 18). The limit is now the coefficient RAM's unregistered output, no longer the receiver's control.
+One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context` on seeds 1 and 2. The clocks are set in a pre-pack script at 133 MHz for `clk_link` (a third above 100 MHz), 66 MHz for `clk_hk` and 100 MHz for `clk_alg`. `make -f flow/link.mk link-ooc` repeats the run, with the two seeds side by side on one thread each. It fails today, because `clk_link` misses its target on both seeds (119.83 and 128.98 MHz in run 18). On those seeds the limit is the coefficient RAM's unregistered output, and on seed 3 (114.14 MHz) the receiver's CRC compare. The receiver's control limits none of them.
 
 ## Results
 
@@ -36,6 +36,7 @@ One side (`link_side`: 16 receivers, 16 calibration units, 16 link FIFOs) is syn
 | 17 | | 2 | 120.39 MHz | 93.76 MHz | 132.63 MHz | | | |
 | 18 | coefficient RAM output registered on its own, reads a cycle earlier | 1 | 119.83 MHz | 89.20 MHz | 125.82 MHz | 11,656 | 848 | 11,990 |
 | 18 | | 2 | 128.98 MHz | 92.23 MHz | 128.72 MHz | | | |
+| 18 | | 3 | 114.14 MHz | 94.00 MHz | 133.48 MHz | | | |
 
 Runs 16 to 18 are `make -f flow/link.mk link-ooc` on the RTL of each step, in a copy of the committed tree with our files in it, so that other units' uncommitted changes to shared files (the link FIFO, `tmr.v`, `cdc.v`) were not in them. Every run from 5 on uses 32 DP16KD (16 coefficient RAMs, 16 FIFOs) and 16 MULT18X18D. Runs 12 to 14 are `make -f flow/link.mk link-ooc` on the RTL of each step. Runs 15 and 15b ran the same Yosys and nextpnr commands by hand with `--threads 1`, two runs side by side. `make -f flow/link.mk link-ooc` on the committed run 15 RTL then gave the same figures on both seeds, and its power-up check passed and refused the changed copy. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 4 was synthesized while the calibration unit drove `head_ready` and `trailer_ready` from two processes, which Yosys resolved to a constant 0, so its netlist had no head or trailer logic and its counts are not like for like.
 
@@ -106,6 +107,15 @@ routing   3.30  8.35 Net lane[8].unit.read_data_a[5] (37,22) -> (72,9)
 setup     0.00  8.35 Source lane[8].unit.code0_TRELLIS_FF_Q_5.M
 ```
 
+Run 18, seed 3 (run by hand from the same netlist with the same command), `clk_link` at 8.76 ns, the receiver's frame logic, not its control: the offset multiplexer of the history, whose field is now also `event_next` to the calibration unit, into the CRC compare and `crc_good`, seven LUTs with 7.05 ns of routing:
+
+```
+clk-to-q  0.46  0.46 Source lane[7].receiver.offset_late_TRELLIS_FF_Q_1.Q
+routing   1.87  6.68 Net lane[7].event_next[10] (55,23) -> (50,20)
+setup     0.00  8.76 Source lane[7].receiver.crc_good_TRELLIS_FF_Q.DI
+1.71 ns logic, 7.05 ns routing
+```
+
 ## Cause and fix
 
 Run 5 moved the FIFO storage into one DP16KD per link, which saves 157 LUT4 and 204 FF per FIFO. The side total fell by only 533 LUT4 because the head and trailer logic came back with the calibration fix. `clk_link` lost 7 MHz, because the receiver's control cone shared LUTs with the frame field logic (the CRC, the frame's sync check and the field decodes read the voted count and offset), and the placer spread those shared LUTs between the receiver and its calibration unit. In run 5 one receiver's critical path crossed 30 rows twice.
@@ -157,9 +167,9 @@ Run 17 splits the calibration decode: stage 2 registers the syndrome, parity and
 
 ## Not met or not checked
 
-- `clk_link` misses 133 MHz on both seeds in every run. The committed RTL (run 18) reaches 119.83 and 128.98 MHz, limited on both seeds by the coefficient RAM's unregistered output (5.05 ns clock to output) into a first register that the placer puts 23 to 35 columns from the block. The fix is the DP16KD output register (`REGMODE` `OUTREG`), which the `ram_tdp` wrapper does not offer and Yosys does not infer, and for which `code0` and the earlier reads are already in place. Runs 16, 17 and 18 are three different attempts after run 15. The paragraph below is the record up to run 15.
+- `clk_link` misses 133 MHz on both seeds in every run. The committed RTL (run 18) reaches 119.83 and 128.98 MHz (114.14 MHz on seed 3, see below), limited on seeds 1 and 2 by the coefficient RAM's unregistered output (5.05 ns clock to output) into a first register that the placer puts 23 to 35 columns from the block. The fix is the DP16KD output register (`REGMODE` `OUTREG`), which the `ram_tdp` wrapper does not offer and Yosys does not infer, and for which `code0` and the earlier reads are already in place. Runs 16, 17 and 18 are three different attempts after run 15. The paragraph below is the record up to run 15.
 - Up to run 15: best 130.57 MHz on seed 1 and 129.47 MHz on seed 2 (run 9), 2 % short. Run 15 reached 124.75 and 129.38 MHz, so the area cut cost 5.8 MHz on seed 1 and 0.09 MHz on seed 2 against run 9. The offset multiplexer that feeds both the receiver's CRC and the calibration unit's event number is placed between the two, and the gain operand of the multiplier is now a register that also sits near the decoder. We ran out of time for a fourth attempt. The remaining paths are seven LUTs deep and placed compactly: the calibration decode and the receiver's retry decision. Runs 10 and 11 shortened both and gained nothing on the worse seed. Run 17 later put a register between the syndrome and the bit correction without a cycle of latency. Run 8, seed 2 also showed the coefficient RAM's unregistered port A output (5.05 ns clock to output) as a limit when its first register is placed far away.
-- Runs 16 to 18 are seeds 1 and 2 only. Seeds 3 and 4 of run 18 were started and stopped before they finished. The whole design has not been placed and routed with the pipelined receiver, so its effect across the TMR bands, where the loop failed in whole-design runs 18 and 19, is not measured.
+- Runs 16 to 18 are seeds 1 and 2, and run 18 also seed 3, which fell to 114.14 MHz on the CRC compare behind the offset multiplexer. `event_next` gave that multiplexer a second user in the calibration unit, as the event number did before run 15, and a copy of the multiplexer for the calibration unit, or a registered CRC field, is the next thing to try. Seed 4 was started and stopped before it finished. The whole design has not been placed and routed with the pipelined receiver, so its effect across the TMR bands, where the loop failed in whole-design runs 18 and 19, is not measured.
 - The out-of-context flow promotes no globals, so the clocks run on fabric routing, and the figures include that.
 - The clock crossings were not run through the routed-crossing check, and no hold figure was read.
 - The make target runs only the committed RTL. The figures of runs 5 to 11 come from the same commands run on the RTL of each step, runs 10, 11, 12, 13, 14, 15b, 16 and 17 on RTL that was not kept as such. Run 18 is the committed RTL.
