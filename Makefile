@@ -1,28 +1,54 @@
 # Top-level targets. make test is what CI runs.
 
-.PHONY: test lint unit top full model ooc pnr pnr-diagnostic pnr-seeds
+.PHONY: test lint unit unit-skeleton unit-link unit-map unit-lane unit-control unit-cdc top-test full-checks mutants \
+    model ooc pnr pnr-diagnostic pnr-seeds
 
+# The longest targets come first, so that make starts them first.
 test:
-	$(MAKE) -k -j4 lint unit top-test full-checks
+	$(MAKE) -k -j6 mutants full-checks unit-map unit-link top-test lint unit-skeleton unit-lane unit-control \
+	    unit-cdc
 	@echo "make test: all checks passed"
 
 lint:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timing --top-module sorter_top \
 	    -f rtl/files.f sim/*.v
 
-unit:
-	$(MAKE) -f flow/skeleton.mk skeleton-test
-	$(MAKE) -f flow/link.mk link-test
-	$(MAKE) -f flow/map.mk map-test
-	$(MAKE) -f flow/lane.mk lane-test
-	$(MAKE) -f flow/control.mk control-test
-	$(MAKE) -f flow/cdc.mk cdc-selftest monitor-test
+# The planted faults need the same unit tests on the unplanted tree. In a
+# clean checkout each runs once per commit, for whichever asks first, and its
+# exit status is kept in build/checks (delete it to run them again).
+unit: unit-skeleton unit-link unit-map unit-lane unit-control unit-cdc
+
+unit-skeleton:
+	python3 flow/mutants.py check skeleton-test
+
+unit-link:
+	python3 flow/mutants.py check link-test
+
+unit-map:
+	python3 flow/mutants.py check map-test
+
+unit-lane:
+	python3 flow/mutants.py check lane-test
+
+unit-control:
+	python3 flow/mutants.py check control-test
+
+unit-cdc:
+	$(MAKE) -f flow/cdc.mk cdc-selftest
+	python3 flow/mutants.py check monitor-test
 
 top-test:
-	$(MAKE) -f flow/top.mk top-test top-4state top-4state-bad
+	python3 flow/mutants.py check top-test
+	$(MAKE) -f flow/top.mk top-4state top-4state-bad
 
+# The planted faults run beside the other checks. Their shared netlist is
+# this checkout's, synthesized by whichever of the two takes the lock first.
 full-checks:
-	$(MAKE) -f flow/full.mk tmr-placement tmr-placement-bad hold synth pins pins-bad pack
+	mkdir -p build/full
+	flock build/full/synth.lock $(MAKE) -f flow/full.mk synth
+	$(MAKE) -f flow/full.mk tmr-placement tmr-placement-bad hold pins pins-bad pack
+
+mutants:
 	$(MAKE) -f flow/mutants.mk mutants
 
 # FULL-SIZE RUNS, outside CI

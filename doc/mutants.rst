@@ -112,7 +112,9 @@ Running
 
 Every row, and every check once without a fault, runs in its own copy of
 the committed tree (``git archive``) under ``build/mutants/rows/``. The real
-files are never edited. Up to six copies run at once.
+files are never edited. Up to six copies run at once, and the rows of the
+longest checks start first (``CHECK_SECONDS`` in ``flow/mutants.py``), so that
+a long check does not start last and set the length of the run.
 
 1. The row's line is found by its number, or else by its text where that
    text occurs exactly once in the file. A row whose line is gone leaves the
@@ -120,21 +122,47 @@ files are never edited. Up to six copies run at once.
 2. An RTL row must still build. Verilator lints the whole design as
    ``make lint`` does, Icarus elaborates ``sorter_top`` and Yosys reads the
    changed file. A row that fails any of these leaves the table with that
-   reason.
-3. The check runs with a limit of 900 s. A row is caught if the check exits
+   reason, whatever its check gives. The three tools write nothing in the
+   copy, so they run side by side and beside the check.
+3. The check runs with a limit of 900 CPU seconds, counted over every
+   process that it starts, so that the load of other jobs on the machine does
+   not decide a row. A check that waits without using the CPU is stopped
+   after four times the limit in wall time. A row is caught if the check exits
    with an error.
 
 Every check used by a row must pass on the copy without a fault, or its rows
 are undecided. A check that times out is undecided too, and either makes
-the run fail.
+the run fail. The detail of each result gives the seconds spent to copy,
+plant and wait for the netlist, in the check, and after it on the build
+test.
 
 The whole-design netlist does not depend on the constraints or on the
 placement script, so the ``pins`` and ``pack`` rows in those files share one
-synthesis. It is taken from the checkout's ``build/full`` when make finds it
-current and ``rtl`` and ``flow/full.mk`` equal the commit, as after CI's own
-``synth``, and is otherwise made once in its own copy. That synthesis takes
-about 7 minutes on a loaded machine, and it sets the length of the run.
+synthesis, which runs beside the other rows. When ``rtl`` and
+``flow/full.mk`` of the checkout equal the commit, it is the checkout's own
+``make -f flow/full.mk synth``, run under the lock ``build/full/synth.lock``.
+``make test`` takes the same lock for its own synthesis and runs the planted
+faults beside its other checks, so CI synthesizes the design once, and
+whichever side comes second finds the netlist current. Otherwise the design
+is synthesized once in a copy of the commit.
 
+In a clean checkout the baselines of the unit checks (``skeleton-test``,
+``monitor-test``, ``control-test``, ``map-test``, ``link-test`` and
+``lane-test``) and of ``top-test`` are shared with ``make test`` in the same
+way. The top-level cases then run with ``top.mk``'s own number of jobs. The
+unit targets and ``top-test`` of the top Makefile call
+``python3 flow/mutants.py check NAME``,
+which runs the check in the checkout under ``build/checks/NAME.lock`` and
+keeps its exit status for the commit in ``build/checks/NAME.result``. A
+baseline waits on the same lock in a thread of its own and takes that status,
+or runs the check itself when it comes first. A shared baseline has no limit,
+like the unit check that it is, and the limit stays on the rows. A checkout with changes, or
+untracked files outside ``build``, runs every baseline in its own copy as
+before.
+
+A ``pins`` or ``pack`` row gets the input stamp ``rtl.sha`` with the
+netlist, at its older date, so that make in the copy finds the netlist
+current.
 A row that passes its check is a miss, unless ``tests/cases/mutants/equivalent.tsv``
 holds an argument that the fault cannot change the design. Each argument
 names a text that it rests on, and the claim lapses when that text leaves
@@ -143,6 +171,64 @@ its file. An equivalent row stays listed and another row is drawn.
 The run fails unless every row is caught, equivalent or gone, at least three
 are caught and at least one caught row is in the constraints or flow
 settings.
+
+Run time in CI
+--------------
+
+``make test`` had grown to 24 to 27 minutes, 16 to 18 of them in the planted
+faults. We ran ``.ci/run`` in a fresh clone of ``9816344`` with the old runner
+and Makefile. It took 29 min 25 s, with the load average rising from 3 to 53
+on the 15 cores, and failed, because two checks went over the 900 s limit of
+that runner.
+
+========================================  ===============  ===========================
+Stage                                     Old runner       New runner
+========================================  ===============  ===========================
+synthesis in the checkout                 8.5 min          21.5 min, beside the rows
+planted faults                            15.0 min, after  21.6 min, from the start
+                                          synthesis and
+                                          pack
+second synthesis in a copy                over the limit   none
+``map-test`` baseline                     over the limit   shared, 1,251 s
+``link-test`` baseline                    787 s            shared, 950 s
+M005, ``map-test``                        700 s            887 s
+M006, ``link-test``                       800 s            965 s
+unit checks                               one after        side by side, the longest
+                                          another, 29.4    (``map-test``) 20.8 min
+                                          min
+``make test``                             29 min 25 s,     21 min 53 s, passed
+                                          failed
+========================================  ===============  ===========================
+
+The new runner ran on ``9816344`` with the Makefile and ``flow/mutants.py``
+of this change, at a load average of 18 to 43, user time 60 min against the
+old run's 63 min. Its verdicts are those of the results table: six caught
+and M006 equivalent. The two runs saw different loads from other jobs, so the
+figures show where the time goes more than what it saves.
+
+The time went to the following, and each is changed as described above:
+
+* The runner synthesized the design a second time in a copy, because the
+  input stamps of ``flow/full.mk`` depend on a phony target, so ``make -q``
+  never called the checkout's netlist current.
+* The planted faults started only after the checkout's synthesis, pins and
+  pack.
+* The ``link-test`` and ``map-test`` baselines repeated the unit checks of
+  ``make test`` on the same tree, and the unit checks ran one after another.
+* Each RTL row ran its build test, 70 to 100 s at these loads, before its check.
+* The time limit was in wall time, so the load of other jobs decided whether
+  a long check finished.
+* A ``pins`` or ``pack`` row found the copied netlist out of date and would
+  have synthesized again. The old runs never got that far.
+
+Rows drawn later add one task each to the pool of six, and their checks start
+in order of ``CHECK_SECONDS``. A row in a file that no unit test compiles
+(the readout, the MAC and the scrubbers, until a unit check is listed for
+them) runs ``top-test`` in its copy, which builds the whole top level in
+Verilator, so each such row costs several minutes of CPU. Its baseline is
+shared with ``make test``. On this machine the length of ``make test`` is
+set by ``map-test`` and by the synthesis, each about 20 minutes at a load
+near 30 and single-threaded or nearly so.
 
 Self-test
 ---------

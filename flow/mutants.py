@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import fcntl
 import json
 import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -32,6 +34,16 @@ CHECKS = {
     "skeleton": ["make", "-f", "flow/skeleton.mk", "skeleton"],
 }
 
+# In a clean checkout a check gives the same answer on the commit wherever it
+# runs, so make test's unit targets and the baselines of the planted faults
+# run these once in the checkout and share the exit status, kept per commit
+# in build/checks.
+# The checkout's top-level run keeps its own number of jobs, which changes
+# its length but not its verdict.
+SHARED = {name: CHECKS[name] for name in ("skeleton-test", "monitor-test", "control-test", "map-test",
+                                          "link-test", "lane-test")}
+SHARED["top-test"] = ["make", "-f", "flow/top.mk", "top-test"]
+
 # The fastest unit test that compiles each file, by the run times of the
 # unit targets. Files that no unit test compiles fall to top-test.
 UNIT_CHECKS = [
@@ -42,6 +54,13 @@ UNIT_CHECKS = [
     ("map-test", ["event_control", "link_reader", "map_writer", "map_banks", "scan_reader", "map_core"]),
     ("lane-test", ["candidate_lane", "sorted_list", "lane_array"]),
 ]
+
+# Rough length of each check in seconds on a quiet machine, from the run
+# times in doc/mutants.rst. The longest rows start first, so that a long check
+# does not start last and set the length of the run. A check missing here
+# counts as the longest.
+CHECK_SECONDS = {"map-test": 250, "link-test": 210, "top-test": 200, "control-test": 45, "lane-test": 20,
+                 "skeleton": 15, "skeleton-test": 13, "monitor-test": 13, "pack": 60, "pins": 5}
 
 # Whole-design rules of flow/full.mk that CI runs, and the check for each
 FLOW_RULES = {"$(FULL)/sorter.json": "pack", "pack": "pack", "pins": "pins"}
@@ -477,14 +496,58 @@ def plant(tree, row):
     return number
 
 
-def run_logged(command, tree, log, timeout):
+# The limit of a command counts the CPU seconds of every process that it
+# starts, so that the load of other jobs on the machine does not decide a row.
+# A command that waits without using the CPU is stopped after four times the
+# limit in wall time.
+TICKS = os.sysconf("SC_CLK_TCK")
+
+
+def process_tree(root):
+    """CPU seconds and process ids of a process and its live descendants,
+    with the children they have reaped."""
+    parents, seconds = {}, {}
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open("/proc/%s/stat" % entry) as handle:
+                fields = handle.read().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        parents[int(entry)] = int(fields[1])
+        seconds[int(entry)] = sum(int(value) for value in fields[11:15]) / TICKS
+    members, frontier = {root}, [root]
+    while frontier:
+        parent = frontier.pop()
+        children = [child for child, ancestor in parents.items() if ancestor == parent and child not in members]
+        members.update(children)
+        frontier.extend(children)
+    return sum(seconds.get(member, 0) for member in members), members
+
+
+def run_logged(command, tree, log, limit):
+    """Exit status of a command, or None when it went over its limit."""
     environment = dict(os.environ, TMPDIR="/tmp", MAKEFLAGS="")
     with open(log, "w") as output:
-        try:
-            return subprocess.run(command, cwd=tree, stdout=output, stderr=subprocess.STDOUT,
-                                  env=environment, timeout=timeout).returncode
-        except subprocess.TimeoutExpired:
-            return None
+        process = subprocess.Popen(command, cwd=tree, stdout=output, stderr=subprocess.STDOUT, env=environment)
+        started = time.time()
+        while True:
+            try:
+                return process.wait(timeout=5)
+            except subprocess.TimeoutExpired:
+                pass
+            if limit is None:
+                continue
+            used, members = process_tree(process.pid)
+            if used > limit or time.time() - started > 4 * limit:
+                for member in members:
+                    try:
+                        os.kill(member, signal.SIGKILL)
+                    except OSError:
+                        pass
+                process.wait()
+                return None
 
 
 def builds(tree, row, log):
@@ -499,8 +562,13 @@ def builds(tree, row, log):
         ["iverilog", "-g2005", "-s", "sorter_top", "-o", os.devnull] + sources + models,
         ["yosys", "-q", "-p", "read_verilog %s" % row["file"]],
     ]
-    for index, command in enumerate(steps):
-        if run_logged(command, tree, "%s.%d" % (log, index), 300) != 0:
+    # The three tools read the same files and write nothing in the tree, so
+    # they run side by side.
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(steps)) as pool:
+        codes = list(pool.map(lambda item: run_logged(item[1], tree, "%s.%d" % (log, item[0]), 300),
+                              enumerate(steps)))
+    for command, code in zip(steps, codes):
+        if code != 0:
             return command[0]
     return None
 
@@ -513,45 +581,111 @@ def shares_netlist(row):
 def run_row(row, commit, build, synthesis, timeout):
     directory = os.path.join(build, row["id"])
     tree = os.path.join(directory, "tree")
-    make_tree(commit, tree)
     start = time.time()
+    make_tree(commit, tree)
     line = None
-    if row["file"]:
-        line = plant(tree, row)
-        if line is None:
-            return "left", "line %d is gone" % row["line"], 0
-        refused = builds(tree, row, os.path.join(directory, "build.log"))
-        if refused:
-            return "left", "does not build, %s refuses it" % refused, time.time() - start
-    if shares_netlist(row):
-        netlist = synthesis.result()
-        if netlist is None:
-            return "undecided", "the shared synthesis failed", time.time() - start
-        os.makedirs(os.path.join(tree, "build", "full"))
-        shutil.copy(netlist, os.path.join(tree, "build", "full", "sorter.json"))
-    code = run_logged(CHECKS[row["check"]], tree, os.path.join(directory, "check.log"), timeout)
+    refusal = None
+    with concurrent.futures.ThreadPoolExecutor(max_workers=1) as builder:
+        if row["file"]:
+            line = plant(tree, row)
+            if line is None:
+                return "left", "line %d is gone" % row["line"], 0
+            # The build test writes nothing in the copy, so it runs beside the
+            # check. A row that does not build leaves the table whatever its
+            # check gives.
+            refusal = builder.submit(builds, tree, row, os.path.join(directory, "build.log"))
+        if shares_netlist(row):
+            netlist = synthesis.result()
+            if netlist is None:
+                return "undecided", "the shared synthesis failed", time.time() - start
+            # The input stamp goes with the netlist and keeps its older date,
+            # or make in the copy would find the netlist out of date and
+            # synthesize the design again.
+            os.makedirs(os.path.join(tree, "build", "full"))
+            shutil.copy2(os.path.join(os.path.dirname(netlist), "rtl.sha"), os.path.join(tree, "build", "full"))
+            shutil.copy(netlist, os.path.join(tree, "build", "full", "sorter.json"))
+        checked = time.time()
+        code = run_logged(CHECKS[row["check"]], tree, os.path.join(directory, "check.log"), timeout)
+        finished = time.time()
+        refused = refusal.result() if refusal else None
     seconds = time.time() - start
+    stages = ", %.0f s to copy, plant and wait, %.0f s in the check%s" % (
+        checked - start, finished - checked,
+        ", %.0f s more for the build test" % (seconds - (finished - start)) if refusal else "")
+    if refused:
+        return "left", "does not build, %s refuses it" % refused + stages, seconds
     where = "" if line in (None, row["line"]) else "planted at line %d, " % line
     if code is None:
-        return "undecided", where + "check timed out after %d s" % timeout, seconds
-    return ("failed" if code else "passed"), where + "check exit status %d" % code, seconds
+        return "undecided", where + "check went over its limit of %d CPU seconds" % timeout + stages, seconds
+    return ("failed" if code else "passed"), where + "check exit status %d" % code + stages, seconds
 
 
-# The checkout's own netlist is taken when it is up to date and its sources
-# equal the commit, which saves a synthesis when CI has just run synth.
+# SHARED CHECKS
+def checkout_clean(commit):
+    return git("rev-parse", "HEAD").strip() == commit and git("status", "--porcelain").strip() == ""
+
+
+def shared_check(name, commit, log, timeout):
+    """Exit status of a check on the commit (None after a time-out), its log and
+    whether this call ran it. The caller that takes the lock first runs it."""
+    folder = os.path.join(ROOT, "build", "checks")
+    os.makedirs(folder, exist_ok=True)
+    record = os.path.join(folder, name + ".result")
+    with open(os.path.join(folder, name + ".lock"), "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        if os.path.exists(record):
+            with open(record) as handle:
+                fields = handle.read().split()
+            if len(fields) == 3 and fields[0] == commit:
+                return int(fields[1]), fields[2], False
+        code = run_logged(SHARED[name], ROOT, log, timeout)
+        if code is not None:
+            with open(record, "w") as handle:
+                handle.write("%s %d %s\n" % (commit, code, log))
+        return code, log, True
+
+
+def check(arguments):
+    if arguments.name not in CHECKS:
+        sys.exit("mutants: unknown check %s" % arguments.name)
+    commit = git("rev-parse", "HEAD").strip()
+    if arguments.name not in SHARED or not checkout_clean(commit):
+        return subprocess.run(SHARED.get(arguments.name, CHECKS[arguments.name]), cwd=ROOT).returncode
+    log = os.path.join(ROOT, "build", "checks", arguments.name + ".log")
+    code, used, ran = shared_check(arguments.name, commit, log, None)
+    with open(used) as handle:
+        sys.stdout.write(handle.read())
+    print("%s: exit status %d on %s, %s" % (arguments.name, code, commit[:12],
+                                            "run now" if ran else "taken from the run logged in " + used),
+          flush=True)
+    return code
+
+
+# When rtl and flow/full.mk of the checkout equal the commit, the checkout's
+# own netlist is used. The synthesis there runs under the lock that make
+# test's full-checks also takes, so that whichever starts first synthesizes
+# and the other finds the netlist up to date. Like make test's own, it has no
+# time limit. Otherwise the design is synthesized once in a copy of the
+# commit, within the limit of a row.
+SYNTH_LOCK = os.path.join("build", "full", "synth.lock")
+
+
 def synthesize(commit, build, timeout):
-    netlist = os.path.join(ROOT, "build", "full", "sorter.json")
     clean = subprocess.run(["git", "-C", ROOT, "diff", "--quiet", commit, "--", "rtl", "flow/full.mk"]).returncode
-    if os.path.exists(netlist) and clean == 0 and subprocess.run(
-            ["make", "-q", "-f", "flow/full.mk", "build/full/sorter.json"], cwd=ROOT,
-            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode == 0:
-        print("%-10s %-14s %s" % ("synth", "", "taken from the checkout"), flush=True)
-        return netlist
+    if clean == 0:
+        os.makedirs(os.path.join(ROOT, "build", "full"), exist_ok=True)
+        with open(os.path.join(ROOT, SYNTH_LOCK), "w") as lock:
+            fcntl.flock(lock, fcntl.LOCK_EX)
+            code = run_logged(["make", "-f", "flow/full.mk", "synth"], ROOT, os.path.join(build, "synth.log"),
+                              None)
+        print("%-10s %-14s %s" % ("synth", "", "in the checkout, " + ("done" if code == 0 else "FAILED")),
+              flush=True)
+        return os.path.join(ROOT, "build", "full", "sorter.json") if code == 0 else None
     tree = os.path.join(build, "synth", "tree")
     make_tree(commit, tree)
     code = run_logged(["make", "-f", "flow/full.mk", "synth"], tree, os.path.join(build, "synth", "synth.log"),
                       timeout)
-    print("%-10s %-14s %s" % ("synth", "", "done" if code == 0 else "FAILED"), flush=True)
+    print("%-10s %-14s %s" % ("synth", "", "in a copy, " + ("done" if code == 0 else "FAILED")), flush=True)
     return os.path.join(tree, "build", "full", "sorter.json") if code == 0 else None
 
 
@@ -583,20 +717,43 @@ def run(arguments):
         print("%-10s %-14s %-9s %5.0f s  %s" % (row["id"], row["check"], status, seconds, detail), flush=True)
         return row["id"], (status, detail, seconds)
 
+    # A shared baseline is make test's own unit check, which has no time
+    # limit. The limit is there for a planted fault that hangs.
+    def shared(row):
+        start = time.time()
+        log = os.path.join(build, row["id"] + ".log")
+        code, used, ran = shared_check(row["check"], commit, log, None)
+        if code is None:
+            status, detail = "undecided", "check did not finish in the checkout"
+        else:
+            status = "failed" if code else "passed"
+            detail = "check exit status %d in the checkout, %s" % (
+                code, "run here" if ran else "taken from the run logged in " + os.path.relpath(used, ROOT))
+        seconds = time.time() - start
+        print("%-10s %-14s %-9s %5.0f s  %s" % (row["id"], row["check"], status, seconds, detail), flush=True)
+        return row["id"], (status, detail, seconds)
+
     # The whole-design netlist does not depend on the constraints or the
-    # placement script, so the rows in those files share one synthesis.
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(2, arguments.jobs)) as pool:
-        synthesis = None
-        if any(shares_netlist(row) for row in baselines + rows):
-            synthesis = pool.submit(synthesize, commit, build, arguments.timeout)
-        ordered = baselines + rows
-        waiting = [pool.submit(one, row) for row in ordered if not shares_netlist(row)]
-        if synthesis:
-            synthesis.result()
-            waiting += [pool.submit(one, row) for row in ordered if shares_netlist(row)]
-        for future in concurrent.futures.as_completed(waiting):
-            identifier, outcome = future.result()
-            results[identifier] = outcome
+    # placement script, so the rows in those files share one synthesis. It
+    # runs beside the rows, which wait for it only when they need it.
+    # A shared baseline waits on its lock in a thread of its own, so that it
+    # takes no place from the rows.
+    sharing = [row for row in baselines if row["check"] in SHARED] if checkout_clean(commit) else []
+    ordered = sorted([row for row in baselines + rows if row not in sharing],
+                     key=lambda row: -CHECK_SECONDS.get(row["check"], 10 ** 6))
+    synthesis = None
+    with concurrent.futures.ThreadPoolExecutor(max_workers=1 + len(sharing)) as synthesizer:
+        if any(shares_netlist(row) for row in ordered):
+            synthesis = synthesizer.submit(synthesize, commit, build, arguments.timeout)
+        waiting = [synthesizer.submit(shared, row) for row in sharing]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+            waiting += [pool.submit(one, row) for row in ordered if not shares_netlist(row)]
+            if synthesis:
+                synthesis.result()
+                waiting += [pool.submit(one, row) for row in ordered if shares_netlist(row)]
+            for future in concurrent.futures.as_completed(waiting):
+                identifier, outcome = future.result()
+                results[identifier] = outcome
 
     # VERDICTS
     broken = [row["check"] for row in baselines if results[row["id"]][0] != "passed"]
@@ -655,15 +812,19 @@ def main():
     running = commands.add_parser("run")
     running.add_argument("--jobs", type=int, default=6)
     running.add_argument("--build", default=os.path.join(ROOT, "build", "mutants", "rows"))
-    running.add_argument("--timeout", type=int, default=900)
+    running.add_argument("--timeout", type=int, default=900, help="CPU seconds that one check may use")
     running.add_argument("--rows", help="comma-separated ids, for a partial run")
     running.add_argument("--table", default=TABLE, help="another table, whose results stay in the build folder")
+    checking = commands.add_parser("check", help="run one check in the checkout, once per commit when it is clean")
+    checking.add_argument("name")
     arguments = parser.parse_args()
     if arguments.command == "draw":
         draw(arguments.count)
         return 0
     if arguments.command == "run":
         return run(arguments)
+    if arguments.command == "check":
+        return check(arguments)
     parser.print_help()
     return 2
 
