@@ -235,21 +235,25 @@ def main():
     flat = Counter()
     flat_units = defaultdict(Counter)
     rams = defaultdict(list)
-    for cell_name, cell in flat_modules[flat_top].get("cells", {}).items():
-        kind = cell["type"]
-        if kind in flat_modules and not flag(flat_modules[kind], "blackbox"):
-            fail(f"{arguments.flat} is not flat: {cell_name} is a {kind}")
-        if kind not in KNOWN and kind != "$scopeinfo":
-            fail(f"flat cell {cell_name} has unknown type {kind}")
+    # A module marked keep_hierarchy stays whole in the flattened netlist, so
+    # its cells are counted through the same walk.
+    kept_instances = [name for name in instance_paths(flat_modules, flat_top) if name]
+    if len(kept_instances) > 0.1 * len(paths):
+        fail(f"{arguments.flat} is not flattened: {len(kept_instances)} instances kept")
+    for path, cell_name, kind, _ in walk(flat_modules, flat_top):
+        name = cell_name.lstrip("\\")
+        name = f"{path}.{name}" if path else name
         flat[kind] += 1
         if kind in ("TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "MULT18X18D"):
-            unit = flat_owner(cell_name.lstrip("\\"), paths, rules)
+            unit = flat_owner(name, paths, rules)
             flat_units[unit or "not attributable by name"][kind] += 1
         if kind in ("DP16KD", "TRELLIS_DPR16X4"):
             # A mapped memory's cells are named after it, with the row and
             # column of the cell appended.
-            memory = re.sub(r"\.\d+\.\d+$", "", cell_name.lstrip("\\"))
-            rams[(kind, re.sub(r"\[\d+\]", "[*]", memory))].append(cell_name.lstrip("\\"))
+            memory = re.sub(r"\.\d+\.\d+$", "", name)
+            rams[(kind, re.sub(r"\[\d+\]", "[*]", memory))].append(name)
+    if kept_instances:
+        print(f"\nnote: {len(kept_instances)} instances keep their hierarchy in the flattened netlist")
 
     print()
     print(f"{'Cell':16} {'hierarchy kept':>15} {'flattened':>10} {'difference':>11}")
