@@ -221,6 +221,37 @@ Every crossing that passes is under its bound. The least margin is on the
 event marker pin into `clk_fast`, 3.11 ns against 6.67 ns. Every other
 bounded crossing has at least 7 ns to spare.
 
+Run 19 (`6c35d91`, `build/full/diag2`, seed 2, the same netlist) gives the
+same three summary lines, and `flow/check_timing.py` finds no hold line in
+its log either.
+
+The export of `bc57f79` (`build/full/diag1`, seed 1), which registers each
+link's aligned flag in its own clock, routed after this change. The same
+command gives:
+
+```
+check_cdc: 2024 crossings in 28 clock pairs, 322 failures, 2 delays waived as not timed, 64 block RAM words not bounded
+check_cdc: 64 triplicated registers (384 bits) cross copy by copy, 64 of them into a vote
+check_cdc: failures by kind: logic in front 100, vote in front 197, voted logic in front 25
+```
+
+| Count | Kind | Where |
+|---|---|---|
+| 197 | vote in front | as in run 18 |
+| 96 | logic in front | the registered `aligned_flag` of every link into the three copies of event control's `aligned_chain`, a `tmr_reg` whose copies reload through the vote |
+| 1 | logic in front | the 32 `aligned_flag` bits combined into one bit of `status_crossing` |
+| 3 | logic in front | the event marker into `marker_chain`, as in run 18 |
+| 24 | voted logic in front | `read_margin_register` into `margin_sync`, as in run 18 |
+| 1 | voted logic in front | `state_register` into the monitor's `status_sync`, as in run 18 |
+| 2 | waived | the PLL lock outputs |
+
+The 31 aligned flags into the register file's `aligned_crossing` and into the
+monitor now pass. The copy-by-copy synchronizers of the working tree
+(`sync_copies`) are not in this export. Its routed log has no hold line, and
+its least crossing margin is again the parity flag, 1.43 ns against 3.33 ns.
+The seed 2 run of that export stopped in the TMR repair script and was not
+checked.
+
 The plan's crossing table still describes register FIFOs whose entry
 registers are bounded by 13.3 ns. The FIFOs are block RAMs since run 1, so
 that bound has no path to apply to, and the table needs a line for the RAM
