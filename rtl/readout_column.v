@@ -45,10 +45,10 @@ module readout_column #(
     wire [3:0]  started, present;
     wire [27:0] count;
     wire [6:0]  published;
-    wire        pace;
     wire [19:0] lead;                       // towers of each link not yet published
     reg  [19:0] lead_next;
-    reg  [3:0]  ready;
+    reg  [3:0]  ready_next;
+    wire        advance_next;
     wire        advance;
     wire [1:0]  phase_next;
     wire [7:0]  cycle_next;
@@ -60,9 +60,9 @@ module readout_column #(
         .clk(clk_link),
         .reset(link_hold),
         .load(1'b1),
-        .next({phase_next, cycle_next, started_next, present_next, count_next, published_next, advance,
+        .next({phase_next, cycle_next, started_next, present_next, count_next, published_next, advance_next,
                lead_next}),
-        .value({phase, cycle, started, present, count, published, pace, lead})
+        .value({phase, cycle, started, present, count, published, advance, lead})
     );
 
     // HEADS
@@ -86,13 +86,15 @@ module readout_column #(
                          && (phase == JOIN || (phase == STREAM && present[j]));
             count_next[7*j +: 7] = heads[j] ? 7'd0 :
                                    capture[j] ? count[7*j +: 7] + 7'd1 : count[7*j +: 7];
-            ready[j] = !present[j] || lead[5*j +: 5] != 5'd0;
             lead_next[5*j +: 5] = heads[j] ? 5'd0 :
                                   lead[5*j +: 5] + {4'd0, capture[j]} - {4'd0, advance && present[j]};
+            ready_next[j] = !present_next[j] || lead_next[5*j +: 5] != 5'd0;
         end
     end
 
-    assign advance = phase == STREAM && &ready && published < 7'd80 && !pace;
+    // The publish decision is registered, and a tower is published at most
+    // every second cycle
+    assign advance_next = phase_next == STREAM && &ready_next && published_next < 7'd80 && !advance;
 
     assign phase_next = first_head ? JOIN : join_end ? STREAM : finish ? IDLE : phase;
     assign cycle_next = phase == IDLE ? 8'd0 : cycle == 8'hFF ? cycle : cycle + 8'd1;

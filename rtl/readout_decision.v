@@ -282,7 +282,13 @@ module readout_fifo #(
     // WRITE SIDE
     wire [5:0]  write_gray, write_binary, read_gray_seen, read_binary_seen;
     wire [17:0] write_copies, read_copies;
-    wire [5:0]  used = write_binary - read_binary_seen;
+    reg  [5:0]  read_binary_kept = 6'd0;
+    wire [5:0]  used = write_binary - read_binary_kept;
+
+    // The reader's pointer is decoded a cycle late, which only holds the
+    // full flag a cycle longer
+    always @(posedge clk_write)
+        read_binary_kept <= write_hold ? 6'd0 : read_binary_seen;
     wire        push = write_enable && write_ready;
     reg         full = 1'b1;
 

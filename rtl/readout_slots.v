@@ -290,7 +290,6 @@ module readout_slots #(
     wire [4:0] head_slot = queue_entry[queue_head];
 
     // NEXT SLOT STATE
-    reg [SLOTS-1:0] leaving;
     reg [7:0]       done_all;
     reg             missing_seen;
 
@@ -366,7 +365,6 @@ module readout_slots #(
             if (do_sent && state[i] == SENDING)
                 state_next[i] = FREE;
 
-            leaving[i] = state[i] == STORING && state_next[i] != STORING;
         end
     end
 
@@ -375,6 +373,8 @@ module readout_slots #(
             status[match_slot] <= operand_status;
 
     // COLUMN REGISTERS
+    // A store ends by its last column's done, which clears that column, or
+    // by a close, which clears every column still joined to it.
     generate
         for (c = 0; c < COLUMNS; c = c + 1) begin : column
             wire this_start = do_start && chosen[2:0] == c;
@@ -386,7 +386,7 @@ module readout_slots #(
                 .reset(reset),
                 .load(1'b1),
                 .next(this_start ? {joins, start_slot} :
-                      {joined[c] && !this_done && !leaving[slot_of[c]], slot_of[c]}),
+                      {joined[c] && !this_done && !(do_close && slot_of[c] == chosen), slot_of[c]}),
                 .value({joined[c], slot_of[c]})
             );
 

@@ -81,10 +81,10 @@ while IFS='|' read -r label file expression case; do
         wait
     fi
 done <<'EOF'
-no_orphan_rule|rtl/readout_slots.v|s/wire \[SLOTS-1:0\] orphan_mask = undecided & older;/wire [SLOTS-1:0] orphan_mask = {SLOTS{1'b0}};/|replay_orphan
+no_orphan_rule|rtl/readout_slots.v|s/orphan_mask <= undecided \& older;/orphan_mask <= {SLOTS{1'b0}};/|replay_orphan
 join_closed_slot|rtl/readout_slots.v|s/wire \[SLOTS-1:0\] join_mask = is_storing & equal;/wire [SLOTS-1:0] join_mask = ~is_free \& equal;/|replay_join
 reset_unseen|rtl/readout_decision.v|s/assign alg_reset_seen = eth_seen;/assign alg_reset_seen = 1'b0;/|replay_short_reset
-no_reject_sweep|rtl/readout_decision.v|s/wire sweep_start = second_step && changing && change_ends_kept && !new_past\[15\];/wire sweep_start = 1'b0;/|latency
+no_reject_sweep|rtl/readout_decision.v|s/wire sweep_start = second_step \&\& changing \&\& change_ends_kept \&\& new_after_target;/wire sweep_start = 1'b0;/|latency
 scrub_writes_wrong|rtl/readout_buffer.v|s/kept <= result_data;/kept <= result_data ^ 16'h0100;/|upset
 column_words_swapped|rtl/readout_column.v|s/assign write_word = second ? {bytes\[15:8\], bytes\[31:24\]} : {bytes\[7:0\], bytes\[23:16\]};/assign write_word = second ? {bytes[7:0], bytes[23:16]} : {bytes[15:8], bytes[31:24]};/|normal
 EOF

@@ -450,11 +450,13 @@ module tb_readout;
     end
 
     // LATE HEAD
-    reg late_handled = 0;
+    reg late_handled = 0, late_joined = 0;
     always @(posedge clk_eth)
         if (dut.slots.do_start && dut.slots.operand == late_head_event && late_head_event >= 0
-            && number_r >= late_head_cycle)
+            && number_r >= late_head_cycle) begin
             late_handled = 1;
+            late_joined = late_joined | dut.slots.start_joins | dut.slots.start_takes;
+        end
 
     // SCRUB PASS TIME
     integer pass_start = -1;
@@ -796,7 +798,8 @@ module tb_readout;
             reset_alg <= 1;
             while (!dut.alg_reset_seen)
                 @(posedge clk_eth);
-            @(posedge clk_eth);
+            // The controller takes the reset as its next request
+            repeat (12) @(posedge clk_eth);
             if (slot_state[victim] == STORING && slot_verdict[victim] != 2)
                 fail("storing slot not given a reject verdict");
             repeat (20) @(posedge clk_alg);
@@ -884,6 +887,8 @@ module tb_readout;
                 wait_event(14);
                 if (!late_handled)
                     fail("late frame start never reached the slot controller");
+                if (late_joined)
+                    fail("late frame start was given a slot");
                 if (slot_done[victim] != before)
                     fail("late column joined a closed slot");
                 for (s = 0; s < SLOTS; s = s + 1)

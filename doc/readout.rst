@@ -1,0 +1,412 @@
+Readout design note
+===================
+
+The readout stores the raw towers of every event in a SECDED-protected buffer
+on ``clk_eth`` and hands accepted events to the MAC. It has five parts, each
+in its own file:
+
+* eight column crossings from the link taps into ``clk_eth``
+  (``readout_column``),
+* the slot controller on ``clk_eth`` (``readout_slots``),
+* the buffer of 56 blocks with its MAC port and scrubber
+  (``readout_buffer``),
+* the decision sender on ``clk_alg`` with the decision FIFO
+  (``readout_decision``),
+* the readout registers and counters on ``clk_hk`` (``readout_registers``).
+
+The slot protocol is the one of the protocol notes (Readout slots). This note
+gives the structure behind it and the few places where the RTL had to choose.
+
+Buffer layout
+-------------
+
+Column k of side s is column 4s + k of the buffer. It holds pairs 2k and
+2k+1 of the side with their hadronic partners 2k+8 and 2k+9, 160 words per
+event. Each column is seven 512-word blocks, written on the write port and
+read on the read port of each block, all on ``clk_eth``.
+
+==================  ==========================================================
+Item                Rule
+==================  ==========================================================
+index               2n + (p − 2k) for tower n of EM pair p, 0 to 159
+word address        128 s + index for index below 128, 2,816 + 32 s +
+                    (index − 128) above, for slot s
+block               address bits 11:9 (0 to 6)
+word in block       address bits 8:0
+data                ``{em, hadronic}``, 16 bits, as received
+stored code         SECDED code positions 0 to 21
+==================  ==========================================================
+
+The two areas hold 22 × 128 = 2,816 and 22 × 32 = 704 words, 3,520 of the
+3,584 in all, as slot × 160 would. The address is a concatenation with a
+two-bit add in bits 11:8, which keeps a multiplier and two adders out of the
+MAC's read path and the column write path.
+
+A 16-bit word fills code positions 0 to 21 of the (36,29) code. The data bits
+above 15 and check bit 32, which covers only them, are always zero, so they
+are neither stored nor read and cannot be upset. The 64 words above 3,519 in
+each column are never written and hold the all-zero codeword from
+configuration.
+
+Port use:
+
+* Write port: the column's own writes and the scrubber's write-back. A
+  write-back takes the port for one cycle and stalls the column for that
+  cycle.
+* Read port: the MAC first, then the scrubber. The blocks read in the cycle
+  of ``word_read``, each column registers the output of its addressed block,
+  and the decoded word is registered again, so ``word_valid`` comes exactly
+  three cycles after ``word_read``. The block outputs have no register of
+  their own (Yosys leaves ``REGMODE`` at ``NOREG``), so only the block select
+  lies between a block and its column register.
+
+Column crossing
+---------------
+
+The four links of a column do not present a tower in the same cycle. Each
+link aligns on its own, so its frame head can fall anywhere in a band set by
+the cabling. The specification allows 15 ``clk_alg`` cycles (20 link cycles)
+of spread over all 32 links. The column therefore collects each link's bytes
+in a 16-entry file indexed by tower and publishes a tower only when every
+link that takes part in the event has delivered it.
+
+* The first head of any of the four links opens the column's event. Its
+  event number becomes the frame start that the slot controller sees.
+* Links whose head comes within 24 link cycles of the first take part. A
+  link with no head in that window is absent, and zero is written into its
+  file as each tower is published, so its bytes reach the buffer as zero and
+  the column is still complete. The link status word of the event already
+  marks that link.
+* A tower is published at most once every two link cycles, which is slower
+  than the 16 ns in which the Ethernet side writes its two words.
+* An event whose towers are not all published 200 link cycles after its
+  first head is finished with zero bytes for every link, so a link that stops
+  within a frame cannot hold the column.
+
+Each link also keeps its lead, the towers it has delivered that are not yet
+published. A link is ready when it is absent or its lead is not zero, so the
+publish decision needs no compare of tower counts.
+
+The crossing uses two triplicated six-bit Gray pointers, one counting event
+heads and one counting published towers. Each event publishes exactly 80
+towers and 80 is a multiple of 16, so the tower pointer also gives the file
+entry. The head pointer is advanced in the same cycle in which the event
+number register is loaded, and the tower pointer in the cycle after the last
+byte of the tower was written, so each register is stable for the two
+synchronizer cycles before the Ethernet side reads it.
+
+The early link may be at most 12 towers ahead of the latest one (24 link
+cycles), and the Ethernet side lags the published pointer by its
+synchronizer, about two towers. Both together stay under the 16 entries of a
+file. The frame start reaches the slot controller as soon as the first head
+opens the event, so when links are skewed the controller has granted it
+before any tower is published. When they arrive together, the grant delay is
+bounded under Slot controller.
+
+On ``clk_eth`` each column reads one tower (four bytes) into a register, then
+writes its two words in two cycles, and reads the next tower in the cycle of
+the second write. After the 80th tower it asks the controller to mark the
+column done.
+
+The tower files are 4,096 flip-flops over the eight columns. They are
+datapath registers, rewritten for every event.
+
+Slot controller
+---------------
+
+Each of the 22 slots has one triplicated register of 34 bits.
+
+=========  =====  ============================================================
+Field      Bits   Use
+=========  =====  ============================================================
+state      3      FREE, STORING, AWAITING, QUEUED, SENDING
+verdict    2      none, accept, reject, while STORING
+done       8      columns that finished, bit 4s + k
+age        5      ticks of 25 cycles since the frame start, while STORING
+tag        16     event number
+=========  =====  ============================================================
+
+The link status word of an accepted event (32 bits per slot) is a datapath
+register written with the decision. The MAC queue is a triplicated FIFO of 22
+five-bit slot numbers with a triplicated head and count.
+
+The controller handles one request at a time in the order of the protocol
+notes: algorithm reset, store close, frame start, column done, decision, MAC
+take, MAC done. Among columns, the lowest-numbered request goes first. A
+request passes up to four steps.
+
+======== =====================================================================
+Step     Action
+======== =====================================================================
+SELECT   choose the request and register its event (frame start or decision)
+COMPARE  compare that event with the 22 tags, one subtractor per slot
+FIND     find the storing slot to join, the matching undecided slot, the
+         older undecided slots and the lowest free slot
+APPLY    write the slot state, push the MAC queue, acknowledge the requester
+======== =====================================================================
+
+Only a frame start of a new event and a decision need COMPARE and FIND. The
+other requests, and the frame start of the newest event while its slot is
+storing, go from SELECT to APPLY. Slot state changes only in APPLY, so every
+request sees the outcome of the one before, as if each took one cycle, and
+the outcome of every meeting in the protocol notes is unchanged. Handled in
+one cycle, a decision routed at 19 MHz (readout run 1).
+
+The eight frame starts of one event take 4 + 7 × 2 = 18 cycles, and a
+request in progress and a close can add six. The last column is therefore
+granted about 27 ``clk_eth`` cycles (22 link cycles) after its head, which
+leaves 12 link cycles of the tower file when all links arrive together.
+
+* A frame start joins a storing slot with the same tag. Otherwise, if its
+  event is newer than the newest event seen and no slot awaits it, it takes
+  the lowest free slot, or counts a drop when there is none or while an
+  algorithm reset is seen. Any other frame start writes nothing.
+* The newest-event record lapses after 20 ticks (500 cycles) without a new
+  event, so that events resuming after a long gap are not taken for old
+  ones. The rule on awaited events then still keeps one slot per event.
+* A store closes when all eight columns are done, or when its age reaches 20
+  ticks. The close therefore comes between 475 and 500 cycles after the frame
+  start.
+* A column keeps its slot number and a joined flag. The flag clears when the
+  column is done and whenever its slot leaves STORING, so a late word of a
+  closed slot is not written.
+* The MAC is offered the next queued slot only after the done of the last
+  one has been handled, so at most one slot is SENDING. The take and the done
+  are latched when they arrive and handled in their turn.
+
+Decision sender
+---------------
+
+The decision sender runs on ``clk_alg``. It samples ``accept`` once per
+output frame and decides the event whose frame was L frames earlier.
+
+* ``accept`` passes a two-flop synchronizer. Its output is taken in cycle 77
+  after ``frame_start``, so the pin is sampled at the clock edge that ends
+  cycle 75 of the output frame, 1 µs after its first cycle.
+* A 16-bit history holds one bit per event number modulo 16. The bit is set
+  by the event's ``frame_start``, cleared by its decision, and cleared for
+  every event that the frame stream skipped. An event is decided only while
+  its bit is set, so an event never gets two decisions, and an event that
+  had no output frame gets none.
+* The link status word of each event is kept from ``scan_start`` in a
+  16-entry register file indexed by the event number.
+
+A change of accept latency follows the protocol notes (Accept latency change).
+
+* At the first ``frame_start`` whose event reaches the committed target T
+  while ``config_pending`` is high and the staged latency differs, L_old
+  becomes the latency in force and L_new the staged one.
+  ``latency_settled`` falls.
+* While the change completes, each sample decides the event m − L_old, as
+  long as that event is before T.
+* The sample that decides event T − 1 ends the change. Events from T on
+  that fell due in the meantime (at most L_old − L_new) are then rejected in
+  event order, one per cycle, and each counts in ``LATENCY_REJECTS``.
+  ``latency_settled`` rises again.
+* When L_new > L_old no event falls due early, and no decision leaves for
+  L_new − L_old frames.
+
+Sending the rejects after the decision of T − 1, not at the sample where they
+fall due, keeps decisions in event order. A reject for event T sent earlier
+would release the slots of T − 3 to T − 1 as orphans before their own
+decisions.
+
+The event numbers m − L_old and m − L, and their compares with T, are
+registered from the latency state, which holds for the 77 cycles from a
+frame start to its sample.
+
+The FIFO into ``clk_eth`` is four register entries of 49 bits with
+triplicated Gray pointers, reusing the link FIFO's pointer, synchronizer and
+reset bridge. A decision passes one register before the FIFO, and the
+registered full flag rises at three entries to leave room for it. The FIFO
+carries at most two decisions per event, or one per cycle during the reject
+sweep, which waits while the FIFO is full.
+
+Algorithm reset handshake
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The decision sender holds its own reset until ``clk_eth`` has seen it, so a
+reset of one ``clk_alg`` cycle still releases the slots that wait for
+decisions lost in the FIFO.
+
+1. ``reset_alg`` sets a triplicated request on ``clk_alg``.
+2. ``clk_eth`` synchronizes the request and acts on its rising edge: every
+   AWAITING slot is freed, every STORING slot gets a reject verdict, and no
+   new event is stored while the request is seen.
+3. The acknowledgement returns to ``clk_alg`` and clears the request.
+   The sender leaves reset when the acknowledgement has fallen again, about
+   ten ``clk_alg`` cycles after ``reset_alg`` ends. A ``clk_eth`` reset
+   counts as an acknowledgement.
+
+A ``frame_start`` in those cycles is not taken. The event control shows no
+output frame for several events after its reset, so none is lost in
+operation.
+
+Busy level
+----------
+
+Busy follows the protocol notes (Busy threshold): when busy rises, the
+accepts still in flight can each take a slot, so busy is asserted while the
+free slots F satisfy F ≤ L + R.
+
+=====  ==========================  ============
+L      R (assumed trigger delay)   BUSY_LEVEL
+=====  ==========================  ============
+2      2                           4
+4      2                           6 (reset)
+8      2                           10
+=====  ==========================  ============
+
+The host must raise BUSY_LEVEL with the accept latency. The free count
+crosses to ``clk_hk`` through a filtered synchronizer and is republished
+every eight ``clk_eth`` cycles, so busy follows a change of the free count
+within 64 ns plus three ``clk_hk`` cycles. Busy is also held while
+``clk_eth`` is in reset, since no event is stored then.
+
+Scrubber
+--------
+
+The scrubber walks column 0 to 7, word 0 to 3,583, on the read port and
+writes back on the write port.
+
+======  ==================================================================
+Step    Action
+======  ==================================================================
+ISSUE   read the word when the MAC does not read in this cycle
+READ    two cycles, column register and decoder register
+CHECK   count a double-bit word, go to WRITE after a single-bit correction
+WRITE   write the re-encoded word and stall the column for the cycle
+======  ==================================================================
+
+A column write to the held word from the read on cancels the scrub of that
+word, also in the cycle of the write-back, and the scrubber moves on. A
+column write in the cycle in which the block reads the word leaves the read
+undefined, and the same cancel discards it. A write-back waits while the
+MAC's read in the same cycle is of the same word.
+
+A clean word takes four cycles, and a MAC read in the ISSUE cycle delays it
+by one. The MAC reads at most every second cycle.
+
+=================================  ===================================
+Case                               Pass
+=================================  ===================================
+MAC idle, no corrections           28,672 × 4 × 8 ns = 0.917 ms
+MAC reading every second cycle     28,672 × 5 × 8 ns = 1.15 ms
+every word corrected, MAC reading  28,672 × 7 × 8 ns = 1.61 ms
+=================================  ===================================
+
+The worst pass is 1.61 ms against the requirement's 10 ms. The testbench
+measured 114,688 cycles (0.917 ms) for a pass with the MAC idle (upset case
+of the unit testbench).
+
+Counters
+--------
+
+Every counter event crosses from its domain through a backlog and a Gray
+count, so events in one cycle all count.
+
+======================  ========================================================
+Counter                 Source
+======================  ========================================================
+READOUT_DROPS           frame start of a new event with no slot, or during an
+                        algorithm reset
+READOUT_ORPHANS         undecided slots released by a newer decision, all of
+                        them in that cycle
+DECISIONS_DROPPED       decision that matched no undecided slot
+LATENCY_REJECTS         reject sent by the sweep after a latency change
+PACKETS_SENT            ``packet_sent`` from the MAC
+READOUT_CORRECTED       single-bit word read on the MAC port, counted at the
+                        buffer, so the MAC needs no port for it
+READOUT_UNCORRECTABLE   double-bit word read on the MAC port
+COLUMNS_MISSING         store closed with a column not done, once per store
+ACCEPTS                 decision that accepted an undecided slot
+SCRUB_BUFFER_FIXED      write-back of a corrected word
+SCRUB_BUFFER_ERRORS     double-bit word found, once per pass that finds it
+SCRUB_BUFFER_PASSES     completed pass over the eight columns
+======================  ========================================================
+
+Resets
+------
+
+==============  ==============================================================
+Reset           Readout
+==============  ==============================================================
+``clk_alg``     Decision sender and decision FIFO held until ``clk_eth``
+                has acknowledged, then as above.
+``clk_eth``     Every slot free, MAC queue empty, scrubber back to word 0,
+                both sides of all column crossings and of the decision FIFO
+                held. The MAC port answers in the first cycle after.
+one link side   Both sides of that side's four crossings held. The
+                controller keeps the columns joined, so the open store closes
+                at its age limit with those columns missing.
+``clk_hk``      Registers to their reset values and counters to zero.
+==============  ==============================================================
+
+A crossing side leaves its hold four of its own cycles after both resets have
+ended, as every link FIFO does. A frame head in those cycles is not stored.
+A link cannot present one that early, because it must first align, which
+takes the 256 µs tap scan.
+
+Unit testbench
+--------------
+
+``make -f flow/readout.mk readout-test BUILD=build/readout`` lints the unit
+and runs ``tb/readout/tb_readout.v`` in Icarus, one case per run, three side
+by side. The testbench drives all 32 raw taps with per-link skews of up to 18
+link cycles, the output frames and scans of the algorithm domain, a trigger
+that answers each frame with its wish for the event L frames earlier, the
+register file's side of the extension bus and the commit, and a MAC stand-in
+that reads every word of every queued event and compares it with the bytes
+sent. A monitor checks on every ``clk_eth`` cycle that the queued slots are
+the MAC queue, that at most one slot is SENDING, that no two undecided slots
+hold one event and that no slot waits more than 12 event periods.
+
+=====================  ========================================================
+Case                   Checks beyond every word and the monitor
+=====================  ========================================================
+normal                 every wanted event sent once, counters, READOUT_STATUS,
+                       MAC and MDIO registers, a counter cleared by a write
+drops                  MAC held: busy, fewest free slots 0, drops plus sent
+                       events equal the events, dropped decisions equal drops
+latency                raise 4 to 7 and lower 7 to 3, ``latency_settled`` low
+                       exactly from the frame of T to the decision of T − 1,
+                       LATENCY_REJECTS 4, no drop or dropped decision
+reset_alg              ``clk_alg`` reset of five cycles, a frame start in the
+                       first cycle after it, events after it sent
+reset_eth              ``clk_eth`` reset while sending, a MAC read answered in
+                       the first cycle after it
+reset_left/right       one side's link reset within a frame, four stores with
+                       that side missing
+reset_hk               ``clk_hk`` reset, a register read in the first cycle
+                       after it returns the reset value
+absent_link            one link per side with no head, its bytes zero and no
+                       column missing
+upset                  single and double upset in words the MAC reads and in
+                       unused words: one correction and one flag to the MAC,
+                       SCRUB_BUFFER_FIXED 2 after two passes, word repaired
+replay_reset_storing   frame start just before ``clk_eth`` sees an algorithm
+                       reset: the slot gets a reject verdict
+replay_orphan          events stored while the frame stream restarts are
+                       released by a newer decision
+replay_short_reset     a one-cycle algorithm reset frees the awaiting slots
+replay_join            a late frame start of a closed event joins nothing and
+                       takes no slot
+=====================  ========================================================
+
+The four replays are the slot findings of the protocol notes (Model
+findings). The same run plants six faults in copies of the RTL, each of
+which its case must fail: no orphan rule, a join of any held slot, an
+algorithm reset never seen, no reject sweep, a scrub write-back of the wrong
+word and swapped column words.
+
+Known limits
+------------
+
+* The unit misses the requirements' line for the readout buffer and MAC
+  (4,500 LUTs and 58 block RAMs) on LUTs, and misses its out-of-context
+  clocks. The figures and what limits them are in the readout run record.
+* Two column frame starts of different events in the same cycle are taken
+  in column order, not oldest first. Frame starts of two events are 2 µs
+  apart, so this needs a column more than 1.9 µs late.
+* The store close comes 475 to 500 cycles after the frame start, not at
+  exactly 500.
