@@ -184,7 +184,7 @@ Scrubbing
 
 Every RAM word must be corrected and scrubbed at least once every 10 ms. The
 table lists every block RAM (``DP16KD``) and distributed RAM
-(``TRELLIS_DPR16X4``) of the netlist of ``5ae761d``. The census was taken
+(``TRELLIS_DPR16X4``) of the netlist of ``d78b360``. The census was taken
 from the flattened netlist by ``make -f flow/area.mk area``, which lists the
 RAM cells by memory, and every cell falls in one row below.
 
@@ -478,8 +478,8 @@ Resources
 ---------
 
 The unit figures come from ``make -f flow/area.mk area
-AREA_BUILD=build/area_d2`` on an export of ``5ae761d``, with the two flow
-files as committed in ``1e64890``. It synthesizes the
+AREA_BUILD=build/area_d4`` on an export of ``d78b360``, with the two flow
+files as committed in ``6ff861d``. It synthesizes the
 whole design twice with ``synth_ecp5 -nowidelut``, once with ``-noflatten``
 and once flattened, and ``flow/unit_area.py`` adds up the cells below each
 instance of a unit. LUTs are LUT4 plus two per ``CCU2C``, the rule of the
@@ -490,16 +490,16 @@ line.
 =============================  =====  ======  ======  =======  ==========  ==========  ===========
 Unit                           Count  LUTs    Line    DPR16X4  Flip-flops  Block RAMs  Multipliers
 =============================  =====  ======  ======  =======  ==========  ==========  ===========
-Link receiver, align, CRC      32     24,134  9,600   0        12,950      32 / 0      0 / 0
-Pedestal and gain              32     7,432   4,800   0        5,172       32 / 16     32 / 32
-Map banks, ECC                 1      11,367  6,000   0        8,838       64 / 64     0 / 0
+Link receiver, align, CRC      32     28,934  9,600   0        19,766      32 / 0      0 / 0
+Pedestal and gain              32     6,248   4,800   0        6,292       32 / 16     32 / 32
+Map banks, ECC                 1      11,973  6,000   0        9,434       64 / 64     0 / 0
 Candidate lanes                8      18,506  18,400  144      18,707      0 / 0       48 / 48
 Top-16 merge                   1      970     5,500   0        88          0 / 0       0 / 0
 Output links                   1      631     800     0        625         0 / 0       0 / 0
 Readout buffer, MAC            1      17,959  4,500   101      11,450      58 / 58     0 / 0
 Triplicated control, scrubber  1      4,603   4,500   0        4,242       0 / 2       0 / 0
 clocks, resets, top level             143             0        84          0           0
-total                                 85,745  54,100  245      62,156      186 / 140   80 / 80
+total                                 89,967  54,100  245      70,688      186 / 140   80 / 80
 =============================  =====  ======  ======  =======  ==========  ==========  ===========
 
 RAMs and multipliers are given as built / line. The rows hold these
@@ -524,27 +524,30 @@ instances.
 The Line column is the LUT figure of the requirements' unit table.
 
 With the hierarchy kept, four rows stand well over their lines: the link
-receivers (537 LUTs per receiver and 217 per FIFO), pedestal and gain, the
+receivers (610 LUTs per receiver and 294 per FIFO), pedestal and gain, the
 map core and the readout. The control row is 103 LUTs over and the lanes
 106. The merge and the output links are under theirs. The block RAMs exceed
 the requirements' 140 only through the link FIFOs and the coefficient RAMs
 of the design, and the multipliers match the 80 of the line.
 
-The flattened synthesis of the same files is what the device receives.
+The flattened synthesis of the same files is what the device receives. The
+receiver's control (``link_receiver_control``) is marked to keep its
+hierarchy and stays a module there, and the script counts its cells where it
+stands.
 
-===================  ==============  =========  ===============
+===================  ==============  =========  ================
 Cell                 Hierarchy kept  Flattened  Difference
-===================  ==============  =========  ===============
-LUT4                 68,749          58,885     +9,864 (16.8 %)
-``CCU2C``            8,498           8,474      +24
-LUTs                 85,745          75,833     +9,912 (13.1 %)
-flip-flops           62,156          60,720     +1,436 (2.4 %)
+===================  ==============  =========  ================
+LUT4                 72,961          62,208     +10,753 (17.3 %)
+``CCU2C``            8,503           8,492      +11
+LUTs                 89,967          79,192     +10,775 (13.6 %)
+flip-flops           70,688          69,302     +1,386 (2.0 %)
 ``TRELLIS_DPR16X4``  245             245        0
 ``DP16KD``           186             182        +4
 ``MULT18X18D``       80              80         0
-===================  ==============  =========  ===============
+===================  ==============  =========  ================
 
-The hierarchy-kept total is 9,912 LUTs (13.1 %) above the flattened one,
+The hierarchy-kept total is 10,775 LUTs (13.6 %) above the flattened one,
 and nearly all of it is LUT4. ABC maps each module alone, so logic is not
 merged across a boundary: every ``tmr_reg`` voter, SECDED decoder and
 synchronizer is mapped on its own, and a shared module keeps outputs that
@@ -553,27 +556,25 @@ RAMs are the same in both. The four extra block RAMs are the map blocks that
 no lane reads.
 
 Flip-flops keep their instance path in their names, so the script also
-counts them per unit in the flattened netlist. The map core loses 1,045 of
-them there, the link receivers 158, the control row 142 and every other row
-under 50. We have not traced which map flip-flops go. LUTs lose their names
-in ABC, so the unit LUT figures above are upper bounds, and their sum is
-13 % more than the device receives.
+counts them per unit in the flattened netlist. The map core loses 1,185 of
+them there, and every other row 72 or fewer. We have not traced which map
+flip-flops go. LUTs lose their names in ABC, so the unit LUT figures above
+are upper bounds, and their sum is 13.6 % more than the device receives.
 
 Device
 ^^^^^^
 
-Packing the flattened netlist of ``5ae761d`` with the ``pack`` recipe of
+Packing the flattened netlist of ``d78b360`` with the ``pack`` recipe of
 ``flow/full.mk`` (``nextpnr-ecp5 --pack-only`` with the pin constraints and
-the TMR placement script, log in ``build/area_d2/pack.log``) gives the
+the TMR placement script, log in ``build/area_d4/pack.log``) gives the
 figures below. No pack log of a later whole design existed when we wrote
-this. ``flow/check_utilization.py`` passes on the log, since every resource
-is under 100 %.
+this.
 
 ==========================  =======  ======  =======
 Resource                    Used     Device  Fill
 ==========================  =======  ======  =======
-logic cells (TRELLIS_COMB)  83,418   83,640  99.7 %
-flip-flops (TRELLIS_FF)     60,720   83,640  72.6 %
+logic cells (TRELLIS_COMB)  86,777   83,640  103.8 %
+flip-flops (TRELLIS_FF)     69,302   83,640  82.9 %
 ``DP16KD``                  182      208     87.5 %
 ``MULT18X18D``              80       156     51.3 %
 ``TRELLIS_RAMW``            245      10,455  2.3 %
@@ -584,12 +585,18 @@ flip-flops (TRELLIS_FF)     60,720   83,640  72.6 %
 I/O                         57       365
 ==========================  =======  ======  =======
 
-The packer's LUT count is 77,303: 58,885 logic, 16,948 carry, 980 RAM and
-490 RAM write LUTs. The packed logic cells are 6,115 more than that, and we
-have not traced where the difference comes from (the lane notes saw the
-same gap on the lane array alone). Only 222 logic cells are left, so we
-expect placement to fail or to crowd the three TMR bands beyond repair.
-Placement was not run on this netlist.
+The design no longer fits the device. ``flow/check_utilization.py`` fails on
+this log (``TRELLIS_COMB  86777 /  83640  103.8%  over``), so the pack step
+of CI fails from this commit on. The packer's LUT count is 80,662: 62,208
+logic, 16,984 carry, 980 RAM and 490 RAM write LUTs. The packed logic cells
+are 6,115 more than that, and we have not traced where the difference comes
+from (the lane notes saw the same kind of gap on the lane array alone).
+
+The fill rose quickly in the last commits. The same pack gave 83,418 cells
+(99.7 %) at ``5ae761d`` and 84,102 (100.6 %) at ``d005e08``, where the
+receiver's decisions went into triplicated flags, and the four-entry read
+queue of the link FIFOs and the triplicated read point evaluation of
+``54b00e2`` added the rest.
 
 The block RAMs are 32 coefficient RAMs, 32 link FIFOs, 60 map blocks (64 in
 the RTL, four never read), 56 readout blocks and the 2 staging blocks of the
@@ -598,9 +605,10 @@ and six per lane (``E·f_ring[w]`` and ``E·f_had[w]`` for three working
 points).
 
 The requirements' 54,000 LUTs are the sum of their unit estimates. The
-flattened synthesis needs 75,833 LUTs by our rule, 40 % more, and the device
-has room for 83,640. The LUT target is therefore not met, which stands as a
-known issue with the unit rows above as its breakdown.
+flattened synthesis needs 79,192 LUTs by our rule, 47 % more, and the packed
+design needs 3,137 logic cells more than the device has. The LUT target is
+not met, and the design does not fit, which stands as a known issue with
+the unit rows above as its breakdown.
 
 
 Arithmetic checked
