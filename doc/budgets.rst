@@ -452,8 +452,9 @@ top level, reference lost                0.64 µs     reference dropout with the
 All three stay far under the 10 µs limit. The monitor figure is from
 ``make -f flow/cdc.mk monitor-test`` on an export of ``85e5f63`` (107 checks
 passed in Icarus and Verilator, worst busy latency 1,392 ns). The top-level
-figures are those of the verification plan (Results). A single upset in an
-undivided watchdog flop can delay a loss by one window, to about 2.7 µs.
+figures are those of the verification plan (Results). A single upset in a
+divider or synchronizer flop of the monitor, which are not triplicated, can
+delay a loss by one window, to about 2.7 µs.
 
 After a forwarded clock returns the side realigns without the host.
 
@@ -461,17 +462,19 @@ After a forwarded clock returns the side realigns without the host.
 Step                                     Time       Source
 =======================================  =========  ========================
 presence qualified                       10.18 µs   monitor test, worst
-edge clock stop, reset and restart       1.6 µs     81 ``clk_hk`` cycles
-tap scan, 213 cycles per tap             273 µs     128 × 2.13 µs
-sync word found and confirmed            10 µs      four frames and settling
+edge clock stop, reset and restart       1.6 µs     estimate, 81 ``clk_hk``
+tap scan, 219 cycles per tap             280 µs     128 × 2.19 µs
+sync word found and confirmed            10 µs      estimate, four frames
 read point measured                      12 µs      three to six periods
-total                                    307 µs     limit 1 ms
+total                                    314 µs     limit 1 ms
 =======================================  =========  ========================
 
-``tb_link_receiver`` locked 283 µs after a clean start, scan and word
-alignment included. After the reference returns, the ULC PLL must lock first.
-The lock time carried in the pin and clock plan is 15 ms, and the top-level
-run with that lock time recovered in 15,041 µs. The 1 ms limit is therefore
+The restart and the word search are estimates, the rest is measured or
+derived. ``tb_link_receiver`` locked 291 µs after a clean start, scan and
+word alignment included (link decisions, Receiver). After the reference
+returns, the ULC PLL must lock first. The lock time carried in the pin and
+clock plan is 15 ms, and the top-level run with that lock time recovered in
+15,041 µs. The 1 ms limit is therefore
 not met after a reference loss, which stands as a known issue.
 
 Resources
@@ -624,7 +627,7 @@ beside them, and those we ran ourselves say so.
   blocks in the MAC, so the netlist holds 32 + 32 + 60 + 56 + 2 = 182 of 208.
 * The requirements' 26 spare cycles per lane are 150 − 124 and leave out the
   12 preload cycles. The scan leaves 14.
-* The eye scan dwells 213 cycles per tap, so it takes 273 µs, not the
+* The eye scan dwells 219 cycles per tap, so it takes 280 µs, not the
   256 µs of one frame per tap.
 * The arrival spread of the block RAM FIFO is 36 cycles, where the first
   register FIFO allowed 15.
