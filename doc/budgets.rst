@@ -98,12 +98,15 @@ first object word on ``frame_data``      R + 304     framer, 4 cycles
 =======================================  ==========  ======================
 
 From the last tower read to the first object word is 184 cycles, 2,453.3 ns.
-The short top-level cases measure 2,695 to 2,708 ns in all (verification
-plan, Results), so the part before the reader and after the framer (pins to
-nibble, receiver and calibration, the FIFO crossing, ``READ_MARGIN`` and
-``ODDRX2F``) is 242 to 255 ns. Within a run the latency moves by at most
-0.2 ns, and between runs it takes one of two values one ``clk_alg`` cycle
-apart, depending on where the frames fall in that cycle.
+The short top-level cases measured 2,695 to 2,708 ns in all (verification
+plan, Results, runs at ``b29751a`` and ``6ac5cde``), so the part before the
+reader and after the framer (pins to nibble, receiver and calibration, the
+FIFO crossing, ``READ_MARGIN`` and ``ODDRX2F``) is 242 to 255 ns. The
+receiver and FIFO changes since then keep the entry cycles and the head's
+visibility by their own records. We did not measure the latency again.
+Within a run the latency moves by at most 0.2 ns, and between runs it takes
+one of two values one ``clk_alg`` cycle apart, depending on where the frames
+fall in that cycle.
 
 The margin against the 3 µs limit is 292 ns (21 cycles). ``OUTPUT_OFFSET``
 also leaves 20 cycles between the earliest legal ``frame_start`` and the one
@@ -322,12 +325,12 @@ pass. Neither worst pass was run.
 
 Every other RAM is refreshed only by its own traffic, so its interval is set
 by the data rate and not by a scrubber. That meets 10 ms for the link FIFOs,
-the map banks and the lane RAMs, whose words are always rewritten before they
-are read. It does not bound the MAC staging RAM or the slot link status
-words, which are rewritten only when events are accepted. While no event is
-accepted for 10 ms their words are not refreshed, but they then hold no data
-that will be read, since each word is written for its packet before the MAC
-reads it.
+the map banks, the lane lists, the tower files and the decision RAMs, whose
+words are always rewritten before they are read. It does not bound the MAC
+staging RAM or the slot link status words, which are rewritten only when
+events are accepted. While no event is accepted for 10 ms their words are
+not refreshed, but they then hold no data that will be read, since each word
+is written for its packet before the MAC reads it.
 
 The lane lists are the only distributed RAM with a code, and a list word is
 corrected when it is read. The requirements ask for every RAM word to be
@@ -336,9 +339,8 @@ files, decision FIFO, decision link status, slot link status) are a miss in
 every mode. Each of their words holds data for a few events at most (a slot
 link status word from its accept to its send), so an upset spoils one event
 or one decision as a datapath register would, but it is neither detected
-nor corrected. The readout design note (Column
-crossing) counts the tower files as flip-flops, and Yosys maps them onto
-distributed RAM.
+nor corrected. The readout design note (Column crossing) counts the tower
+files as flip-flops, and Yosys maps them onto distributed RAM.
 
 The words that no port ever reaches after configuration are not refreshed
 either: the upper 512 words of every coefficient RAM (both ports tie address
@@ -414,8 +416,9 @@ a list reads only slots filled in the event it publishes, and the MAC reads
 only words it has fetched for the packet in hand. The map banks and the link
 FIFOs carry this exception in the specification (Map word and banks,
 Scrubbing). The others are not in it yet.
+
 With both forwarded clocks lost, or both sides held in reset, R is no longer
-valid and the map banks, lane RAMs and decision RAMs stop as after a
+valid, and the map banks, lane lists and decision RAMs stop as after a
 reference loss.
 
 A side is held in reset while its forwarded clock is reported missing, then
@@ -426,9 +429,9 @@ present but ``coeff_quiet`` stays low until two cycles after the reset ends.
 A write-back into the bank in use that meets this waits for the window and,
 after 128 ``clk_hk`` cycles, is dropped and repaired in the next pass. That
 can happen to any write-back whose window does not come, and it lets a
-single-bit error stand for up to two passes (17.4 ms at the worst pass),
-although every word is still read and corrected on read once a pass. No test
-covers a write-back during a restart.
+single-bit error stand for up to two passes. At the worst pass that is
+17.4 ms, beyond the 10 ms, although every word is still read and corrected
+on read once a pass. No test covers a write-back during a restart.
 
 A ``clk_eth`` reset (``CONTROL`` bit 3, or the URC PLL unlocking) restarts
 the readout scrubber at word 0, so across one reset the gap for a late word
