@@ -279,7 +279,11 @@ module event_control #(
     wire [31:0] final_mask;
     wire [5:0]  window_count;
 
-    wire [4:0] feed_index = (evaluate_count == 6'd36) ? best_index : evaluate_count[4:0];
+    // The winner pass takes the winner's own arrival, so the 32-way select
+    // of an arrival sees the counter alone. The eligible bit of that pass is
+    // never used.
+    wire       winner_pass = (evaluate_count == 6'd36);
+    wire [4:0] feed_index = winner_pass ? best_index : evaluate_count[4:0];
     wire       feed = (state == EVALUATE) && (evaluate_count < 6'd32 || evaluate_count == 6'd36);
 
     integer link;
@@ -307,10 +311,10 @@ module event_control #(
     tmr_reg #(.WIDTH(142)) window_pipeline (
         .clk(clk), .reset(1'b0), .load(1'b1),
         .next({candidate_stage[2:0], feed,
-               final_stage[2:0], feed && evaluate_count == 6'd36,
+               final_stage[2:0], feed && winner_pass,
                candidate_index[14:0], feed_index,
-               candidate_arrival[23:0], arrival_phase[8*feed_index +: 8],
-               candidate_eligible[2:0], eligible[feed_index],
+               candidate_arrival[23:0], winner_pass ? best_arrival : arrival_phase[8*evaluate_count[4:0] +: 8],
+               candidate_eligible[2:0], eligible[evaluate_count[4:0]],
                wrap_once({1'b0, candidate_arrival[7:0]} + {1'b0, window_complement}),
                window_hit, population, in_window}),
         .value({candidate_stage, final_stage, candidate_index, candidate_arrival, candidate_eligible,

@@ -48,7 +48,7 @@ module link_reader #(
     wire [7:0] step;
     wire [1:0] pace;
     wire [6:0] index;
-    wire       tower_now, trailer_now, last_step;
+    wire       tower_now, trailer_now, last_step, window_open;
 
     wire [7:0] step_next = read_start ? 8'd1 : (step == 8'd0 || last_step) ? 8'd0 : step + 8'd1;
     wire [6:0] index_next = (step == 8'd1) ? 7'd0 : index + {6'd0, tower_now};
@@ -56,19 +56,20 @@ module link_reader #(
 
     // Every step decode that a pop depends on is decided a cycle ahead, so
     // that the pops toward the FIFOs start from a vote and not from a compare.
-    tmr_reg #(.WIDTH(21)) sequence_register (
+    tmr_reg #(.WIDTH(22)) sequence_register (
         .clk(clk), .reset(reset), .load(1'b1),
         .next({step_next, index_next, pace_next,
                step_next >= 8'd2 && index_next < 7'd80 && pace_next != 2'd2,
-               step_next == TRAILER_STEP, step_next != 8'd0, step_next == TRAILER_STEP + 1}),
-        .value({step, index, pace, tower_now, trailer_now, busy, last_step})
+               step_next == TRAILER_STEP, step_next != 8'd0, step_next == TRAILER_STEP + 1,
+               step_next != 8'd0 && step_next != TRAILER_STEP + 1}),
+        .value({step, index, pace, tower_now, trailer_now, busy, last_step, window_open})
     );
 
     assign head_check = (step == 8'd1);
     assign status_valid = last_step;
 
     wire head_step = read_start;
-    wire window_now = (busy && !last_step) || head_step;
+    wire window_now = window_open || head_step;
 
     // ENTRY TYPES
     reg [31:0] head_visible, tower_visible, trailer_visible;

@@ -19,10 +19,10 @@ The map core is `map_core` with event control, the link reader, the map writer, 
 - The trailer is taken at R + 126, which answers the concern in the link FIFO decisions (Entry timing) that the trailer is written two link cycles behind the pace.
 - After an installation no single drain end works once the spread exceeds about 20 cycles, because an early head comes before a late link's previous trailer. The FIFOs are drained to the next R and then, for one period, each one only up to its own head.
 - `fifo_read_enable` is combinational from each FIFO's `empty` and the type bits of `read_data`, because a first-word fall-through FIFO popped in lockstep needs that. The whole design missed `clk_alg` on this path (64.47 and 69.46 MHz in whole-design runs 18 and 19), twelve LUTs from the reader's sequence register through the pop into a FIFO's fetch pointer, with two trips across the die. Three changes shorten it:
-  - the reader's tower, trailer, busy and last-step decodes are registered a cycle ahead in its triplicated sequence register, and event control registers `drain` and `drain_to_head` from its next state, so a pop starts from votes;
+  - the reader's tower, trailer, busy, last-step and read-window decodes are registered a cycle ahead in its triplicated sequence register, and event control registers `drain` and `drain_to_head` from its next state, so a pop starts from votes;
   - in the FIFO a pop only shifts a four-place read queue behind the RAM output and the code register;
   - the FIFO fetches on its occupancy of the previous cycle, so the pop no longer reaches the pointer logic.
-- The fetch lags a pop by one cycle, so the queue needs four places to give an entry in every cycle, which draining and a slipped link need. Four entries outside the RAM make the FIFO one entry deeper: 36 entries written in every cycle and 35 at the link's rate. We kept the full flag and took the extra entry, because a flag two words early would have cut FIFO_SPAN to 39 and the accepted arrival spread by a cycle. The head still shows three `clk_alg` cycles after its fetch, so R and the latency do not move.
+- The fetch lags a pop by one cycle, so the queue needs four places to give an entry in every cycle, which draining and a slipped link need. Four entries outside the RAM make the FIFO one entry deeper: 36 entries written in every cycle and 35 at the link's rate. We kept the full flag and took the extra entry, because a flag two words early would have cut FIFO_SPAN to 39 and the accepted arrival spread by a cycle. The head still shows three `clk_alg` cycles after its fetch, so R and the latency do not move. `tb_link_fifo` of the link tests still expects 35 and 34 entries, so it fails on the new depth (36 and 35) until its two figures follow.
 - `map-ooc` now places and routes `map_core` with the 32 FIFOs in front of it (`tb/map/map_fifo_top.v`), so the pop path is timed out of context. The link clocks are timed there at 100 MHz as well.
 
 ## Writer and banks
@@ -54,7 +54,7 @@ The sources of `link_aligned` and `read_margin` are single flops or voted regist
 ## Tests and checks
 
 - The unit tests run in Icarus only. Verilator lints the RTL with `-Wall`. `-Wno-PROCASSINIT` waives the initial values in `tmr_reg`, and `-Wno-DECLFILENAME` the shared files whose names differ from their modules.
-- The FIFO model in `tb_map_core` is a single-clock model of `link_fifo` (35 entries, 4 to 6 cycles of visibility, a full flag from a read pointer three cycles old). The real FIFO with two clocks is not in these tests.
+- The FIFO model in `tb_map_core` is a single-clock model of `link_fifo` (35 entries, 4 to 6 cycles of visibility, a full flag from a pop four cycles old). The real FIFO with two clocks is only in `tb_map_fifo`, not behind the map core in a bench.
 - The event counter wrap is tested by starting the counter at 65,533 through the `COUNTER_START` parameter, not by running 65,536 events.
 - `tb_map_fifo` drives the real `link_fifo` with two clocks. It checks that an entry written into an empty FIFO shows 4 to 6 read cycles later (6 in every trial, the same as the FIFO before the read queue), that the FIFO holds 35 entries written every other link cycle, and that the full FIFO gives an entry in every read cycle. Blocking one fetch in four makes the last check fail.
 - `measure_request` pulses the port once with nothing changed (one background measurement keeps R, no read is lost) and once after a new `READ_MARGIN` of 7 (R moves by 3 through the full sequence). With the port held low inside event control both checks fail.
@@ -98,3 +98,5 @@ We tried and dropped two other forms. Moving the column select in front of the d
 ### Port equivalence
 
 `tb/map/compare_ports.sh <revision> <build folder>` runs `tb_map_core` on the map files of a git revision and of the working tree and compares every `map_core` port in every cycle. It covers the seven plain tests, the counter wrap and eight planted-fault runs that change the stimulus. The copies of 5ada564 against the commit ahead of them, and the writer of 30be69a against 5ada564, gave the same trace in every one of the 16 runs. With the odd lane's towers taken one decoder off, it failed on the first two runs (`dense` from cycle 810, `readpoint` from cycle 775), after which we stopped it.
+
+The bench now drives the FIFO correction inputs of `map_core`, so `compare_ports.sh` compiles only against revisions that have them, from the commit that added the counts on. It was not run for the changes of run 10 and 11.

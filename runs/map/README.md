@@ -16,7 +16,8 @@
 | 8 | b29751a | phase matches, install decision and expected number registered a cycle ahead | 104.49 MHz | 105.39 MHz | 100.73 MHz | 9,003 | 398 | 8,049 |
 | 9 | 30be69a | selects, loads, flags and enables copied per consumer group, writer words sequenced per column parity, status flags cleared from local flops (event control of 6ac5cde) | 112.65 MHz | 106.66 MHz | 112.76 MHz | 9,236 | 641 | 8,406 |
 | 10 | working tree | with the 32 link FIFOs: FIFO read queue and fetch on last cycle's occupancy, reader step decodes and `drain` registered ahead, evaluation pipeline triplicated, synchronizers per copy | stopped unrouted | 83.84 MHz | 75.58 MHz | 16,795 | 646 | 16,421 |
-| 11 | this commit | run 10 with the loads of R, the selection and the offset flag decided a cycle ahead | 87.37 MHz | 91.86 MHz | not run | 16,779 | 649 | 16,430 |
+| 11 | 54b00e2 | run 10 with the loads of R, the selection and the offset flag decided a cycle ahead | 87.37 MHz | 91.86 MHz | not run | 16,779 | 649 | 16,430 |
+| 12 | this commit | run 11 with the winner pass fed from the winner's own arrival and the reader's read window registered ahead | 103.64 MHz | routing | routing | 16,815 | 649 | 16,433 |
 
 Runs 1 to 9 use 60 DP16KD and runs 10 and 11 use 92 (the 32 FIFOs), with no distributed RAM. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 3's seed 1 log was removed before its figure was written down, and the make fragment of runs 1 to 5 stopped after the first failing seed, so seed 3 ran only from run 6 on.
 
@@ -88,7 +89,7 @@ build/map2/ooc/route_2.log: Max frequency for clock 'clk_alg': 106.66 MHz (PASS 
 build/map2/ooc/route_3.log: Max frequency for clock 'clk_alg': 112.76 MHz (PASS at 100.00 MHz)
 ```
 
-Runs 10 and 11 follow whole-design runs 18 and 19, where `clk_alg` reached 64.47 and 69.46 MHz. Both were limited by the same path: twelve LUTs from the reader's triplicated sequence register through the pop decision into the fetch pointer of a link FIFO, with 12.55 ns of routing. Out of context that path was never timed, because the FIFOs were not in the run and their ports were unconstrained. The FIFO now keeps a queue of four corrected entries behind its RAM output and code register, a pop only shifts the queue, and a fetch is judged from the occupancy of the cycle before, so the pop no longer reaches the pointer. The reader registers its tower, trailer, busy and last-step decodes a cycle ahead, and event control registers `drain` and `drain_to_head`, so the pop starts from votes. `tb_map_fifo` shows the head still visible six read cycles after its write, as before, and an entry in every cycle from a full FIFO. The same work triplicated the evaluation pipeline and the keep-or-move decision, replaced the event marker, alignment and margin synchronizers by three per-copy two-flop chains with `async_reg`, and added the FIFO correction counts. The map core alone grew from 9,236 to 9,595 LUT4, 641 to 652 CCU2C and 8,406 to 8,993 FF (`synth_ecp5 -nowidelut -top map_core`, commit 9816344 against run 10's RTL).
+Runs 10 and 11 follow whole-design runs 18 and 19, where `clk_alg` reached 64.47 and 69.46 MHz. Both were limited by the same path: twelve LUTs from the reader's triplicated sequence register through the pop decision into the fetch pointer of a link FIFO, with 12.55 ns of routing. Out of context that path was never timed, because the FIFOs were not in the run and their ports were unconstrained. The FIFO now keeps a queue of four corrected entries behind its RAM output and code register, a pop only shifts the queue, and a fetch is judged from the occupancy of the cycle before, so the pop no longer reaches the pointer. The reader registers its tower, trailer, busy and last-step decodes a cycle ahead (and from run 12 its read window), and event control registers `drain` and `drain_to_head`, so the pop starts from votes. `tb_map_fifo` shows the head still visible six read cycles after its write, as before, and an entry in every cycle from a full FIFO. The same work triplicated the evaluation pipeline and the keep-or-move decision, replaced the event marker, alignment and margin synchronizers by three per-copy two-flop chains with `async_reg`, and added the FIFO correction counts. The map core alone grew from 9,236 to 9,595 LUT4, 641 to 652 CCU2C and 8,406 to 8,993 FF (`synth_ecp5 -nowidelut -top map_core`, commit 9816344 against run 10's RTL).
 
 Run 10 places the core with its FIFOs (`make -f flow/map.mk map-ooc`, `build/map_e`). Routing took 46 and 48 minutes on seeds 2 and 3 with router1. Seed 1 still had 58,000 arcs to route after 32 minutes, and we stopped it to free the core. Neither routed seed is limited by the pop. Both worst paths run from event control's state or EVALUATE counter through the installation decision into the load of a copy of R, five or six LUTs with 9.8 and 11.3 ns of routing, because the copies of R lie far from the decision and from each other:
 
@@ -128,12 +129,23 @@ setup     0.00  11.45 link_side[0].lane[5].fifo.queue[2]_TRELLIS_FF_Q_7 (77,8)
 | whole design 18, 19 (75 MHz target) | 64.47 MHz | 69.46 MHz | | sequence register, pop, FIFO fetch pointer |
 | 10 | not routed | 83.84 MHz | 75.58 MHz | installation decision into a copy of R |
 | 11 | 87.37 MHz | 91.86 MHz | not run | pop into a FIFO queue, candidate feed |
+| 12 | 103.64 MHz | routing | routing | pop into a FIFO queue |
 
-The 100 MHz target out of context is not met.
+Run 12 (`build/map_e3`) takes both paths of run 11 further. The winner pass of the evaluation now takes the winner's registered arrival instead of selecting it again from the 32 captures, so the 32-way select sees only the EVALUATE counter. The reader registers its read window (busy and not the last step) with the other step decodes, which takes one LUT off every pop. Seed 1 meets 100 MHz, and its worst path is still the pop into a FIFO's queue, six cells and 7.94 ns of routing:
+
+```
+build/map_e3/ooc/route_1.log: Max frequency for clock     'clk_alg': 103.64 MHz (PASS at 100.00 MHz)
+seed 1, 9.65 ns, 1.25 ns logic in 6 cells, 7.94 ns routing
+clk-to-q  0.46   0.46 map.reader.sequence_register.copy_a_TRELLIS_FF_Q_2 (19,16)
+routing   2.17   4.86 map.reader.crc_error_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_Z (75,19)
+setup     0.00   9.65 link_side[0].lane[0].fifo.queue[1]_TRELLIS_FF_Q_9 (84,19)
+```
+
+Seed 2 still had 46,000 arcs to route after 14 minutes and seed 3 had just started when this record was written, so run 12 has one routed seed. `map-ooc` passes only when every seed meets 100 MHz, so the target is not shown met out of context until seeds 2 and 3 route and pass. The pop path has about 0.35 ns in hand on seed 1, and in the whole design the FIFOs sit in the link sides at the die edges, farther from the reader than here.
 
 ## Not checked
 
-- Runs 1 to 9 did not time the pop from the reader into the FIFOs. Runs 10 and 11 do, but with the FIFOs placed wherever the placer puts them, not in the link sides at the die edges. The whole design was not rebuilt with this change.
+- Runs 1 to 9 did not time the pop from the reader into the FIFOs. Runs 10 to 12 do, but with the FIFOs placed wherever the placer puts them, not in the link sides at the die edges. The whole design was not rebuilt with this change.
 - No run with the FIFOs was made on the RTL before this change, so the table has no before figure for the pop path out of context. The before figures are the whole-design runs 18 and 19.
 - The three regions of the triplicated copies are not applied here. The voters fed from three regions only show in a full-chip run.
 - The nextpnr logs of these runs contain no hold analysis, so hold is not checked here. No seed other than 1 to 3 was run.
