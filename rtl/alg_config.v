@@ -3,11 +3,10 @@ module alg_config (
     input  wire          clk,                   // clk_alg
     input  wire          reset,
 
-    // From clk_hk
-    input  wire [143:0]  staged_set,
-    input  wire [143:0]  active_set,            // not used
-    input  wire [15:0]   target_event,
-    input  wire          config_pending,
+    // From clk_hk, three copies each as {c, b, a}
+    input  wire [431:0]  staged_set_copies,
+    input  wire [47:0]   target_event_copies,
+    input  wire [2:0]    config_pending_copies,
 
     input  wire          scan_start,
     input  wire [15:0]   scan_event,
@@ -19,7 +18,9 @@ module alg_config (
 );
 
     // SET CROSSING
-    // Every bit crosses through its own two flops. The register file raises
+    // Every copy of every bit crosses through its own two flops and the
+    // copies are voted here, so an upset in one copy or one synchronizer is
+    // outvoted. The register file raises
     // pending and sets the target four clk_hk cycles before it changes the
     // staged set, so a scan that could catch the staged set changing already
     // sees pending and keeps its set. A register file reset changes all of
@@ -29,11 +30,9 @@ module alg_config (
     wire [15:0]  target;
     wire         pending;
 
-    sync_bits #(.WIDTH(161)) crossing (
-        .clk(clk),
-        .in({config_pending, target_event, staged_set}),
-        .out({pending, target, staged})
-    );
+    sync_copies #(.WIDTH(144)) staged_crossing (.clk(clk), .copies(staged_set_copies), .out(staged));
+    sync_copies #(.WIDTH(16))  target_crossing (.clk(clk), .copies(target_event_copies), .out(target));
+    sync_copies #(.WIDTH(1))   pending_crossing (.clk(clk), .copies(config_pending_copies), .out(pending));
 
     // SET IN USE
     // The staged set is taken at every scan_start once no commit is pending

@@ -170,8 +170,8 @@ module tb_control_hk;
 
     alg_config lanes_config (
         .clk(clk_alg), .reset(reset_alg),
-        .staged_set(staged_set), .active_set(active_set),
-        .target_event(target_event), .config_pending(config_pending),
+        .staged_set_copies(staged_set_copies), .target_event_copies(target_event_copies),
+        .config_pending_copies(config_pending_copies),
         .scan_start(scan_start), .scan_event(scan_event_seen),
         .threshold(threshold), .ring_fraction(ring_fraction), .had_fraction(had_fraction),
         .lane_set(lane_set)

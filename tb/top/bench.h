@@ -68,7 +68,7 @@ class Bench {
     accept_origin_index_ = index;
     accept_level_ = std::move(level);
     accept_index_ = index;
-    accept_.next = grid(double(header_ps));
+    accept_.next = accept_level_ ? grid(double(header_ps)) : UINT64_MAX;
   }
   uint64_t header_time(int index) const {
     return accept_origin_ps_ + uint64_t(int64_t(double(index - accept_origin_index_) * event_period_ps()));

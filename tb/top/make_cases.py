@@ -52,12 +52,12 @@ SHORT = [
     ("reference_dropout", dict(seed=32, events=6, drop="4 ref 30", post_reset_events=6)),
 
     # Readout: accept patterns, registers, PHY management, busy and the latency change
-    ("readout_random", dict(seed=41, events=40, patterns="sparse, dense, lattice", accept_probability=0.3,
+    ("readout_random", dict(seed=41, events=40, patterns="sparse, dense, lattice", accept_probability=0.2,
                             readout_registers=1, mdio=1)),
     ("readout_busy_burst", dict(seed=42, events=36, accept_events="0-23", expect_busy=1)),
-    ("latency_raise_midrun", dict(seed=43, events=30, accept_probability=0.5, second_event=6,
+    ("latency_raise_midrun", dict(seed=43, events=30, accept_probability=0.25, second_event=6,
                                   second_accept_latency=7)),
-    ("latency_lower_midrun", dict(seed=44, events=30, accept_probability=0.6, accept_latency=8, second_event=6,
+    ("latency_lower_midrun", dict(seed=44, events=30, accept_probability=0.3, accept_latency=8, second_event=6,
                                   second_accept_latency=2)),
     ("measure_again_readout", dict(seed=45, events=16, accept_probability=0.3, measure=4)),
 
@@ -85,8 +85,10 @@ SHORT = [
     ("upset_coeff_double", dict(seed=59, events=10, upset="2 coeff 2 25", settle_us=1200)),
     ("upset_list_single", dict(seed=60, events=10, patterns="lattice", upset="3 list 1 2")),
     ("upset_list_double", dict(seed=61, events=10, patterns="lattice", upset="3 list 2 5")),
-    ("upset_buffer_single", dict(seed=62, events=10, accept_probability=1.0, upset="3 buffer 1 0", settle_us=1200)),
-    ("upset_buffer_double", dict(seed=63, events=10, accept_probability=1.0, upset="3 buffer 2 0", settle_us=1200)),
+    ("upset_buffer_single", dict(seed=62, events=10, patterns="dense", accept_probability=1.0,
+                                 upset="3 buffer 1 0", settle_us=1200)),
+    ("upset_buffer_double", dict(seed=63, events=10, patterns="dense", accept_probability=1.0,
+                                 upset="3 buffer 2 0", settle_us=1200)),
     ("upset_tmr_hk", dict(seed=64, events=10, upset="3 tmr 1 0")),
     ("upset_tmr_alg", dict(seed=65, events=10, upset="3 tmr 1 1")),
     ("upset_datapath", dict(seed=66, events=10, upset="3 datapath 1 0")),

@@ -179,7 +179,6 @@ ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const Re
     if (side == 1 && event.index != last_index) fail(what + ": right side does not follow its left side");
     last_index = event.index;
     last_side = side;
-    if (!result.first_packet_ps.count(event.index)) result.first_packet_ps[event.index] = frame.start_ps;
 
     // Every byte against the model
     PacketFields fields;
@@ -189,7 +188,9 @@ ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const Re
     fields.double_error = flags & 0x10;
     fields.sequence = sequence;
     fields.link_status = event.clean ? event.link_status : status;
-    if (event.clean && (flags & 0x1F)) fail(what + ": column or double-bit flags " + hex2(flags) + " on a clean event");
+    const int allowed = side == event.double_error_side ? 0x10 : 0;
+    if (event.clean && (flags & 0x1F) != allowed)
+      fail(what + ": column and double-bit flags " + hex2(flags) + ", expected " + hex2(allowed));
     const std::vector<uint8_t> model = readout_packet(expect.config, fields, event.raw);
     int differing = 0, first = -1;
     for (int i = 0; i < kFrameBytes; ++i)
@@ -200,6 +201,8 @@ ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const Re
     if (differing) {
       fail(what + ": " + std::to_string(differing) + " bytes differ, first " + describe_packet_byte(first) +
            " at offset " + std::to_string(first) + ": got " + hex2(packet[first]) + " expected " + hex2(model[first]));
+    } else if (!result.first_packet_ps.count(event.index)) {
+      result.first_packet_ps[event.index] = frame.start_ps;
     }
   }
 

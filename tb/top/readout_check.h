@@ -50,6 +50,7 @@ struct ExpectedEvent {
   bool clean = true;              // no column may be missing and the status word must match
   sorter::RawEvent raw;
   uint32_t link_status = 0;
+  int double_error_side = -1;     // that side's packet flags a double-bit error
 };
 
 struct ReadoutExpectation {
@@ -67,7 +68,7 @@ struct ReadoutCheckResult {
   int events_sent = 0;
   int optional_missing = 0;
   int cut_short = 0;
-  std::map<int64_t, uint64_t> first_packet_ps;  // event index to the start of its first packet
+  std::map<int64_t, uint64_t> first_packet_ps;  // event index to the start of its first correct packet
 };
 
 ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const ReadoutExpectation& expect);

@@ -161,6 +161,7 @@ class TopTest {
   void check_upsets();
   std::vector<Injection> injections_;
   std::set<int> may_spoil_;  // one of these events may differ after a datapath upset
+  std::pair<int, int> buffer_upset_{-1, 0};  // event index, double-bit
   int spoiled_ = 0;
 };
 
@@ -410,6 +411,10 @@ static void zero_memories() {
     memories.push_back(std::string(link < 16 ? "link_left_side" : "link_right_side") + ".lane[" +
                        std::to_string(link % 16) + "].fifo.storage.memory");
   for (int lane = 0; lane < 8; ++lane) memories.push_back("lanes.lanes[" + std::to_string(lane) + "].list.store");
+  for (int column = 0; column < 8; ++column)
+    for (int block = 0; block < 7; ++block)
+      memories.push_back("readout.buffer.column[" + std::to_string(column) + "].block[" + std::to_string(block) +
+                         "].storage.memory");
   for (const std::string& memory : memories) {
     const int words = memory.find("list") != std::string::npos ? 32 : 512;
     const std::vector<int> zero(upset::read(memory, 0).size(), 0);
@@ -486,6 +491,7 @@ void TopTest::run() {
         if ((status & 3) != 2) fail("an out-of-order threshold set was not refused, COMMIT_STATUS " + hex(status));
       }
       extend_to(commit(config_.second, "second commit"), 8);
+      if (config_.second.accept_latency >= 0) wait_commit_done();
     }
     if (k == config_.reset_event) reset_domain();
     if (k == config_.drop_event) drop_clock();
@@ -598,9 +604,17 @@ void TopTest::setup_readout() {
                                   " at reset, expected " + hex(values[i]));
     }
   }
-  const uint32_t level = bench_.spi_read(kBusyLevel);
-  if (level != uint32_t(busy_level(latency_.latency_of(1 << 29), config_.busy_reaction)) && level != 6)
-    fail("BUSY_LEVEL reads " + hex(level));
+  // BUSY_LEVEL resets to 6, the rule for L = 4 and R = 2; a case that runs at
+  // a longer accept latency sets the rule's level for the longest one
+  uint32_t level = bench_.spi_read(kBusyLevel);
+  if (level != 6) fail("BUSY_LEVEL reads " + hex(level) + " at reset, expected 6");
+  const int longest = std::max({4, config_.first.accept_latency, config_.second.accept_latency});
+  if (longest > 4) {
+    bench_.spi_write(kBusyLevel, uint32_t(busy_level(longest, config_.busy_reaction)));
+    level = bench_.spi_read(kBusyLevel);
+    note("BUSY_LEVEL set to " + std::to_string(level) + " for an accept latency of " + std::to_string(longest));
+    if (level != uint32_t(busy_level(longest, config_.busy_reaction))) fail("BUSY_LEVEL reads " + hex(level));
+  }
 
   const uint64_t release = bench_.now();
   bench_.spi_write(kReadoutControl, 1);
@@ -783,6 +797,7 @@ void TopTest::check_packets() {
     for (uint64_t reset : eth_resets_) lost |= bench_.frame_start(index) < reset + 2 * kMicro;
     e.required = !touched(index) && !lost;
     e.clean = !touched(index);
+    if (index == buffer_upset_.first && buffer_upset_.second) e.double_error_side = 0;
     if (e.clean) e.link_status = expected(event).link_status;
     expect.events.push_back(e);
     ++accepted;
@@ -816,8 +831,8 @@ void TopTest::check_packets() {
   if (bench_.rgmii.min_period_ps < 7900 && bench_.rgmii.edges > 0) fail("rgmii_txc faster than 125 MHz");
   if (!result.first_packet_ps.empty() && returned_ps_) {
     for (const auto& [index, time] : result.first_packet_ps)
-      if (time > returned_ps_) {
-        std::snprintf(text, sizeof text, "first correct packet %.1f us after the return (event %d)",
+      if (bench_.frame_start(int(index)) > returned_ps_) {
+        std::snprintf(text, sizeof text, "first packet of an event sent after the return %.1f us after it (event %d)",
                       double(time - returned_ps_) / 1e6, int(bench_.event_number(int(index))));
         note(text);
         break;
@@ -831,7 +846,8 @@ void TopTest::check_packets() {
     const std::string name = kReadoutCounterNames[i];
     const uint32_t before = readout_before_[address], now = after.at(address);
     const bool quiet = disturbances_.empty() && eth_resets_.empty();
-    if (name == "READOUT_DROPS") check_counter(name, before, now, 0, 0);
+    // Events that start while clk_alg is held in reset are not stored and count as drops
+    if (name == "READOUT_DROPS") check_counter(name, before, now, 0, quiet ? 0 : 0xFFFF);
     else if (name == "LATENCY_REJECTS") check_counter(name, before, now, uint32_t(rejects), uint32_t(rejects));
     else if (name == "PACKETS_SENT" && quiet)
       check_counter(name, before, now, uint32_t(2 * result.events_sent), uint32_t(2 * result.events_sent));
@@ -844,12 +860,14 @@ void TopTest::check_packets() {
   // Busy from the slot level
   const uint32_t status = bench_.spi_read(kReadoutStatus);
   note("READOUT_STATUS " + hex(status) + " at the end");
-  // Only the events awaiting a decision and the one being stored hold slots
+  // Once the MAC has drained, only the events awaiting a decision hold slots:
+  // the decision of event m comes about 1.7 us into the frame of m + L + 1,
+  // so L + 1 or L + 2 events, and one more while the next store starts
   const int latency = latency_.latency_of(1 << 29);
   const int free = int(status & 0x1F);
-  if (free < kSlots - latency - 2 || free > kSlots - latency)
+  if (free < kSlots - latency - 3 || free > kSlots - latency - 1)
     fail("READOUT_STATUS shows " + std::to_string(free) + " free slots after the MAC drained, expected " +
-         std::to_string(kSlots - latency - 2) + " to " + std::to_string(kSlots - latency));
+         std::to_string(kSlots - latency - 3) + " to " + std::to_string(kSlots - latency - 1));
   if (config_.expect_busy) {
     bool rose = false;
     for (const PinChange& change : bench_.busy_changes())
@@ -939,10 +957,51 @@ void TopTest::inject(const UpsetSpec& spec, int index) {
       bench_.run_until(bench_.header_time(in.index) + 300000);
       upset::flip(in.path, in.positions);
     } else if (spec.kind == "buffer") {
-      in.path = "readout.buffer";
-      if (!upset::exists(in.path))
-        throw std::runtime_error("no readout buffer RAM reachable at " + upset::full_path(in.path) +
-                                 ", so the upset cannot be placed");
+      // Word 20 of column 1 (EM of tower 10 on pair 2, eta 2, phi 10) in the
+      // slot that holds the event, found by its content once the store is
+      // complete (looked for each microsecond from 4 us after the frame
+      // start) and long before the MAC reaches it
+      const int column = 1, index = 20;
+      bench_.run_until(bench_.frame_start(in.index) + 4 * kMicro);
+      const SentEvent* event = bench_.event_at(in.index);
+      if (!event) throw std::runtime_error("event of the buffer upset is gone");
+      const RawEvent raw = raw_towers(event->frames);
+      // Words 0 to 127 of slot s sit at 128 s, words 128 to 159 at 2,816 + 32 s
+      auto address_of = [](int slot, int word) { return word < 128 ? 128 * slot + word : 2816 + 32 * slot + word - 128; };
+      auto path_of = [&](int address) {
+        return "readout.buffer.column[" + std::to_string(column) + "].block[" + std::to_string(address >> 9) +
+               "].storage.memory";
+      };
+      auto data_of = [](const std::vector<int>& code) {
+        uint32_t data = 0;
+        for (int bit = 0; bit < 16; ++bit) data |= uint32_t(code[size_t(upset::data_position(bit))]) << bit;
+        return data;
+      };
+      int found = -1, best = 0;
+      for (int attempt = 0; attempt < 20 && found < 0; ++attempt) {
+        if (attempt) bench_.run_until(bench_.now() + kMicro);
+        for (int slot = 0; slot < kSlots && found < 0; ++slot) {
+          int matched = 0;
+          for (int word = 0; word < 160; ++word) {
+            const int pair = 2 * column + (word & 1), n = word / 2;
+            const int eta = n / 4, phi = 4 * pair + n % 4;
+            const uint32_t want = uint32_t(raw.em[eta][phi]) << 8 | raw.hadronic[eta][phi];
+            const int address = address_of(slot, word);
+            matched += data_of(upset::read(path_of(address), address & 511)) == want;
+          }
+          best = std::max(best, matched);
+          if (matched == 160) found = slot;
+        }
+      }
+      if (found < 0)
+        throw std::runtime_error("no readout slot holds the towers of the event, at best " + std::to_string(best) +
+                                 " of 160 words of column 1 match");
+      const int address = address_of(found, index);
+      in.path = path_of(address);
+      in.word = address & 511;
+      in.positions = two ? std::vector<int>{1, 2} : std::vector<int>{upset::data_position(12)};
+      upset::flip(in.path, in.positions, in.word);
+      buffer_upset_ = {in.index, two ? 1 : 0};
     }
   } catch (const std::exception& e) {
     in.error = e.what();
@@ -980,8 +1039,9 @@ void TopTest::check_upsets() {
                                                                       : std::pair<uint32_t, uint32_t>{1, 1};
     }
     if (kind == "buffer") {
-      bounds[two ? "SCRUB_BUFFER_ERRORS" : "SCRUB_BUFFER_FIXED"] = {1, two ? 0xFFFFu : 1u};
-      bounds[two ? "READOUT_UNCORRECTABLE" : "READOUT_CORRECTED"] = {0, 0xFFFF};
+      // The MAC or the scrubber reaches the word first, and either counts it
+      if (two) bounds["SCRUB_BUFFER_ERRORS"] = {0, 0xFFFF};
+      else bounds["SCRUB_BUFFER_FIXED"] = {0, 1};
     }
     if (!in.error.empty()) continue;
 
@@ -1031,6 +1091,22 @@ void TopTest::check_upsets() {
     if (in.spec.kind == "datapath" && in.error.empty() && spoiled_ != 1)
       fail("the running CRC upset spoiled " + std::to_string(spoiled_) + " events, expected exactly one");
   if (!may_spoil_.empty()) note("events spoiled by the upset: " + std::to_string(spoiled_));
+
+  // A buffer word is counted by the MAC read, the scrubber or both
+  for (const Injection& in : injections_) {
+    if (in.spec.kind != "buffer" || !in.error.empty()) continue;
+    const bool two = in.spec.bits == 2;
+    const uint32_t read_address = kReadoutCounters + (two ? 6 : 5), scrub_address = kScrubCounters + (two ? 4 : 3);
+    const uint32_t read_now = bench_.spi_read(read_address);
+    const uint32_t read_rise = read_now - readout_before_[read_address];
+    const uint32_t scrub_rise = scrub.at(scrub_address) - scrub_before_[scrub_address];
+    note(std::string(two ? "READOUT_UNCORRECTABLE" : "READOUT_CORRECTED") + " rose by " + std::to_string(read_rise) +
+         ", " + (two ? "SCRUB_BUFFER_ERRORS" : "SCRUB_BUFFER_FIXED") + " by " + std::to_string(scrub_rise));
+    if (two && read_rise != 1) fail("READOUT_UNCORRECTABLE rose by " + std::to_string(read_rise) + ", expected 1");
+    if (!two && (read_rise > 1 || read_rise + scrub_rise < 1))
+      fail("buffer single-bit upset counted " + std::to_string(read_rise) + " times by the MAC and " +
+           std::to_string(scrub_rise) + " by the scrubber, expected one of them or both once");
+  }
 }
 
 // CHECKS
@@ -1124,8 +1200,10 @@ void TopTest::check_frames() {
     }
   }
 
-  // Busy must stay low through every checked window
+  // Busy must stay low through every checked window.  With readout running
+  // it may also rise from the slot level, which the readout check covers.
   for (const Window& window : checked_) {
+    if (config_.readout()) break;
     if (window.unaligned_side >= 0 || window.last < window.first) continue;
     const uint64_t from = bench_.frame_start(window.first), to = bench_.frame_start(window.last + 1) + 3 * kMicro;
     uint32_t level = 1;
