@@ -17,9 +17,13 @@ $(AREA_BUILD)/flat/sorter.json: $(AREA_RTL) rtl/files.f
 	mv $@.tmp $@
 
 # REPORT
+# Instance names of a unit left out of the top level, for example
+# AREA_ABSENT="readout mac management"
+AREA_ABSENT ?=
+
 area: $(AREA_BUILD)/hier/sorter.json $(AREA_BUILD)/flat/sorter.json flow/unit_area.py
 	python3 flow/unit_area.py --hier $(AREA_BUILD)/hier/sorter.json --flat $(AREA_BUILD)/flat/sorter.json \
-	    --rams $(AREA_BUILD)/rams.txt
+	    --rams $(AREA_BUILD)/rams.txt $(foreach name,$(AREA_ABSENT),--absent $(name))
 
 # A unit rule that names no instance must stop the report.
 area-bad: $(AREA_BUILD)/hier/sorter.json $(AREA_BUILD)/flat/sorter.json flow/unit_area.py

@@ -158,6 +158,8 @@ def main():
     parser.add_argument("--rams", help="write the RAM cells of the flattened netlist here")
     parser.add_argument("--extra-rule", action="append", default=[],
                         help="UNIT=PATTERN, added ahead of the built-in rules")
+    parser.add_argument("--absent", action="append", default=[],
+                        help="a rule pattern that may match no instance, for a unit left out of the top level")
     arguments = parser.parse_args()
 
     rules = [(name, patterns) for name, _, _, _, _, patterns in UNITS]
@@ -176,7 +178,12 @@ def main():
 
     for unit, patterns in rules:
         for pattern in patterns:
-            if not any(matches(path, pattern) for path in paths):
+            if any(matches(path, pattern) for path in paths):
+                if pattern in arguments.absent:
+                    fail(f"rule {pattern!r} of {unit} is declared absent but matches an instance")
+            elif pattern in arguments.absent:
+                print(f"note: rule {pattern!r} of {unit} matches no instance, declared absent")
+            else:
                 fail(f"rule {pattern!r} of {unit} matches no instance")
 
     instances = Counter(module_name(kind) for path, kind in paths.items() if path)
