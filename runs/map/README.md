@@ -17,7 +17,7 @@
 | 9 | 30be69a | selects, loads, flags and enables copied per consumer group, writer words sequenced per column parity, status flags cleared from local flops (event control of 6ac5cde) | 112.65 MHz | 106.66 MHz | 112.76 MHz | 9,236 | 641 | 8,406 |
 | 10 | working tree | with the 32 link FIFOs: FIFO read queue and fetch on last cycle's occupancy, reader step decodes and `drain` registered ahead, evaluation pipeline triplicated, synchronizers per copy | stopped unrouted | 83.84 MHz | 75.58 MHz | 16,795 | 646 | 16,421 |
 | 11 | 54b00e2 | run 10 with the loads of R, the selection and the offset flag decided a cycle ahead | 87.37 MHz | 91.86 MHz | not run | 16,779 | 649 | 16,430 |
-| 12 | this commit | run 11 with the winner pass fed from the winner's own arrival and the reader's read window registered ahead | 103.64 MHz | routing | routing | 16,815 | 649 | 16,433 |
+| 12 | this commit | run 11 with the winner pass fed from the winner's own arrival and the reader's read window registered ahead | 103.64 MHz | stopped unrouted | stopped unrouted | 16,815 | 649 | 16,433 |
 
 Runs 1 to 9 use 60 DP16KD and runs 10 and 11 use 92 (the 32 FIFOs), with no distributed RAM. The LUT4, CCU2C and FF counts are from the Yosys `stat` of each run. Run 3's seed 1 log was removed before its figure was written down, and the make fragment of runs 1 to 5 stopped after the first failing seed, so seed 3 ran only from run 6 on.
 
@@ -129,7 +129,7 @@ setup     0.00  11.45 link_side[0].lane[5].fifo.queue[2]_TRELLIS_FF_Q_7 (77,8)
 | whole design 18, 19 (75 MHz target) | 64.47 MHz | 69.46 MHz | | sequence register, pop, FIFO fetch pointer |
 | 10 | not routed | 83.84 MHz | 75.58 MHz | installation decision into a copy of R |
 | 11 | 87.37 MHz | 91.86 MHz | not run | pop into a FIFO queue, candidate feed |
-| 12 | 103.64 MHz | routing | routing | pop into a FIFO queue |
+| 12 | 103.64 MHz | stopped unrouted | stopped unrouted | pop into a FIFO queue |
 
 Run 12 (`build/map_e3`) takes both paths of run 11 further. The winner pass of the evaluation now takes the winner's registered arrival instead of selecting it again from the 32 captures, so the 32-way select sees only the EVALUATE counter. The reader registers its read window (busy and not the last step) with the other step decodes, which takes one LUT off every pop. Seed 1 meets 100 MHz, and its worst path is still the pop into a FIFO's queue, six cells and 7.94 ns of routing:
 
@@ -141,7 +141,7 @@ routing   2.17   4.86 map.reader.crc_error_TRELLIS_FF_Q_DI_LUT4_Z_C_LUT4_Z (75,1
 setup     0.00   9.65 link_side[0].lane[0].fifo.queue[1]_TRELLIS_FF_Q_9 (84,19)
 ```
 
-Seed 2 still had 46,000 arcs to route after 14 minutes and seed 3 had just started when this record was written, so run 12 has one routed seed. `map-ooc` passes only when every seed meets 100 MHz, so the target is not shown met out of context until seeds 2 and 3 route and pass. The pop path has about 0.35 ns in hand on seed 1, and in the whole design the FIFOs sit in the link sides at the die edges, farther from the reader than here.
+Seed 2 still had 31,000 arcs to route after 28 minutes and seed 3 62,000 after 5 minutes when we stopped both for lack of time, so run 12 has one routed seed. `map-ooc` passes only when every seed meets 100 MHz, so the target is not shown met out of context until seeds 2 and 3 route and pass. The pop path has about 0.35 ns in hand on seed 1, and in the whole design the FIFOs sit in the link sides at the die edges, farther from the reader than here.
 
 ## Not checked
 
