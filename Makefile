@@ -1,12 +1,12 @@
 # Top-level targets. make test is what CI runs.
 
-.PHONY: test lint unit unit-skeleton unit-link unit-map unit-lane unit-control unit-cdc top-test full-checks mutants \
+.PHONY: test lint unit unit-skeleton unit-link unit-map unit-lane unit-control unit-cdc unit-eth top-test full-checks mutants \
     model ooc pnr pnr-diagnostic pnr-seeds
 
 # The longest targets come first, so that make starts them first.
 test:
 	$(MAKE) -k -j6 mutants full-checks unit-map unit-link top-test lint unit-skeleton unit-lane unit-control \
-	    unit-cdc
+	    unit-cdc unit-eth
 	@echo "make test: all checks passed"
 
 lint:
@@ -16,7 +16,7 @@ lint:
 # The planted faults need the same unit tests on the unplanted tree. In a
 # clean checkout each runs once per commit, for whichever asks first, and its
 # exit status is kept in build/checks (delete it to run them again).
-unit: unit-skeleton unit-link unit-map unit-lane unit-control unit-cdc
+unit: unit-skeleton unit-link unit-map unit-lane unit-control unit-cdc unit-eth
 
 unit-skeleton:
 	python3 flow/mutants.py check skeleton-test
@@ -36,6 +36,12 @@ unit-control:
 unit-cdc:
 	$(MAKE) -f flow/cdc.mk cdc-selftest
 	python3 flow/mutants.py check monitor-test
+
+# The MAC is not in the top level yet, so its own bench is its only check
+# in CI. The readout bench (make -f flow/readout.mk readout-test) takes
+# about 16 minutes and runs outside CI.
+unit-eth:
+	$(MAKE) -f flow/eth.mk eth-test
 
 top-test:
 	python3 flow/mutants.py check top-test

@@ -309,6 +309,8 @@ module sorter_top (
         .fifo_read_enable(fifo_read_enable),
         .fifo_read_data(fifo_read_data),
         .fifo_empty(fifo_empty),
+        .fifo_read_corrected(fifo_corrected),
+        .fifo_read_uncorrectable(fifo_uncorrectable),
         .phase(phase),
         .read_point(read_point),
         .read_point_valid(read_point_valid),
@@ -330,6 +332,8 @@ module sorter_top (
         .crc_error(reader_crc_error),
         .event_mismatch(event_mismatch),
         .fifo_slip(fifo_slip),
+        .fifo_corrected_count(),
+        .fifo_uncorrectable_count(),
         .map_corrected(map_corrected),
         .map_uncorrectable(map_uncorrectable),
         .write_overflow(write_overflow)
