@@ -176,6 +176,15 @@ Run 17 splits the calibration decode: stage 2 registers the syndrome, parity and
 
 ## Top-level cases
 
+On a clean export of commit 433bed3 (run 18 RTL with the other units' latest commits), `make -f flow/top.mk top-test JOBS=2` gave 31 passes, 5 failures and 20 known misses. The same command on commit 31c39ba, the tree just before the pipelined receiver, gave the same verdict in every case, and both reported startup ready at 321,050 ns. The failures are outside the link units:
+
+| Case | Result |
+|---|---|
+| `clock_drift_seed_10`, `upset_fifo_single`, `upset_fifo_double` | pass while listed as known misses, so the list is out of date |
+| `counters_quiet` | `SCRUB_BUFFER_FIXED` rises by 256, expected 0 |
+| `eth_reset` | busy rises for 40 ns at 350,704 ns, just after the Ethernet reset |
+
+
 On the run 15 RTL, `make -f flow/top.mk top-test` with 2 jobs passed all 27 short cases, with latencies from 2,694.90 to 2,708.28 ns as before. The working tree then also held other units' uncommitted changes, among them the read point change that makes `link_clock_drop_midframe` pass. Before the area cut the same target gave 26 passes and that case as its known miss.
 
 The runs below are older and were taken on the run 9 RTL.
