@@ -405,3 +405,101 @@ took about 25 minutes, and the repair then printed:
 Routing started with 262,674 arcs. It had not finished when the time for
 this work ran out, so no routed figures or routed placement check exist for
 a repaired placement yet.
+
+Run 22: the repair on a routed design
+-------------------------------------
+
+Commit ``bc57f79`` (the design of runs 18 and 19 with the receivers'
+registered ``aligned`` flags), ``make pnr-diagnostic SEED=1`` from a clean
+export. The repair moved every misplaced flip-flop back before routing:
+
+::
+
+   tmr_repair: 742 flip-flops outside their band, 742 moved, 0 left outside
+
+Routing took 4,879 s with router1, on a machine loaded with unit runs. The
+routed placement check passes. nextpnr printed no hold line, so no clock has
+a hold violation in its analysis (see run 23 for what that analysis covers).
+
+==============  ==========  ==========
+Clock           Run 18      Run 22
+==============  ==========  ==========
+``clk_alg``     64.47 MHz   72.47 MHz
+``clk_link_l``  91.63 MHz   91.48 MHz
+``clk_link_r``  92.36 MHz   93.84 MHz
+``clk_fast``    246.31 MHz  240.38 MHz
+``clk_eth``     507.87 MHz  529.66 MHz
+``osc_clk``     80.57 MHz   73.82 MHz
+==============  ==========  ==========
+
+The failing paths have the causes of run 18: the link reader's pop decision
+into a link FIFO's fetch pointer (13.80 ns, through
+``link_right_side.lane[9].fifo.fetch``) and the receivers' control loops.
+Both are changed after this commit (the FIFO read queue and the receivers'
+registered decisions), so this run only shows that the repair leaves a
+routable placement and does not slow the design.
+
+The routed crossing check on this run (``flow/check_cdc.py`` of commit
+``4523745``) finds 322 faults, all in the design: 197 votes of triplicated
+configuration in front of synchronizers (the lane set and each link side's
+bank selection), 96 ``aligned`` flags into event control's synchronizer
+chain, 25 logic on voted state and 3 event marker loads. The lane set and
+event control's chains now cross copy by copy; the link sides' bank
+selection does not yet.
+
+Run 23: seed 2 and a full band
+------------------------------
+
+The same commit with ``SEED=2`` stopped before routing:
+
+::
+
+   tmr_repair: 953 flip-flops outside their band, 950 moved, 3 left outside
+   RuntimeError: tmr_repair: no legal place in the band for 3 flip-flops:
+   map.control.offset_register.copy_a_TRELLIS_FF_Q_1, ...
+
+Every free flip-flop site within 20 columns of the three cells in their
+band was either taken or illegal for their clock and set/reset signals.
+The repair now searches the band's whole width and, where no free legal
+site is left, swaps the cell with an untriplicated single flip-flop of the
+band, which the sweep then places where the triplicated one was. With that
+script (commit ``8c8a78d``) the same placement gave:
+
+::
+
+   tmr_repair: 953 flip-flops outside their band, 953 moved, 0 left outside
+
+Run 24: the readout in the top level does not fit
+-------------------------------------------------
+
+Commit ``54b00e2`` with the readout buffer, slot controller, MAC and MDIO
+master wired into the top level (``f73cd1c``), ``make -f flow/full.mk synth
+pack`` from a clean export:
+
+::
+
+   Info:          TRELLIS_FF:   69302/  83640    82%
+   Info:        TRELLIS_COMB:   86777/  83640   103%
+   Info:              DP16KD:     182/    208    87%
+   Info:          MULT18X18D:      80/    156    51%
+
+Before packing the logic LUTs, carry LUTs and distributed RAM already came to
+80,662 (96 %). The readout and MAC account for about 15,000 of them in the
+flattened netlist (``flow/unit_area.py``), against the requirements' 4,500,
+and the readout's slot controller reached only 54 MHz against 125 MHz out of
+context (``runs/readout``). The links, FIFOs and map core have also grown
+with this work's timing fixes. The readout and MAC therefore stay out of the
+top level until both are cut down, and the top level ties the Ethernet port
+idle as before. The same commit without them (run 25) packs as follows.
+
+::
+
+   Info:          TRELLIS_FF:   58541/  83640    69%
+   Info:        TRELLIS_COMB:   69971/  83640    83%
+   Info:              DP16KD:     124/    208    59%
+   Info:          MULT18X18D:      80/    156    51%
+
+One synthesis of that commit's tree (export of ``f73cd1c``) ran for more
+than an hour in ABC9's ``&mfs`` step and was stopped; the same netlist
+synthesized in 94 s of ABC time in another build, and the next synthesis of
+the later tree finished normally, so we could not reproduce the stall.
