@@ -418,8 +418,10 @@ export. The repair moved every misplaced flip-flop back before routing:
    tmr_repair: 742 flip-flops outside their band, 742 moved, 0 left outside
 
 Routing took 4,879 s with router1, on a machine loaded with unit runs. The
-routed placement check passes. nextpnr printed no hold line, so no clock has
-a hold violation in its analysis (see run 23 for what that analysis covers).
+routed placement check passes (``copy_a 2705, copy_b 2705, copy_c 2705, 187
+registers, 0 errors``). nextpnr printed no hold line, so no clock has a hold
+violation in its analysis, which does not compare clocks of one PLL
+(``doc/notes_cdc.md``).
 
 ==============  ==========  ==========
 Clock           Run 18      Run 22
