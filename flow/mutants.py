@@ -28,6 +28,8 @@ CHECKS = {
     "map-test": ["make", "-f", "flow/map.mk", "map-test"],
     "link-test": ["make", "-f", "flow/link.mk", "link-test"],
     "lane-test": ["make", "-f", "flow/lane.mk", "lane-test"],
+    "eth-test": ["make", "-f", "flow/eth.mk", "eth-test"],
+    "readout-test": ["make", "-f", "flow/readout.mk", "readout-test"],
     "top-test": ["make", "-f", "flow/top.mk", "top-test", "JOBS=3"],
     "pins": ["make", "-f", "flow/full.mk", "pins"],
     "pack": ["make", "-f", "flow/full.mk", "pack"],
@@ -49,7 +51,11 @@ SHARED["top-test"] = ["make", "-f", "flow/top.mk", "top-test"]
 UNIT_CHECKS = [
     ("skeleton-test", ["clock_core", "link_pad", "obj_pad"]),
     ("monitor-test", ["clock_monitor", "cdc", "tmr"]),
-    ("control-test", ["merge", "output_framer", "spi_slave", "register_file", "alg_config", "crc16"]),
+    ("control-test", ["merge", "output_framer", "spi_slave", "register_file", "alg_config", "crc16",
+                      "coeff_scrubber"]),
+    ("eth-test", ["eth_mac", "eth_mdio", "rgmii_pad"]),
+    ("readout-test", ["readout", "readout_column", "readout_slots", "readout_buffer", "readout_decision",
+                      "readout_registers"]),
     ("link-test", ["link_side", "link_receiver", "calibration", "link_fifo", "coeff_port", "secded", "ram"]),
     ("map-test", ["event_control", "link_reader", "map_writer", "map_banks", "scan_reader", "map_core"]),
     ("lane-test", ["candidate_lane", "sorted_list", "lane_array"]),
@@ -59,7 +65,8 @@ UNIT_CHECKS = [
 # times in doc/mutants.rst. The longest rows start first, so that a long check
 # does not start last and set the length of the run. A check missing here
 # counts as the longest.
-CHECK_SECONDS = {"map-test": 250, "link-test": 210, "top-test": 200, "control-test": 45, "lane-test": 20,
+CHECK_SECONDS = {"readout-test": 1000, "map-test": 250, "link-test": 210, "top-test": 200, "control-test": 45,
+                 "eth-test": 60, "lane-test": 20,
                  "skeleton": 15, "skeleton-test": 13, "monitor-test": 13, "pack": 60, "pins": 5}
 
 # Whole-design rules of flow/full.mk that CI runs, and the check for each
@@ -187,13 +194,13 @@ def makefile_statements(lines):
                 yield number, code, FLOW_RULES[rule]
 
 
-def candidates(commit, pool):
+def candidates(commit, pool, files=None):
     found = []
     if pool == "rtl":
         names = sorted(line.strip() for line in git("ls-tree", "--name-only", commit, "rtl/").split("\n")
                        if line.strip().endswith(".v"))
         for path in names:
-            if path == "rtl/skeleton_top.v":
+            if path == "rtl/skeleton_top.v" or (files and path not in files):
                 continue
             unit = os.path.basename(path)[:-2]
             check = next((name for name, units in UNIT_CHECKS if unit in units), "top-test")
@@ -433,11 +440,15 @@ def mutations(path, code, rng, used_sites):
 # Row k takes its own generator, so a draw never depends on how many rows an
 # earlier draw needed to try. Every third row, from the first, comes from the
 # constraints and flow settings.
-def draw(count):
+def draw(count, files=None):
     rows = read_table()
     commit = git("rev-parse", "HEAD").strip()
     taken = {(row["file"], row["line"], row["mutated"]) for row in rows}
-    pools = {pool: candidates(commit, pool) for pool in ("rtl", "flow")}
+    pools = {pool: candidates(commit, pool, files) for pool in ("rtl", "flow")}
+    if files:
+        pools["flow"] = pools["rtl"]
+        if not pools["rtl"]:
+            sys.exit("mutants: no candidate line in %s" % ", ".join(files))
     used_sites = set(re.findall(r'SITE "([^"]+)"', "\n".join(read_committed(commit, "constraints/sorter.lpf"))))
     added = []
     for number in range(len(rows) + 1, len(rows) + count + 1):
@@ -809,6 +820,7 @@ def main():
     commands = parser.add_subparsers(dest="command")
     drawing = commands.add_parser("draw")
     drawing.add_argument("count", type=int)
+    drawing.add_argument("--files", help="comma-separated RTL files, for rows in a newly built unit")
     running = commands.add_parser("run")
     running.add_argument("--jobs", type=int, default=6)
     running.add_argument("--build", default=os.path.join(ROOT, "build", "mutants", "rows"))
@@ -819,7 +831,7 @@ def main():
     checking.add_argument("name")
     arguments = parser.parse_args()
     if arguments.command == "draw":
-        draw(arguments.count)
+        draw(arguments.count, arguments.files.split(",") if arguments.files else None)
         return 0
     if arguments.command == "run":
         return run(arguments)
