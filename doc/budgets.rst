@@ -187,9 +187,13 @@ Scrubbing
 
 Every RAM word must be corrected and scrubbed at least once every 10 ms. The
 table lists every block RAM (``DP16KD``) and distributed RAM
-(``TRELLIS_DPR16X4``) of the netlist of ``d78b360``. The census was taken
-from the flattened netlist by ``make -f flow/area.mk area``, which lists the
-RAM cells by memory, and every cell falls in one row below.
+(``TRELLIS_DPR16X4``) of the flattened netlist of ``d78b360``, the last
+commit with the readout and MAC in the top level, as ``make -f
+flow/area.mk area`` lists them by memory. Every cell falls in one row below.
+In ``c1245c4`` the readout and MAC left the top level again (see
+Resources), and the netlist then holds only the coefficient RAMs, the link
+FIFOs, the map banks and the lane lists. The readout rows describe that unit
+as built and tested alone.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +488,9 @@ Resources
 ---------
 
 The unit figures come from ``make -f flow/area.mk area
-AREA_BUILD=build/area_d4`` on an export of ``d78b360``, with the two flow
-files as committed in ``6ff861d``. It synthesizes the
+AREA_BUILD=build/area_d6 AREA_ABSENT="readout mac management"`` on an
+export of ``c1245c4``, with the two flow files as committed in ``cafa84f``.
+It synthesizes the
 whole design twice with ``synth_ecp5 -nowidelut``, once with ``-noflatten``
 and once flattened, and ``flow/unit_area.py`` adds up the cells below each
 instance of a unit. LUTs are LUT4 plus two per ``CCU2C``, the rule of the
@@ -498,14 +503,15 @@ Unit                           Count  LUTs    Line    DPR16X4  Flip-flops  Block
 =============================  =====  ======  ======  =======  ==========  ==========  ===========
 Link receiver, align, CRC      32     28,934  9,600   0        19,766      32 / 0      0 / 0
 Pedestal and gain              32     6,248   4,800   0        6,292       32 / 16     32 / 32
-Map banks, ECC                 1      11,973  6,000   0        9,434       64 / 64     0 / 0
+Map banks, ECC                 1      11,944  6,000   0        9,437       64 / 64     0 / 0
 Candidate lanes                8      18,506  18,400  144      18,707      0 / 0       48 / 48
 Top-16 merge                   1      970     5,500   0        88          0 / 0       0 / 0
 Output links                   1      631     800     0        625         0 / 0       0 / 0
-Readout buffer, MAC            1      17,959  4,500   101      11,450      58 / 58     0 / 0
-Triplicated control, scrubber  1      4,603   4,500   0        4,242       0 / 2       0 / 0
+Readout buffer, MAC            1      absent  4,500                        0 / 58      0 / 0
+Triplicated control, scrubber  1      4,764   4,500   0        4,886       0 / 2       0 / 0
 clocks, resets, top level             143             0        84          0           0
-total                                 89,967  54,100  245      70,688      186 / 140   80 / 80
+total                                 72,141  54,100  144      59,885      128 / 140   80 / 80
+readout, MAC at d78b360        1      17,959  4,500   101      11,450      58 / 58     0 / 0
 =============================  =====  ======  ======  =======  ==========  ==========  ===========
 
 RAMs and multipliers are given as built / line. The rows hold these
@@ -520,7 +526,10 @@ instances.
   included. The four map blocks that no lane reads are still counted here and
   leave only in the flattened netlist.
 * Readout buffer and MAC: the readout with its registers, the MAC, the MDIO
-  master and the RGMII pads.
+  master and the RGMII pads. ``c1245c4`` keeps only the RGMII pads, tied
+  off, so the row is empty. The row below the total is the unit as it stood
+  in the top level at ``d78b360`` (``build/area_d4``), where the whole design
+  was 89,967 LUTs with the hierarchy kept.
 * Control and scrubber: the register file, SPI slave, coefficient scrubber,
   ``coeff_port``, ``alg_config``, the clock monitors and the measurement
   crossing. The line's two RAMs are not used.
@@ -529,93 +538,92 @@ instances.
 
 The Line column is the LUT figure of the requirements' unit table.
 
-With the hierarchy kept, four rows stand well over their lines: the link
+With the hierarchy kept, four units stand well over their lines: the link
 receivers (610 LUTs per receiver and 294 per FIFO), pedestal and gain, the
-map core and the readout. The control row is 103 LUTs over and the lanes
-106. The merge and the output links are under theirs. The block RAMs exceed
-the requirements' 140 only through the link FIFOs and the coefficient RAMs
-of the design, and the multipliers match the 80 of the line.
+map core and the readout. The control row is 264 LUTs over and the lanes
+106. The merge and the output links are under theirs. The block RAMs stay
+under the requirements' 140 without the readout and exceed them with it,
+only through the link FIFOs and the doubled coefficient RAMs of the design.
+The multipliers match the 80 of the line.
 
 The flattened synthesis of the same files is what the device receives. The
 receiver's control (``link_receiver_control``) is marked to keep its
 hierarchy and stays a module there, and the script counts its cells where it
 stands.
 
-===================  ==============  =========  ================
+===================  ==============  =========  ===============
 Cell                 Hierarchy kept  Flattened  Difference
-===================  ==============  =========  ================
-LUT4                 72,961          62,208     +10,753 (17.3 %)
-``CCU2C``            8,503           8,492      +11
-LUTs                 89,967          79,192     +10,775 (13.6 %)
-flip-flops           70,688          69,302     +1,386 (2.0 %)
-``TRELLIS_DPR16X4``  245             245        0
-``DP16KD``           186             182        +4
+===================  ==============  =========  ===============
+LUT4                 57,179          48,546     +8,633 (17.8 %)
+``CCU2C``            7,481           7,502      −21
+LUTs                 72,141          63,550     +8,591 (13.5 %)
+flip-flops           59,885          58,544     +1,341 (2.3 %)
+``TRELLIS_DPR16X4``  144             144        0
+``DP16KD``           128             124        +4
 ``MULT18X18D``       80              80         0
-===================  ==============  =========  ================
+===================  ==============  =========  ===============
 
-The hierarchy-kept total is 10,775 LUTs (13.6 %) above the flattened one,
+The hierarchy-kept total is 8,591 LUTs (13.5 %) above the flattened one,
 and nearly all of it is LUT4. ABC maps each module alone, so logic is not
 merged across a boundary: every ``tmr_reg`` voter, SECDED decoder and
 synchronizer is mapped on its own, and a shared module keeps outputs that
 its instance leaves unused. The carry chains, multipliers and distributed
 RAMs are the same in both. The four extra block RAMs are the map blocks that
-no lane reads.
+no lane reads. At ``d78b360``, with the readout, the same comparison gave
+89,967 against 79,192 LUTs (13.6 %).
 
 Flip-flops keep their instance path in their names, so the script also
 counts them per unit in the flattened netlist. The map core loses 1,185 of
-them there, and every other row 72 or fewer. We have not traced which map
+them there, and every other row 73 or fewer. We have not traced which map
 flip-flops go. LUTs lose their names in ABC, so the unit LUT figures above
-are upper bounds, and their sum is 13.6 % more than the device receives.
+are upper bounds, and their sum is 13.5 % more than the device receives.
 
 Device
 ^^^^^^
 
-Packing the flattened netlist of ``d78b360`` with the ``pack`` recipe of
-``flow/full.mk`` (``nextpnr-ecp5 --pack-only`` with the pin constraints and
-the TMR placement script, log in ``build/area_d4/pack.log``) gives the
-figures below. No pack log of a later whole design existed when we wrote
-this.
+Packing the flattened netlist with the ``pack`` recipe of ``flow/full.mk``
+(``nextpnr-ecp5 --pack-only`` with the pin constraints and the TMR placement
+script) gives the figures below, for ``c1245c4`` (``build/area_d6``) and for
+``d78b360`` (``build/area_d4``), the last commit with the readout and MAC.
+No other pack log of either commit existed when we wrote this.
 
-==========================  =======  ======  =======
-Resource                    Used     Device  Fill
-==========================  =======  ======  =======
-logic cells (TRELLIS_COMB)  86,777   83,640  103.8 %
-flip-flops (TRELLIS_FF)     69,302   83,640  82.9 %
-``DP16KD``                  182      208     87.5 %
-``MULT18X18D``              80       156     51.3 %
-``TRELLIS_RAMW``            245      10,455  2.3 %
-``EHXPLLL``                 2        4
-``CLKDIVF``                 3        4
-``ECLKSYNCB``               3        10
-``DCCA``                    9        56
-I/O                         57       365
-==========================  =======  ======  =======
+==========================  ================  =================  ======
+Resource                    ``c1245c4``       ``d78b360``        Device
+==========================  ================  =================  ======
+logic cells (TRELLIS_COMB)  69,728 (83.4 %)   86,777 (103.8 %)   83,640
+flip-flops (TRELLIS_FF)     58,544 (70.0 %)   69,302 (82.9 %)    83,640
+``DP16KD``                  124 (59.6 %)      182 (87.5 %)       208
+``MULT18X18D``              80 (51.3 %)       80 (51.3 %)        156
+``TRELLIS_RAMW``            144               245                10,455
+``EHXPLLL``                 2                 2                  4
+``CLKDIVF``                 3                 3                  4
+``ECLKSYNCB``               3                 3                  10
+``DCCA``                    9                 9                  56
+I/O                         57                57                 365
+==========================  ================  =================  ======
 
-The design no longer fits the device. ``flow/check_utilization.py`` fails on
-this log (``TRELLIS_COMB  86777 /  83640  103.8%  over``), so the pack step
-of CI fails from this commit on. The packer's LUT count is 80,662: 62,208
-logic, 16,984 carry, 980 RAM and 490 RAM write LUTs. The packed logic cells
-are 6,115 more than that, and we have not traced where the difference comes
-from (the lane notes saw the same kind of gap on the lane array alone).
+With the readout and MAC the design does not fit the device.
+``flow/check_utilization.py`` fails on the ``d78b360`` log
+(``TRELLIS_COMB  86777 /  83640  103.8%  over``), and the fill had been
+99.7 % at ``5ae761d`` and 100.6 % at ``d005e08``. ``c1245c4`` took the
+readout and MAC out of the top level again for this and for the timing of
+the slot controller, and its log passes the check. The packer's own LUT count is 64,414 at ``c1245c4`` (48,546 logic,
+15,004 carry, 576 RAM and 288 RAM write LUTs) and 80,662 at ``d78b360``. The
+packed logic cells are 5,314 and 6,115 more than that, and we have not
+traced where the difference comes from (the lane notes saw the same kind of
+gap on the lane array alone).
 
-The fill rose quickly in the last commits. The same pack gave 83,418 cells
-(99.7 %) at ``5ae761d`` and 84,102 (100.6 %) at ``d005e08``, where the
-receiver's decisions went into triplicated flags, and the four-entry read
-queue of the link FIFOs and the triplicated read point evaluation of
-``54b00e2`` added the rest.
+The block RAMs at ``c1245c4`` are 32 coefficient RAMs, 32 link FIFOs and 60
+map blocks (64 in the RTL, four never read). The readout adds 56 blocks and
+the MAC's staging RAM 2, which made 182 of 208. The multipliers are one per
+calibration unit and six per lane (``E·f_ring[w]`` and ``E·f_had[w]`` for
+three working points).
 
-The block RAMs are 32 coefficient RAMs, 32 link FIFOs, 60 map blocks (64 in
-the RTL, four never read), 56 readout blocks and the 2 staging blocks of the
-MAC, which leaves 26 of 208. The multipliers are one per calibration unit
-and six per lane (``E·f_ring[w]`` and ``E·f_had[w]`` for three working
-points).
-
-The requirements' 54,000 LUTs are the sum of their unit estimates. The
-flattened synthesis needs 79,192 LUTs by our rule, 47 % more, and the packed
-design needs 3,137 logic cells more than the device has. The LUT target is
-not met, and the design does not fit, which stands as a known issue with
-the unit rows above as its breakdown.
-
+The requirements' 54,000 LUTs are the sum of their unit estimates. Without
+the readout the flattened synthesis needs 63,550 LUTs by our rule, 18 % more,
+and with it 79,192, 47 % more. The LUT target is not met, and the whole
+design does not fit the device, which stands as a known issue with the unit
+rows above as its breakdown.
 
 Arithmetic checked
 ------------------
@@ -627,7 +635,8 @@ beside them, and those we ran ourselves say so.
 * The requirements' unit table lists 16 calibration RAMs and 140 block RAMs
   in all. The design gives each calibration unit its own RAM with a port on
   ``clk_hk`` (32) and each link a block RAM FIFO (32), and keeps two staging
-  blocks in the MAC, so the netlist holds 32 + 32 + 60 + 56 + 2 = 182 of 208.
+  blocks in the MAC, so the netlist with the readout holds
+  32 + 32 + 60 + 56 + 2 = 182 of 208.
 * The requirements' 26 spare cycles per lane are 150 − 124 and leave out the
   12 preload cycles. The scan leaves 14.
 * The eye scan dwells 219 cycles per tap, so it takes 280 µs, not the
