@@ -117,6 +117,10 @@ then comes out of the 292 ns.
 Readout buffer and Ethernet
 ---------------------------
 
+The readout and the MAC are built and tested alone, but from ``c1245c4`` on
+they are out of the top level again (see Resources). The sizes below are
+those of their RTL.
+
 The buffer is eight columns of seven 512-word blocks, so a column holds
 3,584 words. A column takes pairs 2k, 2k+1, 2k+8 and 2k+9 of its side, which
 is 2 × 80 = 160 words per event, and an event is 8 × 160 = 1,280 words. The
@@ -179,8 +183,8 @@ The last column is 22 − 2 − L − (L + D), the accepted events that can wait
 for the MAC before busy rises. At the longest latency busy therefore rises
 as soon as three accepted events wait for the MAC, which sends one every
 10.9 event periods. D is an assumed figure until the trigger states its
-reaction time. The rate run
-used the reset level and never reached it (peak 15 of 22 slots).
+reaction time. The rate run used the reset level and never reached it (peak
+15 of 22 slots).
 
 Scrubbing
 ---------
@@ -481,8 +485,8 @@ derived. ``tb_link_receiver`` locked 291 µs after a clean start, scan and
 word alignment included (link decisions, Receiver). After the reference
 returns, the ULC PLL must lock first. The lock time carried in the pin and
 clock plan is 15 ms, and the top-level run with that lock time recovered in
-15,041 µs. The 1 ms limit is therefore
-not met after a reference loss, which stands as a known issue.
+15,041 µs. The 1 ms limit is therefore not met after a reference loss, which
+stands as a known issue.
 
 Resources
 ---------
@@ -490,10 +494,9 @@ Resources
 The unit figures come from ``make -f flow/area.mk area
 AREA_BUILD=build/area_d6 AREA_ABSENT="readout mac management"`` on an
 export of ``c1245c4``, with the two flow files as committed in ``cafa84f``.
-It synthesizes the
-whole design twice with ``synth_ecp5 -nowidelut``, once with ``-noflatten``
-and once flattened, and ``flow/unit_area.py`` adds up the cells below each
-instance of a unit. LUTs are LUT4 plus two per ``CCU2C``, the rule of the
+It synthesizes the whole design twice with ``synth_ecp5 -nowidelut``, once
+with ``-noflatten`` and once flattened, and ``flow/unit_area.py`` adds up
+the cells below each instance of a unit. LUTs are LUT4 plus two per ``CCU2C``, the rule of the
 control and link run records. Distributed RAM cells are counted apart, and
 the lane notes add six LUTs for each when they compare the lanes with their
 line.
