@@ -321,7 +321,8 @@ per 16 words.
 Normal operation
 ^^^^^^^^^^^^^^^^
 
-The two scrubbed groups meet the 10 ms rule with room. The coefficient
+Both scrubbed groups read every word well inside 10 ms (a write-back that
+finds no window is the exception below). The coefficient
 figure assumes that every entry needs a write-back and that every windowed
 one waits the full 128 cycles (control notes, Pass time). The readout figure
 assumes a correction in every word with the MAC reading (readout design
