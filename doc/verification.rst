@@ -437,6 +437,16 @@ first 25 cases                      pass except ``eth_reset`` (busy, known miss)
 ``upset_datapath``                  pass, exactly one event (its trailer) spoiled
 ==================================  ========================================================
 
+Commit ``c1245c4`` took the readout and the MAC out of the top level again.
+On an export of it, with this revision's testbench and known misses, the
+short run ended ``38 passed, 0 failed`` with 18 known misses: every readout
+case, both buffer upsets, the flipped packet run and ``counters_quiet`` fail
+because the readout registers, the buffer and its scrub counters have no
+responder, and they are listed with their ``d78b360`` results beside the two
+lane list upsets. ``eth_reset``
+passes again there, since nothing raises busy on a ``clk_eth`` reset without
+the readout. The four-state run passed on that export too.
+
 Earlier runs of this revision on older exports showed two faults that later
 commits removed: ``FIFO_CORRECTED`` counted with no upset in a working tree
 with uncommitted FIFO changes, and on an export of ``9816344``

@@ -416,6 +416,8 @@ static void zero_memories() {
       memories.push_back("readout.buffer.column[" + std::to_string(column) + "].block[" + std::to_string(block) +
                          "].storage.memory");
   for (const std::string& memory : memories) {
+    // A top level without the readout has no buffer, which the buffer cases report
+    if (memory.find("readout.") == 0 && !upset::exists(memory)) continue;
     const int words = memory.find("list") != std::string::npos ? 32 : 512;
     const std::vector<int> zero(upset::read(memory, 0).size(), 0);
     for (int word = 0; word < words; ++word) upset::write(memory, zero, word);
@@ -1073,10 +1075,15 @@ void TopTest::check_upsets() {
            std::to_string(memory.at(address)) + " (checked by counters_quiet)");
     }
   }
-  bool scrubbed = quiet;
-  for (const Injection& in : injections_) scrubbed |= in.spec.kind == "coeff" || in.spec.kind == "buffer";
-  for (int i = 0; i < 6 && scrubbed; ++i) {
+  // Each scrubbed RAM's own scrub counters, or all of them in a run without upsets
+  bool coefficients = quiet, buffer = quiet;
+  for (const Injection& in : injections_) {
+    coefficients |= in.spec.kind == "coeff";
+    buffer |= in.spec.kind == "buffer";
+  }
+  for (int i = 0; i < 6; ++i) {
     const std::string name = kScrubCounterNames[i];
+    if (!(name.find("COEFF") != std::string::npos ? coefficients : buffer)) continue;
     if (name.find("PASSES") != std::string::npos) {
       const uint32_t address = kScrubCounters + uint32_t(i);
       check_counter(name, scrub_before_[address], scrub.at(address), 0, 0xFFFF);
