@@ -53,32 +53,45 @@ as three copies synchronized separately and voted in the receiving domain.
      - Bound on the routed delay
    * - link to alg
      - calibrated towers, heads, trailers (32 FIFOs)
-     - 16-entry register FIFO with Gray pointers and two-flop synchronizers,
-       first-word fall-through
+     - one DP16KD per link in pseudo dual-port mode (write port on the link
+       clock, read port on ``clk_alg``), SECDED words, triplicated Gray
+       pointers with each copy on its own two-flop synchronizer and voted
+       after it
      - Each pointer bit under 10 ns, the shorter period, so the skew stays
-       under one destination period. Entry registers to the reader's capture
-       flop under 13.3 ns.
+       under one destination period. A RAM word has no routed path between
+       the ports: it is written at least one link cycle before the write
+       pointer that exposes it leaves its register.
    * - link to eth
-     - raw towers (8 column FIFOs, not yet built)
-     - register FIFO with Gray pointers
+     - raw towers (8 column crossings of the readout)
+     - 16-entry register files with Gray pointers; the readout is built and
+       tested as a unit but is not in the top level yet
      - Each pointer bit under 8 ns. Entry registers to the reader under 8 ns.
    * - alg to eth
-     - decisions with event number and link status (not yet built)
+     - decisions with event number and link status (readout, not in the top
+       level yet)
      - register FIFO with Gray pointers
      - Each pointer bit under 8 ns. Entry registers to the reader under 8 ns.
-   * - hk to link, alg, eth
-     - staged configuration set, ``coeff_bank_new``, ``coeff_target``,
-       ``coeff_pending``
-     - bit-by-bit two-flop synchronizer whose output only takes a value that
-       two consecutive samples agree on
+   * - hk to link, alg
+     - staged configuration set, target event and pending to the lanes;
+       ``coeff_bank_new``, ``coeff_target`` and ``coeff_pending`` to each
+       link side
+     - each of the three copies through its own two-flop synchronizer, voted
+       after it (``sync_copies``, ``sync_stable_copies`` adds the two-sample
+       agreement filter)
      - Each bit under one destination period. The set changes only at a
        commit and is stable for at least one full event before any domain
        reaches its target.
+   * - hk to eth
+     - MAC addresses and ports (readout, not in the top level yet)
+     - ``sync_stable`` on the voted register value
+     - Each bit under 8 ns. A value is taken only at a packet start.
    * - link, alg, eth to hk
      - counter events (CRC errors, mismatches, slips, ECC corrections)
-     - toggle synchronizer per event, or a free-running Gray count
-     - Each bit under 20 ns. Events on one signal are at least four
-       ``clk_hk`` cycles apart.
+     - per-cycle sums added into a backlog in the source domain and handed
+       over whole by a toggle handshake (``sum_sync``)
+     - Request and acknowledge bits under 20 ns. The held sum is still for at
+       least two ``clk_hk`` cycles before it is read, so its bits need under
+       40 ns.
    * - link, alg to hk
      - status words (``LINK_STATUS``, ``EVENT_NUMBER``, ``READ_POINT``,
        ``EYE``, ``LINK_ALIGNED``)

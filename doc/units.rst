@@ -208,7 +208,9 @@ scan_start              alg       with ``scan_event`` and
 staged_accept_latency   hk        with ``target_event`` and
                                   ``config_pending``, the commit of a new
                                   latency
-latency_passed          alg       the decision of event T - 1 has left
+latency_settled         alg       low from the frame of the commit's target
+                                  event T until the decision of event T - 1
+                                  has left
 readout_busy            hk        free slots at or below the busy level
 ======================  ========  ============================================
 

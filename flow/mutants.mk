@@ -2,6 +2,8 @@
 # Run from the repository root, for example make -f flow/mutants.mk mutants.
 
 MUTANT_JOBS ?= 6
+# The control tests with the scrubber runs use about 1,000 CPU seconds
+MUTANT_CPU_SECONDS ?= 1800
 N ?= 1
 
 .PHONY: mutants mutants-draw
@@ -12,7 +14,7 @@ mutants:
 	git ls-files --error-unmatch tests/cases/mutants/table.tsv > /dev/null
 	git diff --quiet HEAD -- tests/cases/mutants/table.tsv tests/cases/mutants/equivalent.tsv \
 		|| { echo "mutants: commit the table before running it"; exit 1; }
-	python3 flow/mutants.py run --jobs $(MUTANT_JOBS)
+	python3 flow/mutants.py run --jobs $(MUTANT_JOBS) --timeout $(MUTANT_CPU_SECONDS)
 
 mutants-draw:
 	python3 flow/mutants.py draw $(N)

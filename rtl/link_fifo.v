@@ -162,8 +162,8 @@ module link_fifo_core #(
     // lag the queue needs four places to deliver an entry every cycle.
     wire [1:0] pipe_valid;                  // {code, RAM output}
     wire [3:0] queue_valid;                 // bit 0 is the head
-    wire [2:0] occupancy = pipe_valid[0] + pipe_valid[1] + queue_valid[0] + queue_valid[1]
-                           + queue_valid[2] + queue_valid[3];
+    wire [2:0] occupancy = {2'd0, pipe_valid[0]} + {2'd0, pipe_valid[1]} + {2'd0, queue_valid[0]}
+                           + {2'd0, queue_valid[1]} + {2'd0, queue_valid[2]} + {2'd0, queue_valid[3]};
     assign fetch = (fetch_gray != write_gray_seen) && !occupancy[2] && !read_hold;
 
     wire pop = read_enable && queue_valid[0] && !read_hold;

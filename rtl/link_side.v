@@ -30,9 +30,9 @@ module link_side #(
     input  wire [35:0]          coeff_write_code,
     output wire                 coeff_done,
     output wire [35:0]          coeff_read_code,
-    input  wire                 coeff_bank_new,
-    input  wire [15:0]          coeff_target,
-    input  wire                 coeff_pending,
+    input  wire [2:0]           coeff_bank_new_copies,    // {c, b, a}
+    input  wire [47:0]          coeff_target_copies,
+    input  wire [2:0]           coeff_pending_copies,
     input  wire                 realign_toggle,  // clk_hk, every change restarts every receiver
 
     // COEFFICIENT SCRUB PORT, clk_hk
@@ -64,17 +64,21 @@ module link_side #(
 
     // CROSSINGS FROM HOUSEKEEPING
     // The bank selection changes only at a commit and then holds for three
-    // events, so a filtered bit-by-bit synchronizer is enough. One copy serves
-    // the whole side because an upset in it lasts one cycle and can spoil at
-    // most the bank of one frame.
+    // events, so a filtered bit-by-bit synchronizer is enough. Each of the
+    // register file's three copies has its own synchronizer and the vote
+    // follows them. One crossing serves the whole side because an upset
+    // after the vote lasts one cycle and can spoil at most the bank of one
+    // frame.
     wire [17:0] selection;
     wire realign;
 
-    sync_stable #(
+    sync_stable_copies #(
         .WIDTH(18)
     ) selection_sync (
         .clk(clk_link),
-        .in({coeff_pending, coeff_bank_new, coeff_target}),
+        .copies({coeff_pending_copies[2], coeff_bank_new_copies[2], coeff_target_copies[47:32],
+                 coeff_pending_copies[1], coeff_bank_new_copies[1], coeff_target_copies[31:16],
+                 coeff_pending_copies[0], coeff_bank_new_copies[0], coeff_target_copies[15:0]}),
         .out(selection)
     );
 
@@ -155,6 +159,16 @@ module link_side #(
             always @(posedge clk_link)
                 aligned_flag <= aligned_decode;
 
+            // A link without frames never reaches a head to switch banks, so
+            // it reports the committed bank and cannot hold a commit pending.
+            wire unit_bank;
+            reg  bank_report = 1'b0;
+
+            always @(posedge clk_link)
+                bank_report <= aligned_flag ? unit_bank : selection[16];
+
+            assign bank_in_use[link] = bank_report;
+
             assign aligned[link] = aligned_flag;
 
             link_receiver receiver (
@@ -207,7 +221,7 @@ module link_side #(
                 .raw_valid(raw_valid[link]),
                 .raw_tower(raw_tower[8*link +: 8]),
                 .coeff_quiet(coeff_quiet[link]),
-                .bank_in_use(bank_in_use[link]),
+                .bank_in_use(unit_bank),
                 .clk_hk(clk_hk),
                 .host_enable(port_enable[link]),
                 .host_write(port_write),

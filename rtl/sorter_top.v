@@ -157,6 +157,8 @@ module sorter_top (
     wire [71:0]  side_read_code;
     wire         coeff_bank_new, coeff_pending;
     wire [15:0]  coeff_target;
+    wire [2:0]   coeff_bank_new_copies, coeff_pending_copies;
+    wire [47:0]  coeff_target_copies;
     reg          realign_toggle = 1'b0;
     wire [31:0]  link_aligned, link_crc_error;
     wire [223:0] link_tap, link_eye_width;
@@ -200,9 +202,9 @@ module sorter_top (
         .coeff_write_code(unit_write_code),
         .coeff_done(side_done[0]),
         .coeff_read_code(side_read_code[35:0]),
-        .coeff_bank_new(coeff_bank_new),
-        .coeff_target(coeff_target),
-        .coeff_pending(coeff_pending),
+        .coeff_bank_new_copies(coeff_bank_new_copies),
+        .coeff_target_copies(coeff_target_copies),
+        .coeff_pending_copies(coeff_pending_copies),
         .scrub_request(scrub_request[0]),
         .scrub_unit(scrub_unit),
         .scrub_write(scrub_write),
@@ -249,9 +251,9 @@ module sorter_top (
         .coeff_write_code(unit_write_code),
         .coeff_done(side_done[1]),
         .coeff_read_code(side_read_code[71:36]),
-        .coeff_bank_new(coeff_bank_new),
-        .coeff_target(coeff_target),
-        .coeff_pending(coeff_pending),
+        .coeff_bank_new_copies(coeff_bank_new_copies),
+        .coeff_target_copies(coeff_target_copies),
+        .coeff_pending_copies(coeff_pending_copies),
         .scrub_request(scrub_request[1]),
         .scrub_unit(scrub_unit),
         .scrub_write(scrub_write),
@@ -572,9 +574,9 @@ module sorter_top (
         .target_event_copies(target_event_copies),
         .config_pending_copies(config_pending_copies),
         .read_margin_copies(),
-        .coeff_bank_new_copies(),
-        .coeff_target_copies(),
-        .coeff_pending_copies(),
+        .coeff_bank_new_copies(coeff_bank_new_copies),
+        .coeff_target_copies(coeff_target_copies),
+        .coeff_pending_copies(coeff_pending_copies),
         .control_reset_alg(control_reset_alg),
         .control_reset_link_left(control_reset_link_left),
         .control_reset_link_right(control_reset_link_right),

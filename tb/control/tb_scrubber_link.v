@@ -92,7 +92,7 @@ module tb_scrubber_link;
         .coeff_request(unit_request), .coeff_write(unit_write), .coeff_bank(unit_bank),
         .coeff_tower(unit_tower), .coeff_write_code(unit_write_code), .coeff_done(host_done),
         .coeff_read_code(left_read_code),
-        .coeff_bank_new(bank_new), .coeff_target(bank_target), .coeff_pending(coeff_pending),
+        .coeff_bank_new_copies({3{bank_new}}), .coeff_target_copies({3{bank_target}}), .coeff_pending_copies({3{coeff_pending}}),
         .realign_toggle(1'b0),
         .scrub_request(scrub_request[0]), .scrub_unit(scrub_unit), .scrub_write(scrub_write),
         .scrub_bank(scrub_bank), .scrub_tower(scrub_tower), .scrub_write_code(scrub_write_code),

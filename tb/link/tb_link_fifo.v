@@ -225,8 +225,9 @@ module tb_link_fifo;
             fail("entries left behind");
 
         // Depth with the reader stopped. Writes in every cycle fill all 32
-        // words and the 3 read stages. Writes in every other cycle, as the
-        // link makes them, stop one word short because the full flag is early.
+        // words and the four entries that the read stages and queue hold.
+        // Writes in every other cycle, as the link makes them, stop one word
+        // short because the full flag is early.
         pushed = 0;
         force read_enable = 1'b0;
         force write_enable = 1'b1;
@@ -234,8 +235,8 @@ module tb_link_fifo;
         release write_enable;
         write_enable <= 1'b0;
         repeat (10) @(posedge clk_write);
-        if (pushed != 35 + (broken_depth ? 1 : 0))
-            fail("FIFO does not hold 35 entries");
+        if (pushed != 36 + (broken_depth ? 1 : 0))
+            fail("FIFO does not hold 36 entries");
         $display("entries held with the reader stopped, writes in every cycle: %0d", pushed);
         force read_enable = 1'b1;
         repeat (80) @(posedge clk_read);
@@ -254,8 +255,8 @@ module tb_link_fifo;
         release write_enable;
         write_enable <= 1'b0;
         repeat (10) @(posedge clk_write);
-        if (pushed != 34)
-            fail("FIFO does not hold 34 entries written every other cycle");
+        if (pushed != 35)
+            fail("FIFO does not hold 35 entries written every other cycle");
         $display("entries held with the reader stopped, writes every other cycle: %0d", pushed);
         force read_enable = 1'b1;
         repeat (80) @(posedge clk_read);
