@@ -63,10 +63,10 @@ Normal operation
 * A column writes its 160 words into the slot it joined. When every column
   is done, the slot becomes ``AWAITING``, or follows the verdict it already
   holds.
-* A store that is still open 500 ``clk_eth`` cycles (two event periods) after
-  its frame start is closed. Columns that did not finish are marked missing,
-  and the MAC sends their words as zero with the missing bits in the event
-  header. A late column word for a closed slot is discarded. This keeps a dead
+* A store that is still open 475 to 500 ``clk_eth`` cycles (two event
+  periods, counted in ticks of 25 cycles) after its frame start is closed.
+  Columns that did not finish are marked missing, and the MAC sends their
+  words as zero with the missing bits in the event header. A late column word for a closed slot is discarded. This keeps a dead
   side from holding a slot and from mixing two events in one packet.
 * A decision is matched against the slots that are ``STORING`` with no
   verdict or ``AWAITING``. An accept of an ``AWAITING`` slot queues it. A
@@ -100,10 +100,11 @@ events, far inside the 2^15 compare window.
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
 
-One slot controller on ``clk_eth`` handles at most one request per cycle, in
-this priority order: reset, store close, frame start, column done, decision,
-MAC take, MAC done. Each request takes one cycle and the others wait, so the
-outcome of every meeting is that of the order above.
+One slot controller on ``clk_eth`` handles one request at a time, in this
+priority order: reset, store close, frame start, column done, decision, MAC
+take, MAC done. Each request takes two or four cycles and the others wait,
+and a MAC done is handled before the next take, so the outcome of every
+meeting is that of the order above.
 
 ==================================  ==========================================
 Meeting                             Outcome
@@ -116,8 +117,9 @@ decision and the close of the       the close is handled first, so the
 store it matches                    verdict is applied at once
 decision and the store end of a     order is free, and the outcome is the same
 slot it matches
-two frame starts of different       the older is handled first, the order of
-events                              columns within one event is free
+two frame starts of different       they are handled in column order; a
+events                              frame start never takes a slot for an
+                                    event that another slot holds
 ==================================  ==========================================
 
 Accept latency change
@@ -196,8 +198,9 @@ one side's link domain      Its column FIFOs are reset. A store in progress
 ==========================  ==================================================
 
 An algorithm-domain reset must be seen by the Ethernet domain, however short
-it is. The reset controller therefore holds the ``clk_alg`` reset until the
-``clk_eth`` synchronizer has returned it, and the Ethernet domain acts on it
+it is. The readout's decision sender therefore holds its side of the
+``clk_alg`` reset until the ``clk_eth`` synchronizer has returned it, and the
+Ethernet domain acts on it
 before the next event marker. The model found both needs (see Model findings
 below).
 
@@ -328,31 +331,34 @@ the coefficient RAMs.
 Scrub periods
 ^^^^^^^^^^^^^
 
-The coefficient scrubber walks the 32 RAMs one after another. Every RAM has
-1,024 words (512 entries), and the scrubber reads all of them, although only
-80 entries per bank are in use. A clean entry takes three ``clk_hk`` cycles
-(READ0, READ1, CHECK).
+The coefficient scrubber walks the 32 RAMs one after another. Port B reaches
+the lower 512 words of each 1,024-word block, which are 2 banks × 128 entries,
+and the scrubber reads all of them, although only 80 entries per bank are in
+use. No port reaches the upper 512 words. A clean entry takes six ``clk_hk``
+cycles, with the sequencer's request and reply.
 
-* Reads: 32 × 512 entries × 3 cycles × 20 ns = 0.98 ms per pass. For the 32
-  × 80 × 2 banks × 2 halves = 10,240 words in use alone it is 0.31 ms.
-* Write-backs: a shadow-bank entry needs two more cycles. An active-bank
-  entry may wait up to one frame (2 µs) for its window. Even if every one of
-  the 2,560 active entries needed a write-back in one pass, the pass would
-  take 0.98 ms + 2,560 × 2 µs = 6.1 ms.
+* Reads: 32 × 256 entries × 6 cycles × 20 ns = 0.983 ms per pass. The
+  control bench measures 0.988 ms for a clean pass.
+* Write-backs: a shadow-bank entry needs a few more cycles. An active-bank
+  entry waits for its unit's window, at most 128 cycles (2.56 µs, more than
+  one frame), and is dropped and repaired on the next pass if none comes.
+  Even if every entry needed a write-back in one pass and every windowed one
+  waited the full time, the pass would take 8.7 ms (the control notes give
+  the sum).
 * Host writes take port B cycles from the scrubber. The SPI port delivers at
-  most one write per 32-bit transfer at 10 MHz (3.2 µs), which costs the
-  scrubber under 2 % of its cycles.
+  most one write per transfer (5.6 µs), which costs the scrubber about 2 %
+  of its cycles.
 
-The worst pass is 6.1 ms against the requirement's 10 ms. A normal pass, with
-a few corrections, is about 1 ms.
+The worst pass is 8.7 ms against the requirement's 10 ms, so every word is
+read and checked within 10 ms. A word whose write-back found no window is
+repaired one pass later, so its single-bit error can last up to two passes.
 
 The readout buffer has eight columns of 3,584 words, and one scrubber walks
-them in turn on port B, which the MAC also reads. The MAC reads one word per
-two cycles while it sends, and at the 25 kHz accept rate it sends 54.5 % of
-the time, so it leaves the scrubber at least 45 % of the port B cycles even
-if it read every cycle. With two cycles per clean word, a pass takes
-8 × 3,584 × 2 × 8 ns / 0.45 = 1.0 ms. Column writes use the other port and
-do not slow it.
+them in turn on port B, which the MAC also reads and has first. A clean word
+takes four ``clk_eth`` cycles. The readout bench measures a pass of 0.917 ms
+with the MAC idle, and with the MAC reading on half of the port B cycles the
+derived worst pass is 1.61 ms. Column writes use the other port and do not
+slow it. The readout is not in the top level yet (see the readout note).
 
 What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
