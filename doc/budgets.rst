@@ -495,9 +495,11 @@ Resources
 The unit figures come from ``make -f flow/area.mk area
 AREA_BUILD=build/area_d6 AREA_ABSENT="readout mac management"`` on an
 export of ``c1245c4``, with the two flow files as committed in ``cafa84f``.
-The only later change to the RTL when we wrote this, ``2689bbb``, feeds the
-link FIFO correction pulses to the map core's counts and is not in these
-figures. The target synthesizes the whole design twice with ``synth_ecp5 -nowidelut``, once
+The next RTL change, ``2689bbb``, feeds the link FIFO correction pulses to
+the map core's counts. The same target on ``375a610``, which holds it, gave
+the same hierarchy-kept figures and 63,583 flattened LUTs (``build/area_d7``).
+``4a3c355``, which crosses each side's bank selection copy by copy, came
+later, declares no RAM and was not synthesized here. The target synthesizes the whole design twice with ``synth_ecp5 -nowidelut``, once
 with ``-noflatten`` and once flattened, and ``flow/unit_area.py`` adds up
 the cells below each instance of a unit. LUTs are LUT4 plus two per ``CCU2C``, the rule of the
 control and link run records. Distributed RAM cells are counted apart, and
