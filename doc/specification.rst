@@ -208,13 +208,18 @@ address        ``128 slot + word``
 
 Scrubbing
   Every coefficient RAM and readout buffer word is scrubbed, as the scrub
-  protocol describes. The map banks and the link FIFO blocks are not. Their
-  ports run only on ``clk_alg`` and the link clocks, which stop when the
-  reference or a forwarded clock is lost, so no scrubber could reach them
-  then. Neither needs one: a map slot is rewritten by every third event
-  before it is read again, and a FIFO word is rewritten every frame and
-  read at most 640 ns after its write, so a single upset is always met by
-  the SECDED correction of the next read and never outlives its data.
+  protocol describes. The map banks, the link FIFO blocks and the lane lists
+  are not. Their ports run only on ``clk_alg`` and the link clocks, which
+  stop when the reference or a forwarded clock is lost, so no scrubber could
+  reach them then. While those clocks run, traffic rewrites them faster than
+  a scrubber would: a map slot is rewritten by every third event before it
+  is read again, a FIFO word is rewritten every frame and read at most 640 ns
+  after its write, and every list word that is read was written in the event
+  that reads it. A single upset is therefore met by the SECDED correction of
+  the next read and never outlives its data. While the clock is missing
+  their words are neither rewritten nor read, so the 10 ms scrub interval of
+  the requirements is not met for them for as long as the outage lasts. They
+  then hold no live data, and every word is rewritten before it is next read.
 
 Lane k (0 to 7) owns the candidates at phi 4k to 4k+3. Lanes 2c and 2c+1 read
 copy c on alternate cycles. A column read takes the nine towers at phi 4k-2 to

@@ -477,6 +477,15 @@ module tb_link_side;
         end
     endtask
 
+    // WATCHDOG
+    // A port that never answers would hang the run, so it fails instead. A
+    // clean run ends at about 365 us.
+    initial begin
+        #1000000000;
+        $display("FAIL tb_link_side: still running after 1 ms");
+        $finish;
+    end
+
     // SEQUENCE
     integer tower, cycles;
 
