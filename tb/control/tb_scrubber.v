@@ -467,6 +467,26 @@ module tb_scrubber;
             || free_longest > ((plant == "latency") ? 5 : 6) * HK_PERIOD)
             fail("write-back slower than the pass time derivation allows");
 
+        // Sixth pass: unit 3 has its clock and frames but never opens its
+        // window, so the write-back into its bank in use must be dropped after
+        // the wait limit and the pass must still end. The seventh pass
+        // repairs the word once the window is back.
+        force sides[0].units[3].quiet = 1'b0;
+        flip(3, 1, 30, 8);
+        wait_pass(6);
+        if (entry_code(3, 1, 30) === clean)
+            fail("write-back issued without a window");
+        if (fixed_count != expected_fixed)
+            fail("fixed count after a dropped write-back");
+        release sides[0].units[3].quiet;
+        expected_fixed = expected_fixed + 1;
+        wait_pass(7);
+        if (entry_code(3, 1, 30) !== clean)
+            fail("dropped write-back not repaired in the next pass");
+        if (fixed_count != expected_fixed)
+            fail("fixed count after the repair of a dropped write-back");
+        $display("passes 6 and 7: a write-back without a window dropped and repaired one pass later");
+
         for (e = 0; e < 8192; e = e + 1)
             if (entry_reads[e] < 4) begin
                 fail("entry not read in every pass");
