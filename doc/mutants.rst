@@ -10,6 +10,10 @@ draws the faults into ``tests/cases/mutants/table.tsv`` and runs them, and
   is caught.
 * ``make -f flow/mutants.mk mutants-draw N=2`` (or ``mutants-draw-2``)
   appends two new rows.
+* ``python3 flow/mutants.py draw 2 --files rtl/eth_mac.v,rtl/eth_mdio.v``
+  appends two rows drawn only from the named RTL files, for a unit that is
+  newly built. The rules are the same, and the row number still seeds the
+  generator.
 
 Drawing
 -------

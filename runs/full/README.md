@@ -471,6 +471,20 @@ script (commit ``8c8a78d``) the same placement gave:
 
    tmr_repair: 953 flip-flops outside their band, 953 moved, 0 left outside
 
+The run then routed in 5,066 s. The routed placement check passes (0
+errors) and nextpnr printed no hold line.
+
+==============  ==========  ==========
+Clock           Run 19      Run 23
+==============  ==========  ==========
+``clk_alg``     69.46 MHz   73.14 MHz
+``clk_link_l``  93.53 MHz   94.84 MHz
+``clk_link_r``  92.04 MHz   93.84 MHz
+``clk_fast``    246.79 MHz  216.83 MHz
+``clk_eth``     323.83 MHz  469.04 MHz
+``osc_clk``     81.82 MHz   75.22 MHz
+==============  ==========  ==========
+
 Run 24: the readout in the top level does not fit
 -------------------------------------------------
 
