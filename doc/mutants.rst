@@ -262,39 +262,46 @@ The self-test has not been run again since.
 Results
 -------
 
-The last full run was on commit ``3bfcdb9`` with six jobs and took 416 s,
-of which the shared synthesis took about 7 minutes. It was the first run
-after the pin check began to hold each port's I/O standard and each input
-clock's frequency, which now catch M001, M004 and M007, all three missed on
-commit ``668dbf9``. The place column gives the drawn line. M005 was planted
-at line 123, where its text had moved. ``make test`` in a fresh clone of
-``b29751a`` gave the same verdicts (``mutants: 6 caught, 1 equivalent``).
+The last full run was ``make test`` in a fresh clone of ``537f128`` with an
+empty home, six jobs, on a machine shared with two whole-design runs. The
+planted faults took 928 s of the 15 min 29 s, and the run ended
+``mutants: 10 caught, 1 left``. The place column gives the drawn line.
 
 ======  ==============================  ===================  =============  ==========
 Row     Place                           Operator             Check          Result
 ======  ==============================  ===================  =============  ==========
 M001    ``sorter.lpf`` line 2           change-frequency     skeleton       caught
 M002    ``coeff_port.v`` line 53        off-by-one           link-test      caught
-M003    ``link_receiver.v`` line 139    stick-at-zero        link-test      caught
+M003    ``link_receiver.v`` line 139    stick-at-zero        link-test      left
 M004    ``sorter.lpf`` line 73          change-io-type       pins           caught
 M005    ``link_reader.v`` line 125      off-by-one           map-test       caught
-M006    ``calibration.v`` line 88       stick-at-zero        link-test      equivalent
+M006    ``calibration.v`` line 88       stick-at-zero        link-test      caught
 M007    ``sorter.lpf`` line 4           change-frequency     skeleton       caught
+M008    ``eth_mac.v`` line 246          stick-at-zero        eth-test       caught
+M009    ``eth_mac.v`` line 369          off-by-one           eth-test       caught
+M010    ``coeff_scrubber.v`` line 126   stick-at-zero        control-test   caught
+M011    ``coeff_scrubber.v`` line 126   invert-condition     control-test   caught
 ======  ==============================  ===================  =============  ==========
 
-* M002 and M003 were caught by the Verilator lint at the start of
-  ``link-test`` (``WIDTHTRUNC`` and ``WIDTHEXPAND``). Without the lint the
-  link testbenches still fail M003 (2 results wrong) but pass M002. The
-  branch of M002 serves a unit number of 32 or more, which a five-bit unit
-  number cannot reach with 32 units, so M002 is caught only as a width error.
+* M002 is caught by the Verilator lint at the start of ``link-test``
+  (``WIDTHTRUNC``). Its branch serves a unit number of 32 or more, which a
+  five-bit unit number cannot reach with 32 units.
+* M003's line left the receiver when its control moved into
+  ``link_receiver_control``, so the row left the table's run.
 * M005 pops the FIFO of link 0 in every cycle in which no drain is asked
-  for. All six map core runs without a planted fault fail on it.
-* M006 stops the coefficient scrubber from taking the port. The only
-  ``calibration`` instance, in ``link_side``, ties ``scrub_request`` low
-  because that scrubber is not built yet, so the fault is equivalent. M007
-  was drawn in its place. A Yosys equivalence proof of the tied unit was
-  tried and did not finish, because ``equiv_induct`` cannot model the
-  coefficient RAM, so the argument stands on the tie-off alone.
+  for. The map core runs fail on it.
+* M006 stops the coefficient scrubber from taking port B. It was
+  equivalent while ``link_side`` tied ``scrub_request`` low. With the
+  scrubber built, its equivalence claim lapsed, and the link side bench
+  first hung on it until the CPU limit; the bench now fails after 1 ms of
+  simulated time, which catches it.
+* M008 and M009 were drawn from the MAC's files and M010 and M011 from the
+  coefficient scrubber's. M010 makes a write-back wait for its window for
+  ever. The control bench first missed it, because every unit opened its
+  window within the wait limit; a pass with one unit's window held shut now
+  catches it.
+* No rows are drawn from the readout's files, because its bench runs for
+  about 17 minutes and is outside CI.
 
 Known misses
 ------------
