@@ -519,3 +519,51 @@ One synthesis of that commit's tree (export of ``f73cd1c``) ran for more
 than an hour in ABC9's ``&mfs`` step and was stopped; the same netlist
 synthesized in 94 s of ABC time in another build, and the next synthesis of
 the later tree finished normally, so we could not reproduce the stall.
+
+Runs 26 and 27: the committed design does not route in time
+-----------------------------------------------------------
+
+Commit ``4a3c355`` (the design without the readout, with the FIFO read
+queues, the receivers' registered decisions, the coded lane lists, the
+coefficient scrubber and the per-copy crossings; the export still had the
+FIFO occupancy sum before its lint-only width change), ``make
+pnr-diagnostic`` on seeds 1 and 2 side by side from a clean export. Packing:
+
+::
+
+   Info:          TRELLIS_FF:   58720/  83640    70%
+   Info:        TRELLIS_COMB:   69806/  83640    83%
+   Info:              DP16KD:     124/    208    59%
+   Info:          MULT18X18D:      80/    156    51%
+
+The repair moved every misplaced flip-flop back:
+
+::
+
+   tmr_repair: 1195 flip-flops outside their band, 1195 moved, 0 left outside   (seed 1)
+   tmr_repair: 1593 flip-flops outside their band, 1593 moved, 0 left outside   (seed 2)
+
+The placed design is harder to route than run 22's. The refined wirelength
+is 643,645 on seed 1 against 527,388 in run 22, and the router starts with
+293,753 arcs against 262,572. After 4,026 s run 22 had 32,339 arcs left;
+after 4,122 s run 26 still had 214,201, and seed 2 had 203,292 after
+3,939 s. Both were still routing when the time for this work ran out, so
+no routed figures, routed crossing check or hold figures exist for this
+commit. The placer's own estimates, which came in well below the routed
+figures in runs 22 and 23, are below those of run 22 for the link clocks.
+
+==============  ==================  ==================  ==================
+Clock           Run 22 placement    Run 26 placement    Run 27 placement
+==============  ==================  ==================  ==================
+``clk_alg``     57.29 MHz           53.96 MHz           59.29 MHz
+``clk_link_l``  78.63 MHz           68.25 MHz           54.10 MHz
+``clk_link_r``  94.63 MHz           99.34 MHz           70.71 MHz
+==============  ==================  ==================  ==================
+
+The cause we see is area: 5,700 more logic cells than run 22 (83.5 %
+against 76.6 %) in the same banded regions, most of them from this work's
+timing fixes (the FIFO read queues and the receivers' decision flags) and
+protection (coded lists, scrubber, per-copy synchronizers). The next runs
+need the units brought back towards the requirements' lines (the link
+receivers and FIFOs are 28,934 LUTs with the hierarchy kept against 9,600)
+before the readout can join them.
