@@ -285,9 +285,7 @@ Run 18: the committed design, placed with the TMR bands and routed
 Commit ``c6e4aa3`` exported clean, ``make -f flow/full.mk pnr-diagnostic
 SEED=1``: synthesis, the placement without regions, then the static placer
 with the band regions and ``router1``. Placement took about 25 minutes and
-routing 4,121 s (69 minutes). ``placement.png`` beside this record is this
-run: left link side gold, right link side light blue, map core green, lanes
-orange, merge and framer pink, control blue, triplicated flip-flops red.
+routing 4,121 s (69 minutes).
 
 ::
 
@@ -416,6 +414,11 @@ export. The repair moved every misplaced flip-flop back before routing:
 ::
 
    tmr_repair: 742 flip-flops outside their band, 742 moved, 0 left outside
+
+``placement.png`` beside this record is this run's routed placement: left
+link side gold, right link side light blue, map core green, lanes orange,
+merge and framer pink, control blue, triplicated flip-flops red, each in its
+band after the repair.
 
 Routing took 4,879 s with router1, on a machine loaded with unit runs. The
 routed placement check passes (``copy_a 2705, copy_b 2705, copy_c 2705, 187
