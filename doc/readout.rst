@@ -17,6 +17,13 @@ in its own file:
 The slot protocol is the one of the protocol notes (Readout slots). This note
 gives the structure behind it and the few places where the RTL had to choose.
 
+The readout and the MAC are built and pass their own benches, but they are
+not instantiated in ``sorter_top`` yet. With them the design packed to
+103.8 % of the logic cells (whole-design run 24), and the slot controller
+reached 54 MHz against the 125 MHz of ``clk_eth`` out of context
+(``runs/readout``). Both must come down before the readout joins the top
+level.
+
 Buffer layout
 -------------
 
