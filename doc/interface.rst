@@ -157,7 +157,9 @@ Readout
 ^^^^^^^
 
 The readout registers are RW and triplicated, and take effect at the next
-packet. A MAC address register holds the first two bytes of the address in
+packet. The readout is not in the top level of this image yet, so these
+registers and the counters 0x00B0 to 0x00B8 and 0x00C3 to 0x00C5 get no
+answer and read all ones, ``phy_reset_n`` stays low and no packet is sent. A MAC address register holds the first two bytes of the address in
 its high register, byte 0 in bits 15:8.
 
 =======  ==================  ======  ===========  ============================
