@@ -49,9 +49,9 @@ Outputs go to `build/`, which is not committed.
 
 The latest routed whole-design figures are from commit `bc57f79` (runs 22
 and 23 in `runs/full`); the committed design, commit `4a3c355`, places but
-did not finish routing in runs 26 and 27. `make test` passed on commit `537f128` in a fresh
-clone with an empty home in 15 min 29 s, on a machine shared
-with two whole-design runs. Unit figures come from the run records in
+did not finish routing in runs 26 and 27. `make test` passed on commit `1872119` in a fresh clone
+with an empty home in 13 min 25 s, on a machine shared with two
+whole-design runs. Unit figures come from the run records in
 `runs/`, which name their own commits.
 
 What is built and checked:
