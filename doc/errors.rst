@@ -107,7 +107,7 @@ detectable.
      - ``LIST_CORRECTED``, ``LIST_UNCORRECTABLE``, per read
      - The word is used as read.
      - Rewritten in the next event.
-   * - readout buffer (not yet built)
+   * - readout buffer
      - ``READOUT_CORRECTED``, ``READOUT_UNCORRECTABLE`` for MAC reads,
        ``SCRUB_BUFFER_FIXED``, ``SCRUB_BUFFER_ERRORS`` for the scrubber,
        reached through the register extension bus

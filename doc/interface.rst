@@ -8,6 +8,15 @@ The SPI port is a slave in mode 0 (SCK idle low, data sampled on the rising
 edge), most significant bit first, with SCK up to 10 MHz. It is oversampled on
 ``clk_hk`` (50 MHz). A transfer is 56 SCK cycles while ``spi_cs_n`` is low.
 
+=========================================  ========
+Timing                                     Minimum
+=========================================  ========
+SCK high, SCK low                          50 ns
+``spi_cs_n`` fall to first rising SCK edge  50 ns
+last falling SCK edge to ``spi_cs_n`` rise  50 ns
+``spi_cs_n`` high between transfers        100 ns
+=========================================  ========
+
 ======  ======  ==============================================================
 Bits    Width   Content
 ======  ======  ==============================================================
@@ -66,12 +75,18 @@ Address  Name                Access  Reset        Content
                                                   last event
 0x0009   SPI_ERRORS          RO      0            transfers of wrong length,
                                                   8 bits
-0x000A   READ_MARGIN         RW      4            read point margin, cycles
+0x000A   READ_MARGIN         RW      4            bits 7:0 read point margin
+                                                  M in ``clk_alg`` cycles, 2
+                                                  to 39
 =======  ==================  ======  ===========  ============================
 
 STATUS bits: 0 reference present, 1 left forwarded clock present, 2 right
 forwarded clock present, 3 ULC PLL locked, 4 URC PLL locked, 5 ``clk_alg``
 phase aligned, 6 all links aligned, 7 busy, 8 read point valid.
+
+Busy is high while any of bits 0 to 6 and 8 is clear, or while the free
+readout slots are at or below BUSY_LEVEL. A measurement of the read point
+that keeps R therefore raises busy only while a link is not aligned.
 
 Bit 8 stays set while the read point is measured again beside normal
 operation, for example after a link side realigns, and frames keep coming at
@@ -99,7 +114,8 @@ Address  Name                Access  Reset        Content
 0x001C   HAD_FRACTION_0      RW      0x3FF        bits 9:0 f_had[0]
 0x001D   HAD_FRACTION_1      RW      0x3FF        f_had[1]
 0x001E   HAD_FRACTION_2      RW      0x3FF        f_had[2]
-0x0020   ACCEPT_LATENCY      RW      4            events, 2 to 8
+0x0020   ACCEPT_LATENCY      RW      4            bits 3:0 accept latency
+                                                  in events, 2 to 8
 =======  ==================  ======  ===========  ============================
 
 Counters
@@ -115,8 +131,8 @@ Address  Name                  Access  Content
 0x0040+  CRC_ERRORS[32]        RW      per link, frames with a bad CRC
 0x0060+  EVENT_MISMATCH[32]    RW      per link, wrong frame event number
 0x0080+  EYE[32]               RO      per link, bits 6:0 tap in use, bits 14:8
-                                       eye width in taps, bit 16 aligned
-                                       (see below)
+                                       width of the widest run of clean taps,
+                                       bit 16 aligned (see below)
 0x00A0   MAP_CORRECTED         RW      single-bit errors corrected in map reads
 0x00A1   MAP_UNCORRECTABLE     RW      double-bit errors detected in map reads
 0x00A2   COEFF_CORRECTED       RW      single-bit errors corrected in coefficient
@@ -149,6 +165,9 @@ Address  Name                  Access  Content
 0x00C4   SCRUB_BUFFER_ERRORS   RW      double-bit buffer words found
 0x00C5   SCRUB_BUFFER_PASSES   RW      completed passes over the buffer
 =======  ====================  ======  ============================================
+
+The ends of the 128-tap range can cut the run of clean taps, so the width
+can be that of part of the eye (pin and clock plan, Input delay).
 
 EYE shows tap 0 and width 0 from the moment a link's delay is reloaded for a
 scan until the side's eye-scan engine hands the link its centre, and before
@@ -211,6 +230,11 @@ first cycle of the output frame of event n + L, where L is the accept latency
 ``obj_data``. The latency change at a commit follows the readout protocol
 (Accept latency change).
 
+An event gets no decision when its own output frame or the frame of event
+n + L is not sent, for example while R moves, after a ``clk_alg`` reset or
+while the reference is lost. Its readout slot is then released without a
+packet by the next decision and counted in READOUT_ORPHANS.
+
 Readout packets
 ---------------
 
@@ -259,7 +283,8 @@ Byte   Width  Content
 Tower word t (0 to 639) is the tower at eta ``20s + t div 32`` and phi
 ``t mod 32``, sent as its raw EM byte and then its raw hadronic byte, as
 received on the links before calibration. The words of a missing column are
-zero.
+zero. The words of a link that is not aligned for the event are free, and the
+link status word marks that link bad.
 
 RGMII transmit
   ``rgmii_txd`` carries bits 3:0 of a byte on the rising edge of ``clk_eth``

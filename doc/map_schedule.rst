@@ -86,9 +86,11 @@ Hold
   150) leaves the held value unchanged. This absorbs the 5 ns step of a
   restarted ``CLKDIVF`` and the synchronizer's one-cycle uncertainty. With
   the hold, R − A lies between M − 1 and M + 1 for the latest link, and the
-  underflow bound needs M ≥ 2. The reset margin of 4 leaves two cycles.
+  underflow bound needs M ≥ 2. The reset margin of 4 leaves two cycles. A
+  window of at least zero cycles needs M ≤ 39.
 
-The arrival spread that the sorter accepts is therefore W = 39 − M cycles.
+The arrival spread that the sorter accepts, which the specification gives
+under Link to algorithm crossing, is therefore W = 39 − M cycles.
 Links outside the winner's window are excluded. They are marked bad in every
 link status word, their FIFOs are still read in lockstep, and their towers
 are written as read (usually zero).

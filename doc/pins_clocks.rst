@@ -133,6 +133,13 @@ Clock           Frequency  Source and site in the routed skeleton             Ne
 ``clk_eth90``   125 MHz    URC PLL CLKOS, 90° after CLKOP                     global
 ==============  =========  =================================================  ========
 
+The reference must run from 10 MHz to 100 ppm above it. A slow reference
+puts the ULC PLL's phase detector below its quoted minimum (PLL lock and the
+1 ms limit). The oscillator must stay within ±100 ppm of 50 MHz, because
+``clk_eth`` is derived from it and Ethernet allows its transmit clock that
+tolerance. The top-level cases run the reference up to 80 ppm fast and swing
+the oscillator over ±150 ppm.
+
 nextpnr chooses the edge clock of each bank itself, and the LPF has no way
 to set it. It put ``eclk_out`` on ECLK0 and ``eclk_l`` on ECLK1 of bank 6,
 the reverse of the first plan. Either way the two bank 6 edge clocks get the
@@ -261,8 +268,10 @@ Input delay
 
 Each link pair has a ``DELAYF`` of 128 taps. Lattice's simulation library for
 ``DELAYF`` uses 25 ps a tap, so the full range is 3.2 ns, or 1.28 unit
-intervals at 400 Mb/s. A scan of every tap therefore always sees a whole eye
-with both of its edges. The step is not a data sheet figure, since we did not
+intervals at 400 Mb/s. A scan of every tap therefore always sees at least
+one edge of the eye, and both only when an edge falls in the first 0.7 ns of
+the range. The eye width in EYE bits 14:8 is the widest run of clean taps,
+which the ends of the tap range can cut. The step is not a data sheet figure, since we did not
 find one, and it varies with process, voltage and temperature. The receiver
 never depends on its value, because it measures the eye in taps.
 
@@ -281,15 +290,19 @@ Interface         Budget
 ================  ==========================================================
 links in          400 Mb/s, 2.5 ns unit interval, clock forwarded at
                   200 MHz. Each pair centres its own eye over the 3.2 ns tap
-                  range, so clock-to-data skew of any value and pair-to-pair
-                  skew up to the 2 µs frame are absorbed. Eye width of at
+                  range, so clock-to-data skew of any value is absorbed.
+                  Frame heads of different pairs may arrive up to the
+                  accepted arrival spread apart (specification, Link to
+                  algorithm crossing). Eye width of at
                   least 0.4 ns (16 taps) at the pin is assumed.
 object out        300 Mb/s, 3.33 ns unit interval. The forwarded clock comes
                   from an ``ODDRX2F`` of the same edge clock with pattern
                   1010, so its edges coincide with the data transitions and
                   the receiver must centre. Output skew between the five
                   pairs of bank 6 is assumed under 0.3 ns.
-event marker      Sampled on ``clk_fast``. It must change at least 1 ns
+event marker      High for one reference period every 20 periods, and
+                  its rising edge marks the event. Sampled on ``clk_fast``.
+                  It must change at least 1 ns
                   (assumed setup and hold with routing) away from the
                   ``clk_fast`` edge, which sits a fixed but unknown time
                   after the reference edge on A2. Should it land in that
@@ -309,7 +322,10 @@ SPI               SCK up to 10 MHz oversampled at 50 MHz. MISO is assumed to
 What is not checked
 -------------------
 
-* nextpnr reports no hold analysis for this device, so hold is unchecked.
+* Hold is checked per clock by the flow's timing check from nextpnr's hold
+  analysis. nextpnr does not compare clocks of one PLL, and on the hold
+  probe its clock terms have the wrong sign, so a race between related
+  clocks (``clk_fast`` and ``clk_alg``) is not checked.
 * No input or output delay is constrained, and nextpnr does not time the DDR
   cells on the edge clocks, the STOP nets, ALIGNWD or the divider resets.
 * The startup sequences and the ODDRX2F word counter are checked only

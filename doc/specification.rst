@@ -89,10 +89,12 @@ A frame gives one head, 80 towers and one trailer, in that order. A link that
 is not aligned writes nothing. A reset of either side of a FIFO resets both
 pointers.
 
-The heads of all 32 links must become visible within 40 − ``READ_MARGIN``
-cycles of each other (36 cycles, 480 ns, at the reset margin of 4). A link
-outside that spread is excluded from the read point, marked bad in every
-event and still read in lockstep.
+The heads of all 32 links must become visible within 39 − ``READ_MARGIN``
+``clk_alg`` cycles of each other (35 cycles, 467 ns, at the reset margin of
+4). This is the accepted arrival spread, and the map schedule derives it
+(Read point). ``READ_MARGIN`` must lie from 2 to 39. A link outside the
+spread is excluded from the read point, marked bad in every event and still
+read in lockstep.
 
 Algorithm timeline
 ------------------
