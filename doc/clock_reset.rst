@@ -2,9 +2,14 @@ Clocks and resets
 =================
 
 The sorter's clocks come from the 10 MHz timing reference, the two forwarded
-link clocks and the local 50 MHz oscillator. The link clocks and ``clk_alg`` are locked to the same reference at an unknown
-phase, and every crossing between them is treated as asynchronous. Pins,
-PLL settings and edge clock placement are in the pin and clock plan.
+link clocks and the local 50 MHz oscillator. The link clocks and ``clk_alg``
+are locked to the same reference at an unknown phase, and every crossing
+between them is treated as asynchronous. ``clk_fast`` and ``clk_alg`` come
+from one PLL. The ``clk_alg`` parity flag enters ``clk_fast`` as a path
+bounded by the 3.33 ns between their edges, and the output startup acts on
+``clk_alg`` from ``clk_fast`` at fixed points of the event. Pins, PLL
+settings and edge clock placement are in the pin and clock plan (Pins and
+clocks).
 
 Clocks
 ------
@@ -13,21 +18,29 @@ Clocks
 Clock               Rate      Source                              Drives
 ==================  ========  ==================================  ================================
 ``ref``             10 MHz    LVCMOS25 pin on ULC_GPLL1T_IN       ULC PLL, presence monitor
-``eclk_out``        150 MHz   ULC PLL CLKOP, ``ECLKSYNCB``        ``ODDRX2F`` of the object
-                              on bank 6 ECLK1                     output
-``clk_alg``         75 MHz    ``CLKDIVF`` ÷2 of ``eclk_out``      FIFO read side, event control,
+``eclk_out``        150 MHz   ULC PLL CLKOP, ``ECLKSYNCB`` in     ``ODDRX2F`` of the object
+                              bank 6                              output
+``clk_alg``         75 MHz    ``CLKDIVF`` ÷2 of ``eclk_out``      FIFO read sides, event control,
                                                                   map, lanes, merge, framer,
-                                                                  output gearing
+                                                                  output gearing, accept sampling,
+                                                                  decision FIFO write side,
+                                                                  per-link counters
 ``clk_fast``        150 MHz   ULC PLL CLKOS, half a period        event marker and ``clk_alg``
-                              after CLKOP                         phase sampling
+                              after CLKOP                         phase sampling, output edge
+                                                                  clock startup
 ``eclk_l/r``        200 MHz   forwarded clock pin,                ``IDDRX2F`` of the links
-                              ``ECLKSYNCB`` on ECLK0 of bank 6/3
+                              ``ECLKSYNCB`` in bank 6 or 3
 ``clk_link_l/r``    100 MHz   ``CLKDIVF`` ÷2 of ``eclk_l/r``      receivers, calibration port A,
-                                                                  FIFO write sides
-``clk_eth``         125 MHz   URC PLL from ``clk_hk``             readout buffer, MAC, RGMII data
+                                                                  FIFO write sides, readout
+                                                                  tower files
+``clk_eth``         125 MHz   URC PLL from ``clk_hk``             readout crossings' read sides,
+                                                                  slot controller, readout
+                                                                  buffer, MAC, RGMII data
 ``clk_eth90``       125 MHz   URC PLL, 90°                        RGMII TXC only
 ``clk_hk``          50 MHz    oscillator on PCLKT1_0              SPI, registers, coefficient
-                                                                  port B, monitors, busy, resets
+                                                                  port B and scrubber, monitors,
+                                                                  link edge clock startup, MDIO,
+                                                                  busy, resets
 ==================  ========  ==================================  ================================
 
 ``clk_hk`` never depends on a clock that the sorter monitors, so busy, the
@@ -38,111 +51,304 @@ not detected, and busy then holds its last value.
 Crossings
 ---------
 
-Every signal that leaves one domain for another goes through one of the
-structures below. A synchronizer's first flop is fed straight from a register
-in the sending domain, never through logic, and a triplicated register crosses
-as three copies synchronized separately and voted in the receiving domain.
+A synchronizer's first flop is fed straight from one register of the sending
+domain, and every flop of the synchronizer carries ``async_reg``. A
+triplicated register crosses as its three copies, each on its own two-flop
+synchronizer, and the receiving domain votes after them. A single register
+whose value becomes triplicated state crosses on three synchronizers, voted
+after them. Data that a pointer or a handshake holds still (FIFO entries,
+block RAM words, handed sums) is read without a synchronizer once the
+pointer or handshake has crossed. Three kinds of crossing break these rules
+as built, and the table says so in their rows: ``READ_MARGIN`` and the
+decision sender's accept latency, target and pending cross as voted values,
+STATUS bits 6 and 8 cross as logic of several registers, and each readout
+crossing reads its side's event number and joined flags on ``clk_eth``
+without a synchronizer.
+
+The bound is the routed delay that the flow's crossing check allows from the
+sending register or pin to the first flop. It is the destination period
+(``clk_hk`` 20 ns, ``clk_alg`` 13.3 ns, ``clk_link_l/r`` 10 ns, ``clk_eth``
+8 ns, ``clk_fast`` 6.67 ns), the shorter of the two periods for a Gray
+pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 30 34
+   :widths: 11 27 38 24
 
    * - From, to
      - What
      - Method
-     - Bound on the routed delay
+     - Bound
    * - link to alg
-     - calibrated towers, heads, trailers (32 FIFOs)
-     - one DP16KD per link in pseudo dual-port mode (write port on the link
-       clock, read port on ``clk_alg``), SECDED words, triplicated Gray
-       pointers with each copy on its own two-flop synchronizer and voted
-       after it
-     - Each pointer bit under 10 ns, the shorter period, so the skew stays
-       under one destination period. A RAM word has no routed path between
-       the ports: it is written at least one link cycle before the write
-       pointer that exposes it leaves its register.
+     - calibrated towers, heads and trailers of each link (32 FIFOs)
+     - one DP16KD per link in pseudo dual-port mode, SECDED words. A word is
+       written on the link clock edge on which the write pointer that
+       exposes it steps, and the pointer takes at least two ``clk_alg``
+       cycles to cross.
+     - None, the word has no routed path.
+   * - link to alg, alg to link
+     - the 6-bit Gray write and read pointers of each link FIFO
+     - copies (``link_fifo_sync``)
+     - 10 ns, the shorter period, so the skew stays under one destination
+       period
+   * - link to alg
+     - aligned flag of each link, registered in its own domain
+     - three synchronizers, voted (``triple_sync`` in event control)
+     - 13.3 ns
    * - link to eth
-     - raw towers (8 column crossings of the readout)
-     - 16-entry register files with Gray pointers; the readout is built and
-       tested as a unit but is not in the top level yet
-     - Each pointer bit under 8 ns. Entry registers to the reader under 8 ns.
-   * - alg to eth
-     - decisions with event number and link status
-     - register FIFO with Gray pointers
-     - Each pointer bit under 8 ns. Entry registers to the reader under 8 ns.
-   * - hk to link, alg
-     - staged configuration set, target event and pending to the lanes;
-       ``coeff_bank_new``, ``coeff_target`` and ``coeff_pending`` to each
-       link side
-     - each of the three copies through its own two-flop synchronizer, voted
-       after it (``sync_copies``, ``sync_stable_copies`` adds the two-sample
-       agreement filter, ``sync_copies_hold`` keeps the lane set in the
-       synchronizer flops while a commit waits for its target)
-     - Each bit under one destination period. The set changes only at a
-       commit and is stable for at least one full event before any domain
-       reaches its target.
-   * - hk to eth
-     - MAC addresses and ports
-     - the voted registers re-registered on ``clk_hk`` one at a time into
-       one word of index and value, ``sync_bits`` and a two-sample agreement
-       filter on ``clk_eth``
-     - Each bit under 8 ns. The word holds for two ``clk_hk`` cycles, and a
-       value is taken only at a packet start.
-   * - link, alg, eth to hk
-     - counter events (CRC errors, mismatches, slips, ECC corrections)
-     - per-cycle sums added into a backlog in the source domain and handed
-       over whole by a toggle handshake (``sum_sync``)
-     - Request and acknowledge bits under 20 ns. The held sum is still for at
-       least two ``clk_hk`` cycles before it is read, so its bits need under
-       40 ns.
-   * - link, alg to hk
-     - status words (``LINK_STATUS``, ``EVENT_NUMBER``, ``READ_POINT``,
-       ``EYE``, ``LINK_ALIGNED``)
-     - same filtered bit-by-bit synchronizer as the configuration
-     - Each bit under 20 ns. A word changes at most once per event.
-   * - ref, link to hk
-     - clock presence
-     - toggle flop in the monitored domain, two-flop synchronizer and
-       watchdog in ``clk_hk``
-     - Under 20 ns.
-   * - PLLs to hk
-     - ``LOCK`` of both PLLs
+     - head and tower pointers of each side's readout crossing (2-bit and
+       5-bit Gray)
+     - copies (``sync_copies``)
+     - 8 ns
+   * - link to eth
+     - raw towers, 16 tower files per side of 16 entries (byte and SECDED
+       share)
+     - distributed RAM written on the link clock and read on ``clk_eth`` at
+       the tower pointer. A tower is published a cycle after the latest
+       link's byte is written. The joined flags clear and mask the words in
+       the same registers.
+     - None. The check takes only registers named ``storage`` as FIFO
+       entries, so it fails these loads.
+   * - link to eth
+     - event number of the side (16 bits) and the joined flag of each link
+       (word masks and the mask of columns that report done)
+     - read on ``clk_eth`` without a synchronizer, as values that hold from
+       the head pointer's step until the next first head. The last towers of
+       an event can read the next event's flags (Design review, row 29).
+     - None, the check fails them.
+   * - link to hk
+     - aligned flag of each link (``LINK_ALIGNED`` and busy)
+     - two-flop synchronizer (``sync_bits``)
+     - 20 ns
+   * - link to hk
+     - STATUS bit 6, all links aligned
+     - the AND of the 32 aligned flags of both link domains in front of one
+       two-flop synchronizer
+     - None, the check fails it.
+   * - link to hk
+     - coefficient window (``coeff_quiet``) and bank in use of each unit
+     - two-flop synchronizer, one per bit, into the scrubber
+     - 20 ns
+   * - link to hk
+     - coefficient ECC counts of each side
+     - per-cycle sums added into a backlog and handed over whole by a toggle
+       handshake (``sum_sync``). The handed sums are still for at least two
+       ``clk_hk`` cycles before they are read.
+     - Request 20 ns, acknowledge 10 ns. The handed sums reach the counters
+       through logic, so the check fails them.
+   * - link to hk, hk to link
+     - ``EYE`` reads: address bits 3:0 out, one 19-bit word back with the
+       address that picked it
+     - two-flop synchronizers both ways. The read answers once the
+       returned address matches and two samples in a row agree.
+     - 10 ns out, 20 ns back
+   * - hk to link
+     - coefficient bank selection (``coeff_pending``, ``coeff_bank_new``,
+       ``coeff_target``, 18 bits) to each side
+     - copies with the two-sample agreement filter after the vote
+       (``sync_stable_copies``)
+     - 10 ns
+   * - hk to link
+     - realign toggle
+     - three synchronizers, each change voted (``link_side_sync``)
+     - 10 ns
+   * - hk to link
+     - coefficients (32 RAMs)
+     - DP16KD in true dual-port mode, port B on ``clk_hk``, port A on the link
+       clock. The host writes only the bank not in use, and the scrubber
+       writes back only in a unit's quiet window.
+     - None, the word has no routed path.
+   * - hk to link
+     - edge clock startup of each side: divider and ``IDDRX2F`` resets,
+       ``ECLKSYNCB`` STOP
+     - released while the edge clock is stopped (Pins and clocks, Edge clock
+       startup)
+     - None. The ``IDDRX2F`` resets are listed as asynchronous resets, the
+       STOP and divider reset are not timed.
+   * - alg to hk
+     - event number (``EVENT_NUMBER`` and the commit target)
+     - Gray register, two-flop synchronizer and agreement filter
+       (``gray_sync``)
+     - 13.3 ns
+   * - alg to hk, hk to alg
+     - ``READ_POINT``, ``LINK_STATUS``, active set and per-link counter
+       reads (eight address bits out, a word of the address and the 32-bit
+       value back), the counter clear toggle and the ``clk_hk`` reset of the
+       counters
+     - two-flop synchronizers both ways. The read answers once the returned
+       address matches and two samples in a row agree.
+     - 13.3 ns out, 20 ns back
+   * - alg to hk
+     - ``reset_alg`` and ``latency_settled`` (commit)
      - two-flop synchronizer
-     - Under 20 ns.
+     - 20 ns
+   * - alg to hk
+     - STATUS bit 8 and busy, read point valid
+     - decoded from event control's voted state in front of a two-flop
+       synchronizer, in the register file and again in the monitor
+     - None, the check fails it.
+   * - alg to hk
+     - FIFO slip
+     - toggle synchronizer (``pulse_sync``)
+     - 20 ns
+   * - alg to hk
+     - ECC counts of the link FIFOs, map and lane lists
+     - ``sum_sync`` as for the link sides
+     - Request 20 ns, acknowledge 13.3 ns. The handed sums fail as above.
+   * - alg to hk
+     - latency rejects of the readout
+     - running count, Gray register, two-flop synchronizer
+     - 13.3 ns
+   * - hk to alg
+     - staged set to the lanes (144 bits), target event and pending
+     - copies (``sync_copies``). The set is held in the synchronizer flops
+       while a commit waits for its target (``sync_copies_hold``).
+     - 13.3 ns
+   * - hk to alg
+     - ``READ_MARGIN``
+     - the voted value into three synchronizers of event control, voted
+       after them (``triple_sync``)
+     - None, the check fails it as a vote in front.
+   * - hk to alg
+     - staged accept latency, target event and pending to the decision
+       sender (21 bits)
+     - the voted values into one two-flop synchronizer per bit with the
+       agreement filter (``sync_stable``)
+     - None, the check fails it as a vote in front.
+   * - hk to alg
+     - measure request
+     - toggle synchronizer (``pulse_sync``)
+     - 13.3 ns
+   * - alg to eth
+     - decisions with event number and link status (four entries of 58
+       bits)
+     - distributed RAM written on ``clk_alg``, read on ``clk_eth`` at the
+       read pointer into one register
+     - None. The entries are not named ``storage``, so the check fails
+       them.
+   * - alg to eth, eth to alg
+     - the 6-bit Gray write and read pointers of the decision FIFO
+     - copies (``link_fifo_sync``)
+     - 8 ns
+   * - alg to eth, eth to alg
+     - algorithm reset handshake: request out, acknowledge and ``reset_eth``
+       back
+     - two-flop synchronizers
+     - 8 ns out, 13.3 ns back
+   * - eth to hk
+     - readout counts (11 running counts)
+     - Gray register, two-flop synchronizer
+     - 8 ns
+   * - eth to hk
+     - free readout slots (5 bits), published every eight ``clk_eth``
+       cycles
+     - two-flop synchronizer with the agreement filter (``sync_stable``)
+     - 20 ns
+   * - hk to eth
+     - MAC and IP addresses, UDP ports
+     - The voted registers are re-registered on ``clk_hk`` one at a time into
+       one word of index and value, which holds for two ``clk_hk`` cycles. It
+       crosses through ``sync_bits``, a value is taken when two samples in a
+       row agree, and each packet header takes the values at its start.
+     - 8 ns
    * - alg to fast
      - ``clk_alg`` parity flag
      - three flops on ``clk_fast``, same PLL
-     - Launch to capture, clock paths included, inside the 3.3 ns between a
-       ``clk_alg`` edge and the next ``clk_fast`` edge, so that the parity
-       seen at the marker is the same after every lock.
-   * - hk to every domain
+     - 3.33 ns, the time from a ``clk_alg`` edge to the next ``clk_fast``
+       edge. Clock insertion is not in the routed figure.
+   * - fast to alg, fast to hk
+     - output edge clock startup (``ODDRX2F`` reset, ALIGNWD of the
+       ``clk_alg`` divider), ``phase_ok`` and ``gear_ready_out`` into the
+       ``clk_alg`` reset, ``phase_ok`` into STATUS and busy
+     - startup timed from ``clk_fast`` (Pins and clocks, Edge clock
+       startup), asynchronous reset assertion, two-flop synchronizer into
+       ``clk_hk``
+     - 20 ns into ``clk_hk``. The ``ODDRX2F`` reset is listed as an
+       asynchronous reset, ALIGNWD is not timed.
+   * - ref, forwarded clocks to hk
+     - clock presence
+     - divider on the reference or forwarded clock pin, two-flop
+       synchronizer and watchdog in ``clk_hk``
+     - 20 ns
+   * - PLLs to hk, fast
+     - ``LOCK`` of both PLLs (STATUS bits 3 and 4, busy), ULC ``LOCK`` into
+       the output startup
+     - two-flop synchronizer into ``clk_hk``, asynchronous clear of the
+       startup on ``clk_fast``
+     - None, waived into ``clk_hk``. nextpnr gives no delay for a load of
+       ``LOCK``, so only the structure is checked. The clear is listed as an
+       asynchronous reset.
+   * - pins to fast, alg
+     - event marker
+     - three flops on ``clk_fast`` for the output startup and phase check,
+       and separately three synchronizers on ``clk_alg``, voted
+       (``triple_sync``)
+     - 6.67 ns and 13.3 ns
+   * - pin to alg
+     - accept
+     - two-flop synchronizer
+     - 13.3 ns
+   * - pins to hk
+     - SPI SCK, CS and MOSI, MDIO
+     - two-flop synchronizer
+     - 20 ns
+   * - reset requests to every domain
      - resets
      - ``reset_sync``, asserted asynchronously and released synchronously
      - None, because the assertion is asynchronous and the release is one
        register in the receiving domain.
+   * - between the two sides of each FIFO and crossing
+     - reset holds
+     - Either side's reset sets both holds asynchronously, and each side
+       releases its hold four of its own cycles after both resets have
+       ended. The four flops are triplicated and voted.
+     - None, asynchronous reset.
 
-The event marker and accept pins enter ``clk_fast`` and ``clk_alg`` through
-synchronizers, and the SPI pins enter ``clk_hk`` the same way. Their timing
-budgets are external interface budgets and are kept in the pin and clock plan.
+The event marker, accept, SPI and MDIO pins have external interface budgets,
+which are kept in the pin and clock plan (Pins and clocks, External
+interfaces).
 
 Configuration stability
   A commit sets T to the event number that ``clk_hk`` last saw plus 4. That
   number lags the algorithm domain by at most one event, so at least two
-  events are read with the old set, and a link sees a frame numbered T no
-  earlier than 3.7 µs after the commit (two events less the 20 cycles a head
-  may precede R). The filter needs only three destination cycles of this.
-  Without the filter, a frame head could fall in the one cycle in which
-  ``coeff_pending``, ``coeff_target`` and ``coeff_bank_new`` show a mix of
-  old and new bits, and that link would then take the new bank up to four
-  events early.
+  events are read with the old set. A link sees the head of frame T more than
+  3 µs after the commit (two events less the at most 40 ``clk_alg`` cycles,
+  533 ns, by which a usable head can precede R). The agreement filter on the
+  bank selection needs only three destination cycles of this. Without it, a
+  frame head could fall in the one cycle in which ``coeff_pending``,
+  ``coeff_target`` and ``coeff_bank_new`` show a mix of old and new bits, and
+  that link would then take the new bank up to four events early.
+
+Commit to the lanes
+  Pending and the target change in the same ``clk_hk`` cycle and cross
+  without a filter. The lanes switch only once pending has been seen for two
+  cycles, so the target read with it is whole. The staged set moves four
+  ``clk_hk`` cycles (80 ns) after pending rises, and the hold on the
+  synchronizer flops rises within three ``clk_alg`` cycles (40 ns) of it, so
+  the old set stays in force until the target scan. While held, a copy is
+  not repaired from the vote, for about four events.
+
+Commit to the decision sender
+  The target and pending change together, and the staged accept latency
+  moves four ``clk_hk`` cycles later, so the 21-bit vector holds for at least
+  six ``clk_alg`` cycles between changes, as the agreement filter needs. An
+  upset copy in the register file cannot reach the filter through the vote.
+
+Values formed before the synchronizer
+  STATUS bits 6 and 8 are formed by logic in the sending domains, and the
+  monitor takes the read point valid bit the same way. A glitch of that
+  logic that is sampled shows for one ``clk_hk`` cycle in STATUS and in busy.
+  ``READ_MARGIN`` is sampled after the register file's vote, so a new margin
+  can be seen as a mix of old and new bits for a ``clk_alg`` cycle after a
+  host write.
 
 Resets
 ------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously by ``reset_sync``. While the logic behind a port is in reset,
-the port accepts nothing, and every port accepts a transfer in the first
-cycle after its reset ends.
+synchronously by ``reset_sync``. The request into each ``reset_sync`` is an
+OR of register outputs, the monitor's voted presence flags and the PLL lock
+outputs, never a decode of a counter or of state.
 
 .. list-table::
    :header-rows: 1
@@ -157,33 +363,42 @@ cycle after its reset ends.
      - registers to their reset values, counters, commit state, SPI
      - Every other domain is held in reset until ``clk_hk`` has left reset.
    * - ``clk_link_l/r``
-     - ``CONTROL`` bit 1 or 2, forwarded clock missing, edge clock restart
+     - ``clk_hk`` reset, ``CONTROL`` bit 1 or 2, forwarded clock missing,
+       edge clock startup not finished
      - receivers (alignment is lost and starts again with the tap scan),
-       calibration pipelines, both pointers of the side's 16 link FIFOs and
-       4 column FIFOs
+       calibration pipelines, both sides of the side's 16 link FIFOs and of
+       its readout crossing
      - The algorithm domain sees the side's FIFOs empty, marks those links
-       not aligned and writes their towers as zero. Coefficient RAM contents
-       and port B are untouched.
+       bad in the link status and writes their towers as zero. The readout's
+       open store closes at its age limit with the side's columns missing.
+       Coefficient RAM contents and port B are untouched, and the commit
+       counts the side as having swapped banks. A missing forwarded clock
+       stops the side's clock, so its aligned flags keep their last value
+       until the clock returns and the reset takes effect.
    * - ``clk_alg``
-     - ``CONTROL`` bit 0, reference missing, ULC PLL unlocked, phase not yet
-       aligned
+     - ``clk_hk`` reset, ``CONTROL`` bit 0, ULC PLL unlocked (also after a
+       reference loss), output edge clock startup not finished, phase not
+       yet aligned
      - phase and event counters, slot counter, read point valid bit, reader,
-       map writer, lanes, lists, merge, framer, both pointers of all 32 link
-       FIFOs and of the decision FIFO
+       map writer, lanes, lists, merge, framer, both sides of all 32 link
+       FIFOs, and the decision sender and decision FIFO until ``clk_eth`` has
+       acknowledged the reset
      - Links drop their FIFO writes. The output pairs send zero words and no
-       header. The readout releases every slot that awaits a decision.
+       header. The readout releases every slot that awaits a decision, and
+       the commit counts the domain as having passed its target.
    * - ``clk_eth``
-     - ``CONTROL`` bit 3, URC PLL unlocked
-     - slot lists (every slot free), MAC, scrubber, both pointers of the
-       column FIFOs and the decision FIFO
+     - ``clk_hk`` reset, ``CONTROL`` bit 3, URC PLL unlocked
+     - slot controller (every slot free), MAC, buffer scrubber, both sides of
+       the two readout crossings and of the decision FIFO
      - A packet in flight is cut short, so the PHY's far end sees a bad
-       frame. Decisions for events that are no longer held are dropped.
+       frame. The decision sender takes the reset as its acknowledgement.
+       Busy is not raised.
 
-A reset of either side of a FIFO resets both pointers, each released in its
-own domain. A write is accepted only when the writer's own reset and the
-synchronized reset of the reader are both released, so that a write never
-lands in a FIFO whose reader still holds its pointer at 0. The reader
-resynchronizes on the head tag at its next R in any case.
+A reset of either side of a link FIFO, a readout crossing or the decision
+FIFO holds both sides, and each side leaves its hold four of its own cycles
+after both resets have ended, so that a write never lands in a FIFO whose
+reader still holds its pointer at 0. The link FIFO reader resynchronizes on
+the head tag at its next R in any case.
 
 The read point value R is kept through an algorithm-domain reset, and the
 valid bit is cleared. The measurement that follows keeps R when it lands
@@ -191,30 +406,92 @@ within one cycle of it, so a reset alone does not move the output latency.
 The map contents survive a reset, but no scan starts until a full event has
 been written after R becomes valid, so stale words are never read.
 
-A domain leaving reset takes the staged configuration set. The link domains
-choose their coefficient bank from the event number of each frame, so they
-need nothing more. The algorithm domain must produce no objects for at least
-four events after release, which the read point measurement takes anyway, so
-it cannot apply a staged set before that set's target event. For the same
-reason, a domain that is held in reset counts as having passed the target
-when the commit's pending bit is cleared, so that a long outage cannot block
-every later commit.
+A domain leaving reset takes the staged configuration set, and the decision
+sender the staged accept latency. The link domains choose their coefficient
+bank from the event number of each frame, so they need nothing more. The
+algorithm domain must produce no objects for at least four events after
+release, which the read point measurement takes anyway, so it cannot apply a
+staged set before that set's target event. For the same reason, the commit
+counts a domain held in reset as having passed the target, so that a long
+outage cannot block every later commit.
 
-What is not yet checked
------------------------
+Routed crossing check
+---------------------
 
-nextpnr reports the worst path between each pair of clocks but checks none of
-them, and none of the bounds above has been checked on a routed design.
-With ``--report`` and ``--detailed-timing-report``, nextpnr 0.11.1 writes
-every net's routed delay to each sink together with the clock of its driver
-and of the sink, as a small two-clock design showed. The check will be a script run after routing that reads that report and fails when:
+``flow/check_cdc.py`` runs after routing in ``make pnr`` and ``make
+pnr-diagnostic``. It reads the routed netlist and the timing report of the
+same run, with its detailed net timings, and walks every clocked input back
+through logic to the registers, pins and PLL outputs that launch it. An
+input launched from another domain is a crossing, and it fails when:
 
-* a net whose driver and sink are on different clocks exceeds its bound above,
-* a crossing net is not in the table above or a listed crossing is missing,
-* the sink of a crossing is not the first flop of a synchronizer, or logic
-  lies between the two domains,
-* the report lacks its detailed net timings.
+* it is not the data input of a flip-flop that carries ``async_reg`` and is
+  fed straight from one register or pin of the other domain, or that flop
+  feeds anything but a second ``async_reg`` flop,
+* a vote of a triplicated register, or logic on one, lies in front of it,
+* a copy of a triplicated register has no synchronizer of its own, or a
+  synchronized copy is used without a vote,
+* its routed delay is not under its bound, or nextpnr gives no delay.
 
-The bounds are in nextpnr's own delay model, at its one corner. The filter on
-quasi-static buses and the FIFO pointer reset rule are checked only in
-simulation, by the reset and commit tests of the verification plan.
+Asynchronous resets and the words inside block RAMs are listed without a
+bound. Registers named ``storage`` are taken as FIFO entries and bounded by
+the destination period, and no other data is read through logic, so the
+check cannot tell the tower files, the decision FIFO entries and the handed
+sums from a fault. The flow passes ``--bound clk_alg:clk_fast=3.333`` and
+waives the two ``LOCK`` outputs into ``clk_hk`` as not timed. A missing
+report section, an unknown cell or an unrouted netlist stops the check.
+
+On run 31 (commit ``c893b7c``, seed 3, without the TMR bands) the check
+listed 3,581 crossings and failed 873 of them. Every failure broke a
+structure rule, and no crossing that met the rules was over its bound.
+
+=====  =====================  ====================================================
+Count  Kind                   Crossings of the table with this fault
+=====  =====================  ====================================================
+346    no ``async_reg``       readout column byte registers loaded from the tower
+                              files (256), ``start_event`` (32), the register
+                              after the decision FIFO (58)
+256    not a flip-flop        the same byte registers, cleared by the joined flags
+                              through their reset pin
+129    logic in front         ``clk_hk`` counters fed from the handed sums (128),
+                              STATUS bit 6 (1)
+97     voted logic in front   readout column check bits from the tower files and
+                              the joined flags (96), STATUS bit 8 (1)
+45     vote in front          ``READ_MARGIN`` (24), the decision sender's accept
+                              latency, target and pending (21)
+=====  =====================  ====================================================
+
+The log of run 31 was not kept, so the third column comes from reading the
+RTL of ``c893b7c`` against the check's rules. Two out-of-context runs of the
+files of commit ``c0c038b`` confirm it load by load, each placed and routed
+on seed 1 in the build folder and not kept as a run record. The readout
+alone fails 722 of its 891 crossings, and the register file with event
+control, the decision sender and the monitor fails 233 of 520. Together
+they give the kinds and counts of run 31 and 24 more loads of voted logic in
+front, from the mask of columns that report done, which has since been added
+and reads the joined flags into the triplicated state of each readout
+crossing. Every crossing that passes in them is under 1.9 ns.
+
+What is not checked
+-------------------
+
+* The check has no list of the crossings above. It checks each crossing's
+  structure and delay by clock pair, and ``make pnr`` gives it no list of the
+  expected pairs, so a crossing between two clocks that the plan does not
+  pair is listed but not refused.
+* No routed netlist with the TMR bands exists for the current design, so no
+  sign-off run has been checked.
+* Triplicated copies, Gray buses and FIFO entries are recognized by their
+  register names alone.
+* The bounds are in nextpnr's delay model, at its one corner, and leave out
+  clock insertion. The parity flag's 3.33 ns assumes equal insertion on
+  ``clk_alg`` and ``clk_fast``.
+* The ``LOCK`` outputs, the ``ECLKSYNCB`` STOP nets, ALIGNWD and the divider
+  resets are not timed.
+* The check does not show that a FIFO's pointers guard its entries and RAM
+  words, nor does it test the agreement filters or the reset holds. The reset,
+  commit and readout cases of the verification plan exercise them in
+  simulation, which does not model a metastable sample. The late read of the
+  joined flags has no test (Design review, row 29).
+* Hold is checked per clock by the flow's timing check from nextpnr's hold
+  analysis, which found no violation on run 31. nextpnr does not compare
+  clocks of one PLL, so the parity flag into ``clk_fast`` has no hold check.
