@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
-"""Checks a placed netlist: every TMR copy in its own band, never two copies in one band."""
+"""Checks a placed netlist: every TMR copy in its own band, and the copies of one voter in one group."""
 
 import json
 import re
 import sys
 
-sys.path.insert(0, "flow")
 STRIPE, COPIES = 6, ("copy_a", "copy_b", "copy_c")
+GRID_Y = 95
+GROUPS = GRID_Y // (STRIPE * len(COPIES))
+RAM_PARTS = ("$DPRAM_COMB0", "$DPRAM_COMB1", "$DPRAM_COMB2", "$DPRAM_COMB3",
+             "$RAMW_SLICE", "$RAMW_BLOCK0", "$RAMW_BLOCK1")
 
 
 def main():
@@ -14,44 +17,148 @@ def main():
         sys.exit("usage: check_tmr_placement.py ROUTED_JSON")
     with open(sys.argv[1]) as handle:
         module = next(iter(json.load(handle)["modules"].values()))
+    cells = module["cells"]
     location = re.compile(r"X(\d+)/Y(\d+)/")
-    copy_net = re.compile(r"^(.*)\.copy_[abc](\[\d+\])?$")
+
+    # COPIES
+    # Every triplicated flip-flop carries tmr_copy, and a distributed RAM
+    # written from one takes its copy.
+    driver_of = {}
+    for name, cell in cells.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell.get("connections", {}).get(port, []):
+                    driver_of[bit] = name
+    copy_of = {}
+    for name, cell in cells.items():
+        copy = cell.get("attributes", {}).get("tmr_copy")
+        if cell["type"] == "TRELLIS_FF" and copy is not None:
+            copy_of[name] = "copy_" + copy.strip('"')
+    flops = set(copy_of)
+    errors = 0
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_COMB" or cell.get("parameters", {}).get("MODE") != "DPRAM":
+            continue
+        write = cell.get("connections", {}).get("WRE", [None])[0]
+        if driver_of.get(write) not in flops:
+            continue
+        base = name[:name.rindex("$DPRAM_COMB")]
+        for part in RAM_PARTS:
+            if base + part in cells:
+                if copy_of.setdefault(base + part, copy_of[driver_of[write]]) != copy_of[driver_of[write]]:
+                    print("check_tmr_placement: %s is written from two copies" % (base + part))
+                    errors += 1
+
+    # UNMARKED COPIES
+    # Flip-flops without tmr_copy whose outputs are named as the three copies
+    # of one bit are a triplicated structure that no band holds.
     net_of = {}
     for net, entry in module.get("netnames", {}).items():
         for bit in entry.get("bits", []):
-            if copy_net.match(net):
-                net_of[bit] = net
-    placed = {copy: [] for copy in COPIES}
-    groups = {}
-    for name, cell in module["cells"].items():
-        copy = cell.get("attributes", {}).get("tmr_copy")
-        if cell["type"] != "TRELLIS_FF" or copy is None:
+            net_of[bit] = net
+    copy_name = re.compile(r"^(.*)_([abc])(\[\d+\])?$")
+    unmarked = {}
+    for name, cell in cells.items():
+        if cell["type"] != "TRELLIS_FF" or name in copy_of:
             continue
-        match = location.match(cell["attributes"].get("NEXTPNR_BEL", ""))
+        match = copy_name.match(net_of.get(cell.get("connections", {}).get("Q", [None])[0], ""))
+        if match:
+            unmarked.setdefault((match.group(1), match.group(3)), {})[match.group(2)] = name
+    for (prefix, index), letters in sorted(unmarked.items()):
+        if len(letters) == len(COPIES):
+            print("check_tmr_placement: %s_a%s to _c%s are flip-flops without tmr_copy"
+                  % (prefix, index or "", index or ""))
+            errors += 1
+
+    # BANDS
+    row_of = {}
+    placed = {copy: 0 for copy in COPIES}
+    for name, copy in sorted(copy_of.items()):
+        match = location.match(cells[name].get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not match:
             sys.exit("check_tmr_placement: %s is not placed" % name)
         row = int(match.group(2))
-        placed["copy_" + copy.strip('"')].append((name, row))
-        output = cell.get("connections", {}).get("Q", [None])[0]
-        register = copy_net.match(net_of.get(output, name + ".copy_a"))
-        groups.setdefault(register.group(1) if register else name, set()).add(row // (STRIPE * len(COPIES)))
-    errors = 0
-    for index, copy in enumerate(COPIES):
+        row_of[name] = row
+        if name in flops:
+            placed[copy] += 1
+        band = row // STRIPE
+        if band >= GROUPS * len(COPIES) or COPIES[band % len(COPIES)] != copy:
+            print("check_tmr_placement: %s of %s in row %d, outside its bands" % (name, copy, row))
+            errors += 1
+    for copy in COPIES:
         if not placed[copy]:
             print("check_tmr_placement: no flip-flop of %s" % copy)
             errors += 1
-        for name, row in placed[copy]:
-            if (row // STRIPE) % 3 != index:
-                print("check_tmr_placement: %s of %s in row %d, band of %s" % (name, copy, row, COPIES[(row // STRIPE) % 3]))
-                errors += 1
-    # The copies of one register share a group of three bands, so a voter
-    # reads copies at most three bands apart
-    split = sorted(register for register, used in groups.items() if len(used) > 1)
-    for register in split:
-        print("check_tmr_placement: %s has copies in groups %s" % (register, sorted(groups[register])))
+    if len(set(placed.values())) != 1:
+        print("check_tmr_placement: unequal copies %s" % placed)
+        errors += 1
+
+    # GROUPS
+    # Copies joined inside one clock domain or read by one voter, directly or
+    # through logic of one copy, must share a group of three bands, so that a
+    # voter reads copies at most three bands apart.
+    parent = {name: name for name in copy_of}
+
+    def find(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def union(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            parent[max(first, second)] = min(first, second)
+
+    def clock(cell):
+        connections = cell.get("connections", {})
+        bits = connections.get("CLK") or connections.get("WCK")
+        return bits[0] if bits else None
+
+    for name in copy_of:
+        base = name.rsplit("$", 1)[0]
+        for part in RAM_PARTS:
+            if base + part in copy_of and base + part != name:
+                union(name, base + part)
+    inputs_of = {}
+    for name, cell in cells.items():
+        drivers = set()
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                drivers.update(driver_of[bit] for bit in bits if driver_of.get(bit) not in (None, name))
+        inputs_of[name] = drivers
+    copy_logic = {}
+    for name, cell in cells.items():
+        drivers = inputs_of[name]
+        if (cell["type"] == "TRELLIS_COMB" and name not in copy_of and drivers
+                and all(driver in copy_of for driver in drivers)
+                and len(set(copy_of[driver] for driver in drivers)) == 1):
+            copy_logic[name] = drivers
+    for name, cell in cells.items():
+        if name in copy_of:
+            for other in inputs_of[name]:
+                if other in copy_of and (clock(cell) is None or clock(cells[other]) in (None, clock(cell))):
+                    union(name, other)
+        elif cell["type"] == "TRELLIS_COMB":
+            read = set()
+            for driver in inputs_of[name]:
+                if driver in copy_of:
+                    read.add(driver)
+                read.update(copy_logic.get(driver, ()))
+            if len(set(copy_of[other] for other in read)) > 1:
+                read = sorted(read)
+                for other in read[1:]:
+                    union(read[0], other)
+    groups = {}
+    for name, row in row_of.items():
+        groups.setdefault(find(name), set()).add(row // (STRIPE * len(COPIES)))
+    split = sorted(root for root, used in groups.items() if len(used) > 1)
+    for root in split:
+        print("check_tmr_placement: the set of %s has copies in groups %s" % (root, sorted(groups[root])))
     errors += len(split)
-    print("check_tmr_placement: %s, %d registers, %d errors"
-          % (", ".join("%s %d" % (c, len(placed[c])) for c in COPIES), len(groups), errors))
+
+    print("check_tmr_placement: %s flip-flops, %d RAM cells, %d sets, %d errors"
+          % (", ".join("%s %d" % (c, placed[c]) for c in COPIES), len(copy_of) - len(flops), len(groups), errors))
     return 1 if errors else 0
 
 

@@ -25,10 +25,10 @@ SYNTH_SCRIPT = read_verilog $(RTL_FILES); synth_ecp5 -top sorter_top -nowidelut 
 $(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f FORCE
 	$(call stamp,$(SYNTH_SCRIPT))
 
-$(FULL)/%/free.sha: constraints/sorter.lpf FORCE
+$(FULL)/%/free.sha: constraints/sorter.lpf flow/tmr_split.py FORCE
 	$(call stamp,$(PLACE_ARGS))
 
-$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_regions.py flow/tmr_repair.py FORCE
+$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/tmr_regions.py flow/tmr_repair.py FORCE
 	$(call stamp,$(PNR_ARGS))
 
 .PHONY: FORCE
@@ -47,7 +47,7 @@ synth: $(FULL)/sorter.json
 # PACKING
 pack: $(FULL)/sorter.json constraints/sorter.lpf
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf constraints/sorter.lpf \
-	    --pre-place flow/tmr_regions.py --pack-only --log $(FULL)/pack.log > /dev/null 2>&1 \
+	    --pre-pack flow/tmr_split.py --pack-only --log $(FULL)/pack.log > /dev/null 2>&1 \
 	    || { tail -20 $(FULL)/pack.log; exit 1; }
 	python3 flow/check_utilization.py $(FULL)/pack.log
 
@@ -64,7 +64,12 @@ pins-bad: $(FULL)/sorter.json
 # TMR PLACEMENT
 # The placement script runs only at placement, which packing never reaches,
 # so CI places a small triplicated design with it and checks every copy.
-tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py flow/tmr_repair.py
+# The link probe holds the link sides' synchronizers, holds and eye-scan
+# records, which are triplicated outside tmr_reg.
+LINK_PROBE_RTL := rtl/tmr.v rtl/cdc.v rtl/link_fifo.v rtl/link_side.v rtl/link_receiver.v tests/cases/tmr/link_probe.v
+
+tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_regions.py flow/tmr_repair.py \
+		flow/check_tmr_placement.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/tmr_probe.v; synth_ecp5 -top tmr_probe -nowidelut -json $(FULL)/tmr/probe.json"
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/probe.json --pre-place flow/tmr_regions.py \
@@ -72,18 +77,34 @@ tmr-placement: tests/cases/tmr/tmr_probe.v rtl/tmr.v flow/tmr_regions.py flow/tm
 	    || { tail -5 $(FULL)/tmr/pnr.out; exit 1; }
 	grep -q "^tmr_repair: .* 0 left outside" $(FULL)/tmr/pnr.out
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/placed.json
+	TMPDIR=/tmp yosys -q -p "read_verilog $(LINK_PROBE_RTL); synth_ecp5 -top link_probe -nowidelut -json $(FULL)/tmr/link.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/link.json --pre-place flow/tmr_regions.py \
+	    --pre-route flow/tmr_repair.py --write $(FULL)/tmr/link_placed.json --log $(FULL)/tmr/link.log \
+	    > $(FULL)/tmr/link.out 2>&1 || { tail -5 $(FULL)/tmr/link.out; exit 1; }
+	grep -q "^tmr_regions: copy_a=54 copy_b=54 copy_c=54 RAM cells=126 .* sets without every copy=0 " $(FULL)/tmr/link.out
+	grep -q "^tmr_repair: .* 0 left outside" $(FULL)/tmr/link.out
+	python3 flow/check_tmr_placement.py $(FULL)/tmr/link_placed.json
 
 # A carry chain that drives all three copies packs flip-flops of two copies
 # into one cluster, and the placement script must refuse it before placing.
-# The repair must bring back a flip-flop moved out of its band, and the
-# placement check must refuse a copy moved to another group.
+# With the split in front, every copy of the same counter lies in its band.
+# The repair must bring back a flip-flop moved out of its band. The placement
+# check must refuse a copy moved to another group, a pointer synchronizer
+# flip-flop and an eye-scan record RAM moved out of their bands, and the
+# pointer synchronizers left without tmr_copy.
 tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr/move_copy.py \
-		tests/cases/tmr/displace_then_repair.py rtl/tmr.v flow/tmr_regions.py flow/tmr_repair.py
+		tests/cases/tmr/strip_copy.py tests/cases/tmr/displace_then_repair.py rtl/tmr.v flow/tmr_split.py \
+		flow/tmr_regions.py flow/tmr_repair.py flow/check_tmr_placement.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/counter_probe.v; synth_ecp5 -top counter_probe -nowidelut -json $(FULL)/tmr/counter.json"
 	! timeout 300 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/counter.json \
 	    --pre-place flow/tmr_regions.py --placer static --log $(FULL)/tmr/counter.log > $(FULL)/tmr/counter.out 2>&1
 	grep -q "one cluster holds flip-flops of" $(FULL)/tmr/counter.out
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/counter.json --pre-pack flow/tmr_split.py \
+	    --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py --placer static --write $(FULL)/tmr/split.json \
+	    --log $(FULL)/tmr/split.log > $(FULL)/tmr/split.out 2>&1 || { tail -5 $(FULL)/tmr/split.out; exit 1; }
+	grep -q "^tmr_split: 1 carry chains feed more than one copy, 30 buffer LUTs" $(FULL)/tmr/split.out
+	python3 flow/check_tmr_placement.py $(FULL)/tmr/split.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/probe.json --pre-place flow/tmr_regions.py \
 	    --pre-route tests/cases/tmr/displace_then_repair.py --write $(FULL)/tmr/repaired.json \
 	    --log $(FULL)/tmr/repair.log > $(FULL)/tmr/repair.out 2>&1 || { tail -5 $(FULL)/tmr/repair.out; exit 1; }
@@ -92,6 +113,15 @@ tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr
 	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/placed.json $(FULL)/tmr/moved.json
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/moved.json > $(FULL)/tmr/moved.log
 	grep -q "has copies in groups" $(FULL)/tmr/moved.log
+	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/sync_moved.json 'crossing\.sync_b\[2\]' 6
+	! python3 flow/check_tmr_placement.py $(FULL)/tmr/sync_moved.json > $(FULL)/tmr/sync_moved.log
+	grep -q "^check_tmr_placement: crossing.sync_b.* of copy_b in row .*, outside its bands" $(FULL)/tmr/sync_moved.log
+	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/ram_moved.json 'record_c.*DPRAM_COMB0' -6
+	! python3 flow/check_tmr_placement.py $(FULL)/tmr/ram_moved.json > $(FULL)/tmr/ram_moved.log
+	grep -q "^check_tmr_placement: scan.record_c.* of copy_c in row .*, outside its bands" $(FULL)/tmr/ram_moved.log
+	python3 tests/cases/tmr/strip_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/stripped.json 'crossing\.(meta|sync)_'
+	! python3 flow/check_tmr_placement.py $(FULL)/tmr/stripped.json > $(FULL)/tmr/stripped.log
+	grep -q "^check_tmr_placement: crossing.meta_a.0. to _c.0. are flip-flops without tmr_copy" $(FULL)/tmr/stripped.log
 
 # PLACE AND ROUTE
 # The sign-off run gives nextpnr no allow-fail option, so a missed clock stops
@@ -102,7 +132,7 @@ tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr
 # wires on every whole-design placement, where router1 finished (runs/full).
 PNR_REGIONS ?= --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py
 PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
-    --seed $(SEED) --placer static
+    --seed $(SEED) --placer static --pre-pack flow/tmr_split.py
 PNR_ARGS = $(PLACE_ARGS) --router router1 $(PNR_REGIONS) --detailed-timing-report
 
 # The first placement has no regions and is never routed. It only gives

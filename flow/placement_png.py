@@ -23,7 +23,8 @@ UNITS = [
     ("spi", (0, 114, 178)),
     ("clocks", (240, 228, 66)),
 ]
-TMR = (200, 0, 0)
+# Triplicated cells by the copy of their band
+TMR = {"0": (200, 0, 0), "1": (120, 0, 60), "2": (60, 0, 120)}
 OTHER = (150, 150, 150)
 BACKGROUND = (255, 255, 255)
 
@@ -63,8 +64,9 @@ def main():
             continue
         x, y = int(match.group(1)), int(match.group(2))
         colour = OTHER
-        if re.search(r"copy_[abc]", name):
-            colour = TMR
+        band = cell.get("attributes", {}).get("tmr_band")
+        if band is not None:
+            colour = TMR[str(int(band.strip('"')) % 3)]
         else:
             for prefix, unit_colour in UNITS:
                 if name.startswith(prefix):

@@ -1,15 +1,15 @@
 # nextpnr-ecp5 pre-place script: each TMR copy in its own region of the die.
 # The die is cut into bands of STRIPE rows, taken three at a time: in every
 # group of three bands the first holds copy a, the second copy b and the
-# third copy c. A register's three copies go to one group, so a voter is
-# never more than three bands from the copies it reads, and the copies still
-# lie in different tiles. Each region is one rectangle, because the
-# annealing refinement stalls on a region made of scattered bands.
+# third copy c. The copies that one voter reads go to one group, so a voter
+# is never more than three bands from them, and the copies still lie in
+# different tiles. Each region is one rectangle, because the annealing
+# refinement stalls on a region made of scattered bands.
 #
-# The group of a register is taken from a placement of the same netlist
-# without regions (TMR_PLACEMENT, a nextpnr --write file), so that every
-# register stays near the logic it serves. Without it every register goes
-# to the middle group, which is meant for small probes only.
+# The group is taken from a placement of the same netlist without regions
+# (TMR_PLACEMENT, a nextpnr --write file), so that every triplicated
+# structure stays near the logic it serves. Without it everything goes to
+# the middle group, which is meant for small probes only.
 
 import json
 import os
@@ -26,10 +26,17 @@ for group in range(GROUPS):
         ctx.createRectangularRegion("tmr_%d_%s" % (group, copy), 0, first, GRID_X - 1, first + STRIPE - 1)
 
 
-def port_net(cell, name):
+def port_nets(cell):
+    nets = []
     for port in cell.ports:
-        if port.first == name:
-            return port.second.net
+        nets.append((port.first, port.second.net))
+    return nets
+
+
+def port_net(cell, name):
+    for port, net in port_nets(cell):
+        if port == name:
+            return net
     return None
 
 
@@ -40,55 +47,149 @@ def param(cell, name):
     return None
 
 
-# COPY OF EACH FLIP-FLOP
-# A tmr_reg flip-flop carries the attribute tmr_copy. Other triplicated
-# flip-flops drive a net named copy_a, copy_b or copy_c. Cell names are not
-# used, because nextpnr derives them from whichever net it meets first.
-pattern = re.compile(r"(?:^|\.)(copy_[abc])(?:\[\d+\])?$")
-copy_of = {}
-register_of = {}
+def attribute(cell, name):
+    for item in cell.attrs:
+        if item.first == name:
+            return str(item.second).strip('"')
+    return None
+
+
+cells = {}
 for name, cell in ctx.cells:
+    cells[name] = cell
+
+# COPY OF EACH CELL
+# Every triplicated flip-flop carries the attribute tmr_copy. Cell and net
+# names are not used, because nextpnr derives them from whichever net it
+# meets first. A distributed RAM written from triplicated flip-flops is a
+# copy of a triplicated memory and takes their copy, with every cell that
+# the packer made of it.
+copy_of = {}
+for name, cell in cells.items():
     if cell.type != "TRELLIS_FF":
         continue
-    copy = None
-    for attribute in cell.attrs:
-        if attribute.first == "tmr_copy":
-            copy = "copy_" + str(attribute.second).strip('"')
-    output = port_net(cell, "Q")
-    match = pattern.search(output.name) if output is not None else None
+    copy = attribute(cell, "tmr_copy")
     if copy is None:
-        if match is None:
-            continue
-        copy = match.group(1)
-    if copy not in COPIES:
+        continue
+    if "copy_" + copy not in COPIES:
         raise RuntimeError("tmr_regions: %s has an unknown copy %r" % (name, copy))
-    copy_of[name] = copy
-    register_of[name] = output.name[:match.start()] if match is not None else name
+    copy_of[name] = "copy_" + copy
 
-# GROUP OF EACH REGISTER
-# The mean row of a register's flip-flops in the placement without regions
-# picks the group whose middle is nearest.
+RAM_PARTS = ("$DPRAM_COMB0", "$DPRAM_COMB1", "$DPRAM_COMB2", "$DPRAM_COMB3",
+             "$RAMW_SLICE", "$RAMW_BLOCK0", "$RAMW_BLOCK1")
+ram_cells = {}
+ram_parts = []
+for name, cell in cells.items():
+    if cell.type != "TRELLIS_COMB" or param(cell, "MODE") != "DPRAM":
+        continue
+    write = port_net(cell, "WRE")
+    driver = write.driver.cell if write is not None else None
+    if driver is None or driver.name not in copy_of:
+        continue
+    base = name[:name.rindex("$DPRAM_COMB")]
+    parts = [base + part for part in RAM_PARTS if base + part in cells]
+    for part in parts:
+        ram_cells[part] = copy_of[driver.name]
+    ram_parts.append(parts)
+for name, copy in ram_cells.items():
+    if copy_of.get(name, copy) != copy:
+        raise RuntimeError("tmr_regions: distributed RAM %s is written from two copies" % name)
+    copy_of[name] = copy
+
+# TRIPLES
+# Copies joined directly inside one clock domain (a synchronizer chain, a RAM
+# and its write register) or read together by one logic cell (a voter) form
+# one set, and a set keeps to one group. A voter may read them through a
+# logic cell that reads one copy alone, for example the edge detect of a
+# toggle synchronizer. A copy that crosses into another domain is not joined
+# to its synchronizer, which belongs with the logic it feeds.
+parent = {name: name for name in copy_of}
+
+
+def find(name):
+    while parent[name] != name:
+        parent[name] = parent[parent[name]]
+        name = parent[name]
+    return name
+
+
+def union(first, second):
+    first, second = find(first), find(second)
+    if first != second:
+        parent[max(first, second)] = min(first, second)
+
+
+for parts in ram_parts:
+    for part in parts[1:]:
+        union(parts[0], part)
+
+
+def clock(cell):
+    net = port_net(cell, "CLK") or port_net(cell, "WCK")
+    return net.name if net is not None else None
+
+
+CONSTANTS = ("$PACKER_VCC_NET", "$PACKER_GND_NET")
+inputs_of = {}
+for name, cell in cells.items():
+    drivers = set()
+    for port, net in port_nets(cell):
+        if net is None or net.name in CONSTANTS or net.driver.cell is None or net.driver.cell.name == name:
+            continue
+        drivers.add(net.driver.cell.name)
+    inputs_of[name] = drivers
+
+copy_logic = {}
+for name, cell in cells.items():
+    drivers = inputs_of[name]
+    if (cell.type == "TRELLIS_COMB" and name not in copy_of and drivers
+            and all(driver in copy_of for driver in drivers)
+            and len(set(copy_of[driver] for driver in drivers)) == 1):
+        copy_logic[name] = drivers
+
+for name, cell in cells.items():
+    if name in copy_of:
+        for other in inputs_of[name]:
+            if other in copy_of and (clock(cell) is None or clock(cells[other]) in (None, clock(cell))):
+                union(name, other)
+    elif cell.type == "TRELLIS_COMB":
+        read = set()
+        for driver in inputs_of[name]:
+            if driver in copy_of:
+                read.add(driver)
+            read.update(copy_logic.get(driver, ()))
+        if len(set(copy_of[other] for other in read)) > 1:
+            read = sorted(read)
+            for other in read[1:]:
+                union(read[0], other)
+
+members = {}
+for name in copy_of:
+    members.setdefault(find(name), []).append(name)
+
+# GROUP OF EACH SET
+# The mean row of a set's cells in the placement without regions picks the
+# group whose middle is nearest.
 placement = os.environ.get("TMR_PLACEMENT", "")
-rows = {}
+group_span = STRIPE * len(COPIES)
+group_of_set = {}
 if placement:
     location = re.compile(r"X(\d+)/Y(\d+)/")
     with open(placement) as handle:
         placed = next(iter(json.load(handle)["modules"].values()))["cells"]
-    for name in copy_of:
-        cell = placed.get(name)
-        match = location.match(cell["attributes"].get("NEXTPNR_BEL", "")) if cell is not None else None
-        if match is None:
-            raise RuntimeError("tmr_regions: %s is not placed in %s" % (name, placement))
-        rows.setdefault(register_of[name], []).append(int(match.group(2)))
-
-group_span = STRIPE * len(COPIES)
-group_of_register = {}
-for register in set(register_of.values()):
-    if register in rows:
-        mean = sum(rows[register]) / float(len(rows[register]))
-        group_of_register[register] = min(GROUPS - 1, max(0, int(mean // group_span)))
-    else:
-        group_of_register[register] = GROUPS // 2
+    for root, names in members.items():
+        rows = []
+        for name in names:
+            cell = placed.get(name)
+            match = location.match(cell["attributes"].get("NEXTPNR_BEL", "")) if cell is not None else None
+            if match is None:
+                raise RuntimeError("tmr_regions: %s is not placed in %s" % (name, placement))
+            rows.append(int(match.group(2)))
+        mean = sum(rows) / float(len(rows))
+        group_of_set[root] = min(GROUPS - 1, max(0, int(mean // group_span)))
+else:
+    for root in members:
+        group_of_set[root] = GROUPS // 2
 
 # CLUSTERS
 # The packer puts a flip-flop in the slice of the LUT or carry cell that
@@ -96,21 +197,18 @@ for register in set(register_of.values()):
 # The placer places such a cluster as one piece, so every cell of it gets the
 # region of its triplicated flip-flops. A cluster that holds flip-flops of
 # two copies cannot be placed and stops the run.
-cells = {}
-for name, cell in ctx.cells:
-    cells[name] = cell
 
 
 def cluster_combs(comb_name):
     comb = cells[comb_name]
     if param(comb, "MODE") != "CCU2":
         return [comb_name]
-    members, pending = set(), [comb_name]
+    found, pending = set(), [comb_name]
     while pending:
         current = pending.pop()
-        if current in members:
+        if current in found:
             continue
-        members.add(current)
+        found.add(current)
         for port_name, direction in (("FCO", "out"), ("FCI", "in")):
             net = port_net(cells[current], port_name)
             if net is None:
@@ -121,7 +219,7 @@ def cluster_combs(comb_name):
                         pending.append(user.cell.name)
             elif net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
                 pending.append(net.driver.cell.name)
-    return sorted(members)
+    return sorted(found)
 
 
 def paired_flops(comb_name):
@@ -137,22 +235,25 @@ def paired_flops(comb_name):
 
 constraints = {}
 for name, copy in sorted(copy_of.items()):
-    constraints[name] = (group_of_register[register_of[name]], copy)
+    constraints[name] = (group_of_set[find(name)], copy)
 
 moved = 0
 seen_combs = set()
 for name, copy in sorted(copy_of.items()):
-    if param(cells[name], "SD") != "1":
-        continue
-    driver = port_net(cells[name], "DI").driver.cell
-    if driver is None or driver.type != "TRELLIS_COMB" or driver.name in seen_combs:
-        continue
-    combs = cluster_combs(driver.name)
+    if name in ram_cells:
+        combs = [name] if cells[name].type == "TRELLIS_COMB" and name not in seen_combs else []
+    else:
+        if param(cells[name], "SD") != "1":
+            continue
+        driver = port_net(cells[name], "DI").driver.cell
+        if driver is None or driver.type != "TRELLIS_COMB" or driver.name in seen_combs:
+            continue
+        combs = cluster_combs(driver.name)
     seen_combs.update(combs)
     flops = [flop for comb in combs for flop in paired_flops(comb)]
-    copies = sorted(set(copy_of[flop] for flop in flops if flop in copy_of))
-    if len(copies) != 1:
-        raise RuntimeError("tmr_regions: one cluster holds flip-flops of %s: %s" % (copies, ", ".join(flops)))
+    copies = sorted(set(copy_of[cell] for cell in combs + flops if cell in copy_of))
+    if len(copies) > 1:
+        raise RuntimeError("tmr_regions: one cluster holds flip-flops of %s: %s" % (copies, ", ".join(combs + flops)))
     region = constraints[name]
     for member in combs + flops:
         if member in constraints and constraints[member] != region:
@@ -166,13 +267,20 @@ for name, (group, copy) in constraints.items():
     cells[name].setAttr("tmr_band", str(group * len(COPIES) + COPIES.index(copy)))
 
 counts = {name: 0 for name in COPIES}
-for copy in copy_of.values():
-    counts[copy] += 1
-groups = {}
-for register, group in group_of_register.items():
-    groups[group] = groups.get(group, 0) + 1
+for name, copy in copy_of.items():
+    if name not in ram_cells:
+        counts[copy] += 1
+sets_per_group = [0] * GROUPS
+cells_per_group = [0] * GROUPS
+for root, names in members.items():
+    sets_per_group[group_of_set[root]] += 1
+for group, copy in constraints.values():
+    cells_per_group[group] += 1
+lone = sum(1 for names in members.values() if len(set(copy_of[name] for name in names)) < len(COPIES))
 print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())),
-      "registers per group=%s" % ",".join(str(groups.get(g, 0)) for g in range(GROUPS)),
+      "RAM cells=%d" % len(ram_cells), "sets=%d" % len(members), "sets without every copy=%d" % lone,
+      "sets per group=%s" % ",".join(str(count) for count in sets_per_group),
+      "cells per group=%s" % ",".join(str(count) for count in cells_per_group),
       "cluster cells=%d" % (len(constraints) - len(copy_of)), "moved by clusters=%d" % moved,
       "placement=%s" % (placement or "none"))
 if min(counts.values()) == 0 or len(set(counts.values())) != 1:

@@ -90,15 +90,22 @@ for name, cell in ctx.cells:
     else:
         stuck.append(name)
 
-left = 0
+left, others = 0, []
 for name, cell in ctx.cells:
     band = attribute(cell, "tmr_band")
-    if band is not None and cell.type == "TRELLIS_FF" and ctx.getBelLocation(cell.bel).y // STRIPE != int(band):
+    if band is None or ctx.getBelLocation(cell.bel).y // STRIPE == int(band):
+        continue
+    if cell.type == "TRELLIS_FF":
         left += 1
+    else:
+        others.append(name)
 
 print("tmr_repair: %d flip-flops outside their band, %d moved, %d left outside" % (misplaced, moved, left))
 if left != len(stuck):
     raise RuntimeError("tmr_repair: %d flip-flops left outside their band, %d expected" % (left, len(stuck)))
+if others:
+    raise RuntimeError("tmr_repair: %d cells of triplicated clusters outside their band: %s"
+                       % (len(others), ", ".join(others[:10])))
 if stuck:
     raise RuntimeError("tmr_repair: no legal place in the band for %d flip-flops: %s"
                        % (len(stuck), ", ".join(stuck[:10])))

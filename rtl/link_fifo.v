@@ -322,11 +322,11 @@ module link_fifo_bridge (
     (* async_reg *) reg [2:0] copy_b = 3'b111;
     (* async_reg *) reg [2:0] copy_c = 3'b111;
 
-    (* keep *) always @(posedge clk or posedge set)
+    (* keep, tmr_copy = "a" *) always @(posedge clk or posedge set)
         if (set) copy_a <= 3'b111; else copy_a <= {copy_a[1:0], 1'b0};
-    (* keep *) always @(posedge clk or posedge set)
+    (* keep, tmr_copy = "b" *) always @(posedge clk or posedge set)
         if (set) copy_b <= 3'b111; else copy_b <= {copy_b[1:0], 1'b0};
-    (* keep *) always @(posedge clk or posedge set)
+    (* keep, tmr_copy = "c" *) always @(posedge clk or posedge set)
         if (set) copy_c <= 3'b111; else copy_c <= {copy_c[1:0], 1'b0};
 
     assign release_copies = {copy_c[2], copy_b[2], copy_a[2]};
@@ -342,11 +342,11 @@ module link_fifo_hold (
 );
     (* async_reg *) reg last_a = 1'b1, last_b = 1'b1, last_c = 1'b1;
 
-    (* keep *) always @(posedge clk or posedge set)
+    (* keep, tmr_copy = "a" *) always @(posedge clk or posedge set)
         if (set) last_a <= 1'b1; else last_a <= release_copies[0];
-    (* keep *) always @(posedge clk or posedge set)
+    (* keep, tmr_copy = "b" *) always @(posedge clk or posedge set)
         if (set) last_b <= 1'b1; else last_b <= release_copies[1];
-    (* keep *) always @(posedge clk or posedge set)
+    (* keep, tmr_copy = "c" *) always @(posedge clk or posedge set)
         if (set) last_c <= 1'b1; else last_c <= release_copies[2];
 
     assign hold = (last_a & last_b) | (last_b & last_c) | (last_a & last_c);
@@ -382,9 +382,9 @@ module link_fifo_pointer (
     assign ahead = gray ^ flip;
     wire [5:0] next = reset ? 6'd0 : advance ? ahead : gray;
 
-    (* keep *) always @(posedge clk) copy_a <= next;
-    (* keep *) always @(posedge clk) copy_b <= next;
-    (* keep *) always @(posedge clk) copy_c <= next;
+    (* keep, tmr_copy = "a" *) always @(posedge clk) copy_a <= next;
+    (* keep, tmr_copy = "b" *) always @(posedge clk) copy_b <= next;
+    (* keep, tmr_copy = "c" *) always @(posedge clk) copy_c <= next;
 endmodule
 
 module link_fifo_binary (
@@ -405,15 +405,15 @@ module link_fifo_sync (
     (* async_reg *) reg [5:0] meta_a = 6'd0, meta_b = 6'd0, meta_c = 6'd0;
     (* async_reg *) reg [5:0] sync_a = 6'd0, sync_b = 6'd0, sync_c = 6'd0;
 
-    (* keep *) always @(posedge clk) begin
+    (* keep, tmr_copy = "a" *) always @(posedge clk) begin
         meta_a <= copies[5:0];
         sync_a <= meta_a;
     end
-    (* keep *) always @(posedge clk) begin
+    (* keep, tmr_copy = "b" *) always @(posedge clk) begin
         meta_b <= copies[11:6];
         sync_b <= meta_b;
     end
-    (* keep *) always @(posedge clk) begin
+    (* keep, tmr_copy = "c" *) always @(posedge clk) begin
         meta_c <= copies[17:12];
         sync_c <= meta_c;
     end

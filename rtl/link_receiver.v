@@ -868,9 +868,9 @@ module link_scan_records #(
     // logic ends in a register and each copy is written from its own.
     reg [28:0] write_a = 29'd0, write_b = 29'd0, write_c = 29'd0;   // enable, link, word
 
-    (* keep *) always @(posedge clk) write_a <= {held_write, held_link, write_data};
-    (* keep *) always @(posedge clk) write_b <= {held_write, held_link, write_data};
-    (* keep *) always @(posedge clk) write_c <= {held_write, held_link, write_data};
+    (* keep, tmr_copy = "a" *) always @(posedge clk) write_a <= {held_write, held_link, write_data};
+    (* keep, tmr_copy = "b" *) always @(posedge clk) write_b <= {held_write, held_link, write_data};
+    (* keep, tmr_copy = "c" *) always @(posedge clk) write_c <= {held_write, held_link, write_data};
 
     always @(posedge clk) begin
         if (write_a[28])

@@ -310,17 +310,17 @@ module link_side_sync (
     (* async_reg *) reg sync_a = 1'b0, sync_b = 1'b0, sync_c = 1'b0;
     reg last_a = 1'b0, last_b = 1'b0, last_c = 1'b0;
 
-    (* keep *) always @(posedge clk) begin
+    (* keep, tmr_copy = "a" *) always @(posedge clk) begin
         meta_a <= toggle;
         sync_a <= meta_a;
         last_a <= sync_a;
     end
-    (* keep *) always @(posedge clk) begin
+    (* keep, tmr_copy = "b" *) always @(posedge clk) begin
         meta_b <= toggle;
         sync_b <= meta_b;
         last_b <= sync_b;
     end
-    (* keep *) always @(posedge clk) begin
+    (* keep, tmr_copy = "c" *) always @(posedge clk) begin
         meta_c <= toggle;
         sync_c <= meta_c;
         last_c <= sync_c;
