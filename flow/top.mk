@@ -20,7 +20,8 @@ VERILATOR_FLAGS := --cc --exe --build -j 2 --timing --timescale 1ps/1ps --top-mo
   -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -CFLAGS "$(CXXFLAGS_TB)" -MAKEFLAGS "-s"
 
-.PHONY: model-test readout-selftest top-build top-trace-build top-test top-readout top-full top-4state top-4state-bad top-cases
+.PHONY: model-test readout-selftest top-build top-trace-build top-test top-readout top-full top-4state top-4state-bad top-cases \
+  runner-selftest
 
 # MODEL
 model-test:
@@ -75,6 +76,32 @@ top-readout: top-build
 top-full: top-build
 	python3 tb/top/run_cases.py --binary $(BUILD)/real/Vsorter_top --logs $(BUILD)/logs/full \
 	  --jobs $(JOBS) --timeout 14400 tests/cases/top/short/*.case tests/cases/top/full/*.case
+
+# RUNNER
+# A stand-in bench prints each outcome that a listed miss can have. Only the
+# failure as listed may count as a miss, and a list entry without its error
+# count or a listed case that is not run must stop the runner.
+RUNNER_CASES := tests/cases/runner
+RUNNER := tb/top/run_cases.py
+
+runner-selftest:
+	rm -rf $(BUILD)/runner
+	mkdir -p $(BUILD)/runner
+	! python3 $(RUNNER) --binary $(RUNNER_CASES)/fake_bench.py --logs $(BUILD)/runner/all --jobs 3 \
+	  --timeout 3 --known-misses $(RUNNER_CASES)/known_misses.txt $(RUNNER_CASES)/*.case > $(BUILD)/runner/all.log
+	grep -E '^(PASS|FAIL|MISS) ' $(BUILD)/runner/all.log | cut -d' ' -f1,2 | sort | diff $(RUNNER_CASES)/expected_all.txt -
+	tail -1 $(BUILD)/runner/all.log | grep -qx '1 passed, 7 failed'
+	python3 $(RUNNER) --binary $(RUNNER_CASES)/fake_bench.py --logs $(BUILD)/runner/exact --jobs 3 \
+	  --known-misses $(RUNNER_CASES)/as_listed.txt $(RUNNER_CASES)/as_listed.case $(RUNNER_CASES)/clean.case \
+	  > $(BUILD)/runner/exact.log
+	grep -q '^MISS as_listed ' $(BUILD)/runner/exact.log
+	! python3 $(RUNNER) --binary $(RUNNER_CASES)/fake_bench.py --logs $(BUILD)/runner/count \
+	  --known-misses $(RUNNER_CASES)/no_count.txt $(RUNNER_CASES)/as_listed.case > $(BUILD)/runner/count.log
+	grep -q '^FAIL setup: .*known miss as_listed has no errors' $(BUILD)/runner/count.log
+	! python3 $(RUNNER) --binary $(RUNNER_CASES)/fake_bench.py --logs $(BUILD)/runner/absent \
+	  --known-misses $(RUNNER_CASES)/known_misses.txt $(RUNNER_CASES)/as_listed.case > $(BUILD)/runner/absent.log
+	grep -q '^FAIL setup: known miss .* is not among the cases run' $(BUILD)/runner/absent.log
+	@echo "runner self-test passed: only the listed failure of a known miss counts as a miss"
 
 # FOUR-STATE
 top-4state:

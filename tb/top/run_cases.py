@@ -22,6 +22,44 @@ def case_keys(path):
     return keys
 
 
+# Each listed miss is a block of four lines, case, errors, first and reason,
+# and must fail with exactly that error count and first error
+MISS_KEYS = ("case", "errors", "first", "reason")
+
+
+def read_known_misses(path):
+    entries = []
+    with open(path) as handle:
+        for number, text in enumerate(handle, 1):
+            text = text.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, equals, value = text.partition("=")
+            key, value = key.strip(), value.strip()
+            if not equals or key not in MISS_KEYS or not value:
+                raise ValueError("%s:%d: unparsed line: %s" % (path, number, text))
+            if key == "case":
+                entries.append({"line": number})
+            elif not entries:
+                raise ValueError("%s:%d: %s before the first case" % (path, number, key))
+            if key in entries[-1]:
+                raise ValueError("%s:%d: second %s in one entry" % (path, number, key))
+            entries[-1][key] = value
+    known = {}
+    for entry in entries:
+        missing = [key for key in MISS_KEYS if key not in entry]
+        if missing:
+            raise ValueError("%s:%d: known miss %s has no %s" % (path, entry["line"], entry["case"], " or ".join(missing)))
+        if not entry["errors"].isdigit() or int(entry["errors"]) < 1:
+            raise ValueError("%s:%d: known miss %s: errors must be a count of 1 or more, not %s"
+                             % (path, entry["line"], entry["case"], entry["errors"]))
+        if entry["case"] in known:
+            raise ValueError("%s:%d: known miss %s is listed twice" % (path, entry["line"], entry["case"]))
+        entry["errors"] = int(entry["errors"])
+        known[entry["case"]] = entry
+    return known
+
+
 def run_case(binary, path, log_dir, timeout, seed, flip):
     keys = case_keys(path)
     suffix = {"output": "_flipped", "packet": "_packet_flipped"}.get(flip, "")
@@ -61,6 +99,8 @@ def run_case(binary, path, log_dir, timeout, seed, flip):
         line = "%s; %d design assertion messages, first: %s" % (line, len(assertions), assertions[0])
     if line.startswith("PASS ") and code != 0:
         line = "FAIL %s: exit code %d after a pass line" % (name, code)
+    elif line.startswith("FAIL ") and code != 1:
+        line = "%s; exit code %d" % (line, code)
     if flip == "output":
         # The corrupted run must fail on exactly that word and nothing else
         caught = code == 1 and re.search(r": 1 errors, first: event \d+ word 5: got", line) is not None
@@ -73,7 +113,11 @@ def run_case(binary, path, log_dir, timeout, seed, flip):
         detail = "corrupted packet byte caught" if caught else "corrupted packet byte not caught as the only error: " + line
         return name, caught, detail, elapsed, None, {}
     figures = (float(latency.group(1)), float(latency.group(2))) if latency else None
-    return name, passed, line.split(": ", 1)[-1], elapsed, figures, keys
+    # A verdict under another name keeps its whole line, so that it never matches a listed miss
+    for prefix in ("PASS %s: " % name, "FAIL %s: " % name):
+        if line.startswith(prefix):
+            line = line[len(prefix):]
+    return name, passed, line, elapsed, figures, keys
 
 
 def main():
@@ -87,22 +131,24 @@ def main():
     parser.add_argument("--flip-packet", action="append", default=[],
                         help="also run this case with one decoded packet byte corrupted; it must fail")
     parser.add_argument("--known-misses",
-                        help="file of cases that fail for a listed reason; each still runs")
+                        help="file of cases that fail for a listed reason, each with its expected error count and first error")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
     known = {}
     if arguments.known_misses:
-        with open(arguments.known_misses) as handle:
-            for line in handle:
-                line = line.split("#", 1)[0].strip()
-                if line:
-                    name, _, reason = line.partition(" ")
-                    if not reason.strip():
-                        print("FAIL setup: known miss %s has no reason" % name)
-                        print("0 passed, 1 failed")
-                        return 1
-                    known[name] = reason.strip()
+        try:
+            known = read_known_misses(arguments.known_misses)
+        except (OSError, ValueError) as error:
+            print("FAIL setup: %s" % error)
+            print("0 passed, 1 failed")
+            return 1
+    names = set(case_keys(path).get("name", os.path.basename(path)) for path in arguments.cases
+                if os.path.isfile(path))
+    for name in sorted(set(known) - names):
+        print("FAIL setup: known miss %s is not among the cases run" % name)
+        print("0 passed, 1 failed")
+        return 1
 
     os.makedirs(arguments.logs, exist_ok=True)
     passed = failed = 0
@@ -123,13 +169,17 @@ def main():
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail, elapsed, figures, keys = future.result()
             results.append((name, ok, figures, keys))
-            if name in known and not ok:
-                print("MISS %s (%.0f s): %s; known miss: %s" % (name, elapsed, detail, known[name]), flush=True)
-                misses += 1
-                continue
             if name in known:
+                miss = known[name]
+                expected = "%d errors, first: %s" % (miss["errors"], miss["first"])
+                if detail.strip() == expected and not ok:
+                    print("MISS %s (%.0f s): fails as listed, %d errors, first: %s; reason: %s"
+                          % (name, elapsed, miss["errors"], miss["first"], miss["reason"]), flush=True)
+                    misses += 1
+                    continue
+                detail = "listed as a known miss with %d errors, first: %s; this run %s: %s" % (
+                    miss["errors"], miss["first"], "passed" if ok else "failed", detail)
                 ok = False
-                detail += "; listed as a known miss but passed, so the list is out of date"
             print("%s %s (%.0f s): %s" % ("PASS" if ok else "FAIL", name, elapsed, detail), flush=True)
             if ok:
                 passed += 1
