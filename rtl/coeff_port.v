@@ -35,7 +35,7 @@ module coeff_port #(
     wire [UNITS+2:0] control;
     reg  [UNITS+2:0] control_next;
     wire [1:0] state = control[UNITS+2:UNITS+1];
-
+    wire [SIDES-1:0] side_answered;                 // done of the side that holds the request
     assign unit_write = control[UNITS];
     assign unit_request = control[UNITS-1:0];
     assign coeff_done = (state == DONE);
@@ -54,7 +54,7 @@ module coeff_port #(
                     end
                 end
             BUSY:
-                if (|side_done) begin
+                if (|side_answered) begin
                     control_next[UNITS+2:UNITS+1] = REPLY;
                     control_next[UNITS:0] = {(UNITS+1){1'b0}};
                 end
@@ -74,6 +74,21 @@ module coeff_port #(
         .next(control_next),
         .value(control)
     );
+
+    // ANSWERING SIDE
+    // The other side's sequencer can be answering the scrubber in the same
+    // cycle, so only the done and the codeword of the side that holds the
+    // requested unit count.
+    localparam SIDE_UNITS = UNITS / SIDES;
+
+    genvar side_index;
+
+    generate
+        for (side_index = 0; side_index < SIDES; side_index = side_index + 1) begin : asked
+            assign side_answered[side_index] = side_done[side_index]
+                                               && |control[SIDE_UNITS*side_index +: SIDE_UNITS];
+        end
+    endgenerate
 
     // REQUEST
     wire [35:0] write_code;
@@ -98,7 +113,7 @@ module coeff_port #(
     always @* begin
         collected = 36'd0;
         for (side = 0; side < SIDES; side = side + 1)
-            collected = collected | side_read_code[36*side +: 36];
+            collected = collected | (side_read_code[36*side +: 36] & {36{side_answered[side]}});
     end
 
     wire [28:0] reply_data;
@@ -115,7 +130,7 @@ module coeff_port #(
     always @(posedge clk_hk) begin
         if (state == IDLE)
             reply_code <= 36'd0;
-        else if (state == BUSY && |side_done)
+        else if (state == BUSY && |side_answered)
             reply_code <= collected;
 
         if (state == REPLY) begin

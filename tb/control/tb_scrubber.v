@@ -328,6 +328,26 @@ module tb_scrubber;
         end
     endtask
 
+    // HOST READ THROUGH THE PORT
+    reg [30:0] host_reply;                  // {uncorrectable, corrected, entry}
+
+    task host_read(input [4:0] index, input bank, input [6:0] tower);
+        begin
+            @(posedge clk_hk);
+            #1;
+            coeff_request = 1'b1;
+            coeff_write = 1'b0;
+            coeff_unit = index;
+            coeff_bank = bank;
+            coeff_tower = tower;
+            while (!coeff_done)
+                @(posedge clk_hk);
+            #1;
+            host_reply = {coeff_uncorrectable, coeff_corrected, coeff_read_data};
+            coeff_request = 1'b0;
+        end
+    endtask
+
     initial begin
         if (plant == "window") force scrubber.window_open = 1'b1;
         if (plant == "cancel") force scrubber.host_writes_entry = 1'b0;
@@ -356,8 +376,18 @@ module tb_scrubber;
     real        pass_limit, clean_pass;
 
     wire [35:0] host_code;
+    integer     host_reads, wrong_reads;
 
     secded_encode host_encoder (.data(29'h0ABC_0123), .code(host_code));
+
+    // Units 7 and 31 hold words of the earlier passes and are left out
+    function [4:0] host_unit(input integer index);
+        host_unit = (index % 30 < 7) ? index % 30 : index % 30 + 1;
+    endfunction
+
+    function [28:0] host_entry(input integer index);
+        host_entry = 29'h0123_4000 + index * 29'h0004_0B07;
+    endfunction
 
     initial begin
         pass_limit = (plant == "pass") ? 0.5e9 : 10.0e9;
@@ -486,6 +516,27 @@ module tb_scrubber;
         if (fixed_count != expected_fixed)
             fail("fixed count after the repair of a dropped write-back");
         $display("passes 6 and 7: a write-back without a window dropped and repaired one pass later");
+
+        // Eighth pass: 60 entries of the bank not in use hold their own
+        // values, and the host reads them back to back across both sides, so
+        // that many reads end while the other side answers the scrubber
+        for (i = 0; i < 60; i = i + 1)
+            host_write(host_unit(i), 1'b0, i, host_entry(i));
+        host_reads = 0;
+        wrong_reads = 0;
+        while (pass_count < 8) begin
+            i = host_reads % 60;
+            host_read(host_unit(i), 1'b0, i);
+            host_reads = host_reads + 1;
+            if (host_reply !== {2'b00, host_entry(i)}) begin
+                if (wrong_reads == 0)
+                    $display("     unit %0d tower %0d read %h, expected %h", host_unit(i), i, host_reply, host_entry(i));
+                wrong_reads = wrong_reads + 1;
+            end
+        end
+        if (wrong_reads != 0)
+            fail("host reads during the scrub returned a wrong entry or flag");
+        $display("pass 8: %0d host reads during the pass, %0d wrong", host_reads, wrong_reads);
 
         for (e = 0; e < 8192; e = e + 1)
             if (entry_reads[e] < 4) begin
