@@ -101,8 +101,11 @@ module readout_registers (
         readout_busy <= reset || free_slots <= busy_level;
 
     // FEWEST FREE SLOTS
+    // The read's own cycle counts, since the free count beside it is taken
+    // in that cycle.
     reg [4:0] fewest = 5'd22;
     wire status_read = read && ext_address == 15'h003A;
+    wire [4:0] fewest_now = free_slots < fewest ? free_slots : fewest;
 
     always @(posedge clk)
         if (reset || status_read)
@@ -178,7 +181,7 @@ module readout_registers (
                 15'h0037: ext_read_data <= dest_ip;
                 15'h0038: ext_read_data <= ports;
                 15'h0039: ext_read_data <= {mdio_busy, 15'd0, mdio_read_data};
-                15'h003A: ext_read_data <= {19'd0, fewest, 3'd0, free_slots};
+                15'h003A: ext_read_data <= {19'd0, fewest_now, 3'd0, free_slots};
                 default: ext_read_valid <= 1'b0;
             endcase
         end
