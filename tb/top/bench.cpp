@@ -37,6 +37,19 @@ Bench::Bench(const CaseConfig& config, VerilatedContext* context, Vsorter_top* t
     }
   }
 
+  // Head spread in whole bits on each side, one pair at each end
+  if (config_.head_spread_ns > 0) {
+    const int span = int(std::floor(config_.head_spread_ns * 1000.0 / bit_ps_));
+    for (int side = 0; side < 2; ++side) {
+      const int early = random_.uniform(0, 15);
+      const int late = (early + random_.uniform(1, 15)) % 16;
+      for (int pair = 0; pair < 16; ++pair) {
+        const int bits = pair == early ? 0 : pair == late ? span : random_.uniform(0, span);
+        skew_ps_[link_index(side, pair)] += bits * bit_ps_;
+      }
+    }
+  }
+
   // Power-up pin state
   top_->ref_clk = 0;
   top_->event_marker = 0;
@@ -51,7 +64,7 @@ Bench::Bench(const CaseConfig& config, VerilatedContext* context, Vsorter_top* t
   top_->spi_mosi = 0;
 
   ref_.next = grid(ref_start_ps_);
-  marker_.next = grid(ref_start_ps_ + 2000.0);
+  marker_.next = grid(ref_start_ps_ + (config_.marker_shift ? config_.marker_ps[0] : 2000.0));
   osc_time_ps_ = 3000.0 + random_.unit() * 20000.0;
   osc_.next = grid(osc_time_ps_);
   for (int side = 0; side < 2; ++side) {
@@ -160,6 +173,20 @@ SentEvent& Bench::make_event(int index) {
       if (error.kind == "truncate") e.truncate_at_bit = error.value;
     }
   }
+  if (config_.first_link_numbers > 0 && index >= action_base_ && index < action_base_ + config_.events &&
+      (index - action_base_) % config_.first_link_numbers == 0) {
+    // The next event's number and single bit flips, in turn
+    const int turn = (index - action_base_) / config_.first_link_numbers;
+    const uint16_t number = event.input.event_number;
+    const uint16_t mask = turn % 2 == 0 ? uint16_t(number ^ uint16_t(number + 1)) : uint16_t(1u << (turn / 2 * 5 % 16));
+    for (int side = 0; side < 2; ++side) event.input.errors[first_link(side)].event_number_xor = mask;
+  }
+  if (index == jump_index_) {
+    // The sorter still expects the old numbering in the event where it jumps
+    const uint16_t old_number = uint16_t(config_.event_start + index);
+    for (LinkError& e : event.input.errors) e.event_number_xor ^= uint16_t(old_number ^ event.input.event_number);
+    event.input.event_number = old_number;
+  }
   for (int link = 0; link < kLinks; ++link) {
     uint8_t towers[kTowersPerLink];
     const RawMap& map = link_is_hadronic(link) ? event.input.hadronic : event.input.em;
@@ -201,6 +228,13 @@ void Bench::schedule_link_clock(int side) {
   link_clock_[side].next = grid(frame_zero_ps_ + clock_skew_ps_[side] + double(link_clock_edge_[side]) * bit_ps_);
 }
 
+int Bench::first_link(int side) const {
+  int first = link_index(side, 0);
+  for (int pair = 1; pair < 16; ++pair)
+    if (skew_ps_[link_index(side, pair)] < skew_ps_[first]) first = link_index(side, pair);
+  return first;
+}
+
 std::string Bench::describe_link(int link) const {
   char text[160];
   const double now = double(now_);
@@ -238,6 +272,13 @@ void Bench::apply_stimulus(uint64_t time) {
     ++marker_edge_;
     const double base = ref_start_ps_ + 2000.0 + double(period) * 20.0 * ref_period_ps_;
     marker_.next = grid((marker_edge_ & 1) ? base + ref_period_ps_ : base + 20.0 * ref_period_ps_);
+
+    // Both edges of period p at the reference edge plus the offset of p's parity
+    if (config_.marker_shift) {
+      const int64_t next = (marker_edge_ & 1) ? period : period + 1;
+      const double edge = ref_start_ps_ + double(next) * 20.0 * ref_period_ps_ + config_.marker_ps[next & 1];
+      marker_.next = grid((marker_edge_ & 1) ? edge + ref_period_ps_ : edge);
+    }
   }
 
   // Oscillator with a slow swing in frequency

@@ -46,13 +46,22 @@ class Bench {
   std::map<int, SentEvent>& events() { return events_; }
   int next_event_index() const { return generated_; }
   uint64_t frame_start(int index) const;
-  uint16_t event_number(int index) const { return uint16_t(config_.event_start + index); }
+  uint16_t event_number(int index) const {
+    return uint16_t(config_.event_start + index + (index >= jump_index_ ? config_.number_jump : 0));
+  }
   double bit_ps() const { return bit_ps_; }
   std::string describe_link(int link) const;
 
   // Events from first_checked on take the case's patterns, and errors count from the action base
   void set_first_checked(int index) { first_checked_ = index; }
   void set_action_base(int index) { action_base_ = index; }
+
+  // Upstream numbering that moves by the case's number_jump from this event on
+  void set_number_jump(int index) { jump_index_ = index; }
+  int number_jump_index() const { return jump_index_; }
+
+  // The pair of a side whose head reaches the pins first
+  int first_link(int side) const;
 
   const std::vector<PinChange>& clock_edges() const { return obj_clk_changes_; }
   const std::vector<PinChange>& data_changes() const { return obj_data_changes_; }
@@ -147,6 +156,7 @@ class Bench {
   int generated_ = 0;
   int first_checked_ = 1 << 30;
   int action_base_ = 1 << 30;
+  int jump_index_ = 1 << 30;
 
   // Accept
   Generator accept_;

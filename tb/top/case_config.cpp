@@ -164,6 +164,38 @@ void read_case(const std::string& path, CaseConfig& c) {
         if (u.bits != 1 && u.bits != 2) throw std::invalid_argument(fields[2]);
         c.upsets.push_back(u);
       }
+      else if (key == "head_spread_ns") c.head_spread_ns = real(value);
+      else if (key == "honour_busy") c.honour_busy = number(value) != 0;
+      else if (key == "outage_packets") c.outage_packets = number(value) != 0;
+      else if (key == "first_link_numbers") c.first_link_numbers = int(number(value));
+      else if (key == "number_jump") {
+        const std::vector<std::string> fields = split(value, ' ');
+        if (fields.size() != 2) throw std::invalid_argument(value);
+        c.number_jump_event = int(number(fields[0]));
+        c.number_jump = int(number(fields[1]));
+      }
+      else if (key == "accept_gap") {
+        for (const std::string& range : split(value, ',')) {
+          const size_t dash = range.find('-', 1);
+          const int first = int(number(trim(range.substr(0, dash))));
+          const int last = dash == std::string::npos ? first : int(number(trim(range.substr(dash + 1))));
+          if (last < first) throw std::invalid_argument(range);
+          c.accept_gaps.push_back({first, last});
+        }
+      }
+      else if (key == "margins") {
+        for (const std::string& margin : split(value, ',')) c.margins.push_back(int(number(margin)));
+        for (int margin : c.margins)
+          if (margin < 2 || margin > 39) throw std::invalid_argument("margin " + std::to_string(margin));
+      }
+      else if (key == "margin_event") c.margin_event = int(number(value));
+      else if (key == "margin_moves") c.margin_moves = int(number(value));
+      else if (key == "marker_ps") {
+        const std::vector<std::string> fields = split(value, ',');
+        if (fields.size() != 2) throw std::invalid_argument(value);
+        c.marker_ps = {real(fields[0]), real(fields[1])};
+        c.marker_shift = true;
+      }
       else throw std::invalid_argument("unknown key " + key);
     } catch (const std::exception& e) {
       throw std::runtime_error(path + ":" + std::to_string(line_number) + ": cannot read '" + line + "' (" +

@@ -85,6 +85,20 @@ struct CaseConfig {
   std::vector<UpsetSpec> upsets;
   bool quiet_counters = false;        // no memory or scrub counter may move in a run without upsets
   bool readout() const { return accept_probability >= 0.0 || !accept_ranges.empty(); }
+
+  // Link heads, event numbers, read point moves and marker timing
+  double head_spread_ns = 0.0;        // each side's heads spread over this, one link at each end
+  bool honour_busy = true;            // false: the trigger ignores busy
+  bool outage_packets = false;        // events inside a clock drop must leave, the dead side's columns missing
+  int first_link_numbers = 0;         // every n-th event the first link of each side sends a wrong number
+  int number_jump_event = -1;         // every link's number jumps by number_jump from this event on
+  int number_jump = 0;
+  std::vector<std::pair<int, int>> accept_gaps;  // never accepted, from the action base
+  std::vector<int> margins;           // READ_MARGIN values written in turn, each followed by CONTROL bit 5
+  int margin_event = -1;
+  int margin_moves = 0;
+  bool marker_shift = false;          // marker edges at the reference edge plus marker_ps
+  std::array<double, 2> marker_ps{};  // even and odd events
 };
 
 // Throws std::runtime_error with the line on anything it cannot parse.  A later

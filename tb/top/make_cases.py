@@ -98,6 +98,50 @@ SHORT = [
                                upset="3 file 2 0", settle_us=1200)),
 ]
 
+# Link heads, event numbers, read point moves and marker timing. Each side's
+# heads are spread over 168 bits (420 ns, 31.5 clk_alg cycles) at the pins,
+# one pair at each end. The static skew, the link cycle of the head write and
+# the two cycles of pointer crossing add at most 40 ns to the visible spread,
+# which stays inside the 35 cycles (467 ns) accepted at the reset margin.
+SPREAD_NS = 420
+
+
+def every(step, count):
+    return ", ".join(str(k) for k in range(0, count, step))
+
+
+HEADS_AND_NUMBERS = [
+    ("head_spread_readout", dict(seed=71, events=40, patterns="dense", head_spread_ns=SPREAD_NS,
+                                 accept_events=every(4, 40))),
+    # The trigger ignores busy so that events are accepted while the side is dead
+    ("head_spread_clock_drop_left", dict(seed=72, events=8, patterns="dense", head_spread_ns=SPREAD_NS,
+                                         drop="2 left 40", post_reset_events=6, accept_events=every(4, 24),
+                                         honour_busy=0, outage_packets=1)),
+    ("head_spread_clock_drop_right", dict(seed=73, events=8, patterns="dense", head_spread_ns=SPREAD_NS,
+                                          drop="2 right 40", post_reset_events=6, accept_events=every(4, 24),
+                                          honour_busy=0, outage_packets=1)),
+    # Every third event the first head of each side carries the next event's
+    # number or one bit flipped, in turn; every event is accepted
+    ("number_first_link", dict(seed=74, events=12, patterns="dense, sparse", first_link_numbers=3,
+                               accept_events="0-11", honour_busy=0)),
+    ("number_first_link_spread", dict(seed=75, events=12, patterns="dense, sparse", first_link_numbers=3,
+                                      head_spread_ns=SPREAD_NS, accept_events="0-11", honour_busy=0)),
+    # Upstream numbering jumps by 222 at event 12, no accepts from 8 events
+    # before to 14 after, and the events whose slots would alias a slot left
+    # at the jump (28 to 33 after it) accepted
+    ("number_jump_readout", dict(seed=76, events=60, patterns="sparse", number_jump="12 222",
+                                 accept_probability=0.2, accept_gap="4-26", accept_events="40-45")),
+    # Frames 280 ns after the marker put R at 44 at the reset margin, and the
+    # margin alternates between 7 and 4. The wide case takes R through 42 to
+    # 52.
+    ("read_point_move", dict(seed=77, events=4, patterns="dense, lattice, sparse", frame_offset_ns=280,
+                             margin_event=2, margin_moves=8, margins="7, 4")),
+    ("read_point_move_wide", dict(seed=78, events=4, patterns="dense, lattice, sparse", frame_offset_ns=280,
+                                  margin_event=2, margin_moves=24, margins="7, 4, 10, 5, 12, 4, 9, 2, 6, 3, 11, 4")),
+    # Marker 0.2 ns before the reference edge in even events and 0.2 ns after it in odd ones
+    ("marker_alternating", dict(seed=79, events=12, marker_ps="-200, 200", timeout_us=1000)),
+]
+
 FULL = [
     ("long_sparse", dict(seed=101, events=1000, patterns="sparse, sparse, sparse, dense", **CONFIGURED)),
     ("long_mixed", dict(seed=102, events=500,
@@ -128,6 +172,8 @@ SHORT += [
     ("clock_drift_seed_10", dict(dict(SHORT)["clock_drift"], sim_seed=10)),
     ("eth_reset_seed_20", dict(dict(SHORT)["eth_reset"], sim_seed=20)),
 ]
+# Seeds of their own, so that cases added elsewhere in the list move none of them
+SHORT += [(name, dict(keys, sim_seed=300 + position)) for position, (name, keys) in enumerate(HEADS_AND_NUMBERS)]
 
 
 def write(directory, cases):

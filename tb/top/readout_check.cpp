@@ -188,7 +188,7 @@ ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const Re
     fields.double_error = flags & 0x10;
     fields.sequence = sequence;
     fields.link_status = event.clean ? event.link_status : status;
-    const int allowed = side == event.double_error_side ? 0x10 : 0;
+    const int allowed = (side == event.double_error_side ? 0x10 : 0) | (side == event.dead_side ? 0x0F : 0);
     if (event.clean && (flags & 0x1F) != allowed)
       fail(what + ": column and double-bit flags " + hex2(flags) + ", expected " + hex2(allowed));
     const std::vector<uint8_t> model = readout_packet(expect.config, fields, event.raw);

@@ -51,6 +51,7 @@ struct ExpectedEvent {
   sorter::RawEvent raw;
   uint32_t link_status = 0;
   int double_error_side = -1;     // that side's packet flags a double-bit error
+  int dead_side = -1;             // that side's packet has every column missing
 };
 
 struct ReadoutExpectation {

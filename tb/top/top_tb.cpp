@@ -37,6 +37,7 @@ constexpr uint32_t kHadFraction = 0x001C;
 constexpr uint32_t kCrcErrors = 0x0040;
 constexpr uint32_t kEventMismatch = 0x0060;
 constexpr uint32_t kLinkStatus = 0x0008;
+constexpr uint32_t kReadMargin = 0x000A;
 constexpr uint32_t kEye = 0x0080;
 constexpr uint32_t kFifoSlips = 0x00A4;
 constexpr uint32_t kAcceptLatency = 0x0020;
@@ -135,6 +136,23 @@ class TopTest {
   void check_counter(const std::string& name, uint32_t before, uint32_t after, uint32_t low, uint32_t high);
   void measure_again();
   void disturbed(uint64_t from, uint64_t to);
+
+  // READ POINT MOVES AND CLOCK OUTAGES
+  struct Move {
+    int first;  // events from first to last may be left unread, in one run of 3 to 5
+    int last;
+    int read_point_before;
+    int read_point_after;
+  };
+  void move_read_point();
+  void check_moves(const std::map<int, const CapturedFrame*>& frame_of);
+  std::vector<Move> moves_;
+  struct Outage {
+    int side = -1;
+    int first = 0;  // events sent while the side's clock is stopped
+    int last = -1;
+  };
+  Outage outage_;
   ReadoutConfig readout_config_;
   AcceptLatency latency_{4};
   std::vector<std::pair<int, int>> latency_changes_;  // target index, new latency
@@ -228,6 +246,14 @@ uint64_t TopTest::wait_ready(uint64_t limit, uint64_t deadline, const char* what
   const uint32_t read_point = bench_.spi_read(kReadPoint);
   note(std::string(what) + ": ready at " + std::to_string(bench_.now() / 1000) + " ns, STATUS " + hex(status) +
        ", READ_POINT " + hex(read_point));
+
+  // A returning link whose head is written before its previous trailers are
+  // taken is hidden from the measurement that its alignment starts, which
+  // then takes the full sequence (specification, Re-measurement)
+  if (!(read_point & 0x100) && config_.head_spread_ns > 0 && std::strcmp(what, "startup") != 0) {
+    note(std::string(what) + ": the read point is installed again");
+    return wait_ready(limit, deadline, what);
+  }
   if (!(read_point & 0x100)) fail(std::string(what) + ": READ_POINT not valid while STATUS says so");
   const uint32_t aligned = bench_.spi_read(kLinkAligned);
   if (aligned != 0xFFFFFFFFu) fail(std::string(what) + ": LINK_ALIGNED " + hex(aligned));
@@ -374,6 +400,18 @@ void TopTest::drop_clock() {
   const uint64_t from = bench_.now() + 700000;
   const uint64_t to = from + uint64_t(config_.drop_us * 1e6);
   bench_.drop_clock(which, from, to);
+  if (config_.outage_packets && which < 2) {
+    // Events whose frames lie wholly inside the outage, one period clear of the stop
+    const uint64_t spread = uint64_t((config_.head_spread_ns + config_.skew_ps / 1000.0 + 1.0) * 1000.0);
+    outage_.side = which;
+    outage_.first = bench_.next_event_index();
+    while (bench_.frame_start(outage_.first) < from + uint64_t(bench_.event_period_ps())) ++outage_.first;
+    outage_.last = outage_.first - 1;
+    while (bench_.frame_start(outage_.last + 2) + spread <= to) ++outage_.last;
+    note("events " + std::to_string(bench_.event_number(outage_.first)) + " to " +
+         std::to_string(bench_.event_number(outage_.last)) + " must leave with side " + std::to_string(which) +
+         " missing");
+  }
   if (to > from + 20 * kMicro) {
     bench_.run_until(from + 12 * kMicro);
     note("STATUS " + hex(bench_.spi_read(kStatus)) + " during the outage");
@@ -449,6 +487,9 @@ void TopTest::run() {
 
   std::set<int> watched;
   for (const InjectedError& e : config_.errors) watched.insert(e.link);
+  if (config_.first_link_numbers > 0)
+    for (int side = 0; side < 2; ++side) watched.insert(bench_.first_link(side));
+  if (config_.number_jump_event >= 0) watched.insert(0);
   if (!watched.empty()) watched.insert(watched.count(0) ? 31 : 0);
   for (int link : watched) {
     counters_before_.push_back({link, bench_.spi_read(kCrcErrors + link)});
@@ -469,6 +510,7 @@ void TopTest::run() {
   // Errors and mid-run actions count from here
   const int base = bench_.next_event_index() + 1;
   bench_.set_action_base(base);
+  if (config_.number_jump_event >= 0) bench_.set_number_jump(base + config_.number_jump_event);
   checked_.back().last = base + config_.events - 1;
   note("checking events from " + std::to_string(bench_.event_number(first)) + ", actions from " +
        std::to_string(bench_.event_number(base)));
@@ -481,12 +523,13 @@ void TopTest::run() {
     bool upset = false;
     for (const UpsetSpec& u : config_.upsets) upset |= u.event == k;
     if (k != config_.second_event && k != config_.reset_event && k != config_.drop_event &&
-        k != config_.measure_event && !upset)
+        k != config_.measure_event && k != config_.margin_event && !upset)
       continue;
     bench_.run_until(bench_.frame_start(base + k));
     for (const UpsetSpec& u : config_.upsets)
       if (u.event == k) inject(u, base + k);
     if (k == config_.measure_event) measure_again();
+    if (k == config_.margin_event) move_read_point();
     if (k == config_.second_event) {
       if (config_.illegal_commit) {
         bench_.spi_write(kThreshold + 2, 3000);
@@ -719,10 +762,12 @@ int TopTest::accept_level(int frame) {
       Random random(config_.seed * 1315423911ull + uint64_t(index));
       level |= random.unit() < config_.accept_probability;
     }
+    for (const auto& gap : config_.accept_gaps) level &= !(offset >= gap.first && offset <= gap.second);
+
     // The trigger honours busy after its reaction time
     const uint64_t start = bench_.frame_start(index);
     const uint64_t reaction = uint64_t(config_.busy_reaction * bench_.event_period_ps());
-    if (level && start > reaction && bench_.busy_at(start - reaction)) {
+    if (level && config_.honour_busy && start > reaction && bench_.busy_at(start - reaction)) {
       withheld_[index] = 1;
       level = 0;
     }
@@ -744,6 +789,82 @@ void TopTest::measure_again() {
   note("measure again at " + std::to_string(at / 1000) + " ns: READ_POINT " + hex(before) + " then " + hex(after) +
        ", STATUS " + hex(status));
   if ((after & 0x1FF) != (before & 0x1FF)) fail("READ_POINT moved from " + hex(before) + " to " + hex(after));
+}
+
+// READ_MARGIN written and CONTROL bit 5 set, once per move.  Every event read
+// before the decision keeps its frame, and the first read at the new R is
+// four to six periods after the last at the old one (specification,
+// Re-measurement), so the unread events form one run of three to five.
+void TopTest::move_read_point() {
+  if (config_.margins.empty()) throw std::runtime_error("margin_moves without margins");
+  int margin = 4;
+  for (int move = 0; move < config_.margin_moves; ++move) {
+    const int next = config_.margins[size_t(move) % config_.margins.size()];
+    const uint32_t before = bench_.spi_read(kReadPoint);
+    checked_.back().last = bench_.next_event_index() - 1;
+    const int first = bench_.next_event_index();
+    bench_.spi_write(kReadMargin, uint32_t(next));
+    bench_.spi_write(kControl, 1u << 5);
+    const uint64_t deadline = bench_.now() + 100 * kMicro;
+    uint32_t after = before;
+    while (bench_.now() < deadline) {
+      bench_.run_until(bench_.now() + 2 * kMicro);
+      after = bench_.spi_read(kReadPoint);
+      if ((after & 0x100) && (after & 0xFF) != (before & 0xFF)) break;
+    }
+    const int last = bench_.next_event_index() + 1;
+    const int from = int(before & 0xFF), to = int(after & 0xFF);
+    const int moved = ((to - from) % 150 + 150) % 150, wanted = ((next - margin) % 150 + 150) % 150;
+    const int error = std::min((moved - wanted + 150) % 150, (wanted - moved + 150) % 150);
+    if (!(after & 0x100) || error > 1) {
+      fail("READ_MARGIN " + std::to_string(margin) + " to " + std::to_string(next) + ": READ_POINT " + hex(before) +
+           " then " + hex(after) + " after " + std::to_string((bench_.now() - (deadline - 100 * kMicro)) / kMicro) +
+           " us");
+      return;
+    }
+    note("READ_MARGIN " + std::to_string(next) + " written at " + std::to_string((deadline - 100 * kMicro) / 1000) +
+         " ns, READ_POINT " + hex(after) + " at " + std::to_string(bench_.now() / 1000) + " ns");
+    moves_.push_back({first, last, from, to});
+    margin = next;
+    checked_.push_back({last + 1, last + 2});
+    bench_.run_until(bench_.frame_start(last + 3));
+  }
+  note(std::to_string(moves_.size()) + " moves of the read point, READ_POINT now " + hex(bench_.spi_read(kReadPoint)));
+  checked_.back().last = checked_.back().first + 3;
+}
+
+void TopTest::check_moves(const std::map<int, const CapturedFrame*>& frame_of) {
+  for (const Move& move : moves_) {
+    int unread = 0, runs = 0;
+    for (int index = move.first; index <= move.last; ++index) {
+      const auto found = frame_of.find(index);
+      const SentEvent* event = bench_.event_at(index);
+      if (found == frame_of.end() || !event) {
+        runs += unread == 0 || frame_of.count(index - 1);
+        ++unread;
+        continue;
+      }
+      const EventOutput model = expected(*event);
+      for (int w = 0; w < kOutputWords; ++w) {
+        if (found->second->words[w] == model.output_frame[w]) continue;
+        fail("R " + std::to_string(move.read_point_before) + " to " + std::to_string(move.read_point_after) +
+             ": event " + std::to_string(event->input.event_number) + " word " + std::to_string(w) + ": got " +
+             hex(found->second->words[w]) + " expected " + hex(model.output_frame[w]));
+        break;
+      }
+    }
+    std::string missing;
+    for (int index = move.first; index <= move.last; ++index)
+      if (!frame_of.count(index)) missing += " " + std::to_string(bench_.event_number(index));
+    note("R " + std::to_string(move.read_point_before) + " to " + std::to_string(move.read_point_after) +
+         ", events " + std::to_string(bench_.event_number(move.first)) + " to " +
+         std::to_string(bench_.event_number(move.last)) + ", without a frame:" + missing);
+    if (unread < 3 || unread > 5 || runs != 1)
+      fail("R " + std::to_string(move.read_point_before) + " to " + std::to_string(move.read_point_after) + ": " +
+           std::to_string(unread) + " events without a frame in " + std::to_string(runs) + " runs between " +
+           std::to_string(bench_.event_number(move.first)) + " and " + std::to_string(bench_.event_number(move.last)) +
+           ", expected one run of 3 to 5");
+  }
 }
 
 void TopTest::settle_readout() {
@@ -805,6 +926,13 @@ void TopTest::check_packets() {
     e.clean = !touched(index);
     if (index == buffer_upset_.first && buffer_upset_.second) e.double_error_side = 0;
     if (e.clean) e.link_status = expected(event).link_status;
+    if (index >= outage_.first && index <= outage_.last) {
+      EventInput input = event.input;
+      for (int pair = 0; pair < 16; ++pair) input.errors[link_index(outage_.side, pair)].misaligned = true;
+      e.required = e.clean = true;
+      e.dead_side = outage_.side;
+      e.link_status = run_event(input).link_status;
+    }
     expect.events.push_back(e);
     ++accepted;
   }
@@ -859,6 +987,9 @@ void TopTest::check_packets() {
       check_counter(name, before, now, uint32_t(2 * result.events_sent), uint32_t(2 * result.events_sent));
     else if (name == "ACCEPTS" && quiet) check_counter(name, before, now, uint32_t(accepted), uint32_t(accepted));
     else if ((name == "READOUT_CORRECTED" || name == "READOUT_UNCORRECTABLE") && !injections_.empty()) continue;
+    // The event where the numbering jumps is stored under its frames' number and decided under the old one
+    else if ((name == "DECISIONS_DROPPED" || name == "READOUT_ORPHANS") && config_.number_jump_event >= 0)
+      check_counter(name, before, now, 0, 0xFFFF);
     else if (quiet) check_counter(name, before, now, 0, 0);
     else check_counter(name, before, now, 0, 0xFFFF);
   }
@@ -1198,7 +1329,9 @@ void TopTest::check_frames() {
   double latency_min = 1e18, latency_max = 0;
   int compared = 0, wrong = 0;
   bool wrapped_low = false, wrapped_high = false;
+  std::vector<std::pair<double, double>> window_latency;  // between read point moves
   for (const Window& window : checked_) {
+    window_latency.push_back({1e18, 0});
     for (int index = window.first; index <= window.last; ++index) {
       const SentEvent* event = bench_.event_at(index);
       if (!event) {
@@ -1240,13 +1373,34 @@ void TopTest::check_frames() {
       const double latency = double(frame.first_object_start_ps) - double(event->last_tower_end_ps);
       latency_min = std::min(latency_min, latency);
       latency_max = std::max(latency_max, latency);
+      window_latency.back().first = std::min(window_latency.back().first, latency);
+      window_latency.back().second = std::max(window_latency.back().second, latency);
     }
   }
+  if (!moves_.empty()) check_moves(frame_of);
+
+  // Each move of R moves the latency by as many clk_alg cycles
+  for (size_t move = 0; move < moves_.size() && move + 1 < window_latency.size(); ++move) {
+    const auto& before = window_latency[move];
+    const auto& after = window_latency[move + 1];
+    if (before.second == 0 || after.second == 0) continue;
+    const int cycles = ((moves_[move].read_point_after - moves_[move].read_point_before) % 150 + 225) % 150 - 75;
+    const double shift = after.first - before.first - cycles * 40000.0 / 3.0;
+    if (std::fabs(shift) > capture.half_period_ps + config_.grid_ps)
+      fail("R " + std::to_string(moves_[move].read_point_before) + " to " +
+           std::to_string(moves_[move].read_point_after) + " moved the latency from " +
+           std::to_string(before.first / 1000) + " to " + std::to_string(after.first / 1000) + " ns");
+  }
+  for (size_t window = 0; window < window_latency.size() && !moves_.empty(); ++window)
+    if (window_latency[window].second - window_latency[window].first > capture.half_period_ps + config_.grid_ps)
+      fail("latency varies by more than one output bit between moves of R, in stretch " + std::to_string(window));
 
   // Busy must stay low through every checked window.  With readout running
   // it may also rise from the slot level, which the readout check covers.
+  // After a move of R the events left without a decision hold readout
+  // slots, so busy may rise from the slot level there too
   for (const Window& window : checked_) {
-    if (config_.readout()) break;
+    if (config_.readout() || !moves_.empty()) break;
     if (window.unaligned_side >= 0 || window.last < window.first) continue;
     const uint64_t from = bench_.frame_start(window.first), to = bench_.frame_start(window.last + 1) + 3 * kMicro;
     uint32_t level = 1;
@@ -1288,7 +1442,8 @@ void TopTest::check_frames() {
                   latency_min / 1000, latency_max / 1000);
     note(text);
     // The pins move on the bench's time grid, so the figure carries one grid step of uncertainty
-    if (latency_max - latency_min > bit + config_.grid_ps) fail("latency varies by more than one output bit");
+    if (latency_max - latency_min > bit + config_.grid_ps && moves_.empty())
+      fail("latency varies by more than one output bit");
     if (latency_max > 3000000) fail("latency above 3 us");
   }
   std::snprintf(text, sizeof text, "%d events compared, %d wrong, latency %.3f-%.3f ns", compared, wrong,
