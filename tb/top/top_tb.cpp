@@ -77,6 +77,12 @@ struct Commit {
   CoefficientSet coefficients;
 };
 
+// A design that never becomes ready fails the case like any other check,
+// with the failure already recorded
+struct NotReady : std::runtime_error {
+  using std::runtime_error::runtime_error;
+};
+
 struct Window {
   int first;
   int last;
@@ -239,7 +245,7 @@ uint64_t TopTest::wait_ready(uint64_t limit, uint64_t deadline, const char* what
       for (int link = 0; link < kLinks; ++link)
         if (!(aligned >> link & 1)) note("link " + std::to_string(link) + ": " + bench_.describe_link(link) +
                                          ", EYE " + hex(bench_.spi_read(kEye + link)));
-      throw std::runtime_error("no alignment");
+      throw NotReady("no alignment");
     }
     bench_.run_until(bench_.now() + 10 * kMicro);
   }
@@ -1499,7 +1505,11 @@ int main(int argc, char** argv) {
     TopTest test(config, bench);
     test.flip_output_bit = flip;
     bench.rgmii.flip_payload_byte = flip_packet;
-    test.run();
+    try {
+      test.run();
+    } catch (const NotReady&) {
+      std::printf("  run stopped, the design never became ready\n");
+    }
     std::printf("  simulated %.1f us in %" PRIu64 " evaluations\n", double(bench.now()) / 1e6, bench.eval_count());
     if (test.passed()) {
       std::printf("PASS %s: %s\n", config.name.c_str(), test.summary().c_str());
