@@ -8,7 +8,7 @@ module event_control #(
 ) (
     input  wire          clk,
     input  wire          reset,
-    input  wire          event_marker,      // asynchronous pin
+    input  wire          event_marker,      // the pin, or the clk_alg output of marker_crossing
     input  wire [31:0]   link_aligned,      // asynchronous, one per link
     input  wire          measure_request,
     input  wire [7:0]    read_margin,
@@ -66,7 +66,7 @@ module event_control #(
     localparam [7:0] OVERLAP_STEP = 8'd127; // first step after the trailers are taken
 
     localparam [2:0] SETTLE = 3'd0, CAPTURE = 3'd1, EVALUATE = 3'd2, LOAD = 3'd3, ALIGN = 3'd4,
-                     PRIME = 3'd5, RUN = 3'd6;
+                     PRIME = 3'd5, RUN = 3'd6, TARGET = 3'd7;
 
     // Phase arithmetic forms the plain and the wrapped result side by side
     // and picks one by the sign, which keeps a single carry chain per path.
@@ -199,7 +199,8 @@ module event_control #(
                                   background_next = 1'b0;
                               end
                           end
-                LOAD:     state_next = ALIGN;
+                LOAD:     state_next = TARGET;
+                TARGET:   state_next = ALIGN;
                 ALIGN:    if (at_tick) state_next = PRIME;
                 PRIME:    if (at_tick) state_next = RUN;
                 default:  state_next = RUN;
@@ -444,12 +445,30 @@ module event_control #(
     );
 
     // EVENT NUMBER AND SLOT
+    // The count steps at every tick, read or not, so that the events skipped
+    // while R moves keep their numbers. The tick follows the targets, so the
+    // period in which R moves can hold two ticks or none. Each step is
+    // therefore the gap since the previous tick in whole periods, rounded,
+    // which is one in steady running and counts a move of up to 74 cycles
+    // either way. The gap saturates before the first tick, which steps once.
     wire [15:0] event_count;
+    wire [8:0]  tick_gap;
+    wire [1:0]  tick_step;
+    wire        tick_next;
     wire        pulse_tick, pulse_read, pulse_issue, pulse_scan, pulse_frame;
 
+    wire [8:0] gap_next = tick_next ? 9'd1 : (tick_gap == 9'h1FF) ? tick_gap : tick_gap + 9'd1;
+    wire [1:0] step_next = (gap_next == 9'h1FF || (gap_next > 9'd75 && gap_next < 9'd225)) ? 2'd1
+                           : (gap_next > 9'd75) ? 2'd2 : 2'd0;
+
+    tmr_reg #(.WIDTH(11), .RESET_VALUE({9'h1FF, 2'd1})) gap_register (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next({gap_next, step_next}), .value({tick_gap, tick_step})
+    );
+
     tmr_reg #(.WIDTH(16), .RESET_VALUE(COUNTER_START)) event_counter (
-        .clk(clk), .reset(reset), .load(pulse_read),
-        .next(event_count + 16'd1), .value(event_count)
+        .clk(clk), .reset(reset), .load(tick_next),
+        .next(event_count + {14'd0, tick_step}), .value(event_count)
     );
 
     wire [1:0] slot_next = (write_slot_value == 2'd2) ? 2'd0 : write_slot_value + 2'd1;
@@ -461,6 +480,9 @@ module event_control #(
 
     assign write_slot = write_slot_value;
 
+    // The offset is measured at the first read after a reset or a marker
+    // jump, and again when most links disagree. A move of R keeps it, since
+    // the count has stepped through the skipped events.
     wire offset_take = head_check && offset_pending && reference_ok;
 
     tmr_reg #(.WIDTH(16)) offset_register (
@@ -468,25 +490,27 @@ module event_control #(
         .next(reference_number - event_count), .value(event_offset)
     );
 
-    tmr_reg #(.WIDTH(1)) offset_flag (
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) offset_flag (
         .clk(clk), .reset(reset),
-        .load(install_load || offset_take || majority_mismatch),
-        .next(install_load || (majority_mismatch && !offset_take)), .value(offset_pending)
+        .load(offset_take || majority_mismatch || jump),
+        .next((majority_mismatch || jump) && !offset_take), .value(offset_pending)
     );
 
-    // The expected number is registered, and at read_start it already takes
-    // the step of the counter, so that the head check sees it at t = 1.
+    // The count steps in the cycle before read_start, so the registered
+    // expected number holds the new count from t = 1, when the heads are
+    // checked.
     reg [15:0] expected_number;
 
     always @(posedge clk)
-        expected_number <= event_count + event_offset + {15'd0, pulse_read};
+        expected_number <= event_count + event_offset;
 
     assign event_number = expected_number;
 
     // EVENT PULSES
     // Each pulse is registered and its phase match is registered before it,
     // so the match is decoded two cycles ahead of the pulse. The targets
-    // follow R one cycle late, which the LOAD state covers.
+    // follow R one cycle late and the matches one more, which LOAD and
+    // TARGET cover, so that ALIGN ends on a tick of the new R.
     wire [7:0] issue_phase, scan_phase, frame_phase;
     wire       at_issue, at_scan, at_frame;
 
@@ -507,7 +531,7 @@ module event_control #(
         .value({at_tick, at_issue, at_scan, at_frame})
     );
 
-    wire tick_next  = marker_seen && at_tick;
+    assign tick_next = marker_seen && at_tick;
     wire read_next  = tick_next && !reader_busy
                       && (((state == RUN || background) && !jump) || (state == PRIME && !restart));
     wire issue_next = at_issue && history_valid[ISSUE_INDEX];
@@ -618,4 +642,38 @@ module triple_sync #(
     end
 
     assign out = (sync_a & sync_b) | (sync_b & sync_c) | (sync_a & sync_c);
+endmodule
+
+// Marker pin taken into clk_alg through clk_fast, copy by copy.
+// The marker stays 1 ns clear of the clk_fast edges, but may change at a
+// clk_alg edge, so clk_alg must not sample the pin. Once the clk_alg phase
+// check has aligned, the clk_fast edge that first samples a marker edge comes
+// 3.3 ns after a clk_alg edge. The third flop changes two clk_fast cycles
+// later, 10 ns before a clk_alg edge, so the edge reaches clk_alg in the same
+// cycle wherever the marker lies in its window.
+module marker_crossing (
+    input  wire clk_fast,
+    input  wire clk_alg,
+    input  wire event_marker,       // asynchronous pin
+    output wire marker              // clk_alg
+);
+    (* async_reg *) reg [1:0] pin_a = 2'b00, pin_b = 2'b00, pin_c = 2'b00;
+    reg copy_a = 1'b0, copy_b = 1'b0, copy_c = 1'b0;
+
+    (* keep, tmr_copy = "a" *) always @(posedge clk_fast) begin
+        pin_a <= {pin_a[0], event_marker};
+        copy_a <= pin_a[1];
+    end
+    (* keep, tmr_copy = "b" *) always @(posedge clk_fast) begin
+        pin_b <= {pin_b[0], event_marker};
+        copy_b <= pin_b[1];
+    end
+    (* keep, tmr_copy = "c" *) always @(posedge clk_fast) begin
+        pin_c <= {pin_c[0], event_marker};
+        copy_c <= pin_c[1];
+    end
+
+    sync_copies #(.WIDTH(1)) alg_sync (
+        .clk(clk_alg), .copies({copy_c, copy_b, copy_a}), .out(marker)
+    );
 endmodule

@@ -23,6 +23,32 @@ While a side is away, the latest arrival among the remaining links can be earlie
 
 While a result is set aside, the remaining heads wait longer than M + 1 cycles before R. The map bench therefore checks the upper margin bound only while every link of the last measurement is aligned, and the lower bound always.
 
+## Event numbers
+
+The event counter steps at every tick of R, whether the event is read or not, so the events that a move of R skips still take their numbers. The tick follows the targets, which change at LOAD, so the period of a move holds two ticks when R moves later across the LOAD phase and none when it moves earlier across it. Each step is therefore the gap since the previous tick in periods, rounded (0 up to 75 cycles, 1 up to 224, 2 above). In steady running the gap is 150 and the step is one. A move of up to 74 cycles either way keeps the count on the event actually read, whether or not the move crosses phase 0. A move of exactly 75 cycles is ambiguous. Before the first tick after a reset the gap saturates at 511 and that tick steps once. The gap and the step are one triplicated register of 11 bits.
+
+The count steps in the cycle before `read_start`, so the registered expected number holds the new count from t = 1, when the heads are checked. The sum has two operands, where it had a third carry-in before.
+
+The offset is pending from a `clk_alg` reset and from a marker jump, and is taken at the first head check whose reference link has its head. A majority of wrong heads makes it pending again. A move of R no longer makes it pending, because the count already stands on the event read. At the first read after a move, the frame header, the decision to the readout and the head check of the links all use the count and the held offset, whatever the reference link holds then.
+
+The targets follow R one cycle late and the matches one cycle after them. A TARGET state between LOAD and ALIGN covers both, so ALIGN ends on the first tick of the new R and PRIME empties every FIFO to its head for a full period. Without it, an old tick in the LOAD cycle (R at 44) ended ALIGN at once and PRIME after two cycles.
+
+## Marker crossing
+
+`marker_crossing` (in the same file as event control) samples the marker pin on `clk_fast` and takes it into `clk_alg` from that sample. It belongs in `sorter_top` between the pin and the marker input of `map_core`. At this commit `sorter_top` still connects the pin to `map_core` directly, so the top level still samples the marker on `clk_alg` alone.
+
+The reference PLL runs its VCO at 600 MHz. CLKOP (divider 4, CPHASE 3) feeds `eclk_out`, and `clk_alg` is `eclk_out` divided by two in CLKDIVF, so every `clk_alg` edge is a CLKOP edge. `clk_fast` is CLKOS (divider 4, CPHASE 5), two VCO cycles or 3.33 ns later. A `clk_fast` edge therefore lies 3.33 ns after every `clk_alg` edge and 3.33 ns before the next one.
+
+- The `clk_alg` phase check records at each marker edge whether the `clk_alg` flag changed between the last two `clk_fast` samples before it (`marker_phase`). `ALIGN_TARGET` = 1 leaves a `clk_alg` edge 3.33 ns before F0, the first `clk_fast` edge after the marker edge.
+- The marker changes at least 1 ns from every `clk_fast` edge, so F0 is the same edge for every marker inside that window, which is 4.67 ns wide (from 5.67 ns to 1 ns before F0).
+- Each of the three copies takes the pin into two `async_reg` flops on `clk_fast` at F0 and F1 and into `copy_a`, `copy_b` or `copy_c` at F2 = F0 + 13.33 ns, which is again 3.33 ns after a `clk_alg` edge. `sync_copies` takes every copy on `clk_alg` 10 ns later, less the skew between the two clock trees, and votes after its second flop.
+- The hold margin at the `clk_alg` edge before F2 is 3.33 ns plus the path, less the skew.
+- The marker is high for 100 ns, 15 `clk_fast` cycles, so its fall reaches the copies 3.33 ns before a `clk_alg` edge. Only the rise sets the phase, and the two `clk_alg` flops of each copy settle a late fall.
+
+A marker edge reaches `clk_alg` 3 cycles after the `clk_alg` edge 3.33 ns before F0, and `event_control` adds its own two-flop synchronizer. The cycle does not depend on where the marker lies in its window. In the primitive models the `clk_alg` edge falls on the reference edge, and a marker at 0.2 ns before it in one event and 0.2 ns after it in the next reaches phase 149 every time. Taken from the pin on `clk_alg`, the same marker moved a cycle every event and restarted the measurement.
+
+`event_control` keeps a synchronizer on its marker input, so it also takes the pin, as in `tb_map_core`, which drives the marker on `clk_alg`.
+
 ## Early loads
 
 The loads of R, of the included mask and winning link, of `steady` and of the offset flag are decided at count 40 in a triplicated register, from the terms that end EVALUATE at count 41 (`point_held` and `unsure` of count 41 are registered at count 40 from their inputs). Only a restart of count 41 stands between that register and the loads, as it cancels the end of EVALUATE. In the map core runs the decision in the last cycle crossed the die into the copies of R (run 10). `tb_map_core` compares the early loads with the end of EVALUATE in every cycle of every case.
@@ -48,15 +74,23 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `measure_request` | A request with nothing changed keeps R with no read lost. A request after `READ_MARGIN` goes from 4 to 7 moves R from 37 to 40 through the full sequence, and five events have no scan. |
 | `evaluate_upset` | One copy of the winner, the new R, `point_held` and `unsure` is flipped in the cycles that use them, in a full and in a background measurement. R and the decision are unchanged. |
 
+`tb/control/tb_event_control.v` runs event control behind the clock core on the primitive models, with a model of the link reader, and checks the event number at every read, the header of every frame, the offset flag at every read after the first and a full PRIME period before the first read after a move. `tb/control/run_event_control.sh` builds it and runs the cases below, with two planted faults that must fail.
+
+| Case | What it shows |
+|---|---|
+| `jitter` | The marker rises 0.2 ns before the reference edge in even events and 0.2 ns after it in odd ones, 59 of 60 within 0.5 ns of a `clk_alg` edge. R becomes valid and stays valid with no marker jump, and every event is read. With `+wiring=pin` the measurement restarts and R is never valid. |
+| `move` | R moves from 44 to 47 with the reference link missing at the first read at the new R, which comes five periods after the last old one. Every read and frame carries the number of the event read. Against the event control of the previous commit the same case gives a first read four periods on, numbered three events behind (`f019` for `f01c`), and a pending offset. |
+| `move`, other margins | R from 47 to 44 (six periods), 149 to 2 (six), 3 to 148 (six) and 44 to 70 (five), each with every number right. |
+| `move_step` (planted) | Every counter step held at one, which counts the two ticks of the move period. The event number and the frame header differ from the event read. |
+
 Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held low (`remeasure_hidden_unsure`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
 
 ## Limits and open points
 
-- The gap on a move was derived as four to six periods between the last old read and the first new one. The benches only show four and five lost events (R from 77 to 82, and from 2 to 4). A move with R at phase 0 or 1 was not run.
+- The gap on a move was derived as four to six periods between the last old read and the first new one. The benches show five and six periods. A move with R at phase 0 or 1 was not run.
 - With a margin of 22 cycles or more the latest link itself lies in the overlap band, so every background result is unsure and every realignment loses events as before, although the latency is still kept.
 - A link that slips while its heads arrive more than 23 cycles before R stays out of step until the next full sequence. This is the reader's slip rule (Map schedule, Link reads) and is not new, but the background measurement now exposes it only through the unsure rule.
-- In ALIGN the first `at_tick` can still come from the old target, because the targets follow R one cycle late and LOAD covers one cycle. An old tick phase of exactly 42 would end ALIGN one cycle after LOAD and shorten PRIME. We found this by reading the code and did not fix or test it.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
-- `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). At this commit `sorter_top` still ties it low. It is meant to come from CONTROL bit 5 as a one-cycle `clk_alg` pulse from a toggle synchronizer, which the bench models only as the pulse.
+- `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
 - `drain` and `drain_to_head` are registered from the next state, in the same cycles as before, because they reach every FIFO's pop.
 - The background measurement was placed and routed out of context only as part of the map core (map core runs, run 10). No TMR placement run was made with it.
