@@ -345,3 +345,71 @@ module sum_sync #(
 
     assign delta = (request_meta[1] != acknowledge && !reset_destination) ? handed : {CHANNELS*SUM_WIDTH{1'b0}};
 endmodule
+
+// Word read from another domain on request.
+// A read toggles the request once the previous one has been echoed. The
+// remote domain takes one word for it and echoes the toggle a cycle after
+// the word, and the word is answered from the second sample that carries
+// the echo of this very request. A word frozen by a stopped clock or from an
+// earlier request is never answered, and the data bits' path may be slower
+// than the echo's by one remote and one local cycle. The caller keeps the
+// selection still from two cycles before start until the answer or the next
+// start.
+module read_sync #(
+    parameter WIDTH = 32
+) (
+    input  wire             clk,
+    input  wire             start,              // pulse, a new read
+    output wire             answer,             // pulse, word is the answer
+    output wire [WIDTH-1:0] word,
+
+    input  wire             clk_remote,
+    input  wire             take,               // the remote word may be taken in this cycle
+    input  wire [WIDTH-1:0] value
+);
+    // REQUESTING SIDE
+    reg              request = 1'b0;
+    reg              waiting = 1'b0;
+    reg              sent = 1'b0;
+    wire [WIDTH:0]   seen;                      // {echo, word}
+    reg              echo_before = 1'b0;
+
+    wire idle = seen[WIDTH] == request;
+
+    assign answer = waiting && sent && idle && echo_before == request;
+    assign word = seen[WIDTH-1:0];
+
+    always @(posedge clk) begin
+        echo_before <= seen[WIDTH];
+        if (start) begin
+            waiting <= 1'b1;
+            sent <= 1'b0;
+        end else if (answer) begin
+            waiting <= 1'b0;
+            sent <= 1'b0;
+        end else if (waiting && !sent && idle) begin
+            request <= ~request;
+            sent <= 1'b1;
+        end
+    end
+
+    // REMOTE SIDE
+    wire             request_seen;
+    reg              echo = 1'b0;
+    reg              taken = 1'b0;
+    reg  [WIDTH-1:0] held = {WIDTH{1'b0}};
+
+    sync_bits #(.WIDTH(1)) request_crossing (.clk(clk_remote), .in(request), .out(request_seen));
+
+    wire wanted = request_seen != echo && !taken;
+
+    always @(posedge clk_remote) begin
+        taken <= wanted && take;
+        if (wanted && take)
+            held <= value;
+        if (taken)
+            echo <= request_seen;
+    end
+
+    sync_bits #(.WIDTH(WIDTH + 1)) answer_crossing (.clk(clk), .in({echo, held}), .out(seen));
+endmodule

@@ -21,6 +21,7 @@ module register_file #(
     input  wire [7:0]    read_point,
     input  wire          read_point_valid,
     input  wire [15:0]   event_offset,
+    input  wire          offset_pending,            // the event number waits for its offset from the frames
     input  wire [31:0]   link_status,
     input  wire [31:0]   crc_error,                 // pulses, at most one per link per event
     input  wire [31:0]   event_mismatch,            // pulses, at most one per link per event
@@ -50,7 +51,7 @@ module register_file #(
     input  wire          scrub_fixed,
     input  wire          scrub_pass,
     input  wire [31:0]   unit_bank_seen,            // bank in use of each unit, synchronized
-    input  wire [8:0]    status,
+    input  wire [8:0]    status,                    // bits 2:0 the clock monitors' present flags
     input  wire [31:0]   link_aligned,
     input  wire [543:0]  eye,                       // link 16s+j in [17n+16:17n]
 
@@ -190,13 +191,10 @@ module register_file #(
     wire        pending, refused, bank_new, coeff_busy;
     wire [15:0] target;
     wire [15:0] past_target = event_now - target;
-    wire        accept = write_commit && write_data[0] && !pending && ordered && !coeff_busy;
+    wire        numbered;
+    wire        accept = write_commit && write_data[0] && !pending && ordered && !coeff_busy && numbered;
     wire        refuse = write_commit && write_data[0] && !accept;
 
-    // The algorithm domain has passed the target two events after it reads
-    // event T, and once the readout has finished its latency change. A
-    // domain held in reset counts as passed, so that an outage cannot block
-    // later commits.
     wire alg_in_reset, settled;
     wire [1:0] side_in_reset;
 
@@ -205,7 +203,47 @@ module register_file #(
     sync_bits #(.WIDTH(2)) side_reset_crossing (.clk(clk), .in({reset_link_right, reset_link_left}),
                                                 .out(side_in_reset));
 
+    // STATUS CROSSINGS
+    // The read point and alignment flags keep their last value while their
+    // clock is stopped, because their resets are synchronous. They are
+    // cleared here while the clock is missing or the domain is held in reset.
+    wire [8:0]  status_seen;
+    wire [31:0] aligned_seen;
+
+    sync_bits #(.WIDTH(9)) status_crossing (.clk(clk), .in(status), .out(status_seen));
+    sync_bits #(.WIDTH(32)) aligned_crossing (.clk(clk), .in(link_aligned), .out(aligned_seen));
+
+    wire       alg_stopped = !status_seen[0] || !status_seen[3];
+    wire       alg_down = alg_stopped || alg_in_reset;
+    wire [1:0] side_down = ~status_seen[2:1] | side_in_reset;
+
+    wire [31:0] aligned_now = aligned_seen & {{16{!side_down[1]}}, {16{!side_down[0]}}};
+    wire [8:0]  status_now = {status_seen[8] && !alg_down, status_seen[7], status_seen[6] && side_down == 2'b00,
+                              status_seen[5:0]};
+
+    // The algorithm domain has passed the target two events after it reads
+    // event T, and once the readout has finished its latency change. A
+    // domain held in reset counts as passed, so that an outage cannot block
+    // later commits.
     wire alg_passed = alg_in_reset || settled && !past_target[15] && past_target >= 16'd2;
+
+    // A target needs the event number of the frames, so a commit is refused
+    // from a clk_alg reset until the first read has taken the offset, and
+    // while the offset is measured again. The flag is held back eight cycles
+    // here, because the event number takes longer to cross.
+    reg       numbered_alg = 1'b0;
+    wire      numbered_seen;
+    reg [7:0] numbered_age = 8'd0;
+
+    always @(posedge clk_alg)
+        numbered_alg <= read_point_valid && !offset_pending && !reset_alg;
+
+    sync_bits #(.WIDTH(1)) numbered_crossing (.clk(clk), .in(numbered_alg), .out(numbered_seen));
+
+    always @(posedge clk)
+        numbered_age <= {numbered_age[6:0], numbered_seen && !alg_down};
+
+    assign numbered = &numbered_age;
 
     // Every unit must report the new bank, or its side be held in reset,
     // before the banks may change roles again.
@@ -367,29 +405,31 @@ module register_file #(
         else if (read_request)
             window_reading <= issue_read;
 
-    // STATUS CROSSINGS
-    wire [8:0]  status_now;
-    wire [31:0] aligned_now;
-
-    sync_bits #(.WIDTH(9)) status_crossing (.clk(clk), .in(status), .out(status_now));
-    sync_bits #(.WIDTH(32)) aligned_crossing (.clk(clk), .in(link_aligned), .out(aligned_now));
-
     // REMOTE READS
     // EYE, READ_POINT, LINK_STATUS, the active set and the per-link
-    // counters stay in their own domains. The address crosses there, picks
-    // one word, and the word crosses back with the address bits that picked
-    // it. A read answers once the tag matches and two samples in a row
-    // agree. If the source clock is stopped it never answers, and the SPI
-    // slave returns all ones.
+    // counters stay in their own domains. The address crosses there, and
+    // each read takes one word through read_sync, which answers only with
+    // the word taken for that read. The word carries the address bits that
+    // picked it. If the source clock is stopped the read never answers, and
+    // the SPI slave returns all ones.
+    reg read_first = 1'b0;
+    reg read_second = 1'b0;
+
+    always @(posedge clk) begin
+        read_first <= read_request && !reset;
+        read_second <= read_first && !reset;
+    end
+
     wire [1:0]  link_clock = {clk_link_right, clk_link_left};
     wire [37:0] link_seen;                          // side s in [19s+18:19s], {link, aligned, width, tap}
+    wire [1:0]  link_answer;
+    wire        remote_link = address[14:5] == 10'd4;     // EYE
     integer link;
 
     generate
         for (n = 0; n < 2; n = n + 1) begin : link_side
             wire [3:0]  select;
             reg  [14:0] selected_eye;
-            reg  [18:0] word = 19'd0;
 
             sync_bits #(.WIDTH(4)) select_crossing (.clk(link_clock[n]), .in(address[3:0]), .out(select));
 
@@ -402,10 +442,15 @@ module register_file #(
                                       eye[17*(16*n + link) +: 7]};
             end
 
-            always @(posedge link_clock[n])
-                word <= {select, selected_eye};
-
-            sync_bits #(.WIDTH(19)) word_crossing (.clk(clk), .in(word), .out(link_seen[19*n +: 19]));
+            read_sync #(.WIDTH(19)) eye_read (
+                .clk(clk),
+                .start(read_first && remote_link && address[4] == n[0]),
+                .answer(link_answer[n]),
+                .word(link_seen[19*n +: 19]),
+                .clk_remote(link_clock[n]),
+                .take(1'b1),
+                .value({select, selected_eye})
+            );
         end
     endgenerate
 
@@ -500,8 +545,8 @@ module register_file #(
 
     // ALGORITHM-DOMAIN READS
     reg  [31:0] alg_value;
-    reg  [39:0] alg_word = 40'd0;
     wire [39:0] alg_seen;
+    wire        alg_answer;
 
     always @(*)
         casez (alg_select)
@@ -512,27 +557,26 @@ module register_file #(
             default:       alg_value = 32'd0;
         endcase
 
-    // A counter is taken only as it passes the head.
-    always @(posedge clk_alg)
-        if (alg_select[7:6] != 2'b01 || alg_select[4:0] == turn)
-            alg_word <= {alg_select, alg_value};
-
-    sync_bits #(.WIDTH(40)) alg_word_crossing (.clk(clk), .in(alg_word), .out(alg_seen));
-
-    wire remote_link = address[14:5] == 10'd4;      // EYE
     wire remote = remote_link || address == 15'h0006 || address == 15'h0008 || address[14:6] == 9'd1
                   || address[14:4] == 11'h011;
+
+    // A counter is taken only as it passes the head.
+    read_sync #(.WIDTH(40)) alg_read (
+        .clk(clk),
+        .start(read_first && remote && !remote_link),
+        .answer(alg_answer),
+        .word(alg_seen),
+        .clk_remote(clk_alg),
+        .take(alg_select[7:6] != 2'b01 || alg_select[4:0] == turn),
+        .value({alg_select, alg_value})
+    );
 
     wire [18:0] side_seen = address[4] ? link_seen[37:19] : link_seen[18:0];
     wire [39:0] remote_now = remote_link ? {4'd0, side_seen[18:15], 15'd0, side_seen[14], 1'b0,
                                             side_seen[13:7], 1'b0, side_seen[6:0]} : alg_seen;
     wire [7:0]  remote_tag = remote_link ? {4'd0, address[3:0]} : {address[8], address[6:0]};
-    reg  [31:0] remote_last = 32'd0;
-
-    always @(posedge clk)
-        remote_last <= remote_now[31:0];
-
-    wire remote_ready = remote_now[31:0] == remote_last && remote_now[39:32] == remote_tag;
+    wire remote_answer = remote_link ? link_answer[address[4]] : alg_answer;
+    wire remote_ready = remote_answer && remote_now[39:32] == remote_tag;
 
     // COUNTERS
     // Per-event pulses cross as toggles, and the sums of several units or
@@ -716,7 +760,7 @@ module register_file #(
             15'h0000: register_value = ID_VALUE;
             15'h0002: register_value = {23'd0, status_now};
             15'h0004: register_value = {target, 14'd0, refused, pending};
-            15'h0005: register_value = {16'd0, event_now};
+            15'h0005: register_value = alg_stopped ? 32'hFFFF_FFFF : {16'd0, event_now};
             15'h0007: register_value = aligned_now;
             15'h0009: register_value = {24'd0, spi_error_count};
             15'h000A: register_value = {24'd0, margin};
@@ -761,14 +805,7 @@ module register_file #(
     // reads on ext_read_valid or with all ones after 32 cycles. A window
     // read that finds the port busy gets no answer, and the SPI slave then
     // returns all ones. A new request disowns any answer still due.
-    reg read_first = 1'b0;
-    reg read_second = 1'b0;
     reg remote_reading = 1'b0;
-
-    always @(posedge clk) begin
-        read_first <= read_request && !reset;
-        read_second <= read_first && !reset;
-    end
 
     always @(posedge clk) begin
         read_valid <= 1'b0;

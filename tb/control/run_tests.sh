@@ -33,6 +33,7 @@ lint register_file rtl/register_file.v
 lint alg_config rtl/alg_config.v
 lint coeff_scrubber rtl/secded.v rtl/coeff_scrubber.v
 lint coeff_port rtl/secded.v rtl/coeff_port.v
+lint readout_registers rtl/readout_registers.v
 
 # BUILD
 iverilog -g2005 -Wall -o "$out/merge_framer.vvp" tb/control/tb_merge_framer.v \
@@ -41,6 +42,8 @@ iverilog -g2005 -Wall -o "$out/control_hk.vvp" tb/control/tb_control_hk.v \
     $common rtl/spi_slave.v rtl/register_file.v rtl/alg_config.v 2> "$out/build_control_hk.log" || status=1
 iverilog -g2005 -Wall -o "$out/scrubber.vvp" tb/control/tb_scrubber.v $common rtl/secded.v rtl/ram.v \
     rtl/calibration.v rtl/coeff_port.v rtl/coeff_scrubber.v 2> "$out/build_scrubber.log" || status=1
+iverilog -g2005 -Wall -o "$out/readout_status.vvp" tb/control/tb_readout_status.v $common \
+    rtl/readout_registers.v 2> "$out/build_readout_status.log" || status=1
 grep -v "timescale\|inherit" "$out"/build_*.log | grep . && status=1
 [ "$status" -eq 0 ] || { echo "BUILD FAIL"; exit 1; }
 
@@ -54,9 +57,10 @@ runs="merge_framer:none merge_framer:list merge_framer:pop merge_framer:header
       control_hk:coeff control_hk:upset2 control_hk:hk_reset control_hk:alg_reset
       control_hk:measure control_hk:ext control_hk:ext_timeout control_hk:coincident
       control_hk:rate control_hk:bank_report control_hk:swapped control_hk:settled
-      control_hk:copies control_hk:hold
+      control_hk:copies control_hk:hold control_hk:numbered control_hk:lost
       scrubber:none scrubber:window scrubber:cancel scrubber:pass scrubber:repair
-      scrubber:double scrubber:written scrubber:latency"
+      scrubber:double scrubber:written scrubber:latency
+      readout_status:none readout_status:fewest"
 
 run_one() {
     local bench=${1%%:*} plant=${1##*:}

@@ -12,11 +12,13 @@ module tb_control_hk;
     localparam SCAN_PHASE   = 30;
 
     // CLOCKS AND RESETS
+    // The right link clock is stopped from power-up until the first check.
     reg clk_hk = 1'b0, clk_alg = 1'b0, clk_link_left = 1'b0, clk_link_right = 1'b0;
+    reg alg_stopped = 1'b0, right_stopped = 1'b1;
+    integer alg_half = ALG_PERIOD / 2;
     always #(HK_PERIOD / 2) clk_hk = ~clk_hk;
-    initial #3100 forever #(ALG_PERIOD / 2) clk_alg = ~clk_alg;
+    initial #3100 forever #(alg_half) clk_alg = alg_stopped ? clk_alg : ~clk_alg;
     initial #1700 forever #(LEFT_PERIOD / 2) clk_link_left = ~clk_link_left;
-    reg right_stopped = 1'b0;
     initial #900 forever #(RIGHT_PERIOD / 2) clk_link_right = right_stopped ? clk_link_right : ~clk_link_right;
 
     reg  hk_reset_request = 1'b1;
@@ -110,6 +112,9 @@ module tb_control_hk;
     reg  [31:0] ext_read_data = 32'd0;
     reg         latency_settled = 1'b1;
     reg  [31:0] unit_bank_seen = 32'd0;
+    reg         read_point_valid = 1'b1, offset_pending = 1'b0;
+    reg  [8:0]  status = 9'h1AF;
+    reg  [31:0] link_aligned = 32'hF0F0_1234;
 
     reg  [543:0] eye;
     integer n;
@@ -134,7 +139,8 @@ module tb_control_hk;
         .length_error(length_error),
         .clk_alg(clk_alg), .reset_alg(reset_alg),
         .event_number(event_number),
-        .read_point(8'd37), .read_point_valid(1'b1), .event_offset(16'h0102),
+        .read_point(8'd37), .read_point_valid(read_point_valid), .event_offset(16'h0102),
+        .offset_pending(offset_pending),
         .link_status(link_status),
         .crc_error(crc_error), .event_mismatch(event_mismatch), .fifo_slip(fifo_slip),
         .map_corrected(map_corrected), .map_uncorrectable(map_uncorrectable),
@@ -148,7 +154,7 @@ module tb_control_hk;
         .coeff_corrected_right(coeff_corrected_right), .coeff_uncorrectable_right(coeff_uncorrectable_right),
         .coeff_corrected_scrub(coeff_corrected_scrub), .coeff_uncorrectable_scrub(coeff_uncorrectable_scrub),
         .scrub_fixed(scrub_fixed), .scrub_pass(scrub_pass), .unit_bank_seen(unit_bank_seen),
-        .status(9'h1A5), .link_aligned(32'hF0F0_1234), .eye(eye),
+        .status(status), .link_aligned(link_aligned), .eye(eye),
         .staged_set(staged_set), .active_set(active_set),
         .staged_accept_latency(staged_accept_latency), .active_accept_latency(active_accept_latency),
         .target_event(target_event), .config_pending(config_pending),
@@ -273,6 +279,19 @@ module tb_control_hk;
     integer    answers = 0;
     reg [31:0] last_answer = 32'd0;
 
+    // Longest time from a remote read request to an answer that the SPI
+    // slave takes
+    integer remote_age = -1, remote_longest = 0;
+
+    always @(posedge clk_hk) begin
+        if (read_request)
+            remote_age <= registers.remote ? 0 : -1;
+        else if (remote_age >= 0)
+            remote_age <= remote_age + 1;
+        if (read_valid && slave.waiting && remote_age >= 0 && remote_age + 1 > remote_longest)
+            remote_longest = remote_age + 1;
+    end
+
     always @(posedge clk_hk)
         if (read_valid) begin
             answers = answers + 1;
@@ -347,6 +366,13 @@ module tb_control_hk;
         if (plant == "swapped") force registers.right_swapped = 1'b1;
     initial
         if (plant == "hold") force lanes_config.hold = 1'b0;
+    initial
+        if (plant == "numbered") force registers.numbered = 1'b1;
+    initial
+        if (plant == "lost") begin
+            force registers.alg_down = 1'b0;
+            force registers.side_down = 2'b00;
+        end
 
     // STAGED SET ASSERTION
     // The staged set, target and bank must not move while a commit is
@@ -406,6 +432,30 @@ module tb_control_hk;
         if (write_request && bus_address == 15'h0003 && !config_pending)
             commit_event <= event_number;
     end
+
+    // LATE DATA BITS
+    // While skew_on is high, the data bits of the crossed answer words reach
+    // the clk_hk synchronizers 2 ns after the echo and tag bits.
+    reg         skew_on = 1'b0;
+    wire [40:0] alg_answer_word = {registers.alg_read.echo, registers.alg_read.held};
+    wire [19:0] right_answer_word = {registers.link_side[1].eye_read.echo, registers.link_side[1].eye_read.held};
+    wire [31:0] alg_data_late;
+    wire [14:0] right_data_late;
+
+    assign #2000 alg_data_late = alg_answer_word[31:0];
+    assign #2000 right_data_late = right_answer_word[14:0];
+
+    wire [40:0] alg_answer_skewed = {alg_answer_word[40:32], alg_data_late};
+    wire [19:0] right_answer_skewed = {right_answer_word[19:15], right_data_late};
+
+    always @(skew_on)
+        if (skew_on) begin
+            force registers.alg_read.answer_crossing.in = alg_answer_skewed;
+            force registers.link_side[1].eye_read.answer_crossing.in = right_answer_skewed;
+        end else begin
+            release registers.alg_read.answer_crossing.in;
+            release registers.link_side[1].eye_read.answer_crossing.in;
+        end
 
     // SPI MASTER
     reg [63:0] received;
@@ -568,10 +618,16 @@ module tb_control_hk;
         alg_reset_request = 1'b0;
         wait_events(2);
 
+        // The right side's answer word has never left its power-up value,
+        // whose tag is that of link 16
+        expect_read(15'h0090, 32'hFFFF_FFFF, "EYE with its link clock stopped from power-up");
+        right_stopped = 1'b0;
+        wait_events(1);
+
         // Reset values
         expect_read(15'h0000, 32'h4C31_4547, "ID");
         expect_read(15'h0001, 32'd0, "CONTROL reads zero");
-        expect_read(15'h0002, 32'h0000_01A5, "STATUS");
+        expect_read(15'h0002, 32'h0000_01AF, "STATUS");
         expect_read(15'h0003, 32'd0, "COMMIT reads zero");
         expect_read(15'h0004, 32'd0, "COMMIT_STATUS reset");
         expect_read(15'h0006, 32'h0102_0125, "READ_POINT");
@@ -627,7 +683,7 @@ module tb_control_hk;
         spi_write(15'h0083, 32'd0);
         spi_write(15'h0110, 32'd5);
         expect_read(15'h0000, 32'h4C31_4547, "ID after write");
-        expect_read(15'h0002, 32'h0000_01A5, "STATUS after write");
+        expect_read(15'h0002, 32'h0000_01AF, "STATUS after write");
         expect_read(15'h0004, 32'd0, "COMMIT_STATUS after write");
         expect_read(15'h0083, {15'd0, eye[17*3 +: 17]}, "EYE after write");
 
@@ -635,10 +691,64 @@ module tb_control_hk;
         // slave returns all ones. The other side still answers.
         expect_read(15'h0091, {15'd0, eye[17*17 +: 17]}, "EYE before the clock stops");
         right_stopped = 1'b1;
+        expect_read(15'h0091, 32'hFFFF_FFFF, "EYE read again with its link clock stopped");
         expect_read(15'h0090, 32'hFFFF_FFFF, "EYE with its link clock stopped");
         expect_read(15'h0085, {15'd0, eye[17*5 +: 17]}, "EYE of the running side");
         right_stopped = 1'b0;
         expect_read(15'h0090, {15'd0, eye[17*16 +: 17]}, "EYE after the clock returns");
+        expect_read(15'h0006, 32'h0102_0125, "READ_POINT before clk_alg stops");
+        @(posedge clk_alg);
+        alg_stopped = 1'b1;
+        expect_read(15'h0006, 32'hFFFF_FFFF, "READ_POINT read again with clk_alg stopped");
+        expect_read(15'h0008, 32'hFFFF_FFFF, "LINK_STATUS with clk_alg stopped");
+        expect_read(15'h0091, {15'd0, eye[17*17 +: 17]}, "EYE with clk_alg stopped");
+        alg_stopped = 1'b0;
+        expect_read(15'h0006, 32'h0102_0125, "READ_POINT after clk_alg returns");
+
+        // Flags of a domain whose clock is missing or that is held in reset
+        status = 9'h1EF;
+        link_aligned = 32'hFFFF_FFFF;
+        expect_read(15'h0002, 32'h0000_01EF, "STATUS with every clock present");
+        expect_read(15'h0007, 32'hFFFF_FFFF, "LINK_ALIGNED with every clock present");
+        status = 9'h1EB;
+        expect_read(15'h0002, 32'h0000_01AB, "STATUS with the right clock missing");
+        expect_read(15'h0007, 32'h0000_FFFF, "LINK_ALIGNED with the right clock missing");
+        status = 9'h1ED;
+        expect_read(15'h0002, 32'h0000_01AD, "STATUS with the left clock missing");
+        expect_read(15'h0007, 32'hFFFF_0000, "LINK_ALIGNED with the left clock missing");
+        status = 9'h1C6;
+        expect_read(15'h0002, 32'h0000_00C6, "STATUS with the reference missing");
+        expect_read(15'h0005, 32'hFFFF_FFFF, "EVENT_NUMBER with the reference missing");
+        status = 9'h1EF;
+        @(posedge clk_alg);
+        alg_stopped = 1'b1;
+        alg_reset_request = 1'b1;
+        expect_read(15'h0002, 32'h0000_00EF, "STATUS with clk_alg stopped in reset");
+        alg_stopped = 1'b0;
+        alg_reset_request = 1'b0;
+        expect_read(15'h0002, 32'h0000_01EF, "STATUS after the clk_alg reset");
+        status = 9'h1AF;
+        link_aligned = 32'hF0F0_1234;
+
+        // Remote words whose data bits reach the clk_hk flops 2 ns after their
+        // echo and tag bits. clk_alg runs at 13.5 ns here, so that its phase
+        // against clk_hk moves from read to read, and the right link clock
+        // drifts by about 5 ns a read.
+        alg_half = 6750;
+        skew_on = 1'b1;
+        for (i = 0; i < 54; i = i + 1) begin
+            expect_read(15'h0006, 32'h0102_0125, "READ_POINT with late data bits");
+            spi_read(15'h0008);
+            if (read_value[31:16] !== ~read_value[15:0]) begin
+                fail("LINK_STATUS with late data bits");
+                $display("     read %h", read_value);
+            end
+            expect_read(15'h0090 + i % 16, {15'd0, eye[17*(16 + i % 16) +: 17]}, "EYE with late data bits");
+            expect_read(15'h0090 + (i + 1) % 16, {15'd0, eye[17*(16 + (i + 1) % 16) +: 17]},
+                        "EYE with late data bits");
+        end
+        skew_on = 1'b0;
+        alg_half = ALG_PERIOD / 2;
         expect_read(15'h0110, 32'd0, "active set after write");
 
         spi_write(15'h0001, 32'h0000_0015);
@@ -880,8 +990,21 @@ module tb_control_hk;
         if ({staged_accept_latency, staged_set} !== {4'd4, old_set})
             fail("refused commit changed the staged set");
 
-        // Commit accepted, then refused while pending
+        // Commit refused while the event number waits for its offset and
+        // while the read point is not valid
         spi_write(15'h0012, 32'd300);
+        offset_pending = 1'b1;
+        spi_write(15'h0003, 32'd1);
+        expect_read(15'h0004, 32'h0000_0002, "commit refused while the offset is pending");
+        offset_pending = 1'b0;
+        read_point_valid = 1'b0;
+        spi_write(15'h0003, 32'd1);
+        expect_read(15'h0004, 32'h0000_0002, "commit refused while the read point is not valid");
+        read_point_valid = 1'b1;
+        if ({staged_accept_latency, staged_set} !== {4'd4, old_set})
+            fail("refused commit changed the staged set");
+
+        // Commit accepted, then refused while pending
         first_scan = scan_count;
         spi_write(15'h0003, 32'd1);
         if (plant == "staged") begin
@@ -1075,6 +1198,7 @@ module tb_control_hk;
 
         wait_events(1);
 
+        $display("longest remote read %0d clk_hk cycles from the request to read_valid", remote_longest);
         $display("%0d scans logged, %0d coefficient requests, %0d errors", scan_count, coeff_requests, errors);
         if (errors == 0 && scan_count > 20)
             $display("TEST PASSED tb_control_hk");
