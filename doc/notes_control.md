@@ -57,7 +57,7 @@ The master must keep the pin timing below, which gives every level at least one 
 
 ## Register file
 
-Registers held in the register file answer three cycles after the request. Registers whose source is in another domain (`EYE`, `READ_POINT`, `LINK_STATUS`, `CRC_ERRORS`, `EVENT_MISMATCH` and the active copies at 0x0110 to 0x011E) are selected in that domain, as described under Remote reads, and answer once their word has crossed. By count that takes at most about 28 `clk_hk` cycles, the worst being a per-link counter that has just passed the head of its ring. Coefficient window reads answer on `coeff_done`. At 10 MHz SCK the data must be ready when bit 32 ends, which leaves 40 `clk_hk` cycles after the address, so `coeff_done` must come within 36 cycles of `coeff_request`. The testbench passes with 36 and fails with 37. A window read that is late or finds the port busy returns `0xFFFF_FFFF`, which no entry can give because bit 29 is always zero. A read of a remote register whose source clock is stopped also returns `0xFFFF_FFFF`, which `LINK_STATUS` can also hold, so the host should check `STATUS` first. A later request disowns a late answer.
+Registers held in the register file answer three cycles after the request. Registers whose source is in another domain (`EYE`, `READ_POINT`, `LINK_STATUS`, `CRC_ERRORS`, `EVENT_MISMATCH` and the active copies at 0x0110 to 0x011E) are selected in that domain, as described under Remote reads, and answer once their word has crossed. By count that takes at most about 31 `clk_hk` cycles, the worst being a per-link counter that has just passed the head of its ring, and the longest that `tb_control_hk` saw was 30. Coefficient window reads answer on `coeff_done`. At 10 MHz SCK the data must be ready when bit 32 ends, which leaves 40 `clk_hk` cycles after the address, so `coeff_done` must come within 36 cycles of `coeff_request`. The testbench passes with 36 and fails with 37. A window read that is late or finds the port busy returns `0xFFFF_FFFF`, which no entry can give because bit 29 is always zero. A read of a remote register whose source clock is stopped also returns `0xFFFF_FFFF`, which `LINK_STATUS` can also hold, so the host should check `STATUS` first. A later request disowns a late answer.
 
 | Item | Decision |
 |---|---|
@@ -91,6 +91,7 @@ Every access to 0x0030 to 0x003F and 0x00B0 to 0x00FF, except the three scrub co
 ### Commit
 
 - The target is the crossed event number plus 4. The event number crosses from `clk_alg` as a registered Gray code into `sync_stable`, which also makes a jump (a realignment) safe.
+- The event number is the frames' number only once the first read after an installation has taken the offset. Before that it counts from zero, and a target taken from it could lie half the 16-bit range away from the frames' numbers. A commit is therefore refused, with bit 1 of `COMMIT_STATUS`, while the read point is not valid, while `offset_pending` from `event_control` is high (from an installation or a majority mismatch until the offset is taken), and while `clk_alg` is stopped or in reset. The flag is formed in `clk_alg`, crosses through `sync_bits` and must then hold for eight `clk_hk` cycles, because the event number needs about five cycles to cross and follows the offset one `clk_alg` cycle later.
 - The register file holds the shadow set in `tmr_reg` and the staged set in `tmr_reg_copies`. It holds no active copy of the set, because the lanes keep the set in force in `alg_config`. Only the active accept latency (4 bits) is kept, for 0x0120 and `active_accept_latency`.
 - A commit is refused while a coefficient window request is still waiting for `coeff_done`, so no unit can swap in a bank that is still being written. With SPI timing this cannot happen, since the COMMIT transfer takes 280 `clk_hk` cycles and a window write ends within 80.
 - An accepted commit raises pending and sets the target and `coeff_bank_new` at once. The staged set follows four `clk_hk` cycles later, so that `alg_config` sees pending before any staged bit moves (see Lane configuration). No host write can reach the shadow set in those cycles, because the next transfer takes at least 56 SCK periods.
@@ -109,6 +110,7 @@ Every access to 0x0030 to 0x003F and 0x00B0 to 0x00FF, except the three scrub co
 - Towers 80 to 127 read zero and their writes are ignored without a port request.
 - One request is held at a time. Only its busy and write bits are a `tmr_reg`. The bank and the write data are held in plain registers, and `coeff_unit` and `coeff_tower` come straight from the SPI address, which holds until the next header at least 80 `clk_hk` cycles later. The coefficient port must therefore finish every request within 80 cycles. Reads must already finish within 36.
 - A window access while the port is busy is dropped, and a read then returns all ones.
+- `coeff_port` takes the reply only from the side that holds the requested unit, on that side's `side_done`. The other side's sequencer may be answering the scrubber in the same cycle, and its codeword stays on its `read_code` for that cycle and the next.
 
 ### Counters across domains
 
@@ -145,9 +147,26 @@ The count is therefore exact at any rate the inputs can produce, and `tb_control
 
 `STATUS` and `LINK_ALIGNED` pass through `sync_bits`. Their bits are independent, so no filter is needed.
 
+`read_point_valid` and the receivers' aligned flags come from registers with synchronous resets, which keep their last value while their clock is stopped. The register file therefore clears them itself. Bits 2:0 of its `status` input are the clock monitors' present flags (`ref_present`, `left_present`, `right_present`).
+
+| Shown clear | While |
+|---|---|
+| `STATUS` bit 8 | the reference is missing (bit 0), the ULC PLL is unlocked (bit 3) or `clk_alg` is in reset |
+| `LINK_ALIGNED` bits 15:0 | the left forwarded clock is missing (bit 1) or the left link domain is in reset |
+| `LINK_ALIGNED` bits 31:16 | the same for the right side (bit 2) |
+| `STATUS` bit 6 | either side is missing or in reset |
+
+Every clock loss holds its domain in reset, and `reset_sync` asserts without a clock, so the crossed reset alone clears the flags once the loss has reached the reset. The present flags cover the time before that, for example a reference loss that the ULC PLL has not yet reported. `EVENT_NUMBER` reads all ones while the reference is missing or the ULC PLL is unlocked, since `clk_alg` is then stopped and its crossing keeps the last number.
+
 ### Remote reads
 
-The other status registers stay in their own domains. The SPI address (bits 3:0 for each link side, bits 8 and 6:0 for `clk_alg`) crosses into each domain through `sync_bits`. There it selects one word, which is registered together with the address bits that chose it and crosses back through `sync_bits`. A read answers once the crossed tag matches the address and two samples in a row agree, so a word caught while it changes is never returned. Only 40 bits cross from `clk_alg` and 19 from each link side, instead of the 777 bits that the per-register filters held before. If the source clock is stopped the read never answers, and the SPI slave returns all ones.
+The other status registers stay in their own domains. The SPI address (bits 3:0 for each link side, bits 8 and 6:0 for `clk_alg`) crosses into each domain through `sync_bits`, where it selects one word. Each of the three domains answers through its own `read_sync`:
+
+- One cycle after the SPI read request the read is started, and the request toggle flips once the previous request has been echoed. The address has then been still for three `clk_hk` cycles.
+- The remote domain sees the new toggle through `sync_bits`, takes one word with the address bits that picked it, and one cycle later sets its echo to the toggle. The word and echo cross back through `sync_bits` and hold until the next request.
+- The read answers from the second sample in a row that carries the echo of this request, if its tag matches the address. The data bits were then taken one remote cycle before the echo and sampled one `clk_hk` cycle after it, so their path may be slower than the echo's by up to one remote cycle plus one `clk_hk` cycle.
+
+A word left from an earlier request, the power-up word or a sample whose data bits lag the echo is therefore never returned. If the source clock is stopped, the echo never comes, the read is not answered and the SPI slave returns all ones. A request that is still unanswered holds back the next toggle of its domain until the clock returns, and a read started meanwhile sends its own toggle after that. Only 41 bits cross from `clk_alg` and 20 from each link side.
 
 A per-link counter is taken into the word only as it passes the head of its ring, which adds up to 32 `clk_alg` cycles. `LINK_STATUS` is taken a few cycles after the request and may already belong to the next event.
 
@@ -246,16 +265,17 @@ The old `alg_config` kept a `tmr_reg` set in use beside the copy crossing, 1,401
 | `sync_copies` | three copies of a `tmr_reg_copies`, each through its own two flops, voted after them |
 | `sync_copies_hold` | `sync_copies` whose flops keep their value while a receiving-domain hold is high |
 | `sync_stable_copies` | `sync_copies` followed by the agreement filter of `sync_stable` |
+| `read_sync` | one word read from another domain per request, answered with the echo of its own request toggle |
 
 The synchronizer flops have no reset so that a reset on either side cannot make an edge or a pulse the sender never made.
 
 ## Unit tests
 
-`tb/control/run_tests.sh` lints the seven RTL files with Verilator, runs the three testbenches in Icarus and then runs each one again with every planted fault of the table below. It fails unless each clean run ends in its PASSED line with no failure and each planted run reports at least one failure.
+`tb/control/run_tests.sh` lints the eight RTL files with Verilator, runs the four testbenches in Icarus and then runs each one again with every planted fault of the table below. It fails unless each clean run ends in its PASSED line with no failure and each planted run reports at least one failure.
 
 `tb_merge_framer` drives 60 events through eight model lane lists and compares `frame_data` in every cycle, idle cycles included, with a frame built from a full sort of every object and a bit-serial CRC. Lane k of the model holds phi 4k to 4k+3 only, as the lanes do. The CRC model is checked against a known answer from the standard CRC-16-CCITT. Events include empty lists, full lists, energy ties, words that tie but for phi in several lanes, no lists before the frame, frame starts 1, 2, 3 and 60 cycles after `lists_ready` (the last with the next merge starting during the frame), a `clk_alg` reset in mid-frame and in mid-merge, a frame start and a merge in the first cycle after a reset, and upsets in two copies of the framer state and one of the merge state.
 
-`tb_control_hk` runs the SPI slave, register file and `alg_config` on unrelated clocks (`clk_hk` 19.997 ns, `clk_alg` 13.331 ns, link clocks 10.007 and 9.991 ns, SCK 10 MHz) against a coefficient port model. It reads every register's reset value and writes every RW class, then covers a stopped link clock, transfers of the wrong length, commits accepted and refused, two threshold raises in mid-run (the second across the event number wrap after a jump), the coefficient window, every counter, upsets, `clk_hk` resets and a `clk_alg` reset in mid-traffic with an access in the first cycle after each. It also covers the extension bus, CONTROL bit 5, every counter with coincident events and at the worst rate, the pending clear against late bank reports and a latency change, and the copy crossings. Pulses on one link are 40 `clk_alg` cycles apart. The register file is built with `MAP_STEP_WIDTH` at 6, so the map counters take counts of up to 36. The staged set assertion starts six `clk_hk` cycles after pending rises, and twelve `clk_alg` cycles after it behind the crossing, where the set in use may change only after the switch decision. Each scan's set is logged as the lanes have it in cycle 11. The latency model settles ten events after the target for one commit and six for the next, in turn, so that the latency change ends one commit and the late bank report of unit 20 the next.
+`tb_control_hk` runs the SPI slave, register file and `alg_config` on unrelated clocks (`clk_hk` 19.997 ns, `clk_alg` 13.331 ns, link clocks 10.007 and 9.991 ns, SCK 10 MHz) against a coefficient port model. It reads every register's reset value and writes every RW class, then covers a stopped link clock, transfers of the wrong length, commits accepted and refused, two threshold raises in mid-run (the second across the event number wrap after a jump), the coefficient window, every counter, upsets, `clk_hk` resets and a `clk_alg` reset in mid-traffic with an access in the first cycle after each. It also covers the extension bus, CONTROL bit 5, every counter with coincident events and at the worst rate, the pending clear against late bank reports and a latency change, and the copy crossings. For the remote reads it keeps the right link clock stopped from power-up until the first `EYE` read of link 16, whose tag the power-up word carries, stops each of the right link clock and `clk_alg` after a read and reads the same register again, and drives `STATUS` with each clock missing and with `clk_alg` stopped in reset. It then runs 54 rounds of `READ_POINT`, `LINK_STATUS` and two `EYE` reads of the right side with the data bits of the crossed answer words 2 ns behind their echo and tag bits and `clk_alg` at 13.5 ns, so that the phase between the domains moves from read to read. Each read must return its own register's value. The run also reports the longest remote read that the SPI slave took. Pulses on one link are 40 `clk_alg` cycles apart. The register file is built with `MAP_STEP_WIDTH` at 6, so the map counters take counts of up to 36. The staged set assertion starts six `clk_hk` cycles after pending rises, and twelve `clk_alg` cycles after it behind the crossing, where the set in use may change only after the switch decision. Each scan's set is logged as the lanes have it in cycle 11. The latency model settles ten events after the target for one commit and six for the next, in turn, so that the latency change ends one commit and the late bank report of unit 20 the next.
 
 | Check | Planted fault that it catches |
 |---|---|
@@ -291,14 +311,17 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 | a host write between the scrub read and the write-back cancels the write-back | the host write match forced low (`cancel`) |
 | every entry read in every pass, pass and read gap under 10 ms | the limit set to 0.5 ms (`pass`) |
 | each write-back within the cycles that the pass time derivation allows (134 with the window, 6 without) | 5 allowed without (`latency`) |
+| commit refused while the offset is pending or the read point is not valid | the refusal flag forced off (`numbered`) |
+| `STATUS` bits 6 and 8 and `LINK_ALIGNED` cleared for a missing clock or a stopped domain in reset | the masks forced off (`lost`) |
+| `READOUT_STATUS` fewest count never above the free count of the same read | the fewest count of the cycle before the read returned (`fewest`) |
 
-`tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs five passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, one that must find nothing new, and one in which 80 entries of one unit's bank in use and all 128 entries of another unit's other bank need a write-back. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
+`tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs five passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, one that must find nothing new, and one in which 80 entries of one unit's bank in use and all 128 entries of another unit's other bank need a write-back. Two more passes drop and then repair a write-back without a window, and in the eighth the host reads 60 entries of both sides with their own values back to back through `coeff_port`, so that many reads end while the other side answers the scrubber. Every read must return its entry with bits 30 and 31 clear. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
 
 `tb_scrubber_link` runs the scrubber against the real left `link_side`, fed by 16 `link_source` models of the link tests at different bit offsets, with its FIFOs read on `clk_alg`. The right side is a stand-in that answers every scrub read with a clean word. The scrubber is held until all 16 pairs are aligned and then walks the left side's 4,096 entries while every unit reads frames. It plants four single-bit upsets in the bank in use and one in the other bank, and checks them repaired and counted once, with the window assertion of `tb_scrubber` on the sequencer's port B writes and a collision check against each calibration unit's own `reading` flag and bank, widened by one link cycle on each side. A run takes about 20 minutes, so `make -f flow/control.mk control-link` runs it and its `window` plant outside `control-test`.
 
 ## Known weaknesses
 
-- With `synth_ecp5 -nowidelut` the register file and SPI slave take 3,291 LUT-equivalents (a `CCU2C` counted as two) against the target of 2,500. The summing counters with their crossings take about 990 of them, the two `EYE` selections 364 and the two set field selections 239 (control run record, Lane configuration and map counters).
+- With `synth_ecp5 -nowidelut` the register file and SPI slave take 3,324 LUT-equivalents (a `CCU2C` counted as two) and 2,732 flip-flops against targets of 2,500 each (control run record, Remote reads, lost domains, commit refusal, coefficient replies and READOUT_STATUS). The summing counters with their crossings take about 990 of the LUTs, the two `EYE` selections 364 and the two set field selections 239 (control run record, Lane configuration and map counters).
 - `alg_config` holds 975 flip-flops against a target of 700. The copy crossing of the set alone needs 864, so only a serial crossing could go lower, and it would need a second triplicated set of 432 flops.
 - While a commit waits for its target, the held copies of the set in use are not repaired. Two upsets in different copies of one bit inside those four events would reach the lanes.
 - A register file reset moves the set in use in the middle of a scan, and that event can see a mixed set.
@@ -306,13 +329,15 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 - `link_side` and `event_control` still synchronize the voted value of some register file outputs, which breaks the crossing rule of "Clocks and resets" until they move to the copies. The crossing check has run on `alg_config` (`make -f flow/control.mk control-cdc`) and not on them.
 - `latency_settled` is taken with one `sync_bits`. If the readout holds it in a `tmr_reg`, it must register it once before the crossing or bring out its copies.
 - The merge relies on lane k holding phi 4k to 4k+3. A lane that broke this would merge heads in the wrong order when they tie on every bit but phi.
-- A read of a register in a domain whose clock is stopped returns all ones. `tb_control_hk` stops the right link clock and checks this for `EYE`. No testbench stops `clk_alg`.
+- A read of a register in a domain whose clock is stopped returns all ones. `tb_control_hk` checks this for `EYE` with the right link clock stopped and for `READ_POINT` and `LINK_STATUS` with `clk_alg` stopped, against its own models of both domains.
+- The commit refusal needs `offset_pending` from `event_control`, which `map_core` does not bring out yet. Left unconnected it reads low in the Verilator build, and the refusal then follows the read point alone, so a commit in the event between the installation of R and the first read can still take its target from the count. Synthesis leaves an unconnected input undriven, so it must be wired before the next layout.
+- The late data bits of the tearing check are a bench model (forced synchronizer inputs with a 2 ns transport delay). The routed skew of these paths has not been checked.
 - Out of context the list heads come from flops placed next to the merge. The head-to-winner path and the framer output to `obj_pad` must be checked in the full-chip run.
 - The register file now adds the 16 unit pulses of each side, but the top level still ORs them into bit 0 until it is rewired, so coincident coefficient corrections still count once in the built design. Coincident map reports are counted since `46ece09`, but no top-level test drives more than one map correction in a cycle.
 - Until `link_side` drives `bank_in_use`, the top level must tie `unit_bank_seen` to the new bank, or a commit never clears. A unit whose link has its clock but no frames keeps reporting the old bank and blocks every later commit, unless `link_side` reports the selection rule's bank without frames.
 - A write-back that waits 128 cycles without a window is dropped until the next pass. A unit with a running clock but no frames and `coeff_quiet` low therefore keeps a single-bit error in the towers 0 to 79 of its bank in use, which port A does not read while it has no frames, until frames return.
 - The upper 512 words of each coefficient block are not addressable from port B and are never scrubbed. No port reads or writes them.
-- Against the real `link_side` the scrubber was run on the left side only, with frames running, no commit pending, no clock loss and no host access. Those cases ran only against the bench's own model of the frames, `coeff_quiet` and `bank_in_use`. The worst pass time is derived, not simulated. No bench drives a host read during a scrub, a `clk_hk` reset during a pass or an upset in the scrubber's own state.
+- Against the real `link_side` the scrubber was run on the left side only, with frames running, no commit pending, no clock loss and no host access. Those cases ran only against the bench's own model of the frames, `coeff_quiet` and `bank_in_use`. The worst pass time is derived, not simulated. No bench drives a `clk_hk` reset during a pass or an upset in the scrubber's own state.
 - A commit is refused while a coefficient window request is in flight. SPI timing makes this unreachable, and no test drives it.
 - Counter saturation is not tested, since it takes 255 events per link or 65,535 counts.
 - Verilator only lints these files. The testbenches run in Icarus.
