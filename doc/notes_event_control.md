@@ -42,7 +42,7 @@ The reference PLL runs its VCO at 600 MHz. CLKOP (divider 4, CPHASE 3) feeds `ec
 - The `clk_alg` phase check records at each marker edge whether the `clk_alg` flag changed between the last two `clk_fast` samples before it (`marker_phase`). `ALIGN_TARGET` = 1 leaves a `clk_alg` edge 3.33 ns before F0, the first `clk_fast` edge after the marker edge.
 - The marker changes at least 1 ns from every `clk_fast` edge, so F0 is the same edge for every marker inside that window, which is 4.67 ns wide (from 5.67 ns to 1 ns before F0).
 - Each of the three copies takes the pin into two `async_reg` flops on `clk_fast` at F0 and F1 and into `copy_a`, `copy_b` or `copy_c` at F2 = F0 + 13.33 ns, which is again 3.33 ns after a `clk_alg` edge. `sync_copies` takes every copy on `clk_alg` 10 ns later, less the skew between the two clock trees, and votes after its second flop.
-- The hold margin at the `clk_alg` edge before F2 is 3.33 ns plus the path, less the skew.
+- The hold margin at the `clk_alg` edge before F2 is 3.33 ns plus the path. So the crossing holds while the `clk_alg` tree lags the `clk_fast` tree by less than 3.33 ns plus the path, and leads it by less than 10 ns less the path and the setup time. The phase check already needs the lag under 3.33 ns less the path of its flag. nextpnr compares neither, and the routed crossing check bounds only the path.
 - The marker is high for 100 ns, 15 `clk_fast` cycles, so its fall reaches the copies 3.33 ns before a `clk_alg` edge. Only the rise sets the phase, and the two `clk_alg` flops of each copy settle a late fall.
 
 A marker edge reaches `clk_alg` 3 cycles after the `clk_alg` edge 3.33 ns before F0, and `event_control` adds its own two-flop synchronizer. The cycle does not depend on where the marker lies in its window. In the primitive models the `clk_alg` edge falls on the reference edge, and a marker at 0.2 ns before it in one event and 0.2 ns after it in the next reaches phase 149 every time. Taken from the pin on `clk_alg`, the same marker moved a cycle every event and restarted the measurement.
