@@ -48,6 +48,15 @@ Six top-level cases ran on two Verilator builds with `tb/top/run_cases.py` of `c
 | `link_clock_drop_midframe` | pass, 150 events | pass, 150 events |
 | `clock_drop_left_readout` | pass, `STATUS` `0x000001FD` during the outage | pass, `STATUS` `0x000001BD` |
 
+A third build took `ff791e7` with `offset_pending` brought out of `map_core` and wired to the register file in `sorter_top`, the wiring that the top level still lacks. The six cases above passed there, and so did `latency_raise_midrun`, `alg_reset_readout` and `measure_again_readout`, which commit, reset `clk_alg` and measure R again:
+
+```
+PASS latency_raise_midrun (26 s): 67 events compared, 0 wrong, latency 2694.900-2695.100 ns
+PASS alg_reset_readout (25 s): 13 events compared, 0 wrong, latency 2694.900-2695.150 ns
+PASS measure_again_readout (20 s): 16 events compared, 0 wrong, latency 2695.050-2695.150 ns
+9 passed, 0 failed
+```
+
 ## Area
 
 `make -f flow/control.mk control-area BUILD=build/h3/control` (`-nowidelut`, a `CCU2C` as two LUT4):
@@ -62,5 +71,5 @@ A first version of `read_sync` also demanded that the two samples agree in every
 ## Not checked
 
 - The top-level cases of these defects (a commit before the links align, the coefficient reads, the clock stops with reads of stopped domains, `READOUT_STATUS` at swept phases) are written elsewhere and were not run here.
-- `offset_pending` is left unconnected in `sorter_top`, so the top-level build refuses a commit only while the read point is not valid.
+- `offset_pending` is left unconnected in the committed `sorter_top`, so its top-level build refuses a commit only while the read point is not valid. The wired build above is not committed.
 - The late data bits are a bench model, forced synchronizer inputs behind a transport delay. The routed skew of the answer paths was not measured, and no out-of-context or full-chip run was made with these files.
