@@ -66,10 +66,19 @@ PASS measure_again_readout (20 s): 16 events compared, 0 wrong, latency 2695.050
 | register file | 2,711 LUT4, 252 `CCU2C`, 2,621 flip-flops | 2,744 LUT4, 252 `CCU2C`, 2,630 flip-flops |
 | register file and SPI slave, limit 2,500 LUTs and 2,500 flip-flops | 3,291 LUTs, 2,723 flip-flops, fails | 3,324 LUTs, 2,732 flip-flops, fails |
 
+The hk block out of context (`ooc_hk`, which now brings `offset_pending` to a port), placed and routed with `make -f flow/control.mk BUILD=build/h3/control build/h3/control/ooc/hk_seed1.log build/h3/control/ooc/hk_seed2.log`, passes on both seeds with 3,326 LUT4, 286 `CCU2C` and 3,014 flip-flops after synthesis:
+
+| hk run | Seed 1 | Seed 2 | Target |
+|---|---|---|---|
+| `clk_hk` | 94.16 MHz | 98.90 MHz | 66 MHz |
+| `clk_alg` (crossing sources) | 145.24 MHz | 142.49 MHz | 100 MHz |
+| `clk_link_left` | 206.91 MHz | 192.53 MHz | 133 MHz |
+| `clk_link_right` | 198.73 MHz | 210.39 MHz | 133 MHz |
+
 A first version of `read_sync` also demanded that the two samples agree in every bit, as the old filter did, and cost 204 LUT4 and 87 flip-flops over `c0c038b`. The echo, which follows the word by a remote cycle, already bounds the skew, so the comparators were dropped.
 
 ## Not checked
 
 - The top-level cases of these defects (a commit before the links align, the coefficient reads, the clock stops with reads of stopped domains, `READOUT_STATUS` at swept phases) are written elsewhere and were not run here.
 - `offset_pending` is left unconnected in the committed `sorter_top`, so its top-level build refuses a commit only while the read point is not valid. The wired build above is not committed.
-- The late data bits are a bench model, forced synchronizer inputs behind a transport delay. The routed skew of the answer paths was not measured, and no out-of-context or full-chip run was made with these files.
+- The late data bits are a bench model, forced synchronizer inputs behind a transport delay. The routed skew of the answer paths was not measured, the project's crossing check was not run on the hk block, and no full-chip layout was made with these files.
