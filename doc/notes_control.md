@@ -317,6 +317,8 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 
 `tb_scrubber` runs the scrubber against the real `coeff_port`, both sides' real `coeff_sequencer` and 32 `ram_tdp` blocks, whose port A is read by model frames (towers at link cycles 12 to 171, `coeff_quiet` from 178 to 199, frame heads 7 cycles apart from unit to unit). It plants single-bit upsets in both banks, on towers below and above 80 and on the parity bit, and one double-bit word, then runs five passes: a plain one, one with the left clock stopped and reported missing and a host write landing after the scrub read of an upset entry, one with a commit pending that reaches its target and swaps the banks, one that must find nothing new, and one in which 80 entries of one unit's bank in use and all 128 entries of another unit's other bank need a write-back. Two more passes drop and then repair a write-back without a window, and in the eighth the host reads 60 entries of both sides with their own values back to back through `coeff_port`, so that many reads end while the other side answers the scrubber. Every read must return its entry with bits 30 and 31 clear. The link side's `coeff_quiet` and `bank_in_use` ports do not exist yet, so the frames and the bank choice are the bench's own model of the unit interfaces. A planted run stops at its first failure.
 
+`tb_readout_status` drives the free slot count of `readout_registers` on a random walk that moves in about half the `clk_hk` cycles and reads `READOUT_STATUS` 3,000 times, 1 to 40 cycles apart. Each read must return the free count of its request cycle and the fewest count from the previous read's request cycle to its own.
+
 `tb_scrubber_link` runs the scrubber against the real left `link_side`, fed by 16 `link_source` models of the link tests at different bit offsets, with its FIFOs read on `clk_alg`. The right side is a stand-in that answers every scrub read with a clean word. The scrubber is held until all 16 pairs are aligned and then walks the left side's 4,096 entries while every unit reads frames. It plants four single-bit upsets in the bank in use and one in the other bank, and checks them repaired and counted once, with the window assertion of `tb_scrubber` on the sequencer's port B writes and a collision check against each calibration unit's own `reading` flag and bank, widened by one link cycle on each side. A run takes about 20 minutes, so `make -f flow/control.mk control-link` runs it and its `window` plant outside `control-test`.
 
 ## Known weaknesses
