@@ -24,6 +24,7 @@ module map_core #(
     output wire           read_start,
     output wire [15:0]    event_number,
     output wire [15:0]    event_offset,
+    output wire           offset_pending,
     output wire [1:0]     write_slot,
     output wire           scan_start,
     output wire [1:0]     scan_slot,
@@ -65,7 +66,6 @@ module map_core #(
     wire         status_valid;
     wire [31:0]  status_word;
     wire [4:0]   reference_link;
-    wire         offset_pending;
     wire         scan_issue, scan_busy;
     wire [1:0]   issue_slot;
 

@@ -281,6 +281,7 @@ module sorter_top (
     wire [7:0]    phase, read_point;
     wire          read_point_valid, read_start;
     wire [15:0]   event_number, event_offset;
+    wire          offset_pending;
     wire [1:0]    write_slot, scan_slot;
     wire          scan_start, frame_start;
     wire [15:0]   scan_event, frame_event;
@@ -320,6 +321,7 @@ module sorter_top (
         .read_start(read_start),
         .event_number(event_number),
         .event_offset(event_offset),
+        .offset_pending(offset_pending),
         .write_slot(write_slot),
         .scan_start(scan_start),
         .scan_slot(scan_slot),
@@ -534,6 +536,7 @@ module sorter_top (
         .read_point(read_point),
         .read_point_valid(read_point_valid),
         .event_offset(event_offset),
+        .offset_pending(offset_pending),
         .link_status(link_status),
         .crc_error(reader_crc_error),
         .event_mismatch(event_mismatch),
