@@ -41,7 +41,7 @@ register is triplicated with repair (see Upsets). Counters are status and are
 held in one copy. A register held in the register file answers three
 ``clk_hk`` cycles after its address. A register whose source is in another
 domain (``EYE``, ``READ_POINT``, ``LINK_STATUS``, the per-link counters and the
-active copies) is selected in that domain and answers within about 28
+active copies) is selected in that domain and answers within about 31
 ``clk_hk`` cycles. A read from a domain whose clock is stopped returns all
 ones.
 
@@ -210,8 +210,9 @@ Address  Name                Access  Reset        Content
                                                   destination
 0x0039   MDIO                RW      0            see below
 0x003A   READOUT_STATUS      RO                   bits 4:0 free slots, bits
-                                                  12:8 fewest free slots since
-                                                  the last read
+                                                  12:8 fewest free slots from
+                                                  the last read to this one,
+                                                  both included
 =======  ==================  ======  ===========  ============================
 
 A write to MDIO starts one clause 22 management frame at 2.5 MHz on
@@ -316,8 +317,12 @@ and every unit's shadow coefficient bank) to one event in every domain.
    Shadow bank writes are refused while a commit is pending, and the host
    must see the last write's completion before it commits.
 2. The host writes 1 to COMMIT. The commit is refused, and COMMIT_STATUS bit
-   1 is set, when a commit is still pending or when the thresholds are out of
-   order. A refused commit changes nothing.
+   1 is set, when a commit is still pending, when the thresholds are out of
+   order, or while the event number is not yet taken from the frames: from
+   power-up or a ``clk_alg`` reset until the first event read after the read
+   point becomes valid has taken its number offset, and again while the
+   offset is measured anew. A refused commit changes nothing, and the host
+   repeats it once STATUS bit 8 is set.
 3. Otherwise the shadow set is copied into a staged set, and a target event
    T is set to the current event number plus 4.
 4. Each domain switches to the staged set at the first event whose number
@@ -326,7 +331,11 @@ and every unit's shadow coefficient bank) to one event in every domain.
    domain switches its thresholds and fractions when it starts reading event
    T.
 5. When every domain has passed T, the pending bit clears, the banks have
-   swapped roles and the host may write the new shadow bank.
+   swapped roles and the host may write the new shadow bank. The algorithm
+   domain has passed T two events after it reads event T, and at a change of
+   the accept latency not before the decision for event T − 1 has left. A
+   link side has passed T when every one of its units reports the new bank.
+   A domain held in reset counts as passed.
 
 The staged set is held unchanged from step 3 until the pending bit clears,
 so every domain samples a stable value.
