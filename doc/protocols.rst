@@ -36,8 +36,8 @@ SENDING     the MAC is reading it
 ==========  ================================================================
 
 A ``STORING`` slot carries a verdict (none, accept or reject) and a done bit
-per column. Every slot carries as its tag the low six bits of its event
-number. The full number, the missing columns and the link status word go to
+per column. Every slot carries as its tag the low eight bits of its event
+number, and its age, the new events seen since it was taken, up to 16. The full number, the missing columns and the link status word go to
 the MAC as data and take no part in the protocol. The MAC queue is a FIFO of
 22 slot numbers. Its order is the order in which accepts were matched.
 
@@ -47,7 +47,7 @@ Messages
 ================  ============  ================================================
 Message           Path          Content
 ================  ============  ================================================
-frame start       column FIFO   head tag of a column, with the frame's event
+frame start       column FIFO   head tag of a column, with the side's event
                                 number
 column done       column FIFO   the column's 160th word of the event
 decision          decision      low eight bits of the event number, accept
@@ -82,11 +82,18 @@ Decision matching
 
 Decisions arrive in event order, one per event. A decision for event n
 therefore means that no decision will come for any held event older than n.
+A decision matches an undecided slot with tag n that is younger than 16
+new events.
 
-* Every undecided slot whose tag is older than n (``(n - tag) mod 64`` from
-  1 to 31) is released as if rejected, and ``READOUT_ORPHANS`` counts it.
-  Without this rule a slot stored just before an algorithm reset waited for
-  ever.
+* Every undecided slot taken before the matched one, by age, is released
+  as if rejected, and ``READOUT_ORPHANS`` counts it. Without this rule a
+  slot stored just before an algorithm reset waited for ever.
+* Every undecided slot 16 new events old or older is released in the same
+  way by any decision, and never matches one. A slot whose decision was
+  lost when the upstream numbering moved is therefore freed at most 17
+  events later, and its tag cannot alias a later number.
+* A decision that matches no slot releases the undecided slots whose tag
+  lies 1 to 127 below n modulo 256.
 * A decision that matches no undecided slot is dropped and counted in
   ``DECISIONS_DROPPED``. This covers events dropped for lack of a slot,
   events not stored during an algorithm reset and events lost to an Ethernet
@@ -97,9 +104,11 @@ therefore means that no decision will come for any held event older than n.
 
 The oldest undecided slot is at most L + 2 events old when its decision or a
 newer one arrives, where L is the accept latency. With L up to 8 that is 10
-events, inside the 31 events of the compare window. A decision and a tag
-that differ by a multiple of 64 would compare equal, which needs a slot left
-undecided for 64 events.
+events, under the age of 16 at which a slot stops matching. Ordering by age
+keeps a jump of the upstream numbering from making a new slot look older
+than a decision. A decision and a tag that differ by a multiple of 256
+would compare equal, which needs the numbering to move by 241 to 255 modulo
+256 while the slot is younger than 16 new events.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -233,17 +242,19 @@ The model explores every order of events within these bounds and no others.
   empty.
 * The Ethernet domain sees an algorithm reset within one event period. The
   synchronizer takes three ``clk_eth`` cycles.
-* Both domains number events alike. A frame whose event number is corrupted
-  gets its own slot, no decision matches it, and the matching rule frees it
-  at most 32 events later.
+* Both domains number events alike. Each crossing numbers its side's events
+  itself and moves to the upstream numbering only when most of its links
+  disagree at once, as the algorithm domain re-measures its offset. A frame
+  with a wrong event number is stored under the side's number. A slot that
+  gets no decision is freed by age at most 17 events later.
 
 What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The model has two slots (and a second run with three), two columns (one per
 side), accept latencies 2 and 3, and events named by their age in markers
-rather than by a number, so it does not check the 6-bit tags or their
-compare window. It has no limit on open stores, which the RTL holds in four
+rather than by a number, so it does not check the 8-bit tags, the ages or
+the release of stale slots. It has no limit on open stores, which the RTL holds in four
 entries and which drop a new event when all four are in use. It does not model the busy output or the
 upstream trigger's response, so it allows drops and does not check the busy
 threshold above, which is derived by hand. It does not model counters, link

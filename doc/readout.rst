@@ -18,12 +18,9 @@ in its own file:
 The slot protocol is the one of the protocol notes (Readout slots). This note
 gives the structure behind it and the few places where the RTL had to choose.
 
-The readout and the MAC are built and pass their own benches, but they are
-not instantiated in ``sorter_top`` yet. With them the design packed to
-103.8 % of the logic cells (whole-design run 24), and the slot controller
-reached 54 MHz against the 125 MHz of ``clk_eth`` out of context. The slot
-controller, decision sender and registers have since been rebuilt for area
-and for their clocks (readout run record, run 5).
+The slot controller, decision sender and registers were rebuilt for area
+and for their clocks after the slot controller reached only 54 MHz against
+the 125 MHz of ``clk_eth`` out of context (readout run record, run 5).
 
 Buffer layout
 -------------
@@ -105,101 +102,149 @@ One crossing serves the four columns of a link side. Its link side runs on
 the side's link clock and its Ethernet side on ``clk_eth``. A link receiver
 presents tower n of a frame 2 + 2n cycles after the frame's head. Each link
 aligns on its own, so the heads of a side fall anywhere in a band set by the
-cabling. The specification allows 15 ``clk_alg`` cycles (20 link cycles) of
-spread over all 32 links.
+cabling.
 
-* The first head of any of the sixteen links opens the side's event. Its
-  event number is the frame start of all four columns. The crossing takes
-  the OR of the numbers of the links that have their head in that cycle,
-  which carry the same number.
-* A link whose head comes within 24 link cycles of the first joins the
-  event and writes its towers into its own 16-entry tower file at its own
-  count. A link that has not joined is read as zero.
-* The side counts cycles from the first head and publishes tower n at
-  count 26 + 2n. A link that joins with the latest head (count 23) writes
-  its tower n at count 25 + 2n, so every joined link's tower n is in its
-  file a cycle before it is published. A cycle after all sixteen links
-  have joined, the count jumps to 24. The 80th tower is published at count
-  184, which ends the event.
+Join window
+^^^^^^^^^^^
 
-The publish times follow the count alone, so no link can hold the column
-and no tower counts are compared. Each link keeps a triplicated joined flag
-and 4-bit count, and the side keeps a triplicated active flag, window flag,
-publish flag and count.
+The specification allows the heads of all 32 links to become visible on
+``clk_alg`` within 40 − ``READ_MARGIN`` cycles of each other, and the map
+schedule keeps ``READ_MARGIN`` at 2 or more, so the widest band is 38
+``clk_alg`` cycles (506.7 ns). A head becomes visible through the link
+FIFO's pointer synchronizer, whose capturing edge can fall one ``clk_alg``
+period (13.3 ns) later for one link than for another. The heads of a side
+therefore come less than 39 ``clk_alg`` periods (520 ns, 52 link cycles)
+apart on the link clock, and the crossing lets a link join up to 52 link
+cycles after the side's first head.
 
-The jump ends an event with all links present up to 22 cycles earlier. A
-side asks for the next frame starts only when its dones are acknowledged.
-With a link absent the window runs its full length, and the dones of a side
-can reach the controller as little as 12 ``clk_eth`` cycles before its next
-first head (Slot controller).
+* The first head of any of the sixteen links opens the side's join window.
+  The window ends when all sixteen links have headed, or 52 cycles after the
+  first head. A link that heads in the window joins the event and writes
+  each of its towers into its own 32-entry tower file at its own count.
+* The window end fixes the event. Tower n of every joined link is in its
+  file by link cycle 3 + 2n after the window end, when the side publishes
+  it. The 80th tower is published at cycle 161.
+* A joined link is present in the event when it has written fewer than 26
+  towers at the window end and its count has not wrapped, which means that
+  it headed at most 52 cycles before the end. A link that is not present is
+  read as zero, and its column reports no done, so its store closes at the
+  age limit with the column flagged missing in the packet header.
+* A head less than 90 cycles after a window end opens nothing, and the link
+  stops writing. Such a link is far outside the band, is not present and
+  is flagged the same way.
+
+Two events of a side overlap on the links: with the widest band the last
+link writes its 80th tower 212 cycles after the first head, and the next
+first head follows after 200. The publish of an event ends 161 cycles after
+its window end, so the next window end waits until 172 cycles after the
+last one. Until then the next event's links keep joining. With events 200
+cycles apart this wait acts only when the first head jumps earlier, for
+example when a link returns from an outage ahead of the others.
+
+The publish times follow the window end alone, so no link can hold the
+column and no tower counts are compared across links. Each link keeps a
+triplicated capture flag, joined flag, wrap flag and 5-bit count, and the
+side keeps a triplicated window flag, publish flag, window count, the
+cycles since the last window end and the present links.
+
+Event number
+^^^^^^^^^^^^
+
+The side numbers its events itself, one up from the last, and the frame
+start of its columns carries that number. A single link never sets it.
+After each window end the crossing compares the frame event numbers of the
+present links with the side's number, in registered steps over six cycles.
+
+* When most present links disagree, the upstream numbering has moved. The
+  number of the lowest disagreeing link is taken as a candidate, and when
+  most present links carry it, the next event is numbered one above it.
+  This follows the re-measured offset of the algorithm domain, which
+  numbers the event of the jump as before and the next one afresh.
+* When fewer than half disagree, the next event is numbered one up. A link
+  with a wrong number is written under the side's number, and the
+  algorithm domain marks it in the link status word.
+* After a reset of either domain of the crossing the side has no number.
+  Its first event is read but offered to no slot, and its numbers give the
+  first candidate.
+
+Tower files
+^^^^^^^^^^^
 
 Each file entry holds the raw byte and its share of the check bits of the
 buffer word it goes to, at code positions 0, 1, 2, 4, 8 and 16. The code is
 linear, so the shares of the EM byte (data bits 15:8) and of the hadronic
 byte (data bits 7:0) XOR to the word's check bits. An entry is 14 bits,
-four ``TRELLIS_DPR16X4`` cells per link and 128 over both sides. One upset in
-an entry reaches the buffer word as a single-bit error, which the MAC port
-corrects and counts and the scrubber repairs. Two upsets in an entry reach
-it as a double-bit error, which is flagged. The files are not scrubbed.
-Their traffic rewrites every entry five times in each event, and an entry is
-read at most 32 link cycles after its write (margins below).
+eight ``TRELLIS_DPR16X4`` cells per link and 256 over both sides. One upset
+in an entry reaches the buffer word as a single-bit error, which the MAC
+port corrects and counts and the scrubber repairs. Two upsets in an entry
+reach it as a double-bit error, which is flagged. The files are not
+scrubbed. Their traffic rewrites every entry at least twice in each event,
+and an entry is read at most 66 link cycles after its write (margins below).
 
 The crossing uses two Gray pointers, triplicated and crossed copy by copy. A
-2-bit head pointer steps with the event number register, and a 5-bit tower
-pointer steps at each publish. Each event publishes exactly 80 towers, a
-multiple of 16, so the tower pointer also gives the file entry. The event
-number register and the joined flags, which the Ethernet side reads
-directly, change only at a first head, about 200 link cycles after the
-Ethernet side last read them.
+2-bit head pointer steps at the first head, with the event number register,
+and a 5-bit tower pointer steps at each publish. The Ethernet side reads
+file entry n mod 32 for tower n. The event number register changes only at
+a first head, and the present links only at a window end. The Ethernet side
+reads the number a few cycles after the head pointer moves and the present
+links while it takes the event, which ends at least 11 link cycles before
+the next window end.
+
+Ethernet side
+^^^^^^^^^^^^^
 
 On ``clk_eth`` the crossing runs its four columns together.
 
 1. A step of the head pointer loads the event number and raises the frame
-   start of all four columns.
+   start of all four columns. An event without a number raises none.
 2. When all four are acknowledged, it takes each published tower. It
-   registers the four bytes of every column, zero for a link that has not
-   joined, with the XOR of the shares for both words, and presents the two
+   registers the four bytes of every column, zero for a link that is not
+   present, with the XOR of the shares for both words, and presents the two
    words of every column in the next two cycles. The next tower is taken in
    the cycle of the second word.
 3. After the 80th tower it asks the controller to mark done every column
-   with at least one joined link.
+   whose four links are present.
 
-A column none of whose links has headed still gets its frame start and
-writes zero words, because the joins are not known when the frame start is
-raised. It reports no done, so its store closes at the age limit with the
-column missing, and the column is flagged in the packet header and counted
-in COLUMNS_MISSING.
+A column with a link that is not present gets its frame start and writes
+its words, because the window end is not known when the frame start is
+raised. The MAC sends the words of a missing column as zero.
 
 While the scrubber holds the side idle its column words are cleared, so the
 side presents zero words and the write-back can be ORed in.
 
+Margins
+^^^^^^^
+
+Times are in link cycles after the window end (A). The earliest present
+link headed at A − 52 at most.
+
 ===============================================  ==================
-Step                                             Link cycle after
-                                                 the first head
+Step                                             Link cycle
 ===============================================  ==================
-latest head that joins                           23
-tower n in the file of the latest joined link    25 + 2n
-tower n published, at the latest                 26 + 2n
-tower n + 16 over tower n, earliest link         34 + 2n
+tower n in the file of the latest joined link    A + 2 + 2n
+tower n published                                A + 3 + 2n
+tower n + 32 over tower n, earliest link         A + 14 + 2n
 ===============================================  ==================
 
-The Ethernet side must take tower n before link cycle 34 + 2n, when the
-earliest link overwrites it. Tower 0 is the tightest, because while the side
-is behind it takes a tower every second ``clk_eth`` cycle (16 ns against the
-20 ns between publishes). Times below are from the first head.
+A link's next frame writes its tower n over tower 64 + n of the current one
+200 cycles after the link's own head, at least 19 cycles after the publish.
+Only a link whose frames break off and restart, which its link status marks,
+can come sooner. The Ethernet side must take tower n before the earliest
+link overwrites it. Tower 0 is the tightest, because while the
+side is behind it takes a tower every second ``clk_eth`` cycle (16 ns
+against the 20 ns between publishes).
 
 * A publish reaches its take at the fourth ``clk_eth`` edge (two
   synchronizer edges, the ready flag, the take), so tower 0 is taken by
-  260 + 32 = 292 ns.
-* If the columns are granted at edge g (the edge at which the side enters
-  its read phase), the first take registers at edge g + 2, by 8 × (g + 2) ns.
-* A scrubber write-back can hold the side for up to five cycles (40 ns).
-* Tower 0 is overwritten at 340 ns.
+  40 + 32 = 72 ns after A when the columns were granted in time.
+* If the columns are granted at edge g after the earliest present head, the
+  first take registers at edge g + 2.
+* A scrubber write-back can hold the side for up to six cycles (48 ns).
+* Tower 0 of the earliest present link is overwritten 660 ns after its
+  head.
 
-With a hold, tower 0 is taken by 332 ns when the publish decides, which
-leaves one cycle whatever the grant. The grant decides only above edge 34
-and misses the file above edge 35, so the limit is g ≤ 35. The grant bound
-of the slot controller (Slot controller) is 29.
+The grant must therefore come by edge 74 after the earliest present head,
+8 × (74 + 2) + 48 = 656 ns.
 
 Slot controller
 ---------------
@@ -212,9 +257,10 @@ Register         Bits          Content
 ===============  ============  ================================================
 slot state       22 × 3        FREE, STORING, STORING with an accept or a
                                reject verdict, AWAITING, QUEUED, SENDING
-slot tag         22 × 6        low six bits of the event number
-open store       4 × 25        valid, slot, columns done, age in ticks of 25
-                               cycles, tag
+slot tag         22 × 8        low eight bits of the event number
+slot age         22 × 5        new events since the slot was taken, held at 16
+open store       4 × 35        valid, slot, columns done, age in ticks of 25
+                               cycles, event number
 column           8 × 8         joined, slot, store
 newest event     30            event number, valid, stored, store, slot, ticks
                                since its frame start
@@ -258,11 +304,11 @@ Step        Action
 SELECT      choose the request, register its kind and index
 OPERAND     register the event of a frame start or decision, or the store of a
             done or close
-COMPARE     compare the event with every slot tag, every store tag and the
-            newest event, read the store's slot and columns done
-FIND        register the matching undecided slot, the older undecided slots,
-            the store to join, the end of a store and the slot the request
-            moves on
+COMPARE     compare the event with every slot tag, every store's event and
+            the newest event, read the store's slot and columns done
+FIND        register the matching undecided slot and its age, the stale
+            undecided slots, the store to join, the end of a store and the
+            slot the request moves on
 DECIDE      register the action of every slot and every write of APPLY
 APPLY       load the triplicated registers and the slot data, acknowledge
 REST        let the registered views catch up with the new state
@@ -305,13 +351,20 @@ every cycle from the triplicated state. REST follows every APPLY, so no step
 reads a view older than the state. Each step has at most about four LUT
 levels after the voters.
 
-* A frame start joins a storing slot with the same tag. Otherwise, if its
+* A frame start joins a store of the same event number. Otherwise, if its
   event is newer than the newest event seen and no slot awaits it, it takes
   the lowest free slot and store, or counts a drop when there is none or
   while an algorithm reset is seen. Any other frame start writes nothing.
 * The newest-event record lapses after 20 ticks (500 cycles) without a new
   event, so that events resuming after a long gap are not taken for old
   ones. The rule on awaited events then still keeps one slot per event.
+* A decision matches an undecided slot with its tag that is younger than 16
+  new events. It releases every undecided slot taken before the one it
+  matches, by their ages, and every undecided slot 16 new events old or
+  older. A decision that matches no slot also releases the undecided slots
+  whose tag lies 1 to 127 below its number modulo 256. The order of the
+  slots never depends on the numbers when a decision matches, so a jump of
+  the upstream numbering cannot turn a new slot into an old one.
 * A store closes when all eight columns are done, or when its age reaches 20
   ticks, between 475 and 500 cycles after the frame start.
 * A column keeps its store, slot and a joined flag. The flag clears when the
@@ -324,24 +377,24 @@ levels after the voters.
 Grant bound
 ^^^^^^^^^^^
 
-A side's columns must be granted by ``clk_eth`` edge 35 after its first head
-(Column crossing). We count edges after the head and take the case of a link
-absent on both sides, so that both join windows run their full length. The
-events are 2 µs (250 cycles) apart and led by the same link.
+A side's columns must be granted by ``clk_eth`` edge 74 after its earliest
+present head (Column crossing). The head pointer steps at the first head,
+which comes at least 90 link cycles after the previous window end, so the
+side normally still reads the previous event when it moves, and its frame
+start follows the dones of that event.
 
 ===========================================  ==========================
-Step                                         ``clk_eth`` edge
+Step                                         Time
 ===========================================  ==========================
-last publish of the previous event           −20 (link cycle 184)
-its dones seen by the controller             −12 at the latest
-head pointer seen, frame start raised        3 or 4
-frame start seen (``start_kept``)            5 at the latest
+last publish of the previous event           link cycle A′ + 161
+its dones seen by the controller             8 edges later at the latest
 ===========================================  ==========================
 
-Once the dones are acknowledged, the side enters its request phase an edge
-later and the controller sees the frame start one more edge later. The
-controller handles one request at a time, and a long request occupies it
-for seven cycles. The requests that can come before the side's own are:
+Here A′ is the previous window end. Once the dones are acknowledged, the
+side enters its request phase an edge later and the controller sees the
+frame start one more edge later. The controller handles one request at a
+time, and a long request occupies it for seven cycles. The requests that
+can come before the side's own are:
 
 * the remainder of a request in progress (six cycles), once while the dones
   wait and once in the cycle between their acknowledgement and the frame
@@ -351,39 +404,39 @@ for seven cycles. The requests that can come before the side's own are:
   span,
 * the other side's frame start (seven cycles), which is chosen ahead of a
   done, and ahead of a frame start of the right side when it is the left
-  side's. The side then joins.
+  side's. The side then joins, or takes its own frame start two edges
+  later when the other found no free slot.
 
 The other side's done never delays a side, because the dones of one store
 pending at one selection are taken together, and a done chosen earlier is
 the request in progress. Decisions and MAC requests wait behind frame starts
 and dones, so they enter only as a request in progress. A frame start is
-granted six edges after its selection and a join four edges after. When the
-other side's frame start finds no free slot, the side takes its own frame
-start instead of a join, two edges more, but then writes nothing.
+granted six edges after its selection and a join four edges after.
 
 =====  ===============================================================  =====
 Chain  Steps in ``clk_eth`` edges                                       Grant
 =====  ===============================================================  =====
-A      dones through before the head, frame start seen at 5, request    29
-       in progress 6, close 7, other side's frame start 7, join 4
-B      dones seen at −12, request in progress 6, close 7, other side's  26
-       frame start 7, done 8 to the frame start being seen, request in
-       progress 6, join 4
-C      dones through before the head, frame start seen at 5, request    24
-       in progress 6, close 7, own frame start 6
+A      dones seen, request in progress 6, close 7, other side's frame   40
+       start 7, done 8 to the frame start being seen, request in
+       progress 6, own frame start 6
+B      dones through before the first head, frame start seen at edge    29
+       5 after it, request in progress 6, close 7, other side's frame
+       start 7, join 4
 =====  ===============================================================  =====
 
-The bound is 29 edges, six under the limit. An algorithm reset adds a
-request of five cycles and is not counted. Neither is a change of the lead
-link of a side, which can bring a first head up to 20 link cycles early, nor
-a scrubber hold in the last ten towers of the previous event, which delays
-its dones by up to five edges and can bring chain B to 31. The scrubber's
-RETRY step makes a hold a cycle longer. If a take can be held for six
-cycles, tower 0 is taken at 340 ns by the publish path and the limit drops
-to 34. We have not checked how much of a hold can fall on a take.
-``tb_readout`` checks every grant against 29 in every case. Its worst grant
-is 15 edges, in ``spread_absent`` (run record of the readout grant bound),
-which does not line up the requests of the worst chain.
+Chain A puts the grant at most 8 + 40 = 48 edges (38.4 link cycles) after
+the last publish, so by link cycle A′ + 199.4. The earliest present head
+comes 144 link cycles after A′ or later, because a window that ends less
+than 196 cycles after A′ admits only links that headed that late, so the
+limit is A′ + 144 + 59.2 = A′ + 203.2. The margin is 3.8 link cycles in that
+case and 7.8 with window ends 200 cycles apart and the widest band. Chain B
+counts from the first head, which is never after the earliest present
+head, and leaves 45 edges. An algorithm reset adds a request of five
+cycles and is not counted, nor is a scrubber hold in the last towers of
+the previous event, which delays its dones by up to six edges and can use
+up the margin of chain A when the window end waits for the spacing.
+``tb_readout`` checks every grant against 74 edges after the side's first
+head in every case.
 
 Decision sender
 ---------------
@@ -612,7 +665,9 @@ Unit testbench
 ``make -f flow/readout.mk readout-test BUILD=build/readout`` lints the unit
 and runs ``tb/readout/tb_readout.v`` in Icarus, one case per run, two side
 by side. The testbench drives all 32 raw taps with per-link skews of up to 18
-link cycles (20 in ``spread_absent``), the output frames and scans of the
+link cycles (52 in ``spread_absent`` and ``spread_whole``, where a frame runs
+into the next period), from an event 0 that gives the crossings their
+numbers and is not stored. It also drives the output frames and scans of the
 algorithm domain, a trigger that answers each frame with its wish for the
 event L frames earlier, the register file's side of the extension bus and
 the commit, and a MAC stand-in that reads every word of every queued event
@@ -621,7 +676,7 @@ cycle that the queued slots are the MAC queue, that at most one slot is
 SENDING, that no two undecided slots hold one event and that no slot waits
 more than 12 event periods. A second
 monitor measures every grant of a side from its first head and fails a grant
-later than 29 ``clk_eth`` edges (Grant bound). Each case reports its worst
+later than 74 ``clk_eth`` edges (Grant bound). Each case reports its worst
 grant per side.
 
 =====================  ========================================================
@@ -649,10 +704,21 @@ reset_left/right       one side's link reset within a frame, four stores with
                        that side missing
 reset_hk               ``clk_hk`` reset, a register read in the first cycle
                        after it returns the reset value
-absent_link            one link per side with no head, its bytes zero and no
-                       column missing
+absent_link            one link per side with no head: its bytes zero, its
+                       column flagged missing in every event sent,
+                       COLUMNS_MISSING 24, no drop
 spread_absent          as absent_link with the heads of each side spread over
-                       link cycles 0 to 20 and both first heads in cycle 0
+                       link cycles 0 to 52 and both first heads in cycle 0
+spread_whole           heads of each side spread over link cycles 0 to 52,
+                       every link present: no column missing, no drop
+late_link              left link 3 heads 60 link cycles after the first: its
+                       column flagged missing, COLUMNS_MISSING 24
+wrong_number           link 0 of each side sends a wrong event number in
+                       every third event, every event wanted: each sent
+                       under its own number, no drop, no dropped decision
+number_jump            the algorithm domain's numbers 222 up from event 12:
+                       the wanted events before 8 sent and no later one, at
+                       least 37 slots released by age
 absent_column          no head on the four links of left column 1: that
                        column flagged missing in every event sent,
                        COLUMNS_MISSING 24, no drop
@@ -686,7 +752,7 @@ Datapath testbench
 ``sh tb/readout/run_datapath_tests.sh build/readout/datapath`` runs
 ``tb/readout/tb_readout_datapath.v`` in Icarus, one case per run, two side
 by side. The testbench drives both crossings and the buffer from the raw
-taps of both sides, with the left links spread over the whole 24-cycle
+taps of both sides, with the left links spread over the whole 52-cycle
 window, and stands in for the slot controller and the MAC. Every word of
 every event is read back through the MAC port and compared with the bytes
 sent. A monitor checks in every cycle that no write-back is presented while
@@ -696,8 +762,8 @@ column had joined in the cycle before.
 =============  ===============================================================
 Case           Checks beyond every word and the monitor
 =============  ===============================================================
-normal         eight events, one link of each side absent in one event, no
-               correction or flag
+normal         eight events, one link of each side absent in one event and
+               its column without a done, no correction or flag
 pass_time      a pass of exactly 200,704 cycles with the MAC idle
 buffer_upset   a single and a double upset in buffer words: one correction
                and one flag on the MAC port, one write-back, the double
@@ -726,9 +792,20 @@ Known limits
   asserted, so 22 slots serve those latencies only with busy high or with a
   lower BUSY_LEVEL and the risk of drops in a long accept burst.
 * At most four stores are open at once. A fifth new event in 500 cycles,
-  which needs frame starts with wrong event numbers, is dropped.
-* Tags are six bits wide. A slot left undecided for 64 events, which needs a
-  corrupted event number, can match a later decision.
+  which needs the two sides to number their events differently, is
+  dropped.
+* Tags are eight bits wide, the width of the decisions. A slot left
+  undecided can match a later decision only while it is younger than 16
+  new events, which needs the upstream numbering to move by 241 to 255
+  modulo 256.
+* After the upstream numbering moves back, the frame starts are not taken
+  as new events until the newest-event record lapses, so up to three
+  events are not stored.
+* The first event after a reset of a crossing is read but not stored,
+  because the side has no number yet.
+* A link that heads more than 52 link cycles before the others of its side,
+  outside the specification's band, opens the join window alone. The
+  others are then flagged missing in every event for as long as it does.
 * The slot data (event number, missing columns, link status) and the decision
   FIFO correct a single-bit error but neither flag nor count a double-bit
   error, which reaches the packet header as read.
@@ -739,16 +816,13 @@ Known limits
   exactly 500.
 * A link that stops within a frame leaves the bytes of its missing towers
   as they were in its file, not zero. Its link status marks the event.
-* The frame start carries the OR of the event numbers of the links that
-  have their head in the first cycle. Links that disagree there give a
-  number that none of them sent.
-* The grant bound of 29 ``clk_eth`` edges assumes events 2 µs apart, each
-  side led by the same link, no algorithm reset and no scrubber hold late in
-  the previous event. The testbench has reached 15, not the worst chain of
-  the derivation.
-* A column none of whose links has headed writes zero words into its slot
+* The grant bound assumes no algorithm reset and no scrubber hold late in
+  the previous event. Such a hold can use up the margin of 3.8 link cycles
+  left when a window end waits for the spacing. The testbench does not line
+  up the requests of the worst chain.
+* A column with a link that is not present writes its words into its slot
   and keeps the slot storing until the age limit. Its frame start is raised
-  before the joins are known.
+  before the window ends.
 * ``clk_eth`` misses its 166 MHz out of context in the datapath run. The
   buffer alone meets it, and the misses start in the Ethernet side of the
   column crossings. The figures are in the run record of the buffer read

@@ -2,8 +2,11 @@
 // Column k takes pairs 2k and 2k+1 with their hadronic partners 2k+8 and
 // 2k+9, so the side's links are its four columns' links in pair order.
 module readout_crossing #(
-    parameter WINDOW = 24,                  // link cycles a late head may follow the first
-    parameter START = 26                    // link cycle after the first head that publishes tower 0
+    parameter WINDOW = 53,                  // link cycles from the first head to the last that joins
+    parameter SAFE_TOWERS = 26,             // towers a link may have written before the window ends
+    parameter GATE = 90,                    // link cycles after a window end before a head opens the next
+    parameter SPACING = 172,                // link cycles between window ends at least
+    parameter GRANT_AFTER = 144             // link cycles after a window end that the next grant may need
 ) (
     input  wire         clk_link,
     input  wire         reset_link,
@@ -25,7 +28,7 @@ module readout_crossing #(
     output wire [7:0]   write_index,        // word 0 to 159
     output wire [87:0]  write_code          // 22-bit codeword per column
 );
-    localparam [7:0] LAST_PUBLISH = START + 158;
+    localparam [7:0] LAST_PUBLISH = 8'd161;
     localparam [1:0] WAIT = 2'd0, REQUEST = 2'd1, READ = 2'd2, DONE = 2'd3;
 
     genvar g;
@@ -41,72 +44,168 @@ module readout_crossing #(
     link_fifo_hold eth_hold_end (.clk(clk_eth), .set(any_reset), .release_copies(eth_release), .hold(eth_hold));
 
     // EVENT STATE
-    // The first head opens the event. Tower n of a link whose head came d
-    // cycles later arrives in cycle d + 2 + 2n, so with d below WINDOW every
-    // tower n is in its file when it is published in cycle START + 2n. When
-    // every link has joined, the count jumps to the end of the window, so
-    // the event ends early and the columns report done sooner.
-    // The join window and the publish cycles are flags set a cycle ahead.
-    wire        active, window, publish;
-    wire [7:0]  cycle;                      // cycles since the first head
-    wire [15:0] joined;
-    wire        first_head = !active && |frame_start;
-    wire        finish = active && cycle == LAST_PUBLISH;
-    wire        window_end = window && (&(joined | frame_start) || cycle == WINDOW - 1);
+    // The first head opens the join window and the window end fixes the
+    // event. Tower n of a link that headed by the end is in its file in
+    // cycle 3 + 2n after the end, when it is published. The end waits for
+    // SPACING cycles after the last one, so the previous event has been
+    // published and taken before the links of this one are read.
+    wire        window, publish;
+    wire [5:0]  window_cycle;               // cycles since the first head
+    wire [7:0]  since;                      // cycles since the window end, held at 255
+    wire [15:0] joined;                     // headed in this window
+    wire        first_head = !link_hold && !window && since >= GATE && |frame_start;
+    wire        window_end = window && since >= SPACING
+                             && (&(joined | frame_start) || window_cycle >= WINDOW - 1);
+    wire [7:0]  since_next = window_end ? 8'd1 : since == 8'd255 ? since : since + 8'd1;
 
-    tmr_reg #(.WIDTH(11)) event_register (
+    tmr_reg #(.WIDTH(16), .RESET_VALUE(16'h00FF)) event_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(1'b1),
-        .next({first_head || (active && !finish),
-               (first_head || window) && !window_end,
-               active && !finish && cycle >= START - 1 && cycle[0] != START[0],
-               window_end ? WINDOW[7:0] : first_head ? 8'd1 : cycle + 8'd1}),
-        .value({active, window, publish, cycle})
+        .next({first_head || (window && !window_end),
+               since_next[0] && since_next >= 8'd3 && since_next <= LAST_PUBLISH,
+               first_head ? 6'd1 : window_cycle == 6'd63 ? window_cycle : window_cycle + 6'd1,
+               since_next}),
+        .value({window, publish, window_cycle, since})
     );
 
-    // The frame start carries the number of a first head. Every link keeps
-    // its number until its next head, so the register is stable for the
-    // Ethernet side from the head pointer's step to the next event.
-    reg [15:0] event_number = 16'd0;
-    reg [15:0] heads_event;
-    integer j;
-
-    always @* begin
-        heads_event = 16'd0;
-        for (j = 0; j < 16; j = j + 1)
-            heads_event = heads_event | (frame_event[16*j +: 16] & {16{frame_start[j]}});
-    end
-
-    always @(posedge clk_link)
-        if (first_head)
-            event_number <= heads_event;
-
     // LINKS
-    // A link joins with a head inside the window, and each of its towers is
-    // written into its own file at its own count. A link that has not joined
-    // is read as zero on the Ethernet side.
-    wire [15:0] joined_next;
-    wire [63:0] count;
-    wire [63:0] count_next;
-    wire [15:0] capture = tower_valid & joined;
+    // A link that heads inside a window captures its towers, each into its
+    // own file at its own count, until its next head. It is present in the
+    // event when it headed in the window and has not yet written so many
+    // towers that the earliest of them would be overwritten before their
+    // publish. A link that is not present is read as zero, and its column
+    // reports no done.
+    wire [15:0] capturing, wrapped, safe, present;
+    reg  [4:0]  safe_towers = SAFE_TOWERS;
+    wire [79:0] count;
+    wire [15:0] capture = tower_valid & capturing;
+    wire        opening = first_head || window;
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : link
-            wire joins = frame_start[g] && (!active || window);
+            wire       head = frame_start[g];
+            wire       joins = head && opening;
+            wire [4:0] counted = count[5*g +: 5];
 
-            assign joined_next[g] = first_head ? frame_start[g] : joined[g] || joins;
-            assign count_next[4*g +: 4] = joins ? 4'd0 : capture[g] ? count[4*g +: 4] + 4'd1 : count[4*g +: 4];
+            assign safe[g] = head || (!wrapped[g] && counted < safe_towers);
 
-            tmr_reg #(.WIDTH(5)) link_register (
+            tmr_reg #(.WIDTH(8)) link_register (
                 .clk(clk_link),
                 .reset(link_hold),
                 .load(1'b1),
-                .next({joined_next[g], count_next[4*g +: 4]}),
-                .value({joined[g], count[4*g +: 4]})
+                .next({head ? joins : capturing[g],
+                       first_head ? head : joined[g] || joins,
+                       !head && (wrapped[g] || (capture[g] && counted == 5'd31)),
+                       head ? 5'd0 : capture[g] ? counted + 5'd1 : counted}),
+                .value({capturing[g], joined[g], wrapped[g], count[5*g +: 5]})
             );
         end
     endgenerate
+
+    // A window that ends early after the last one leaves the next grant
+    // less time, because the Ethernet side finishes the previous event
+    // first. Only links that headed GRANT_AFTER cycles or more after the
+    // last window end are then safe, one tower for two cycles.
+    wire [7:0] grant_margin = since - GRANT_AFTER;
+
+    always @(posedge clk_link)
+        safe_towers <= since >= GRANT_AFTER + 2 * SAFE_TOWERS ? SAFE_TOWERS[4:0] : grant_margin[5:1];
+
+    tmr_reg #(.WIDTH(16)) present_register (
+        .clk(clk_link),
+        .reset(link_hold),
+        .load(window_end),
+        .next((joined | (frame_start & {16{window}})) & safe),
+        .value(present)
+    );
+
+    // EVENT NUMBER
+    // The side numbers its events itself, one up from the last. After each
+    // window end the present links' numbers are checked against it. When
+    // most of them differ, the numbers of the lowest and the highest
+    // differing link are candidates, and one that most links carry is
+    // taken for the next event. The upstream numbering is followed when it
+    // moves, and a single link never sets it. Until a number is found the
+    // events are not offered for storing.
+    wire [15:0] number, number_next;
+    wire        number_valid, next_valid;
+    reg  [5:0]  check_step = 6'd0;
+    reg  [15:0] differs = 16'd0, low_differ = 16'd0, high_differ = 16'd0;
+    reg  [15:0] low_agrees = 16'd0, high_agrees = 16'd0;
+    reg  [15:0] low_candidate = 16'd0, high_candidate = 16'd0;
+    reg  [4:0]  differ_count = 5'd0, low_count = 5'd0, high_count = 5'd0, present_count = 5'd0;
+    reg  [15:0] low_select, high_select, high_first;
+    integer j;
+
+    always @* begin
+        low_select = 16'd0;
+        high_select = 16'd0;
+        high_first = 16'd0;
+        for (j = 0; j < 16; j = j + 1) begin
+            low_select = low_select | (frame_event[16*j +: 16] & {16{low_differ[j]}});
+            high_select = high_select | (frame_event[16*j +: 16] & {16{high_differ[j]}});
+            if (differs[j])
+                high_first = 16'd1 << j;
+        end
+    end
+
+    always @(posedge clk_link) begin
+        check_step <= link_hold ? 6'd0 : {check_step[4:0], window_end};
+        for (j = 0; j < 16; j = j + 1) begin
+            if (check_step[0])
+                differs[j] <= present[j] && (!number_valid || frame_event[16*j +: 16] != number);
+            if (check_step[3]) begin
+                low_agrees[j] <= present[j] && frame_event[16*j +: 16] == low_candidate;
+                high_agrees[j] <= present[j] && frame_event[16*j +: 16] == high_candidate;
+            end
+        end
+        if (check_step[1]) begin
+            low_differ <= differs & (~differs + 16'd1);
+            high_differ <= high_first;
+            differ_count <= population(differs);
+            present_count <= population(present);
+        end
+        if (check_step[2]) begin
+            low_candidate <= low_select;
+            high_candidate <= high_select;
+        end
+        if (check_step[4]) begin
+            low_count <= population(low_agrees);
+            high_count <= population(high_agrees);
+        end
+    end
+
+    wire moved = {differ_count, 1'b0} > {1'b0, present_count};
+    wire low_agreed = {low_count, 1'b0} > {1'b0, present_count};
+    wire high_agreed = {high_count, 1'b0} > {1'b0, present_count};
+
+    tmr_reg #(.WIDTH(17)) number_next_register (
+        .clk(clk_link),
+        .reset(link_hold),
+        .load(check_step[5]),
+        .next(!moved ? {number_valid, number + 16'd1} :
+              low_agreed ? {1'b1, low_candidate + 16'd1} :
+              high_agreed ? {1'b1, high_candidate + 16'd1} : {1'b0, number + 16'd1}),
+        .value({next_valid, number_next})
+    );
+
+    tmr_reg #(.WIDTH(17)) number_register (
+        .clk(clk_link),
+        .reset(link_hold),
+        .load(first_head),
+        .next({next_valid, number_next}),
+        .value({number_valid, number})
+    );
+
+    function [4:0] population(input [15:0] vector);
+        integer position;
+        begin
+            population = 5'd0;
+            for (position = 0; position < 16; position = position + 1)
+                population = population + {4'd0, vector[position]};
+        end
+    endfunction
 
     // Codeword of a 16-bit word in positions 0 to 21 of the (36,29) code,
     // as secded_encode forms it: check bits at the powers of two, data in
@@ -134,18 +233,18 @@ module readout_crossing #(
     // buffer word it goes to. The code is linear, so the two shares of a word
     // XOR to its check bits, and an upset in an entry reaches the buffer as
     // a single-bit error that the MAC port and the scrubber correct.
-    wire [3:0]   entry;                     // tower read on clk_eth
+    wire [4:0]   entry;                     // tower read on clk_eth
     wire [223:0] file_out;
 
     generate
         for (g = 0; g < 16; g = g + 1) begin : file
             wire [7:0]  byte_in = tower[8*g +: 8];
             wire [21:0] share_code = share(g < 8 ? {byte_in, 8'd0} : {8'd0, byte_in});
-            (* no_rw_check *) reg [13:0] memory [0:15];
+            (* no_rw_check *) reg [13:0] memory [0:31];
 
             always @(posedge clk_link)
                 if (capture[g])
-                    memory[count[4*g +: 4]] <= {share_code[16], share_code[8], share_code[4], share_code[2],
+                    memory[count[5*g +: 5]] <= {share_code[16], share_code[8], share_code[4], share_code[2],
                                                 share_code[1], share_code[0], byte_in};
 
             assign file_out[14*g +: 14] = memory[entry];
@@ -153,8 +252,9 @@ module readout_crossing #(
     endgenerate
 
     // POINTERS
-    // The head pointer steps with the event number register and the tower
-    // pointer a cycle after the latest link's byte was written.
+    // The head pointer steps with the event number register at the first
+    // head, and the tower pointer a cycle after the latest link's byte was
+    // written.
     wire [1:0]  head_gray;
     wire [4:0]  tower_gray;
     wire [20:0] pointer_copies;
@@ -205,13 +305,15 @@ module readout_crossing #(
     wire [3:0] acknowledged = phase == REQUEST ? start_ack : phase == DONE ? done_ack : 4'd0;
     wire [3:0] pending_left = pending & ~acknowledged;
 
-    // A column with no joined link reports no done, so its store closes at
-    // the age limit with the column missing
-    wire [3:0] headed;
+    // A column with a link that is not present reports no done, so its
+    // store closes at the age limit with the column missing. An event
+    // without a number is read through and offered to no slot.
+    wire [3:0] complete;
+    wire       skipping;
 
     generate
-        for (g = 0; g < 4; g = g + 1) begin : column_headed
-            assign headed[g] = joined[2*g] || joined[2*g+1] || joined[2*g+8] || joined[2*g+9];
+        for (g = 0; g < 4; g = g + 1) begin : column_complete
+            assign complete[g] = present[2*g] && present[2*g+1] && present[2*g+8] && present[2*g+9];
         end
     endgenerate
 
@@ -220,35 +322,36 @@ module readout_crossing #(
                             all_taken ? DONE :
                             phase == DONE && pending_left == 4'd0 ? WAIT : phase;
 
-    tmr_reg #(.WIDTH(23)) eth_register (
+    tmr_reg #(.WIDTH(24)) eth_register (
         .clk(clk_eth),
         .reset(eth_hold),
         .load(1'b1),
         .next({phase == READ && tower_read != pointers_seen[4:0] && taken < 7'd80,
+               new_event ? !number_valid : skipping,
                phase_next,
-               new_event ? 4'hF : all_taken ? headed : pending_left,
+               new_event ? {4{number_valid}} : all_taken ? complete & {4{!skipping}} : pending_left,
                phase == REQUEST ? 7'd0 : take ? taken + 7'd1 : taken,
                take || (holding && !release_word),
                holding && !second,
                new_event ? {head_read[0], !head_read[1]} : head_read,
                take ? gray_next(tower_read) : tower_read}),
-        .value({ready, phase, pending, taken, holding, second, head_read, tower_read})
+        .value({ready, skipping, phase, pending, taken, holding, second, head_read, tower_read})
     );
 
-    assign entry = {^tower_read[4:3], ^tower_read[4:2], ^tower_read[4:1], ^tower_read[4:0]};
+    assign entry = taken[4:0];
 
     always @(posedge clk_eth)
         if (new_event)
-            start_event <= event_number;
+            start_event <= number;
 
     assign start_request = phase == REQUEST ? pending : 4'd0;
     assign done_request = phase == DONE ? pending : 4'd0;
-    assign write_enable = holding;
+    assign write_enable = holding && !skipping;
     assign write_index = {taken - 7'd1, second};
 
     // COLUMN WORDS
-    // The words of a tower are registered at its take. A link that has not
-    // joined is held at zero, and while the scrubber holds the side idle
+    // The words of a tower are registered at its take. A link that is not
+    // present is held at zero, and while the scrubber holds the side idle
     // every word is cleared, so that its write-back can be ORed in.
     wire clear = eth_hold || (write_hold && !holding);
 
@@ -256,7 +359,7 @@ module readout_crossing #(
         for (g = 0; g < 4; g = g + 1) begin : column
             reg  [31:0] bytes = 32'd0;      // links 2k, 2k+1, 2k+8, 2k+9
             reg  [5:0]  check_first = 6'd0, check_second = 6'd0;
-            wire [3:0]  present = {joined[2*g+9], joined[2*g+8], joined[2*g+1], joined[2*g]};
+            wire [3:0]  linked = {present[2*g+9], present[2*g+8], present[2*g+1], present[2*g]};
             wire [13:0] em_first = file_out[14*(2*g) +: 14];
             wire [13:0] em_second = file_out[14*(2*g+1) +: 14];
             wire [13:0] hadronic_first = file_out[14*(2*g+8) +: 14];
@@ -267,7 +370,7 @@ module readout_crossing #(
 
             always @(posedge clk_eth) begin
                 for (l = 0; l < 4; l = l + 1)
-                    if (clear || !present[l])
+                    if (clear || !linked[l])
                         bytes[8*l +: 8] <= 8'd0;
                     else if (take)
                         bytes[8*l +: 8] <= l == 0 ? em_first[7:0] : l == 1 ? em_second[7:0] :
@@ -276,8 +379,8 @@ module readout_crossing #(
                     check_first <= 6'd0;
                     check_second <= 6'd0;
                 end else if (take) begin
-                    check_first <= (em_first[13:8] & {6{present[0]}}) ^ (hadronic_first[13:8] & {6{present[2]}});
-                    check_second <= (em_second[13:8] & {6{present[1]}}) ^ (hadronic_second[13:8] & {6{present[3]}});
+                    check_first <= (em_first[13:8] & {6{linked[0]}}) ^ (hadronic_first[13:8] & {6{linked[2]}});
+                    check_second <= (em_second[13:8] & {6{linked[1]}}) ^ (hadronic_second[13:8] & {6{linked[3]}});
                 end
             end
 

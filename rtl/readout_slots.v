@@ -3,7 +3,8 @@ module readout_slots #(
     parameter SLOTS = 22,
     parameter COLUMNS = 8,
     parameter STORES = 4,                   // stores open at once
-    parameter TAG_BITS = 6,                 // low bits of the event number
+    parameter TAG_BITS = 8,                 // low bits of the event number, as decisions carry them
+    parameter STALE_EVENTS = 16,            // age at which an undecided slot no longer matches
     parameter CLOSE_TICKS = 20,             // store close after 20 ticks of 25 cycles
     parameter TICK_CYCLES = 25
 ) (
@@ -103,9 +104,12 @@ module readout_slots #(
     endfunction
 
     // SLOT STATE
-    // Per slot the state and the low bits of its event number
+    // Per slot the state, the low bits of its event number and its age in
+    // new events, held at STALE_EVENTS
     wire [2:0]          state [0:SLOTS-1];
     wire [TAG_BITS-1:0] tag   [0:SLOTS-1];
+    wire [4:0]          age   [0:SLOTS-1];
+    reg                 newest_load = 1'b0;
     reg  [1:0]          action [0:SLOTS-1];
     reg  [SLOTS-1:0]    tag_load = {SLOTS{1'b0}};
     reg  [TAG_BITS-1:0] operand_tag = {TAG_BITS{1'b0}};
@@ -129,6 +133,14 @@ module readout_slots #(
                 .next(operand_tag),
                 .value(tag[s])
             );
+
+            tmr_reg #(.WIDTH(5)) age_register (
+                .clk(clk),
+                .reset(reset),
+                .load(tag_load[s] || (newest_load && age[s] < STALE_EVENTS)),
+                .next(tag_load[s] ? 5'd0 : age[s] + 5'd1),
+                .value(age[s])
+            );
         end
     endgenerate
 
@@ -139,6 +151,8 @@ module readout_slots #(
     reg [SLOTS-1:0] free_view = {SLOTS{1'b0}}, undecided_view = {SLOTS{1'b0}};
     reg [SLOTS-1:0] awaiting_view = {SLOTS{1'b0}}, accepted_view = {SLOTS{1'b0}};
     reg [SLOTS-1:0] sending_view = {SLOTS{1'b0}}, free_first = {SLOTS{1'b0}};
+    reg [SLOTS-1:0] stale_view = {SLOTS{1'b0}};
+    reg [4:0]       age_view [0:SLOTS-1];
     reg [4:0]       free_number = 5'd0;
     reg             free_any = 1'b0;
 
@@ -150,6 +164,8 @@ module readout_slots #(
             awaiting_view[n] <= state[n] == AWAITING;
             accepted_view[n] <= state[n] == STORING_ACCEPT;
             sending_view[n] <= state[n] == SENDING;
+            stale_view[n] <= age[n] >= STALE_EVENTS;
+            age_view[n] <= age[n];
         end
         free_first <= first_slot(free_view);
         free_any <= |free_view;
@@ -170,13 +186,13 @@ module readout_slots #(
     );
 
     // OPEN STORES
-    // A storing slot has an entry with its slot, tag, age and the columns
-    // that are done
+    // A storing slot has an entry with its slot, event number, age and the
+    // columns that are done
     wire                entry_valid [0:STORES-1];
     wire [4:0]          entry_slot  [0:STORES-1];
     wire [COLUMNS-1:0]  entry_done  [0:STORES-1];
     wire [4:0]          entry_age   [0:STORES-1];
-    wire [TAG_BITS-1:0] entry_tag   [0:STORES-1];
+    wire [15:0]         entry_event [0:STORES-1];
     reg  [STORES-1:0]   entry_load = {STORES{1'b0}};
     reg                 entry_next_valid = 1'b0, entry_new = 1'b0;
     reg  [4:0]          entry_next_slot = 5'd0;
@@ -192,12 +208,12 @@ module readout_slots #(
             // the age could wrap, and the age of a free entry is not read
             wire [4:0] aged = tick ? entry_age[e] + 5'd1 : entry_age[e];
 
-            tmr_reg #(.WIDTH(20)) entry_register (
+            tmr_reg #(.WIDTH(30)) entry_register (
                 .clk(clk),
                 .reset(reset),
                 .load(entry_load[e]),
-                .next({entry_next_valid, entry_next_slot, entry_next_done, entry_new ? operand_tag : entry_tag[e]}),
-                .value({entry_valid[e], entry_slot[e], entry_done[e], entry_tag[e]})
+                .next({entry_next_valid, entry_next_slot, entry_next_done, entry_new ? operand : entry_event[e]}),
+                .value({entry_valid[e], entry_slot[e], entry_done[e], entry_event[e]})
             );
 
             tmr_reg #(.WIDTH(5)) age_register (
@@ -263,7 +279,7 @@ module readout_slots #(
     wire        newest_valid, newest_stored;
     wire [1:0]  newest_entry;
     wire [4:0]  newest_slot, newest_age;
-    reg         newest_load = 1'b0, newest_next_stored = 1'b0;
+    reg         newest_next_stored = 1'b0;
     reg  [15:0] operand = 16'd0;
 
     tmr_reg #(.WIDTH(30)) newest_register (
@@ -277,9 +293,7 @@ module readout_slots #(
     );
 
     // A column's event is compared with the newest one a cycle after its
-    // request rises, so a join waits for both to be registered. The low
-    // bits are enough while the newest store is open, which is at most two
-    // event periods.
+    // request rises, so a join waits for both to be registered
     reg [COLUMNS-1:0] start_kept = {COLUMNS{1'b0}}, newest_match = {COLUMNS{1'b0}};
     reg               newest_storing = 1'b0;
 
@@ -287,7 +301,7 @@ module readout_slots #(
         integer n;
         start_kept <= start_request;
         for (n = 0; n < COLUMNS; n = n + 1)
-            newest_match[n] <= start_event[16*n +: TAG_BITS] == newest[TAG_BITS-1:0];
+            newest_match[n] <= start_event[16*n +: 16] == newest;
         newest_storing <= newest_valid && newest_stored && entry_valid[newest_entry];
     end
 
@@ -484,7 +498,7 @@ module readout_slots #(
         end
 
     // COMPARE
-    reg  [SLOTS-1:0]    equal = {SLOTS{1'b0}}, older = {SLOTS{1'b0}}, undecided_equal = {SLOTS{1'b0}};
+    reg  [SLOTS-1:0]    older = {SLOTS{1'b0}}, undecided_equal = {SLOTS{1'b0}};
     reg  [SLOTS-1:0]    equal_now, older_now;
     reg  [STORES-1:0]   entry_equal = {STORES{1'b0}}, entry_equal_now;
     reg                 newest_missing = 1'b0, newest_equal = 1'b0, newest_later = 1'b0;
@@ -498,14 +512,13 @@ module readout_slots #(
             older_now[i] = !equal_now[i] && !difference[TAG_BITS-1];
         end
         for (i = 0; i < STORES; i = i + 1)
-            entry_equal_now[i] = entry_valid[i] && entry_tag[i] == operand[TAG_BITS-1:0];
+            entry_equal_now[i] = entry_valid[i] && entry_event[i] == operand;
     end
 
     always @(posedge clk)
         if (compare_step) begin
-            equal <= equal_now;
             older <= older_now;
-            undecided_equal <= undecided_view & equal_now;
+            undecided_equal <= undecided_view & ~stale_view & equal_now;
             entry_equal <= entry_equal_now;
             newest_missing <= !newest_valid;
             newest_equal <= operand == newest;
@@ -517,6 +530,7 @@ module readout_slots #(
     // of its last column. The flags for DECIDE are set only in this step,
     // so they stand for exactly one DECIDE.
     reg [SLOTS-1:0]   match_first = {SLOTS{1'b0}}, orphans = {SLOTS{1'b0}}, target = {SLOTS{1'b0}};
+    reg [4:0]         matched_age = 5'd0, matched_age_now;
     reg               match_any = 1'b0, match_awaiting = 1'b0, end_accepted = 1'b0;
     reg [1:0]         join_entry = 2'd0;
     reg               deciding_reset = 1'b0, deciding_decision = 1'b0, deciding_join = 1'b0;
@@ -532,6 +546,12 @@ module readout_slots #(
 
     // The FIND registers other than the DECIDE flags follow a single copy
     // of the step, as OPERAND and COMPARE do
+    always @* begin
+        matched_age_now = 5'd0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            matched_age_now = matched_age_now | (age_view[i] & {5{undecided_equal[i]}});
+    end
+
     always @(posedge clk)
         find_step <= compare_step || (step == SELECT && any_request && !long_request);
 
@@ -539,8 +559,9 @@ module readout_slots #(
         if (find_step) begin
             match_first <= first_slot(undecided_equal);
             match_any <= |undecided_equal;
-            match_awaiting <= |(awaiting_view & equal);
-            orphans <= undecided_view & older;
+            match_awaiting <= |(awaiting_view & undecided_equal);
+            matched_age <= matched_age_now;
+            orphans <= undecided_view & ~undecided_equal & (stale_view | (older & {SLOTS{!(|undecided_equal)}}));
             join_entry <= entry_equal[0] ? 2'd0 : entry_equal[1] ? 2'd1 : entry_equal[2] ? 2'd2 : 2'd3;
             end_accepted <= accepted_view[end_slot];
             target <= (slot_onehot(end_slot) & {SLOTS{target_end}}) | (free_first & {SLOTS{target_free}})
@@ -562,8 +583,18 @@ module readout_slots #(
     end
 
     // DECIDE
-    // Everything APPLY writes is registered here, so APPLY only loads.
+    // Everything APPLY writes is registered here, so APPLY only loads. A
+    // decision that matches a slot releases every undecided slot stored
+    // before it, which the ages order without reference to the numbers.
     wire [4:0] match_slot = slot_number(match_first);
+    reg  [SLOTS-1:0] stored_before, released;
+
+    always @* begin
+        for (i = 0; i < SLOTS; i = i + 1)
+            stored_before[i] = match_any && undecided_view[i] && !match_first[i] && age_view[i] > matched_age;
+        released = orphans | stored_before;
+    end
+
     wire       pushes = (deciding_decision && operand_accept && match_awaiting) || (ends && end_accepted);
     reg  [21:0] event_code = 22'd0;
     reg  [12:0] missing_code = 13'd0;
@@ -583,7 +614,7 @@ module readout_slots #(
             action[n] <= HOLD;
             if (deciding_reset && (undecided_view[n] || accepted_view[n]))
                 action[n] <= RELEASE;
-            else if (deciding_decision && (orphans[n] || (match_first[n] && !operand_accept)))
+            else if (deciding_decision && (released[n] || (match_first[n] && !operand_accept)))
                 action[n] <= RELEASE;
             else if (deciding_decision && match_first[n])
                 action[n] <= ACCEPT;
@@ -634,7 +665,7 @@ module readout_slots #(
         start_ack_mask <= deciding_join || deciding_start ? column_mask : {COLUMNS{1'b0}};
         done_ack_mask <= deciding_done ? done_group : {COLUMNS{1'b0}};
         decision_take <= deciding_decision;
-        orphans_released <= deciding_decision ? orphans : {SLOTS{1'b0}};
+        orphans_released <= deciding_decision ? released : {SLOTS{1'b0}};
         drop_seen <= start_new && !start_takes;
         decision_unmatched <= deciding_decision && !match_any;
         missing_seen <= ends && done_now != ALL_COLUMNS;

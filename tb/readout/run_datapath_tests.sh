@@ -74,7 +74,7 @@ while IFS='|' read -r label file expression case; do
     fi
 done <<'EOF'
 share_bits_swapped|rtl/readout_column.v|s/{share_code\[16\], share_code\[8\], share_code\[4\]/{share_code[16], share_code[4], share_code[8]/|normal
-absent_not_zero|rtl/readout_column.v|s/!present\[l\])/1'b0)/|normal
+absent_not_zero|rtl/readout_column.v|s/!linked\[l\])/1'b0)/|normal
 join_rule_off|rtl/readout_buffer.v|s/wire joined_hit = slot_hits\[scrub_column\];/wire joined_hit = 1'b0;/|joined_word
 EOF
 wait

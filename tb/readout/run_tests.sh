@@ -13,7 +13,8 @@ done
 rtl="rtl/readout.v rtl/readout_column.v rtl/readout_slots.v rtl/readout_buffer.v rtl/readout_decision.v
      rtl/readout_registers.v rtl/link_fifo.v rtl/ram.v rtl/secded.v rtl/tmr.v rtl/cdc.v"
 cases=${*:-"normal drops latency latency_lower busy_burst reset_alg reset_eth reset_left reset_right reset_hk
-            absent_link spread_absent absent_column upset replay_reset_storing replay_orphan replay_short_reset
+            absent_link spread_absent spread_whole late_link wrong_number number_jump absent_column upset
+            replay_reset_storing replay_orphan replay_short_reset
             replay_join"}
 
 compile() {
@@ -82,14 +83,14 @@ while IFS='|' read -r label file expression case; do
         wait
     fi
 done <<'EOF'
-no_orphan_rule|rtl/readout_slots.v|s/orphans <= undecided_view \& older;/orphans <= {SLOTS{1'b0}};/|replay_orphan
+no_orphan_rule|rtl/readout_slots.v|s/released = orphans | stored_before;/released = {SLOTS{1'b0}};/|replay_orphan
 join_closed_slot|rtl/readout_slots.v|s/deciding_entry ? 4'd1 << end_entry/1'b0 ? 4'd1 << end_entry/|replay_join
 sweep_write_dropped|rtl/readout_decision.v|s/wire        push = write_enable \&\& !write_hold;/wire push = write_enable \&\& write_ready;/|latency_lower
 reset_unseen|rtl/readout_decision.v|s/assign alg_reset_seen = eth_seen;/assign alg_reset_seen = 1'b0;/|replay_short_reset
 no_reject_sweep|rtl/readout_decision.v|s/wire sweep_start = second_step \&\& changing \&\& change_ends_kept \&\& new_after_target;/wire sweep_start = 1'b0;/|latency
 slot_data_uncorrected|rtl/readout_slots.v|s/queue_event <= event_decoded\[15:0\];/queue_event <= {event_decoded[15:1], event_read[3]};/|upset
 scrub_writes_wrong|rtl/readout_buffer.v|s/kept <= result_data;/kept <= result_data ^ 16'h0100;/|upset
-done_without_head|rtl/readout_column.v|s/all_taken ? headed : pending_left/all_taken ? 4'hF : pending_left/|absent_column
+done_without_head|rtl/readout_column.v|s/all_taken ? complete \& {4{!skipping}} : pending_left/all_taken ? 4'hF : pending_left/|absent_column
 done_per_column|rtl/readout_slots.v|s/done_operand \&\& column_mask\[i\]/done_operand \&\& i == index/|spread_absent
 column_words_swapped|rtl/readout_column.v|s/assign write_word = second ? {bytes\[15:8\], bytes\[31:24\]} : {bytes\[7:0\], bytes\[23:16\]};/assign write_word = second ? {bytes[7:0], bytes[23:16]} : {bytes[15:8], bytes[31:24]};/|normal
 EOF

@@ -54,36 +54,50 @@ module tb_readout;
     reg  [255:0] event_l = 0, event_r = 0;
     reg  [127:0] tower_l = 0, tower_r = 0;
     reg  [15:0]  enable_l = 16'hFFFF, enable_r = 16'hFFFF;
-    integer      cycle_l = 0, cycle_r = 0, number_l = 0, number_r = 0;
+    integer      cycle_l = -30, cycle_r = -30, number_l = 0, number_r = 0;
     integer      skew_l [0:15];
     integer      skew_r [0:15];
     integer      j;
     reg          links_on = 1;
+    reg          wrong_numbers = 0;          // link 0 of each side sends a wrong number in every third event
     integer      late_head_event = -1;       // one extra head on right pair 0
     integer      late_head_cycle = -1;
     reg  [15:0]  enabled_l [0:4095];        // links with a head, by event
     reg  [15:0]  enabled_r [0:4095];
 
     // The wide spread puts both sides' first heads in cycle 0 and their
-    // last in cycle 20, the most the specification allows over 32 links
+    // last in cycle 52, the most the specification allows over 32 links
     reg wide_spread = 0;
 
     initial begin
-        if ($test$plusargs("case=spread_absent"))
+        if ($test$plusargs("case=spread_absent") || $test$plusargs("case=spread_whole"))
             wide_spread = 1;
         for (j = 0; j < 16; j = j + 1) begin
-            skew_l[j] = wide_spread ? (j * 4) % 21 : (j * 3) % 11;
-            skew_r[j] = wide_spread ? (j * 8) % 21 : (j * 5) % 17 + 2;
+            skew_l[j] = wide_spread ? (j * 37) % 53 : (j * 3) % 11;
+            skew_r[j] = wide_spread ? 52 - (15 - j) * 37 % 53 : (j * 5) % 17 + 2;
         end
+        if ($test$plusargs("case=late_link"))
+            skew_l[3] = 60;
     end
+
+    // A frame runs on into the next period when its link's skew is above
+    // 38, so each link follows the event of its own last head
+    integer position_l, frame_l, position_r, frame_r;
 
     always @(posedge clk_link_l) begin
         for (j = 0; j < 16; j = j + 1) begin
-            frame_start_l[j] <= links_on && enable_l[j] && number_l >= 1 && number_l <= last_event && cycle_l == skew_l[j];
-            event_l[16*j +: 16] <= number_l;
-            valid_l[j] <= links_on && enable_l[j] && number_l >= 1 && number_l <= last_event && cycle_l >= skew_l[j] + 2
-                          && cycle_l < skew_l[j] + 162 && (cycle_l - skew_l[j]) % 2 == 0;
-            tower_l[8*j +: 8] <= tower_byte(number_l, 0, j, (cycle_l - skew_l[j] - 2) / 2);
+            position_l = cycle_l - skew_l[j];
+            frame_l = number_l;
+            if (position_l < 0) begin
+                position_l = position_l + 200;
+                frame_l = number_l - 1;
+            end
+            frame_start_l[j] <= links_on && enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l == 0;
+            if (position_l == 0)
+                event_l[16*j +: 16] <= frame_l ^ (wrong_numbers && j == 0 && frame_l % 3 == 0 ? 16'h0004 : 16'h0000);
+            valid_l[j] <= links_on && enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l >= 2
+                          && position_l < 162 && position_l % 2 == 0;
+            tower_l[8*j +: 8] <= tower_byte(frame_l, 0, j, (position_l - 2) / 2);
         end
         if (cycle_l == 40)
             enabled_l[number_l % 4096] <= enable_l;
@@ -96,13 +110,21 @@ module tb_readout;
 
     always @(posedge clk_link_r) begin
         for (j = 0; j < 16; j = j + 1) begin
-            frame_start_r[j] <= (links_on && enable_r[j] && number_r >= 1 && number_r <= last_event && cycle_r == skew_r[j])
+            position_r = cycle_r - skew_r[j];
+            frame_r = number_r;
+            if (position_r < 0) begin
+                position_r = position_r + 200;
+                frame_r = number_r - 1;
+            end
+            frame_start_r[j] <= (links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0)
                                 || (j == 0 && number_r == late_head_cycle && cycle_r == 190);
-            event_r[16*j +: 16] <= (j == 0 && number_r == late_head_cycle && cycle_r == 190)
-                                   ? late_head_event : number_r;
-            valid_r[j] <= links_on && enable_r[j] && number_r >= 1 && number_r <= last_event && cycle_r >= skew_r[j] + 2
-                          && cycle_r < skew_r[j] + 162 && (cycle_r - skew_r[j]) % 2 == 0;
-            tower_r[8*j +: 8] <= tower_byte(number_r, 1, j, (cycle_r - skew_r[j] - 2) / 2);
+            if (j == 0 && number_r == late_head_cycle && cycle_r == 190)
+                event_r[16*j +: 16] <= late_head_event;
+            else if (position_r == 0)
+                event_r[16*j +: 16] <= frame_r ^ (wrong_numbers && j == 0 && frame_r % 3 == 0 ? 16'h0004 : 16'h0000);
+            valid_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r >= 2
+                          && position_r < 162 && position_r % 2 == 0;
+            tower_r[8*j +: 8] <= tower_byte(frame_r, 1, j, (position_r - 2) / 2);
         end
         if (cycle_r == 40)
             enabled_r[number_r % 4096] <= enable_r;
@@ -122,6 +144,8 @@ module tb_readout;
     reg  [31:0] scan_status = 0;
     integer     cycle_a = 0, number_a = 0;
     reg         alg_on = 1;
+    integer     alg_jump = -1;              // first event numbered 222 higher by the algorithm domain
+    reg         waiting_check = 1;
     integer     last_frame = 1000000;
     integer     trigger_latency = 4, trigger_old = 4, trigger_target = -1;
     reg         rejected [0:4095];
@@ -154,10 +178,10 @@ module tb_readout;
 
     always @(posedge clk_alg) begin
         scan_start <= alg_on && cycle_a == 10 && number_a >= 2;
-        scan_event <= number_a - 1;
+        scan_event <= number_a - 1 + (alg_jump >= 0 && number_a - 1 >= alg_jump ? 222 : 0);
         scan_status <= link_status(number_a - 1);
         frame_start <= alg_on && cycle_a == 100 && number_a >= 2 && number_a - 1 <= last_frame;
-        frame_event <= number_a - 1;
+        frame_event <= number_a - 1 + (alg_jump >= 0 && number_a - 1 >= alg_jump ? 222 : 0);
         if (cycle_a == 149) begin
             cycle_a <= 0;
             number_a <= number_a + 1;
@@ -251,6 +275,7 @@ module tb_readout;
     integer     read_time [0:3];
     integer     eth_cycle = 0;
     reg  [15:0] expected_word [0:3];
+    reg  [10:0] read_where [0:3];
     reg         expected_check [0:3];
     integer     issue = 0, arrive = 0;
     reg         mac_busy = 0;
@@ -275,7 +300,8 @@ module tb_readout;
             if (word_error)
                 word_errors = word_errors + 1;
             else if (expected_check[arrive % 4] && word_data !== expected_word[arrive % 4]) begin
-                $display("FAIL %0t ns: word %h, expected %h", $time / 1000, word_data, expected_word[arrive % 4]);
+                $display("FAIL %0t ns: word %h, expected %h (column %0d, word %0d)", $time / 1000, word_data,
+                         expected_word[arrive % 4], read_where[arrive % 4] >> 8, read_where[arrive % 4] & 255);
                 errors = errors + 1;
             end
             arrive = arrive + 1;
@@ -287,6 +313,7 @@ module tb_readout;
             word_read <= 1; word_slot <= slot; word_column <= column; word_index <= index;
             read_time[issue % 4] = eth_cycle;
             expected_word[issue % 4] = expected;
+            read_where[issue % 4] = {column, index};
             expected_check[issue % 4] = check;
             issue = issue + 1;
             @(posedge clk_eth);
@@ -458,8 +485,9 @@ module tb_readout;
                     waiting[s] = waiting[s] + 1;
                 else
                     waiting[s] = 0;
-                // 12 event periods of 250 cycles
-                if (waiting[s] == 3000)
+                // 12 event periods of 250 cycles, or 18 when no decision
+                // matches and only the age releases the slots
+                if (waiting_check && waiting[s] == (alg_jump >= 0 ? 4500 : 3000))
                     fail("slot waits longer than the longest latency allows");
                 if (eth_cycle % 8 == 0)
                 for (t = s + 1; t < SLOTS; t = t + 1)
@@ -511,7 +539,7 @@ module tb_readout;
     // clk_eth edges from a side's first head to the edge after which all
     // four of its columns are granted. The bound is derived in the readout
     // note (Slot controller) and holds while no reset is in progress.
-    localparam GRANT_LIMIT = 29;
+    localparam GRANT_LIMIT = 74;
     integer head_time [0:1];
     integer grant_worst [0:1];
     integer grant_event [0:1];
@@ -863,27 +891,84 @@ module tb_readout;
             expect_register(15'h00B4, packets - before, "PACKETS_SENT since the reset");
         end
 
-        // One link of each side never has a head, so its bytes are zero and
-        // no column is missing
+        // One link of each side never has a head, so its column reports no
+        // done and is flagged missing in every event
         if (test_case == "absent_link") begin
             enable_l[3] = 0;
             enable_r[12] = 0;
+            expected_missing = 8'b0100_0010;
+            last_event = 24;
+            finish_traffic(1, 24);
+            expect_register(15'h00B7, 24, "COLUMNS_MISSING");
+            expect_register(15'h00B0, 0, "READOUT_DROPS");
+        end
+
+        // As absent_link, with the heads spread over 52 link cycles and
+        // both sides' first heads together, so the dones and frame starts
+        // of the two sides meet in the slot controller
+        if (test_case == "spread_absent") begin
+            enable_l[3] = 0;
+            enable_r[12] = 0;
+            expected_missing = 8'b0100_0010;
+            last_event = 24;
+            finish_traffic(1, 24);
+            expect_register(15'h00B7, 24, "COLUMNS_MISSING");
+            expect_register(15'h00B0, 0, "READOUT_DROPS");
+        end
+
+        // Every link of both sides heads within the widest spread, so every
+        // event is sent whole
+        if (test_case == "spread_whole") begin
+            expected_missing = 8'b0000_0000;
             last_event = 24;
             finish_traffic(1, 24);
             expect_register(15'h00B7, 0, "COLUMNS_MISSING");
             expect_register(15'h00B0, 0, "READOUT_DROPS");
         end
 
-        // As absent_link, with the heads spread over 20 link cycles and
-        // both sides' first heads together, so the dones and frame starts
-        // of the two sides meet in the slot controller
-        if (test_case == "spread_absent") begin
-            enable_l[3] = 0;
-            enable_r[12] = 0;
+        // Left link 3 heads 60 link cycles after the first, outside the
+        // window, so its column is flagged missing in every event
+        if (test_case == "late_link") begin
+            expected_missing = 8'b0000_0010;
             last_event = 24;
             finish_traffic(1, 24);
-            expect_register(15'h00B7, 0, "COLUMNS_MISSING");
+            expect_register(15'h00B7, 24, "COLUMNS_MISSING");
             expect_register(15'h00B0, 0, "READOUT_DROPS");
+        end
+
+        // The first link of each side sends a wrong number in every third
+        // event. The events keep their own numbers and are sent whole.
+        if (test_case == "wrong_number") begin
+            accept_ratio = 1;
+            wrong_numbers = 1;
+            expected_missing = 8'b0000_0000;
+            last_event = 18;
+            finish_traffic(1, 18);
+            expect_register(15'h00B0, 0, "READOUT_DROPS");
+            expect_register(15'h00B2, 0, "DECISIONS_DROPPED");
+            expect_register(15'h00B7, 0, "COLUMNS_MISSING");
+        end
+
+        // The algorithm domain's numbering moves 222 up at event 12 while
+        // the links keep theirs, so no later decision matches a slot. Every
+        // slot is released by age, none is matched through its tag, which
+        // equals that of a decision 34 events later, and nothing is sent.
+        if (test_case == "number_jump") begin
+            alg_jump = 12;
+            last_event = 60;
+            wait_event(last_event + 4);
+            // The slots of the last 16 events stay until newer events come
+            waiting_check = 0;
+            for (e = 1; e <= last_event; e = e + 1)
+                if (sent_count[e % 4096] != (e < 8 && wanted(e))) begin
+                    $display("FAIL event %0d sent %0d times", e, sent_count[e % 4096]);
+                    errors = errors + 1;
+                end
+            // Events 8 to 44 get no decision and are 16 events old by event 60
+            register_read(15'h00B1);
+            $display("     READOUT_ORPHANS = %0d", read_value);
+            if (read_value < 37)
+                fail("slots left undecided by the jump not released");
         end
 
         // No link of left column 1 has a head. The column still gets its

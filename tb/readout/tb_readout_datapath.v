@@ -37,7 +37,7 @@ module tb_readout_datapath;
     reg  [255:0] event_l = 0, event_r = 0;
     reg  [127:0] tower_l = 0, tower_r = 0;
     reg  [15:0]  enable_l = 16'hFFFF, enable_r = 16'hFFFF;
-    integer      cycle_l = 0, cycle_r = 0, number_l = 0, number_r = 0;
+    integer      cycle_l = -30, cycle_r = -30, number_l = 0, number_r = 0;
     integer      skew_l [0:15];
     integer      skew_r [0:15];
     reg  [15:0]  enabled_l [0:255];         // links with a head, by event
@@ -47,17 +47,29 @@ module tb_readout_datapath;
 
     initial
         for (j = 0; j < 16; j = j + 1) begin
-            skew_l[j] = (j * 7) % 24;            // the full window
+            skew_l[j] = (j * 37) % 53;           // the full window
             skew_r[j] = (j * 5) % 17 + 2;
         end
 
+    // A frame runs on into the next period when its link's skew is above
+    // 38, so each link follows the event of its own last head. Event 0
+    // gives the crossings their numbers and is not stored.
+    integer position_l, frame_l, position_r, frame_r;
+
     always @(posedge clk_link_l) begin
         for (j = 0; j < 16; j = j + 1) begin
-            frame_start_l[j] <= enable_l[j] && number_l >= 1 && number_l <= last_event && cycle_l == skew_l[j];
-            event_l[16*j +: 16] <= number_l;
-            valid_l[j] <= enable_l[j] && number_l >= 1 && number_l <= last_event && cycle_l >= skew_l[j] + 2
-                          && cycle_l < skew_l[j] + 162 && (cycle_l - skew_l[j]) % 2 == 0;
-            tower_l[8*j +: 8] <= tower_byte(number_l, 0, j, (cycle_l - skew_l[j] - 2) / 2);
+            position_l = cycle_l - skew_l[j];
+            frame_l = number_l;
+            if (position_l < 0) begin
+                position_l = position_l + 200;
+                frame_l = number_l - 1;
+            end
+            frame_start_l[j] <= enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l == 0;
+            if (position_l == 0)
+                event_l[16*j +: 16] <= frame_l;
+            valid_l[j] <= enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l >= 2
+                          && position_l < 162 && position_l % 2 == 0;
+            tower_l[8*j +: 8] <= tower_byte(frame_l, 0, j, (position_l - 2) / 2);
         end
         if (cycle_l == 30)
             enabled_l[number_l % 256] <= enable_l;
@@ -70,11 +82,18 @@ module tb_readout_datapath;
 
     always @(posedge clk_link_r) begin
         for (j = 0; j < 16; j = j + 1) begin
-            frame_start_r[j] <= enable_r[j] && number_r >= 1 && number_r <= last_event && cycle_r == skew_r[j];
-            event_r[16*j +: 16] <= number_r;
-            valid_r[j] <= enable_r[j] && number_r >= 1 && number_r <= last_event && cycle_r >= skew_r[j] + 2
-                          && cycle_r < skew_r[j] + 162 && (cycle_r - skew_r[j]) % 2 == 0;
-            tower_r[8*j +: 8] <= tower_byte(number_r, 1, j, (cycle_r - skew_r[j] - 2) / 2);
+            position_r = cycle_r - skew_r[j];
+            frame_r = number_r;
+            if (position_r < 0) begin
+                position_r = position_r + 200;
+                frame_r = number_r - 1;
+            end
+            frame_start_r[j] <= enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0;
+            if (position_r == 0)
+                event_r[16*j +: 16] <= frame_r;
+            valid_r[j] <= enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r >= 2
+                          && position_r < 162 && position_r % 2 == 0;
+            tower_r[8*j +: 8] <= tower_byte(frame_r, 1, j, (position_r - 2) / 2);
         end
         if (cycle_r == 30)
             enabled_r[number_r % 256] <= enable_r;
@@ -234,6 +253,19 @@ module tb_readout_datapath;
     reg     [7:0] slot_done [0:SLOTS-1];
     reg     slot_complete [0:SLOTS-1];
     integer next_slot = 0, s, c, slot_index, column_index, search;
+
+    // A column reports its done only when its four links had a head
+    function [7:0] columns_whole(input integer event_number);
+        integer column;
+        reg [15:0] links;
+        begin
+            for (column = 0; column < 8; column = column + 1) begin
+                links = column < 4 ? enabled_l[event_number % 256] : enabled_r[event_number % 256];
+                columns_whole[column] = links[2*(column%4)] && links[2*(column%4)+1] && links[2*(column%4)+8]
+                                        && links[2*(column%4)+9];
+            end
+        end
+    endfunction
     reg     granted;
     integer grants = 0;
 
@@ -275,7 +307,7 @@ module tb_readout_datapath;
                     write_joined[column_index] <= 0;
                     done_ack[column_index] <= 1;
                     slot_done[slot_index] = slot_done[slot_index] | (8'd1 << column_index);
-                    if ((slot_done[slot_index] | (8'd1 << column_index)) == 8'hFF)
+                    if ((slot_done[slot_index] | (8'd1 << column_index)) == columns_whole(slot_event[slot_index]))
                         slot_complete[slot_index] = 1;
                 end
         end
