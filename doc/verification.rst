@@ -362,22 +362,52 @@ top whose busy is never driven and passes only if it fails.
 Running
 -------
 
-==========================================  ====================================
-Command                                     Runs
-==========================================  ====================================
-``make -f flow/top.mk model-test``          model unit test and its bad inputs
-``make -f flow/top.mk readout-selftest``    decoder, packet check and PHY model
-                                            on built waveforms
-``make -f flow/top.mk top-test``            the short cases, 12 at a time
-``make -f flow/top.mk top-full``            short and full-length cases
-``make -f flow/top.mk top-4state``          four-state run in Icarus
-``make -f flow/top.mk top-4state-bad``      four-state check on a bad top
-``make -f flow/top.mk top-cases``           regenerates the case files
-==========================================  ====================================
+================================================  ====================================
+Command                                           Runs
+================================================  ====================================
+``make -f flow/top.mk model-test``                model unit test and its bad inputs
+``make -f flow/top.mk readout-selftest``          decoder, packet check and PHY model
+                                                  on built waveforms
+``make -f flow/top.mk top-test``                  the short cases, 12 at a time
+``make -f flow/top.mk top-full``                  short and full-length cases
+``make -f flow/top.mk top-4state``                four-state run in Icarus
+``make -f flow/top.mk top-4state-bad``            four-state check on a bad top
+``make -f flow/top.mk top-cases``                 regenerates the case files
+``make -f flow/top.mk runner-selftest``           the runner's verdicts on a stand-in
+                                                  bench
+``make -f flow/release.mk release-coverage``      line coverage of the short cases, at
+                                                  a release
+``make -f flow/release.mk release-netlist``       the smoke case on the synthesized
+                                                  netlist, at a release
+================================================  ====================================
 
 The runner prints one line per case and ends with ``N passed, M failed``. A
 case that crashes, times out or prints no verdict counts as failed. Logs are
 in ``build/top/logs/``.
+
+Known misses
+^^^^^^^^^^^^
+
+A case that fails for a reason we have not yet fixed stays in the run and is
+listed in ``tests/cases/top/known_misses.txt``. Each entry gives the case, the
+error count and the first error exactly as the bench prints them in its FAIL
+line, and the reason. The runner reports the case as ``MISS`` only when it
+fails with that count and that first error, with exit code 1 and no design
+assertion. Any other outcome fails the run: more or fewer errors, another
+first error, a crash, a time-out or a pass. An entry without its count, and a
+listed case that is not among the cases run, stop the runner before any case
+starts. When a change alters a miss's failure, the entry is updated from the
+new FAIL line, together with its reason.
+
+``runner-selftest`` runs the runner on a stand-in bench
+(``tests/cases/runner/fake_bench.py``) whose case files say what to print and
+how to end. With every case but one listed under the same expected failure,
+it checks that only the case failing exactly as listed is a miss, that more
+errors, another first error, a design assertion, a crash with or without the
+listed FAIL line, a time-out and a pass each fail, and that an unlisted
+passing case passes. It also checks that an entry without its count and a
+listed case left out of the run stop the runner. It takes about 4 s and needs
+no Verilator build.
 
 Last run
 --------
@@ -539,6 +569,61 @@ pin and clock plan.
 Within any one run the latency never moved by more than 0.25 ns. Between
 runs it takes one of two values 13.3 ns apart, one ``clk_alg`` cycle,
 depending on where the frames fall in that cycle.
+
+Release checks
+--------------
+
+Two checks run at a release and not in CI.
+
+``release-coverage`` builds the bench of ``top-test`` with Verilator's
+``--coverage-line`` and runs every short case on it, with the known misses
+held to their listed failures. A module bound into ``sorter_top`` writes each
+run's data from its ``final`` block. The merged data is counted per RTL file,
+and the check fails below 90 % of lines, when a case writes no data, when a
+case fails beyond the listed misses, or when a file with procedural code has
+no line points. Verilator counts lines of procedural code only, so
+``link_pad.v``, ``obj_pad.v``, ``rgmii_pad.v`` and ``alg_config.v``, which
+hold only assignments and instances, are not in the figure.
+
+``release-netlist`` synthesizes ``sorter_top`` with the script of the
+full-design synthesis and runs ``readout_random`` on the netlist through the
+same bench. It then runs the case again with one decoded packet byte
+inverted, which must fail on that byte and on the FCS. The netlist is
+simulated with Yosys' ECP5 cell models, the primitive models in ``sim/``, and
+our behavioural ``DP16KD`` and ``MULT18X18D``, since Yosys gives neither with
+behaviour. On a netlist the bench cannot reach a RAM or register by name, so
+the following are skipped or differ from the RTL runs:
+
+* The RAMs are not zeroed through VPI, because the netlist's RAMs already
+  start at their INITVAL of zero. Any upset access fails the case, so the
+  upset, TMR and quiet-counter cases cannot run.
+* The RTL's assertions are not in the netlist.
+* Flip-flops start at their reset values, not at Verilator's random power-up
+  values.
+* The simulation has no delays.
+
+The figures below are from the release run on an export of ``c0c038b`` (run
+record "Release checks: line coverage and the netlist smoke case").
+
+===========================  ==================================================
+Check                        Result
+===========================  ==================================================
+line coverage                96.9 % (2,825 of 2,914 lines), 55 cases, the three
+                             known misses as listed
+lowest files                 ``map_banks.v`` 55.6 %, ``scan_reader.v`` 81.7 %,
+                             ``sorted_list.v`` 85.8 %, ``readout_buffer.v``
+                             87.7 %
+netlist smoke case           ``readout_random`` passes in 132 s, latency
+                             2,708.233 to 2,708.383 ns as on the RTL, the
+                             inverted byte is caught
+===========================  ==================================================
+
+Of the 89 lines never hit, 43 are function bodies that Verilator does not
+count as run (constant functions and one function called only from
+continuous assignments) and five are assertion branches. The rest are paths
+that no short case takes. Among them is the scrubber's write-back of a
+corrected readout buffer word (DRAIN, LOAD and WRITE), so no top-level case
+writes a buffer word back.
 
 Not checked
 -----------
