@@ -62,7 +62,7 @@ pointer or handshake has crossed. Three kinds of crossing break these rules
 as built, and the table says so in their rows: ``READ_MARGIN`` and the
 decision sender's accept latency, target and pending cross as voted values,
 STATUS bits 6 and 8 cross as logic of several registers, and each readout
-crossing reads its side's event number and joined flags on ``clk_eth``
+crossing reads its side's event number and present flags on ``clk_eth``
 without a synchronizer.
 
 The bound is the routed delay that the flow's crossing check allows from the
@@ -101,20 +101,23 @@ pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
      - copies (``sync_copies``)
      - 8 ns
    * - link to eth
-     - raw towers, 16 tower files per side of 16 entries (byte and SECDED
+     - raw towers, 16 tower files per side of 32 entries (byte and SECDED
        share)
-     - distributed RAM written on the link clock and read on ``clk_eth`` at
-       the tower pointer. A tower is published a cycle after the latest
-       link's byte is written. The joined flags clear and mask the words in
-       the same registers.
+     - distributed RAM written on the link clock and read on ``clk_eth`` by
+       the count of towers taken. A tower is published a cycle after the
+       latest link's byte is written. The present flags clear and mask the
+       words in the same registers.
      - None. The check takes only registers named ``storage`` as FIFO
        entries, so it fails these loads.
    * - link to eth
-     - event number of the side (16 bits) and the joined flag of each link
-       (word masks and the mask of columns that report done)
-     - read on ``clk_eth`` without a synchronizer, as values that hold from
-       the head pointer's step until the next first head. The last towers of
-       an event can read the next event's flags (Design review, row 29).
+     - the side's event number and its valid flag (17 bits), and the
+       present flag of each link (word masks and the mask of columns that
+       report done)
+     - voted values read on ``clk_eth`` without a synchronizer. The number
+       loads at the first head, when the head pointer steps, and holds
+       until the next first head. The present flags load at the window end
+       and hold until the next one, at least 172 link cycles later, by when
+       the event has been published and taken.
      - None, the check fails them.
    * - link to hk
      - aligned flag of each link (``LINK_ALIGNED`` and busy)
@@ -136,11 +139,13 @@ pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
        ``clk_hk`` cycles before they are read.
      - Request 20 ns, acknowledge 10 ns. The handed sums reach the counters
        through logic, so the check fails them.
-   * - link to hk, hk to link
-     - ``EYE`` reads: address bits 3:0 out, one 19-bit word back with the
-       address that picked it
-     - two-flop synchronizers both ways. The read answers once the
-       returned address matches and two samples in a row agree.
+   * - hk to link, link to hk
+     - ``EYE`` reads: address bits 3:0 and a request toggle out, one 19-bit
+       word of the address and the value back with the request's echo
+     - read handshake (``read_sync``), two-flop synchronizers both ways.
+       The link domain takes one word per request and echoes the request a
+       cycle later. A read answers only when two samples in a row carry its
+       own echo, agree, and hold the address asked for.
      - 10 ns out, 20 ns back
    * - hk to link
      - coefficient bank selection (``coeff_pending``, ``coeff_bank_new``,
@@ -170,17 +175,20 @@ pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
      - Gray register, two-flop synchronizer and agreement filter
        (``gray_sync``)
      - 13.3 ns
-   * - alg to hk, hk to alg
+   * - hk to alg, alg to hk
      - ``READ_POINT``, ``LINK_STATUS``, active set and per-link counter
-       reads (eight address bits out, a word of the address and the 32-bit
-       value back), the counter clear toggle and the ``clk_hk`` reset of the
-       counters
-     - two-flop synchronizers both ways. The read answers once the returned
-       address matches and two samples in a row agree.
+       reads (eight address bits and a request toggle out, a 40-bit word of
+       the address and the value back with the echo), the counter clear
+       toggle and the ``clk_hk`` reset of the counters
+     - read handshake (``read_sync``) as for ``EYE``, and a counter is taken
+       only as it passes the head of its ring. Two-flop synchronizers for
+       the clear and the reset.
      - 13.3 ns out, 20 ns back
    * - alg to hk
-     - ``reset_alg`` and ``latency_settled`` (commit)
-     - two-flop synchronizer
+     - ``reset_alg``, ``latency_settled`` and the flag that the event number
+       has its offset (commit)
+     - two-flop synchronizer each. The offset flag must then hold for eight
+       ``clk_hk`` cycles, longer than the event number takes to cross.
      - 20 ns
    * - alg to hk
      - STATUS bit 8 and busy, read point valid
@@ -338,6 +346,11 @@ Values formed before the synchronizer
   STATUS bits 6 and 8 are formed by logic in the sending domains, and the
   monitor takes the read point valid bit the same way. A glitch of that
   logic that is sampled shows for one ``clk_hk`` cycle in STATUS and in busy.
+  The aligned flags and the read point valid bit keep their last value while
+  their clock is stopped, so after the synchronizer the register file clears
+  bit 8 while the reference is missing, the ULC PLL unlocked or ``clk_alg``
+  in reset, and a side's ``LINK_ALIGNED`` bits and bit 6 while the side's
+  clock is missing or its domain in reset.
   ``READ_MARGIN`` is sampled after the register file's vote, so a new margin
   can be seen as a mix of old and new bits for a ``clk_alg`` cycle after a
   host write.
@@ -374,7 +387,8 @@ outputs, never a decode of a counter or of state.
        Coefficient RAM contents and port B are untouched, and the commit
        counts the side as having swapped banks. A missing forwarded clock
        stops the side's clock, so its aligned flags keep their last value
-       until the clock returns and the reset takes effect.
+       until the clock returns and the reset takes effect, while STATUS and
+       ``LINK_ALIGNED`` show them clear.
    * - ``clk_alg``
      - ``clk_hk`` reset, ``CONTROL`` bit 0, ULC PLL unlocked (also after a
        reference loss), output edge clock startup not finished, phase not
@@ -442,34 +456,40 @@ report section, an unknown cell or an unrouted netlist stops the check.
 
 On run 31 (commit ``c893b7c``, seed 3, without the TMR bands) the check
 listed 3,581 crossings and failed 873 of them. Every failure broke a
-structure rule, and no crossing that met the rules was over its bound.
+structure rule, and no crossing that met the rules was over its bound. The
+design has changed since, and two out-of-context runs of commit ``2ac36fd``
+give the failures that the whole design should now show. They cover the
+readout alone (728 of 897 crossings fail) and the register file with event
+control, the decision sender and the monitor (233 of 521), each placed and
+routed on seed 1 in the build folder and not kept as a run record. The
+decision FIFO's 58 loads are in both and are counted once below.
 
-=====  =====================  ====================================================
-Count  Kind                   Crossings of the table with this fault
-=====  =====================  ====================================================
-346    no ``async_reg``       readout column byte registers loaded from the tower
-                              files (256), ``start_event`` (32), the register
-                              after the decision FIFO (58)
-256    not a flip-flop        the same byte registers, cleared by the joined flags
-                              through their reset pin
-129    logic in front         ``clk_hk`` counters fed from the handed sums (128),
-                              STATUS bit 6 (1)
-97     voted logic in front   readout column check bits from the tower files and
-                              the joined flags (96), STATUS bit 8 (1)
-45     vote in front          ``READ_MARGIN`` (24), the decision sender's accept
-                              latency, target and pending (21)
-=====  =====================  ====================================================
+=====================  ======  =======  ==================================================
+Kind                   Run 31  2ac36fd  Crossings at ``2ac36fd``
+=====================  ======  =======  ==================================================
+no ``async_reg``       346     58       register after the decision FIFO
+not a flip-flop        256     256      readout column byte registers, cleared by the
+                                        present flags through their reset pin
+logic in front         129     129      ``clk_hk`` counters fed from the handed sums
+                                        (128), STATUS bit 6 (1)
+voted logic in front   97      383      readout byte registers through the tower file
+                                        select (256) and check bits (96), done mask and
+                                        skip flag (30), STATUS bit 8 (1)
+vote in front          45      77       ``READ_MARGIN`` (24), the decision sender's
+                                        accept latency, target and pending (21),
+                                        ``start_event`` from the side's number (32)
+=====================  ======  =======  ==================================================
 
-The log of run 31 was not kept, so the third column comes from reading the
-RTL of ``c893b7c`` against the check's rules. Two out-of-context runs of the
-files of commit ``c0c038b`` confirm it load by load, each placed and routed
-on seed 1 in the build folder and not kept as a run record. The readout
-alone fails 722 of its 891 crossings, and the register file with event
-control, the decision sender and the monitor fails 233 of 520. Together
-they give the kinds and counts of run 31 and 24 more loads of voted logic in
-front, from the mask of columns that report done, which has since been added
-and reads the joined flags into the triplicated state of each readout
-crossing. Every crossing that passes in them is under 1.9 ns.
+At ``c893b7c`` the byte registers took 16-entry tower files straight from
+the RAM, and ``start_event`` was loaded from a single register, so those 256
+and 32 loads failed without ``async_reg`` with the decision FIFO's 58, and
+the check bits and STATUS bit 8 made the 97 of voted logic in front. The log
+of run 31 was not kept, so this split comes from reading the RTL of
+``c893b7c``. Its counts add up to those of the run, and the readout of
+``c0c038b``, which still had that structure, failed out of context in the
+same split, with 24 more loads of voted logic in front from a done mask
+added after ``c893b7c``. Every crossing that passes in the out-of-context
+runs is under 1.9 ns.
 
 What is not checked
 -------------------
@@ -488,10 +508,10 @@ What is not checked
 * The ``LOCK`` outputs, the ``ECLKSYNCB`` STOP nets, ALIGNWD and the divider
   resets are not timed.
 * The check does not show that a FIFO's pointers guard its entries and RAM
-  words, nor does it test the agreement filters or the reset holds. The reset,
+  words, that the values read without a synchronizer hold while they are
+  read, or that the agreement filters and reset holds work. The reset,
   commit and readout cases of the verification plan exercise them in
-  simulation, which does not model a metastable sample. The late read of the
-  joined flags has no test (Design review, row 29).
+  simulation, which does not model a metastable sample.
 * Hold is checked per clock by the flow's timing check from nextpnr's hold
   analysis, which found no violation on run 31. nextpnr does not compare
   clocks of one PLL, so the parity flag into ``clk_fast`` has no hold check.
