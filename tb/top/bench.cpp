@@ -63,6 +63,13 @@ Bench::Bench(const CaseConfig& config, VerilatedContext* context, Vsorter_top* t
     link_level_[link] = 0;
     schedule_link(link);
   }
+
+  // Idle links and absent forwarded clocks never move their pins
+  if (config_.host_only())
+    for (Generator& g : link_) g.next = UINT64_MAX;
+  if (config_.forwarded_clocks_absent)
+    for (Generator& g : link_clock_) g.next = UINT64_MAX;
+
   context_->time(0);
   top_->eval();
   observe();
@@ -269,6 +276,13 @@ void Bench::apply_stimulus(uint64_t time) {
     word = link_level_[link] ? (word | mask) : (word & ~mask);
     ++link_next_bit_[link];
     schedule_link(link);
+  }
+
+  // A dropped side's data pins are held low with its clock and return at their own levels
+  if (config_.drop_data) {
+    left = right = 0;
+    for (int link = 0; link < kLinks; ++link)
+      if (link_level_[link] && !dropped(link / 16, time)) (link < 16 ? left : right) |= 1u << (link % 16);
   }
   top_->link_left = left;
   top_->link_right = right;

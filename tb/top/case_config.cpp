@@ -164,6 +164,14 @@ void read_case(const std::string& path, CaseConfig& c) {
         if (u.bits != 1 && u.bits != 2) throw std::invalid_argument(fields[2]);
         c.upsets.push_back(u);
       }
+      else if (key == "early_commit_us") c.early_commit_us = real(value);
+      else if (key == "links_idle") c.links_idle = number(value) != 0;
+      else if (key == "forwarded_clocks_absent") c.forwarded_clocks_absent = number(value) != 0;
+      else if (key == "coefficient_reads") c.coefficient_reads = int(number(value));
+      else if (key == "drop_data") c.drop_data = number(value) != 0;
+      else if (key == "outage_reads") c.outage_reads = number(value) != 0;
+      else if (key == "tear_reads") c.tear_reads = int(number(value));
+      else if (key == "readout_status_reads") c.readout_status_reads = int(number(value));
       else throw std::invalid_argument("unknown key " + key);
     } catch (const std::exception& e) {
       throw std::runtime_error(path + ":" + std::to_string(line_number) + ": cannot read '" + line + "' (" +

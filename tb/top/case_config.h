@@ -85,6 +85,17 @@ struct CaseConfig {
   std::vector<UpsetSpec> upsets;
   bool quiet_counters = false;        // no memory or scrub counter may move in a run without upsets
   bool readout() const { return accept_probability >= 0.0 || !accept_ranges.empty(); }
+
+  // Host access
+  double early_commit_us = -1.0;      // the first set is written from this time after power-up, then committed
+  bool links_idle = false;            // link data pins held low, and the run only reads registers
+  bool forwarded_clocks_absent = false;  // both forwarded clocks and all link data held low from power-up
+  int coefficient_reads = 0;          // window reads of each written shadow entry, with the links idle
+  bool drop_data = false;             // the dropped side's data pins are held low with its clock
+  bool outage_reads = false;          // STATUS, LINK_ALIGNED and remote registers read during the drop
+  int tear_reads = 0;                 // READ_POINT and LINK_STATUS read back to back, at swept phases
+  int readout_status_reads = 0;       // READOUT_STATUS reads swept across the event
+  bool host_only() const { return links_idle || forwarded_clocks_absent; }
 };
 
 // Throws std::runtime_error with the line on anything it cannot parse.  A later

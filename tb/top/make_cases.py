@@ -130,6 +130,29 @@ SHORT += [
 ]
 
 
+
+# Host access, each case with a power-up seed of its own. Event numbers start
+# near 40,000 for the set written from 20 us after power-up, so that a target
+# taken from an event counter still at zero lies far from every event. The
+# READOUT_STATUS sweep rejects every event while it finds the slot take, then
+# accepts six events in a row in every seventy, which the MAC can send, so that
+# each burst lowers the free slots event by event.
+SHORT += [
+    ("host_commit_before_alignment", dict(seed=71, events=12, event_start=39800, early_commit_us=20, second_event=2,
+                                          second_thresholds=RAISED, second_ring_fractions=RING,
+                                          second_had_fractions=HAD, sim_seed=301, **CONFIGURED)),
+    ("host_coefficient_window", dict(seed=72, links_idle=1, coefficients=COEFFICIENTS, coefficient_reads=6,
+                                     sim_seed=302)),
+    ("host_reference_loss_status", dict(seed=73, events=6, drop="4 ref 60", post_reset_events=6, outage_reads=1,
+                                        tear_reads=40, sim_seed=303)),
+    ("host_right_clock_loss_status", dict(seed=74, events=6, drop="4 right 60", drop_data=1, post_reset_events=6,
+                                          outage_reads=1, sim_seed=304)),
+    ("host_forwarded_clocks_absent", dict(seed=75, forwarded_clocks_absent=1, sim_seed=305)),
+    ("host_readout_status_sweep", dict(seed=76, events=10, accept_events=", ".join("%d-%d" % (n, n + 5) for n in range(180, 1200, 70)),
+                                       readout_status_reads=400, sim_seed=306)),
+]
+
+
 def write(directory, cases):
     os.makedirs(directory, exist_ok=True)
     for name, keys in cases:

@@ -164,6 +164,16 @@ class TopTest {
   std::set<int> may_spoil_;  // one of these events may differ after a datapath upset
   std::pair<int, int> buffer_upset_{-1, 0};  // event index, double-bit
   int spoiled_ = 0;
+
+  // HOST ACCESS
+  void run_host_only();
+  bool commit_early();
+  void read_before_outage(int which);
+  void check_outage(int which, uint64_t from, uint64_t to);
+  void check_tear();
+  void check_readout_status();
+  uint32_t outage_read_point_ = 0, outage_eye_ = 0;
+  int outage_eye_link_ = 0;
 };
 
 static std::string hex(uint32_t value) {
@@ -371,9 +381,11 @@ void TopTest::reset_domain() {
 
 void TopTest::drop_clock() {
   const int which = config_.drop_clock == "left" ? 0 : config_.drop_clock == "right" ? 1 : 2;
+  if (config_.outage_reads) read_before_outage(which);
   const uint64_t from = bench_.now() + 700000;
   const uint64_t to = from + uint64_t(config_.drop_us * 1e6);
   bench_.drop_clock(which, from, to);
+  if (config_.outage_reads) check_outage(which, from, to);
   if (to > from + 20 * kMicro) {
     bench_.run_until(from + 12 * kMicro);
     note("STATUS " + hex(bench_.spi_read(kStatus)) + " during the outage");
@@ -430,7 +442,16 @@ static void zero_memories() {
 
 void TopTest::run() {
   zero_memories();
+  if (config_.host_only()) {
+    run_host_only();
+    return;
+  }
   bench_.run_until(4 * kMicro);
+  // Without a known target the later events cannot be checked
+  if (config_.early_commit_us >= 0 && !commit_early()) {
+    dump_state();
+    return;
+  }
   wait_ready(uint64_t(config_.timeout_us * 1e6), uint64_t(config_.timeout_us * 1e6), "startup");
   const uint32_t id = bench_.spi_read(kId);
   if (id != kIdValue) fail("ID reads " + hex(id));
@@ -444,7 +465,7 @@ void TopTest::run() {
     scrub_before_ = read_counters(kScrubCounters, 6);
   }
   const int first = bench_.next_event_index() + 1;
-  bench_.set_first_checked(first);
+  if (config_.early_commit_us < 0) bench_.set_first_checked(first);
   checked_.push_back({first, first});
 
   std::set<int> watched;
@@ -455,7 +476,7 @@ void TopTest::run() {
     counters_before_.push_back({link + 100, bench_.spi_read(kEventMismatch + link)});
   }
 
-  if (config_.first.present) {
+  if (config_.first.present && config_.early_commit_us < 0) {
     commit(config_.first, "first commit");
     wait_commit_done();
     if (!config_.first.coefficients.empty()) {
@@ -476,6 +497,8 @@ void TopTest::run() {
     accept_from_ = base;
     accept_to_ = 1 << 29;
   }
+  if (config_.tear_reads > 0) check_tear();
+  if (config_.readout_status_reads > 0) check_readout_status();
 
   for (int k = 0; k < config_.events; ++k) {
     bool upset = false;
@@ -1150,6 +1173,309 @@ void TopTest::check_upsets() {
       fail("buffer single-bit upset counted " + std::to_string(read_rise) + " times by the MAC and " +
            std::to_string(scrub_rise) + " by the scrubber, expected one of them or both once");
   }
+}
+
+// HOST ACCESS
+// Runs that only read registers, with the links idle or the forwarded
+// clocks absent from power-up, so that no alignment is waited for
+void TopTest::run_host_only() {
+  bench_.run_until(30 * kMicro);
+  char text[192];
+  if (config_.forwarded_clocks_absent) {
+    int wrong = 0;
+    for (int link = 0; link < kLinks; ++link) {
+      const uint32_t eye = bench_.spi_read(kEye + uint32_t(link));
+      if (eye == 0xFFFFFFFFu) continue;
+      ++wrong;
+      fail("EYE[" + std::to_string(link) + "] reads " + hex(eye) +
+           " with both forwarded clocks absent since power-up, expected ffffffff");
+    }
+    note("STATUS " + hex(bench_.spi_read(kStatus)) + " with both forwarded clocks absent");
+    std::snprintf(text, sizeof text, "%d of 32 EYE reads not all ones with both forwarded clocks absent", wrong);
+    summary_ = text;
+  }
+
+  if (config_.coefficient_reads > 0) {
+    const std::vector<CoefficientWrite>& entries = config_.first.coefficients;
+    if (entries.empty()) throw std::runtime_error("coefficient_reads needs coefficients to write");
+    for (const CoefficientWrite& c : entries) {
+      Coefficient entry;
+      entry.pedestal = uint8_t(c.pedestal);
+      entry.gain = uint16_t(c.gain);
+      bench_.spi_write(kCoefficient + 256 * uint32_t(c.unit) + uint32_t(c.tower), entry.entry());
+    }
+
+    // Each gap is 23.3 ns longer than the last, so the reads fall at every
+    // clk_hk phase and at every step of the scrubber's six-cycle entry
+    int reads = 0, wrong = 0;
+    for (int round = 0; round < config_.coefficient_reads; ++round) {
+      for (const CoefficientWrite& c : entries) {
+        Coefficient entry;
+        entry.pedestal = uint8_t(c.pedestal);
+        entry.gain = uint16_t(c.gain);
+        const double gap_ns = 400.0 + 23.3 * reads;
+        const uint32_t value = bench_.spi(true, kCoefficient + 256 * uint32_t(c.unit) + uint32_t(c.tower), 0, gap_ns);
+        ++reads;
+        if (value == entry.entry()) continue;
+        ++wrong;
+        fail("coefficient window unit " + std::to_string(c.unit) + " tower " + std::to_string(c.tower) + " read " +
+             std::to_string(round + 1) + " returns " + hex(value) + ", written " + hex(entry.entry()));
+      }
+    }
+    std::snprintf(text, sizeof text, "%d coefficient window reads with the links idle, %d wrong", reads, wrong);
+    note(text);
+    summary_ = text;
+  }
+}
+
+// Thresholds, fractions and shadow coefficients written and committed
+// before any event is read. The set must apply a few events after the first
+// read, and pending must clear within 4 + 8 events of that read.
+bool TopTest::commit_early() {
+  const ConfigWrite& set = config_.first;
+  bench_.run_until(uint64_t(config_.early_commit_us * 1e6));
+  for (int i = 0; i < kThresholds; ++i) bench_.spi_write(kThreshold + i, set.config.threshold[i]);
+  for (int w = 0; w < kWorkingPoints; ++w) {
+    bench_.spi_write(kRingFraction + w, set.config.ring_fraction[w]);
+    bench_.spi_write(kHadFraction + w, set.config.had_fraction[w]);
+  }
+  for (const CoefficientWrite& c : set.coefficients) {
+    Coefficient entry;
+    entry.pedestal = uint8_t(c.pedestal);
+    entry.gain = uint16_t(c.gain);
+    bench_.spi_write(kCoefficient + 256 * c.unit + c.tower, entry.entry());
+    shadow_[c.unit][c.tower] = entry;
+  }
+  shadow_config_ = set.config;
+  const uint32_t t7 = bench_.spi_read(kThreshold + 6);
+  if (t7 != set.config.threshold[6]) fail("early commit: THRESHOLD_7 reads " + hex(t7));
+  if (!set.coefficients.empty()) {
+    const CoefficientWrite& c = set.coefficients.front();
+    const uint32_t entry = bench_.spi_read(kCoefficient + 256 * c.unit + c.tower);
+    if (entry != shadow_[c.unit][c.tower].entry()) fail("early commit: shadow coefficient reads " + hex(entry));
+  }
+
+  bench_.spi_write(kCommit, 1);
+  const uint32_t status = bench_.spi_read(kCommitStatus);
+  char text[256];
+  std::snprintf(text, sizeof text, "commit at %.1f us, before alignment: COMMIT_STATUS %s", double(bench_.now()) / 1e6,
+                hex(status).c_str());
+  note(text);
+  if ((status & 3) != 1) fail("commit before alignment not pending or refused, COMMIT_STATUS " + hex(status));
+
+  // The first read falls between the last STATUS read without bit 8 and the first with it
+  const uint64_t deadline = uint64_t(config_.timeout_us * 1e6);
+  uint64_t not_valid = bench_.now();
+  uint16_t number_before = current_number();
+  uint32_t status_read = 0;
+  while (!((status_read = bench_.spi_read(kStatus)) & 0x100)) {
+    if (bench_.now() > deadline)
+      throw std::runtime_error("read point not valid by " + std::to_string(deadline / kMicro) +
+                               " us after the early commit, STATUS " + hex(status_read));
+    not_valid = bench_.now();
+    number_before = current_number();
+  }
+  const uint64_t valid = bench_.now();
+  const uint16_t number_valid = current_number();
+  bench_.set_first_checked(std::max(0, bench_.next_event_index() - 6));
+
+  // Polled back to back, so each poll adds at most one transfer to the span
+  uint32_t commit_status = bench_.spi_read(kCommitStatus);
+  while ((commit_status & 1) && bench_.now() < valid + 100 * kMicro)
+    commit_status = bench_.spi_read(kCommitStatus);
+  const double span_us = double(bench_.now() - not_valid) / 1e6;
+  std::snprintf(text, sizeof text,
+                "read point valid between %.1f and %.1f us (events %u to %u), then COMMIT_STATUS %s after %.1f us",
+                double(not_valid) / 1e6, double(valid) / 1e6, unsigned(number_before), unsigned(number_valid),
+                hex(commit_status).c_str(), span_us);
+  note(text);
+  if (commit_status & 1) {
+    fail("commit made before alignment still pending 100 us after the read point became valid, COMMIT_STATUS " +
+         hex(commit_status));
+    return false;
+  }
+  const double bound_us = 13.0 * bench_.event_period_ps() / 1e6 + 12.0;
+  if (span_us > bound_us) {
+    std::snprintf(text, sizeof text,
+                  "commit made before alignment cleared %.1f us after the first read, bound 13 events and two "
+                  "transfers (%.1f us)",
+                  span_us, bound_us);
+    fail(text);
+  }
+  const uint16_t target = uint16_t(commit_status >> 16);
+  const int ahead = int(int16_t(uint16_t(target - number_before)));
+  if (ahead < 1 || ahead > 10) {
+    fail("commit made before alignment took target event " + std::to_string(target) + ", " + std::to_string(ahead) +
+         " events from event " + std::to_string(number_before) + " at the first read");
+    return false;
+  }
+  commits_.push_back({target, set.config, shadow_});
+  std::swap(shadow_, active_);
+
+  // The events on both sides of the target, from the first one read with the read point valid
+  const int index = int(uint16_t(target - bench_.event_number(0)));
+  const int from = std::max(index - 2, int(uint16_t(number_valid - bench_.event_number(0))) + 1);
+  checked_.push_back({from, index + 8});
+  note("early set from event " + std::to_string(target) + ", checked from event " +
+       std::to_string(bench_.event_number(from)));
+
+  // The shadow bank takes a write once pending has cleared
+  if (!set.coefficients.empty()) {
+    const CoefficientWrite& c = set.coefficients.front();
+    Coefficient entry;
+    entry.pedestal = uint8_t(c.pedestal ^ 0x11);
+    entry.gain = uint16_t(c.gain ^ 0x5);
+    const uint32_t address = kCoefficient + 256 * c.unit + c.tower;
+    bench_.spi_write(address, entry.entry());
+    const uint32_t read = bench_.spi_read(address);
+    if (read != entry.entry())
+      fail("shadow coefficient written after the early commit cleared reads " + hex(read) + ", written " +
+           hex(entry.entry()));
+    shadow_[c.unit][c.tower] = entry;
+  }
+  return true;
+}
+
+// READ_POINT and LINK_STATUS back to back. The start of each pair moves by
+// 13.7 ns, which walks both reads across the clk_hk and clk_alg phases.
+void TopTest::check_tear() {
+  int same = 0;
+  for (int k = 0; k < config_.tear_reads; ++k) {
+    const uint32_t read_point = bench_.spi(true, kReadPoint, 0, 400.0 + 13.7 * k);
+    const uint32_t link_status = bench_.spi(true, kLinkStatus, 0, config_.spi_period_ns);
+    if (link_status != read_point) continue;
+    ++same;
+    fail("LINK_STATUS read right after READ_POINT returns READ_POINT's value " + hex(read_point) + " (pair " +
+         std::to_string(k) + ")");
+  }
+  note(std::to_string(config_.tear_reads) + " READ_POINT and LINK_STATUS pairs, " + std::to_string(same) +
+       " LINK_STATUS reads equal to READ_POINT");
+}
+
+// The stopping domain's remote register is read last before the stop, so
+// that a word frozen in the crossing would match the next read of it
+void TopTest::read_before_outage(int which) {
+  outage_eye_link_ = which == 1 ? 21 : 5;
+  if (which == 2) outage_eye_ = bench_.spi_read(kEye + uint32_t(outage_eye_link_));
+  outage_read_point_ = bench_.spi_read(kReadPoint);
+  if (which < 2) outage_eye_ = bench_.spi_read(kEye + uint32_t(outage_eye_link_));
+  note("before the drop: READ_POINT " + hex(outage_read_point_) + ", EYE[" + std::to_string(outage_eye_link_) + "] " +
+       hex(outage_eye_));
+}
+
+void TopTest::check_outage(int which, uint64_t from, uint64_t to) {
+  const std::string what = config_.drop_clock + " clock outage";
+  bench_.run_until(from + 10 * kMicro);
+  if (which == 2) {
+    const uint32_t read_point = bench_.spi_read(kReadPoint);
+    const uint32_t link_status = bench_.spi_read(kLinkStatus);
+    note("READ_POINT " + hex(read_point) + ", LINK_STATUS " + hex(link_status) + " during the " + what);
+    if (read_point != 0xFFFFFFFFu)
+      fail("READ_POINT reads " + hex(read_point) + " 10 us into the " + what + " (" + hex(outage_read_point_) +
+           " before it), expected ffffffff");
+    if (link_status != 0xFFFFFFFFu)
+      fail("LINK_STATUS reads " + hex(link_status) + " during the " + what + ", expected ffffffff");
+  } else {
+    const uint32_t eye = bench_.spi_read(kEye + uint32_t(outage_eye_link_));
+    note("EYE[" + std::to_string(outage_eye_link_) + "] " + hex(eye) + " during the " + what);
+    if (eye != 0xFFFFFFFFu)
+      fail("EYE[" + std::to_string(outage_eye_link_) + "] reads " + hex(eye) + " 10 us into the " + what + " (" +
+           hex(outage_eye_) + " before it), expected ffffffff");
+  }
+
+  // From 15 us into the outage until shortly before it ends
+  const uint32_t clear = which == 2 ? (1u << 0) | (1u << 3) | (1u << 5) | (1u << 8) : (1u << (1 + which)) | (1u << 6);
+  bench_.run_until(std::max(bench_.now(), from + 15 * kMicro));
+  for (int pass = 0; pass < 2; ++pass) {
+    const double into_us = double(bench_.now() - from) / 1e6;
+    const uint32_t status = bench_.spi_read(kStatus);
+    const uint32_t aligned = bench_.spi_read(kLinkAligned);
+    char text[192];
+    std::snprintf(text, sizeof text, "STATUS %s, LINK_ALIGNED %s from %.1f us into the %s", hex(status).c_str(),
+                  hex(aligned).c_str(), into_us, what.c_str());
+    note(text);
+    if (status & clear) fail(std::string(text) + ": STATUS bits " + hex(status & clear) + " must be clear");
+    if (which < 2 && ((aligned >> (16 * which)) & 0xFFFF))
+      fail(std::string(text) + ": the side's LINK_ALIGNED bits must be clear");
+    if (pass == 0) bench_.run_until(std::max(bench_.now(), to - 14 * kMicro));
+  }
+  if (bench_.now() > to) fail("the " + what + " ended before its reads, so it is too short for outage_reads");
+}
+
+// READOUT_STATUS reads, first 50 ns apart across the event and then 3.7 ns
+// apart over the 50 ns where the free slots fall, while every event is
+// rejected, which finds the first transfer start that sees a slot taken.
+// The remaining reads start around there while bursts of accepts lower the
+// free slots event by event. A fewest count above the free count can show
+// only when a take makes a new low since the last read.
+void TopTest::check_readout_status() {
+  const double period = bench_.event_period_ps();
+  const int coarse = 40, fine = 14;
+  std::set<uint32_t> free_counts;
+  int over = 0;
+  auto read_at = [&](double at) {
+    const uint64_t phase = uint64_t(std::fmod(at + period, period));
+    int index = std::max(0, bench_.next_event_index() - 2);
+    while (bench_.frame_start(index) + phase < bench_.now() + 200000) ++index;
+    const uint64_t start = bench_.frame_start(index) + phase;
+    const uint32_t status = bench_.spi(true, kReadoutStatus, 0, double(start - bench_.now()) / 1000.0);
+    const uint32_t free = status & 0x1F, fewest = (status >> 8) & 0x1F;
+    free_counts.insert(free);
+    if (status == 0xFFFFFFFFu || (status & ~0x1F1Fu)) {
+      fail("READOUT_STATUS reads " + hex(status));
+      return free;
+    }
+    if (fewest > free) {
+      ++over;
+      char text[192];
+      std::snprintf(text, sizeof text,
+                    "READOUT_STATUS %s from a transfer started %.1f ns into event %d: fewest free slots %u above free "
+                    "slots %u",
+                    hex(status).c_str(), double(phase) / 1000.0, int(bench_.event_number(index)), fewest, free);
+      fail(text);
+    }
+    return free;
+  };
+
+  // Where the free slots fall
+  std::vector<uint32_t> scan;
+  std::string profile;
+  for (int k = 0; k < coarse; ++k) {
+    scan.push_back(read_at(double(k) * period / coarse));
+    profile += " " + std::to_string(scan.back());
+  }
+  note("READOUT_STATUS free slots at 50 ns steps across the event:" + profile);
+  std::vector<int> falls;
+  for (int k = 0; k < coarse; ++k)
+    if (scan[size_t(k)] < scan[size_t((k + coarse - 1) % coarse)]) falls.push_back(k);
+  if (falls.size() != 1) {
+    fail("READOUT_STATUS free slots fall at " + std::to_string(falls.size()) +
+         " places across an event with every event rejected, expected one slot take");
+    return;
+  }
+  const double before = double((falls[0] + coarse - 1) % coarse) * period / coarse;
+  const uint32_t high = scan[size_t((falls[0] + coarse - 1) % coarse)];
+  double take = before + period / coarse;
+  for (int k = 1; k < fine; ++k) {
+    const double at = before + 3700.0 * k;
+    if (read_at(at) < high) {
+      take = at;
+      break;
+    }
+  }
+  char text[160];
+  std::snprintf(text, sizeof text, "a transfer started %.1f ns into the event is the first to see a slot taken",
+                std::fmod(take + period, period) / 1000.0);
+  note(text);
+
+  // From 20 ns before the take to 70 ns after it, since the count that
+  // housekeeping sees moves on a 64 ns grid that slides from event to event
+  for (int k = 0; k < config_.readout_status_reads - coarse - fine; ++k)
+    read_at(take - 20000.0 + 3700.0 * (k % 24));
+  note(std::to_string(config_.readout_status_reads) + " READOUT_STATUS reads, " + std::to_string(free_counts.size()) +
+       " free slot counts seen, " + std::to_string(over) + " with fewest above free");
+  if (free_counts.size() < 3) fail("READOUT_STATUS free slots took fewer than three values, so the slots never filled");
+  checked_.back().last = std::max(checked_.back().last, bench_.next_event_index() + 2);
 }
 
 // CHECKS
