@@ -1226,6 +1226,7 @@ void TopTest::run_host_only() {
     note(text);
     summary_ = text;
   }
+  if (summary_.empty()) fail("the links are idle and nothing is read");
 }
 
 // Thresholds, fractions and shadow coefficients written and committed
@@ -1311,6 +1312,20 @@ bool TopTest::commit_early() {
   }
   commits_.push_back({target, set.config, shadow_});
   std::swap(shadow_, active_);
+
+  // The active copies and the active bank hold the set
+  for (int i = 0; i < kThresholds; ++i) {
+    const uint32_t value = bench_.spi_read(kThreshold + 0x100 + uint32_t(i));
+    if (value != set.config.threshold[i])
+      fail("active THRESHOLD_" + std::to_string(i + 1) + " reads " + hex(value) + " after the early commit, committed " +
+           hex(set.config.threshold[i]));
+  }
+  for (const CoefficientWrite& c : set.coefficients) {
+    const uint32_t value = bench_.spi_read(kCoefficient + 256 * c.unit + 128 + c.tower);
+    if (value != active_[c.unit][c.tower].entry())
+      fail("active coefficient unit " + std::to_string(c.unit) + " tower " + std::to_string(c.tower) + " reads " +
+           hex(value) + " after the early commit, committed " + hex(active_[c.unit][c.tower].entry()));
+  }
 
   // The events on both sides of the target, from the first one read with the read point valid
   const int index = int(uint16_t(target - bench_.event_number(0)));
