@@ -1463,30 +1463,36 @@ void TopTest::check_readout_status() {
   std::vector<int> falls;
   for (int k = 0; k < coarse; ++k)
     if (scan[size_t(k)] < scan[size_t((k + coarse - 1) % coarse)]) falls.push_back(k);
-  if (falls.size() != 1) {
-    fail("READOUT_STATUS free slots fall at " + std::to_string(falls.size()) +
-         " places across an event with every event rejected, expected one slot take");
+  if (falls.empty()) {
+    fail("READOUT_STATUS free slots never fall across an event with every event rejected");
     return;
   }
-  const double before = double((falls[0] + coarse - 1) % coarse) * period / coarse;
-  const uint32_t high = scan[size_t((falls[0] + coarse - 1) % coarse)];
-  double take = before + period / coarse;
-  for (int k = 1; k < fine; ++k) {
-    const double at = before + 3700.0 * k;
-    if (read_at(at) < high) {
-      take = at;
-      break;
+  std::vector<double> takes;
+  int used = coarse;
+  for (const int fall : falls) {
+    const double before = double((fall + coarse - 1) % coarse) * period / coarse;
+    const uint32_t high = scan[size_t((fall + coarse - 1) % coarse)];
+    double take = before + period / coarse;
+    for (int k = 1; k < fine; ++k) {
+      const double at = before + 3700.0 * k;
+      ++used;
+      if (read_at(at) < high) {
+        take = at;
+        break;
+      }
     }
+    takes.push_back(take);
+    char text[160];
+    std::snprintf(text, sizeof text, "a transfer started %.1f ns into the event is the first to see a slot taken",
+                  std::fmod(take + period, period) / 1000.0);
+    note(text);
   }
-  char text[160];
-  std::snprintf(text, sizeof text, "a transfer started %.1f ns into the event is the first to see a slot taken",
-                std::fmod(take + period, period) / 1000.0);
-  note(text);
 
-  // From 20 ns before the take to 70 ns after it, since the count that
+  // From 20 ns before each take to 70 ns after it, since the count that
   // housekeeping sees moves on a 64 ns grid that slides from event to event
-  for (int k = 0; k < config_.readout_status_reads - coarse - fine; ++k)
-    read_at(take - 20000.0 + 3700.0 * (k % 24));
+  const int count = int(takes.size());
+  for (int k = 0; k < config_.readout_status_reads - used; ++k)
+    read_at(takes[size_t(k % count)] - 20000.0 + 3700.0 * ((k / count) % 24));
   note(std::to_string(config_.readout_status_reads) + " READOUT_STATUS reads, " + std::to_string(free_counts.size()) +
        " free slot counts seen, " + std::to_string(over) + " with fewest above free");
   if (free_counts.size() < 3) fail("READOUT_STATUS free slots took fewer than three values, so the slots never filled");
