@@ -49,6 +49,10 @@ A marker edge reaches `clk_alg` 3 cycles after the `clk_alg` edge 3.33 ns before
 
 `event_control` keeps a synchronizer on its marker input, so it also takes the pin, as in `tb_map_core`, which drives the marker on `clk_alg`.
 
+## Area and timing of the event number and marker changes
+
+Event control alone (`synth_ecp5 -nowidelut`) grows from 1,687 to 1,719 LUT4, 352 to 365 `CCU2C` and 1,642 to 1,675 flip-flops, the gap and step register being 33 of them. `marker_crossing` takes 15 flip-flops and one LUT4. `make -f flow/map.mk map-ooc` with event control of 86034da routes `clk_alg` at 103.32, 104.66 and 103.49 MHz on seeds 1 to 3 (target 100 MHz). The worst path of seed 1 runs from a map block to the scan reader, and those of seeds 2 and 3 into the overlap band of the evaluation, which this change did not touch. The link FIFO in that run was the working tree's, with changes of its own not yet committed.
+
 ## Early loads
 
 The loads of R, of the included mask and winning link, of `steady` and of the offset flag are decided at count 40 in a triplicated register, from the terms that end EVALUATE at count 41 (`point_held` and `unsure` of count 41 are registered at count 40 from their inputs). Only a restart of count 41 stands between that register and the loads, as it cancels the end of EVALUATE. In the map core runs the decision in the last cycle crossed the die into the copies of R (run 10). `tb_map_core` compares the early loads with the end of EVALUATE in every cycle of every case.
