@@ -44,6 +44,8 @@ iverilog -g2005 -Wall -o "$out/scrubber.vvp" tb/control/tb_scrubber.v $common rt
     rtl/calibration.v rtl/coeff_port.v rtl/coeff_scrubber.v 2> "$out/build_scrubber.log" || status=1
 iverilog -g2005 -Wall -o "$out/readout_status.vvp" tb/control/tb_readout_status.v $common \
     rtl/readout_registers.v 2> "$out/build_readout_status.log" || status=1
+iverilog -g2005 -Wall -o "$out/remote_tear.vvp" tb/control/tb_remote_tear.v $common rtl/spi_slave.v \
+    rtl/register_file.v 2> "$out/build_remote_tear.log" || status=1
 grep -v "timescale\|inherit" "$out"/build_*.log | grep . && status=1
 [ "$status" -eq 0 ] || { echo "BUILD FAIL"; exit 1; }
 
@@ -60,7 +62,7 @@ runs="merge_framer:none merge_framer:list merge_framer:pop merge_framer:header
       control_hk:copies control_hk:hold control_hk:numbered control_hk:lost
       scrubber:none scrubber:window scrubber:cancel scrubber:pass scrubber:repair
       scrubber:double scrubber:written scrubber:latency
-      readout_status:none readout_status:fewest"
+      readout_status:none readout_status:fewest remote_tear:none remote_tear:late"
 
 run_one() {
     local bench=${1%%:*} plant=${1##*:}

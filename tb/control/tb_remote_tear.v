@@ -14,11 +14,19 @@ module tb_remote_tear;
     localparam [31:0] LINK_STATUS_VALUE = 32'h0000_8001;
 
     // Data bits of the crossing word lag its tag bits by skew_low_ps to
-    // skew_high_ps, stepped from one read pair to the next
+    // skew_high_ps, stepped from one read pair to the next. The late plant
+    // delays them past the echo by more than a clk_alg and a clk_hk cycle,
+    // which the crossing does not allow for, so the bench must fail.
     integer skew_low_ps, skew_high_ps;
+    reg [8*16-1:0] plant;
     initial begin
+        if (!$value$plusargs("plant=%s", plant)) plant = "none";
         if (!$value$plusargs("skew_low_ps=%d", skew_low_ps)) skew_low_ps = 500;
         if (!$value$plusargs("skew_high_ps=%d", skew_high_ps)) skew_high_ps = 2000;
+        if (plant == "late") begin
+            skew_low_ps = 40000;
+            skew_high_ps = 60000;
+        end
     end
 
     // CLOCKS AND RESETS
@@ -91,7 +99,7 @@ module tb_remote_tear;
         .read_valid(read_valid), .read_data(bus_read_data),
         .length_error(length_error),
         .clk_alg(clk_alg), .reset_alg(reset_alg),
-        .event_number(event_number),
+        .event_number(event_number), .offset_pending(1'b0),
         .read_point(READ_POINT_VALUE[7:0]), .read_point_valid(READ_POINT_VALUE[8]),
         .event_offset(READ_POINT_VALUE[31:16]),
         .link_status(LINK_STATUS_VALUE),
@@ -129,20 +137,21 @@ module tb_remote_tear;
     );
 
     // LATE DATA BITS
-    // The first flop of the word's synchronizer is forced to what it would
-    // capture with the low 32 bits of the word delayed, as unequal routes
-    // between the two clocks can deliver them.
+    // The first flop of the answer's synchronizer is forced to what it
+    // would capture with the 32 data bits of the held word delayed against
+    // its tag and echo bits, as unequal routes between the two clocks can
+    // deliver them.
     integer    skew_ps = 500;
     reg [31:0] data_late = 32'd0;
-    reg [39:0] captured = 40'd0;
+    reg [40:0] captured = 41'd0;
 
-    always @(registers.alg_word[31:0])
-        data_late <= #(skew_ps) registers.alg_word[31:0];
+    always @(registers.alg_read.held[31:0])
+        data_late <= #(skew_ps) registers.alg_read.held[31:0];
 
     always @(posedge clk_hk)
-        captured <= {registers.alg_word[39:32], data_late};
+        captured <= {registers.alg_read.echo, registers.alg_read.held[39:32], data_late};
 
-    initial force registers.alg_word_crossing.meta = captured;
+    initial force registers.alg_read.answer_crossing.meta = captured;
 
     // SPI MASTER
     reg [63:0] received;
