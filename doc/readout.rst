@@ -650,7 +650,8 @@ Reset           Readout
                 cycle after.
 one link side   Both sides of that side's crossing held. The
                 controller keeps the columns joined, so the open store closes
-                at its age limit with those columns missing.
+                at its age limit with those columns missing. The side's
+                first event after the hold is not stored.
 ``clk_hk``      Registers to their reset values and counters to zero.
 ==============  ==============================================================
 
@@ -700,8 +701,9 @@ reset_alg              ``clk_alg`` reset of five cycles, a frame start in the
                        first cycle after it, events after it sent
 reset_eth              ``clk_eth`` reset while sending, a MAC read answered in
                        the first cycle after it, busy not raised by it
-reset_left/right       one side's link reset within a frame, four stores with
-                       that side missing
+reset_left/right       one side's link reset within a frame, five stores with
+                       that side missing, the last while the side takes its
+                       number again
 reset_hk               ``clk_hk`` reset, a register read in the first cycle
                        after it returns the reset value
 absent_link            one link per side with no head: its bytes zero, its
@@ -732,8 +734,9 @@ replay_reset_storing   frame start just before ``clk_eth`` sees an algorithm
 replay_orphan          events stored while the frame stream restarts are
                        released by a newer decision
 replay_short_reset     a one-cycle algorithm reset frees the awaiting slots
-replay_join            a late frame start of a closed event joins nothing and
-                       takes no slot
+replay_join            the right links silent for three events, so the side
+                       then presents a closed event: its frame start joins
+                       nothing and takes no slot
 =====================  ========================================================
 
 The four replays are the slot findings of the protocol notes (Model
@@ -798,6 +801,9 @@ Known limits
   undecided can match a later decision only while it is younger than 16
   new events, which needs the upstream numbering to move by 241 to 255
   modulo 256.
+* A decision that matches no slot still releases by number, so after the
+  upstream numbering moves, a decision for an event that was never stored
+  can release slots stored after that event.
 * After the upstream numbering moves back, the frame starts are not taken
   as new events until the newest-event record lapses, so up to three
   events are not stored.

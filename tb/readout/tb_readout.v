@@ -60,8 +60,8 @@ module tb_readout;
     integer      j;
     reg          links_on = 1;
     reg          wrong_numbers = 0;          // link 0 of each side sends a wrong number in every third event
-    integer      late_head_event = -1;       // one extra head on right pair 0
-    integer      late_head_cycle = -1;
+    integer      late_head_event = -1;       // number of a stale right frame start
+    integer      late_from = -1;
     reg  [15:0]  enabled_l [0:4095];        // links with a head, by event
     reg  [15:0]  enabled_r [0:4095];
 
@@ -116,11 +116,8 @@ module tb_readout;
                 position_r = position_r + 200;
                 frame_r = number_r - 1;
             end
-            frame_start_r[j] <= (links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0)
-                                || (j == 0 && number_r == late_head_cycle && cycle_r == 190);
-            if (j == 0 && number_r == late_head_cycle && cycle_r == 190)
-                event_r[16*j +: 16] <= late_head_event;
-            else if (position_r == 0)
+            frame_start_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0;
+            if (position_r == 0)
                 event_r[16*j +: 16] <= frame_r ^ (wrong_numbers && j == 0 && frame_r % 3 == 0 ? 16'h0004 : 16'h0000);
             valid_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r >= 2
                           && position_r < 162 && position_r % 2 == 0;
@@ -516,7 +513,7 @@ module tb_readout;
     integer closed_slot = -1;
     always @(posedge clk_eth) begin
         if (dut.slots.deciding_start && dut.slots.operand == late_head_event && late_head_event >= 0
-            && number_r >= late_head_cycle) begin
+            && number_r >= late_from) begin
             late_handled = 1;
             late_joined = late_joined | dut.slots.start_joins | dut.slots.start_takes;
         end
@@ -842,6 +839,9 @@ module tb_readout;
             $display("     DECISIONS_DROPPED = %0d", read_value);
         end
 
+        // One side's link reset in event 15 with its links silent until
+        // event 19. Events 15 to 18 close with that side missing, and so
+        // does 19, which gives the side its number again.
         if (test_case == "reset_left" || test_case == "reset_right") begin
             accept_ratio = 3;
             last_event = 30;
@@ -866,7 +866,7 @@ module tb_readout;
             finish_traffic(19, 30);
             register_read(15'h00B7);
             $display("     COLUMNS_MISSING = %0d", read_value);
-            if (read_value != 4)
+            if (read_value != 5)
                 fail("stores closed with a column missing out of range");
         end
 
@@ -956,9 +956,10 @@ module tb_readout;
         if (test_case == "number_jump") begin
             alg_jump = 12;
             last_event = 60;
-            wait_event(last_event + 4);
             // The slots of the last 16 events stay until newer events come
+            wait_event(last_event + 1);
             waiting_check = 0;
+            wait_event(last_event + 4);
             for (e = 1; e <= last_event; e = e + 1)
                 if (sent_count[e % 4096] != (e < 8 && wanted(e))) begin
                     $display("FAIL event %0d sent %0d times", e, sent_count[e % 4096]);
@@ -1126,7 +1127,9 @@ module tb_readout;
         end
 
         // A column that presents the frame start of an event whose slot has
-        // closed must not join that slot or take a new one.
+        // closed must not join that slot or take a new one. The right links
+        // are silent in events 8 to 10, so in event 11 the right side still
+        // counts from event 7 and presents event 8, whose store has closed.
         if (test_case == "replay_join") begin
             accept_ratio = 1000;
             last_event = 12;
@@ -1135,19 +1138,22 @@ module tb_readout;
             enable_r <= 16'h0000;
             wait_event(11);
             enable_r <= 16'hFFFF;
-            repeat (120) @(posedge clk_link_l);
+            @(posedge clk_link_r);
+            while (!dut.right.first_head)
+                @(posedge clk_link_r);
+            @(posedge clk_link_r);
+            late_head_event = dut.right.number;
             victim = -1;
             for (s = 0; s < SLOTS; s = s + 1)
-                if (slot_state[s] == AWAITING && slot_tag[s] == 9)
+                if (slot_state[s] == AWAITING && slot_tag[s] == late_head_event)
                     victim = s;
             if (victim < 0)
-                fail("no closed store for event 9");
+                fail("no closed store for the right side's stale event");
             else begin
-                $display("     event 9 closed in slot %0d", victim);
+                $display("     right side presents event %0d, closed in slot %0d", late_head_event, victim);
                 closed_slot = victim;
-                late_head_event = 9;
-                late_head_cycle = 13;
-                wait_event(14);
+                late_from = 11;
+                wait_event(13);
                 if (!late_handled)
                     fail("late frame start never reached the slot controller");
                 if (late_joined)
@@ -1155,11 +1161,11 @@ module tb_readout;
                 if (closed_joined)
                     fail("late column joined a closed slot");
                 for (s = 0; s < SLOTS; s = s + 1)
-                    if (s != victim && slot_tag[s] == 9 && slot_state[s] != FREE)
+                    if (s != victim && slot_tag[s] == late_head_event && slot_state[s] != FREE)
                         fail("late column took a new slot for an old event");
             end
             finish_traffic(0, -1);
-            expect_register(15'h00B7, 3, "COLUMNS_MISSING");
+            expect_register(15'h00B7, 4, "COLUMNS_MISSING");
         end
 
         #100000;
