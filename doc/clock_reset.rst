@@ -286,12 +286,19 @@ pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
      - None, waived into ``clk_hk``. nextpnr gives no delay for a load of
        ``LOCK``, so only the structure is checked. The clear is listed as an
        asynchronous reset.
-   * - pins to fast, alg
+   * - pin to fast
      - event marker
      - three flops on ``clk_fast`` for the output startup and phase check,
-       and separately three synchronizers on ``clk_alg``, voted
-       (``triple_sync``)
-     - 6.67 ns and 13.3 ns
+       and per copy two flops and a copy register on ``clk_fast``
+       (``marker_crossing``)
+     - 6.67 ns
+   * - fast to alg
+     - event marker, the three copies of ``marker_crossing``
+     - ``sync_copies`` on ``clk_alg``, voted after it, same PLL
+     - 6.67 ns. The copy register is launched 3.33 ns after a ``clk_alg``
+       edge and captured 10 ns later, clock paths included, so that every
+       marker reaches ``clk_alg`` in the same cycle. Half of the 10 ns is
+       kept for clock tree skew, which the check does not see.
    * - pin to alg
      - accept
      - two-flop synchronizer
@@ -351,6 +358,7 @@ Values formed before the synchronizer
   bit 8 while the reference is missing, the ULC PLL unlocked or ``clk_alg``
   in reset, and a side's ``LINK_ALIGNED`` bits and bit 6 while the side's
   clock is missing or its domain in reset.
+
   ``READ_MARGIN`` is sampled after the register file's vote, so a new margin
   can be seen as a mix of old and new bits for a ``clk_alg`` cycle after a
   host write.

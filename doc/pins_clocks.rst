@@ -301,8 +301,11 @@ object out        300 Mb/s, 3.33 ns unit interval. The forwarded clock comes
                   the receiver must centre. Output skew between the five
                   pairs of bank 6 is assumed under 0.3 ns.
 event marker      High for one reference period every 20 periods, and
-                  its rising edge marks the event. Sampled on ``clk_fast``.
-                  It must change at least 1 ns
+                  its rising edge marks the event. Sampled on ``clk_fast``
+                  only, and taken into ``clk_alg`` from that sample 10 ns
+                  before a ``clk_alg`` edge, so a marker anywhere in its
+                  window reaches ``clk_alg`` in the same cycle. It must
+                  change at least 1 ns
                   (assumed setup and hold with routing) away from the
                   ``clk_fast`` edge, which sits a fixed but unknown time
                   after the reference edge on A2. Should it land in that

@@ -186,9 +186,12 @@ Re-measurement
   sequence.
 
 Event number and slots
-  The algorithm domain counts events with a triplicated counter stepped at R.
-  The expected frame event number is that count plus an offset measured with
-  the read point. A map slot (0, 1 or 2) comes from a triplicated modulo-3
+  The algorithm domain counts events with a triplicated counter that steps
+  at every read point, read or not, by the number of event periods since the
+  previous one, so the events skipped by a move of R keep their numbers. The
+  expected frame event number is that count plus an offset measured at the
+  first read after a ``clk_alg`` reset or a marker edge off phase 149, and
+  again when most links disagree. A map slot (0, 1 or 2) comes from a triplicated modulo-3
   counter stepped at R, never from frame data.
 
 Map word and banks

@@ -13,6 +13,7 @@ CONFIG_RTL := rtl/tmr.v rtl/cdc.v rtl/alg_config.v
 # UNIT TESTS
 control-test:
 	CONTROL_BUILD=$(CURDIR)/$(BUILD) JOBS=2 tb/control/run_tests.sh
+	JOBS=2 tb/control/run_event_control.sh $(BUILD)/event_control
 
 # SCRUBBER AGAINST THE LINK SIDE
 # The scrubber walks the left side's RAMs while all 16 pairs align and send

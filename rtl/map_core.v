@@ -5,7 +5,7 @@ module map_core #(
 ) (
     input  wire           clk_alg,
     input  wire           reset,            // clk_alg domain
-    input  wire           event_marker,     // asynchronous pin
+    input  wire           event_marker,     // the pin, or the clk_alg output of marker_crossing
     input  wire [31:0]    link_aligned,     // asynchronous, link 16s + j
     input  wire           measure_request,
     input  wire [7:0]     read_margin,

@@ -303,10 +303,20 @@ module sorter_top (
         .pulse_out(measure_request)
     );
 
+    // EVENT MARKER
+    wire marker_alg;
+
+    marker_crossing marker_entry (
+        .clk_fast(clk_fast),
+        .clk_alg(clk_alg),
+        .event_marker(event_marker),
+        .marker(marker_alg)
+    );
+
     map_core map (
         .clk_alg(clk_alg),
         .reset(reset_alg),
-        .event_marker(event_marker),
+        .event_marker(marker_alg),
         .link_aligned(link_aligned),
         .measure_request(measure_request),
         .read_margin(read_margin),

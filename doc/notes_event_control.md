@@ -35,7 +35,7 @@ The targets follow R one cycle late and the matches one cycle after them. A TARG
 
 ## Marker crossing
 
-`marker_crossing` (in the same file as event control) samples the marker pin on `clk_fast` and takes it into `clk_alg` from that sample. It belongs in `sorter_top` between the pin and the marker input of `map_core`. At this commit `sorter_top` still connects the pin to `map_core` directly, so the top level still samples the marker on `clk_alg` alone.
+`marker_crossing` (in the same file as event control) samples the marker pin on `clk_fast` and takes it into `clk_alg` from that sample. `sorter_top` places it between the pin and the marker input of `map_core`.
 
 The reference PLL runs its VCO at 600 MHz. CLKOP (divider 4, CPHASE 3) feeds `eclk_out`, and `clk_alg` is `eclk_out` divided by two in CLKDIVF, so every `clk_alg` edge is a CLKOP edge. `clk_fast` is CLKOS (divider 4, CPHASE 5), two VCO cycles or 3.33 ns later. A `clk_fast` edge therefore lies 3.33 ns after every `clk_alg` edge and 3.33 ns before the next one.
 
