@@ -5,9 +5,10 @@ The sorter's clocks come from the 10 MHz timing reference, the two forwarded
 link clocks and the local 50 MHz oscillator. The link clocks and ``clk_alg``
 are locked to the same reference at an unknown phase, and every crossing
 between them is treated as asynchronous. ``clk_fast`` and ``clk_alg`` come
-from one PLL. The ``clk_alg`` parity flag enters ``clk_fast`` as a path
-bounded by the 3.33 ns between their edges, and the output startup acts on
-``clk_alg`` from ``clk_fast`` at fixed points of the event. Pins, PLL
+from one PLL. The ``clk_alg`` parity flag enters ``clk_fast`` in the 3.33 ns
+between their edges, the event marker enters ``clk_alg`` from its
+``clk_fast`` samples 10 ns ahead of a ``clk_alg`` edge, and the output
+startup acts on ``clk_alg`` from ``clk_fast`` at fixed points of the event. Pins, PLL
 settings and edge clock placement are in the pin and clock plan (Pins and
 clocks).
 
@@ -295,10 +296,11 @@ pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
    * - fast to alg
      - event marker, the three copies of ``marker_crossing``
      - ``sync_copies`` on ``clk_alg``, voted after it, same PLL
-     - 6.67 ns. The copy register is launched 3.33 ns after a ``clk_alg``
-       edge and captured 10 ns later, clock paths included, so that every
-       marker reaches ``clk_alg`` in the same cycle. Half of the 10 ns is
-       kept for clock tree skew, which the check does not see.
+     - 13.3 ns, the destination period, since the flow gives this pair no
+       bound of its own. The copy register is launched 3.33 ns after a
+       ``clk_alg`` edge and must be captured by the next one, 10 ns later
+       less setup and the skew between the clock trees, so that every marker
+       reaches ``clk_alg`` in the same cycle.
    * - pin to alg
      - accept
      - two-flop synchronizer
@@ -512,7 +514,9 @@ What is not checked
   register names alone.
 * The bounds are in nextpnr's delay model, at its one corner, and leave out
   clock insertion. The parity flag's 3.33 ns assumes equal insertion on
-  ``clk_alg`` and ``clk_fast``.
+  ``clk_alg`` and ``clk_fast``. The marker copies into ``clk_alg`` are held
+  only to the 13.3 ns period, not to the 10 ns less setup and skew that
+  they need.
 * The ``LOCK`` outputs, the ``ECLKSYNCB`` STOP nets, ALIGNWD and the divider
   resets are not timed.
 * The check does not show that a FIFO's pointers guard its entries and RAM
@@ -522,4 +526,5 @@ What is not checked
   simulation, which does not model a metastable sample.
 * Hold is checked per clock by the flow's timing check from nextpnr's hold
   analysis, which found no violation on run 31. nextpnr does not compare
-  clocks of one PLL, so the parity flag into ``clk_fast`` has no hold check.
+  clocks of one PLL, so the parity flag into ``clk_fast`` and the marker
+  copies into ``clk_alg`` have no hold check.
