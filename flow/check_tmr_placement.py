@@ -5,9 +5,9 @@ import json
 import re
 import sys
 
+FIRST_ROW, LAST_ROW = 4, 93
 STRIPE, COPIES = 6, ("copy_a", "copy_b", "copy_c")
-GRID_Y = 95
-GROUPS = GRID_Y // (STRIPE * len(COPIES))
+GROUPS = (LAST_ROW + 1 - FIRST_ROW) // (STRIPE * len(COPIES))
 RAM_PARTS = ("$DPRAM_COMB0", "$DPRAM_COMB1", "$DPRAM_COMB2", "$DPRAM_COMB3",
              "$RAMW_SLICE", "$RAMW_BLOCK0", "$RAMW_BLOCK1")
 
@@ -81,8 +81,8 @@ def main():
         row_of[name] = row
         if name in flops:
             placed[copy] += 1
-        band = row // STRIPE
-        if band >= GROUPS * len(COPIES) or COPIES[band % len(COPIES)] != copy:
+        band = (row - FIRST_ROW) // STRIPE
+        if not 0 <= band < GROUPS * len(COPIES) or COPIES[band % len(COPIES)] != copy:
             print("check_tmr_placement: %s of %s in row %d, outside its bands" % (name, copy, row))
             errors += 1
     for copy in COPIES:
@@ -94,9 +94,10 @@ def main():
         errors += 1
 
     # GROUPS
-    # Copies joined inside one clock domain or read by one voter, directly or
-    # through logic of one copy, must share a group of three bands, so that a
-    # voter reads copies at most three bands apart.
+    # Copies read by one voter, directly or through logic of one copy, must
+    # share a group of three bands, so that a voter reads copies at most three
+    # bands apart. So must a RAM and its write register, and a flip-flop and
+    # the one copy it alone follows inside its clock domain.
     parent = {name: name for name in copy_of}
 
     def find(name):
@@ -134,10 +135,16 @@ def main():
                 and all(driver in copy_of for driver in drivers)
                 and len(set(copy_of[driver] for driver in drivers)) == 1):
             copy_logic[name] = drivers
+    copy_readers = {}
+    for name in copy_of:
+        for other in inputs_of[name]:
+            copy_readers[other] = copy_readers.get(other, 0) + 1
     for name, cell in cells.items():
         if name in copy_of:
             for other in inputs_of[name]:
-                if other in copy_of and (clock(cell) is None or clock(cells[other]) in (None, clock(cell))):
+                if other not in copy_of:
+                    continue
+                if name not in flops or (copy_readers[other] == 1 and clock(cells[other]) == clock(cell)):
                     union(name, other)
         elif cell["type"] == "TRELLIS_COMB":
             read = set()
@@ -151,7 +158,7 @@ def main():
                     union(read[0], other)
     groups = {}
     for name, row in row_of.items():
-        groups.setdefault(find(name), set()).add(row // (STRIPE * len(COPIES)))
+        groups.setdefault(find(name), set()).add((row - FIRST_ROW) // (STRIPE * len(COPIES)))
     split = sorted(root for root, used in groups.items() if len(used) > 1)
     for root in split:
         print("check_tmr_placement: the set of %s has copies in groups %s" % (root, sorted(groups[root])))

@@ -84,6 +84,13 @@ tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_regions.py
 	grep -q "^tmr_regions: copy_a=54 copy_b=54 copy_c=54 RAM cells=126 .* sets without every copy=0 " $(FULL)/tmr/link.out
 	grep -q "^tmr_repair: .* 0 left outside" $(FULL)/tmr/link.out
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/link_placed.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/link.json --no-route \
+	    --write $(FULL)/tmr/link_free.json --log $(FULL)/tmr/link_free.log > /dev/null 2>&1
+	TMR_PLACEMENT=$(FULL)/tmr/link_free.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/link.json \
+	    --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py --write $(FULL)/tmr/link_bound.json \
+	    --log $(FULL)/tmr/link_bound.log > $(FULL)/tmr/link_bound.out 2>&1 || { tail -5 $(FULL)/tmr/link_bound.out; exit 1; }
+	grep -q "^tmr_regions: .* bound=[1-9][0-9]* placement=" $(FULL)/tmr/link_bound.out
+	python3 flow/check_tmr_placement.py $(FULL)/tmr/link_bound.json
 
 # A carry chain that drives all three copies packs flip-flops of two copies
 # into one cluster, and the placement script must refuse it before placing.
@@ -136,8 +143,9 @@ PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf
 PNR_ARGS = $(PLACE_ARGS) --router router1 $(PNR_REGIONS) --detailed-timing-report
 
 # The first placement has no regions and is never routed. It only gives
-# each TMR register the group of bands nearest the logic it serves, which the
-# placement script reads through TMR_PLACEMENT.
+# each set of TMR copies the group of bands nearest the logic it serves, and
+# each single copy its first site, which the placement script reads through
+# TMR_PLACEMENT.
 $(FULL)/%/free.json: $(FULL)/sorter.json $(FULL)/%/free.sha
 	mkdir -p $(FULL)/$*
 	nextpnr-ecp5 $(PLACE_ARGS) \

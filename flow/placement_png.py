@@ -22,6 +22,9 @@ UNITS = [
     ("registers", (0, 114, 178)),
     ("spi", (0, 114, 178)),
     ("clocks", (240, 228, 66)),
+    ("readout", (0, 0, 0)),
+    ("mac", (90, 90, 90)),
+    ("management", (90, 90, 90)),
 ]
 # Triplicated cells by the copy of their band
 TMR = {"0": (200, 0, 0), "1": (120, 0, 60), "2": (60, 0, 120)}

@@ -1,7 +1,7 @@
 # nextpnr-ecp5 pre-place script: each TMR copy in its own region of the die.
-# The die is cut into bands of STRIPE rows, taken three at a time: in every
-# group of three bands the first holds copy a, the second copy b and the
-# third copy c. The copies that one voter reads go to one group, so a voter
+# The rows with slices are cut into bands of STRIPE rows from FIRST_ROW down,
+# taken three at a time: in every group of three bands the first holds copy
+# a, the second copy b and the third copy c. The copies that one voter reads go to one group, so a voter
 # is never more than three bands from them, and the copies still lie in
 # different tiles. Each region is one rectangle, because the annealing
 # refinement stalls on a region made of scattered bands.
@@ -15,14 +15,15 @@ import json
 import os
 import re
 
-GRID_X, GRID_Y = 126, 95
+GRID_X = 126
+FIRST_ROW, LAST_ROW = 4, 93                     # slices lie in rows 2 to 93, the top two stay free
 STRIPE = 6
 COPIES = ("copy_a", "copy_b", "copy_c")
-GROUPS = GRID_Y // (STRIPE * len(COPIES))      # rows beyond the last whole group stay free
+GROUPS = (LAST_ROW + 1 - FIRST_ROW) // (STRIPE * len(COPIES))      # rows beyond the last whole group stay free
 
 for group in range(GROUPS):
     for index, copy in enumerate(COPIES):
-        first = (group * len(COPIES) + index) * STRIPE
+        first = FIRST_ROW + (group * len(COPIES) + index) * STRIPE
         ctx.createRectangularRegion("tmr_%d_%s" % (group, copy), 0, first, GRID_X - 1, first + STRIPE - 1)
 
 
@@ -97,12 +98,13 @@ for name, copy in ram_cells.items():
     copy_of[name] = copy
 
 # TRIPLES
-# Copies joined directly inside one clock domain (a synchronizer chain, a RAM
-# and its write register) or read together by one logic cell (a voter) form
-# one set, and a set keeps to one group. A voter may read them through a
-# logic cell that reads one copy alone, for example the edge detect of a
-# toggle synchronizer. A copy that crosses into another domain is not joined
-# to its synchronizer, which belongs with the logic it feeds.
+# Copies read together by one logic cell (a voter) form one set, and a set
+# keeps to one group. A voter may read them through a logic cell that reads
+# one copy alone, for example the edge detect of a toggle synchronizer. A
+# RAM joins its write register, and a flip-flop joins the one copy it alone
+# follows inside its clock domain (a synchronizer chain). A copy that feeds
+# several others, such as a reset bridge feeding the holds of 16 FIFOs, is
+# not joined to them, so that their sets stay where their own logic is.
 parent = {name: name for name in copy_of}
 
 
@@ -147,10 +149,17 @@ for name, cell in cells.items():
             and len(set(copy_of[driver] for driver in drivers)) == 1):
         copy_logic[name] = drivers
 
+copy_readers = {}
+for name in copy_of:
+    for other in inputs_of[name]:
+        copy_readers[other] = copy_readers.get(other, 0) + 1
+
 for name, cell in cells.items():
     if name in copy_of:
         for other in inputs_of[name]:
-            if other in copy_of and (clock(cell) is None or clock(cells[other]) in (None, clock(cell))):
+            if other not in copy_of:
+                continue
+            if name in ram_cells or (copy_readers[other] == 1 and clock(cells[other]) == clock(cell)):
                 union(name, other)
     elif cell.type == "TRELLIS_COMB":
         read = set()
@@ -169,10 +178,16 @@ for name in copy_of:
 
 # GROUP OF EACH SET
 # The mean row of a set's cells in the placement without regions picks the
-# group whose middle is nearest.
+# group whose rows hold it. A group takes copies up to FILL of the
+# flip-flop sites in its rows. The sets beyond that go on to the next group,
+# nearest rows first, in a sweep up from the bottom group and then in one
+# down from the top group. The link sides keep much of their state along the
+# bottom edge, and without the limit the last group took two fifths of the
+# banded cells.
+FILL = 0.5
 placement = os.environ.get("TMR_PLACEMENT", "")
 group_span = STRIPE * len(COPIES)
-group_of_set = {}
+mean_row = {}
 if placement:
     location = re.compile(r"X(\d+)/Y(\d+)/")
     with open(placement) as handle:
@@ -185,11 +200,37 @@ if placement:
             if match is None:
                 raise RuntimeError("tmr_regions: %s is not placed in %s" % (name, placement))
             rows.append(int(match.group(2)))
-        mean = sum(rows) / float(len(rows))
-        group_of_set[root] = min(GROUPS - 1, max(0, int(mean // group_span)))
+        mean_row[root] = sum(rows) / float(len(rows))
 else:
     for root in members:
-        group_of_set[root] = GROUPS // 2
+        mean_row[root] = FIRST_ROW + (GROUPS // 2 + 0.5) * group_span
+
+sites = [0] * GROUPS
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        group = (ctx.getBelLocation(bel).y - FIRST_ROW) // group_span
+        if 0 <= group < GROUPS:
+            sites[group] += 1
+limit = [FILL * count for count in sites]
+
+wanted = {}
+for root in members:
+    wanted.setdefault(min(GROUPS - 1, max(0, int((mean_row[root] - FIRST_ROW) // group_span))), []).append(root)
+group_of_set = {}
+for order in (range(GROUPS - 1, -1, -1), range(GROUPS)):
+    carried = []
+    for group in order:
+        pool = wanted.pop(group, []) + carried
+        pool.sort(key=lambda root: mean_row[root], reverse=order[0] != 0)
+        load, carried = 0, []
+        for root in pool:
+            if load + len(members[root]) <= limit[group] or group == order[-1]:
+                load += len(members[root])
+                group_of_set[root] = group
+            else:
+                carried.append(root)
+    for root, group in group_of_set.items():
+        wanted.setdefault(group, []).append(root)
 
 # CLUSTERS
 # The packer puts a flip-flop in the slice of the LUT or carry cell that
@@ -266,6 +307,51 @@ for name, (group, copy) in constraints.items():
     ctx.constrainCellToRegion(name, "tmr_%d_%s" % (group, copy))
     cells[name].setAttr("tmr_band", str(group * len(COPIES) + COPIES.index(copy)))
 
+# SINGLE FLIP-FLOPS
+# Both placers legalise the largest clusters first and a single flip-flop
+# last, when the clusters of other logic already fill much of its band. The
+# static legaliser then spent 30 minutes on the whole design, and gave up
+# on bands of three rows. Every single triplicated flip-flop is therefore
+# bound before placement, weakly, to the free site of its band nearest its
+# place in the placement without regions. The placers keep a bound cell
+# where it is until the annealing refinement, which may move it, and the
+# repair brings back any that leave their band.
+flop_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        where = ctx.getBelLocation(bel)
+        flop_sites.setdefault((where.x, where.y), []).append(bel)
+
+
+def band_sites(x, y, band):
+    first = FIRST_ROW + band * STRIPE
+    rows = sorted(range(first, first + STRIPE), key=lambda row: abs(row - y))
+    for distance in range(GRID_X):
+        for row in rows:
+            for column in sorted(set((x - distance, x + distance))):
+                for bel in flop_sites.get((column, row), []):
+                    yield bel
+
+
+bound, unbound = 0, []
+if placement:
+    for name, (group, copy) in sorted(constraints.items()):
+        cell = cells[name]
+        if cell.type != "TRELLIS_FF" or param(cell, "SD") == "1" or name not in placed:
+            continue
+        match = location.match(placed[name]["attributes"].get("NEXTPNR_BEL", ""))
+        band = group * len(COPIES) + COPIES.index(copy)
+        for bel in band_sites(int(match.group(1)), int(match.group(2)), band):
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.bindBel(bel, cell, STRENGTH_WEAK)
+            if ctx.isBelLocationValid(bel, False):
+                bound += 1
+                break
+            ctx.unbindBel(bel)
+        else:
+            unbound.append(name)
+
 counts = {name: 0 for name in COPIES}
 for name, copy in copy_of.items():
     if name not in ram_cells:
@@ -282,6 +368,10 @@ print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())
       "sets per group=%s" % ",".join(str(count) for count in sets_per_group),
       "cells per group=%s" % ",".join(str(count) for count in cells_per_group),
       "cluster cells=%d" % (len(constraints) - len(copy_of)), "moved by clusters=%d" % moved,
+      "bound=%d" % bound,
       "placement=%s" % (placement or "none"))
 if min(counts.values()) == 0 or len(set(counts.values())) != 1:
     raise RuntimeError("tmr_regions: copies missing or unequal: %r" % counts)
+if unbound:
+    raise RuntimeError("tmr_regions: no free site in the band for %d flip-flops: %s"
+                       % (len(unbound), ", ".join(unbound[:10])))

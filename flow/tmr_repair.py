@@ -7,7 +7,7 @@
 # flip-flop of the band. A misplaced cell of a cluster, or one that finds
 # neither, stops the run.
 
-STRIPE = 6
+FIRST_ROW, STRIPE = 4, 6
 SEARCH_COLUMNS = 130
 
 flops_at = {}
@@ -32,7 +32,8 @@ def param(cell, name):
 
 
 def candidates(x, y, band):
-    rows = sorted(range(band * STRIPE, band * STRIPE + STRIPE), key=lambda row: abs(row - y))
+    first = FIRST_ROW + band * STRIPE
+    rows = sorted(range(first, first + STRIPE), key=lambda row: abs(row - y))
     for distance in range(SEARCH_COLUMNS + 1):
         for row in rows:
             for column in sorted(set((x - distance, x + distance))):
@@ -48,7 +49,7 @@ for name, cell in ctx.cells:
     band = int(band)
     old = cell.bel
     location = ctx.getBelLocation(old)
-    if location.y // STRIPE == band:
+    if (location.y - FIRST_ROW) // STRIPE == band:
         continue
     misplaced += 1
     if param(cell, "SD") == "1":
@@ -93,7 +94,7 @@ for name, cell in ctx.cells:
 left, others = 0, []
 for name, cell in ctx.cells:
     band = attribute(cell, "tmr_band")
-    if band is None or ctx.getBelLocation(cell.bel).y // STRIPE == int(band):
+    if band is None or (ctx.getBelLocation(cell.bel).y - FIRST_ROW) // STRIPE == int(band):
         continue
     if cell.type == "TRELLIS_FF":
         left += 1

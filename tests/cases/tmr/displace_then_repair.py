@@ -16,7 +16,7 @@ for name, cell in ctx.cells:
     target = None
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        if (ctx.getBelType(bel) == "TRELLIS_FF" and location.x == here.x and location.y // 6 != band
+        if (ctx.getBelType(bel) == "TRELLIS_FF" and location.x == here.x and (location.y - 4) // 6 != band
                 and abs(location.y - here.y) < 12 and ctx.checkBelAvail(bel)):
             target = bel
             break
