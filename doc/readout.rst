@@ -145,7 +145,8 @@ The publish times follow the window end alone, so no link can hold the
 column and no tower counts are compared across links. Each link keeps a
 triplicated capture flag, joined flag, wrap flag and 5-bit count, and the
 side keeps a triplicated window flag, publish flag, window count, the
-cycles since the last window end and the present links.
+cycles since the last window end with its compares registered as flags, and
+the present links.
 
 Event number
 ^^^^^^^^^^^^
@@ -153,14 +154,16 @@ Event number
 The side numbers its events itself, one up from the last, and the frame
 start of its columns carries that number. A single link never sets it.
 After each window end the crossing compares the frame event numbers of the
-present links with the side's number, in registered steps over six cycles.
+present links with the side's number, in registered steps over ten cycles
+that share one bank of compares.
 
 * When most present links disagree, the upstream numbering has moved. The
-  number of the lowest disagreeing link is taken as a candidate, and when
-  most present links carry it, the next event is numbered one above it.
-  This follows the re-measured offset of the algorithm domain, which
-  numbers the event of the jump as before and the next one afresh.
-* When fewer than half disagree, the next event is numbered one up. A link
+  numbers of the lowest and of the highest disagreeing link are the
+  candidates, and when most present links carry one of them, the next
+  event is numbered one above it. Otherwise the side has no number for the
+  next event. This follows the re-measured offset of the algorithm domain,
+  which numbers the event of the jump as before and the next one afresh.
+* When at most half disagree, the next event is numbered one up. A link
   with a wrong number is written under the side's number, and the
   algorithm domain marks it in the link status word.
 * After a reset of either domain of the crossing the side has no number.

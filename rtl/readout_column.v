@@ -49,24 +49,26 @@ module readout_crossing #(
     // cycle 3 + 2n after the end, when it is published. The end waits for
     // SPACING cycles after the last one, so the previous event has been
     // published and taken before the links of this one are read.
-    wire        window, publish;
+    // The compares of the counts are registered as flags a cycle ahead.
+    wire        window, publish, opened, spaced, full;
     wire [5:0]  window_cycle;               // cycles since the first head
     wire [7:0]  since;                      // cycles since the window end, held at 255
     wire [15:0] joined;                     // headed in this window
-    wire        first_head = !link_hold && !window && since >= GATE && |frame_start;
-    wire        window_end = window && since >= SPACING
-                             && (&(joined | frame_start) || window_cycle >= WINDOW - 1);
-    wire [7:0]  since_next = window_end ? 8'd1 : since == 8'd255 ? since : since + 8'd1;
+    wire        first_head = !link_hold && !window && opened && |frame_start;
+    wire        window_end = window && spaced && (&(joined | frame_start) || full);
 
-    tmr_reg #(.WIDTH(16), .RESET_VALUE(16'h00FF)) event_register (
+    tmr_reg #(.WIDTH(19), .RESET_VALUE(19'h180FF)) event_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(1'b1),
         .next({first_head || (window && !window_end),
-               since_next[0] && since_next >= 8'd3 && since_next <= LAST_PUBLISH,
+               !window_end && !since[0] && since >= 8'd2 && since < LAST_PUBLISH,
+               !window_end && since >= GATE - 1,
+               !window_end && since >= SPACING - 1,
+               !first_head && window_cycle >= WINDOW - 2,
                first_head ? 6'd1 : window_cycle == 6'd63 ? window_cycle : window_cycle + 6'd1,
-               since_next}),
-        .value({window, publish, window_cycle, since})
+               window_end ? 8'd1 : since == 8'd255 ? since : since + 8'd1}),
+        .value({window, publish, opened, spaced, full, window_cycle, since})
     );
 
     // LINKS
@@ -130,9 +132,9 @@ module readout_crossing #(
     // events are not offered for storing.
     wire [15:0] number, number_next;
     wire        number_valid, next_valid;
-    reg  [5:0]  check_step = 6'd0;
-    reg  [15:0] differs = 16'd0, low_differ = 16'd0, high_differ = 16'd0;
-    reg  [15:0] low_agrees = 16'd0, high_agrees = 16'd0;
+    reg  [9:0]  check_step = 10'd0;
+    reg  [15:0] reference = 16'd0, equal = 16'd0, differs = 16'd0, low_agrees = 16'd0;
+    reg  [15:0] low_differ = 16'd0, high_differ = 16'd0;
     reg  [15:0] low_candidate = 16'd0, high_candidate = 16'd0;
     reg  [4:0]  differ_count = 5'd0, low_count = 5'd0, high_count = 5'd0, present_count = 5'd0;
     reg  [15:0] low_select, high_select, high_first;
@@ -150,29 +152,34 @@ module readout_crossing #(
         end
     end
 
+    // One bank of compares serves the three checks in turn. Steps after
+    // the window end: the number as reference, its compare, the differing
+    // links, their counts and candidates, each candidate as reference with
+    // its compare, the counts, the next number.
     always @(posedge clk_link) begin
-        check_step <= link_hold ? 6'd0 : {check_step[4:0], window_end};
-        for (j = 0; j < 16; j = j + 1) begin
-            if (check_step[0])
-                differs[j] <= present[j] && (!number_valid || frame_event[16*j +: 16] != number);
-            if (check_step[3]) begin
-                low_agrees[j] <= present[j] && frame_event[16*j +: 16] == low_candidate;
-                high_agrees[j] <= present[j] && frame_event[16*j +: 16] == high_candidate;
-            end
+        check_step <= link_hold ? 10'd0 : {check_step[8:0], window_end};
+        reference <= check_step[0] ? number : check_step[5] ? low_candidate
+                   : check_step[6] ? high_candidate : reference;
+        for (j = 0; j < 16; j = j + 1)
+            equal[j] <= present[j] && frame_event[16*j +: 16] == reference;
+        if (check_step[2]) begin
+            differs <= present & ~(equal & {16{number_valid}});
+            present_count <= population(present);
         end
-        if (check_step[1]) begin
+        if (check_step[3]) begin
             low_differ <= differs & (~differs + 16'd1);
             high_differ <= high_first;
             differ_count <= population(differs);
-            present_count <= population(present);
         end
-        if (check_step[2]) begin
+        if (check_step[4]) begin
             low_candidate <= low_select;
             high_candidate <= high_select;
         end
-        if (check_step[4]) begin
+        if (check_step[7])
+            low_agrees <= equal;
+        if (check_step[8]) begin
             low_count <= population(low_agrees);
-            high_count <= population(high_agrees);
+            high_count <= population(equal);
         end
     end
 
@@ -183,7 +190,7 @@ module readout_crossing #(
     tmr_reg #(.WIDTH(17)) number_next_register (
         .clk(clk_link),
         .reset(link_hold),
-        .load(check_step[5]),
+        .load(check_step[9]),
         .next(!moved ? {number_valid, number + 16'd1} :
               low_agreed ? {1'b1, low_candidate + 16'd1} :
               high_agreed ? {1'b1, high_candidate + 16'd1} : {1'b0, number + 16'd1}),
