@@ -26,11 +26,15 @@ which matches the link side's one entry per 20 ns. ``event_number`` and
 ``write_slot`` step at the end of t = 0, so they describe the event being
 read from t = 1 on.
 
-A FIFO whose output is not a head at t = 0 has slipped. It is emptied, heads
-included, until t = 126, which bounds the discard at 126 entries per event,
-and its towers are written as zero. Its next head is then on time at the next
-R. A tower step that finds the FIFO empty or a non-tower entry does not pop
-it, marks the link (underflow or incomplete) and writes a zero tower.
+A FIFO whose output is not a head at t = 0 has slipped. It is emptied until
+t = 126, which bounds the discard at 126 entries per event, and its towers
+are written as zero. A head that shows before t = 110 is emptied too. One
+that shows from t = 110 (150 − FIFO_SPAN) on is kept, because it can be the
+next head of a link whose heads arrive up to FIFO_SPAN cycles before R. That
+head is then on time at the next R. A link that is too late or too early
+for the window goes on slipping. A tower step that finds the FIFO empty or a
+non-tower entry does not pop it, marks the link (underflow or incomplete)
+and writes a zero tower.
 
 Read point
 ----------
@@ -91,9 +95,34 @@ Hold
 
 The arrival spread that the sorter accepts, which the specification gives
 under Link to algorithm crossing, is therefore W = 39 − M cycles.
+
 Links outside the winner's window are excluded. They are marked bad in every
 link status word, their FIFOs are still read in lockstep, and their towers
 are written as read (usually zero).
+
+Hidden heads
+  While R is read, a head written before the previous trailer has been
+  taken shows only after t = 126. A measurement beside the reads therefore
+  sees an arrival from R + 1 to R + 127 (the band) both for a link whose
+  heads come more than about 23 cycles before R and for a link out of step.
+  The two cannot be told apart by their arrival, so the band is judged as
+  follows:
+
+  * A winner in the band makes the result unsure, and the full sequence
+    measures again.
+  * A link in the band that stayed aligned since the last measurement
+    keeps its inclusion.
+  * A link in the band that realigned since then and lies in the winner's
+    window is included on trial. The next link status word decides. A
+    clear bit keeps it, and a set bit (slip, wrong number, underflow,
+    incomplete frame or CRC error) excludes it until the next measurement.
+
+  A retained R and its reads are not touched by the trial. A realigned
+  link whose heads show from t = 110 on is in step at the read after its
+  first head, because a slipped FIFO keeps such a head. A realignment
+  that moves the latest arrival by at most one cycle leaves it at most
+  M + 2 cycles before R, which is outside the band for M ≤ 20, so such a
+  realignment always keeps R and every read.
 
 Measurement sequence
 --------------------
@@ -123,8 +152,9 @@ A measurement takes three to six periods from the change that started it.
 Before the first R, a change of any synchronized ``link_aligned`` bit,
 ``measure_request`` or a marker edge off phase 149 restarts the sequence from
 SETTLE. Once R is valid, an alignment change or ``measure_request`` starts a
-re-measurement beside normal reading, and only a result that moves R, or a
-marker edge off phase 149, goes through SETTLE. A reset of
+re-measurement beside normal reading, and only a result that moves R, an
+unsure one (Hidden heads) or a marker edge off phase 149 goes through
+SETTLE. A reset of
 ``clk_alg`` clears the state and the valid bit, but R keeps its value, so
 the new measurement is held when it lands within one cycle. If no link is
 aligned, EVALUATE finds no candidate and the sequence starts again.

@@ -375,12 +375,12 @@ module event_control #(
 
     // While R is read, nothing is drained. A head that is written before the
     // trailers of the previous frame are taken (R + 126) only shows after
-    // them, and a slipped link that is emptied until then loses every head
-    // that comes before it. An arrival from R + 1 to R + 127 is therefore
-    // either hidden or that of a link out of step. Such a link keeps its
-    // inclusion if it stayed aligned since the last measurement. A winner
-    // there, or a realigned link there inside the window, leaves the result
-    // unsure, and the full sequence measures again.
+    // them, so an arrival from R + 1 to R + 127 is either hidden or that of
+    // a link out of step. Such a link keeps its inclusion if it stayed
+    // aligned since the last measurement. A realigned one inside the window
+    // is included on trial and is judged by its next link status word. Only
+    // a winner there leaves the result unsure, and the full sequence
+    // measures again.
     // The arrivals and R hold still through EVALUATE, so each candidate's
     // arrival is tested at stage 1 and shifted in, link 0 last, and all 32
     // bits are settled from count 33.
@@ -396,7 +396,7 @@ module event_control #(
         .value({overlapped, winner_overlapped})
     );
 
-    wire unsure_next = winner_overlapped || (final_mask & overlapped & ~steady) != 32'd0;
+    wire unsure_next = winner_overlapped;
 
     tmr_reg #(.WIDTH(1)) unsure_register (
         .clk(clk), .reset(1'b0), .load(final_stage[3] && evaluate_count == 6'd40), .next(unsure_next),
@@ -433,10 +433,28 @@ module event_control #(
         .next({1'b1, measured_point}), .value({point_known, read_point})
     );
 
+    // TRIAL OF HIDDEN LINKS
+    // A realigned link in the band is included when R is retained and judged
+    // by the next link status word, from a read of the head the capture saw
+    // or a later one. A bad word (slip, wrong number, damaged frame) excludes
+    // it until the next measurement, because a link out of step cannot be
+    // told from a hidden one by its arrival. R and the reads are untouched.
+    wire [31:0] trial;
+    wire [31:0] kept_mask = steady & overlapped;
+    wire [31:0] rejected = trial & status_word;
+
     tmr_reg #(.WIDTH(37)) selection_register (
-        .clk(clk), .reset(reset), .load(install_load || selection_retained),
-        .next({best_index, install_load ? final_mask : (final_mask & ~overlapped) | (included & overlapped & steady)}),
+        .clk(clk), .reset(reset), .load(install_load || selection_retained || status_valid),
+        .next(install_load ? {best_index, final_mask}
+              : selection_retained ? {best_index, (final_mask & ~kept_mask) | (included & kept_mask)}
+              : {reference_link, included & ~rejected}),
         .value({reference_link, included})
+    );
+
+    tmr_reg #(.WIDTH(32)) trial_register (
+        .clk(clk), .reset(reset), .load(install_load || selection_retained || status_valid),
+        .next(selection_retained ? final_mask & overlapped & ~steady : 32'd0),
+        .value(trial)
     );
 
     tmr_reg #(.WIDTH(32)) steady_register (

@@ -1,6 +1,7 @@
 // Lockstep reader of the 32 link FIFOs with head checks and the link status word.
 module link_reader #(
-    parameter [7:0] TRAILER_STEP = 8'd126
+    parameter [7:0] TRAILER_STEP = 8'd126,
+    parameter [7:0] PARK_STEP = 8'd110          // 150 - FIFO_SPAN, earliest step a hunt keeps a head
 ) (
     input  wire          clk,
     input  wire          reset,
@@ -48,7 +49,7 @@ module link_reader #(
     wire [7:0] step;
     wire [1:0] pace;
     wire [6:0] index;
-    wire       tower_now, trailer_now, last_step, window_open;
+    wire       tower_now, trailer_now, last_step, window_open, park_now;
 
     wire [7:0] step_next = read_start ? 8'd1 : (step == 8'd0 || last_step) ? 8'd0 : step + 8'd1;
     wire [6:0] index_next = (step == 8'd1) ? 7'd0 : index + {6'd0, tower_now};
@@ -56,13 +57,13 @@ module link_reader #(
 
     // Every step decode that a pop depends on is decided a cycle ahead, so
     // that the pops toward the FIFOs start from a vote and not from a compare.
-    tmr_reg #(.WIDTH(22)) sequence_register (
+    tmr_reg #(.WIDTH(23)) sequence_register (
         .clk(clk), .reset(reset), .load(1'b1),
         .next({step_next, index_next, pace_next,
                step_next >= 8'd2 && index_next < 7'd80 && pace_next != 2'd2,
                step_next == TRAILER_STEP, step_next != 8'd0, step_next == TRAILER_STEP + 1,
-               step_next != 8'd0 && step_next != TRAILER_STEP + 1}),
-        .value({step, index, pace, tower_now, trailer_now, busy, last_step, window_open})
+               step_next != 8'd0 && step_next != TRAILER_STEP + 1, step_next >= PARK_STEP}),
+        .value({step, index, pace, tower_now, trailer_now, busy, last_step, window_open, park_now})
     );
 
     assign head_check = (step == 8'd1);
@@ -111,8 +112,11 @@ module link_reader #(
 
     // POPS
     // A link whose head is not at the output at read_start has slipped. It is
-    // emptied for the rest of the read window, heads included, so that its
-    // next head is on time at the next read point.
+    // emptied for the rest of the read window, so that its next head is on
+    // time at the next read point. A head that shows from PARK_STEP on is
+    // kept, because it can be the next event's head of a link that arrives
+    // up to FIFO_SPAN cycles before R. Emptying it too would leave such a
+    // link out of step for good.
     reg  [31:0] hunting;
     wire [31:0] slip_now = head_step ? ~head_visible : 32'd0;
     wire [31:0] hunt_now = hunting | slip_now;
@@ -120,7 +124,7 @@ module link_reader #(
 
     wire [31:0] pop_tower = tower_now ? (tower_visible & live) : 32'd0;
     wire [31:0] pop_trailer = trailer_now ? (trailer_visible & live) : 32'd0;
-    wire [31:0] pop_hunting = window_now ? (hunting & ~fifo_empty) : 32'd0;
+    wire [31:0] pop_hunting = window_now ? (hunting & ~fifo_empty & ~(park_now ? head_visible : 32'd0)) : 32'd0;
     wire [31:0] pop_settled = ~hunting & ((head_step ? ~fifo_empty : 32'd0) | (tower_now ? tower_visible : 32'd0) | (trailer_now ? trailer_visible : 32'd0));
     wire [31:0] pop_drain = busy ? 32'd0 : drain ? ~fifo_empty : drain_to_head ? ~fifo_empty & ~head_visible : 32'd0;
 

@@ -53,7 +53,7 @@ writer=$build/tb_map_writer.vvp
 fifo=$build/tb_map_fifo.vvp
 rm -f "$build"/*.verdict
 
-labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden measure_request evaluate_upset"
+labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden remeasure_stray measure_request evaluate_upset"
 for test in $labels; do
     queue "$core" PASS "$test" - "+test=$test"
 done
@@ -79,7 +79,9 @@ queue "$core" FAIL reset_nodrain "does not drain" +test=reset +inject=nodrain
 queue "$core" FAIL reset_moved "moved across the reset" +test=reset +inject=moved
 queue "$core" FAIL remeasure_hold_full "valid dropped for a re-measurement that keeps R,stopped the reads" +test=remeasure_hold +inject=full
 queue "$core" FAIL remeasure_hold_noread "period passed without a read" +test=remeasure_hold +inject=noread
-queue "$core" FAIL remeasure_hidden_unsure "kept R on a result with hidden heads,did not give exactly one full measurement" +test=remeasure_hidden +inject=unsure
+queue "$core" FAIL remeasure_hidden_unsure "dropped for a re-measurement that keeps R,stopped the reads" +test=remeasure_hidden +inject=unsure
+queue "$core" FAIL remeasure_hidden_nopark "included links differ after the trial,not included again" +test=remeasure_hidden +inject=nopark
+queue "$core" FAIL remeasure_stray_notrial "included links differ after the trial,stray link not excluded" +test=remeasure_stray +inject=notrial
 queue "$core" FAIL readpoint_unhide "included links differ" +test=readpoint +inject=unhide
 queue "$core" FAIL dense_shift "read point changed while valid" +test=dense +inject=shift
 queue "$core" FAIL remeasure_move_kept "kept R although it moves R,did not move,did not drop the read point valid" +test=remeasure_move +inject=kept
@@ -95,8 +97,8 @@ wait
 
 cat "$build"/*.verdict
 count=$(cat "$build"/*.verdict | grep -c '^ok')
-if [ "$count" -ne 42 ] || grep -q '^FAIL' "$build"/*.verdict; then
-    echo "map tests: $count of 42 as expected"
+if [ "$count" -ne 45 ] || grep -q '^FAIL' "$build"/*.verdict; then
+    echo "map tests: $count of 45 as expected"
     exit 1
 fi
-echo "map tests: 42 of 42 as expected"
+echo "map tests: 45 of 45 as expected"

@@ -113,6 +113,7 @@ module tb_map_core;
     integer slip_link = -1, slip_event = -1;
     integer short_link = -1, short_event = -1;
     integer skip_event = -1;
+    reg [31:0] number_shifted = 32'd0;           // heads of these links carry a number 64 ahead
     integer swap_event = -1;
     integer expected_crc = 0, expected_mismatch = 0, expected_slips = 0;
     integer link, event_index;
@@ -217,6 +218,8 @@ module tb_map_core;
                         entry[15:0] = entry[15:0] ^ 16'h0100;
                     if (skip_event >= 0 && frame >= skip_event)
                         entry[15:0] = entry[15:0] + 16'd1;
+                    if (number_shifted[link])
+                        entry[15:0] = entry[15:0] + 16'd64;
                 end else if (tower == 81) begin
                     has_entry = 1'b1;
                     entry = {2'b01, 14'd0, 1'b1, !(link == crc_link && frame == crc_event)};
@@ -323,10 +326,11 @@ module tb_map_core;
     // while R is in use keeps R and the reads when the result is held, or when
     // it is earlier while links of the held set are unaligned, and otherwise
     // drops to the full sequence. An arrival from R + 1 to R + 127 is hidden
-    // behind the trailers or that of a link out of step. A winner there, or a
-    // link there that realigned since the last measurement and lies in the
-    // window, also drops to the full sequence, and other such links keep
-    // their inclusion.
+    // behind the trailers or that of a link out of step. A winner there also
+    // drops to the full sequence. Other such links keep their inclusion if
+    // they stayed aligned, and those that realigned and lie in the window are
+    // included on trial until the next link status word, which excludes
+    // them if it is bad.
     integer held_point = -1;                      // no measured value yet
     integer reference, latest, spread, new_point, step_size;
     integer measurements = 0;
@@ -335,10 +339,14 @@ module tb_map_core;
     reg     point_was_valid = 1'b0;
     reg     valid_at_tick = 1'b0;
     reg     retain_seen = 1'b0;
+    reg     status_seen = 1'b0;
     reg     selection_moves = 1'b0;
     reg     links_missing = 1'b0;
     reg [31:0] held_included = 32'd0;
     reg [31:0] hidden = 32'd0;
+    reg [31:0] trial_links = 32'd0;
+    reg        trial_open = 1'b0;
+    integer    trials = 0, trial_rejects = 0;
     reg [31:0] selection_expected;
     reg        unsure = 1'b0;
     reg [7:0]  point_in_use = 8'd0;
@@ -368,8 +376,10 @@ module tb_map_core;
                 spread = (arrival[link] - read_point + 150) % 150;
                 hidden[link] = link_aligned[link] && spread >= 1 && spread <= 127;
             end
-            unsure = hidden[latest_link] || (hidden & ~steady_links & expected_included & link_aligned) != 32'd0;
-            selection_expected = (expected_included & link_aligned & ~hidden) | (held_included & hidden & steady_links);
+            unsure = hidden[latest_link];
+            trial_links = hidden & ~steady_links & expected_included & link_aligned;
+            selection_expected = (expected_included & link_aligned & ~(hidden & steady_links))
+                                 | (held_included & hidden & steady_links);
         end
     endtask
 
@@ -396,7 +406,17 @@ module tb_map_core;
                 fail("included links changed by a result that was set aside");
             held_included = link_included;
             retain_seen = 1'b0;
+            trial_open = selection_moves && trial_links != 32'd0;
+        end else if (trial_open && status_seen) begin
+            // the first status word after the retain, one cycle after it
+            trials = trials + 1;
+            if (link_included != (held_included & ~(trial_links & number_shifted)))
+                fail("included links differ after the trial of hidden links");
+            trial_rejects = trial_rejects + ((held_included & ~link_included) != 32'd0);
+            held_included = link_included;
+            trial_open = 1'b0;
         end
+        status_seen = dut.reader.status_valid;
 
         if (!reset && control_retain) begin
             measure_arrivals;
@@ -861,10 +881,12 @@ module tb_map_core;
                 unknown_links[event_index] = ~expected_included;
             end
         end
-        if (test_name == "remeasure_hold" || test_name == "remeasure_move" || test_name == "remeasure_hidden") begin
+        if (test_name == "remeasure_hold" || test_name == "remeasure_move" || test_name == "remeasure_hidden"
+            || test_name == "remeasure_stray") begin
             // the right side's latest head comes six cycles after the left one's
             for (link = 0; link < 32; link = link + 1)
-                offset[link] = 60 + 6 * (link / 16 != 0 && test_name != "remeasure_hidden") + link % 5;
+                offset[link] = 60 + 6 * (link / 16 != 0 && test_name != "remeasure_hidden"
+                                         && test_name != "remeasure_stray") + link % 5;
             // two left links 34 cycles early, hidden behind the trailers while R is read
             offset[0] = 42;
             offset[1] = 42;
@@ -899,7 +921,11 @@ module tb_map_core;
         if (inject_name == "unhide")
             force dut.control.overlapped = 32'd0;
         if (inject_name == "unsure")
-            force dut.control.unsure = 1'b0;
+            force dut.control.unsure = 1'b1;
+        if (inject_name == "notrial")
+            force dut.control.trial = 32'd0;
+        if (inject_name == "nopark")
+            force dut.reader.park_now = 1'b0;
 
         // START
         link_aligned = 32'hFFFF_FFFF;
@@ -949,21 +975,36 @@ module tb_map_core;
                 fail("events were skipped while R was held");
             if (link_included != 32'hFFFF_FFFF)
                 fail("returned side not included again");
-        end else if (test_name == "remeasure_hidden") begin
+        end else if (test_name == "remeasure_hidden" || test_name == "remeasure_stray") begin
             wait_scans(4);
             point_before = read_point;
             // Both sides share the latest arrival. The right side comes back 28
-            // cycles earlier, hidden behind the trailers, so the result is
-            // unsure and the full sequence measures again and holds R.
+            // cycles earlier, hidden behind the trailers. R is kept, the side is
+            // on trial and included again after its first good status word. In
+            // the stray case link 20 comes back with wrong head numbers and is
+            // excluded at that word.
+            if (test_name == "remeasure_stray")
+                for (event_index = (cycle - MARKER_FIRST) / 150 - 1; event_index < MAPS; event_index = event_index + 1)
+                    expected_status[event_index] = expected_status[event_index] | (32'd1 << 20);
             side_outage(1, 900, -28);
+            if (test_name == "remeasure_stray")
+                number_shifted[20] = 1'b1;
             wait_scans(10);
             summary = 1'b1;
-            if (fallbacks != 1)
-                fail("a hidden returning side did not give exactly one full measurement");
+            if (fallbacks != 0)
+                fail("a hidden returning side stopped the reads");
             if (read_point != point_before)
-                fail("read point moved by the full measurement after a hidden return");
-            if (link_included != 32'hFFFF_FFFF)
+                fail("read point moved after a hidden return");
+            if (skipped_events != 0)
+                fail("events were skipped after a hidden return");
+            if (trials == 0)
+                fail("no trial of hidden links was judged");
+            if (test_name == "remeasure_hidden" && link_included != 32'hFFFF_FFFF)
                 fail("returned side not included again");
+            if (test_name == "remeasure_stray" && link_included != ~(32'd1 << 20))
+                fail("stray link not excluded or returned side not included");
+            if (test_name == "remeasure_stray" && mismatch_pulses == 0)
+                fail("no mismatch pulse from the stray link");
         end else if (test_name == "remeasure_move") begin
             wait_scans(4);
             point_before = read_point;
@@ -1095,10 +1136,11 @@ module tb_map_core;
             fail("write and read met in one slot of one block");
         if (crc_pulses != expected_crc)
             fail("CRC error pulses differ");
-        if (mismatch_pulses != expected_mismatch && inject_name != "number")
+        if (mismatch_pulses != expected_mismatch && inject_name != "number" && test_name != "remeasure_stray")
             fail("event mismatch pulses differ");
         if (slip_pulses != expected_slips && test_name != "readpoint" && test_name != "reset"
-            && test_name != "remeasure_hold" && test_name != "remeasure_move" && test_name != "remeasure_hidden")
+            && test_name != "remeasure_hold" && test_name != "remeasure_move" && test_name != "remeasure_hidden"
+            && test_name != "remeasure_stray")
             fail("slip pulses differ");
         if (test_name == "wrap" && counter_wraps != 1)
             fail("event counter did not wrap");

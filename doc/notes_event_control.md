@@ -11,11 +11,18 @@ Event control now measures the read point again beside normal reading whenever R
 
 ## Arrivals hidden by the reads
 
-While R is read, a FIFO shows the next head only after the reader has taken the previous trailer at t = 126, so an early head shows at R + 127. A slipped link is emptied until t = 126, heads included, so a head that arrives before then is lost every period and the link never comes back into step without the full sequence's PRIME. We first let hidden links count at R + 127. The map bench then included links 7 and 25 of the `readpoint` case, which the full measurement excludes, and a side that returned 28 cycles early stayed out of step for good.
+While R is read, a FIFO shows the next head only after the reader has taken the previous trailer at t = 126, so an early head shows at R + 127. We first let hidden links count at R + 127. The map bench then included links 7 and 25 of the `readpoint` case, which the full measurement excludes, and a side that returned 28 cycles early stayed out of step for good.
 
 - Arrivals from R + 1 to R + 127 are treated as overlapped. An overlapped link that stayed aligned since the last completed measurement (the triplicated `steady` mask) keeps its included bit.
-- An overlapped winner, or an overlapped link inside the winner's window that realigned since the last measurement, makes the result unsure, and it goes to the full sequence even when it is within one cycle.
-- The band and the reload of `steady` cost 16 more triplicated target bits and 32 triplicated mask bits.
+- Only an overlapped winner makes the result unsure, and it goes to the full sequence even when it is within one cycle.
+- An overlapped link inside the winner's window that realigned since the last measurement is included on trial when R is retained. The triplicated `trial` mask holds it until the next `status_valid`, and a set bit of that status word clears its included bit. `selection_register` takes the trial's result as a third load, after an installation and a retain.
+- The band and the reload of `steady` cost 16 more triplicated target bits and 32 triplicated mask bits, and the trial 32 more.
+
+Before the trial, an overlapped realigned link made the result unsure. With heads spread by more than about 24 cycles (the accepted spread is 35 at the reset margin), every realignment of the early side then took the full sequence and lost four to six events, even when R came out the same. The top-level case with heads spread over 420 ns showed it after its left clock returned.
+
+## Slipped links that arrive early
+
+The reader used to empty a slipped FIFO up to t = 126, heads included. A link whose heads show before t = 126 (more than about 24 cycles before R) then lost its head in every period and could come back into step only through the full sequence's PRIME, so a realigned early side would have failed every trial. The reader now keeps a head that shows from t = 110 (`PARK_STEP`, 150 − FIFO_SPAN) on. The hunting link stops popping there and is read in step at the next R. A head that shows before t = 110 is still emptied, so a link too late or too early for the window goes on slipping as before. The decode is one more bit of the triplicated `sequence_register` (23 bits).
 
 ## Setting aside an earlier result
 
@@ -74,7 +81,8 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 |---|---|
 | `remeasure_hold` | The right side, six cycles later than the left, leaves for 900 cycles and returns one cycle later. The result without it is set aside, the result after it is retained, two hidden left links keep their inclusion, and no event is skipped. |
 | `remeasure_move` | The right side returns five cycles later. Reads go on until the measurement ends, then R moves from 77 to 82 through the full sequence and four events have no scan. |
-| `remeasure_hidden` | Both sides share the latest arrival and the right side returns 28 cycles early. The result is unsure, the full sequence runs once and holds R, and the side is in step and included again. |
+| `remeasure_hidden` | Both sides share the latest arrival and the right side returns 28 cycles early, hidden behind the trailers. R is kept with no read lost, the side is on trial, and it is included again after its first status word. |
+| `remeasure_stray` | As `remeasure_hidden`, but link 20 returns with head numbers 64 ahead. The trial excludes link 20 alone, R is kept and no read is lost. |
 | `measure_request` | A request with nothing changed keeps R with no read lost. A request after `READ_MARGIN` goes from 4 to 7 moves R from 37 to 40 through the full sequence, and five events have no scan. |
 | `evaluate_upset` | One copy of the winner, the new R, `point_held` and `unsure` is flipped in the cycles that use them, in a full and in a background measurement. R and the decision are unchanged. |
 
@@ -87,13 +95,14 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `move`, other margins | R from 47 to 44 (six periods), 149 to 2 (six), 3 to 148 (six) and 44 to 70 (five), each with every number right. |
 | `move_step` (planted) | Every counter step held at one, which counts the two ticks of the move period. The event number and the frame header differ from the event read. |
 
-Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held low (`remeasure_hidden_unsure`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
+Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held high (`remeasure_hidden_unsure`), a reader that empties every head of a slipped link (`remeasure_hidden_nopark`), a trial that never excludes (`remeasure_stray_notrial`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
 
 ## Limits and open points
 
 - The gap on a move was derived as four to six periods between the last old read and the first new one. The benches show five and six periods. A move with R at phase 0 or 1 was not run.
-- With a margin of 22 cycles or more the latest link itself lies in the overlap band, so every background result is unsure and every realignment loses events as before, although the latency is still kept.
-- A link that slips while its heads arrive more than 23 cycles before R stays out of step until the next full sequence. This is the reader's slip rule (Map schedule, Link reads) and is not new, but the background measurement now exposes it only through the unsure rule.
+- With a margin of 21 cycles or more the latest link can lie in the overlap band after a realignment, so the result is unsure and the realignment loses events, although the latency is still kept. Up to 20 cycles a realignment within one cycle of the latest arrival always keeps R.
+- The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
+- A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
 - `drain` and `drain_to_head` are registered from the next state, in the same cycles as before, because they reach every FIFO's pop.
