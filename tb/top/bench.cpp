@@ -50,6 +50,12 @@ Bench::Bench(const CaseConfig& config, VerilatedContext* context, Vsorter_top* t
     }
   }
 
+  // One side held back by whole bits, so that the other side's heads come early
+  if (config_.delayed_side >= 0) {
+    const int bits = int(std::floor(config_.side_delay_ns * 1000.0 / bit_ps_));
+    for (int pair = 0; pair < 16; ++pair) skew_ps_[link_index(config_.delayed_side, pair)] += bits * bit_ps_;
+  }
+
   // Power-up pin state
   top_->ref_clk = 0;
   top_->event_marker = 0;

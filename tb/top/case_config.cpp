@@ -116,7 +116,7 @@ void read_case(const std::string& path, CaseConfig& c) {
         c.reset_domain = fields[1];
         c.reset_event = int(number(fields[0]));
         if (c.reset_domain != "alg" && c.reset_domain != "left" && c.reset_domain != "right" &&
-            c.reset_domain != "eth")
+            c.reset_domain != "eth" && c.reset_domain != "links")
           throw std::invalid_argument(c.reset_domain);
       }
       else if (key == "post_reset_events") c.post_reset_events = int(number(value));
@@ -204,6 +204,13 @@ void read_case(const std::string& path, CaseConfig& c) {
       else if (key == "outage_reads") c.outage_reads = number(value) != 0;
       else if (key == "tear_reads") c.tear_reads = int(number(value));
       else if (key == "readout_status_reads") c.readout_status_reads = int(number(value));
+      else if (key == "side_delay") {
+        const std::vector<std::string> fields = split(value, ' ');
+        if (fields.size() != 2 || (fields[0] != "left" && fields[0] != "right")) throw std::invalid_argument(value);
+        c.delayed_side = fields[0] == "left" ? 0 : 1;
+        c.side_delay_ns = real(fields[1]);
+      }
+      else if (key == "keep_read_point") c.keep_read_point = number(value) != 0;
       else throw std::invalid_argument("unknown key " + key);
     } catch (const std::exception& e) {
       throw std::runtime_error(path + ":" + std::to_string(line_number) + ": cannot read '" + line + "' (" +

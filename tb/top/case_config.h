@@ -63,7 +63,7 @@ struct CaseConfig {
   int second_event = -1;
   bool illegal_commit = false;        // an out-of-order set written before the second
   std::vector<InjectedError> errors;
-  std::string reset_domain;           // alg, left, right, eth
+  std::string reset_domain;           // alg, left, right, eth, links (CONTROL bit 4)
   int reset_event = -1;
   int post_reset_events = 12;
   std::string drop_clock;             // left, right, ref
@@ -108,6 +108,10 @@ struct CaseConfig {
   bool outage_reads = false;          // STATUS, LINK_ALIGNED and remote registers read during the drop
   int tear_reads = 0;                 // READ_POINT and LINK_STATUS read back to back, at swept phases
   int readout_status_reads = 0;       // READOUT_STATUS reads swept across the event
+  // Realignments that keep the read point
+  int delayed_side = -1;              // this side's pairs held back by side_delay_ns, in whole bits
+  double side_delay_ns = 0.0;
+  bool keep_read_point = false;       // the reset or drop must keep R and STATUS bit 8 and lose no frame
   bool host_only() const { return links_idle || forwarded_clocks_absent; }
 };
 

@@ -176,6 +176,22 @@ SHORT += [
 SHORT += [(name, dict(keys, sim_seed=300 + position)) for position, (name, keys) in enumerate(HEADS_AND_NUMBERS)]
 
 
+# Realignments that must keep R. The right pairs are held back by 330 ns, so
+# the right side holds the latest arrival and the left heads come about 25
+# clk_alg cycles early, which puts them before the previous frame's trailers
+# are taken, yet well inside the accepted spread. Each case watches STATUS
+# bit 8 from the action until 40 us after the design is ready again, and
+# every frame must leave at the latency measured before.
+LEFT_EARLY = dict(patterns="dense, sparse", side_delay="right 330", keep_read_point=1)
+KEEP_READ_POINT = [
+    ("realign_all_kept", dict(seed=81, events=6, reset="4 links", post_reset_events=8, **LEFT_EARLY)),
+    ("realign_early_reset_kept", dict(seed=82, events=6, reset="4 left", post_reset_events=8, **LEFT_EARLY)),
+    ("realign_early_clock_kept", dict(seed=83, events=6, drop="4 left 30", post_reset_events=8, **LEFT_EARLY)),
+    ("realign_late_reset_kept", dict(seed=84, events=6, reset="4 right", post_reset_events=8, **LEFT_EARLY)),
+    ("realign_late_clock_kept", dict(seed=85, events=6, drop="4 right 30", post_reset_events=8, **LEFT_EARLY)),
+]
+SHORT += [(name, dict(keys, sim_seed=320 + position)) for position, (name, keys) in enumerate(KEEP_READ_POINT)]
+
 
 # Host access, each case with a power-up seed of its own. Event numbers start
 # near 40,000 for the set written from 20 us after power-up, so that a target

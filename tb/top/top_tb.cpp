@@ -86,7 +86,7 @@ struct NotReady : std::runtime_error {
 struct Window {
   int first;
   int last;
-  int unaligned_side = -1;  // events taken while this side realigns
+  int unaligned_side = -1;  // events taken while this side realigns, 2 for both
 };
 
 class TopTest {
@@ -198,6 +198,15 @@ class TopTest {
   void check_readout_status();
   uint32_t outage_read_point_ = 0, outage_eye_ = 0;
   int outage_eye_link_ = 0;
+
+  // REALIGNMENT THAT KEEPS R
+  uint32_t watch_status(bool& read_point);
+  void observe_kept(uint32_t value, bool read_point);
+  uint64_t hold_read_point(uint64_t restored, const std::string& what);
+  void check_kept(const std::map<int, const CapturedFrame*>& frame_of, double bit_ps);
+  uint32_t kept_read_point_ = 0, moved_read_point_ = 0;
+  uint64_t kept_from_ = 0, first_cleared_ = 0, first_moved_ = 0;
+  int watched_reads_ = 0, cleared_reads_ = 0;
 };
 
 static std::string hex(uint32_t value) {
@@ -212,7 +221,8 @@ EventOutput TopTest::expected(const SentEvent& event) const {
   EventInput input = event.input;
   for (const Window& window : checked_)
     if (window.unaligned_side >= 0 && event.index >= window.first && event.index <= window.last)
-      for (int pair = 0; pair < 16; ++pair) input.errors[link_index(window.unaligned_side, pair)].misaligned = true;
+      for (int link = 0; link < kLinks; ++link)
+        if (window.unaligned_side == 2 || link / 16 == window.unaligned_side) input.errors[link].misaligned = true;
   input.config = TriggerConfig{};
   for (const Commit& c : commits_)
     if (reached(input.event_number, c.target)) input.config = c.config;
@@ -364,8 +374,10 @@ int TopTest::last_complete_before(uint64_t time) const {
 // and its links bad.
 void TopTest::recover(uint64_t effect, uint64_t restored, int side, const std::string& what) {
   checked_.back().last = std::min(checked_.back().last, last_complete_before(effect));
-  const uint64_t ready = wait_ready(restored + 1000 * kMicro, restored + uint64_t(config_.timeout_us * 1e6),
-                                    ("after " + what).c_str());
+  const uint64_t ready = config_.keep_read_point
+                             ? hold_read_point(restored, what)
+                             : wait_ready(restored + 1000 * kMicro, restored + uint64_t(config_.timeout_us * 1e6),
+                                          ("after " + what).c_str());
   disturbed(effect > 2 * kMicro ? effect - 2 * kMicro : 0, ready + uint64_t(12 * bench_.event_period_ps()));
   recovered_ps_ = ready;
   char text[128];
@@ -388,7 +400,7 @@ void TopTest::recover(uint64_t effect, uint64_t restored, int side, const std::s
 
 void TopTest::reset_domain() {
   const std::string& domain = config_.reset_domain;
-  const int bit = domain == "alg" ? 0 : domain == "left" ? 1 : domain == "right" ? 2 : 3;
+  const int bit = domain == "alg" ? 0 : domain == "left" ? 1 : domain == "right" ? 2 : domain == "links" ? 4 : 3;
   bench_.spi_write(kControl, 1u << bit);
   const uint64_t reset_time = bench_.now();
 
@@ -399,6 +411,10 @@ void TopTest::reset_domain() {
   note("reset " + domain + " at " + std::to_string(reset_time / 1000) + " ns, then STATUS " + hex(status) +
        ", ID " + hex(id) + ", READ_POINT " + hex(read_point));
   if (id != kIdValue) fail("ID reads " + hex(id) + " right after the " + domain + " reset");
+  if (config_.keep_read_point) {
+    observe_kept(status, false);
+    observe_kept(read_point, true);
+  }
 
   // The Ethernet domain has no part in the objects, so they never pause
   if (domain == "eth") {
@@ -407,8 +423,14 @@ void TopTest::reset_domain() {
     checked_.back().last = bench_.next_event_index() + config_.post_reset_events;
     return;
   }
-  bench_.run_until(bench_.now() + 10 * kMicro);
-  recover(reset_time, reset_time, domain == "left" ? 0 : domain == "right" ? 1 : -1, domain + " reset");
+  if (config_.keep_read_point) {
+    bool point = false;
+    while (bench_.now() < reset_time + 10 * kMicro) watch_status(point);
+  } else {
+    bench_.run_until(bench_.now() + 10 * kMicro);
+  }
+  const int side = domain == "left" ? 0 : domain == "right" ? 1 : domain == "links" ? 2 : -1;
+  recover(reset_time, reset_time, side, domain + " reset");
 }
 
 void TopTest::drop_clock() {
@@ -430,7 +452,10 @@ void TopTest::drop_clock() {
          " missing");
   }
   if (config_.outage_reads) check_outage(which, from, to);
-  if (to > from + 20 * kMicro) {
+  if (config_.keep_read_point) {
+    bool point = false;
+    while (bench_.now() < to) watch_status(point);
+  } else if (to > from + 20 * kMicro) {
     bench_.run_until(from + 12 * kMicro);
     note("STATUS " + hex(bench_.spi_read(kStatus)) + " during the outage");
   }
@@ -570,6 +595,12 @@ void TopTest::run() {
       }
       extend_to(commit(config_.second, "second commit"), 8);
       if (config_.second.accept_latency >= 0) wait_commit_done();
+    }
+    if (config_.keep_read_point && (k == config_.reset_event || k == config_.drop_event)) {
+      kept_read_point_ = bench_.spi_read(kReadPoint);
+      kept_from_ = bench_.now();
+      note("READ_POINT " + hex(kept_read_point_) + " before the realignment");
+      if (!(kept_read_point_ & 0x100)) fail("READ_POINT not valid before the realignment");
     }
     if (k == config_.reset_event) reset_domain();
     if (k == config_.drop_event) drop_clock();
@@ -1637,6 +1668,115 @@ void TopTest::check_readout_status() {
 }
 
 // CHECKS
+// REALIGNMENT THAT KEEPS R
+// STATUS is read back to back, one transfer every 6 us, and every fourth read
+// is of READ_POINT, whose bit 8 is the same valid flag. Bit 8 therefore cannot
+// clear unseen for the four to six periods of a full sequence.
+uint32_t TopTest::watch_status(bool& read_point) {
+  read_point = watched_reads_ % 4 == 3;
+  const uint32_t value = bench_.spi_read(read_point ? kReadPoint : kStatus);
+  observe_kept(value, read_point);
+  return value;
+}
+
+void TopTest::observe_kept(uint32_t value, bool read_point) {
+  ++watched_reads_;
+  if (!(value & 0x100) && !cleared_reads_++) first_cleared_ = bench_.now();
+  if (read_point && (value & 0x100) && (value & 0xFF) != (kept_read_point_ & 0xFF) && !first_moved_) {
+    first_moved_ = bench_.now();
+    moved_read_point_ = value;
+  }
+}
+
+// Watched from the action until 40 us after the design is ready again, which
+// leaves time for the measurement that the last returning link starts
+uint64_t TopTest::hold_read_point(uint64_t restored, const std::string& what) {
+  const uint64_t limit = restored + 1000 * kMicro, deadline = restored + uint64_t(config_.timeout_us * 1e6);
+  uint64_t ready = 0;
+  while (!ready || bench_.now() < ready + 40 * kMicro) {
+    bool point = false;
+    const uint32_t status = watch_status(point);
+    if (!point && !ready && (status & kReady) == kReady && !(status & kBusyBit)) ready = bench_.now();
+    if (!ready && bench_.now() > deadline) {
+      fail("after " + what + ": not ready by " + std::to_string(bench_.now() / kMicro) + " us, STATUS " + hex(status));
+      throw NotReady("no alignment");
+    }
+  }
+  const uint32_t read_point = bench_.spi_read(kReadPoint);
+  const uint32_t aligned = bench_.spi_read(kLinkAligned);
+  char text[256];
+  std::snprintf(text, sizeof text, "after %s: ready at %.1f us, READ_POINT %s, %d reads from %.1f us",
+                what.c_str(), double(ready) / 1e6, hex(read_point).c_str(), watched_reads_, double(kept_from_) / 1e6);
+  note(text);
+  if (ready > limit) fail("after " + what + ": not ready within 1000 us");
+
+  // In the order seen
+  std::vector<std::pair<uint64_t, std::string>> faults;
+  if (cleared_reads_) {
+    std::snprintf(text, sizeof text, "STATUS bit 8 clear at %.1f us, in %d of %d reads from %.1f us (%s)",
+                  double(first_cleared_) / 1e6, cleared_reads_, watched_reads_, double(kept_from_) / 1e6,
+                  what.c_str());
+    faults.push_back({first_cleared_, text});
+  }
+  if (first_moved_) {
+    std::snprintf(text, sizeof text, "READ_POINT %s at %.1f us, %s at %.1f us (%s)", hex(moved_read_point_).c_str(),
+                  double(first_moved_) / 1e6, hex(kept_read_point_).c_str(), double(kept_from_) / 1e6, what.c_str());
+    faults.push_back({first_moved_, text});
+  }
+  std::sort(faults.begin(), faults.end());
+  for (const auto& fault : faults) fail(fault.second);
+  if ((read_point & 0x1FF) != (kept_read_point_ & 0x1FF))
+    fail("READ_POINT " + hex(read_point) + " after the " + what + ", " + hex(kept_read_point_) + " before it");
+  if (aligned != 0xFFFFFFFFu) fail("after " + what + ": LINK_ALIGNED " + hex(aligned));
+  return ready;
+}
+
+// Every event from the first checked to the last, those taken while the side
+// realigns included, leaves at the latency of the events before it
+void TopTest::check_kept(const std::map<int, const CapturedFrame*>& frame_of, double bit_ps) {
+  auto latency = [&](int index) {
+    return double(frame_of.at(index)->first_object_start_ps) - double(bench_.event_at(index)->last_tower_end_ps);
+  };
+  double low = 1e18, high = 0;
+  for (int index = checked_.front().first; index <= checked_.front().last; ++index) {
+    if (!frame_of.count(index) || !bench_.event_at(index)) continue;
+    low = std::min(low, latency(index));
+    high = std::max(high, latency(index));
+  }
+  if (high == 0) {
+    fail("no frame before the realignment to take the latency from");
+    return;
+  }
+  std::string missing;
+  int count = 0, worst_index = -1;
+  double worst = 0;
+  for (int index = checked_.front().first; index <= checked_.back().last; ++index) {
+    if (!bench_.event_at(index)) continue;
+    if (!frame_of.count(index)) {
+      if (++count <= 12) missing += " " + std::to_string(bench_.event_number(index));
+      continue;
+    }
+    const double off = std::max(latency(index) - high, low - latency(index));
+    if (off > worst) {
+      worst = off;
+      worst_index = index;
+    }
+  }
+  char text[256];
+  std::snprintf(text, sizeof text, "events %u to %u: latency before the realignment %.3f to %.3f ns, %d without a frame",
+                unsigned(bench_.event_number(checked_.front().first)), unsigned(bench_.event_number(checked_.back().last)),
+                low / 1000, high / 1000, count);
+  note(text);
+  if (count)
+    fail(std::to_string(count) + " events without an output frame where the realignment must keep R:" + missing +
+         (count > 12 ? " ..." : ""));
+  if (worst > bit_ps + config_.grid_ps) {
+    std::snprintf(text, sizeof text, "event %u left at %.3f ns, before the realignment %.3f to %.3f ns",
+                  unsigned(bench_.event_number(worst_index)), latency(worst_index) / 1000, low / 1000, high / 1000);
+    fail(text);
+  }
+}
+
 void TopTest::check_frames() {
   CaptureResult capture = capture_frames(bench_.clock_edges(), bench_.data_changes());
   if (!capture.ok) {
@@ -1731,6 +1871,7 @@ void TopTest::check_frames() {
     }
   }
   if (!moves_.empty()) check_moves(frame_of);
+  if (config_.keep_read_point) check_kept(frame_of, capture.half_period_ps);
 
   // Each move of R moves the latency by as many clk_alg cycles
   for (size_t move = 0; move < moves_.size() && move + 1 < window_latency.size(); ++move) {
