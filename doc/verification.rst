@@ -331,7 +331,7 @@ Case                            What it checks                                  
 ``clock_drift_seed_10``,        ``clock_drift`` and ``eth_reset`` under the
 ``eth_reset_seed_20``           power-up seeds that the runner gave them
                                 before the readout cases were added
-``realign_all_kept``            right pairs held back by 330 ns, so that the     7
+``realign_all_kept``            right pairs held back by 330 ns, so that the
                                 left heads come about 25 cycles early, before
                                 the previous frame's trailers are taken, and
                                 CONTROL bit 4: STATUS bit 8 set in every read
