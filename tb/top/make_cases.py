@@ -202,16 +202,16 @@ SHORT += [(name, dict(keys, sim_seed=320 + position)) for position, (name, keys)
 SHORT += [
     ("host_commit_before_alignment", dict(seed=71, events=12, event_start=39800, early_commit_us=20, second_event=2,
                                           second_thresholds=RAISED, second_ring_fractions=RING,
-                                          second_had_fractions=HAD, sim_seed=301, **CONFIGURED)),
+                                          second_had_fractions=HAD, sim_seed=401, **CONFIGURED)),
     ("host_coefficient_window", dict(seed=72, links_idle=1, coefficients=COEFFICIENTS, coefficient_reads=6,
-                                     sim_seed=302)),
+                                     sim_seed=402)),
     ("host_reference_loss_status", dict(seed=73, events=6, drop="4 ref 60", post_reset_events=6, outage_reads=1,
-                                        tear_reads=40, sim_seed=303)),
+                                        tear_reads=40, sim_seed=403)),
     ("host_right_clock_loss_status", dict(seed=74, events=6, drop="4 right 60", drop_data=1, post_reset_events=6,
-                                          outage_reads=1, sim_seed=304)),
-    ("host_forwarded_clocks_absent", dict(seed=75, forwarded_clocks_absent=1, sim_seed=305)),
+                                          outage_reads=1, sim_seed=404)),
+    ("host_forwarded_clocks_absent", dict(seed=75, forwarded_clocks_absent=1, sim_seed=405)),
     ("host_readout_status_sweep", dict(seed=76, events=10, accept_events=", ".join("%d-%d" % (n, n + 5) for n in range(180, 1200, 70)),
-                                       readout_status_reads=400, sim_seed=306)),
+                                       readout_status_reads=400, sim_seed=406)),
 ]
 
 

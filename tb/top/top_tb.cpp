@@ -1398,8 +1398,9 @@ void TopTest::run_host_only() {
 }
 
 // Thresholds, fractions and shadow coefficients written and committed
-// before any event is read. The set must apply a few events after the first
-// read, and pending must clear within 4 + 8 events of that read.
+// before the links align. The interface refuses that commit and lets it
+// change nothing, and the same commit repeated once STATUS bit 8 is set
+// must be taken and applied like any other.
 bool TopTest::commit_early() {
   const ConfigWrite& set = config_.first;
   bench_.run_until(uint64_t(config_.early_commit_us * 1e6));
@@ -1424,83 +1425,150 @@ bool TopTest::commit_early() {
     if (entry != shadow_[c.unit][c.tower].entry()) fail("early commit: shadow coefficient reads " + hex(entry));
   }
 
+  // Target and active set before the commit
+  const uint32_t status_before = bench_.spi_read(kCommitStatus);
+  std::vector<uint32_t> thresholds_before, entries_before;
+  for (int i = 0; i < kThresholds; ++i) thresholds_before.push_back(bench_.spi_read(kThreshold + 0x100 + uint32_t(i)));
+  for (const CoefficientWrite& c : set.coefficients)
+    entries_before.push_back(bench_.spi_read(kCoefficient + 256 * c.unit + 128 + c.tower));
+
+  // EARLY COMMIT
   bench_.spi_write(kCommit, 1);
-  const uint32_t status = bench_.spi_read(kCommitStatus);
+  const uint32_t refused = bench_.spi_read(kCommitStatus);
   char text[256];
-  std::snprintf(text, sizeof text, "commit at %.1f us, before alignment: COMMIT_STATUS %s", double(bench_.now()) / 1e6,
-                hex(status).c_str());
+  std::snprintf(text, sizeof text, "commit at %.1f us, before alignment: COMMIT_STATUS %s, before it %s",
+                double(bench_.now()) / 1e6, hex(refused).c_str(), hex(status_before).c_str());
   note(text);
-  if ((status & 3) != 1) fail("commit before alignment not pending or refused, COMMIT_STATUS " + hex(status));
+  if (!(refused & 2)) fail("commit before alignment not refused, COMMIT_STATUS " + hex(refused));
+  if (refused & 1) fail("commit before alignment left pending, COMMIT_STATUS " + hex(refused));
+  if ((refused >> 16) != (status_before >> 16))
+    fail("refused commit moved the target from " + std::to_string(status_before >> 16) + " to " +
+         std::to_string(refused >> 16));
+
+  // Nothing changes in any domain
+  for (int i = 0; i < kThresholds; ++i) {
+    const uint32_t value = bench_.spi_read(kThreshold + 0x100 + uint32_t(i));
+    if (value != thresholds_before[size_t(i)])
+      fail("active THRESHOLD_" + std::to_string(i + 1) + " reads " + hex(value) + " after the refused commit, " +
+           hex(thresholds_before[size_t(i)]) + " before it");
+  }
+  for (size_t k = 0; k < set.coefficients.size(); ++k) {
+    const CoefficientWrite& c = set.coefficients[k];
+    const uint32_t value = bench_.spi_read(kCoefficient + 256 * c.unit + 128 + c.tower);
+    if (value != entries_before[k])
+      fail("active coefficient unit " + std::to_string(c.unit) + " tower " + std::to_string(c.tower) + " reads " +
+           hex(value) + " after the refused commit, " + hex(entries_before[k]) + " before it");
+  }
+
+  // Nothing is pending, so the shadow bank still takes writes
+  if (!set.coefficients.empty()) {
+    const CoefficientWrite& c = set.coefficients.front();
+    const uint32_t address = kCoefficient + 256 * c.unit + c.tower;
+    Coefficient altered = shadow_[c.unit][c.tower];
+    altered.pedestal = uint8_t(altered.pedestal ^ 0x22);
+    bench_.spi_write(address, altered.entry());
+    const uint32_t read = bench_.spi_read(address);
+    if (read != altered.entry())
+      fail("shadow coefficient written after the refused commit reads " + hex(read) + ", written " +
+           hex(altered.entry()));
+    bench_.spi_write(address, shadow_[c.unit][c.tower].entry());
+    const uint32_t restored = bench_.spi_read(address);
+    if (restored != shadow_[c.unit][c.tower].entry())
+      fail("shadow coefficient rewritten after the refused commit reads " + hex(restored));
+  }
 
   // The first read falls between the last STATUS read without bit 8 and the first with it
   const uint64_t deadline = uint64_t(config_.timeout_us * 1e6);
   uint64_t not_valid = bench_.now();
-  uint16_t number_before = current_number();
   uint32_t status_read = 0;
   while (!((status_read = bench_.spi_read(kStatus)) & 0x100)) {
     if (bench_.now() > deadline)
       throw std::runtime_error("read point not valid by " + std::to_string(deadline / kMicro) +
                                " us after the early commit, STATUS " + hex(status_read));
     not_valid = bench_.now();
-    number_before = current_number();
   }
   const uint64_t valid = bench_.now();
   const uint16_t number_valid = current_number();
   bench_.set_first_checked(std::max(0, bench_.next_event_index() - 6));
 
-  // Polled back to back, so each poll adds at most one transfer to the span
-  uint32_t commit_status = bench_.spi_read(kCommitStatus);
-  while ((commit_status & 1) && bench_.now() < valid + 100 * kMicro)
+  // REPEATED COMMIT
+  // Bit 8 is set at most one event period before the first read, and that
+  // read takes the offset at its head check, so a commit that ends two
+  // periods after bit 8 was seen must be taken.
+  const uint64_t taken_by = valid + uint64_t(2 * bench_.event_period_ps());
+  int repeats = 0;
+  uint64_t written = 0;
+  uint16_t before = 0;
+  uint32_t commit_status = 0;
+  while (true) {
+    bench_.spi_write(kCommit, 1);
+    written = bench_.now();
+    before = current_number();
     commit_status = bench_.spi_read(kCommitStatus);
-  const double span_us = double(bench_.now() - not_valid) / 1e6;
+    ++repeats;
+    if (!(commit_status & 2)) break;
+    if (written > taken_by) {
+      std::snprintf(text, sizeof text,
+                    "commit repeated %.1f us after STATUS bit 8 was seen still refused, COMMIT_STATUS %s",
+                    double(written - valid) / 1e6, hex(commit_status).c_str());
+      fail(text);
+      return false;
+    }
+  }
   std::snprintf(text, sizeof text,
-                "read point valid between %.1f and %.1f us (events %u to %u), then COMMIT_STATUS %s after %.1f us",
-                double(not_valid) / 1e6, double(valid) / 1e6, unsigned(number_before), unsigned(number_valid),
-                hex(commit_status).c_str(), span_us);
+                "read point valid between %.1f and %.1f us, commit taken at repeat %d, %.1f us later, after "
+                "event %u: COMMIT_STATUS %s",
+                double(not_valid) / 1e6, double(valid) / 1e6, repeats, double(written - valid) / 1e6,
+                unsigned(before), hex(commit_status).c_str());
   note(text);
-  if (commit_status & 1) {
-    fail("commit made before alignment still pending 100 us after the read point became valid, COMMIT_STATUS " +
-         hex(commit_status));
+  if (!(commit_status & 1)) {
+    fail("repeated commit not pending, COMMIT_STATUS " + hex(commit_status));
     return false;
   }
-  const double bound_us = 13.0 * bench_.event_period_ps() / 1e6 + 12.0;
-  if (span_us > bound_us) {
-    std::snprintf(text, sizeof text,
-                  "commit made before alignment cleared %.1f us after the first read, bound 13 events and two "
-                  "transfers (%.1f us)",
-                  span_us, bound_us);
-    fail(text);
-  }
   const uint16_t target = uint16_t(commit_status >> 16);
-  const int ahead = int(int16_t(uint16_t(target - number_before)));
-  if (ahead < 1 || ahead > 10) {
-    fail("commit made before alignment took target event " + std::to_string(target) + ", " + std::to_string(ahead) +
-         " events from event " + std::to_string(number_before) + " at the first read");
+  const int ahead = int(uint16_t(target - before));
+  if (ahead < 3 || ahead > 5) {
+    fail("repeated commit took target event " + std::to_string(target) + ", " + std::to_string(ahead) +
+         " events after the last complete frame " + std::to_string(before));
     return false;
   }
   commits_.push_back({target, set.config, shadow_});
   std::swap(shadow_, active_);
 
+  // Polled back to back, so the poll adds at most two transfers to the span
+  while ((commit_status & 1) && bench_.now() < written + 100 * kMicro)
+    commit_status = bench_.spi_read(kCommitStatus);
+  const double span_us = double(bench_.now() - written) / 1e6;
+  if (commit_status & 1) {
+    fail("repeated commit still pending 100 us after it was taken, COMMIT_STATUS " + hex(commit_status));
+    return false;
+  }
+  const double transfer_us = 57.0 * config_.spi_period_ns / 1e3;
+  const double bound_us = 13.0 * bench_.event_period_ps() / 1e6 + 2.0 * transfer_us;
+  std::snprintf(text, sizeof text, "repeated commit cleared %.1f us after it was taken, bound 13 events and two "
+                "transfers (%.1f us)", span_us, bound_us);
+  note(text);
+  if (span_us > bound_us) fail(text);
+
   // The active copies and the active bank hold the set
   for (int i = 0; i < kThresholds; ++i) {
     const uint32_t value = bench_.spi_read(kThreshold + 0x100 + uint32_t(i));
     if (value != set.config.threshold[i])
-      fail("active THRESHOLD_" + std::to_string(i + 1) + " reads " + hex(value) + " after the early commit, committed " +
-           hex(set.config.threshold[i]));
+      fail("active THRESHOLD_" + std::to_string(i + 1) + " reads " + hex(value) + " after the repeated commit, " +
+           "committed " + hex(set.config.threshold[i]));
   }
   for (const CoefficientWrite& c : set.coefficients) {
     const uint32_t value = bench_.spi_read(kCoefficient + 256 * c.unit + 128 + c.tower);
     if (value != active_[c.unit][c.tower].entry())
       fail("active coefficient unit " + std::to_string(c.unit) + " tower " + std::to_string(c.tower) + " reads " +
-           hex(value) + " after the early commit, committed " + hex(active_[c.unit][c.tower].entry()));
+           hex(value) + " after the repeated commit, committed " + hex(active_[c.unit][c.tower].entry()));
   }
 
-  // The events on both sides of the target, from the first one read with the read point valid
+  // Every event from the first read with the read point valid to eight past the target
   const int index = int(uint16_t(target - bench_.event_number(0)));
-  const int from = std::max(index - 2, int(uint16_t(number_valid - bench_.event_number(0))) + 1);
+  const int from = int(uint16_t(number_valid - bench_.event_number(0))) + 1;
   checked_.push_back({from, index + 8});
-  note("early set from event " + std::to_string(target) + ", checked from event " +
-       std::to_string(bench_.event_number(from)));
+  note("set from event " + std::to_string(target) + ", checked from event " + std::to_string(bench_.event_number(from)));
 
   // The shadow bank takes a write once pending has cleared
   if (!set.coefficients.empty()) {
@@ -1512,7 +1580,7 @@ bool TopTest::commit_early() {
     bench_.spi_write(address, entry.entry());
     const uint32_t read = bench_.spi_read(address);
     if (read != entry.entry())
-      fail("shadow coefficient written after the early commit cleared reads " + hex(read) + ", written " +
+      fail("shadow coefficient written after the repeated commit cleared reads " + hex(read) + ", written " +
            hex(entry.entry()));
     shadow_[c.unit][c.tower] = entry;
   }
