@@ -263,92 +263,168 @@ Cases
 The cases in ``tests/cases/top/`` are written by ``tb/top/make_cases.py``.
 Each row of the design review that a case covers is given by its number.
 
-==============================  ===============================================  ======
-Case                            What it checks                                   Review
-==============================  ===============================================  ======
-``random_sparse``               sparse clusters over 60 events, with
-                                thresholds, fractions and six coefficient
-                                entries committed, and the shadow bank reading
-                                the old active entries after the commit
-``dense_map``                   every tower of both maps non-zero                2
-``densest_maxima``              110 maxima three ROIs apart, with equal
-                                energies on the anti-diagonal
-``ring_plateau``                the ring around phi, the seam plateau and a      4
-                                flat block
-``saturated_map``               all towers 255, exactly one object               4
-``event_counter_wrap``          frame numbers through 65,535 to 0                1
-``crc_error_quality``           one bit flipped on link 5, ``link_ok`` over it   3
-                                and CRC_ERRORS
-``corrupt_event_number``        a wrong number under a good CRC on link 20, and  1
-                                EVENT_MISMATCH
-``truncated_frame``             link 30 held low from bit 400
-``arrival_sweep_*``             frames 100, 700, 1,300 and 1,900 ns after the    5
-                                marker
-``alg_phase_both_0/1``          both ``CLKDIVF`` start phases, and the runner's  6
-                                check that the two latencies agree
-``threshold_raise_midrun``      a refused out-of-order set, then a raise          10
-                                whose target is read from COMMIT_STATUS
-``alg_reset_alone``             ``clk_alg`` reset in mid-traffic, SPI reads      7
-                                right after, same latency after recovery
-``link_reset_left/right``       one link side reset, the other side's objects    7
-                                checked while it realigns
-``eth_reset``                   ``clk_eth`` reset without losing an object       8
-``edge_aligned_links``          data changing within 0.2 ns of the clock edge,
-                                with the usual wander
-``centre_aligned_links``        data changing 1.05 to 1.45 ns after the edge,
-                                with the usual wander
-``clock_drift``                 reference 80 ppm fast, oscillator swinging
-                                ±150 ppm, 250 ps of wander
-``link_clock_drop_midframe``    left forwarded clock held low for 30 µs          7, 21
-                                mid-frame, busy within 10 µs, ready within
-                                1 ms, and a frame for every event at one
-                                latency
-``reference_dropout``           reference held low for 30 µs                     13
-``readout_random``              accepts at 20 %, other addresses and ports,
-                                the PHY reset and MDIO frames, every packet
-``readout_busy_burst``          24 events accepted in a row: busy must rise      8
-                                from the slot level, the trigger withholds
-                                accepts and no event is dropped
-``latency_raise_midrun``        ACCEPT_LATENCY 4 to 7 at a commit's target,      10
-                                no reject, the commit completes in bounded
-                                time
-``latency_lower_midrun``        ACCEPT_LATENCY 8 to 2, exactly six latency       10
-                                rejects and no other event lost or doubled
-``measure_again_readout``       CONTROL bit 5 in mid-traffic: READ_POINT and
-                                the latency unchanged, no frame missing
-``clock_drop_*_readout``        left, right and reference clock held low for     7, 13
-                                30 µs with readout running: busy within 10 µs,
-                                ready without the host, and the time from the
-                                return to the first correct frame and packet
-``*_reset_readout``             the reset of ``clk_alg``, each link side and     7, 8
-                                ``clk_eth`` alone with readout running, SPI
-                                reads straight after
-``counters_quiet``              no memory or scrub counter moves without an
-                                upset
-``upset_*``                     one and two flipped bits in each RAM kind, one
-                                TMR copy in two domains and one datapath
-                                register (see the table above)
-``clock_drift_seed_10``,        ``clock_drift`` and ``eth_reset`` under the
-``eth_reset_seed_20``           power-up seeds that the runner gave them
-                                before the readout cases were added
-``realign_all_kept``            right pairs held back by 330 ns, so that the
-                                left heads come about 25 cycles early, before
-                                the previous frame's trailers are taken, and
-                                CONTROL bit 4: STATUS bit 8 set in every read
-                                from the action to 40 µs after ready,
-                                READ_POINT unchanged and every event's frame at
-                                the latency measured before
-``realign_early_reset_kept``    the same with the early side reset (CONTROL      7
-                                bit 1)
-``realign_early_clock_kept``    the same with the early side's forwarded clock   7
-                                held low for 30 µs
-``realign_late_reset_kept``,    the same with the late side, which holds the     7
-``realign_late_clock_kept``     latest arrival, reset or its clock held low for
-                                30 µs
-``four_state`` (Icarus)         no X or Z on busy, ``obj_data``, ``obj_clk``,
-                                ``spi_miso``, RGMII, ``mdc`` or ``phy_reset_n``
-                                from 40 to 80 µs, and ID read over SPI
-==============================  ===============================================  ======
+==================================  ===============================================  ======
+Case                                What it checks                                   Review
+==================================  ===============================================  ======
+``random_sparse``                   sparse clusters over 60 events, with
+                                    thresholds, fractions and six coefficient
+                                    entries committed, and the shadow bank reading
+                                    the old active entries after the commit
+``dense_map``                       every tower of both maps non-zero                2
+``densest_maxima``                  110 maxima three ROIs apart, with equal
+                                    energies on the anti-diagonal
+``ring_plateau``                    the ring around phi, the seam plateau and a      4
+                                    flat block
+``saturated_map``                   all towers 255, exactly one object               4
+``event_counter_wrap``              frame numbers through 65,535 to 0                1
+``crc_error_quality``               one bit flipped on link 5, ``link_ok`` over it   3
+                                    and CRC_ERRORS
+``corrupt_event_number``            a wrong number under a good CRC on link 20, and  1
+                                    EVENT_MISMATCH
+``truncated_frame``                 link 30 held low from bit 400
+``arrival_sweep_*``                 frames 100, 700, 1,300 and 1,900 ns after the    5
+                                    marker
+``alg_phase_both_0/1``              both ``CLKDIVF`` start phases, and the runner's  6
+                                    check that the two latencies agree
+``threshold_raise_midrun``          a refused out-of-order set, then a raise          10
+                                    whose target is read from COMMIT_STATUS
+``alg_reset_alone``                 ``clk_alg`` reset in mid-traffic, SPI reads      7
+                                    right after, same latency after recovery
+``link_reset_left/right``           one link side reset, the other side's objects    7
+                                    checked while it realigns
+``eth_reset``                       ``clk_eth`` reset without losing an object       8
+``edge_aligned_links``              data changing within 0.2 ns of the clock edge,
+                                    with the usual wander
+``centre_aligned_links``            data changing 1.05 to 1.45 ns after the edge,
+                                    with the usual wander
+``clock_drift``                     reference 80 ppm fast, oscillator swinging
+                                    ±150 ppm, 250 ps of wander
+``link_clock_drop_midframe``        left forwarded clock held low for 30 µs          7, 21
+                                    mid-frame, busy within 10 µs, ready within
+                                    1 ms, and a frame for every event at one
+                                    latency
+``reference_dropout``               reference held low for 30 µs                     13
+``readout_random``                  accepts at 20 %, other addresses and ports,
+                                    the PHY reset and MDIO frames, every packet
+``readout_busy_burst``              24 events accepted in a row: busy must rise      8
+                                    from the slot level, the trigger withholds
+                                    accepts and no event is dropped
+``latency_raise_midrun``            ACCEPT_LATENCY 4 to 7 at a commit's target,      10
+                                    no reject, the commit completes in bounded
+                                    time
+``latency_lower_midrun``            ACCEPT_LATENCY 8 to 2, exactly six latency       10
+                                    rejects and no other event lost or doubled
+``measure_again_readout``           CONTROL bit 5 in mid-traffic: READ_POINT and
+                                    the latency unchanged, no frame missing
+``clock_drop_*_readout``            left, right and reference clock held low for     7, 13
+                                    30 µs with readout running: busy within 10 µs,
+                                    ready without the host, and the time from the
+                                    return to the first correct frame and packet
+``*_reset_readout``                 the reset of ``clk_alg``, each link side and     7, 8
+                                    ``clk_eth`` alone with readout running, SPI
+                                    reads straight after
+``counters_quiet``                  no memory or scrub counter moves without an
+                                    upset
+``upset_*``                         one and two flipped bits in each RAM kind, one
+                                    TMR copy in two domains and one datapath
+                                    register (see the table above)
+``clock_drift_seed_10``,            ``clock_drift`` and ``eth_reset`` under the
+``eth_reset_seed_20``               power-up seeds that the runner gave them
+                                    before the readout cases were added
+``realign_all_kept``                right pairs held back by 330 ns, so that the
+                                    left heads come about 25 cycles early, before
+                                    the previous frame's trailers are taken, and
+                                    CONTROL bit 4: STATUS bit 8 set in every read
+                                    from the action to 40 µs after ready,
+                                    READ_POINT unchanged and every event's frame at
+                                    the latency measured before
+``realign_early_reset_kept``        the same with the early side reset (CONTROL      7
+                                    bit 1)
+``realign_early_clock_kept``        the same with the early side's forwarded clock   7
+                                    held low for 30 µs
+``realign_late_reset_kept``,        the same with the late side, which holds the     7
+``realign_late_clock_kept``         latest arrival, reset or its clock held low for
+                                    30 µs
+``head_spread_readout``             each side's heads spread over 420 ns at the
+                                    pins, one pair at each end, dense maps, every
+                                    fourth of 40 events accepted: every packet byte
+                                    for byte with every link's towers
+``head_spread_clock_drop_*``        the same spread with the left or right           7
+                                    forwarded clock held low for 40 µs and the
+                                    trigger ignoring busy: every event inside the
+                                    outage leaves, with only the dead side's
+                                    columns missing
+``number_first_link``               every third event the first head of each side    1
+                                    carries the next event's number or one bit
+                                    flipped, in turn, under a good CRC, every event
+                                    accepted: each event's own packets with the
+                                    link marked, and EVENT_MISMATCH
+``number_first_link_spread``        ``number_first_link`` with the heads spread      1
+                                    over 420 ns
+``number_jump_readout``             every link's number up by 222 at event 12, no
+                                    accept from 8 events before to 14 after, then
+                                    about one in five and the six events whose
+                                    slots would alias a slot left at the jump:
+                                    every accepted event sent, no other
+``read_point_move``                 frames 280 ns after the marker (R 44),
+                                    READ_MARGIN 7 and 4 in turn over eight moves
+                                    with CONTROL bit 5: R moves by the margin
+                                    change, the unread events form one run of three
+                                    to five and the next frame carries its own
+                                    number
+``read_point_move_wide``            as ``read_point_move`` with 24 moves and
+                                    margins from 2 to 12, R from 42 to 52
+``marker_alternating``              the marker edge 0.2 ns before the reference
+                                    edge in even events and 0.2 ns after it in odd
+                                    ones: ready within 1 ms and every frame checked
+``host_commit_before_alignment``    event numbers from 39,800, a set with six        10
+                                    coefficient entries committed 20 µs after
+                                    power-up: refused with COMMIT_STATUS bit 1,
+                                    pending clear, target and active set unchanged
+                                    and the shadow bank still writable. The same
+                                    commit, repeated once STATUS bit 8 is set,
+                                    taken within two event periods with its target
+                                    three to five events on and pending clear
+                                    within 13 events and two transfers, the active
+                                    set read back and every event checked from the
+                                    first read to eight past the target
+``host_coefficient_window``         links idle, six shadow entries written and each
+                                    read six times at gaps 23.3 ns longer each
+                                    time: every read returns the written entry
+``host_reference_loss_status``      reference held low for 60 µs: READ_POINT and
+                                    LINK_STATUS all ones, STATUS bits 0, 3, 5 and 8
+                                    clear from 15 µs on, then 40 READ_POINT and
+                                    LINK_STATUS pairs at swept phases with
+                                    LINK_STATUS never READ_POINT's value
+``host_right_clock_loss_status``    right forwarded clock and its data held low for
+                                    60 µs: EYE of a right link all ones, STATUS
+                                    bits 2 and 6 and LINK_ALIGNED bits 31:16 clear
+                                    from 15 µs on
+``host_forwarded_clocks_absent``    both forwarded clocks absent from power-up: EYE
+                                    of all 32 links all ones
+``host_readout_status_sweep``       400 READOUT_STATUS reads placed across the
+                                    event at the slot take, with six events in a
+                                    row accepted in every seventy: fewest free
+                                    slots never above free slots, at least three
+                                    free counts seen
+``realign_all_kept``                right pairs held back by 330 ns, so that the
+                                    left heads come about 25 cycles early, before
+                                    the previous frame's trailers are taken, and
+                                    CONTROL bit 4: STATUS bit 8 set in every read
+                                    from the action to 40 µs after ready,
+                                    READ_POINT unchanged and every event's frame at
+                                    the latency measured before
+``realign_early_reset_kept``        the same with the early side reset (CONTROL      7
+                                    bit 1)
+``realign_early_clock_kept``        the same with the early side's forwarded clock   7
+                                    held low for 30 µs
+``realign_late_reset_kept``,        the same with the late side, which holds the     7
+``realign_late_clock_kept``         latest arrival, reset or its clock held low for
+                                    30 µs
+``four_state`` (Icarus)             no X or Z on busy, ``obj_data``, ``obj_clk``,
+                                    ``spi_miso``, RGMII, ``mdc`` or ``phy_reset_n``
+                                    from 40 to 80 µs, and ID read over SPI
+==================================  ===============================================  ======
 
 The full set adds a 1,000-event sparse run, a 500-event run through every
 pattern with drifting clocks, the arrival swept in ten steps of 200 ns, and
