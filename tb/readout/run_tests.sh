@@ -83,7 +83,7 @@ while IFS='|' read -r label file expression case; do
         wait
     fi
 done <<'EOF'
-no_orphan_rule|rtl/readout_slots.v|s/released = orphans | stored_before;/released = {SLOTS{1'b0}};/|replay_orphan
+no_orphan_rule|rtl/readout_slots.v|s/released = orphans . stored_before;/released = {SLOTS{1'b0}};/|replay_orphan
 join_closed_slot|rtl/readout_slots.v|s/deciding_entry ? 4'd1 << end_entry/1'b0 ? 4'd1 << end_entry/|replay_join
 sweep_write_dropped|rtl/readout_decision.v|s/wire        push = write_enable \&\& !write_hold;/wire push = write_enable \&\& write_ready;/|latency_lower
 reset_unseen|rtl/readout_decision.v|s/assign alg_reset_seen = eth_seen;/assign alg_reset_seen = 1'b0;/|replay_short_reset

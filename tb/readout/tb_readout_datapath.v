@@ -510,12 +510,12 @@ module tb_readout_datapath;
             last_event = 4;
             // single: left pair 3, tower 5 of event 2
             @(number_l == 2);
-            wait (left.count[4*3 +: 4] == 4'd7);
+            wait (left.count[5*3 +: 5] == 5'd7);
             @(negedge clk_link_l);
             left.file[3].memory[5] = left.file[3].memory[5] ^ 14'h0004;
             // double: right pair 10 (column 5, word 2n + 0 of hadronic), tower 9 of event 3
             @(number_r == 3);
-            wait (right.count[4*10 +: 4] == 4'd11);
+            wait (right.count[5*10 +: 5] == 5'd11);
             @(negedge clk_link_r);
             right.file[10].memory[9] = right.file[10].memory[9] ^ 14'h0202;
             wait_event(2);
