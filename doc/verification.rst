@@ -692,23 +692,25 @@ the following are skipped or differ from the RTL runs:
   values.
 * The simulation has no delays.
 
-The figures below are from the release run on an export of ``c0c038b`` (run
+The figures below are from the release run on an export of ``a7cdd6c`` (run
 record "Release checks: line coverage and the netlist smoke case").
 
 ===========================  ==================================================
 Check                        Result
 ===========================  ==================================================
-line coverage                96.9 % (2,825 of 2,914 lines), 55 cases, the three
-                             known misses as listed
+line coverage                97.1 % (2,896 of 2,984 lines) over 64 cases, the
+                             three known misses as listed
+coverage target              failed, because ``marker_alternating`` failed at
+                             startup (not ready by 1,011 µs)
 lowest files                 ``map_banks.v`` 55.6 %, ``scan_reader.v`` 81.7 %,
                              ``sorted_list.v`` 85.8 %, ``readout_buffer.v``
                              87.7 %
-netlist smoke case           ``readout_random`` passes in 132 s, latency
+netlist smoke case           ``readout_random`` passes in 138 s, latency
                              2,708.233 to 2,708.383 ns as on the RTL, the
                              inverted byte is caught
 ===========================  ==================================================
 
-Of the 89 lines never hit, 43 are function bodies that Verilator does not
+Of the 88 lines never hit, 43 are function bodies that Verilator does not
 count as run (constant functions and one function called only from
 continuous assignments) and five are assertion branches. The rest are paths
 that no short case takes. Among them is the scrubber's write-back of a

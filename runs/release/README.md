@@ -76,8 +76,36 @@ These checks of the bench do not apply to the netlist:
 * Every `TRELLIS_FF` starts at its set or reset value in Yosys' model, so the random power-up state of `+verilator+rand+reset+2` reaches only the few variables without one.
 * The simulation has no delays, so it shows the function of the netlist and nothing of its timing.
 
+## Second run on a7cdd6c
+
+Other engineers committed RTL and testbench changes during the first run, so we ran both targets again, unchanged and with one job for the cases, on an export of `a7cdd6c`. That commit holds the release files above and nine more short cases. Before the full run, the three known misses ran alone on the coverage bench and failed exactly as listed.
+
+| | `c0c038b` | `a7cdd6c` |
+|---|---|---|
+| short cases | 55 | 64 |
+| runner | 53 passed, 0 failed, 3 misses as listed | 61 passed, 1 failed, 3 misses as listed |
+| RTL lines with line points | 2,914 | 2,984 |
+| lines hit | 2,825 (96.9 %) | 2,896 (97.1 %) |
+| coverage run, one job | 32 min 37 s | 38 min 45 s |
+| `release-coverage` | passed | failed, on the failed case |
+| netlist synthesis | 340 s | 387 s |
+| netlist build, two jobs | 35 min 20 s | 38 min 10 s |
+| `readout_random` on the netlist | passed, 132 s | passed, 138 s |
+| packet byte inverted on the netlist | caught | caught |
+
+The failed case is `marker_alternating`, one of the new cases, on the coverage bench:
+
+```
+FAIL marker_alternating (33 s): 1 errors, first: startup: not ready by 1011 us, STATUS 000000ff, LINK_ALIGNED ffffffff
+coverage files from 64 of 64 cases
+FAIL line coverage: cases failed beyond the listed misses
+```
+
+We did not run it on the `top-test` bench or trace it. The coverage figure itself passed (`PASS line coverage: 97.1 % of 2984 lines hit, target 90 %`). Per file, the changed RTL added lines that are all hit (`cdc.v` 114, `event_control.v` 99, `readout_column.v` 94, `readout_slots.v` 339 and `readout_registers.v` 60), and `register_file.v` went to 179 of 192 (93.2 %). Every other file has the figure of the first run. Verilator's own summary of the same data, `Total coverage (3020/3205) 94.00%`, counts coverage points rather than lines and includes the primitive models and the coverage module. The netlist log of `readout_random` again has the same lines as the RTL run, apart from the order of the divider messages and the count of evaluations.
+
 ## Not run
 
 * The other pin-only short cases on the netlist.
 * The coverage of the unit benches, which is not merged into this figure.
-* Both checks from a fresh clone of a committed tree, and `make test` on the runner change.
+* Both checks from a fresh clone, and `make test` on the runner change. Each run was on a `git archive` export.
+* The `top-test` bench at `a7cdd6c`. The known misses were checked there on the coverage bench only, which runs the same cases with the same seeds.
