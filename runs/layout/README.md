@@ -6,9 +6,9 @@ band spends so much more wire than the same netlist placed without bands,
 and try the fixes. All of them place one netlist: commit ``09c21bb`` (the
 design of ``c0c038b`` with every triplicated flip-flop marked ``tmr_copy``)
 synthesized from a clean export with ``synth_ecp5 -nowidelut`` in 5
-minutes. Every run uses seed 1, ``router1``, ``--timing-allow-fail`` and the
+minutes. Every banded run uses ``router1``, ``--timing-allow-fail`` and the
 split of carry chains shared by copies (``flow/tmr_split.py``, 82 buffer
-LUTs). At most three of these nextpnr jobs ran side by side, with a load
+LUTs), and seed 1 except L13. L1 ran without the split. At most three of these nextpnr jobs ran side by side, with a load
 average of about 14 on the machine's 15 cores.
 
 ==============================  =======
@@ -21,8 +21,8 @@ sets that keep to one group     4,867
 single flip-flops               12,527
 ==============================  =======
 
-Of the 5,601 flip-flops per copy, 896 were left out of the bands before this
-commit: the FIFOs' pointer synchronizers and holds (78 flip-flops per FIFO),
+Of the 5,601 flip-flops per copy, 896 were left out of the bands before
+``09c21bb``: the FIFOs' pointer synchronizers and holds (78 flip-flops per FIFO),
 the link sides' toggle synchronizers (9 per side) and the eye-scan record
 writes (87 per side). The records themselves are new to the bands as well.
 
@@ -79,7 +79,8 @@ L7          static   3       4 to 93    0.35      no     still legalising after 
 L8          static   6       4 to 93    0.5       no     legalised in 1,834 s, HPWL
                                                          954,826, placed 788,501
 L9          HeAP     3       4 to 93    0.35      no     no legal site, at 163 s
-L10         static   3       4 to 93    0.5       yes    see below
+L10         static   3       4 to 93    0.5       yes    still legalising after 26 min;
+                                                         stopped
 L11         HeAP     3       4 to 93    0.5       yes    no legal site for a readout
                                                          bridge copy, at 84 s
 L12         static   6       4 to 93    0.5       yes    legalised in 28 s, HPWL
@@ -114,5 +115,92 @@ Three causes came out of these runs.
 
 Three-row bands would halve the moves, but no run placed them: HeAP fails
 even with the single flip-flops bound (L11), and L10 had not left the
-static legaliser after 30 minutes. ``make pnr`` therefore keeps six-row bands
+static legaliser after 26 minutes. ``make pnr`` therefore keeps six-row bands
 with the fill limit and the binding, as in L12.
+
+Run L12: the flow as committed
+------------------------------
+
+L12 is what ``make pnr`` now runs after the placement without bands. Its
+stages, from the run's own clock:
+
+================================================  ==========
+Stage                                             Time
+================================================  ==========
+synthesis (for L1 to L12 together)                5 min
+placement without bands (L1)                      884 s
+packing, split, placement script and binding      33 s
+global placement                                  272 s
+strict legalisation                               28 s
+annealing refinement, 42 iterations               568 s
+timing estimate and repair (1,589 moved back)     18 s
+routing                                           see below
+================================================  ==========
+
+The placed wirelength is 734,654, against 613,439 without bands (L1),
+788,501 in L8 and 702,041 to 713,625 in runs 29 and 30, which banded 896
+fewer flip-flops per copy. The placer's estimates:
+
+=================  ======  ======  ======  ======
+Clock (MHz)        Target  L1      L8      L12
+=================  ======  ======  ======  ======
+``clk_alg``        75      51.42   48.40   54.53
+``clk_link_l``     100     76.88   60.66   61.72
+``clk_link_r``     100     68.30   66.51   61.99
+``clk_eth``        125     74.16   65.93   65.51
+``clk_fast``       150     132.54  99.00   146.31
+``osc_clk``        50      58.45   46.84   49.40
+=================  ======  ======  ======  ======
+
+Routing
+-------
+
+Both placements with the fill limit went to ``router1`` with about 296,000
+arcs, as many as runs 29 to 31.
+
+==============  =========================  ==============================
+Run             Routing time               Arcs left
+==============  =========================  ==============================
+L8              1,053 s                    188,681, 200 s per 1,000 arcs
+                                           at the end; stopped
+L12             833 s                      171,488
+L12             1,199 s                    159,782
+L12             1,751 s                    135,552, still routing
+==============  =========================  ==============================
+
+Run 31, without bands, routed in 4,640 s. Runs 29 and 30, with the bands of
+their time, had 149,137 and 125,210 arcs left after about 5,560 s. L12 was
+taking about 44 arcs a second between 1,199 s and 1,751 s. If that held, it
+would route in about 4,800 s, and the whole flow would take about 1 h 50 min
+after synthesis, but router1 does not keep a steady rate, so this is no
+result.
+
+Seed 2
+------
+
+The same flow on seed 2 (run L13): the placement without bands took 882 s
+and ended at a wirelength of 702,242, 14 % above seed 1's. With the bands
+the legaliser took 38 s and left an HPWL of 965,198, the refinement a
+wirelength of 821,132 after 54 iterations, and the repair moved 900
+flip-flops back. The placement took 1,063 s. Routing started with 295,944
+arcs and had 234,352 left after 137 s. The placer's estimates were
+``clk_alg`` 49.61, ``clk_link_l`` 68.61, ``clk_link_r`` 71.58, ``clk_eth``
+66.40, ``clk_fast`` 141.88 and ``osc_clk`` 52.56 MHz.
+
+What was not run or checked
+---------------------------
+
+- No banded placement of this design has routed yet, so there are no routed
+  figures, routed placement check, crossing check or hold figures for it.
+  L12 and L13 were still routing when this record was written, so the
+  figures above are the last ones seen.
+- Three-row bands halve the copies' moves in L1's placement, but no run
+  legalised them, so their effect on routing is unknown.
+- The fill limit of one half was chosen from L1's loads and tried at 0.35
+  only with three-row bands. Other values were not tried.
+- The sets follow the netlist: a voter's copies are joined through at most
+  one level of logic that reads a single copy. A deeper voter would leave
+  its copies in separate sets, which can go to different groups, and the
+  check would not see it. The check's test for flip-flops without
+  ``tmr_copy`` reads the one net name that nextpnr keeps for each output,
+  so a triplicated structure whose outputs carry other names is not found.
