@@ -8,9 +8,9 @@ between them is treated as asynchronous. ``clk_fast`` and ``clk_alg`` come
 from one PLL. The ``clk_alg`` parity flag enters ``clk_fast`` in the 3.33 ns
 between their edges, the event marker enters ``clk_alg`` from its
 ``clk_fast`` samples 10 ns ahead of a ``clk_alg`` edge, and the output
-startup acts on ``clk_alg`` from ``clk_fast`` at fixed points of the event. Pins, PLL
-settings and edge clock placement are in the pin and clock plan (Pins and
-clocks).
+startup acts on ``clk_alg`` from ``clk_fast`` at fixed points of the event.
+Pins, PLL settings and edge clock placement are in the pin and clock plan
+(Pins and clocks).
 
 Clocks
 ------
