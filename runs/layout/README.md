@@ -121,8 +121,8 @@ with the fill limit and the binding, as in L12.
 Run L12: the flow as committed
 ------------------------------
 
-L12 is what ``make pnr`` now runs after the placement without bands. Its
-stages, from the run's own clock:
+L12 is what ``make pnr`` now runs after the placement without bands, whose
+flow version also runs the split. Its stages, from the run's own clock:
 
 ================================================  ==========
 Stage                                             Time
@@ -138,8 +138,9 @@ routing                                           see below
 ================================================  ==========
 
 The placed wirelength is 734,654, against 613,439 without bands (L1),
-788,501 in L8 and 702,041 to 713,625 in runs 29 and 30, which banded 896
-fewer flip-flops per copy. The placer's estimates:
+788,501 in L8 and 702,041 to 713,625 in runs 29 and 30, which placed the
+design of ``c893b7c`` with 896 fewer flip-flops per copy in the bands. The
+placer's estimates:
 
 =================  ======  ======  ======  ======
 Clock (MHz)        Target  L1      L8      L12
@@ -155,7 +156,7 @@ Clock (MHz)        Target  L1      L8      L12
 Routing
 -------
 
-Both placements with the fill limit went to ``router1`` with about 296,000
+The placements with the fill limit went to ``router1`` with about 296,000
 arcs, as many as runs 29 to 31.
 
 ==============  =========================  ==============================
@@ -165,15 +166,17 @@ L8              1,053 s                    188,681, 200 s per 1,000 arcs
                                            at the end; stopped
 L12             833 s                      171,488
 L12             1,199 s                    159,782
-L12             1,751 s                    135,552, still routing
+L12             1,751 s                    135,552
+L12             2,189 s                    125,522, still routing
+L13 (seed 2)    575 s                      188,854, still routing
 ==============  =========================  ==============================
 
 Run 31, without bands, routed in 4,640 s. Runs 29 and 30, with the bands of
-their time, had 149,137 and 125,210 arcs left after about 5,560 s. L12 was
-taking about 44 arcs a second between 1,199 s and 1,751 s. If that held, it
-would route in about 4,800 s, and the whole flow would take about 1 h 50 min
-after synthesis, but router1 does not keep a steady rate, so this is no
-result.
+their time, had 149,137 and 125,210 arcs left after about 5,560 s. L12
+reached run 30's count in 2,189 s, but its rate fell from about 44 arcs a
+second (1,199 s to 1,751 s) to 23 (1,751 s to 2,189 s), so we cannot say
+when, or whether, it will finish. The flow reached routing 1,810 s after
+synthesis (L1 and L12's placement).
 
 Seed 2
 ------
