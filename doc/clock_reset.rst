@@ -70,7 +70,8 @@ The bound is the routed delay that the flow's crossing check allows from the
 sending register or pin to the first flop. It is the destination period
 (``clk_hk`` 20 ns, ``clk_alg`` 13.3 ns, ``clk_link_l/r`` 10 ns, ``clk_eth``
 8 ns, ``clk_fast`` 6.67 ns), the shorter of the two periods for a Gray
-pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
+pointer or count, 3.33 ns for the parity flag into ``clk_fast`` and
+6.67 ns for the marker copies into ``clk_alg``.
 
 .. list-table::
    :header-rows: 1
@@ -296,11 +297,11 @@ pointer or count, and 3.33 ns for the parity flag into ``clk_fast``.
    * - fast to alg
      - event marker, the three copies of ``marker_crossing``
      - ``sync_copies`` on ``clk_alg``, voted after it, same PLL
-     - 13.3 ns, the destination period, since the flow gives this pair no
-       bound of its own. The copy register is launched 3.33 ns after a
-       ``clk_alg`` edge and must be captured by the next one, 10 ns later
-       less setup and the skew between the clock trees, so that every marker
-       reaches ``clk_alg`` in the same cycle.
+     - 6.67 ns. The copy register is launched 3.33 ns after a ``clk_alg``
+       edge and must be captured by the next one, 10 ns later less setup and
+       the skew between the clock trees, so that every marker reaches
+       ``clk_alg`` in the same cycle. Half of the 10 ns is kept for the
+       skew, which the check does not see.
    * - pin to alg
      - accept
      - two-flop synchronizer

@@ -167,7 +167,7 @@ pnr: $(FULL)/seed$(SEED)/report.json
 	python3 flow/placement_png.py $(FULL)/seed$(SEED)/routed.json $(FULL)/seed$(SEED)/placement.png
 	python3 flow/check_tmr_placement.py $(FULL)/seed$(SEED)/routed.json
 	python3 flow/check_timing.py $< --log $(FULL)/seed$(SEED)/pnr.log $(FULL_CLOCKS)
-	python3 flow/check_cdc.py $(FULL)/seed$(SEED)/routed.json --bound clk_alg:clk_fast=3.333 \
+	python3 flow/check_cdc.py $(FULL)/seed$(SEED)/routed.json --bound clk_alg:clk_fast=3.333 --bound clk_fast:clk_alg=6.667 \
 	    --untimed "async clocks.ref_pll.LOCK:osc_clk" --untimed "async clocks.eth_pll.LOCK:osc_clk" \
 	    > $(FULL)/seed$(SEED)/cdc.log || { grep -E "^(check_cdc|FAIL)" $(FULL)/seed$(SEED)/cdc.log | head -40; exit 1; }
 	grep "^check_cdc" $(FULL)/seed$(SEED)/cdc.log
@@ -178,7 +178,7 @@ pnr-diagnostic: $(FULL)/diag$(SEED)/report.json
 	status=0; \
 	python3 flow/check_timing.py $< --log $(FULL)/diag$(SEED)/pnr.log $(FULL_CLOCKS) || status=1; \
 	python3 flow/check_tmr_placement.py $(FULL)/diag$(SEED)/routed.json || status=1; \
-	python3 flow/check_cdc.py $(FULL)/diag$(SEED)/routed.json --bound clk_alg:clk_fast=3.333 \
+	python3 flow/check_cdc.py $(FULL)/diag$(SEED)/routed.json --bound clk_alg:clk_fast=3.333 --bound clk_fast:clk_alg=6.667 \
 	    --untimed "async clocks.ref_pll.LOCK:osc_clk" --untimed "async clocks.eth_pll.LOCK:osc_clk" \
 	    > $(FULL)/diag$(SEED)/cdc.log || status=1; \
 	grep "^check_cdc" $(FULL)/diag$(SEED)/cdc.log; \
