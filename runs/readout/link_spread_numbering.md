@@ -33,6 +33,8 @@ Unit bench `tb_readout` (Icarus, one case per run, three side by side). The 18 e
 
 The first bench run of the wide spread failed with 256 wrong words in the last towers of the latest link (`word 8911, expected 89f1 (column 1, word 146)`), because the bench cut every frame at the end of its 200-cycle period. The bench now lets a frame run into the next period, as the links do. With the 24-cycle window of the old RTL a spread of 52 cycles cannot pass: links heading after cycle 23 are read as zero with no missing bit, the fault the top-level report describes.
 
+The ten planted faults of `tb_readout` ran on `8c3a889`, two with new patterns because their lines changed (`no_orphan_rule` now empties `released`, `done_without_head` replaces the `complete` mask). All ten were caught by their cases: no_orphan_rule, join_closed_slot, sweep_write_dropped, reset_unseen, no_reject_sweep, slot_data_uncorrected, scrub_writes_wrong, done_without_head, done_per_column and column_words_swapped. The datapath bench ran normal, file_upset, joined_word and buffer_upset on `8c3a889` (all pass) and its planted fault absent_not_zero, now on the `linked` mask (caught). Its other two planted faults, share_bits_swapped and join_rule_off, were caught too. Its pass_time case did not finish in the time available.
+
 Top-level bench (`make -f flow/top.mk BUILD=build/h1/top top-build`, `tb/top/run_cases.py --jobs 2`) on `2ac36fd`: readout_random, readout_busy_burst, latency_raise_midrun, latency_lower_midrun and corrupt_event_number pass. The whole short set ran on the same build: 61 passed and 7 failed. Six of the failures are new `host_*` cases whose keys the bench of that build did not know yet (`unknown key links_idle` and the like), and marker_alternating fails at start-up (`not ready by 1011 us, STATUS 000000ff`), which is the marker sampling fault in the event control. The new top-level cases for these faults, head_spread_readout, head_spread_clock_drop_left and _right, number_first_link, number_first_link_spread and number_jump_readout, pass:
 
 ```
@@ -56,7 +58,7 @@ No run has a hold violation. On `2ac36fd` the worst `clk_link` path ran from the
 ## Not run or open
 
 - The new top-level cases were not run on the RTL before this change here, so this record does not show them failing on it. The unit cases spread_whole, late_link, wrong_number and number_jump were not run on the old RTL either.
-- The whole `make -f flow/readout.mk readout-test` did not run in one piece on the final RTL. The cases ran as listed above, and the ten planted faults of `tb_readout` and the datapath cases ran on `8c3a889` as recorded below.
+- The whole `make -f flow/readout.mk readout-test` and `run_datapath_tests.sh` did not run in one piece on the final RTL. The cases and planted faults ran as listed in the results.
 - The readout's out-of-context run (`readout-ooc`), the area targets and the whole-design layout did not run. The crossing alone was timed on one seed.
 - The grant bound's worst chain is derived, not reached by a testbench: the widest measured grant is 54 edges after the first head (spread_absent), against 74.
 - A decision that matches no slot still releases by number, a backward move of the upstream numbering loses up to three events, and a jump of 241 to 255 modulo 256 can still let a young slot match by its tag (readout note, Known limits).
