@@ -125,11 +125,11 @@ never written. A word is 16 data bits in a 22-bit shortened SECDED code, so
 a block runs in its 512 × 36 mode with 14 bits idle.
 
 One crossing per link side serves its four columns. Each link writes its
-towers into a 16-entry tower file, and tower n of the side is published to
-the buffer at a fixed 26 + 2n link cycles after the first head, or earlier
-once all 16 links have joined (readout design note, Column crossing). A
-link that heads up to 24 cycles late still has its tower in the file when
-it is published.
+towers into a 32-entry tower file, and tower n of the side is published to
+the buffer 3 + 2n link cycles after the side's join window ends, when all 16
+links have headed or 52 cycles after the first head (readout design note,
+Column crossing). A link that heads up to 52 cycles after the first still
+has its tower in the file when it is published.
 
 Each event leaves as two UDP/IPv4 packets, one per side.
 
@@ -282,14 +282,14 @@ flow/area.mk area`` lists them by memory. Every cell falls in one row below.
      - 2.8 µs while a scan runs, no live data between scans
      - met while live
      - ``tb_link_receiver``, ``link-restart``
-   * - readout tower files (``readout_crossing``, 16 × 14 bits per link)
-     - 128 ``TRELLIS_DPR16X4``
-     - 16 of 16 per link, 512 in all
+   * - readout tower files (``readout_crossing``, 32 × 14 bits per link)
+     - 256 ``TRELLIS_DPR16X4``
+     - 32 of 32 per link, 1,024 in all
      - a 6-bit share of the buffer word's SECDED check bits, corrected in
        the buffer word
      - rewritten by the link's towers on its link clock, read on
        ``clk_eth``
-     - 0.72 µs
+     - 1.36 µs
      - met
      - ``tb_readout_datapath`` (``file_upset``)
    * - decision FIFO (``readout_decision``, 4 × 58 bits)

@@ -299,32 +299,30 @@ side realigns 318 µs after its clock returns, a single link in about
        link cycles). A link 30 cycles late is good in the map but zero in
        every packet, with no missing bit.
      - high
-     - Open. The window and files must cover 48 link cycles, or the spread
-       must be narrowed with its arithmetic, and a link that did not join
-       must be marked in the packet header.
-     - readout bench with one link 30 cycles late (run outside the
-       committed bench)
+     - Fixed (``2ac36fd``): a 52-cycle window and 32-entry files, and a link
+       that is not present flags its column missing.
+     - readout bench ``spread_whole`` and ``late_link``, top-level
+       ``head_spread_readout``
    * - 24
      - A crossing that opens on a link heading 16 or more cycles after
        another ignores the earlier link's head in every later event, so that
        link reads zero with a good status and no missing bit, for as long as
        the pattern holds.
      - medium
-     - Open. A head while the crossing is active should open the next event,
-       or each event should open from the earliest head phase seen.
-     - readout bench with link 0 absent for one event at a spread of 18
-       (run outside the committed bench)
+     - Fixed inside the accepted spread: a window opens at any head 90
+       cycles after the last window end. A link more than 52 cycles ahead
+       still takes the window.
+     - readout bench ``spread_whole``, top-level ``head_spread_*``
    * - 25
      - The side's event number is the OR of the numbers that head first, so
        one link sending 12 for event 8 stores the left side as event 12,
        drops events 8 (right) and 9, and sends event 8's towers under event
        12's header.
      - medium
-     - Open. A majority of the heads, a check against the previous number
-       plus one, a newness window and the release of slots ahead of the
-       decision stream.
-     - readout bench with one corrupt event number (run outside the
-       committed bench)
+     - Fixed: the side numbers its own events and follows a majority of
+       its present links.
+     - readout bench ``wrong_number`` and ``number_jump``, top-level
+       ``number_first_link`` and ``number_jump_readout``
    * - 26
      - The slot controller's ``operand`` and the crossing's ``start_event``
        are single registers loaded into triplicated slot state. One upset
@@ -357,8 +355,8 @@ side realigns 318 µs after its clock returns, a single link in about
        the last towers of an event may read new flags through an
        unsynchronized capture.
      - low
-     - Open. Latch the flags on the Ethernet side at the first take of
-       each event.
+     - Fixed: the present flags change only at a window end, at least 11
+       link cycles after the last take.
      - shown from the RTL, no test
    * - 30
      - The specification's scrubbing exception names the map banks, link
