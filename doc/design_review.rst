@@ -150,10 +150,14 @@ A test or run is named as it appears in the verification plan or in
        nextpnr has no multicycle exception for the merge's two-cycle pop.
      - medium
      - The merge selection is registered in stages. Each copy has its own
-       region, a band of six rows, and a register's three copies share a
-       group of three bands near its logic, so voters stay within 18 rows.
-       The placement script gives each copy's packed cluster the same region
-       and refuses a cluster that mixes copies.
+       region, a band of six rows between rows 4 and 93, and the copies that
+       one voter reads share a group of three bands near their logic, so
+       voters stay within 18 rows. A group takes copies up to half its
+       flip-flop sites. The placement script gives each copy's packed
+       cluster and distributed RAM the same region, binds each single copy
+       to its band before placement and refuses a cluster that mixes copies.
+       A carry chain that feeds several copies gets a buffer LUT in front of
+       the flip-flops of all but one copy.
      - ``tmr-placement`` and ``tmr-placement-bad`` in CI; whole-design runs
        in ``runs/full``
 
