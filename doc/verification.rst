@@ -692,16 +692,17 @@ the following are skipped or differ from the RTL runs:
   values.
 * The simulation has no delays.
 
-The figures below are from the release run on an export of ``a7cdd6c`` (run
-record "Release checks: line coverage and the netlist smoke case").
+The figures below are from the release runs on exports of ``933d9d4`` (line
+coverage) and ``a7cdd6c`` (netlist), in the run record "Release checks: line
+coverage and the netlist smoke case".
 
 ===========================  ==================================================
 Check                        Result
 ===========================  ==================================================
-line coverage                97.1 % (2,896 of 2,984 lines) over 64 cases, the
+line coverage                97.1 % (2,909 of 2,996 lines) over 75 cases, the
                              three known misses as listed
-coverage target              failed, because ``marker_alternating`` failed at
-                             startup (not ready by 1,011 µs)
+coverage target              failed, because ``realign_late_clock_kept`` and
+                             ``realign_late_reset_kept`` failed
 lowest files                 ``map_banks.v`` 55.6 %, ``scan_reader.v`` 81.7 %,
                              ``sorted_list.v`` 85.8 %, ``readout_buffer.v``
                              87.7 %
@@ -710,7 +711,7 @@ netlist smoke case           ``readout_random`` passes in 138 s, latency
                              inverted byte is caught
 ===========================  ==================================================
 
-Of the 88 lines never hit, 43 are function bodies that Verilator does not
+Of the 87 lines never hit, 43 are function bodies that Verilator does not
 count as run (constant functions and one function called only from
 continuous assignments) and five are assertion branches. The rest are paths
 that no short case takes. Among them is the scrubber's write-back of a

@@ -76,36 +76,38 @@ These checks of the bench do not apply to the netlist:
 * Every `TRELLIS_FF` starts at its set or reset value in Yosys' model, so the random power-up state of `+verilator+rand+reset+2` reaches only the few variables without one.
 * The simulation has no delays, so it shows the function of the netlist and nothing of its timing.
 
-## Second run on a7cdd6c
+## Later runs on a7cdd6c and 933d9d4
 
-Other engineers committed RTL and testbench changes during the first run, so we ran both targets again, unchanged and with one job for the cases, on an export of `a7cdd6c`. That commit holds the release files above and nine more short cases. Before the full run, the three known misses ran alone on the coverage bench and failed exactly as listed.
+Other engineers committed RTL and testbench changes during the first run, so we ran both targets again, unchanged, on an export of `a7cdd6c`, with one job for the cases. That commit holds the release files above and nine more short cases. The coverage target alone ran once more on an export of `933d9d4`, with three jobs, since its netlist build would not have finished in the time. On both commits the three known misses also ran alone before the full runs and failed exactly as listed, on the coverage bench at `a7cdd6c` and on the `top-test` bench at `933d9d4`.
 
-| | `c0c038b` | `a7cdd6c` |
-|---|---|---|
-| short cases | 55 | 64 |
-| runner | 53 passed, 0 failed, 3 misses as listed | 61 passed, 1 failed, 3 misses as listed |
-| RTL lines with line points | 2,914 | 2,984 |
-| lines hit | 2,825 (96.9 %) | 2,896 (97.1 %) |
-| coverage run, one job | 32 min 37 s | 38 min 45 s |
-| `release-coverage` | passed | failed, on the failed case |
-| netlist synthesis | 340 s | 387 s |
-| netlist build, two jobs | 35 min 20 s | 38 min 10 s |
-| `readout_random` on the netlist | passed, 132 s | passed, 138 s |
-| packet byte inverted on the netlist | caught | caught |
+| | `c0c038b` | `a7cdd6c` | `933d9d4` |
+|---|---|---|---|
+| short cases | 55 | 64 | 75 |
+| runner | 53 passed, 0 failed | 61 passed, 1 failed | 71 passed, 2 failed |
+| known misses | 3, as listed | 3, as listed | 3, as listed |
+| RTL lines with line points | 2,914 | 2,984 | 2,996 |
+| lines hit | 2,825 (96.9 %) | 2,896 (97.1 %) | 2,909 (97.1 %) |
+| coverage run | 32 min 37 s, one job | 38 min 45 s, one job | 22 min 14 s with the build, three jobs |
+| `release-coverage` | passed | failed, on the failed case | failed, on the failed cases |
+| netlist synthesis | 340 s | 387 s | not run |
+| netlist build, two jobs | 35 min 20 s | 38 min 10 s | not run |
+| `readout_random` on the netlist | passed, 132 s | passed, 138 s | not run |
+| packet byte inverted on the netlist | caught | caught | not run |
 
-The failed case is `marker_alternating`, one of the new cases, on the coverage bench:
+The failed cases are new cases of other engineers, on the coverage bench:
 
 ```
-FAIL marker_alternating (33 s): 1 errors, first: startup: not ready by 1011 us, STATUS 000000ff, LINK_ALIGNED ffffffff
-coverage files from 64 of 64 cases
-FAIL line coverage: cases failed beyond the listed misses
+a7cdd6c: FAIL marker_alternating (33 s): 1 errors, first: startup: not ready by 1011 us, STATUS 000000ff, LINK_ALIGNED ffffffff
+933d9d4: FAIL realign_late_clock_kept (60 s): 9 errors, first: STATUS bit 8 clear at 421.0 us, in 2 of 65 reads from 366.6 us (right clock return)
+933d9d4: FAIL realign_late_reset_kept (51 s): 6 errors, first: READ_POINT 0005013a at 389.9 us, 00050152 at 366.6 us (right reset)
 ```
 
-We did not run it on the `top-test` bench or trace it. The coverage figure itself passed (`PASS line coverage: 97.1 % of 2984 lines hit, target 90 %`). Per file, the changed RTL added lines that are all hit (`cdc.v` 114, `event_control.v` 99, `readout_column.v` 94, `readout_slots.v` 339 and `readout_registers.v` 60), and `register_file.v` went to 179 of 192 (93.2 %). Every other file has the figure of the first run. Verilator's own summary of the same data, `Total coverage (3020/3205) 94.00%`, counts coverage points rather than lines and includes the primitive models and the coverage module. The netlist log of `readout_random` again has the same lines as the RTL run, apart from the order of the divider messages and the count of evaluations.
+`marker_alternating` passed at `933d9d4` on the `top-test` bench (9 s). We traced none of them. Each time the coverage figure itself passed, for example `PASS line coverage: 97.1 % of 2996 lines hit, target 90 %` at `933d9d4`, and every case wrote its data file. Per file, the changed RTL added lines that are all hit (`cdc.v` 114, `event_control.v` 99 and then 110, `readout_column.v` 94 and then 95, `readout_slots.v` 339 and `readout_registers.v` 60), `register_file.v` went to 179 of 192 (93.2 %), and at `933d9d4` the realign toggle of `sorter_top.v` is hit (12 of 12). Every other file has the figure of the first run, so the 87 lines never hit at `933d9d4` are the 43 function lines, the five assertion lines and 39 of the paths listed above. Verilator's own summary of the `a7cdd6c` data, `Total coverage (3020/3205) 94.00%`, counts coverage points rather than lines and includes the primitive models and the coverage module. The netlist log of `readout_random` at `a7cdd6c` again has the same lines as the RTL run, apart from the order of the divider messages and the count of evaluations.
 
 ## Not run
 
 * The other pin-only short cases on the netlist.
 * The coverage of the unit benches, which is not merged into this figure.
 * Both checks from a fresh clone, and `make test` on the runner change. Each run was on a `git archive` export.
-* The `top-test` bench at `a7cdd6c`. The known misses were checked there on the coverage bench only, which runs the same cases with the same seeds.
+* The `top-test` bench at `a7cdd6c`, where the known misses were checked on the coverage bench only, which runs the same cases with the same seeds.
+* The netlist smoke case at `933d9d4`.
