@@ -44,6 +44,7 @@ unit-eth:
 	$(MAKE) -f flow/eth.mk eth-test
 
 top-test:
+	$(MAKE) -f flow/top.mk runner-selftest
 	python3 flow/mutants.py check top-test
 	$(MAKE) -f flow/top.mk top-4state top-4state-bad
 
