@@ -175,7 +175,7 @@ module event_control #(
 
     wire history_empty = (history_valid == {HISTORY{1'b0}});
     wire quiet = !reader_busy && !scan_busy && history_empty;
-    wire evaluate_done = (evaluate_count == 6'd41);
+    wire evaluate_done;
     wire [5:0] best_count;
 
     always @* begin
@@ -221,10 +221,14 @@ module event_control #(
         .value(install_ready)
     );
 
-    tmr_reg #(.WIDTH(6)) evaluate_counter (
+    // The last count is flagged a cycle ahead, which keeps the compare off
+    // the state and drain decode.
+    wire evaluate_step = state == EVALUATE && !evaluate_done && !restart;
+
+    tmr_reg #(.WIDTH(7)) evaluate_counter (
         .clk(clk), .reset(reset), .load(1'b1),
-        .next((state == EVALUATE && !evaluate_done && !restart) ? evaluate_count + 6'd1 : 6'd0),
-        .value(evaluate_count)
+        .next({evaluate_step && evaluate_count == 6'd40, evaluate_step ? evaluate_count + 6'd1 : 6'd0}),
+        .value({evaluate_done, evaluate_count})
     );
 
     assign arrival_clear = (state == SETTLE);
@@ -441,7 +445,7 @@ module event_control #(
     // told from a hidden one by its arrival. R and the reads are untouched.
     wire [31:0] trial;
     wire [31:0] kept_mask = steady & overlapped;
-    wire [31:0] rejected = trial & status_word;
+    wire [31:0] rejected = trial & status_word;      // a trial link outside the window is already out
 
     tmr_reg #(.WIDTH(37)) selection_register (
         .clk(clk), .reset(reset), .load(install_load || selection_retained || status_valid),
@@ -453,7 +457,7 @@ module event_control #(
 
     tmr_reg #(.WIDTH(32)) trial_register (
         .clk(clk), .reset(reset), .load(install_load || selection_retained || status_valid),
-        .next(selection_retained ? final_mask & overlapped & ~steady : 32'd0),
+        .next(selection_retained ? overlapped & ~steady : 32'd0),
         .value(trial)
     );
 
