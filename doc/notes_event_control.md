@@ -15,10 +15,10 @@ While R is read, a FIFO shows the next head only after the reader has taken the 
 
 - Arrivals from R + 1 to R + 127 are treated as overlapped. An overlapped link that stayed aligned since the last completed measurement (the triplicated `steady` mask) keeps its included bit.
 - Only an overlapped winner makes the result unsure, and it goes to the full sequence even when it is within one cycle.
-- An overlapped link inside the winner's window that realigned since the last measurement is included on trial when R is retained. The triplicated `trial` mask holds it until the next `status_valid`, and a set bit of that status word clears its included bit. `selection_register` takes the trial's result as a third load, after an installation and a retain.
+- An overlapped link inside the winner's window that realigned since the last measurement is included on trial when R is retained. The triplicated `trial` mask holds every overlapped realigned link until the next `status_valid`, and a set bit of that status word clears its included bit. A trial link outside the window is already excluded, so the mask leaves out the window term and spares its fan-out. `selection_register` takes the trial's result as a third load, after an installation and a retain.
 - The band and the reload of `steady` cost 16 more triplicated target bits and 32 triplicated mask bits, and the trial 32 more.
 
-Before the trial, an overlapped realigned link made the result unsure. With heads spread by more than about 24 cycles (the accepted spread is 35 at the reset margin), every realignment of the early side then took the full sequence and lost four to six events, even when R came out the same. The top-level case with heads spread over 420 ns showed it after its left clock returned.
+Before the trial, an overlapped realigned link made the result unsure. With heads spread by more than about 24 cycles (the accepted spread is 35 at the reset margin), every realignment of the early side then took the full sequence and lost four to six events, even when R came out the same. The top-level case `head_spread_clock_drop_left` spreads the heads over 420 ns (31.5 cycles), so the return of its left clock is such a realignment.
 
 ## Slipped links that arrive early
 
@@ -59,6 +59,22 @@ A marker edge reaches `clk_alg` 3 cycles after the `clk_alg` edge 3.33 ns before
 ## Area and timing of the event number and marker changes
 
 Event control alone (`synth_ecp5 -nowidelut`) grows from 1,687 to 1,719 LUT4, 352 to 365 `CCU2C` and 1,642 to 1,675 flip-flops, the gap and step register being 33 of them. `marker_crossing` takes 15 flip-flops and one LUT4. `make -f flow/map.mk map-ooc` with event control of 86034da routes `clk_alg` at 103.32, 104.66 and 103.49 MHz on seeds 1 to 3 (target 100 MHz). The worst path of seed 1 runs from a map block to the scan reader, and those of seeds 2 and 3 into the overlap band of the evaluation, which this change did not touch. The link FIFO in that run was the working tree's, with changes of its own not yet committed.
+
+## Area and timing of the trial
+
+Event control alone (`synth_ecp5 -nowidelut`) grows from 1,719 to 1,775 LUT4, 365 to 367 `CCU2C` and 1,675 to 1,774 flip-flops, of which the trial mask is 96 and the early last-count flag three. The link reader grows from 1,962 to 1,986 LUT4, 17 to 23 `CCU2C` and 1,645 to 1,648 flip-flops.
+
+`make -f flow/map.mk map-ooc` routes `clk_alg` as follows (target 100 MHz). The flag of EVALUATE's last count is now a seventh bit of the count register, set a cycle ahead, which takes the compare off the state and `drain` decode.
+
+| Event control | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| 86034da, before the trial | 103.32 | 104.66 | 103.49 | map block to scan reader (seed 1), overlap band |
+| f099390, trial and kept heads | 102.98 | 97.14 | 100.38 | reference link select (seed 1), evaluate count to `drain` (seed 2) |
+| f099390 with the last count flagged ahead | 102.84 | 98.60 | 104.48 | count of the window links (seed 2) |
+| the same with each side counted apart | 102.67 | 99.97 | 96.33 | sum of the two counts into `best_register` (seeds 2, 3) |
+| 6a67f63, trial without the window term | 100.94 | 101.49 | 100.36 | count of the window links (all seeds) |
+
+The added logic is shallow, but the 32-link count of stage 4 (a vote and a count of 32 bits, 2.7 ns of logic and 7.2 ns of routing) now sets the limit on every seed, and the margin is below 1.5 MHz. Counting the sides apart moved the sum into stage 5 and lost more than it gained, so it was dropped. A pipelined count would need the winner pass and the decision one count later. We did not try it. These runs used the working tree's link FIFO, which had no changes of its own.
 
 ## Early loads
 
@@ -103,6 +119,8 @@ Every bench case also checks that a period never passes without a read while `re
 - With a margin of 21 cycles or more the latest link can lie in the overlap band after a realignment, so the result is unsure and the realignment loses events, although the latency is still kept. Up to 20 cycles a realignment within one cycle of the latest arrival always keeps R.
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
+- The out-of-context `clk_alg` margin is below 1.5 MHz on all three seeds (Area and timing of the trial), and the window count sets it.
+- The top-level cases do not yet check that no frame is lost after a hidden side returns. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
 - `drain` and `drain_to_head` are registered from the next state, in the same cycles as before, because they reach every FIFO's pop.
