@@ -407,20 +407,6 @@ Case                                What it checks                              
                                     row accepted in every seventy: fewest free
                                     slots never above free slots, at least three
                                     free counts seen
-``realign_all_kept``                right pairs held back by 330 ns, so that the
-                                    left heads come about 25 cycles early, before
-                                    the previous frame's trailers are taken, and
-                                    CONTROL bit 4: STATUS bit 8 set in every read
-                                    from the action to 40 µs after ready,
-                                    READ_POINT unchanged and every event's frame at
-                                    the latency measured before
-``realign_early_reset_kept``        the same with the early side reset (CONTROL      7
-                                    bit 1)
-``realign_early_clock_kept``        the same with the early side's forwarded clock   7
-                                    held low for 30 µs
-``realign_late_reset_kept``,        the same with the late side, which holds the     7
-``realign_late_clock_kept``         latest arrival, reset or its clock held low for
-                                    30 µs
 ``four_state`` (Icarus)             no X or Z on busy, ``obj_data``, ``obj_clk``,
                                     ``spi_miso``, RGMII, ``mdc`` or ``phy_reset_n``
                                     from 40 to 80 µs, and ID read over SPI
