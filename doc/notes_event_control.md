@@ -18,7 +18,14 @@ While R is read, a FIFO shows the next head only after the reader has taken the 
 - An overlapped link inside the winner's window that realigned since the last measurement is included on trial when R is retained. The triplicated `trial` mask holds every overlapped realigned link until the next `status_valid`, and a set bit of that status word clears its included bit. A trial link outside the window is already excluded, so the mask leaves out the window term and spares its fan-out. `selection_register` takes the trial's result as a third load, after an installation and a retain.
 - The band and the reload of `steady` cost 16 more triplicated target bits and 32 triplicated mask bits, and the trial 32 more.
 
-Before the trial, an overlapped realigned link made the result unsure. With heads spread by more than about 24 cycles (the accepted spread is 35 at the reset margin), every realignment of the early side then took the full sequence and lost four to six events, even when R came out the same. The top-level case `head_spread_clock_drop_left` spreads the heads over 420 ns (31.5 cycles), so the return of its left clock is such a realignment.
+Before the trial, an overlapped realigned link made the result unsure. With heads spread by more than about 24 cycles (the accepted spread is 35 at the reset margin), every realignment of the early side then took the full sequence and lost four to six events, even when R came out the same. The top-level case `head_spread_clock_drop_left` spreads the heads over 420 ns (31.5 cycles), so the return of its left clock is such a realignment. We ran it and `head_spread_clock_drop_right` on a top build of the working tree with event control and link reader of 794323b and of 6a67f63. Both cases pass with either, but the bench's notes differ in the same way for both sides.
+
+| Seen by the bench after the return | 794323b | 6a67f63 |
+|---|---|---|
+| first ready, READ_POINT | 884,253 ns, 0x50059 (bit 8 clear) | 884,253 ns, 0x50159 |
+| read point installed again | yes, ready again at 896,353 ns, 0x50159 | no |
+| first correct object frame after the return | event 442, 322.1 us | event 437, 312.1 us |
+| READOUT_ORPHANS | up by 8 | unchanged |
 
 ## Slipped links that arrive early
 
@@ -120,7 +127,7 @@ Every bench case also checks that a period never passes without a read while `re
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
 - The out-of-context `clk_alg` margin is below 1.5 MHz on all three seeds (Area and timing of the trial), and the window count sets it.
-- The top-level cases do not yet check that no frame is lost after a hidden side returns. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
+- The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
 - `drain` and `drain_to_head` are registered from the next state, in the same cycles as before, because they reach every FIFO's pop.
