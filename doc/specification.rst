@@ -125,8 +125,9 @@ Latency
   first object bit leaves a fixed number of ``clk_alg`` cycles after the
   cycle in which the latest link's last tower is taken into ``clk_alg``.
   Within one alignment the latency is constant. A realignment that moves the
-  latest arrival by at most one cycle keeps R and sends every frame, and a
-  larger move changes the latency by whole cycles. The latency must not
+  latest arrival by at most one cycle keeps R and sends every frame at the
+  same latency (see Re-measurement for the margin this needs), and a larger
+  move changes the latency by whole cycles. The latency must not
   exceed 3 µs from the last tower bit at the input pins to the first object
   bit at the output pins.
   The top-level cases measure 2,695 to 2,708 ns, depending on where the
@@ -149,18 +150,33 @@ Re-measurement
     included link is unaligned. R and the included links stay, so that the
     loss of the side with the latest heads does not move the latency. The
     link's return starts another measurement.
-  * Any other result moves R. So does a result that the reads can hide (see
-    below), because it is then measured again.
+  * Any other result moves R. So does a result whose winning arrival the
+    reads can hide (see below), because it is then measured again.
 
   While R is read, a head written before the previous frame's trailers are
-  taken (126 cycles after R) only shows after them, and a link that has
-  slipped is emptied until then, so it loses every head that comes earlier.
-  An arrival from R + 1 to R + 127 therefore comes from a hidden head or
-  from a link out of step. A link there that stayed aligned since the last
-  measurement keeps its inclusion. When the winning arrival of the window
-  rule (map schedule, Read point) lies there, or a link that realigned since
-  the last measurement lies there inside the winner's window, the result is
-  unsure and R is treated as moved.
+  taken (126 cycles after R) only shows after them. An arrival from R + 1 to
+  R + 127 therefore comes from a hidden head or from a link out of step, and
+  the two cannot be told apart by the arrival.
+
+  * When the winning arrival of the window rule (map schedule, Read point)
+    lies there, the result is unsure and R is treated as moved.
+  * A link there that stayed aligned since the last measurement keeps its
+    inclusion.
+  * A link there that realigned since the last measurement and lies inside
+    the winner's window is included on trial when R is kept. Its bit in the
+    next link status word decides. A clear bit keeps it included, and a set
+    bit excludes it until the next measurement. R, the reads and the frames
+    are not affected by the trial.
+
+  A link that has slipped is emptied until the trailers are taken, except
+  for a head that shows 110 cycles or more after R (150 − FIFO_SPAN), which
+  is kept. A link whose heads arrive up to FIFO_SPAN cycles before R is
+  therefore in step again at the read after its first head. With
+  ``READ_MARGIN`` up to 20 cycles, a realignment that moves the latest
+  arrival by at most one cycle leaves it outside R + 1 to R + 127, so it
+  keeps R and every frame. With a larger margin such a realignment can be
+  unsure, and it then keeps the latency but loses the frames of the full
+  sequence.
 
   When R moves, reading stops at once and the full sequence drains the
   FIFOs, measures again and installs the new R, which is still held if it
