@@ -77,7 +77,7 @@ Address  Name                Access  Reset        Content
                                                   8 bits
 0x000A   READ_MARGIN         RW      4            bits 7:0 read point margin
                                                   M in ``clk_alg`` cycles, 2
-                                                  to 39
+                                                  to 20
 =======  ==================  ======  ===========  ============================
 
 STATUS bits: 0 reference present, 1 left forwarded clock present, 2 right

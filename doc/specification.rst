@@ -92,9 +92,9 @@ pointers.
 The heads of all 32 links must become visible within 39 − ``READ_MARGIN``
 ``clk_alg`` cycles of each other (35 cycles, 467 ns, at the reset margin of
 4). This is the accepted arrival spread, and the map schedule derives it
-(Read point). ``READ_MARGIN`` must lie from 2 to 39. A link outside the
-spread is excluded from the read point, marked bad in every event and still
-read in lockstep.
+(Read point). ``READ_MARGIN`` must lie from 2 to 20 (Re-measurement). A
+link outside the spread is excluded from the read point, marked bad in every
+event and still read in lockstep.
 
 Algorithm timeline
 ------------------
@@ -172,11 +172,11 @@ Re-measurement
   for a head that shows 110 cycles or more after R (150 − FIFO_SPAN), which
   is kept. A link whose heads arrive up to FIFO_SPAN cycles before R is
   therefore in step again at the read after its first head. With
-  ``READ_MARGIN`` up to 20 cycles, a realignment that moves the latest
+  ``READ_MARGIN`` at most 20 cycles, a realignment that moves the latest
   arrival by at most one cycle leaves it outside R + 1 to R + 127, so it
-  keeps R and every frame. With a larger margin such a realignment can be
-  unsure, and it then keeps the latency but loses the frames of the full
-  sequence.
+  keeps R and every frame. A larger margin could let such a realignment be
+  unsure and lose the frames of the full sequence, which is why the margin's
+  range ends at 20.
 
   When R moves, reading stops at once and the full sequence drains the
   FIFOs, measures again and installs the new R, which is still held if it
