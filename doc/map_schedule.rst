@@ -108,8 +108,12 @@ Hidden heads
   The two cannot be told apart by their arrival, so the band is judged as
   follows:
 
-  * A winner in the band makes the result unsure, and the full sequence
-    measures again.
+  * A winner in the band makes the result unsure. While every included
+    link is aligned, the full sequence measures again. While an included
+    link is unaligned, the result is set aside as an earlier one is, and R,
+    the included links and the reads stay. The winner is then a hidden
+    head of the remaining links or a link out of step, and the link status
+    words mark a link out of step as bad.
   * A link in the band that stayed aligned since the last measurement
     keeps its inclusion.
   * A link in the band that realigned since then and lies in the winner's
@@ -122,7 +126,9 @@ Hidden heads
   first head, because a slipped FIFO keeps such a head. A realignment
   that moves the latest arrival by at most one cycle leaves it at most
   M + 2 cycles before R, which is outside the band for M ≤ 20, so such a
-  realignment always keeps R and every read.
+  realignment always keeps R and every read. This holds also when the
+  realigned side held the latest heads and the other side's heads are
+  hidden, because the result without the side is set aside.
 
 Measurement sequence
 --------------------
@@ -153,11 +159,11 @@ Before the first R, a change of any synchronized ``link_aligned`` bit,
 ``measure_request`` or a marker edge off phase 149 restarts the sequence from
 SETTLE. Once R is valid, an alignment change or ``measure_request`` starts a
 re-measurement beside normal reading, and only a result that moves R, an
-unsure one (Hidden heads) or a marker edge off phase 149 goes through
-SETTLE. A reset of
-``clk_alg`` clears the state and the valid bit, but R keeps its value, so
-the new measurement is held when it lands within one cycle. If no link is
-aligned, EVALUATE finds no candidate and the sequence starts again.
+unsure one while every included link is aligned (Hidden heads) or a marker
+edge off phase 149 goes through SETTLE. A reset of ``clk_alg`` clears the
+state and the valid bit, but R keeps its value, so the new measurement is
+held when it lands within one cycle. If no link is aligned, EVALUATE finds
+no candidate and the sequence starts again.
 
 The expected event number is the event counter plus an offset. The offset is
 measured at the first read after LOAD from the head of the winning link. When

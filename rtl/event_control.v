@@ -409,8 +409,10 @@ module event_control #(
 
     // While links that R was measured with are still unaligned, a background
     // result that would move R earlier is ignored, so that the loss of the
-    // latest side does not change the latency twice.
-    assign point_retained = (point_held || (point_earlier && links_missing)) && !unsure;
+    // latest side does not change the latency twice. An unsure result is
+    // ignored then as well, because a winner in the band is a hidden early
+    // head or a link out of step, and the status words mark the latter.
+    assign point_retained = (point_held && !unsure) || ((point_earlier || unsure) && links_missing);
 
     // The hold applies only against a measured value, never the power-up one.
     // The loads of R, of the selection and of the offset flag are decided at

@@ -53,7 +53,7 @@ writer=$build/tb_map_writer.vvp
 fifo=$build/tb_map_fifo.vvp
 rm -f "$build"/*.verdict
 
-labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden remeasure_stray measure_request evaluate_upset"
+labels="dense readpoint errors upset reset remeasure_hold remeasure_move remeasure_hidden remeasure_stray remeasure_late measure_request evaluate_upset"
 for test in $labels; do
     queue "$core" PASS "$test" - "+test=$test"
 done
@@ -81,6 +81,7 @@ queue "$core" FAIL remeasure_hold_full "valid dropped for a re-measurement that 
 queue "$core" FAIL remeasure_hold_noread "period passed without a read" +test=remeasure_hold +inject=noread
 queue "$core" FAIL remeasure_hidden_unsure "dropped for a re-measurement that keeps R,stopped the reads" +test=remeasure_hidden +inject=unsure
 queue "$core" FAIL remeasure_hidden_nopark "included links differ after the trial,not included again" +test=remeasure_hidden +inject=nopark
+queue "$core" FAIL remeasure_late_fallback "loss of the late side stopped the reads,read point moved by the loss" +test=remeasure_late +inject=fallback
 queue "$core" FAIL remeasure_stray_notrial "included links differ after the trial,stray link not excluded" +test=remeasure_stray +inject=notrial
 queue "$core" FAIL readpoint_unhide "included links differ" +test=readpoint +inject=unhide
 queue "$core" FAIL dense_shift "read point changed while valid" +test=dense +inject=shift
@@ -97,8 +98,8 @@ wait
 
 cat "$build"/*.verdict
 count=$(cat "$build"/*.verdict | grep -c '^ok')
-if [ "$count" -ne 45 ] || grep -q '^FAIL' "$build"/*.verdict; then
-    echo "map tests: $count of 45 as expected"
+if [ "$count" -ne 47 ] || grep -q '^FAIL' "$build"/*.verdict; then
+    echo "map tests: $count of 47 as expected"
     exit 1
 fi
-echo "map tests: 45 of 45 as expected"
+echo "map tests: 47 of 47 as expected"

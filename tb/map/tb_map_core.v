@@ -334,7 +334,7 @@ module tb_map_core;
     integer held_point = -1;                      // no measured value yet
     integer reference, latest, spread, new_point, step_size;
     integer measurements = 0;
-    integer held_retains = 0, earlier_retains = 0, fallbacks = 0, hidden_kept = 0;
+    integer held_retains = 0, earlier_retains = 0, fallbacks = 0, hidden_kept = 0, unsure_set_aside = 0;
     integer ticks_without_read = 0;
     reg     point_was_valid = 1'b0;
     reg     valid_at_tick = 1'b0;
@@ -422,10 +422,10 @@ module tb_map_core;
             measure_arrivals;
             $display("cycle %0d re-measured %0d, read point %0d kept, included %h, hidden %h", cycle, new_point,
                      read_point, link_included, hidden);
-            selection_moves = step_size <= 1 || step_size >= 149;
-            if (!selection_moves && !(step_size > 75 && links_missing)) begin
+            selection_moves = (step_size <= 1 || step_size >= 149) && !unsure;
+            if (!selection_moves && !(step_size > 75 && links_missing) && !(unsure && links_missing)) begin
                 fail("re-measurement kept R although it moves R");
-            end else if (unsure) begin
+            end else if (unsure && !links_missing) begin
                 fail("re-measurement kept R on a result with hidden heads");
             end else if (selection_moves) begin
                 held_retains = held_retains + 1;
@@ -434,6 +434,8 @@ module tb_map_core;
                 measured_links = expected_included & link_aligned;
                 measured_complete = measured_links;
                 steady_links = link_aligned;
+            end else if (unsure) begin
+                unsure_set_aside = unsure_set_aside + 1;
             end else begin
                 earlier_retains = earlier_retains + 1;
             end
@@ -445,7 +447,8 @@ module tb_map_core;
             measure_arrivals;
             fallbacks = fallbacks + 1;
             $display("cycle %0d re-measured %0d, full measurement follows", cycle, new_point);
-            if (!unsure && (step_size <= 1 || step_size >= 149 || (step_size > 75 && links_missing)))
+            if ((unsure && links_missing)
+                || (!unsure && (step_size <= 1 || step_size >= 149 || (step_size > 75 && links_missing))))
                 fail("read point valid dropped for a re-measurement that keeps R");
         end
 
@@ -881,6 +884,11 @@ module tb_map_core;
                 unknown_links[event_index] = ~expected_included;
             end
         end
+        if (test_name == "remeasure_late") begin
+            // the left heads 26 cycles before the right ones, all hidden while R is read
+            for (link = 0; link < 32; link = link + 1)
+                offset[link] = (link / 16 != 0 ? 70 : 44) + link % 5;
+        end
         if (test_name == "remeasure_hold" || test_name == "remeasure_move" || test_name == "remeasure_hidden"
             || test_name == "remeasure_stray") begin
             // the right side's latest head comes six cycles after the left one's
@@ -922,6 +930,10 @@ module tb_map_core;
             force dut.control.overlapped = 32'd0;
         if (inject_name == "unsure")
             force dut.control.unsure = 1'b1;
+        if (inject_name == "fallback")
+            force dut.control.point_retained = (dut.control.point_held
+                                                || (dut.control.point_earlier && dut.control.links_missing))
+                                               && !dut.control.unsure;
         if (inject_name == "notrial")
             force dut.control.trial = 32'd0;
         if (inject_name == "nopark")
@@ -973,6 +985,26 @@ module tb_map_core;
                 fail("no hidden head kept its inclusion");
             if (skipped_events != 0)
                 fail("events were skipped while R was held");
+            if (link_included != 32'hFFFF_FFFF)
+                fail("returned side not included again");
+        end else if (test_name == "remeasure_late") begin
+            wait_scans(4);
+            point_before = read_point;
+            // Without the right side, the winner is a hidden left head in the
+            // band, which is set aside. Back one cycle later, R is held.
+            side_outage(1, 900, 1);
+            wait_scans(6);
+            summary = 1'b1;
+            if (read_point != point_before)
+                fail("read point moved by the loss and return of the late side");
+            if (fallbacks != 0)
+                fail("the loss of the late side stopped the reads");
+            if (unsure_set_aside == 0)
+                fail("no unsure result without the right side was set aside");
+            if (held_retains == 0)
+                fail("no re-measurement held R after the right side came back");
+            if (skipped_events != 0)
+                fail("events were skipped while the late side was away");
             if (link_included != 32'hFFFF_FFFF)
                 fail("returned side not included again");
         end else if (test_name == "remeasure_hidden" || test_name == "remeasure_stray") begin
@@ -1140,7 +1172,7 @@ module tb_map_core;
             fail("event mismatch pulses differ");
         if (slip_pulses != expected_slips && test_name != "readpoint" && test_name != "reset"
             && test_name != "remeasure_hold" && test_name != "remeasure_move" && test_name != "remeasure_hidden"
-            && test_name != "remeasure_stray")
+            && test_name != "remeasure_stray" && test_name != "remeasure_late")
             fail("slip pulses differ");
         if (test_name == "wrap" && counter_wraps != 1)
             fail("event counter did not wrap");
@@ -1156,9 +1188,9 @@ module tb_map_core;
         $display("FIFO correction counts checked in %0d cycles, %0d of them with coincident pulses",
                  count_checks, coincident_cycles);
 
-        $display("test %0s inject %0s: scans %0d columns %0d measurements %0d kept %0d set aside %0d full %0d skipped %0d queue peak %0d write-read gap %0d corrected %0d uncorrectable %0d crc %0d mismatch %0d slips %0d wraps %0d errors %0d",
+        $display("test %0s inject %0s: scans %0d columns %0d measurements %0d kept %0d set aside %0d unsure set aside %0d full %0d skipped %0d queue peak %0d write-read gap %0d corrected %0d uncorrectable %0d crc %0d mismatch %0d slips %0d wraps %0d errors %0d",
                  test_name, inject_name, scans, columns_seen, measurements, held_retains, earlier_retains,
-                 fallbacks, skipped_events, queue_peak, read_gap,
+                 unsure_set_aside, fallbacks, skipped_events, queue_peak, read_gap,
                  corrected_pulses, uncorrectable_pulses, crc_pulses, mismatch_pulses, slip_pulses,
                  counter_wraps, errors);
         if (errors == 0)

@@ -35,6 +35,8 @@ The reader used to empty a slipped FIFO up to t = 126, heads included. A link wh
 
 While a side is away, the latest arrival among the remaining links can be earlier than the one R was measured with. Moving R then and again when the side returns would change the latency twice and lose events twice. A background result that is more than one cycle earlier is therefore set aside while any included link is unaligned, and nothing is loaded. A result within one cycle that comes while a side is away loads the smaller included set, so a later earlier result is set aside only if a link of that smaller set is away. The returning link restarts the measurement. We judge earlier and later circularly, with a difference of 75 cycles counted as later. The window is far smaller, so that case cannot arise from real arrivals.
 
+An unsure result is set aside in the same way while an included link is unaligned, and only then. When the side with the latest heads leaves and the other side's heads come more than about 23 cycles before R, those heads are hidden and the winner lies in the band, although the real result is earlier. Before this rule the full sequence then drained, measured the true early arrivals and moved R, and the side's return moved R back, so that four events were lost each time. The map bench's `remeasure_late` case shows this on 6a67f63 (R from 81 to 55 and to 82, two full sequences and eight events without a scan) and keeps R with no event lost now. A winner in the band that is really a link out of step is left to the link status words, which mark it bad at every read until the next measurement after the return. The rule is one term of `point_retained` and adds no register.
+
 While a result is set aside, the remaining heads wait longer than M + 1 cycles before R. The map bench therefore checks the upper margin bound only while every link of the last measurement is aligned, and the lower bound always.
 
 ## Event numbers
@@ -106,6 +108,7 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `remeasure_move` | The right side returns five cycles later. Reads go on until the measurement ends, then R moves from 77 to 82 through the full sequence and four events have no scan. |
 | `remeasure_hidden` | Both sides share the latest arrival and the right side returns 28 cycles early, hidden behind the trailers. R is kept with no read lost, the side is on trial, and it is included again after its first status word. |
 | `remeasure_stray` | As `remeasure_hidden`, but link 20 returns with head numbers 64 ahead. The trial excludes link 20 alone, R is kept and no read is lost. |
+| `remeasure_late` | The right side holds the latest heads and the left heads come 26 to 30 cycles earlier, hidden while R is read. The right side leaves for 900 cycles and returns one cycle later. The unsure result without it is set aside, the result after it is retained, and no event is skipped. |
 | `measure_request` | A request with nothing changed keeps R with no read lost. A request after `READ_MARGIN` goes from 4 to 7 moves R from 37 to 40 through the full sequence, and five events have no scan. |
 | `evaluate_upset` | One copy of the winner, the new R, `point_held` and `unsure` is flipped in the cycles that use them, in a full and in a background measurement. R and the decision are unchanged. |
 
@@ -118,12 +121,13 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `move`, other margins | R from 47 to 44 (six periods), 149 to 2 (six), 3 to 148 (six) and 44 to 70 (five), each with every number right. |
 | `move_step` (planted) | Every counter step held at one, which counts the two ticks of the move period. The event number and the frame header differ from the event read. |
 
-Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held high (`remeasure_hidden_unsure`), a reader that empties every head of a slipped link (`remeasure_hidden_nopark`), a trial that never excludes (`remeasure_stray_notrial`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
+Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held high (`remeasure_hidden_unsure`), a reader that empties every head of a slipped link (`remeasure_hidden_nopark`), a trial that never excludes (`remeasure_stray_notrial`), the rule of 6a67f63 that takes every unsure result to the full sequence (`remeasure_late_fallback`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
 
 ## Limits and open points
 
 - The gap on a move was derived as four to six periods between the last old read and the first new one. The benches show five and six periods. A move with R at phase 0 or 1 was not run.
 - With a margin of 21 cycles or more the latest link can lie in the overlap band after a realignment, so the result is unsure and the realignment loses events, although the latency is still kept. Up to 20 cycles a realignment within one cycle of the latest arrival always keeps R.
+- While an included link stays unaligned, every result that would move R earlier or that is unsure is set aside. If a link is lost for good and the remaining links then really move later, their heads miss R and are marked bad at every read until a result within one cycle, a `clk_alg` reset or the return of the link. CONTROL bit 5 does not help while the link is away. A narrower rule would set aside only a winner at the top of the band (R + 110 to R + 127), where a hidden head or the kept head of a slipped early link shows, and let a winner from R + 1 to R + 109 move R. We did not build it, because it needs another band compare on the winner.
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
 - The out-of-context `clk_alg` margin is below 1.5 MHz on all three seeds (Area and timing of the trial), and the window count sets it.
