@@ -82,6 +82,9 @@ Event control alone (`synth_ecp5 -nowidelut`) grows from 1,719 to 1,775 LUT4, 36
 | f099390 with the last count flagged ahead | 102.84 | 98.60 | 104.48 | count of the window links (seed 2) |
 | the same with each side counted apart | 102.67 | 99.97 | 96.33 | sum of the two counts into `best_register` (seeds 2, 3) |
 | 6a67f63, trial without the window term | 100.94 | 101.49 | 100.36 | count of the window links (all seeds) |
+| 298f29b, unsure result set aside while a link is away | 100.00, fails | 105.02 | 105.62 | offset flag through the head number check into `mismatched` (seed 1, 10.00 ns), window count (seed 2), map block to scan decoder (seed 3) |
+
+Setting an unsure result aside changes only the function of the one LUT4 that forms `point_retained`, whose four inputs are registers. Event control alone gives 1,769 LUT4, 365 `CCU2C` and 1,774 flip-flops with it, against 1,773, 367 and 1,774 for 6a67f63 in the same synthesis. The placement still moved, and seed 1 now misses by a rounding margin on a path that neither change touched. nextpnr reports 100.00 MHz as a failure there, and its slack histogram starts at zero. The offset flag's vote drives the 16-bit choice of the expected number in front of the 32 head compares of the reader, and the path has eight LUT levels. Registering that choice in the reader, or comparing against both numbers and choosing afterwards, would shorten it. We tried neither.
 
 The added logic is shallow, but the 32-link count of stage 4 (a vote and a count of 32 bits, 2.7 ns of logic and 7.2 ns of routing) now sets the limit on every seed, and the margin is below 1.5 MHz. Counting the sides apart moved the sum into stage 5 and lost more than it gained, so it was dropped. A pipelined count would need the winner pass and the decision one count later. We did not try it. These runs used the working tree's link FIFO, which had no changes of its own.
 
@@ -130,7 +133,7 @@ Every bench case also checks that a period never passes without a read while `re
 - While an included link stays unaligned, every result that would move R earlier or that is unsure is set aside. If a link is lost for good and the remaining links then really move later, their heads miss R and are marked bad at every read until a result within one cycle, a `clk_alg` reset or the return of the link. CONTROL bit 5 does not help while the link is away. A narrower rule would set aside only a winner at the top of the band (R + 110 to R + 127), where a hidden head or the kept head of a slipped early link shows, and let a winner from R + 1 to R + 109 move R. We did not build it, because it needs another band compare on the winner.
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
-- The out-of-context `clk_alg` margin is below 1.5 MHz on all three seeds (Area and timing of the trial), and the window count sets it.
+- The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). The margin on any seed is below 1.5 MHz at 6a67f63 as well, so a change elsewhere in the unit can move a seed across the target.
 - The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
