@@ -83,8 +83,9 @@ Event control alone (`synth_ecp5 -nowidelut`) grows from 1,719 to 1,775 LUT4, 36
 | the same with each side counted apart | 102.67 | 99.97 | 96.33 | sum of the two counts into `best_register` (seeds 2, 3) |
 | 6a67f63, trial without the window term | 100.94 | 101.49 | 100.36 | count of the window links (all seeds) |
 | 298f29b, unsure result set aside while a link is away | 100.00, fails | 105.02 | 105.62 | offset flag through the head number check into `mismatched` (seed 1, 10.00 ns), window count (seed 2), map block to scan decoder (seed 3) |
+| the same with both head compares in the reader, chosen after them | 97.50 | 105.04 | 100.02 | reference link select into `reference_taken` (seed 1) |
 
-Setting an unsure result aside changes only the function of the one LUT4 that forms `point_retained`, whose four inputs are registers. Event control alone gives 1,769 LUT4, 365 `CCU2C` and 1,774 flip-flops with it, against 1,773, 367 and 1,774 for 6a67f63 in the same synthesis. The placement still moved, and seed 1 now misses by a rounding margin on a path that neither change touched. nextpnr reports 100.00 MHz as a failure there, and its slack histogram starts at zero. The offset flag's vote drives the 16-bit choice of the expected number in front of the 32 head compares of the reader, and the path has eight LUT levels. Registering that choice in the reader, or comparing against both numbers and choosing afterwards, would shorten it. We tried neither.
+Setting an unsure result aside changes only the function of the one LUT4 that forms `point_retained`, whose four inputs are registers. Event control alone gives 1,769 LUT4, 365 `CCU2C` and 1,774 flip-flops with it, against 1,773, 367 and 1,774 for 6a67f63 in the same synthesis. The placement still moved, and seed 1 now misses by a rounding margin on a path that neither change touched. nextpnr reports 100.00 MHz as a failure there, and its slack histogram starts at zero. The offset flag's vote drives the 16-bit choice of the expected number in front of the 32 head compares of the reader, and the path has eight LUT levels. We compared every head against both numbers in the reader and chose by the flag afterwards. That took the flag off the path, but the unit grew from 12,519 to 13,098 LUT4, seed 1 then failed at 97.50 MHz on the reference link select and seed 3 fell to 100.02 MHz, so the reader was left as it was. Registering the choice a cycle ahead would need the expected number a cycle earlier, and we did not try it.
 
 The added logic is shallow, but the 32-link count of stage 4 (a vote and a count of 32 bits, 2.7 ns of logic and 7.2 ns of routing) now sets the limit on every seed, and the margin is below 1.5 MHz. Counting the sides apart moved the sum into stage 5 and lost more than it gained, so it was dropped. A pipelined count would need the winner pass and the decision one count later. We did not try it. These runs used the working tree's link FIFO, which had no changes of its own.
 
