@@ -112,7 +112,7 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `remeasure_move` | The right side returns five cycles later. Reads go on until the measurement ends, then R moves from 77 to 82 through the full sequence and four events have no scan. |
 | `remeasure_hidden` | Both sides share the latest arrival and the right side returns 28 cycles early, hidden behind the trailers. R is kept with no read lost, the side is on trial, and it is included again after its first status word. |
 | `remeasure_stray` | As `remeasure_hidden`, but link 20 returns with head numbers 64 ahead. The trial excludes link 20 alone, R is kept and no read is lost. |
-| `remeasure_late` | The right side holds the latest heads and the left heads come 26 to 30 cycles earlier, hidden while R is read. The right side leaves for 900 cycles and returns one cycle later. The unsure result without it is set aside, the result after it is retained, and no event is skipped. |
+| `remeasure_late` | The right side holds the latest heads and the left heads come 26 cycles earlier than the right ones, all hidden while R is read. The right side leaves for 900 cycles and returns one cycle later. The unsure result without it is set aside, the result after it is retained, and no event is skipped. |
 | `measure_request` | A request with nothing changed keeps R with no read lost. A request after `READ_MARGIN` goes from 4 to 7 moves R from 37 to 40 through the full sequence, and five events have no scan. |
 | `evaluate_upset` | One copy of the winner, the new R, `point_held` and `unsure` is flipped in the cycles that use them, in a full and in a background measurement. R and the decision are unchanged. |
 
@@ -131,10 +131,10 @@ Every bench case also checks that a period never passes without a read while `re
 
 - The gap on a move was derived as four to six periods between the last old read and the first new one. The benches show five and six periods. A move with R at phase 0 or 1 was not run.
 - With a margin of 21 cycles or more the latest link can lie in the overlap band after a realignment, so the result is unsure and the realignment loses events, although the latency is still kept. Up to 20 cycles a realignment within one cycle of the latest arrival always keeps R.
-- While an included link stays unaligned, every result that would move R earlier or that is unsure is set aside. If a link is lost for good and the remaining links then really move later, their heads miss R and are marked bad at every read until a result within one cycle, a `clk_alg` reset or the return of the link. CONTROL bit 5 does not help while the link is away. A narrower rule would set aside only a winner at the top of the band (R + 110 to R + 127), where a hidden head or the kept head of a slipped early link shows, and let a winner from R + 1 to R + 109 move R. We did not build it, because it needs another band compare on the winner.
+- While an included link stays unaligned, every result that would move R earlier or that is unsure is set aside. If a link is lost for good and the remaining links then really move later, their heads miss R and are marked bad at every read until the link returns or `clk_alg` is reset. CONTROL bit 5 does not help while the link is away. A narrower rule would set aside only a winner at the top of the band (R + 110 to R + 127), where a hidden head or the kept head of a slipped early link shows, and let a winner from R + 1 to R + 109 move R. We did not build it, because it needs another band compare on the winner.
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
-- The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). The margin on any seed is below 1.5 MHz at 6a67f63 as well, so a change elsewhere in the unit can move a seed across the target.
+- The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). At 6a67f63 the margin was below 1.5 MHz on every seed, so any change in the unit can move a seed across the target.
 - The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
