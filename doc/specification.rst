@@ -146,12 +146,13 @@ Re-measurement
   * A result within one cycle of R keeps R. The included links and the
     reference link are taken from the new result, and the event number
     offset is not measured again.
-  * A result more than one cycle earlier than R is set aside while any
-    included link is unaligned. R and the included links stay, so that the
-    loss of the side with the latest heads does not move the latency. The
-    link's return starts another measurement.
-  * Any other result moves R. So does a result whose winning arrival the
-    reads can hide (see below), because it is then measured again.
+  * While any included link is unaligned, a result more than one cycle
+    earlier than R is set aside, and so is an unsure result (see below). R
+    and the included links stay, so that the loss of the side with the
+    latest heads does not move the latency, also when the other side's heads
+    are hidden. A link out of step is marked bad in the link status words
+    meanwhile. The link's return starts another measurement.
+  * Any other result moves R.
 
   While R is read, a head written before the previous frame's trailers are
   taken (126 cycles after R) only shows after them. An arrival from R + 1 to
@@ -159,7 +160,8 @@ Re-measurement
   the two cannot be told apart by the arrival.
 
   * When the winning arrival of the window rule (map schedule, Read point)
-    lies there, the result is unsure and R is treated as moved.
+    lies there, the result is unsure. Unless it is set aside as above, R is
+    treated as moved and the full sequence measures again.
   * A link there that stayed aligned since the last measurement keeps its
     inclusion.
   * A link there that realigned since the last measurement and lies inside
