@@ -90,8 +90,9 @@ Hold
   150) leaves the held value unchanged. This absorbs the 5 ns step of a
   restarted ``CLKDIVF`` and the synchronizer's one-cycle uncertainty. With
   the hold, R − A lies between M − 1 and M + 1 for the latest link, and the
-  underflow bound needs M ≥ 2. The reset margin of 4 leaves two cycles. A
-  window of at least zero cycles needs M ≤ 39.
+  underflow bound needs M ≥ 2. The reset margin of 4 leaves two cycles. The
+  realignment rule below (Hidden heads) needs M ≤ 20, which is the top of
+  the margin's range.
 
 The arrival spread that the sorter accepts, which the specification gives
 under Link to algorithm crossing, is therefore W = 39 − M cycles.
