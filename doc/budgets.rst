@@ -44,7 +44,7 @@ words used per FIFO block          32 of 512     6-bit Gray pointers
 entries held at the link's pace    35            ``tb_link_fifo``
 visibility after the write         up to 80 ns   3 pointer cycles, 3 stages
 smallest safe ``READ_MARGIN``      4 cycles      reset value
-arrival spread accepted            36 cycles     40 − ``READ_MARGIN``
+arrival spread accepted            35 cycles     39 − ``READ_MARGIN``
 =================================  ============  ==========================
 
 The spread is derived in the link decisions (Arrival spread): a head may be
@@ -634,5 +634,6 @@ beside them, and those we ran ourselves say so.
 * The eye scan dwells 218 cycles per tap (200 looking, a move and a 16-cycle
   scoring sweep), so the 128 taps take 279 µs and centring up to 7 µs more,
   not the 256 µs of one frame per tap.
-* The arrival spread of the block RAM FIFO is 36 cycles, where the first
+* The accepted arrival spread with the block RAM FIFO is 35 cycles at the
+  reset margin (specification, Link to algorithm crossing), where the first
   register FIFO allowed 15.

@@ -107,10 +107,11 @@ cabling.
 Join window
 ^^^^^^^^^^^
 
-The specification allows the heads of all 32 links to become visible on
-``clk_alg`` within 40 − ``READ_MARGIN`` cycles of each other, and the map
-schedule keeps ``READ_MARGIN`` at 2 or more, so the widest band is 38
-``clk_alg`` cycles (506.7 ns). A head becomes visible through the link
+The heads of all 32 links may become visible on ``clk_alg`` within the
+accepted arrival spread of the specification (Link to algorithm crossing),
+39 − ``READ_MARGIN`` cycles, and ``READ_MARGIN`` is at least 2. We size the
+join for the FIFO's overflow bound of 40 − ``READ_MARGIN``, one cycle wider,
+so the widest band is 38 ``clk_alg`` cycles (506.7 ns). A head becomes visible through the link
 FIFO's pointer synchronizer, whose capturing edge can fall one ``clk_alg``
 period (13.3 ns) later for one link than for another. The heads of a side
 therefore come less than 39 ``clk_alg`` periods (520 ns, 52 link cycles)

@@ -114,7 +114,7 @@ We keep the derivation of the sizes and margins (Link FIFO and read point) and c
 
 - Entry j can be written once entry j − 31 has left the RAM and the writer has seen it. The map schedule (Read point, Overflow) derives the bound for four entries outside the RAM and a fetch judged from the occupancy of the cycle before, which the two-place read side keeps: R − A ≤ 41 cycles. The earlier form of this bullet counted three stages and a fetch in the cycle of the pop, and gave R − W ≤ 640 ns.
 - The head becomes visible at most 80 ns after its write (up to 3 cycles of pointer crossing and 3 places), so R − A must stay below 560 ns, which is 42 cycles. We keep one cycle in hand, so every head must be visible at most 41 cycles before R.
-- With R − A = S + M + 1 for the earliest link, the spread S between the earliest and latest of the 32 links may be at most 40 − M cycles. At the reset margin of 4 that is 36 cycles (480 ns), against 15 cycles for the register FIFO. This is the figure to carry into the sizes and margins.
+- With R − A = S + M + 1 for the earliest link, the FIFO bounds the spread S between the earliest and latest of the 32 links at 40 − M cycles. The map schedule's window keeps one cycle of that for its hold rule, so the accepted spread of the specification is 39 − M cycles, 35 cycles (467 ns) at the reset margin of 4, against 15 cycles for the register FIFO.
 - The underflow side is unchanged, because the places add the same 3 cycles to every entry and A is measured at the head stage.
 
 ## Size and speed
