@@ -234,7 +234,7 @@ first cycle of the output frame of event n + L, where L is the accept latency
 An event gets no decision when its own output frame or the frame of event
 n + L is not sent, for example while R moves, after a ``clk_alg`` reset or
 while the reference is lost. Its readout slot is then released without a
-packet by the next decision and counted in READOUT_ORPHANS.
+packet by a later decision and counted in READOUT_ORPHANS.
 
 Readout packets
 ---------------
