@@ -488,23 +488,13 @@ no Verilator build.
 Last run
 --------
 
-The last short run was ``make -f flow/top.mk top-test BUILD=build/t2
-JOBS=3`` on an export of commit ``c7c6bb6``, which has the readout of
-``c893b7c`` with the slot controller and crossing of ``48071da`` and the
-testbench, model and cases of this revision. It was not
-run in a fresh clone or through ``make test``. It ended ``55 passed, 0
-failed`` with three known misses, out of 58 results (55 cases, two flipped
-runs and the latency group). The model test passed 46 of 46 checks and failed on each of
-its three bad inputs, ``readout-selftest`` reported every planted fault, and
-both flipped runs failed on exactly their corrupted word or byte. The
-longest case took 179 s and the cases 1,921 s in all with three jobs.
-The four-state run was not repeated for this revision. The run before it,
-on ``9584f83`` without ``48071da``, gave the same verdict for every case.
-The same command on ``e0d0bf1``, with the six-cycle buffer read of
-``d4217a1``, had given 49 of its 58 results when this was written, each with
-the same verdict, ``upset_buffer_double`` still failing on hadronic bit 0.
-Its tower file, lane list, map, FIFO, coefficient, TMR and datapath upsets
-and the flipped runs had not finished.
+The last short run was ``make test`` in a fresh clone of commit
+``78eb216`` with an empty home, which took 19 min 8 s on a machine shared
+with three whole-design runs. The top-level runner ended ``75 passed, 0
+failed``, with the three known misses failing exactly as listed and both
+flipped runs failing on their corrupted word or byte. The planted-fault
+check ended ``12 caught, 1 equivalent, 1 left``. The table below is from the
+earlier run on ``c7c6bb6`` and was not repeated case by case.
 
 ==================================  ========================================================
 Case                                Result
