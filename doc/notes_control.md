@@ -319,6 +319,8 @@ The synchronizer flops have no reset so that a reset on either side cannot make 
 
 `tb_readout_status` drives the free slot count of `readout_registers` on a random walk that moves in about half the `clk_hk` cycles and reads `READOUT_STATUS` 3,000 times, 1 to 40 cycles apart. Each read must return the free count of its request cycle and the fewest count from the previous read's request cycle to its own.
 
+`tb_remote_tear` drives the SPI slave and register file alone and makes 216 pairs of `READ_POINT` and `LINK_STATUS` reads at swept phases, with the 32 data bits of the `clk_alg` answer word arriving 0.5 to 2 ns after its tag and echo bits at the first flop of `alg_read.answer_crossing`. Each read must return its own register's value. A planted delay of 40 to 60 ns, more than the crossing allows, must fail it.
+
 `tb_scrubber_link` runs the scrubber against the real left `link_side`, fed by 16 `link_source` models of the link tests at different bit offsets, with its FIFOs read on `clk_alg`. The right side is a stand-in that answers every scrub read with a clean word. The scrubber is held until all 16 pairs are aligned and then walks the left side's 4,096 entries while every unit reads frames. It plants four single-bit upsets in the bank in use and one in the other bank, and checks them repaired and counted once, with the window assertion of `tb_scrubber` on the sequencer's port B writes and a collision check against each calibration unit's own `reading` flag and bank, widened by one link cycle on each side. A run takes about 20 minutes, so `make -f flow/control.mk control-link` runs it and its `window` plant outside `control-test`.
 
 ## Known weaknesses
