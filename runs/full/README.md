@@ -685,3 +685,80 @@ sign-off figures for it. The next runs need the readout's placement brought toge
 (a region for the readout between its sources and the RGMII bank, or
 registered stages on the long tower and word paths) and the routing
 congestion of the banded placement read before more area is cut.
+
+Run 32: the mended design with every triplicated copy banded
+------------------------------------------------------------
+
+Commit ``06a2230``, which holds every mend of this round's pin-level defects
+(readout join window and numbering, slot ages, event counter, marker
+crossing, remote reads, commit refusal, coefficient replies, status masks)
+and every triplicated flip-flop marked ``tmr_copy``, synthesized once from a
+clean export and placed with the flow of ``runs/layout`` (bands from row 4,
+groups filled to half, single copies bound before placement, split carry
+chains). ``make -f flow/full.mk pnr-diagnostic`` ran on seeds 1, 2 and 3
+with the bands and on seed 4 without them (``PNR_REGIONS=``), side by side,
+and seed 5 with the bands after seed 3 failed.
+
+The design has grown since run 31: synthesis gives 50,078 LUT4 against
+46,930, 7,147 CCU2C against 6,705, 504 distributed RAMs against 376 and
+61,532 flip-flops against 59,746, most of it the readout crossings' 52-cycle
+join window and 32-entry tower files. Packing fills 86.6 % of the logic cells
+(79.4 % in run 31) and routing starts with about 316,000 arcs (296,000).
+
+::
+
+   Info:          TRELLIS_FF:   61532/  83640    73%
+   Info:        TRELLIS_COMB:   72397/  83640    86%
+   Info:              DP16KD:     150/    208    72%
+   Info:          MULT18X18D:      80/    156    51%
+
+==========  =====  ===============  ===============  ============================
+Seed        Bands  Placed HPWL      Repair           Routing
+==========  =====  ===============  ===============  ============================
+1           yes    1,056,285        1,301 moved      260,065 arcs left after
+                                                     1,100 s at 38 to 158 s per
+                                                     1,000 arcs; stopped
+2           yes    991,003          1,167 moved      165,293 arcs left after
+                                                     3,326 s, the last 1,000
+                                                     arcs in 447 s; stopped
+3           yes    952,333          1,545 moved,     none: the repair found no
+                                    1 left           site in the band for one
+                                                     pointer flip-flop of a
+                                                     right link FIFO
+4           no     804,137          none             62,687 arcs left after
+                                                     5,077 s, about ten arcs a
+                                                     second
+5           yes    1,002,199       1,444 moved     180,234 arcs left after
+                                                     1,814 s
+==========  =====  ===============  ===============  ============================
+
+The placer's estimates on seed 2 (bands) and seed 4 (no bands), in MHz:
+
+=================  ======  ======  ======
+Clock              Target  Seed 2  Seed 4
+=================  ======  ======  ======
+``clk_alg``        75      54.81   48.00
+``clk_link_l``     100     64.09   71.71
+``clk_link_r``     100     61.30   78.25
+``clk_eth``        125     59.77   78.22
+``clk_fast``       150     200.24  114.26
+``osc_clk``        50      45.43   57.09
+=================  ======  ======  ======
+
+No seed routed before the runs had to be stopped, so this commit has no
+routed figures, no routed placement check and no routed crossing check. The
+banded seeds spend more wire than seed 4 (placed HPWL 952,333 to 1,056,285
+against 804,137) and route at a falling rate: seed 2 cleared about 130 arcs
+a second in its first 950 s and about two at the end, where seed 4 still
+cleared about ten. Against run 31, the fill rose from 79.4 % to 86.6 % of
+the logic cells, and seed 4 without bands still had 62,687 arcs left after
+5,077 s of routing, where run 31 had routed in 4,640 s. The growth came mostly with the readout crossings' wider join
+window, so the next layout needs that area back (the tower files and the
+count compares) as much as a band geometry that moves the copies less
+(``runs/layout``).
+
+Seed 3 showed a weakness of the repair: after the refinement it found 1,546
+flip-flops outside their bands, moved 1,545 and found no legal site in the
+band for one pointer flip-flop of a right link FIFO, so the run stopped
+before routing. The repair tries only free sites of the flip-flop's own band
+and does not swap a site with a cell of another region.
