@@ -167,8 +167,8 @@ L8              1,053 s                    188,681, 200 s per 1,000 arcs
 L12             833 s                      171,488
 L12             1,199 s                    159,782
 L12             1,751 s                    135,552
-L12             2,189 s                    125,522, still routing
-L13 (seed 2)    575 s                      188,854, still routing
+L12             2,196 s                    125,106, stopped
+L13 (seed 2)    589 s                      188,071, stopped
 ==============  =========================  ==============================
 
 Run 31, without bands, routed in 4,640 s. Runs 29 and 30, with the bands of
@@ -195,7 +195,7 @@ What was not run or checked
 
 - No banded placement of this design has routed yet, so there are no routed
   figures, routed placement check, crossing check or hold figures for it.
-  L12 and L13 were still routing when this record was written, so the
+  L12 and L13 were stopped unfinished at those counts, so the
   figures above are the last ones seen.
 - Three-row bands halve the copies' moves in L1's placement, but no run
   legalised them, so their effect on routing is unknown.
