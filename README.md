@@ -55,10 +55,10 @@ timing and realignment changes of event control (`6a67f63` and after). No
 placement of it routed before we had to stop the runs. With the bands, seed 1
 stalled early, seed 2 had 165,293 of 316,101 arcs left after 3,326 s of
 `router1` and stalled, seed 3's repair found no band site for one flip-flop,
-and seed 5 had 174,050 arcs left after 2,462 s. Seed 4, a diagnostic
-without the bands, had 58,053 arcs left after 5,721 s. The design now fills 86.6 % of the logic
-cells. The last routed whole design is run 31 (`c893b7c`, without the
-bands): `clk_alg` 70.23 MHz, `clk_link` 93.26 and 87.90 MHz, `clk_eth`
+and seed 5 had 161,462 arcs left after 3,974 s. Seed 4, a diagnostic
+without the bands, had 44,408 arcs left after 7,230 s. The design now
+fills 86.6 % of the logic cells. The last routed whole design is run 31
+(`c893b7c`, without the bands): `clk_alg` 70.23 MHz, `clk_link` 93.26 and 87.90 MHz, `clk_eth`
 90.65 MHz, every other clock met and no hold violation reported. The last
 routed run with the bands is on `bc57f79` (runs 22 and 23, without the
 readout).

@@ -725,11 +725,11 @@ Seed        Bands  Placed HPWL      Repair           Routing
                                     1 left           site in the band for one
                                                      pointer flip-flop of a
                                                      right link FIFO
-4           no     804,137          none             58,053 arcs left after
-                                                     5,721 s, seven to ten arcs
-                                                     a second; stopped
-5           yes    1,002,199       1,444 moved     174,050 arcs left after
-                                                     2,462 s; stopped
+4           no     804,137          none             44,408 arcs left after
+                                                     7,230 s, two to eighteen
+                                                     arcs a second; stopped
+5           yes    1,002,199        1,444 moved      161,462 arcs left after
+                                                     3,974 s; stopped
 ==========  =====  ===============  ===============  ============================
 
 The placer's estimates on seed 2 (bands) and seed 4 (no bands), in MHz:
@@ -751,8 +751,8 @@ banded seeds spend more wire than seed 4 (placed HPWL 952,333 to 1,056,285
 against 804,137) and route at a falling rate: seed 2 cleared about 130 arcs
 a second in its first 950 s and about two at the end, where seed 4 still
 cleared about ten. Against run 31, the fill rose from 79.4 % to 86.6 % of
-the logic cells, and seed 4 without bands still had 58,053 arcs left after
-5,721 s of routing, where run 31 had routed in 4,640 s. The growth came mostly with the readout crossings' wider join
+the logic cells, and seed 4 without bands still had 44,408 arcs left after
+7,230 s of routing, where run 31 had routed in 4,640 s. The growth came mostly with the readout crossings' wider join
 window, so the next layout needs that area back (the tower files and the
 count compares) as much as a band geometry that moves the copies less
 (``runs/layout``).
