@@ -28,13 +28,16 @@ $(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f FORCE
 $(FULL)/%/free.sha: constraints/sorter.lpf flow/tmr_split.py FORCE
 	$(call stamp,$(PLACE_ARGS))
 
-$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/tmr_regions.py flow/tmr_repair.py FORCE
-	$(call stamp,$(PNR_ARGS))
+$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/tmr_regions.py FORCE
+	$(call stamp,$(PLACE_ARGS) $(PNR_REGIONS))
+
+$(FULL)/%/route.sha: flow/tmr_repair.py FORCE
+	$(call stamp,$(ROUTE_ARGS) $(ROUTER) $(filter diag%,$*))
 
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(FULL)/%/free.sha $(FULL)/%/place.sha $(FULL)/%/free.json
+.PRECIOUS: $(FULL)/%/free.sha $(FULL)/%/place.sha $(FULL)/%/route.sha $(FULL)/%/free.json $(FULL)/%/placed.json $(FULL)/%/route.json
 
 # SYNTHESIS
 $(FULL)/sorter.json: $(FULL)/rtl.sha
@@ -131,16 +134,17 @@ tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr
 	grep -q "^check_tmr_placement: crossing.meta_a.0. to _c.0. are flip-flops without tmr_copy" $(FULL)/tmr/stripped.log
 
 # PLACE AND ROUTE
-# The sign-off run gives nextpnr no allow-fail option, so a missed clock stops
-# it. The diagnostic run adds --timing-allow-fail only to keep the reports and
-# the routed netlist of a run that misses, and check_timing.py still fails it.
-# PNR_REGIONS= drops the TMR regions, for a diagnostic run only.
-# router1 is used because router2 stalled at about 20,000 to 50,000 overused
-# wires on every whole-design placement, where router1 finished (runs/full).
-PNR_REGIONS ?= --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py
+# The sign-off run gives nextpnr no allow-fail option at routing, so a missed
+# clock stops it. The diagnostic run adds --timing-allow-fail only to keep the
+# reports and the routed netlist of a run that misses, and check_timing.py
+# still fails it. PNR_REGIONS= drops the TMR regions, for a diagnostic run
+# only. ROUTER picks nextpnr's router (runs/full).
+PNR_REGIONS ?= --pre-place flow/tmr_regions.py
+PNR_REPAIR = $(if $(PNR_REGIONS),--pre-route flow/tmr_repair.py)
+ROUTER ?= router1
 PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
     --seed $(SEED) --placer static --pre-pack flow/tmr_split.py
-PNR_ARGS = $(PLACE_ARGS) --router router1 $(PNR_REGIONS) --detailed-timing-report
+ROUTE_ARGS = --85k --package CABGA554 --speed 7 --no-pack --no-place $(PNR_REPAIR) --detailed-timing-report
 
 # The first placement has no regions and is never routed. It only gives
 # each set of TMR copies the group of bands nearest the logic it serves, and
@@ -153,10 +157,30 @@ $(FULL)/%/free.json: $(FULL)/sorter.json $(FULL)/%/free.sha
 	    || { tail -20 $(FULL)/$*/free.log; exit 1; }
 	mv $@.tmp $@
 
-$(FULL)/%/report.json: $(FULL)/sorter.json $(FULL)/%/place.sha $(if $(PNR_REGIONS),$(FULL)/%/free.json)
+# Placement and routing run apart, so that a placement can be routed again
+# without placing it again. Placement only estimates timing, so it always
+# allows a miss, and the routed stage alone decides.
+$(FULL)/%/placed.json: $(FULL)/sorter.json $(FULL)/%/place.sha $(if $(PNR_REGIONS),$(FULL)/%/free.json)
 	mkdir -p $(FULL)/$*
 	TMR_PLACEMENT=$(if $(PNR_REGIONS),$(FULL)/$*/free.json) \
-	nextpnr-ecp5 $(PNR_ARGS) $(if $(filter diag%,$*),--timing-allow-fail) \
+	nextpnr-ecp5 $(PLACE_ARGS) $(PNR_REGIONS) --no-route --timing-allow-fail --write $@.tmp \
+	    --log $(FULL)/$*/place.log > $(FULL)/$*/place.out 2>&1 \
+	    || { tail -20 $(FULL)/$*/place.log; exit 1; }
+	mv $@.tmp $@
+
+# nextpnr keeps the placement's settings in the placed netlist, over the
+# command line, and a netlist loaded without packing has lost the clock
+# constraints that packing set or derived. route_setup.py writes the router
+# and the allow-fail setting into the netlist, and every clock of the
+# placement log as a constraint by net name. check_timing.py holds each clock
+# to its figure.
+$(FULL)/%/route.json: $(FULL)/%/placed.json $(FULL)/%/route.sha flow/route_setup.py
+	python3 flow/route_setup.py $(FULL)/$*/place.log $< $@.tmp $(FULL)/$*/route.lpf --router $(ROUTER) \
+	    $(if $(filter diag%,$*),--allow-fail)
+	mv $@.tmp $@
+
+$(FULL)/%/report.json: $(FULL)/%/route.json
+	nextpnr-ecp5 $(ROUTE_ARGS) --json $< --lpf $(FULL)/$*/route.lpf \
 	    --report $(FULL)/$*/report.json.tmp --write $(FULL)/$*/routed.json \
 	    --textcfg $(FULL)/$*/design.config --log $(FULL)/$*/pnr.log > $(FULL)/$*/pnr.out 2>&1 \
 	    || { grep -E "Max frequency|ERROR" $(FULL)/$*/pnr.log | tail -20; exit 1; }
@@ -192,7 +216,7 @@ pnr-diagnostic: $(FULL)/diag$(SEED)/report.json
 HOLD_BUILD := build/hold
 HOLD_CLOCKS := 'clk$$TRELLIS_IO_IN=50' late_clk=50
 
-.PHONY: hold
+.PHONY: hold route-split
 
 $(HOLD_BUILD)/path%/report.json: tests/cases/hold/hold_probe.v tests/cases/hold/hold_probe.lpf
 	mkdir -p $(@D)
@@ -222,6 +246,43 @@ hold: $(HOLD_BUILD)/path0/report.json $(HOLD_BUILD)/path1/report.json
 	    > $(HOLD_BUILD)/path1/odd.txt; test $$? -eq 2
 	grep -q "unparsed line in the hold section" $(HOLD_BUILD)/path1/odd.txt
 	@echo "pass  an unparsed line in the hold section is refused"
+
+# SPLIT ROUTING
+# The whole design is placed and routed in two nextpnr runs. The routing run
+# must keep every clock's figure and must stop on a violation that the
+# placement run allowed, and routing without route_setup.py must be seen
+# failing the timing check with its constraints lost.
+SPLIT_ARGS := --85k --package CABGA554 --speed 7 --seed 1
+SPLIT_ROUTE := nextpnr-ecp5 $(SPLIT_ARGS) --no-pack --no-place
+
+$(HOLD_BUILD)/path%/placed.json: $(HOLD_BUILD)/path%/report.json
+	nextpnr-ecp5 $(SPLIT_ARGS) --json $(@D)/netlist.json --lpf tests/cases/hold/hold_probe.lpf --no-route \
+	    --timing-allow-fail --write $@.tmp --log $(@D)/place.log > /dev/null 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	mv $@.tmp $@
+
+route-split: $(HOLD_BUILD)/path0/placed.json $(HOLD_BUILD)/path1/placed.json flow/route_setup.py flow/check_timing.py
+	python3 flow/route_setup.py $(HOLD_BUILD)/path0/place.log $(HOLD_BUILD)/path0/placed.json \
+	    $(HOLD_BUILD)/path0/route.json $(HOLD_BUILD)/path0/route.lpf --router router1
+	$(SPLIT_ROUTE) --json $(HOLD_BUILD)/path0/route.json --lpf $(HOLD_BUILD)/path0/route.lpf \
+	    --report $(HOLD_BUILD)/path0/split.json --log $(HOLD_BUILD)/path0/split.log > /dev/null 2>&1
+	python3 flow/check_timing.py $(HOLD_BUILD)/path0/split.json --log $(HOLD_BUILD)/path0/split.log $(HOLD_CLOCKS)
+	@echo "pass  a routing run of its own keeps every clock's figure"
+	$(SPLIT_ROUTE) --json $(HOLD_BUILD)/path0/placed.json --lpf tests/cases/hold/hold_probe.lpf \
+	    --report $(HOLD_BUILD)/path0/lost.json --log $(HOLD_BUILD)/path0/lost.log > /dev/null 2>&1
+	python3 flow/check_timing.py $(HOLD_BUILD)/path0/lost.json --log $(HOLD_BUILD)/path0/lost.log $(HOLD_CLOCKS) \
+	    > $(HOLD_BUILD)/path0/lost.txt; test $$? -eq 1
+	grep -q "^FAIL clk\$$TRELLIS_IO_IN *constrained at 12.00 MHz, the specification gives 50.00 MHz" $(HOLD_BUILD)/path0/lost.txt
+	@echo "pass  routing without route_setup.py loses a clock's figure and fails the timing check"
+	python3 flow/route_setup.py $(HOLD_BUILD)/path1/place.log $(HOLD_BUILD)/path1/placed.json \
+	    $(HOLD_BUILD)/path1/route.json $(HOLD_BUILD)/path1/route.lpf --router router1
+	! $(SPLIT_ROUTE) --json $(HOLD_BUILD)/path1/route.json --lpf $(HOLD_BUILD)/path1/route.lpf \
+	    --log $(HOLD_BUILD)/path1/split.log > /dev/null 2>&1
+	grep -q "^ERROR: Hold/min time violation for path" $(HOLD_BUILD)/path1/split.log
+	@echo "pass  a routing run of its own stops on a violation that its placement allowed"
+	! python3 flow/route_setup.py /dev/null $(HOLD_BUILD)/path0/placed.json $(HOLD_BUILD)/path0/none.json \
+	    $(HOLD_BUILD)/path0/none.lpf --router router1 2> $(HOLD_BUILD)/path0/none.txt
+	grep -q "constrains no clock" $(HOLD_BUILD)/path0/none.txt
+	@echo "pass  a placement log without clocks is refused"
 
 # Synthesis runs once before the seeds start side by side.
 pnr-seeds: synth
