@@ -53,7 +53,7 @@ top-test:
 full-checks:
 	mkdir -p build/full
 	flock build/full/synth.lock $(MAKE) -f flow/full.mk synth
-	$(MAKE) -f flow/full.mk tmr-placement tmr-placement-bad hold route-split pins pins-bad pack
+	$(MAKE) -f flow/full.mk tmr-placement tmr-placement-bad hold route-split carry-out pins pins-bad pack
 
 mutants:
 	$(MAKE) -f flow/mutants.mk mutants

@@ -1,19 +1,21 @@
 AREA_BUILD ?= build/area
 AREA_RTL := $(shell sed -e 's/\#.*//' rtl/files.f)
 
+include flow/synth_whole.mk
+
 .PHONY: area area-bad
 
 # SYNTHESIS
-$(AREA_BUILD)/hier/sorter.json: $(AREA_RTL) rtl/files.f
+$(AREA_BUILD)/hier/sorter.json: $(AREA_RTL) rtl/files.f flow/synth_whole.mk
 	mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(dir $@)synth.log -p "read_verilog $(AREA_RTL); \
-	    synth_ecp5 -top sorter_top -nowidelut -noflatten -json $@.tmp; tee -q -o $(dir $@)synth_stat.txt stat -top sorter_top"
+	    $(call synth_whole,-noflatten,-json $@.tmp); tee -q -o $(dir $@)synth_stat.txt stat -top sorter_top"
 	mv $@.tmp $@
 
-$(AREA_BUILD)/flat/sorter.json: $(AREA_RTL) rtl/files.f
+$(AREA_BUILD)/flat/sorter.json: $(AREA_RTL) rtl/files.f flow/synth_whole.mk
 	mkdir -p $(dir $@)
 	TMPDIR=/tmp yosys -q -l $(dir $@)synth.log -p "read_verilog $(AREA_RTL); \
-	    synth_ecp5 -top sorter_top -nowidelut -json $@.tmp; tee -q -o $(dir $@)synth_stat.txt stat"
+	    $(call synth_whole,,-json $@.tmp); tee -q -o $(dir $@)synth_stat.txt stat"
 	mv $@.tmp $@
 
 # REPORT

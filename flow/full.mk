@@ -20,15 +20,17 @@ define stamp
 	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
-SYNTH_SCRIPT = read_verilog $(RTL_FILES); synth_ecp5 -top sorter_top -nowidelut -json $@.tmp; tee -o $(FULL)/synth_stat.txt stat
+include flow/synth_whole.mk
 
-$(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f FORCE
+SYNTH_SCRIPT = read_verilog $(RTL_FILES); $(call synth_whole,,-json $@.tmp); tee -o $(FULL)/synth_stat.txt stat
+
+$(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f flow/synth_whole.mk FORCE
 	$(call stamp,$(SYNTH_SCRIPT))
 
-$(FULL)/%/free.sha: constraints/sorter.lpf flow/tmr_split.py FORCE
+$(FULL)/%/free.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py FORCE
 	$(call stamp,$(PLACE_ARGS))
 
-$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/tmr_regions.py FORCE
+$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py flow/tmr_regions.py FORCE
 	$(call stamp,$(PLACE_ARGS) $(PNR_REGIONS))
 
 $(FULL)/%/route.sha: flow/tmr_repair.py FORCE
@@ -50,7 +52,7 @@ synth: $(FULL)/sorter.json
 # PACKING
 pack: $(FULL)/sorter.json constraints/sorter.lpf
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf constraints/sorter.lpf \
-	    --pre-pack flow/tmr_split.py --pack-only --log $(FULL)/pack.log > /dev/null 2>&1 \
+	    --pre-pack flow/tmr_split.py --pre-pack flow/carry_out.py --pack-only --log $(FULL)/pack.log > /dev/null 2>&1 \
 	    || { tail -20 $(FULL)/pack.log; exit 1; }
 	python3 flow/check_utilization.py $(FULL)/pack.log
 
@@ -133,6 +135,23 @@ tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/stripped.json > $(FULL)/tmr/stripped.log
 	grep -q "^check_tmr_placement: crossing.meta_a.0. to _c.0. are flip-flops without tmr_copy" $(FULL)/tmr/stripped.log
 
+# CARRY OUTPUTS
+# The packer gives a carry chain whose last carry drives nothing a feed-out
+# cell all the same. The probe's counter has such a carry and its compare
+# one that is read, so carry_out.py must disconnect exactly one and save the
+# two logic cells of one feed-out.
+carry-out: tests/cases/carry/carry_probe.v flow/carry_out.py
+	mkdir -p $(FULL)/carry
+	TMPDIR=/tmp yosys -q -p "read_verilog $<; synth_ecp5 -top carry_probe -nowidelut -json $(FULL)/carry/probe.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/carry/probe.json --pack-only \
+	    --log $(FULL)/carry/plain.log > /dev/null 2>&1 || { tail -5 $(FULL)/carry/plain.log; exit 1; }
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/carry/probe.json --pre-pack flow/carry_out.py \
+	    --pack-only --log $(FULL)/carry/dropped.log > $(FULL)/carry/dropped.out 2>&1 || { tail -5 $(FULL)/carry/dropped.out; exit 1; }
+	grep -q "^carry_out: 1 carry outputs without a load disconnected" $(FULL)/carry/dropped.out
+	plain=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $(FULL)/carry/plain.log); \
+	dropped=$$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' $(FULL)/carry/dropped.log); \
+	echo "logic cells $$plain without, $$dropped with carry_out.py"; test -n "$$plain" && test "$$dropped" -eq $$((plain - 2))
+
 # PLACE AND ROUTE
 # The sign-off run gives nextpnr no allow-fail option at routing, so a missed
 # clock stops it. The diagnostic run adds --timing-allow-fail only to keep the
@@ -143,7 +162,7 @@ PNR_REGIONS ?= --pre-place flow/tmr_regions.py
 PNR_REPAIR = $(if $(PNR_REGIONS),--pre-route flow/tmr_repair.py)
 ROUTER ?= router1
 PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
-    --seed $(SEED) --placer static --pre-pack flow/tmr_split.py
+    --seed $(SEED) --placer static --pre-pack flow/tmr_split.py --pre-pack flow/carry_out.py
 ROUTE_ARGS = --85k --package CABGA554 --speed 7 --no-pack --no-place $(PNR_REPAIR) --detailed-timing-report
 
 # The first placement has no regions and is never routed. It only gives
@@ -216,7 +235,7 @@ pnr-diagnostic: $(FULL)/diag$(SEED)/report.json
 HOLD_BUILD := build/hold
 HOLD_CLOCKS := 'clk$$TRELLIS_IO_IN=50' late_clk=50
 
-.PHONY: hold route-split
+.PHONY: hold route-split carry-out
 
 $(HOLD_BUILD)/path%/report.json: tests/cases/hold/hold_probe.v tests/cases/hold/hold_probe.lpf
 	mkdir -p $(@D)

@@ -2,6 +2,7 @@
 # and its smoke case on the synthesized netlist. The bench, its sources and
 # its flags are those of flow/top.mk.
 include flow/top.mk
+include flow/synth_whole.mk
 
 YOSYS_ECP5 := $(shell yosys-config --datdir)/ecp5
 
@@ -54,10 +55,10 @@ SMOKE_CASE := tests/cases/top/short/readout_random.case
 SMOKE_TIMEOUT ?= 3600
 NETLIST_TB_SOURCES := $(filter-out tb/top/upset.cpp,$(TB_SOURCES)) tb/release/netlist_upset.cpp
 
-$(NETLIST)/sorter_top.v: rtl/files.f $(RTL_SOURCES)
+$(NETLIST)/sorter_top.v: rtl/files.f $(RTL_SOURCES) flow/synth_whole.mk
 	@test -s rtl/files.f || { echo "rtl/files.f is missing"; exit 1; }
 	@mkdir -p $(NETLIST)
-	TMPDIR=/tmp yosys -q -l $(NETLIST)/synth.log -p "read_verilog $(RTL_SOURCES); synth_ecp5 -top sorter_top -nowidelut; \
+	TMPDIR=/tmp yosys -q -l $(NETLIST)/synth.log -p "read_verilog $(RTL_SOURCES); $(call synth_whole); \
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 

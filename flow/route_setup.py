@@ -26,6 +26,8 @@ parser.add_argument("netlist", help="netlist to write for routing")
 parser.add_argument("lpf", help="clock constraints to write for routing")
 parser.add_argument("--router", required=True, choices=("router1", "router2"))
 parser.add_argument("--allow-fail", action="store_true", help="keep nextpnr's timing-allow-fail setting")
+parser.add_argument("--setting", action="append", default=[], metavar="NAME=VALUE",
+                    help="a router setting, such as router2/bbMargin/x=8")
 arguments = parser.parse_args()
 
 with open(arguments.placed) as handle:
@@ -38,6 +40,11 @@ for name in ("router", "timing/allowFail", "place"):
     if name not in settings:
         fail("%s has no setting %s" % (arguments.placed, name))
 settings["router"] = arguments.router
+for item in arguments.setting:
+    name, equals, value = item.partition("=")
+    if not equals or not name.startswith(("router1/", "router2/")):
+        fail("setting %r is not a router setting NAME=VALUE" % item)
+    settings[name] = value
 if arguments.allow_fail:
     settings["timing/allowFail"] = "1".zfill(32)
 else:
@@ -71,5 +78,6 @@ with open(arguments.netlist, "w") as handle:
     json.dump(design, handle)
 with open(arguments.lpf, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print("route_setup: %s, %s, %d clocks on %d nets" % (arguments.router, "allow-fail" if arguments.allow_fail else
-                                                     "no allow-fail", len(clocks), len(lines)))
+print("route_setup: %s%s, %s, %d clocks on %d nets" % (arguments.router, "".join(" " + item for item in arguments.setting),
+                                                       "allow-fail" if arguments.allow_fail else "no allow-fail",
+                                                       len(clocks), len(lines)))
