@@ -128,10 +128,14 @@ a long check does not start last and set the length of the run.
    changed file. A row that fails any of these leaves the table with that
    reason, whatever its check gives. The three tools write nothing in the
    copy, so they run side by side and beside the check.
-3. The check runs with a limit of 900 CPU seconds, counted over every
+3. The check runs with a limit of 3,600 CPU seconds, counted over every
    process that it starts, so that the load of other jobs on the machine does
    not decide a row. A check that waits without using the CPU is stopped
-   after four times the limit in wall time. A row is caught if the check exits
+   after four times the limit in wall time. CPU time still grows with the
+   load, since jobs share the cores' caches and hardware threads: at a load
+   average of about 25 on the 15 cores, row M010's control check went over
+   the former 1,800 CPU seconds after 1,218 s and was undecided, where it
+   had been caught in 984 s beside fewer jobs. A row is caught if the check exits
    with an error.
 
 Every check used by a row must pass on the copy without a fault, or its rows

@@ -2,8 +2,8 @@
 # Run from the repository root, for example make -f flow/mutants.mk mutants.
 
 MUTANT_JOBS ?= 6
-# The control tests with the scrubber runs use about 1,000 CPU seconds
-MUTANT_CPU_SECONDS ?= 1800
+# The control tests go over 1,800 CPU seconds on a loaded machine (doc/mutants.rst)
+MUTANT_CPU_SECONDS ?= 3600
 N ?= 1
 
 .PHONY: mutants mutants-draw
