@@ -283,7 +283,7 @@ flow/area.mk area`` lists them by memory. Every cell falls in one row below.
      - met while live
      - ``tb_link_receiver``, ``link-restart``
    * - readout tower files (``readout_crossing``, 32 × 14 bits per link)
-     - 32 ``DP16KD`` from ``11750ae``, 256 ``TRELLIS_DPR16X4`` before
+     - 256 ``TRELLIS_DPR16X4``
      - 32 of 32 per link, 1,024 in all
      - a 6-bit share of the buffer word's SECDED check bits, corrected in
        the buffer word
@@ -348,11 +348,10 @@ events are accepted. While no event is accepted for 10 ms their words are
 not refreshed, but they then hold no data that will be read, since each word
 is written for its packet before the MAC reads it.
 
-Every distributed RAM and the tower files now carry a code. The lane lists
-and the readout's decision and slot RAMs use SECDED and are corrected when
-read, the tower files hold shares of the buffer word's check bits and are
-corrected in the buffer word, and the eye-scan records are three voted
-copies. None of them
+Every distributed RAM now carries a code. The lane lists and the readout's
+decision and slot RAMs use SECDED and are corrected when read, the tower
+files hold shares of the buffer word's check bits and are corrected in the
+buffer word, and the eye-scan records are three voted copies. None of them
 has a scrubber: each is refreshed by its own traffic while its words hold
 live data. The slot data words are written when a slot takes an event and
 stay unrefreshed while the slot is idle, which holds no data that will be
@@ -612,8 +611,6 @@ requirements' table lists 140, with 16 calibration RAMs where the design
 gives each calibration unit its own RAM with a port on ``clk_hk`` and with
 no link FIFO blocks. The multipliers are one per calibration unit and six
 per lane (``E·f_ring[w]`` and ``E·f_had[w]`` for three working points).
-From ``11750ae`` each link's readout tower file is a block RAM as well, 182
-of 208.
 
 The requirements' 54,000 LUTs are the sum of their unit estimates. The
 flattened synthesis needs 59,810 LUTs by our rule, 11 % more. The LUT target

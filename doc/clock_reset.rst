@@ -105,8 +105,8 @@ pointer or count, 3.33 ns for the parity flag into ``clk_fast`` and
    * - link to eth
      - raw towers, 16 tower files per side of 32 entries (byte and SECDED
        share)
-     - one block RAM per link written on the link clock and read on every
-       ``clk_eth`` edge at the count of towers taken. A tower is published a cycle after the
+     - distributed RAM written on the link clock and read on ``clk_eth`` by
+       the count of towers taken. A tower is published a cycle after the
        latest link's byte is written. The present flags clear and mask the
        words in the same registers.
      - None. The check takes only registers named ``storage`` as FIFO

@@ -178,8 +178,7 @@ Each file entry holds the raw byte and its share of the check bits of the
 buffer word it goes to, at code positions 0, 1, 2, 4, 8 and 16. The code is
 linear, so the shares of the EM byte (data bits 15:8) and of the hadronic
 byte (data bits 7:0) XOR to the word's check bits. An entry is 14 bits,
-and each file is one ``DP16KD`` (16 per side, 32 in all) in its 18-bit mode,
-written on the link clock and read on ``clk_eth``. One upset
+eight ``TRELLIS_DPR16X4`` cells per link and 256 over both sides. One upset
 in an entry reaches the buffer word as a single-bit error, which the MAC
 port corrects and counts and the scrubber repairs. Two upsets in an entry
 reach it as a double-bit error, which is flagged. The files are not
@@ -189,15 +188,11 @@ and an entry is read at most 66 link cycles after its write (margins below).
 The crossing uses two Gray pointers, triplicated and crossed copy by copy. A
 2-bit head pointer steps at the first head, with the event number register,
 and a 5-bit tower pointer steps at each publish. The Ethernet side reads
-file entry n mod 32 for tower n. The block read is synchronous and Yosys
-leaves its output register unused, so the crossing reads every file at the
-count of towers taken on every ``clk_eth`` edge, and a take registers the
-word read at the edge before it. Takes are at least two cycles apart, so
-that edge already had the take's entry. The event number register changes
-only at a first head, and the present links only at a window end. The
-Ethernet side reads the number a few cycles after the head pointer moves and
-the present links while it takes the event, which ends at least 11 link
-cycles before the next window end.
+file entry n mod 32 for tower n. The event number register changes only at
+a first head, and the present links only at a window end. The Ethernet side
+reads the number a few cycles after the head pointer moves and the present
+links while it takes the event, which ends at least 11 link cycles before
+the next window end.
 
 Ethernet side
 ^^^^^^^^^^^^^
@@ -246,12 +241,6 @@ against the 20 ns between publishes).
 * A publish reaches its take at the fourth ``clk_eth`` edge (two
   synchronizer edges, the ready flag, the take), so tower 0 is taken by
   40 + 32 = 72 ns after A when the columns were granted in time.
-* The file is read at the third of these edges, the one that loads the
-  ready flag. The first synchronizer edge comes at or after the pointer
-  moves, so the read comes at least two ``clk_eth`` cycles after the publish
-  and a link cycle more after the write, 26 ns. The read is a cycle ahead
-  of the take, which adds a cycle to the margin against the overwrite below
-  and leaves the grant bound as it is.
 * If the columns are granted at edge g after the earliest present head, the
   first take registers at edge g + 2.
 * A scrubber write-back can hold the side for up to six cycles (48 ns).
@@ -802,10 +791,9 @@ Known limits
 ------------
 
 * The unit misses the requirements' line for the readout buffer and MAC
-  (4,500 LUTs and 58 block RAMs) on LUTs, and on block RAMs since the tower
-  files moved into 32 of them (90 in all, record Readout tower files in
-  block RAM). The control alone (slot controller, decision sender,
-  registers and the glue of ``readout``) is above its share of 2,500 LUTs. The figures and what limits them are in
+  (4,500 LUTs and 58 block RAMs) on LUTs. The control alone (slot
+  controller, decision sender, registers and the glue of ``readout``) is
+  above its share of 2,500 LUTs. The figures and what limits them are in
   the readout run record.
 * At an accept latency of 7 or 8 the busy level derived above keeps busy
   asserted, so 22 slots serve those latencies only with busy high or with a

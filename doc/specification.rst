@@ -249,8 +249,8 @@ Scrubbing
   their words are neither rewritten nor read, so the 10 ms scrub interval of
   the requirements is not met for them for as long as the outage lasts. They
   then hold no live data, and every word is rewritten before it is next read.
-  The distributed RAMs (the eye-scan records, the decision RAMs and the slot
-  data) and the readout tower files have no scrubber either. Each is coded,
+  The distributed RAMs (the eye-scan records, the readout tower files, the
+  decision RAMs and the slot data) have no scrubber either. Each is coded,
   corrected when read and rewritten by its own traffic while it holds live
   data (Sizes and margins, Scrubbing).
 

@@ -240,12 +240,6 @@ module readout_crossing #(
     // buffer word it goes to. The code is linear, so the two shares of a word
     // XOR to its check bits, and an upset in an entry reaches the buffer as
     // a single-bit error that the MAC port and the scrubber correct.
-    //
-    // Each file is a block RAM read at the current entry on every clk_eth
-    // edge, and a take registers the word read at the edge before it, which
-    // had the take's entry because takes are two cycles apart. That edge is
-    // no earlier than the one that loads ready, two clk_eth cycles after the
-    // tower pointer moves and a link cycle more after the write.
     wire [4:0]   entry;                     // tower read on clk_eth
     wire [223:0] file_out;
 
@@ -253,18 +247,14 @@ module readout_crossing #(
         for (g = 0; g < 16; g = g + 1) begin : file
             wire [7:0]  byte_in = tower[8*g +: 8];
             wire [21:0] share_code = share(g < 8 ? {byte_in, 8'd0} : {8'd0, byte_in});
-            (* ram_style = "block", no_rw_check *) reg [13:0] memory [0:31];
-            reg  [13:0] entry_out;
+            (* no_rw_check *) reg [13:0] memory [0:31];
 
             always @(posedge clk_link)
                 if (capture[g])
                     memory[count[5*g +: 5]] <= {share_code[16], share_code[8], share_code[4], share_code[2],
                                                 share_code[1], share_code[0], byte_in};
 
-            always @(posedge clk_eth)
-                entry_out <= memory[entry];
-
-            assign file_out[14*g +: 14] = entry_out;
+            assign file_out[14*g +: 14] = memory[entry];
         end
     endgenerate
 

@@ -84,3 +84,14 @@ PASS upset_file_single (106 s): 10 events compared, 0 wrong, latency 2695.100-26
 - The netlist simulation of the release was not run. The blocks use a mode its `DP16KD` model covers (18 bits on both ports, port B reading).
 - The clock and reset note, the specification and the budgets still describe the tower files as distributed RAM.
 - The top-level bench zeroes 16 of the 32 entries of each tower file before a case. Only entries written in the event are read from present links, so no case depends on the others.
+
+## Whole design, and why the change was taken out again
+
+The whole design of this change (`11750ae`) was placed with the flow of `runs/full` on seeds 1 and 2, beside the same design without it (`1d8c2b8`, runs 34 and 35 of `runs/full`). Its logic cells fell from 69,288 to 67,314 and the arcs to route from about 313,400 to 303,300, but the placed wirelength rose on both seeds, with and without the TMR bands:
+
+| Placement | `1d8c2b8`, seeds 1 to 3 | `11750ae`, seeds 1 and 2 |
+|---|---|---|
+| without bands | 637,416, 669,508, 665,487 | 743,455, 773,780 |
+| with bands | 817,416, 813,959, 804,003 | 938,765, 963,130 |
+
+With 182 of the 208 blocks in use, the placer must put the 32 tower files in whatever block RAM sites are left, in fixed rows far from both link sides and from the buffer columns, and the tower and word nets follow them. Routing went slower in step (`runs/full`, run 35). The change was reverted, so the tower files are distributed RAM again, and the area it saved has to come from elsewhere.
