@@ -17,10 +17,10 @@ run records are in `runs/`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make test` | what CI runs: lint, every unit testbench except the readout's, the Ethernet bench, the pin-level top testbench against the C++ model with the readout, the four-state run, the hold probe, the planted-fault check, whole-design synthesis, the pin check and packing | about 20 min |
+| `make test` | what CI runs: lint, every unit testbench except the readout's, the Ethernet bench, the pin-level top testbench against the C++ model with the readout, the four-state run, the hold probe, the split routing and carry output probes, the planted-fault check, whole-design synthesis, the pin check and packing | about 20 min |
 | `make model` | both Murphi models (needs `rumur`) | 1 min |
 | `make ooc` | every unit placed and routed alone, a third above its clock | 30 min |
-| `make pnr` | the whole design placed and routed on the committed seed, with the three-region TMR placement, bitstream and placement picture; nextpnr stops on a missed clock | 45 min to routing, which has not finished on the current design |
+| `make pnr` | the whole design placed and routed on the committed seed, with the three-region TMR placement, bitstream and placement picture, placement and routing in nextpnr runs of their own (`ROUTER=router2` picks the other router); nextpnr stops on a missed clock | 45 min to routing, which has not finished on the current design |
 | `make pnr-diagnostic` | the same with `--timing-allow-fail`, which keeps the reports and picture of a run that misses; its checks still fail | as `make pnr` |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side | |
 | `make -f flow/top.mk top-full` | full-length top-level runs | 1 h |
@@ -49,19 +49,17 @@ Outputs go to `build/`, which is not committed.
 
 ## Status
 
-The whole-design layout was run on commit `06a2230` (run 32 in
-`runs/full`), which holds every RTL mend described below except the later
-timing and realignment changes of event control (`6a67f63` and after). No
-placement of it routed before we had to stop the runs. With the bands, seed 1
-stalled early, seed 2 had 165,293 of 316,101 arcs left after 3,326 s of
-`router1` and stalled, seed 3's repair found no band site for one flip-flop,
-and seed 5 had 161,462 arcs left after 3,974 s. Seed 4, a diagnostic
-without the bands, had 44,408 arcs left after 7,230 s. The design now
-fills 86.6 % of the logic cells. The last routed whole design is run 31
-(`c893b7c`, without the bands): `clk_alg` 70.23 MHz, `clk_link` 93.26 and 87.90 MHz, `clk_eth`
-90.65 MHz, every other clock met and no hold violation reported. The last
-routed run with the bands is on `bc57f79` (runs 22 and 23, without the
-readout).
+The design of `1d8c2b8`, which holds every RTL mend described below and is
+the design of the current commit, was laid out in run 34 (`runs/full`) on
+seeds 1 to 3 with the TMR bands and without them. No banded placement routed
+before we had to stop the runs (122,132 of about 313,400 arcs left at best,
+after 11,071 s of `router1`), so there are no sign-off figures for it. Seed 1
+without bands routed in 8,010 s, as a diagnostic: `clk_alg` 74.96 MHz,
+`clk_link` 84.33 and 82.45 MHz, `clk_eth` 85.37 MHz against 75, 100 and
+125, every other clock met, no hold violation, 903 routed crossing failures
+in 3,620 crossings, and the placement check failing as it must without
+bands. The last routed run with the bands is on `bc57f79` (runs 22 and 23,
+without the readout).
 
 What is built and checked:
 
@@ -83,15 +81,19 @@ What is built and checked:
   with slots released by age, the 56-block SECDED buffer with its scrubber,
   the decision sender with the accept latency change) and the MAC
   (Ethernet II, IPv4, UDP, FCS, RGMII transmit, MDIO).
-- The whole design of `06a2230` packs to 72,397 of 83,640 logic cells
-  (86.6 %), 61,532 flip-flops (73.6 %), 150 of 208 DP16KD and 80 of 156
-  MULT18X18D (run 32). The flattened synthesis of `c893b7c` was 59,810
-  LUTs against the requirements' 54,100, and the unit rows are in
-  `doc/budgets.rst`. The readout crossings have since grown by about 2,400
-  LUT4 (`runs/readout`).
+- The whole design of `1d8c2b8` packs to 69,288 of 83,640 logic cells
+  (82.8 %), 61,532 flip-flops (73.6 %), 150 of 208 DP16KD and 80 of 156
+  MULT18X18D (run 33). Synthesis maps compares against constants and carry
+  chains of up to eight bits into LUTs, and the carry outputs without a
+  load are disconnected before packing, which takes 3,089 logic cells off
+  `6dee644`, most of them the feed-in and feed-out cells that nextpnr adds
+  to a carry chain. The
+  flattened synthesis of `c893b7c` was 59,810 LUTs against the
+  requirements' 54,100, and the unit rows are in `doc/budgets.rst`. The
+  readout crossings have since grown by about 2,400 LUT4 (`runs/readout`).
 - The pin-level top testbench compares every output frame with the C++
   model bit for bit and decodes RGMII into packets that it checks byte for
-  byte. On `78eb216` 75 short cases pass and three stay listed as known
+  byte. On `8b82d03` 75 short cases pass and three stay listed as known
   misses (`tests/cases/top/known_misses.txt`, `doc/verification.rst`). At
   the reset margin the latency from the last tower bit in to the first object
   bit out is 2,694.9 to 2,708.7 ns against the 3 µs limit. The runner
@@ -115,9 +117,10 @@ What is built and checked:
   3.21 ms. Every other RAM is coded and rewritten by its own traffic (RAM
   table in `doc/budgets.rst`).
 - Every triplicated flip-flop carries `tmr_copy`, the placement script puts
-  each copy in its own band (5,601 flip-flops per copy), and the placement
-  check counts all of them and refuses a copy outside its band or a set of
-  copies named as such without the mark (`tmr-placement-bad` in CI).
+  each copy in its own band (6,059 flip-flops per copy in runs 33 and 34),
+  and the placement check counts all of them and refuses a copy outside its
+  band or a set of copies named as such without the mark
+  (`tmr-placement-bad` in CI).
 - Every correction counter adds coincident reports, CONTROL bit 5 measures
   the read point again, and triplicated configuration crosses copy by copy
   into the lanes and link sides, and as one re-registered word into the
@@ -129,12 +132,18 @@ What is built and checked:
 - nextpnr's hold analysis runs on every whole-design run and the flow's
   timing check reports it per clock; CI shows it failing on a probe that
   violates hold (`tests/cases/hold`).
+- The whole design is placed and routed in two nextpnr runs, so that one
+  placement can be routed again. `flow/route_setup.py` writes the router
+  and the allow-fail setting into the placed netlist, where nextpnr keeps
+  them over the command line, and constrains every clock again; CI shows
+  the routing run keeping every clock's figure and stopping on a violation
+  that its placement allowed (`route-split`).
 - CI plants fourteen faults, three of them in the constraints and three in
   the readout, and fails unless each is caught, shown equivalent or gone
-  (`doc/mutants.rst`). `make test` passed in a fresh clone of `78eb216`
-  with an empty home in 19 min 8 s: twelve planted faults caught, M012 shown
-  equivalent and M003 gone with its line. Later commits are documents and
-  run records only.
+  (`doc/mutants.rst`). `make test` passed in a fresh clone of `8b82d03`
+  with an empty home in 23 min 31 s, beside whole-design runs: twelve
+  planted faults caught, M012 shown equivalent and M003 gone with its line.
+  Later commits are documents and run records only.
 - The faults found by working the plan through again are rows 22 to 30 of
   `doc/design_review.rst`.
 
@@ -142,10 +151,10 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design has routed: in run 32 (`06a2230`, 86.6 % of the logic cells, 316,101 arcs) seed 2 had 165,293 arcs left after 3,326 s of `router1` and stalled, seed 1 stalled earlier and seed 3's repair found no band site for one link FIFO pointer flip-flop; the bands move copies 4.7 rows on average from where their logic wants them, and the readout crossings' 52-cycle join added about 2,400 LUT4 since run 31 (`runs/full`, `runs/layout`); so there are no sign-off figures, routed placement check, routed crossing check or hold figures for this design |
-| `clk_alg` misses 75 MHz in the whole design | 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
-| `clk_link` misses 100 MHz in the whole design | 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
+| Whole design with the TMR bands | no banded placement of the current design (`1d8c2b8`, 82.8 % of the logic cells, about 313,400 arcs) has routed: in run 34 `router1` still had 122,132 and 133,391 arcs left after about 11,000 s with the bands, where seed 1 without them routed in 8,010 s; the bands spend about 25 % more wire than a free placement (804,003 to 817,416 against 637,416 to 669,508), and `router2` stalled with every setting tried (runs 33 and 34); the earlier designs at 86.5 % (runs 32 and 33) did not route, and block RAM tower files (run 35) cut the logic cells to 80.5 % but raised the wirelength by 12 to 17 %; so there are no sign-off figures and no passing routed placement check for this design |
+| `clk_alg` misses 75 MHz in the whole design | 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
+| `clk_link` misses 100 MHz in the whole design | 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
+| `clk_eth` misses 125 MHz | 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on one seed | the map core with event control reaches 100.00 MHz on seed 1, which nextpnr reports as failing, and 105.02 and 105.62 MHz on seeds 2 and 3 (`298f29b`), limited by the event number offset through the link reader's head check and by the 32-link window count (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |
@@ -172,5 +181,5 @@ What is built and checked:
 | Release checks partly run | line coverage counts only procedural lines (four files have none) and merges no unit bench; the netlist smoke case runs only pin-level checks, with RAMs and flip-flops starting at zero and no delays, and was last run on `a7cdd6c` (`runs/release`) |
 | Reference loss misses the 1 ms recovery | the PLL lock time carried in the pin and clock plan is 15 ms (recalled, not confirmed from the data sheet); the top-level run with that lock time recovered in 15,041 µs |
 | Ring election limit | a plateau that closes around phi but zig-zags between eta rows, or whose phi 0 member has a higher neighbour, gives no maximum |
-| `router2` does not finish | on every whole-design placement it stalled between 16,000 and 51,000 overused wires (`runs/full`, runs 11 to 16); `make pnr` uses `router1` |
+| `router2` does not finish | on every whole-design placement it stalled between 16,000 and 51,000 overused wires (`runs/full`, runs 11 to 16), and on run 33's placements of `6dee644` with its default weights, with wider bounding boxes and a heavier congestion history, and with its alternative weights (still 36,714 overused wires after 33 iterations); `make pnr` uses `router1` |
 | One synthesis stalled in ABC9 | a whole-design synthesis of `f73cd1c` ran over an hour in `&mfs` and was stopped; the same netlist finished in 94 s of ABC time elsewhere, and it was not reproduced |

@@ -762,3 +762,173 @@ flip-flops outside their bands, moved 1,545 and found no legal site in the
 band for one pointer flip-flop of a right link FIFO, so the run stopped
 before routing. The repair tries only free sites of the flip-flop's own band
 and does not swap a site with a cell of another region.
+
+Run 33: routing the design of ``6dee644`` again, and what fills it
+------------------------------------------------------------------
+
+Commit ``6dee644`` holds every mend of run 32 and the later event control and
+realignment changes. It was synthesized once from a clean export (LUT4 50,034,
+CCU2C 7,153, 504 distributed RAMs, 61,535 flip-flops) and packed to 72,377
+of 83,640 logic cells (86.5 %). Placement and routing now run apart
+(``flow/full.mk``), so every placement below was routed more than once. A
+placed netlist keeps the placement run's settings over the command line and
+loses the clock constraints that packing derived, so ``flow/route_setup.py``
+writes the router and the allow-fail setting into it and constrains every
+clock again by net name. ``route-split`` in CI shows both.
+
+Seeds 1 to 3 were placed with the bands and seeds 1 to 4 without them, the
+unbanded placements of seeds 1 to 3 being the first placements of the banded
+flow.
+
+==========  =====  ==========  =====================  ===========================
+Seed        Bands  Placed      Repair                 ``router1``, arcs left
+                   wirelength
+==========  =====  ==========  =====================  ===========================
+1           yes    796,791     1,896 moved, 0 left    171,922 after 3,918 s; stopped
+2           yes    829,104     1,732 moved, 0 left    178,983 after 5,828 s; stopped
+3           yes    813,629     1,727 moved, 0 left    183,815 after 5,834 s; stopped
+1           no     649,042     none                   91,306 after 6,140 s, none
+                                                      cleared in its last 25 min;
+                                                      stopped
+2           no     662,295     none                   148,573 after 5,229 s; stopped
+3           no     665,175     none                   see below
+4           no     675,476     none                   see below
+==========  =====  ==========  =====================  ===========================
+
+``router2`` stalled on the same placements. Without bands (seed 4) it
+left 44,512 to 47,247 wires overused from its sixth to its ninth iteration.
+Its settings can be set in the netlist, so we tried wider bounding boxes
+with a heavier congestion history (``router2/bbMargin/x`` and ``y`` 8,
+``histCongWeight`` 2), which stalled at 46,463 to 47,829 without bands and
+84,348 to 100,337 with them (seed 1), and the alternative weights, which
+fell by about one per cent an iteration to 36,714 overused wires after 33
+iterations. We stopped all three. Its congestion maps put the overuse over
+the whole die, most of it on the vertical length-two wires (10,824 wires
+used twice or more), the slice input multiplexers (8,357), and the
+horizontal length-six and length-two wires (7,107 and 6,684), and none on
+the slice pins. That is a fill problem, not a hot spot.
+
+A try with three-row bands (seed 1, ``STRIPE = 3``) was still in nextpnr's
+strict legaliser after 30 minutes and was stopped, as L10 had been.
+
+What fills the device
+^^^^^^^^^^^^^^^^^^^^^
+
+The packer reported 67,446 LUTs before packing and 72,377 logic cells after.
+The 4,931 cells between them are carry cells that nextpnr adds: 19,234 logic
+cells are in carry mode where synthesis made 7,153 ``CCU2C`` (14,306 cells).
+Each of 1,232 carry chains got a feed-in cell that makes its constant carry
+and a feed-out cell for its last carry, and 557 of the feed-outs drive
+nothing, because synthesis leaves the last carry of a counter on a named net
+without a load. Most chains are short counters and compares.
+
+==========================================================  ============
+Change, each packed with the pin constraints                Logic cells
+==========================================================  ============
+``6dee644`` as run 32 synthesized it                        72,377
+carry outputs without a load disconnected before packing    71,263
+and compares against constants in LUTs (``-cmp2softlogic``)  70,726
+and carry chains up to 8 bits in LUTs                       69,288
+and carry chains up to 12 bits in LUTs instead of 8         69,803
+==========================================================  ============
+
+The flow now does the third row (``flow/synth_whole.mk``, ``flow/carry_out.py``,
+commit ``1d8c2b8``), 82.8 % of the logic cells. The triplicated
+flip-flops are the same (6,059 per copy in the placement script's count).
+Three untriplicated flip-flops are gone, one in the link reader and two in
+the readout crossing's number check; we did not trace why synthesis removed
+them. The layout of that netlist is run 34.
+
+Run 34: the design of ``1d8c2b8``
+---------------------------------
+
+The netlist of run 33's last row, synthesized by ``make -f flow/full.mk
+synth`` from a clean export of ``1d8c2b8`` and packed to 69,288 logic cells
+(82.8 %). Seeds 1 to 3 were placed with the bands (``make -f flow/full.mk
+pnr-diagnostic SEED=n``), and their placements without bands were routed as
+well, with the routing run's own arguments. About 313,400 arcs were left to
+route, against 316,100 in run 33.
+
+==========  =====  ==========  ===================  ===============================
+Seed        Bands  Placed      Repair               ``router1``, arcs left
+                   wirelength
+==========  =====  ==========  ===================  ===============================
+1           yes    817,416     832 moved, 0 left    133,391 after 11,014 s; stopped
+2           yes    813,959     1,207 moved, 0 left  219,073 after 722 s; stopped
+3           yes    804,003     1,619 moved, 0 left  122,132 after 11,071 s; stopped
+1           no     637,416     none                 routed in 8,010 s
+2           no     669,508     none                 201,594 after 848 s; stopped
+3           no     665,487     none                 205,097 after 1,960 s; stopped
+==========  =====  ==========  ===================  ===============================
+
+Seeds 2 and 3 were stopped early to give the cores to the other runs, and
+``router2`` with its alternative weights on seed 3 without bands had 42,061
+wires overused after 13 iterations and was stopped. The placer's estimates
+on seed 1 with bands were ``clk_alg`` 57.03, ``clk_link_l`` 58.84,
+``clk_link_r`` 62.54, ``clk_eth`` 67.93, ``clk_fast`` 250.31 and
+``osc_clk`` 47.15 MHz.
+
+The smaller netlist routed faster: seed 1 without bands had 71,000 arcs
+left after 34 minutes, where the unbanded placements of run 33 had about
+130,000. It stalled near 40,000 for about 25 minutes and then routed in
+8,010 s of ``router1``. With the bands the placements again spent about
+25 % more wire than without, and routing cleared about 1,700 arcs a minute
+in its first half hour and a few hundred after an hour.
+
+Seed 1 without bands is a diagnostic, not a sign-off run. Its figures from
+``flow/check_timing.py``, ``flow/check_tmr_placement.py`` and
+``flow/check_cdc.py`` with the arguments of ``make pnr-diagnostic``:
+
+::
+
+   FAIL clk_alg                         74.96 MHz against    75.00 MHz, setup slack   -0.01 ns
+   pass clk_fast                       231.21 MHz against   150.01 MHz, setup slack    2.34 ns
+   FAIL clk_link_l                      84.33 MHz against   100.00 MHz, setup slack   -1.86 ns
+   FAIL clk_link_r                      82.45 MHz against   100.00 MHz, setup slack   -2.13 ns
+   FAIL clk_eth                         85.37 MHz against   125.00 MHz, setup slack   -3.71 ns
+   pass osc_clk$TRELLIS_IO_IN           67.10 MHz against    50.00 MHz, setup slack    5.10 ns
+   check_timing: 0 hold violations in build/full/diag1/free_r1/pnr.log
+   check_tmr_placement: copy_a 6059, copy_b 6059, copy_c 6059 flip-flops, 252 RAM cells, 5324 sets, 12740 errors
+   check_cdc: 3620 crossings in 36 clock pairs, 903 failures, 2 delays waived as not timed, 64 block RAM words not bounded
+   check_cdc: failures by kind: logic in front 129, no async_reg 58, not a flip-flop 256, vote in front 77, voted logic in front 383
+
+The input clocks and ``clk_fast`` pass and no clock has a hold violation.
+The placement check fails as it must without bands. The 903 crossing
+failures are the count expected from the crossings outside the plan's rule
+(README known issues); they were not traced one by one. The worst paths were
+not read in the time left. ``placement.png`` is this placement.
+
+Run 35: the readout tower files in block RAM (``11750ae``)
+----------------------------------------------------------
+
+``11750ae`` moved the readout tower files into 32 block RAMs and packed to
+67,314 logic cells (80.5 %) and 182 of 208 ``DP16KD``, with about 303,300
+arcs. The same flow ran on seeds 1 and 2. The placements spent 12 to 17 %
+more wire than those of run 34 (743,455 and 773,780 without bands, 938,765
+and 963,130 with them), because the files take the block RAM sites left over
+in fixed rows, away from both link sides and the buffer columns.
+
+==========  =====  ===============================
+Seed        Bands  ``router1``, arcs left
+==========  =====  ===============================
+1           yes    178,982 after 7,114 s; stopped
+2           yes    228,777 after 717 s; stopped
+1           no     112,476 after 8,904 s; stopped
+2           no     186,818 after 2,454 s; stopped
+==========  =====  ===============================
+
+Seed 1 without bands had 185,344 arcs left after 35 minutes, where run 34's
+seed 1 had 71,000; part of that ran beside ``make test`` at a load average
+of about 25. The change was reverted (``8b82d03``), and its record in
+``runs/readout`` says why.
+
+What was not run
+^^^^^^^^^^^^^^^^
+
+No banded placement of runs 33 to 35 routed before the runs had to be
+stopped, so there are no sign-off figures, and no routed placement check
+that passes, for the mended design. Only run 34's seed 1 without bands
+routed. What is left is the routing congestion at a
+fill of 80 to 87 % with the bands, which spend about a quarter more wire than
+a free placement, and unbanded placements that stall for long stretches. The next layout needs a smaller netlist that does not move logic
+into far-away block RAM, or a band geometry that spends less wire.
