@@ -791,8 +791,9 @@ Seed        Bands  Placed      Repair                 ``router1``, arcs left
                                                       cleared in its last 25 min;
                                                       stopped
 2           no     662,295     none                   148,573 after 5,229 s; stopped
-3           no     665,175     none                   see below
-4           no     675,476     none                   see below
+3           no     665,175     none                   115,972 after 7,771 s; stopped
+4           no     675,476     none                   60,239 after 10,707 s, stalled;
+                                                      stopped
 ==========  =====  ==========  =====================  ===========================
 
 ``router2`` stalled on the same placements. Without bands (seed 4) it
