@@ -157,18 +157,22 @@ Re-measurement
   While R is read, a head written before the previous frame's trailers are
   taken (126 cycles after R) only shows after them. An arrival from R + 1 to
   R + 127 therefore comes from a hidden head or from a link out of step, and
-  the two cannot be told apart by the arrival.
+  the two cannot be told apart by the arrival. A link whose head the
+  measurement did not see arrive counts as one there, because a head kept
+  after a slip can stay visible through the whole capture.
 
   * When the winning arrival of the window rule (map schedule, Read point)
     lies there, the result is unsure. Unless it is set aside as above, R is
     treated as moved and the full sequence measures again.
   * A link there that stayed aligned since the last measurement keeps its
-    inclusion.
-  * A link there that realigned since the last measurement and lies inside
-    the winner's window is included on trial when R is kept. Its bit in the
-    next link status word decides. A clear bit keeps it included, and a set
-    bit excludes it until the next measurement. R, the reads and the frames
-    are not affected by the trial.
+    inclusion, unless a trial has excluded it since.
+  * An aligned link there that realigned since the last measurement, or
+    that a trial has excluded since, is included on trial when R is kept.
+    Its bit in the next link status word decides, and it is included for
+    that word, so the bit shows its own head and frame. A clear bit keeps it
+    included, and a set bit excludes it until the next measurement, which
+    tries it again. A link that is not aligned is not tried. R, the reads
+    and the frames are not affected by the trial.
 
   A link that has slipped is emptied until the trailers are taken, except
   for a head that shows 110 cycles or more after R (150 − FIFO_SPAN), which

@@ -381,18 +381,22 @@ module event_control #(
     // trailers of the previous frame are taken (R + 126) only shows after
     // them, so an arrival from R + 1 to R + 127 is either hidden or that of
     // a link out of step. Such a link keeps its inclusion if it stayed
-    // aligned since the last measurement. A realigned one inside the window
-    // is included on trial and is judged by its next link status word. Only
+    // aligned since the last measurement. An aligned one that realigned is
+    // included on trial and is judged by its next link status word. Only
     // a winner there leaves the result unsure, and the full sequence
     // measures again.
+    // A link without a fresh arrival is counted in the band as well, because
+    // a head that a slipped link keeps from before CAPTURE stays at the
+    // output through it and gives the capture no edge.
     // The arrivals and R hold still through EVALUATE, so each candidate's
     // arrival is tested at stage 1 and shifted in, link 0 last, and all 32
     // bits are settled from count 33.
     wire [7:0] overlap_arrival = candidate_arrival[7:0];
     wire       overlap_step = candidate_stage[0] && !final_stage[0];
-    wire       overlap_now = (overlap_first <= overlap_last)
-                             ? overlap_arrival >= overlap_first && overlap_arrival <= overlap_last
-                             : overlap_arrival >= overlap_first || overlap_arrival <= overlap_last;
+    wire       overlap_now = !candidate_eligible[0]
+                             || ((overlap_first <= overlap_last)
+                                 ? overlap_arrival >= overlap_first && overlap_arrival <= overlap_last
+                                 : overlap_arrival >= overlap_first || overlap_arrival <= overlap_last);
 
     tmr_reg #(.WIDTH(33)) overlap_register (
         .clk(clk), .reset(1'b0), .load(1'b1),
@@ -440,32 +444,37 @@ module event_control #(
     );
 
     // TRIAL OF HIDDEN LINKS
-    // A realigned link in the band is included when R is retained and judged
-    // by the next link status word, from a read of the head the capture saw
-    // or a later one. A bad word (slip, wrong number, damaged frame) excludes
-    // it until the next measurement, because a link out of step cannot be
-    // told from a hidden one by its arrival. R and the reads are untouched.
+    // An aligned link in the band that is not steady is included when R is
+    // retained and judged by the next link status word. It is included for
+    // that word, so that its bit shows its own head and frame and not its
+    // exclusion. A bad word (slip, wrong number, damaged frame) excludes it
+    // until the next measurement, because a link out of step cannot be told
+    // from a hidden one by its arrival, and clears its steady bit, so that
+    // the next measurement tries it again. R and the reads are untouched.
     wire [31:0] trial;
     wire [31:0] kept_mask = steady & overlapped;
-    wire [31:0] rejected = trial & status_word;      // a trial link outside the window is already out
+    wire [31:0] trial_next = overlapped & ~steady & aligned_sync;
+    wire [31:0] rejected = trial & status_word;
 
     tmr_reg #(.WIDTH(37)) selection_register (
         .clk(clk), .reset(reset), .load(install_load || selection_retained || status_valid),
         .next(install_load ? {best_index, final_mask}
-              : selection_retained ? {best_index, (final_mask & ~kept_mask) | (included & kept_mask)}
+              : selection_retained ? {best_index, (final_mask & ~overlapped) | (included & kept_mask) | trial_next}
               : {reference_link, included & ~rejected}),
         .value({reference_link, included})
     );
 
     tmr_reg #(.WIDTH(32)) trial_register (
         .clk(clk), .reset(reset), .load(install_load || selection_retained || status_valid),
-        .next(selection_retained ? overlapped & ~steady : 32'd0),
+        .next(selection_retained ? trial_next : 32'd0),
         .value(trial)
     );
 
     tmr_reg #(.WIDTH(32)) steady_register (
         .clk(clk), .reset(reset), .load(1'b1),
-        .next((install_load || selection_retained) ? aligned_sync : steady & aligned_sync), .value(steady)
+        .next((install_load || selection_retained) ? aligned_sync
+              : steady & aligned_sync & ~(status_valid ? rejected : 32'd0)),
+        .value(steady)
     );
 
     // EVENT NUMBER AND SLOT

@@ -15,7 +15,9 @@ While R is read, a FIFO shows the next head only after the reader has taken the 
 
 - Arrivals from R + 1 to R + 127 are treated as overlapped. An overlapped link that stayed aligned since the last completed measurement (the triplicated `steady` mask) keeps its included bit.
 - Only an overlapped winner makes the result unsure, and it goes to the full sequence even when it is within one cycle.
-- An overlapped link inside the winner's window that realigned since the last measurement is included on trial when R is retained. The triplicated `trial` mask holds every overlapped realigned link until the next `status_valid`, and a set bit of that status word clears its included bit. A trial link outside the window is already excluded, so the mask leaves out the window term and spares its fan-out. `selection_register` takes the trial's result as a third load, after an installation and a retain.
+- An aligned overlapped link that is not steady, because it realigned since the last measurement or failed a trial since, is included on trial when R is retained, wherever it lies in the band. The triplicated `trial` mask holds these links until the next `status_valid`. Every trial link is included for that word, so its bit is its own slip, wrong number, underflow, incomplete frame or CRC error, never the reader's `~included` term. A set bit clears both its included and its `steady` bit, so the next measurement tries it again. A link that is not aligned is never on trial. `selection_register` takes the trial's result as a third load, after an installation and a retain.
+- A link without a fresh arrival counts as overlapped. A slipped link keeps a head that shows from t = 110 on. When that head shows in the period before CAPTURE, it stays at the output until R, so CAPTURE sees no edge, and for R from 23 up the next head shows only at R + 127, after CAPTURE. The arrival register then still holds a value from an earlier capture, often in the band. The band's shift at stage 1 takes the candidate's eligible bit, so this needs no mask of its own. An unaligned link also counts as overlapped, and is neither kept nor tried, since it is not steady and not aligned.
+- The top-level cases `slip_realign` and `slip_realign_dead_link` put R at 25 with the right heads hidden and move one right link's bit stream two bits later. The link is flagged while it realigns, its first measurement after the return does not see its head, and the bench reads its LINK_STATUS bit clear 10 µs (five events) after it is aligned again, with R and every frame kept. In the second case link 23 is dead from power-up and stays flagged.
 - The band and the reload of `steady` cost 16 more triplicated target bits and 32 triplicated mask bits, and the trial 32 more.
 
 Before the trial, an overlapped realigned link made the result unsure. With heads spread by more than about 24 cycles (the accepted spread is 35 at the reset margin), every realignment of the early side then took the full sequence and lost four to six events, even when R came out the same. The top-level case `head_spread_clock_drop_left` spreads the heads over 420 ns (31.5 cycles), so the return of its left clock is such a realignment. We ran it and `head_spread_clock_drop_right` on a top build of the working tree with event control and link reader of 794323b and of 6a67f63. Both cases pass with either, but the bench's notes differ in the same way for both sides.
@@ -87,6 +89,8 @@ Event control alone (`synth_ecp5 -nowidelut`) grows from 1,719 to 1,775 LUT4, 36
 
 Setting an unsure result aside changes only the function of the one LUT4 that forms `point_retained`, whose four inputs are registers. Event control alone gives 1,769 LUT4, 365 `CCU2C` and 1,774 flip-flops with it, against 1,773, 367 and 1,774 for 6a67f63 in the same synthesis. The placement still moved, and seed 1 now misses by a rounding margin on a path that neither change touched. nextpnr reports 100.00 MHz as a failure there, and its slack histogram starts at zero. The offset flag's vote drives the 16-bit choice of the expected number in front of the 32 head compares of the reader, and the path has eight LUT levels. We compared every head against both numbers in the reader and chose by the flag afterwards. That took the flag off the path, but the unit grew from 12,519 to 13,098 LUT4, seed 1 then failed at 97.50 MHz on the reference link select and seed 3 fell to 100.02 MHz, so the reader was left as it was. Registering the choice a cycle ahead would need the expected number a cycle earlier, and we did not try it.
 
+Trying every aligned link in the band that is not steady, counting a link without a fresh arrival in the band and clearing `steady` on a failed trial take event control alone from 1,769 to 1,868 LUT4 and from 365 to 367 `CCU2C` in the same synthesis, with 1,774 flip-flops as before. The unseen term is one more input of the band bit at stage 1, and the status word that judges a trial, which already fed the selection register, now feeds `steady` as well.
+
 The added logic is shallow, but the 32-link count of stage 4 (a vote and a count of 32 bits, 2.7 ns of logic and 7.2 ns of routing) now sets the limit on every seed, and the margin is below 1.5 MHz. Counting the sides apart moved the sum into stage 5 and lost more than it gained, so it was dropped. A pipelined count would need the winner pass and the decision one count later. We did not try it. These runs used the working tree's link FIFO, which had no changes of its own.
 
 ## Early loads
@@ -132,8 +136,9 @@ Every bench case also checks that a period never passes without a read while `re
 - The gap on a move was derived as four to six periods between the last old read and the first new one. The benches show five and six periods. A move with R at phase 0 or 1 was not run.
 - With a margin of 21 cycles or more the latest link can lie in the overlap band after a realignment, so the result is unsure and the realignment loses events, although the latency is still kept. Up to 20 cycles a realignment within one cycle of the latest arrival always keeps R.
 - While an included link stays unaligned, every result that would move R earlier or that is unsure is set aside. If a link is lost for good and the remaining links then really move later, their heads miss R and are marked bad at every read until the link returns or `clk_alg` is reset. CONTROL bit 5 does not help while the link is away. A narrower rule would set aside only a winner at the top of the band (R + 110 to R + 127), where a hidden head or the kept head of a slipped early link shows, and let a winner from R + 1 to R + 109 move R. We did not build it, because it needs another band compare on the winner.
-- The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step, and it stays excluded until the next measurement, which an alignment change or CONTROL bit 5 starts. A link excluded by its trial that later comes into step is not taken back on its own either.
+- The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step until the next measurement, which tries it again. Only an alignment change or CONTROL bit 5 starts a measurement, so such a link stays out until one of them comes.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
+- A realigned link that is out of step in the band is included for its trial word as well. Its bit is set either way, but in that event it counts toward `FIFO_SLIPS` and the majority check of head numbers like any included link.
 - The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). At 6a67f63 the margin was below 1.5 MHz on every seed, so any change in the unit can move a seed across the target.
 - The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
