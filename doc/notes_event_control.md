@@ -86,10 +86,11 @@ Event control alone (`synth_ecp5 -nowidelut`) grows from 1,719 to 1,775 LUT4, 36
 | 6a67f63, trial without the window term | 100.94 | 101.49 | 100.36 | count of the window links (all seeds) |
 | 298f29b, unsure result set aside while a link is away | 100.00, fails | 105.02 | 105.62 | offset flag through the head number check into `mismatched` (seed 1, 10.00 ns), window count (seed 2), map block to scan decoder (seed 3) |
 | the same with both head compares in the reader, chosen after them | 97.50 | 105.04 | 100.02 | reference link select into `reference_taken` (seed 1) |
+| 9ed4fb7, every realigned link in the band tried on its own status | 102.27 | 98.90, fails | not run | count of the window links (seeds 1 and 2, 9.78 and 10.11 ns) |
 
 Setting an unsure result aside changes only the function of the one LUT4 that forms `point_retained`, whose four inputs are registers. Event control alone gives 1,769 LUT4, 365 `CCU2C` and 1,774 flip-flops with it, against 1,773, 367 and 1,774 for 6a67f63 in the same synthesis. The placement still moved, and seed 1 now misses by a rounding margin on a path that neither change touched. nextpnr reports 100.00 MHz as a failure there, and its slack histogram starts at zero. The offset flag's vote drives the 16-bit choice of the expected number in front of the 32 head compares of the reader, and the path has eight LUT levels. We compared every head against both numbers in the reader and chose by the flag afterwards. That took the flag off the path, but the unit grew from 12,519 to 13,098 LUT4, seed 1 then failed at 97.50 MHz on the reference link select and seed 3 fell to 100.02 MHz, so the reader was left as it was. Registering the choice a cycle ahead would need the expected number a cycle earlier, and we did not try it.
 
-Trying every aligned link in the band that is not steady, counting a link without a fresh arrival in the band and clearing `steady` on a failed trial take event control alone from 1,769 to 1,868 LUT4 and from 365 to 367 `CCU2C` in the same synthesis, with 1,774 flip-flops as before. The unseen term is one more input of the band bit at stage 1, and the status word that judges a trial, which already fed the selection register, now feeds `steady` as well.
+Trying every aligned link in the band that is not steady, counting a link without a fresh arrival in the band and clearing `steady` on a failed trial take event control alone from 1,769 to 1,868 LUT4 and from 365 to 367 `CCU2C` in the same synthesis, with 1,774 flip-flops as before. The unseen term is one more input of the band bit at stage 1, and the status word that judges a trial, which already fed the selection register, now feeds `steady` as well. Neither is on the worst path of the two seeds routed at 9ed4fb7, which is again the window count of stage 4, and seed 2 misses the 100 MHz target there by 0.11 ns.
 
 The added logic is shallow, but the 32-link count of stage 4 (a vote and a count of 32 bits, 2.7 ns of logic and 7.2 ns of routing) now sets the limit on every seed, and the margin is below 1.5 MHz. Counting the sides apart moved the sum into stage 5 and lost more than it gained, so it was dropped. A pipelined count would need the winner pass and the decision one count later. We did not try it. These runs used the working tree's link FIFO, which had no changes of its own.
 
@@ -139,7 +140,7 @@ Every bench case also checks that a period never passes without a read while `re
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step until the next measurement, which tries it again. Only an alignment change or CONTROL bit 5 starts a measurement, so such a link stays out until one of them comes.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
 - A realigned link that is out of step in the band is included for its trial word as well. Its bit is set either way, but in that event it counts toward `FIFO_SLIPS` and the majority check of head numbers like any included link.
-- The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). At 6a67f63 the margin was below 1.5 MHz on every seed, so any change in the unit can move a seed across the target.
+- The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). At 9ed4fb7 seed 1 reaches 102.27 MHz and seed 2 misses at 98.90 MHz on the window count, and seed 3 was not run. At 6a67f63 the margin was below 1.5 MHz on every seed, so any change in the unit can move a seed across the target.
 - The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
