@@ -88,6 +88,7 @@ Bench::Bench(const CaseConfig& config, VerilatedContext* context, Vsorter_top* t
     for (Generator& g : link_) g.next = UINT64_MAX;
   if (config_.forwarded_clocks_absent)
     for (Generator& g : link_clock_) g.next = UINT64_MAX;
+  for (int link : config_.dead_links) link_[link].next = UINT64_MAX;
 
   context_->time(0);
   top_->eval();
@@ -160,7 +161,8 @@ double Bench::link_bit_time(int link, int64_t bit) const {
   const double nominal = frame_zero_ps_ + double(bit) * bit_ps_;
   const double wander =
       config_.wander_ps * std::sin(kTwoPi * nominal / (config_.wander_period_us * 1e6) + wander_phase_[link]);
-  return nominal + skew_ps_[link] + wander;
+  const double slip = link == config_.slip_link && bit >= int64_t(slip_index_) * kFrameBits ? config_.slip_bits : 0;
+  return nominal + skew_ps_[link] + wander + slip * bit_ps_;
 }
 
 SentEvent& Bench::make_event(int index) {
@@ -438,6 +440,10 @@ void Bench::run_until(uint64_t end) {
     ++evals_;
     if (trace_) dump(next);
     observe();
+    if (probe_ && now_ >= probe_next_) {
+      probe_next_ = now_ + probe_step_;
+      probe_(now_);
+    }
     if (context_->gotFinish()) throw std::runtime_error("$finish called by the design");
   }
 }

@@ -54,7 +54,11 @@ class Bench {
 
   // Events from first_checked on take the case's patterns, and errors count from the action base
   void set_first_checked(int index) { first_checked_ = index; }
-  void set_action_base(int index) { action_base_ = index; }
+  void set_action_base(int index) {
+    action_base_ = index;
+    if (config_.slip_event >= 0) slip_index_ = index + config_.slip_event;
+  }
+  int slip_index() const { return slip_index_; }
 
   // Upstream numbering that moves by the case's number_jump from this event on
   void set_number_jump(int index) { jump_index_ = index; }
@@ -90,6 +94,13 @@ class Bench {
 
   // Waveform of [from, to) into a VCD file, in a build made with --trace
   void trace(const std::string& path, uint64_t from, uint64_t to);
+
+  // Calls back every step of simulated time, until called again without a callback
+  void probe(uint64_t step, std::function<void(uint64_t)> callback) {
+    probe_step_ = step;
+    probe_ = std::move(callback);
+    probe_next_ = now_;
+  }
 
   // Holds a clock pin low over [from, to): 0 left, 1 right, 2 reference and marker
   void drop_clock(int which, uint64_t from, uint64_t to) {
@@ -157,6 +168,7 @@ class Bench {
   int first_checked_ = 1 << 30;
   int action_base_ = 1 << 30;
   int jump_index_ = 1 << 30;
+  int slip_index_ = 1 << 30;
 
   // Accept
   Generator accept_;
@@ -179,6 +191,9 @@ class Bench {
   };
   std::deque<SpiAction> spi_actions_;
   uint64_t spi_miso_word_ = 0;
+
+  std::function<void(uint64_t)> probe_;
+  uint64_t probe_step_ = 0, probe_next_ = 0;
 
   int drop_which_ = -1;
   uint64_t drop_from_ = 0, drop_to_ = 0;

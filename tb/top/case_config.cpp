@@ -211,6 +211,22 @@ void read_case(const std::string& path, CaseConfig& c) {
         c.side_delay_ns = real(fields[1]);
       }
       else if (key == "keep_read_point") c.keep_read_point = number(value) != 0;
+      else if (key == "slip") {
+        const std::vector<std::string> fields = split(value, ' ');
+        if (fields.size() != 3) throw std::invalid_argument(value);
+        c.slip_event = int(number(fields[0]));
+        c.slip_link = int(number(fields[1]));
+        c.slip_bits = int(number(fields[2]));
+        if (c.slip_link < 0 || c.slip_link >= sorter::kLinks) throw std::invalid_argument(fields[1]);
+        if (c.slip_bits < 1 || c.slip_bits > 7) throw std::invalid_argument(fields[2]);
+      }
+      else if (key == "slip_watch_us") c.slip_watch_us = real(value);
+      else if (key == "dead_links") {
+        for (const std::string& link : split(value, ',')) {
+          c.dead_links.push_back(int(number(link)));
+          if (c.dead_links.back() < 0 || c.dead_links.back() >= sorter::kLinks) throw std::invalid_argument(link);
+        }
+      }
       else throw std::invalid_argument("unknown key " + key);
     } catch (const std::exception& e) {
       throw std::runtime_error(path + ":" + std::to_string(line_number) + ": cannot read '" + line + "' (" +

@@ -112,6 +112,12 @@ struct CaseConfig {
   int delayed_side = -1;              // this side's pairs held back by side_delay_ns, in whole bits
   double side_delay_ns = 0.0;
   bool keep_read_point = false;       // the reset or drop must keep R and STATUS bit 8 and lose no frame
+  // Link slips and dead links
+  int slip_event = -1;                // from this event's frame the link's stream comes slip_bits later
+  int slip_link = 0;
+  int slip_bits = 0;
+  double slip_watch_us = 100.0;       // longest wait after the slip for the link to be good again
+  std::vector<int> dead_links;        // data pins held low from power-up
   bool host_only() const { return links_idle || forwarded_clocks_absent; }
 };
 

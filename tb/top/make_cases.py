@@ -193,6 +193,24 @@ KEEP_READ_POINT = [
 SHORT += [(name, dict(keys, sim_seed=320 + position)) for position, (name, keys) in enumerate(KEEP_READ_POINT)]
 
 
+# A link whose stream moves two bits later at once loses its word boundary
+# and realigns by itself. The left pairs are held back by 330 ns, so the
+# right heads come about 25 clk_alg cycles before the latest, behind the
+# previous frame's trailers, and the realigned link of the right side lies
+# in the band where it is taken on trial. Frames 1,740 ns after the marker
+# put R at 25, where the first measurement after the return does not see
+# the link's head. It must be flagged while it realigns and be good again a
+# few events after it is aligned, with R and every frame kept. In the second
+# case pair 7 of the right side is dead from power-up and stays flagged
+# throughout.
+RIGHT_EARLY = dict(patterns="dense, lattice", side_delay="left 330", frame_offset_ns=1740, keep_read_point=1)
+SLIP = [
+    ("slip_realign", dict(seed=86, events=6, slip="3 16 2", post_reset_events=8, **RIGHT_EARLY)),
+    ("slip_realign_dead_link", dict(seed=87, events=6, slip="3 19 2", dead_links="23", post_reset_events=8,
+                                    **RIGHT_EARLY)),
+]
+SHORT += [(name, dict(keys, sim_seed=330 + position)) for position, (name, keys) in enumerate(SLIP)]
+
 # Host access, each case with a power-up seed of its own. Event numbers start
 # near 40,000 for the set written from 20 us after power-up, so that a target
 # taken from an event counter still at zero lies far from every event. The

@@ -13,3 +13,6 @@ public_flat_rw -module "tmr_reg" -var "copy_a"
 public_flat_rw -module "tmr_reg" -var "copy_b"
 public_flat_rw -module "output_framer" -var "crc"
 public_flat_rw -module "link_fifo_core" -var "fetch_gray"
+
+// The slip cases time the realignment of a link by its aligned bit
+public_flat_rd -module "sorter_top" -var "link_aligned"

@@ -87,6 +87,8 @@ struct Window {
   int first;
   int last;
   int unaligned_side = -1;  // events taken while this side realigns, 2 for both
+  bool loose = false;       // every frame must leave, its objects are not compared
+  int unaligned_link = -1;  // events taken while this link realigns
 };
 
 class TopTest {
@@ -207,6 +209,17 @@ class TopTest {
   uint32_t kept_read_point_ = 0, moved_read_point_ = 0;
   uint64_t kept_from_ = 0, first_cleared_ = 0, first_moved_ = 0;
   int watched_reads_ = 0, cleared_reads_ = 0;
+
+  // LINK SLIP
+  uint32_t dead_mask() const {
+    uint32_t mask = 0;
+    for (int link : config_.dead_links) mask |= 1u << link;
+    return mask;
+  }
+  bool ready(uint32_t status);
+  void slip_link();
+  void check_slip_objects();
+  int slip_exact_first_ = -1;
 };
 
 static std::string hex(uint32_t value) {
@@ -223,6 +236,10 @@ EventOutput TopTest::expected(const SentEvent& event) const {
     if (window.unaligned_side >= 0 && event.index >= window.first && event.index <= window.last)
       for (int link = 0; link < kLinks; ++link)
         if (window.unaligned_side == 2 || link / 16 == window.unaligned_side) input.errors[link].misaligned = true;
+  for (const Window& window : checked_)
+    if (window.unaligned_link >= 0 && event.index >= window.first && event.index <= window.last)
+      input.errors[window.unaligned_link].misaligned = true;
+  for (int link : config_.dead_links) input.errors[link].misaligned = true;
   input.config = TriggerConfig{};
   for (const Commit& c : commits_)
     if (reached(input.event_number, c.target)) input.config = c.config;
@@ -252,7 +269,7 @@ uint64_t TopTest::wait_ready(uint64_t limit, uint64_t deadline, const char* what
   bool late = false;
   while (true) {
     status = bench_.spi_read(kStatus);
-    if ((status & kReady) == kReady && !(status & kBusyBit)) break;
+    if (ready(status)) break;
     if (bench_.now() > limit && !late) {
       late = true;
       if (deadline > limit)
@@ -282,8 +299,16 @@ uint64_t TopTest::wait_ready(uint64_t limit, uint64_t deadline, const char* what
   }
   if (!(read_point & 0x100)) fail(std::string(what) + ": READ_POINT not valid while STATUS says so");
   const uint32_t aligned = bench_.spi_read(kLinkAligned);
-  if (aligned != 0xFFFFFFFFu) fail(std::string(what) + ": LINK_ALIGNED " + hex(aligned));
+  if (aligned != ~dead_mask()) fail(std::string(what) + ": LINK_ALIGNED " + hex(aligned));
   return bench_.now();
+}
+
+// A dead link keeps STATUS bit 6 clear, and busy high with it, so the other
+// links are checked in LINK_ALIGNED instead
+bool TopTest::ready(uint32_t status) {
+  if (config_.dead_links.empty()) return (status & kReady) == kReady && !(status & kBusyBit);
+  constexpr uint32_t kOthers = kReady & ~(1u << 6);
+  return (status & kOthers) == kOthers && bench_.spi_read(kLinkAligned) == ~dead_mask();
 }
 
 // COMMIT
@@ -577,7 +602,7 @@ void TopTest::run() {
     bool upset = false;
     for (const UpsetSpec& u : config_.upsets) upset |= u.event == k;
     if (k != config_.second_event && k != config_.reset_event && k != config_.drop_event &&
-        k != config_.measure_event && k != config_.margin_event && !upset)
+        k != config_.measure_event && k != config_.margin_event && k != config_.slip_event && !upset)
       continue;
     bench_.run_until(bench_.frame_start(base + k));
     for (const UpsetSpec& u : config_.upsets)
@@ -596,7 +621,7 @@ void TopTest::run() {
       extend_to(commit(config_.second, "second commit"), 8);
       if (config_.second.accept_latency >= 0) wait_commit_done();
     }
-    if (config_.keep_read_point && (k == config_.reset_event || k == config_.drop_event)) {
+    if (config_.keep_read_point && (k == config_.reset_event || k == config_.drop_event || k == config_.slip_event)) {
       kept_read_point_ = bench_.spi_read(kReadPoint);
       kept_from_ = bench_.now();
       note("READ_POINT " + hex(kept_read_point_) + " before the realignment");
@@ -604,6 +629,7 @@ void TopTest::run() {
     }
     if (k == config_.reset_event) reset_domain();
     if (k == config_.drop_event) drop_clock();
+    if (k == config_.slip_event) slip_link();
   }
 
   const Window& last = checked_.back();
@@ -1845,6 +1871,160 @@ void TopTest::check_kept(const std::map<int, const CapturedFrame*>& frame_of, do
   }
 }
 
+// LINK SLIP
+// The slipped link must be flagged while it realigns, then be good again a
+// few events after it is aligned, with R, STATUS bit 8 and every frame kept
+// and no host action. LINK_STATUS is read every other transfer, LINK_ALIGNED
+// and READ_POINT in between. A transfer takes 6 us, which can miss the whole
+// realignment, so the design's own aligned bit, sampled every 100 ns, times
+// the loss and the return. The return starts a measurement of up to three
+// periods, and the next status word decides the trial, so objects are
+// compared again from the frame that starts six periods after the return.
+constexpr int kReturnEvents = 6;
+
+void TopTest::slip_link() {
+  const int link = config_.slip_link;
+  const uint32_t bit = 1u << link, dead = dead_mask();
+  const uint64_t slip = bench_.frame_start(bench_.slip_index());
+  const std::string name = "link " + std::to_string(link);
+  uint64_t lost = 0, returned = 0;
+  int losses = 0;
+  bench_.probe(100000, [&](uint64_t time) {
+    const bool aligned = (upset::value("link_aligned") >> link) & 1;
+    if (!aligned && (!lost || returned)) {
+      lost = time;
+      returned = 0;
+      ++losses;
+    } else if (aligned && lost && !returned) {
+      returned = time;
+    }
+  });
+  checked_.back().last = std::min(checked_.back().last, last_complete_before(slip));
+  const int loose_first = checked_.back().last + 1;
+
+  // Watch until LINK_STATUS has read clear for 20 us, or the limit
+  const uint64_t limit = slip + uint64_t(config_.slip_watch_us * 1e6);
+  const double period = bench_.event_period_ps();
+  uint64_t flagged = 0, cleared = 0, again = 0, stray_at = 0, unaligned_read = 0, unflagged = 0;
+  uint32_t status = 0, stray = 0, aligned = 0;
+  for (int turn = 0; bench_.now() < limit && !(cleared && bench_.now() >= cleared + 20 * kMicro); ++turn) {
+    if (turn % 2) {
+      if (turn % 4 == 3) {
+        observe_kept(bench_.spi_read(kReadPoint), true);
+      } else if (!((aligned = bench_.spi_read(kLinkAligned)) & bit) && !unaligned_read) {
+        unaligned_read = bench_.now();
+      }
+      continue;
+    }
+    const bool down = lost && !returned && bench_.now() >= lost + uint64_t(2 * period);
+    status = bench_.spi_read(kLinkStatus);
+    if (!(status & bit) && down && !returned && !unflagged) unflagged = bench_.now();
+    if ((status & ~bit) != dead && !stray) {
+      stray = status;
+      stray_at = bench_.now();
+    }
+    if (status & bit) {
+      if (!flagged) flagged = bench_.now();
+      if (cleared && !again) again = bench_.now();
+    } else if (flagged && returned && !cleared) {
+      cleared = bench_.now();
+    }
+  }
+  bench_.probe(0, nullptr);
+  const uint32_t read_point = bench_.spi_read(kReadPoint);
+  aligned = bench_.spi_read(kLinkAligned);
+
+  char text[320];
+  auto us = [](uint64_t time) { return double(time) / 1e6; };
+  std::snprintf(text, sizeof text,
+                "%s %d bits later from %.1f us: flagged at %.1f us, alignment lost at %.1f us and back at %.1f us "
+                "(%d losses), LINK_ALIGNED read without it at %.1f us, LINK_STATUS clear at %.1f us",
+                name.c_str(), config_.slip_bits, us(slip), us(flagged), us(lost), us(returned), losses,
+                us(unaligned_read), us(cleared));
+  note(text);
+  if (!lost) fail(name + " never lost alignment after its stream moved, so it never realigned");
+  else if (!returned)
+    fail(name + " not aligned again " + std::to_string(int(config_.slip_watch_us)) + " us after its stream moved");
+  if (!flagged) fail(name + " never flagged in LINK_STATUS after its stream moved");
+  if (unflagged) {
+    std::snprintf(text, sizeof text, "LINK_STATUS bit %d clear at %.1f us, with %s not aligned since %.1f us", link,
+                  us(unflagged), name.c_str(), us(lost));
+    fail(text);
+  }
+  if (returned && !cleared) {
+    std::snprintf(text, sizeof text, "LINK_STATUS %s at %.1f us, %.0f events after %s realigned at %.1f us",
+                  hex(status).c_str(), us(bench_.now()), double(bench_.now() - returned) / period, name.c_str(),
+                  us(returned));
+    fail(text);
+  }
+  if (again) fail("LINK_STATUS bit " + std::to_string(link) + " set again at " + std::to_string(again / 1000) + " ns");
+  if (stray)
+    fail("LINK_STATUS " + hex(stray) + " at " + std::to_string(stray_at / 1000) + " ns, expected " + hex(dead) +
+         (dead ? " or " + hex(dead | bit) : " or " + hex(bit)));
+
+  // R and STATUS bit 8
+  if (cleared_reads_) fail("READ_POINT bit 8 clear at " + std::to_string(first_cleared_ / 1000) + " ns after the slip");
+  if (first_moved_)
+    fail("READ_POINT " + hex(moved_read_point_) + " at " + std::to_string(first_moved_ / 1000) + " ns, " +
+         hex(kept_read_point_) + " before the slip");
+  if ((read_point & 0x1FF) != (kept_read_point_ & 0x1FF))
+    fail("READ_POINT " + hex(read_point) + " after the slip, " + hex(kept_read_point_) + " before it");
+  if (aligned != ~dead) fail("LINK_ALIGNED " + hex(aligned) + " after the slip");
+
+  // Frames that start a period after the loss and two before the return
+  // are taken with the link unaligned, its towers zero and its bit set. The
+  // others up to kReturnEvents periods after the return must only leave.
+  const uint64_t compare_from = (returned ? returned : bench_.now()) + uint64_t(kReturnEvents * period);
+  int down_first = loose_first, down_last = loose_first - 1;
+  if (lost && returned) {
+    while (bench_.frame_start(down_first) < lost + uint64_t(period)) ++down_first;
+    down_last = down_first - 1;
+    while (bench_.frame_start(down_last + 1) + uint64_t(2 * period) <= returned) ++down_last;
+  }
+  slip_exact_first_ = loose_first;
+  while (bench_.frame_start(slip_exact_first_) < compare_from) ++slip_exact_first_;
+  if (down_last >= down_first) {
+    if (down_first > loose_first) checked_.push_back({loose_first, down_first - 1, -1, true});
+    checked_.push_back({down_first, down_last, -1, false, link});
+    if (slip_exact_first_ > down_last + 1) checked_.push_back({down_last + 1, slip_exact_first_ - 1, -1, true});
+    note("events " + std::to_string(bench_.event_number(down_first)) + " to " +
+         std::to_string(bench_.event_number(down_last)) + " are checked with " + name + " unaligned");
+  } else if (slip_exact_first_ > loose_first) {
+    checked_.push_back({loose_first, slip_exact_first_ - 1, -1, true});
+  }
+  note("events " + std::to_string(bench_.event_number(loose_first)) + " to " +
+       std::to_string(bench_.event_number(slip_exact_first_ - 1)) + " must leave, objects compared from " +
+       std::to_string(bench_.event_number(slip_exact_first_)));
+  const int last = std::max(slip_exact_first_, bench_.next_event_index()) + config_.post_reset_events - 1;
+  checked_.push_back({slip_exact_first_, last});
+}
+
+// link_ok of an object covers its 6x6 towers, so the events compared after
+// the return must send some object over the slipped link's towers
+void TopTest::check_slip_objects() {
+  const int link = config_.slip_link;
+  int objects = 0;
+  for (const Window& window : checked_) {
+    if (window.first < slip_exact_first_ || window.loose) continue;
+    for (int index = window.first; index <= window.last; ++index) {
+      const SentEvent* event = bench_.event_at(index);
+      if (!event) continue;
+      const EventOutput model = expected(*event);
+      for (size_t n = 0; n < model.candidates.size() && n < size_t(kObjects); ++n) {
+        const Maximum& m = model.candidates[n];
+        bool over = false;
+        for (int e = m.eta - 2; e <= m.eta + 3; ++e)
+          for (int p = m.phi - 2; p <= m.phi + 3; ++p)
+            over |= em_link_of(e, (p + 32) & 31) == link || had_link_of(e, (p + 32) & 31) == link;
+        objects += over;
+      }
+    }
+  }
+  note(std::to_string(objects) + " objects over the towers of link " + std::to_string(link) +
+       " in the events compared after its return");
+  if (!objects) fail("no object over the towers of link " + std::to_string(link) + " after its return");
+}
+
 void TopTest::check_frames() {
   CaptureResult capture = capture_frames(bench_.clock_edges(), bench_.data_changes());
   if (!capture.ok) {
@@ -1891,6 +2071,7 @@ void TopTest::check_frames() {
   int compared = 0, wrong = 0;
   bool wrapped_low = false, wrapped_high = false;
   std::vector<std::pair<double, double>> window_latency;  // between read point moves
+  std::string matching;  // loose events whose frames match anyway
   for (const Window& window : checked_) {
     window_latency.push_back({1e18, 0});
     for (int index = window.first; index <= window.last; ++index) {
@@ -1909,6 +2090,13 @@ void TopTest::check_frames() {
         continue;
       }
       CapturedFrame frame = *found->second;
+      if (window.loose) {
+        const double latency = double(frame.first_object_start_ps) - double(event->last_tower_end_ps);
+        latency_min = std::min(latency_min, latency);
+        latency_max = std::max(latency_max, latency);
+        if (frame.words == expected(*event).output_frame) matching += std::to_string(number) + " ";
+        continue;
+      }
       if (flip_output_bit && compared == 0) {
         frame.words[5] ^= 1u << 13;
         note("word 5 of event " + std::to_string(number) + " corrupted on purpose");
@@ -1938,8 +2126,10 @@ void TopTest::check_frames() {
       window_latency.back().second = std::max(window_latency.back().second, latency);
     }
   }
+  if (!matching.empty()) note("frames matching the model with every link good among those not compared: " + matching);
   if (!moves_.empty()) check_moves(frame_of);
   if (config_.keep_read_point) check_kept(frame_of, capture.half_period_ps);
+  if (config_.slip_event >= 0) check_slip_objects();
 
   // Each move of R moves the latency by as many clk_alg cycles
   for (size_t move = 0; move < moves_.size() && move + 1 < window_latency.size(); ++move) {
@@ -1962,8 +2152,9 @@ void TopTest::check_frames() {
   // After a move of R the events left without a decision hold readout
   // slots, so busy may rise from the slot level there too
   for (const Window& window : checked_) {
-    if (config_.readout() || !moves_.empty()) break;
-    if (window.unaligned_side >= 0 || window.last < window.first) continue;
+    if (config_.readout() || !moves_.empty() || !config_.dead_links.empty()) break;
+    if (window.unaligned_side >= 0 || window.unaligned_link >= 0 || window.loose || window.last < window.first)
+      continue;
     const uint64_t from = bench_.frame_start(window.first), to = bench_.frame_start(window.last + 1) + 3 * kMicro;
     uint32_t level = 1;
     for (const PinChange& change : bench_.busy_changes()) {
