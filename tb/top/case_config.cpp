@@ -44,6 +44,17 @@ static void numbers(const std::string& text, std::array<uint16_t, N>& out) {
   for (size_t i = 0; i < N; ++i) out[i] = uint16_t(number(parts[i]));
 }
 
+// Event ranges such as "0-11, 14, 20-23"
+static void ranges(const std::string& text, std::vector<std::pair<int, int>>& out) {
+  for (const std::string& range : split(text, ',')) {
+    const size_t dash = range.find('-', 1);
+    const int first = int(number(trim(range.substr(0, dash))));
+    const int last = dash == std::string::npos ? first : int(number(trim(range.substr(dash + 1))));
+    if (last < first) throw std::invalid_argument(range);
+    out.push_back({first, last});
+  }
+}
+
 static void coefficients(const std::string& text, std::vector<CoefficientWrite>& out) {
   for (const std::string& entry : split(text, ',')) {
     const std::vector<std::string> fields = split(entry, ':');
@@ -138,15 +149,8 @@ void read_case(const std::string& path, CaseConfig& c) {
         c.second.present = true;
       }
       else if (key == "accept_probability") c.accept_probability = real(value);
-      else if (key == "accept_events") {
-        for (const std::string& range : split(value, ',')) {
-          const size_t dash = range.find('-', 1);
-          const int first = int(number(trim(range.substr(0, dash))));
-          const int last = dash == std::string::npos ? first : int(number(trim(range.substr(dash + 1))));
-          if (last < first) throw std::invalid_argument(range);
-          c.accept_ranges.push_back({first, last});
-        }
-      }
+      else if (key == "accept_events") ranges(value, c.accept_ranges);
+      else if (key == "accepts_needed") ranges(value, c.accepts_needed);
       else if (key == "busy_reaction") c.busy_reaction = int(number(value));
       else if (key == "readout_registers") c.readout_registers = number(value) != 0;
       else if (key == "mdio") c.mdio = number(value) != 0;
@@ -174,15 +178,7 @@ void read_case(const std::string& path, CaseConfig& c) {
         c.number_jump_event = int(number(fields[0]));
         c.number_jump = int(number(fields[1]));
       }
-      else if (key == "accept_gap") {
-        for (const std::string& range : split(value, ',')) {
-          const size_t dash = range.find('-', 1);
-          const int first = int(number(trim(range.substr(0, dash))));
-          const int last = dash == std::string::npos ? first : int(number(trim(range.substr(dash + 1))));
-          if (last < first) throw std::invalid_argument(range);
-          c.accept_gaps.push_back({first, last});
-        }
-      }
+      else if (key == "accept_gap") ranges(value, c.accept_gaps);
       else if (key == "margins") {
         for (const std::string& margin : split(value, ',')) c.margins.push_back(int(number(margin)));
         for (int margin : c.margins)

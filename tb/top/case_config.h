@@ -94,6 +94,7 @@ struct CaseConfig {
   int number_jump_event = -1;         // every link's number jumps by number_jump from this event on
   int number_jump = 0;
   std::vector<std::pair<int, int>> accept_gaps;  // never accepted, from the action base
+  std::vector<std::pair<int, int>> accepts_needed;  // must reach the design accepted, not withheld for busy
   std::vector<int> margins;           // READ_MARGIN values written in turn, each followed by CONTROL bit 5
   int margin_event = -1;
   int margin_moves = 0;

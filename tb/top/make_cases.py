@@ -176,6 +176,20 @@ SHORT += [
 SHORT += [(name, dict(keys, sim_seed=300 + position)) for position, (name, keys) in enumerate(HEADS_AND_NUMBERS)]
 
 
+# Upstream numbering jumps by 256 m - d at event 14, for d of 2 to 5, so the
+# tag of each new event equals that of the event d before it in the old
+# numbering. No event is accepted from 7 events before the jump to the jump,
+# and every event after it is accepted as far as busy allows. The first four
+# after the jump, whose tags match those of the last events before it, must be.
+NUMBER_JUMPS = [
+    ("number_jump_%d_readout" % jump, dict(seed=86 + d, events=36, patterns="sparse", number_jump="14 %d" % jump,
+                                           accept_probability=0.2, accept_gap="7-14", accept_events="15-35",
+                                           accepts_needed="15-18"))
+    for d, jump in ((2, 28 * 256 - 2), (3, 5 * 256 - 3), (4, 13 * 256 - 4), (5, 40 * 256 - 5))
+]
+SHORT += [(name, dict(keys, sim_seed=340 + position)) for position, (name, keys) in enumerate(NUMBER_JUMPS)]
+
+
 # Realignments that must keep R. The right pairs are held back by 330 ns, so
 # the right side holds the latest arrival and the left heads come about 25
 # clk_alg cycles early, which puts them before the previous frame's trailers

@@ -998,6 +998,17 @@ void TopTest::check_packets() {
   }
   for (const auto& w : withheld_) withheld += w.second;
 
+  // A needed accept that busy withheld leaves the case without its point
+  for (const auto& range : config_.accepts_needed)
+    for (int offset = range.first; offset <= range.second; ++offset) {
+      const int index = accept_from_ + offset;
+      const auto level = levels_.find(index);
+      if (level == levels_.end() || !level->second || latency_.decide(index, true) != Decision::Accept)
+        fail("event " + std::to_string(bench_.event_number(index)) + " (action event " + std::to_string(offset) +
+             ") was not accepted" + (withheld_.count(index) ? " because busy was high" : "") +
+             ", and the case needs it");
+    }
+
   const ReadoutCheckResult result = check_readout(bench_.rgmii.frames, expect);
   int shown = 0;
   for (const std::string& e : result.errors)
