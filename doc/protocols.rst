@@ -36,10 +36,11 @@ SENDING     the MAC is reading it
 ==========  ================================================================
 
 A ``STORING`` slot carries a verdict (none, accept or reject) and a done bit
-per column. Every slot carries as its tag the low eight bits of its event
-number, and its age, the new events seen since it was taken, up to 16. The full number, the missing columns and the link status word go to
-the MAC as data and take no part in the protocol. The MAC queue is a FIFO of
-22 slot numbers. Its order is the order in which accepts were matched.
+per column. Every slot carries its 16-bit event number as its tag, and its
+age, the new events seen since it was taken, up to 16. The missing columns
+and the link status word go to the MAC as data and take no part in the
+protocol. The MAC queue is a FIFO of 22 slot numbers. Its order is the order
+in which accepts were matched.
 
 Messages
 ^^^^^^^^
@@ -50,8 +51,8 @@ Message           Path          Content
 frame start       column FIFO   head tag of a column, with the side's event
                                 number
 column done       column FIFO   the column's 160th word of the event
-decision          decision      low eight bits of the event number, accept
-                  FIFO          (1 bit), link status word (32 bits)
+decision          decision      event number (16 bits), accept (1 bit), link
+                  FIFO          status word (32 bits)
 ================  ============  ================================================
 
 Normal operation
@@ -82,8 +83,11 @@ Decision matching
 
 Decisions arrive in event order, one per event. A decision for event n
 therefore means that no decision will come for any held event older than n.
-A decision matches an undecided slot with tag n that is younger than 16
-new events.
+The decision carries the number that the event's own output frame carried,
+taken with the event through the accept latency, so it is the number that
+the event's slot was stored under even when the upstream numbering moves
+within the latency. A decision matches an undecided slot with tag n that is
+younger than 16 new events.
 
 * Every undecided slot taken before the matched one, by age, is released
   as if rejected, and ``READOUT_ORPHANS`` counts it. Without this rule a
@@ -93,7 +97,7 @@ new events.
   lost when the upstream numbering moved is therefore freed at most 17
   events later, and its tag cannot alias a later number.
 * A decision that matches no slot releases the undecided slots whose tag
-  lies 1 to 127 below n modulo 256.
+  lies 1 to 127 below n modulo 65,536.
 * A decision that matches no undecided slot is dropped and counted in
   ``DECISIONS_DROPPED``. This covers events dropped for lack of a slot,
   events not stored during an algorithm reset and events lost to an Ethernet
@@ -106,9 +110,14 @@ The oldest undecided slot is at most L + 2 events old when its decision or a
 newer one arrives, where L is the accept latency. With L up to 8 that is 10
 events, under the age of 16 at which a slot stops matching. Ordering by age
 keeps a jump of the upstream numbering from making a new slot look older
-than a decision. A decision and a tag that differ by a multiple of 256
-would compare equal, which needs the numbering to move by 241 to 255 modulo
-256 while the slot is younger than 16 new events.
+than a decision.
+
+A frame start takes no slot for a number that an undecided slot younger
+than 16 new events holds, so at most one slot matches a decision, and the
+choice among slots never depends on their order. A decision can match the
+slot of another event only when two events within 16 new events carry one
+number, which needs the upstream numbering to move back by fewer than 16
+events, and the older of them to get no decision of its own.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -253,7 +262,7 @@ What the model leaves out
 
 The model has two slots (and a second run with three), two columns (one per
 side), accept latencies 2 and 3, and events named by their age in markers
-rather than by a number, so it does not check the 8-bit tags, the ages or
+rather than by a number, so it does not check the 16-bit tags, the ages or
 the release of stale slots. It has no limit on open stores, which the RTL holds in four
 entries and which drop a new event when all four are in use. It does not model the busy output or the
 upstream trigger's response, so it allows drops and does not check the busy

@@ -261,7 +261,7 @@ Register         Bits          Content
 ===============  ============  ================================================
 slot state       22 × 3        FREE, STORING, STORING with an accept or a
                                reject verdict, AWAITING, QUEUED, SENDING
-slot tag         22 × 8        low eight bits of the event number
+slot tag         22 × 16       event number
 slot age         22 × 5        new events since the slot was taken, held at 16
 open store       4 × 35        valid, slot, columns done, age in ticks of 25
                                cycles, event number
@@ -362,13 +362,16 @@ levels after the voters.
 * The newest-event record lapses after 20 ticks (500 cycles) without a new
   event, so that events resuming after a long gap are not taken for old
   ones. The rule on awaited events then still keeps one slot per event.
-* A decision matches an undecided slot with its tag that is younger than 16
-  new events. It releases every undecided slot taken before the one it
-  matches, by their ages, and every undecided slot 16 new events old or
-  older. A decision that matches no slot also releases the undecided slots
-  whose tag lies 1 to 127 below its number modulo 256. The order of the
-  slots never depends on the numbers when a decision matches, so a jump of
-  the upstream numbering cannot turn a new slot into an old one.
+* A decision matches an undecided slot with its number that is younger
+  than 16 new events. Tags and decisions carry the whole 16-bit number, and
+  a frame start takes no slot for a number that such a slot holds, so at
+  most one slot can match. The decision releases every undecided slot taken
+  before the one it matches, by their ages, and every undecided slot 16 new
+  events old or older. A decision that matches no slot also releases the
+  undecided slots whose number lies 1 to 127 below its own modulo 65,536.
+  The order of the slots never depends on the numbers when a decision
+  matches, so a jump of the upstream numbering cannot turn a new slot into
+  an old one.
 * A store closes when all eight columns are done, or when its age reaches 20
   ticks, between 475 and 500 cycles after the frame start.
 * A column keeps its store, slot and a joined flag. The flag clears when the
@@ -446,23 +449,36 @@ Decision sender
 ---------------
 
 The decision sender runs on ``clk_alg``. It samples ``accept`` once per
-output frame and decides the event whose frame was L frames earlier.
+output frame and decides the event whose frame came L event periods
+earlier. The event is found by its position in time, and the decision
+carries the number that its own frame carried, which is the number its
+slot was stored under. A number is never derived from a later frame,
+because the upstream numbering can move in between.
 
 * ``accept`` passes a two-flop synchronizer. Its output is taken in cycle 77
   after ``frame_start``, so the pin is sampled at the clock edge that ends
   cycle 75 of the output frame, 1 µs after its first cycle.
-* A 16-bit history holds one bit per event number modulo 16. The bit is set
-  by the event's ``frame_start``, cleared by its decision, and cleared for
-  every event that the frame stream skipped. An event is decided only while
-  its bit is set, so an event never gets two decisions, and an event that
-  had no output frame gets none.
-* The link status word of each event is kept from ``scan_start`` in a
-  16-entry distributed RAM indexed by the event number, as two 16-bit words
-  under SECDED. It stays coded through the FIFO and the slot data until the
-  MAC queue reads it.
-* Event numbers inside the sender keep their low eight bits, which cover the
-  sixteen events a decision can lag its frame. The frame's full number is
-  compared with the commit's target only to start a change.
+* A 6-bit position steps at each ``frame_start`` by the time since the last
+  one in periods of 150 cycles, rounded (76 to 225 cycles is one period),
+  and by 16 for any gap of 16 periods or more. Frames follow a move of the
+  read point as the event counter's ticks do, so the position counts the
+  events that the frame stream skipped as that counter does for every move
+  of less than 75 cycles either way.
+* A 16-bit history holds one bit per position modulo 16. The bit is set by
+  the frame's ``frame_start``, cleared by its decision, and cleared for every
+  position that the frame stream skipped. An event is decided only while its
+  bit is set, so an event never gets two decisions, and an event that had no
+  output frame gets none.
+* A 16-entry distributed RAM indexed by the position keeps the event number
+  of each frame under SECDED (22 bits) and its link status word as two
+  16-bit words under SECDED (44 bits). Both stay coded through the FIFO, and
+  the status word through the slot data until the MAC queue reads it.
+* The link status word comes from ``scan_start``, which for the next event
+  can come before the frame. The two latest scans are kept with their event
+  numbers, and the frame takes the one that carries its own number, or the
+  older of the two when both do.
+* The frame's full number is compared with the commit's target only to
+  start a change. The change itself is followed by positions.
 
 A change of accept latency follows the protocol notes (Accept latency change).
 
@@ -470,8 +486,9 @@ A change of accept latency follows the protocol notes (Accept latency change).
   while ``config_pending`` is high and the staged latency differs, L_old
   becomes the latency in force and L_new the staged one.
   ``latency_settled`` falls.
-* While the change completes, each sample decides the event m − L_old, as
-  long as that event is before T.
+* While the change completes, each sample at position m decides the event at
+  m − L_old, as long as that event is before T, which is the position of
+  the frame that started the change.
 * The sample that decides event T − 1 ends the change. Events from T on
   that fell due in the meantime (at most L_old − L_new) are then rejected in
   event order, one per cycle, and each counts in ``LATENCY_REJECTS``.
@@ -484,14 +501,18 @@ fall due, keeps decisions in event order. A reject for event T sent earlier
 would release the slots of T − 3 to T − 1 as orphans before their own
 decisions.
 
-The event numbers m − L_old and m − L, and their compares with T, are
-registered from the latency state, which holds for the 77 cycles from a
-frame start to its sample.
+The positions m − L_old and m − L, and their compares with T, are
+registered from the latency state and the position, which hold for the 77
+cycles from a frame start to its sample. A change ends at the first sample
+whose old position reaches T, so the positions compared lie less than 32
+apart.
 
-The FIFO into ``clk_eth`` is four entries of 58 bits in distributed RAM
+The FIFO into ``clk_eth`` is four entries of 67 bits in distributed RAM
 with triplicated Gray pointers, reusing the link FIFO's pointer,
-synchronizer and reset bridge. An entry is the low eight bits of the event
-and the accept under one code (14 bits) and the coded link status word. A
+synchronizer and reset bridge. An entry is the event number and the accept
+under one code (23 bits) and the coded link status word. The accept is data
+bit 16 of the number's codeword, and the code is linear, so it is added by
+flipping the check bits of its own codeword without decoding the number. A
 decision passes one register before the FIFO, and the registered full flag
 rises at three entries to leave room for it. The FIFO takes that write even
 when the flag has risen, because dropping it lost a reject of the sweep and
@@ -674,8 +695,8 @@ link cycles (52 in ``spread_absent`` and ``spread_whole``, where a frame runs
 into the next period), from an event 0 that gives the crossings their
 numbers and is not stored. It also drives the output frames and scans of the
 algorithm domain, a trigger that answers each frame with its wish for the
-event L frames earlier, the register file's side of the extension bus and
-the commit, and a MAC stand-in that reads every word of every queued event
+event L events earlier by its own count, the register file's side of the
+extension bus and the commit, and a MAC stand-in that reads every word of every queued event
 and compares it with the bytes sent. A monitor checks on every ``clk_eth``
 cycle that the queued slots are the MAC queue, that at most one slot is
 SENDING, that no two undecided slots hold one event and that no slot waits
@@ -722,9 +743,10 @@ late_link              left link 3 heads 60 link cycles after the first: its
 wrong_number           link 0 of each side sends a wrong event number in
                        every third event, every event wanted: each sent
                        under its own number, no drop, no dropped decision
-number_jump            the algorithm domain's numbers 222 up from event 12:
-                       the wanted events before 8 sent and no later one, at
-                       least 37 slots released by age
+number_jump            the algorithm domain's numbers 222 up from event 12,
+                       the links' not: the wanted events before 12 sent
+                       under their own numbers and no later one, at least
+                       33 slots released by age
 absent_column          no head on the four links of left column 1: that
                        column flagged missing in every event sent,
                        COLUMNS_MISSING 24, no drop
@@ -801,13 +823,13 @@ Known limits
 * At most four stores are open at once. A fifth new event in 500 cycles,
   which needs the two sides to number their events differently, is
   dropped.
-* Tags are eight bits wide, the width of the decisions. A slot left
-  undecided can match a later decision only while it is younger than 16
-  new events, which needs the upstream numbering to move by 241 to 255
-  modulo 256.
+* After the upstream numbering moves back by fewer than 16 events, a new
+  event can carry the number of an older one that still holds an undecided
+  slot. The new event is not stored, and if the older one never got a
+  decision, the new event's decision is taken for it.
 * A decision that matches no slot still releases by number, so after the
-  upstream numbering moves, a decision for an event that was never stored
-  can release slots stored after that event.
+  upstream numbering moves back by up to 127, a decision for an event that
+  was never stored can release slots stored after that event.
 * After the upstream numbering moves back, the frame starts are not taken
   as new events until the newest-event record lapses, so up to three
   events are not stored.

@@ -133,7 +133,7 @@ module readout (
 
     // DECISIONS
     wire        alg_reset_seen, decision_valid, decision_take, latency_reject, decision_accept;
-    wire [7:0]  decision_event;
+    wire [15:0] decision_event;
     wire [43:0] decision_status;
 
     readout_decision decisions (

@@ -19,7 +19,7 @@ module readout_decision (
     output wire        alg_reset_seen,
     input  wire        decision_take,
     output wire        decision_valid,
-    output wire [7:0]  decision_event,          // low bits of the event number
+    output wire [15:0] decision_event,
     output wire        decision_accept,
     output wire [43:0] decision_status          // link status, two codewords of 22 bits
 );
@@ -83,39 +83,95 @@ module readout_decision (
     wire accept_level;
     sync_bits accept_sync (.clk(clk_alg), .in(accept), .out(accept_level));
 
-    // Event numbers from here on keep their low eight bits, which cover
-    // the sixteen events a decision can lag its frame
-    wire        armed;
-    wire [6:0]  sample_count;
-    wire [7:0]  sample_event;
-    wire        sample_now = armed && sample_count == SAMPLE_CYCLE;
+    wire       armed;
+    wire [6:0] sample_count;
+    wire       sample_now = armed && sample_count == SAMPLE_CYCLE;
 
-    tmr_reg #(.WIDTH(16)) sampler_register (
+    tmr_reg #(.WIDTH(8)) sampler_register (
         .clk(clk_alg),
         .reset(local_reset),
         .load(1'b1),
-        .next(frame_start ? {1'b1, 7'd0, frame_event[7:0]} :
-              {armed && !sample_now, armed ? sample_count + 7'd1 : 7'd0, sample_event}),
-        .value({armed, sample_count, sample_event})
+        .next(frame_start ? {1'b1, 7'd0} : {armed && !sample_now, armed ? sample_count + 7'd1 : 7'd0}),
+        .value({armed, sample_count})
+    );
+
+    // FRAME POSITION
+    // Output frames are placed by the time between them in event periods of
+    // 150 cycles, never by their event numbers, so a move of the upstream
+    // numbering cannot put an accept sample on another event. A gap of 76 to
+    // 225 cycles is one period, and one of 16 periods stands for any longer.
+    localparam [7:0] PERIOD_LAST = 8'd149, PERIOD_HALF = 8'd74;
+
+    wire [7:0] period_cycle;
+    wire [4:0] periods;
+    wire [5:0] position;
+    wire [5:0] position_next = position + {1'b0, periods};
+
+    tmr_reg #(.WIDTH(13)) period_register (
+        .clk(clk_alg),
+        .reset(local_reset),
+        .load(1'b1),
+        .next(frame_start ? 13'd0 :
+              {period_cycle == PERIOD_LAST ? 8'd0 : period_cycle + 8'd1,
+               periods + {4'd0, period_cycle == PERIOD_HALF && !periods[4]}}),
+        .value({period_cycle, periods})
     );
 
     // LINK STATUS BY EVENT
-    // Held coded from here to the MAC queue, as two words of 16 bits
-    reg  [43:0] status [0:15];
+    // Held coded from here to the MAC queue, as two words of 16 bits. The
+    // scan of the next event can come before a frame, so the two latest
+    // scans are kept with their numbers and the frame takes the one with its
+    // own. Two scans carry one number only after the numbering moved back by
+    // one, and the frame then takes the older.
+    reg  [15:0] scan_number [0:1];
+    reg  [43:0] scan_status [0:1];
+    reg         scan_latest = 1'b0;
     wire [35:0] status_high_code, status_low_code;
+    integer entry;
+
+    initial
+        for (entry = 0; entry < 2; entry = entry + 1) begin
+            scan_number[entry] = 16'd0;
+            scan_status[entry] = 44'd0;
+        end
 
     secded_encode status_high_encoder (.data({13'd0, scan_link_status[31:16]}), .code(status_high_code));
     secded_encode status_low_encoder (.data({13'd0, scan_link_status[15:0]}), .code(status_low_code));
 
     always @(posedge clk_alg)
-        if (scan_start)
-            status[scan_event[3:0]] <= {status_high_code[21:0], status_low_code[21:0]};
+        if (scan_start) begin
+            scan_number[!scan_latest] <= scan_event;
+            scan_status[!scan_latest] <= {status_high_code[21:0], status_low_code[21:0]};
+            scan_latest <= !scan_latest;
+        end
+
+    wire frame_scan = scan_number[scan_latest] == frame_event && scan_number[!scan_latest] != frame_event
+                      ? scan_latest : !scan_latest;
+
+    // FRAME RECORDS
+    // The event number and link status of each framed event, under their
+    // codes, at its position. A decision takes both from here, so it always
+    // carries the number that the event was framed and stored under.
+    reg  [65:0] record [0:15];
+    reg  [65:0] record_data = 66'd0;
+    reg         record_write = 1'b0;
+    wire [35:0] number_code;
+
+    secded_encode number_encoder (.data({13'd0, frame_event}), .code(number_code));
+
+    // Written in the cycle after the frame start, when the position has moved
+    always @(posedge clk_alg) begin
+        record_write <= frame_start;
+        record_data <= {number_code[21:0], scan_status[frame_scan]};
+        if (record_write)
+            record[position[3:0]] <= record_data;
+    end
 
     // LATENCY STATE
-    // The latency in force, the one before a change, the change's target
-    // event and whether events before the target still wait.
+    // The latency in force, the one before a change, the position of the
+    // change's first frame and whether events before it still wait.
     wire [3:0]  latency, latency_old;
-    wire [7:0]  change_target;
+    wire [5:0]  change_position;
     wire        changing;
 
     wire [15:0] past_target = frame_event - target;
@@ -123,22 +179,20 @@ module readout_decision (
                         && staged_clamped != latency;
 
     // FRAME HISTORY
-    // Bit i is set while the event with low bits i has had its output frame
-    // in the last 16 events and has no decision yet. Events skipped by the
-    // frame stream are cleared, so a bit never stands for an older event.
+    // Bit i is set while the frame at a position with low bits i came in the
+    // last 16 periods and its event has no decision yet. Positions that the
+    // frame stream skipped are cleared, so a bit never stands for an older
+    // event.
     wire [15:0] history;
-    wire [15:0] last_event;
     wire        last_valid;
-    wire [15:0] frame_gap = frame_event - last_event;
     reg  [15:0] history_framed;
     integer index;
 
     always @* begin
         for (index = 0; index < 16; index = index + 1) begin
-            if (index[3:0] == frame_event[3:0])
+            if (index[3:0] == position_next[3:0])
                 history_framed[index] = 1'b1;
-            else if (!last_valid || frame_gap[15:4] != 12'd0
-                     || (frame_event[3:0] - index[3:0]) < frame_gap[3:0])
+            else if (!last_valid || periods[4] || (position_next[3:0] - index[3:0]) < periods[3:0])
                 history_framed[index] = 1'b0;
             else
                 history_framed[index] = history[index];
@@ -155,67 +209,69 @@ module readout_decision (
     wire        sample_kept;
     wire        change_ends_kept;
     wire        sweeping;
-    wire [7:0]  sweep_event;
+    wire [5:0]  sweep_position;
     wire        fifo_ready;
-    // The event numbers and target compares are registered from the
-    // latency state, which holds from the frame start to its sample
-    wire [7:0]  old_event, new_event;
+    // The positions and target compares are registered from the latency
+    // state and the position, which hold from the frame start to its sample.
+    // Positions differ by less than 32 in every compare, because a change
+    // ends at the first sample whose old position reaches the target.
+    wire [5:0]  old_position, new_position;
     wire        old_due, change_ends, new_after_target;
-    wire [7:0]  target_last = change_target - 8'd1;
-    wire [7:0]  old_event_next = sample_event - {4'd0, latency_old};
-    wire [7:0]  new_event_next = sample_event - {4'd0, latency};
-    wire [7:0]  old_ahead = target_last - old_event;
-    wire [7:0]  old_behind = old_event - target_last;
-    wire [7:0]  new_past = new_event - change_target;
+    wire [5:0]  target_last = change_position - 6'd1;
+    wire [5:0]  old_position_next = position - {2'd0, latency_old};
+    wire [5:0]  new_position_next = position - {2'd0, latency};
+    wire [5:0]  old_ahead = target_last - old_position;
+    wire [5:0]  old_behind = old_position - target_last;
+    wire [5:0]  new_past = new_position - change_position;
 
-    tmr_reg #(.WIDTH(19)) event_register (
+    tmr_reg #(.WIDTH(15)) event_register (
         .clk(clk_alg),
         .reset(1'b0),
         .load(1'b1),
-        .next({old_event_next, new_event_next, changing && !old_ahead[7], changing && !old_behind[7],
-               !new_past[7]}),
-        .value({old_event, new_event, old_due, change_ends, new_after_target})
+        .next({old_position_next, new_position_next, changing && !old_ahead[5], changing && !old_behind[5],
+               !new_past[5]}),
+        .value({old_position, new_position, old_due, change_ends, new_after_target})
     );
 
-    wire first_decides = sample_now && old_due && history[old_event[3:0]];
-    wire second_due = second_step && !changing && history[new_event[3:0]];
+    wire first_decides = sample_now && old_due && history[old_position[3:0]];
+    wire second_due = second_step && !changing && history[new_position[3:0]];
     wire sweep_start = second_step && changing && change_ends_kept && new_after_target;
     wire sweep_step = sweeping && fifo_ready;
-    wire sweep_rejects = sweep_step && history[sweep_event[3:0]];
-    wire sweep_done = sweep_step && sweep_event == new_event;
+    wire sweep_rejects = sweep_step && history[sweep_position[3:0]];
+    wire sweep_done = sweep_step && sweep_position == new_position;
 
     wire [15:0] history_cleared = history
-        & ~({15'd0, first_decides} << old_event[3:0])
-        & ~({15'd0, second_due} << new_event[3:0])
-        & ~({15'd0, sweep_rejects} << sweep_event[3:0]);
+        & ~({15'd0, first_decides} << old_position[3:0])
+        & ~({15'd0, second_due} << new_position[3:0])
+        & ~({15'd0, sweep_rejects} << sweep_position[3:0]);
 
-    tmr_reg #(.WIDTH(44)) history_register (
+    tmr_reg #(.WIDTH(32)) history_register (
         .clk(clk_alg),
         .reset(local_reset),
         .load(1'b1),
         .next({frame_start ? history_framed : history_cleared,
-               frame_start ? frame_event : last_event,
+               frame_start ? position_next : position,
                last_valid || frame_start,
                sample_now,
                sample_now ? accept_level : sample_kept,
                sweep_start || (sweeping && !sweep_done),
-               sweep_start ? change_target : sweep_step ? sweep_event + 8'd1 : sweep_event}),
-        .value({history, last_event, last_valid, second_step, sample_kept, sweeping, sweep_event})
+               sweep_start ? change_position : sweep_step ? sweep_position + 6'd1 : sweep_position}),
+        .value({history, position, last_valid, second_step, sample_kept, sweeping, sweep_position})
     );
 
     // A domain leaving reset takes the staged latency
     wire [3:0] latency_next = local_reset ? staged_clamped :
                               start_change ? staged_clamped : latency;
 
-    tmr_reg #(.WIDTH(17)) latency_register (
+    tmr_reg #(.WIDTH(15)) latency_register (
         .clk(clk_alg),
         .reset(1'b0),
         .load(1'b1),
         .next({latency_next,
                start_change ? latency : latency_old,
-               start_change ? target[7:0] : change_target,
+               start_change ? position_next : change_position,
                !local_reset && (start_change || (changing && !(second_step && change_ends_kept)))}),
-        .value({latency, latency_old, change_target, changing})
+        .value({latency, latency_old, change_position, changing})
     );
 
     // The change ends after the second step of the sample that decided the
@@ -234,15 +290,19 @@ module readout_decision (
     end
 
     // DECISION FIFO
+    // The accept is data bit 16 of the number's codeword. The code is linear,
+    // so it is added by flipping the bits of its own codeword.
     wire        push = first_decides || second_due || sweep_rejects;
-    wire [7:0]  push_event = first_decides ? old_event : second_due ? new_event : sweep_event;
+    wire [5:0]  push_position = first_decides ? old_position : second_due ? new_position : sweep_position;
     wire        push_accept = first_decides ? accept_level : second_due && sample_kept;
-    wire [35:0] push_code;
-    wire [57:0] push_data = {push_code[13:0], status[push_event[3:0]]};
+    wire [65:0] push_record = record[push_position[3:0]];
+    wire [35:0] accept_code;
+    wire [22:0] push_code = {1'b0, push_record[65:44]} ^ (accept_code[22:0] & {23{push_accept}});
+    wire [66:0] push_data = {push_code, push_record[43:0]};
     reg         push_kept = 1'b0;
-    reg  [57:0] push_data_kept = 58'd0;
+    reg  [66:0] push_data_kept = 67'd0;
 
-    secded_encode push_encoder (.data({20'd0, push_accept, push_event}), .code(push_code));
+    secded_encode accept_encoder (.data(29'h10000), .code(accept_code));
 
     // One register stage before the FIFO, which the full flag allows for
     always @(posedge clk_alg) begin
@@ -255,14 +315,14 @@ module readout_decision (
     // and while the read side is held the pointer cannot move, so a stale
     // flag never takes a word twice.
     wire        fifo_valid, held;
-    wire [57:0] fifo_data;
+    wire [66:0] fifo_data;
     reg         fifo_valid_kept = 1'b0;
     wire        fifo_take = fifo_valid_kept && !held;
 
     always @(posedge clk_eth)
         fifo_valid_kept <= fifo_valid;
 
-    readout_fifo #(.WIDTH(58)) decisions (
+    readout_fifo #(.WIDTH(67)) decisions (
         .clk_write(clk_alg),
         .reset_write(local_reset),
         .write_enable(push_kept),
@@ -278,7 +338,7 @@ module readout_decision (
     // DECISION OUT
     // The FIFO head is moved into a register before the slot controller
     // sees it, and the event and accept are corrected there
-    reg  [57:0] held_data = 58'd0;
+    reg  [66:0] held_data = 67'd0;
     wire [28:0] held_decoded;
 
     tmr_reg #(.WIDTH(1)) held_register (
@@ -293,12 +353,12 @@ module readout_decision (
         if (fifo_take)
             held_data <= fifo_data;
 
-    secded_decode held_decoder (.code({22'd0, held_data[57:44]}), .data(held_decoded), .corrected(),
+    secded_decode held_decoder (.code({13'd0, held_data[66:44]}), .data(held_decoded), .corrected(),
                                 .uncorrectable());
 
     assign decision_valid = held;
-    assign decision_event = held_decoded[7:0];
-    assign decision_accept = held_decoded[8];
+    assign decision_event = held_decoded[15:0];
+    assign decision_accept = held_decoded[16];
     assign decision_status = held_data[43:0];
 endmodule
 

@@ -3,7 +3,7 @@ module readout_slots #(
     parameter SLOTS = 22,
     parameter COLUMNS = 8,
     parameter STORES = 4,                   // stores open at once
-    parameter TAG_BITS = 8,                 // low bits of the event number, as decisions carry them
+    parameter TAG_BITS = 16,                // event number, as decisions carry it
     parameter STALE_EVENTS = 16,            // age at which an undecided slot no longer matches
     parameter CLOSE_TICKS = 20,             // store close after 20 ticks of 25 cycles
     parameter TICK_CYCLES = 25
@@ -23,7 +23,7 @@ module readout_slots #(
 
     // DECISIONS
     input  wire                   decision_valid,
-    input  wire [7:0]             decision_event,
+    input  wire [15:0]            decision_event,
     input  wire                   decision_accept,
     input  wire [43:0]            decision_status,    // two codewords of 22 bits
     output reg                    decision_take = 1'b0,
@@ -104,8 +104,8 @@ module readout_slots #(
     endfunction
 
     // SLOT STATE
-    // Per slot the state, the low bits of its event number and its age in
-    // new events, held at STALE_EVENTS
+    // Per slot the state, its event number and its age in new events, held
+    // at STALE_EVENTS
     wire [2:0]          state [0:SLOTS-1];
     wire [TAG_BITS-1:0] tag   [0:SLOTS-1];
     wire [4:0]          age   [0:SLOTS-1];
@@ -475,7 +475,7 @@ module readout_slots #(
 
     always @(posedge clk)
         if (operand_step) begin
-            operand <= start_operand ? start_selected : {8'd0, decision_event};
+            operand <= start_operand ? start_selected : decision_event;
             operand_accept <= decision_accept;
             end_entry <= kind == KIND_CLOSE ? index[1:0] : entry_of[index];
             end_joined <= kind == KIND_CLOSE || joined[index];
@@ -509,7 +509,7 @@ module readout_slots #(
         for (i = 0; i < SLOTS; i = i + 1) begin
             difference = operand[TAG_BITS-1:0] - tag[i];
             equal_now[i] = operand[TAG_BITS-1:0] == tag[i];
-            older_now[i] = !equal_now[i] && !difference[TAG_BITS-1];
+            older_now[i] = !equal_now[i] && difference[TAG_BITS-1:7] == {TAG_BITS-7{1'b0}};
         end
         for (i = 0; i < STORES; i = i + 1)
             entry_equal_now[i] = entry_valid[i] && entry_event[i] == operand;

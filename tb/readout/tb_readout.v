@@ -188,7 +188,9 @@ module tb_readout;
 
     always @(posedge frame_start) begin : trigger
         integer m, old_due, new_due;
-        m = frame_event;
+        // The trigger counts events, so a move of the numbering does not
+        // move its answers
+        m = frame_event - (alg_jump >= 0 && number_a - 1 >= alg_jump ? 222 : 0);
         frame_seen[m % 4096] = 1;
         answer = -1;
         if (trigger_target >= 0 && m - trigger_old <= trigger_target - 1) begin
@@ -455,13 +457,13 @@ module tb_readout;
     integer     free_now, queued_now, sending_now, s, t;
 
     // The controller keeps a noted verdict in the state (5 accept, 4
-    // reject while storing, 6 sending) and the low bits of the event as tag
+    // reject while storing, 6 sending) and the event number as tag
     generate
         for (gs = 0; gs < SLOTS; gs = gs + 1) begin : probe
             wire [2:0] raw = dut.slots.state[gs];
             assign slot_state[gs] = raw == 3'd4 || raw == 3'd5 ? STORING : raw == 3'd6 ? SENDING : raw;
             assign slot_verdict[gs] = raw == 3'd5 ? 2'd1 : raw == 3'd4 ? 2'd2 : 2'd0;
-            assign slot_tag[gs] = {8'd0, dut.slots.tag[gs]};
+            assign slot_tag[gs] = dut.slots.tag[gs];
         end
     endgenerate
 
@@ -950,9 +952,9 @@ module tb_readout;
         end
 
         // The algorithm domain's numbering moves 222 up at event 12 while
-        // the links keep theirs, so no later decision matches a slot. Every
-        // slot is released by age, none is matched through its tag, which
-        // equals that of a decision 34 events later, and nothing is sent.
+        // the links keep theirs. The events before 12 are decided under
+        // their own numbers, later decisions match no slot, and those slots
+        // are released by age without being sent.
         if (test_case == "number_jump") begin
             alg_jump = 12;
             last_event = 60;
@@ -961,14 +963,14 @@ module tb_readout;
             waiting_check = 0;
             wait_event(last_event + 4);
             for (e = 1; e <= last_event; e = e + 1)
-                if (sent_count[e % 4096] != (e < 8 && wanted(e))) begin
+                if (sent_count[e % 4096] != (e < 12 && wanted(e))) begin
                     $display("FAIL event %0d sent %0d times", e, sent_count[e % 4096]);
                     errors = errors + 1;
                 end
-            // Events 8 to 44 get no decision and are 16 events old by event 60
+            // Events 12 to 44 get no decision and are 16 events old by event 60
             register_read(15'h00B1);
             $display("     READOUT_ORPHANS = %0d", read_value);
-            if (read_value < 37)
+            if (read_value < 33)
                 fail("slots left undecided by the jump not released");
         end
 
