@@ -174,6 +174,17 @@ void read_case(const std::string& path, CaseConfig& c) {
         c.number_jump_event = int(number(fields[0]));
         c.number_jump = int(number(fields[1]));
       }
+      else if (key == "number_offset") {
+        const std::vector<std::string> fields = split(value, ' ');
+        if (fields.size() != 3 || (fields[0] != "left" && fields[0] != "right")) throw std::invalid_argument(value);
+        c.offset_side = fields[0] == "left" ? 0 : 1;
+        c.number_offset = int(number(fields[1]));
+        const size_t dash = fields[2].find('-', 1);
+        if (dash == std::string::npos) throw std::invalid_argument(fields[2]);
+        c.offset_events = {int(number(fields[2].substr(0, dash))), int(number(fields[2].substr(dash + 1)))};
+        if (c.number_offset % 65536 == 0 || c.offset_events.second < c.offset_events.first)
+          throw std::invalid_argument(value);
+      }
       else if (key == "accept_gap") {
         for (const std::string& range : split(value, ',')) {
           const size_t dash = range.find('-', 1);

@@ -93,6 +93,9 @@ struct CaseConfig {
   int first_link_numbers = 0;         // every n-th event the first link of each side sends a wrong number
   int number_jump_event = -1;         // every link's number jumps by number_jump from this event on
   int number_jump = 0;
+  int offset_side = -1;               // this side's links send numbers number_offset above the true ones
+  int number_offset = 0;
+  std::pair<int, int> offset_events{0, -1};  // from the action base
   std::vector<std::pair<int, int>> accept_gaps;  // never accepted, from the action base
   std::vector<int> margins;           // READ_MARGIN values written in turn, each followed by CONTROL bit 5
   int margin_event = -1;

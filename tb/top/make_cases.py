@@ -215,6 +215,16 @@ SHORT += [
 ]
 
 
+# For 20 events the 16 right links send event numbers 3 too high. Half of the
+# links is not most of them, so the offset is kept, and every accepted event
+# must leave under its own number with every tower and the right links flagged
+# bad. The accept latency keeps its reset value of 4.
+SHORT += [
+    ("number_offset_side_readout", dict(seed=93, events=32, patterns="dense, sparse", number_offset="right 3 4-23",
+                                        accept_probability=0.33, sim_seed=501)),
+]
+
+
 def write(directory, cases):
     os.makedirs(directory, exist_ok=True)
     for name, keys in cases:

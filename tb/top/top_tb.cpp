@@ -542,6 +542,8 @@ void TopTest::run() {
   if (config_.first_link_numbers > 0)
     for (int side = 0; side < 2; ++side) watched.insert(bench_.first_link(side));
   if (config_.number_jump_event >= 0) watched.insert(0);
+  if (config_.offset_side >= 0)
+    for (int pair = 0; pair < 16; ++pair) watched.insert(link_index(config_.offset_side, pair));
   if (!watched.empty()) watched.insert(watched.count(0) ? 31 : 0);
   for (int link : watched) {
     counters_before_.push_back({link, bench_.spi_read(kCrcErrors + link)});
@@ -966,6 +968,7 @@ void TopTest::check_packets() {
     return false;
   };
   int accepted = 0, rejects = 0, withheld = 0;
+  std::string accepted_numbers;
   for (size_t i = 0; i < latency_changes_.size(); ++i) rejects += int(latency_.rejects_at(i));
   for (const auto& [index, event] : bench_.events()) {
     const auto level = levels_.find(index);
@@ -995,7 +998,9 @@ void TopTest::check_packets() {
     }
     expect.events.push_back(e);
     ++accepted;
+    accepted_numbers += " " + std::to_string(e.number);
   }
+  if (accepted > 0) note("accepted events:" + accepted_numbers);
   for (const auto& w : withheld_) withheld += w.second;
 
   const ReadoutCheckResult result = check_readout(bench_.rgmii.frames, expect);
