@@ -121,6 +121,11 @@ pointer or count, 3.33 ns for the parity flag into ``clk_fast`` and
        and hold until the next one, at least 172 link cycles later, by when
        the event has been published and taken.
      - None, the check fails them.
+   * - alg to link
+     - ``offset_pending`` of event control, for the numbering of each
+       readout crossing
+     - copies of a register on ``clk_alg`` (``sync_copies``)
+     - 10 ns
    * - link to hk
      - aligned flag of each link (``LINK_ALIGNED`` and busy)
      - two-flop synchronizer (``sync_bits``)

@@ -324,7 +324,8 @@ side realigns 318 µs after its clock returns, a single link in about
        12's header.
      - medium
      - Fixed: the side numbers its own events and follows a majority of
-       its present links.
+       its present links only while the algorithm domain measures its
+       offset again.
      - readout bench ``wrong_number`` and ``number_jump``, top-level
        ``number_first_link`` and ``number_jump_readout``
    * - 26

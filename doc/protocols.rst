@@ -243,10 +243,11 @@ The model explores every order of events within these bounds and no others.
 * The Ethernet domain sees an algorithm reset within one event period. The
   synchronizer takes three ``clk_eth`` cycles.
 * Both domains number events alike. Each crossing numbers its side's events
-  itself and moves to the upstream numbering only when most of its links
-  disagree at once, as the algorithm domain re-measures its offset. A frame
-  with a wrong event number is stored under the side's number. A slot that
-  gets no decision is freed by age at most 17 events later.
+  itself and moves to the upstream numbering only when the algorithm domain
+  measures its offset again, after most of all 32 links disagreed at once,
+  and most of the side's links carry the new number. A frame with a wrong
+  event number is stored under the side's number. A slot that gets no
+  decision is freed by age at most 17 events later.
 
 What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^

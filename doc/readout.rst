@@ -153,23 +153,38 @@ Event number
 ^^^^^^^^^^^^
 
 The side numbers its events itself, one up from the last, and the frame
-start of its columns carries that number. A single link never sets it.
+start of its columns carries that number. The numbering is that of the
+algorithm domain, so it follows the frames only where that domain measures
+its offset again, when most of all 32 links disagree with its count.
 After each window end the crossing compares the frame event numbers of the
 present links with the side's number, in registered steps over ten cycles
 that share one bank of compares.
 
-* When most present links disagree, the upstream numbering has moved. The
-  numbers of the lowest and of the highest disagreeing link are the
-  candidates, and when most present links carry one of them, the next
-  event is numbered one above it. Otherwise the side has no number for the
-  next event. This follows the re-measured offset of the algorithm domain,
-  which numbers the event of the jump as before and the next one afresh.
-* When at most half disagree, the next event is numbered one up. A link
-  with a wrong number is written under the side's number, and the
-  algorithm domain marks it in the link status word.
+* When at most half of the present links disagree, the next event is
+  numbered one up. A link with a wrong number is written under the side's
+  number, and the algorithm domain marks it in the link status word.
+* When most present links disagree, the numbers of the lowest and of the
+  highest disagreeing link are the candidates. The next event is numbered
+  one above a candidate that most present links carry, but only if
+  ``offset_pending`` of the algorithm domain is high at the side's next
+  first head. If it is low, the side keeps its count, so a side whose
+  links alone carry other numbers stores its events under the numbers that
+  the decisions carry, and the algorithm domain marks its links bad. With
+  the flag high and no candidate carried by most links, the side has no
+  number for the next event.
 * After a reset of either domain of the crossing the side has no number.
   Its first event is read but offered to no slot, and its numbers give the
-  first candidate.
+  first candidate whatever ``offset_pending`` holds.
+
+``offset_pending`` rises a few cycles after the read of the event whose
+heads disagree and falls at the head check of the next read, which takes
+the new offset. The algorithm domain therefore numbers the event of the
+jump as before and the next one afresh, and the side does the same, since
+each of its first heads lies between those two reads while its heads come
+within the accepted arrival spread. The flag may rise after the side's
+check, so the choice is made again in every cycle from the check to the
+next first head. It crosses from a register of three copies on
+``clk_alg``, each copy on its own synchronizer into the link clock.
 
 Tower files
 ^^^^^^^^^^^
@@ -722,6 +737,9 @@ late_link              left link 3 heads 60 link cycles after the first: its
 wrong_number           link 0 of each side sends a wrong event number in
                        every third event, every event wanted: each sent
                        under its own number, no drop, no dropped decision
+wrong_side             every right link sends its number 3 too high in events
+                       6 to 11, every event wanted: each sent whole under its
+                       own number, no drop, no column missing
 number_jump            the algorithm domain's numbers 222 up from event 12:
                        the wanted events before 8 sent and no later one, at
                        least 37 slots released by age
@@ -813,6 +831,11 @@ Known limits
   events are not stored.
 * The first event after a reset of a crossing is read but not stored,
   because the side has no number yet.
+* A side that takes a number which the algorithm domain does not use keeps
+  it until that domain measures its offset again. This needs most of the
+  side's links to carry other numbers than the reference link, either in
+  the side's first event after a reset or in the event after a
+  re-measurement, or heads outside the accepted arrival spread.
 * A link that heads more than 52 link cycles before the others of its side,
   outside the specification's band, opens the join window alone. The
   others are then flagged missing in every event for as long as it does.

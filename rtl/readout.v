@@ -23,6 +23,7 @@ module readout (
     input  wire         scan_start,
     input  wire [15:0]  scan_event,
     input  wire [31:0]  scan_link_status,
+    input  wire         offset_pending,
     input  wire [3:0]   staged_accept_latency,  // clk_hk
     input  wire [15:0]  target_event,           // clk_hk
     input  wire         config_pending,         // clk_hk
@@ -85,6 +86,18 @@ module readout (
     wire [15:0]  side_index;
     wire [175:0] write_code, write_back;
 
+    // The algorithm domain's wait for a new offset, copy by copy to both sides
+    wire [2:0] renumbering_copies;
+
+    tmr_reg_copies #(.WIDTH(1)) renumbering_register (
+        .clk(clk_alg),
+        .reset(1'b0),
+        .load(1'b1),
+        .next(offset_pending),
+        .value(),
+        .copies(renumbering_copies)
+    );
+
     readout_crossing left (
         .clk_link(clk_link_l),
         .reset_link(reset_link_l),
@@ -92,6 +105,7 @@ module readout (
         .frame_event(raw_event_l),
         .tower_valid(raw_valid_l),
         .tower(raw_tower_l),
+        .renumbering_copies(renumbering_copies),
         .clk_eth(clk_eth),
         .reset_eth(reset_eth),
         .start_request(start_request[3:0]),
@@ -113,6 +127,7 @@ module readout (
         .frame_event(raw_event_r),
         .tower_valid(raw_valid_r),
         .tower(raw_tower_r),
+        .renumbering_copies(renumbering_copies),
         .clk_eth(clk_eth),
         .reset_eth(reset_eth),
         .start_request(start_request[7:4]),

@@ -14,6 +14,7 @@ module readout_crossing #(
     input  wire [255:0] frame_event,
     input  wire [15:0]  tower_valid,
     input  wire [127:0] tower,
+    input  wire [2:0]   renumbering_copies, // clk_alg, the offset waits to be measured again
 
     input  wire         clk_eth,
     input  wire         reset_eth,
@@ -127,9 +128,10 @@ module readout_crossing #(
     // window end the present links' numbers are checked against it. When
     // most of them differ, the numbers of the lowest and the highest
     // differing link are candidates, and one that most links carry is
-    // taken for the next event. The upstream numbering is followed when it
-    // moves, and a single link never sets it. Until a number is found the
-    // events are not offered for storing.
+    // taken for the next event, but only while the side has no number or
+    // the algorithm domain waits to measure its offset again. A side whose
+    // links alone carry other numbers therefore keeps its count. Until a
+    // number is found the events are not offered for storing.
     wire [15:0] number, number_next;
     wire        number_valid, next_valid;
     reg  [9:0]  check_step = 10'd0;
@@ -183,15 +185,40 @@ module readout_crossing #(
         end
     end
 
-    wire moved = {differ_count, 1'b0} > {1'b0, present_count};
-    wire low_agreed = {low_count, 1'b0} > {1'b0, present_count};
-    wire high_agreed = {high_count, 1'b0} > {1'b0, present_count};
+    // The algorithm domain asks for a new offset a few cycles after its read
+    // of the event whose heads disagree, which may come after this side's
+    // check. The choice is therefore made again in every cycle from the
+    // check to the next first head, so the first head takes the flag as it
+    // stands then. The flag is high from that read to the next one, which
+    // every first head of a side inside the arrival band falls between.
+    // The count compares are registered and are a cycle late at the check's
+    // last step, which the loads that follow make good.
+    reg  moved = 1'b0, low_agreed = 1'b0, high_agreed = 1'b0;
+    wire renumbering, settled;
+
+    always @(posedge clk_link) begin
+        moved <= {differ_count, 1'b0} > {1'b0, present_count};
+        low_agreed <= {low_count, 1'b0} > {1'b0, present_count};
+        high_agreed <= {high_count, 1'b0} > {1'b0, present_count};
+    end
+
+    wire follow = moved && (renumbering || !number_valid);
+
+    sync_copies #(.WIDTH(1)) renumbering_sync (.clk(clk_link), .copies(renumbering_copies), .out(renumbering));
+
+    tmr_reg #(.WIDTH(1)) settled_register (
+        .clk(clk_link),
+        .reset(link_hold),
+        .load(check_step[9] || first_head),
+        .next(!first_head),
+        .value(settled)
+    );
 
     tmr_reg #(.WIDTH(17)) number_next_register (
         .clk(clk_link),
         .reset(link_hold),
-        .load(check_step[9]),
-        .next(!moved ? {number_valid, number + 16'd1} :
+        .load(check_step[9] || settled),
+        .next(!follow ? {number_valid, number + 16'd1} :
               low_agreed ? {1'b1, low_candidate + 16'd1} :
               high_agreed ? {1'b1, high_candidate + 16'd1} : {1'b0, number + 16'd1}),
         .value({next_valid, number_next})

@@ -60,6 +60,7 @@ module tb_readout;
     integer      j;
     reg          links_on = 1;
     reg          wrong_numbers = 0;          // link 0 of each side sends a wrong number in every third event
+    reg          wrong_side = 0;             // every right link sends a number 3 too high in events 6 to 11
     integer      late_head_event = -1;       // number of a stale right frame start
     integer      late_from = -1;
     reg  [15:0]  enabled_l [0:4095];        // links with a head, by event
@@ -118,7 +119,8 @@ module tb_readout;
             end
             frame_start_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0;
             if (position_r == 0)
-                event_r[16*j +: 16] <= frame_r ^ (wrong_numbers && j == 0 && frame_r % 3 == 0 ? 16'h0004 : 16'h0000);
+                event_r[16*j +: 16] <= (frame_r + (wrong_side && frame_r >= 6 && frame_r <= 11 ? 3 : 0))
+                                       ^ (wrong_numbers && j == 0 && frame_r % 3 == 0 ? 16'h0004 : 16'h0000);
             valid_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r >= 2
                           && position_r < 162 && position_r % 2 == 0;
             tower_r[8*j +: 8] <= tower_byte(frame_r, 1, j, (position_r - 2) / 2);
@@ -395,7 +397,7 @@ module tb_readout;
         .raw_frame_start_r(frame_start_r), .raw_event_r(event_r), .raw_valid_r(valid_r), .raw_tower_r(tower_r),
         .clk_alg(clk_alg), .reset_alg(reset_alg), .accept(accept),
         .frame_start(frame_start), .frame_event(frame_event),
-        .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status),
+        .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status), .offset_pending(1'b0),
         .staged_accept_latency(staged_latency), .target_event(target_event), .config_pending(config_pending),
         .latency_settled(latency_settled),
         .clk_eth(clk_eth), .reset_eth(reset_eth),
@@ -941,6 +943,20 @@ module tb_readout;
         if (test_case == "wrong_number") begin
             accept_ratio = 1;
             wrong_numbers = 1;
+            expected_missing = 8'b0000_0000;
+            last_event = 18;
+            finish_traffic(1, 18);
+            expect_register(15'h00B0, 0, "READOUT_DROPS");
+            expect_register(15'h00B2, 0, "DECISIONS_DROPPED");
+            expect_register(15'h00B7, 0, "COLUMNS_MISSING");
+        end
+
+        // Every right link carries a wrong number for six events while the
+        // algorithm domain keeps its offset. The right side keeps its count,
+        // so every event is sent whole under its own number.
+        if (test_case == "wrong_side") begin
+            accept_ratio = 1;
+            wrong_side = 1;
             expected_missing = 8'b0000_0000;
             last_event = 18;
             finish_traffic(1, 18);
