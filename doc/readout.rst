@@ -167,11 +167,14 @@ that share one bank of compares.
   highest disagreeing link are the candidates. The next event is numbered
   one above a candidate that most present links carry, but only if
   ``offset_pending`` of the algorithm domain is high at the side's next
-  first head. If it is low, the side keeps its count, so a side whose
+  first head, or if the event came after a gap of a whole period without
+  a head on the side, which the count missed (255 link cycles or more
+  since the last window end at the first head, against at most 252
+  inside the band). Otherwise the side keeps its count, so a side whose
   links alone carry other numbers stores its events under the numbers that
-  the decisions carry, and the algorithm domain marks its links bad. With
-  the flag high and no candidate carried by most links, the side has no
-  number for the next event.
+  the decisions carry, and the algorithm domain marks its links bad. When
+  the side would follow the frames but no candidate is carried by most
+  links, it has no number for the next event.
 * After a reset of either domain of the crossing the side has no number.
   Its first event is read but offered to no slot, and its numbers give the
   first candidate whatever ``offset_pending`` holds.
@@ -833,8 +836,8 @@ Known limits
   because the side has no number yet.
 * A side that takes a number which the algorithm domain does not use keeps
   it until that domain measures its offset again. This needs most of the
-  side's links to carry other numbers than the reference link, either in
-  the side's first event after a reset or in the event after a
+  side's links to carry other numbers than the reference link in the
+  side's first event after a reset or a gap, or in the event after a
   re-measurement, or heads outside the accepted arrival spread.
 * A link that heads more than 52 link cycles before the others of its side,
   outside the specification's band, opens the join window alone. The

@@ -193,8 +193,10 @@ module readout_crossing #(
     // every first head of a side inside the arrival band falls between.
     // The count compares are registered and are a cycle late at the check's
     // last step, which the loads that follow make good.
+    // A side whose links all stopped for an event has missed a step of its
+    // count, so the event after the gap also lets the majority renumber.
     reg  moved = 1'b0, low_agreed = 1'b0, high_agreed = 1'b0;
-    wire renumbering, settled;
+    wire renumbering, settled, resumed;
 
     always @(posedge clk_link) begin
         moved <= {differ_count, 1'b0} > {1'b0, present_count};
@@ -202,7 +204,7 @@ module readout_crossing #(
         high_agreed <= {high_count, 1'b0} > {1'b0, present_count};
     end
 
-    wire follow = moved && (renumbering || !number_valid);
+    wire follow = moved && (renumbering || resumed || !number_valid);
 
     sync_copies #(.WIDTH(1)) renumbering_sync (.clk(clk_link), .copies(renumbering_copies), .out(renumbering));
 
@@ -212,6 +214,14 @@ module readout_crossing #(
         .load(check_step[9] || first_head),
         .next(!first_head),
         .value(settled)
+    );
+
+    tmr_reg #(.WIDTH(1)) resumed_register (
+        .clk(clk_link),
+        .reset(link_hold),
+        .load(first_head),
+        .next(since == 8'd255),
+        .value(resumed)
     );
 
     tmr_reg #(.WIDTH(17)) number_next_register (
