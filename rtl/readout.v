@@ -74,6 +74,27 @@ module readout (
 );
     genvar k;
 
+    // LINK TAP REGISTERS
+    // The heads, strobes and bytes of every link are registered as they
+    // arrive, so the routes from the link sides end in a flip-flop and not
+    // in the crossing's join logic. The event numbers hold from one head to
+    // the next and are first read after the window end, so they are not.
+    reg [15:0]  tap_start_l = 16'd0, tap_start_r = 16'd0;
+    reg [15:0]  tap_valid_l = 16'd0, tap_valid_r = 16'd0;
+    reg [127:0] tap_tower_l = 128'd0, tap_tower_r = 128'd0;
+
+    always @(posedge clk_link_l) begin
+        tap_start_l <= raw_frame_start_l;
+        tap_valid_l <= raw_valid_l;
+        tap_tower_l <= raw_tower_l;
+    end
+
+    always @(posedge clk_link_r) begin
+        tap_start_r <= raw_frame_start_r;
+        tap_valid_r <= raw_valid_r;
+        tap_tower_r <= raw_tower_r;
+    end
+
     // COLUMNS
     // Column 4s + k takes pairs 2k, 2k+1, 2k+8 and 2k+9 of side s, and one
     // crossing serves the four columns of a side
@@ -88,10 +109,10 @@ module readout (
     readout_crossing left (
         .clk_link(clk_link_l),
         .reset_link(reset_link_l),
-        .frame_start(raw_frame_start_l),
+        .frame_start(tap_start_l),
         .frame_event(raw_event_l),
-        .tower_valid(raw_valid_l),
-        .tower(raw_tower_l),
+        .tower_valid(tap_valid_l),
+        .tower(tap_tower_l),
         .clk_eth(clk_eth),
         .reset_eth(reset_eth),
         .start_request(start_request[3:0]),
@@ -109,10 +130,10 @@ module readout (
     readout_crossing right (
         .clk_link(clk_link_r),
         .reset_link(reset_link_r),
-        .frame_start(raw_frame_start_r),
+        .frame_start(tap_start_r),
         .frame_event(raw_event_r),
-        .tower_valid(raw_valid_r),
-        .tower(raw_tower_r),
+        .tower_valid(tap_valid_r),
+        .tower(tap_tower_r),
         .clk_eth(clk_eth),
         .reset_eth(reset_eth),
         .start_request(start_request[7:4]),
