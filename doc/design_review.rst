@@ -150,10 +150,11 @@ A test or run is named as it appears in the verification plan or in
        nextpnr has no multicycle exception for the merge's two-cycle pop.
      - medium
      - The merge selection is registered in stages. Each copy has its own
-       region, a band of six rows between rows 4 and 93, and the copies that
-       one voter reads share a group of three bands near their logic, so
-       voters stay within 18 rows. A group takes copies up to half its
-       flip-flop sites. The placement script gives each copy's packed
+       regions, bands of six columns over rows 4 to 93 that hold copies a,
+       b and c in turn, and the copies that one voter reads take three
+       neighbouring bands near their logic, so voters stay within 18
+       columns. A band takes copies up to 40 % of its flip-flop sites. The
+       placement script gives each copy's packed
        cluster and distributed RAM the same region, binds each single copy
        to its band before placement and refuses a cluster that mixes copies.
        A carry chain that feeds several copies gets a buffer LUT in front of

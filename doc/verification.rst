@@ -366,6 +366,27 @@ Case                                What it checks                              
                                     about one in five and the six events whose
                                     slots would alias a slot left at the jump:
                                     every accepted event sent, no other
+``number_jump_7166_readout``,       every link's number up by 256 m - d (7166,
+``number_jump_1277_readout``,       1277, 3324 and 10235 for d of 2 to 5) at action
+``number_jump_3324_readout``,       event 14, no accept from 7 events before the
+``number_jump_10235_readout``       jump to the jump, then every event as busy
+                                    allows, the first four after the jump needed:
+                                    every accepted event sent under its own number,
+                                    no other
+``number_offset_side_readout``      the 16 right links send numbers 3 too high for   1
+                                    20 events, about one event in three accepted:
+                                    both packets of every accepted event whole
+                                    under its own number, the right links marked,
+                                    COLUMNS_MISSING, DECISIONS_DROPPED and
+                                    READOUT_ORPHANS unchanged, EVENT_MISMATCH of
+                                    each right link one per event
+``slip_realign``                    link 16's bit stream 2 bits later at event 3,
+                                    R 25, no host action: the link flagged while it
+                                    realigns, LINK_STATUS clear again within six
+                                    periods of its return, R kept, every event's
+                                    frame at the latency measured before
+``slip_realign_dead_link``          the same with link 19 slipping and link 23's
+                                    data pin low from power-up, which stays flagged
 ``read_point_move``                 frames 280 ns after the marker (R 44),
                                     READ_MARGIN 7 and 4 in turn over eight moves
                                     with CONTROL bit 5: R moves by the margin

@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
-"""Checks a placed netlist: every TMR copy in its own band, and the copies of one voter in one group."""
+"""Checks a placed netlist: every TMR copy in a band of its own, and the copies of one voter in one window of bands."""
 
 import json
 import re
 import sys
 
-FIRST_ROW, LAST_ROW = 4, 93
-STRIPE, COPIES = 6, ("copy_a", "copy_b", "copy_c")
-GROUPS = (LAST_ROW + 1 - FIRST_ROW) // (STRIPE * len(COPIES))
+import tmr_geometry as geometry
+
+COPIES = geometry.COPIES
 RAM_PARTS = ("$DPRAM_COMB0", "$DPRAM_COMB1", "$DPRAM_COMB2", "$DPRAM_COMB3",
              "$RAMW_SLICE", "$RAMW_BLOCK0", "$RAMW_BLOCK1")
 
@@ -71,19 +71,19 @@ def main():
             errors += 1
 
     # BANDS
-    row_of = {}
+    band_of = {}
     placed = {copy: 0 for copy in COPIES}
     for name, copy in sorted(copy_of.items()):
         match = location.match(cells[name].get("attributes", {}).get("NEXTPNR_BEL", ""))
         if not match:
             sys.exit("check_tmr_placement: %s is not placed" % name)
-        row = int(match.group(2))
-        row_of[name] = row
+        x, y = int(match.group(1)), int(match.group(2))
+        band = geometry.band_at(x, y)
+        band_of[name] = band
         if name in flops:
             placed[copy] += 1
-        band = (row - FIRST_ROW) // STRIPE
-        if not 0 <= band < GROUPS * len(COPIES) or COPIES[band % len(COPIES)] != copy:
-            print("check_tmr_placement: %s of %s in row %d, outside its bands" % (name, copy, row))
+        if band is None or geometry.band_copy(band) != copy:
+            print("check_tmr_placement: %s of %s at X%d/Y%d, outside its bands" % (name, copy, x, y))
             errors += 1
     for copy in COPIES:
         if not placed[copy]:
@@ -93,10 +93,10 @@ def main():
         print("check_tmr_placement: unequal copies %s" % placed)
         errors += 1
 
-    # GROUPS
+    # WINDOWS
     # Copies read by one voter, directly or through logic of one copy, must
-    # share a group of three bands, so that a voter reads copies at most three
-    # bands apart. So must a RAM and its write register, and a flip-flop and
+    # lie in one window of three neighbouring bands, so that a voter reads
+    # copies at most two bands apart. So must a RAM and its write register, and a flip-flop and
     # the one copy it alone follows inside its clock domain.
     parent = {name: name for name in copy_of}
 
@@ -157,11 +157,11 @@ def main():
                 for other in read[1:]:
                     union(read[0], other)
     groups = {}
-    for name, row in row_of.items():
-        groups.setdefault(find(name), set()).add((row - FIRST_ROW) // (STRIPE * len(COPIES)))
-    split = sorted(root for root, used in groups.items() if len(used) > 1)
+    for name, band in band_of.items():
+        groups.setdefault(find(name), set()).add(band)
+    split = sorted(root for root, used in groups.items() if None not in used and not geometry.same_window(used))
     for root in split:
-        print("check_tmr_placement: the set of %s has copies in groups %s" % (root, sorted(groups[root])))
+        print("check_tmr_placement: the set of %s has copies in bands %s" % (root, sorted(groups[root])))
     errors += len(split)
 
     print("check_tmr_placement: %s flip-flops, %d RAM cells, %d sets, %d errors"

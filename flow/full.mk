@@ -30,10 +30,10 @@ $(FULL)/rtl.sha: $(RTL_FILES) rtl/files.f flow/synth_whole.mk FORCE
 $(FULL)/%/free.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py FORCE
 	$(call stamp,$(PLACE_ARGS))
 
-$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py flow/tmr_regions.py FORCE
+$(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py flow/tmr_geometry.py flow/tmr_regions.py FORCE
 	$(call stamp,$(PLACE_ARGS) $(PNR_REGIONS))
 
-$(FULL)/%/route.sha: flow/tmr_repair.py FORCE
+$(FULL)/%/route.sha: flow/tmr_geometry.py flow/tmr_repair.py FORCE
 	$(call stamp,$(ROUTE_ARGS) $(ROUTER) $(filter diag%,$*))
 
 .PHONY: FORCE
@@ -73,7 +73,7 @@ pins-bad: $(FULL)/sorter.json
 # records, which are triplicated outside tmr_reg.
 LINK_PROBE_RTL := rtl/tmr.v rtl/cdc.v rtl/link_fifo.v rtl/link_side.v rtl/link_receiver.v tests/cases/tmr/link_probe.v
 
-tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_regions.py flow/tmr_repair.py \
+tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_geometry.py flow/tmr_regions.py flow/tmr_repair.py \
 		flow/check_tmr_placement.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/tmr_probe.v; synth_ecp5 -top tmr_probe -nowidelut -json $(FULL)/tmr/probe.json"
@@ -94,7 +94,7 @@ tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_regions.py
 	TMR_PLACEMENT=$(FULL)/tmr/link_free.json nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/link.json \
 	    --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py --write $(FULL)/tmr/link_bound.json \
 	    --log $(FULL)/tmr/link_bound.log > $(FULL)/tmr/link_bound.out 2>&1 || { tail -5 $(FULL)/tmr/link_bound.out; exit 1; }
-	grep -q "^tmr_regions: .* bound=[1-9][0-9]* placement=" $(FULL)/tmr/link_bound.out
+	grep -q "^tmr_regions: .* bound=[1-9][0-9]* unbound=0 placement=" $(FULL)/tmr/link_bound.out
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/link_bound.json
 
 # A carry chain that drives all three copies packs flip-flops of two copies
@@ -106,7 +106,7 @@ tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_regions.py
 # pointer synchronizers left without tmr_copy.
 tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr/move_copy.py \
 		tests/cases/tmr/strip_copy.py tests/cases/tmr/displace_then_repair.py rtl/tmr.v flow/tmr_split.py \
-		flow/tmr_regions.py flow/tmr_repair.py flow/check_tmr_placement.py
+		flow/tmr_geometry.py flow/tmr_regions.py flow/tmr_repair.py flow/check_tmr_placement.py
 	mkdir -p $(FULL)/tmr
 	TMPDIR=/tmp yosys -q -p "read_verilog rtl/tmr.v tests/cases/tmr/counter_probe.v; synth_ecp5 -top counter_probe -nowidelut -json $(FULL)/tmr/counter.json"
 	! timeout 300 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(FULL)/tmr/counter.json \
@@ -124,13 +124,13 @@ tmr-placement-bad: tmr-placement tests/cases/tmr/counter_probe.v tests/cases/tmr
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/repaired.json
 	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/placed.json $(FULL)/tmr/moved.json
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/moved.json > $(FULL)/tmr/moved.log
-	grep -q "has copies in groups" $(FULL)/tmr/moved.log
-	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/sync_moved.json 'crossing\.sync_b\[2\]' 6
+	grep -q "has copies in bands" $(FULL)/tmr/moved.log
+	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/sync_moved.json 'crossing\.sync_b\[2\]' 0 6
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/sync_moved.json > $(FULL)/tmr/sync_moved.log
-	grep -q "^check_tmr_placement: crossing.sync_b.* of copy_b in row .*, outside its bands" $(FULL)/tmr/sync_moved.log
-	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/ram_moved.json 'record_c.*DPRAM_COMB0' -6
+	grep -q "^check_tmr_placement: crossing.sync_b.* of copy_b at X.*, outside its bands" $(FULL)/tmr/sync_moved.log
+	python3 tests/cases/tmr/move_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/ram_moved.json 'record_c.*DPRAM_COMB0' 0 -6
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/ram_moved.json > $(FULL)/tmr/ram_moved.log
-	grep -q "^check_tmr_placement: scan.record_c.* of copy_c in row .*, outside its bands" $(FULL)/tmr/ram_moved.log
+	grep -q "^check_tmr_placement: scan.record_c.* of copy_c at X.*, outside its bands" $(FULL)/tmr/ram_moved.log
 	python3 tests/cases/tmr/strip_copy.py $(FULL)/tmr/link_placed.json $(FULL)/tmr/stripped.json 'crossing\.(meta|sync)_'
 	! python3 flow/check_tmr_placement.py $(FULL)/tmr/stripped.json > $(FULL)/tmr/stripped.log
 	grep -q "^check_tmr_placement: crossing.meta_a.0. to _c.0. are flip-flops without tmr_copy" $(FULL)/tmr/stripped.log

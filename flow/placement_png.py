@@ -8,6 +8,8 @@ import struct
 import sys
 import zlib
 
+import tmr_geometry as geometry
+
 GRID_X, GRID_Y = 126, 95
 SCALE = 5
 
@@ -27,7 +29,7 @@ UNITS = [
     ("management", (90, 90, 90)),
 ]
 # Triplicated cells by the copy of their band
-TMR = {"0": (200, 0, 0), "1": (120, 0, 60), "2": (60, 0, 120)}
+TMR = {"copy_a": (200, 0, 0), "copy_b": (120, 0, 60), "copy_c": (60, 0, 120)}
 OTHER = (150, 150, 150)
 BACKGROUND = (255, 255, 255)
 
@@ -69,7 +71,7 @@ def main():
         colour = OTHER
         band = cell.get("attributes", {}).get("tmr_band")
         if band is not None:
-            colour = TMR[str(int(band.strip('"')) % 3)]
+            colour = TMR[geometry.band_copy(int(band.strip('"')))]
         else:
             for prefix, unit_colour in UNITS:
                 if name.startswith(prefix):

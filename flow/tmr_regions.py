@@ -1,30 +1,29 @@
-# nextpnr-ecp5 pre-place script: each TMR copy in its own region of the die.
-# The rows with slices are cut into bands of STRIPE rows from FIRST_ROW down,
-# taken three at a time: in every group of three bands the first holds copy
-# a, the second copy b and the third copy c. The copies that one voter reads go to one group, so a voter
-# is never more than three bands from them, and the copies still lie in
-# different tiles. Each region is one rectangle, because the annealing
-# refinement stalls on a region made of scattered bands.
+# nextpnr-ecp5 pre-place script: each TMR copy in a band of its own. The
+# bands are laid out in tmr_geometry.py. The copies that one voter reads form
+# a set, and a set takes one window of three neighbouring bands, so that its
+# voter reads copies at most two bands apart and the copies still lie in
+# different tiles. Each band is one rectangular region, because the annealing
+# refinement stalls on a region made of scattered pieces.
 #
-# The group is taken from a placement of the same netlist without regions
-# (TMR_PLACEMENT, a nextpnr --write file), so that every triplicated
-# structure stays near the logic it serves. Without it everything goes to
-# the middle group, which is meant for small probes only.
+# The window is the free one nearest the set in a placement of the same
+# netlist without regions (TMR_PLACEMENT, a nextpnr --write file), so that
+# every triplicated structure stays near the logic it serves. Without it
+# every set goes to the middle of the die, which is meant for small probes
+# only.
 
 import json
 import os
 import re
+import sys
 
-GRID_X = 126
-FIRST_ROW, LAST_ROW = 4, 93                     # slices lie in rows 2 to 93, the top two stay free
-STRIPE = 6
-COPIES = ("copy_a", "copy_b", "copy_c")
-GROUPS = (LAST_ROW + 1 - FIRST_ROW) // (STRIPE * len(COPIES))      # rows beyond the last whole group stay free
+sys.path.insert(0, "flow")
+import tmr_geometry as geometry
 
-for group in range(GROUPS):
-    for index, copy in enumerate(COPIES):
-        first = FIRST_ROW + (group * len(COPIES) + index) * STRIPE
-        ctx.createRectangularRegion("tmr_%d_%s" % (group, copy), 0, first, GRID_X - 1, first + STRIPE - 1)
+COPIES = geometry.COPIES
+
+for band in range(geometry.ROWS * geometry.COLUMNS):
+    first_x, first_y, last_x, last_y = geometry.band_rectangle(band)
+    ctx.createRectangularRegion("tmr_band_%d" % band, first_x, first_y, last_x, last_y)
 
 
 def port_nets(cell):
@@ -99,7 +98,7 @@ for name, copy in ram_cells.items():
 
 # TRIPLES
 # Copies read together by one logic cell (a voter) form one set, and a set
-# keeps to one group. A voter may read them through a logic cell that reads
+# keeps to one window. A voter may read them through a logic cell that reads
 # one copy alone, for example the edge detect of a toggle synchronizer. A
 # RAM joins its write register, and a flip-flop joins the one copy it alone
 # follows inside its clock domain (a synchronizer chain). A copy that feeds
@@ -176,68 +175,13 @@ members = {}
 for name in copy_of:
     members.setdefault(find(name), []).append(name)
 
-# GROUP OF EACH SET
-# The mean row of a set's cells in the placement without regions picks the
-# group whose rows hold it. A group takes copies up to FILL of the
-# flip-flop sites in its rows. The sets beyond that go on to the next group,
-# nearest rows first, in a sweep up from the bottom group and then in one
-# down from the top group. The link sides keep much of their state along the
-# bottom edge, and without the limit the last group took two fifths of the
-# banded cells.
-FILL = 0.5
-placement = os.environ.get("TMR_PLACEMENT", "")
-group_span = STRIPE * len(COPIES)
-mean_row = {}
-if placement:
-    location = re.compile(r"X(\d+)/Y(\d+)/")
-    with open(placement) as handle:
-        placed = next(iter(json.load(handle)["modules"].values()))["cells"]
-    for root, names in members.items():
-        rows = []
-        for name in names:
-            cell = placed.get(name)
-            match = location.match(cell["attributes"].get("NEXTPNR_BEL", "")) if cell is not None else None
-            if match is None:
-                raise RuntimeError("tmr_regions: %s is not placed in %s" % (name, placement))
-            rows.append(int(match.group(2)))
-        mean_row[root] = sum(rows) / float(len(rows))
-else:
-    for root in members:
-        mean_row[root] = FIRST_ROW + (GROUPS // 2 + 0.5) * group_span
-
-sites = [0] * GROUPS
-for bel in ctx.getBels():
-    if ctx.getBelType(bel) == "TRELLIS_FF":
-        group = (ctx.getBelLocation(bel).y - FIRST_ROW) // group_span
-        if 0 <= group < GROUPS:
-            sites[group] += 1
-limit = [FILL * count for count in sites]
-
-wanted = {}
-for root in members:
-    wanted.setdefault(min(GROUPS - 1, max(0, int((mean_row[root] - FIRST_ROW) // group_span))), []).append(root)
-group_of_set = {}
-for order in (range(GROUPS - 1, -1, -1), range(GROUPS)):
-    carried = []
-    for group in order:
-        pool = wanted.pop(group, []) + carried
-        pool.sort(key=lambda root: mean_row[root], reverse=order[0] != 0)
-        load, carried = 0, []
-        for root in pool:
-            if load + len(members[root]) <= limit[group] or group == order[-1]:
-                load += len(members[root])
-                group_of_set[root] = group
-            else:
-                carried.append(root)
-    for root, group in group_of_set.items():
-        wanted.setdefault(group, []).append(root)
-
 # CLUSTERS
 # The packer puts a flip-flop in the slice of the LUT or carry cell that
 # drives its DI input (SD = 1), and a carry cell is tied to its whole chain.
-# The placer places such a cluster as one piece, so every cell of it gets the
-# region of its triplicated flip-flops. A cluster that holds flip-flops of
-# two copies cannot be placed and stops the run.
+# The placer places such a cluster as one piece, so every cell of it takes
+# the band of its triplicated flip-flops, and the sets of those flip-flops
+# become one. A cluster that holds flip-flops of two copies cannot be placed
+# and stops the run.
 
 
 def cluster_combs(comb_name):
@@ -274,11 +218,7 @@ def paired_flops(comb_name):
     return flops
 
 
-constraints = {}
-for name, copy in sorted(copy_of.items()):
-    constraints[name] = (group_of_set[find(name)], copy)
-
-moved = 0
+cluster_of = {}
 seen_combs = set()
 for name, copy in sorted(copy_of.items()):
     if name in ram_cells:
@@ -295,27 +235,108 @@ for name, copy in sorted(copy_of.items()):
     copies = sorted(set(copy_of[cell] for cell in combs + flops if cell in copy_of))
     if len(copies) > 1:
         raise RuntimeError("tmr_regions: one cluster holds flip-flops of %s: %s" % (copies, ", ".join(combs + flops)))
-    region = constraints[name]
     for member in combs + flops:
-        if member in constraints and constraints[member] != region:
-            moved += 1
-        constraints[member] = region
+        cluster_of[member] = name
+        if member in copy_of:
+            union(name, member)
+members = {}
+for name in copy_of:
+    members.setdefault(find(name), []).append(name)
+cells_of_set = {root: set(names) for root, names in members.items()}
+for member, name in cluster_of.items():
+    cells_of_set[find(name)].add(member)
 
-# The region is also kept as an attribute, which tmr_repair.py reads after
+# WINDOW OF EACH SET
+# A set's mean place in the placement without regions picks the nearest
+# window whose bands still have room. A band takes triplicated cells up to
+# FILL of its flip-flop sites, so that the logic around them still fits and
+# flip-flops with different clocks, resets or enables find slices of their
+# own. The largest sets choose first.
+FILL = 0.4
+placement = os.environ.get("TMR_PLACEMENT", "")
+location = re.compile(r"X(\d+)/Y(\d+)/")
+mean_place = {}
+if placement:
+    with open(placement) as handle:
+        placed = next(iter(json.load(handle)["modules"].values()))["cells"]
+    for root, names in members.items():
+        xs, ys = [], []
+        for name in names:
+            cell = placed.get(name)
+            match = location.match(cell["attributes"].get("NEXTPNR_BEL", "")) if cell is not None else None
+            if match is None:
+                raise RuntimeError("tmr_regions: %s is not placed in %s" % (name, placement))
+            xs.append(int(match.group(1)))
+            ys.append(int(match.group(2)))
+        mean_place[root] = (sum(xs) / float(len(xs)), sum(ys) / float(len(ys)))
+else:
+    middle = (geometry.GRID_X / 2.0, geometry.FIRST_ROW + geometry.ROWS * geometry.BAND_ROWS / 2.0)
+    for root in members:
+        mean_place[root] = middle
+
+sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "TRELLIS_FF":
+        where = ctx.getBelLocation(bel)
+        band = geometry.band_at(where.x, where.y)
+        if band is not None:
+            sites[band] = sites.get(band, 0) + 1
+flop_load, logic_load = {}, {}
+
+windows = []
+for row in range(geometry.ROWS):
+    for start in range(geometry.WINDOWS):
+        centre_x = (start + len(COPIES) / 2.0) * geometry.BAND_COLUMNS - 0.5
+        centre_y = geometry.FIRST_ROW + (row + 0.5) * geometry.BAND_ROWS - 0.5
+        windows.append((centre_x, centre_y, geometry.window_bands(row, start)))
+
+band_of_set = {}
+for root in sorted(members, key=lambda root: (-len(cells_of_set[root]), root)):
+    need = {}
+    for name in cells_of_set[root]:
+        kind = "flop" if cells[name].type == "TRELLIS_FF" else "logic"
+        copy = copy_of.get(name) or copy_of[cluster_of[name]]
+        need[(copy, kind)] = need.get((copy, kind), 0) + 1
+    x, y = mean_place[root]
+    for centre_x, centre_y, bands in sorted(windows, key=lambda window: abs(window[0] - x) + abs(window[1] - y)):
+        fits = True
+        for (copy, kind), count in need.items():
+            load = flop_load if kind == "flop" else logic_load
+            if load.get(bands[copy], 0) + count > FILL * sites.get(bands[copy], 0):
+                fits = False
+        if fits:
+            break
+    else:
+        raise RuntimeError("tmr_regions: no window has room for the set of %s" % root)
+    for (copy, kind), count in need.items():
+        load = flop_load if kind == "flop" else logic_load
+        load[bands[copy]] = load.get(bands[copy], 0) + count
+    band_of_set[root] = bands
+
+constraints = {}
+for root, names in cells_of_set.items():
+    for name in names:
+        copy = copy_of.get(name) or copy_of[cluster_of[name]]
+        constraints[name] = band_of_set[root][copy]
+
+# The band is also kept as an attribute, which tmr_repair.py reads after
 # placement, because the Python API does not show a cell's region.
-for name, (group, copy) in constraints.items():
-    ctx.constrainCellToRegion(name, "tmr_%d_%s" % (group, copy))
-    cells[name].setAttr("tmr_band", str(group * len(COPIES) + COPIES.index(copy)))
+for name, band in constraints.items():
+    ctx.constrainCellToRegion(name, "tmr_band_%d" % band)
+    cells[name].setAttr("tmr_band", str(band))
 
 # SINGLE FLIP-FLOPS
 # Both placers legalise the largest clusters first and a single flip-flop
 # last, when the clusters of other logic already fill much of its band. The
-# static legaliser then spent 30 minutes on the whole design, and gave up
-# on bands of three rows. Every single triplicated flip-flop is therefore
-# bound before placement, weakly, to the free site of its band nearest its
-# place in the placement without regions. The placers keep a bound cell
-# where it is until the annealing refinement, which may move it, and the
-# repair brings back any that leave their band.
+# static legaliser tries random sites around a cell's solver position, which
+# ignores regions, and spent over 30 minutes on the whole design with bands
+# of three rows or of three columns. Every single triplicated flip-flop is
+# therefore bound before placement, weakly, to the free site of its band
+# nearest its place in the placement without regions. The placers keep a
+# bound cell where it is until the annealing refinement, which may move it,
+# and the repair brings back any that leave their band. A flip-flop whose
+# band has no legal site left for it stays unbound and is placed in its
+# region.
 flop_sites = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "TRELLIS_FF":
@@ -324,23 +345,20 @@ for bel in ctx.getBels():
 
 
 def band_sites(x, y, band):
-    first = FIRST_ROW + band * STRIPE
-    rows = sorted(range(first, first + STRIPE), key=lambda row: abs(row - y))
-    for distance in range(GRID_X):
-        for row in rows:
-            for column in sorted(set((x - distance, x + distance))):
-                for bel in flop_sites.get((column, row), []):
-                    yield bel
+    first_x, first_y, last_x, last_y = geometry.band_rectangle(band)
+    places = [(column, row) for column in range(first_x, last_x + 1) for row in range(first_y, last_y + 1)]
+    for column, row in sorted(places, key=lambda place: (abs(place[0] - x) + abs(place[1] - y), place)):
+        for bel in flop_sites.get((column, row), []):
+            yield bel
 
 
 bound, unbound = 0, []
 if placement:
-    for name, (group, copy) in sorted(constraints.items()):
+    for name, band in sorted(constraints.items()):
         cell = cells[name]
         if cell.type != "TRELLIS_FF" or param(cell, "SD") == "1" or name not in placed:
             continue
         match = location.match(placed[name]["attributes"].get("NEXTPNR_BEL", ""))
-        band = group * len(COPIES) + COPIES.index(copy)
         for bel in band_sites(int(match.group(1)), int(match.group(2)), band):
             if not ctx.checkBelAvail(bel):
                 continue
@@ -356,22 +374,13 @@ counts = {name: 0 for name in COPIES}
 for name, copy in copy_of.items():
     if name not in ram_cells:
         counts[copy] += 1
-sets_per_group = [0] * GROUPS
-cells_per_group = [0] * GROUPS
-for root, names in members.items():
-    sets_per_group[group_of_set[root]] += 1
-for group, copy in constraints.values():
-    cells_per_group[group] += 1
+fullest = max(max(flop_load.get(band, 0), logic_load.get(band, 0)) / float(count) for band, count in sites.items())
 lone = sum(1 for names in members.values() if len(set(copy_of[name] for name in names)) < len(COPIES))
 print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())),
       "RAM cells=%d" % len(ram_cells), "sets=%d" % len(members), "sets without every copy=%d" % lone,
-      "sets per group=%s" % ",".join(str(count) for count in sets_per_group),
-      "cells per group=%s" % ",".join(str(count) for count in cells_per_group),
-      "cluster cells=%d" % (len(constraints) - len(copy_of)), "moved by clusters=%d" % moved,
-      "bound=%d" % bound,
+      "bands used=%d" % len(set(constraints.values())), "fullest band=%.2f" % fullest,
+      "cluster cells=%d" % (len(constraints) - len(copy_of)),
+      "bound=%d" % bound, "unbound=%d" % len(unbound),
       "placement=%s" % (placement or "none"))
 if min(counts.values()) == 0 or len(set(counts.values())) != 1:
     raise RuntimeError("tmr_regions: copies missing or unequal: %r" % counts)
-if unbound:
-    raise RuntimeError("tmr_regions: no free site in the band for %d flip-flops: %s"
-                       % (len(unbound), ", ".join(unbound[:10])))

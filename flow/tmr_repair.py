@@ -7,8 +7,10 @@
 # flip-flop of the band. A misplaced cell of a cluster, or one that finds
 # neither, stops the run.
 
-FIRST_ROW, STRIPE = 4, 6
-SEARCH_COLUMNS = 130
+import sys
+
+sys.path.insert(0, "flow")
+import tmr_geometry as geometry
 
 flops_at = {}
 for bel in ctx.getBels():
@@ -32,13 +34,11 @@ def param(cell, name):
 
 
 def candidates(x, y, band):
-    first = FIRST_ROW + band * STRIPE
-    rows = sorted(range(first, first + STRIPE), key=lambda row: abs(row - y))
-    for distance in range(SEARCH_COLUMNS + 1):
-        for row in rows:
-            for column in sorted(set((x - distance, x + distance))):
-                for bel in flops_at.get((column, row), []):
-                    yield bel
+    first_x, first_y, last_x, last_y = geometry.band_rectangle(band)
+    places = [(column, row) for column in range(first_x, last_x + 1) for row in range(first_y, last_y + 1)]
+    for column, row in sorted(places, key=lambda place: (abs(place[0] - x) + abs(place[1] - y), place)):
+        for bel in flops_at.get((column, row), []):
+            yield bel
 
 
 moved, misplaced, stuck = 0, 0, []
@@ -49,7 +49,7 @@ for name, cell in ctx.cells:
     band = int(band)
     old = cell.bel
     location = ctx.getBelLocation(old)
-    if (location.y - FIRST_ROW) // STRIPE == band:
+    if geometry.band_at(location.x, location.y) == band:
         continue
     misplaced += 1
     if param(cell, "SD") == "1":
@@ -94,7 +94,10 @@ for name, cell in ctx.cells:
 left, others = 0, []
 for name, cell in ctx.cells:
     band = attribute(cell, "tmr_band")
-    if band is None or (ctx.getBelLocation(cell.bel).y - FIRST_ROW) // STRIPE == int(band):
+    if band is None:
+        continue
+    location = ctx.getBelLocation(cell.bel)
+    if geometry.band_at(location.x, location.y) == int(band):
         continue
     if cell.type == "TRELLIS_FF":
         left += 1

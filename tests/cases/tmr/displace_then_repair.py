@@ -1,6 +1,11 @@
 # Pre-route script for the probe: moves one single triplicated flip-flop of the placed
 # probe out of its band, as the annealing refinement can, then runs the
 # repair, which must put it back.
+import sys
+
+sys.path.insert(0, "flow")
+import tmr_geometry as geometry
+
 for name, cell in ctx.cells:
     band = None
     for item in cell.attrs:
@@ -16,8 +21,9 @@ for name, cell in ctx.cells:
     target = None
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        if (ctx.getBelType(bel) == "TRELLIS_FF" and location.x == here.x and (location.y - 4) // 6 != band
-                and abs(location.y - here.y) < 12 and ctx.checkBelAvail(bel)):
+        if (ctx.getBelType(bel) == "TRELLIS_FF" and location.y == here.y
+                and geometry.band_at(location.x, location.y) != band
+                and abs(location.x - here.x) < 12 and ctx.checkBelAvail(bel)):
             target = bel
             break
     if target is None:

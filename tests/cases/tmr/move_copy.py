@@ -1,15 +1,17 @@
-# Moves one triplicated cell of a placed probe by a number of rows, which the
-# placement check must refuse. By default the first copy_a flip-flop moves
-# three bands down, into copy a's band of the next group. With a pattern, the
-# first cell whose name or output net matches it moves instead.
+# Moves one triplicated cell of a placed probe by a number of rows and
+# columns, which the placement check must refuse. By default the first copy_a
+# flip-flop moves 36 columns right, into a band of copy a outside its set's
+# window. With a pattern, the first cell whose name or output net
+# matches it moves instead.
 import json
 import re
 import sys
 
-if len(sys.argv) not in (3, 5):
-    sys.exit("usage: move_copy.py PLACED_JSON MOVED_JSON [NET_PATTERN ROWS]")
-pattern = re.compile(sys.argv[3]) if len(sys.argv) == 5 else None
-rows = int(sys.argv[4]) if len(sys.argv) == 5 else 18
+if len(sys.argv) not in (3, 6):
+    sys.exit("usage: move_copy.py PLACED_JSON MOVED_JSON [NET_PATTERN ROWS COLUMNS]")
+pattern = re.compile(sys.argv[3]) if len(sys.argv) == 6 else None
+rows = int(sys.argv[4]) if len(sys.argv) == 6 else 0
+columns = int(sys.argv[5]) if len(sys.argv) == 6 else 36
 
 with open(sys.argv[1]) as handle:
     design = json.load(handle)
@@ -27,9 +29,10 @@ for name, cell in sorted(module["cells"].items()):
         chosen = pattern.search(name) or any(pattern.search(net) for net in nets)
     if chosen:
         bel = cell["attributes"]["NEXTPNR_BEL"]
-        row = int(re.match(r"X\d+/Y(\d+)/", bel).group(1))
-        cell["attributes"]["NEXTPNR_BEL"] = re.sub(r"/Y\d+/", "/Y%d/" % (row + rows), bel, count=1)
-        print("move_copy: %s from row %d to row %d" % (name, row, row + rows))
+        match = re.match(r"X(\d+)/Y(\d+)/", bel)
+        column, row = int(match.group(1)), int(match.group(2))
+        cell["attributes"]["NEXTPNR_BEL"] = "X%d/Y%d/%s" % (column + columns, row + rows, bel[match.end():])
+        print("move_copy: %s from X%d/Y%d to X%d/Y%d" % (name, column, row, column + columns, row + rows))
         break
 else:
     sys.exit("move_copy: no cell to move")
