@@ -164,12 +164,12 @@ What is built and checked:
 | Area over the requirements' lines | the flattened design of `c893b7c` is 59,810 LUTs against 54,100; with the hierarchy kept the link receivers with their FIFOs are 16,264 against 9,600, the readout with the MAC 10,223 against 4,500, the map core 7,859 against 6,000 and pedestal and gain 5,996 against 4,800 (`doc/budgets.rst`); the readout crossings have since grown by about 2,400 LUT4 for the 52-cycle join window; the block RAMs are 150 against the 140 of the requirements' table |
 | Map holds 28 read blocks, not four read copies | the scan reads each tower of a column once, so 28 of the 64 map blocks are read and synthesis drops the rest; the requirements describe the map as 16 banks times four read copies (design review row 28) |
 | Busy stays asserted at accept latencies 7 and 8 | the busy level L + R + 3, which the top-level and readout benches showed to be needed, reaches the free slots of an empty queue at L = 7 and 8, so 22 slots cannot take an accept burst there (design review row 27) |
-| Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; the first event after a reset of a crossing is not stored; a decision that matches no slot still releases older slots by number; if the upstream numbering moves backwards up to three events are not stored; a jump of 241 to 255 modulo 256 can let a slot younger than 16 events match by its tag; the decision sender compares event numbers with the commit target in 8 bits; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`) feed triplicated slot state (design review row 26, `doc/readout.rst`) |
+| Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; the first event after a reset of a crossing is not stored; a side that takes a number the algorithm domain does not use (most of its links against the reference link in its first event after a reset or a gap) keeps it until that domain measures its offset again; after the upstream numbering moves back, up to three events are not stored, a new event can carry the number of an older undecided slot and take its decision, and a decision that matches no slot can release slots stored after its event; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`) feed triplicated slot state (design review row 26, `doc/readout.rst`) |
 | Readout double-bit words | the buffer decoder corrects data bits from the syndrome alone, so a double-bit word (in the buffer or from a tower file) leaves with one data bit inverted where the specification passes the data unchanged (`upset_buffer_double`, `upset_file_double`); their listed misses allow only that one error, so the flag and count are checked as required |
-| Readout control over its share | slot controller, decision sender and registers are 5,767 LUTs with the hierarchy kept against the 2,500 we set them, most of it about 900 triplicated bits (`runs/readout`) |
+| Readout control over its share | slot controller, decision sender and registers are 5,767 LUTs with the hierarchy kept against the 2,500 we set them, most of it about 900 triplicated bits (`runs/readout`); the 16-bit slot tags that match each decision to its own event added about 750 LUT4 and 530 flip-flops to the slot controller alone (`readout_slots` synthesized alone) |
 | Register file and lane set crossing | the register file with SPI is 3,324 LUTs and 2,732 flip-flops against its 2,500 share (`doc/notes_control.md`), and `alg_config` holds 975 flip-flops against 700; the held lane set is not repaired from its vote while a commit waits (about four events); the remote read handshake's request and echo flip-flops are single copies, so an upset there can make one read return all ones |
 | Event numbering limits | a move of R by exactly 75 cycles is ambiguous to the event counter, and a larger move can leave the count one off until the majority check measures the offset again one event later; after a marker jump or the first read after a reset the number depends on the reference link (`doc/notes_event_control.md`) |
-| Realignment trial limits | a realigned link hidden behind the trailers is kept or excluded on one link status word, so a single CRC error there excludes a link that is in step until the next measurement; a hidden link that is in step is included wherever its real arrival lies, up to 41 cycles before R (`doc/notes_event_control.md`) |
+| Realignment trial limits | a realigned link in the band is kept or excluded on one link status word, so a single CRC error there excludes a link that is in step until an alignment change or CONTROL bit 5 starts another measurement; a link out of step that is included for its trial word counts once in FIFO_SLIPS and in the head-number majority of that event (`doc/notes_event_control.md`) |
 | RAMs not scrubbed while their clock is out | the map banks, link FIFOs, lane lists and the readout's coded distributed RAMs have no scrubber; while a clock is missing their words are neither read nor rewritten, so the 10 ms rule is not met then; they hold no live data and every word is rewritten before it is read again |
 | Coefficient repair can take two passes | a write-back that finds no quiet window within 128 cycles waits for the next pass, so a single-bit error can stand for up to 17.4 ms (derived); every word is still read within 8.7 ms |
 | Lane list upset not shown at the top level | `upset_list_single` flips a stored word of lane 2 through VPI but sees no count and no changed frame; whether the word is read after the flip was not shown (the lane bench shows the correction and counts, and `upset_list_double` passes on lane 5) |

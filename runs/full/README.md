@@ -923,6 +923,57 @@ seed 1 had 71,000; part of that ran beside ``make test`` at a load average
 of about 25. The change was reverted (``8b82d03``), and its record in
 ``runs/readout`` says why.
 
+Run 36: band geometries on the netlist of ``1d8c2b8``
+-----------------------------------------------------
+
+The row bands of runs 32 to 35 put a set's copies in a fixed group of three
+six-row bands, up to 18 rows from its logic, and the congestion of their
+placements was mostly on vertical wires. We tried bands that move the
+copies less, on the netlist of ``1d8c2b8`` synthesized again from a clean
+export of ``3c3f43e`` (its free placement on seed 1 is run 34's, 637,416).
+In every geometry the bands hold copies a, b and c in turn, so any three
+neighbours form a window, and each set of copies takes the free window
+nearest its mean place in the free placement (``flow/tmr_geometry.py``).
+
+================================  ===================  ====================================
+Bands                             Placer               Result
+================================  ===================  ====================================
+6 rows by 6 columns, fill 0.5     static, seed 1       strict legalisation not done after
+                                                       47 min, stopped
+6 rows by 6 columns, fill 0.5     static, seed 2       no legal site left for two bound
+                                                       pointer flip-flops
+6 rows by 6 columns, fill 0.4     static, seed 2       strict legalisation not done after
+                                                       20 min, stopped
+6 rows by 6 columns, fill 0.4     HeAP, with and       no legal site for a constrained
+                                  without bound        logic cell after 19,771,637 tries
+                                  flip-flops
+6 columns, full height, fill 0.4  static, seed 1       placed in 21 min, wirelength
+                                                       773,539; ``router1`` 139,400 arcs
+                                                       left after 1,800 s and 116,556
+                                                       after 3,259 s, stopped
+4 columns, full height            static, seed 1       placed in 23 min, 774,210, not
+                                                       routed
+3 columns, full height            static, seed 1       strict legalisation not done after
+                                                       about 40 min, with single
+                                                       flip-flops bound, with none bound,
+                                                       and with logic cells and their
+                                                       flip-flops bound too; stopped
+2 columns, full height            CI probe only        a 16-bit triplicated counter's
+                                                       carry chain is wider than a band
+                                                       and never legalises
+================================  ===================  ====================================
+
+nextpnr's static legaliser tries random sites around a cell's solver
+position, which does not see regions, so a small or narrow region takes
+many tries per cell. HeAP's first placement fills the regions with
+unconstrained cells and does not rip them up. Six-column bands legalise as
+fast as the row bands and spend 3.8 to 5.4 % less wire than they did in run
+34 (804,003 to 817,416). Routing was faster too: the row bands of run 34
+still had 122,132 and 133,391 arcs left after about 11,000 s, where the
+six-column bands had 116,556 after 3,259 s. It was still not a routing
+rate that finishes in the time, and the run was stopped to place the
+mended design. ``bd32940`` makes six-column bands the flow's geometry.
+
 What was not run
 ^^^^^^^^^^^^^^^^
 
