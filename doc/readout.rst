@@ -102,7 +102,11 @@ One crossing serves the four columns of a link side. Its link side runs on
 the side's link clock and its Ethernet side on ``clk_eth``. A link receiver
 presents tower n of a frame 2 + 2n cycles after the frame's head. Each link
 aligns on its own, so the heads of a side fall anywhere in a band set by the
-cabling.
+cabling. The heads, strobes and tower bytes of every link are registered on
+the link clock in ``readout`` before the crossing, so that the routes from
+the calibration units across the die end in a flip-flop. The frame event
+numbers are not, because they hold from one head to the next and the
+crossing first reads them after the window end.
 
 Join window
 ^^^^^^^^^^^
