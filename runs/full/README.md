@@ -972,7 +972,7 @@ fast as the row bands and spend 3.8 to 5.4 % less wire than they did in run
 still had 122,132 and 133,391 arcs left after about 11,000 s, where the
 six-column bands had 116,556 after 3,259 s. It was still not a routing
 rate that finishes in the time, and the run was stopped to place the
-mended design. ``bd32940`` makes six-column bands the flow's geometry.
+mended design. ``e121a4d`` makes six-column bands the flow's geometry.
 
 What was not run
 ^^^^^^^^^^^^^^^^
