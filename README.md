@@ -49,17 +49,18 @@ Outputs go to `build/`, which is not committed.
 
 ## Status
 
-The design of `1d8c2b8`, which holds every RTL mend described below and is
-the design of the current commit, was laid out in run 34 (`runs/full`) on
-seeds 1 to 3 with the TMR bands and without them. No banded placement routed
-before we had to stop the runs (122,132 of about 313,400 arcs left at best,
-after 11,071 s of `router1`), so there are no sign-off figures for it. Seed 1
-without bands routed in 8,010 s, as a diagnostic: `clk_alg` 74.96 MHz,
-`clk_link` 84.33 and 82.45 MHz, `clk_eth` 85.37 MHz against 75, 100 and
-125, every other clock met, no hold violation, 903 routed crossing failures
-in 3,620 crossings, and the placement check failing as it must without
-bands. The last routed run with the bands is on `bc57f79` (runs 22 and 23,
-without the readout).
+The current design (`e121a4d`, with every RTL mend described below) was laid
+out in run 37 (`runs/full`) on seeds 1 and 2 without the TMR bands and on
+seed 1 with them, and no run finished routing before we had to stop, so
+there are no routed or sign-off figures for it. The TMR bands are now
+columns of six with a sliding window of three copies (run 36), which cost
+18 % more wire than a free placement against about 25 % with the earlier
+row bands, and routed only a little slower than the free placement. The
+last routed run of a design close to this one is run 34 (`1d8c2b8`, seed 1
+without bands, 8,010 s): `clk_alg` 74.96 MHz, `clk_link` 84.33 and 82.45
+MHz, `clk_eth` 85.37 MHz against 75, 100 and 125, every other clock met, no
+hold violation and 903 routed crossing failures in 3,620 crossings. The last
+routed run with bands is on `bc57f79` (runs 22 and 23, without the readout).
 
 What is built and checked:
 
@@ -81,9 +82,9 @@ What is built and checked:
   with slots released by age, the 56-block SECDED buffer with its scrubber,
   the decision sender with the accept latency change) and the MAC
   (Ethernet II, IPv4, UDP, FCS, RGMII transmit, MDIO).
-- The whole design of `1d8c2b8` packs to 69,288 of 83,640 logic cells
-  (82.8 %), 61,532 flip-flops (73.6 %), 150 of 208 DP16KD and 80 of 156
-  MULT18X18D (run 33). Synthesis maps compares against constants and carry
+- The whole design of `e121a4d` packs to 70,267 of 83,640 logic cells
+  (84.0 %), 62,492 flip-flops (74.7 %) and 150 of 208 DP16KD (run 37), and
+  that of `1d8c2b8` used 80 of 156 MULT18X18D (run 33). Synthesis maps compares against constants and carry
   chains of up to eight bits into LUTs, and the carry outputs without a
   load are disconnected before packing, which takes 3,089 logic cells off
   `6dee644`, most of them the feed-in and feed-out cells that nextpnr adds
@@ -93,7 +94,7 @@ What is built and checked:
   readout crossings have since grown by about 2,400 LUT4 (`runs/readout`).
 - The pin-level top testbench compares every output frame with the C++
   model bit for bit and decodes RGMII into packets that it checks byte for
-  byte. On `8b82d03` 75 short cases pass and three stay listed as known
+  byte. On `e121a4d` 82 short cases pass and three stay listed as known
   misses (`tests/cases/top/known_misses.txt`, `doc/verification.rst`). At
   the reset margin the latency from the last tower bit in to the first object
   bit out is 2,694.9 to 2,708.7 ns against the 3 µs limit. The runner
@@ -117,7 +118,7 @@ What is built and checked:
   3.21 ms. Every other RAM is coded and rewritten by its own traffic (RAM
   table in `doc/budgets.rst`).
 - Every triplicated flip-flop carries `tmr_copy`, the placement script puts
-  each copy in its own band (6,059 flip-flops per copy in runs 33 and 34),
+  each copy in its own band (6,231 flip-flops per copy in run 37),
   and the placement check counts all of them and refuses a copy outside its
   band or a set of copies named as such without the mark
   (`tmr-placement-bad` in CI).
@@ -140,10 +141,11 @@ What is built and checked:
   that its placement allowed (`route-split`).
 - CI plants fourteen faults, three of them in the constraints and three in
   the readout, and fails unless each is caught, shown equivalent or gone
-  (`doc/mutants.rst`). `make test` passed in a fresh clone of `8b82d03`
-  with an empty home in 23 min 31 s, beside whole-design runs: twelve
-  planted faults caught, M012 shown equivalent and M003 gone with its line.
-  Later commits are documents and run records only.
+  (`doc/mutants.rst`). `make test` passed in a fresh clone of `e121a4d`
+  with an empty home in 30 min 43 s, beside three whole-design runs at a
+  load average of up to 28: twelve planted faults caught, M012 shown
+  equivalent and M003 gone with its line. Later commits are documents and
+  run records only.
 - The faults found by working the plan through again are rows 22 to 30 of
   `doc/design_review.rst`.
 
@@ -151,10 +153,10 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design (`1d8c2b8`, 82.8 % of the logic cells, about 313,400 arcs) has routed: in run 34 `router1` still had 122,132 and 133,391 arcs left after about 11,000 s with the bands, where seed 1 without them routed in 8,010 s; the bands spend about 25 % more wire than a free placement (804,003 to 817,416 against 637,416 to 669,508), and `router2` stalled with every setting tried (runs 33 and 34); the earlier designs at 86.5 % (runs 32 and 33) did not route, and block RAM tower files (run 35) cut the logic cells to 80.5 % but raised the wirelength by 12 to 17 %; so there are no sign-off figures and no passing routed placement check for this design |
-| `clk_alg` misses 75 MHz in the whole design | 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
-| `clk_link` misses 100 MHz in the whole design | 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
+| Whole design with the TMR bands | no banded placement of the current design (`e121a4d`, 84.0 % of the logic cells, about 318,000 arcs) has routed: in run 37 `router1` had 163,174 arcs left after 3,515 s with the six-column bands and the unbanded seeds 97,843 and 152,078 after about 5,700 s when the runs were stopped; with the earlier row bands the design of `1d8c2b8` had 122,132 arcs left at best after 11,071 s (run 34), and narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36); `router2` stalled with every setting tried (runs 33 and 34); so there are no sign-off figures and no passing routed placement check for this design |
+| `clk_alg` misses 75 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
+| `clk_link` misses 100 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
+| `clk_eth` misses 125 MHz | no routed figure for `e121a4d` (run 37 did not finish routing); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on one seed | the map core with event control reaches 100.00 MHz on seed 1, which nextpnr reports as failing, and 105.02 and 105.62 MHz on seeds 2 and 3 (`298f29b`), limited by the event number offset through the link reader's head check and by the 32-link window count (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |

@@ -897,7 +897,7 @@ The input clocks and ``clk_fast`` pass and no clock has a hold violation.
 The placement check fails as it must without bands. The 903 crossing
 failures are the count expected from the crossings outside the plan's rule
 (README known issues); they were not traced one by one. The worst paths were
-not read in the time left. ``placement.png`` is this placement.
+not read in the time left. Run 37 replaced its picture.
 
 Run 35: the readout tower files in block RAM (``11750ae``)
 ----------------------------------------------------------
@@ -974,13 +974,67 @@ six-column bands had 116,556 after 3,259 s. It was still not a routing
 rate that finishes in the time, and the run was stopped to place the
 mended design. ``e121a4d`` makes six-column bands the flow's geometry.
 
+Run 37: the design of ``e121a4d``
+---------------------------------
+
+The design with every mend of the last two rounds of pin-level defects
+(realignment trial on the link's own status word, readout sides numbered by
+the algorithm domain's rule, decisions carrying each event's own number with
+16-bit slot tags, and the link tap registers), synthesized by ``make -f
+flow/full.mk synth`` in the checkout and packed with the pin constraints:
+
+::
+
+   Info:          TRELLIS_FF:   62492/  83640    74%
+   Info:        TRELLIS_COMB:   70267/  83640    84%
+   Info:              DP16KD:     150/    208    72%
+
+``make -f flow/full.mk pnr-diagnostic PNR_REGIONS=`` ran on seeds 1 and 2
+without the bands, and seed 1 was placed with the six-column bands of run 36
+(``make -f flow/full.mk build/full/seed1/placed.json``) and routed with the
+routing run's own arguments and ``--allow-fail``. The free placement of
+seed 1 is the same placement as the unbanded seed 1. About 318,000 arcs were
+left to route, against 313,400 in run 34.
+
+::
+
+   tmr_regions: copy_a=6231 copy_b=6231 copy_c=6231 RAM cells=252 sets=5475 sets without every copy=18
+                bands used=21 fullest band=0.40 cluster cells=4885 bound=13827 unbound=0
+   tmr_repair: 2655 flip-flops outside their band, 2655 moved, 0 left outside
+
+==========  =====  ==========  ==============================
+Seed        Bands  Placed      ``router1``, arcs left
+                   wirelength
+==========  =====  ==========  ==============================
+1           no     723,615     97,187 after 5,836 s
+2           no     695,871     151,991 after 5,749 s
+1           yes    856,629     163,145 after 3,593 s
+==========  =====  ==========  ==============================
+
+All three were stopped unfinished, to leave time for these records. At
+the banded run's last count (3,593 s) the unbanded seeds had
+123,643 and 172,855 arcs left. The first 30 minutes ran beside
+``make test`` at a load average of up to 28 on 15 cores. The free placements
+are 13 and 9 % longer than run 34's seed 1 (637,416), and the bands add 18 %
+to seed 1, against 21 % in run 36 and about 25 % with the row bands. The
+placer's estimates on seed 1 without bands were ``clk_alg`` 54.61,
+``clk_link_l`` 71.01, ``clk_link_r`` 84.70 and ``clk_eth`` 67.79 MHz.
+``placement.png`` is the banded placement before the repair.
+
+No run finished routing, so there are no routed timing, hold, crossing or
+placement-check figures for this design, and its worst ``clk_link`` and
+``clk_eth`` paths were not read. Out of context, the readout crossing's
+link-clock paths had grown by about 1 ns with the wider join window and
+number check, and the tap registers end the routes from the calibration
+units in a flip-flop (``runs/readout``).
+
 What was not run
 ^^^^^^^^^^^^^^^^
 
-No banded placement of runs 33 to 35 routed before the runs had to be
+No banded placement of runs 33 to 37 routed before the runs had to be
 stopped, so there are no sign-off figures, and no routed placement check
 that passes, for the mended design. Only run 34's seed 1 without bands
-routed. What is left is the routing congestion at a
-fill of 80 to 87 % with the bands, which spend about a quarter more wire than
-a free placement, and unbanded placements that stall for long stretches. The next layout needs a smaller netlist that does not move logic
-into far-away block RAM, or a band geometry that spends less wire.
+routed. The six-column bands of run 36 cost less wire than the row bands
+and routed only a little slower than a free placement in run 37, but no
+run of either finished in the time available, and this design took more
+than 95 minutes of ``router1`` even without bands.
