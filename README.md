@@ -153,7 +153,7 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design (`e121a4d`, 84.0 % of the logic cells, about 318,000 arcs) has routed: in run 37 `router1` had 163,174 arcs left after 3,515 s with the six-column bands and the unbanded seeds 97,843 and 152,078 after about 5,700 s when the runs were stopped; with the earlier row bands the design of `1d8c2b8` had 122,132 arcs left at best after 11,071 s (run 34), and narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36); `router2` stalled with every setting tried (runs 33 and 34); so there are no sign-off figures and no passing routed placement check for this design |
+| Whole design with the TMR bands | no banded placement of the current design (`e121a4d`, 84.0 % of the logic cells, about 318,000 arcs) has routed: in run 37 `router1` had 147,386 arcs left after 5,278 s with the six-column bands, and the unbanded seeds 79,869 and 141,414 after 7,496 and 7,260 s, when the runs were stopped; with the earlier row bands the design of `1d8c2b8` had 122,132 arcs left at best after 11,071 s (run 34), and narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36); `router2` stalled with every setting tried (runs 33 and 34); so there are no sign-off figures and no passing routed placement check for this design |
 | `clk_alg` misses 75 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
 | `clk_link` misses 100 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
 | `clk_eth` misses 125 MHz | no routed figure for `e121a4d` (run 37 did not finish routing); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |

@@ -1006,14 +1006,14 @@ left to route, against 313,400 in run 34.
 Seed        Bands  Placed      ``router1``, arcs left
                    wirelength
 ==========  =====  ==========  ==============================
-1           no     723,615     97,187 after 5,836 s
-2           no     695,871     151,991 after 5,749 s
-1           yes    856,629     163,145 after 3,593 s
+1           no     723,615     79,869 after 7,496 s
+2           no     695,871     141,414 after 7,260 s
+1           yes    856,629     147,386 after 5,278 s
 ==========  =====  ==========  ==============================
 
 All three were stopped unfinished, to leave time for these records. At
-the banded run's last count (3,593 s) the unbanded seeds had
-123,643 and 172,855 arcs left. The first 30 minutes ran beside
+the banded run's last count (5,278 s) the unbanded seeds had
+103,194 and 155,475 arcs left. The first 30 minutes ran beside
 ``make test`` at a load average of up to 28 on 15 cores. The free placements
 are 13 and 9 % longer than run 34's seed 1 (637,416), and the bands add 18 %
 to seed 1, against 21 % in run 36 and about 25 % with the row bands. The
