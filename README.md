@@ -55,7 +55,8 @@ seed 1 with them, and no run finished routing before we had to stop, so
 there are no routed or sign-off figures for it. The TMR bands are now
 columns of six with a sliding window of three copies (run 36), which cost
 18 % more wire than a free placement against about 25 % with the earlier
-row bands, and routed only a little slower than the free placement. The
+row bands, but after 5,278 s of routing the banded seed still had 43 % more
+arcs left than the same seed without bands (147,386 against 103,194). The
 last routed run of a design close to this one is run 34 (`1d8c2b8`, seed 1
 without bands, 8,010 s): `clk_alg` 74.96 MHz, `clk_link` 84.33 and 82.45
 MHz, `clk_eth` 85.37 MHz against 75, 100 and 125, every other clock met, no

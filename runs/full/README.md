@@ -1035,6 +1035,7 @@ No banded placement of runs 33 to 37 routed before the runs had to be
 stopped, so there are no sign-off figures, and no routed placement check
 that passes, for the mended design. Only run 34's seed 1 without bands
 routed. The six-column bands of run 36 cost less wire than the row bands
-and routed only a little slower than a free placement in run 37, but no
-run of either finished in the time available, and this design took more
-than 95 minutes of ``router1`` even without bands.
+and routed faster than they did, but in run 37 the banded seed still had
+43 % more arcs left than the same seed without bands at the same time. No
+run finished in the time available, and this design took more than two
+hours of ``router1`` even without bands.
