@@ -134,8 +134,9 @@ Host errors
 -----------
 
 Illegal configuration commit
-  A commit while another is pending, or with thresholds out of order, is
-  refused. ``COMMIT_STATUS`` bit 1 is set, nothing is counted, and every
+  A commit is refused in the cases that the interface specification lists
+  under Commit, among them a commit while another is pending and thresholds
+  out of order. ``COMMIT_STATUS`` bit 1 is set, nothing is counted, and every
   domain keeps its active set, so the next event sees no change. The shadow
   registers keep what the host wrote, so the host can correct them and
   commit again.

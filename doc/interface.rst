@@ -318,11 +318,11 @@ and every unit's shadow coefficient bank) to one event in every domain.
    must see the last write's completion before it commits.
 2. The host writes 1 to COMMIT. The commit is refused, and COMMIT_STATUS bit
    1 is set, when a commit is still pending, when the thresholds are out of
-   order, or while the event number is not yet taken from the frames: from
+   order, while the event number is not yet taken from the frames (from
    power-up or a ``clk_alg`` reset until the first event read after the read
    point becomes valid has taken its number offset, and again while the
-   offset is measured anew. A refused commit changes nothing, and the host
-   repeats it once STATUS bit 8 is set.
+   offset is measured anew), or while STATUS bit 8 is clear. A refused commit
+   changes nothing, and the host repeats it once STATUS bit 8 is set.
 3. Otherwise the shadow set is copied into a staged set, and a target event
    T is set to the current event number plus 4.
 4. Each domain switches to the staged set at the first event whose number

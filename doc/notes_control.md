@@ -66,7 +66,7 @@ Registers held in the register file answer three cycles after the request. Regis
 | `SPI_ERRORS` | read only, cleared by a `clk_hk` reset only |
 | Counter clear | any write. A count that arrives in the cycle of the clear, or that waits for its counter's turn when the clear arrives, is lost. |
 | `READ_MARGIN` | bits 7:0 |
-| `ACCEPT_LATENCY` | bits 3:0, not range-checked at commit, because the interface specification lists only a pending commit and thresholds out of order as reasons to refuse. The readout must clamp. |
+| `ACCEPT_LATENCY` | bits 3:0, not range-checked at commit, because the interface specification lists no range check among the reasons to refuse. The readout must clamp. |
 | `COMMIT` | a write with bit 0 set commits. Bit 1 of `COMMIT_STATUS` is set by a refused commit and cleared by an accepted one. |
 | `CONTROL` | each bit gives a one-cycle `clk_hk` pulse. Resets take it through `reset_sync`, and realign (bit 4) and measure (bit 5, `control_measure`) must take it through `pulse_sync`. |
 | Active copies | 0x0110 to 0x011E read the set that the lanes use, selected in `clk_alg`. 0x0120 reads the register file's active accept latency. |
