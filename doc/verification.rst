@@ -228,7 +228,15 @@ Where the documents leave the bench a choice, it takes the following.
 * An event counts as disturbed when its frames or its decision come within
   2 µs of a reset or a clock loss, or up to 12 events after STATUS shows
   ready again. Its packets may be missing. If they are sent, every byte is
-  checked except the link status word and the column flags.
+  checked except the link status word and the column flags. A case that
+  accepts only from a set event after a side's return ends the disturbance
+  there, so that every event it accepts must leave whole.
+* A link whose frames are wrong after its return (wrong numbers or CRC
+  errors) may stay marked bad from its first right frame to the 12th event
+  after it, because a measurement beside reading lasts up to three periods
+  and only the next status word decides a trial. For those events its bit
+  may be set in the packets' link status words, and objects are not
+  compared. Every later status word must be clear.
 * After a ``clk_eth`` reset, events stored before it may be lost. A packet
   that starts from 12 µs before the reset to 1 µs after it may be cut short,
   and is then ignored if its FCS is bad. A cut packet with a good FCS fails.
@@ -373,6 +381,14 @@ Case                                What it checks                              
                                     allows, the first four after the jump needed:
                                     every accepted event sent under its own number,
                                     no other
+``number_back_1_readout``,          every link's number down by d (1, 2, 5 and 730)
+``number_back_2_readout``,          at action event 14, no accept from 7 events
+``number_back_5_readout``,          before the move to the move, then every event
+``number_back_730_readout``         as busy allows: every accepted event sent
+                                    under its frames' number, DECISIONS_DROPPED
+                                    and ACCEPTS as accepted. An object frame whose
+                                    number two events carry belongs to the one
+                                    whose header was due nearest it.
 ``number_offset_side_readout``      the 16 right links send numbers 3 too high for   1
                                     20 events, about one event in three accepted:
                                     both packets of every accepted event whole
@@ -387,6 +403,34 @@ Case                                What it checks                              
                                     frame at the latency measured before
 ``slip_realign_dead_link``          the same with link 19 slipping and link 23's
                                     data pin low from power-up, which stays flagged
+``slip_realign_crc``                ``slip_realign`` with a CRC error in link 16's
+                                    frames for eight events from its return, so
+                                    that its trial word has one: LINK_STATUS clear
+                                    after the 12th event that follows the last
+                                    error, no host action. The bench cannot time
+                                    one error to the trial word from the pins.
+``restart_left_readout``,           the left or right links send numbers 3 too       1, 7
+``restart_right_readout``           high from action event 0, their clock and data
+                                    stop at event 3 for 20 µs, and they are right
+                                    again from the 21st event after the side is
+                                    aligned again, heads spread as in
+                                    ``head_spread_readout``, about one event in
+                                    three accepted from the 13th: both packets of
+                                    every accepted event under its own number with
+                                    its own towers and no column missing, the
+                                    side's links marked while its numbers are
+                                    wrong, objects compared up to the 20th event.
+                                    The events are counted from the side's return,
+                                    which the design's aligned bits time, not from
+                                    a fixed event number.
+``restart_late_left_readout``,      the same with accepts only from the 23rd event   1, 7
+``restart_late_right_readout``      after the return
+``restart_left_status``,            the same restart with no accept: LINK_STATUS     1, 7
+``restart_right_status``            read back to back, the side's bits set while
+                                    its numbers are wrong, no other bit, clear
+                                    after the 12th event that follows the first
+                                    right numbers, READ_POINT as before the drop,
+                                    every object compared from then on
 ``read_point_move``                 frames 280 ns after the marker (R 44),
                                     READ_MARGIN 7 and 4 in turn over eight moves
                                     with CONTROL bit 5: R moves by the margin

@@ -196,12 +196,17 @@ SentEvent& Bench::make_event(int index) {
     const uint16_t mask = turn % 2 == 0 ? uint16_t(number ^ uint16_t(number + 1)) : uint16_t(1u << (turn / 2 * 5 % 16));
     for (int side = 0; side < 2; ++side) event.input.errors[first_link(side)].event_number_xor = mask;
   }
+  const bool right_again = config_.numbers_right_after_return >= 0 && return_index_ >= 0 &&
+                           index >= return_index_ + config_.numbers_right_after_return;
   if (config_.offset_side >= 0 && index >= action_base_ + config_.offset_events.first &&
-      index <= action_base_ + config_.offset_events.second) {
+      index <= action_base_ + config_.offset_events.second && !right_again) {
     const uint16_t number = event.input.event_number;
     const uint16_t mask = uint16_t(number ^ uint16_t(number + config_.number_offset));
     for (int pair = 0; pair < 16; ++pair) event.input.errors[link_index(config_.offset_side, pair)].event_number_xor ^= mask;
   }
+  if (return_index_ >= 0 && index >= return_index_ && index < return_index_ + config_.return_crc_events)
+    for (int link = 0; link < kLinks; ++link)
+      if (config_.returning_links() >> link & 1) event.input.errors[link].crc_flip_bit = config_.return_crc_bit;
   if (index == jump_index_) {
     // The sorter still expects the old numbering in the event where it jumps
     const uint16_t old_number = uint16_t(config_.event_start + index);

@@ -64,6 +64,12 @@ class Bench {
   void set_number_jump(int index) { jump_index_ = index; }
   int number_jump_index() const { return jump_index_; }
 
+  // The first event not yet generated when the returning links are all aligned again
+  void mark_return() {
+    if (return_index_ < 0) return_index_ = generated_;
+  }
+  int return_index() const { return return_index_; }
+
   // The pair of a side whose head reaches the pins first
   int first_link(int side) const;
 
@@ -169,6 +175,7 @@ class Bench {
   int action_base_ = 1 << 30;
   int jump_index_ = 1 << 30;
   int slip_index_ = 1 << 30;
+  int return_index_ = -1;
 
   // Accept
   Generator accept_;

@@ -234,6 +234,19 @@ void read_case(const std::string& path, CaseConfig& c) {
           if (c.dead_links.back() < 0 || c.dead_links.back() >= sorter::kLinks) throw std::invalid_argument(link);
         }
       }
+      else if (key == "numbers_right_after_return") c.numbers_right_after_return = int(number(value));
+      else if (key == "accept_after_return") c.accept_after_return = int(number(value));
+      else if (key == "return_crc") {
+        const std::vector<std::string> fields = split(value, ' ');
+        if (fields.size() != 2) throw std::invalid_argument(value);
+        c.return_crc_events = int(number(fields[0]));
+        c.return_crc_bit = int(number(fields[1]));
+        if (c.return_crc_events < 1 || c.return_crc_bit < 32 || c.return_crc_bit > 703)
+          throw std::invalid_argument(value);
+      }
+      else if (key == "status_clear_events") c.status_clear_events = int(number(value));
+      else if (key == "status_watch") c.status_watch = number(value) != 0;
+      else if (key == "loose_after_right") c.loose_after_right = number(value) != 0;
       else throw std::invalid_argument("unknown key " + key);
     } catch (const std::exception& e) {
       throw std::runtime_error(path + ":" + std::to_string(line_number) + ": cannot read '" + line + "' (" +
@@ -241,4 +254,6 @@ void read_case(const std::string& path, CaseConfig& c) {
     }
   }
   if (c.name.empty()) throw std::runtime_error(path + ": no name");
+  if (c.return_timed() && !c.returning_links())
+    throw std::runtime_error(path + ": a return needs a dropped link side or a slip");
 }

@@ -122,7 +122,25 @@ struct CaseConfig {
   int slip_bits = 0;
   double slip_watch_us = 100.0;       // longest wait after the slip for the link to be good again
   std::vector<int> dead_links;        // data pins held low from power-up
+  // Links that return, after a side's clock drop or a slip, timed from the
+  // first event generated after the last of them is aligned again
+  int numbers_right_after_return = -1;  // the number offset ends this many events after the return
+  int accept_after_return = -1;       // no accept before this event after the return, every later one whole
+  int return_crc_events = 0;          // the returning links' frames carry a CRC error for this many events
+  int return_crc_bit = 300;
+  int status_clear_events = -1;       // returning links may stay flagged this many events after their frames are right
+  bool status_watch = false;          // LINK_STATUS, READ_POINT and LINK_ALIGNED read from the return on
+  bool loose_after_right = false;     // events from the first right frame on only need to leave
   bool host_only() const { return links_idle || forwarded_clocks_absent; }
+  bool return_timed() const {
+    return numbers_right_after_return >= 0 || accept_after_return >= 0 || return_crc_events > 0 || status_watch;
+  }
+  uint32_t returning_links() const {
+    if (slip_event >= 0) return 1u << slip_link;
+    if (drop_clock == "left") return 0x0000FFFFu;
+    if (drop_clock == "right") return 0xFFFF0000u;
+    return 0;
+  }
 };
 
 // Throws std::runtime_error with the line on anything it cannot parse.  A later

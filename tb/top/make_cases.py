@@ -257,6 +257,55 @@ SHORT += [
 ]
 
 
+# A board restarts one side. Its 16 links send numbers 3 too high from
+# action event 0, its forwarded clock and data stop at event 3 for 20 us and
+# return on the same grid, and its numbers are right again from the 21st
+# event after its links are all aligned again. The heads are spread as in
+# head_spread_readout, which puts some returning links in the band where
+# they are taken on trial. The host only reads. The readout cases accept
+# about one event in three from the 13th event after the return, while the
+# numbers are still wrong, or from the 23rd, once they are right, and every
+# accepted event must leave whole under its own number. The status cases
+# accept nothing, and LINK_STATUS must be clear after the 12th event that
+# follows the first right numbers, with R kept. The seeds of the first two readout
+# cases put two or more accepts before the numbers are right.
+RETURN = dict(patterns="dense, sparse", head_spread_ns=SPREAD_NS, drop_data=1, numbers_right_after_return=21,
+              status_clear_events=12)
+RETURN_READOUT = dict(accept_probability=0.33, loose_after_right=1, post_reset_events=45, **RETURN)
+RETURNS = [
+    ("restart_left_readout", dict(seed=90, events=4, number_offset="left 3 0-1000", drop="3 left 20",
+                                  accept_after_return=13, **RETURN_READOUT)),
+    ("restart_right_readout", dict(seed=101, events=4, number_offset="right 3 0-1000", drop="3 right 20",
+                                   accept_after_return=13, **RETURN_READOUT)),
+    ("restart_late_left_readout", dict(seed=96, events=4, number_offset="left 3 0-1000", drop="3 left 20",
+                                       accept_after_return=23, **RETURN_READOUT)),
+    ("restart_late_right_readout", dict(seed=97, events=4, number_offset="right 3 0-1000", drop="3 right 20",
+                                        accept_after_return=23, **RETURN_READOUT)),
+    ("restart_left_status", dict(seed=98, events=4, number_offset="left 3 0-1000", drop="3 left 20",
+                                 status_watch=1, post_reset_events=60, **RETURN)),
+    ("restart_right_status", dict(seed=99, events=4, number_offset="right 3 0-1000", drop="3 right 20",
+                                  status_watch=1, post_reset_events=60, **RETURN)),
+    # slip_realign with link 16's frames carrying a CRC error in the eight
+    # events after its return, among which its trial word falls
+    ("slip_realign_crc", dict(seed=86, events=6, slip="3 16 2", return_crc="8 300", status_clear_events=12,
+                              slip_watch_us=150, post_reset_events=8, **RIGHT_EARLY)),
+]
+SHORT += [(name, dict(keys, sim_seed=510 + position)) for position, (name, keys) in enumerate(RETURNS)]
+
+
+# Every link's number moves back by d at action event 14, with no accept
+# from 7 events before the move to the move and every later event accepted
+# as far as busy allows. Each accepted event must leave under its frames'
+# number and no decision may be dropped.
+NUMBER_BACK = [
+    ("number_back_%d_readout" % d, dict(seed=110 + position, events=36, patterns="sparse", number_jump="14 -%d" % d,
+                                        accept_probability=0.2, accept_gap="7-14", accept_events="15-35",
+                                        accepts_needed="15-18"))
+    for position, d in enumerate((1, 2, 5, 730))
+]
+SHORT += [(name, dict(keys, sim_seed=530 + position)) for position, (name, keys) in enumerate(NUMBER_BACK)]
+
+
 def write(directory, cases):
     os.makedirs(directory, exist_ok=True)
     for name, keys in cases:

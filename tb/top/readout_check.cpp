@@ -187,7 +187,7 @@ ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const Re
     fields.missing_columns = uint8_t(flags & 0xF);
     fields.double_error = flags & 0x10;
     fields.sequence = sequence;
-    fields.link_status = event.clean ? event.link_status : status;
+    fields.link_status = event.clean ? event.link_status | (status & event.status_may_set) : status;
     const int allowed = (side == event.double_error_side ? 0x10 : 0) | (side == event.dead_side ? 0x0F : 0);
     if (event.clean && (flags & 0x1F) != allowed)
       fail(what + ": column and double-bit flags " + hex2(flags) + ", expected " + hex2(allowed));
@@ -199,8 +199,19 @@ ReadoutCheckResult check_readout(const std::vector<RgmiiFrame>& frames, const Re
         if (first < 0) first = i;
       }
     if (differing) {
+      // Towers of another event, whole
+      std::string other;
+      for (const auto& [index, sent] : expect.sent) {
+        if (index == event.index) continue;
+        const std::vector<uint8_t> towers = readout_packet(expect.config, fields, sent.second);
+        if (std::equal(towers.begin() + kTowerOffset, towers.begin() + kFcsOffset, packet + kTowerOffset)) {
+          other = ", the towers of event " + std::to_string(sent.first);
+          break;
+        }
+      }
       fail(what + ": " + std::to_string(differing) + " bytes differ, first " + describe_packet_byte(first) +
-           " at offset " + std::to_string(first) + ": got " + hex2(packet[first]) + " expected " + hex2(model[first]));
+           " at offset " + std::to_string(first) + ": got " + hex2(packet[first]) + " expected " + hex2(model[first]) +
+           other);
     } else if (!result.first_packet_ps.count(event.index)) {
       result.first_packet_ps[event.index] = frame.start_ps;
     }

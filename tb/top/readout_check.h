@@ -50,6 +50,7 @@ struct ExpectedEvent {
   bool clean = true;              // no column may be missing and the status word must match
   sorter::RawEvent raw;
   uint32_t link_status = 0;
+  uint32_t status_may_set = 0;    // bits that a clean packet may also carry in its link status word
   int double_error_side = -1;     // that side's packet flags a double-bit error
   int dead_side = -1;             // that side's packet has every column missing
 };
@@ -61,6 +62,7 @@ struct ReadoutExpectation {
   std::vector<std::pair<uint64_t, uint64_t>> cut_windows;  // a frame cut short is allowed to start here
   std::vector<uint64_t> sequence_resets;     // clk_eth resets; the next packet has sequence 0
   uint64_t check_from_ps = 0;                // frames that start earlier are only decoded
+  std::map<int64_t, std::pair<uint16_t, sorter::RawEvent>> sent;  // index to number and towers of events on the links
 };
 
 struct ReadoutCheckResult {

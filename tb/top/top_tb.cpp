@@ -220,6 +220,16 @@ class TopTest {
   void slip_link();
   void check_slip_objects();
   int slip_exact_first_ = -1;
+
+  // RETURNING LINKS
+  void watch_return();
+  void split_after_return();
+  void watch_link_status();
+  int right_index() const;
+  bool return_lost_ = false;
+  uint64_t links_returned_ps_ = 0;
+  int unsure_first_ = -1;  // the returning links' counts may or may not include events from here to the return
+  uint32_t read_point_before_drop_ = 0;
 };
 
 static std::string hex(uint32_t value) {
@@ -403,7 +413,10 @@ void TopTest::recover(uint64_t effect, uint64_t restored, int side, const std::s
                              ? hold_read_point(restored, what)
                              : wait_ready(restored + 1000 * kMicro, restored + uint64_t(config_.timeout_us * 1e6),
                                           ("after " + what).c_str());
-  disturbed(effect > 2 * kMicro ? effect - 2 * kMicro : 0, ready + uint64_t(12 * bench_.event_period_ps()));
+  uint64_t settled = ready + uint64_t(12 * bench_.event_period_ps());
+  if (config_.accept_after_return >= 0 && bench_.return_index() >= 0)
+    settled = std::min(settled, bench_.frame_start(bench_.return_index() + config_.accept_after_return) - 2 * kMicro);
+  disturbed(effect > 2 * kMicro ? effect - 2 * kMicro : 0, settled);
   recovered_ps_ = ready;
   char text[128];
   std::snprintf(text, sizeof text, "ready %.1f us after %s", double(ready - restored) / 1e6, what.c_str());
@@ -421,6 +434,7 @@ void TopTest::recover(uint64_t effect, uint64_t restored, int side, const std::s
   }
   const int first = bench_.next_event_index() + 1;
   checked_.push_back({first, first + config_.post_reset_events - 1});
+  if (config_.return_timed() && bench_.return_index() >= 0) split_after_return();
 }
 
 void TopTest::reset_domain() {
@@ -461,9 +475,15 @@ void TopTest::reset_domain() {
 void TopTest::drop_clock() {
   const int which = config_.drop_clock == "left" ? 0 : config_.drop_clock == "right" ? 1 : 2;
   if (config_.outage_reads) read_before_outage(which);
+  if (config_.status_watch) read_point_before_drop_ = bench_.spi_read(kReadPoint);
   const uint64_t from = bench_.now() + 700000;
   const uint64_t to = from + uint64_t(config_.drop_us * 1e6);
   bench_.drop_clock(which, from, to);
+  if (which < 2) {
+    unsure_first_ = bench_.next_event_index() - 1;
+    while (bench_.frame_start(unsure_first_) + uint64_t(bench_.event_period_ps()) <= from) ++unsure_first_;
+    if (config_.return_timed()) watch_return();
+  }
   if (config_.outage_packets && which < 2) {
     // Events whose frames lie wholly inside the outage, one period clear of the stop
     const uint64_t spread = uint64_t((config_.head_spread_ns + config_.skew_ps / 1000.0 + 1.0) * 1000.0);
@@ -503,6 +523,18 @@ void TopTest::drop_clock() {
   }
   returned_ps_ = to;
   recover(from, to, which < 2 ? which : -1, config_.drop_clock + " clock return");
+  if (!config_.return_timed() || which == 2) return;
+  bench_.probe(0, nullptr);
+  if (bench_.return_index() < 0) {
+    fail("the " + config_.drop_clock + " links were never seen aligned again after the clock returned");
+    return;
+  }
+  char text[192];
+  std::snprintf(text, sizeof text, "%s links aligned again at %.1f us, event %u the first after it, right numbers from "
+                "event %u", config_.drop_clock.c_str(), double(links_returned_ps_) / 1e6,
+                unsigned(bench_.event_number(bench_.return_index())), unsigned(bench_.event_number(right_index())));
+  note(text);
+  if (config_.status_watch) watch_link_status();
 }
 
 // RUN
@@ -569,6 +601,9 @@ void TopTest::run() {
   if (config_.number_jump_event >= 0) watched.insert(0);
   if (config_.offset_side >= 0)
     for (int pair = 0; pair < 16; ++pair) watched.insert(link_index(config_.offset_side, pair));
+  if (config_.return_crc_events > 0)
+    for (int link = 0; link < kLinks; ++link)
+      if (config_.returning_links() >> link & 1) watched.insert(link);
   if (!watched.empty()) watched.insert(watched.count(0) ? 31 : 0);
   for (int link : watched) {
     counters_before_.push_back({link, bench_.spi_read(kCrcErrors + link)});
@@ -647,16 +682,22 @@ void TopTest::run() {
     const int link = key % 100;
     const bool crc = key < 100;
     const uint32_t after = bench_.spi_read((crc ? kCrcErrors : kEventMismatch) + link);
-    uint32_t expected_count = 0;
+    uint32_t expected_count = 0, unsure = 0;
+    const bool returning = (config_.returning_links() >> link & 1) && unsure_first_ >= 0;
     for (const auto& [index, event] : bench_.events()) {
       if (index < checked_.front().first) continue;
+      // Frames cut by the loss or read before the link found its word boundary again
+      if (returning && index >= unsure_first_ && (bench_.return_index() < 0 || index < bench_.return_index())) {
+        ++unsure;
+        continue;
+      }
       const ReceivedFrame frame = receive_frame(event.frames[link]);
       if (crc ? !frame.crc_ok : frame.event_number != event.input.event_number) ++expected_count;
     }
-    if (after - before != expected_count)
+    if (after - before < expected_count || after - before > expected_count + unsure)
       fail(std::string(crc ? "CRC_ERRORS[" : "EVENT_MISMATCH[") + std::to_string(link) + "] went from " +
-           std::to_string(before) + " to " + std::to_string(after) + ", expected " +
-           std::to_string(expected_count) + " more");
+           std::to_string(before) + " to " + std::to_string(after) + ", expected " + std::to_string(expected_count) +
+           (unsure ? " to " + std::to_string(expected_count + unsure) : std::string()) + " more");
   }
   check_frames();
   if (config_.readout()) check_packets();
@@ -851,6 +892,9 @@ int TopTest::accept_level(int frame) {
       level |= random.unit() < config_.accept_probability;
     }
     for (const auto& gap : config_.accept_gaps) level &= !(offset >= gap.first && offset <= gap.second);
+    if (config_.accept_after_return >= 0 &&
+        (bench_.return_index() < 0 || index < bench_.return_index() + config_.accept_after_return))
+      level = 0;
 
     // The trigger honours busy after its reaction time
     const uint64_t start = bench_.frame_start(index);
@@ -993,6 +1037,8 @@ void TopTest::check_packets() {
       if (w.unaligned_side >= 0 && index >= w.first - 2 && index <= w.last + 2) return true;
     return false;
   };
+  for (const auto& [index, event] : bench_.events())
+    if (index >= accept_from_ - 8) expect.sent[index] = {event.input.event_number, raw_towers(event.frames)};
   int accepted = 0, rejects = 0, withheld = 0;
   std::string accepted_numbers;
   for (size_t i = 0; i < latency_changes_.size(); ++i) rejects += int(latency_.rejects_at(i));
@@ -1015,6 +1061,9 @@ void TopTest::check_packets() {
     e.clean = !touched(index);
     if (index == buffer_upset_.first && buffer_upset_.second) e.double_error_side = 0;
     if (e.clean) e.link_status = expected(event).link_status;
+    if (config_.status_clear_events >= 0 && bench_.return_index() >= 0 && index >= right_index() &&
+        index <= right_index() + config_.status_clear_events)
+      e.status_may_set = config_.returning_links();
     if (index >= outage_.first && index <= outage_.last) {
       EventInput input = event.input;
       for (int pair = 0; pair < 16; ++pair) input.errors[link_index(outage_.side, pair)].misaligned = true;
@@ -1089,6 +1138,9 @@ void TopTest::check_packets() {
       check_counter(name, before, now, uint32_t(2 * result.events_sent), uint32_t(2 * result.events_sent));
     else if (name == "ACCEPTS" && quiet) check_counter(name, before, now, uint32_t(accepted), uint32_t(accepted));
     else if ((name == "READOUT_CORRECTED" || name == "READOUT_UNCORRECTABLE") && !injections_.empty()) continue;
+    // After a backward move of the numbering every decision must still find its slot
+    else if (name == "DECISIONS_DROPPED" && config_.number_jump_event >= 0 && int16_t(config_.number_jump) < 0)
+      check_counter(name, before, now, 0, 0);
     // The event where the numbering jumps is stored under its frames' number and decided under the old one
     else if ((name == "DECISIONS_DROPPED" || name == "READOUT_ORPHANS") && config_.number_jump_event >= 0)
       check_counter(name, before, now, 0, 0xFFFF);
@@ -1887,6 +1939,139 @@ void TopTest::check_kept(const std::map<int, const CapturedFrame*>& frame_of, do
   }
 }
 
+// RETURNING LINKS
+// The return is taken from the design's own aligned bits, sampled every
+// 100 ns, because a LINK_ALIGNED read over SPI takes 6 us. Events are
+// counted from the first one whose frames were not yet generated then, so
+// that a fault that ends or starts there reaches whole frames only.
+void TopTest::watch_return() {
+  const uint32_t links = config_.returning_links();
+  bench_.probe(100000, [this, links](uint64_t time) {
+    const uint32_t aligned = uint32_t(upset::value("link_aligned")) & links;
+    if (aligned != links) {
+      return_lost_ = true;
+    } else if (return_lost_ && bench_.return_index() < 0) {
+      bench_.mark_return();
+      links_returned_ps_ = time;
+    }
+  });
+}
+
+int TopTest::right_index() const {
+  const int back = bench_.return_index();
+  return back + (config_.numbers_right_after_return >= 0 ? config_.numbers_right_after_return
+                                                          : config_.return_crc_events);
+}
+
+// An excluded link is flagged until a later trial takes it back, so the
+// events from the first right frame to status_clear_events after it only
+// need to leave
+void TopTest::split_after_return() {
+  const Window window = checked_.back();
+  checked_.pop_back();
+  const int right = right_index();
+  const int settled = right + std::max(0, config_.status_clear_events) + 1;
+  const std::vector<Window> parts = {{window.first, std::min(window.last, right - 1)},
+                                     {std::max(window.first, right), std::min(window.last, settled - 1), -1, true},
+                                     {std::max(window.first, settled), window.last, -1, config_.loose_after_right}};
+  for (const Window& part : parts)
+    if (part.last >= part.first) checked_.push_back(part);
+  note("events " + std::to_string(bench_.event_number(right)) + " to " +
+       std::to_string(bench_.event_number(settled - 1)) + " must leave, objects compared " +
+       (config_.loose_after_right ? std::string("up to ") + std::to_string(bench_.event_number(right - 1))
+                                  : std::string("again from ") + std::to_string(bench_.event_number(settled))));
+}
+
+// LINK_STATUS is read back to back from the time the design is ready again,
+// with READ_POINT and LINK_ALIGNED in every fourth turn. While the returning
+// links' numbers are wrong their bits must be set, no other bit may be, and
+// a read that starts 2 us or more into the frame after the
+// status_clear_events-th one after the first right frame must be clear, with
+// R as before the drop.
+void TopTest::watch_link_status() {
+  const uint32_t side = config_.returning_links();
+  const std::string& name = config_.drop_clock;
+  const int right = right_index();
+  const uint64_t wrong_until = bench_.frame_start(right);
+  const uint64_t clear_from = bench_.frame_start(right + config_.status_clear_events + 1) + 2 * kMicro;
+  const uint64_t end = clear_from + 40 * kMicro;
+  uint64_t unflagged_at = 0, stray_at = 0, late_at = 0, cleared = 0, again = 0, moved_at = 0, unaligned_at = 0;
+  uint32_t unflagged = 0, stray = 0, late = 0, moved = 0, unaligned = 0;
+  int reads = 0;
+  for (int turn = 0; bench_.now() < end; ++turn) {
+    if (turn % 4 == 3) {
+      const uint32_t read_point = bench_.spi_read(kReadPoint);
+      if ((read_point & 0x1FF) != (read_point_before_drop_ & 0x1FF) && !moved_at) {
+        moved = read_point;
+        moved_at = bench_.now();
+      }
+      const uint32_t aligned = bench_.spi_read(kLinkAligned);
+      if (aligned != 0xFFFFFFFFu && !unaligned_at) {
+        unaligned = aligned;
+        unaligned_at = bench_.now();
+      }
+      continue;
+    }
+    const uint64_t start = bench_.now();
+    const uint32_t status = bench_.spi_read(kLinkStatus);
+    ++reads;
+    if (bench_.now() <= wrong_until && (status & side) != side && !unflagged_at) {
+      unflagged = status;
+      unflagged_at = start;
+    }
+    if ((status & ~side) && !stray_at) {
+      stray = status;
+      stray_at = start;
+    }
+    if (status && start >= clear_from && !late_at) {
+      late = status;
+      late_at = start;
+    }
+    if (!status && start >= wrong_until && !cleared) cleared = start;
+    if (status && cleared && !again) again = start;
+  }
+
+  char text[256];
+  auto us = [](uint64_t time) { return double(time) / 1e6; };
+  const double period = bench_.event_period_ps();
+  std::snprintf(text, sizeof text,
+                "%d LINK_STATUS reads to %.1f us, %s links' numbers right from %.1f us, first clear read at %.1f us",
+                reads, us(bench_.now()), name.c_str(), us(wrong_until), us(cleared));
+  note(text);
+  if (unflagged_at) {
+    std::snprintf(text, sizeof text, "LINK_STATUS %s at %.1f us, while the %s links carry wrong numbers",
+                  hex(unflagged).c_str(), us(unflagged_at), name.c_str());
+    fail(text);
+  }
+  if (stray_at) {
+    std::snprintf(text, sizeof text, "LINK_STATUS %s at %.1f us flags links other than the %s ones", hex(stray).c_str(),
+                  us(stray_at), name.c_str());
+    fail(text);
+  }
+  if (late_at) {
+    std::snprintf(text, sizeof text,
+                  "LINK_STATUS %s at %.1f us, %.0f events after the %s links' numbers were right again from event %u",
+                  hex(late).c_str(), us(late_at), double(late_at - wrong_until) / period, name.c_str(),
+                  unsigned(bench_.event_number(right)));
+    fail(text);
+  }
+  if (again) {
+    std::snprintf(text, sizeof text, "LINK_STATUS set again at %.1f us after a clear read at %.1f us", us(again),
+                  us(cleared));
+    fail(text);
+  }
+  if (moved_at) {
+    std::snprintf(text, sizeof text, "READ_POINT %s at %.1f us, %s before the drop", hex(moved).c_str(), us(moved_at),
+                  hex(read_point_before_drop_).c_str());
+    fail(text);
+  }
+  if (unaligned_at) {
+    std::snprintf(text, sizeof text, "LINK_ALIGNED %s at %.1f us, after the design was ready again",
+                  hex(unaligned).c_str(), us(unaligned_at));
+    fail(text);
+  }
+}
+
 // LINK SLIP
 // The slipped link must be flagged while it realigns, then be good again a
 // few events after it is aligned, with R, STATUS bit 8 and every frame kept
@@ -1913,16 +2098,30 @@ void TopTest::slip_link() {
       ++losses;
     } else if (aligned && lost && !returned) {
       returned = time;
+      bench_.mark_return();
     }
   });
+  unsure_first_ = bench_.slip_index();
   checked_.back().last = std::min(checked_.back().last, last_complete_before(slip));
   const int loose_first = checked_.back().last + 1;
 
-  // Watch until LINK_STATUS has read clear for 20 us, or the limit
+  // Watch until LINK_STATUS has read clear for 20 us, or the limit. With
+  // CRC errors after the return, a clear read counts only once the link's
+  // frames are right again, and every read from status_clear_events after
+  // that must be clear.
   const uint64_t limit = slip + uint64_t(config_.slip_watch_us * 1e6);
   const double period = bench_.event_period_ps();
-  uint64_t flagged = 0, cleared = 0, again = 0, stray_at = 0, unaligned_read = 0, unflagged = 0;
-  uint32_t status = 0, stray = 0, aligned = 0;
+  const bool errors_after = config_.return_crc_events > 0;
+  auto right_from = [&]() {
+    return !errors_after ? 0 : bench_.return_index() < 0 ? UINT64_MAX : bench_.frame_start(right_index()) + 2 * kMicro;
+  };
+  auto clear_from = [&]() {
+    return bench_.return_index() < 0 || config_.status_clear_events < 0
+               ? UINT64_MAX
+               : bench_.frame_start(right_index() + config_.status_clear_events + 1) + 2 * kMicro;
+  };
+  uint64_t flagged = 0, cleared = 0, again = 0, stray_at = 0, unaligned_read = 0, unflagged = 0, late_at = 0;
+  uint32_t status = 0, stray = 0, aligned = 0, late = 0;
   for (int turn = 0; bench_.now() < limit && !(cleared && bench_.now() >= cleared + 20 * kMicro); ++turn) {
     if (turn % 2) {
       if (turn % 4 == 3) {
@@ -1933,7 +2132,12 @@ void TopTest::slip_link() {
       continue;
     }
     const bool down = lost && !returned && bench_.now() >= lost + uint64_t(2 * period);
+    const uint64_t start = bench_.now();
     status = bench_.spi_read(kLinkStatus);
+    if (errors_after && (status & bit) && start >= clear_from() && !late) {
+      late = status;
+      late_at = start;
+    }
     if (!(status & bit) && down && !returned && !unflagged) unflagged = bench_.now();
     if ((status & ~bit) != dead && !stray) {
       stray = status;
@@ -1942,7 +2146,7 @@ void TopTest::slip_link() {
     if (status & bit) {
       if (!flagged) flagged = bench_.now();
       if (cleared && !again) again = bench_.now();
-    } else if (flagged && returned && !cleared) {
+    } else if (flagged && returned && !cleared && start >= right_from()) {
       cleared = bench_.now();
     }
   }
@@ -1958,6 +2162,9 @@ void TopTest::slip_link() {
                 name.c_str(), config_.slip_bits, us(slip), us(flagged), us(lost), us(returned), losses,
                 us(unaligned_read), us(cleared));
   note(text);
+  if (errors_after && bench_.return_index() >= 0)
+    note(name + "'s frames carry a CRC error in events " + std::to_string(bench_.event_number(bench_.return_index())) +
+         " to " + std::to_string(bench_.event_number(right_index() - 1)));
   if (!lost) fail(name + " never lost alignment after its stream moved, so it never realigned");
   else if (!returned)
     fail(name + " not aligned again " + std::to_string(int(config_.slip_watch_us)) + " us after its stream moved");
@@ -1971,6 +2178,13 @@ void TopTest::slip_link() {
     std::snprintf(text, sizeof text, "LINK_STATUS %s at %.1f us, %.0f events after %s realigned at %.1f us",
                   hex(status).c_str(), us(bench_.now()), double(bench_.now() - returned) / period, name.c_str(),
                   us(returned));
+    fail(text);
+  }
+  if (late) {
+    std::snprintf(text, sizeof text, "LINK_STATUS %s at %.1f us, %.0f events after %s's frames were right again from "
+                  "event %u", hex(late).c_str(), us(late_at),
+                  double(late_at - bench_.frame_start(right_index())) / period, name.c_str(),
+                  unsigned(bench_.event_number(right_index())));
     fail(text);
   }
   if (again) fail("LINK_STATUS bit " + std::to_string(link) + " set again at " + std::to_string(again / 1000) + " ns");
@@ -1990,7 +2204,10 @@ void TopTest::slip_link() {
   // Frames that start a period after the loss and two before the return
   // are taken with the link unaligned, its towers zero and its bit set. The
   // others up to kReturnEvents periods after the return must only leave.
-  const uint64_t compare_from = (returned ? returned : bench_.now()) + uint64_t(kReturnEvents * period);
+  uint64_t compare_from = (returned ? returned : bench_.now()) + uint64_t(kReturnEvents * period);
+  if (errors_after && bench_.return_index() >= 0)
+    compare_from = std::max(compare_from,
+                            bench_.frame_start(right_index() + std::max(0, config_.status_clear_events) + 1));
   int down_first = loose_first, down_last = loose_first - 1;
   if (lost && returned) {
     while (bench_.frame_start(down_first) < lost + uint64_t(period)) ++down_first;
@@ -2055,16 +2272,28 @@ void TopTest::check_frames() {
     fail("obj_data changes at scattered phases of obj_clk, spread " + std::to_string(capture.eye_spread_ps) + " ps");
   if (capture.ambiguous_samples) fail("obj_data changes at the sampling instant");
 
-  std::map<uint16_t, int> index_of;
-  for (const auto& [index, event] : bench_.events()) index_of[event.input.event_number] = index;
+  // After the upstream numbering moves back, two events can carry one number,
+  // and the frame belongs to the one whose header was due nearest its own
+  std::map<uint16_t, std::vector<int>> indices_of;
+  for (const auto& [index, event] : bench_.events()) indices_of[event.input.event_number].push_back(index);
+  auto index_of = [&](const CapturedFrame& frame) {
+    const auto found = indices_of.find(frame.event_number);
+    if (found == indices_of.end()) return -1;
+    int best = found->second.back();
+    for (int index : found->second)
+      if (std::llabs(int64_t(frame.header_start_ps) - int64_t(bench_.header_time(index))) <
+          std::llabs(int64_t(frame.header_start_ps) - int64_t(bench_.header_time(best))))
+        best = index;
+    return best;
+  };
 
   // Accept is timed from predicted headers, so every header must fall close to its prediction
   if (config_.readout()) {
     double worst = 0;
     for (const CapturedFrame& frame : capture.frames) {
-      const auto found = index_of.find(frame.event_number);
-      if (found == index_of.end() || found->second < accept_from_) continue;
-      worst = std::max(worst, std::fabs(double(frame.header_start_ps) - double(bench_.header_time(found->second))));
+      const int index = index_of(frame);
+      if (index < 0 || index < accept_from_) continue;
+      worst = std::max(worst, std::fabs(double(frame.header_start_ps) - double(bench_.header_time(index))));
     }
     std::snprintf(text, sizeof text, "headers within %.1f ns of the times accept was driven from", worst / 1000);
     note(text);
@@ -2072,15 +2301,14 @@ void TopTest::check_frames() {
   }
   std::map<int, const CapturedFrame*> frame_of;
   for (const CapturedFrame& frame : capture.frames) {
-    const auto found = index_of.find(frame.event_number);
+    const int index = index_of(frame);
     const bool late = frame.header_start_ps > bench_.frame_start(checked_.front().first);
-    if (found == index_of.end()) {
+    if (index < 0) {
       if (late) fail("frame for event " + std::to_string(frame.event_number) + " that was never sent");
       continue;
     }
-    if (frame_of.count(found->second) && late)
-      fail("second frame for event " + std::to_string(frame.event_number));
-    frame_of[found->second] = &frame;
+    if (frame_of.count(index) && late) fail("second frame for event " + std::to_string(frame.event_number));
+    frame_of[index] = &frame;
   }
 
   double latency_min = 1e18, latency_max = 0;
@@ -2187,9 +2415,7 @@ void TopTest::check_frames() {
     bool found = false;
     for (const CapturedFrame& frame : capture.frames) {
       if (frame.header_start_ps < returned_ps_) continue;
-      const auto index = index_of.find(frame.event_number);
-      if (index == index_of.end()) continue;
-      const SentEvent* event = bench_.event_at(index->second);
+      const SentEvent* event = bench_.event_at(index_of(frame));
       if (!event) continue;
       EventInput input = event->input;
       input.config = TriggerConfig{};
