@@ -135,8 +135,9 @@ Latency
 
 Re-measurement
   R is measured again whenever a synchronized ``link_aligned`` bit changes or
-  ``measure_request`` is set. While R is valid, that measurement runs beside
-  normal operation. Every event is still read at the held R and gets its
+  ``measure_request`` is set, and for the retrial of excluded links (below).
+  While R is valid, that measurement runs beside normal operation. Every
+  event is still read at the held R and gets its
   output frame at the unchanged latency, nothing is drained, and
   ``read_point_valid`` (STATUS bit 8) stays set. A link that is not aligned,
   or whose head is not at R, is marked bad in the link status word of each
@@ -173,6 +174,17 @@ Re-measurement
     included, and a set bit excludes it until the next measurement, which
     tries it again. A link that is not aligned is not tried. R, the reads
     and the frames are not affected by the trial.
+
+  A link that stays aligned after a failed trial gives no alignment change,
+  so the design starts the next measurement itself. In normal reading, while
+  an aligned link has realigned or been excluded by a trial since the last
+  measurement that kept or moved R, R is measured again at every eighth read
+  point. No measurement that is under way is restarted for this. A link
+  whose frames come right is therefore included again within 12 event
+  periods (24 µs) of its first good frame, with no host action. A link that
+  fails every trial is included for about one link status word in ten, and
+  its bit is set in that word as well. An unaligned or dead link starts no
+  retrial.
 
   A link that has slipped is emptied until the trailers are taken, except
   for a head that shows 110 cycles or more after R (150 − FIFO_SPAN), which

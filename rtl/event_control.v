@@ -148,10 +148,11 @@ module event_control #(
     // A restart is acted on one cycle after its cause, which keeps the phase
     // compare off the loads of the measurement registers.
     wire restart, jump;
+    wire retry;
 
     tmr_reg #(.WIDTH(2)) restart_register (
         .clk(clk), .reset(reset), .load(1'b1),
-        .next({(aligned_sync != aligned_last) || measure_request || marker_jump, marker_jump}),
+        .next({(aligned_sync != aligned_last) || measure_request || marker_jump || retry, marker_jump}),
         .value({restart, jump})
     );
 
@@ -581,6 +582,22 @@ module event_control #(
     assign scan_issue = pulse_issue;
     assign scan_start = pulse_scan;
     assign frame_start = pulse_frame;
+
+    // RETRIAL
+    // The measurement is restarted in the background at every eighth tick
+    // in RUN while an aligned link is not steady, because a link that failed
+    // its trial and stays aligned brings no alignment change to try it again.
+    // The gap keeps a link that fails every trial to about one included
+    // status word in ten.
+    wire [2:0] retry_count;
+    wire       retry_wait = state == RUN && (aligned_sync & ~steady) != 32'd0;
+
+    tmr_reg #(.WIDTH(4)) retry_register (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next({retry_wait && pulse_tick && retry_count == 3'd7,
+               retry_wait ? retry_count + {2'd0, pulse_tick} : 3'd0}),
+        .value({retry, retry_count})
+    );
 
     // EVENT HISTORY
     // Entry m holds the event read m periods before the current one. Valid

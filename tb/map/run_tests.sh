@@ -83,6 +83,7 @@ queue "$core" FAIL remeasure_hidden_unsure "dropped for a re-measurement that ke
 queue "$core" FAIL remeasure_hidden_nopark "included links differ after the trial,not included again" +test=remeasure_hidden +inject=nopark
 queue "$core" FAIL remeasure_late_fallback "loss of the late side stopped the reads,read point moved by the loss" +test=remeasure_late +inject=fallback
 queue "$core" FAIL remeasure_stray_notrial "included links differ after the trial,stray link not excluded" +test=remeasure_stray +inject=notrial
+queue "$core" FAIL remeasure_stray_noretry "not included again" +test=remeasure_stray +inject=noretry
 queue "$core" FAIL readpoint_unhide "included links differ" +test=readpoint +inject=unhide
 queue "$core" FAIL dense_shift "read point changed while valid" +test=dense +inject=shift
 queue "$core" FAIL remeasure_move_kept "kept R although it moves R,did not move,did not drop the read point valid" +test=remeasure_move +inject=kept
@@ -98,8 +99,8 @@ wait
 
 cat "$build"/*.verdict
 count=$(cat "$build"/*.verdict | grep -c '^ok')
-if [ "$count" -ne 47 ] || grep -q '^FAIL' "$build"/*.verdict; then
-    echo "map tests: $count of 47 as expected"
+if [ "$count" -ne 48 ] || grep -q '^FAIL' "$build"/*.verdict; then
+    echo "map tests: $count of 48 as expected"
     exit 1
 fi
-echo "map tests: 47 of 47 as expected"
+echo "map tests: 48 of 48 as expected"

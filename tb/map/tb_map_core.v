@@ -413,6 +413,7 @@ module tb_map_core;
             if (link_included != (held_included & ~(trial_links & number_shifted)))
                 fail("included links differ after the trial of hidden links");
             trial_rejects = trial_rejects + ((held_included & ~link_included) != 32'd0);
+            steady_links = steady_links & ~(trial_links & number_shifted);
             held_included = link_included;
             trial_open = 1'b0;
         end
@@ -714,7 +715,7 @@ module tb_map_core;
     integer reset_cycle = -1;
     integer first_after_reset_checked = 0;
     integer point_before_reset;
-    integer point_before, measurements_before, ticks_before, give_up;
+    integer point_before, measurements_before, ticks_before, give_up, rejects_before;
     integer upset_copy, upset_bank, upset_address;
 
     task wait_cycles;
@@ -936,6 +937,8 @@ module tb_map_core;
                                                && !dut.control.unsure;
         if (inject_name == "notrial")
             force dut.control.trial = 32'd0;
+        if (inject_name == "noretry")
+            force dut.control.retry = 1'b0;
         if (inject_name == "nopark")
             force dut.reader.park_now = 1'b0;
 
@@ -1033,10 +1036,43 @@ module tb_map_core;
                 fail("no trial of hidden links was judged");
             if (test_name == "remeasure_hidden" && link_included != 32'hFFFF_FFFF)
                 fail("returned side not included again");
-            if (test_name == "remeasure_stray" && link_included != ~(32'd1 << 20))
+            if (test_name == "remeasure_stray" && (trial_rejects == 0 || (link_included | (32'd1 << 20)) != 32'hFFFF_FFFF))
                 fail("stray link not excluded or returned side not included");
             if (test_name == "remeasure_stray" && mismatch_pulses == 0)
                 fail("no mismatch pulse from the stray link");
+
+            // Link 20 must be tried again while it stays aligned. Its numbers
+            // come right just after such a trial has excluded it again, so the
+            // next trial is judged on right heads. A later measurement must
+            // then include it, with R and every read kept. Its status bit is
+            // not compared until then.
+            if (test_name == "remeasure_stray") begin
+                rejects_before = trial_rejects;
+                give_up = scans + 16;
+                while (trial_rejects == rejects_before && scans < give_up)
+                    @(posedge clk);
+                if (trial_rejects == rejects_before)
+                    fail("stray link not tried again while its numbers were wrong");
+                for (event_index = (cycle - MARKER_FIRST) / 150 - 1; event_index < MAPS; event_index = event_index + 1) begin
+                    expected_status[event_index] = expected_status[event_index] & ~(32'd1 << 20);
+                    if (event_index < (cycle - MARKER_FIRST) / 150 + 24)
+                        status_unknown[event_index] = status_unknown[event_index] | (32'd1 << 20);
+                end
+                number_shifted[20] = 1'b0;
+                give_up = scans + 24;
+                while (link_included != 32'hFFFF_FFFF && scans < give_up)
+                    @(posedge clk);
+                $display("stray link included again after %0d scans", scans + 24 - give_up);
+                if (link_included != 32'hFFFF_FFFF)
+                    fail("stray link not included again after its numbers came right");
+                wait_scans(4);
+                if (link_included != 32'hFFFF_FFFF)
+                    fail("stray link excluded again after its numbers came right");
+                if (read_point != point_before)
+                    fail("read point moved while the stray link was tried again");
+                if (fallbacks != 0 || skipped_events != 0)
+                    fail("events were skipped while the stray link was tried again");
+            end
         end else if (test_name == "remeasure_move") begin
             wait_scans(4);
             point_before = read_point;

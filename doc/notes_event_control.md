@@ -15,7 +15,7 @@ While R is read, a FIFO shows the next head only after the reader has taken the 
 
 - Arrivals from R + 1 to R + 127 are treated as overlapped. An overlapped link that stayed aligned since the last completed measurement (the triplicated `steady` mask) keeps its included bit.
 - Only an overlapped winner makes the result unsure, and it goes to the full sequence even when it is within one cycle.
-- An aligned overlapped link that is not steady, because it realigned since the last measurement or failed a trial since, is included on trial when R is retained, wherever it lies in the band. The triplicated `trial` mask holds these links until the next `status_valid`. Every trial link is included for that word, so its bit is its own slip, wrong number, underflow, incomplete frame or CRC error, never the reader's `~included` term. A set bit clears both its included and its `steady` bit, so the next measurement tries it again. A link that is not aligned is never on trial. `selection_register` takes the trial's result as a third load, after an installation and a retain.
+- An aligned overlapped link that is not steady, because it realigned since the last measurement or failed a trial since, is included on trial when R is retained, wherever it lies in the band. The triplicated `trial` mask holds these links until the next `status_valid`. Every trial link is included for that word, so its bit is its own slip, wrong number, underflow, incomplete frame or CRC error, never the reader's `~included` term. A set bit clears both its included and its `steady` bit, so the next measurement tries it again (next section). A link that is not aligned is never on trial. `selection_register` takes the trial's result as a third load, after an installation and a retain.
 - A link without a fresh arrival counts as overlapped. A slipped link keeps a head that shows from t = 110 on. When that head shows in the period before CAPTURE, it stays at the output until R, so CAPTURE sees no edge, and for R from 23 up the next head shows only at R + 127, after CAPTURE. The arrival register then still holds a value from an earlier capture, often in the band. The band's shift at stage 1 takes the candidate's eligible bit, so this needs no mask of its own. An unaligned link also counts as overlapped, and is neither kept nor tried, since it is not steady and not aligned.
 - The top-level cases `slip_realign` and `slip_realign_dead_link` put R at 25 with the right heads hidden and move one right link's bit stream two bits later. The link is flagged while it realigns, its first measurement after the return does not see its head, and the bench reads its LINK_STATUS bit clear 10 µs (five events) after it is aligned again, with R and every frame kept. In the second case link 23 is dead from power-up and stays flagged.
 - The band and the reload of `steady` cost 16 more triplicated target bits and 32 triplicated mask bits, and the trial 32 more.
@@ -28,6 +28,21 @@ Before the trial, an overlapped realigned link made the result unsure. With head
 | read point installed again | yes, ready again at 896,353 ns, 0x50159 | no |
 | first correct object frame after the return | event 442, 322.1 us | event 437, 312.1 us |
 | READOUT_ORPHANS | up by 8 | unchanged |
+
+## Retrial of excluded links
+
+A link that fails its trial and stays aligned makes no alignment change, so event control starts the next measurement itself.
+
+- `retry_register` holds a count of ticks (3 bits) and the `retry` pulse, triplicated. It counts while the state is RUN and any aligned link is not steady (`aligned_sync & ~steady`), and clears otherwise. At the eighth tick `retry` is set for one cycle and joins the restart terms, so the measurement runs in the background like one started by an alignment change or CONTROL bit 5.
+- A retrial that finds the links as before keeps R. The reads, the frames, the offset and STATUS bit 8 are untouched, and only the included links and the reference link are loaded. A result that moves R or is unsure is treated as for any other measurement.
+- The count runs only in RUN, so a retrial never restarts a measurement under way, and any other restart still wins. An unaligned link is not counted, so a dead link starts nothing.
+- A link that fails every trial (out of step, or with wrong numbers for good) gives a background measurement about every ten periods for as long as it stays aligned. We chose the gap of eight ticks to keep such a link to about one included status word in ten. A shorter gap would bring a link back sooner but include a bad link more often.
+- From a failed trial word, the eighth tick, one period of SETTLE at most, CAPTURE and EVALUATE put the next trial word 10 or 11 periods later. A link whose frames come right is therefore included again within 12 periods of its first good frame.
+- A result that is set aside loads nothing and leaves `steady` as it was, so a link that realigned while an included link is still away keeps the count running. Those retrials are set aside as well and change nothing until the missing link returns.
+
+The map bench's `remeasure_stray` case lets link 20's numbers come right just after a retrial has excluded it again. It is included again 9 scans later, with R kept and no event skipped. The planted `remeasure_stray_noretry` holds `retry` low and fails there.
+
+Event control alone (`synth_ecp5 -nowidelut`) grows from 1,869 to 1,917 LUT4 and from 1,774 to 1,786 flip-flops, and `CCU2C` go from 367 to 365. The new logic is the 32-bit reduction of `aligned_sync & ~steady` and the three copies of the count.
 
 ## Slipped links that arrive early
 
@@ -116,7 +131,7 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `remeasure_hold` | The right side, six cycles later than the left, leaves for 900 cycles and returns one cycle later. The result without it is set aside, the result after it is retained, two hidden left links keep their inclusion, and no event is skipped. |
 | `remeasure_move` | The right side returns five cycles later. Reads go on until the measurement ends, then R moves from 77 to 82 through the full sequence and four events have no scan. |
 | `remeasure_hidden` | Both sides share the latest arrival and the right side returns 28 cycles early, hidden behind the trailers. R is kept with no read lost, the side is on trial, and it is included again after its first status word. |
-| `remeasure_stray` | As `remeasure_hidden`, but link 20 returns with head numbers 64 ahead. The trial excludes link 20 alone, R is kept and no read is lost. |
+| `remeasure_stray` | As `remeasure_hidden`, but link 20 returns with head numbers 64 ahead. The trial excludes link 20 alone, R is kept and no read is lost. Retrials try it again while it stays aligned, and once its numbers are right it is included again with R kept and no event skipped. |
 | `remeasure_late` | The right side holds the latest heads and the left heads come 26 cycles earlier than the right ones, all hidden while R is read. The right side leaves for 900 cycles and returns one cycle later. The unsure result without it is set aside, the result after it is retained, and no event is skipped. |
 | `measure_request` | A request with nothing changed keeps R with no read lost. A request after `READ_MARGIN` goes from 4 to 7 moves R from 37 to 40 through the full sequence, and five events have no scan. |
 | `evaluate_upset` | One copy of the winner, the new R, `point_held` and `unsure` is flipped in the cycles that use them, in a full and in a background measurement. R and the decision are unchanged. |
@@ -130,19 +145,20 @@ The evaluation keeps its rule, its counts and its cycle of decision, but holds f
 | `move`, other margins | R from 47 to 44 (six periods), 149 to 2 (six), 3 to 148 (six) and 44 to 70 (five), each with every number right. |
 | `move_step` (planted) | Every counter step held at one, which counts the two ticks of the move period. The event number and the frame header differ from the event read. |
 
-Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held high (`remeasure_hidden_unsure`), a reader that empties every head of a slipped link (`remeasure_hidden_nopark`), a trial that never excludes (`remeasure_stray_notrial`), the rule of 6a67f63 that takes every unsure result to the full sequence (`remeasure_late_fallback`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
+Every bench case also checks that a period never passes without a read while `read_point_valid` was set at the previous tick, and that R never changes while it is valid. Planted faults show each new check failing: a request that never reaches event control (`measure_request_ignored`), all three copies flipped (`evaluate_upset_triple`), a retain that is never allowed (`remeasure_hold_full`), one missed read (`remeasure_hold_noread`), a retain that is always allowed (`remeasure_move_kept`), the unsure flag held high (`remeasure_hidden_unsure`), a reader that empties every head of a slipped link (`remeasure_hidden_nopark`), a trial that never excludes (`remeasure_stray_notrial`), no retrial (`remeasure_stray_noretry`), the rule of 6a67f63 that takes every unsure result to the full sequence (`remeasure_late_fallback`), no overlap band (`readpoint_unhide`) and a forced R (`dense_shift`).
 
 ## Limits and open points
 
 - The gap on a move was derived as four to six periods between the last old read and the first new one. The benches show five and six periods. A move with R at phase 0 or 1 was not run.
 - With a margin of 21 cycles or more the latest link can lie in the overlap band after a realignment, so the result is unsure and the realignment loses events, although the latency is still kept. Up to 20 cycles a realignment within one cycle of the latest arrival always keeps R.
 - While an included link stays unaligned, every result that would move R earlier or that is unsure is set aside. If a link is lost for good and the remaining links then really move later, their heads miss R and are marked bad at every read until the link returns or `clk_alg` is reset. CONTROL bit 5 does not help while the link is away. A narrower rule would set aside only a winner at the top of the band (R + 110 to R + 127), where a hidden head or the kept head of a slipped early link shows, and let a winner from R + 1 to R + 109 move R. We did not build it, because it needs another band compare on the winner.
-- The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step until the next measurement, which tries it again. Only an alignment change or CONTROL bit 5 starts a measurement, so such a link stays out until one of them comes.
+- The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step until the retrial about ten periods later, and the link is marked bad in those events.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
-- A realigned link that is out of step in the band is included for its trial word as well. Its bit is set either way, but in that event it counts toward `FIFO_SLIPS` and the majority check of head numbers like any included link.
+- A realigned link that is out of step in the band is included for its trial word as well. Its bit is set either way, but in that event it counts toward `FIFO_SLIPS` and the majority check of head numbers like any included link. A link that stays out of step and aligned does so again at every retrial, about once in ten periods.
 - The out-of-context `clk_alg` target of 100 MHz is missed on seed 1 at 298f29b (100.00 MHz, reported as a failure), and seeds 2 and 3 reach 105.02 and 105.62 MHz (Area and timing of the trial). At 9ed4fb7 seed 1 reaches 102.27 MHz and seed 2 misses at 98.90 MHz on the window count, and seed 3 was not run. At 6a67f63 the margin was below 1.5 MHz on every seed, so any change in the unit can move a seed across the target.
 - The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.
 - `drain` and `drain_to_head` are registered from the next state, in the same cycles as before, because they reach every FIFO's pop.
 - The background measurement was placed and routed out of context only as part of the map core (map core runs, run 10). No TMR placement run was made with it.
+- The retrial was not placed or routed. Neither `make -f flow/map.mk map-ooc` nor a TMR placement run was made with it, so its effect on the `clk_alg` margin of the seeds above is not known.
