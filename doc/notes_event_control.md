@@ -42,6 +42,8 @@ A link that fails its trial and stays aligned makes no alignment change, so even
 
 The map bench's `remeasure_stray` case lets link 20's numbers come right just after a retrial has excluded it again. It is included again 9 scans later, with R kept and no event skipped. The planted `remeasure_stray_noretry` holds `retry` low and fails there.
 
+At the top level, on 8d5eb76, `restart_left_status` and `restart_right_status` read LINK_STATUS clear 16.2 µs after the returning side's numbers are right again, with R kept, and `slip_realign_crc`, whose link 16 carries CRC errors for eight events after its return, reads it clear 34.2 µs after the link is aligned again. With the event control of b443ce1 all three fail, as the returning links are still flagged 17 events after their numbers are right and 75 events after link 16 is aligned again.
+
 Event control alone (`synth_ecp5 -nowidelut`) grows from 1,869 to 1,917 LUT4 and from 1,774 to 1,786 flip-flops, and `CCU2C` go from 367 to 365. The new logic is the 32-bit reduction of `aligned_sync & ~steady` and the three copies of the count.
 
 ## Slipped links that arrive early
