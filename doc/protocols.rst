@@ -58,10 +58,11 @@ decision          decision      event number (16 bits), accept (1 bit), link
 Normal operation
 ^^^^^^^^^^^^^^^^
 
-* The first column to present the frame start of a new event number takes
-  the lowest ``FREE`` slot, tags it and sets it ``STORING``. The other seven
-  columns join that slot when they present the same number. If no slot is
-  free, the event is not stored and ``READOUT_DROPS`` counts it. The later
+* The first column to present the frame start of a new event takes the
+  lowest ``FREE`` slot, tags it with the event number and sets it
+  ``STORING``. The other seven columns join that slot when they present the
+  same number and have not presented that event yet. If no slot is free,
+  the event is not stored and ``READOUT_DROPS`` counts it. The later
   columns of that event then write nothing.
 * A column writes its 160 words into the slot it joined. When every column
   is done, the slot becomes ``AWAITING``, or follows the verdict it already
@@ -112,12 +113,13 @@ events, under the age of 16 at which a slot stops matching. Ordering by age
 keeps a jump of the upstream numbering from making a new slot look older
 than a decision.
 
-A frame start takes no slot for a number that an undecided slot younger
-than 16 new events holds, so at most one slot matches a decision, and the
-choice among slots never depends on their order. A decision can match the
-slot of another event only when two events within 16 new events carry one
-number, which needs the upstream numbering to move back by fewer than 16
-events, and the older of them to get no decision of its own.
+After the upstream numbering moves back, a new event can carry the number
+of an older one that still holds an undecided slot. The new event still
+takes its own slot, which is marked as repeated, and a decision takes an
+unmarked slot with its number before a marked one. Decisions come in event
+order, so the older event's decision takes the older slot. A decision can
+match the slot of another event only when the older of two events with one
+number gets no decision of its own and none between them releases it.
 
 Where requests meet
 ^^^^^^^^^^^^^^^^^^^
@@ -139,9 +141,10 @@ decision and the close of the       the close is handled first, so the
 store it matches                    verdict is applied at once
 decision and the store end of a     order is free, and the outcome is the same
 slot it matches
-two frame starts of different       they are handled in column order; a
-events                              frame start never takes a slot for an
-                                    event that another slot holds
+two frame starts of different       they are handled in column order, and
+events                              the second takes its own slot, or writes
+                                    nothing when its number lies below the
+                                    first's
 ==================================  ==========================================
 
 Accept latency change
@@ -263,8 +266,9 @@ What the model leaves out
 
 The model has two slots (and a second run with three), two columns (one per
 side), accept latencies 2 and 3, and events named by their age in markers
-rather than by a number, so it does not check the 16-bit tags, the ages or
-the release of stale slots. It has no limit on open stores, which the RTL holds in four
+rather than by a number, so it does not check the 16-bit tags, the
+repeated flag, the ages, the release of stale slots or the refusal of a
+lower number from the side that has not presented the newest event. It has no limit on open stores, which the RTL holds in four
 entries and which drop a new event when all four are in use. It does not model the busy output or the
 upstream trigger's response, so it allows drops and does not check the busy
 threshold above, which is derived by hand. It does not model counters, link

@@ -283,13 +283,13 @@ Register         Bits          Content
 ===============  ============  ================================================
 slot state       22 × 3        FREE, STORING, STORING with an accept or a
                                reject verdict, AWAITING, QUEUED, SENDING
-slot tag         22 × 16       event number
+slot tag         22 × 17       event number, repeated flag
 slot age         22 × 5        new events since the slot was taken, held at 16
-open store       4 × 35        valid, slot, columns done, age in ticks of 25
-                               cycles, event number
+open store       4 × 19        valid, slot, columns done, age in ticks of 25
+                               cycles
 column           8 × 8         joined, slot, store
-newest event     30            event number, valid, stored, store, slot, ticks
-                               since its frame start
+newest event     32            event number, valid, stored, store, slot, ticks
+                               since its frame start, sides that presented it
 MAC queue        22 × 5 + 13   slot numbers in accept order, head, count,
                                pending take and done, reset handled
 request          21            step, kind, index, join mask, head moves of the
@@ -330,11 +330,11 @@ Step        Action
 SELECT      choose the request, register its kind and index
 OPERAND     register the event of a frame start or decision, or the store of a
             done or close
-COMPARE     compare the event with every slot tag, every store's event and
-            the newest event, read the store's slot and columns done
+COMPARE     compare the event with every slot tag and the newest event, read
+            the store's slot and columns done
 FIND        register the matching undecided slot and its age, the stale
-            undecided slots, the store to join, the end of a store and the
-            slot the request moves on
+            undecided slots, whether a frame start joins the newest event,
+            the end of a store and the slot the request moves on
 DECIDE      register the action of every slot and every write of APPLY
 APPLY       load the triplicated registers and the slot data, acknowledge
 REST        let the registered views catch up with the new state
@@ -377,23 +377,37 @@ every cycle from the triplicated state. REST follows every APPLY, so no step
 reads a view older than the state. Each step has at most about four LUT
 levels after the voters.
 
-* A frame start joins a store of the same event number. Otherwise, if its
-  event is newer than the newest event seen and no slot awaits it, it takes
-  the lowest free slot and store, or counts a drop when there is none or
-  while an algorithm reset is seen. Any other frame start writes nothing.
+* Every side presents each event once, so a side's frame start never
+  belongs to the newest event when that side has already presented it. A
+  frame start with the newest event's number from the other side joins
+  that event's store, or writes nothing when the event was not stored.
+* A frame start from a side that has not presented the newest event, with
+  a number below the newest one, within 7 ticks (150 to 175 cycles) of the
+  newest event's frame start, comes from a side out of step with the other
+  and writes nothing. The other side of one event is granted at most 74
+  cycles after its earliest head (Grant bound), and that head comes at most
+  506.7 ns (64 cycles) after the first side's, so within 138 cycles.
+* Every other frame start is a new event, whatever its number. It takes the
+  lowest free slot and store, or counts a drop when there is none or while
+  an algorithm reset is seen. After the upstream numbering moves in either
+  direction, each event therefore gets its own slot even when it carries
+  the number of an earlier one.
 * The newest-event record lapses after 20 ticks (500 cycles) without a new
-  event, so that events resuming after a long gap are not taken for old
-  ones. The rule on awaited events then still keeps one slot per event.
+  event, so a frame start after a long gap is never taken for the other
+  side of an old event.
 * A decision matches an undecided slot with its number that is younger
-  than 16 new events. Tags and decisions carry the whole 16-bit number, and
-  a frame start takes no slot for a number that such a slot holds, so at
-  most one slot can match. The decision releases every undecided slot taken
-  before the one it matches, by their ages, and every undecided slot 16 new
-  events old or older. A decision that matches no slot also releases the
-  undecided slots whose number lies 1 to 127 below its own modulo 65,536.
-  The order of the slots never depends on the numbers when a decision
-  matches, so a jump of the upstream numbering cannot turn a new slot into
-  an old one.
+  than 16 new events. After a move back two undecided slots can hold one
+  number. A slot taken while an older undecided slot held its number
+  carries the repeated flag, and a decision takes the slot without the flag
+  when there is one, and otherwise the slot with it. Decisions come in event
+  order, so the older event's decision takes the older slot and the newer
+  slot is matched after it has gone. The decision releases every undecided
+  slot taken before the one it matches, by their ages, and every undecided
+  slot 16 new events old or older. A decision that matches no slot also
+  releases the undecided slots whose number lies 1 to 127 below its own
+  modulo 65,536. The order of the slots never depends on the numbers when a
+  decision matches, so a jump of the upstream numbering cannot turn a new
+  slot into an old one.
 * A store closes when all eight columns are done, or when its age reaches 20
   ticks, between 475 and 500 cycles after the frame start.
 * A column keeps its store, slot and a joined flag. The flag clears when the
@@ -848,16 +862,26 @@ Known limits
 * At most four stores are open at once. A fifth new event in 500 cycles,
   which needs the two sides to number their events differently, is
   dropped.
-* After the upstream numbering moves back by fewer than 16 events, a new
-  event can carry the number of an older one that still holds an undecided
-  slot. The new event is not stored, and if the older one never got a
-  decision, the new event's decision is taken for it.
+* An event that holds an undecided slot but never gets a decision, because
+  it had no output frame, has its slot taken by the decision of a later
+  event with its number, unless a decision in between released it. The
+  later event's packet then carries the earlier event's towers. This needs
+  the upstream numbering to move back by one right after such an event.
+* Two undecided slots that both carry the repeated flag and one number are
+  told apart by slot index, not by age. This needs two moves back of the
+  upstream numbering within about ten events.
+* A side that missed the newest event and presents a lower number within 7
+  ticks of it writes nothing, even when the numbering has really moved back
+  at that event. This needs the side to miss exactly the event before the
+  move and its next frame start to come less than 175 cycles after the
+  other side's, which the arrival band and the grant bound allow down to
+  112 cycles.
+* A side out of step whose frame start comes before the other side's is
+  taken for a new event. Its slot is released as an orphan by a later
+  decision.
 * A decision that matches no slot still releases by number, so after the
   upstream numbering moves back by up to 127, a decision for an event that
   was never stored can release slots stored after that event.
-* After the upstream numbering moves back, the frame starts are not taken
-  as new events until the newest-event record lapses, so up to three
-  events are not stored.
 * The first event after a reset of a crossing is read but not stored,
   because the side has no number yet.
 * A side that takes a number which the algorithm domain does not use keeps

@@ -6,6 +6,7 @@ module readout_slots #(
     parameter TAG_BITS = 16,                // event number, as decisions carry it
     parameter STALE_EVENTS = 16,            // age at which an undecided slot no longer matches
     parameter CLOSE_TICKS = 20,             // store close after 20 ticks of 25 cycles
+    parameter SAME_TICKS = 7,               // window for the other side of the newest event
     parameter TICK_CYCLES = 25
 ) (
     input  wire                   clk,
@@ -108,11 +109,13 @@ module readout_slots #(
     // at STALE_EVENTS
     wire [2:0]          state [0:SLOTS-1];
     wire [TAG_BITS-1:0] tag   [0:SLOTS-1];
+    wire [SLOTS-1:0]    repeated;           // an older undecided slot held the number
     wire [4:0]          age   [0:SLOTS-1];
     reg                 newest_load = 1'b0;
     reg  [1:0]          action [0:SLOTS-1];
     reg  [SLOTS-1:0]    tag_load = {SLOTS{1'b0}};
     reg  [TAG_BITS-1:0] operand_tag = {TAG_BITS{1'b0}};
+    reg                 operand_repeated = 1'b0;
 
     generate
         for (s = 0; s < SLOTS; s = s + 1) begin : slot
@@ -126,12 +129,12 @@ module readout_slots #(
                 .value(state[s])
             );
 
-            tmr_reg #(.WIDTH(TAG_BITS)) tag_register (
+            tmr_reg #(.WIDTH(TAG_BITS + 1)) tag_register (
                 .clk(clk),
                 .reset(reset),
                 .load(tag_load[s]),
-                .next(operand_tag),
-                .value(tag[s])
+                .next({operand_repeated, operand_tag}),
+                .value({repeated[s], tag[s]})
             );
 
             tmr_reg #(.WIDTH(5)) age_register (
@@ -186,13 +189,12 @@ module readout_slots #(
     );
 
     // OPEN STORES
-    // A storing slot has an entry with its slot, event number, age and the
-    // columns that are done
+    // A storing slot has an entry with its slot, age and the columns that
+    // are done
     wire                entry_valid [0:STORES-1];
     wire [4:0]          entry_slot  [0:STORES-1];
     wire [COLUMNS-1:0]  entry_done  [0:STORES-1];
     wire [4:0]          entry_age   [0:STORES-1];
-    wire [15:0]         entry_event [0:STORES-1];
     reg  [STORES-1:0]   entry_load = {STORES{1'b0}};
     reg                 entry_next_valid = 1'b0, entry_new = 1'b0;
     reg  [4:0]          entry_next_slot = 5'd0;
@@ -208,12 +210,12 @@ module readout_slots #(
             // the age could wrap, and the age of a free entry is not read
             wire [4:0] aged = tick ? entry_age[e] + 5'd1 : entry_age[e];
 
-            tmr_reg #(.WIDTH(30)) entry_register (
+            tmr_reg #(.WIDTH(6 + COLUMNS)) entry_register (
                 .clk(clk),
                 .reset(reset),
                 .load(entry_load[e]),
-                .next({entry_next_valid, entry_next_slot, entry_next_done, entry_new ? operand : entry_event[e]}),
-                .value({entry_valid[e], entry_slot[e], entry_done[e], entry_event[e]})
+                .next({entry_next_valid, entry_next_slot, entry_next_done}),
+                .value({entry_valid[e], entry_slot[e], entry_done[e]})
             );
 
             tmr_reg #(.WIDTH(5)) age_register (
@@ -273,35 +275,41 @@ module readout_slots #(
 
     // NEWEST EVENT
     // The newest event with a frame start, where it is stored, and ticks
-    // since. The record lapses after CLOSE_TICKS ticks without a new event,
-    // so events resuming after a long gap are not taken for old ones.
+    // since, and the sides that presented it. The record lapses after
+    // CLOSE_TICKS ticks without a new event, so a frame start after a long
+    // gap is never taken for the other side of an old event.
     wire [15:0] newest;
     wire        newest_valid, newest_stored;
-    wire [1:0]  newest_entry;
+    wire [1:0]  newest_entry, newest_sides;
     wire [4:0]  newest_slot, newest_age;
     reg         newest_next_stored = 1'b0;
+    reg  [1:0]  side_mark = 2'b00;
     reg  [15:0] operand = 16'd0;
 
-    tmr_reg #(.WIDTH(30)) newest_register (
+    tmr_reg #(.WIDTH(32)) newest_register (
         .clk(clk),
         .reset(reset),
         .load(1'b1),
-        .next(newest_load ? {operand, 1'b1, newest_next_stored, entry_free_number, free_number, 5'd0}
+        .next(newest_load ? {operand, 1'b1, newest_next_stored, entry_free_number, free_number, 5'd0, side_mark}
                           : {newest, newest_valid && newest_age < CLOSE_TICKS, newest_stored, newest_entry,
-                             newest_slot, tick && newest_age < CLOSE_TICKS ? newest_age + 5'd1 : newest_age}),
-        .value({newest, newest_valid, newest_stored, newest_entry, newest_slot, newest_age})
+                             newest_slot, tick && newest_age < CLOSE_TICKS ? newest_age + 5'd1 : newest_age,
+                             newest_sides | side_mark}),
+        .value({newest, newest_valid, newest_stored, newest_entry, newest_slot, newest_age, newest_sides})
     );
 
     // A column's event is compared with the newest one a cycle after its
-    // request rises, so a join waits for both to be registered
-    reg [COLUMNS-1:0] start_kept = {COLUMNS{1'b0}}, newest_match = {COLUMNS{1'b0}};
-    reg               newest_storing = 1'b0;
+    // request rises, so a join waits for both to be registered. A side that
+    // presented the newest event never joins it again, because its next
+    // event can carry the same number after the upstream numbering moved.
+    wire [COLUMNS-1:0] presented = {{COLUMNS/2{newest_sides[1]}}, {COLUMNS/2{newest_sides[0]}}};
+    reg  [COLUMNS-1:0] start_kept = {COLUMNS{1'b0}}, newest_match = {COLUMNS{1'b0}};
+    reg                newest_storing = 1'b0;
 
     always @(posedge clk) begin : column_views
         integer n;
         start_kept <= start_request;
         for (n = 0; n < COLUMNS; n = n + 1)
-            newest_match[n] <= start_event[16*n +: 16] == newest;
+            newest_match[n] <= start_event[16*n +: 16] == newest && !presented[n];
         newest_storing <= newest_valid && newest_stored && entry_valid[newest_entry];
     end
 
@@ -498,10 +506,12 @@ module readout_slots #(
         end
 
     // COMPARE
-    reg  [SLOTS-1:0]    older = {SLOTS{1'b0}}, undecided_equal = {SLOTS{1'b0}};
+    // Slots that share a number are told apart by the repeated flag, so a
+    // decision takes the one whose number was not held when it was taken
+    reg  [SLOTS-1:0]    older = {SLOTS{1'b0}}, undecided_equal = {SLOTS{1'b0}}, undecided_first = {SLOTS{1'b0}};
     reg  [SLOTS-1:0]    equal_now, older_now;
-    reg  [STORES-1:0]   entry_equal = {STORES{1'b0}}, entry_equal_now;
     reg                 newest_missing = 1'b0, newest_equal = 1'b0, newest_later = 1'b0;
+    reg                 newest_presented = 1'b0, newest_recent = 1'b0;
     reg  [TAG_BITS-1:0] difference;
     wire [15:0]         newest_ahead = operand - newest;
 
@@ -511,18 +521,18 @@ module readout_slots #(
             equal_now[i] = operand[TAG_BITS-1:0] == tag[i];
             older_now[i] = !equal_now[i] && difference[TAG_BITS-1:7] == {TAG_BITS-7{1'b0}};
         end
-        for (i = 0; i < STORES; i = i + 1)
-            entry_equal_now[i] = entry_valid[i] && entry_event[i] == operand;
     end
 
     always @(posedge clk)
         if (compare_step) begin
             older <= older_now;
             undecided_equal <= undecided_view & ~stale_view & equal_now;
-            entry_equal <= entry_equal_now;
+            undecided_first <= undecided_view & ~stale_view & equal_now & ~repeated;
             newest_missing <= !newest_valid;
             newest_equal <= operand == newest;
             newest_later <= newest_ahead[15];
+            newest_presented <= |(column_mask & presented);
+            newest_recent <= newest_age < SAME_TICKS;
         end
 
     // FIND
@@ -531,17 +541,23 @@ module readout_slots #(
     // so they stand for exactly one DECIDE.
     reg [SLOTS-1:0]   match_first = {SLOTS{1'b0}}, orphans = {SLOTS{1'b0}}, target = {SLOTS{1'b0}};
     reg [4:0]         matched_age = 5'd0, matched_age_now;
-    reg               match_any = 1'b0, match_awaiting = 1'b0, end_accepted = 1'b0;
-    reg [1:0]         join_entry = 2'd0;
+    reg               match_any = 1'b0, match_awaiting = 1'b0, end_accepted = 1'b0, newest_mark = 1'b0;
     reg               deciding_reset = 1'b0, deciding_decision = 1'b0, deciding_join = 1'b0;
     reg               deciding_start = 1'b0, deciding_done = 1'b0, deciding_take = 1'b0;
     reg               deciding_sent = 1'b0, deciding_entry = 1'b0, advances = 1'b0, ends = 1'b0;
     reg               start_new = 1'b0, start_takes = 1'b0, start_joins = 1'b0;
     reg               find_step = 1'b0;
     wire              finding = step == FIND;
-    wire              start_is_new = newest_missing || (!newest_equal && !newest_later);
-    // A frame start of an event that no slot stores or awaits
-    wire              new_found = kind == KIND_START && !(|entry_equal) && !(|undecided_equal) && start_is_new;
+    wire [SLOTS-1:0]  match_choice = |undecided_first ? undecided_first : undecided_equal;
+    // A frame start is the other side of the newest event when it carries
+    // that number and its side has not presented that event. From that
+    // side, a lower number within SAME_TICKS of the newest event comes from
+    // a side out of step and writes nothing. Every other frame start is a
+    // new event, whatever its number.
+    wire              same_event = !newest_missing && newest_equal && !newest_presented;
+    wire              start_is_new = newest_missing || newest_presented
+                                     || (!newest_equal && !(newest_recent && newest_later));
+    wire              new_found = kind == KIND_START && start_is_new;
     wire              end_found = kind == KIND_CLOSE || (kind == KIND_DONE && end_joined && done_now == ALL_COLUMNS);
 
     // The FIND registers other than the DECIDE flags follow a single copy
@@ -549,7 +565,7 @@ module readout_slots #(
     always @* begin
         matched_age_now = 5'd0;
         for (i = 0; i < SLOTS; i = i + 1)
-            matched_age_now = matched_age_now | (age_view[i] & {5{undecided_equal[i]}});
+            matched_age_now = matched_age_now | (age_view[i] & {5{match_choice[i]}});
     end
 
     always @(posedge clk)
@@ -557,12 +573,11 @@ module readout_slots #(
 
     always @(posedge clk) begin
         if (find_step) begin
-            match_first <= first_slot(undecided_equal);
+            match_first <= first_slot(match_choice);
             match_any <= |undecided_equal;
-            match_awaiting <= |(awaiting_view & undecided_equal);
+            match_awaiting <= |(awaiting_view & match_choice);
             matched_age <= matched_age_now;
             orphans <= undecided_view & ~undecided_equal & (stale_view | (older & {SLOTS{!(|undecided_equal)}}));
-            join_entry <= entry_equal[0] ? 2'd0 : entry_equal[1] ? 2'd1 : entry_equal[2] ? 2'd2 : 2'd3;
             end_accepted <= accepted_view[end_slot];
             target <= (slot_onehot(end_slot) & {SLOTS{target_end}}) | (free_first & {SLOTS{target_free}})
                       | (slot_onehot(head_slot) & {SLOTS{target_head}}) | (sending_view & {SLOTS{target_sending}});
@@ -579,7 +594,8 @@ module readout_slots #(
         advances <= finding && (end_found || kind == KIND_TAKE || kind == KIND_SENT);
         start_new <= finding && new_found;
         start_takes <= finding && new_found && free_any && entry_free_any && !alg_reset_seen;
-        start_joins <= finding && kind == KIND_START && |entry_equal;
+        start_joins <= finding && kind == KIND_START && same_event && newest_storing;
+        newest_mark <= finding && (kind == KIND_JOIN || (kind == KIND_START && same_event));
     end
 
     // DECIDE
@@ -624,6 +640,7 @@ module readout_slots #(
 
         tag_load <= start_takes ? free_first : {SLOTS{1'b0}};
         operand_tag <= operand[TAG_BITS-1:0];
+        operand_repeated <= match_any;
 
         // store entries
         entry_load <= start_takes ? entry_free_first : deciding_entry ? 4'd1 << end_entry : {STORES{1'b0}};
@@ -638,11 +655,12 @@ module readout_slots #(
                               || (ends && joined[n] && entry_of[n] == end_entry);
             column_next_joined[n] <= deciding_join || start_joins || start_takes;
         end
-        column_next_slot <= deciding_join ? newest_slot : start_joins ? entry_slot[join_entry] : free_number;
-        column_next_entry <= deciding_join ? newest_entry : start_joins ? join_entry : entry_free_number;
+        column_next_slot <= deciding_join || start_joins ? newest_slot : free_number;
+        column_next_entry <= deciding_join || start_joins ? newest_entry : entry_free_number;
 
         newest_load <= start_new;
         newest_next_stored <= start_takes;
+        side_mark <= start_new || newest_mark ? {|(column_mask & ~LEFT_COLUMNS), |(column_mask & LEFT_COLUMNS)} : 2'b00;
 
         // MAC queue
         push <= pushes;
