@@ -4,8 +4,9 @@
 # about one in ten triplicated flip-flops ended outside its band (runs/full,
 # run 18). Only single flip-flops are moved. Where no free legal bel is
 # left in the band, the flip-flop swaps places with an untriplicated single
-# flip-flop of the band. A misplaced cell of a cluster, or one that finds
-# neither, stops the run.
+# flip-flop of the band, or that flip-flop moves out of the band to make
+# room. A misplaced cell of a cluster, or one that finds none of these,
+# stops the run.
 
 import sys
 
@@ -36,6 +37,43 @@ def param(cell, name):
 def candidates(x, y, band):
     first_x, first_y, last_x, last_y = geometry.band_rectangle(band)
     places = [(column, row) for column in range(first_x, last_x + 1) for row in range(first_y, last_y + 1)]
+    for column, row in sorted(places, key=lambda place: (abs(place[0] - x) + abs(place[1] - y), place)):
+        for bel in flops_at.get((column, row), []):
+            yield bel
+
+
+# Where every flip-flop bel of the band is taken or has the wrong control
+# set, an untriplicated single flip-flop of the band moves to the nearest
+# free legal bel outside the band, and the triplicated one takes its place.
+def make_room(cell, old, strength, location, band):
+    for bel in candidates(location.x, location.y, band):
+        other = ctx.getBoundBelCell(bel)
+        if other is None or other.type != "TRELLIS_FF" or attribute(other, "tmr_band") is not None:
+            continue
+        if param(other, "SD") == "1" or int(other.belStrength) > int(strength):
+            continue
+        other_strength = other.belStrength
+        spot = ctx.getBelLocation(bel)
+        ctx.unbindBel(bel)
+        ctx.unbindBel(old)
+        ctx.bindBel(bel, cell, strength)
+        if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
+            for free in outside(spot.x, spot.y, band):
+                if not ctx.checkBelAvail(free):
+                    continue
+                ctx.bindBel(free, other, other_strength)
+                if ctx.isBelLocationValid(free, False):
+                    return True
+                ctx.unbindBel(free)
+        ctx.unbindBel(bel)
+        ctx.bindBel(bel, other, other_strength)
+        ctx.bindBel(old, cell, strength)
+    return False
+
+
+def outside(x, y, band, reach=8):
+    places = [(column, row) for column in range(x - reach, x + reach + 1) for row in range(y - reach, y + reach + 1)
+              if geometry.band_at(column, row) != band]
     for column, row in sorted(places, key=lambda place: (abs(place[0] - x) + abs(place[1] - y), place)):
         for bel in flops_at.get((column, row), []):
             yield bel
@@ -86,6 +124,8 @@ for name, cell in ctx.cells:
             ctx.unbindBel(old)
             ctx.bindBel(bel, other, other_strength)
             ctx.bindBel(old, cell, strength)
+    if not done:
+        done = make_room(cell, old, strength, location, band)
     if done:
         moved += 1
     else:
