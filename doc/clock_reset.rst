@@ -122,9 +122,10 @@ pointer or count, 3.33 ns for the parity flag into ``clk_fast`` and
        the event has been published and taken.
      - None, the check fails them.
    * - alg to link
-     - ``offset_pending`` of event control, for the numbering of each
-       readout crossing
-     - copies of a register on ``clk_alg`` (``sync_copies``)
+     - ``offset_pending`` and the event number of event control (17 bits),
+       for the numbering of each readout crossing
+     - copies of a register on ``clk_alg`` (``sync_copies``). The number
+       is taken at a first head, between two steps of the count.
      - 10 ns
    * - link to hk
      - aligned flag of each link (``LINK_ALIGNED`` and busy)

@@ -326,7 +326,7 @@ side realigns 318 µs after its clock returns, a single link in about
      - medium
      - Fixed: the side numbers its own events and follows a majority of
        its present links only while the algorithm domain measures its
-       offset again.
+       offset again. After a reset or a gap it takes that domain's count.
      - readout bench ``wrong_number`` and ``number_jump``, top-level
        ``number_first_link`` and ``number_jump_readout``
    * - 26

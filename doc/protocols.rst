@@ -257,9 +257,10 @@ The model explores every order of events within these bounds and no others.
 * Both domains number events alike. Each crossing numbers its side's events
   itself and moves to the upstream numbering only when the algorithm domain
   measures its offset again, after most of all 32 links disagreed at once,
-  and most of the side's links carry the new number. A frame with a wrong
-  event number is stored under the side's number. A slot that gets no
-  decision is freed by age at most 17 events later.
+  and most of the side's links carry the new number. After a reset or a
+  gap in its heads a crossing takes the algorithm domain's count. A frame
+  with a wrong event number is stored under the side's number. A slot
+  that gets no decision is freed by age at most 17 events later.
 
 What the model leaves out
 ^^^^^^^^^^^^^^^^^^^^^^^^^

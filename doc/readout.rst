@@ -171,27 +171,35 @@ that share one bank of compares.
   highest disagreeing link are the candidates. The next event is numbered
   one above a candidate that most present links carry, but only if
   ``offset_pending`` of the algorithm domain is high at the side's next
-  first head, or if the event came after a gap of a whole period without
-  a head on the side, which the count missed (255 link cycles or more
-  since the last window end at the first head, against at most 252
-  inside the band). Otherwise the side keeps its count, so a side whose
-  links alone carry other numbers stores its events under the numbers that
-  the decisions carry, and the algorithm domain marks its links bad. When
-  the side would follow the frames but no candidate is carried by most
-  links, it has no number for the next event.
-* After a reset of either domain of the crossing the side has no number.
-  Its first event is read but offered to no slot, and its numbers give the
-  first candidate whatever ``offset_pending`` holds.
+  first head. Otherwise the side keeps its count, so a side whose links
+  alone carry other numbers stores its events under the numbers that the
+  decisions carry, and the algorithm domain marks its links bad. When the
+  side follows the frames but no candidate is carried by most links, it
+  has no number for the next event.
+* A side that has lost its count takes the algorithm domain's. The count
+  is lost after a reset of either domain of the crossing and after a
+  period without a head on the side, whose events the count missed. The
+  side sees both at its first head as 255 link cycles or more since its
+  last window end, against at most 252 inside the band, because the
+  counter is held at 255 in reset. A side without a number takes the
+  algorithm domain's count as well. The event is numbered one above the
+  algorithm domain's event number, which is that of the last event read.
+  While ``offset_pending`` is high that number is not yet known, so the
+  event has no number and is offered to no slot, and its frames give the
+  candidates for the next one.
 
 ``offset_pending`` rises a few cycles after the read of the event whose
 heads disagree and falls at the head check of the next read, which takes
 the new offset. The algorithm domain therefore numbers the event of the
 jump as before and the next one afresh, and the side does the same, since
 each of its first heads lies between those two reads while its heads come
-within the accepted arrival spread. The flag may rise after the side's
-check, so the choice is made again in every cycle from the check to the
-next first head. It crosses from a register of three copies on
-``clk_alg``, each copy on its own synchronizer into the link clock.
+within the accepted arrival spread. For the same reason the algorithm
+domain's event number at a first head is that of the event before, since
+it steps at each read. The flag may rise after the side's check, so the
+choice is made again in every cycle from the check to the next first head.
+The flag and the event number cross together from a register of three
+copies on ``clk_alg``, each copy on its own synchronizer into the link
+clock.
 
 Tower files
 ^^^^^^^^^^^
@@ -711,8 +719,9 @@ Reset           Readout
                 cycle after.
 one link side   Both sides of that side's crossing held. The
                 controller keeps the columns joined, so the open store closes
-                at its age limit with those columns missing. The side's
-                first event after the hold is not stored.
+                at its age limit with those columns missing. The side
+                numbers its first event after the hold by the algorithm
+                domain's count.
 ``clk_hk``      Registers to their reset values and counters to zero.
 ==============  ==============================================================
 
@@ -729,11 +738,12 @@ and runs ``tb/readout/tb_readout.v`` in Icarus, one case per run, two side
 by side. The testbench drives all 32 raw taps with per-link skews of up to 18
 link cycles (52 in ``spread_absent`` and ``spread_whole``, where a frame runs
 into the next period), from an event 0 that gives the crossings their
-numbers and is not stored. It also drives the output frames and scans of the
-algorithm domain, a trigger that answers each frame with its wish for the
-event L events earlier by its own count, the register file's side of the
-extension bus and the commit, and a MAC stand-in that reads every word of every queued event
-and compares it with the bytes sent. A monitor checks on every ``clk_eth``
+numbers and is not stored. It also drives the output frames, scans, event
+number and offset flag of the algorithm domain, a trigger that answers each
+frame with its wish for the event L events earlier by its own count, the
+register file's side of the extension bus and the commit, and a MAC
+stand-in that reads every word of every queued event and compares it with
+the bytes sent. A monitor checks on every ``clk_eth``
 cycle that the queued slots are the MAC queue, that at most one slot is
 SENDING, that no two undecided slots hold one event and that no slot waits
 more than 12 event periods. A second
@@ -762,9 +772,9 @@ reset_alg              ``clk_alg`` reset of five cycles, a frame start in the
                        first cycle after it, events after it sent
 reset_eth              ``clk_eth`` reset while sending, a MAC read answered in
                        the first cycle after it, busy not raised by it
-reset_left/right       one side's link reset within a frame, five stores with
-                       that side missing, the last while the side takes its
-                       number again
+reset_left/right       one side's link reset within a frame, four stores with
+                       that side missing, the next stored whole under the
+                       algorithm domain's count
 reset_hk               ``clk_hk`` reset, a register read in the first cycle
                        after it returns the reset value
 absent_link            one link per side with no head: its bytes zero, its
@@ -799,7 +809,8 @@ replay_reset_storing   frame start just before ``clk_eth`` sees an algorithm
 replay_orphan          events stored while the frame stream restarts are
                        released by a newer decision
 replay_short_reset     a one-cycle algorithm reset frees the awaiting slots
-replay_join            the right links silent for three events, so the side
+replay_join            the right links silent for three events while the
+                       number that the crossings see is held, so the side
                        then presents a closed event: its frame start joins
                        nothing and takes no slot
 =====================  ========================================================
@@ -882,13 +893,11 @@ Known limits
 * A decision that matches no slot still releases by number, so after the
   upstream numbering moves back by up to 127, a decision for an event that
   was never stored can release slots stored after that event.
-* The first event after a reset of a crossing is read but not stored,
-  because the side has no number yet.
 * A side that takes a number which the algorithm domain does not use keeps
   it until that domain measures its offset again. This needs most of the
-  side's links to carry other numbers than the reference link in the
-  side's first event after a reset or a gap, or in the event after a
-  re-measurement, or heads outside the accepted arrival spread.
+  side's links to carry other numbers than the reference link in an event
+  in which that domain measures its offset, or a side's first head after a
+  reset or a gap outside the accepted arrival spread.
 * A link that heads more than 52 link cycles before the others of its side,
   outside the specification's band, opens the join window alone. The
   others are then flagged missing in every event for as long as it does.

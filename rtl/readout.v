@@ -23,6 +23,7 @@ module readout (
     input  wire         scan_start,
     input  wire [15:0]  scan_event,
     input  wire [31:0]  scan_link_status,
+    input  wire [15:0]  event_number,
     input  wire         offset_pending,
     input  wire [3:0]   staged_accept_latency,  // clk_hk
     input  wire [15:0]  target_event,           // clk_hk
@@ -107,16 +108,17 @@ module readout (
     wire [15:0]  side_index;
     wire [175:0] write_code, write_back;
 
-    // The algorithm domain's wait for a new offset, copy by copy to both sides
-    wire [2:0] renumbering_copies;
+    // The algorithm domain's event number and its wait for a new offset,
+    // copy by copy to both sides
+    wire [50:0] numbering_copies;
 
-    tmr_reg_copies #(.WIDTH(1)) renumbering_register (
+    tmr_reg_copies #(.WIDTH(17)) numbering_register (
         .clk(clk_alg),
         .reset(1'b0),
         .load(1'b1),
-        .next(offset_pending),
+        .next({offset_pending, event_number}),
         .value(),
-        .copies(renumbering_copies)
+        .copies(numbering_copies)
     );
 
     readout_crossing left (
@@ -126,7 +128,7 @@ module readout (
         .frame_event(raw_event_l),
         .tower_valid(tap_valid_l),
         .tower(tap_tower_l),
-        .renumbering_copies(renumbering_copies),
+        .numbering_copies(numbering_copies),
         .clk_eth(clk_eth),
         .reset_eth(reset_eth),
         .start_request(start_request[3:0]),
@@ -148,7 +150,7 @@ module readout (
         .frame_event(raw_event_r),
         .tower_valid(tap_valid_r),
         .tower(tap_tower_r),
-        .renumbering_copies(renumbering_copies),
+        .numbering_copies(numbering_copies),
         .clk_eth(clk_eth),
         .reset_eth(reset_eth),
         .start_request(start_request[7:4]),

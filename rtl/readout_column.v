@@ -14,7 +14,7 @@ module readout_crossing #(
     input  wire [255:0] frame_event,
     input  wire [15:0]  tower_valid,
     input  wire [127:0] tower,
-    input  wire [2:0]   renumbering_copies, // clk_alg, the offset waits to be measured again
+    input  wire [50:0]  numbering_copies,   // clk_alg, {offset_pending, event_number} per copy
 
     input  wire         clk_eth,
     input  wire         reset_eth,
@@ -128,10 +128,12 @@ module readout_crossing #(
     // window end the present links' numbers are checked against it. When
     // most of them differ, the numbers of the lowest and the highest
     // differing link are candidates, and one that most links carry is
-    // taken for the next event, but only while the side has no number or
-    // the algorithm domain waits to measure its offset again. A side whose
-    // links alone carry other numbers therefore keeps its count. Until a
-    // number is found the events are not offered for storing.
+    // taken for the next event, but only while the algorithm domain waits
+    // to measure its offset again. A side that has lost its count, after a
+    // reset or a period without a head, takes the algorithm domain's count
+    // instead, so its frames never set its number while that domain keeps
+    // its own. Until a number is found the events are not offered for
+    // storing.
     wire [15:0] number, number_next;
     wire        number_valid, next_valid;
     reg  [9:0]  check_step = 10'd0;
@@ -193,10 +195,15 @@ module readout_crossing #(
     // every first head of a side inside the arrival band falls between.
     // The count compares are registered and are a cycle late at the check's
     // last step, which the loads that follow make good.
-    // A side whose links all stopped for an event has missed a step of its
-    // count, so the event after the gap also lets the majority renumber.
+    // The algorithm domain's event number steps at each read, so at a
+    // first head it is that of the event before, and a side that has lost
+    // its count numbers the event one above it. The count is lost when 255
+    // link cycles or more have passed since the last window end, which
+    // inside the band is never the case (at most 252). The counter is held
+    // at 255 through a reset, so a reset loses the count as well.
     reg  moved = 1'b0, low_agreed = 1'b0, high_agreed = 1'b0;
-    wire renumbering, settled, resumed;
+    wire renumbering, settled;
+    wire [15:0] count_seen;
 
     always @(posedge clk_link) begin
         moved <= {differ_count, 1'b0} > {1'b0, present_count};
@@ -204,11 +211,14 @@ module readout_crossing #(
         high_agreed <= {high_count, 1'b0} > {1'b0, present_count};
     end
 
-    wire follow = moved && (renumbering || resumed || !number_valid);
+    wire lost = since == 8'd255;
+    wire take_count = !renumbering && (lost || !number_valid);
+    wire follow = moved && renumbering;
 
-    sync_copies #(.WIDTH(1)) renumbering_sync (.clk(clk_link), .copies(renumbering_copies), .out(renumbering));
+    sync_copies #(.WIDTH(17)) numbering_sync (.clk(clk_link), .copies(numbering_copies),
+                                               .out({renumbering, count_seen}));
 
-    tmr_reg #(.WIDTH(1)) settled_register (
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) settled_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(check_step[9] || first_head),
@@ -216,19 +226,13 @@ module readout_crossing #(
         .value(settled)
     );
 
-    tmr_reg #(.WIDTH(1)) resumed_register (
-        .clk(clk_link),
-        .reset(link_hold),
-        .load(first_head),
-        .next(since == 8'd255),
-        .value(resumed)
-    );
-
     tmr_reg #(.WIDTH(17)) number_next_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(check_step[9] || settled),
-        .next(!follow ? {number_valid, number + 16'd1} :
+        .next(take_count ? {1'b1, count_seen + 16'd1} :
+              lost ? {1'b0, number + 16'd1} :
+              !follow ? {number_valid, number + 16'd1} :
               low_agreed ? {1'b1, low_candidate + 16'd1} :
               high_agreed ? {1'b1, high_candidate + 16'd1} : {1'b0, number + 16'd1}),
         .value({next_valid, number_next})

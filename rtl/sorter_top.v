@@ -705,6 +705,7 @@ module sorter_top (
         .scan_start(scan_start),
         .scan_event(scan_event),
         .scan_link_status(scan_link_status),
+        .event_number(event_number),
         .offset_pending(offset_pending),
         .staged_accept_latency(staged_accept_latency),
         .target_event(target_event),

@@ -139,9 +139,12 @@ module tb_readout;
     // frame in cycle 100. The trigger answers each frame m with the wish
     // for event m - L, held from 0.5 us to 1.5 us after the frame start.
     reg         frame_start = 0, scan_start = 0, accept = 0;
-    reg  [15:0] frame_event = 0, scan_event = 0;
+    reg  [15:0] frame_event = 0, scan_event = 0, alg_number = 0;
     reg  [31:0] scan_status = 0;
     integer     cycle_a = 0, number_a = 0;
+    reg         number_held = 0;            // the number the crossings see stops
+    reg         offset_waiting = 1;         // cleared at the first read, of event 1
+    integer     offset_until = 2;           // period that clears it
     reg         alg_on = 1;
     integer     alg_jump = -1;              // first event numbered 222 higher by the algorithm domain
     reg         waiting_check = 1;
@@ -181,6 +184,10 @@ module tb_readout;
         scan_status <= link_status(number_a - 1);
         frame_start <= alg_on && cycle_a == 100 && number_a >= 2 && number_a - 1 <= last_frame;
         frame_event <= number_a - 1 + (alg_jump >= 0 && number_a - 1 >= alg_jump ? 222 : 0);
+        if (number_a == offset_until)
+            offset_waiting <= 0;
+        if (!number_held)
+            alg_number <= number_a - 1 + (alg_jump >= 0 && number_a - 1 >= alg_jump ? 222 : 0);
         if (cycle_a == 149) begin
             cycle_a <= 0;
             number_a <= number_a + 1;
@@ -399,7 +406,8 @@ module tb_readout;
         .raw_frame_start_r(frame_start_r), .raw_event_r(event_r), .raw_valid_r(valid_r), .raw_tower_r(tower_r),
         .clk_alg(clk_alg), .reset_alg(reset_alg), .accept(accept),
         .frame_start(frame_start), .frame_event(frame_event),
-        .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status), .offset_pending(1'b0),
+        .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status), .event_number(alg_number),
+        .offset_pending(offset_waiting),
         .staged_accept_latency(staged_latency), .target_event(target_event), .config_pending(config_pending),
         .latency_settled(latency_settled),
         .clk_eth(clk_eth), .reset_eth(reset_eth),
@@ -844,8 +852,8 @@ module tb_readout;
         end
 
         // One side's link reset in event 15 with its links silent until
-        // event 19. Events 15 to 18 close with that side missing, and so
-        // does 19, which gives the side its number again.
+        // event 19. Events 15 to 18 close with that side missing, and 19 is
+        // stored whole under the algorithm domain's count.
         if (test_case == "reset_left" || test_case == "reset_right") begin
             accept_ratio = 3;
             last_event = 30;
@@ -870,7 +878,7 @@ module tb_readout;
             finish_traffic(19, 30);
             register_read(15'h00B7);
             $display("     COLUMNS_MISSING = %0d", read_value);
-            if (read_value != 5)
+            if (read_value != 4)
                 fail("stores closed with a column missing out of range");
         end
 
@@ -1146,14 +1154,17 @@ module tb_readout;
 
         // A column that presents the frame start of an event whose slot has
         // closed must not join that slot or take a new one. The right links
-        // are silent in events 8 to 10, so in event 11 the right side still
-        // counts from event 7 and presents event 8, whose store has closed.
+        // are silent in events 8 to 10, and the number that the crossings
+        // see stays at event 7 meanwhile, so in event 11 the right side
+        // takes it up and presents event 8, whose store has closed. A wait
+        // for a new offset then renumbers the side from its frames.
         if (test_case == "replay_join") begin
             accept_ratio = 1000;
             last_event = 12;
             wait_event(8);
             @(posedge clk_link_r);
             enable_r <= 16'h0000;
+            number_held <= 1;
             wait_event(11);
             enable_r <= 16'hFFFF;
             @(posedge clk_link_r);
@@ -1161,6 +1172,9 @@ module tb_readout;
                 @(posedge clk_link_r);
             @(posedge clk_link_r);
             late_head_event = dut.right.number;
+            number_held <= 0;
+            offset_waiting <= 1;
+            offset_until = 13;
             victim = -1;
             for (s = 0; s < SLOTS; s = s + 1)
                 if (slot_state[s] == AWAITING && slot_tag[s] == late_head_event)

@@ -122,9 +122,10 @@ module tb_readout_datapath;
     wire         count_read_corrected, count_read_uncorrectable;
     wire         count_scrub_fixed, count_scrub_error, count_scrub_pass;
 
+    // The offset flag is held high, so each crossing numbers from its frames
     readout_crossing left (
         .clk_link(clk_link_l), .reset_link(reset_link_l), .frame_start(frame_start_l), .frame_event(event_l),
-        .tower_valid(valid_l), .tower(tower_l), .renumbering_copies(3'b000), .clk_eth(clk_eth), .reset_eth(reset_eth),
+        .tower_valid(valid_l), .tower(tower_l), .numbering_copies({3{17'h10000}}), .clk_eth(clk_eth), .reset_eth(reset_eth),
         .start_request(start_request[3:0]), .start_event(start_event[15:0]), .start_ack(start_ack[3:0]),
         .done_request(done_request[3:0]), .done_ack(done_ack[3:0]), .write_hold(write_hold[0]),
         .write_back(write_back[87:0]), .write_enable(side_write[0]), .write_index(side_index[7:0]),
@@ -133,7 +134,7 @@ module tb_readout_datapath;
 
     readout_crossing right (
         .clk_link(clk_link_r), .reset_link(reset_link_r), .frame_start(frame_start_r), .frame_event(event_r),
-        .tower_valid(valid_r), .tower(tower_r), .renumbering_copies(3'b000), .clk_eth(clk_eth), .reset_eth(reset_eth),
+        .tower_valid(valid_r), .tower(tower_r), .numbering_copies({3{17'h10000}}), .clk_eth(clk_eth), .reset_eth(reset_eth),
         .start_request(start_request[7:4]), .start_event(start_event[79:64]), .start_ack(start_ack[7:4]),
         .done_request(done_request[7:4]), .done_ack(done_ack[7:4]), .write_hold(write_hold[1]),
         .write_back(write_back[175:88]), .write_enable(side_write[1]), .write_index(side_index[15:8]),
