@@ -159,7 +159,7 @@ What is built and checked:
 | `clk_link` misses 100 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
 | `clk_eth` misses 125 MHz | no routed figure for `e121a4d` (run 37 did not finish routing); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
-| `clk_alg` misses 100 MHz out of context on one seed | the map core with event control reaches 100.00 MHz on seed 1, which nextpnr reports as failing, and 105.02 and 105.62 MHz on seeds 2 and 3 (`298f29b`), limited by the event number offset through the link reader's head check and by the 32-link window count (`doc/notes_event_control.md`) |
+| `clk_alg` misses 100 MHz out of context on one seed | the map core with the event control of `f10bcee` reaches 102.91, 95.23 and 102.46 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`); the worst path of seed 2 runs from the window pipeline's copies through the 32-link window count into the count register (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |
 | Cross-clock check fails on the routed design | on run 31 (`c893b7c`, without the bands) 873 of 3,581 crossings failed; reading the RTL and out-of-context runs of the readout and of the register file with event control put them down to the crossings listed in `doc/clock_reset.rst` (voted values and logic in front of synchronizers, the readout's quasi-static reads, and FIFO entries and handed sums that the check accepts only under the name `storage`); about 903 are expected on the current design, which has no routed netlist |
 | Crossings outside the plan's rule | `READ_MARGIN` and the decision sender's accept latency, target and pending cross as voted values although their copies exist, STATUS bits 6 and 8 cross as logic of several registers, and the readout crossing reads its event number and present flags on `clk_eth` without a synchronizer, as values that hold still while they are read (`doc/clock_reset.rst`) |
@@ -167,18 +167,17 @@ What is built and checked:
 | Area over the requirements' lines | the flattened design of `c893b7c` is 59,810 LUTs against 54,100; with the hierarchy kept the link receivers with their FIFOs are 16,264 against 9,600, the readout with the MAC 10,223 against 4,500, the map core 7,859 against 6,000 and pedestal and gain 5,996 against 4,800 (`doc/budgets.rst`); the readout crossings have since grown by about 2,400 LUT4 for the 52-cycle join window; the block RAMs are 150 against the 140 of the requirements' table |
 | Map holds 28 read blocks, not four read copies | the scan reads each tower of a column once, so 28 of the 64 map blocks are read and synthesis drops the rest; the requirements describe the map as 16 banks times four read copies (design review row 28) |
 | Busy stays asserted at accept latencies 7 and 8 | the busy level L + R + 3, which the top-level and readout benches showed to be needed, reaches the free slots of an empty queue at L = 7 and 8, so 22 slots cannot take an accept burst there (design review row 27) |
-| Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; the first event after a reset of a crossing is not stored; a side that takes a number the algorithm domain does not use (most of its links against the reference link in its first event after a reset or a gap) keeps it until that domain measures its offset again; after the upstream numbering moves back, up to three events are not stored, a new event can carry the number of an older undecided slot and take its decision, and a decision that matches no slot can release slots stored after its event; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`) feed triplicated slot state (design review row 26, `doc/readout.rst`) |
+| Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; a side that has lost its count takes the algorithm domain's count at its first head, which is one off if that head falls outside the arrival band or while R moves, and is then kept until the next loss or measurement of the offset; while the offset is measured a side still follows its own frames' majority; after the upstream numbering moves back, an event with a slot but no decision can have its slot taken by the next event with its number, two flagged slots of one number are told apart by index, not age, and a decision that matches no slot can release slots stored after its event; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`, and the algorithm domain's event number that feeds the numbering copies) feed triplicated state (design review row 26, `doc/readout.rst`) |
 | Readout double-bit words | the buffer decoder corrects data bits from the syndrome alone, so a double-bit word (in the buffer or from a tower file) leaves with one data bit inverted where the specification passes the data unchanged (`upset_buffer_double`, `upset_file_double`); their listed misses allow only that one error, so the flag and count are checked as required |
 | Readout control over its share | slot controller, decision sender and registers are 5,767 LUTs with the hierarchy kept against the 2,500 we set them, most of it about 900 triplicated bits (`runs/readout`); the 16-bit slot tags that match each decision to its own event added about 750 LUT4 and 530 flip-flops to the slot controller alone (`readout_slots` synthesized alone) |
 | Register file and lane set crossing | the register file with SPI is 3,324 LUTs and 2,732 flip-flops against its 2,500 share (`doc/notes_control.md`), and `alg_config` holds 975 flip-flops against 700; the held lane set is not repaired from its vote while a commit waits (about four events); the remote read handshake's request and echo flip-flops are single copies, so an upset there can make one read return all ones |
 | Event numbering limits | a move of R by exactly 75 cycles is ambiguous to the event counter, and a larger move can leave the count one off until the majority check measures the offset again one event later; after a marker jump or the first read after a reset the number depends on the reference link (`doc/notes_event_control.md`) |
-| Realignment trial limits | a realigned link in the band is kept or excluded on one link status word, so a single CRC error there excludes a link that is in step until an alignment change or CONTROL bit 5 starts another measurement; a link out of step that is included for its trial word counts once in FIFO_SLIPS and in the head-number majority of that event (`doc/notes_event_control.md`) |
+| Realignment trial limits | a realigned link in the band is kept or excluded on one link status word, and an excluded aligned link is tried again by a background measurement at every eighth tick, so a single CRC error in that word marks a link in step bad for about ten events; a link that stays out of step in the band is included for its trial word at each retrial, about one status word in ten, and each time counts once in FIFO_SLIPS and in that event's head-number majority (`doc/notes_event_control.md`) |
 | RAMs not scrubbed while their clock is out | the map banks, link FIFOs, lane lists and the readout's coded distributed RAMs have no scrubber; while a clock is missing their words are neither read nor rewritten, so the 10 ms rule is not met then; they hold no live data and every word is rewritten before it is read again |
 | Coefficient repair can take two passes | a write-back that finds no quiet window within 128 cycles waits for the next pass, so a single-bit error can stand for up to 17.4 ms (derived); every word is still read within 8.7 ms |
 | Lane list upset not shown at the top level | `upset_list_single` flips a stored word of lane 2 through VPI but sees no count and no changed frame; whether the word is read after the flip was not shown (the lane bench shows the correction and counts, and `upset_list_double` passes on lane 5) |
 | Buffer scrubber write-back not exercised at the top level | no top-level case makes the readout buffer scrubber write back a corrected word, so those lines of `rtl/readout_buffer.v` are not covered there (`runs/release`); the readout bench's `buffer_upset` case does |
 | Link reader arrival captures are single copies | an upset there during a measurement can still set a wrong read point |
-| Band repair can find no site | on seed 3 of run 32 `flow/tmr_repair.py` moved 1,545 of 1,546 flip-flops back into their bands and stopped on one pointer flip-flop of a right link FIFO for which no free site in its band was legal |
 | TMR grouping follows the netlist one level deep | the placement script and check find the copies that one voter reads directly or through one level of per-copy logic; a deeper voter would not be seen; 82 `clk_alg` copies fed straight from event control's population adder get a buffer LUT each (`flow/tmr_split.py`) so that no carry chain holds two copies (`runs/layout`) |
 | Readout bench outside CI | the readout bench takes 31 minutes or more and is not in `make test`; it ran its 22 cases and 10 planted faults on `8c3a889`, and the datapath bench four of its five cases (`pass_time` did not finish); the top-level cases cover the readout in CI |
 | Release checks partly run | line coverage counts only procedural lines (four files have none) and merges no unit bench; the netlist smoke case runs only pin-level checks, with RAMs and flip-flops starting at zero and no delays, and was last run on `a7cdd6c` (`runs/release`) |
