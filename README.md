@@ -49,14 +49,14 @@ Outputs go to `build/`, which is not committed.
 
 ## Status
 
-The current design (`e121a4d`, with every RTL mend described below) was laid
-out in run 37 (`runs/full`) on seeds 1 and 2 without the TMR bands and on
-seed 1 with them, and no run finished routing before we had to stop, so
-there are no routed or sign-off figures for it. The TMR bands are now
-columns of six with a sliding window of three copies (run 36), which cost
-18 % more wire than a free placement against about 25 % with the earlier
-row bands, but after 5,278 s of routing the banded seed still had 43 % more
-arcs left than the same seed without bands (147,386 against 103,194). The
+The current design (`f10bcee`, with every RTL mend described below) was laid
+out in run 38 (`runs/full`) on four seeds with the six-column TMR bands and
+on seed 1 without them, and no run finished routing before we had to stop,
+so there are no routed or sign-off figures for it. The best banded seed
+(seed 3) still had 122,856 of about 318,300 arcs left after 3,756 s of
+`router1`, and the unbanded seed 180,850 after 4,816 s. The routing is short
+of wire across the whole die at 84 % of the logic cells, the bands add 8 %
+to the summed arc length, and the lanes hold a quarter of it (run 38). The
 last routed run of a design close to this one is run 34 (`1d8c2b8`, seed 1
 without bands, 8,010 s): `clk_alg` 74.96 MHz, `clk_link` 84.33 and 82.45
 MHz, `clk_eth` 85.37 MHz against 75, 100 and 125, every other clock met, no
@@ -83,8 +83,8 @@ What is built and checked:
   with slots released by age, the 56-block SECDED buffer with its scrubber,
   the decision sender with the accept latency change) and the MAC
   (Ethernet II, IPv4, UDP, FCS, RGMII transmit, MDIO).
-- The whole design of `e121a4d` packs to 70,267 of 83,640 logic cells
-  (84.0 %), 62,492 flip-flops (74.7 %) and 150 of 208 DP16KD (run 37), and
+- The whole design of `f10bcee` packs to 70,428 of 83,640 logic cells
+  (84.2 %), 62,639 flip-flops (74.9 %) and 150 of 208 DP16KD (run 38), and
   that of `1d8c2b8` used 80 of 156 MULT18X18D (run 33). Synthesis maps compares against constants and carry
   chains of up to eight bits into LUTs, and the carry outputs without a
   load are disconnected before packing, which takes 3,089 logic cells off
@@ -95,7 +95,7 @@ What is built and checked:
   readout crossings have since grown by about 2,400 LUT4 (`runs/readout`).
 - The pin-level top testbench compares every output frame with the C++
   model bit for bit and decodes RGMII into packets that it checks byte for
-  byte. On `e121a4d` 82 short cases pass and three stay listed as known
+  byte. On `f10bcee` 93 short cases pass and three stay listed as known
   misses (`tests/cases/top/known_misses.txt`, `doc/verification.rst`). At
   the reset margin the latency from the last tower bit in to the first object
   bit out is 2,694.9 to 2,708.7 ns against the 3 µs limit. The runner
@@ -142,11 +142,10 @@ What is built and checked:
   that its placement allowed (`route-split`).
 - CI plants fourteen faults, three of them in the constraints and three in
   the readout, and fails unless each is caught, shown equivalent or gone
-  (`doc/mutants.rst`). `make test` passed in a fresh clone of `e121a4d`
-  with an empty home in 30 min 43 s, beside three whole-design runs at a
-  load average of up to 28: twelve planted faults caught, M012 shown
-  equivalent and M003 gone with its line. Later commits are documents and
-  run records only.
+  (`doc/mutants.rst`). `make test` passed in a fresh clone of `f10bcee`
+  with an empty home in 24 min 1 s, beside four to six whole-design routing runs:
+  twelve planted faults caught, M012 shown equivalent and M003 gone with
+  its line. Later commits are documents and run records only.
 - The faults found by working the plan through again are rows 22 to 30 of
   `doc/design_review.rst`.
 
@@ -154,10 +153,10 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design (`e121a4d`, 84.0 % of the logic cells, about 318,000 arcs) has routed: in run 37 `router1` had 147,386 arcs left after 5,278 s with the six-column bands, and the unbanded seeds 79,869 and 141,414 after 7,496 and 7,260 s, when the runs were stopped; with the earlier row bands the design of `1d8c2b8` had 122,132 arcs left at best after 11,071 s (run 34), and narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36); `router2` stalled with every setting tried (runs 33 and 34); so there are no sign-off figures and no passing routed placement check for this design |
-| `clk_alg` misses 75 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
-| `clk_link` misses 100 MHz in the whole design | no routed figure for `e121a4d` (run 37 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | no routed figure for `e121a4d` (run 37 did not finish routing); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
+| Whole design with the TMR bands | no banded placement of the current design (`f10bcee`, 84.2 % of the logic cells, about 318,300 arcs) has routed: in run 38 `router1` had 122,856 arcs left after 3,756 s at best (seed 3 of four) and the unbanded seed 1 180,850 after 4,816 s when the runs were stopped; in run 37 (`e121a4d`) the banded seed had 147,386 left after 5,278 s; narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36), `router2` stalled with every setting tried (runs 33 and 34), and routing without timing-driven rip-up ran level with it (run 38); the overuse is spread over the die and the bands add 8 % to the summed arc length, so the limit is the wire that 84 % of the logic cells need; there are no sign-off figures and no passing routed placement check for this design |
+| `clk_alg` misses 75 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
+| `clk_link` misses 100 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
+| `clk_eth` misses 125 MHz | no routed figure for `f10bcee` (run 38 did not finish routing); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on one seed | the map core with the event control of `f10bcee` reaches 102.91, 95.23 and 102.46 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`); the worst path of seed 2 runs from the window pipeline's copies through the 32-link window count into the count register (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |

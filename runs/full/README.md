@@ -1039,3 +1039,92 @@ and routed faster than they did, but in run 37 the banded seed still had
 43 % more arcs left than the same seed without bands at the same time. No
 run finished in the time available, and this design took more than two
 hours of ``router1`` even without bands.
+
+Run 38: the design of ``f10bcee``
+---------------------------------
+
+The design with the mends of the last round of pin-level defects (a
+readout side that lost its count takes the algorithm domain's count,
+excluded aligned links are tried again at every eighth tick, and slots are
+told apart by the side that presented the newest event). It was
+synthesized by ``make -f flow/full.mk synth`` in an export whose RTL is
+byte for byte that of ``f10bcee``, and placed on seeds 1 to 4 without and
+then with the six-column bands, each banded placement routed with the
+routing run's own arguments and ``--allow-fail``. Seed 1's free placement
+was also routed without bands.
+
+::
+
+   Info:          TRELLIS_FF:   62639/  83640    74%
+   Info:        TRELLIS_COMB:   70428/  83640    84%
+   Info:              DP16KD:     150/    208    72%
+   tmr_regions: copy_a=6273 copy_b=6273 copy_c=6273 RAM cells=252 sets=5517 sets without every copy=66
+                bands used=21 fullest band=0.40 cluster cells=4847 bound=13991 unbound=0
+
+The sets without every copy are copies that no voter of their own domain
+reads, which the placement script cannot join into one set. 51 of them are
+the 17 bits of the event number register that the readout sides take copy
+by copy (``numbering_register`` in ``rtl/readout.v``), against the 3 bits of
+its one-bit predecessor in run 37. Each such copy still takes a band of
+its own copy.
+
+=====  ==============  ==============  ==================  ===========================
+Seed   Free placement  With the bands  Band repair         ``router1``, arcs left
+       wirelength      wirelength      (flip-flops moved)  when stopped
+=====  ==============  ==============  ==================  ===========================
+1      713,359         876,392         2,338               206,348 after 2,456 s
+2      696,829         856,794         3,023               193,063 after 2,248 s
+3      695,818         842,500         2,797               122,856 after 3,756 s
+4      783,979         859,860         3,056               174,957 after 3,842 s
+1      713,359         no bands        none                180,850 after 4,816 s
+=====  ==============  ==============  ==================  ===========================
+
+About 318,300 arcs were left to route in each run. Banded seeds 1 and 2
+were stopped early, when they had fallen far behind seed 3, to leave the
+machine to the others and to ``make test``. On seed 2 the repair
+first stopped with three decision flip-flops of right link 11's receiver
+that found no free legal bel in their band and no untriplicated flip-flop
+to swap with, because every slice there was full or held another control
+set. ``4c97956`` lets an untriplicated single flip-flop of the band move to
+the nearest free legal bel outside it, and the same placement then
+repaired all 3,023 flip-flops with none left outside. The placer's
+estimates were 38.04 to 52.70 MHz for ``clk_alg``, 51.19 to 72.71 MHz for
+the link clocks and 56.86 to 70.83 MHz for ``clk_eth``, which routing has
+always raised well above.
+
+Seed 3 was also routed with nextpnr's ``timing_driven`` setting cleared in
+the routing netlist, because the timing-driven router scales the rip-up
+penalty of an arc down to 5 % as its criticality nears one, which lets the
+critical arcs of clocks that miss by 15 % or more tear up other routes. It
+ran level with the timing-driven run (145,345 against 146,665 arcs left
+at 1,500 s, and 126,406 against 126,772 at about 2,997 s), so it was not adopted. The runs between 1,400 and
+2,900 s shared the machine with ``make test`` at a load average of up to
+24, and their batch times tripled then.
+
+Where the wire goes
+^^^^^^^^^^^^^^^^^^^
+
+``router2`` with its congestion maps (``--router2-heatmap``, four threads,
+stopped after seven iterations with 91,745 overused wires) on run 37's
+banded placement spread its overuse over every column and over rows 20 to
+70, with no hot spot. By net, the readout held 23 % of it, the link sides
+28 %, the lanes 18 % and the map core 11 %, against 20, 32, 26 and 11 % of
+the LUTs. The nets with the most overuse were the readout crossings' tower file
+addresses and the domain resets.
+
+Summing the distance from each driver to each of its sinks in seed 3's
+placements, the mean arc is 8.0 tiles without bands and 8.6 with them.
+The lanes alone hold a quarter of that length at 8.2 tiles an arc. The
+bands add 8 % to it, and only 13 % of what they add is on the arcs that
+leave the triplicated flip-flops. The rest is the logic around them, moved
+to make room. The routing is therefore short of wire everywhere at this fill,
+and the bands deepen a shortage that the free placements already show. A
+smaller design, or shorter lane and readout arcs, is what is left to try.
+
+What was not run
+^^^^^^^^^^^^^^^^
+
+No run finished routing, so there are still no routed timing, hold,
+crossing or placement-check figures for the mended design, and the worst
+``clk_link`` and ``clk_eth`` paths were not read. ``runs/full/placement.png``
+is seed 3's banded placement before the repair.
