@@ -156,7 +156,7 @@ What is built and checked:
 | Whole design with the TMR bands | no banded placement of the current design (`f10bcee`, 84.2 % of the logic cells, about 318,300 arcs) has routed: in run 38 `router1` had 122,856 arcs left after 3,756 s at best (seed 3 of four) and the unbanded seed 1 180,850 after 4,816 s when the runs were stopped; in run 37 (`e121a4d`) the banded seed had 147,386 left after 5,278 s; narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36), `router2` stalled with every setting tried (runs 33 and 34), and routing without timing-driven rip-up ran level with it (run 38); the overuse is spread over the die and the bands add 8 % to the summed arc length, so the limit is the wire that 84 % of the logic cells need; there are no sign-off figures and no passing routed placement check for this design |
 | `clk_alg` misses 75 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
 | `clk_link` misses 100 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | no routed figure for `f10bcee` (run 38 did not finish routing); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
+| `clk_eth` misses 125 MHz | no routed figure for `f10bcee` (run 38 did not finish routing); the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on one seed | the map core with the event control of `f10bcee` reaches 102.91, 95.23 and 102.46 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`); the worst path of seed 2 runs from the window pipeline's copies through the 32-link window count into the count register (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |

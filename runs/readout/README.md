@@ -126,6 +126,20 @@ All 16 cases passed. Two planted faults did not count in that run and were run a
 
 The levels of the busy check were tried on the new RTL: `busy_burst` drops 4 events at BUSY_LEVEL 6 and none at 8 or 9.
 
+## Whole readout after the numbering mends (run 6)
+
+`make -f flow/readout.mk readout-ooc` on an export whose RTL is that of `f10bcee` (side count from the algorithm domain, slots told apart by side, 16-bit tags) synthesized `readout` to 11,434 LUT4, 846 `CCU2C`, 9,438 flip-flops and 56 DP16KD, and routed it alone on seeds 1 to 3. It is the first whole-readout run in these records since run 4. No seed has a hold violation.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| `clk_eth` | 166 | 111.15 | 102.68 | 98.78 | `undecided_first` into `matched_age` (seed 1), a side's `eth_register` copy into the slot controller's `request_register` (seeds 2, 3) |
+| `clk_alg` | 100 | 98.75 | 102.35 | 95.92 | the decision FIFO's write pointer copies into `full`, 3.55 ns of logic |
+| `clk_link_l` | 133 | 118.74 | 122.00 | 124.08 | a link's `link_register` into `present_register` (seed 1), `event_register` into `number_next_register` (seed 2) |
+| `clk_link_r` | 133 | 109.54 | 112.74 | 116.16 | the same paths on the right side |
+| `clk_hk` | 66 | 88.26 | 89.37 | 83.60 | |
+
+`clk_eth` misses even its own 125 MHz alone, by up to 2.1 ns, so the readout limits `clk_eth` in the device whatever the layout. Every worst path is 6.2 to 7.8 ns of routing and at most 3.6 ns of logic. `undecided_first` is the repeated-number choice of the backward numbering mend, and `number_next_register` now also takes the algorithm domain's count. The worst paths were read from the logs but not traced further, and nothing was changed for them.
+
 ## What is not met or not checked
 
 - LUTs: the requirements' 4,500 LUTs for the readout buffer and MAC are not met, and the control misses the 2,500 LUTs set for it this round (5,767 after run 5). Run 5 is the first attempt at that figure. What limits it is the triplicated state: about 540 bits in the slot controller (slot states and tags, open stores, columns, newest event, the 22-entry MAC queue), about 130 in the decision sender and 225 configuration bits in the registers, each bit two LUTs (its voter and its load multiplexer), some 1,800 LUTs before any logic. The hierarchy-kept figure also counts five generic SECDED decoders and five encoders of the shared (36,29) code (74 and 30 LUTs each), which a flattened synthesis cuts to the bits in use.
