@@ -53,8 +53,8 @@ The current design (`f10bcee`, with every RTL mend described below) was laid
 out in run 38 (`runs/full`) on four seeds with the six-column TMR bands and
 on seed 1 without them, and no run finished routing before we had to stop,
 so there are no routed or sign-off figures for it. The best banded seed
-(seed 3) still had 122,856 of about 318,300 arcs left after 3,756 s of
-`router1`, and the unbanded seed 180,850 after 4,816 s. The routing is short
+(seed 3) still had 78,595 of about 318,300 arcs left after 11,219 s of
+`router1`, and seed 1 without bands 153,701 after 12,186 s. The routing is short
 of wire across the whole die at 84 % of the logic cells, the bands add 8 %
 to the summed arc length, and the lanes hold a quarter of it (run 38). The
 last routed run of a design close to this one is run 34 (`1d8c2b8`, seed 1
@@ -107,8 +107,8 @@ What is built and checked:
   `933d9d4` against the 90 % target, and the smoke case `readout_random`
   passes on the synthesized netlist of `a7cdd6c`. The coverage target itself
   failed on `933d9d4`, because two realignment cases failed there.
-- The readout bench passes its 22 cases and catches its 10 planted faults on
-  `8c3a889`, and the datapath bench passes four of its five cases
+- On `f10bcee` the readout bench passes its 23 cases and catches its 10 planted faults, and the
+  datapath bench passes its five cases and catches its three planted faults
   (`runs/readout`). The MAC bench decodes every byte. Readout and MAC
   together sent 10,000 events at a 25 kHz accept rate with none lost or
   duplicated (`runs/eth`, before the readout's rebuild).
@@ -153,7 +153,7 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design (`f10bcee`, 84.2 % of the logic cells, about 318,300 arcs) has routed: in run 38 `router1` had 122,856 arcs left after 3,756 s at best (seed 3 of four) and the unbanded seed 1 180,850 after 4,816 s when the runs were stopped; in run 37 (`e121a4d`) the banded seed had 147,386 left after 5,278 s; narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36), `router2` stalled with every setting tried (runs 33 and 34), and routing without timing-driven rip-up ran level with it (run 38); the overuse is spread over the die and the bands add 8 % to the summed arc length, so the limit is the wire that 84 % of the logic cells need; there are no sign-off figures and no passing routed placement check for this design |
+| Whole design with the TMR bands | no banded placement of the current design (`f10bcee`, 84.2 % of the logic cells, about 318,300 arcs) has routed: in run 38 `router1` had 78,595 arcs left after 11,219 s at best (seed 3 of four) and the unbanded seed 1 153,701 after 12,186 s when the runs were stopped; in run 37 (`e121a4d`) the banded seed had 147,386 left after 5,278 s; narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36), `router2` stalled with every setting tried (runs 33 and 34), and routing without timing-driven rip-up fell behind the timing-driven run after the first hour (run 38); the overuse is spread over the die and the bands add 8 % to the summed arc length, so the limit is the wire that 84 % of the logic cells need; there are no sign-off figures and no passing routed placement check for this design |
 | `clk_alg` misses 75 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
 | `clk_link` misses 100 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
 | `clk_eth` misses 125 MHz | no routed figure for `f10bcee` (run 38 did not finish routing); the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
@@ -178,7 +178,7 @@ What is built and checked:
 | Buffer scrubber write-back not exercised at the top level | no top-level case makes the readout buffer scrubber write back a corrected word, so those lines of `rtl/readout_buffer.v` are not covered there (`runs/release`); the readout bench's `buffer_upset` case does |
 | Link reader arrival captures are single copies | an upset there during a measurement can still set a wrong read point |
 | TMR grouping follows the netlist one level deep | the placement script and check find the copies that one voter reads directly or through one level of per-copy logic; a deeper voter would not be seen; 82 `clk_alg` copies fed straight from event control's population adder get a buffer LUT each (`flow/tmr_split.py`) so that no carry chain holds two copies (`runs/layout`) |
-| Readout bench outside CI | the readout bench takes 31 minutes or more and is not in `make test`; it ran its 22 cases and 10 planted faults on `8c3a889`, and the datapath bench four of its five cases (`pass_time` did not finish); the top-level cases cover the readout in CI |
+| Readout bench outside CI | the readout bench takes well over an hour with its planted faults and is not in `make test`; on `f10bcee` it passed its 23 cases and caught its 10 planted faults in 106 minutes beside the routing runs, and the datapath bench its five cases and three planted faults in 18 minutes; the top-level cases cover the readout in CI |
 | Release checks partly run | line coverage counts only procedural lines (four files have none) and merges no unit bench; the netlist smoke case runs only pin-level checks, with RAMs and flip-flops starting at zero and no delays, and was last run on `a7cdd6c` (`runs/release`) |
 | Reference loss misses the 1 ms recovery | the PLL lock time carried in the pin and clock plan is 15 ms (recalled, not confirmed from the data sheet); the top-level run with that lock time recovered in 15,041 µs |
 | Ring election limit | a plateau that closes around phi but zig-zags between eta rows, or whose phi 0 member has a higher neighbour, gives no maximum |

@@ -1074,14 +1074,16 @@ Seed   Free placement  With the bands  Band repair         ``router1``, arcs lef
 =====  ==============  ==============  ==================  ===========================
 1      713,359         876,392         2,338               206,348 after 2,456 s
 2      696,829         856,794         3,023               193,063 after 2,248 s
-3      695,818         842,500         2,797               122,856 after 3,756 s
-4      783,979         859,860         3,056               174,957 after 3,842 s
-1      713,359         no bands        none                180,850 after 4,816 s
+3      695,818         842,500         2,797               78,595 after 11,219 s
+4      783,979         859,860         3,056               162,664 after 11,215 s
+1      713,359         no bands        none                153,701 after 12,186 s
 =====  ==============  ==============  ==================  ===========================
 
 About 318,300 arcs were left to route in each run. Banded seeds 1 and 2
 were stopped early, when they had fallen far behind seed 3, to leave the
-machine to the others and to ``make test``. On seed 2 the repair
+machine to the others and to ``make test``. The others were stopped after
+about three hours, when seed 3 was still routing about 5 arcs a second
+net, far from the rate that would finish it. On seed 2 the repair
 first stopped with three decision flip-flops of right link 11's receiver
 that found no free legal bel in their band and no untriplicated flip-flop
 to swap with, because every slice there was full or held another control
@@ -1096,10 +1098,12 @@ Seed 3 was also routed with nextpnr's ``timing_driven`` setting cleared in
 the routing netlist, because the timing-driven router scales the rip-up
 penalty of an arc down to 5 % as its criticality nears one, which lets the
 critical arcs of clocks that miss by 15 % or more tear up other routes. It
-ran level with the timing-driven run (145,345 against 146,665 arcs left
-at 1,500 s, and 126,406 against 126,772 at about 2,997 s), so it was not adopted. The runs between 1,400 and
-2,900 s shared the machine with ``make test`` at a load average of up to
-24, and their batch times tripled then.
+ran level with the timing-driven run for the first hour (145,345 against
+146,665 arcs left at 1,500 s) and then fell behind it (91,693 against
+82,269 at about 10,348 s), so it was not adopted. The runs between 1,400
+and 2,900 s shared the machine with ``make test`` at a load average of up
+to 24, and their batch times tripled then. From about 4,000 s on they
+shared it with the readout bench and its planted faults.
 
 Where the wire goes
 ^^^^^^^^^^^^^^^^^^^

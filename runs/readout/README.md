@@ -140,6 +140,8 @@ The levels of the busy check were tried on the new RTL: `busy_burst` drops 4 eve
 
 `clk_eth` misses even its own 125 MHz alone, by up to 2.1 ns, so the readout limits `clk_eth` in the device whatever the layout. Every worst path is 6.2 to 7.8 ns of routing and at most 3.6 ns of logic. `undecided_first` is the repeated-number choice of the backward numbering mend, and `number_next_register` now also takes the algorithm domain's count. The worst paths were read from the logs but not traced further, and nothing was changed for them.
 
+On a clean clone of `f10bcee`, `make -f flow/readout.mk readout-test` passed all 23 cases of `tb_readout` and caught all 10 planted faults (105 min 55 s beside the routing runs), and `tb/readout/run_datapath_tests.sh` passed normal, pass_time, buffer_upset, file_upset and joined_word and caught absent_not_zero, join_rule_off and share_bits_swapped in 17 min 51 s.
+
 ## What is not met or not checked
 
 - LUTs: the requirements' 4,500 LUTs for the readout buffer and MAC are not met, and the control misses the 2,500 LUTs set for it this round (5,767 after run 5). Run 5 is the first attempt at that figure. What limits it is the triplicated state: about 540 bits in the slot controller (slot states and tags, open stores, columns, newest event, the 22-entry MAC queue), about 130 in the decision sender and 225 configuration bits in the registers, each bit two LUTs (its voter and its load multiplexer), some 1,800 LUTs before any logic. The hierarchy-kept figure also counts five generic SECDED decoders and five encoders of the shared (36,29) code (74 and 30 LUTs each), which a flattened synthesis cuts to the bits in use.
