@@ -161,8 +161,12 @@ carry-out: tests/cases/carry/carry_probe.v flow/carry_out.py
 PNR_REGIONS ?= --pre-place flow/tmr_regions.py
 PNR_REPAIR = $(if $(PNR_REGIONS),--pre-route flow/tmr_repair.py)
 ROUTER ?= router1
+# Placement minimizes wire alone (--no-tmdriv). At 84 % of the logic cells
+# routing, not timing, decides whether a run finishes, and the timing-driven
+# placement spent about 15 % more wire (runs/full, run 39).
+PLACE_TIMING ?= --no-tmdriv
 PLACE_ARGS = --85k --package CABGA554 --speed 7 --json $(FULL)/sorter.json --lpf constraints/sorter.lpf \
-    --seed $(SEED) --placer static --pre-pack flow/tmr_split.py --pre-pack flow/carry_out.py
+    --seed $(SEED) --placer static $(PLACE_TIMING) --pre-pack flow/tmr_split.py --pre-pack flow/carry_out.py
 ROUTE_ARGS = --85k --package CABGA554 --speed 7 --no-pack --no-place $(PNR_REPAIR) --detailed-timing-report
 
 # The first placement has no regions and is never routed. It only gives
