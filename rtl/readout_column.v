@@ -100,11 +100,21 @@ module readout_crossing #(
                 .next({head ? joins : capturing[g],
                        first_head ? head : joined[g] || joins,
                        !head && (wrapped[g] || (capture[g] && counted == 5'd31)),
-                       head ? 5'd0 : capture[g] ? counted + 5'd1 : counted}),
+                       head ? 5'd0 : counted ^ carry_in(counted, capture[g])}),
                 .value({capturing[g], joined[g], wrapped[g], count[5*g +: 5]})
             );
         end
     endgenerate
+
+    // Tower count step in LUTs, which at five bits is smaller than a carry chain
+    function [4:0] carry_in(input [4:0] value, input enable);
+        integer position;
+        begin
+            carry_in[0] = enable;
+            for (position = 1; position < 5; position = position + 1)
+                carry_in[position] = carry_in[position - 1] && value[position - 1];
+        end
+    endfunction
 
     // A window that ends early after the last one leaves the next grant
     // less time, because the Ethernet side finishes the previous event
@@ -134,10 +144,10 @@ module readout_crossing #(
     // instead, so its frames never set its number while that domain keeps
     // its own. Until a number is found the events are not offered for
     // storing.
-    wire [15:0] number, number_next;
+    wire [15:0] number, number_before;      // number_before is the next number less one
     wire        number_valid, next_valid;
     reg  [9:0]  check_step = 10'd0;
-    reg  [15:0] reference = 16'd0, equal = 16'd0, differs = 16'd0, low_agrees = 16'd0;
+    reg  [15:0] reference = 16'd0, equal = 16'd0, differs = 16'd0;
     reg  [15:0] low_differ = 16'd0, high_differ = 16'd0;
     reg  [15:0] low_candidate = 16'd0, high_candidate = 16'd0;
     reg  [4:0]  differ_count = 5'd0, low_count = 5'd0, high_count = 5'd0, present_count = 5'd0;
@@ -156,10 +166,13 @@ module readout_crossing #(
         end
     end
 
-    // One bank of compares serves the three checks in turn. Steps after
-    // the window end: the number as reference, its compare, the differing
-    // links, their counts and candidates, each candidate as reference with
-    // its compare, the counts, the next number.
+    // One bank of compares serves the three checks in turn, and one
+    // population count the four counts. Steps after the window end: the
+    // number as reference, its compare, the differing links, their counts
+    // and candidates, each candidate as reference with its compare and
+    // count, the next number.
+    wire [4:0] links_counted = population(check_step[2] ? present : check_step[3] ? differs : equal);
+
     always @(posedge clk_link) begin
         check_step <= link_hold ? 10'd0 : {check_step[8:0], window_end};
         reference <= check_step[0] ? number : check_step[5] ? low_candidate
@@ -168,23 +181,21 @@ module readout_crossing #(
             equal[j] <= present[j] && frame_event[16*j +: 16] == reference;
         if (check_step[2]) begin
             differs <= present & ~(equal & {16{number_valid}});
-            present_count <= population(present);
+            present_count <= links_counted;
         end
         if (check_step[3]) begin
             low_differ <= differs & (~differs + 16'd1);
             high_differ <= high_first;
-            differ_count <= population(differs);
+            differ_count <= links_counted;
         end
         if (check_step[4]) begin
             low_candidate <= low_select;
             high_candidate <= high_select;
         end
         if (check_step[7])
-            low_agrees <= equal;
-        if (check_step[8]) begin
-            low_count <= population(low_agrees);
-            high_count <= population(equal);
-        end
+            low_count <= links_counted;
+        if (check_step[8])
+            high_count <= links_counted;
     end
 
     // The algorithm domain asks for a new offset a few cycles after its read
@@ -193,8 +204,8 @@ module readout_crossing #(
     // check to the next first head, so the first head takes the flag as it
     // stands then. The flag is high from that read to the next one, which
     // every first head of a side inside the arrival band falls between.
-    // The count compares are registered and are a cycle late at the check's
-    // last step, which the loads that follow make good.
+    // The compare of the high count is registered and a cycle late at the
+    // check's last step, which the loads that follow make good.
     // The algorithm domain's event number steps at each read, so at a
     // first head it is that of the event before, and a side that has lost
     // its count numbers the event one above it. The count is lost when 255
@@ -226,23 +237,26 @@ module readout_crossing #(
         .value(settled)
     );
 
-    tmr_reg #(.WIDTH(17)) number_next_register (
+    // The next number is held less one, so a single incrementer sits after
+    // the choice and off its path. The reset value of all ones gives a head
+    // in the first cycle after a reset the number zero.
+    tmr_reg #(.WIDTH(17), .RESET_VALUE(17'h0FFFF)) number_next_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(check_step[9] || settled),
-        .next(take_count ? {1'b1, count_seen + 16'd1} :
-              lost ? {1'b0, number + 16'd1} :
-              !follow ? {number_valid, number + 16'd1} :
-              low_agreed ? {1'b1, low_candidate + 16'd1} :
-              high_agreed ? {1'b1, high_candidate + 16'd1} : {1'b0, number + 16'd1}),
-        .value({next_valid, number_next})
+        .next(take_count ? {1'b1, count_seen} :
+              lost ? {1'b0, number} :
+              !follow ? {number_valid, number} :
+              low_agreed ? {1'b1, low_candidate} :
+              high_agreed ? {1'b1, high_candidate} : {1'b0, number}),
+        .value({next_valid, number_before})
     );
 
     tmr_reg #(.WIDTH(17)) number_register (
         .clk(clk_link),
         .reset(link_hold),
         .load(first_head),
-        .next({next_valid, number_next}),
+        .next({next_valid, number_before + 16'd1}),
         .value({number_valid, number})
     );
 
