@@ -149,7 +149,7 @@ module link_reader #(
     end
 
     // STATUS
-    reg [31:0] slipped, mismatched, underflow, incomplete, crc_bad;
+    reg [31:0] slipped, faulted;
     reg [31:0] mismatch_checked, mismatch_found;
     reg        check_counts, check_found;
     reg [5:0]  checked_count, found_count;
@@ -163,9 +163,6 @@ module link_reader #(
         end
     endgenerate
 
-    wire [31:0] starved = (tower_now || trailer_now) ? (fifo_empty & live) : 32'd0;
-    wire [31:0] misplaced = (tower_now ? (~fifo_empty & ~tower_visible & live) : 32'd0)
-                          | (trailer_now ? (~fifo_empty & ~trailer_visible & live) : 32'd0);
     reg  [31:0] trailer_good, trailer_complete;
 
     always @* begin : trailer_fields
@@ -186,7 +183,7 @@ module link_reader #(
         end
     end
 
-    // The other flags clear in the cycle after the status step or a reset
+    // The fault flags clear in the cycle after the status step or a reset
     // rather than at read_start. Nothing sets them in between and the status
     // word is only taken at the status step, so the word is the same, and the
     // clear comes from local flops instead of read_start.
@@ -197,24 +194,22 @@ module link_reader #(
     (* keep *) always @(posedge clk)
         clear_status[1] <= reset || last_step;
 
+    // A wrong number, an underflow, an incomplete frame and a CRC error reach
+    // the status word only through one OR, so a single flag per link holds them.
+    wire [31:0] frame_fault = (head_check ? head_wrong : 32'd0)
+                            | (tower_now ? live & ~tower_visible : 32'd0)
+                            | (trailer_now ? live & ~(trailer_visible & trailer_complete & trailer_good) : 32'd0);
+
     always @(posedge clk) begin : accumulate
         integer half;
         for (half = 0; half < 2; half = half + 1)
-            if (clear_status[half]) begin
-                mismatched[16*half +: 16] <= 16'd0;
-                underflow[16*half +: 16] <= 16'd0;
-                incomplete[16*half +: 16] <= 16'd0;
-                crc_bad[16*half +: 16] <= 16'd0;
-            end else begin
-                mismatched[16*half +: 16] <= mismatched[16*half +: 16] | (head_check ? head_wrong[16*half +: 16] : 16'd0);
-                underflow[16*half +: 16] <= underflow[16*half +: 16] | starved[16*half +: 16];
-                incomplete[16*half +: 16] <= incomplete[16*half +: 16] | misplaced[16*half +: 16]
-                                             | (pop_trailer[16*half +: 16] & ~trailer_complete[16*half +: 16]);
-                crc_bad[16*half +: 16] <= crc_bad[16*half +: 16] | (pop_trailer[16*half +: 16] & ~trailer_good[16*half +: 16]);
-            end
+            if (clear_status[half])
+                faulted[16*half +: 16] <= 16'd0;
+            else
+                faulted[16*half +: 16] <= faulted[16*half +: 16] | frame_fault[16*half +: 16];
     end
 
-    assign status_word = ~included | slipped | mismatched | underflow | incomplete | crc_bad;
+    assign status_word = ~included | slipped | faulted;
 
     // Majority of wrong heads among the included links asks for a new offset.
     always @(posedge clk) begin
