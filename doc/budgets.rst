@@ -40,7 +40,7 @@ R + floor(3k/2) and the trailer at R + 126.
 =================================  ============  ==========================
 Item                               Value         Source
 =================================  ============  ==========================
-words used per FIFO block          32 of 512     6-bit Gray pointers
+words addressed per FIFO block     64 of 512     6-bit Gray pointers
 entries held at the link's pace    35            ``tb_link_fifo``
 visibility after the write         up to 80 ns   3 pointer cycles, 3 stages
 smallest safe ``READ_MARGIN``      4 cycles      reset value

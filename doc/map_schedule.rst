@@ -53,7 +53,7 @@ Underflow
   the pace) and is taken at t = 126, so it needs nothing more.
 
 Overflow
-  The FIFO has 32 words of block RAM, and at most four entries are outside
+  The FIFO holds 32 entries in block RAM, and at most four entries are outside
   it, in the RAM output, the code register and the read queue. Its
   registered full flag rises one word early and sees a freed word up to 40
   ns (3 cycles) late. A write that finds it full is dropped. Entry j can be

@@ -94,12 +94,10 @@ module link_fifo_core #(
     );
 
     // WRITE SIDE
-    wire [5:0] write_gray, write_binary, read_gray_seen;
-    wire [5:0] fetch_gray, fetch_binary, write_gray_seen;
+    wire [5:0] write_gray, read_gray_seen;
+    wire [5:0] fetch_gray, write_gray_seen;
     wire [17:0] write_copies, fetch_copies;
     wire [23:0] write_code;
-
-    link_fifo_binary write_count (.gray(write_gray), .binary(write_binary));
 
     // The full flag is registered and rises one entry early, which keeps the
     // pointer compare off the push path. A write in each of two cycles in a
@@ -135,6 +133,8 @@ module link_fifo_core #(
     );
 
     // STORAGE
+    // The RAM is addressed by the Gray pointers themselves. Their 64 values
+    // are distinct words, so no binary pointer is needed.
     wire fetch;
     wire [23:0] stored_code;
 
@@ -144,11 +144,11 @@ module link_fifo_core #(
     ) storage (
         .clk_write(clk_write),
         .write_enable(push),
-        .write_address({4'd0, write_binary[4:0]}),
+        .write_address({3'd0, write_gray}),
         .write_data(write_code),
         .clk_read(clk_read),
         .read_enable(fetch),
-        .read_address({4'd0, fetch_binary[4:0]}),
+        .read_address({3'd0, fetch_gray}),
         .read_data(stored_code)
     );
 
@@ -192,8 +192,6 @@ module link_fifo_core #(
                      fetch || (ram_valid && code_valid && second_valid)}),
         .value(place_valid)
     );
-
-    link_fifo_binary fetch_count (.gray(fetch_gray), .binary(fetch_binary));
 
     link_fifo_pointer fetch_pointer (
         .clk(clk_read),

@@ -102,11 +102,24 @@ module tb_link_fifo;
     reg inject = 1'b0;
     integer singles = 0, doubles = 0, fixed_pulses = 0, broken_pulses = 0;
     integer flip_a, flip_b;
-    reg [4:0] stored_at;
+    reg [5:0] stored_at;
+
+    // The RAM word of the entry written last is the Gray pointer before the current one
+    function [5:0] gray_before(input [5:0] gray);
+        reg [5:0] binary;
+        integer index;
+        begin
+            binary[5] = gray[5];
+            for (index = 4; index >= 0; index = index - 1)
+                binary[index] = binary[index + 1] ^ gray[index];
+            binary = binary - 6'd1;
+            gray_before = binary ^ (binary >> 1);
+        end
+    endfunction
 
     always @(negedge clk_write)
         if (inject && just_pushed) begin
-            stored_at = dut.core.write_binary[4:0] - 5'd1;
+            stored_at = gray_before(dut.core.write_gray);
             flip_a = {$random} % 24;
             flip_b = (flip_a + 1 + {$random} % 23) % 24;
             if ((tail % 13) == 0) begin

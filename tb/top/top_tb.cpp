@@ -1211,7 +1211,9 @@ void TopTest::inject(const UpsetSpec& spec, int index) {
         bench_.run_until(bench_.now() + 2000);
       }
       if (((written - fetched) & 63) < 2) throw std::runtime_error("no link FIFO entry waited in the RAM to be upset");
-      in.word = int((written - 1) & 31);
+      // The RAM words are addressed by the Gray pointer
+      const uint64_t last = (written - 1) & 63;
+      in.word = int(last ^ (last >> 1));
       in.positions = two ? std::vector<int>{1, 2} : std::vector<int>{upset::data_position(3)};
       upset::flip(in.path, in.positions, in.word);
     } else if (spec.kind == "coeff") {
