@@ -180,6 +180,8 @@ module calibration (
     // difference through the register's synchronous reset.
     wire [8:0] difference = {1'b0, raw1} - {1'b0, pedestal3};
 
+    wire [15:0] tower_word = {5'd0, full3 || product4[17], product4[17] ? 10'd1023 : product4[16:7]};
+
     always @(posedge clk_link) begin
         kind1 <= kind0;
         if (kind0 == TOWER)
@@ -214,13 +216,15 @@ module calibration (
         kind4 <= kind3;
         product4 <= difference3 * gain3;
 
+        // A trailer clears the payload through the register's synchronous
+        // reset, which leaves one LUT per bit to choose tower or head
         fifo_write <= (kind4 != NONE);
-        case (kind4)
-            TOWER:   fifo_data <= {2'b00, 5'd0, full3 || product4[17], product4[17] ? 10'd1023 : product4[16:7]};
-            HEAD:    fifo_data <= {HEAD, head_number};
-            TRAILER: fifo_data <= {TRAILER, 14'd0, frame_complete, crc_good};
-            default: ;
-        endcase
+        if (kind4 != NONE) begin
+            fifo_data[17:16] <= (kind4 == TOWER) ? 2'b00 : kind4;
+            fifo_data[15:2] <= (kind4 == TRAILER) ? 14'd0 : kind4[0] ? tower_word[15:2] : head_number[15:2];
+            fifo_data[1:0] <= (kind4 == TRAILER) ? {frame_complete, crc_good} :
+                              kind4[0] ? tower_word[1:0] : head_number[1:0];
+        end
 
         if (reset_link) begin
             kind1 <= NONE;
