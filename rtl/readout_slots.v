@@ -82,6 +82,20 @@ module readout_slots #(
         end
     endfunction
 
+    // Five-bit increment in LUTs, which is smaller than a carry chain at
+    // this width
+    function [4:0] incremented(input [4:0] value);
+        integer n;
+        reg carry;
+        begin
+            carry = 1'b1;
+            for (n = 0; n < 5; n = n + 1) begin
+                incremented[n] = value[n] ^ carry;
+                carry = carry & value[n];
+            end
+        end
+    endfunction
+
     function [SLOTS-1:0] first_slot(input [SLOTS-1:0] mask);
         first_slot = mask & (~mask + {{SLOTS-1{1'b0}}, 1'b1});
     endfunction
@@ -141,7 +155,7 @@ module readout_slots #(
                 .clk(clk),
                 .reset(reset),
                 .load(tag_load[s] || (newest_load && age[s] < STALE_EVENTS)),
-                .next(tag_load[s] ? 5'd0 : age[s] + 5'd1),
+                .next(tag_load[s] ? 5'd0 : incremented(age[s])),
                 .value(age[s])
             );
         end
@@ -184,7 +198,7 @@ module readout_slots #(
         .clk(clk),
         .reset(reset),
         .load(1'b1),
-        .next({tick_count == TICK_CYCLES - 1 ? 5'd0 : tick_count + 5'd1, tick_count == TICK_CYCLES - 1}),
+        .next({tick_count == TICK_CYCLES - 1 ? 5'd0 : incremented(tick_count), tick_count == TICK_CYCLES - 1}),
         .value({tick_count, tick})
     );
 
@@ -208,7 +222,7 @@ module readout_slots #(
         for (e = 0; e < STORES; e = e + 1) begin : store
             // The close follows within a few requests of age 20, long before
             // the age could wrap, and the age of a free entry is not read
-            wire [4:0] aged = tick ? entry_age[e] + 5'd1 : entry_age[e];
+            wire [4:0] aged = tick ? incremented(entry_age[e]) : entry_age[e];
 
             tmr_reg #(.WIDTH(6 + COLUMNS)) entry_register (
                 .clk(clk),
@@ -292,7 +306,7 @@ module readout_slots #(
         .load(1'b1),
         .next(newest_load ? {operand, 1'b1, newest_next_stored, entry_free_number, free_number, 5'd0, side_mark}
                           : {newest, newest_valid && newest_age < CLOSE_TICKS, newest_stored, newest_entry,
-                             newest_slot, tick && newest_age < CLOSE_TICKS ? newest_age + 5'd1 : newest_age,
+                             newest_slot, tick && newest_age < CLOSE_TICKS ? incremented(newest_age) : newest_age,
                              newest_sides | side_mark}),
         .value({newest, newest_valid, newest_stored, newest_entry, newest_slot, newest_age, newest_sides})
     );
@@ -517,8 +531,9 @@ module readout_slots #(
 
     always @* begin
         for (i = 0; i < SLOTS; i = i + 1) begin
+            // One subtractor per slot gives both the match and the window
             difference = operand[TAG_BITS-1:0] - tag[i];
-            equal_now[i] = operand[TAG_BITS-1:0] == tag[i];
+            equal_now[i] = difference == {TAG_BITS{1'b0}};
             older_now[i] = !equal_now[i] && difference[TAG_BITS-1:7] == {TAG_BITS-7{1'b0}};
         end
     end
@@ -694,7 +709,7 @@ module readout_slots #(
     assign done_ack = done_ack_mask;
 
     // APPLY
-    wire [4:0] head_step = queue_head == SLOTS - 1 ? 5'd0 : queue_head + 5'd1;
+    wire [4:0] head_step = queue_head == SLOTS - 1 ? 5'd0 : incremented(queue_head);
 
     tmr_reg #(.WIDTH(13)) queue_register (
         .clk(clk),
