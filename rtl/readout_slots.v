@@ -531,9 +531,11 @@ module readout_slots #(
 
     always @* begin
         for (i = 0; i < SLOTS; i = i + 1) begin
-            // One subtractor per slot gives both the match and the window
+            // The match takes its upper bits from the window's subtractor and
+            // compares only the lower seven directly, which saves a comparator
+            // without putting the whole carry chain in front of the match
             difference = operand[TAG_BITS-1:0] - tag[i];
-            equal_now[i] = difference == {TAG_BITS{1'b0}};
+            equal_now[i] = difference[TAG_BITS-1:7] == {TAG_BITS-7{1'b0}} && operand[6:0] == tag[i][6:0];
             older_now[i] = !equal_now[i] && difference[TAG_BITS-1:7] == {TAG_BITS-7{1'b0}};
         end
     end
@@ -555,7 +557,7 @@ module readout_slots #(
     // of its last column. The flags for DECIDE are set only in this step,
     // so they stand for exactly one DECIDE.
     reg [SLOTS-1:0]   match_first = {SLOTS{1'b0}}, orphans = {SLOTS{1'b0}}, target = {SLOTS{1'b0}};
-    reg [4:0]         matched_age = 5'd0, matched_age_now;
+    reg [4:0]         matched_age = 5'd0, matched_age_now, first_age, equal_age;
     reg               match_any = 1'b0, match_awaiting = 1'b0, end_accepted = 1'b0, newest_mark = 1'b0;
     reg               deciding_reset = 1'b0, deciding_decision = 1'b0, deciding_join = 1'b0;
     reg               deciding_start = 1'b0, deciding_done = 1'b0, deciding_take = 1'b0;
@@ -578,9 +580,15 @@ module readout_slots #(
     // The FIND registers other than the DECIDE flags follow a single copy
     // of the step, as OPERAND and COMPARE do
     always @* begin
-        matched_age_now = 5'd0;
-        for (i = 0; i < SLOTS; i = i + 1)
-            matched_age_now = matched_age_now | (age_view[i] & {5{match_choice[i]}});
+        // Both candidate ages are formed before the choice, to keep the OR of
+        // undecided_first out of the AND-OR tree
+        first_age = 5'd0;
+        equal_age = 5'd0;
+        for (i = 0; i < SLOTS; i = i + 1) begin
+            first_age = first_age | (age_view[i] & {5{undecided_first[i]}});
+            equal_age = equal_age | (age_view[i] & {5{undecided_equal[i]}});
+        end
+        matched_age_now = |undecided_first ? first_age : equal_age;
     end
 
     always @(posedge clk)
