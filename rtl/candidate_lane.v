@@ -316,8 +316,10 @@ module candidate_lane #(
     reg [11:0] multiplicand_1 = 12'd0;
     reg [47:0] ring_limit_2 = 48'd0;
     reg [47:0] had_limit_2 = 48'd0;
-    reg [47:0] ring_limit_3 = 48'd0;
-    reg [2:0]  had_fit_3 = 3'd0;
+    reg [41:0] ring_limit_3 = 42'd0;        // low 14 bits of each ring limit
+    reg [2:0]  ring_high_3 = 3'd0;          // ring limit at or above 2^14
+    reg [2:0]  had_low_fit_3 = 3'd0;        // low 12 bits of each hadronic limit at or above the sum
+    reg [2:0]  had_high_3 = 3'd0;           // hadronic limit at or above 2^12
     reg [2:0]  isolated_4 = 3'd0;
 
     (* keep *) always @(posedge clk)
@@ -335,8 +337,16 @@ module candidate_lane #(
         end
     endgenerate
 
-    always @(posedge clk)
-        ring_limit_3 <= ring_limit_2;
+    // The high limit bits are ORed a stage ahead, so that each compare chain
+    // is only as wide as its sum.
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : limit_relay
+            always @(posedge clk) begin
+                ring_limit_3[14*i +: 14] <= ring_limit_2[16*i +: 14];
+                ring_high_3[i] <= |ring_limit_2[16*i + 14 +: 2];
+            end
+        end
+    endgenerate
 
     // STAGE 3
     reg        valid_3 = 1'b0;
@@ -367,8 +377,10 @@ module candidate_lane #(
     generate
         for (i = 0; i < 3; i = i + 1) begin : isolation
             always @(posedge clk) begin
-                had_fit_3[i] <= had_limit_2[16*i +: 16] >= {4'd0, had_2};
-                isolated_4[i] <= ring_limit_3[16*i +: 16] >= {2'b00, ring_3} && had_fit_3[i];
+                had_low_fit_3[i] <= had_limit_2[16*i +: 12] >= had_2;
+                had_high_3[i] <= |had_limit_2[16*i + 12 +: 4];
+                isolated_4[i] <= (ring_high_3[i] || ring_limit_3[14*i +: 14] >= ring_3) &&
+                                 (had_high_3[i] || had_low_fit_3[i]);
             end
         end
     endgenerate
