@@ -31,7 +31,7 @@ $(FULL)/%/free.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py F
 	$(call stamp,$(PLACE_ARGS))
 
 $(FULL)/%/place.sha: constraints/sorter.lpf flow/tmr_split.py flow/carry_out.py flow/tmr_geometry.py flow/tmr_regions.py FORCE
-	$(call stamp,$(PLACE_ARGS) $(PNR_REGIONS))
+	$(call stamp,$(PLACE_ARGS) $(PNR_REGIONS) $(TMR_SINGLES))
 
 $(FULL)/%/route.sha: flow/tmr_geometry.py flow/tmr_repair.py FORCE
 	$(call stamp,$(ROUTE_ARGS) $(ROUTER) $(filter diag%,$*))
@@ -96,6 +96,13 @@ tmr-placement: tests/cases/tmr/tmr_probe.v $(LINK_PROBE_RTL) flow/tmr_geometry.p
 	    --log $(FULL)/tmr/link_bound.log > $(FULL)/tmr/link_bound.out 2>&1 || { tail -5 $(FULL)/tmr/link_bound.out; exit 1; }
 	grep -q "^tmr_regions: .* bound=[1-9][0-9]* unbound=0 placement=" $(FULL)/tmr/link_bound.out
 	python3 flow/check_tmr_placement.py $(FULL)/tmr/link_bound.json
+	TMR_PLACEMENT=$(FULL)/tmr/link_free.json TMR_SINGLES=repair nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+	    --json $(FULL)/tmr/link.json --pre-place flow/tmr_regions.py --pre-route flow/tmr_repair.py \
+	    --write $(FULL)/tmr/link_repaired.json --log $(FULL)/tmr/link_repaired.log > $(FULL)/tmr/link_repaired.out 2>&1 \
+	    || { tail -5 $(FULL)/tmr/link_repaired.out; exit 1; }
+	grep -q "^tmr_regions: .* singles=repair bound=0 unbound=0 placement=" $(FULL)/tmr/link_repaired.out
+	grep -q "^tmr_repair: [1-9][0-9]* flip-flops outside their band, .* 0 left outside" $(FULL)/tmr/link_repaired.out
+	python3 flow/check_tmr_placement.py $(FULL)/tmr/link_repaired.json
 
 # A carry chain that drives all three copies packs flip-flops of two copies
 # into one cluster, and the placement script must refuse it before placing.
@@ -157,8 +164,12 @@ carry-out: tests/cases/carry/carry_probe.v flow/carry_out.py
 # clock stops it. The diagnostic run adds --timing-allow-fail only to keep the
 # reports and the routed netlist of a run that misses, and check_timing.py
 # still fails it. PNR_REGIONS= drops the TMR regions, for a diagnostic run
-# only. ROUTER picks nextpnr's router (runs/full).
+# only. ROUTER picks nextpnr's router (runs/full). TMR_SINGLES=repair leaves
+# the single triplicated flip-flops out of the placement's regions and lets
+# tmr_repair.py move them into their bands before routing, and place
+# constrains and binds them at placement.
 PNR_REGIONS ?= --pre-place flow/tmr_regions.py
+TMR_SINGLES ?= repair
 PNR_REPAIR = $(if $(PNR_REGIONS),--pre-route flow/tmr_repair.py)
 ROUTER ?= router1
 # Placement minimizes wire alone (--no-tmdriv). At 84 % of the logic cells
@@ -185,7 +196,7 @@ $(FULL)/%/free.json: $(FULL)/sorter.json $(FULL)/%/free.sha
 # allows a miss, and the routed stage alone decides.
 $(FULL)/%/placed.json: $(FULL)/sorter.json $(FULL)/%/place.sha $(if $(PNR_REGIONS),$(FULL)/%/free.json)
 	mkdir -p $(FULL)/$*
-	TMR_PLACEMENT=$(if $(PNR_REGIONS),$(FULL)/$*/free.json) \
+	TMR_PLACEMENT=$(if $(PNR_REGIONS),$(FULL)/$*/free.json) TMR_SINGLES=$(TMR_SINGLES) \
 	nextpnr-ecp5 $(PLACE_ARGS) $(PNR_REGIONS) --no-route --timing-allow-fail --write $@.tmp \
 	    --log $(FULL)/$*/place.log > $(FULL)/$*/place.out 2>&1 \
 	    || { tail -20 $(FULL)/$*/place.log; exit 1; }

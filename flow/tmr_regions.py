@@ -254,8 +254,20 @@ for member, name in cluster_of.items():
 # own. The largest sets choose first.
 FILL = 0.4
 placement = os.environ.get("TMR_PLACEMENT", "")
+
+# With TMR_SINGLES=repair the single flip-flops are neither constrained nor
+# bound, so the placement keeps the free placement's wirelength, and
+# tmr_repair.py moves each into its band before routing. A band then holds
+# the untriplicated flip-flops that the free placement put there as well,
+# so a band takes triplicated flip-flops only up to ROOM of its sites less
+# those (runs/full, run 39).
+singles_by_repair = os.environ.get("TMR_SINGLES", "place") == "repair"
+if os.environ.get("TMR_SINGLES", "place") not in ("place", "repair"):
+    raise RuntimeError("tmr_regions: TMR_SINGLES must be place or repair")
+ROOM = 0.85
 location = re.compile(r"X(\d+)/Y(\d+)/")
 mean_place = {}
+other_flops = {}
 if placement:
     with open(placement) as handle:
         placed = next(iter(json.load(handle)["modules"].values()))["cells"]
@@ -269,6 +281,14 @@ if placement:
             xs.append(int(match.group(1)))
             ys.append(int(match.group(2)))
         mean_place[root] = (sum(xs) / float(len(xs)), sum(ys) / float(len(ys)))
+    if singles_by_repair:
+        for name, cell in placed.items():
+            if cell["type"] != "TRELLIS_FF" or name in copy_of:
+                continue
+            match = location.match(cell["attributes"].get("NEXTPNR_BEL", ""))
+            band = geometry.band_at(int(match.group(1)), int(match.group(2))) if match else None
+            if band is not None:
+                other_flops[band] = other_flops.get(band, 0) + 1
 else:
     middle = (geometry.GRID_X / 2.0, geometry.FIRST_ROW + geometry.ROWS * geometry.BAND_ROWS / 2.0)
     for root in members:
@@ -304,6 +324,9 @@ for root in sorted(members, key=lambda root: (-len(cells_of_set[root]), root)):
             load = flop_load if kind == "flop" else logic_load
             if load.get(bands[copy], 0) + count > FILL * sites.get(bands[copy], 0):
                 fits = False
+            if (kind == "flop" and singles_by_repair and load.get(bands[copy], 0) + count
+                    > ROOM * sites.get(bands[copy], 0) - other_flops.get(bands[copy], 0)):
+                fits = False
         if fits:
             break
     else:
@@ -321,8 +344,13 @@ for root, names in cells_of_set.items():
 
 # The band is also kept as an attribute, which tmr_repair.py reads after
 # placement, because the Python API does not show a cell's region.
+def single_flop(name):
+    return cells[name].type == "TRELLIS_FF" and param(cells[name], "SD") != "1" and name not in cluster_of
+
+
 for name, band in constraints.items():
-    ctx.constrainCellToRegion(name, "tmr_band_%d" % band)
+    if not (singles_by_repair and single_flop(name)):
+        ctx.constrainCellToRegion(name, "tmr_band_%d" % band)
     cells[name].setAttr("tmr_band", str(band))
 
 # SINGLE FLIP-FLOPS
@@ -353,7 +381,7 @@ def band_sites(x, y, band):
 
 
 bound, unbound = 0, []
-if placement:
+if placement and not singles_by_repair:
     for name, band in sorted(constraints.items()):
         cell = cells[name]
         if cell.type != "TRELLIS_FF" or param(cell, "SD") == "1" or name not in placed:
@@ -380,7 +408,7 @@ print("tmr_regions:", " ".join("%s=%d" % item for item in sorted(counts.items())
       "RAM cells=%d" % len(ram_cells), "sets=%d" % len(members), "sets without every copy=%d" % lone,
       "bands used=%d" % len(set(constraints.values())), "fullest band=%.2f" % fullest,
       "cluster cells=%d" % (len(constraints) - len(copy_of)),
-      "bound=%d" % bound, "unbound=%d" % len(unbound),
+      "singles=%s" % ("repair" if singles_by_repair else "place"), "bound=%d" % bound, "unbound=%d" % len(unbound),
       "placement=%s" % (placement or "none"))
 if min(counts.values()) == 0 or len(set(counts.values())) != 1:
     raise RuntimeError("tmr_regions: copies missing or unequal: %r" % counts)
