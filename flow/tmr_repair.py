@@ -5,7 +5,8 @@
 # run 18). Only single flip-flops are moved. Where no free legal bel is
 # left in the band, the flip-flop swaps places with an untriplicated single
 # flip-flop of the band, or that flip-flop moves out of the band to make
-# room. A misplaced cell of a cluster, or one that finds none of these,
+# room. A flip-flop that still finds no site takes its set to a neighbouring
+# window. A misplaced cell of a cluster, or one that finds none of these,
 # stops the run.
 
 import sys
@@ -131,6 +132,146 @@ for name, cell in ctx.cells:
     else:
         stuck.append(name)
 
+# NEIGHBOURING WINDOW
+# A flip-flop that finds no legal site in its band takes its whole set to
+# another window of three neighbouring bands that still holds the set's
+# fixed cells (clusters and RAMs), nearest first. Only free legal bels are
+# used there, so a failed window is undone cell by cell. A set is read from
+# the netlist as the placement check reads it: copies read by one logic
+# cell, directly or through logic of one copy, and a flip-flop with the one
+# copy it alone follows in its clock domain.
+def port_nets(cell):
+    nets = []
+    for port in cell.ports:                     # a comprehension cannot iterate nextpnr's port map
+        nets.append((port.first, port.second.net))
+    return nets
+
+
+def place_set(members, bands):
+    moves = []
+    for name in members:
+        cell = cells[name]
+        old = cell.bel
+        spot = ctx.getBelLocation(old)
+        band = bands[copy_of[name]]
+        if geometry.band_at(spot.x, spot.y) == band:
+            continue
+        strength = cell.belStrength
+        for bel in candidates(spot.x, spot.y, band):
+            if not ctx.checkBelAvail(bel):
+                continue
+            ctx.unbindBel(old)
+            ctx.bindBel(bel, cell, strength)
+            if ctx.isBelLocationValid(bel, False):
+                moves.append((name, old, strength))
+                break
+            ctx.unbindBel(bel)
+            ctx.bindBel(old, cell, strength)
+        else:
+            for moved_name, moved_old, moved_strength in reversed(moves):
+                moved = cells[moved_name]
+                ctx.unbindBel(moved.bel)
+                ctx.bindBel(moved_old, moved, moved_strength)
+            return False
+    for name, old, strength in moves:
+        cells[name].setAttr("tmr_band", str(bands[copy_of[name]]))
+    return True
+
+
+rescued = 0
+if stuck:
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+    copy_of = {}
+    for name, cell in cells.items():
+        band = attribute(cell, "tmr_band")
+        if band is not None:
+            copy_of[name] = attribute(cell, "tmr_copy") if cell.type == "TRELLIS_FF" else None
+            copy_of[name] = "copy_" + copy_of[name] if copy_of[name] else geometry.band_copy(int(band))
+    parent = {name: name for name in copy_of}
+
+    def find(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    def union(first, second):
+        first, second = find(first), find(second)
+        if first != second:
+            parent[max(first, second)] = min(first, second)
+
+    inputs_of, clock_of = {}, {}
+    for name, cell in cells.items():
+        drivers = set()
+        for port, net in port_nets(cell):
+            if port in ("CLK", "WCK") and net is not None:
+                clock_of[name] = net.name
+            if net is None or net.driver.cell is None or net.driver.cell.name == name:
+                continue
+            drivers.add(net.driver.cell.name)
+        inputs_of[name] = drivers
+    copy_logic = {}
+    for name, cell in cells.items():
+        drivers = inputs_of[name]
+        if (cell.type == "TRELLIS_COMB" and name not in copy_of and drivers
+                and all(driver in copy_of for driver in drivers)
+                and len(set(copy_of[driver] for driver in drivers)) == 1):
+            copy_logic[name] = drivers
+    readers = {}
+    for name in copy_of:
+        for other in inputs_of[name]:
+            readers[other] = readers.get(other, 0) + 1
+    for name, cell in cells.items():
+        if name in copy_of:
+            for other in inputs_of[name]:
+                if other in copy_of and (cell.type != "TRELLIS_FF" or
+                                         (readers[other] == 1 and clock_of.get(other) == clock_of.get(name))):
+                    union(name, other)
+        elif cell.type == "TRELLIS_COMB":
+            read = set()
+            for driver in inputs_of[name]:
+                if driver in copy_of:
+                    read.add(driver)
+                read.update(copy_logic.get(driver, ()))
+            if len(set(copy_of[other] for other in read)) > 1:
+                read = sorted(read)
+                for other in read[1:]:
+                    union(read[0], other)
+    members_of = {}
+    for name in copy_of:
+        members_of.setdefault(find(name), []).append(name)
+
+    still = []
+    for root in sorted(set(find(name.split(" ")[0]) for name in stuck if name.split(" ")[0] in copy_of)):
+        members = sorted(members_of[root])
+        fixed = set()
+        for name in members:
+            cell = cells[name]
+            if cell.type != "TRELLIS_FF" or param(cell, "SD") == "1":
+                spot = ctx.getBelLocation(cell.bel)
+                fixed.add(geometry.band_at(spot.x, spot.y))
+        spots = [ctx.getBelLocation(cells[name].bel) for name in members]
+        x = sum(spot.x for spot in spots) / float(len(spots))
+        y = sum(spot.y for spot in spots) / float(len(spots))
+        windows = []
+        for row in range(geometry.ROWS):
+            for start in range(geometry.WINDOWS):
+                bands = geometry.window_bands(row, start)
+                if fixed <= set(bands.values()):
+                    centre_x = (start + len(geometry.COPIES) / 2.0) * geometry.BAND_COLUMNS - 0.5
+                    centre_y = geometry.FIRST_ROW + (row + 0.5) * geometry.BAND_ROWS - 0.5
+                    windows.append((abs(centre_x - x) + abs(centre_y - y), start, bands))
+        for _, _, bands in sorted(windows, key=lambda window: window[:2]):
+            if place_set(members, bands):
+                rescued += sum(1 for name in members if name in stuck)
+                break
+        else:
+            still.extend(name for name in members if name in stuck)
+    stuck = still + [name for name in stuck if name.split(" ")[0] not in copy_of]
+    moved += rescued
+
 left, others = 0, []
 for name, cell in ctx.cells:
     band = attribute(cell, "tmr_band")
@@ -145,6 +286,8 @@ for name, cell in ctx.cells:
         others.append(name)
 
 print("tmr_repair: %d flip-flops outside their band, %d moved, %d left outside" % (misplaced, moved, left))
+if rescued:
+    print("tmr_repair: %d of them moved with their sets to a neighbouring window" % rescued)
 if left != len(stuck):
     raise RuntimeError("tmr_repair: %d flip-flops left outside their band, %d expected" % (left, len(stuck)))
 if others:
