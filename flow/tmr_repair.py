@@ -9,6 +9,7 @@
 # window. A misplaced cell of a cluster, or one that finds none of these,
 # stops the run.
 
+import os
 import sys
 
 sys.path.insert(0, "flow")
@@ -288,6 +289,14 @@ for name, cell in ctx.cells:
 print("tmr_repair: %d flip-flops outside their band, %d moved, %d left outside" % (misplaced, moved, left))
 if rescued:
     print("tmr_repair: %d of them moved with their sets to a neighbouring window" % rescued)
+
+# A diagnostic run (TMR_REPAIR=diagnostic) routes with the flip-flops that
+# found no site left where they are, so that the routing of a nearly banded
+# placement can be measured; the placement check then fails on each of them.
+if os.environ.get("TMR_REPAIR", "") == "diagnostic":
+    if left or others:
+        print("tmr_repair: diagnostic, %d flip-flops and %d cluster cells left outside their band" % (left, len(others)))
+    left, stuck, others = 0, [], []
 if left != len(stuck):
     raise RuntimeError("tmr_repair: %d flip-flops left outside their band, %d expected" % (left, len(stuck)))
 if others:
