@@ -164,12 +164,12 @@ carry-out: tests/cases/carry/carry_probe.v flow/carry_out.py
 # clock stops it. The diagnostic run adds --timing-allow-fail only to keep the
 # reports and the routed netlist of a run that misses, and check_timing.py
 # still fails it. PNR_REGIONS= drops the TMR regions, for a diagnostic run
-# only. ROUTER picks nextpnr's router (runs/full). TMR_SINGLES=repair leaves
-# the single triplicated flip-flops out of the placement's regions and lets
-# tmr_repair.py move them into their bands before routing, and place
-# constrains and binds them at placement.
+# only. ROUTER picks nextpnr's router (runs/full). TMR_SINGLES=place
+# constrains and binds the single triplicated flip-flops at placement, and
+# repair leaves them out of the placement's regions for tmr_repair.py to move
+# into their bands before routing, which routed more slowly (run 40).
 PNR_REGIONS ?= --pre-place flow/tmr_regions.py
-TMR_SINGLES ?= repair
+TMR_SINGLES ?= place
 PNR_REPAIR = $(if $(PNR_REGIONS),--pre-route flow/tmr_repair.py)
 ROUTER ?= router1
 # Placement minimizes wire alone (--no-tmdriv). At 84 % of the logic cells
