@@ -49,19 +49,20 @@ Outputs go to `build/`, which is not committed.
 
 ## Status
 
-The current design (`f10bcee`, with every RTL mend described below) was laid
-out in run 38 (`runs/full`) on four seeds with the six-column TMR bands and
-on seed 1 without them, and no run finished routing before we had to stop,
-so there are no routed or sign-off figures for it. The best banded seed
-(seed 3) still had 78,595 of about 318,300 arcs left after 11,219 s of
-`router1`, and seed 1 without bands 153,701 after 12,186 s. The routing is short
-of wire across the whole die at 84 % of the logic cells, the bands add 8 %
-to the summed arc length, and the lanes hold a quarter of it (run 38). The
-last routed run of a design close to this one is run 34 (`1d8c2b8`, seed 1
-without bands, 8,010 s): `clk_alg` 74.96 MHz, `clk_link` 84.33 and 82.45
-MHz, `clk_eth` 85.37 MHz against 75, 100 and 125, every other clock met, no
-hold violation and 903 routed crossing failures in 3,620 crossings. The last
-routed run with bands is on `bc57f79` (runs 22 and 23, without the readout).
+The current design (`75b2e95`, with every RTL mend described below and
+the area cuts of run 40) has no routed placement with the TMR bands, so
+there are no sign-off figures for it. Placing for least wire
+(`--no-tmdriv`, run 39) made the free placements 10 to 15 % shorter, and
+the netlist of `f10bcee` then routed without bands in 4,662 s of `router1`
+(seed 3), where the timing-driven placement still had 153,701 arcs left
+after 12,186 s (run 38). With the bands the routing stayed far from done:
+93,077 of about 318,300 arcs left after 4,993 s at best (run 39, seed 5).
+Leaving the single copies to the repair gave shorter placements that
+routed more slowly still (run 40). The unbanded runs are diagnostics: on
+run 39 `clk_alg` reached 58.36 MHz, the link clocks 70.31 and 72.67 MHz and
+`clk_eth` 62.19 MHz against 75, 100 and 125, with no hold violation and 913
+routed crossing failures in 3,731 crossings. RUN40_DIAG The last routed run with
+bands is on `bc57f79` (runs 22 and 23, without the readout).
 
 What is built and checked:
 
@@ -83,8 +84,8 @@ What is built and checked:
   with slots released by age, the 56-block SECDED buffer with its scrubber,
   the decision sender with the accept latency change) and the MAC
   (Ethernet II, IPv4, UDP, FCS, RGMII transmit, MDIO).
-- The whole design of `f10bcee` packs to 70,428 of 83,640 logic cells
-  (84.2 %), 62,639 flip-flops (74.9 %) and 150 of 208 DP16KD (run 38), and
+- The whole design of `75b2e95` packs to 69,197 of 83,640 logic cells
+  (82.7 %), 62,511 flip-flops (74.7 %) and 150 of 208 DP16KD (run 40), and
   that of `1d8c2b8` used 80 of 156 MULT18X18D (run 33). Synthesis maps compares against constants and carry
   chains of up to eight bits into LUTs, and the carry outputs without a
   load are disconnected before packing, which takes 3,089 logic cells off
@@ -95,7 +96,7 @@ What is built and checked:
   readout crossings have since grown by about 2,400 LUT4 (`runs/readout`).
 - The pin-level top testbench compares every output frame with the C++
   model bit for bit and decodes RGMII into packets that it checks byte for
-  byte. On `f10bcee` 93 short cases pass and three stay listed as known
+  byte. On `75b2e95` 93 short cases pass and three stay listed as known
   misses (`tests/cases/top/known_misses.txt`, `doc/verification.rst`). At
   the reset margin the latency from the last tower bit in to the first object
   bit out is 2,694.9 to 2,708.7 ns against the 3 µs limit. The runner
@@ -109,7 +110,9 @@ What is built and checked:
   failed on `933d9d4`, because two realignment cases failed there.
 - On `f10bcee` the readout bench passes its 23 cases and catches its 10 planted faults, and the
   datapath bench passes its five cases and catches its three planted faults
-  (`runs/readout`). The MAC bench decodes every byte. Readout and MAC
+  (`runs/readout`). Neither was run in full on `75b2e95`, whose slot
+  controller and crossings changed; the readout bench's cases nearest those
+  changes and the top-level readout cases passed on them (run 40). The MAC bench decodes every byte. Readout and MAC
   together sent 10,000 events at a 25 kHz accept rate with none lost or
   duplicated (`runs/eth`, before the readout's rebuild).
 - The coefficient scrubber walks all 32 coefficient RAMs on `clk_hk`,
@@ -119,7 +122,7 @@ What is built and checked:
   3.21 ms. Every other RAM is coded and rewritten by its own traffic (RAM
   table in `doc/budgets.rst`).
 - Every triplicated flip-flop carries `tmr_copy`, the placement script puts
-  each copy in its own band (6,231 flip-flops per copy in run 37),
+  each copy in its own band (6,273 flip-flops per copy in runs 38 to 40),
   and the placement check counts all of them and refuses a copy outside its
   band or a set of copies named as such without the mark
   (`tmr-placement-bad` in CI).
@@ -142,10 +145,10 @@ What is built and checked:
   that its placement allowed (`route-split`).
 - CI plants fourteen faults, three of them in the constraints and three in
   the readout, and fails unless each is caught, shown equivalent or gone
-  (`doc/mutants.rst`). `make test` passed in a fresh clone of `f10bcee`
-  with an empty home in 24 min 1 s, beside four to six whole-design routing runs:
+  (`doc/mutants.rst`). `make test` passed in a fresh clone of `3209025`
+  with an empty home in 22 min 12 s, beside whole-design routing runs:
   twelve planted faults caught, M012 shown equivalent and M003 gone with
-  its line. Later commits are documents and run records only.
+  its line. CI_LATER
 - The faults found by working the plan through again are rows 22 to 30 of
   `doc/design_review.rst`.
 
@@ -153,17 +156,17 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design (`f10bcee`, 84.2 % of the logic cells, about 318,300 arcs) has routed: in run 38 `router1` had 78,595 arcs left after 11,219 s at best (seed 3 of four) and the unbanded seed 1 153,701 after 12,186 s when the runs were stopped; in run 37 (`e121a4d`) the banded seed had 147,386 left after 5,278 s; narrower bands or small tiles did not legalise in nextpnr's static placer in over 30 minutes (run 36), `router2` stalled with every setting tried (runs 33 and 34), and routing without timing-driven rip-up fell behind the timing-driven run after the first hour (run 38); the overuse is spread over the die and the bands add 8 % to the summed arc length, so the limit is the wire that 84 % of the logic cells need; there are no sign-off figures and no passing routed placement check for this design |
-| `clk_alg` misses 75 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 74.96 MHz routed without the bands in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz routed without the bands in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout); the placer estimated 54.81 MHz with the bands and 48.00 without them in run 32 |
-| `clk_link` misses 100 MHz in the whole design | no routed figure for `f10bcee` (run 38 did not finish routing); 84.33 and 82.45 MHz routed without the bands in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz routed in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | no routed figure for `f10bcee` (run 38 did not finish routing); the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6); 85.37 MHz routed without the bands in run 34 (`1d8c2b8`); 90.65 MHz routed in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset; out of context the readout datapath reached 132.59 and 135.70 MHz against 166 after the six-cycle read (`runs/readout`), and the rebuilt crossing alone 139.43 MHz on `8c3a889` |
+| Whole design with the TMR bands | no banded placement of the current design has routed: with placement for least wire (run 39, netlist of `f10bcee`, 84.2 % of the logic cells) `router1` had 93,077 of about 318,300 arcs left after 4,993 s at best and was stopped, where the same free placement without bands routed in 4,662 s; with the timing-driven placement of run 38 the best banded seed had 78,595 left after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40, `75b2e95`, 82.7 %), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 15 to 20 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
+| `clk_alg` misses 75 MHz in the whole design | no routed banded figure for the current design; 58.36 MHz routed without the bands from the placement for least wire (run 39, `f10bcee`, seed 3), where the worst paths cross the die because the placement ignored timing; 74.96 MHz routed without the bands from a timing-driven placement in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout) |
+| `clk_link` misses 100 MHz in the whole design | no routed banded figure for the current design; 70.31 and 72.67 MHz routed without the bands from the placement for least wire (run 39); 84.33 and 82.45 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
+| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 62.19 MHz routed without the bands from the placement for least wire (run 39), the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), and the slot controller of `75b2e95` alone 141.42 MHz on one seed against 130.79 before its cut (run 40, whole readout not rerun); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on one seed | the map core with the event control of `f10bcee` reaches 102.91, 95.23 and 102.46 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`); the worst path of seed 2 runs from the window pipeline's copies through the 32-link window count into the count register (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |
 | Cross-clock check fails on the routed design | on run 31 (`c893b7c`, without the bands) 873 of 3,581 crossings failed; reading the RTL and out-of-context runs of the readout and of the register file with event control put them down to the crossings listed in `doc/clock_reset.rst` (voted values and logic in front of synchronizers, the readout's quasi-static reads, and FIFO entries and handed sums that the check accepts only under the name `storage`); about 903 are expected on the current design, which has no routed netlist |
 | Crossings outside the plan's rule | `READ_MARGIN` and the decision sender's accept latency, target and pending cross as voted values although their copies exist, STATUS bits 6 and 8 cross as logic of several registers, and the readout crossing reads its event number and present flags on `clk_eth` without a synchronizer, as values that hold still while they are read (`doc/clock_reset.rst`) |
 | RGMII hold margin is zero | with the assumed PHY figures the transmit budget leaves +0.20 ns setup and 0.00 ns hold (`doc/ethernet.rst`); nextpnr does not time the DDR output cells |
-| Area over the requirements' lines | the flattened design of `c893b7c` is 59,810 LUTs against 54,100; with the hierarchy kept the link receivers with their FIFOs are 16,264 against 9,600, the readout with the MAC 10,223 against 4,500, the map core 7,859 against 6,000 and pedestal and gain 5,996 against 4,800 (`doc/budgets.rst`); the readout crossings have since grown by about 2,400 LUT4 for the 52-cycle join window; the block RAMs are 150 against the 140 of the requirements' table |
+| Area over the requirements' lines | the flattened design of `c893b7c` is 59,810 LUTs against 54,100; with the hierarchy kept the link receivers with their FIFOs are 16,264 against 9,600, the readout with the MAC 10,223 against 4,500, the map core 7,859 against 6,000 and pedestal and gain 5,996 against 4,800 (`doc/budgets.rst`); the readout crossings have since grown by about 2,400 LUT4 for the 52-cycle join window; the block RAMs are 150 against the 140 of the requirements' table; the area cuts of run 40 took 1,231 logic cells off the packed design (82.7 %), and the larger cuts seen but not made are the readout buffer in 2048×9 blocks (about 790 LUT4, fewer block RAMs), the readout tower files and the lane lists in block RAM (about 1,980 and 1,136 logic cells, run 35 and the lane's out-of-context run showed the longer wire and the block RAM's clock-to-output), and the comparisons that neighbouring candidates share (up to about 1,000, new lane ports) |
 | Map holds 28 read blocks, not four read copies | the scan reads each tower of a column once, so 28 of the 64 map blocks are read and synthesis drops the rest; the requirements describe the map as 16 banks times four read copies (design review row 28) |
 | Busy stays asserted at accept latencies 7 and 8 | the busy level L + R + 3, which the top-level and readout benches showed to be needed, reaches the free slots of an empty queue at L = 7 and 8, so 22 slots cannot take an accept burst there (design review row 27) |
 | Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; a side that has lost its count takes the algorithm domain's count at its first head, which is one off if that head falls outside the arrival band or while R moves, and is then kept until the next loss or measurement of the offset; while the offset is measured a side still follows its own frames' majority; after the upstream numbering moves back, an event with a slot but no decision can have its slot taken by the next event with its number, two flagged slots of one number are told apart by index, not age, and a decision that matches no slot can release slots stored after its event; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`, and the algorithm domain's event number that feeds the numbering copies) feed triplicated state (design review row 26, `doc/readout.rst`) |
@@ -178,6 +181,8 @@ What is built and checked:
 | Buffer scrubber write-back not exercised at the top level | no top-level case makes the readout buffer scrubber write back a corrected word, so those lines of `rtl/readout_buffer.v` are not covered there (`runs/release`); the readout bench's `buffer_upset` case does |
 | Link reader arrival captures are single copies | an upset there during a measurement can still set a wrong read point |
 | TMR grouping follows the netlist one level deep | the placement script and check find the copies that one voter reads directly or through one level of per-copy logic; a deeper voter would not be seen; 82 `clk_alg` copies fed straight from event control's population adder get a buffer LUT each (`flow/tmr_split.py`) so that no carry chain holds two copies (`runs/layout`) |
+| Repair's window move not exercised in CI | the repair's move of a whole set to a neighbouring window runs only when a copy finds no legal site in its band, which the CI probes never reach; it ran on the three placements of run 40 and moved 271 to 552 flip-flops, and the placement check was not run after it, because 602 to 902 flip-flops were still left outside their bands there |
+| Placement for least wire lowers timing | the whole-design placements run with `--no-tmdriv` because routing, not timing, decides whether a run finishes at this fill (run 39); the routed result of run 39 is 17 to 31 % slower on each clock than the timing-driven runs 31 and 34 |
 | Readout bench outside CI | the readout bench takes well over an hour with its planted faults and is not in `make test`; on `f10bcee` it passed its 23 cases and caught its 10 planted faults in 106 minutes beside the routing runs, and the datapath bench its five cases and three planted faults in 18 minutes; the top-level cases cover the readout in CI |
 | Release checks partly run | line coverage counts only procedural lines (four files have none) and merges no unit bench; the netlist smoke case runs only pin-level checks, with RAMs and flip-flops starting at zero and no delays, and was last run on `a7cdd6c` (`runs/release`) |
 | Reference loss misses the 1 ms recovery | the PLL lock time carried in the pin and clock plan is 15 ms (recalled, not confirmed from the data sheet); the top-level run with that lock time recovered in 15,041 µs |

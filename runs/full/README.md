@@ -1132,3 +1132,126 @@ No run finished routing, so there are still no routed timing, hold,
 crossing or placement-check figures for the mended design, and the worst
 ``clk_link`` and ``clk_eth`` paths were not read. ``runs/full/placement.png``
 is seed 3's banded placement before the repair.
+
+Run 39: placement for least wire, and copies moved by the repair
+----------------------------------------------------------------
+
+The netlist of run 38 (RTL of ``f10bcee``) was placed again with nextpnr's
+timing-driven placement off (``--no-tmdriv``, ``45e488a``). The static
+placer then optimizes wire alone, and the free placements came out 10 to 15 %
+shorter than those of run 38.
+
+=====  ==============  ==============  =========================================
+Seed   Free placement  With the bands  ``router1``, arcs left
+       wirelength      wirelength
+=====  ==============  ==============  =========================================
+3      596,479         729,077         about 100,800 after 4,147 s; stopped
+5      628,946         716,444         93,077 after 4,993 s; stopped
+6      672,050         773,765         135,719 after 2,049 s; stopped
+7      801,019         not placed      free placement stopped as the worst seed
+3      596,479         no bands        routed in 4,662 s
+=====  ==============  ==============  =========================================
+
+Without bands, seed 3 routed in 1 h 18 min of wall time, where the
+timing-driven placement of run 38 still had 153,701 arcs left after
+12,186 s. With the bands the routing was only about 15 % ahead of run 38's
+at the same time, still far from finishing. ``router2`` on the banded seed
+5 (four threads) fell from 131,401 to 67,217 overused wires in four
+iterations and was stopped. Four-column bands gave 726,135 on seed 3 and
+116,522 arcs left after 2,178 s, and three-column bands were still in the
+strict legaliser after about 35 minutes; both were stopped.
+
+Figures of the unbanded seed 3, a diagnostic and not a sign-off run, from
+``flow/check_timing.py`` and ``flow/check_cdc.py``:
+
+::
+
+   FAIL clk_alg                         58.36 MHz against    75.00 MHz, setup slack   -3.80 ns
+   pass clk_fast                       181.09 MHz against   150.01 MHz, setup slack    1.14 ns
+   FAIL clk_link_l                      70.31 MHz against   100.00 MHz, setup slack   -4.22 ns
+   FAIL clk_link_r                      72.67 MHz against   100.00 MHz, setup slack   -3.76 ns
+   FAIL clk_eth                         62.19 MHz against   125.00 MHz, setup slack   -8.08 ns
+   pass osc_clk$TRELLIS_IO_IN           50.21 MHz against    50.00 MHz, setup slack    0.08 ns
+   check_timing: 0 hold violations in build/nt3/diag/pnr.log
+   check_cdc: 3731 crossings in 36 clock pairs, 913 failures, 2 delays waived as not timed, 64 block RAM words not bounded
+
+Every clock is slower than in the timing-driven runs 31 and 34. The worst
+``clk_eth`` path leaves the left readout side's ``eth_register`` at X48,
+crosses to the slot controller's start logic at X104 and comes back, 14.16
+of its 16.08 ns in routing, because a placement without timing put the two
+ends of the request handshake 56 columns apart.
+
+The banded placement places the whole design again around the copies and
+spends 15 to 20 % more wire than the free one. Moving only the copies of
+the free placement of seed 3 into the bands that run 38's flow gave them
+would add 94,000 to its 596,479 (a count over the placed netlists, without
+legalisation), against 133,000 for the banded placement. We therefore tried
+leaving the single copies out of the placement's regions and moving them
+with the repair (``TMR_SINGLES=repair``). On seed 3 that placement came to
+617,159, and the repair then found no legal site for 714 of 10,744
+flip-flops, because the free placement had already filled the bands'
+slices with flip-flops of other clocks and enables.
+
+With ``TMR_SINGLES=repair`` the placement script constrains only the
+clusters and RAMs of the copies and sets the band of every single copy as
+an attribute, and a window takes copies only up to 85 % of its band's
+sites less the untriplicated flip-flops that the free placement left in
+it. The repair moves a flip-flop that finds no site in its band, with its
+whole set, to the nearest window of three neighbouring bands that still
+holds the set's clusters and RAMs. Both were tried in run 40.
+
+Run 40: the smaller netlist, and the copies left to the repair
+--------------------------------------------------------------
+
+Commit ``75b2e95`` cuts logic cells from every unit without changing
+behaviour at any unit's ports. Each cut was shown equivalent by Yosys's
+induction proof or by running the old and the new unit side by side
+for at least 200,000 cycles with resets, and the benches of each unit and
+the nearest top-level cases passed (commit messages). ``make test`` then
+passed in a fresh clone with an empty home in 25 min 0 s (93 cases pass,
+three known misses as listed).
+
+=====================================================  =================
+Cut                                                    Logic cells saved
+=====================================================  =================
+link FIFO RAM addressed by its Gray pointers           9 a link
+calibration trailer payload cleared by the sync reset  14 a link
+readout crossing counts and incrementer shared         about 147 a side
+link reader's four fault flags kept as one a link      139
+slot controller tag match and increments               275
+lane isolation compares narrowed to their sums         96
+=====================================================  =================
+
+Packed with the pin constraints (``make -f flow/full.mk synth pack`` in an
+export of ``75b2e95``):
+
+::
+
+   check_utilization: TRELLIS_COMB  69197 /  83640   82.7%  ok
+   check_utilization: TRELLIS_FF    62511 /  83640   74.7%  ok
+   check_utilization: DP16KD          150 /    208   72.1%  ok
+
+Seeds 3, 5, 8 and 9 were placed free (711,318, 612,096, 625,746 and
+620,982) and seeds 5, 8 and 9 again with the copies left to the repair
+(676,121, 658,758 and 642,019, higher than run 39's 617,159 because the
+room limit sends more sets to farther windows). The repair then moved
+10,287 to 10,534 of about 11,000 flip-flops, 271 to 552 of them with their
+sets to a neighbouring window, and still found no site for 602, 644 and
+902. Those were routed where they stood (``TMR_REPAIR=diagnostic``), so the
+placement check fails on each of them.
+
+=====  =============================  =============================
+Time   Run 39, seed 5, banded         Run 40, seed 5, copies moved
+       placement (arcs left)          by the repair (arcs left)
+=====  =============================  =============================
+300 s  189,513                        226,746
+600 s  160,026                        203,736
+=====  =============================  =============================
+
+Although the placements were 5 to 10 % shorter, they routed more slowly
+than the banded placement, so the moves lengthen the copies' own arcs in a
+way that the placed wirelength does not show: every moved copy keeps the
+logic that drives and reads it where the free placement left it, up to a
+band away. Seeds 8 and 9 were stopped after about 600 s.
+``TMR_SINGLES=place`` is the flow's setting again (``cb09954``), and the
+repair mode stays as an option with its probe in CI.
