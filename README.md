@@ -61,7 +61,7 @@ Leaving the single copies to the repair gave shorter placements that
 routed more slowly still (run 40). The unbanded runs are diagnostics: on
 run 39 `clk_alg` reached 58.36 MHz, the link clocks 70.31 and 72.67 MHz and
 `clk_eth` 62.19 MHz against 75, 100 and 125, with no hold violation and 913
-routed crossing failures in 3,731 crossings. RUN40_DIAG The last routed run with
+routed crossing failures in 3,731 crossings. The last routed run with
 bands is on `bc57f79` (runs 22 and 23, without the readout).
 
 What is built and checked:
@@ -148,7 +148,7 @@ What is built and checked:
   (`doc/mutants.rst`). `make test` passed in a fresh clone of `3209025`
   with an empty home in 22 min 12 s, beside whole-design routing runs:
   twelve planted faults caught, M012 shown equivalent and M003 gone with
-  its line. CI_LATER
+  its line. Later commits change the whole-design flow settings, which CI does not run, and documents.
 - The faults found by working the plan through again are rows 22 to 30 of
   `doc/design_review.rst`.
 
