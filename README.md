@@ -145,10 +145,10 @@ What is built and checked:
   that its placement allowed (`route-split`).
 - CI plants fourteen faults, three of them in the constraints and three in
   the readout, and fails unless each is caught, shown equivalent or gone
-  (`doc/mutants.rst`). `make test` passed in a fresh clone of `3209025`
-  with an empty home in 22 min 12 s, beside whole-design routing runs:
+  (`doc/mutants.rst`). `make test` passed in a fresh clone of `cb09954`
+  with an empty home in 24 min 3 s, beside whole-design routing runs:
   twelve planted faults caught, M012 shown equivalent and M003 gone with
-  its line. Later commits change the whole-design flow settings, which CI does not run, and documents.
+  its line. Later commits are documents and run records only.
 - The faults found by working the plan through again are rows 22 to 30 of
   `doc/design_review.rst`.
 
