@@ -1130,8 +1130,7 @@ What was not run
 
 No run finished routing, so there are still no routed timing, hold,
 crossing or placement-check figures for the mended design, and the worst
-``clk_link`` and ``clk_eth`` paths were not read. ``runs/full/placement.png``
-is seed 3's banded placement before the repair.
+``clk_link`` and ``clk_eth`` paths were not read. Run 39 replaced its picture.
 
 Run 39: placement for least wire, and copies moved by the repair
 ----------------------------------------------------------------
@@ -1175,7 +1174,9 @@ Figures of the unbanded seed 3, a diagnostic and not a sign-off run, from
    check_timing: 0 hold violations in build/nt3/diag/pnr.log
    check_cdc: 3731 crossings in 36 clock pairs, 913 failures, 2 delays waived as not timed, 64 block RAM words not bounded
 
-Every clock is slower than in the timing-driven runs 31 and 34. The worst
+Every clock is slower than in the timing-driven runs 31 and 34.
+``runs/full/placement.png`` is the banded placement of seed 5 before the
+repair. The worst
 ``clk_eth`` path leaves the left readout side's ``eth_register`` at X48,
 crosses to the slot controller's start logic at X104 and comes back, 14.16
 of its 16.08 ns in routing, because a placement without timing put the two
