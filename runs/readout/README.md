@@ -142,6 +142,20 @@ The levels of the busy check were tried on the new RTL: `busy_burst` drops 4 eve
 
 On a clean clone of `f10bcee`, `make -f flow/readout.mk readout-test` passed all 23 cases of `tb_readout` and caught all 10 planted faults (105 min 55 s beside the routing runs), and `tb/readout/run_datapath_tests.sh` passed normal, pass_time, buffer_upset, file_upset and joined_word and caught absent_not_zero, join_rule_off and share_bits_swapped in 17 min 51 s.
 
+## Whole readout after the area cuts (run 7)
+
+The same target on an export of `807aaf4`, whose readout differs from run 6 by the area cuts of `e065eb6` (the crossing's tower count in LUTs, one population count for the number check, one incrementer) and `deeac4d` and `9be7836` (the slot controller's tag match from its age subtractor, and both candidate matched ages formed before the choice between them). No seed has a hold violation.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| `clk_eth` | 166 | 110.04 | 106.52 | 111.67 | `undecided_first` into `match_first` (seed 1), a side's `eth_register` copy into the slot controller's `request_register` (seeds 2, 3) |
+| `clk_alg` | 100 | 104.80 | 94.30 | 92.90 | |
+| `clk_link_l` | 133 | 118.06 | 111.91 | 107.55 | |
+| `clk_link_r` | 133 | 96.48 | 103.64 | 99.60 | `event_register` into `number_next_register` (seeds 1, 3), the event register's reset into a link's `link_register` (seed 2), 7.7 to 8.2 ns of routing |
+| `clk_hk` | 66 | 88.29 | 80.45 | 82.32 | |
+
+The worst `clk_eth` seed rose from 98.78 to 106.52 MHz, still below the device's 125 MHz, and the request path was not changed, because registering `start_request` would move every grant one cycle later. The link clocks came out slower than in run 6, by up to 13 MHz on the right side, on the same `event_register` to `number_next_register` path that the shared incrementer was meant to shorten; its logic is 2.37 ns and the rest is routing, so the seeds' placements rather than its depth decide it, but three seeds do not show which. The `clk_alg` worst paths were not read.
+
 ## What is not met or not checked
 
 - LUTs: the requirements' 4,500 LUTs for the readout buffer and MAC are not met, and the control misses the 2,500 LUTs set for it this round (5,767 after run 5). Run 5 is the first attempt at that figure. What limits it is the triplicated state: about 540 bits in the slot controller (slot states and tags, open stores, columns, newest event, the 22-entry MAC queue), about 130 in the decision sender and 225 configuration bits in the registers, each bit two LUTs (its voter and its load multiplexer), some 1,800 LUTs before any logic. The hierarchy-kept figure also counts five generic SECDED decoders and five encoders of the shared (36,29) code (74 and 30 LUTs each), which a flattened synthesis cuts to the bits in use.
