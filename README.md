@@ -159,7 +159,7 @@ What is built and checked:
 | Whole design with the TMR bands | no banded placement of the current design has routed: with placement for least wire (run 39, netlist of `f10bcee`, 84.2 % of the logic cells) `router1` had 93,077 of about 318,300 arcs left after 4,993 s at best and was stopped, where the same free placement without bands routed in 4,662 s; with the timing-driven placement of run 38 the best banded seed had 78,595 left after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40, `75b2e95`, 82.7 %), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 15 to 20 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
 | `clk_alg` misses 75 MHz in the whole design | no routed banded figure for the current design; 58.36 MHz routed without the bands from the placement for least wire (run 39, `f10bcee`, seed 3), where the worst paths cross the die because the placement ignored timing; 74.96 MHz routed without the bands from a timing-driven placement in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout) |
 | `clk_link` misses 100 MHz in the whole design | no routed banded figure for the current design; 70.31 and 72.67 MHz routed without the bands from the placement for least wire (run 39); 84.33 and 82.45 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 62.19 MHz routed without the bands from the placement for least wire (run 39), the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), and the slot controller of `75b2e95` alone 141.42 MHz on one seed against 130.79 before its cut (run 40, whole readout not rerun); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
+| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 62.19 MHz routed without the bands from the placement for least wire (run 39), the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), and the whole readout of `807aaf4` (RTL of `75b2e95`) 106.52 to 111.67 MHz, with the same request path and the link clocks slower at 96.48 to 118.06 MHz against 133 (`runs/readout`, run 7); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on one seed | the map core with the event control of `f10bcee` reaches 102.91, 95.23 and 102.46 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`); the worst path of seed 2 runs from the window pipeline's copies through the 32-link window count into the count register (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |
