@@ -61,7 +61,8 @@ Leaving the single copies to the repair gave shorter placements that
 routed more slowly still (run 40). The unbanded runs are diagnostics: on
 run 39 `clk_alg` reached 58.36 MHz, the link clocks 70.31 and 72.67 MHz and
 `clk_eth` 62.19 MHz against 75, 100 and 125, with no hold violation and 913
-routed crossing failures in 3,731 crossings. The last routed run with
+routed crossing failures in 3,731 crossings. Two free placements of
+`75b2e95` without bands did not route in the time (run 40). The last routed run with
 bands is on `bc57f79` (runs 22 and 23, without the readout).
 
 What is built and checked:

@@ -1253,6 +1253,16 @@ Although the placements were 5 to 10 % shorter, they routed more slowly
 than the banded placement, so the moves lengthen the copies' own arcs in a
 way that the placed wirelength does not show: every moved copy keeps the
 logic that drives and reads it where the free placement left it, up to a
-band away. Seeds 8 and 9 were stopped after about 600 s.
+band away. Seeds 8 and 9 were stopped after about 600 s and seed 5 after
+1,212 s with 191,032 arcs left.
+
+The free placements of seeds 5 and 9 were routed without bands as
+diagnostics of the smaller netlist. Seed 9 (620,982) had 70,016 arcs left
+after 3,717 s, clearing about 200 a minute, and seed 5 (612,096) stalled
+at 154,750 after 1,465 s with batches of up to 260 s; both were stopped.
+Run 39's seed 3, which routed, had 24,827 left at 3,000 s. A routing run
+thus depends on the seed far more than on the 1.7 % of logic cells that
+the cuts removed, and the one unbanded route of this session is that of
+the best free placement. There are no routed figures for ``75b2e95``.
 ``TMR_SINGLES=place`` is the flow's setting again (``cb09954``), and the
 repair mode stays as an option with its probe in CI.
