@@ -122,8 +122,8 @@ pointer or count, 3.33 ns for the parity flag into ``clk_fast`` and
        the event has been published and taken.
      - None, the check fails them.
    * - alg to link
-     - ``offset_pending`` and the event number of event control (17 bits),
-       for the numbering of each readout crossing
+     - ``readout_numbering`` of event control (18 bits), for the numbering
+       of each readout crossing
      - copies of a register on ``clk_alg`` (``sync_copies``). The number
        is taken at a first head, between two steps of the count.
      - 10 ns

@@ -324,11 +324,12 @@ side realigns 318 µs after its clock returns, a single link in about
        drops events 8 (right) and 9, and sends event 8's towers under event
        12's header.
      - medium
-     - Fixed: the side numbers its own events and follows a majority of
-       its present links only while the algorithm domain measures its
-       offset again. After a reset or a gap it takes that domain's count.
-     - readout bench ``wrong_number`` and ``number_jump``, top-level
-       ``number_first_link`` and ``number_jump_readout``
+     - Fixed: the side numbers its own events, and its frames' numbers
+       never set its count. After a reset or a gap, while the algorithm
+       domain waits for a new offset and at the first head after each
+       measurement it takes that domain's number.
+     - readout bench ``number_jump``, top-level ``number_first_link``,
+       ``number_jump_readout`` and ``number_offset_side_reset_*``
    * - 26
      - The slot controller's ``operand`` and the crossing's ``start_event``
        are single registers loaded into triplicated slot state. One upset

@@ -158,48 +158,46 @@ Event number
 
 The side numbers its events itself, one up from the last, and the frame
 start of its columns carries that number. The numbering is that of the
-algorithm domain, so it follows the frames only where that domain measures
-its offset again, when most of all 32 links disagree with its count.
-After each window end the crossing compares the frame event numbers of the
-present links with the side's number, in registered steps over ten cycles
-that share one bank of compares.
+algorithm domain. The frames' own event numbers never set it: a link with a
+wrong number is written under the side's number, and the algorithm domain
+marks it in the link status word.
 
-* When at most half of the present links disagree, the next event is
-  numbered one up. A link with a wrong number is written under the side's
-  number, and the algorithm domain marks it in the link status word.
-* When most present links disagree, the numbers of the lowest and of the
-  highest disagreeing link are the candidates. The next event is numbered
-  one above a candidate that most present links carry, but only if
-  ``offset_pending`` of the algorithm domain is high at the side's next
-  first head. Otherwise the side keeps its count, so a side whose links
-  alone carry other numbers stores its events under the numbers that the
-  decisions carry, and the algorithm domain marks its links bad. When the
-  side follows the frames but no candidate is carried by most links, it
-  has no number for the next event.
-* A side that has lost its count takes the algorithm domain's. The count
-  is lost after a reset of either domain of the crossing and after a
-  period without a head on the side, whose events the count missed. The
-  side sees both at its first head as 255 link cycles or more since its
-  last window end, against at most 252 inside the band, because the
-  counter is held at 255 in reset. A side without a number takes the
-  algorithm domain's count as well. The event is numbered one above the
-  algorithm domain's event number, which is that of the last event read.
-  While ``offset_pending`` is high that number is not yet known, so the
-  event has no number and is offered to no slot, and its frames give the
-  candidates for the next one.
+Event control gives the sides a number with a known flag and a wait flag
+(``readout_numbering``). It is the number of the event read last, which is
+the expected number while the offset is kept. While the offset waits after
+a majority of wrong heads, it is the reference link's number from the read
+that found them, which the next read takes as the new offset, and it is
+known until that next read. After a ``clk_alg`` reset or a marker jump no
+number is known until the first read takes the offset. The side takes
+this number, one up, instead of its own count:
+
+* after it has lost its count. The count is lost after a reset of either
+  domain of the crossing and after a period without a head on the side,
+  whose events the count missed. The side sees both at its first head as
+  255 link cycles or more since its last window end, against at most 252
+  inside the band, because the counter is held at 255 in reset;
+* at every first head while the offset waits;
+* at its first head after each wait, when the new offset is in force. A
+  triplicated flag is set during the wait and cleared by the first head
+  that takes the number.
+
+A side whose rule asks for the number while none is known keeps its own
+count, and a side that has lost its count then has no number, and its
+events are offered to no slot. So after every measurement of the offset
+the side's number agrees with the algorithm domain's, from whichever link
+the offset was taken.
 
 ``offset_pending`` rises a few cycles after the read of the event whose
 heads disagree and falls at the head check of the next read, which takes
-the new offset. The algorithm domain therefore numbers the event of the
-jump as before and the next one afresh, and the side does the same, since
-each of its first heads lies between those two reads while its heads come
-within the accepted arrival spread. For the same reason the algorithm
-domain's event number at a first head is that of the event before, since
-it steps at each read. The flag may rise after the side's check, so the
-choice is made again in every cycle from the check to the next first head.
-The flag and the event number cross together from a register of three
-copies on ``clk_alg``, each copy on its own synchronizer into the link
-clock.
+the new offset. The algorithm domain numbers the event of the jump as
+before and the next one afresh, and the side does the same, since each of
+its first heads lies between those two reads while its heads come within
+the accepted arrival spread. For the same reason the algorithm domain's
+number at a first head is that of the event before, since it steps at each
+read. The number with a new offset is registered a cycle after the flag
+falls, so the wait is held a cycle longer. The three flags and the number
+cross together from a register of three copies on ``clk_alg``, each copy on
+its own synchronizer into the link clock.
 
 Tower files
 ^^^^^^^^^^^
@@ -786,12 +784,6 @@ spread_whole           heads of each side spread over link cycles 0 to 52,
                        every link present: no column missing, no drop
 late_link              left link 3 heads 60 link cycles after the first: its
                        column flagged missing, COLUMNS_MISSING 24
-wrong_number           link 0 of each side sends a wrong event number in
-                       every third event, every event wanted: each sent
-                       under its own number, no drop, no dropped decision
-wrong_side             every right link sends its number 3 too high in events
-                       6 to 11, every event wanted: each sent whole under its
-                       own number, no drop, no column missing
 number_jump            the algorithm domain's numbers 222 up from event 12,
                        the links' not: the wanted events before 12 sent
                        under their own numbers and no later one, at least

@@ -93,6 +93,10 @@ read_point[7:0]      R
 read_point_valid     R measured
 read_start           pulse at phase R
 event_number[15:0]   expected frame number of the event being read
+readout_numbering    for the readout sides: bit 17 high while the offset
+                     waits (held a cycle longer), bit 16 high while a
+                     number is known, bits 15:0 the number of the event
+                     read last
 write_slot[1:0]      slot written by the event being read
 scan_start           pulse at the first cycle of a scan
 scan_slot[1:0]       slot being scanned
@@ -156,7 +160,9 @@ field at ``[w j + w - 1 : w j]``) of each bus.
 Signal                  Meaning
 ======================  ======================================================
 raw_frame_start[j]      pulse at a frame head of an aligned link
-raw_event[16 j +: 16]   frame event number, valid with ``raw_frame_start``
+raw_event[16 j +: 16]   frame event number, valid with ``raw_frame_start``,
+                        checked by the link side bench and not connected at
+                        the top, since the readout numbers events itself
 raw_valid[j]            tower byte present, tower n 2 + 2n cycles after the
                         head
 raw_tower[8 j +: 8]     raw tower byte, valid with ``raw_valid``
@@ -202,6 +208,7 @@ raw taps of both sides  link      as above, with each side's reset
 accept                  pin       accept input, synchronized inside
 frame_start             alg       output frame start of the framer
 frame_event[15:0]       alg       its event number
+numbering[17:0]         alg       ``readout_numbering`` of event control
 scan_start              alg       with ``scan_event`` and
                                   ``scan_link_status``, the status word of
                                   each event

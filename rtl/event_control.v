@@ -43,6 +43,7 @@ module event_control #(
     output wire          read_start,
     output wire [15:0]   event_number,
     output wire [15:0]   event_offset,
+    output wire [17:0]   readout_numbering, // {wait, known, number of the event read last}
     output wire [1:0]    write_slot,
     output wire          scan_start,
     output reg  [1:0]    scan_slot,
@@ -539,6 +540,33 @@ module event_control #(
         expected_number <= event_count + event_offset;
 
     assign event_number = expected_number;
+
+    // READOUT NUMBERING
+    // The readout sides number their next event one above this number. While
+    // the offset waits after a majority of wrong heads, it is the reference
+    // link's number from the read that found them, which the next read takes
+    // as the new offset, and it is known only until that read. After a reset
+    // or a marker jump no number is known until the offset is taken. The
+    // number with a new offset is registered a cycle after the flag falls, so
+    // the wait is held a cycle longer.
+    wire        pending_before, provisional;
+    wire [15:0] provisional_number;
+
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) pending_delay (
+        .clk(clk), .reset(reset), .load(1'b1),
+        .next(offset_pending), .value(pending_before)
+    );
+
+    tmr_reg #(.WIDTH(17)) provisional_register (
+        .clk(clk), .reset(reset), .load(majority_mismatch || head_check),
+        .next({majority_mismatch && reference_ok, reference_number}),
+        .value({provisional, provisional_number})
+    );
+
+    wire numbering_wait = offset_pending || pending_before;
+
+    assign readout_numbering = {numbering_wait, !numbering_wait || provisional,
+                                numbering_wait ? provisional_number : expected_number};
 
     // EVENT PULSES
     // Each pulse is registered and its phase match is registered before it,

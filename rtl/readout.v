@@ -4,13 +4,11 @@ module readout (
     input  wire         clk_link_l,
     input  wire         reset_link_l,
     input  wire [15:0]  raw_frame_start_l,
-    input  wire [255:0] raw_event_l,
     input  wire [15:0]  raw_valid_l,
     input  wire [127:0] raw_tower_l,
     input  wire         clk_link_r,
     input  wire         reset_link_r,
     input  wire [15:0]  raw_frame_start_r,
-    input  wire [255:0] raw_event_r,
     input  wire [15:0]  raw_valid_r,
     input  wire [127:0] raw_tower_r,
 
@@ -23,8 +21,7 @@ module readout (
     input  wire         scan_start,
     input  wire [15:0]  scan_event,
     input  wire [31:0]  scan_link_status,
-    input  wire [15:0]  event_number,
-    input  wire         offset_pending,
+    input  wire [17:0]  numbering,          // {wait, known, number of the event read last}
     input  wire [3:0]   staged_accept_latency,  // clk_hk
     input  wire [15:0]  target_event,           // clk_hk
     input  wire         config_pending,         // clk_hk
@@ -108,15 +105,14 @@ module readout (
     wire [15:0]  side_index;
     wire [175:0] write_code, write_back;
 
-    // The algorithm domain's event number and its wait for a new offset,
-    // copy by copy to both sides
-    wire [50:0] numbering_copies;
+    // The algorithm domain's numbering, copy by copy to both sides
+    wire [53:0] numbering_copies;
 
-    tmr_reg_copies #(.WIDTH(17)) numbering_register (
+    tmr_reg_copies #(.WIDTH(18)) numbering_register (
         .clk(clk_alg),
         .reset(1'b0),
         .load(1'b1),
-        .next({offset_pending, event_number}),
+        .next(numbering),
         .value(),
         .copies(numbering_copies)
     );
@@ -125,7 +121,6 @@ module readout (
         .clk_link(clk_link_l),
         .reset_link(reset_link_l),
         .frame_start(tap_start_l),
-        .frame_event(raw_event_l),
         .tower_valid(tap_valid_l),
         .tower(tap_tower_l),
         .numbering_copies(numbering_copies),
@@ -147,7 +142,6 @@ module readout (
         .clk_link(clk_link_r),
         .reset_link(reset_link_r),
         .frame_start(tap_start_r),
-        .frame_event(raw_event_r),
         .tower_valid(tap_valid_r),
         .tower(tap_tower_r),
         .numbering_copies(numbering_copies),

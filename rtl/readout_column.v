@@ -11,10 +11,9 @@ module readout_crossing #(
     input  wire         clk_link,
     input  wire         reset_link,
     input  wire [15:0]  frame_start,
-    input  wire [255:0] frame_event,
     input  wire [15:0]  tower_valid,
     input  wire [127:0] tower,
-    input  wire [50:0]  numbering_copies,   // clk_alg, {offset_pending, event_number} per copy
+    input  wire [53:0]  numbering_copies,   // clk_alg, {wait, known, number} per copy
 
     input  wire         clk_eth,
     input  wire         reset_eth,
@@ -134,105 +133,45 @@ module readout_crossing #(
     );
 
     // EVENT NUMBER
-    // The side numbers its events itself, one up from the last. After each
-    // window end the present links' numbers are checked against it. When
-    // most of them differ, the numbers of the lowest and the highest
-    // differing link are candidates, and one that most links carry is
-    // taken for the next event, but only while the algorithm domain waits
-    // to measure its offset again. A side that has lost its count, after a
-    // reset or a period without a head, takes the algorithm domain's count
-    // instead, so its frames never set its number while that domain keeps
-    // its own. Until a number is found the events are not offered for
-    // storing.
+    // The side numbers its events itself, one up from the last. It takes the
+    // algorithm domain's number instead after it has lost its count (a reset
+    // or a period without a head), at every first head while that domain
+    // waits for a new offset, and at its first head after the wait, so that
+    // its number agrees with that domain's after every measurement. The
+    // frames' own numbers never set it. Until a number is found the events
+    // are not offered for storing.
+    // The algorithm domain's number steps at each read, so at a first head it
+    // is that of the event before, and the side numbers the event one above
+    // it. Every first head of a side inside the arrival band falls between
+    // two reads. The count is lost when 255 link cycles or more have passed
+    // since the last window end, which inside the band is never the case (at
+    // most 252). The counter is held at 255 through a reset, so a reset loses
+    // the count as well. While no number is known the side keeps its own.
     wire [15:0] number, number_before;      // number_before is the next number less one
-    wire        number_valid, next_valid;
-    reg  [9:0]  check_step = 10'd0;
-    reg  [15:0] reference = 16'd0, equal = 16'd0, differs = 16'd0;
-    reg  [15:0] low_differ = 16'd0, high_differ = 16'd0;
-    reg  [15:0] low_candidate = 16'd0, high_candidate = 16'd0;
-    reg  [4:0]  differ_count = 5'd0, low_count = 5'd0, high_count = 5'd0, present_count = 5'd0;
-    reg  [15:0] low_select, high_select, high_first;
-    integer j;
-
-    always @* begin
-        low_select = 16'd0;
-        high_select = 16'd0;
-        high_first = 16'd0;
-        for (j = 0; j < 16; j = j + 1) begin
-            low_select = low_select | (frame_event[16*j +: 16] & {16{low_differ[j]}});
-            high_select = high_select | (frame_event[16*j +: 16] & {16{high_differ[j]}});
-            if (differs[j])
-                high_first = 16'd1 << j;
-        end
-    end
-
-    // One bank of compares serves the three checks in turn, and one
-    // population count the four counts. Steps after the window end: the
-    // number as reference, its compare, the differing links, their counts
-    // and candidates, each candidate as reference with its compare and
-    // count, the next number.
-    wire [4:0] links_counted = population(check_step[2] ? present : check_step[3] ? differs : equal);
-
-    always @(posedge clk_link) begin
-        check_step <= link_hold ? 10'd0 : {check_step[8:0], window_end};
-        reference <= check_step[0] ? number : check_step[5] ? low_candidate
-                   : check_step[6] ? high_candidate : reference;
-        for (j = 0; j < 16; j = j + 1)
-            equal[j] <= present[j] && frame_event[16*j +: 16] == reference;
-        if (check_step[2]) begin
-            differs <= present & ~(equal & {16{number_valid}});
-            present_count <= links_counted;
-        end
-        if (check_step[3]) begin
-            low_differ <= differs & (~differs + 16'd1);
-            high_differ <= high_first;
-            differ_count <= links_counted;
-        end
-        if (check_step[4]) begin
-            low_candidate <= low_select;
-            high_candidate <= high_select;
-        end
-        if (check_step[7])
-            low_count <= links_counted;
-        if (check_step[8])
-            high_count <= links_counted;
-    end
-
-    // The algorithm domain asks for a new offset a few cycles after its read
-    // of the event whose heads disagree, which may come after this side's
-    // check. The choice is therefore made again in every cycle from the
-    // check to the next first head, so the first head takes the flag as it
-    // stands then. The flag is high from that read to the next one, which
-    // every first head of a side inside the arrival band falls between.
-    // The compare of the high count is registered and a cycle late at the
-    // check's last step, which the loads that follow make good.
-    // The algorithm domain's event number steps at each read, so at a
-    // first head it is that of the event before, and a side that has lost
-    // its count numbers the event one above it. The count is lost when 255
-    // link cycles or more have passed since the last window end, which
-    // inside the band is never the case (at most 252). The counter is held
-    // at 255 through a reset, so a reset loses the count as well.
-    reg  moved = 1'b0, low_agreed = 1'b0, high_agreed = 1'b0;
-    wire renumbering, settled;
     wire [15:0] count_seen;
+    wire        number_valid, next_valid, next_taken;
+    wire        renumbering, count_known, retake, settled;
 
-    always @(posedge clk_link) begin
-        moved <= {differ_count, 1'b0} > {1'b0, present_count};
-        low_agreed <= {low_count, 1'b0} > {1'b0, present_count};
-        high_agreed <= {high_count, 1'b0} > {1'b0, present_count};
-    end
+    sync_copies #(.WIDTH(18)) numbering_sync (.clk(clk_link), .copies(numbering_copies),
+                                               .out({renumbering, count_known, count_seen}));
 
     wire lost = since == 8'd255;
-    wire take_count = !renumbering && (lost || !number_valid);
-    wire follow = moved && renumbering;
+    wire take_count = count_known && (lost || !number_valid || retake || renumbering);
 
-    sync_copies #(.WIDTH(17)) numbering_sync (.clk(clk_link), .copies(numbering_copies),
-                                               .out({renumbering, count_seen}));
+    // Set while the algorithm domain waits, cleared by the first head after
+    // it that takes the count
+    tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) retake_register (
+        .clk(clk_link),
+        .reset(link_hold),
+        .load(renumbering || first_head),
+        .next(renumbering || (retake && !next_taken)),
+        .value(retake)
+    );
 
     tmr_reg #(.WIDTH(1), .RESET_VALUE(1'b1)) settled_register (
         .clk(clk_link),
         .reset(link_hold),
-        .load(check_step[9] || first_head),
+        .load(window_end || first_head),
         .next(!first_head),
         .value(settled)
     );
@@ -240,16 +179,12 @@ module readout_crossing #(
     // The next number is held less one, so a single incrementer sits after
     // the choice and off its path. The reset value of all ones gives a head
     // in the first cycle after a reset the number zero.
-    tmr_reg #(.WIDTH(17), .RESET_VALUE(17'h0FFFF)) number_next_register (
+    tmr_reg #(.WIDTH(18), .RESET_VALUE(18'h0FFFF)) number_next_register (
         .clk(clk_link),
         .reset(link_hold),
-        .load(check_step[9] || settled),
-        .next(take_count ? {1'b1, count_seen} :
-              lost ? {1'b0, number} :
-              !follow ? {number_valid, number} :
-              low_agreed ? {1'b1, low_candidate} :
-              high_agreed ? {1'b1, high_candidate} : {1'b0, number}),
-        .value({next_valid, number_before})
+        .load(settled),
+        .next(take_count ? {1'b1, 1'b1, count_seen} : {1'b0, number_valid && !lost, number}),
+        .value({next_taken, next_valid, number_before})
     );
 
     tmr_reg #(.WIDTH(17)) number_register (
@@ -259,15 +194,6 @@ module readout_crossing #(
         .next({next_valid, number_before + 16'd1}),
         .value({number_valid, number})
     );
-
-    function [4:0] population(input [15:0] vector);
-        integer position;
-        begin
-            population = 5'd0;
-            for (position = 0; position < 16; position = position + 1)
-                population = population + {4'd0, vector[position]};
-        end
-    endfunction
 
     // Codeword of a 16-bit word in positions 0 to 21 of the (36,29) code,
     // as secded_encode forms it: check bits at the powers of two, data in

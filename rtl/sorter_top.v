@@ -171,7 +171,6 @@ module sorter_top (
     wire [35:0]  scrub_write_code;
     wire [31:0]  coeff_quiet, bank_in_use;
     wire [15:0]  raw_frame_start_l, raw_frame_start_r, raw_valid_l, raw_valid_r;
-    wire [255:0] raw_event_l, raw_event_r;
     wire [127:0] raw_tower_l, raw_tower_r;
 
     always @(posedge clk_hk)
@@ -215,7 +214,7 @@ module sorter_top (
         .coeff_quiet(coeff_quiet[15:0]),
         .bank_in_use(bank_in_use[15:0]),
         .raw_frame_start(raw_frame_start_l),
-        .raw_event(raw_event_l),
+        .raw_event(),
         .raw_valid(raw_valid_l),
         .raw_tower(raw_tower_l),
         .realign_toggle(realign_toggle),
@@ -264,7 +263,7 @@ module sorter_top (
         .coeff_quiet(coeff_quiet[31:16]),
         .bank_in_use(bank_in_use[31:16]),
         .raw_frame_start(raw_frame_start_r),
-        .raw_event(raw_event_r),
+        .raw_event(),
         .raw_valid(raw_valid_r),
         .raw_tower(raw_tower_r),
         .realign_toggle(realign_toggle),
@@ -282,6 +281,7 @@ module sorter_top (
     wire          read_point_valid, read_start;
     wire [15:0]   event_number, event_offset;
     wire          offset_pending;
+    wire [17:0]   readout_numbering;
     wire [1:0]    write_slot, scan_slot;
     wire          scan_start, frame_start;
     wire [15:0]   scan_event, frame_event;
@@ -332,6 +332,7 @@ module sorter_top (
         .event_number(event_number),
         .event_offset(event_offset),
         .offset_pending(offset_pending),
+        .readout_numbering(readout_numbering),
         .write_slot(write_slot),
         .scan_start(scan_start),
         .scan_slot(scan_slot),
@@ -688,13 +689,11 @@ module sorter_top (
         .clk_link_l(clk_link_l),
         .reset_link_l(reset_link_l),
         .raw_frame_start_l(raw_frame_start_l),
-        .raw_event_l(raw_event_l),
         .raw_valid_l(raw_valid_l),
         .raw_tower_l(raw_tower_l),
         .clk_link_r(clk_link_r),
         .reset_link_r(reset_link_r),
         .raw_frame_start_r(raw_frame_start_r),
-        .raw_event_r(raw_event_r),
         .raw_valid_r(raw_valid_r),
         .raw_tower_r(raw_tower_r),
         .clk_alg(clk_alg),
@@ -705,8 +704,7 @@ module sorter_top (
         .scan_start(scan_start),
         .scan_event(scan_event),
         .scan_link_status(scan_link_status),
-        .event_number(event_number),
-        .offset_pending(offset_pending),
+        .numbering(readout_numbering),
         .staged_accept_latency(staged_accept_latency),
         .target_event(target_event),
         .config_pending(config_pending),

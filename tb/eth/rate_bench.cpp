@@ -52,6 +52,7 @@ public:
     Rate(long events, uint32_t seed) : events(events), random(seed)
     {
         dut = new Vrate_bench;
+        dut->event_number = uint16_t(FIRST_NUMBER - 1);
         for (int j = 0; j < 16; j++) {
             skew[0][j] = random() % 4;
             skew[1][j] = random() % 4;
@@ -149,11 +150,8 @@ public:
             int at = offset % 200;
             if (i >= events)
                 continue;
-            uint16_t number = FIRST_NUMBER + i;
-            if (at == 0) {
+            if (at == 0)
                 frame_start |= 1 << j;
-                set_field(side ? dut->raw_event_r : dut->raw_event_l, 16 * j, 16, number);
-            }
             if (at >= 2 && at <= 160 && at % 2 == 0) {
                 int n = (at - 2) / 2;
                 int pair = j % 8;
@@ -205,6 +203,10 @@ public:
             dut->frame_start = 1;
             dut->frame_event = uint16_t(FIRST_NUMBER + m);
         }
+        // The event number steps half way between two first heads, as the
+        // read of the device steps it
+        if (offset >= 100 && (offset - 100) % 150 == 0)
+            dut->event_number = uint16_t(FIRST_NUMBER + (offset - 100) / 150);
         dut->accept = 0;
         if (offset >= 315) {
             long m = (offset - 315) / 150;

@@ -2,12 +2,11 @@
 module readout_datapath_ooc (
     input  wire         clk_link_l, reset_link_l,
     input  wire [15:0]  frame_start_l, tower_valid_l,
-    input  wire [255:0] event_l,
     input  wire [127:0] tower_l,
     input  wire         clk_link_r, reset_link_r,
     input  wire [15:0]  frame_start_r, tower_valid_r,
-    input  wire [255:0] event_r,
     input  wire [127:0] tower_r,
+    input  wire [53:0]  numbering_copies,
     input  wire         clk_eth, reset_eth,
     output wire [7:0]   start_request, done_request,
     output wire [31:0]  start_event,
@@ -26,15 +25,15 @@ module readout_datapath_ooc (
     wire [175:0] write_code, write_back;
 
     readout_crossing left (.clk_link(clk_link_l), .reset_link(reset_link_l), .frame_start(frame_start_l),
-        .frame_event(event_l), .tower_valid(tower_valid_l), .tower(tower_l),
-        .numbering_copies({3{17'h10000}}), .clk_eth(clk_eth),
+        .tower_valid(tower_valid_l), .tower(tower_l),
+        .numbering_copies(numbering_copies), .clk_eth(clk_eth),
         .reset_eth(reset_eth), .start_request(start_request[3:0]), .start_event(start_event[15:0]),
         .start_ack(start_ack[3:0]), .done_request(done_request[3:0]), .done_ack(done_ack[3:0]),
         .write_hold(write_hold[0]), .write_back(write_back[87:0]), .write_enable(side_write[0]),
         .write_index(side_index[7:0]), .write_code(write_code[87:0]));
     readout_crossing right (.clk_link(clk_link_r), .reset_link(reset_link_r), .frame_start(frame_start_r),
-        .frame_event(event_r), .tower_valid(tower_valid_r), .tower(tower_r),
-        .numbering_copies({3{17'h10000}}), .clk_eth(clk_eth),
+        .tower_valid(tower_valid_r), .tower(tower_r),
+        .numbering_copies(numbering_copies), .clk_eth(clk_eth),
         .reset_eth(reset_eth), .start_request(start_request[7:4]), .start_event(start_event[31:16]),
         .start_ack(start_ack[7:4]), .done_request(done_request[7:4]), .done_ack(done_ack[7:4]),
         .write_hold(write_hold[1]), .write_back(write_back[175:88]), .write_enable(side_write[1]),

@@ -13,7 +13,7 @@ done
 rtl="rtl/readout.v rtl/readout_column.v rtl/readout_slots.v rtl/readout_buffer.v rtl/readout_decision.v
      rtl/readout_registers.v rtl/link_fifo.v rtl/ram.v rtl/secded.v rtl/tmr.v rtl/cdc.v"
 cases=${*:-"normal drops latency latency_lower busy_burst reset_alg reset_eth reset_left reset_right reset_hk
-            absent_link spread_absent spread_whole late_link wrong_number wrong_side number_jump absent_column
+            absent_link spread_absent spread_whole late_link number_jump absent_column
             upset
             replay_reset_storing replay_orphan replay_short_reset
             replay_join"}

@@ -51,7 +51,6 @@ module tb_readout;
     // Each side sends a frame per 200 link cycles. Link j of a side has its
     // head at its own skew and tower n 2 + 2n cycles later.
     reg  [15:0]  frame_start_l = 0, frame_start_r = 0, valid_l = 0, valid_r = 0;
-    reg  [255:0] event_l = 0, event_r = 0;
     reg  [127:0] tower_l = 0, tower_r = 0;
     reg  [15:0]  enable_l = 16'hFFFF, enable_r = 16'hFFFF;
     integer      cycle_l = -30, cycle_r = -30, number_l = 0, number_r = 0;
@@ -59,8 +58,6 @@ module tb_readout;
     integer      skew_r [0:15];
     integer      j;
     reg          links_on = 1;
-    reg          wrong_numbers = 0;          // link 0 of each side sends a wrong number in every third event
-    reg          wrong_side = 0;             // every right link sends a number 3 too high in events 6 to 11
     integer      late_head_event = -1;       // number of a stale right frame start
     integer      late_from = -1;
     reg  [15:0]  enabled_l [0:4095];        // links with a head, by event
@@ -94,8 +91,6 @@ module tb_readout;
                 frame_l = number_l - 1;
             end
             frame_start_l[j] <= links_on && enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l == 0;
-            if (position_l == 0)
-                event_l[16*j +: 16] <= frame_l ^ (wrong_numbers && j == 0 && frame_l % 3 == 0 ? 16'h0004 : 16'h0000);
             valid_l[j] <= links_on && enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l >= 2
                           && position_l < 162 && position_l % 2 == 0;
             tower_l[8*j +: 8] <= tower_byte(frame_l, 0, j, (position_l - 2) / 2);
@@ -118,9 +113,6 @@ module tb_readout;
                 frame_r = number_r - 1;
             end
             frame_start_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0;
-            if (position_r == 0)
-                event_r[16*j +: 16] <= (frame_r + (wrong_side && frame_r >= 6 && frame_r <= 11 ? 3 : 0))
-                                       ^ (wrong_numbers && j == 0 && frame_r % 3 == 0 ? 16'h0004 : 16'h0000);
             valid_r[j] <= links_on && enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r >= 2
                           && position_r < 162 && position_r % 2 == 0;
             tower_r[8*j +: 8] <= tower_byte(frame_r, 1, j, (position_r - 2) / 2);
@@ -143,8 +135,8 @@ module tb_readout;
     reg  [31:0] scan_status = 0;
     integer     cycle_a = 0, number_a = 0;
     reg         number_held = 0;            // the number the crossings see stops
-    reg         offset_waiting = 1;         // cleared at the first read, of event 1
-    integer     offset_until = 2;           // period that clears it
+    reg         offset_waiting = 1;         // cleared at the first read, of event 0
+    integer     offset_until = 1;           // period that clears it
     reg         alg_on = 1;
     integer     alg_jump = -1;              // first event numbered 222 higher by the algorithm domain
     reg         waiting_check = 1;
@@ -401,13 +393,13 @@ module tb_readout;
 
     readout dut (
         .clk_link_l(clk_link_l), .reset_link_l(reset_link_l),
-        .raw_frame_start_l(frame_start_l), .raw_event_l(event_l), .raw_valid_l(valid_l), .raw_tower_l(tower_l),
+        .raw_frame_start_l(frame_start_l), .raw_valid_l(valid_l), .raw_tower_l(tower_l),
         .clk_link_r(clk_link_r), .reset_link_r(reset_link_r),
-        .raw_frame_start_r(frame_start_r), .raw_event_r(event_r), .raw_valid_r(valid_r), .raw_tower_r(tower_r),
+        .raw_frame_start_r(frame_start_r), .raw_valid_r(valid_r), .raw_tower_r(tower_r),
         .clk_alg(clk_alg), .reset_alg(reset_alg), .accept(accept),
         .frame_start(frame_start), .frame_event(frame_event),
-        .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status), .event_number(alg_number),
-        .offset_pending(offset_waiting),
+        .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status),
+        .numbering({offset_waiting, !offset_waiting, alg_number}),
         .staged_accept_latency(staged_latency), .target_event(target_event), .config_pending(config_pending),
         .latency_settled(latency_settled),
         .clk_eth(clk_eth), .reset_eth(reset_eth),
@@ -946,33 +938,6 @@ module tb_readout;
             finish_traffic(1, 24);
             expect_register(15'h00B7, 24, "COLUMNS_MISSING");
             expect_register(15'h00B0, 0, "READOUT_DROPS");
-        end
-
-        // The first link of each side sends a wrong number in every third
-        // event. The events keep their own numbers and are sent whole.
-        if (test_case == "wrong_number") begin
-            accept_ratio = 1;
-            wrong_numbers = 1;
-            expected_missing = 8'b0000_0000;
-            last_event = 18;
-            finish_traffic(1, 18);
-            expect_register(15'h00B0, 0, "READOUT_DROPS");
-            expect_register(15'h00B2, 0, "DECISIONS_DROPPED");
-            expect_register(15'h00B7, 0, "COLUMNS_MISSING");
-        end
-
-        // Every right link carries a wrong number for six events while the
-        // algorithm domain keeps its offset. The right side keeps its count,
-        // so every event is sent whole under its own number.
-        if (test_case == "wrong_side") begin
-            accept_ratio = 1;
-            wrong_side = 1;
-            expected_missing = 8'b0000_0000;
-            last_event = 18;
-            finish_traffic(1, 18);
-            expect_register(15'h00B0, 0, "READOUT_DROPS");
-            expect_register(15'h00B2, 0, "DECISIONS_DROPPED");
-            expect_register(15'h00B7, 0, "COLUMNS_MISSING");
         end
 
         // The algorithm domain's numbering moves 222 up at event 12 while

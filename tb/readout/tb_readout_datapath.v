@@ -34,7 +34,6 @@ module tb_readout_datapath;
     // A frame per 200 link cycles. Link j has its head at its own skew and
     // tower n 2 + 2n cycles later, as the link receiver presents them.
     reg  [15:0]  frame_start_l = 0, frame_start_r = 0, valid_l = 0, valid_r = 0;
-    reg  [255:0] event_l = 0, event_r = 0;
     reg  [127:0] tower_l = 0, tower_r = 0;
     reg  [15:0]  enable_l = 16'hFFFF, enable_r = 16'hFFFF;
     integer      cycle_l = -30, cycle_r = -30, number_l = 0, number_r = 0;
@@ -52,8 +51,7 @@ module tb_readout_datapath;
         end
 
     // A frame runs on into the next period when its link's skew is above
-    // 38, so each link follows the event of its own last head. Event 0
-    // gives the crossings their numbers and is not stored.
+    // 38, so each link follows the event of its own last head.
     integer position_l, frame_l, position_r, frame_r;
 
     always @(posedge clk_link_l) begin
@@ -65,8 +63,6 @@ module tb_readout_datapath;
                 frame_l = number_l - 1;
             end
             frame_start_l[j] <= enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l == 0;
-            if (position_l == 0)
-                event_l[16*j +: 16] <= frame_l;
             valid_l[j] <= enable_l[j] && frame_l >= 0 && frame_l <= last_event && position_l >= 2
                           && position_l < 162 && position_l % 2 == 0;
             tower_l[8*j +: 8] <= tower_byte(frame_l, 0, j, (position_l - 2) / 2);
@@ -89,8 +85,6 @@ module tb_readout_datapath;
                 frame_r = number_r - 1;
             end
             frame_start_r[j] <= enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r == 0;
-            if (position_r == 0)
-                event_r[16*j +: 16] <= frame_r;
             valid_r[j] <= enable_r[j] && frame_r >= 0 && frame_r <= last_event && position_r >= 2
                           && position_r < 162 && position_r % 2 == 0;
             tower_r[8*j +: 8] <= tower_byte(frame_r, 1, j, (position_r - 2) / 2);
@@ -122,10 +116,18 @@ module tb_readout_datapath;
     wire         count_read_corrected, count_read_uncorrectable;
     wire         count_scrub_fixed, count_scrub_error, count_scrub_pass;
 
-    // The offset flag is held high, so each crossing numbers from its frames
+    // ALGORITHM DOMAIN COUNT
+    // The number of the event before, stepped in mid period, as the
+    // algorithm domain's read steps it between two first heads
+    reg [15:0] alg_count = 16'hFFFF;
+
+    always @(posedge clk_link_l)
+        if (cycle_l == 100)
+            alg_count <= number_l;
+
     readout_crossing left (
-        .clk_link(clk_link_l), .reset_link(reset_link_l), .frame_start(frame_start_l), .frame_event(event_l),
-        .tower_valid(valid_l), .tower(tower_l), .numbering_copies({3{17'h10000}}), .clk_eth(clk_eth), .reset_eth(reset_eth),
+        .clk_link(clk_link_l), .reset_link(reset_link_l), .frame_start(frame_start_l),
+        .tower_valid(valid_l), .tower(tower_l), .numbering_copies({3{2'b01, alg_count}}), .clk_eth(clk_eth), .reset_eth(reset_eth),
         .start_request(start_request[3:0]), .start_event(start_event[15:0]), .start_ack(start_ack[3:0]),
         .done_request(done_request[3:0]), .done_ack(done_ack[3:0]), .write_hold(write_hold[0]),
         .write_back(write_back[87:0]), .write_enable(side_write[0]), .write_index(side_index[7:0]),
@@ -133,8 +135,8 @@ module tb_readout_datapath;
     );
 
     readout_crossing right (
-        .clk_link(clk_link_r), .reset_link(reset_link_r), .frame_start(frame_start_r), .frame_event(event_r),
-        .tower_valid(valid_r), .tower(tower_r), .numbering_copies({3{17'h10000}}), .clk_eth(clk_eth), .reset_eth(reset_eth),
+        .clk_link(clk_link_r), .reset_link(reset_link_r), .frame_start(frame_start_r),
+        .tower_valid(valid_r), .tower(tower_r), .numbering_copies({3{2'b01, alg_count}}), .clk_eth(clk_eth), .reset_eth(reset_eth),
         .start_request(start_request[7:4]), .start_event(start_event[79:64]), .start_ack(start_ack[7:4]),
         .done_request(done_request[7:4]), .done_ack(done_ack[7:4]), .write_hold(write_hold[1]),
         .write_back(write_back[175:88]), .write_enable(side_write[1]), .write_index(side_index[15:8]),
@@ -560,7 +562,7 @@ module tb_readout_datapath;
             $display("     %0d write-backs dropped while joined", dropped);
             if (dropped == 0)
                 fail("no write-back met a joined slot");
-            wait_event(1);
+            wait_event(slot_event[victim]);
             read_slot(found);
             move_scrubber(0, 0);
             repeat (128 * 4 + 50) @(posedge clk_eth);
@@ -568,7 +570,7 @@ module tb_readout_datapath;
             repeat (32 * 4 + 50) @(posedge clk_eth);
             for (k = 0; k < 160; k = k + 1) begin
                 peek_buffer(0, buffer_address(0, k));
-                if (peek_word !== stored_code(expected_word(1, 0, k)))
+                if (peek_word !== stored_code(expected_word(slot_event[victim], 0, k)))
                     fail("word of the joined slot not clean after two passes");
             end
         end

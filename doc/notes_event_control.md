@@ -66,6 +66,8 @@ The count steps in the cycle before `read_start`, so the registered expected num
 
 The offset is pending from a `clk_alg` reset and from a marker jump, and is taken at the first head check whose reference link has its head. A majority of wrong heads makes it pending again. A move of R no longer makes it pending, because the count already stands on the event read. At the first read after a move, the frame header, the decision to the readout and the head check of the links all use the count and the held offset, whatever the reference link holds then.
 
+The readout sides number their events from `readout_numbering`, which event control forms beside the offset. It carries the expected number while the offset is kept. While the offset waits after a majority of wrong heads, it carries the reference link's number from the read that found them, captured in a triplicated register with its known flag, and the next head check clears the flag. After a reset or a marker jump it is not known until the offset is taken. The wait flag is held one cycle longer than `offset_pending`, since the expected number takes the new offset a cycle after the flag falls. The register adds 18 triplicated flip-flops.
+
 The targets follow R one cycle late and the matches one cycle after them. A TARGET state between LOAD and ALIGN covers both, so ALIGN ends on the first tick of the new R and PRIME empties every FIFO to its head for a full period. Without it, an old tick in the LOAD cycle (R at 44) ended ALIGN at once and PRIME after two cycles.
 
 ## Marker crossing
