@@ -230,7 +230,13 @@ Where the documents leave the bench a choice, it takes the following.
   ready again. Its packets may be missing. If they are sent, every byte is
   checked except the link status word and the column flags. A case that
   accepts only from a set event after a side's return ends the disturbance
-  there, so that every event it accepts must leave whole.
+  there, so that every event it accepts must leave whole. A case can also
+  name the event after a reset from which every accepted event must leave
+  whole, however late STATUS shows ready.
+* Across a ``clk_alg`` reset, frames that arrive before the next read are
+  never checked, and that read takes the offset from the winning link. The
+  EVENT_MISMATCH and CRC_ERRORS counts may therefore leave out the events
+  from the last output frame before the reset to the first one after it.
 * A link whose frames are wrong after its return (wrong numbers or CRC
   errors) may stay marked bad from its first right frame to the 12th event
   after it, because a measurement beside reading lasts up to three periods
@@ -396,6 +402,19 @@ Case                                What it checks                              
                                     COLUMNS_MISSING, DECISIONS_DROPPED and
                                     READOUT_ORPHANS unchanged, EVENT_MISMATCH of
                                     each right link one per event
+``number_offset_alg_reset_*``       the 16 left or right links send numbers 3 too    1
+                                    high for 30 events and ``clk_alg`` is reset
+                                    (CONTROL bit 0) at the 8th. The other side's
+                                    heads come last, 330 ns behind, or 200 ns
+                                    behind with each side spread over 200 ns, so
+                                    that the offset is taken again from a link with
+                                    the right numbers, as it is from link 0 with no
+                                    pair held back. About one event in three is
+                                    accepted, none from the first wrong number
+                                    until 16 events after the numbers are right
+                                    again, when one must be: every event accepted
+                                    from then on leaves as both packets under its
+                                    own number with its own towers, no host action
 ``slip_realign``                    link 16's bit stream 2 bits later at event 3,
                                     R 25, no host action: the link flagged while it
                                     realigns, LINK_STATUS clear again within six

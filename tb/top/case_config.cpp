@@ -151,6 +151,7 @@ void read_case(const std::string& path, CaseConfig& c) {
       else if (key == "accept_probability") c.accept_probability = real(value);
       else if (key == "accept_events") ranges(value, c.accept_ranges);
       else if (key == "accepts_needed") ranges(value, c.accepts_needed);
+      else if (key == "accepts_whole_from") c.accepts_whole_from = int(number(value));
       else if (key == "busy_reaction") c.busy_reaction = int(number(value));
       else if (key == "readout_registers") c.readout_registers = number(value) != 0;
       else if (key == "mdio") c.mdio = number(value) != 0;
@@ -256,4 +257,7 @@ void read_case(const std::string& path, CaseConfig& c) {
   if (c.name.empty()) throw std::runtime_error(path + ": no name");
   if (c.return_timed() && !c.returning_links())
     throw std::runtime_error(path + ": a return needs a dropped link side or a slip");
+  if (c.accepts_whole_from >= 0 &&
+      (!c.readout() || c.accepts_whole_from <= std::max(c.reset_event, c.drop_event)))
+    throw std::runtime_error(path + ": accepts_whole_from needs accepts and a reset or drop before it");
 }

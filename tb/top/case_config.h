@@ -98,6 +98,7 @@ struct CaseConfig {
   std::pair<int, int> offset_events{0, -1};  // from the action base
   std::vector<std::pair<int, int>> accept_gaps;  // never accepted, from the action base
   std::vector<std::pair<int, int>> accepts_needed;  // must reach the design accepted, not withheld for busy
+  int accepts_whole_from = -1;        // events accepted from here on leave whole, however long the recovery
   std::vector<int> margins;           // READ_MARGIN values written in turn, each followed by CONTROL bit 5
   int margin_event = -1;
   int margin_moves = 0;

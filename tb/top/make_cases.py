@@ -306,6 +306,33 @@ NUMBER_BACK = [
 SHORT += [(name, dict(keys, sim_seed=530 + position)) for position, (name, keys) in enumerate(NUMBER_BACK)]
 
 
+# The 16 links of one side send numbers 3 too high from action event 4 to
+# 33, and the host resets clk_alg (CONTROL bit 0) at event 12. In the first
+# four cases the other side's heads come last, 330 ns later, or 200 ns later
+# with each side's heads spread over 200 ns, so the offset is taken again
+# from a link with the right numbers. In the last no pair is held back, and
+# the offset comes from link 0, the first link with the latest arrival under
+# this case's skews. About one event in three is accepted, none from 4 to
+# 49, and event 50, 16 events after the numbers are right again, must be.
+# Every event accepted from 50 on must leave as both packets under its own
+# number with its own towers, with no host action.
+OFFSET_RESET = dict(events=16, patterns="dense, sparse", reset="12 alg", post_reset_events=46,
+                    accept_probability=0.3, accept_gap="4-49", accept_events="50", accepts_needed="50",
+                    accepts_whole_from=50)
+OFFSET_RESETS = [
+    ("number_offset_alg_reset_right_readout", dict(seed=121, number_offset="right 3 4-33", side_delay="left 330",
+                                                   **OFFSET_RESET)),
+    ("number_offset_alg_reset_left_readout", dict(seed=122, number_offset="left 3 4-33", side_delay="right 330",
+                                                  **OFFSET_RESET)),
+    ("number_offset_alg_reset_right_spread_readout", dict(seed=123, number_offset="right 3 4-33", head_spread_ns=200,
+                                                          side_delay="left 200", **OFFSET_RESET)),
+    ("number_offset_alg_reset_left_spread_readout", dict(seed=124, number_offset="left 3 4-33", head_spread_ns=200,
+                                                         side_delay="right 200", **OFFSET_RESET)),
+    ("number_offset_alg_reset_readout", dict(seed=125, number_offset="right 3 4-33", **OFFSET_RESET)),
+]
+SHORT += [(name, dict(keys, sim_seed=550 + position)) for position, (name, keys) in enumerate(OFFSET_RESETS)]
+
+
 def write(directory, cases):
     os.makedirs(directory, exist_ok=True)
     for name, keys in cases:

@@ -171,7 +171,7 @@ class TopTest {
   std::vector<uint64_t> eth_resets_;
   std::map<uint32_t, uint32_t> readout_before_, memory_before_, scrub_before_;
   std::set<uint32_t> cleared_;
-  uint64_t recovered_ps_ = 0, returned_ps_ = 0;
+  uint64_t recovered_ps_ = 0, returned_ps_ = 0, alg_reset_ps_ = 0;
 
   // UPSETS
   struct Injection {
@@ -416,6 +416,8 @@ void TopTest::recover(uint64_t effect, uint64_t restored, int side, const std::s
   uint64_t settled = ready + uint64_t(12 * bench_.event_period_ps());
   if (config_.accept_after_return >= 0 && bench_.return_index() >= 0)
     settled = std::min(settled, bench_.frame_start(bench_.return_index() + config_.accept_after_return) - 2 * kMicro);
+  if (config_.accepts_whole_from >= 0)
+    settled = std::min(settled, bench_.frame_start(accept_from_ + config_.accepts_whole_from) - 2 * kMicro);
   disturbed(effect > 2 * kMicro ? effect - 2 * kMicro : 0, settled);
   recovered_ps_ = ready;
   char text[128];
@@ -469,7 +471,16 @@ void TopTest::reset_domain() {
     bench_.run_until(bench_.now() + 10 * kMicro);
   }
   const int side = domain == "left" ? 0 : domain == "right" ? 1 : domain == "links" ? 2 : -1;
+  if (domain == "alg") alg_reset_ps_ = reset_time;
   recover(reset_time, reset_time, side, domain + " reset");
+
+  // With one side's numbers offset, the side of the winning link decides
+  // which numbering the algorithm domain takes
+  if (domain == "alg" && config_.offset_side >= 0) {
+    const int reference = int(upset::value("map.control.selection_register.copy_a") >> 32) & 31;
+    note("offset taken again from link " + std::to_string(reference) + ", on the " +
+         (reference / 16 == config_.offset_side ? "side with the offset numbers" : "side with the right numbers"));
+  }
 }
 
 void TopTest::drop_clock() {
@@ -678,6 +689,32 @@ void TopTest::run() {
     bench_.run_until(bench_.now() + uint64_t(config_.settle_us * 1e6));
   }
 
+  // A clk_alg reset drops the frames that arrive before the next read, and
+  // that read takes the offset from the winning link, so the counts of the
+  // events from the last output frame before the reset to the first after it
+  // are unsure
+  int unread_first = 0, unread_last = -1;
+  if (alg_reset_ps_ && !counters_before_.empty()) {
+    const CaptureResult capture = capture_frames(bench_.clock_edges(), bench_.data_changes());
+    std::map<uint16_t, int> index_of;
+    for (const auto& [index, event] : bench_.events()) index_of[event.input.event_number] = index;
+    int before = -1, after = -1;
+    for (const CapturedFrame& frame : capture.frames) {
+      const auto found = index_of.find(frame.event_number);
+      if (found == index_of.end()) continue;
+      if (frame.header_start_ps < alg_reset_ps_) before = std::max(before, found->second);
+      else if (after < 0 || found->second < after) after = found->second;
+    }
+    if (before < 0 || after < 0) {
+      fail("no output frame on each side of the clk_alg reset to bound the events it left unread");
+    } else {
+      unread_first = before + 1;
+      unread_last = after;
+      note("the link counters may leave out events " + std::to_string(bench_.event_number(unread_first)) + " to " +
+           std::to_string(bench_.event_number(unread_last)) + ", from the last output frame before the clk_alg "
+           "reset to the first after it");
+    }
+  }
   for (const auto& [key, before] : counters_before_) {
     const int link = key % 100;
     const bool crc = key < 100;
@@ -692,7 +729,12 @@ void TopTest::run() {
         continue;
       }
       const ReceivedFrame frame = receive_frame(event.frames[link]);
-      if (crc ? !frame.crc_ok : frame.event_number != event.input.event_number) ++expected_count;
+      const bool counted = crc ? !frame.crc_ok : frame.event_number != event.input.event_number;
+      if (index >= unread_first && index <= unread_last) {
+        unsure += counted;
+        continue;
+      }
+      expected_count += counted;
     }
     if (after - before < expected_count || after - before > expected_count + unsure)
       fail(std::string(crc ? "CRC_ERRORS[" : "EVENT_MISMATCH[") + std::to_string(link) + "] went from " +
