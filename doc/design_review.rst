@@ -329,7 +329,7 @@ side realigns 318 µs after its clock returns, a single link in about
        domain waits for a new offset and at the first head after each
        measurement it takes that domain's number.
      - readout bench ``number_jump``, top-level ``number_first_link``,
-       ``number_jump_readout`` and ``number_offset_side_reset_*``
+       ``number_jump_readout`` and ``number_offset_alg_reset_*``
    * - 26
      - The slot controller's ``operand`` and the crossing's ``start_event``
        are single registers loaded into triplicated slot state. One upset

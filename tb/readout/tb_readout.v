@@ -136,6 +136,7 @@ module tb_readout;
     integer     cycle_a = 0, number_a = 0;
     reg         number_held = 0;            // the number the crossings see stops
     reg         offset_waiting = 1;         // cleared at the first read, of event 0
+    reg         waiting_known = 0;          // the wait follows a majority of wrong heads, its number known
     integer     offset_until = 1;           // period that clears it
     reg         alg_on = 1;
     integer     alg_jump = -1;              // first event numbered 222 higher by the algorithm domain
@@ -399,7 +400,7 @@ module tb_readout;
         .clk_alg(clk_alg), .reset_alg(reset_alg), .accept(accept),
         .frame_start(frame_start), .frame_event(frame_event),
         .scan_start(scan_start), .scan_event(scan_event), .scan_link_status(scan_status),
-        .numbering({offset_waiting, !offset_waiting, alg_number}),
+        .numbering({offset_waiting, !offset_waiting || waiting_known, alg_number}),
         .staged_accept_latency(staged_latency), .target_event(target_event), .config_pending(config_pending),
         .latency_settled(latency_settled),
         .clk_eth(clk_eth), .reset_eth(reset_eth),
@@ -1122,7 +1123,8 @@ module tb_readout;
         // are silent in events 8 to 10, and the number that the crossings
         // see stays at event 7 meanwhile, so in event 11 the right side
         // takes it up and presents event 8, whose store has closed. A wait
-        // for a new offset then renumbers the side from its frames.
+        // for a new offset after a majority of wrong heads then renumbers the
+        // side from the reference link's number.
         if (test_case == "replay_join") begin
             accept_ratio = 1000;
             last_event = 12;
@@ -1139,6 +1141,7 @@ module tb_readout;
             late_head_event = dut.right.number;
             number_held <= 0;
             offset_waiting <= 1;
+            waiting_known <= 1;
             offset_until = 13;
             victim = -1;
             for (s = 0; s < SLOTS; s = s + 1)

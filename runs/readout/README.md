@@ -156,6 +156,22 @@ The same target on an export of `807aaf4`, whose readout differs from run 6 by t
 
 The worst `clk_eth` seed rose from 98.78 to 106.52 MHz, still below the device's 125 MHz, and the request path was not changed, because registering `start_request` would move every grant one cycle later. The link clocks came out slower than in run 6, by up to 13 MHz on the right side, on the same `event_register` to `number_next_register` path that the shared incrementer was meant to shorten; its logic is 2.37 ns and the rest is routing, so the seeds' placements rather than its depth decide it, but three seeds do not show which. The `clk_alg` worst paths were not read.
 
+## Numbering from the algorithm domain (run 8)
+
+`make -f flow/readout.mk readout-ooc` on the working tree of `73334d1`, where a crossing takes the algorithm domain's number after a loss of its count, while the offset waits and after each measurement, and no longer compares its links' frame numbers. The readout synthesized alone is 9,848 LUT4 and 9,143 flip-flops. No seed has a hold violation.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|---|
+| `clk_eth` | 166 | 109.00 | 107.62 | 109.27 | |
+| `clk_alg` | 100 | 109.59 | 108.97 | 105.10 | |
+| `clk_link_l` | 133 | 122.59 | 124.05 | 116.23 | |
+| `clk_link_r` | 133 | 103.72 | 116.32 | 116.00 | a link's `link_register` copy into `event_register` (seed 1), 2.37 ns of logic and 7.28 ns of routing |
+| `clk_hk` | 66 | 82.05 | 81.20 | 83.81 | |
+
+With the frame number compares gone, the path into `number_next_register` that limited run 7 no longer shows, and the link clocks rose by 4 to 16 MHz on every seed. They still miss 133 MHz, now on the join window logic with three quarters of the delay in routing. `clk_eth` is within 1.5 MHz of run 7 and still below the device's 125 MHz. Only the worst `clk_link_r` path of seed 1 was read.
+
+On the same tree the readout bench's cases (21, after the two cases whose frame number input is gone) and the datapath bench (five cases, three planted faults caught) were run; the readout bench's planted faults are listed in the README with its result.
+
 ## What is not met or not checked
 
 - LUTs: the requirements' 4,500 LUTs for the readout buffer and MAC are not met, and the control misses the 2,500 LUTs set for it this round (5,767 after run 5). Run 5 is the first attempt at that figure. What limits it is the triplicated state: about 540 bits in the slot controller (slot states and tags, open stores, columns, newest event, the 22-entry MAC queue), about 130 in the decision sender and 225 configuration bits in the registers, each bit two LUTs (its voter and its load multiplexer), some 1,800 LUTs before any logic. The hierarchy-kept figure also counts five generic SECDED decoders and five encoders of the shared (36,29) code (74 and 30 LUTs each), which a flattened synthesis cuts to the bits in use.
