@@ -85,8 +85,8 @@ What is built and checked:
   with slots released by age, the 56-block SECDED buffer with its scrubber,
   the decision sender with the accept latency change) and the MAC
   (Ethernet II, IPv4, UDP, FCS, RGMII transmit, MDIO).
-- The whole design of `75b2e95` packs to 69,197 of 83,640 logic cells
-  (82.7 %), 62,511 flip-flops (74.7 %) and 150 of 208 DP16KD (run 40), and
+- The whole design of `73334d1` packs to 67,579 of 83,640 logic cells
+  (80.8 %), 62,305 flip-flops (74.5 %) and 150 of 208 DP16KD (run 41), and
   that of `1d8c2b8` used 80 of 156 MULT18X18D (run 33). Synthesis maps compares against constants and carry
   chains of up to eight bits into LUTs, and the carry outputs without a
   load are disconnected before packing, which takes 3,089 logic cells off
@@ -97,10 +97,11 @@ What is built and checked:
   readout crossings have since grown by about 2,400 LUT4 (`runs/readout`).
 - The pin-level top testbench compares every output frame with the C++
   model bit for bit and decodes RGMII into packets that it checks byte for
-  byte. On `75b2e95` 93 short cases pass and three stay listed as known
-  misses (`tests/cases/top/known_misses.txt`, `doc/verification.rst`). At
-  the reset margin the latency from the last tower bit in to the first object
-  bit out is 2,694.9 to 2,708.7 ns against the 3 µs limit. The runner
+  byte. On `5e79d64` 96 short cases pass and three stay listed as known
+  misses (`tests/cases/top/known_misses.txt`, `doc/verification.rst`). In
+  the cases that keep R where it was measured, the latency from the last
+  tower bit in to the first object bit out is 2,694.9 to 2,709.6 ns against
+  the 3 µs limit. The runner
   holds each listed miss to its first error and error count and fails on
   any other outcome, and CI shows it failing a listed case that fails
   differently (`runner-selftest`).
@@ -160,9 +161,9 @@ What is built and checked:
 | Whole design with the TMR bands | no banded placement of the current design has routed: with placement for least wire (run 39, netlist of `f10bcee`, 84.2 % of the logic cells) `router1` had 93,077 of about 318,300 arcs left after 4,993 s at best and was stopped, where the same free placement without bands routed in 4,662 s; with the timing-driven placement of run 38 the best banded seed had 78,595 left after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40, `75b2e95`, 82.7 %), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 15 to 20 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
 | `clk_alg` misses 75 MHz in the whole design | no routed banded figure for the current design; 58.36 MHz routed without the bands from the placement for least wire (run 39, `f10bcee`, seed 3), where the worst paths cross the die because the placement ignored timing; 74.96 MHz routed without the bands from a timing-driven placement in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout) |
 | `clk_link` misses 100 MHz in the whole design | no routed banded figure for the current design; 70.31 and 72.67 MHz routed without the bands from the placement for least wire (run 39); 84.33 and 82.45 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 62.19 MHz routed without the bands from the placement for least wire (run 39), the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), and the whole readout of `807aaf4` (RTL of `75b2e95`) 106.52 to 111.67 MHz, with the same request path and the link clocks slower at 96.48 to 118.06 MHz against 133 (`runs/readout`, run 7); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
+| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 62.19 MHz routed without the bands from the placement for least wire (run 39), the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), the whole readout of `807aaf4` (RTL of `75b2e95`) 106.52 to 111.67 MHz with the same request path (`runs/readout`, run 7), and that of `73334d1` 107.62 to 109.27 MHz, its link clocks 103.72 to 124.05 MHz against 133 on the join window logic (run 8); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
-| `clk_alg` misses 100 MHz out of context on one seed | the map core with the event control of `f10bcee` reaches 102.91, 95.23 and 102.46 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`); the worst path of seed 2 runs from the window pipeline's copies through the 32-link window count into the count register (`doc/notes_event_control.md`) |
+| `clk_alg` misses 100 MHz out of context on two seeds | the map core with the event control of `73334d1` reaches 92.37, 100.52 and 97.77 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`, 102.91, 95.23 and 102.46 MHz at `f10bcee`); the worst paths of seeds 1 and 3 run from the window pipeline's copies through the 32-link window count, three quarters of their delay routing (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |
 | Cross-clock check fails on the routed design | on run 31 (`c893b7c`, without the bands) 873 of 3,581 crossings failed; reading the RTL and out-of-context runs of the readout and of the register file with event control put them down to the crossings listed in `doc/clock_reset.rst` (voted values and logic in front of synchronizers, the readout's quasi-static reads, and FIFO entries and handed sums that the check accepts only under the name `storage`); about 903 are expected on the current design, which has no routed netlist |
 | Crossings outside the plan's rule | `READ_MARGIN` and the decision sender's accept latency, target and pending cross as voted values although their copies exist, STATUS bits 6 and 8 cross as logic of several registers, and the readout crossing reads its event number and present flags on `clk_eth` without a synchronizer, as values that hold still while they are read (`doc/clock_reset.rst`) |
@@ -170,7 +171,7 @@ What is built and checked:
 | Area over the requirements' lines | the flattened design of `c893b7c` is 59,810 LUTs against 54,100; with the hierarchy kept the link receivers with their FIFOs are 16,264 against 9,600, the readout with the MAC 10,223 against 4,500, the map core 7,859 against 6,000 and pedestal and gain 5,996 against 4,800 (`doc/budgets.rst`); the readout crossings have since grown by about 2,400 LUT4 for the 52-cycle join window; the block RAMs are 150 against the 140 of the requirements' table; the area cuts of run 40 took 1,231 logic cells off the packed design (82.7 %), and the larger cuts seen but not made are the readout buffer in 2048×9 blocks (about 790 LUT4, fewer block RAMs), the readout tower files and the lane lists in block RAM (about 1,980 and 1,136 logic cells, run 35 and the lane's out-of-context run showed the longer wire and the block RAM's clock-to-output), and the comparisons that neighbouring candidates share (up to about 1,000, new lane ports) |
 | Map holds 28 read blocks, not four read copies | the scan reads each tower of a column once, so 28 of the 64 map blocks are read and synthesis drops the rest; the requirements describe the map as 16 banks times four read copies (design review row 28) |
 | Busy stays asserted at accept latencies 7 and 8 | the busy level L + R + 3, which the top-level and readout benches showed to be needed, reaches the free slots of an empty queue at L = 7 and 8, so 22 slots cannot take an accept burst there (design review row 27) |
-| Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; a side that has lost its count takes the algorithm domain's count at its first head, which is one off if that head falls outside the arrival band or while R moves, and is then kept until the next loss or measurement of the offset; while the offset is measured a side still follows its own frames' majority; after the upstream numbering moves back, an event with a slot but no decision can have its slot taken by the next event with its number, two flagged slots of one number are told apart by index, not age, and a decision that matches no slot can release slots stored after its event; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`, and the algorithm domain's event number that feeds the numbering copies) feed triplicated state (design review row 26, `doc/readout.rst`) |
+| Readout crossing limits | a link that heads more than 52 link cycles before the others of its side, outside the accepted spread, opens the join window alone and the others are flagged missing while it does; a side takes the algorithm domain's number after a loss of its count, while the offset waits and at its first head after each measurement, and that number is one off if the head falls outside the arrival band or while R moves; when the read that finds a majority of wrong heads has no head on its reference link, no number is known while the offset waits, so each side numbers the next event with its own count while the algorithm domain numbers it afresh, and that event's packets are lost; the bench has no case in which the offset is taken from a link with wrong numbers, where both sides follow that numbering until most links disagree with it; after the upstream numbering moves back, an event with a slot but no decision can have its slot taken by the next event with its number, two flagged slots of one number are told apart by index, not age, and a decision that matches no slot can release slots stored after its event; the grant margin is 3.8 link cycles in the worst derived case; single registers (`operand`, `start_event`, and the algorithm domain's event number that feeds the numbering copies) feed triplicated state (design review row 26, `doc/readout.rst`) |
 | Readout double-bit words | the buffer decoder corrects data bits from the syndrome alone, so a double-bit word (in the buffer or from a tower file) leaves with one data bit inverted where the specification passes the data unchanged (`upset_buffer_double`, `upset_file_double`); their listed misses allow only that one error, so the flag and count are checked as required |
 | Readout control over its share | slot controller, decision sender and registers are 5,767 LUTs with the hierarchy kept against the 2,500 we set them, most of it about 900 triplicated bits (`runs/readout`); the 16-bit slot tags that match each decision to its own event added about 750 LUT4 and 530 flip-flops to the slot controller alone (`readout_slots` synthesized alone) |
 | Register file and lane set crossing | the register file with SPI is 3,324 LUTs and 2,732 flip-flops against its 2,500 share (`doc/notes_control.md`), and `alg_config` holds 975 flip-flops against 700; the held lane set is not repaired from its vote while a commit waits (about four events); the remote read handshake's request and echo flip-flops are single copies, so an upset there can make one read return all ones |

@@ -107,6 +107,7 @@ Event control alone (`synth_ecp5 -nowidelut`) grows from 1,719 to 1,775 LUT4, 36
 | the same with both head compares in the reader, chosen after them | 97.50 | 105.04 | 100.02 | reference link select into `reference_taken` (seed 1) |
 | 9ed4fb7, every realigned link in the band tried on its own status | 102.27 | 98.90, fails | not run | count of the window links (seeds 1 and 2, 9.78 and 10.11 ns) |
 | f10bcee, excluded aligned links tried again at every eighth tick | 102.91 | 95.23, fails | 102.46 | window pipeline copies through the count of the window links (seed 2, 10.50 ns) |
+| 73334d1, readout numbering with the reference number during a wait | 92.37, fails | 100.52 | 97.77, fails | window pipeline copies through the count of the window links (seeds 1 and 3, 10.83 and 10.23 ns, three quarters routing) |
 
 Setting an unsure result aside changes only the function of the one LUT4 that forms `point_retained`, whose four inputs are registers. Event control alone gives 1,769 LUT4, 365 `CCU2C` and 1,774 flip-flops with it, against 1,773, 367 and 1,774 for 6a67f63 in the same synthesis. The placement still moved, and seed 1 now misses by a rounding margin on a path that neither change touched. nextpnr reports 100.00 MHz as a failure there, and its slack histogram starts at zero. The offset flag's vote drives the 16-bit choice of the expected number in front of the 32 head compares of the reader, and the path has eight LUT levels. We compared every head against both numbers in the reader and chose by the flag afterwards. That took the flag off the path, but the unit grew from 12,519 to 13,098 LUT4, seed 1 then failed at 97.50 MHz on the reference link select and seed 3 fell to 100.02 MHz, so the reader was left as it was. Registering the choice a cycle ahead would need the expected number a cycle earlier, and we did not try it.
 
@@ -160,7 +161,7 @@ Every bench case also checks that a period never passes without a read while `re
 - The trial is decided by one status word. A CRC error, an underflow or an incomplete frame on that frame excludes a link that is in step until the retrial about ten periods later, and the link is marked bad in those events.
 - A realigned link that is in step and hidden is included on trial wherever its real arrival lies, since only R + 127 is seen. A link whose heads arrive 40 or 41 cycles before R, which the full measurement would leave out of the window, is therefore included. It does not overflow, as the bound is 41 cycles (Map schedule, Overflow).
 - A realigned link that is out of step in the band is included for its trial word as well. Its bit is set either way, but in that event it counts toward `FIFO_SLIPS` and the majority check of head numbers like any included link. A link that stays out of step and aligned does so again at every retrial, about once in ten periods.
-- The out-of-context `clk_alg` target of 100 MHz is missed on seed 2 at f10bcee (95.23 MHz, on the window count), and seeds 1 and 3 reach 102.91 and 102.46 MHz (Area and timing of the trial). The margin of the other seeds is below 3 MHz, so any change in the unit can move a seed across the target.
+- The out-of-context `clk_alg` target of 100 MHz is missed on seeds 1 and 3 at 73334d1 (92.37 and 97.77 MHz, on the window count), and seed 2 reaches 100.52 MHz (Area and timing of the trial). The readout numbering added 18 triplicated flip-flops and a 16-bit choice that are not on those paths, so the seeds' placements moved the window count across the target, as they did at f10bcee with seed 2.
 - The top-level head spread cases pass whether or not the read point is installed again after the return, so they do not fail on the frames lost there. The map bench's `remeasure_hidden` and `remeasure_stray` cases do, at unit level.
 - `point_held`, `point_earlier`, `links_missing` and `unsure` are now triplicated with the rest of the evaluation pipeline, so an upset of one copy in the decision cycle no longer changes the decision (`evaluate_upset`). The arrival captures in the reader are still single, and an upset there during CAPTURE or EVALUATE can still give a wrong result.
 - `measure_request` measures again beside normal reading, as an alignment change does (`measure_request`). It comes from CONTROL bit 5 through the toggle synchronizer `pulse_sync` in `sorter_top`, which the map bench models only as the pulse.

@@ -1175,8 +1175,7 @@ Figures of the unbanded seed 3, a diagnostic and not a sign-off run, from
    check_cdc: 3731 crossings in 36 clock pairs, 913 failures, 2 delays waived as not timed, 64 block RAM words not bounded
 
 Every clock is slower than in the timing-driven runs 31 and 34.
-``runs/full/placement.png`` is the banded placement of seed 5 before the
-repair. The worst
+The worst
 ``clk_eth`` path leaves the left readout side's ``eth_register`` at X48,
 crosses to the slot controller's start logic at X104 and comes back, 14.16
 of its 16.08 ns in routing, because a placement without timing put the two
@@ -1266,3 +1265,87 @@ the cuts removed, and the one unbanded route of this session is that of
 the best free placement. There are no routed figures for ``75b2e95``.
 ``TMR_SINGLES=place`` is the flow's setting again (``cb09954``), and the
 repair mode stays as an option with its probe in CI.
+
+Run 41: the design with the numbering from the algorithm domain
+---------------------------------------------------------------
+
+Commit ``73334d1`` takes the readout sides' event numbers from the
+algorithm domain only, and the frame number compares of the two
+crossings are gone with it. The netlist of ``5e79d64`` (the same RTL)
+packs to fewer logic cells than run 40:
+
+::
+
+   TRELLIS_COMB:   67579/  83640    80%
+     TRELLIS_FF:   62305/  83640    74%
+         DP16KD:     150/    208    72%
+
+Eight seeds were placed free with ``--no-tmdriv`` (614,655 to 666,218,
+best seeds 8, 1, 3 and 5 at 614,655, 634,347, 636,984 and 648,792). Seeds
+8 and 1 were routed without bands as diagnostics, and seeds 8, 3, 5 and 1
+were placed again with the six-column bands (750,867, 759,682, 758,595
+and 804,870, 17 to 27 % above their free placements). The repair moved
+2,905 to 3,066 flip-flops into their bands and left none outside. The
+runs used a script beside the flow that issues the commands of
+``flow/full.mk`` with ``--timing-allow-fail`` at routing, so that a run
+that misses keeps its reports.
+
+Both free placements routed, seed 8 in 5,947 s and seed 1 in 6,643 s of
+``router1``, on a machine that also ran a clean-clone ``make test`` for
+half an hour of it. Arcs left, of about 309,800:
+
+=======  =========  =========  =========  =========  =========
+Time     seed 8     seed 1     seed 8     seed 3     seed 5
+         free       free       banded     banded     banded
+=======  =========  =========  =========  =========  =========
+600 s    121,339    132,357    158,022    149,563    162,179
+2000 s   48,079     61,978     122,002    121,009    129,735
+4000 s   22,166     32,011     100,402    95,212     105,698
+6000 s   routed     11,460     86,729     78,484     90,732
+=======  =========  =========  =========  =========  =========
+
+The routed free placements are diagnostics, since the TMR placement check
+must fail without bands. Every check of ``make pnr-diagnostic`` was run
+on both:
+
+=================  ======  =======  =======  ==============================
+Clock              Target  Seed 8   Seed 1   Worst path (seed 8)
+=================  ======  =======  =======  ==============================
+``clk_alg``        75      52.15    47.04    decision sender's sampler
+                                             copy into ``push_data_kept``,
+                                             16.43 ns of routing, one net
+                                             from column 32 to 116
+``clk_link_l``     100     57.00    61.92    left crossing's
+                                             ``event_register`` into
+                                             ``number_next_register``
+                                             through a net from column 15
+                                             to 92
+``clk_link_r``     100     57.78    58.06    a receiver's bit history into
+                                             its ``sync_offset`` reset,
+                                             10.39 ns on one net
+``clk_eth``        125     74.01    65.96    left crossing's
+                                             ``eth_register`` copy into
+                                             another copy, 12.22 ns of
+                                             routing
+=================  ======  =======  =======  ==============================
+
+::
+
+   check_timing: 0 hold violations in .../unbanded8/pnr.log
+   check_cdc: 3737 crossings in 36 clock pairs, 912 failures, 2 delays waived as not timed, 64 block RAM words not bounded
+   check_cdc: failures by kind: logic in front 129, no async_reg 67, not a flip-flop 256, vote in front 77, voted logic in front 383
+   check_tmr_placement: copy_a 6300, copy_b 6300, copy_c 6300 flip-flops, 252 RAM cells, 5565 sets, 13046 errors
+
+Seed 1 gives the same crossing figures and 12,883 placement errors, and
+no hold violation. The bitstream of seed 8 packs. The worst paths cross
+the die because the placement ignored timing: every one of them is more
+than 80 % routing, and the clocks are 20 to 40 % below the timing-driven
+unbanded run 34. Compared with run 39, ``clk_eth`` rose from 62.19 to
+74.01 MHz and the other clocks fell by 6 to 14 MHz, which at these
+routing shares is the placement's doing rather than the RTL's. The
+crossing failures are of the same kinds and counts as in run 39 (913 of
+3,731) and were not read one by one.
+
+``runs/full/placement.png`` is the routed free placement of seed 8 (run
+41). It replaces the banded placement of run 39, seed 5, that stood there
+before.
