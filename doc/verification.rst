@@ -573,9 +573,9 @@ Last run
 --------
 
 The last short run was ``make test`` in a fresh clone of commit
-``78eb216`` with an empty home, which took 19 min 8 s on a machine shared
-with three whole-design runs. The top-level runner ended ``75 passed, 0
-failed``, with the three known misses failing exactly as listed and both
+``32c897e`` with an empty home, which took 30 min 31 s on a machine shared
+with six whole-design routing runs and two out-of-context runs. The
+top-level runner ended ``98 passed, 0 failed``, with the three known misses failing exactly as listed and both
 flipped runs failing on their corrupted word or byte. The planted-fault
 check ended ``12 caught, 1 equivalent, 1 left``. The table below is from the
 earlier run on ``c7c6bb6`` and was not repeated case by case.

@@ -49,21 +49,20 @@ Outputs go to `build/`, which is not committed.
 
 ## Status
 
-The current design (`75b2e95`, with every RTL mend described below and
-the area cuts of run 40) has no routed placement with the TMR bands, so
-there are no sign-off figures for it. Placing for least wire
-(`--no-tmdriv`, run 39) made the free placements 10 to 15 % shorter, and
-the netlist of `f10bcee` then routed without bands in 4,662 s of `router1`
-(seed 3), where the timing-driven placement still had 153,701 arcs left
-after 12,186 s (run 38). With the bands the routing stayed far from done:
-93,077 of about 318,300 arcs left after 4,993 s at best (run 39, seed 5).
-Leaving the single copies to the repair gave shorter placements that
-routed more slowly still (run 40). The unbanded runs are diagnostics: on
-run 39 `clk_alg` reached 58.36 MHz, the link clocks 70.31 and 72.67 MHz and
-`clk_eth` 62.19 MHz against 75, 100 and 125, with no hold violation and 913
-routed crossing failures in 3,731 crossings. Two free placements of
-`75b2e95` without bands did not route in the time (run 40). The last routed run with
-bands is on `bc57f79` (runs 22 and 23, without the readout).
+The current design (`73334d1`, with every RTL mend described below, the
+area cuts of run 40 and the readout numbered from the algorithm domain
+alone) has no routed placement with the TMR bands, so there are no
+sign-off figures for it. Its free placements for least wire routed without
+bands on seeds 8 and 1 (run 41, 5,947 s and 6,643 s of `router1`) as
+diagnostics: `clk_alg` 52.15 and 47.04 MHz, the link clocks 57.00 to
+61.92 MHz and `clk_eth` 74.01 and 65.96 MHz against 75, 100 and 125, no
+hold violation, 912 routed crossing failures in 3,737 crossings, and the
+TMR placement check failing on every set, as it must without bands. The
+same seeds placed with the bands were 17 to 27 % longer and BANDED_STATE.
+The last routed run with bands is on `bc57f79` (runs 22 and 23, without
+the readout, 72.47 and 73.14 MHz on `clk_alg`), and the last timing-driven
+route of the whole design without bands is run 34 on `1d8c2b8` (74.96,
+84.33 and 82.45, and 85.37 MHz).
 
 What is built and checked:
 
@@ -110,13 +109,13 @@ What is built and checked:
   `933d9d4` against the 90 % target, and the smoke case `readout_random`
   passes on the synthesized netlist of `a7cdd6c`. The coverage target itself
   failed on `933d9d4`, because two realignment cases failed there.
-- On `f10bcee` the readout bench passes its 23 cases and catches its 10 planted faults, and the
-  datapath bench passes its five cases and catches its three planted faults
-  (`runs/readout`). Neither was run in full on `75b2e95`, whose slot
-  controller and crossings changed; the readout bench's cases nearest those
-  changes and the top-level readout cases passed on them (run 40). The MAC bench decodes every byte. Readout and MAC
+- On `32c897e` the readout bench passes its 21 cases and catches its 10
+  planted faults, and the datapath bench passes its five cases and catches
+  its three planted faults (`runs/readout`). The bench's two cases of wrong
+  frame numbers left with the readout's frame number input. The MAC bench decodes every byte. Readout and MAC
   together sent 10,000 events at a 25 kHz accept rate with none lost or
-  duplicated (`runs/eth`, before the readout's rebuild).
+  duplicated (`runs/eth`, before the readout's rebuild), and the rate run passes again
+  on `73334d1` (10,000 events, 511 accepted, none lost or duplicated).
 - The coefficient scrubber walks all 32 coefficient RAMs on `clk_hk`,
   writes back into a bank in use only inside the units' quiet window, and
   repairs planted upsets against a live link side. Its derived worst pass is
@@ -147,8 +146,8 @@ What is built and checked:
   that its placement allowed (`route-split`).
 - CI plants fourteen faults, three of them in the constraints and three in
   the readout, and fails unless each is caught, shown equivalent or gone
-  (`doc/mutants.rst`). `make test` passed in a fresh clone of `cb09954`
-  with an empty home in 24 min 3 s, beside whole-design routing runs:
+  (`doc/mutants.rst`). `make test` passed in a fresh clone of `32c897e`
+  with an empty home in 30 min 31 s, beside six whole-design routing runs:
   twelve planted faults caught, M012 shown equivalent and M003 gone with
   its line. Later commits are documents and run records only.
 - The faults found by working the plan through again are rows 22 to 30 of
@@ -158,14 +157,14 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design has routed: with placement for least wire (run 39, netlist of `f10bcee`, 84.2 % of the logic cells) `router1` had 93,077 of about 318,300 arcs left after 4,993 s at best and was stopped, where the same free placement without bands routed in 4,662 s; with the timing-driven placement of run 38 the best banded seed had 78,595 left after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40, `75b2e95`, 82.7 %), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 15 to 20 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
-| `clk_alg` misses 75 MHz in the whole design | no routed banded figure for the current design; 58.36 MHz routed without the bands from the placement for least wire (run 39, `f10bcee`, seed 3), where the worst paths cross the die because the placement ignored timing; 74.96 MHz routed without the bands from a timing-driven placement in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout) |
-| `clk_link` misses 100 MHz in the whole design | no routed banded figure for the current design; 70.31 and 72.67 MHz routed without the bands from the placement for least wire (run 39); 84.33 and 82.45 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz in run 31 (`c893b7c`), a calibration register into the readout's tower tap across the die and a receiver's bit history into a synchronous reset; 91.48 to 94.84 MHz in runs 22 and 23 |
-| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 62.19 MHz routed without the bands from the placement for least wire (run 39), the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), the whole readout of `807aaf4` (RTL of `75b2e95`) 106.52 to 111.67 MHz with the same request path (`runs/readout`, run 7), and that of `73334d1` 107.62 to 109.27 MHz, its link clocks 103.72 to 124.05 MHz against 133 on the join window logic (run 8); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
+| Whole design with the TMR bands | no banded placement of the current design has routed: on `73334d1` (run 41, 80.8 % of the logic cells) the banded placements of four seeds were 750,867 to 804,870 against 614,655 to 666,218 free, the repair left no copy outside its band, and `router1` BANDED_ROW, where the free placements of seeds 8 and 1 routed in 5,947 s and 6,643 s; on `f10bcee` (run 39) the best banded seed had 93,077 of about 318,300 arcs left after 4,993 s and on run 38's timing-driven placement 78,595 after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 17 to 27 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
+| `clk_alg` misses 75 MHz in the whole design | no routed banded figure for the current design; 52.15 and 47.04 MHz routed without the bands from the placements for least wire of seeds 8 and 1 (run 41, `73334d1`), the worst path the decision sender's sampler into its push data across 84 columns, more than 80 % routing; 58.36 MHz in run 39 (`f10bcee`); 74.96 MHz routed without the bands from a timing-driven placement in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout) |
+| `clk_link` misses 100 MHz in the whole design | no routed banded figure for the current design; 57.00 and 57.78 MHz (seed 8) and 61.92 and 58.06 MHz (seed 1) routed without the bands from the placements for least wire (run 41), the left crossing's event register into its next number across 77 columns and a receiver's bit history into its synchronous reset; 70.31 and 72.67 MHz in run 39; 84.33 and 82.45 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz in run 31 (`c893b7c`); 91.48 to 94.84 MHz in runs 22 and 23 |
+| `clk_eth` misses 125 MHz | no routed banded figure for the current design; 74.01 and 65.96 MHz routed without the bands from the placements for least wire of seeds 8 and 1 (run 41), 12 to 14 ns of routing in the left crossing's Ethernet state and the buffer's read port; 62.19 MHz in run 39, the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), the whole readout of `807aaf4` (RTL of `75b2e95`) 106.52 to 111.67 MHz with the same request path (`runs/readout`, run 7), and that of `73334d1` 107.62 to 109.27 MHz, its link clocks 103.72 to 124.05 MHz against 133 on the join window logic (run 8); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |
 | `clk_link` misses 133 MHz out of context | the link side reached 133.07 and 136.20 MHz with the shared eye scan (`1a9a88e`), and 122.85 to 122.97 MHz on three seeds with the committed calibration unit, limited by the calibration multiplier path and the scan engine (`runs/link`) |
 | `clk_alg` misses 100 MHz out of context on two seeds | the map core with the event control of `73334d1` reaches 92.37, 100.52 and 97.77 MHz on seeds 1 to 3 (`make -f flow/map.mk map-ooc`, 102.91, 95.23 and 102.46 MHz at `f10bcee`); the worst paths of seeds 1 and 3 run from the window pipeline's copies through the 32-link window count, three quarters of their delay routing (`doc/notes_event_control.md`) |
 | Hold analysis incomplete | nextpnr reports hold per clock, but it does not compare clocks of one PLL, and on the hold probe its clock terms have the wrong sign (`doc/notes_cdc.md`), so a real race between related clocks would pass, the `clk_fast` to `clk_alg` marker copies among them |
-| Cross-clock check fails on the routed design | on run 31 (`c893b7c`, without the bands) 873 of 3,581 crossings failed; reading the RTL and out-of-context runs of the readout and of the register file with event control put them down to the crossings listed in `doc/clock_reset.rst` (voted values and logic in front of synchronizers, the readout's quasi-static reads, and FIFO entries and handed sums that the check accepts only under the name `storage`); about 903 are expected on the current design, which has no routed netlist |
+| Cross-clock check fails on the routed design | on run 31 (`c893b7c`, without the bands) 873 of 3,581 crossings failed; reading the RTL and out-of-context runs of the readout and of the register file with event control put them down to the crossings listed in `doc/clock_reset.rst` (voted values and logic in front of synchronizers, the readout's quasi-static reads, and FIFO entries and handed sums that the check accepts only under the name `storage`); on the routed diagnostics of run 41 (`73334d1`, without the bands) 912 of 3,737 crossings failed, of the same kinds (voted logic in front 383, not a flip-flop 256, logic in front 129, vote in front 77, no `async_reg` 67), not read one by one |
 | Crossings outside the plan's rule | `READ_MARGIN` and the decision sender's accept latency, target and pending cross as voted values although their copies exist, STATUS bits 6 and 8 cross as logic of several registers, and the readout crossing reads its event number and present flags on `clk_eth` without a synchronizer, as values that hold still while they are read (`doc/clock_reset.rst`) |
 | RGMII hold margin is zero | with the assumed PHY figures the transmit budget leaves +0.20 ns setup and 0.00 ns hold (`doc/ethernet.rst`); nextpnr does not time the DDR output cells |
 | Area over the requirements' lines | the flattened design of `c893b7c` is 59,810 LUTs against 54,100; with the hierarchy kept the link receivers with their FIFOs are 16,264 against 9,600, the readout with the MAC 10,223 against 4,500, the map core 7,859 against 6,000 and pedestal and gain 5,996 against 4,800 (`doc/budgets.rst`); the readout crossings have since grown by about 2,400 LUT4 for the 52-cycle join window; the block RAMs are 150 against the 140 of the requirements' table; the area cuts of run 40 took 1,231 logic cells off the packed design (82.7 %), and the larger cuts seen but not made are the readout buffer in 2048×9 blocks (about 790 LUT4, fewer block RAMs), the readout tower files and the lane lists in block RAM (about 1,980 and 1,136 logic cells, run 35 and the lane's out-of-context run showed the longer wire and the block RAM's clock-to-output), and the comparisons that neighbouring candidates share (up to about 1,000, new lane ports) |
@@ -185,7 +184,7 @@ What is built and checked:
 | TMR grouping follows the netlist one level deep | the placement script and check find the copies that one voter reads directly or through one level of per-copy logic; a deeper voter would not be seen; 82 `clk_alg` copies fed straight from event control's population adder get a buffer LUT each (`flow/tmr_split.py`) so that no carry chain holds two copies (`runs/layout`) |
 | Repair's window move not exercised in CI | the repair's move of a whole set to a neighbouring window runs only when a copy finds no legal site in its band, which the CI probes never reach; it ran on the three placements of run 40 and moved 271 to 552 flip-flops, and the placement check was not run after it, because 602 to 902 flip-flops were still left outside their bands there |
 | Placement for least wire lowers timing | the whole-design placements run with `--no-tmdriv` because routing, not timing, decides whether a run finishes at this fill (run 39); the routed result of run 39 is 17 to 31 % slower on each clock than the timing-driven runs 31 and 34 |
-| Readout bench outside CI | the readout bench takes well over an hour with its planted faults and is not in `make test`; on `f10bcee` it passed its 23 cases and caught its 10 planted faults in 106 minutes beside the routing runs, and the datapath bench its five cases and three planted faults in 18 minutes; the top-level cases cover the readout in CI |
+| Readout bench outside CI | the readout bench takes well over an hour with its planted faults and is not in `make test`; on `32c897e` it passed its 21 cases and caught its 10 planted faults in 113 minutes beside the routing runs, and the datapath bench its five cases and three planted faults; the top-level cases cover the readout in CI |
 | Release checks partly run | line coverage counts only procedural lines (four files have none) and merges no unit bench; the netlist smoke case runs only pin-level checks, with RAMs and flip-flops starting at zero and no delays, and was last run on `a7cdd6c` (`runs/release`) |
 | Reference loss misses the 1 ms recovery | the PLL lock time carried in the pin and clock plan is 15 ms (recalled, not confirmed from the data sheet); the top-level run with that lock time recovered in 15,041 µs |
 | Ring election limit | a plateau that closes around phi but zig-zags between eta rows, or whose phi 0 member has a higher neighbour, gives no maximum |

@@ -82,3 +82,5 @@ Every miss since the register beside the RAM was added is the RAM output, routed
 - No upset was injected into the staging RAM, the descriptors or the triplicated state.
 - The MAC has not run in the top-level testbench, and `rtl/files.f` does not list it yet.
 - The two-descriptor bound and the staging room rule are argued in the Ethernet note and held in every run, but no assertion watches them.
+
+On `32c897e`, whose readout numbers its events from the algorithm domain, the rate bench gives the readout an event number that steps half way between two first heads, as the device's read does. `make -f flow/eth.mk eth-rate` then passed again: 10,000 events, 511 accepted and sent as 1,022 packets, none lost or duplicated, `DECISIONS_DROPPED` 1 as before, peak occupancy 15 of 22 slots.

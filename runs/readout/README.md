@@ -170,7 +170,7 @@ The worst `clk_eth` seed rose from 98.78 to 106.52 MHz, still below the device's
 
 With the frame number compares gone, the path into `number_next_register` that limited run 7 no longer shows, and the link clocks rose by 4 to 16 MHz on every seed. They still miss 133 MHz, now on the join window logic with three quarters of the delay in routing. `clk_eth` is within 1.5 MHz of run 7 and still below the device's 125 MHz. Only the worst `clk_link_r` path of seed 1 was read.
 
-On the same tree the readout bench's cases (21, after the two cases whose frame number input is gone) and the datapath bench (five cases, three planted faults caught) were run; the readout bench's planted faults are listed in the README with its result.
+On `32c897e`, `make -f flow/readout.mk readout-test` passed all 21 cases of `tb_readout` (the two cases of wrong frame numbers left with the crossing's frame number input) and caught all 10 planted faults in 113 minutes beside the routing runs, and `tb/readout/run_datapath_tests.sh` passed its five cases and caught its three planted faults. Its first run on the tree had found `number_jump` failing with 3,006 errors, because the retake flag was set again by every head that did not take the count; the flag now clears only at a head that takes it.
 
 ## What is not met or not checked
 
