@@ -255,11 +255,12 @@ The model explores every order of events within these bounds and no others.
 * The Ethernet domain sees an algorithm reset within one event period. The
   synchronizer takes three ``clk_eth`` cycles.
 * Both domains number events alike. Each crossing numbers its side's events
-  itself and moves to the upstream numbering only when the algorithm domain
-  measures its offset again, after most of all 32 links disagreed at once,
-  and most of the side's links carry the new number. After a reset or a
-  gap in its heads a crossing takes the algorithm domain's count. A frame
-  with a wrong event number is stored under the side's number. A slot
+  itself and takes the algorithm domain's number after a reset or a gap in
+  its heads, while that domain waits for a new offset (the reference
+  link's number, when most of all 32 links disagreed at once) and at its
+  first head after each measurement. The frames' own numbers never set
+  it, and a frame with a wrong event number is stored under the side's
+  number. A slot
   that gets no decision is freed by age at most 17 events later.
 
 What the model leaves out

@@ -226,7 +226,10 @@ Event number and slots
   expected frame event number is that count plus an offset measured at the
   first read after a ``clk_alg`` reset or a marker edge off phase 149, and
   again when most links disagree. A map slot (0, 1 or 2) comes from a triplicated modulo-3
-  counter stepped at R, never from frame data.
+  counter stepped at R, never from frame data. The readout sides number
+  their events from the same count, and from the reference link's number
+  while the offset waits after most links disagreed, never from their own
+  frames (readout note, Event number).
 
 Map word and banks
 ------------------
