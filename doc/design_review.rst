@@ -372,3 +372,17 @@ side realigns 318 µs after its clock returns, a single link in about
      - low
      - The specification names them.
      - document
+   * - 31
+     - While the algorithm domain waits for a new offset, a side whose links
+       mostly carry another number follows them. After a ``clk_alg`` reset
+       with the right links 3 high, the offset is taken from a left link,
+       the right side keeps numbers 3 above it, and accepted events lose
+       their packets or carry the towers of the event 3 earlier long after
+       every number is right again.
+     - high
+     - Fixed: a side takes the algorithm domain's number while the offset
+       waits (the reference link's number after a majority of wrong heads)
+       and at its first head after each measurement, and never its own
+       frames' numbers.
+     - top-level ``number_offset_alg_reset_*``, readout bench
+       ``replay_join``
