@@ -57,9 +57,10 @@ bands on seeds 8 and 1 (run 41, 5,947 s and 6,643 s of `router1`) as
 diagnostics: `clk_alg` 52.15 and 47.04 MHz, the link clocks 57.00 to
 61.92 MHz and `clk_eth` 74.01 and 65.96 MHz against 75, 100 and 125, no
 hold violation, 912 routed crossing failures in 3,737 crossings, and the
-TMR placement check failing on every set, as it must without bands. The
-same seeds placed with the bands were 17 to 27 % longer and BANDED_STATE.
-The last routed run with bands is on `bc57f79` (runs 22 and 23, without
+TMR placement check failing with 13,046 and 12,883 errors, as it must
+without bands. Seeds 8, 3, 5 and 1 placed with the bands were 17 to 27 %
+longer than free and did not route: after about 10,050 s the best (seed 3)
+still had 62,205 of about 309,800 arcs left and was stopped. The last routed run with bands is on `bc57f79` (runs 22 and 23, without
 the readout, 72.47 and 73.14 MHz on `clk_alg`), and the last timing-driven
 route of the whole design without bands is run 34 on `1d8c2b8` (74.96,
 84.33 and 82.45, and 85.37 MHz).
@@ -157,7 +158,7 @@ What is built and checked:
 
 | Issue | Reason |
 |---|---|
-| Whole design with the TMR bands | no banded placement of the current design has routed: on `73334d1` (run 41, 80.8 % of the logic cells) the banded placements of four seeds were 750,867 to 804,870 against 614,655 to 666,218 free, the repair left no copy outside its band, and `router1` BANDED_ROW, where the free placements of seeds 8 and 1 routed in 5,947 s and 6,643 s; on `f10bcee` (run 39) the best banded seed had 93,077 of about 318,300 arcs left after 4,993 s and on run 38's timing-driven placement 78,595 after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 17 to 27 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
+| Whole design with the TMR bands | no banded placement of the current design has routed: on `73334d1` (run 41, 80.8 % of the logic cells) the banded placements of four seeds were 750,867 to 804,870 against 614,655 to 666,218 free, the repair left no copy outside its band, and `router1` still had 62,205 to 72,539 of about 309,800 arcs left after about 10,050 s when the runs were stopped, where the free placements of seeds 8 and 1 routed in 5,947 s and 6,643 s; on `f10bcee` (run 39) the best banded seed had 93,077 of about 318,300 arcs left after 4,993 s and on run 38's timing-driven placement 78,595 after 11,219 s; four-column bands were no faster and three-column bands did not legalise in 35 minutes (run 39), copies moved into their bands by the repair instead of the placement routed more slowly and left 602 to 902 flip-flops without a legal site (run 40), `router2` stalled with every setting tried (runs 33, 34 and 39); the bands cost 17 to 27 % more placed wire, and the routing has no room for it at this fill; there are no sign-off figures and no passing routed placement check for this design |
 | `clk_alg` misses 75 MHz in the whole design | no routed banded figure for the current design; 52.15 and 47.04 MHz routed without the bands from the placements for least wire of seeds 8 and 1 (run 41, `73334d1`), the worst path the decision sender's sampler into its push data across 84 columns, more than 80 % routing; 58.36 MHz in run 39 (`f10bcee`); 74.96 MHz routed without the bands from a timing-driven placement in run 34 (`1d8c2b8`, seed 1, worst path not read); 70.23 MHz in run 31 (`c893b7c`), the merge state into a lane list's synchronous reset; 72.47 and 73.14 MHz with the bands in runs 22 and 23 (`bc57f79`, without the readout) |
 | `clk_link` misses 100 MHz in the whole design | no routed banded figure for the current design; 57.00 and 57.78 MHz (seed 8) and 61.92 and 58.06 MHz (seed 1) routed without the bands from the placements for least wire (run 41), the left crossing's event register into its next number across 77 columns and a receiver's bit history into its synchronous reset; 70.31 and 72.67 MHz in run 39; 84.33 and 82.45 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 93.26 and 87.90 MHz in run 31 (`c893b7c`); 91.48 to 94.84 MHz in runs 22 and 23 |
 | `clk_eth` misses 125 MHz | no routed banded figure for the current design; 74.01 and 65.96 MHz routed without the bands from the placements for least wire of seeds 8 and 1 (run 41), 12 to 14 ns of routing in the left crossing's Ethernet state and the buffer's read port; 62.19 MHz in run 39, the left readout side's request handshake through the slot controller 56 columns away and back; the whole readout of `f10bcee` alone reaches 98.78 to 111.15 MHz on three seeds, below 125, limited by the slot controller's request and repeated-number paths (`runs/readout`, run 6), the whole readout of `807aaf4` (RTL of `75b2e95`) 106.52 to 111.67 MHz with the same request path (`runs/readout`, run 7), and that of `73334d1` 107.62 to 109.27 MHz, its link clocks 103.72 to 124.05 MHz against 133 on the join window logic (run 8); 85.37 MHz from a timing-driven placement in run 34 (`1d8c2b8`); 90.65 MHz in run 31 (`c893b7c`), the buffer scrubber's state into a synchronous reset |

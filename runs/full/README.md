@@ -1302,7 +1302,18 @@ Time     seed 8     seed 1     seed 8     seed 3     seed 5
 2000 s   48,079     61,978     122,002    121,009    129,735
 4000 s   22,166     32,011     100,402    95,212     105,698
 6000 s   routed     11,460     86,729     78,484     90,732
+8000 s              routed     77,073     68,806     79,134
+10000 s                        70,614     62,205     72,539
 =======  =========  =========  =========  =========  =========
+
+The banded runs were stopped after about 10,050 s, and banded seed 1
+(804,870) after 7,026 s with 108,007 left. Banded seed 3 was clearing
+about 3,300 arcs in 1,000 s at the end, where its free placements of the
+same netlist needed no more than 6,643 s in all. Against run 39 the
+banded routing is ahead at equal time (78,484 against 93,077 at about
+5,000 to 6,000 s), which fits the 2.3 % fewer logic cells, but not by
+enough to finish in the hours a run has here. No banded placement has a
+routed timing, hold, crossing or placement-check figure.
 
 The routed free placements are diagnostics, since the TMR placement check
 must fail without bands. Every check of ``make pnr-diagnostic`` was run
@@ -1349,3 +1360,9 @@ crossing failures are of the same kinds and counts as in run 39 (913 of
 ``runs/full/placement.png`` is the routed free placement of seed 8 (run
 41). It replaces the banded placement of run 39, seed 5, that stood there
 before.
+
+Not done in this run: a timing-driven placement of this netlist, the
+four-column bands or the repair mode on it, ``router2``, and reading the
+912 crossing failures. The bands still cost 17 to 27 % more placed wire
+than the free placement of the same seed, and that remains what keeps the
+banded design from routing.
