@@ -184,7 +184,7 @@ What is built and checked:
 | Link reader arrival captures are single copies | an upset there during a measurement can still set a wrong read point |
 | TMR grouping follows the netlist one level deep | the placement script and check find the copies that one voter reads directly or through one level of per-copy logic; a deeper voter would not be seen; 82 `clk_alg` copies fed straight from event control's population adder get a buffer LUT each (`flow/tmr_split.py`) so that no carry chain holds two copies (`runs/layout`) |
 | Repair's window move not exercised in CI | the repair's move of a whole set to a neighbouring window runs only when a copy finds no legal site in its band, which the CI probes never reach; it ran on the three placements of run 40 and moved 271 to 552 flip-flops, and the placement check was not run after it, because 602 to 902 flip-flops were still left outside their bands there |
-| Placement for least wire lowers timing | the whole-design placements run with `--no-tmdriv` because routing, not timing, decides whether a run finishes at this fill (run 39); the routed result of run 39 is 17 to 31 % slower on each clock than the timing-driven runs 31 and 34 |
+| Placement for least wire lowers timing | the whole-design placements run with `--no-tmdriv` because routing, not timing, decides whether a run finishes at this fill (run 39); the routed result of run 39 is 17 to 31 % slower on each clock than the timing-driven runs 31 and 34, and that of run 41 (seed 8) 13 to 32 % slower than run 34, with every worst path more than 80 % routing |
 | Readout bench outside CI | the readout bench takes well over an hour with its planted faults and is not in `make test`; on `32c897e` it passed its 21 cases and caught its 10 planted faults in 113 minutes beside the routing runs, and the datapath bench its five cases and three planted faults; the top-level cases cover the readout in CI |
 | Release checks partly run | line coverage counts only procedural lines (four files have none) and merges no unit bench; the netlist smoke case runs only pin-level checks, with RAMs and flip-flops starting at zero and no delays, and was last run on `a7cdd6c` (`runs/release`) |
 | Reference loss misses the 1 ms recovery | the PLL lock time carried in the pin and clock plan is 15 ms (recalled, not confirmed from the data sheet); the top-level run with that lock time recovered in 15,041 µs |

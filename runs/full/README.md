@@ -1350,7 +1350,7 @@ Clock              Target  Seed 8   Seed 1   Worst path (seed 8)
 Seed 1 gives the same crossing figures and 12,883 placement errors, and
 no hold violation. The bitstream of seed 8 packs. The worst paths cross
 the die because the placement ignored timing: every one of them is more
-than 80 % routing, and the clocks are 20 to 40 % below the timing-driven
+than 80 % routing, and the clocks are 13 to 32 % below the timing-driven
 unbanded run 34. Compared with run 39, ``clk_eth`` rose from 62.19 to
 74.01 MHz and the other clocks fell by 6 to 14 MHz, which at these
 routing shares is the placement's doing rather than the RTL's. The
