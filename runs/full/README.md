@@ -1352,7 +1352,7 @@ no hold violation. The bitstream of seed 8 packs. The worst paths cross
 the die because the placement ignored timing: every one of them is more
 than 80 % routing, and the clocks are 13 to 32 % below the timing-driven
 unbanded run 34. Compared with run 39, ``clk_eth`` rose from 62.19 to
-74.01 MHz and the other clocks fell by 6 to 14 MHz, which at these
+74.01 MHz and the other clocks fell by 6 to 15 MHz, which at these
 routing shares is the placement's doing rather than the RTL's. The
 crossing failures are of the same kinds and counts as in run 39 (913 of
 3,731) and were not read one by one.
